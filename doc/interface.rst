@@ -1,0 +1,220 @@
+BPC channel interface
+=====================
+
+This document gives what you see at the ports and registers of
+``bpc_channel``, fully enough to verify the block from. The function itself is
+in the specification (``doc/plan.rst``). ``LANES`` is 8, so ``cov_data`` is
+64 bits and ``dose_data`` 32.
+
+Ports
+-----
+
+================ ===== =========== ======== ====== ==================================
+Port             Dir   Width       Clock    Edge   Budget outside the block
+================ ===== =========== ======== ====== ==================================
+``clk``          in    1                    south  1.0 ns
+``rst_n``        in    1                    south  asserted asynchronously, low
+``cov_valid``    in    1           clk      west   450 ps input delay
+``cov_data``     in    8*LANES     clk      west   450 ps input delay
+``cov_ready``    out   1           clk      west   450 ps output delay
+``dose_valid``   out   1           clk      east   650 ps output delay
+``dose_data``    out   4*LANES     clk      east   650 ps output delay
+``dose_ready``   in    1           clk      east   650 ps input delay
+``rclk``         in    1                    south  10 ns
+``rrst_n``       in    1                    south  asserted asynchronously, low
+``reg_req``      in    1           rclk     south  4 ns input delay
+``reg_write``    in    1           rclk     south  4 ns input delay
+``reg_addr``     in    12          rclk     south  4 ns input delay
+``reg_wdata``    in    32          rclk     south  4 ns input delay
+``reg_ack``      out   1           rclk     south  4 ns output delay
+``reg_rdata``    out   32          rclk     south  4 ns output delay
+``scan_en``      in    1           static   south  0 in function, 1 in shift
+``test_mode``    in    1           static   south  0 in function, 1 in shift
+``scan_in``      in    8           shift    south  4 ns input delay in shift
+``scan_out``     out   8           shift    south  4 ns output delay in shift
+================ ===== =========== ======== ====== ==================================
+
+Every output is driven straight from a register.
+
+Coverage input
+--------------
+
+A transfer takes place at a rising ``clk`` edge at which ``cov_valid`` and
+``cov_ready`` are both high. ``cov_data`` carries one column of a band, lane
+``i`` (line ``LANES*k + i``) in bits ``8i+7:8i``, unsigned. Transfer ``n``
+after core reset carries column ``n mod 1024`` of band ``n div 1024``.
+
+``cov_ready`` is ``dose_ready`` delayed by one cycle, and low during core
+reset. The upstream may hold ``cov_valid`` low in any cycle (an input gap), and
+a gap changes no output value, only when beats appear.
+
+Dose output
+-----------
+
+A beat is transferred in every cycle in which ``dose_valid`` is high.
+``dose_data`` carries one column, lane ``i`` in bits ``4i+3:4i``: the dose
+level (0 to 15) of line ``LANES*k - 4 + i`` of column ``c``, for the beat of
+stream column ``j = 1024k + c``.
+
+- The beat of stream column ``j`` appears two cycles after the transfer of
+  stream column ``j + F`` (one cycle for the advance, one for the output
+  register), with ``F = 19``. The first ``F`` transfers after core reset give
+  no beat.
+- The beat sequence depends only on the sequence of transferred columns, never
+  on input gaps or on ``dose_ready``.
+- ``dose_ready`` low in cycle ``t`` stops new transfers from cycle ``t+1``.
+  Beats may still appear in cycles ``t``, ``t+1`` and ``t+2``, never later,
+  until ``dose_ready`` has been high again.
+- With ``cov_valid`` and ``dose_ready`` held high, one beat of ``LANES``
+  pixels appears every cycle.
+
+Frame sequence
+--------------
+
+Frames are whole bands. The upstream sends a frame's bands, then one band of
+zero coverage. The next band, the first of the next frame or another zero
+band, pushes out the last ``F`` beats. A new frame starts:
+
+- with the first band after core reset, or
+- with the first band whose column 0 is transferred after the core has taken
+  a ``CONTROL`` write with ``FRAME`` set.
+
+To start a frame other than after reset, write ``CONTROL.FRAME`` while the
+stream is inside the band before, and read ``STATUS.FRAME_PENDING`` as 1
+before column 0 of the new band is sent. If the write meets the transfer of
+column 0 of a band, either that band or the next one starts the frame. The
+order is free, and ``FRAME_PENDING`` falls at the transfer that took it.
+
+Register port
+-------------
+
+Handshake
+~~~~~~~~~
+
+The register port runs on ``rclk``. You start an access by raising
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and you hold
+all four until the ``rclk`` edge at which you see ``reg_ack`` high.
+``reg_ack`` is high for exactly one ``rclk`` cycle for each access, and for a
+read ``reg_rdata`` is valid in that cycle. You may start the next access in
+the cycle right after ``reg_ack``. ``reg_addr`` is a word address.
+
+With both clocks running and neither domain in reset, ``reg_ack`` follows the
+request within 8 ``rclk`` cycles. Inside, the access crosses with a four-phase
+level handshake, so the front end starts the next access on the core side only
+after the core's acknowledge of the last one has fallen.
+
+Register map
+~~~~~~~~~~~~
+
+================= ========== ======== ========================================
+Address           Name       Access   Content
+================= ========== ======== ========================================
+``0x000``         CONTROL    W        bit 0 ``SWAP``: 1 requests a swap of the
+                                      active and shadow calibration macros.
+                                      bit 1 ``FRAME``: 1 makes the next band a
+                                      frame start. Reads 0.
+``0x001``         STATUS     R, W1C   bit 0 ``SWAP_PENDING``, bit 1
+                                      ``FRAME_PENDING``, bit 2 ``ACTIVE`` (0:
+                                      ``u_cal0`` is active), bit 3
+                                      ``CAL_ERROR`` (sticky; writing 1 clears
+                                      it)
+``0x002``         INFO       R        bits 7:0 ``LANES``, bits 15:8 ``F``
+``0x400 + 2b``    CAL_LO     R/W      low half of shadow word ``b`` (0 to 255)
+``0x401 + 2b``    CAL_HI     R/W      high half of shadow word ``b``
+other                        R/W      reads 0, writes are ignored
+================= ========== ======== ========================================
+
+Every access is acknowledged. Bits not listed read 0.
+
+Calibration word
+~~~~~~~~~~~~~~~~
+
+A calibration word is 64 bits, ``{CAL_HI, CAL_LO}``, and the macro stores all
+64 bits as written.
+
+========== ======= ===========================================================
+Half       Bits    Field
+========== ======= ===========================================================
+CAL_LO     6:0     ``ox``, x offset, signed, 1/16 pixel, saturated to +-32
+CAL_LO     14:8    ``oy``, y offset, signed, 1/16 pixel, saturated to +-32
+CAL_HI     7:0     ``C``, center coefficient, signed, 1/64
+CAL_HI     15:8    ``E``, edge coefficient, signed, 1/64
+CAL_HI     23:16   ``K``, corner coefficient, signed, 1/64
+========== ======= ===========================================================
+
+Other bits are stored and read back but not used. Every macro word is written
+whole. A ``CAL_LO`` write goes into a staging register only. A ``CAL_HI``
+write writes ``{wdata, staging register}`` into shadow word ``b`` in one macro
+write. So you write ``CAL_LO`` and then ``CAL_HI`` of the same word. A
+``CAL_HI`` write with no ``CAL_LO`` write since core reset stores an unknown
+low half. A read of either half returns that half of the stored word, not the
+staging register.
+
+Swap
+~~~~
+
+Writing ``CONTROL.SWAP`` sets ``SWAP_PENDING``. The swap is taken at the next
+band-boundary read of the calibration store, the read of column 0 of a band,
+which is made at the advance of that band's column 1 transfer (stream column
+``1024k + 1``). Every column of a band is therefore processed with one
+macro. ``SWAP_PENDING`` falls, and ``ACTIVE`` toggles, at the first advance
+after that read. A ``SWAP`` write while a swap is pending has no further
+effect.
+
+With the stream idle, a swap stays pending until the stream runs. After core
+reset, a swap requested before the first transfers applies from band 0. To
+make a swap apply from band ``k+1``, write ``CONTROL.SWAP`` while the stream is
+inside band ``k`` and at least 16 columns before its end.
+
+Calibration access during a pending swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``CAL_LO`` or ``CAL_HI`` access made while ``SWAP_PENDING`` is 1 is
+acknowledged at once and has no effect: a write changes neither the macro nor
+the staging register, and a read returns 0. It sets ``CAL_ERROR``. Read
+``STATUS`` until ``SWAP_PENDING`` is 0 before loading the new shadow macro.
+
+Resets
+------
+
+``rst_n`` resets the core and ``rrst_n`` the register front end. Each is
+asserted asynchronously and released through a two-flop synchronizer in its
+own domain, so the first cycle after reset is the second rising edge of the
+domain's clock after the reset pin rises.
+
+Core reset
+~~~~~~~~~~
+
+A core reset alone empties the pipeline, holds ``cov_ready`` and
+``dose_valid`` low, clears ``SWAP_PENDING``, ``FRAME_PENDING`` and
+``CAL_ERROR``, selects ``u_cal0`` as active and sets the column count to 0.
+The band after a core reset starts a frame. The macros keep their contents.
+
+A register access made during a core reset gets no acknowledge until the core
+reset has ended, and is then performed. An access that a core reset cuts is
+performed after the core reset ends, even when it had already been performed
+before the reset, and is then acknowledged once. ``reg_ack`` never rises for
+an access that was not performed after the last core reset.
+
+Register reset
+~~~~~~~~~~~~~~
+
+A register reset alone holds ``reg_ack`` low, clears the front end and leaves
+the stream running. An access that a register reset cuts is never
+acknowledged. It was performed exactly once if the core had taken it, and not
+at all otherwise; which one depends on the timing, so read back to learn
+which. The first access after the register reset, even in the first ``rclk``
+cycle after it ends, is performed exactly as requested and acknowledged once.
+
+Test
+----
+
+``scan_en`` selects the scan path of every scan flop and enables every clock
+gate. ``test_mode`` bypasses both reset synchronizers, so ``rst_n`` and
+``rrst_n`` reach the registers directly. There are eight chains:
+``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``clk`` and chain 7 on
+``rclk``. ASAP7's scan flops have only an inverted output, so a chain may
+invert; the flow records each chain's length and inversion.
+
+In the functional mode hold ``scan_en`` and ``test_mode`` at 0. ``scan_out``
+is low in the RTL and is driven by the chains only in the netlist.

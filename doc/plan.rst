@@ -1,0 +1,389 @@
+BPC rasterizer channel specification
+====================================
+
+The BPC rasterizer channel (``bpc_channel``) turns exact-area coverage for one
+1,024-column stripe of the beam field into 4-bit dose levels for the
+blanking-array serializer. Each output pixel is resampled at its beamlet's
+placement offset, deblurred by its beamlet's 3x3 kernel and quantized with
+error diffusion. The block is one flat hard macro on ASAP7 at 1.0 GHz with
+seven ``fakeram_256x64`` macros. Sixteen channels sit side by side on the
+data-path ASIC.
+
+This document is the specification that the RTL, the reference model in
+``model/`` and the testbench follow. The ports and registers are given in the
+interface description (``doc/interface.rst``).
+
+Stream format
+-------------
+
+The block has one sizing parameter, ``LANES``, the band height in lines. It is
+8, which gives about 50,000 cells (see the run record of the first
+synthesis).
+
+A band is ``LANES`` lines of 1,024 columns. The coverage stream brings one
+column of a band per transfer, in column order 0 to 1023, and bands follow each
+other with no marker. The block counts transfers from core reset, so transfer
+``n`` carries column ``n mod 1024`` of band ``n div 1024``. Lane ``i`` of band
+``k`` is line ``LANES*k + i`` of the stripe. ``cov_data`` carries lane ``i`` in
+bits ``8i+7:8i`` as unsigned coverage, 0 to 255.
+
+The dose stream carries one column per beat. Output lines trail input lines by
+four, so the beat for column ``c`` of band ``k`` holds lines ``LANES*k - 4``
+to ``LANES*k + LANES - 5``, lane ``i`` in bits ``4i+3:4i``.
+
+Frames
+------
+
+A frame is a run of whole bands. The first band after core reset starts a
+frame, and so does the first band whose column 0 is transferred after a frame
+command (``CONTROL.FRAME``). A frame-start band reads the previous band's stored
+coverage lines, stored resampled lines and stored error row as zero. The macros
+are not cleared. The zeroing follows the band that each column belongs to, so a
+frame-start flag travels with every column through the pipeline.
+
+Because output lines trail input by four and output columns trail input by
+``F`` columns (see `Column lag`_), the upstream ends every frame with one band
+of zero coverage, and the next band (the next frame's first, or another zero
+band) pushes out the last ``F`` columns. The output beats of a frame's last
+band therefore carry that frame's last four lines in lanes 0 to 3. The beats of
+the first band of a frame carry, in lanes 0 to 3, lines above the frame that
+are computed from zeros. Both are defined exactly by the function below and
+are compared bit for bit by the testbench.
+
+Function
+--------
+
+Every sample outside the stripe (column below 0 or above 1023) is zero. Let
+``cov(x, y)`` be coverage at column ``x`` and line ``y``, ``res(x, y)`` the
+resampled value, ``dec(x, y)`` the deconvolved value and ``err(x, y)`` the
+diffusion error. All shifts of signed values are arithmetic (toward minus
+infinity).
+
+Calibration
+~~~~~~~~~~~
+
+Beamlet ``b`` covers columns ``4b`` to ``4b+3``, so column ``x`` uses
+calibration word ``b = x >> 2``. The word holds the offsets ``ox`` and ``oy``
+(signed 7-bit, in 1/16 pixel) and the kernel coefficients ``C`` (center),
+``E`` (edge) and ``K`` (corner), signed 8-bit in 1/64 units. The layout of the
+word is in the interface description.
+
+Each offset is saturated to -32 to +32 before use. Its integer part is
+``i = o >> 4`` (-2 to +2) and its fraction ``f = o & 15``.
+
+Placement resampler
+~~~~~~~~~~~~~~~~~~~
+
+With ``ix, fx`` from ``ox`` and ``iy, fy`` from ``oy`` of column ``x``'s
+beamlet::
+
+    a = cov(x+ix,   y+iy)      b = cov(x+ix+1, y+iy)
+    c = cov(x+ix,   y+iy+1)    d = cov(x+ix+1, y+iy+1)
+    s = a*(16-fx)*(16-fy) + b*fx*(16-fy) + c*(16-fx)*fy + d*fx*fy
+    res(x, y) = (s + 32) >> 6
+
+``res`` is 0 to 1020, in quarter coverage units. The offsets reach two pixels,
+so ``res(x, y)`` reads columns ``x-2`` to ``x+3`` and lines ``y-2`` to ``y+3``.
+
+Blur deconvolution
+~~~~~~~~~~~~~~~~~~
+
+With ``C``, ``E`` and ``K`` of column ``x``'s own beamlet::
+
+    v = C*res(x, y)
+      + E*(res(x-1, y) + res(x+1, y) + res(x, y-1) + res(x, y+1))
+      + K*(res(x-1, y-1) + res(x+1, y-1) + res(x-1, y+1) + res(x+1, y+1))
+    dec(x, y) = min(max((v + 32) >> 6, 0), 1023)
+
+``res`` outside the stripe is zero. Note that the neighbours ``res(x-1, .)``
+and ``res(x+1, .)`` were resampled with their own beamlets' offsets, while the
+coefficients are always those of column ``x``.
+
+Error-diffusion quantizer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Half of a pixel's error goes to its right neighbour and a quarter to each of
+the pixels below and below-right. A pixel therefore takes::
+
+    q = dec(x, y) + (err(x-1, y) >> 1) + (err(x, y-1) >> 2) + (err(x-1, y-1) >> 2)
+    level(x, y) = min(max((q + 32) >> 6, 0), 15)
+    err(x, y)   = min(max(q - 64*level(x, y), -32), 31)
+
+The dose of the pixel is ``level``. ``err`` of a column outside the stripe is
+zero. The error limit is part of the function. Without it the error in a
+saturated area grows without bound (a run of 1023 adds 63 a pixel, and a run of
+zeros drifts downward by truncation).
+
+Band boundaries
+~~~~~~~~~~~~~~~
+
+The window sees only the current band and what the macros keep of the previous
+one. With ``B = LANES``, band ``k`` receives coverage lines ``Bk`` to
+``Bk+B-1``, computes resampled lines ``Bk-3`` to ``Bk+B-4`` and emits output
+lines ``Bk-4`` to ``Bk+B-5``. For this it uses, from the previous band:
+
+- coverage lines ``Bk-5`` to ``Bk-1``,
+- resampled lines ``Bk-5`` and ``Bk-4``,
+- ``err(x, Bk-5)``, the error row of the previous band's last output line.
+
+In a frame-start band all three read as zero. Otherwise they are exactly the
+values that the previous band received or computed. Lines below the band's
+last coverage line are never read.
+
+Pipeline
+--------
+
+Data flows west to east through these units, each one module:
+
+==================== ===================== ==============================================
+Unit                 Module                Work
+==================== ===================== ==============================================
+Flow control         ``bpc_flow_ctrl``     ready register, ``cov_ready``, advance register
+                                           and its copies
+Line buffer          ``bpc_line_buffer``   four column banks and the error row, their
+                                           schedules and read-hold registers
+Window               ``bpc_window``        coverage window of ``B+5`` lines by 6 columns,
+                                           resampled window of ``B+2`` lines by 3 columns
+Calibration store    ``bpc_cal_store``     active and shadow macros, swap, capture and
+                                           fan-out registers
+Resampler            ``bpc_resampler``     one a lane, bilinear interpolation
+Deconvolution        ``bpc_deconv``        one a lane, 3x3 kernel
+Quantizer            ``bpc_quantizer``     one a lane, lane skew and error diffusion
+Dose output          ``bpc_dose_out``      deskew and output register
+Register block       ``bpc_regs``          ``rclk`` front end, handshake crossing,
+                                           core-side registers
+==================== ===================== ==============================================
+
+The wrappers ``bpc_sram_256x64``, ``bpc_clock_gate``, ``bpc_sync`` and
+``bpc_reset_sync`` hold the macro, the ICG cell, the two-flop synchronizer and
+the reset synchronizer.
+
+Advance
+~~~~~~~
+
+The pipeline moves as a whole, one column per advance. A transfer on the
+coverage port in cycle ``t`` sets the advance register, and in cycle ``t+1``
+the advance enables every pipeline register, the diffusion carry and the macro
+enables. So each transfer gives exactly one advance, one cycle later, and
+pipeline state depends only on the sequence of transfers, never on their
+timing.
+
+Column lag
+~~~~~~~~~~
+
+The resampler runs three columns behind the input, since ``res(x, .)`` reads
+column ``x+3``. The deconvolution runs one column plus the resampler's stages
+behind the resampler, because it reads ``res(x+1, .)``. Lane ``i`` of the
+quantizer works on a column one advance after lane ``i-1``, which is when lane
+``i-1``'s error for that column exists, and the dose output removes that skew.
+
+The beat for stream column ``j`` (``j = 1024k + c``) is loaded into the output
+register at the advance of transfer ``j + F``, with ``F = 19``. After core
+reset the first ``F`` transfers give no beat, and every later transfer gives
+exactly one. A band's last ``F`` beats are pushed out by the first ``F``
+columns of the next band.
+
+The 19 advances are: the window, three resampler stages, the resampled window,
+three deconvolution stages, ``LANES`` quantizer stages for the lane skew and
+the diffusion loop, and the output register.
+
+Flow control
+~~~~~~~~~~~~
+
+``dose_ready`` is registered at the east edge (``ready_q``). ``cov_ready`` is
+``ready_q`` outside core reset, and a transfer takes place in a cycle in which
+``cov_valid`` and ``cov_ready`` are both high. ``dose_valid`` is a register
+loaded every cycle with the advance bit and the last stage's valid bit. A beat
+is transferred in every cycle in which ``dose_valid`` is high, whatever
+``dose_ready`` is.
+
+When ``dose_ready`` falls in cycle ``t``, ``ready_q`` is low from ``t+1``, so
+the last transfer is in ``t``, its advance in ``t+1`` and its beat in ``t+2``.
+Beats can therefore appear in cycles ``t``, ``t+1`` and ``t+2`` and never later,
+which is the serializer's limit of three. No register may be added on the path
+from ``dose_ready`` through ``cov_ready`` to the advance register, and the
+block keeps no elastic storage.
+
+The advance register is duplicated, one copy a region (window and line
+buffer, calibration store, resampler, deconvolution, quantizer, dose output),
+and each copy drives its region's clock-gate enables and macro enables. The
+enable of every clock gate is the region's advance copy ORed with the region's
+copy of the synchronized core reset, because registers reset synchronously and
+a gated register must see a clock edge during reset.
+
+Only pipeline register groups sit behind advance-enabled clock gates. The
+ready register, the advance copies, ``dose_valid``, the macro enable registers
+and the register block clock every cycle or on their own enables. The input
+register loads on a transfer. The port registers (ready, input and output) use
+load-enable multiplexers rather than clock gates and are placed at their pins,
+so that their clock arrives near the mean arrival that the port budgets count
+from.
+
+Memories
+--------
+
+=============================== =========================================== ====================================
+Instances                       Content                                     Access
+=============================== =========================================== ====================================
+``u_bank0`` to ``u_bank3``      previous band, column ``c`` in bank ``c mod  one read and one write every four
+                                4`` at word ``c >> 2``: five coverage lines columns
+                                (40 bits) and two resampled lines (20 bits)
+``u_error_row``                 previous band's last-line errors, eight     one read and one write every eight
+                                columns of 6 bits a word at word ``c >> 3`` columns
+``u_cal0``, ``u_cal1``          calibration, one active and one shadow      active read once a column, shadow
+                                                                            through the register port
+=============================== =========================================== ====================================
+
+A single-port macro cannot read and write in one cycle. Each advance reads the
+record of one column and writes the record of an earlier column, and the
+distance between the two is not a multiple of four, so the two accesses always
+fall in different banks. The coverage part of a record exists as the column
+enters and the resampled part only after the resampler, so the coverage part is
+delayed to meet it, and each record holds exactly one column. The error row
+reads and writes on different phases of the column count modulo eight.
+
+Every macro input is driven straight from a register and every read goes into
+a register next to the macro. The kit's simulation model of
+``fakeram_256x64`` ORs each write into the old word, so the project's own model
+(``rtl/fakeram_256x64_model.v``) replaces the word on a write, starts
+unknown, and drives unknown read data after an edge with ``ce_in`` low. It
+stands behind ``bpc_sram_256x64`` in every simulation. Because a real SRAM may
+also lose its output across an idle cycle, every pipeline read path has a hold
+register that captures the read data in the first stalled cycle after a read,
+and a registered select chooses the hold register until the next pipeline
+read. Writes take place only on an advance, so a stall never repeats a write.
+
+Calibration store
+-----------------
+
+The active macro is read once a column, two columns ahead of the resampler.
+The word is captured next to the macro and copied into a register in each
+lane's resampler before use, so no single register drives every lane's
+multipliers. The coefficients are used later, at the deconvolution, so they
+pass through a delay equal to the distance between the resampler and the
+deconvolution before each lane's deconvolution copies them. The macro select is registered
+with each pipeline read, and register-port reads of the shadow macro have
+their own capture register.
+
+The read of column 0 of band ``k`` is made at the advance of transfer
+``1024k + 1``. A swap request (``CONTROL.SWAP``) is taken at the next such
+band-boundary read: every column of a band reads the same macro. The swap
+counts as done for the register port (``STATUS.SWAP_PENDING`` falls) at the
+first advance after that read. A calibration access made while a swap is
+pending is acknowledged at once, has no effect and sets the sticky
+``STATUS.CAL_ERROR`` bit, so an idle stream can never hold the register port.
+
+Clocks and resets
+-----------------
+
+========== ========= =========================================================
+Clock      Period    Clocks
+========== ========= =========================================================
+``clk``    1.0 ns    everything but the register block's front end
+``rclk``   10 ns     register block front end, asynchronous to ``clk``
+========== ========= =========================================================
+
+A register access crosses with a four-phase level handshake through two-flop
+synchronizers (``bpc_sync``). Address, data and direction are held stable
+across it. The front end raises its request only while its synchronized
+acknowledge is low, and the core copies address, data and direction when it
+takes a request and completes every access within a fixed number of cycles.
+
+Each reset is asserted asynchronously and released through ``bpc_reset_sync``
+in its own domain. All other registers reset synchronously, because ASAP7's
+scan flops have no reset pin. The outcomes of a reset of one domain alone are
+given in the interface description. In short, a core reset empties the
+pipeline and leaves the register front end waiting, and a register reset
+leaves the stream running.
+
+Test
+----
+
+Every register is a scan flop except the reset synchronizers, which
+``test_mode`` bypasses. There are eight chains, seven on ``clk`` and one on
+``rclk``, so no chain crosses a domain, and none ends on a synchronizer's first
+stage. The flow swaps flops for scan flops after the floorplan and stitches the
+chains by location after global placement. Every clock gate's test enable is
+``scan_en``. In the functional mode ``scan_en`` and ``test_mode`` are 0, and in
+the shift mode both are 1, with both clocks at 100 MHz.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long edges north and south, matching
+the channel's stripe. It is sized at 54% utilization from the cell area after
+the scan swap with the SRAM hold buffers counted, and frozen at RTL freeze.
+
+The first estimate, before synthesis, was 6,500 um2 of cells after the tree
+and repair, about 500 um2 more for scan flops and 1,000 hold buffers on the
+SRAM inputs, and 4,916 um2 of macros (seven of 16.72 by 42.0 um). At 54% this
+gives 22,000 um2 of core, about 210 by 105 um. The frozen outline is stated in
+the section `Frozen outline`_.
+
+===================================== ==========================================
+Object                                Place
+===================================== ==========================================
+``u_bank0`` to ``u_bank3``            a row along the north edge over the window
+                                      and resampler, flush with the core edge
+``u_error_row``                       north edge over the quantizer
+``u_cal0``, ``u_cal1``                south edge under the resampler and
+                                      deconvolution
+``cov_`` pins, input and advance      west edge
+registers
+``dose_`` pins, ready and output      east edge
+registers
+``reg_``, ``scan_``, ``test_mode``,   south edge
+``rclk``, ``rrst_n``, ``clk``,
+``rst_n``
+===================================== ==========================================
+
+Macros stay in R0 or MY, so their M4 pins stay on a vertical edge, and the pin
+edge faces open core with a wider halo than the other edges. Signals route on
+M1 to M7. The power grid has M1 and M2 rails, M5 straps that also reach the
+macros' M4 supply pins, and an M8 and M9 mesh with the block's supply pins on
+M9. RVT and LVT cells are free, and SLVT stays under 28% of cells.
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+Not frozen yet. It is stated here, with the area that sized it and its
+commit, at RTL freeze.
+
+Budgets
+-------
+
+Timing is closed at SS (0.63 V, 100 C) with 30 ps setup and 8 ps hold
+uncertainty, 5% OCV on cells and nets, and 10% on the SRAMs, whose view is
+typical only. Hold is also met at FF.
+
+Port budgets count from the mean clock arrival at the registers. With 1,000 ps
+of period:
+
+==================== ============= =============== ===========================
+Path                 Outside delay Left in block   Note
+==================== ============= =============== ===========================
+``cov_*`` in         450 ps        520 ps          input register at the pins
+``cov_ready`` out    450 ps        520 ps          ``ready_q`` is east, so this
+                                                   path crosses the die
+``dose_*`` out       650 ps        320 ps          output register at the pins
+``dose_ready`` in    650 ps        320 ps          ``ready_q`` at the pin
+``reg_*``            4 ns          6 ns of 10 ns   ``rclk`` registers
+==================== ============= =============== ===========================
+
+Each figure left in the block is the period less the outside delay and the
+30 ps setup uncertainty. The paths to watch are ``ready_q`` to ``cov_ready``
+across the die (about 200 ps of wire and buffers at 210 um), the advance
+copies to every clock gate and macro enable, the one-cycle diffusion carry,
+the kernel products, and hold into the 518 SRAM input pins.
+
+Power is estimated at about 45 mW, 21 mW of it in the seven SRAMs at 3 mW
+each. The static IR drop is held to 3% of the supply on each rail, with each
+SRAM taken at 3 mW. The grid is fed through its M9 pins.
+
+Verification
+------------
+
+The bit-exact Python model in ``model/`` implements this document. It writes
+the test cases into ``tests/cases/``, and the self-checking testbench in
+``tb/`` reads them. The testbench runs are listed in its own header table and
+in the README.
