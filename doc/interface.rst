@@ -124,7 +124,9 @@ Address           Name       Access   Content
 other                        R/W      reads 0, writes are ignored
 ================= ========== ======== ========================================
 
-Every access is acknowledged. Bits not listed read 0.
+Every access is acknowledged. Bits not listed read 0. A ``STATUS`` write
+clears ``CAL_ERROR`` where bit 3 is 1 and changes nothing else, and an
+``INFO`` write has no effect.
 
 Calibration word
 ~~~~~~~~~~~~~~~~
@@ -143,7 +145,9 @@ CAL_HI     23:16   ``K``, corner coefficient, signed, 1/64
 ========== ======= ===========================================================
 
 Other bits are stored and read back but not used. Every macro word is written
-whole. A ``CAL_LO`` write goes into a staging register only. A ``CAL_HI``
+whole. A ``CAL_LO`` write goes into the staging register only. There is one
+staging register for all words, and it keeps its value across ``CAL_HI``
+writes and swaps. A ``CAL_HI``
 write writes ``{wdata, staging register}`` into shadow word ``b`` in one macro
 write. So you write ``CAL_LO`` and then ``CAL_HI`` of the same word. A
 ``CAL_HI`` write with no ``CAL_LO`` write since core reset stores an unknown
@@ -161,10 +165,16 @@ macro. ``SWAP_PENDING`` falls, and ``ACTIVE`` toggles, at the first advance
 after that read. A ``SWAP`` write while a swap is pending has no further
 effect.
 
-With the stream idle, a swap stays pending until the stream runs. After core
-reset, a swap requested before the first transfers applies from band 0. To
-make a swap apply from band ``k+1``, write ``CONTROL.SWAP`` while the stream is
-inside band ``k`` and at least 16 columns before its end.
+The band is decided by the number of transfers made when the core takes the
+write (transfers count from 0, so transfer ``1024k + 1`` is band ``k``'s
+column 1). If ``1024k + 2`` to ``1024k + 1025`` transfers have been made, band
+``k+1`` is the first to use the new macro. A write taken in the cycle of the
+boundary read itself may apply to either band, so the order there is free.
+With the stream idle, a swap stays pending until the stream runs, and after
+core reset a swap requested before the first transfers applies from band 0.
+With the stream running at full rate, the core takes a write up to about 80
+``clk`` cycles after you raise ``reg_req``, so write ``CONTROL.SWAP`` at least
+100 columns before the end of band ``k`` to make it apply from band ``k+1``.
 
 Calibration access during a pending swap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -46,8 +46,10 @@ Because output lines trail input by four and output columns trail input by
 of zero coverage, and the next band (the next frame's first, or another zero
 band) pushes out the last ``F`` columns. The output beats of a frame's last
 band therefore carry that frame's last four lines in lanes 0 to 3. The beats of
-the first band of a frame carry, in lanes 0 to 3, lines above the frame that
-are computed from zeros. Both are defined exactly by the function below and
+the first band of a frame carry, in lanes 0 to 3, lines above the frame. They
+are computed with the stored lines and errors taken as zero, but they are not
+zero in general, because positive offsets and the kernel reach into the
+frame's first lines. Both are defined exactly by the function below and
 are compared bit for bit by the testbench.
 
 Function
@@ -110,9 +112,10 @@ the pixels below and below-right. A pixel therefore takes::
     err(x, y)   = min(max(q - 64*level(x, y), -32), 31)
 
 The dose of the pixel is ``level``. ``err`` of a column outside the stripe is
-zero. The error limit is part of the function. Without it the error in a
-saturated area grows without bound (a run of 1023 adds 63 a pixel, and a run of
-zeros drifts downward by truncation).
+zero. The upper error limit is part of the function. Without it the error in a
+saturated area grows without bound, since a run of 1023 adds 63 a pixel. With
+every stored error in range, ``q`` is never below -32, so the lower limits of
+``level`` and ``err`` never act, and an implementation may leave them out.
 
 Band boundaries
 ~~~~~~~~~~~~~~~
@@ -183,9 +186,10 @@ reset the first ``F`` transfers give no beat, and every later transfer gives
 exactly one. A band's last ``F`` beats are pushed out by the first ``F``
 columns of the next band.
 
-The 19 advances are: the window, three resampler stages, the resampled window,
-three deconvolution stages, ``LANES`` quantizer stages for the lane skew and
-the diffusion loop, and the output register.
+The 19 advances are three columns of look-ahead for the resampler, three
+resampler stages, one column of look-ahead for the deconvolution, three
+deconvolution stages, ``LANES`` quantizer stages for the lane skew and the
+diffusion loop, and the output register, so ``F = 11 + LANES``.
 
 Flow control
 ~~~~~~~~~~~~

@@ -1,0 +1,486 @@
+#!/usr/bin/env python3
+# BPC channel reference model
+
+import sys
+from collections import Counter
+from typing import NamedTuple
+
+LANES = 8
+F = 19
+COLUMNS = 1024
+BEAMLETS = COLUMNS // 4
+STORED_COVERAGE = 5
+STORED_RESAMPLED = 2
+
+# register map
+CONTROL = 0x000
+STATUS = 0x001
+INFO = 0x002
+CAL_FIRST = 0x400
+CAL_LAST = CAL_FIRST + 2 * BEAMLETS - 1
+
+# register bits
+SWAP = 1 << 0
+FRAME = 1 << 1
+SWAP_PENDING = 1 << 0
+FRAME_PENDING = 1 << 1
+ACTIVE = 1 << 2
+CAL_ERROR = 1 << 3
+
+
+class ModelError(Exception):
+    pass
+
+
+# arithmetic helpers
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        return value - (1 << bits)
+    return value
+
+
+def clamp(value, low, high):
+    return min(max(value, low), high)
+
+
+def unknown(*values):
+    return any(value is None for value in values)
+
+
+# calibration decode and saturation
+
+class Calibration(NamedTuple):
+    offset_x: object
+    offset_y: object
+    center: object
+    edge: object
+    corner: object
+
+
+def saturate_offset(offset):
+    return clamp(offset, -32, 32)
+
+
+def split_offset(offset):
+    return offset >> 4, offset & 15
+
+
+def decode_calibration(word):
+    low, high = word
+    offset_x = offset_y = None
+    center = edge = corner = None
+    if low is not None:
+        offset_x = saturate_offset(signed(low, 7))
+        offset_y = saturate_offset(signed(low >> 8, 7))
+    if high is not None:
+        center = signed(high, 8)
+        edge = signed(high >> 8, 8)
+        corner = signed(high >> 16, 8)
+    return Calibration(offset_x, offset_y, center, edge, corner)
+
+
+UNKNOWN_CALIBRATION = [decode_calibration((None, None))] * BEAMLETS
+
+
+# sample access outside the stripe
+
+def sample(lines, row, x):
+    if not 0 <= row < len(lines):
+        raise ModelError(f"line {row} is outside the window of {len(lines)} lines")
+    if x < 0 or x >= COLUMNS:
+        return 0
+    return lines[row][x]
+
+
+# placement resampler
+
+def resample(coverage, row, x, offset_x, offset_y):
+    if unknown(offset_x, offset_y):
+        return None
+    ix, fx = split_offset(offset_x)
+    iy, fy = split_offset(offset_y)
+    a = sample(coverage, row + iy, x + ix)
+    b = sample(coverage, row + iy, x + ix + 1)
+    c = sample(coverage, row + iy + 1, x + ix)
+    d = sample(coverage, row + iy + 1, x + ix + 1)
+    if unknown(a, b, c, d):
+        return None
+    s = (a * (16 - fx) * (16 - fy) + b * fx * (16 - fy)
+         + c * (16 - fx) * fy + d * fx * fy)
+    return (s + 32) >> 6
+
+
+# blur deconvolution
+
+def deconvolve(resampled, row, x, center, edge, corner):
+    if unknown(center, edge, corner):
+        return None
+    middle = sample(resampled, row, x)
+    edges = [sample(resampled, row, x - 1), sample(resampled, row, x + 1),
+             sample(resampled, row - 1, x), sample(resampled, row + 1, x)]
+    corners = [sample(resampled, row - 1, x - 1), sample(resampled, row - 1, x + 1),
+               sample(resampled, row + 1, x - 1), sample(resampled, row + 1, x + 1)]
+    if unknown(middle, *edges, *corners):
+        return None
+    v = center * middle + edge * sum(edges) + corner * sum(corners)
+    return clamp((v + 32) >> 6, 0, 1023)
+
+
+# error-diffusion quantizer
+
+def quantize(value, left, above, above_left):
+    if unknown(value, left, above, above_left):
+        return None, None
+    q = value + (left >> 1) + (above >> 2) + (above_left >> 2)
+    level = clamp((q + 32) >> 6, 0, 15)
+    error = clamp(q - 64 * level, -32, 31)
+    return level, error
+
+
+# band assembly
+
+class BandState(NamedTuple):
+    coverage: list
+    resampled: list
+    errors: list
+
+
+def zero_state():
+    return BandState([[0] * COLUMNS for _ in range(STORED_COVERAGE)],
+                     [[0] * COLUMNS for _ in range(STORED_RESAMPLED)],
+                     [0] * COLUMNS)
+
+
+def run_band(coverage, previous, calibration, stats=None):
+    # Window rows count from line LANES*k - 5, for coverage and resampled alike.
+    window = previous.coverage + coverage
+
+    # resample the band's own lines
+    resampled = list(previous.resampled)
+    for row in range(STORED_RESAMPLED, LANES + STORED_RESAMPLED):
+        line = []
+        for x in range(COLUMNS):
+            word = calibration[x >> 2]
+            line.append(resample(window, row, x, word.offset_x, word.offset_y))
+        resampled.append(line)
+
+    # deconvolve and quantize lane by lane
+    levels = []
+    above = previous.errors
+    for lane in range(LANES):
+        row = lane + 1
+        line_levels = []
+        line_errors = []
+        for x in range(COLUMNS):
+            word = calibration[x >> 2]
+            value = deconvolve(resampled, row, x, word.center, word.edge, word.corner)
+            left = line_errors[x - 1] if x > 0 else 0
+            above_left = above[x - 1] if x > 0 else 0
+            level, error = quantize(value, left, above[x], above_left)
+            line_levels.append(level)
+            line_errors.append(error)
+            if stats is not None and value is not None:
+                if value in (0, 1023):
+                    stats[f"dec {value}"] += 1
+                if error in (-32, 31):
+                    stats[f"error {error}"] += 1
+        levels.append(line_levels)
+        above = line_errors
+
+    state = BandState(window[-STORED_COVERAGE:], resampled[-STORED_RESAMPLED:], above)
+    return levels, state
+
+
+# stream and register port
+
+class Band:
+    def __init__(self, frame_start):
+        self.frame_start = frame_start
+        self.coverage = [[None] * COLUMNS for _ in range(LANES)]
+        self.calibration = UNKNOWN_CALIBRATION
+
+
+class Channel:
+    def __init__(self):
+        self.macros = [[(None, None)] * BEAMLETS for _ in range(2)]
+        self.beats = []
+        self.stats = Counter()
+        self.reset_state()
+
+    def reset_state(self):
+        self.staging = None
+        self.active = 0
+        self.swap_pending = False
+        self.swap_taken = False
+        self.frame_pending = False
+        self.cal_error = False
+        self.count = 0
+        self.bands = []
+
+    # count beats out so far
+    def beats_out(self):
+        return len(self.beats) + max(self.count - F, 0)
+
+    def transfer(self, data):
+        band_index, column = divmod(self.count, COLUMNS)
+
+        # open a band at column 0
+        if column == 0:
+            self.bands.append(Band(band_index == 0 or self.frame_pending))
+            self.frame_pending = False
+        band = self.bands[-1]
+        for lane in range(LANES):
+            band.coverage[lane][column] = (data >> (8 * lane)) & 0xFF
+
+        # The advance of column 1 reads column 0's word, which fixes the band's macro.
+        if column == 1:
+            self.swap_taken = self.swap_pending
+            select = self.active ^ self.swap_taken
+            band.calibration = [decode_calibration(word) for word in self.macros[select]]
+
+        # finish the swap one advance later
+        if column == 2 and self.swap_taken:
+            self.active ^= 1
+            self.swap_pending = False
+            self.swap_taken = False
+
+        self.count += 1
+
+    def core_reset(self):
+        self.close_segment()
+        self.reset_state()
+
+    def finish(self):
+        self.close_segment()
+        self.count = 0
+        return self.beats
+
+    def close_segment(self):
+        columns = []
+        state = None
+        for band in self.bands:
+            if band.frame_start:
+                state = zero_state()
+            levels, state = run_band(band.coverage, state, band.calibration, self.stats)
+            columns.extend(zip(*levels))
+        for column, lanes in enumerate(columns[:max(self.count - F, 0)]):
+            self.beats.append(pack_beat(lanes, len(self.beats), column))
+        self.bands = []
+
+    # register port
+    def calibration_address(self, address):
+        return CAL_FIRST <= address <= CAL_LAST
+
+    def write(self, address, data):
+        address &= 0xFFF
+        data &= 0xFFFFFFFF
+        if address == CONTROL:
+            if data & SWAP:
+                self.swap_pending = True
+            if data & FRAME:
+                self.frame_pending = True
+        elif address == STATUS:
+            if data & CAL_ERROR:
+                self.cal_error = False
+        elif self.calibration_address(address):
+            if self.swap_pending:
+                self.cal_error = True
+                return
+            beamlet = (address - CAL_FIRST) >> 1
+            if address & 1:
+                self.macros[self.active ^ 1][beamlet] = (self.staging, data)
+            else:
+                self.staging = data
+
+    def read(self, address):
+        address &= 0xFFF
+        if address == STATUS:
+            return (SWAP_PENDING * self.swap_pending | FRAME_PENDING * self.frame_pending
+                    | ACTIVE * self.active | CAL_ERROR * self.cal_error)
+        if address == INFO:
+            return LANES | F << 8
+        if self.calibration_address(address):
+            if self.swap_pending:
+                self.cal_error = True
+                return 0
+            beamlet = (address - CAL_FIRST) >> 1
+            value = self.macros[self.active ^ 1][beamlet][address & 1]
+            if value is None:
+                raise ModelError(f"read of 0x{address:03x} returns an unknown value")
+            return value
+        return 0
+
+
+def pack_beat(lanes, index, column):
+    beat = 0
+    for lane, level in enumerate(lanes):
+        if level is None:
+            raise ModelError(f"beat {index} (segment column {column}) lane {lane} "
+                             "depends on an unknown value")
+        beat |= level << (4 * lane)
+    return beat
+
+
+def pack_coverage(lanes):
+    word = 0
+    for lane, value in enumerate(lanes):
+        word |= (value & 0xFF) << (8 * lane)
+    return word
+
+
+# self-test
+
+def identity_word(offset_x=0, offset_y=0, center=64, edge=0, corner=0):
+    low = (offset_x & 0x7F) | (offset_y & 0x7F) << 8
+    high = (center & 0xFF) | (edge & 0xFF) << 8 | (corner & 0xFF) << 16
+    return low, high
+
+
+def load(channel, words):
+    for beamlet, (low, high) in enumerate(words):
+        channel.write(CAL_FIRST + 2 * beamlet, low)
+        channel.write(CAL_FIRST + 2 * beamlet + 1, high)
+
+
+def self_test():
+    results = []
+
+    def check(name, got, expected):
+        results.append(got == expected)
+        verdict = "ok" if got == expected else "FAIL"
+        print(f"  {verdict:4} {name}: got {got!r}, expected {expected!r}")
+
+    print("self-test: arithmetic")
+    check("-1 >> 1", -1 >> 1, -1)
+    check("-1 >> 2", -1 >> 2, -1)
+    check("-33 >> 6", -33 >> 6, -1)
+    check("signed 7-bit 0x40", signed(0x40, 7), -64)
+    check("signed 8-bit 0x80", signed(0x80, 8), -128)
+
+    print("self-test: calibration decode and saturation")
+    word = decode_calibration((0x7F3F | 0xFFFF0080, 0x7F80FF))
+    check("raw ox 63 saturates to 32", word.offset_x, 32)
+    check("raw oy -1 stays -1", word.offset_y, -1)
+    check("C = -1, E = -128, K = 127", (word.center, word.edge, word.corner), (-1, -128, 127))
+    check("raw ox -64 saturates to -32", decode_calibration((0x40, 0)).offset_x, -32)
+    check("offset -1 splits into -1 and 15", split_offset(-1), (-1, 15))
+    check("offset -32 splits into -2 and 0", split_offset(-32), (-2, 0))
+    check("offset 32 splits into 2 and 0", split_offset(32), (2, 0))
+    check("offset 17 splits into 1 and 1", split_offset(17), (1, 1))
+
+    print("self-test: resampler")
+    lines = [[0] * COLUMNS for _ in range(6)]
+    lines[2][100] = 200
+    lines[2][101] = 100
+    lines[2][102] = 50
+    lines[4][100] = 77
+    check("offset 0 gives 4*cov", resample(lines, 2, 100, 0, 0), 800)
+    check("ox +32 picks column x+2", resample(lines, 2, 100, 32, 0), 200)
+    check("ox -32 picks column x-2", resample(lines, 2, 102, -32, 0), 800)
+    check("oy +32 picks line y+2", resample(lines, 2, 100, 0, 32), 308)
+    check("half pixel in x averages", resample(lines, 2, 100, 8, 0), 600)
+    check("ox -1 weighs x-1 by 1/16", resample(lines, 2, 101, -1, 0), 425)
+    corner = [[0] * COLUMNS for _ in range(6)]
+    corner[2][10] = 32
+    check("s = 32 rounds up to 1", resample(corner, 2, 10, 15, 15), 1)
+    corner[2][10] = 31
+    check("s = 31 rounds down to 0", resample(corner, 2, 10, 15, 15), 0)
+    edge = [[255] * COLUMNS for _ in range(6)]
+    check("column 1025 reads zero", resample(edge, 2, 1023, 32, 0), 0)
+    check("column 1024 weighs 1/16 at ox 1", resample(edge, 2, 1023, 1, 0), (255 * 15 * 16 + 32) >> 6)
+
+    print("self-test: deconvolution")
+    flat = [[500] * COLUMNS for _ in range(3)]
+    check("C 64, E = K = 0 is identity", deconvolve(flat, 1, 300, 64, 0, 0), 500)
+    check("saturates at 1023", deconvolve(flat, 1, 300, 127, 16, 0), 1023)
+    check("saturates at 0", deconvolve(flat, 1, 300, -128, 0, 0), 0)
+    check("sharpen on a flat area", deconvolve(flat, 1, 300, 112, -8, -4), 500)
+    check("corner neighbours outside the stripe are zero",
+          deconvolve(flat, 1, 0, 0, 0, 16), (16 * 1000 + 32) >> 6)
+    dot = [[0] * COLUMNS for _ in range(3)]
+    dot[1][40] = 1
+    check("v = 32 rounds up to 1", deconvolve(dot, 1, 40, 32, 0, 0), 1)
+    check("v = 31 rounds down to 0", deconvolve(dot, 1, 40, 31, 0, 0), 0)
+    check("edge weight on the right neighbour", deconvolve(dot, 1, 41, 0, 64, 0), 1)
+    dot.append([0] * COLUMNS)
+    check("edge weight on the line above", deconvolve(dot, 2, 40, 0, 64, 0), 1)
+    check("corner weight on the diagonal", deconvolve(dot, 2, 39, 0, 0, 64), 1)
+    check("no corner weight on an edge", deconvolve(dot, 2, 40, 0, 0, 64), 0)
+
+    print("self-test: quantizer")
+    check("q = 32 rounds up", quantize(32, 0, 0, 0), (1, -32))
+    check("q = 31 rounds down", quantize(31, 0, 0, 0), (0, 31))
+    check("-1 carries as -1", quantize(0, -1, 0, 0), (0, -1))
+    check("quarter errors truncate down", quantize(100, -1, -1, -1), (2, -31))
+    check("1023 saturates level and error", quantize(1023, 0, 0, 0), (15, 31))
+    check("1023 with full errors", quantize(1023, 31, 31, 31), (15, 31))
+    check("0 with low errors holds -32", quantize(0, -32, -32, -32), (0, -32))
+    check("error limit below", quantize(0, -64, -64, -64), (0, -32))
+    run = [0] * 16
+    above = [31] * 16
+    for x in range(16):
+        run[x] = quantize(1023, run[x - 1][1] if x else 0, above[x], above[x - 1] if x else 0)
+    check("saturated run stays at +31", {level_error for level_error in run}, {(15, 31)})
+    run = [0] * 16
+    above = [-32] * 16
+    for x in range(16):
+        run[x] = quantize(0, run[x - 1][1] if x else -32, above[x], above[x - 1] if x else -32)
+    check("zero run holds at -32", {level_error for level_error in run}, {(0, -32)})
+
+    print("self-test: stream")
+    channel = Channel()
+    load(channel, [identity_word()] * BEAMLETS)
+    channel.write(CONTROL, SWAP)
+    check("STATUS with swap pending", channel.read(STATUS), SWAP_PENDING)
+    check("CAL_LO refused while pending", channel.read(CAL_FIRST), 0)
+    check("CAL_ERROR set", channel.read(STATUS), SWAP_PENDING | CAL_ERROR)
+    channel.write(STATUS, CAL_ERROR)
+    full = pack_coverage([255] * LANES)
+    statuses = []
+    for _ in range(3):
+        channel.transfer(full)
+        statuses.append(channel.read(STATUS))
+    check("swap done at the third transfer", statuses, [SWAP_PENDING, SWAP_PENDING, ACTIVE])
+    for _ in range(2 * COLUMNS + F - 3):
+        channel.transfer(full)
+    check("beats out after 2 bands and F", channel.beats_out(), 2 * COLUMNS)
+    beats = channel.finish()
+    check("band 0 of all 255 has dark lines above the frame", set(beats[:COLUMNS]), {0xFFFF0000})
+    check("band 1 of all 255 is all 15", set(beats[COLUMNS:]), {0xFFFFFFFF})
+
+    channel = Channel()
+    load(channel, [identity_word()] * BEAMLETS)
+    channel.core_reset()
+    channel.write(CAL_FIRST + 11, 0x40)
+    channel.write(CONTROL, SWAP)
+    for _ in range(COLUMNS + F):
+        channel.transfer(0)
+    check("CAL_HI after reset keeps its half", channel.macros[1][5][1], 0x40)
+    try:
+        channel.finish()
+        check("unknown staging reaches the output", "no error", "ModelError")
+    except ModelError:
+        check("unknown staging reaches the output", "ModelError", "ModelError")
+
+    channel = Channel()
+    load(channel, [identity_word()] * BEAMLETS)
+    channel.write(CONTROL, SWAP)
+    for _ in range(100):
+        channel.transfer(0)
+    channel.core_reset()
+    for _ in range(F - 1):
+        channel.transfer(0)
+    check("core reset keeps P - F beats", len(channel.finish()), 100 - F)
+
+    failed = results.count(False)
+    print(f"self-test: {len(results) - failed} of {len(results)} checks passed")
+    return failed == 0
+
+
+if __name__ == "__main__":
+    if sys.argv[1:] == ["--self-test"]:
+        sys.exit(0 if self_test() else 1)
+    print("usage: bpc_model.py --self-test", file=sys.stderr)
+    sys.exit(2)
