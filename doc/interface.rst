@@ -3,8 +3,8 @@ BPC channel interface
 
 This document gives what you see at the ports and registers of
 ``bpc_channel``, fully enough to verify the block from. The function itself is
-in the specification (``doc/plan.rst``). ``LANES`` is 8, so ``cov_data`` is
-64 bits and ``dose_data`` 32.
+in the specification (``doc/plan.rst``). ``LANES`` is 10, so ``cov_data`` is
+80 bits and ``dose_data`` 40.
 
 Ports
 -----
@@ -45,7 +45,7 @@ A transfer takes place at a rising ``clk`` edge at which ``cov_valid`` and
 after core reset carries column ``n mod 1024`` of band ``n div 1024``.
 
 ``cov_ready`` is ``dose_ready`` delayed by one cycle, and low during core
-reset. The upstream may hold ``cov_valid`` low in any cycle (an input gap), and
+reset. It falls as soon as ``rst_n`` falls, without waiting for a clock edge. The upstream may hold ``cov_valid`` low in any cycle (an input gap), and
 a gap changes no output value, only when beats appear.
 
 Dose output
@@ -58,7 +58,7 @@ stream column ``j = 1024k + c``.
 
 - The beat of stream column ``j`` appears two cycles after the transfer of
   stream column ``j + F`` (one cycle for the advance, one for the output
-  register), with ``F = 19``. The first ``F`` transfers after core reset give
+  register), with ``F = 21``. The first ``F`` transfers after core reset give
   no beat.
 - The beat sequence depends only on the sequence of transferred columns, never
   on input gaps or on ``dose_ready``.
@@ -196,15 +196,18 @@ Core reset
 ~~~~~~~~~~
 
 A core reset alone empties the pipeline, holds ``cov_ready`` and
-``dose_valid`` low, clears ``SWAP_PENDING``, ``FRAME_PENDING`` and
+``dose_valid`` low (``dose_valid`` from the first ``clk`` edge after ``rst_n``
+falls, so a beat may still appear in that cycle), clears ``SWAP_PENDING``, ``FRAME_PENDING`` and
 ``CAL_ERROR``, selects ``u_cal0`` as active and sets the column count to 0.
 The band after a core reset starts a frame. The macros keep their contents.
 
-A register access made during a core reset gets no acknowledge until the core
-reset has ended, and is then performed. An access that a core reset cuts is
-performed after the core reset ends, even when it had already been performed
-before the reset, and is then acknowledged once. ``reg_ack`` never rises for
-an access that was not performed after the last core reset.
+``reg_ack`` stays low during a core reset. A register access made during a
+core reset is performed after the core reset has ended and is then
+acknowledged. An access that a core reset cuts is performed after the core
+reset ends and acknowledged once. It may also have been performed before the
+reset, so a cut write can take effect twice: a cut ``CONTROL.SWAP`` write, for
+example, leaves a swap pending after the reset. Read ``STATUS`` after a core
+reset to learn the state.
 
 Register reset
 ~~~~~~~~~~~~~~

@@ -17,8 +17,11 @@ Stream format
 -------------
 
 The block has one sizing parameter, ``LANES``, the band height in lines. It is
-8, which gives about 50,000 cells (see the run record of the first
-synthesis).
+10. The requirements plan 8 and accept 6 to 10 after trial synthesis, and the
+lane count is chosen to come nearest the planned 50,000 cells. The first
+synthesis gave 16,000 cells at 6 lanes, 20,000 at 8 and 24,400 at 10, so even
+10 lanes stay below the plan (see the run record of the first synthesis). At
+10 lanes the channel writes 10 Gpixel/s.
 
 A band is ``LANES`` lines of 1,024 columns. The coverage stream brings one
 column of a band per transfer, in column order 0 to 1023, and bands follow each
@@ -181,12 +184,12 @@ quantizer works on a column one advance after lane ``i-1``, which is when lane
 ``i-1``'s error for that column exists, and the dose output removes that skew.
 
 The beat for stream column ``j`` (``j = 1024k + c``) is loaded into the output
-register at the advance of transfer ``j + F``, with ``F = 19``. After core
+register at the advance of transfer ``j + F``, with ``F = 21``. After core
 reset the first ``F`` transfers give no beat, and every later transfer gives
 exactly one. A band's last ``F`` beats are pushed out by the first ``F``
 columns of the next band.
 
-The 19 advances are three columns of look-ahead for the resampler, three
+The 21 advances are three columns of look-ahead for the resampler, three
 resampler stages, one column of look-ahead for the deconvolution, three
 deconvolution stages, ``LANES`` quantizer stages for the lane skew and the
 diffusion loop, and the output register, so ``F = 11 + LANES``.
@@ -195,9 +198,11 @@ Flow control
 ~~~~~~~~~~~~
 
 ``dose_ready`` is registered at the east edge (``ready_q``). ``cov_ready`` is
-``ready_q`` outside core reset, and a transfer takes place in a cycle in which
-``cov_valid`` and ``cov_ready`` are both high. ``dose_valid`` is a register
-loaded every cycle with the advance bit and the last stage's valid bit. A beat
+``ready_q`` ANDed with the synchronized core reset, so it falls as soon as
+``rst_n`` falls, and a transfer takes place in a cycle in which ``cov_valid``
+and ``cov_ready`` are both high. ``dose_valid`` is a register loaded every
+cycle with the advance bit and the last stage's valid bit, and cleared at the
+first ``clk`` edge after ``rst_n`` falls. A beat
 is transferred in every cycle in which ``dose_valid`` is high, whatever
 ``dose_ready`` is.
 
@@ -210,8 +215,10 @@ block keeps no elastic storage.
 
 The advance register is duplicated, one copy a region (window and line
 buffer, calibration store, resampler, deconvolution, quantizer, dose output),
-and each copy drives its region's clock-gate enables and macro enables. The
-enable of every clock gate is the region's advance copy ORed with the region's
+and each copy drives its region's clock-gate enables. A macro must see its
+enable in the cycle that ends with the advance, so the macro enable registers
+load the transfer bit, gated by the access schedule, at the same edge as the
+advance copies. The enable of every clock gate is the region's advance copy ORed with the region's
 copy of the synchronized core reset, because registers reset synchronously and
 a gated register must see a clock edge during reset.
 
@@ -243,11 +250,17 @@ record of one column and writes the record of an earlier column, and the
 distance between the two is not a multiple of four, so the two accesses always
 fall in different banks. The coverage part of a record exists as the column
 enters and the resampled part only after the resampler, so the coverage part is
-delayed to meet it, and each record holds exactly one column. The error row
-reads and writes on different phases of the column count modulo eight.
+delayed to meet it, and each record holds exactly one column. Each advance reads column ``n+2``'s record and writes column ``n-8``'s,
+a distance of ten. The extra column over the least distance gives the write
+data its own register beside the banks. The error row reads and writes on
+different phases of the column count modulo eight. It stores 6-bit errors,
+but lane 0 takes only a quarter of each, so only the upper four bits of a
+stored error are read.
 
 Every macro input is driven straight from a register and every read goes into
-a register next to the macro. The kit's simulation model of
+a capture register beside the macros. The four banks share one capture
+register and one hold register behind a multiplexer with a registered bank
+select. The kit's simulation model of
 ``fakeram_256x64`` ORs each write into the old word, so the project's own model
 (``rtl/fakeram_256x64_model.v``) replaces the word on a write, starts
 unknown, and drives unknown read data after an edge with ``ce_in`` low. It
@@ -294,7 +307,9 @@ acknowledge is low, and the core copies address, data and direction when it
 takes a request and completes every access within a fixed number of cycles.
 
 Each reset is asserted asynchronously and released through ``bpc_reset_sync``
-in its own domain. All other registers reset synchronously, because ASAP7's
+in its own domain. A third synchronizer carries the core reset into the
+``rclk`` domain, where it holds back an acknowledge that was still crossing
+when the core reset began. All other registers reset synchronously, because ASAP7's
 scan flops have no reset pin. The outcomes of a reset of one domain alone are
 given in the interface description. In short, a core reset empties the
 pipeline and leaves the register front end waiting, and a register reset

@@ -5,8 +5,8 @@ import sys
 from collections import Counter
 from typing import NamedTuple
 
-LANES = 8
-F = 19
+LANES = 10
+F = 11 + LANES
 COLUMNS = 1024
 BEAMLETS = COLUMNS // 4
 STORED_COVERAGE = 5
@@ -447,8 +447,9 @@ def self_test():
         channel.transfer(full)
     check("beats out after 2 bands and F", channel.beats_out(), 2 * COLUMNS)
     beats = channel.finish()
-    check("band 0 of all 255 has dark lines above the frame", set(beats[:COLUMNS]), {0xFFFF0000})
-    check("band 1 of all 255 is all 15", set(beats[COLUMNS:]), {0xFFFFFFFF})
+    all_fifteen = (1 << 4 * LANES) - 1
+    check("band 0 of all 255 has dark lines above the frame", set(beats[:COLUMNS]), {all_fifteen & ~0xFFFF})
+    check("band 1 of all 255 is all 15", set(beats[COLUMNS:]), {all_fifteen})
 
     channel = Channel()
     load(channel, [identity_word()] * BEAMLETS)

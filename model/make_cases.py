@@ -272,8 +272,8 @@ class Case:
         os.makedirs(path, exist_ok=True)
         write_hex(os.path.join(path, "counts.hex"),
                   [f"{len(self.inputs):08x}", f"{len(self.beats):08x}", f"{len(self.events):08x}"])
-        write_hex(os.path.join(path, "input.hex"), [f"{word:016x}" for word in self.inputs])
-        write_hex(os.path.join(path, "output.hex"), [f"{beat:08x}" for beat in self.beats])
+        write_hex(os.path.join(path, "input.hex"), [f"{word:0{2 * LANES}x}" for word in self.inputs])
+        write_hex(os.path.join(path, "output.hex"), [f"{beat:0{LANES}x}" for beat in self.beats])
         write_hex(os.path.join(path, "events.hex"),
                   [f"{position:08x}{op:02x}00{address:04x}{data:08x}{mask:08x}"
                    for position, op, address, data, mask in self.events])

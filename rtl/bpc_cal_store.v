@@ -1,0 +1,273 @@
+// Calibration store
+
+module bpc_cal_store (
+    input  wire        clk,
+    input  wire        scan_en,
+    input  wire        enable,
+    input  wire        advance,
+    input  wire        reset,
+    input  wire        transfer,
+    input  wire [9:0]  transfer_column,
+    input  wire        swap_request,
+    input  wire        cal_access,
+    input  wire        cal_write,
+    input  wire        cal_high,
+    input  wire [7:0]  cal_word,
+    input  wire [31:0] cal_wdata,
+    output wire [31:0] cal_rdata,
+    output wire        swap_pending,
+    output wire        active,
+    output wire [6:0]  offset_x,
+    output wire [6:0]  offset_y,
+    output wire [23:0] coefficients
+);
+
+    // The read select flips at the transfer of column 1, so the column-0 read at its advance
+    // already uses the new macro. SWAP_PENDING and ACTIVE follow one advance later.
+    reg  swap_pending_q;
+    reg  active_q;
+    reg  read_select_q;
+    reg  swap_read_q;
+    reg  swap_seen_q;
+    wire swap_take;
+    wire swap_finish;
+    wire read_select;
+
+    assign swap_take = transfer & swap_pending_q & (transfer_column == 10'd1);
+    assign swap_finish = advance & swap_seen_q;
+    assign read_select = read_select_q ^ swap_take;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            read_select_q <= 1'b0;
+            swap_read_q <= 1'b0;
+            swap_seen_q <= 1'b0;
+        end else begin
+            read_select_q <= read_select;
+            swap_read_q <= swap_take;
+            swap_seen_q <= swap_read_q | (swap_seen_q & ~advance);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset | swap_finish) begin
+            swap_pending_q <= 1'b0;
+        end else if (swap_request) begin
+            swap_pending_q <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            active_q <= 1'b0;
+        end else if (swap_finish) begin
+            active_q <= ~active_q;
+        end
+    end
+
+    // stage register-port writes
+    wire        port_clk;
+    reg  [31:0] staging_q;
+    reg  [63:0] write_data_q;
+
+    bpc_clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (cal_access & cal_write),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+    );
+
+    always @(posedge port_clk) begin
+        if (cal_high) begin
+            write_data_q <= {cal_wdata, staging_q};
+        end else begin
+            staging_q <= cal_wdata;
+        end
+    end
+
+    // plan the macro accesses
+    wire [7:0] read_word;
+    wire       port_macro;
+    wire       port_issue;
+
+    assign read_word = transfer_column[9:2] - {7'd0, (transfer_column[1:0] == 2'd0)};
+    assign port_macro = ~active_q;
+    assign port_issue = cal_access & (cal_high | ~cal_write);
+
+    reg [1:0] select_q;
+    reg [1:0] write_q;
+    reg [7:0] address_q [0:1];
+    reg       pipe_read_select_q;
+    reg       port_read_q;
+    reg       port_read_select_q;
+    reg       port_read_high_q;
+
+    genvar macro;
+
+    generate
+        for (macro = 0; macro < 2; macro = macro + 1) begin : g_macro_control
+            always @(posedge clk) begin
+                if (reset) begin
+                    select_q[macro] <= 1'b0;
+                    write_q[macro] <= 1'b0;
+                end else begin
+                    select_q[macro] <= (transfer & (read_select == macro)) | (port_issue & (port_macro == macro));
+                    write_q[macro] <= port_issue & cal_write & (port_macro == macro);
+                end
+            end
+
+            always @(posedge clk) begin
+                address_q[macro] <= (port_issue & (port_macro == macro)) ? cal_word : read_word;
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (reset) begin
+            port_read_q <= 1'b0;
+        end else begin
+            port_read_q <= port_issue & ~cal_write;
+        end
+    end
+
+    always @(posedge clk) begin
+        pipe_read_select_q <= read_select;
+        port_read_select_q <= port_macro;
+        port_read_high_q <= cal_high;
+    end
+
+    // place the two macros
+    wire [63:0] read_data [0:1];
+
+    bpc_sram_256x64 u_cal0 (
+        .clk          (clk),
+        .chip_enable  (select_q[0]),
+        .write_enable (write_q[0]),
+        .address      (address_q[0]),
+        .write_data   (write_data_q),
+        .read_data    (read_data[0])
+    );
+
+    bpc_sram_256x64 u_cal1 (
+        .clk          (clk),
+        .chip_enable  (select_q[1]),
+        .write_enable (write_q[1]),
+        .address      (address_q[1]),
+        .write_data   (write_data_q),
+        .read_data    (read_data[1])
+    );
+
+    // register the macro of each read, since every advance reads one
+    reg pipe_read_done_q;
+    reg pipe_data_select_q;
+    reg port_read_done_q;
+    reg port_data_select_q;
+    reg port_data_high_q;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            pipe_read_done_q <= 1'b0;
+            port_read_done_q <= 1'b0;
+        end else begin
+            pipe_read_done_q <= advance;
+            port_read_done_q <= port_read_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (advance) begin
+            pipe_data_select_q <= pipe_read_select_q;
+        end
+        if (port_read_q) begin
+            port_data_select_q <= port_read_select_q;
+            port_data_high_q <= port_read_high_q;
+        end
+    end
+
+    // select the used fields of the pipeline read
+    wire [63:0] pipe_word;
+    wire [37:0] pipe_data;
+    wire [25:0] pipe_word_unused;
+
+    assign pipe_word = read_data[pipe_data_select_q];
+    assign pipe_data = {pipe_word[55:32], pipe_word[14:8], pipe_word[6:0]};
+    assign pipe_word_unused = {pipe_word[63:56], pipe_word[31:15], pipe_word[7]};
+
+    // hold the pipeline read across a stall
+    wire        hold_clk;
+    reg  [37:0] hold_q;
+    reg         hold_select_q;
+
+    bpc_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (pipe_read_done_q & ~advance),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
+    always @(posedge hold_clk) begin
+        hold_q <= pipe_data;
+    end
+
+    always @(posedge clk) begin
+        if (reset | advance) begin
+            hold_select_q <= 1'b0;
+        end else if (pipe_read_done_q) begin
+            hold_select_q <= 1'b1;
+        end
+    end
+
+    // capture the word and delay the coefficients
+    wire        pipe_clk;
+    reg  [37:0] capture_q;
+    reg  [23:0] coefficient_delay_q [0:3];
+
+    bpc_clock_gate u_pipe_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clk   (pipe_clk)
+    );
+
+    always @(posedge pipe_clk) begin
+        capture_q <= hold_select_q ? hold_q : pipe_data;
+        coefficient_delay_q[0] <= capture_q[37:14];
+        coefficient_delay_q[1] <= coefficient_delay_q[0];
+        coefficient_delay_q[2] <= coefficient_delay_q[1];
+        coefficient_delay_q[3] <= coefficient_delay_q[2];
+    end
+
+    // saturate the offsets to plus or minus 32
+    wire [6:0] raw_x;
+    wire [6:0] raw_y;
+
+    assign raw_x = capture_q[6:0];
+    assign raw_y = capture_q[13:7];
+
+    assign offset_x = (~raw_x[6] & raw_x[5] & (|raw_x[4:0])) ? 7'b0100000 : (raw_x[6] & ~raw_x[5]) ? 7'b1100000 : raw_x;
+    assign offset_y = (~raw_y[6] & raw_y[5] & (|raw_y[4:0])) ? 7'b0100000 : (raw_y[6] & ~raw_y[5]) ? 7'b1100000 : raw_y;
+    assign coefficients = coefficient_delay_q[3];
+
+    // capture register-port reads
+    wire        port_capture_clk;
+    reg  [31:0] port_capture_q;
+    wire [63:0] port_word;
+
+    assign port_word = read_data[port_data_select_q];
+
+    bpc_clock_gate u_port_capture_gate (
+        .clk         (clk),
+        .enable      (port_read_done_q),
+        .test_enable (scan_en),
+        .gated_clk   (port_capture_clk)
+    );
+
+    always @(posedge port_capture_clk) begin
+        port_capture_q <= port_data_high_q ? port_word[63:32] : port_word[31:0];
+    end
+
+    assign cal_rdata = port_capture_q;
+    assign swap_pending = swap_pending_q;
+    assign active = active_q;
+
+endmodule

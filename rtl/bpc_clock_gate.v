@@ -1,0 +1,17 @@
+// Clock gate wrapper
+
+module bpc_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    ICGx1_ASAP7_75t_R u_cell (
+        .GCLK (gated_clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .CLK  (clk)
+    );
+
+endmodule
