@@ -1,0 +1,169 @@
+# Own checks, picture, GDS and hand-off views
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+DESIGN ?= bpc_channel
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL ?= $(filter-out rtl/fakeram_256x64_model.v,$(sort $(wildcard rtl/*.v)))
+export FLOW_HOME FLOW_BUILD
+
+CHECKS := build/checks
+SRAM_MODEL := rtl/fakeram_256x64_model.v
+SETTINGS := flow/settings.tcl
+
+# Stage outputs of the flow
+PLACED_DEF := $(FLOW_BUILD)/place/$(DESIGN).def
+CHAIN_FILE := $(FLOW_BUILD)/place/scan_chains.txt
+FINAL_DEF := $(FLOW_BUILD)/final/$(DESIGN).def
+FINAL_NETLIST := $(FLOW_BUILD)/final/$(DESIGN).v
+FINAL_SPEF := $(FLOW_BUILD)/final/$(DESIGN).slow.spef
+FINAL_SDC := constraints/func.sdc
+
+# Tools, each pinned to 4 threads
+SIMULATE := poppy sim --threads 4
+LAYOUT_TOOL := laypnr -threads 4 -no_splash -exit
+PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit
+STREAM_TOOL := klayout -zz
+
+# Views of the kit read by the checks
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,\
+	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))))) \
+	$(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+GDS_FILES_ALL := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Limits and layout rules from the specification
+SLVT_MAX_PCT := 28
+CHAIN_CLOCKS := clk clk clk clk clk clk clk rclk
+PIN_SIDES := cov_* west dose_* east * south
+SIGNAL_LAYERS := M1 M2 M3 M4 M5 M6 M7
+PORT_PATTERNS := cov_* dose_* reg_*
+
+# The placed design carries port and repair buffers that the floorplan did
+# not count, so its utilization may sit a few points off the target.
+UTIL_TOLERANCE_PCT := 3
+
+CHECK_ENV := LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)"
+
+.PHONY: checks checks-failing check-scan check-reset-x check-utilization check-clocks check-floorplan picture views
+
+checks: check-floorplan check-scan check-reset-x check-utilization check-clocks
+
+# cell models for gate-level simulation
+$(CHECKS)/cells/cells.v: scripts/cell_models.py
+	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+# scan shift through every chain of the final netlist
+$(CHECKS)/scan/chains.hex: $(CHAIN_FILE) scripts/scan_chains.py
+	python3 scripts/scan_chains.py $(CHAIN_FILE) $@
+
+SCAN_SIM = $(SIMULATE) $(CHECKS)/cells/cells.v $(1) $(SRAM_MODEL) scripts/scan_shift_tb.sv \
+	--top scan_shift_tb -nospecify +chains=$(CHECKS)/scan/chains.hex
+
+check-scan: $(CHECKS)/cells/cells.v $(CHECKS)/scan/chains.hex $(FINAL_NETLIST)
+	@echo "checks: scan shift on $(FINAL_NETLIST)"
+	@$(call SCAN_SIM,$(FINAL_NETLIST)) > $(CHECKS)/scan/shift.log 2>&1; \
+	status=$$?; grep "^scan shift" $(CHECKS)/scan/shift.log; \
+	test $$status -eq 0 && grep -q "^scan shift: all 8 chains passed" $(CHECKS)/scan/shift.log
+
+# four-state run from an unknown start, RTL and final netlist
+RESET_X_SIM = $(SIMULATE) $(CHECKS)/cells/cells.v $(1) $(SRAM_MODEL) scripts/reset_x_tb.sv \
+	--top reset_x_tb -nospecify
+
+check-reset-x: $(CHECKS)/cells/cells.v $(RTL) $(FINAL_NETLIST)
+	@mkdir -p $(CHECKS)/reset_x
+	@for kind in rtl netlist; do \
+	  if [ $$kind = rtl ]; then sources="$(RTL)"; else sources="$(FINAL_NETLIST)"; fi; \
+	  echo "checks: four-state reset run of the $$kind"; \
+	  $(call RESET_X_SIM,$$sources) > $(CHECKS)/reset_x/$$kind.log 2>&1; \
+	  status=$$?; grep "^reset x" $(CHECKS)/reset_x/$$kind.log; \
+	  test $$status -eq 0 && grep -q "^reset x: no unknown control output" $(CHECKS)/reset_x/$$kind.log || exit 1; \
+	done
+
+# utilization and SLVT share of the final layout
+UTILIZATION = $(CHECK_ENV) DEF_FILE=$(1) SLVT_MAX_PCT=$(SLVT_MAX_PCT) $(LAYOUT_TOOL) scripts/utilization.tcl
+
+check-utilization: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)/utilization
+	@$(call UTILIZATION,$(FINAL_DEF)) > $(CHECKS)/utilization/log.txt 2>&1; \
+	status=$$?; grep "^utilization" $(CHECKS)/utilization/log.txt; exit $$status
+
+# clock skew and insertion delay of the routed layout with parasitics
+CLOCKS = $(CHECK_ENV) DEF_FILE=$(FINAL_DEF) SDC_FILE=$(FINAL_SDC) SPEF_FILE=$(1) REPORT_DIR=$(2) \
+	PORT_PATTERNS="$(PORT_PATTERNS)" $(LAYOUT_TOOL) scripts/clock_report.tcl
+
+check-clocks: $(FINAL_DEF) $(FINAL_SPEF)
+	@mkdir -p $(CHECKS)/clocks
+	@$(call CLOCKS,$(FINAL_SPEF),$(CHECKS)/clocks) > $(CHECKS)/clocks/log.txt 2>&1; \
+	status=$$?; grep "^clock report" $(CHECKS)/clocks/log.txt; exit $$status
+
+# floorplan and scan targets of the placed layout
+FLOORPLAN = SETTINGS_FILE=$(SETTINGS) DEF_FILE=$(1) CHAIN_FILE=$(2) CHAIN_CLOCKS="$(CHAIN_CLOCKS)" \
+	UTIL_TOLERANCE_PCT=$(UTIL_TOLERANCE_PCT) PIN_SIDES="$(PIN_SIDES)" SIGNAL_LAYERS="$(SIGNAL_LAYERS)" \
+	$(LAYOUT_TOOL) scripts/floorplan_check.tcl
+
+check-floorplan: $(PLACED_DEF) $(CHAIN_FILE)
+	@mkdir -p $(CHECKS)/floorplan
+	@$(call FLOORPLAN,$(PLACED_DEF),$(CHAIN_FILE)) > $(CHECKS)/floorplan/log.txt 2>&1; \
+	status=$$?; grep "^floorplan check" $(CHECKS)/floorplan/log.txt; exit $$status
+
+# Run a check on a bad input and pass only if it fails with the expected message.
+define expect_failure
+	@echo "checks: $(1) on a bad input"
+	@if $(2) > $(3) 2>&1; then echo "checks: $(1) passed a bad input"; exit 1; fi
+	@grep -q -- "$(4)" $(3) || { echo "checks: $(1) failed without '$(4)'"; tail -n 5 $(3); exit 1; }
+	@grep -- "$(4)" $(3) | head -n 3
+	@echo "checks: $(1) failed as it should"
+endef
+
+BAD := $(CHECKS)/bad
+
+checks-failing: $(CHECKS)/cells/cells.v $(CHECKS)/scan/chains.hex
+	@mkdir -p $(BAD)
+	python3 scripts/netlist_patch.py $(FINAL_NETLIST) $(BAD)/scan_cut.v --tie-scan-input 3 --chains $(CHAIN_FILE)
+	$(call expect_failure,scan shift,$(call SCAN_SIM,$(BAD)/scan_cut.v),$(BAD)/scan.log,chains FAILED)
+	python3 scripts/netlist_patch.py $(FINAL_NETLIST) $(BAD)/unknown_valid.v --unknown-register dose_valid
+	$(call expect_failure,four-state reset run,$(call RESET_X_SIM,$(BAD)/unknown_valid.v),$(BAD)/reset_x.log,reset x: FAILED)
+	sed -e '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(FINAL_DEF) > $(BAD)/all_slvt.def
+	$(call expect_failure,utilization,$(call UTILIZATION,$(BAD)/all_slvt.def),$(BAD)/utilization.log,SLVT share)
+	awk '/^\*D_NET/ { count++; skip = count % 2 } !skip { print } /^\*END/ { skip = 0 }' $(FINAL_SPEF) > $(BAD)/half_nets.spef
+	$(call expect_failure,clock report,$(call CLOCKS,$(BAD)/half_nets.spef,$(BAD)/clocks),$(BAD)/clocks.log,have no parasitics)
+	sed -e '/fakeram_256x64 + /s/) N /) FS /; /fakeram_256x64 + /s/) FN /) S /' $(PLACED_DEF) > $(BAD)/flipped.def
+	awk '$$1 == 2 { $$2 = $$2 + 1 } { print }' $(CHAIN_FILE) > $(BAD)/scan_chains.txt
+	$(call expect_failure,floorplan check,$(call FLOORPLAN,$(BAD)/flipped.def,$(BAD)/scan_chains.txt),$(BAD)/floorplan.log,FAIL)
+	$(call expect_failure,GDS merge,$(call GDS_MERGE,$(filter-out %_L_220121a.gds,$(GDS_FILES_ALL)),$(BAD)/no_lvt.gds),$(BAD)/gds.log,has no layout)
+
+# layout picture for the README
+picture: $(CHECKS)/picture/$(DESIGN).png
+
+$(CHECKS)/picture/$(DESIGN).png: $(FINAL_DEF) scripts/picture.tcl
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FINAL_DEF) PICTURE_FILE=$@ $(PICTURE_TOOL) scripts/picture.tcl
+
+# GDS with the cells kept as instances and the SRAMs as black boxes
+GDS_MERGE = $(STREAM_TOOL) -r scripts/gds_merge.py -rd def_file=$(FINAL_DEF) -rd out_file=$(2) -rd top=$(DESIGN) \
+	-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(LEF_FILES)" -rd gds_files="$(1)" \
+	-rd black_boxes='fakeram_.*'
+
+VIEWS := $(CHECKS)/views
+$(VIEWS)/$(DESIGN).gds: $(FINAL_DEF) scripts/gds_merge.py
+	@mkdir -p $(VIEWS)
+	$(call GDS_MERGE,$(GDS_FILES_ALL),$@) > $(VIEWS)/gds.log 2>&1 || { tail -n 20 $(VIEWS)/gds.log; exit 1; }
+	@grep "^gds merge" $(VIEWS)/gds.log
+
+# abstract, netlist, constraints and parasitics, then one timing model a corner
+VIEW_SESSION = SETTINGS_FILE=$(SETTINGS) DEF_FILE=$(FINAL_DEF) SDC_FILE=$(FINAL_SDC) SPEF_FILE=$(FINAL_SPEF) \
+	VIEWS_DIR=$(VIEWS) VIEW=$(1) $(LAYOUT_TOOL) scripts/views.tcl > $(VIEWS)/$(1).log 2>&1 \
+	|| { tail -n 20 $(VIEWS)/$(1).log; exit 1; }; grep "^views" $(VIEWS)/$(1).log
+
+$(VIEWS)/$(DESIGN).lef: $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_SDC) scripts/views.tcl
+	@mkdir -p $(VIEWS)
+	@$(call VIEW_SESSION,common)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_SDC) scripts/views.tcl
+	@mkdir -p $(VIEWS)
+	@$(call VIEW_SESSION,$*)
+
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib)
