@@ -95,7 +95,9 @@ The register port runs on ``rclk``. You start an access by raising
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and you hold
 all four until the ``rclk`` edge at which you see ``reg_ack`` high.
 ``reg_ack`` is high for exactly one ``rclk`` cycle for each access, and for a
-read ``reg_rdata`` is valid in that cycle. You may start the next access in
+read ``reg_rdata`` is valid in that cycle. ``reg_rdata`` then holds that value
+until the next acknowledge. It is 0 after a write's acknowledge and after a
+register reset. You may start the next access in
 the cycle right after ``reg_ack``. ``reg_addr`` is a word address.
 
 With both clocks running and neither domain in reset, ``reg_ack`` follows the

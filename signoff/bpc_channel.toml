@@ -28,3 +28,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# register port handshake: request and acknowledge levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_q", "u_regs.ack_q"]
+reason = "four-phase handshake; each level crosses through a two-flop synchronizer"
+
+# register port address, data and direction
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.front_write_q", "u_regs.front_addr_q", "u_regs.front_wdata_q"]
+reason = "held stable from the request until the acknowledge; the core copies them when it takes the synchronized request"
+
+# register read data
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_q"]
+reason = "held stable while the acknowledge is high; the front end copies it when the synchronized acknowledge rises"
+
+# resets in shift mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rrst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift the raw resets reach the registers and are held inactive by the tester"
+
+# resets in function
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rrst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a reset synchronizer in each clock domain"
