@@ -21,7 +21,23 @@ module bpc_reset_sync (
         end
     end
 
-    // pass the raw reset in test mode
-    assign reset_n_out = test_mode ? reset_n_in : second_stage;
+    // Build the test-mode bypass from kit cells. Synthesis turns a written
+    // mux into a glitch-free form whose extra term keeps the raw reset in
+    // the structure of the logic even with test_mode at 0, and the crossing
+    // check then sees an unsynchronized reset.
+    wire test_mode_n;
+
+    INVx1_ASAP7_75t_R u_test_mode_inverter (
+        .A (test_mode),
+        .Y (test_mode_n)
+    );
+
+    AO22x1_ASAP7_75t_R u_bypass (
+        .A1 (test_mode),
+        .A2 (reset_n_in),
+        .B1 (test_mode_n),
+        .B2 (second_stage),
+        .Y  (reset_n_out)
+    );
 
 endmodule

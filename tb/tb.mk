@@ -3,7 +3,7 @@
 TB_TOP := bpc_channel_tb
 TB_BUILD := build/tb
 TB_RTL := $(filter-out rtl/fakeram_256x64_model.v,$(sort $(wildcard rtl/*.v)))
-TB_FILES := $(TB_RTL) rtl/fakeram_256x64_model.v tb/models/ICGx1_ASAP7_75t_R.v tb/bpc_channel_tb.sv
+TB_FILES := $(TB_RTL) rtl/fakeram_256x64_model.v $(sort $(wildcard tb/models/*.v)) tb/bpc_channel_tb.sv
 TB_RUNS := tb/runs.txt
 TB_PERIOD_NS := 1.0
 TB_VERILATOR := $(TB_BUILD)/verilator/bench
