@@ -1,0 +1,178 @@
+# Synthesis, layout and equivalence rules
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+DESIGN := bpc_channel
+comma := ,
+RTL := $(filter-out rtl/fakeram_256x64_model.v,$(sort $(wildcard rtl/*.v)))
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME FLOW_BUILD
+
+# Every tool run is pinned to 8 threads.
+GATESYN := gatesyn
+LAYPNR := laypnr -threads 8 -no_splash -exit
+EQCHECK := eqcheck
+
+SDC_FILES := constraints/func.sdc constraints/scan_ports.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES)
+
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stage depends on a file of input hashes that is rewritten only when a
+# hash differs. The first argument prints the tool's version into it.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ $(1); sha256sum $(2); } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "flow: inputs of $(@D) changed"; fi
+endef
+
+# Run a layout stage script, logging into the stage folder, with its run time.
+define layout_stage
+	@echo "flow: $(1) started"
+	@mkdir -p $(FLOW_BUILD)/$(2)
+	@start=$$(date +%s); \
+	$(LAYPNR) -log $(FLOW_BUILD)/$(2)/log.txt flow/$(1).tcl > /dev/null; \
+	status=$$?; \
+	echo "flow: $(1) ended with $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+$(FLOW_BUILD)/synth/inputs.sha: FORCE
+	$(call hash_inputs,$(GATESYN) --version; echo LANES=$(LANES),$(RTL) tools/synth.tcl $(SDC_FILES))
+
+$(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_BUILD)/synth/inputs.sha
+	@echo "flow: synthesis started"
+	@start=$$(date +%s); \
+	$(GATESYN) tools/synth.tcl $(FLOW_BUILD)/synth $(LANES) > $(FLOW_BUILD)/synth/log.txt 2>&1; \
+	status=$$?; \
+	tail -n 3 $(FLOW_BUILD)/synth/log.txt; \
+	echo "flow: synthesis ended with $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# floorplan, scan swap included
+$(FLOW_BUILD)/floorplan/inputs.sha: $(FLOW_BUILD)/synth/$(DESIGN).v FORCE
+	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl)
+
+$(FLOW_BUILD)/floorplan/$(DESIGN).odb: $(FLOW_BUILD)/floorplan/inputs.sha
+	$(call layout_stage,floorplan,floorplan)
+
+# power grid
+$(FLOW_BUILD)/pdn/inputs.sha: $(FLOW_BUILD)/floorplan/$(DESIGN).odb FORCE
+	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/pdn.tcl)
+
+$(FLOW_BUILD)/pdn/$(DESIGN).odb: $(FLOW_BUILD)/pdn/inputs.sha
+	$(call layout_stage,pdn,pdn)
+
+# placement, scan stitch included
+$(FLOW_BUILD)/place/inputs.sha: $(FLOW_BUILD)/pdn/$(DESIGN).odb FORCE
+	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl)
+
+$(FLOW_BUILD)/place/$(DESIGN).odb: $(FLOW_BUILD)/place/inputs.sha
+	$(call layout_stage,place,place)
+
+# clock tree
+$(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/$(DESIGN).odb FORCE
+	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/cts.tcl)
+
+$(FLOW_BUILD)/cts/$(DESIGN).odb: $(FLOW_BUILD)/cts/inputs.sha
+	$(call layout_stage,cts,cts)
+
+# routing
+$(FLOW_BUILD)/route/inputs.sha: $(FLOW_BUILD)/cts/$(DESIGN).odb FORCE
+	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/route.tcl)
+
+$(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.sha
+	$(call layout_stage,route,route)
+
+# routed ECO
+$(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb FORCE
+	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/eco.tcl)
+
+$(FLOW_BUILD)/eco/$(DESIGN).odb: $(FLOW_BUILD)/eco/inputs.sha
+	$(call layout_stage,eco,eco)
+
+# final reports, netlist and DEF
+$(FLOW_BUILD)/final/inputs.sha: $(FLOW_BUILD)/eco/$(DESIGN).odb FORCE
+	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/report.tcl)
+
+$(FLOW_BUILD)/final/$(DESIGN).def: $(FLOW_BUILD)/final/inputs.sha
+	$(call layout_stage,report,final)
+
+# GDS: merge the cell layouts into the final DEF. The SRAMs have no layout,
+# so their cells stay empty.
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+$(FLOW_BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_BUILD)/final/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $@ \
+		--lef-files $(FLOW_BUILD)/final/klayout_tech.lef $(KLAYOUT_LEFS) \
+		--reference-dir $(FLOW_BUILD)/final
+
+$(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUILD)/final/klayout.lyt
+	cd $(FLOW_BUILD)/final && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+		-rd design_name=$(DESIGN) \
+		-rd in_def=$(DESIGN).def \
+		-rd in_files="$(GDS_FILES)" \
+		-rd seal_file="" \
+		-rd out_file=$(DESIGN).gds \
+		-rd tech_file=klayout.lyt \
+		-rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > merge.log 2>&1 || { tail -n 20 merge.log; exit 1; }
+	@echo "flow: GDS written to $@"
+
+.PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-route flow-eco flow-final flow-gds
+flow-synth: $(FLOW_BUILD)/synth/$(DESIGN).v
+flow-floorplan: $(FLOW_BUILD)/floorplan/$(DESIGN).odb
+flow-pdn: $(FLOW_BUILD)/pdn/$(DESIGN).odb
+flow-place: $(FLOW_BUILD)/place/$(DESIGN).odb
+flow-cts: $(FLOW_BUILD)/cts/$(DESIGN).odb
+flow-route: $(FLOW_BUILD)/route/$(DESIGN).odb
+flow-eco: $(FLOW_BUILD)/eco/$(DESIGN).odb
+flow-final: $(FLOW_BUILD)/final/$(DESIGN).def
+flow-gds: $(FLOW_BUILD)/final/$(DESIGN).gds
+
+# Equivalence of a stage's netlist with the RTL. The checker refuses paths
+# through links and inputs in its working folder, so it runs in the real
+# build folder with its inputs one folder below. Scan is held off, and the
+# scan outputs are taken off both sides.
+EQ_STAGE ?= place
+EQ_DIR = $(realpath $(FLOW_BUILD))/eqcheck
+EQ_LIBS := $(foreach vt,RVT LVT,$(foreach lib,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(lib))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+.PHONY: flow-eqcheck
+flow-eqcheck: $(FLOW_BUILD)/$(EQ_STAGE)/$(DESIGN).odb $(FLOW_BUILD)/synth/$(DESIGN).v
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1
+	perl -0pe 's/(module $(DESIGN) \([^;]*?),\s*scan_out\b/$$1/; s/\boutput\s+(\[\d+:\d+\]\s+)?scan_out;/wire $$1scan_out;/' \
+		$(FLOW_BUILD)/$(EQ_STAGE)/$(DESIGN).v > $(EQ_DIR)/in/netlist.v
+	cp -r $(FLOW_BUILD)/synth/stages $(EQ_DIR)/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(DESIGN)'"; \
+	   echo "verilog_design2_top: '$(DESIGN)'"; \
+	   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(EQ_LIBS))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: dont_care"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk', 'rclk']"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {scan_en: 0, test_mode: 0}"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "budget_wall_s: 1800"; \
+	   echo "threads: 8"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
+	@echo "flow: equivalence of the $(EQ_STAGE) netlist started"
+	@cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	status=$$?; \
+	grep -h "Verdict" run.log || tail -n 5 run.log; \
+	echo "flow: equivalence ended with $$status"; \
+	exit $$status
