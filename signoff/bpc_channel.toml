@@ -3,10 +3,14 @@ include = "signoff/bpc_channel.limits.toml"
 design = "design.json"
 patience = 3
 
+# the flow's build folder; a trial layout elsewhere is judged with -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/bpc_channel.v"
-def = "build/flow/final/bpc_channel.def"
-gds = "build/flow/final/bpc_channel.gds"
+synth = "$layout/synth/bpc_channel.v"
+def = "$layout/final/bpc_channel.def"
+gds = "$layout/final/bpc_channel.gds"
 
 # modes
 [[mode]]
