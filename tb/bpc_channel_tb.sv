@@ -24,6 +24,8 @@ module bpc_channel_tb;
   localparam logic [11:0] STATUS = 12'h001;
   localparam logic [11:0] INFO = 12'h002;
   localparam logic [11:0] CAL_BASE = 12'h400;
+  localparam int RACE_WORD = 200;
+  localparam int RACE_POINTS = 10;
   localparam logic [31:0] INFO_VALUE = (F << 8) | LANES;
 
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -135,23 +137,30 @@ module bpc_channel_tb;
   bit scenario_request = 1'b0;
   bit release_request = 1'b0;
   bit stall_reset_request = 1'b0;
+  bit free_stream = 1'b0;
+  int free_sent = 0;
+  int free_limit = 0;
 
   // register port state
   longint rclk_cycle = 0;
   bit reg_judged = 1'b0;
   int reg_low_edges = 0;
+  int reg_high_edges = 1000;
   int core_low_redges = 0;
+  int core_high_redges = 1000;
   longint core_fall_rcycle = 0;
   bit ack_previous = 1'b0;
   bit access_open = 1'b0;
   bit access_acked = 1'b0;
   bit access_late = 1'b0;
+  bit access_write = 1'b0;
   bit request_slot = 1'b0;
   longint access_reference = 0;
   longint access_ack_rcycle = 0;
   real access_raise_time = 0.0;
   real core_fall_time = 0.0;
   logic [31:0] access_rdata = '0;
+  logic [31:0] rdata_held = '0;
   int access_count = 0;
   int ack_count = 0;
   string access_text = "";
@@ -311,8 +320,11 @@ module bpc_channel_tb;
       gap_left = int'(draw(gap_state) % 6);
     end
 
-    // offer the next column
-    if (case_position < send_limit && !gap) begin
+    // offer the next column, or junk outside the case
+    if (free_stream) begin
+      cov_valid = (free_sent < free_limit) && !gap;
+      cov_data = junk_column();
+    end else if (case_position < send_limit && !gap) begin
       cov_valid = 1'b1;
       cov_data = input_words[case_position][8*LANES-1:0];
     end else begin
@@ -341,12 +353,14 @@ module bpc_channel_tb;
 
     // check cov_ready against the reset and one cycle of ready delay
     if (core_judged) begin
-      if ((rst_n !== 1'b1 && core_low_edges >= 2) || (rst_n === 1'b1 && core_high_edges <= RELEASE_EDGES)) begin
+      if (rst_n !== 1'b1) begin
         if (cov_ready !== 1'b0)
-          fail($sformatf("cov_ready is %b during core reset, expected 0", cov_ready));
-      end else if (core_low_edges == 1 || core_high_edges == RELEASE_EDGES + 1) begin
-        if (cov_ready !== 1'b0 && cov_ready !== ready_previous)
-          fail($sformatf("cov_ready is %b at the core reset edge, expected 0 or %b", cov_ready, ready_previous));
+          fail($sformatf("cov_ready is %b at clk edge %0d of core reset, expected 0 from the fall of rst_n",
+                         cov_ready, core_low_edges));
+      end else if (core_high_edges <= RELEASE_EDGES) begin
+        if (cov_ready !== 1'b0)
+          fail($sformatf("cov_ready is %b at clk edge %0d after rst_n rose, expected 0 before the first cycle",
+                         cov_ready, core_high_edges));
       end else if (cov_ready !== ready_previous) begin
         fail($sformatf("cov_ready is %b, expected %b (dose_ready of the cycle before)", cov_ready, ready_previous));
       end
@@ -364,8 +378,10 @@ module bpc_channel_tb;
       fail($sformatf("dose_data changed from %h to %h with no advance in the cycle before", dose_previous, dose_data));
     dose_previous = dose_data;
 
-    // compare each beat in order
-    if (dose_valid === 1'b1) begin
+    // compare each beat of the case in order, once the reset has acted
+    if (core_judged && dose_valid === 1'b1 && free_stream) begin
+      progress++;
+    end else if (core_judged && dose_valid === 1'b1) begin
       if (beat_index >= beat_total) begin
         fail($sformatf("extra beat %0d with data %h, expected only %0d beats", beat_index, dose_data, beat_total));
       end else begin
@@ -410,7 +426,10 @@ module bpc_channel_tb;
       if (rst_n !== 1'b1)
         fail("a coverage transfer was accepted during core reset");
       block_count++;
-      case_position++;
+      if (free_stream)
+        free_sent++;
+      else
+        case_position++;
       progress++;
     end
     if (rst_n !== 1'b1) begin
@@ -427,16 +446,24 @@ module bpc_channel_tb;
   // check the register port at every rclk edge
   always @(posedge rclk) begin
     bit ack;
+    bit front_in_reset;
 
     rclk_cycle++;
-    if (rrst_n === 1'b1)
+    if (rrst_n === 1'b1) begin
       reg_low_edges = 0;
-    else
+      if (reg_high_edges < 1000)
+        reg_high_edges++;
+    end else begin
       reg_low_edges++;
+      reg_high_edges = 0;
+    end
     if (rst_n === 1'b1) begin
       core_low_redges = 0;
+      if (core_high_redges < 1000)
+        core_high_redges++;
     end else begin
       core_low_redges++;
+      core_high_redges = 0;
       if (core_low_redges == 1)
         core_fall_rcycle = rclk_cycle;
     end
@@ -444,6 +471,8 @@ module bpc_channel_tb;
       reg_judged = 1'b1;
 
     ack = (reg_ack === 1'b1);
+    front_in_reset = (rrst_n !== 1'b1 && reg_low_edges >= 2) ||
+                     (rrst_n === 1'b1 && reg_high_edges <= RELEASE_EDGES + 1);
     if (reg_judged) begin
       if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
         fail($sformatf("reg_ack is %b", reg_ack));
@@ -452,6 +481,10 @@ module bpc_channel_tb;
       if (rrst_n !== 1'b1 && reg_low_edges >= 2) begin
         if (ack)
           fail("reg_ack is high during register reset");
+      end else if (rrst_n === 1'b1 && reg_high_edges <= RELEASE_EDGES + 1) begin
+        if (ack)
+          fail($sformatf("reg_ack is high at rclk edge %0d after rrst_n rose, before the front end can act",
+                         reg_high_edges));
       end else if (ack) begin
         if (ack_previous)
           fail("reg_ack is high for more than one rclk cycle");
@@ -461,6 +494,9 @@ module bpc_channel_tb;
           fail($sformatf("reg_ack during core reset for %s", access_text));
         else if (rst_n !== 1'b1 && access_raise_time > core_fall_time)
           fail($sformatf("reg_ack during core reset for %s, made during the reset", access_text));
+        else if (rst_n === 1'b1 && core_high_redges <= RELEASE_EDGES + 1)
+          fail($sformatf("reg_ack for %s at rclk edge %0d after rst_n rose, before the rclk side left the reset",
+                         access_text, core_high_redges));
         else begin
           if (rclk_cycle - access_reference > ACK_CYCLES && !access_late)
             fail($sformatf("reg_ack for %s came %0d rclk cycles after the request, limit %0d", access_text,
@@ -469,10 +505,23 @@ module bpc_channel_tb;
           access_open = 1'b0;
           access_rdata = reg_rdata;
           access_ack_rcycle = rclk_cycle;
+          if (access_write && reg_rdata !== '0)
+            fail($sformatf("reg_rdata is %h in the acknowledge of %s, expected 0", reg_rdata, access_text));
           ack_count++;
           progress++;
         end
       end
+
+      // check that reg_rdata holds from one acknowledge to the next, and is 0 once a register reset acted
+      if (ack && !front_in_reset) begin
+        rdata_held = reg_rdata;
+      end else if (reg_rdata !== rdata_held && !(reg_low_edges == 1 && reg_rdata === '0)) begin
+        fail($sformatf("reg_rdata is %h with no acknowledge, expected %h (held, or 0 after a write or register reset)",
+                       reg_rdata, rdata_held));
+        rdata_held = reg_rdata;
+      end
+      if (rrst_n !== 1'b1)
+        rdata_held = '0;
 
       // drop the access that a register reset cuts
       if (rrst_n !== 1'b1 && access_open) begin
@@ -491,6 +540,26 @@ module bpc_channel_tb;
     ack_previous = ack;
   end
 
+  // put an access on the port
+  function automatic void drive_request(input bit write, input logic [11:0] address, input logic [31:0] data);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = write ? data : draw(junk_state);
+    access_text = write ? $sformatf("write of %h to 0x%03h", data, address) : $sformatf("read of 0x%03h", address);
+    access_write = write;
+  endfunction
+
+  // start the record of an access whose acknowledge limit counts from an rclk edge
+  function automatic void open_access(input longint reference);
+    access_open = 1'b1;
+    access_acked = 1'b0;
+    access_late = 1'b0;
+    access_reference = reference;
+    access_raise_time = $realtime;
+    access_count++;
+  endfunction
+
   // one register access, raised at a falling rclk edge
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             input bit hold_request, output logic [31:0] read_data);
@@ -498,17 +567,8 @@ module bpc_channel_tb;
       request_slot = 1'b0;
     else
       @(negedge rclk);
-    reg_req = 1'b1;
-    reg_write = write;
-    reg_addr = address;
-    reg_wdata = write ? data : draw(junk_state);
-    access_text = write ? $sformatf("write of %h to 0x%03h", data, address) : $sformatf("read of 0x%03h", address);
-    access_open = 1'b1;
-    access_acked = 1'b0;
-    access_late = 1'b0;
-    access_reference = rclk_cycle + 1;
-    access_raise_time = $realtime;
-    access_count++;
+    drive_request(write, address, data);
+    open_access(rclk_cycle + 1);
 
     // wait for the acknowledge
     while (!access_acked) begin
@@ -681,17 +741,8 @@ module bpc_channel_tb;
                                        input real cut_ns, input int width, output bit acknowledged);
     real raised;
     @(negedge rclk);
-    reg_req = 1'b1;
-    reg_write = write;
-    reg_addr = address;
-    reg_wdata = data;
-    access_text = write ? $sformatf("write of %h to 0x%03h", data, address) : $sformatf("read of 0x%03h", address);
-    access_open = 1'b1;
-    access_acked = 1'b0;
-    access_late = 1'b0;
-    access_reference = rclk_cycle + 1;
-    access_raise_time = $realtime;
-    access_count++;
+    drive_request(write, address, data);
+    open_access(rclk_cycle + 1);
     raised = $realtime;
     while ($realtime - raised < cut_ns && !access_acked)
       #0.5;
@@ -725,6 +776,177 @@ module bpc_channel_tb;
     else
       fail($sformatf("shadow word %0d reads %h after a cut write, expected %h or %h", word, value, previous, written));
   endfunction
+
+  // register reset with the port idle and a read of STATUS waiting at the release
+  task automatic request_at_release(input bit raise_in_reset, input logic [31:0] status);
+    logic [31:0] read_data;
+    longint latency;
+    longint release_rcycle;
+    longint expected_rcycle;
+    string raised_text;
+
+    // measure an ordinary read with the port idle
+    repeat (6) @(negedge rclk);
+    reg_check(STATUS, status, 32'hffffffff, read_data);
+    latency = access_ack_rcycle - access_reference;
+
+    // reset the front end with the port idle
+    repeat (6) @(negedge rclk);
+    rrst_n = 1'b0;
+    repeat (2) @(negedge rclk);
+    if (raise_in_reset)
+      drive_request(1'b0, STATUS, '0);
+    @(negedge rclk);
+    rrst_n = 1'b1;
+    release_rcycle = rclk_cycle;
+    if (!raise_in_reset) begin
+      @(negedge rclk);
+      drive_request(1'b0, STATUS, '0);
+    end
+
+    // The front end may act first at the end of the cycle that starts at the second edge after the release, so
+    // the read must take exactly the ordinary latency counted from there.
+    access_text = "read of 0x001 waiting at the register reset release";
+    open_access(release_rcycle + RELEASE_EDGES + 1);
+    while (!access_acked) begin
+      @(negedge rclk);
+      if (rclk_cycle - release_rcycle > ACK_TIMEOUT)
+        fail_now($sformatf("time-out: no reg_ack for %s after %0d rclk cycles", access_text, ACK_TIMEOUT));
+    end
+    reg_req = 1'b0;
+    reg_addr = 12'(draw(junk_state));
+
+    // compare the acknowledge edge and the data
+    expected_rcycle = access_reference + latency;
+    raised_text = raise_in_reset ? "raised in the reset" : "raised one rclk cycle after the release";
+    if (access_ack_rcycle != expected_rcycle)
+      fail($sformatf("%s (%s) acknowledged at rclk edge %0d after the release, expected edge %0d (latency %0d)",
+                     access_text, raised_text, access_ack_rcycle - release_rcycle, expected_rcycle - release_rcycle,
+                     latency));
+    if (access_rdata !== status)
+      fail($sformatf("%s returned %h, expected %h", access_text, access_rdata, status));
+    $display("%s: STATUS read %s acknowledged at rclk edge %0d after the release, ordinary latency %0d",
+             run_name, raised_text, access_ack_rcycle - release_rcycle, latency);
+  endtask
+
+  // Release the core reset with a read waiting and start a register reset at the same time, so that the request
+  // falls at the next rclk edge. Over the offsets the fall meets the core in the middle of the read.
+  task automatic cut_after_core_reset(input int offset);
+    logic [31:0] read_data;
+    real rise_ns;
+
+    // pull the core reset with a STATUS read waiting
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_fall_time = $realtime;
+    @(negedge rclk);
+    drive_request(1'b0, STATUS, '0);
+    open_access(rclk_cycle + 1);
+    repeat (RESET_CYCLES) @(negedge clk);
+
+    // release the core a number of clk cycles before a rising rclk edge
+    do begin
+      @(negedge clk);
+      rise_ns = time_to_rclk_fall() - RCLK_HALF_NS;
+      if (rise_ns <= 0.001)
+        rise_ns = rise_ns + 2.0 * RCLK_HALF_NS;
+    end while (!(rise_ns > (offset - 0.5) * clk_period && rise_ns < (offset + 0.5) * clk_period));
+    $display("%s: core reset released %0.1f ns before an rclk edge, with the register reset", run_name, rise_ns);
+    release_core_reset();
+    rrst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_addr = 12'(draw(junk_state));
+    reg_wdata = draw(junk_state);
+
+    // end the register reset, then read in the first rclk cycle after it
+    repeat (2) @(posedge rclk);
+    @(negedge rclk);
+    rrst_n = 1'b1;
+    repeat (2) @(negedge rclk);
+    request_slot = 1'b1;
+    reg_check(INFO, INFO_VALUE, 32'hffffffff, read_data);
+    reg_check(STATUS, 32'h0, 32'hffffffff, read_data);
+  endtask
+
+  // run the junk stream until a number of transfers since the core reset
+  task automatic free_to(input int target);
+    free_limit = target;
+    while (free_sent < target)
+      @(negedge clk);
+  endtask
+
+  // Race CAL_LO reads against the end of a pending swap on a junk stream. The read either finds the swap pending
+  // (0, CAL_ERROR set) or done (the stored half), never a mix.
+  task automatic swap_race_checks();
+    logic [63:0] word;
+    logic [31:0] read_data;
+    logic [31:0] status;
+    int base;
+    int lead;
+    int refused;
+
+    // give the word one value in both macros
+    $display("%s: CAL_LO reads against the end of a swap, on a junk stream", run_name);
+    word = {draw(pick_state), draw(pick_state) | 32'h1};
+    free_sent = 0;
+    free_limit = 0;
+    free_stream = 1'b1;
+    write_word(RACE_WORD, word);
+    reg_write_word(CONTROL, 32'h1);
+    free_to(3);
+    repeat (4) @(negedge clk);
+    reg_check(STATUS, 32'h4, 32'hf, status);
+    write_word(RACE_WORD, word);
+
+    refused = 0;
+    for (int i = 0; i < RACE_POINTS; i++) begin
+      // stop the stream after the boundary read, with the swap still pending
+      base = 1024 * (i + 1);
+      reg_write_word(CONTROL, 32'h1);
+      free_to(base + 2);
+      repeat (4) @(negedge clk);
+
+      // send the transfer whose advance ends the swap some clk cycles after the read is raised
+      lead = 3 + i;
+      fork
+        reg_access(1'b0, cal_low(RACE_WORD), '0, 1'b0, read_data);
+        begin
+          wait (access_open);
+          repeat (lead) @(negedge clk);
+          free_limit = base + 3;
+        end
+      join
+      reg_access(1'b0, STATUS, '0, 1'b0, status);
+      if (status[0] !== 1'b0)
+        fail($sformatf("STATUS %h shows the swap still pending after the boundary", status));
+      if (status[3] === 1'b1) begin
+        if (read_data !== '0)
+          fail($sformatf("refused CAL_LO read returned %h, expected 0 with CAL_ERROR set", read_data));
+        reg_write_word(STATUS, 32'h8);
+        refused++;
+      end else if (read_data !== word[31:0]) begin
+        fail($sformatf("accepted CAL_LO read returned %h, expected %h with CAL_ERROR clear", read_data, word[31:0]));
+      end
+      if (status[3] === 1'b1)
+        $display("%s: read raised %0d clk cycles before the swap ends was refused", run_name, lead);
+      else
+        $display("%s: read raised %0d clk cycles before the swap ends was accepted", run_name, lead);
+    end
+
+    // The sweep must straddle the end of the swap, or it raced nothing.
+    if (refused == 0 || refused == RACE_POINTS)
+      fail($sformatf("%0d of %0d reads were refused, so the sweep missed the end of the swap", refused, RACE_POINTS));
+
+    // leave the block as a case expects it
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_fall_time = $realtime;
+    repeat (RESET_CYCLES) @(negedge clk);
+    free_stream = 1'b0;
+    release_core_reset();
+    repeat (8) @(negedge clk);
+    reg_check(STATUS, 32'h0, 32'hffffffff, read_data);
+  endtask
 
   // register resets in mid-access while the stream runs
   task automatic register_reset_scenario();
@@ -819,6 +1041,10 @@ module bpc_channel_tb;
       check_word(k, word_k);
       reg_check(STATUS, baseline, 32'hffffffff, read_data);
     end
+
+    // release with a read already waiting
+    request_at_release(1'b1, baseline);
+    request_at_release(1'b0, baseline);
     $display("%s: register resets done at position %0d", run_name, case_position);
   endtask
 
@@ -1117,6 +1343,12 @@ module bpc_channel_tb;
       "core_reset": run_core_reset();
       "registers": begin
         register_map_checks();
+        swap_race_checks();
+        play_case(transfer_total);
+      end
+      "register_reset": begin
+        for (int offset = 0; offset < 10; offset++)
+          cut_after_core_reset(offset);
         play_case(transfer_total);
       end
       default: play_case(transfer_total);
