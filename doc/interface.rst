@@ -101,7 +101,10 @@ register reset. You may start the next access in
 the cycle right after ``reg_ack``. ``reg_addr`` is a word address.
 
 With both clocks running and neither domain in reset, ``reg_ack`` follows the
-request within 8 ``rclk`` cycles. Inside, the access crosses with a four-phase
+request within 8 ``rclk`` cycles. The handshake is specified for ``clk``
+running at least four times as fast as ``rclk``, so that the core finishes
+an access before the front end can raise the next request; at the block's
+clocks it runs ten times as fast. Inside, the access crosses with a four-phase
 level handshake, so the front end starts the next access on the core side only
 after the core's acknowledge of the last one has fallen.
 
