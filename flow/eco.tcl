@@ -1,0 +1,66 @@
+# Routed timing ECO
+
+source [file dirname [info script]]/load.tcl
+
+set ::clock_tree_built 1
+open_stage route
+set block [ord::get_db_block]
+file mkdir $build_dir/eco
+
+# time the routed wires
+set_routing_layers -signal $signal_layers -clock $clock_layers
+time_extracted $build_dir/eco/routed.spef
+report_stage eco
+
+# Note every cell's master and place, to find what the repair touches.
+proc cell_states {} {
+    set states {}
+    foreach inst [$::block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
+    }
+    return $states
+}
+
+# repair the last misses on the routed design
+set before [cell_states]
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+set after [cell_states]
+
+# Take the wires off every net at a new, resized or moved cell.
+set touched {}
+dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# route the changes and fill again
+global_route -end_incremental
+filler_placement $filler_cells
+global_connect
+set drc_report $build_dir/eco/drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+count_violations $drc_report
+check_antennas
+check_placement -verbose
+
+save_stage eco
+time_extracted $build_dir/eco/$design.spef
+report_stage eco

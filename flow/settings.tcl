@@ -1,0 +1,86 @@
+# Flow settings
+
+# design and kit
+set design bpc_channel
+set root_dir [file normalize [file dirname [info script]]/..]
+set build_dir [file normalize $::env(FLOW_BUILD)]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set macro_lef $platform_dir/lef/fakeram_256x64.lef
+set macro_lib $lib_dir/fakeram_256x64.lib
+set vt_flavors {RVT LVT}
+set func_sdc $root_dir/constraints/func.sdc
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# Cells that no step may place: flops without a scan twin and the platform's
+# thin cells, which crowd the routing.
+set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# floorplan
+set target_utilization 0.54
+set aspect_ratio 2.0
+set core_margin 2.16
+set core_edge_step 2.16
+set macro_pin_track 0.048
+set hold_buffer_count 1000
+set hold_buffer_master BUFx2_ASAP7_75t_R
+
+# Macro keep-outs in um: rows stop further from the pin edge, for the pin
+# escapes, than from the other edges. Pairs stand back to back.
+set macro_pin_halo 4.0
+set macro_row_halo 1.0
+set macro_pair_gap 2.0
+
+# Channels beside the bank pairs hold the pin escapes and enough rows for taps.
+set bank_pair_gap 16.0
+
+# well taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_keepout 5.0
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set mesh_strap_width 1.6
+set mesh_strap_spacing 1.6
+set mesh_strap_pitch 10.8
+set m5_to_m8_cut_pitch 0.078
+set m5_to_m8_cut_rows 6
+set m8_to_m9_cut_pitch 0.114
+
+# placement
+set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_R
+set advance_registers {u_flow_ctrl.advance_q*}
+
+# clock tree
+set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_wire_layer M5
+set setup_margin 0.0
+set hold_margin 5.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_adjustment 0.25
+set filler_cells {}
+foreach vt {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+set rcx_rules $platform_dir/rcx_patterns.rules
