@@ -13,7 +13,7 @@ GATESYN := gatesyn
 LAYPNR := laypnr -threads 8 -no_splash -exit
 EQCHECK := eqcheck
 
-SDC_FILES := constraints/func.sdc constraints/scan_ports.tcl
+SDC_FILES := constraints/func.sdc
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES)
 
 # A stage is redone when the content of its inputs changes, not their dates:
@@ -26,6 +26,7 @@ define hash_inputs
 endef
 
 # Run a layout stage script, logging into the stage folder, with its run time.
+# A failed stage loses its database, so that make runs it again.
 define layout_stage
 	@echo "flow: $(1) started"
 	@mkdir -p $(FLOW_BUILD)/$(2)
@@ -33,6 +34,7 @@ define layout_stage
 	$(LAYPNR) -log $(FLOW_BUILD)/$(2)/log.txt flow/$(1).tcl > /dev/null; \
 	status=$$?; \
 	echo "flow: $(1) ended with $$status after $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] || rm -f $@; \
 	exit $$status
 endef
 
@@ -50,6 +52,7 @@ $(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_BUILD)/synth/inputs.sha
 	status=$$?; \
 	tail -n 3 $(FLOW_BUILD)/synth/log.txt; \
 	echo "flow: synthesis ended with $$status after $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] || rm -f $@; \
 	exit $$status
 
 # floorplan, scan swap included
