@@ -33,7 +33,7 @@ signoff-quick: layout
 ci: ci-function ci-flow ci-early
 
 ci-function: check-cases
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-flow: flow-place flow-eqcheck check-floorplan
 

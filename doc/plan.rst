@@ -365,8 +365,25 @@ M9. RVT and LVT cells are free, and SLVT stays under 28% of cells.
 Frozen outline
 ~~~~~~~~~~~~~~
 
-Not frozen yet. It is stated here, with the area that sized it and its
-commit, at RTL freeze.
+The outline was frozen with the RTL at commit ``5b48916``. The netlist at
+10 lanes holds 3,921.5 um2 of cells once every flop is counted as its scan
+flop, 1,000 hold buffers (BUFx2) add 72.9 um2, and the seven macros take
+4,915.7 um2. At 54% that asks for 16,500 um2 of core. The core edges sit on
+a common step of rows and M4 tracks so that the macros' pins land on
+tracks, which rounds the core up:
+
+============ ==========================================
+Item         Size
+============ ==========================================
+die          190.080 x 95.040 um (18,065 um2), 2:1
+core         185.760 x 90.720 um (16,852 um2), 2.16 um
+             inside the die on every side
+utilization  52.9% as sized, 54.8% after the tree,
+             repair and routing (cells, taps, macros)
+============ ==========================================
+
+The plan's estimate of 22,000 um2 of core assumed 6,500 um2 of cells, about
+1.6 times what the RTL needs.
 
 Budgets
 -------

@@ -22,7 +22,7 @@ foreach {control visible} {
   lappend display_options -display_option [list $control $visible]
 }
 
-set width 800
+set width 640
 if {[info exists ::env(PICTURE_WIDTH)]} {
   set width $::env(PICTURE_WIDTH)
 }
