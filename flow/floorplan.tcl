@@ -82,7 +82,6 @@ set core_left [expr {[$core xMin] / double($units)}]
 set core_bottom [expr {[$core yMin] / double($units)}]
 set core_right [expr {[$core xMax] / double($units)}]
 set core_top [expr {[$core yMax] / double($units)}]
-set core_width [expr {$core_right - $core_left}]
 
 # Find a macro by the instance name of its wrapper.
 proc find_macro {name} {
