@@ -32,7 +32,7 @@ class ModelError(Exception):
     pass
 
 
-# arithmetic helpers
+# arithmetic functions
 
 def signed(value, bits):
     value &= (1 << bits) - 1
