@@ -19,9 +19,9 @@ there; every other check passed::
     SIGNOFF PASS bpc_channel: 27 passed; not applicable: lock, frozen,
     antenna, rebuilt, levels, faults, record
 
-``runs/signoff.csv`` holds this run's figures. Full verdict lines are in
-``runs/excerpts/04_signoff_clean_clone.txt`` and the own checks' lines in
-``runs/excerpts/04_own_checks.txt``.
+``runs/signoff.csv`` holds this run's figures, and the own checks' lines
+are in ``runs/excerpts/04_own_checks.txt``. Run 05 repeats the sign-off with
+the lock compared.
 
 Before and after
 ----------------

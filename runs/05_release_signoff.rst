@@ -1,0 +1,30 @@
+Run 05: make signoff from a clean checkout
+==========================================
+
+A fresh clone of commit ``8f26460``, placed beside the locked limits, ran
+``make signoff``: synthesis, layout, GDS, hand-off views, picture and the
+own checks, then the sign-off command on the result, in 15 minutes 34
+seconds at 8 cores. This is the run that signs the block off::
+
+    PASS  lock         2 of 2 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS bpc_channel: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+The own checks passed on the same build: every chain shifted without error,
+no control output was unknown after reset in the RTL or the netlist,
+utilization 54.8% with no SLVT cell, clk skew 50.8 ps by the project's own
+report with the 217 port registers within -14.2 to +12.7 ps of the mean
+arrival, and the floorplan and scan targets held.
+
+The verdict lines are in ``runs/excerpts/05_release_signoff.txt`` and the own
+checks' lines in ``runs/excerpts/05_own_checks.txt``. Every figure equals run
+04's, since the flow is deterministic at a fixed thread count and the commits
+between the two changed only documents and records.
+
+What was not checked is as in run 04: DRC on sampled windows (40 of 200), one
+mutant that no test can reach, and SRAM figures that rest on a typical-only
+view.
