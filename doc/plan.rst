@@ -421,5 +421,26 @@ Verification
 
 The bit-exact Python model in ``model/`` implements this document. It writes
 the test cases into ``tests/cases/``, and the self-checking testbench in
-``tb/`` reads them. The testbench runs are listed in its own header table and
-in the README.
+``tb/`` reads them. The testbench has eleven runs, listed in ``tb/runs.txt``
+and ``design.json``:
+
+======================== =====================================================
+Run                      What it shows
+======================== =====================================================
+``test=workload``        sustained stream; prints the throughput figure and
+                         gives the activity for power
+``test=stalls`` (2)      ``dose_ready`` low on a random fifth of cycles,
+                         output bit-identical, no beat after ``t+2``
+``test=gaps``            random input gaps
+``test=calibration``     load and swap with stalls, neighbouring beamlets
+                         that differ
+``test=reload``          records from ones to zeros, three calibration loads
+``test=edges``           saturation, stripe edges, offsets at two pixels
+``test=core_reset``      core reset in traffic and in a stall, access in the
+                         first cycle after
+``test=register_reset``  register reset in mid-access, access in the first
+                         ``rclk`` cycle after
+``test=registers``       register map, calibration access during a pending
+                         swap with the stream idle
+``test=frames``          two frames back to back
+======================== =====================================================

@@ -16,8 +16,9 @@ the calibration pair on the south edge.
 The block is signed off: `make signoff` on a clean checkout of commit
 `8f26460` gave SIGNOFF PASS, 29 checks passed and five not applicable
 (run 05, `runs/05_release_signoff.rst`), and the project's own checks
-passed on the same build. The RTL and the outline are frozen
-(`doc/plan.rst`, section Frozen outline). What is open is listed under
+passed on the same build. The RTL was frozen at commit `5b48916`, with the
+outline of 190.08 x 95.04 um (`doc/plan.rst`, section Frozen outline); an
+RTL change now needs a reason from a report, a review or a failing test. What is open is listed under
 Open items.
 
 ## Targets and results
