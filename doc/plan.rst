@@ -233,17 +233,23 @@ from.
 Memories
 --------
 
-=============================== =========================================== ====================================
-Instances                       Content                                     Access
-=============================== =========================================== ====================================
-``u_bank0`` to ``u_bank3``      previous band, column ``c`` in bank ``c mod  one read and one write every four
-                                4`` at word ``c >> 2``: five coverage lines columns
-                                (40 bits) and two resampled lines (20 bits)
-``u_error_row``                 previous band's last-line errors, eight     one read and one write every eight
-                                columns of 6 bits a word at word ``c >> 3`` columns
-``u_cal0``, ``u_cal1``          calibration, one active and one shadow      active read once a column, shadow
-                                                                            through the register port
-=============================== =========================================== ====================================
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Content
+     - Access
+   * - ``u_bank0`` to ``u_bank3``
+     - previous band, column ``c`` in bank ``c mod 4`` at word ``c >> 2``:
+       five coverage lines (40 bits) and two resampled lines (20 bits)
+     - one read and one write every four columns
+   * - ``u_error_row``
+     - previous band's last-line errors, eight columns of 6 bits a word at
+       word ``c >> 3``
+     - one read and one write every eight columns
+   * - ``u_cal0``, ``u_cal1``
+     - calibration, one active and one shadow
+     - active read once a column, shadow through the register port
 
 A single-port macro cannot read and write in one cycle. Each advance reads the
 record of one column and writes the record of an earlier column, and the
