@@ -1,6 +1,11 @@
 run,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 01,69d8142,6..10,synthesis,,,,,,,15916..24357,lane count; LANES set to 10
 02,69d8142,10,signoff (full),+0.032,0.000,+0.010,0,0,4289.8,28321,first full sign-off; crossings gatesim record failed
+F1,,8,final,+0.025,,,0,,,,first full flow; early sign-off failed on shift port delays
+F2,,8,signoff (timing; layout),+0.034,0.000,+0.011,0,51,,,clocks and DRC failed
+F3,,8,signoff (clocks),+0.034,0.000,+0.011,0,,,,SRAM clock buffers; clocks pass
+F4,,10,signoff (layout; ir),,,,0,0,,,via rows limited; DRC pass; IR 2.99%
+F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pitch halved; IR 1.08%
 03,5b48916,10,signoff (crossings only),,,,,,,,reset bypass from kit cells; crossings 7 of 7
 04,96eb140,10,signoff (full; clean clone),+0.040,0.000,+0.010,0,0,4261.3,28003,SIGNOFF PASS with lock not applicable; IR 1.08%
 05,8f26460,10,signoff (make signoff; clean checkout),+0.040,0.000,+0.010,0,0,4261.3,28003,SIGNOFF PASS 29 passed; 15.6 min
