@@ -25,6 +25,9 @@ checks' lines in ``runs/excerpts/05_own_checks.txt``. Every figure equals run
 04's, since the flow is deterministic at a fixed thread count and the commits
 between the two changed only documents and records.
 
-What was not checked is as in run 04: DRC on sampled windows (40 of 200), one
-mutant that no test can reach, and SRAM figures that rest on a typical-only
-view.
+DRC is judged on 40 of the die's 200 windows a run. Two more draws on the
+same layout, ``--only drc --seed 3`` and ``--seed 4``, passed too (3 of 3
+items each, 13,799 and 13,800 stock markers not judged), so three draws of
+40 windows have seen no marker; windows that none of them drew were not
+checked. The rest of what was not checked is as in run 04: one mutant that
+no test can reach, and SRAM figures that rest on a typical-only view.

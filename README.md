@@ -113,7 +113,8 @@ hierarchy does not apply, since the block is a single level.
   size, with 1.5 times that as the ceiling, where the requirements plan
   50,000.
 - DRC is judged on sampled windows (40 of 200 a run), as the sign-off
-  command does on ASAP7.
+  command does on ASAP7. Three draws on the release layout (the release
+  run's, seeds 3 and 4) found no marker; undrawn windows are unchecked.
 
 ## Tools
 
