@@ -64,3 +64,8 @@ scheme = "reset"
 from = ["rst_n", "rrst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through a reset synchronizer in each clock domain"
+
+# review finding R1: a macro model that ORs writes must fail the bench
+[[fault]]
+patch = "tests/faults/or_write_model.patch"
+fails = "bench"
