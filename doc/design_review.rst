@@ -28,7 +28,8 @@ covered by a testbench run.
        sign-off configuration. Every word is written whole, and a calibration
        word is assembled from two register writes before one macro write.
      - ``reload`` (records from all ones to zeros across bands, three
-       calibration loads with read-back)
+       calibration loads with read-back), and the sign-off faults check,
+       which plants the OR-write model and sees the bench fail
    * - R2
      - ``dose_ready`` low for one cycle zeros ``ready_q``, the advance loads
        0, and if every group were gated by the advance the ready register,
