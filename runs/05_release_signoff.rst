@@ -20,8 +20,8 @@ utilization 54.8% with no SLVT cell, clk skew 50.8 ps by the project's own
 report with the 217 port registers within -14.2 to +12.7 ps of the mean
 arrival, and the floorplan and scan targets held.
 
-The verdict lines are in ``runs/excerpts/05_release_signoff.txt`` and the own
-checks' lines in ``runs/excerpts/05_own_checks.txt``. Every figure equals run
+Run 06 repeated this run with one more check, and its excerpts are kept in
+``runs/excerpts/``. Every figure equals run
 04's, since the flow is deterministic at a fixed thread count and the commits
 between the two changed only documents and records.
 

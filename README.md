@@ -9,13 +9,13 @@ macro on ASAP7 at 1.0 GHz with seven 256x64 SRAM macros.
 
 ![Layout of bpc_channel](doc/layout.png)
 
-The routed block of run 04 (the same layout as run 05), drawn by `make picture` (`scripts/picture.tcl`):
+The routed block of run 04 (the same layout as runs 05 and 06), drawn by `make picture` (`scripts/picture.tcl`):
 line banks along the north edge, the error row in the north-east corner,
 the calibration pair on the south edge.
 
 The block is signed off: `make signoff` on a clean checkout of commit
-`8f26460` gave SIGNOFF PASS, 29 checks passed and five not applicable
-(run 05, `runs/05_release_signoff.rst`), and the project's own checks
+`0222073` gave SIGNOFF PASS, 30 checks passed and four not applicable
+(run 06, `runs/06_release_with_fault.rst`), and the project's own checks
 passed on the same build. The RTL was frozen at commit `5b48916`, with the
 outline of 190.08 x 95.04 um (`doc/plan.rst`, section Frozen outline); an
 RTL change now needs a reason from a report, a review or a failing test. What is open is listed under
@@ -23,9 +23,9 @@ Open items.
 
 ## Targets and results
 
-Figures come from run 05 (commit `8f26460`, `make signoff` on a clean
-checkout); run 04 (commit `96eb140`) gave the same figures and recorded them
-in `runs/signoff.csv`. Figures that rest on the SRAMs' typical-only view are
+Figures come from run 06 (commit `0222073`, `make signoff` on a clean
+checkout); runs 04 and 05 gave the same figures, and run 04 recorded them in
+`runs/signoff.csv`. Figures that rest on the SRAMs' typical-only view are
 estimates (marked *); the sign-off command counts slack on paths that touch
 the SRAMs among those.
 
