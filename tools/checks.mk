@@ -1,4 +1,4 @@
-# Own checks, picture, GDS and hand-off views
+# Own checks, picture and hand-off views
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
@@ -23,7 +23,6 @@ FINAL_SDC := constraints/func.sdc
 SIMULATE := poppy sim --threads 4
 LAYOUT_TOOL := laypnr -threads 4 -no_splash -exit
 PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit
-STREAM_TOOL := klayout -zz
 
 # Views of the kit read by the checks
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -33,7 +32,6 @@ SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,\
 	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))))) \
 	$(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-GDS_FILES_ALL := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Limits and layout rules from the specification
 SLVT_MAX_PCT := 28
@@ -134,7 +132,6 @@ checks-failing: $(CHECKS)/cells/cells.v $(CHECKS)/scan/chains.hex
 	sed -e '/fakeram_256x64 + /s/) N /) FS /; /fakeram_256x64 + /s/) FN /) S /' $(PLACED_DEF) > $(BAD)/flipped.def
 	awk '$$1 == 2 { $$2 = $$2 + 1 } { print }' $(CHAIN_FILE) > $(BAD)/scan_chains.txt
 	$(call expect_failure,floorplan check,$(call FLOORPLAN,$(BAD)/flipped.def,$(BAD)/scan_chains.txt),$(BAD)/floorplan.log,FAIL)
-	$(call expect_failure,GDS merge,$(call GDS_MERGE,$(filter-out %_L_220121a.gds,$(GDS_FILES_ALL)),$(BAD)/no_lvt.gds),$(BAD)/gds.log,has no layout)
 
 # layout picture for the README
 picture: $(CHECKS)/picture/$(DESIGN).png
@@ -142,16 +139,11 @@ picture: $(CHECKS)/picture/$(DESIGN).png
 $(CHECKS)/picture/$(DESIGN).png: $(FINAL_DEF) scripts/picture.tcl
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FINAL_DEF) PICTURE_FILE=$@ $(PICTURE_TOOL) scripts/picture.tcl
 
-# GDS with the cells kept as instances and the SRAMs as black boxes
-GDS_MERGE = $(STREAM_TOOL) -r scripts/gds_merge.py -rd def_file=$(FINAL_DEF) -rd out_file=$(2) -rd top=$(DESIGN) \
-	-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(LEF_FILES)" -rd gds_files="$(1)" \
-	-rd black_boxes='fakeram_.*'
-
+# Hand off the GDS that sign-off judged, not a second merge of the same DEF.
 VIEWS := $(CHECKS)/views
-$(VIEWS)/$(DESIGN).gds: $(FINAL_DEF) scripts/gds_merge.py
+$(VIEWS)/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(VIEWS)
-	$(call GDS_MERGE,$(GDS_FILES_ALL),$@) > $(VIEWS)/gds.log 2>&1 || { tail -n 20 $(VIEWS)/gds.log; exit 1; }
-	@grep "^gds merge" $(VIEWS)/gds.log
+	cp $< $@
 
 # abstract, netlist, constraints and parasitics, then one timing model a corner
 VIEW_SESSION = SETTINGS_FILE=$(SETTINGS) DEF_FILE=$(FINAL_DEF) SDC_FILE=$(FINAL_SDC) SPEF_FILE=$(FINAL_SPEF) \
