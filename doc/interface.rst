@@ -45,8 +45,8 @@ A transfer takes place at a rising ``clk`` edge at which ``cov_valid`` and
 after core reset carries column ``n mod 1024`` of band ``n div 1024``.
 
 ``cov_ready`` is ``dose_ready`` delayed by one cycle, and low during core
-reset. It falls as soon as ``rst_n`` falls, without waiting for a clock edge. The upstream may hold ``cov_valid`` low in any cycle (an input gap), and
-a gap changes no output value, only when beats appear.
+reset (see `Resets`_). The upstream may hold ``cov_valid`` low in any cycle
+(an input gap), and a gap changes no output value, only when beats appear.
 
 Dose output
 -----------
@@ -165,10 +165,14 @@ Swap
 Writing ``CONTROL.SWAP`` sets ``SWAP_PENDING``. The swap is taken at the next
 band-boundary read of the calibration store, the read of column 0 of a band,
 which is made at the advance of that band's column 1 transfer (stream column
-``1024k + 1``). Every column of a band is therefore processed with one
-macro. ``SWAP_PENDING`` falls, and ``ACTIVE`` toggles, at the first advance
-after that read. A ``SWAP`` write while a swap is pending has no further
-effect.
+``1024k + 1``). Every line is processed with the set of the band that
+resamples it, so lane 0 of the band that takes the swap still uses the old
+macro's coefficients, and that band reads both macros. ``SWAP_PENDING``
+falls, and ``ACTIVE`` toggles, at the first advance after the band's last
+read, which is made at the advance of the next band's column 0 transfer
+(stream column ``1024(k+1)``). So ``SWAP_PENDING`` falls at the advance of
+transfer ``1024(k+1) + 1``, a whole band after the swap was taken. A ``SWAP``
+write while ``SWAP_PENDING`` is 1 has no effect.
 
 The band is decided by the number of transfers made when the core takes the
 write (transfers count from 0, so transfer ``1024k + 1`` is band ``k``'s
@@ -192,23 +196,28 @@ the staging register, and a read returns 0. It sets ``CAL_ERROR``. Read
 Resets
 ------
 
-``rst_n`` resets the core and ``rrst_n`` the register front end. Each is
-asserted asynchronously and released through a two-flop synchronizer in its
-own domain, so the first cycle after reset is the second rising edge of the
-domain's clock after the reset pin rises.
+``rst_n`` resets the core and ``rrst_n`` the register front end. Each pin may
+fall and rise at any time. Inside, each is synchronized to its own domain for
+both edges: the domain's reset is asserted at the second rising edge of its
+clock after the pin falls, and the first cycle after reset begins at the
+fourth rising edge after the pin rises. A pin that changes within a clock
+edge's setup window may take one edge more. The logic and the ports of a
+domain keep working normally until its reset is asserted.
 
 Core reset
 ~~~~~~~~~~
 
 A core reset alone empties the pipeline, holds ``cov_ready`` and
-``dose_valid`` low (``dose_valid`` from the first ``clk`` edge after ``rst_n``
-falls, so a beat may still appear in that cycle), clears ``SWAP_PENDING``, ``FRAME_PENDING`` and
+``dose_valid`` low (``cov_ready`` from the second ``clk`` edge after ``rst_n``
+falls and ``dose_valid`` from the third, so transfers and beats may still
+take place before that), clears ``SWAP_PENDING``, ``FRAME_PENDING`` and
 ``CAL_ERROR``, selects ``u_cal0`` as active and sets the column count to 0.
 The band after a core reset starts a frame. The macros keep their contents.
 
-``reg_ack`` stays low during a core reset. A register access made during a
-core reset is performed after the core reset has ended and is then
-acknowledged. An access that a core reset cuts is performed after the core
+``reg_ack`` stays low during a core reset, from the third ``rclk`` edge after
+``rst_n`` falls. An access that the core finished before its reset can still
+be acknowledged before that edge. A register access made during a core reset
+is performed after the core reset has ended and is then acknowledged. An access that a core reset cuts is performed after the core
 reset ends and acknowledged once. It may also have been performed before the
 reset, so a cut write can take effect twice: a cut ``CONTROL.SWAP`` write, for
 example, leaves a swap pending after the reset. Read ``STATUS`` after a core
@@ -217,8 +226,8 @@ reset to learn the state.
 Register reset
 ~~~~~~~~~~~~~~
 
-A register reset alone holds ``reg_ack`` low, clears the front end and leaves
-the stream running. An access that a register reset cuts is never
+A register reset alone holds ``reg_ack`` low from the third ``rclk`` edge
+after ``rrst_n`` falls, clears the front end and leaves the stream running. An access that a register reset cuts is never
 acknowledged. It was performed exactly once if the core had taken it, and not
 at all otherwise; which one depends on the timing, so read back to learn
 which. The first access after the register reset, even in the first ``rclk``
@@ -228,8 +237,9 @@ Test
 ----
 
 ``scan_en`` selects the scan path of every scan flop and enables every clock
-gate. ``test_mode`` bypasses both reset synchronizers, so ``rst_n`` and
-``rrst_n`` reach the registers directly. There are eight chains:
+gate. ``test_mode`` bypasses the flops with asynchronous clear in every reset
+synchronizer, so ``rst_n`` and ``rrst_n`` reach the registers through the two
+plain flops behind them, which are scan flops. There are eight chains:
 ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``clk`` and chain 7 on
 ``rclk``. ASAP7's scan flops have only an inverted output, so a chain may
 invert; the flow records each chain's length and inversion.

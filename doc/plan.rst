@@ -49,11 +49,21 @@ Because output lines trail input by four and output columns trail input by
 of zero coverage, and the next band (the next frame's first, or another zero
 band) pushes out the last ``F`` columns. The output beats of a frame's last
 band therefore carry that frame's last four lines in lanes 0 to 3. The beats of
-the first band of a frame carry, in lanes 0 to 3, lines above the frame. They
-are computed with the stored lines and errors taken as zero, but they are not
-zero in general, because positive offsets and the kernel reach into the
-frame's first lines. Both are defined exactly by the function below and
-are compared bit for bit by the testbench.
+the first band of a frame carry, in lanes 0 to 3, lines above the frame.
+
+Above a frame's first line only coverage is zero. Resampled lines -3 to -1
+and output lines -4 to -1 of the frame are computed from it by the function
+below, like any other line, and the errors of output line -1 diffuse into
+line 0. They are not zero in general, because positive y offsets reach
+coverage line 0 from resampled line -2, and the kernel reaches resampled
+line -1 from output line 0. Taking the stored lines and errors of a
+frame-start band as zero gives exactly this result, because resampled lines
+-5 and -4 read only coverage lines -7 to -1, and output line -5 and every
+error above it then come out zero. For example, with full coverage from
+line 0, ``oy`` = +16, ``C`` = 64, ``E`` = -8 and ``K`` = 0, resampled line -1
+is 1020, and ``dec`` of an inner pixel of line 0 is 510 where a reading with
+zero resampled samples above the frame would give 638. The testbench compares
+these lines bit for bit.
 
 Function
 --------
@@ -75,6 +85,11 @@ word is in the interface description.
 
 Each offset is saturated to -32 to +32 before use. Its integer part is
 ``i = o >> 4`` (-2 to +2) and its fraction ``f = o & 15``.
+
+Every pixel is processed with one calibration word. Line ``y`` takes the
+calibration set of the band that resamples it (see `Band boundaries`_), and
+both ``res(x, y)`` and ``dec(x, y)`` use word ``x >> 2`` of that set. A set
+changes only at a swap, so this matters only in the band that takes a swap.
 
 Placement resampler
 ~~~~~~~~~~~~~~~~~~~
@@ -135,6 +150,15 @@ lines ``Bk-4`` to ``Bk+B-5``. For this it uses, from the previous band:
 In a frame-start band all three read as zero. Otherwise they are exactly the
 values that the previous band received or computed. Lines below the band's
 last coverage line are never read.
+
+Output line ``Bk-4`` (lane 0) was resampled in band ``k-1``, so its
+deconvolution takes the coefficients of band ``k-1``'s calibration set. Every
+other output line of band ``k`` takes band ``k``'s set. In the band that
+takes a swap the two sets differ. For example, with coverage 0 below column
+100 and 255 from there on, an old set with ``ox`` = 0 and ``C`` = 64 and a new
+set with ``ox`` = +16 and ``C`` = 32 (``E`` = ``K`` = 0 in both), ``dec`` of line
+``Bk-4`` at columns 99 and 100 is 0 and 1020, as in the old set. Taking the
+new coefficients there would give 0 and 510, which belongs to neither set.
 
 Pipeline
 --------
@@ -198,11 +222,11 @@ Flow control
 ~~~~~~~~~~~~
 
 ``dose_ready`` is registered at the east edge (``ready_q``). ``cov_ready`` is
-``ready_q`` ANDed with the synchronized core reset, so it falls as soon as
-``rst_n`` falls, and a transfer takes place in a cycle in which ``cov_valid``
-and ``cov_ready`` are both high. ``dose_valid`` is a register loaded every
-cycle with the advance bit and the last stage's valid bit, and cleared at the
-first ``clk`` edge after ``rst_n`` falls. A beat
+``ready_q`` ANDed with the synchronized core reset, so it falls at the second
+``clk`` edge after ``rst_n`` falls, and a transfer takes place in a cycle in
+which ``cov_valid`` and ``cov_ready`` are both high. ``dose_valid`` is a
+register loaded every cycle with the advance bit and the last stage's valid
+bit, and cleared one edge after ``cov_ready`` falls. A beat
 is transferred in every cycle in which ``dose_valid`` is high, whatever
 ``dose_ready`` is.
 
@@ -288,12 +312,25 @@ deconvolution before each lane's deconvolution copies them. The macro select is 
 with each pipeline read, and register-port reads of the shadow macro have
 their own capture register.
 
-The read of column 0 of band ``k`` is made at the advance of transfer
-``1024k + 1``. A swap request (``CONTROL.SWAP``) is taken at the next such
-band-boundary read: every column of a band reads the same macro. The swap
-counts as done for the register port (``STATUS.SWAP_PENDING`` falls) at the
-first advance after that read. A calibration access made while a swap is
-pending is acknowledged at once, has no effect and sets the sticky
+The read of column ``c`` of band ``k`` is made at the advance of transfer
+``1024k + c + 1``. A swap request (``CONTROL.SWAP``) is taken at the next
+band-boundary read, the read of column 0, so every column of a band reads
+the same macro for its offsets and for the coefficients of lanes 1 to
+``B-1``.
+
+Lane 0's deconvolution needs the previous band's set (see `Band
+boundaries`_), which after a swap is in the other macro. In the band that
+takes a swap, every column is therefore read from both macros at the same
+word. The old macro's coefficients pass through a capture register, a hold
+register and a delay of their own to lane 0's deconvolution, which takes
+them in place of the new ones while the select bit that travels with the
+read is set. In every other band this path carries the active macro's
+coefficients. The swap counts as done for the register port
+(``STATUS.SWAP_PENDING`` falls and ``STATUS.ACTIVE`` toggles) at the first
+advance after the band's last dual read, the read of column 1023 made at the
+advance of transfer ``1024(k+1)``. Until then the old macro is still read, so
+the register port must not reach it. A calibration access made while a swap
+is pending is acknowledged at once, has no effect and sets the sticky
 ``STATUS.CAL_ERROR`` bit, so an idle stream can never hold the register port.
 
 Clocks and resets
@@ -312,11 +349,17 @@ across it. The front end raises its request only while its synchronized
 acknowledge is low, and the core copies address, data and direction when it
 takes a request and completes every access within a fixed number of cycles.
 
-Each reset is asserted asynchronously and released through ``bpc_reset_sync``
-in its own domain. A third synchronizer carries the core reset into the
-``rclk`` domain, where it holds back an acknowledge that was still crossing
-when the core reset began. All other registers reset synchronously, because ASAP7's
-scan flops have no reset pin. The outcomes of a reset of one domain alone are
+Each reset pin is taken into its own domain by ``bpc_reset_sync``. Two flops
+with an asynchronous clear release it at the second clock edge after the pin
+rises, and two plain flops behind them delay both edges by two more, so the
+reset that the logic sees is asserted and released at clock edges and is
+timed like any other signal. All other registers reset synchronously, because
+ASAP7's scan flops have no reset pin. An asynchronous assertion must never
+reach synchronous reset logic, since it would arrive at the registers of one
+access on either side of a clock edge. A request flop could then miss the
+reset while address flops take it, and the core would write a wrong word. A
+third synchronizer carries the core reset into the ``rclk`` domain, where it
+holds back an acknowledge that was still crossing when the core reset began. The outcomes of a reset of one domain alone are
 given in the interface description. In short, a core reset empties the
 pipeline and leaves the register front end waiting, and a register reset
 leaves the stream running.
@@ -427,7 +470,7 @@ Verification
 
 The bit-exact Python model in ``model/`` implements this document. It writes
 the test cases into ``tests/cases/``, and the self-checking testbench in
-``tb/`` reads them. The testbench has eleven runs, listed in ``tb/runs.txt``
+``tb/`` reads them. The testbench has thirteen runs, listed in ``tb/runs.txt``
 and ``design.json``:
 
 ======================== =====================================================
@@ -449,4 +492,13 @@ Run                      What it shows
 ``test=registers``       register map, calibration access during a pending
                          swap with the stream idle
 ``test=frames``          two frames back to back
+``test=swap_boundary``   swap at a band boundary with a step at column 100,
+                         lane 0 of the swap band against both sets
+``test=frame_top``       frame start with full coverage from line 0 and
+                         ``oy`` = +16, lines above the frame
 ======================== =====================================================
+
+The netlist check ``check-reset-assertion`` follows the fan-out of every
+asynchronously cleared flop in the synthesized netlist and fails unless it
+reaches synchronous logic only through two plain flops. Zero-delay simulation
+resets every flop at once, so no testbench run can show this hazard.

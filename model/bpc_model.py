@@ -153,7 +153,7 @@ def zero_state():
                      [0] * COLUMNS)
 
 
-def run_band(coverage, previous, calibration, stats=None):
+def run_band(coverage, previous, calibration, lane0_calibration, stats=None, trace=None):
     # Window rows count from line LANES*k - 5, for coverage and resampled alike.
     window = previous.coverage + coverage
 
@@ -173,9 +173,13 @@ def run_band(coverage, previous, calibration, stats=None):
         row = lane + 1
         line_levels = []
         line_errors = []
+        words = lane0_calibration if lane == 0 else calibration
         for x in range(COLUMNS):
-            word = calibration[x >> 2]
+            word = words[x >> 2]
             value = deconvolve(resampled, row, x, word.center, word.edge, word.corner)
+            if trace is not None:
+                trace[("res", lane - 4, x)] = resampled[row][x]
+                trace[("dec", lane - 4, x)] = value
             left = line_errors[x - 1] if x > 0 else 0
             above_left = above[x - 1] if x > 0 else 0
             level, error = quantize(value, left, above[x], above_left)
@@ -200,6 +204,7 @@ class Band:
         self.frame_start = frame_start
         self.coverage = [[None] * COLUMNS for _ in range(LANES)]
         self.calibration = UNKNOWN_CALIBRATION
+        self.lane0_calibration = UNKNOWN_CALIBRATION
 
 
 class Channel:
@@ -212,8 +217,8 @@ class Channel:
     def reset_state(self):
         self.staging = None
         self.active = 0
-        self.swap_pending = False
-        self.swap_taken = False
+        self.swap_requested = False
+        self.swap_band = None
         self.frame_pending = False
         self.cal_error = False
         self.count = 0
@@ -234,17 +239,26 @@ class Channel:
         for lane in range(LANES):
             band.coverage[lane][column] = (data >> (8 * lane)) & 0xFF
 
-        # The advance of column 1 reads column 0's word, which fixes the band's macro.
-        if column == 1:
-            self.swap_taken = self.swap_pending
-            select = self.active ^ self.swap_taken
-            band.calibration = [decode_calibration(word) for word in self.macros[select]]
-
-        # finish the swap one advance later
-        if column == 2 and self.swap_taken:
+        # Finish a swap at the first advance after the last read of its band,
+        # which is the advance of the next band's column 1.
+        if column == 1 and self.swap_band is not None and self.swap_band < band_index:
             self.active ^= 1
-            self.swap_pending = False
-            self.swap_taken = False
+            self.swap_band = None
+
+        # The advance of column 1 reads column 0's word, which fixes the band's macro.
+        # Lane 0's line was resampled in the band before, so it keeps the previous
+        # band's set, which is still the active macro. In a frame-start band lane 0
+        # sees only zero resampled values, and it takes the band's own set.
+        if column == 1:
+            taken = self.swap_requested
+            if taken:
+                self.swap_requested = False
+                self.swap_band = band_index
+            band.calibration = [decode_calibration(word) for word in self.macros[self.active ^ taken]]
+            if band.frame_start:
+                band.lane0_calibration = band.calibration
+            else:
+                band.lane0_calibration = [decode_calibration(word) for word in self.macros[self.active]]
 
         self.count += 1
 
@@ -263,13 +277,17 @@ class Channel:
         for band in self.bands:
             if band.frame_start:
                 state = zero_state()
-            levels, state = run_band(band.coverage, state, band.calibration, self.stats)
+            levels, state = run_band(band.coverage, state, band.calibration,
+                                     band.lane0_calibration, self.stats)
             columns.extend(zip(*levels))
         for column, lanes in enumerate(columns[:max(self.count - F, 0)]):
             self.beats.append(pack_beat(lanes, len(self.beats), column))
         self.bands = []
 
     # register port
+    def swap_pending(self):
+        return self.swap_requested or self.swap_band is not None
+
     def calibration_address(self, address):
         return CAL_FIRST <= address <= CAL_LAST
 
@@ -277,15 +295,15 @@ class Channel:
         address &= 0xFFF
         data &= 0xFFFFFFFF
         if address == CONTROL:
-            if data & SWAP:
-                self.swap_pending = True
+            if data & SWAP and not self.swap_pending():
+                self.swap_requested = True
             if data & FRAME:
                 self.frame_pending = True
         elif address == STATUS:
             if data & CAL_ERROR:
                 self.cal_error = False
         elif self.calibration_address(address):
-            if self.swap_pending:
+            if self.swap_pending():
                 self.cal_error = True
                 return
             beamlet = (address - CAL_FIRST) >> 1
@@ -297,12 +315,12 @@ class Channel:
     def read(self, address):
         address &= 0xFFF
         if address == STATUS:
-            return (SWAP_PENDING * self.swap_pending | FRAME_PENDING * self.frame_pending
+            return (SWAP_PENDING * self.swap_pending() | FRAME_PENDING * self.frame_pending
                     | ACTIVE * self.active | CAL_ERROR * self.cal_error)
         if address == INFO:
             return LANES | F << 8
         if self.calibration_address(address):
-            if self.swap_pending:
+            if self.swap_pending():
                 self.cal_error = True
                 return 0
             beamlet = (address - CAL_FIRST) >> 1
@@ -442,8 +460,15 @@ def self_test():
     for _ in range(3):
         channel.transfer(full)
         statuses.append(channel.read(STATUS))
-    check("swap done at the third transfer", statuses, [SWAP_PENDING, SWAP_PENDING, ACTIVE])
-    for _ in range(2 * COLUMNS + F - 3):
+    check("swap pending in its band", statuses, [SWAP_PENDING] * 3)
+    for _ in range(COLUMNS - 3):
+        channel.transfer(full)
+    statuses = []
+    for _ in range(2):
+        channel.transfer(full)
+        statuses.append(channel.read(STATUS))
+    check("swap done at the next band's column 1", statuses, [SWAP_PENDING, ACTIVE])
+    for _ in range(COLUMNS + F - 2):
         channel.transfer(full)
     check("beats out after 2 bands and F", channel.beats_out(), 2 * COLUMNS)
     beats = channel.finish()
@@ -474,6 +499,34 @@ def self_test():
     for _ in range(F - 1):
         channel.transfer(0)
     check("core reset keeps P - F beats", len(channel.finish()), 100 - F)
+
+    print("self-test: lane 0 of a swap band keeps the previous set")
+    step = [0] * 100 + [255] * (COLUMNS - 100)
+    old_set = [decode_calibration(identity_word())] * BEAMLETS
+    new_set = [decode_calibration(identity_word(offset_x=16, center=32))] * BEAMLETS
+    coverage = [list(step) for _ in range(LANES)]
+    stored = BandState([list(step) for _ in range(STORED_COVERAGE)],
+                       [[resample([step] * 6, 2, x, 0, 0) for x in range(COLUMNS)]
+                        for _ in range(STORED_RESAMPLED)],
+                       [0] * COLUMNS)
+    check("old set gives res 0 and 1020", stored.resampled[1][99:101], [0, 1020])
+    trace = {}
+    levels, _ = run_band(coverage, stored, new_set, old_set, trace=trace)
+    check("line Bk-4 deconvolves to 0 and 1020", [trace[("dec", -4, x)] for x in (99, 100)], [0, 1020])
+    check("line Bk-4 levels", levels[0][99:101], [0, 15])
+    check("line Bk-3 deconvolves to 510 and 510", [trace[("dec", -3, x)] for x in (99, 100)], [510, 510])
+    trace = {}
+    run_band(coverage, stored, new_set, new_set, trace=trace)
+    check("new coefficients on old offsets would give 0 and 510",
+          [trace[("dec", -4, x)] for x in (99, 100)], [0, 510])
+
+    print("self-test: lines above a frame")
+    shifted = [decode_calibration(identity_word(offset_y=16, edge=-8))] * BEAMLETS
+    trace = {}
+    run_band([[255] * COLUMNS for _ in range(LANES)], zero_state(), shifted, shifted, trace=trace)
+    check("resampled line -2 and -1", [trace[("res", line, 500)] for line in (-2, -1)], [0, 1020])
+    check("dec of line -1 and line 0", [trace[("dec", line, 500)] for line in (-1, 0)], [638, 510])
+    check("output line -4 is zero", trace[("dec", -4, 500)], 0)
 
     failed = results.count(False)
     print(f"self-test: {len(results) - failed} of {len(results)} checks passed")
