@@ -8,6 +8,7 @@ module bpc_cal_store (
     input  wire        reset,
     input  wire        transfer,
     input  wire [9:0]  transfer_column,
+    input  wire        band_frame,
     input  wire        swap_request,
     input  wire        cal_access,
     input  wire        cal_write,
@@ -19,12 +20,17 @@ module bpc_cal_store (
     output wire        active,
     output wire [6:0]  offset_x,
     output wire [6:0]  offset_y,
-    output wire [23:0] coefficients
+    output wire [23:0] coefficients,
+    output wire [23:0] lane0_coefficients
 );
 
     // The read select flips at the transfer of column 1, so the column-0 read at its advance
-    // already uses the new macro. SWAP_PENDING and ACTIVE follow one advance later.
+    // already uses the new macro. Lane 0's line was resampled in the band before, so the
+    // old macro is read beside the new one until the read of column 1023, made at the next
+    // band's column-0 transfer. SWAP_PENDING and ACTIVE follow one advance after that read.
     reg  swap_pending_q;
+    reg  swapping_q;
+    reg  dual_q;
     reg  active_q;
     reg  read_select_q;
     reg  swap_read_q;
@@ -32,28 +38,43 @@ module bpc_cal_store (
     wire swap_take;
     wire swap_finish;
     wire read_select;
+    wire dual_read;
+    wire last_dual_read;
 
     assign swap_take = transfer & swap_pending_q & (transfer_column == 10'd1);
     assign swap_finish = advance & swap_seen_q;
     assign read_select = read_select_q ^ swap_take;
+    assign dual_read = swap_take | dual_q;
+    assign last_dual_read = transfer & dual_q & (transfer_column == 10'd0);
 
     always @(posedge clk) begin
         if (reset) begin
             read_select_q <= 1'b0;
+            dual_q <= 1'b0;
             swap_read_q <= 1'b0;
             swap_seen_q <= 1'b0;
         end else begin
             read_select_q <= read_select;
-            swap_read_q <= swap_take;
+            dual_q <= swap_take | (dual_q & ~last_dual_read);
+            swap_read_q <= last_dual_read;
             swap_seen_q <= swap_read_q | (swap_seen_q & ~advance);
+        end
+    end
+
+    // ignore a swap request while one is pending or in progress
+    always @(posedge clk) begin
+        if (reset | swap_take) begin
+            swap_pending_q <= 1'b0;
+        end else if (swap_request & ~swapping_q) begin
+            swap_pending_q <= 1'b1;
         end
     end
 
     always @(posedge clk) begin
         if (reset | swap_finish) begin
-            swap_pending_q <= 1'b0;
-        end else if (swap_request) begin
-            swap_pending_q <= 1'b1;
+            swapping_q <= 1'b0;
+        end else if (swap_take) begin
+            swapping_q <= 1'b1;
         end
     end
 
@@ -98,6 +119,7 @@ module bpc_cal_store (
     reg [1:0] write_q;
     reg [7:0] address_q [0:1];
     reg       pipe_read_select_q;
+    reg       pipe_read_old_q;
     reg       port_read_q;
     reg       port_read_select_q;
     reg       port_read_high_q;
@@ -111,7 +133,7 @@ module bpc_cal_store (
                     select_q[macro] <= 1'b0;
                     write_q[macro] <= 1'b0;
                 end else begin
-                    select_q[macro] <= (transfer & (read_select == macro)) | (port_issue & (port_macro == macro));
+                    select_q[macro] <= (transfer & (dual_read | (read_select == macro))) | (port_issue & (port_macro == macro));
                     write_q[macro] <= port_issue & cal_write & (port_macro == macro);
                 end
             end
@@ -130,8 +152,11 @@ module bpc_cal_store (
         end
     end
 
+    // A frame-start band's lane 0 sees only zero resampled values, so it keeps the new set
+    // and never takes an unloaded macro after power-up.
     always @(posedge clk) begin
         pipe_read_select_q <= read_select;
+        pipe_read_old_q <= dual_read & ~band_frame;
         port_read_select_q <= port_macro;
         port_read_high_q <= cal_high;
     end
@@ -160,6 +185,7 @@ module bpc_cal_store (
     // register the macro of each read, since every advance reads one
     reg pipe_read_done_q;
     reg pipe_data_select_q;
+    reg pipe_data_old_q;
     reg port_read_done_q;
     reg port_data_select_q;
     reg port_data_high_q;
@@ -177,6 +203,7 @@ module bpc_cal_store (
     always @(posedge clk) begin
         if (advance) begin
             pipe_data_select_q <= pipe_read_select_q;
+            pipe_data_old_q <= pipe_read_old_q;
         end
         if (port_read_q) begin
             port_data_select_q <= port_read_select_q;
@@ -193,9 +220,19 @@ module bpc_cal_store (
     assign pipe_data = {pipe_word[55:32], pipe_word[14:8], pipe_word[6:0]};
     assign pipe_word_unused = {pipe_word[63:56], pipe_word[31:15], pipe_word[7]};
 
+    // select lane 0's coefficients from the old macro in a swap band
+    wire [63:0] old_word;
+    wire [23:0] lane0_data;
+    wire [39:0] old_word_unused;
+
+    assign old_word = read_data[~pipe_data_select_q];
+    assign lane0_data = pipe_data_old_q ? old_word[55:32] : pipe_word[55:32];
+    assign old_word_unused = {old_word[63:56], old_word[31:0]};
+
     // hold the pipeline read across a stall
     wire        hold_clk;
     reg  [37:0] hold_q;
+    reg  [23:0] lane0_hold_q;
     reg         hold_select_q;
 
     bpc_clock_gate u_hold_gate (
@@ -207,6 +244,7 @@ module bpc_cal_store (
 
     always @(posedge hold_clk) begin
         hold_q <= pipe_data;
+        lane0_hold_q <= lane0_data;
     end
 
     always @(posedge clk) begin
@@ -220,7 +258,9 @@ module bpc_cal_store (
     // capture the word and delay the coefficients
     wire        pipe_clk;
     reg  [37:0] capture_q;
+    reg  [23:0] lane0_capture_q;
     reg  [23:0] coefficient_delay_q [0:3];
+    reg  [23:0] lane0_delay_q [0:3];
 
     bpc_clock_gate u_pipe_gate (
         .clk         (clk),
@@ -235,6 +275,11 @@ module bpc_cal_store (
         coefficient_delay_q[1] <= coefficient_delay_q[0];
         coefficient_delay_q[2] <= coefficient_delay_q[1];
         coefficient_delay_q[3] <= coefficient_delay_q[2];
+        lane0_capture_q <= hold_select_q ? lane0_hold_q : lane0_data;
+        lane0_delay_q[0] <= lane0_capture_q;
+        lane0_delay_q[1] <= lane0_delay_q[0];
+        lane0_delay_q[2] <= lane0_delay_q[1];
+        lane0_delay_q[3] <= lane0_delay_q[2];
     end
 
     // saturate the offsets to plus or minus 32
@@ -247,6 +292,7 @@ module bpc_cal_store (
     assign offset_x = (~raw_x[6] & raw_x[5] & (|raw_x[4:0])) ? 7'b0100000 : (raw_x[6] & ~raw_x[5]) ? 7'b1100000 : raw_x;
     assign offset_y = (~raw_y[6] & raw_y[5] & (|raw_y[4:0])) ? 7'b0100000 : (raw_y[6] & ~raw_y[5]) ? 7'b1100000 : raw_y;
     assign coefficients = coefficient_delay_q[3];
+    assign lane0_coefficients = lane0_delay_q[3];
 
     // capture register-port reads
     wire        port_capture_clk;
@@ -267,7 +313,7 @@ module bpc_cal_store (
     end
 
     assign cal_rdata = port_capture_q;
-    assign swap_pending = swap_pending_q;
+    assign swap_pending = swap_pending_q | swapping_q;
     assign active = active_q;
 
 endmodule

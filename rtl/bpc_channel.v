@@ -172,6 +172,7 @@ module bpc_channel #(
     wire [6:0]  offset_x;
     wire [6:0]  offset_y;
     wire [23:0] coefficients;
+    wire [23:0] lane0_coefficients;
 
     bpc_cal_store u_cal_store (
         .clk             (clk),
@@ -181,6 +182,7 @@ module bpc_channel #(
         .reset           (region_reset[CAL]),
         .transfer        (transfer),
         .transfer_column (transfer_column),
+        .band_frame      (band_frame),
         .swap_request    (swap_request),
         .cal_access      (cal_access),
         .cal_write       (cal_write),
@@ -192,10 +194,12 @@ module bpc_channel #(
         .active          (active),
         .offset_x        (offset_x),
         .offset_y        (offset_y),
-        .coefficients    (coefficients)
+        .coefficients    (coefficients),
+        .lane0_coefficients (lane0_coefficients)
     );
 
     // Lane 0 takes its upper errors from the error row and every other lane from the lane above.
+    // Lane 0's coefficients have their own path, since its line belongs to the band before.
     wire [10*LANES-1:0] deconvolved;
     wire [4*LANES-1:0]  level;
 
@@ -218,7 +222,7 @@ module bpc_channel #(
                 .enable       (region_enable[DECONV]),
                 .scan_en      (scan_en),
                 .window       (deconv_window[90*lane +: 90]),
-                .coefficients (coefficients),
+                .coefficients (lane == 0 ? lane0_coefficients : coefficients),
                 .result       (deconvolved[10*lane +: 10])
             );
 

@@ -78,7 +78,7 @@ module bpc_dose_out #(
     end
 
     // Take the synchronized reset itself rather than the region copy, so dose_valid falls
-    // at the first edge after the reset pin does.
+    // one edge after cov_ready does.
     always @(posedge clk) begin
         if (!core_reset_n) begin
             dose_valid_q <= 1'b0;

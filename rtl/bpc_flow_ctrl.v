@@ -34,10 +34,10 @@ module bpc_flow_ctrl #(
         ready_q <= dose_ready;
     end
 
-    // The reset term drops cov_ready as soon as the reset pin falls, and ready_q needs no
-    // reset of its own, so cov_ready follows dose_ready from the first cycle after reset.
-    // The registers below take the synchronized reset itself, because the first transfer
-    // can come one cycle before the region copies release.
+    // The reset term drops cov_ready in the cycle in which the core enters reset, and ready_q
+    // needs no reset of its own, so cov_ready follows dose_ready from the first cycle after
+    // reset. The registers below take the synchronized reset itself, because the first
+    // transfer can come one cycle before the region copies release.
     assign cov_ready = ready_q & core_reset_n;
     assign transfer = cov_valid & cov_ready;
 

@@ -32,12 +32,27 @@ module bpc_reset_sync (
         .Y (test_mode_n)
     );
 
+    wire released_n;
+
     AO22x1_ASAP7_75t_R u_bypass (
         .A1 (test_mode),
         .A2 (reset_n_in),
         .B1 (test_mode_n),
         .B2 (second_stage),
-        .Y  (reset_n_out)
+        .Y  (released_n)
     );
+
+    // Pass the reset through two plain flops, so that its assertion also
+    // reaches the synchronous reset logic at a clock edge. An asynchronous
+    // fall would reach the registers of one access on either side of an edge.
+    reg first_timed;
+    reg second_timed;
+
+    always @(posedge clk) begin
+        first_timed <= released_n;
+        second_timed <= first_timed;
+    end
+
+    assign reset_n_out = second_timed;
 
 endmodule
