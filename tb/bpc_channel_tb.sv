@@ -9,7 +9,8 @@ module bpc_channel_tb;
   localparam int MAX_BEATS = 32768;
   localparam int MAX_EVENTS = 8192;
   localparam int RESET_CYCLES = 20;
-  localparam int RELEASE_EDGES = 2;
+  localparam int ASSERT_EDGES = 2;
+  localparam int RELEASE_EDGES = 4;
   localparam longint ACK_CYCLES = 8;
   localparam longint ACK_TIMEOUT = 200;
   localparam int ERROR_LIMIT = 10;
@@ -125,8 +126,12 @@ module bpc_channel_tb;
   longint clk_cycle = 0;
   longint progress = 0;
   bit core_judged = 1'b0;
-  int core_low_edges = 0;
-  int core_high_edges = 1000;
+  int core_fall_edges = 1000;
+  int core_rise_edges = 1000;
+  bit core_held = 1'b0;
+  bit core_held_before = 1'b0;
+  int core_free_edges = 1000;
+  bit core_released = 1'b1;
   bit ready_previous = 1'b1;
   int since_ready_fell = -1;
   longint ready_low_cycles = 0;
@@ -144,10 +149,14 @@ module bpc_channel_tb;
   // register port state
   longint rclk_cycle = 0;
   bit reg_judged = 1'b0;
-  int reg_low_edges = 0;
-  int reg_high_edges = 1000;
-  int core_low_redges = 0;
-  int core_high_redges = 1000;
+  int reg_fall_edges = 1000;
+  int reg_rise_edges = 1000;
+  bit reg_held = 1'b0;
+  bit reg_held_before = 1'b0;
+  int core_fall_redges = 1000;
+  int core_rise_redges = 1000;
+  bit core_rheld = 1'b0;
+  bit core_rheld_before = 1'b0;
   longint core_fall_rcycle = 0;
   bit ack_previous = 1'b0;
   bit access_open = 1'b0;
@@ -240,6 +249,34 @@ module bpc_channel_tb;
     if (kind < 75)
       return 2 + int'(draw(stall_state) % 3);
     return 20 + int'(draw(stall_state) % 81);
+  endfunction
+
+  // Count the rising edges since a reset pin last fell and since it last rose. The counts are returned rather
+  // than passed inout, because Verilator 5.046 loses the updates of inout arguments in such a function.
+  function automatic int fall_count(input logic pin, input int fall_edges, input int rise_edges);
+    if (pin !== 1'b1 && rise_edges > 0)
+      return 1;
+    return (fall_edges < 1000) ? fall_edges + 1 : fall_edges;
+  endfunction
+
+  function automatic int rise_count(input logic pin, input int rise_edges);
+    if (pin !== 1'b1)
+      return 0;
+    return (rise_edges < 1000) ? rise_edges + 1 : rise_edges;
+  endfunction
+
+  // The synchronized reset is asserted at the second edge after the pin falls and released at the fourth after
+  // it rises, so registers that take it are reset at the edges in between.
+  function automatic bit reset_held(input logic pin, input int fall_edges, input int rise_edges);
+    return fall_edges > ASSERT_EDGES && (pin !== 1'b1 || rise_edges <= RELEASE_EDGES);
+  endfunction
+
+  // name an edge by the last change of a reset pin
+  function automatic string edge_text(input string clock, input string pin_name, input logic pin, input int fall_edges,
+                                      input int rise_edges);
+    if (pin !== 1'b1)
+      return $sformatf("%s edge %0d after %s fell", clock, fall_edges, pin_name);
+    return $sformatf("%s edge %0d after %s rose", clock, rise_edges, pin_name);
   endfunction
 
   // time to the next falling rclk edge
@@ -340,41 +377,39 @@ module bpc_channel_tb;
     logic [4*LANES-1:0] expected;
 
     clk_cycle++;
-    if (rst_n === 1'b1) begin
-      core_low_edges = 0;
-      if (core_high_edges < 1000)
-        core_high_edges++;
-    end else begin
-      core_low_edges++;
-      core_high_edges = 0;
-    end
-    if (!core_judged && rst_n === 1'b0 && core_low_edges >= 3)
+    core_fall_edges = fall_count(rst_n, core_fall_edges, core_rise_edges);
+    core_rise_edges = rise_count(rst_n, core_rise_edges);
+    core_held = reset_held(rst_n, core_fall_edges, core_rise_edges);
+    core_released = (rst_n === 1'b1 && core_rise_edges >= RELEASE_EDGES);
+    if (core_held_before)
       core_judged = 1'b1;
+    if (core_held)
+      core_free_edges = 0;
+    else if (core_free_edges < 1000)
+      core_free_edges++;
 
-    // check cov_ready against the reset and one cycle of ready delay
+    // The ports work normally until the reset is asserted. cov_ready is low in the cycles before the edges at
+    // which the core is held, and dose_valid, a register, one edge later.
     if (core_judged) begin
-      if (rst_n !== 1'b1) begin
+      if (core_held) begin
         if (cov_ready !== 1'b0)
-          fail($sformatf("cov_ready is %b at clk edge %0d of core reset, expected 0 from the fall of rst_n",
-                         cov_ready, core_low_edges));
-      end else if (core_high_edges <= RELEASE_EDGES) begin
-        if (cov_ready !== 1'b0)
-          fail($sformatf("cov_ready is %b at clk edge %0d after rst_n rose, expected 0 before the first cycle",
-                         cov_ready, core_high_edges));
+          fail($sformatf("cov_ready is %b before %s, expected 0 while the core reset is asserted", cov_ready,
+                         edge_text("clk", "rst_n", rst_n, core_fall_edges, core_rise_edges)));
       end else if (cov_ready !== ready_previous) begin
-        fail($sformatf("cov_ready is %b, expected %b (dose_ready of the cycle before)", cov_ready, ready_previous));
+        fail($sformatf("cov_ready is %b before %s, expected %b (dose_ready of the cycle before)", cov_ready,
+                       edge_text("clk", "rst_n", rst_n, core_fall_edges, core_rise_edges), ready_previous));
       end
     end
 
     // check dose_valid two cycles after each transfer past the first F
     expect_valid = due_far;
     if (core_judged && dose_valid !== expect_valid)
-      fail($sformatf("dose_valid is %b, expected %b (beat %0d, column %0d since core reset)", dose_valid,
-                     expect_valid, beat_index, due_far_column));
+      fail($sformatf("dose_valid is %b before %s, expected %b (beat %0d, column %0d since core reset)", dose_valid,
+                     edge_text("clk", "rst_n", rst_n, core_fall_edges, core_rise_edges), expect_valid, beat_index,
+                     due_far_column));
 
     // check that the output register loads only on an advance
-    if (core_judged && rst_n === 1'b1 && core_high_edges > RELEASE_EDGES + 2 && !moved_far &&
-        dose_data !== dose_previous)
+    if (core_judged && core_free_edges > 2 && !moved_far && dose_data !== dose_previous)
       fail($sformatf("dose_data changed from %h to %h with no advance in the cycle before", dose_previous, dose_data));
     dose_previous = dose_data;
 
@@ -423,8 +458,8 @@ module bpc_channel_tb;
     moved_far = moved_near;
     moved_near = transfer;
     if (transfer) begin
-      if (rst_n !== 1'b1)
-        fail("a coverage transfer was accepted during core reset");
+      if (core_held)
+        fail("a coverage transfer was accepted while the core reset was asserted");
       block_count++;
       if (free_stream)
         free_sent++;
@@ -432,13 +467,16 @@ module bpc_channel_tb;
         case_position++;
       progress++;
     end
-    if (rst_n !== 1'b1) begin
+
+    // reset the count and the beats in flight at the edges at which the core is held
+    if (core_held) begin
       block_count = 0;
       due_near = 1'b0;
       due_far = 1'b0;
       moved_near = 1'b0;
       moved_far = 1'b0;
     end
+    core_held_before = core_held;
     stream_cycles++;
     ready_previous = (dose_ready === 1'b1);
   end
@@ -446,57 +484,40 @@ module bpc_channel_tb;
   // check the register port at every rclk edge
   always @(posedge rclk) begin
     bit ack;
-    bit front_in_reset;
 
     rclk_cycle++;
-    if (rrst_n === 1'b1) begin
-      reg_low_edges = 0;
-      if (reg_high_edges < 1000)
-        reg_high_edges++;
-    end else begin
-      reg_low_edges++;
-      reg_high_edges = 0;
-    end
-    if (rst_n === 1'b1) begin
-      core_low_redges = 0;
-      if (core_high_redges < 1000)
-        core_high_redges++;
-    end else begin
-      core_low_redges++;
-      core_high_redges = 0;
-      if (core_low_redges == 1)
-        core_fall_rcycle = rclk_cycle;
-    end
-    if (!reg_judged && rrst_n === 1'b0 && reg_low_edges >= 3)
+    reg_fall_edges = fall_count(rrst_n, reg_fall_edges, reg_rise_edges);
+    reg_rise_edges = rise_count(rrst_n, reg_rise_edges);
+    core_fall_redges = fall_count(rst_n, core_fall_redges, core_rise_redges);
+    core_rise_redges = rise_count(rst_n, core_rise_redges);
+    reg_held = reset_held(rrst_n, reg_fall_edges, reg_rise_edges);
+    core_rheld = core_fall_redges > ASSERT_EDGES && !core_released;
+    if (rst_n !== 1'b1 && core_fall_redges == 1)
+      core_fall_rcycle = rclk_cycle;
+    if (reg_held_before)
       reg_judged = 1'b1;
 
+    // reg_ack is low after every rclk edge from the third after either pin falls until that reset ends, which for
+    // the core is the clk edge that begins its first cycle.
     ack = (reg_ack === 1'b1);
-    front_in_reset = (rrst_n !== 1'b1 && reg_low_edges >= 2) ||
-                     (rrst_n === 1'b1 && reg_high_edges <= RELEASE_EDGES + 1);
     if (reg_judged) begin
       if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
         fail($sformatf("reg_ack is %b", reg_ack));
 
-      // an ack that rose before a reset edge is still taken
-      if (rrst_n !== 1'b1 && reg_low_edges >= 2) begin
+      if (reg_held_before) begin
         if (ack)
-          fail("reg_ack is high during register reset");
-      end else if (rrst_n === 1'b1 && reg_high_edges <= RELEASE_EDGES + 1) begin
-        if (ack)
-          fail($sformatf("reg_ack is high at rclk edge %0d after rrst_n rose, before the front end can act",
-                         reg_high_edges));
+          fail($sformatf("reg_ack is high before %s, expected 0 while the register reset holds it",
+                         edge_text("rclk", "rrst_n", rrst_n, reg_fall_edges, reg_rise_edges)));
       end else if (ack) begin
         if (ack_previous)
           fail("reg_ack is high for more than one rclk cycle");
         else if (!access_open)
           fail("reg_ack with no access outstanding (a second acknowledge, or one for a cut access)");
-        else if (rst_n !== 1'b1 && core_low_redges >= 2)
-          fail($sformatf("reg_ack during core reset for %s", access_text));
+        else if (core_rheld_before)
+          fail($sformatf("reg_ack for %s before %s, expected 0 while the core reset holds it", access_text,
+                         edge_text("rclk", "rst_n", rst_n, core_fall_redges, core_rise_redges)));
         else if (rst_n !== 1'b1 && access_raise_time > core_fall_time)
           fail($sformatf("reg_ack during core reset for %s, made during the reset", access_text));
-        else if (rst_n === 1'b1 && core_high_redges <= RELEASE_EDGES + 1)
-          fail($sformatf("reg_ack for %s at rclk edge %0d after rst_n rose, before the rclk side left the reset",
-                         access_text, core_high_redges));
         else begin
           if (rclk_cycle - access_reference > ACK_CYCLES && !access_late)
             fail($sformatf("reg_ack for %s came %0d rclk cycles after the request, limit %0d", access_text,
@@ -513,18 +534,18 @@ module bpc_channel_tb;
       end
 
       // check that reg_rdata holds from one acknowledge to the next, and is 0 once a register reset acted
-      if (ack && !front_in_reset) begin
+      if (ack) begin
         rdata_held = reg_rdata;
-      end else if (reg_rdata !== rdata_held && !(reg_low_edges == 1 && reg_rdata === '0)) begin
+      end else if (reg_rdata !== rdata_held) begin
         fail($sformatf("reg_rdata is %h with no acknowledge, expected %h (held, or 0 after a write or register reset)",
                        reg_rdata, rdata_held));
         rdata_held = reg_rdata;
       end
-      if (rrst_n !== 1'b1)
+      if (reg_held)
         rdata_held = '0;
 
-      // drop the access that a register reset cuts
-      if (rrst_n !== 1'b1 && access_open) begin
+      // drop the access that a register reset cuts, but not one raised while the front end is held
+      if (reg_held && !reg_held_before && access_open) begin
         access_open = 1'b0;
         $display("%s: register reset cut %s", run_name, access_text);
       end
@@ -538,6 +559,8 @@ module bpc_channel_tb;
       end
     end
     ack_previous = ack;
+    reg_held_before = reg_held;
+    core_rheld_before = core_rheld;
   end
 
   // put an access on the port
@@ -633,7 +656,8 @@ module bpc_channel_tb;
     repeat (RESET_CYCLES) @(negedge clk);
 
     // place the release so that an rclk falling edge lands in the first cycle after reset
-    while (!(time_to_rclk_fall() > 1.5 * clk_period && time_to_rclk_fall() < 2.5 * clk_period))
+    while (!(time_to_rclk_fall() > (RELEASE_EDGES - 0.5) * clk_period &&
+             time_to_rclk_fall() < (RELEASE_EDGES + 0.5) * clk_period))
       @(negedge clk);
     release_core_reset();
     reg_check(STATUS, 32'h0, 32'hffffffff, status);
@@ -759,17 +783,22 @@ module bpc_channel_tb;
     reg_wdata = draw(junk_state);
     repeat (width) @(posedge rclk);
     @(negedge rclk);
-    acknowledged = access_acked;
     rrst_n = 1'b1;
 
-    // stand in the first rclk cycle after the reset
-    repeat (2) @(negedge rclk);
+    // stand in the first rclk cycle after the reset, by when an acknowledge can no longer come
+    repeat (RELEASE_EDGES) @(negedge rclk);
+    acknowledged = access_acked;
     request_slot = 1'b1;
   endtask
 
-  // a cut write leaves either word
-  function automatic void report_cut_write(int word, logic [63:0] value, logic [63:0] previous, logic [63:0] written);
-    if (value === written)
+  // a cut write leaves either word, and an acknowledged one the written word
+  function automatic void report_cut_write(int word, logic [63:0] value, logic [63:0] previous, logic [63:0] written,
+                                           bit acknowledged);
+    if (acknowledged && value !== written)
+      fail($sformatf("shadow word %0d reads %h after an acknowledged write, expected %h", word, value, written));
+    else if (acknowledged)
+      $display("%s: the acknowledged write to shadow word %0d was performed", run_name, word);
+    else if (value === written)
       $display("%s: the cut write to shadow word %0d was performed", run_name, word);
     else if (value === previous)
       $display("%s: the cut write to shadow word %0d was not performed", run_name, word);
@@ -804,7 +833,7 @@ module bpc_channel_tb;
       drive_request(1'b0, STATUS, '0);
     end
 
-    // The front end may act first at the end of the cycle that starts at the second edge after the release, so
+    // The front end may act first at the end of the cycle that starts at the fourth edge after the release, so
     // the read must take exactly the ordinary latency counted from there.
     access_text = "read of 0x001 waiting at the register reset release";
     open_access(release_rcycle + RELEASE_EDGES + 1);
@@ -829,11 +858,12 @@ module bpc_channel_tb;
              run_name, raised_text, access_ack_rcycle - release_rcycle, latency);
   endtask
 
-  // Release the core reset with a read waiting and start a register reset at the same time, so that the request
-  // falls at the next rclk edge. Over the offsets the fall meets the core in the middle of the read.
+  // Start a register reset with a read waiting in a core reset, and release the core some clk cycles before the
+  // rclk edge at which the register reset drops the request. Over the offsets that edge meets the core in the
+  // middle of the read.
   task automatic cut_after_core_reset(input int offset);
     logic [31:0] read_data;
-    real rise_ns;
+    real drop_ns;
 
     // pull the core reset with a STATUS read waiting
     @(negedge clk);
@@ -844,25 +874,27 @@ module bpc_channel_tb;
     open_access(rclk_cycle + 1);
     repeat (RESET_CYCLES) @(negedge clk);
 
-    // release the core a number of clk cycles before a rising rclk edge
-    do begin
-      @(negedge clk);
-      rise_ns = time_to_rclk_fall() - RCLK_HALF_NS;
-      if (rise_ns <= 0.001)
-        rise_ns = rise_ns + 2.0 * RCLK_HALF_NS;
-    end while (!(rise_ns > (offset - 0.5) * clk_period && rise_ns < (offset + 0.5) * clk_period));
-    $display("%s: core reset released %0.1f ns before an rclk edge, with the register reset", run_name, rise_ns);
-    release_core_reset();
+    // start the register reset at a falling rclk edge, so that it drops the request at the third rising edge
+    @(negedge rclk);
     rrst_n = 1'b0;
     reg_req = 1'b0;
     reg_addr = 12'(draw(junk_state));
     reg_wdata = draw(junk_state);
+    drop_ns = $realtime + (2 * ASSERT_EDGES + 1) * RCLK_HALF_NS;
 
-    // end the register reset, then read in the first rclk cycle after it
-    repeat (2) @(posedge rclk);
+    // release the core a number of clk cycles before that edge
+    do
+      @(negedge clk);
+    while (drop_ns - $realtime > (offset + 0.5) * clk_period);
+    $display("%s: core reset released %0.1f ns before the register reset drops the request", run_name,
+             drop_ns - $realtime);
+    release_core_reset();
+
+    // end the register reset after that edge, then read in the first rclk cycle after it
+    @(posedge rclk);
     @(negedge rclk);
     rrst_n = 1'b1;
-    repeat (2) @(negedge rclk);
+    repeat (RELEASE_EDGES) @(negedge rclk);
     request_slot = 1'b1;
     reg_check(INFO, INFO_VALUE, 32'hffffffff, read_data);
     reg_check(STATUS, 32'h0, 32'hffffffff, read_data);
@@ -875,15 +907,19 @@ module bpc_channel_tb;
       @(negedge clk);
   endtask
 
-  // Race CAL_LO reads against the end of a pending swap on a junk stream. The read either finds the swap pending
-  // (0, CAL_ERROR set) or done (the stored half), never a mix.
+  // Race CAL_LO reads against the end of a pending swap on a junk stream. A swap taken at column 1 of band k ends
+  // at the advance of transfer 1024(k+1)+1. The read either finds the swap pending (0, CAL_ERROR set) or done (the
+  // stored half), never a mix.
   task automatic swap_race_checks();
     logic [63:0] word;
     logic [31:0] read_data;
     logic [31:0] status;
-    int base;
+    logic active;
+    int take;
+    int finish;
     int lead;
     int refused;
+    int sent_at_fall;
 
     // give the word one value in both macros
     $display("%s: CAL_LO reads against the end of a swap, on a junk stream", run_name);
@@ -893,17 +929,25 @@ module bpc_channel_tb;
     free_stream = 1'b1;
     write_word(RACE_WORD, word);
     reg_write_word(CONTROL, 32'h1);
-    free_to(3);
+    free_to(1024 + 2);
     repeat (4) @(negedge clk);
     reg_check(STATUS, 32'h4, 32'hf, status);
     write_word(RACE_WORD, word);
+    active = 1'b1;
 
     refused = 0;
     for (int i = 0; i < RACE_POINTS; i++) begin
-      // stop the stream after the boundary read, with the swap still pending
-      base = 1024 * (i + 1);
+      // let band 2i+2 take a swap, and request another, which the pending swap ignores
+      take = 1024 * (2 * i + 2);
+      finish = take + 1024;
       reg_write_word(CONTROL, 32'h1);
-      free_to(base + 2);
+      free_to(take + 2);
+      repeat (4) @(negedge clk);
+      reg_write_word(CONTROL, 32'h1);
+      reg_check(STATUS, {29'h0, active, 2'b01}, 32'hf, status);
+
+      // stop the stream after the band's last read, with the swap still pending
+      free_to(finish + 1);
       repeat (4) @(negedge clk);
 
       // send the transfer whose advance ends the swap some clk cycles after the read is raised
@@ -913,12 +957,15 @@ module bpc_channel_tb;
         begin
           wait (access_open);
           repeat (lead) @(negedge clk);
-          free_limit = base + 3;
+          free_limit = finish + 2;
         end
       join
+      active = ~active;
       reg_access(1'b0, STATUS, '0, 1'b0, status);
       if (status[0] !== 1'b0)
-        fail($sformatf("STATUS %h shows the swap still pending after the boundary", status));
+        fail($sformatf("STATUS %h shows the swap still pending after the band that took it", status));
+      if (status[2] !== active)
+        fail($sformatf("STATUS %h shows ACTIVE %b after the swap, expected %b", status, status[2], active));
       if (status[3] === 1'b1) begin
         if (read_data !== '0)
           fail($sformatf("refused CAL_LO read returned %h, expected 0 with CAL_ERROR set", read_data));
@@ -937,11 +984,16 @@ module bpc_channel_tb;
     if (refused == 0 || refused == RACE_POINTS)
       fail($sformatf("%0d of %0d reads were refused, so the sweep missed the end of the swap", refused, RACE_POINTS));
 
-    // leave the block as a case expects it
-    @(negedge clk);
+    // reset the core in mid-traffic, where the stream runs on until the reset is asserted
+    free_limit = free_sent + 1024;
+    repeat (64) @(negedge clk);
+    sent_at_fall = free_sent;
     rst_n = 1'b0;
     core_fall_time = $realtime;
     repeat (RESET_CYCLES) @(negedge clk);
+    $display("%s: %0d transfers after rst_n fell in mid-traffic", run_name, free_sent - sent_at_fall);
+
+    // leave the block as a case expects it
     free_stream = 1'b0;
     release_core_reset();
     repeat (8) @(negedge clk);
@@ -1019,12 +1071,12 @@ module bpc_channel_tb;
           else
             reg_check(cal_low(k), word_k[31:0], 32'hffffffff, read_data);
           read_word(a, value);
-          report_cut_write(a, value, word_a, word_b);
+          report_cut_write(a, value, word_a, word_b, acknowledged);
         end
         1: begin
           reg_write_word(cal_high(a), word_b[63:32]);
           read_word(a, value);
-          report_cut_write(a, value, {word_b[63:32], word_a[31:0]}, word_b);
+          report_cut_write(a, value, {word_b[63:32], word_a[31:0]}, word_b, acknowledged);
         end
         2: begin
           write_word(c, word_c);
@@ -1035,7 +1087,7 @@ module bpc_channel_tb;
           write_word(c, word_c);
           check_word(c, word_c);
           read_word(a, value);
-          report_cut_write(a, value, word_a, word_b);
+          report_cut_write(a, value, word_a, word_b, acknowledged);
         end
       endcase
       check_word(k, word_k);
@@ -1079,15 +1131,16 @@ module bpc_channel_tb;
     reg_access(1'b0, STATUS, '0, 1'b0, status_cut);
     wait (!stall_reset_request);
 
-    // a read cut by the reset is performed after it
-    if (access_ack_rcycle > core_fall_rcycle) begin
+    // A read cut by the reset is performed after it. An acknowledge up to the third rclk edge after the fall is
+    // for a read that the core finished before.
+    if (access_ack_rcycle > core_fall_rcycle + ASSERT_EDGES) begin
       if (status_cut !== 32'h0)
         fail($sformatf("STATUS read cut by core reset returned %h, expected 0 after the reset", status_cut));
     end else if (status_cut !== status_before) begin
       fail($sformatf("STATUS read acknowledged at the core reset returned %h, expected %h", status_cut, status_before));
     end
     outcome = "before the reset";
-    if (access_ack_rcycle > core_fall_rcycle)
+    if (access_ack_rcycle > core_fall_rcycle + ASSERT_EDGES)
       outcome = "after the reset";
     $display("%s: STATUS read around the core reset returned %h, acknowledged %s", run_name, status_cut, outcome);
     reg_check(STATUS, 32'h0, 32'hffffffff, status_after);
@@ -1236,6 +1289,13 @@ module bpc_channel_tb;
       "frames": begin
         stall_mode = 2;
         gap_percent = 5;
+      end
+      "swap_boundary": begin
+        stall_mode = 1;
+        stall_percent = 20;
+        gap_percent = 5;
+      end
+      "frame_top": begin
       end
       default: begin
         fail_now($sformatf("unknown test '%s'", test_name));
