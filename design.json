@@ -40,7 +40,9 @@
       "+test=core_reset",
       "+test=register_reset",
       "+test=registers",
-      "+test=frames"
+      "+test=frames",
+      "+test=swap_boundary",
+      "+test=frame_top"
     ]
   },
   "spec": "doc/plan.rst",

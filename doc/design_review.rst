@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by engineers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
-through it and reported ten faults, each with its failing case. Every fix below
-is part of the specification. The last column names the testbench run
+through it and reported ten faults, each with its failing case (R1 to R10). A
+second reading of the plan and the requirements, after the first full pass,
+found three more (R11 to R13). Every fix below is part of the specification. The last column names the testbench run
 (``+test=NAME``) or the flow run that covers the finding. A high finding is
 covered by a testbench run.
 
@@ -67,8 +68,9 @@ covered by a testbench run.
      - medium
      - The macro select is registered with each pipeline read, the pipeline
        hold register follows pipeline reads only, register reads have their
-       own capture register, and the swap is done for the register port at
-       the first advance after the boundary read.
+       own capture register, and the swap is done for the register port
+       only after the swap band's last read (at first after the boundary
+       read, one band later since R11).
      - ``calibration`` with stalls, compared bit for bit with the model
    * - R6
      - After reset the stream is idle, the host loads the shadow macro,
@@ -117,3 +119,56 @@ covered by a testbench run.
        buffers counted.
      - the floorplan check's utilization at the first full pass (53.5% as
        sized, target 54%), before the outline was frozen
+   * - R11
+     - Band ``k`` outputs line ``Bk-4`` in lane 0, but that line was
+       resampled in band ``k-1``. After a swap at band ``k`` it took the old
+       set's offsets and the new set's coefficients. With a step from 0 to
+       255 at column 100, an old set (``ox`` 0, ``C`` 64) and a new one
+       (``ox`` +16, ``C`` 32), columns 99 and 100 gave 0 and 510, which
+       belongs to neither set (0 and 1020, or 510 and 510). The model had
+       the same structure and agreed with the RTL.
+     - high
+     - Every line takes the set of the band that resamples it. The band
+       that takes a swap reads both macros, and lane 0's deconvolution
+       takes the old macro's coefficients through its own hold, capture and
+       delay registers, except in a frame-start band, where lane 0 sees only
+       zero resampled values. The swap ends for the register port one
+       advance after that band's last read. The model keeps the previous
+       band's set for lane 0.
+     - ``swap_boundary`` (that step and those sets, with stalls), which
+       fails on the design before the fix; ``calibration`` (random sets,
+       lane 0 of band 2 on the first set, with stalls); the model's
+       self-test
+   * - R12
+     - ``rrst_n`` falls just before the ``rclk`` edge that launches a
+       calibration write. The synchronizer output falls at once and reaches
+       the synchronous reset logic of the request and address flops on
+       either side of the edge, so the request survives with a partly reset
+       address and the core writes a wrong word. ``rst_n`` has the same
+       hazard at the macro controls and clock gates. Zero-delay simulation
+       resets every flop together and timing analysis has no launch edge
+       for the fall, so neither shows it.
+     - high
+     - Each reset synchronizer ends in two plain flops on its own clock,
+       and every synchronous reset and clock-gate reset term is driven from
+       the second, so assertion also happens at a clock edge and is timed.
+       The interface states the new reset latencies.
+     - the netlist check ``check-reset-assertion``, which fails on the
+       design before the fix and passes after it; ``core_reset`` and
+       ``register_reset`` at the new latencies
+   * - R13
+     - The plan calls samples above a frame's first line zero, while the
+       first band zeroes only stored lines and errors and still computes
+       resampled lines -3 to -1. With full coverage from line 0, ``oy`` +16,
+       ``C`` 64, ``E`` -8 and ``K`` 0, resampled line -1 is 1020 and line 0
+       deconvolves to 510, where zero resampled samples above the frame give
+       638. The readings also differ on whether errors of lines -4 to -1
+       reach line 0.
+     - medium
+     - The specification states one rule: only coverage is zero above a
+       frame, and resampled and output lines above it are computed normally,
+       their errors diffusing into line 0. This equals the stored-line
+       zeroing that the RTL and the model already did, so neither changed
+       for it.
+     - ``frame_top`` (that case, once from reset and once after a frame
+       command over a full band); the model's self-test

@@ -64,8 +64,10 @@ must deliver:
   650 ps before the edge,
 - the register port with 4 ns on either side of a 10 ns ``rclk``.
 
-``rclk`` is asynchronous to ``clk``. Both resets are asserted asynchronously
-and released inside the macro, so they need no timing at the chip level.
+``rclk`` is asynchronous to ``clk``. Both reset pins may change at any time.
+The macro synchronizes each for both edges, so they need no timing at the
+chip level, and each clock must run for four edges after its reset pin
+changes before the macro has entered or left reset.
 
 Test
 ----

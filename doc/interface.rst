@@ -215,8 +215,9 @@ take place before that), clears ``SWAP_PENDING``, ``FRAME_PENDING`` and
 The band after a core reset starts a frame. The macros keep their contents.
 
 ``reg_ack`` stays low during a core reset, from the third ``rclk`` edge after
-``rst_n`` falls. An access that the core finished before its reset can still
-be acknowledged before that edge. A register access made during a core reset
+``rst_n`` falls until the fifth ``rclk`` edge after it rises. An access that
+the core finished before its reset can still be acknowledged before the third
+edge. A register access made during a core reset
 is performed after the core reset has ended and is then acknowledged. An access that a core reset cuts is performed after the core
 reset ends and acknowledged once. It may also have been performed before the
 reset, so a cut write can take effect twice: a cut ``CONTROL.SWAP`` write, for
