@@ -131,7 +131,6 @@ module bpc_channel_tb;
   bit core_held = 1'b0;
   bit core_held_before = 1'b0;
   int core_free_edges = 1000;
-  bit core_released = 1'b1;
   bit ready_previous = 1'b1;
   int since_ready_fell = -1;
   longint ready_low_cycles = 0;
@@ -380,7 +379,6 @@ module bpc_channel_tb;
     core_fall_edges = fall_count(rst_n, core_fall_edges, core_rise_edges);
     core_rise_edges = rise_count(rst_n, core_rise_edges);
     core_held = reset_held(rst_n, core_fall_edges, core_rise_edges);
-    core_released = (rst_n === 1'b1 && core_rise_edges >= RELEASE_EDGES);
     if (core_held_before)
       core_judged = 1'b1;
     if (core_held)
@@ -491,14 +489,14 @@ module bpc_channel_tb;
     core_fall_redges = fall_count(rst_n, core_fall_redges, core_rise_redges);
     core_rise_redges = rise_count(rst_n, core_rise_redges);
     reg_held = reset_held(rrst_n, reg_fall_edges, reg_rise_edges);
-    core_rheld = core_fall_redges > ASSERT_EDGES && !core_released;
+    core_rheld = reset_held(rst_n, core_fall_redges, core_rise_redges);
     if (rst_n !== 1'b1 && core_fall_redges == 1)
       core_fall_rcycle = rclk_cycle;
     if (reg_held_before)
       reg_judged = 1'b1;
 
-    // reg_ack is low after every rclk edge from the third after either pin falls until that reset ends, which for
-    // the core is the clk edge that begins its first cycle.
+    // reg_ack is low after every rclk edge from the third after either pin falls through the fourth after it
+    // rises, counted on rclk for the core reset too.
     ack = (reg_ack === 1'b1);
     if (reg_judged) begin
       if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
@@ -533,12 +531,13 @@ module bpc_channel_tb;
         end
       end
 
-      // check that reg_rdata holds from one acknowledge to the next, and is 0 once a register reset acted
-      if (ack) begin
+      // Check that reg_rdata holds from one acknowledge to the next, and is 0 once a register reset acted. An
+      // acknowledge inside the core reset hold is an error already, so reg_rdata must hold through it too.
+      if (ack && !core_rheld_before) begin
         rdata_held = reg_rdata;
       end else if (reg_rdata !== rdata_held) begin
-        fail($sformatf("reg_rdata is %h with no acknowledge, expected %h (held, or 0 after a write or register reset)",
-                       reg_rdata, rdata_held));
+        fail($sformatf("reg_rdata is %h with no valid acknowledge, expected %h %s", reg_rdata, rdata_held,
+                       "(held, or 0 after a write or register reset)"));
         rdata_held = reg_rdata;
       end
       if (reg_held)
