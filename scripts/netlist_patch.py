@@ -77,6 +77,18 @@ def unknown_register(netlist, port):
     sys.exit(f"netlist patch: no register within 8 cells of {port}")
 
 
+def reset_into_gate(netlist):
+    """Drive a clock gate's enable from a reset synchronizer's asynchronous output"""
+    synchronizers = sorted(name for name, (_, master, pins) in netlist.instances.items()
+                           if master.startswith("DFFASR") and "QN" in pins)
+    gates = sorted(name for name, (_, _, pins) in netlist.instances.items() if "ENA" in pins)
+    if not synchronizers or not gates:
+        sys.exit("netlist patch: no asynchronous-clear flop or no clock gate found")
+    net = netlist.instances[synchronizers[0]][2]["QN"]
+    netlist.set_pin(gates[0], "ENA", net)
+    print(f"netlist patch: ENA of {gates[0]} driven from {synchronizers[0]} ({net})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=pathlib.Path)
@@ -84,6 +96,7 @@ def main():
     fault = parser.add_mutually_exclusive_group(required=True)
     fault.add_argument("--tie-scan-input", type=int, metavar="CHAIN", help="needs --chains")
     fault.add_argument("--unknown-register", metavar="PORT")
+    fault.add_argument("--reset-into-gate", action="store_true")
     parser.add_argument("--chains", type=pathlib.Path)
     args = parser.parse_args()
 
@@ -92,6 +105,8 @@ def main():
         if args.chains is None:
             sys.exit("netlist patch: --tie-scan-input needs --chains")
         tie_scan_input(netlist, args.chains, args.tie_scan_input)
+    elif args.reset_into_gate:
+        reset_into_gate(netlist)
     else:
         unknown_register(netlist, args.unknown_register)
     args.output.parent.mkdir(parents=True, exist_ok=True)
