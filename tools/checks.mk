@@ -12,6 +12,7 @@ SRAM_MODEL := rtl/fakeram_256x64_model.v
 SETTINGS := flow/settings.tcl
 
 # Stage outputs of the flow
+SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN).v
 PLACED_DEF := $(FLOW_BUILD)/place/$(DESIGN).def
 CHAIN_FILE := $(FLOW_BUILD)/place/scan_chains.txt
 FINAL_DEF := $(FLOW_BUILD)/final/$(DESIGN).def
@@ -46,9 +47,9 @@ UTIL_TOLERANCE_PCT := 3
 
 CHECK_ENV := LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)"
 
-.PHONY: checks checks-failing check-scan check-reset-x check-utilization check-clocks check-floorplan picture views
+.PHONY: checks checks-failing check-scan check-reset-x check-reset-assertion check-utilization check-clocks check-floorplan picture views
 
-checks: check-floorplan check-scan check-reset-x check-utilization check-clocks
+checks: check-floorplan check-reset-assertion check-scan check-reset-x check-utilization check-clocks
 
 # cell models for gate-level simulation
 $(CHECKS)/cells/cells.v: scripts/cell_models.py
@@ -80,6 +81,14 @@ check-reset-x: $(CHECKS)/cells/cells.v $(RTL) $(FINAL_NETLIST)
 	  status=$$?; grep "^reset x" $(CHECKS)/reset_x/$$kind.log; \
 	  test $$status -eq 0 && grep -q "^reset x: no unknown control output" $(CHECKS)/reset_x/$$kind.log || exit 1; \
 	done
+
+# asynchronous reset assertion in the synthesized netlist
+RESET_ASSERTION = python3 scripts/reset_assertion.py $(1) $(SLOW_LIBS)
+
+check-reset-assertion: $(SYNTH_NETLIST) scripts/reset_assertion.py
+	@mkdir -p $(CHECKS)/reset_assertion
+	@$(call RESET_ASSERTION,$(SYNTH_NETLIST)) > $(CHECKS)/reset_assertion/log.txt 2>&1; \
+	status=$$?; sed -n '/^reset assertion: endpoints by kind/,$$p' $(CHECKS)/reset_assertion/log.txt; exit $$status
 
 # utilization and SLVT share of the final layout
 UTILIZATION = $(CHECK_ENV) DEF_FILE=$(1) SLVT_MAX_PCT=$(SLVT_MAX_PCT) $(LAYOUT_TOOL) scripts/utilization.tcl
@@ -125,6 +134,8 @@ checks-failing: $(CHECKS)/cells/cells.v $(CHECKS)/scan/chains.hex
 	$(call expect_failure,scan shift,$(call SCAN_SIM,$(BAD)/scan_cut.v),$(BAD)/scan.log,chains FAILED)
 	python3 scripts/netlist_patch.py $(FINAL_NETLIST) $(BAD)/unknown_valid.v --unknown-register dose_valid
 	$(call expect_failure,four-state reset run,$(call RESET_X_SIM,$(BAD)/unknown_valid.v),$(BAD)/reset_x.log,reset x: FAILED)
+	python3 scripts/netlist_patch.py $(SYNTH_NETLIST) $(BAD)/reset_gate.v --reset-into-gate
+	$(call expect_failure,reset assertion,$(call RESET_ASSERTION,$(BAD)/reset_gate.v),$(BAD)/reset_assertion.log,clock gate ENA)
 	sed -e '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(FINAL_DEF) > $(BAD)/all_slvt.def
 	$(call expect_failure,utilization,$(call UTILIZATION,$(BAD)/all_slvt.def),$(BAD)/utilization.log,SLVT share)
 	awk '/^\*D_NET/ { count++; skip = count % 2 } !skip { print } /^\*END/ { skip = 0 }' $(FINAL_SPEF) > $(BAD)/half_nets.spef
