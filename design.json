@@ -41,8 +41,7 @@
       "+test=register_reset",
       "+test=registers",
       "+test=frames",
-      "+test=swap_boundary",
-      "+test=frame_top"
+      "+test=swap_boundary"
     ]
   },
   "spec": "doc/plan.rst",

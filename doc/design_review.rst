@@ -170,5 +170,5 @@ covered by a testbench run.
        their errors diffusing into line 0. This equals the stored-line
        zeroing that the RTL and the model already did, so neither changed
        for it.
-     - ``frame_top`` (that case, once from reset and once after a frame
-       command over a full band); the model's self-test
+     - ``frames`` (that case, after a zero band and after a full band);
+       the model's self-test

@@ -470,7 +470,7 @@ Verification
 
 The bit-exact Python model in ``model/`` implements this document. It writes
 the test cases into ``tests/cases/``, and the self-checking testbench in
-``tb/`` reads them. The testbench has thirteen runs, listed in ``tb/runs.txt``
+``tb/`` reads them. The testbench has twelve runs, listed in ``tb/runs.txt``
 and ``design.json``:
 
 ======================== =====================================================
@@ -491,11 +491,11 @@ Run                      What it shows
                          ``rclk`` cycle after
 ``test=registers``       register map, calibration access during a pending
                          swap with the stream idle
-``test=frames``          two frames back to back
+``test=frames``          two frames back to back, then full coverage from a
+                         frame's first line with ``oy`` = +16, once after a
+                         zero band and once after a full one
 ``test=swap_boundary``   swap at a band boundary with a step at column 100,
                          lane 0 of the swap band against both sets
-``test=frame_top``       frame start with full coverage from line 0 and
-                         ``oy`` = +16, lines above the frame
 ======================== =====================================================
 
 The netlist check ``check-reset-assertion`` follows the fan-out of every

@@ -454,9 +454,13 @@ def frames(frame_command=True):
     band_a = band_words(structured_image(case.rng, LANES))
     band_b = band_words(structured_image(case.rng, LANES))
     zero_band = zero_columns(COLUMNS)
-    words = band_a + zero_band + band_b + zero_band + zero_columns(F + 8)
+    full_band = band_words(uniform_image(LANES, 255))
+    words = (band_a + zero_band + band_b + zero_band
+             + full_band + full_band + full_band + zero_band + zero_columns(F + 8))
     calibration = calibration_set(case.rng, sharpen_kernel)
+    shifted = [identity_word(offset_y=16, edge=-8)] * BEAMLETS
 
+    # two frames back to back
     case.load(calibration)
     case.write(CONTROL, SWAP)
     case.stream_to(words, COLUMNS + 400)
@@ -467,6 +471,20 @@ def frames(frame_command=True):
         case.read(STATUS, FRAME_PENDING | ACTIVE)
     case.stream_to(words, 2 * COLUMNS + 1)
     case.read(STATUS, ACTIVE)
+
+    # Full coverage from a frame's first line with oy = +16, so that the lines
+    # above the frame are not zero, once after a zero band and once after a full one.
+    case.load(shifted)
+    case.stream_to(words, 3 * COLUMNS + 400)
+    case.write(CONTROL, SWAP | FRAME)
+    case.read(STATUS, SWAP_PENDING | FRAME_PENDING | ACTIVE)
+    case.stream_to(words, 4 * COLUMNS + 2)
+    case.read(STATUS, SWAP_PENDING | ACTIVE)
+    case.stream_to(words, 5 * COLUMNS + 400)
+    case.read(STATUS, 0)
+    case.write(CONTROL, FRAME)
+    case.stream_to(words, 6 * COLUMNS + 1)
+    case.read(STATUS, 0)
     case.stream_to(words, len(words))
     return case.finish()
 
@@ -585,24 +603,6 @@ def swap_boundary():
     return case
 
 
-def frame_top():
-    case = Case("frame_top", 9)
-    full = band_words(uniform_image(LANES, 255))
-    words = full + full + full + zero_columns(COLUMNS + F)
-    calibration = [identity_word(offset_y=16, edge=-8)] * BEAMLETS
-
-    # first frame from reset, second after a frame command over a full band
-    case.load(calibration)
-    case.write(CONTROL, SWAP)
-    case.stream_to(words, COLUMNS + 300)
-    case.read(STATUS, ACTIVE)
-    case.write(CONTROL, FRAME)
-    case.stream_to(words, 2 * COLUMNS + 1)
-    case.read(STATUS, ACTIVE)
-    case.stream_to(words, len(words))
-    return case.finish()
-
-
 CASES = {
     "workload": workload,
     "calibration": calibration,
@@ -612,7 +612,6 @@ CASES = {
     "frames": frames,
     "registers": registers,
     "swap_boundary": swap_boundary,
-    "frame_top": frame_top,
 }
 
 

@@ -1294,8 +1294,6 @@ module bpc_channel_tb;
         stall_percent = 20;
         gap_percent = 5;
       end
-      "frame_top": begin
-      end
       default: begin
         fail_now($sformatf("unknown test '%s'", test_name));
       end
