@@ -125,8 +125,9 @@ set_false_path -setup -from $scan_inputs
 # leaves scan_out unused in function; their hold stays, as above.
 set_false_path -setup -to $scan_outputs
 
-# Both resets assert asynchronously at the reset synchronizers, which release
-# them on their own clock. Bound the wire to one core period and skip hold.
+# Both resets reach only the asynchronous stages of the reset synchronizers,
+# which pass both edges on at their own clock. Bound the wire to one core
+# period and skip hold.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n rrst_n}]
 # Assertion has no hold requirement, and release is retimed by the synchronizer.
 set_false_path -hold -from [get_ports {rst_n rrst_n}]

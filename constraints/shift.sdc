@@ -15,7 +15,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Select the scan inputs of every flop.
 set_case_analysis 1 [get_ports scan_en]
-# Bypass the reset synchronizers so that rst_n and rrst_n reach the registers directly.
+# Bypass the reset synchronizers' asynchronous stages, so that rst_n and rrst_n
+# reach the two plain flops behind them directly.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -116,9 +117,9 @@ set_false_path -from $functional_inputs
 set functional_outputs [get_ports {cov_ready dose_valid dose_data[*] reg_ack reg_rdata[*]}]
 set_false_path -to $functional_outputs
 
-# The bypassed resets reach every register without a synchronizer. The tester
-# holds them steady while it shifts, so bound the wire to half a shift period
-# and skip hold.
+# The bypassed resets reach the first plain flop of each reset synchronizer
+# with no synchronizing stage. The tester holds them steady while it shifts,
+# so bound the wire to half a shift period and skip hold.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n rrst_n}]
 # Reset changes only between shift bursts, so no hold check applies.
 set_false_path -hold -from [get_ports {rst_n rrst_n}]

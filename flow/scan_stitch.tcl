@@ -57,7 +57,9 @@ proc ::scan_root_of {net} {
   return $::scan_net_root($key)
 }
 
-# Collect the clocks whose registers reach a net through logic
+# Collect the clocks whose registers reach a net through logic. An
+# asynchronously cleared flop counts as a source of its own, so that the
+# plain flop that samples a reset synchronizer stays off a chain end too.
 proc ::scan_source_domains {net} {
   set key [$net getName]
   if {[info exists ::scan_net_sources($key)]} {
@@ -72,6 +74,10 @@ proc ::scan_source_domains {net} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isSequential]} {
+      if {[$master findMTerm RESETN] ne "NULL" || [$master findMTerm SETN] ne "NULL"} {
+        lappend domains asynchronous
+        continue
+      }
       foreach pin [$inst getITerms] {
         set mterm [$pin getMTerm]
         if {([$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK clk}) && [$pin getNet] ne "NULL"} {
@@ -114,13 +120,13 @@ foreach inst [$scan_block getInsts] {
   dict lappend scan_flops $domain [list $inst $x $y $falling]
   incr scan_count
 
-  # Mark flops that capture from another clock, such as a synchronizer's first stage
+  # Mark flops that capture from another clock or a reset synchronizer, which are first stages
   set sources [scan_source_domains [[$inst findITerm D] getNet]]
   if {[llength [lsearch -all -inline -not -exact $sources $domain]] > 0} {
     dict set scan_crossing [$inst getName] 1
   }
 }
-puts "scan stitch: $scan_count scan flops, [dict size $scan_crossing] of them capture from another clock"
+puts "scan stitch: $scan_count scan flops, [dict size $scan_crossing] of them first stages of a synchronizer"
 
 # Order flops as a U: north through the west half, south through the east half
 proc ::scan_order {members band} {

@@ -326,7 +326,7 @@ proc domain_of {inst} {
   return "?"
 }
 
-# Collect the clocks whose registers reach a net
+# Collect the clocks whose registers reach a net, and reset synchronizers
 proc source_domains {net} {
   set key [$net getName]
   if {[info exists ::net_sources($key)]} {
@@ -339,7 +339,12 @@ proc source_domains {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+    set master [$inst getMaster]
+    if {[$master findMTerm RESETN] ne "NULL" || [$master findMTerm SETN] ne "NULL"} {
+      lappend found asynchronous
+      continue
+    }
+    if {[$master isBlock] || [$master isSequential]} {
       lappend found [domain_of $inst]
       continue
     }
