@@ -432,7 +432,9 @@ utilization  52.9% as sized, 54.8% after the tree,
 ============ ==========================================
 
 The plan's estimate of 22,000 um2 of core assumed 6,500 um2 of cells, about
-1.6 times what the RTL needs.
+1.6 times what the RTL needs. The changes for review findings R11 and R12
+added 170 cells. In the same outline the design then sits at 54.0% as sized
+and 55.2% after routing (run 07).
 
 Budgets
 -------

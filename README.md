@@ -9,52 +9,54 @@ macro on ASAP7 at 1.0 GHz with seven 256x64 SRAM macros.
 
 ![Layout of bpc_channel](doc/layout.png)
 
-The routed block of run 04 (the same layout as runs 05 and 06), drawn by `make picture` (`scripts/picture.tcl`):
+The routed block of run 08, drawn by `make picture` (`scripts/picture.tcl`):
 line banks along the north edge, the error row in the north-east corner,
 the calibration pair on the south edge.
 
 The block is signed off: `make signoff` on a clean checkout of commit
-`0222073` gave SIGNOFF PASS, 30 checks passed and four not applicable
-(run 06, `runs/06_release_with_fault.rst`), and the project's own checks
+`30fbec6` gave SIGNOFF PASS, 30 checks passed and four not applicable
+(run 08, `runs/08_release_signoff.rst`), and the project's own checks
 passed on the same build. The RTL was frozen at commit `5b48916`, with the
-outline of 190.08 x 95.04 um (`doc/plan.rst`, section Frozen outline); an
-RTL change now needs a reason from a report, a review or a failing test. What is open is listed under
-Open items.
+outline of 190.08 x 95.04 um (`doc/plan.rst`, section Frozen outline). It
+changed once since, at commit `4876095`, for review findings R11 and R12
+(`runs/07_review_fixes.rst`), within the same outline. What is open is
+listed under Open items.
 
 ## Targets and results
 
-Figures come from run 06 (commit `0222073`, `make signoff` on a clean
-checkout); runs 04 and 05 gave the same figures, and run 04 recorded them in
-`runs/signoff.csv`. Figures that rest on the SRAMs' typical-only view are
+Figures come from run 08 (commit `30fbec6`, `make signoff` on a clean
+checkout); `runs/signoff.csv` holds run 07's, which the record check holds
+run 08 to. Later commits change only documents and records. Figures that rest on the SRAMs' typical-only view are
 estimates (marked *); the sign-off command counts slack on paths that touch
 the SRAMs among those.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS, 0.63 V, 100 C | met | sign-off slack |
-| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV | +39.8 ps* | sign-off slack |
-| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +9.9 ps at FF* | sign-off slack |
-| Shift mode (100 MHz) | setup and hold met | +724 ps / +9.9 ps | sign-off slack |
+| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV | +24.6 ps* | sign-off slack |
+| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +10.1 ps at FF* | sign-off slack |
+| Shift mode (100 MHz) | setup and hold met | +726 ps / +10.1 ps | sign-off slack |
 | Port budgets | 450 / 650 ps / 4 ns from the mean arrival | met | sign-off sdc, slack |
-| Port register skew | within 30 ps of the mean | 13 ps | sign-off clocks |
-| Clock skew, insertion (clk) | none stated | 24 ps setup skew, 234 ps (sign-off); 50.8 ps spread over 4,911 sinks, 236-287 ps (own report) | sign-off clocks, own clock report |
-| Clock slew at TT | 60 ps | 30.7 ps | sign-off clocks |
+| Port register skew | within 30 ps of the mean | 9.5 ps | sign-off clocks |
+| Clock skew, insertion (clk) | none stated | 15.5 ps setup skew, 235 ps (sign-off); 53.5 ps spread over 5,061 sinks, 244-298 ps (own report) | sign-off clocks, own clock report |
+| Clock slew at TT | 60 ps | 29.6 ps | sign-off clocks |
 | Throughput | 8 pixels a cycle | 10 pixels a cycle (10 lanes) | bench `test=workload` |
 | Stalled run | bit-identical, no beat after t+2 | passes | bench `test=stalls` (2 seeds) |
-| Cells | about 50,000 planned | 24,546 synthesized, 28,003 placed | sign-off size, placement |
+| Cells | about 50,000 planned | 24,716 synthesized, 28,332 placed | sign-off size, placement |
 | Outline | 2:1, long edges north and south | 190.08 x 95.04 um | floorplan |
-| Utilization | 54% starting figure | 52.9% sized, 54.8% final | own floorplan and utilization checks |
+| Utilization | 54% starting figure | 52.9% as frozen; 54.0% sized, 55.2% final now | own floorplan and utilization checks |
 | Routing layers | signals M1-M7, power M8-M9 | signals M2-M7 | sign-off routing |
 | SLVT share | at most 28% of cells | 0% | own utilization check |
 | Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.08% (7.6 mV)* | sign-off ir |
-| Power (workload) | about 45 mW estimated | 43.3 mW* | sign-off power |
+| Power (workload) | about 45 mW estimated | 43.4 mW* | sign-off power |
 | DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | sign-off drc, lvs |
 | Router violations | 0 | 0 | sign-off routing |
 | Equivalence | netlist equal to RTL | proved | sign-off equiv, rtl; eqcheck in CI |
 | Coverage | 90% lines and branches | 100% / 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
-| Scan | 8 chains, 7 on clk, 1 on rclk | 7 x 700-701 and 81 flops, all shift | own scan shift run |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants |
+| Scan | 8 chains, 7 on clk, 1 on rclk | 7 x 721-722 and 85 flops, all shift | own scan shift run |
 | Four-state after reset | no unknown control output | none, RTL and netlist | own reset run |
+| Reset assertion | synchronous logic sees no asynchronous edge | only the two plain flops behind each synchronizer | own reset assertion check |
 
 
 ## Documents
@@ -78,7 +80,7 @@ holds every result and is never committed.
 | Command | Result |
 |---|---|
 | `make` | layout to GDS, hand-off views, layout picture and the project's own checks |
-| `make bench` | the eleven testbench runs on the RTL |
+| `make bench` | the twelve testbench runs on the RTL |
 | `make cases` / `make check-cases` | regenerate the test cases from the model, or check that they are current |
 | `make signoff` | everything above from this checkout, then the sign-off command on the result |
 | `make ci` | what CI runs (see Testing) |
@@ -90,11 +92,12 @@ sign-off command's lock, design, bench and mutant checks; the flow through
 global placement, which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply; the equivalence
 check of the placed netlist against the RTL; the floorplan and scan target
-check; and `signoff run --early` on the placed DEF.
+check; the reset assertion check of the synthesized netlist; and
+`signoff run --early` on the placed DEF.
 
 The own checks are `make checks` (scan shift through every chain, the
-four-state reset run, utilization and SLVT share, clock skew and insertion,
-and the floorplan and scan targets); each has been seen to fail on a
+four-state reset run, the reset assertion check, utilization and SLVT share,
+clock skew and insertion, and the floorplan and scan targets); each has been seen to fail on a
 deliberately bad input (`make checks-failing`). Flat timing across a
 hierarchy does not apply, since the block is a single level.
 
@@ -103,9 +106,22 @@ hierarchy does not apply, since the block is a single level.
 - The block holds about half of the planned 50,000 cells. The lane count
   went to 10, the largest accepted, and no logic was added to reach a size
   (`runs/01_lane_count.rst`).
-- One mutant survives, the reset bypass's inverted `test_mode` stuck at 1
-  (`bpc_reset_sync`). It changes no output, but the prover cuts out cell
-  instances, so no test can catch it.
+- No mutant survived the draw of runs 07 and 08 (the default seed). Runs
+  04 to 06 left one, the reset bypass's inverted `test_mode` stuck at 1,
+  which changes no output but which the prover cannot decide. Other seeds
+  were not run on the current RTL.
+- The bench changes the reset pins away from clock edges, so the extra edge
+  that a pin in a setup window may take is never exercised, and the core
+  reset races a register read at one timing point only. The reset assertion
+  check reads the synthesized netlist, not the final one, and starts from
+  the asynchronously cleared flops, so the test-mode path from the reset
+  pins is not covered by it.
+- After a swap, the register port waits a whole band longer than before
+  (review finding R11), because the band that takes the swap still reads
+  the old macro for lane 0.
+- The setup margin (+24.6 ps) rests on the deconvolution's product stage.
+  Registering the products in carry-save form would widen it without
+  changing `F`.
 - The locked limits take each SRAM at 3 mW by `macro_mw`, which the sign-off
   command adds to the power that the macro's Liberty already gives, so the
   SRAMs count at about 5.8 mW each in the IR analysis. The drop still lies
