@@ -29,7 +29,6 @@ module bpc_cal_store (
     // old macro is read beside the new one until the read of column 1023, made at the next
     // band's column-0 transfer. SWAP_PENDING and ACTIVE follow one advance after that read.
     reg  swap_pending_q;
-    reg  swapping_q;
     reg  dual_q;
     reg  active_q;
     reg  read_select_q;
@@ -40,12 +39,14 @@ module bpc_cal_store (
     wire read_select;
     wire dual_read;
     wire last_dual_read;
+    wire swapping;
 
     assign swap_take = transfer & swap_pending_q & (transfer_column == 10'd1);
     assign swap_finish = advance & swap_seen_q;
     assign read_select = read_select_q ^ swap_take;
     assign dual_read = swap_take | dual_q;
     assign last_dual_read = transfer & dual_q & (transfer_column == 10'd0);
+    assign swapping = dual_q | swap_read_q | swap_seen_q;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -65,16 +66,8 @@ module bpc_cal_store (
     always @(posedge clk) begin
         if (reset | swap_take) begin
             swap_pending_q <= 1'b0;
-        end else if (swap_request & ~swapping_q) begin
+        end else if (swap_request & ~swapping) begin
             swap_pending_q <= 1'b1;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (reset | swap_finish) begin
-            swapping_q <= 1'b0;
-        end else if (swap_take) begin
-            swapping_q <= 1'b1;
         end
     end
 
@@ -313,7 +306,7 @@ module bpc_cal_store (
     end
 
     assign cal_rdata = port_capture_q;
-    assign swap_pending = swap_pending_q | swapping_q;
+    assign swap_pending = swap_pending_q | swapping;
     assign active = active_q;
 
 endmodule
