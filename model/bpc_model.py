@@ -255,9 +255,8 @@ class Channel:
                 self.swap_requested = False
                 self.swap_band = band_index
             band.calibration = [decode_calibration(word) for word in self.macros[self.active ^ taken]]
-            if band.frame_start:
-                band.lane0_calibration = band.calibration
-            else:
+            band.lane0_calibration = band.calibration
+            if taken and not band.frame_start:
                 band.lane0_calibration = [decode_calibration(word) for word in self.macros[self.active]]
 
         self.count += 1
