@@ -12,4 +12,5 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 06,0222073,10,signoff (make signoff; clean checkout; fault planted),+0.040,0.000,+0.010,0,0,4261.3,28003,SIGNOFF PASS 30 passed; 19.5 min
 07,688a858,10,signoff (make signoff; clean checkout),+0.025,0.000,+0.010,0,0,4326.6,28282,review fixes R11-R13; design (13 bench runs) and record failed; chain 7 ended on a reset flop
 08,30fbec6,10,signoff (make signoff; clean checkout),+0.025,0.000,+0.010,0,0,4320.4,28332,SIGNOFF PASS 30 passed; 19.0 min
-09,3b082ad,10,signoff (make signoff; clean checkout),+0.036,0.000,+0.010,0,0,4275.9,,one flop fewer (derived swap state); record failed on excepted endpoints 594 for 595; own checks passed
+09,3b082ad,10,signoff (make signoff; clean checkout),+0.036,0.000,+0.010,0,0,4275.9,27690,one flop fewer (derived swap state); record failed on excepted endpoints 594 for 595; own checks passed
+10,73a5d80,10,signoff (make signoff; clean checkout),+0.036,0.000,+0.010,0,0,4275.9,27690,SIGNOFF PASS 30 passed; 17.1 min

@@ -9,46 +9,48 @@ macro on ASAP7 at 1.0 GHz with seven 256x64 SRAM macros.
 
 ![Layout of bpc_channel](doc/layout.png)
 
-The routed block of run 08, drawn by `make picture` (`scripts/picture.tcl`):
+The routed block of run 10, drawn by `make picture` (`scripts/picture.tcl`):
 line banks along the north edge, the error row in the north-east corner,
 the calibration pair on the south edge.
 
 The block is signed off: `make signoff` on a clean checkout of commit
-`30fbec6` gave SIGNOFF PASS, 30 checks passed and four not applicable
-(run 08, `runs/08_release_signoff.rst`), and the project's own checks
+`73a5d80` gave SIGNOFF PASS, 30 checks passed and four not applicable
+(run 10, `runs/09_derived_swap_state.rst`), and the project's own checks
 passed on the same build. The RTL was frozen at commit `5b48916`, with the
 outline of 190.08 x 95.04 um (`doc/plan.rst`, section Frozen outline). It
-changed once since, at commit `4876095`, for review findings R11 and R12
-(`runs/07_review_fixes.rst`), within the same outline. What is open is
+changed since at commit `4876095`, for review findings R11 and R12
+(`runs/07_review_fixes.rst`), and at `fdade3f`, which derives one
+register's state from three others (runs 09 and 10), within the same
+outline. Nothing is pending, so `signoff/pending` does not exist. What is open is
 listed under Open items.
 
 ## Targets and results
 
-Figures come from run 08 (commit `30fbec6`, `make signoff` on a clean
-checkout); `runs/signoff.csv` holds run 07's, which the record check holds
-run 08 to. Later commits change only documents and records. Figures that rest on the SRAMs' typical-only view are
+Figures come from run 10 (commit `73a5d80`, `make signoff` on a clean
+checkout); `runs/signoff.csv` holds run 09's, which the record check holds
+run 10 to. Later commits change only documents and records. Figures that rest on the SRAMs' typical-only view are
 estimates (marked *); the sign-off command counts slack on paths that touch
 the SRAMs among those.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS, 0.63 V, 100 C | met | sign-off slack |
-| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV | +24.6 ps* | sign-off slack |
-| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +10.1 ps at FF* | sign-off slack |
-| Shift mode (100 MHz) | setup and hold met | +726 ps / +10.1 ps | sign-off slack |
+| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV | +35.7 ps* | sign-off slack |
+| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +9.8 ps at FF* | sign-off slack |
+| Shift mode (100 MHz) | setup and hold met | +744 ps / +9.8 ps | sign-off slack |
 | Port budgets | 450 / 650 ps / 4 ns from the mean arrival | met | sign-off sdc, slack |
-| Port register skew | within 30 ps of the mean | 9.5 ps | sign-off clocks |
-| Clock skew, insertion (clk) | none stated | 15.5 ps setup skew, 235 ps (sign-off); 53.5 ps spread over 5,061 sinks, 244-298 ps (own report) | sign-off clocks, own clock report |
-| Clock slew at TT | 60 ps | 29.6 ps | sign-off clocks |
+| Port register skew | within 30 ps of the mean | 25.1 ps | sign-off clocks |
+| Clock skew, insertion (clk) | none stated | 33.8 ps setup skew, 227 ps (sign-off); 47.6 ps spread over 5,060 sinks, 236-284 ps (own report) | sign-off clocks, own clock report |
+| Clock slew at TT | 60 ps | 29.4 ps | sign-off clocks |
 | Throughput | 8 pixels a cycle | 10 pixels a cycle (10 lanes) | bench `test=workload` |
 | Stalled run | bit-identical, no beat after t+2 | passes | bench `test=stalls` (2 seeds) |
-| Cells | about 50,000 planned | 24,716 synthesized, 28,332 placed | sign-off size, placement |
+| Cells | about 50,000 planned | 24,356 synthesized, 27,690 placed | sign-off size, placement |
 | Outline | 2:1, long edges north and south | 190.08 x 95.04 um | floorplan |
-| Utilization | 54% starting figure | 52.9% as frozen; 54.0% sized, 55.2% final now | own floorplan and utilization checks |
+| Utilization | 54% starting figure | 52.9% as frozen; 53.9% sized, 54.9% final now | own floorplan and utilization checks |
 | Routing layers | signals M1-M7, power M8-M9 | signals M2-M7 | sign-off routing |
 | SLVT share | at most 28% of cells | 0% | own utilization check |
-| Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.08% (7.6 mV)* | sign-off ir |
-| Power (workload) | about 45 mW estimated | 43.4 mW* | sign-off power |
+| Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.23% (8.6 mV)* | sign-off ir |
+| Power (workload) | about 45 mW estimated | 43.3 mW* | sign-off power |
 | DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | sign-off drc, lvs |
 | Router violations | 0 | 0 | sign-off routing |
 | Equivalence | netlist equal to RTL | proved | sign-off equiv, rtl; eqcheck in CI |
@@ -106,7 +108,7 @@ hierarchy does not apply, since the block is a single level.
 - The block holds about half of the planned 50,000 cells. The lane count
   went to 10, the largest accepted, and no logic was added to reach a size
   (`runs/01_lane_count.rst`).
-- No mutant survived the draw of runs 07 and 08 (the default seed). Runs
+- No mutant survived the draw of runs 07 to 10 (the default seed). Runs
   04 to 06 left one, the reset bypass's inverted `test_mode` stuck at 1,
   which changes no output but which the prover cannot decide. Other seeds
   were not run on the current RTL.
@@ -119,7 +121,10 @@ hierarchy does not apply, since the block is a single level.
 - After a swap, the register port waits a whole band longer than before
   (review finding R11), because the band that takes the swap still reads
   the old macro for lane 0.
-- The setup margin (+24.6 ps) rests on the deconvolution's product stage.
+- The port registers sit at 25.1 ps from the mean clock arrival in run 10
+  (limit 30 ps), against 9.5 ps in run 08 on the same flow; the tree's
+  placement of them varies from netlist to netlist.
+- The setup margin (+35.7 ps) rests on the deconvolution's product stage.
   Registering the products in carry-save form would widen it without
   changing `F`.
 - The locked limits take each SRAM at 3 mW by `macro_mw`, which the sign-off
