@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it and reported ten faults, each with its failing case (R1 to R10). A
-second reading of the plan and the requirements, after the first full pass,
-found three more (R11 to R13). Every fix below is part of the specification. The last column names the testbench run
-(``+test=NAME``) or the flow run that covers the finding. A high finding is
-covered by a testbench run.
+The plan was reviewed against the requirements before design work began.
+The review worked concrete cases through it and found ten faults, each shown
+by a failing case (R1 to R10). A second reading of the plan and the
+requirements, after the first full pass, found three more (R11 to R13).
+Every fix below is part of the specification. The last column names the
+testbench run (``+test=NAME``) or the flow run that covers the finding. A
+high finding is covered by a testbench run.
 
 .. list-table::
    :header-rows: 1
