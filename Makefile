@@ -35,7 +35,7 @@ ci: ci-function ci-flow ci-early
 ci-function: check-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci-flow: flow-place flow-eqcheck check-floorplan check-reset-assertion
+ci-flow: flow-place flow-equivalence check-floorplan check-reset-assertion
 
 ci-early: flow-place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/place/$(DESIGN).def --out build/signoff/early

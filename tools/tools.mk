@@ -148,8 +148,8 @@ EQ_STAGE ?= place
 EQ_DIR = $(realpath $(FLOW_BUILD))/eqcheck
 EQ_LIBS := $(foreach vt,RVT LVT,$(foreach lib,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(lib))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-.PHONY: flow-eqcheck
-flow-eqcheck: $(FLOW_BUILD)/$(EQ_STAGE)/$(DESIGN).odb $(FLOW_BUILD)/synth/$(DESIGN).v
+.PHONY: flow-equivalence
+flow-equivalence: $(FLOW_BUILD)/$(EQ_STAGE)/$(DESIGN).odb $(FLOW_BUILD)/synth/$(DESIGN).v
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1

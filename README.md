@@ -53,7 +53,7 @@ the SRAMs among those.
 | Power (workload) | about 45 mW estimated | 43.3 mW* | sign-off power |
 | DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | sign-off drc, lvs |
 | Router violations | 0 | 0 | sign-off routing |
-| Equivalence | netlist equal to RTL | proved | sign-off equiv, rtl; eqcheck in CI |
+| Equivalence | netlist equal to RTL | proved | sign-off equiv, rtl; equivalence check in CI |
 | Coverage | 90% lines and branches | 100% / 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants |
 | Scan | 8 chains, 7 on clk, 1 on rclk | 7 x 721-722 and 85 flops, all shift | own scan shift run |
