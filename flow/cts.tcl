@@ -48,9 +48,11 @@ proc tree_leaves {net_name} {
     return $leaves
 }
 
-# Give each SRAM clock pin a buffer of its own beside the macro, fed from the
-# net that feeds the nearest leaf buffer. The SRAM then sits one buffer below
-# the level that clocks the flops, and its pin load stays off their leaf.
+# Give each SRAM clock pin a branch of its own: a tap buffer beside the
+# branch buffer that feeds the nearest leaf, and a buffer beside the macro.
+# The SRAM then sits at the depth of the flops, and its long wire loads no
+# net of the built tree, so the leaves that clock the port registers keep
+# the arrival that the tree balanced.
 set units [$block getDbUnitsPerMicron]
 foreach {iterm net_name} $sram_clocks {
     lassign [$iterm getAvgXY] found x y
@@ -72,17 +74,34 @@ foreach {iterm net_name} $sram_clocks {
     }
     set leaf_buffer [$best getInst]
     set feed [[$leaf_buffer findITerm A] getNet]
+    set branch_buffer ""
+    foreach driver [$feed getITerms] {
+        if {[$driver isOutputSignal]} {
+            set branch_buffer [$driver getInst]
+        }
+    }
+    if {$branch_buffer eq "" || ![string match BUF* [[$branch_buffer getMaster] getName]]} {
+        error "cts: the leaf [$leaf_buffer getName] has no branch buffer above it"
+    }
     set sram [$iterm getInst]
-    $iterm connect $feed
+    $iterm connect [[$branch_buffer findITerm A] getNet]
 
-    # Stand the buffer just outside the pin keep-out, level with the pin.
+    # Stand the macro's buffer just outside the pin keep-out, level with the pin.
     set edge [expr {[$sram getOrient] eq "R0" ? -1 : 1}]
     set buffer_x [expr {($x + $edge * $macro_pin_halo * $units) / double($units)}]
     set buffer_y [expr {$y / double($units)}]
     set buffer [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
         -load_pins [list [$sram getName]/clk] -location [list $buffer_x $buffer_y] \
         -buffer_name sram_clock_buffer -net_name sram_clock]
-    puts [format "cts: %s clock from %s through %s" [$sram getName] [$feed getName] [$buffer getName]]
+
+    # Stand the tap beside the branch buffer.
+    lassign [$branch_buffer getLocation] tap_x tap_y
+    set tap [insert_buffer -buffer_cell [[$branch_buffer getMaster] getName] \
+        -load_pins [list [$buffer getName]/A] \
+        -location [list [expr {$tap_x / double($units)}] [expr {$tap_y / double($units)}]] \
+        -buffer_name sram_clock_tap -net_name sram_clock_feed]
+    puts [format "cts: %s clock beside %s through %s and %s" [$sram getName] \
+        [$branch_buffer getName] [$tap getName] [$buffer getName]]
 }
 detailed_placement
 
@@ -97,6 +116,37 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+
+# Measure the port registers' clock arrival against the mean of every
+# register on their clock, and stop outside the window. The port budgets
+# count from that mean, so a port register far from it spends the outside
+# logic's time, and routing adds a few picoseconds to what is seen here.
+estimate_parasitics -placement
+set port_registers [dict merge \
+    [port_registers [get_ports -filter "direction == input" $timed_ports] input] \
+    [port_registers [get_ports -filter "direction == output" $timed_ports] output]]
+foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        dict set arrivals [get_full_name [get_cells -of_objects $pin]] [sta::pin_property $pin arrival_max_rise]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set offsets {}
+    dict for {name arrival} $arrivals {
+        if {[dict exists $port_registers $name]} {
+            lappend offsets [expr {$arrival - $mean}]
+        }
+    }
+    set offsets [lsort -real $offsets]
+    if {![llength $offsets]} {
+        error "cts: no port register on [get_name $clock]"
+    }
+    puts [format "cts: %s port registers %+.1f to %+.1f ps from the mean arrival %.1f ps of %d registers" \
+        [get_name $clock] [lindex $offsets 0] [lindex $offsets end] $mean [dict size $arrivals]]
+    if {-[lindex $offsets 0] > $port_clock_window || [lindex $offsets end] > $port_clock_window} {
+        error "cts: [get_name $clock] port registers lie outside the window of $port_clock_window ps"
+    }
+}
 
 report_clock_skew
 report_stage cts

@@ -84,3 +84,26 @@ proc time_extracted {spef} {
         read_spef -corner $corner $spef
     }
 }
+
+# Find the registers that load from input ports or drive output ports,
+# through any logic.
+proc port_registers {ports direction} {
+    set found {}
+    foreach port [get_ports $ports] {
+        if {$direction eq "input"} {
+            set pins [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set pins [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach pin $pins {
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+                dict set found [$inst getName] [get_full_name $port]
+            }
+        }
+    }
+    return $found
+}

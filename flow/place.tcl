@@ -24,31 +24,6 @@ foreach name {scan_en test_mode} {
         -buffer_cell $port_buffer -buffer_name ${name}_buffer -net_name ${name}_buffered
 }
 
-# Find the registers behind the port buffers: the input registers and the
-# ready register load from input ports, and the output registers drive output
-# ports. cov_ready comes from the ready register at the east edge, so it is
-# not followed back.
-proc port_registers {ports direction} {
-    set found {}
-    foreach port [get_ports $ports] {
-        if {$direction eq "input"} {
-            set pins [get_fanout -from $port -endpoints_only -flat]
-        } else {
-            set pins [get_fanin -to $port -startpoints_only -flat]
-        }
-        foreach pin $pins {
-            if {[$pin is_top_level_port]} {
-                continue
-            }
-            set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
-            if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
-                dict set found [$inst getName] [get_full_name $port]
-            }
-        }
-    }
-    return $found
-}
-
 # Move each port register next to its pin, inside the core edge. Neighbours
 # are staggered so that the legalizer has little to undo.
 proc guide_registers {registers edge} {
@@ -72,8 +47,11 @@ proc guide_registers {registers edge} {
     puts "place: [dict size $registers] registers guided to the $edge edge"
 }
 
-# The advance copies go west too: the transfer bit is formed there, and the
-# long wires to the regions then fall in the next, whole cycle.
+# Guide the input registers and the ready register, which load from input
+# ports, and the output registers. cov_ready comes from the ready register at
+# the east edge, so it is not followed back. The advance copies go west too:
+# the transfer bit is formed there, and the long wires to the regions then
+# fall in the next, whole cycle.
 set west_registers [port_registers {cov_data[*]} input]
 set advance_cells [get_cells $advance_registers]
 if {![llength $advance_cells]} {

@@ -72,6 +72,8 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_wire_layer M5
 set setup_margin 0.0
 set hold_margin 5.0
+set timed_ports {cov_* dose_* reg_*}
+set port_clock_window 15.0
 
 # routing
 set signal_layers M2-M7
