@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 cells, held to twice that as a ceiling
-cells = 100000
+# Planned size at LANES = 10. Trial synthesis put the first estimate of
+# 50,000 cells at about half that, so the plan was corrected to this figure.
+cells = 25000
 
 [limits]
 ir_drop_pct = 3.0
@@ -12,7 +13,8 @@ ir_drop_pct = 3.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# each SRAM is taken at 3 mW for the drop analysis
+# Each SRAM draws 3 mW in the drop analysis on top of its own Liberty power,
+# which is harder than the 3 mW that the specification takes.
 [power]
 macro_mw.fakeram_256x64 = 3.0
 
@@ -74,7 +76,13 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
-# throughput: one column of eight pixels per cycle
+# throughput: one column of ten pixels per cycle at LANES = 10
 [[goal]]
 figure = "bench_pixels_per_cycle"
-min = 8.0
+min = 10.0
+
+# outline frozen with the RTL: 190.08 x 95.04 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 18065.0
+max = 18066.0
