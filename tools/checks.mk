@@ -7,7 +7,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL ?= $(filter-out rtl/fakeram_256x64_model.v,$(sort $(wildcard rtl/*.v)))
 export FLOW_HOME FLOW_BUILD
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 SRAM_MODEL := rtl/fakeram_256x64_model.v
 SETTINGS := flow/settings.tcl
 
@@ -47,9 +47,9 @@ UTIL_TOLERANCE_PCT := 3
 
 CHECK_ENV := LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)"
 
-.PHONY: checks checks-failing check-scan check-reset-x check-reset-assertion check-utilization check-clocks check-floorplan picture views
+.PHONY: checks checks-failing check-scan check-reset-x check-reset-assertion check-utilization check-clocks check-floorplan check-views check-views-failing picture views views-commit
 
-checks: check-floorplan check-reset-assertion check-scan check-reset-x check-utilization check-clocks
+checks: check-floorplan check-reset-assertion check-scan check-reset-x check-utilization check-clocks check-views
 
 # cell models for gate-level simulation
 $(CHECKS)/cells/cells.v: scripts/cell_models.py
@@ -128,7 +128,7 @@ endef
 
 BAD := $(CHECKS)/bad
 
-checks-failing: $(CHECKS)/cells/cells.v $(CHECKS)/scan/chains.hex
+checks-failing: $(CHECKS)/cells/cells.v $(CHECKS)/scan/chains.hex check-views-failing
 	@mkdir -p $(BAD)
 	python3 scripts/netlist_patch.py $(FINAL_NETLIST) $(BAD)/scan_cut.v --tie-scan-input 3 --chains $(CHAIN_FILE)
 	$(call expect_failure,scan shift,$(call SCAN_SIM,$(BAD)/scan_cut.v),$(BAD)/scan.log,chains FAILED)
@@ -150,23 +150,93 @@ picture: $(CHECKS)/picture/$(DESIGN).png
 $(CHECKS)/picture/$(DESIGN).png: $(FINAL_DEF) scripts/picture.tcl
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FINAL_DEF) PICTURE_FILE=$@ $(PICTURE_TOOL) scripts/picture.tcl
 
-# Hand off the GDS that sign-off judged, not a second merge of the same DEF.
+# Hand-off views
 VIEWS := $(CHECKS)/views
+VIEW_SESSIONS := $(VIEWS)/sessions
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+PLAIN_TIMER := sta -no_init -no_splash -threads 4 -exit
+COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_scan.txt
+BUILT_VIEWS := $(addprefix $(VIEWS)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).spef \
+	$(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) $(COMMITTED_VIEWS) \
+	$(foreach corner,$(VIEW_CORNERS),clock_insertion_$(corner).txt))
+
+# Hand off the GDS, netlist and parasitics that sign-off judged, not a second
+# write of the same database.
 $(VIEWS)/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).gds
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(@D)
 	cp $< $@
 
-# abstract, netlist, constraints and parasitics, then one timing model a corner
-VIEW_SESSION = SETTINGS_FILE=$(SETTINGS) DEF_FILE=$(FINAL_DEF) SDC_FILE=$(FINAL_SDC) SPEF_FILE=$(FINAL_SPEF) \
-	VIEWS_DIR=$(VIEWS) VIEW=$(1) $(LAYOUT_TOOL) scripts/views.tcl > $(VIEWS)/$(1).log 2>&1 \
-	|| { tail -n 20 $(VIEWS)/$(1).log; exit 1; }; grep "^views" $(VIEWS)/$(1).log
+$(VIEWS)/$(DESIGN).v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
 
-$(VIEWS)/$(DESIGN).lef: $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_SDC) scripts/views.tcl
-	@mkdir -p $(VIEWS)
-	@$(call VIEW_SESSION,common)
+$(VIEWS)/$(DESIGN).spef: $(FINAL_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_SDC) scripts/views.tcl
-	@mkdir -p $(VIEWS)
-	@$(call VIEW_SESSION,$*)
+# One session a view: the view, the mode's constraints, the tool and the log's name.
+# The kit ships one set of extraction rules, with no corner models and no
+# scale factors, so every corner reads the one SPEF of the final layout.
+define view_session
+	@mkdir -p $(VIEW_SESSIONS)
+	@SETTINGS_FILE=$(SETTINGS) DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_SPEF) NETLIST_FILE=$(FINAL_NETLIST) \
+	CHAIN_FILE=$(CHAIN_FILE) SDC_FILE=$(2) MODE=$(4) VIEW=$(1) VIEWS_DIR=$(VIEWS) SESSION_DIR=$(VIEW_SESSIONS) \
+	$(3) scripts/views.tcl > $(VIEW_SESSIONS)/$(5).log 2>&1 \
+	|| { tail -n 20 $(VIEW_SESSIONS)/$(5).log; exit 1; }; grep "^views" $(VIEW_SESSIONS)/$(5).log
+endef
 
-views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib)
+$(VIEWS)/$(DESIGN).lef: $(FINAL_DEF) scripts/views.tcl
+	$(call view_session,abstract,,$(LAYOUT_TOOL),,abstract)
+
+# constraints of each mode, then a read in a plain timer with the final netlist
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_NETLIST) scripts/views.tcl
+	$(call view_session,$*,$<,$(LAYOUT_TOOL),,$*)
+	$(call view_session,confirm,,$(PLAIN_TIMER),$*,confirm_$*)
+
+# one timing model and clock arrival a corner
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/clock_insertion_%.txt: $(FINAL_SDC) $(FINAL_DEF) $(FINAL_SPEF) scripts/views.tcl
+	$(call view_session,$*,$(FINAL_SDC),$(LAYOUT_TOOL),,$*)
+
+$(VIEWS)/$(DESIGN)_scan.txt: $(CHAIN_FILE) $(FINAL_NETLIST) scripts/views.tcl
+	$(call view_session,scan,,$(LAYOUT_TOOL),,scan)
+
+views: $(BUILT_VIEWS)
+
+# Refresh the committed abstract, timing models and chain description from the build.
+views-commit: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	@for file in $(COMMITTED_VIEWS); do cp $(VIEWS)/$$file views/$$file; echo "views: refreshed views/$$file"; done
+
+# Frozen outline and port budgets, in um and ps. Static test controls, scan
+# ports (timed in shift, at 10 ns) and the synchronized resets are judged by
+# presence, direction and width only.
+VIEW_OUTLINE := 190.08 95.04
+SUPPLY_LAYER := M9
+CLOCK_PERIODS := clk 1000 rclk 10000
+SETUP_UNCERTAINTY := 30
+PORT_BUDGETS := cov_* clk 450 dose_* clk 650 reg_* rclk 4000
+UNTIMED_PORTS := scan_en test_mode scan_in scan_out rst_n rrst_n
+OUTPUT_LOAD := 5
+
+VIEW_CHECK = python3 scripts/views_check.py --top $(DESIGN) --lef $(1) \
+	--liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(if $(filter SS,$(corner)),$(2),$(VIEWS)/$(DESIGN)_$(corner).lib)) \
+	--netlist $(VIEWS)/$(DESIGN).v --scan $(VIEWS)/$(DESIGN)_scan.txt --insertion $(VIEWS)/clock_insertion_SS.txt \
+	--settings $(SETTINGS) --outline "$(VIEW_OUTLINE)" --pin-sides "$(PIN_SIDES)" --supply-layer $(SUPPLY_LAYER) \
+	--periods "$(CLOCK_PERIODS)" --budgets "$(PORT_BUDGETS)" --untimed "$(UNTIMED_PORTS)" \
+	--setup-uncertainty $(SETUP_UNCERTAINTY) --load $(OUTPUT_LOAD) --chain-clocks "$(CHAIN_CLOCKS)"
+
+check-views: views scripts/views_check.py
+	@$(call VIEW_CHECK,$(VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN)_SS.lib) > $(VIEW_SESSIONS)/check.log 2>&1; \
+	status=$$?; grep "^views check" $(VIEW_SESSIONS)/check.log; exit $$status
+
+# a west pin moved to the east edge, and a timing model without one setup arc
+check-views-failing: views
+	@mkdir -p $(BAD)
+	awk '/^  PIN cov_data\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 = $(word 1,$(VIEW_OUTLINE)) - 0.084; $$4 = $(word 1,$(VIEW_OUTLINE)); pin = 0 } { print }' \
+		$(VIEWS)/$(DESIGN).lef > $(BAD)/west_pin_east.lef
+	$(call expect_failure,views check,$(call VIEW_CHECK,$(BAD)/west_pin_east.lef,$(VIEWS)/$(DESIGN)_SS.lib),$(BAD)/views_lef.log,cov_data\[0\] at .* is not on the west edge)
+	awk '/^    pin\("cov_valid"\)/ { pin = 1 } pin && /^      timing\(\) \{/ { held = $$0; next } \
+		held != "" { held = held "\n" $$0; if ($$0 ~ /^      \}/) { if (held !~ /setup_rising/) print held; else pin = 0; held = "" }; next } { print }' \
+		$(VIEWS)/$(DESIGN)_SS.lib > $(BAD)/no_setup.lib
+	$(call expect_failure,views check,$(call VIEW_CHECK,$(VIEWS)/$(DESIGN).lef,$(BAD)/no_setup.lib),$(BAD)/views_lib.log,cov_valid has no setup arc from clk)

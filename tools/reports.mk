@@ -1,0 +1,51 @@
+# Timing path reports for the run records
+
+PATHS_DIR ?= $(CHECKS)/paths
+PATHS_DEF ?= $(FINAL_DEF)
+PATHS_SLOW_SPEF ?= $(FINAL_SPEF)
+PATHS_FAST_SPEF ?= $(FLOW_BUILD)/final/$(DESIGN).fast.spef
+
+# fast corner views
+FAST_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,\
+	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib.gz))))) \
+	$(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_*.lib)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Time each mode and corner in a session of its own, setup at SS and hold at
+# FF. The arguments are the DEF, mode, corner, path count and report folder.
+PATH_REPORT = LEF_FILES="$(LEF_FILES)" LIB_FILES="$(if $(filter SS,$(3)),$(SLOW_LIBS),$(FAST_LIBS))" \
+	DEF_FILE=$(1) SDC_FILE=constraints/$(2).sdc \
+	SPEF_FILE=$(if $(filter SS,$(3)),$(PATHS_SLOW_SPEF),$(PATHS_FAST_SPEF)) \
+	MODE=$(2) CORNER=$(3) PATH_COUNT=$(4) REPORT_DIR=$(5) $(LAYOUT_TOOL) scripts/path_report.tcl
+
+define path_session
+	@mkdir -p $(PATHS_DIR)/sessions/$(1)_$(2)
+	@$(call PATH_REPORT,$(PATHS_DEF),$(1),$(2),$(3),$(PATHS_DIR)/sessions/$(1)_$(2)) \
+		> $(PATHS_DIR)/sessions/$(1)_$(2)/log.txt 2>&1; \
+	status=$$?; grep "^path report" $(PATHS_DIR)/sessions/$(1)_$(2)/log.txt; exit $$status
+endef
+
+.PHONY: report-paths report-paths-failing
+
+PATH_LISTS := setup_func_SS.txt hold_func_FF.txt shift.txt watched.txt summary.txt
+
+report-paths: $(PATHS_DEF) $(PATHS_SLOW_SPEF) $(PATHS_FAST_SPEF) scripts/path_report.tcl
+	@rm -f $(addprefix $(PATHS_DIR)/,$(PATH_LISTS))
+	$(call path_session,func,SS,5)
+	$(call path_session,func,FF,5)
+	$(call path_session,shift,SS,1)
+	$(call path_session,shift,FF,1)
+	@cp $(PATHS_DIR)/sessions/func_SS/paths.txt $(PATHS_DIR)/setup_func_SS.txt
+	@cp $(PATHS_DIR)/sessions/func_FF/paths.txt $(PATHS_DIR)/hold_func_FF.txt
+	@cat $(PATHS_DIR)/sessions/shift_SS/paths.txt $(PATHS_DIR)/sessions/shift_FF/paths.txt > $(PATHS_DIR)/shift.txt
+	@cat $(PATHS_DIR)/sessions/func_SS/watched.txt $(PATHS_DIR)/sessions/func_FF/watched.txt > $(PATHS_DIR)/watched.txt
+	@{ cat $(PATHS_DIR)/sessions/func_SS/summary.txt; tail -n +2 $(PATHS_DIR)/sessions/func_FF/summary.txt; } > $(PATHS_DIR)/summary.txt
+	@echo "paths: wrote $(PATHS_DIR)/summary.txt"
+	@cat $(PATHS_DIR)/summary.txt
+
+# Rename the ready register in the DEF, as a netlist change would, and expect
+# the watched group to fail rather than print an empty line.
+report-paths-failing: $(PATHS_DEF) $(PATHS_SLOW_SPEF)
+	@mkdir -p $(PATHS_DIR)/bad
+	sed -e 's/u_flow_ctrl\.ready_q/u_flow_ctrl.ready_hold_q/g' $(PATHS_DEF) > $(PATHS_DIR)/bad/renamed_ready.def
+	$(call expect_failure,path report,$(call PATH_REPORT,$(PATHS_DIR)/bad/renamed_ready.def,func,SS,5,$(PATHS_DIR)/bad),$(PATHS_DIR)/bad/log.txt,FAIL: no cell matches u_flow_ctrl.ready_q)
