@@ -12,8 +12,9 @@ include tools/bench.mk
 include tb/tb.mk
 include tools/tools.mk
 include tools/checks.mk
+include tools/reports.mk
 
-.PHONY: all layout signoff signoff-quick ci ci-function ci-flow ci-early clean
+.PHONY: all layout signoff release signoff-quick ci ci-function ci-flow ci-early clean
 
 # every result: layout, GDS, hand-off views, picture and own checks
 all: layout views picture checks
@@ -23,7 +24,12 @@ layout: flow-gds
 # The full sign-off: the layout from this checkout, then the sign-off command
 # and the project's own checks. Its failures are the next work.
 signoff: all
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The release: the same with the release bars, under which nothing may be
+# open. Run it on a clean checkout, whose build folder starts empty.
+release: all
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release $(SIGNOFF_FLAGS)
 
 # slack and electrical only, between layouts
 signoff-quick: layout
