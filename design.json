@@ -49,6 +49,6 @@
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_cycle", "claimed": 8.0},
+  "goal": {"figure": "bench_pixels_per_cycle", "claimed": 10.0},
   "lineage": {"kind": "own", "documents": []}
 }

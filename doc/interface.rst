@@ -34,7 +34,10 @@ Port             Dir   Width       Clock    Edge   Budget outside the block
 ``scan_out``     out   8           shift    south  4 ns output delay in shift
 ================ ===== =========== ======== ====== ==================================
 
-Every output is driven straight from a register.
+Every output but ``cov_ready`` is driven straight from a register.
+``cov_ready`` is the registered ``dose_ready`` (``ready_q``) ANDed with the
+core reset synchronizer's output, so that it falls while the core is in
+reset. Both inputs of that gate are registers on ``clk``.
 
 Coverage input
 --------------

@@ -18,10 +18,12 @@ Stream format
 
 The block has one sizing parameter, ``LANES``, the band height in lines. It is
 10. The requirements plan 8 and accept 6 to 10 after trial synthesis, and the
-lane count is chosen to come nearest the planned 50,000 cells. The first
-synthesis gave 16,000 cells at 6 lanes, 20,000 at 8 and 24,400 at 10, so even
-10 lanes stay below the plan (see the run record of the first synthesis). At
-10 lanes the channel writes 10 Gpixel/s.
+lane count is chosen to come nearest the first estimate of 50,000 cells. The
+first synthesis gave 16,000 cells at 6 lanes, 20,000 at 8 and 24,400 at 10, so
+even 10 lanes stay at about half of that estimate (see the run record of the
+first synthesis). The planned size was then corrected to 25,000 cells at 10
+lanes, with 1.5 times that as the ceiling. At 10 lanes the channel writes one
+pixel per lane per cycle, 10 Gpixel/s.
 
 A band is ``LANES`` lines of 1,024 columns. The coverage stream brings one
 column of a band per transfer, in column order 0 to 1023, and bands follow each
