@@ -1,85 +1,199 @@
 Integration notes
 =================
 
-The channel is delivered as a flat hard macro, ``bpc_channel``, to be placed
-sixteen times on the data-path ASIC, one per stripe. This page tells you what
-the hand-off holds and what the chip level must provide.
+``bpc_channel`` is delivered as a flat hard macro, to be placed sixteen
+times on the data-path ASIC, one per stripe. This page is written for you as
+the chip integrator: what the hand-off holds, how to place, power and clock
+the macro, what its ports need from the chip, and where its models stop.
+Figures come from the signed-off build of run 13 (commit ``e10a47d``).
 
-Hand-off views
---------------
+Views
+-----
 
-``make views`` writes every view into ``build/checks/views/`` from the final
-layout of the same build.
+``make views`` builds every view from the signed-off layout of the same
+build into ``build/checks/views/``. The abstract, the three timing models
+and the scan chain description are also committed in ``views/``, and the
+sign-off command's rebuilt check holds them equal to the ones just built.
+GDS, netlist and SPEF are never committed.
 
-======================== =====================================================
-File                     Content
-======================== =====================================================
-``bpc_channel.gds``      layout, kit cells as instances, the SRAM macros as
-                         empty cells to be filled from their own GDS
-``bpc_channel.lef``      abstract with pins and obstructions
-``bpc_channel_SS.lib``   timing model at SS (0.63 V, 100 C)
-``bpc_channel_TT.lib``   timing model at TT
-``bpc_channel_FF.lib``   timing model at FF
-``bpc_channel.v``        final netlist, scan chains stitched
-``bpc_channel.spef``     parasitics of the final layout
-``bpc_channel.sdc``      constraints of the functional mode
-======================== =====================================================
+============================ ================================================
+File                         Content
+============================ ================================================
+``bpc_channel.gds``          layout, kit cells as instances, the SRAM macros
+                             as empty cells to be filled from their own GDS
+``bpc_channel.lef``          abstract: outline, pins, obstructions
+``bpc_channel_SS.lib``       timing model at SS (0.63 V, 100 C)
+``bpc_channel_TT.lib``       timing model at TT
+``bpc_channel_FF.lib``       timing model at FF
+``bpc_channel.v``            final netlist, scan chains stitched, with tap,
+                             fill and decap cells
+``bpc_channel.spef``         parasitics of the final layout
+``bpc_channel_func.sdc``     constraints of the functional mode
+``bpc_channel_shift.sdc``    constraints of the scan shift mode
+``bpc_channel_scan.txt``     scan chains in order: ``scan_in`` and
+                             ``scan_out`` pins, clock, length, inversion
+``clock_insertion_*.txt``    register clock arrival at each corner
+============================ ================================================
 
-Each timing model is written in a session with only its own corner loaded,
-from the constraints without the ports' driving cells, so that the driving
-cell's delay is not counted into every arc.
+Each timing model is written in a session with only its own corner's
+libraries loaded, from the functional constraints without the ports'
+driving cells, so that no driving cell's delay is counted into its arcs.
+ASAP7 ships one set of extraction rules, with no minimum or maximum RC
+corner, so all three models read the one SPEF of the final layout. The
+models carry the block's 5% on-chip variation derate (10% on paths through
+the SRAMs), so do not derate the macro's arcs again. The model writer drops
+constraints that end at a pin (``-to``), so the ``scan_out`` arcs are
+tighter than the shift mode needs.
+
+The two SDC files are written from the timing session and stand alone: the
+port budgets appear in them as delays with a reference pin, and they read in
+a plain timer with the final netlist. Use ``bpc_channel_func.sdc`` for
+functional timing and ``bpc_channel_shift.sdc`` with ``scan_en`` and
+``test_mode`` at 1.
+
+``make check-views`` reads the views back: the abstract's size against the
+frozen outline, each pin's edge and layer, the supply pins on M9, and each
+timing model's ports, arcs and fit to the port budgets at SS.
 
 Placement
 ---------
 
-The macro is a 2:1 rectangle whose long edges run north and south, matching
-the channel's stripe. Its pins lie on three edges:
+The macro is a 2:1 rectangle, 190.08 x 95.04 um (18,065 um2), whose long
+edges run north and south, matching the channel's stripe. Place it in R0.
+The abstract gives no symmetry, and the port budgets assume the neighbours
+that R0 puts on each edge.
 
-========== ================================================================
-Edge       Pins
-========== ================================================================
-west       ``cov_valid``, ``cov_data``, ``cov_ready``, from the polygon
-           rasterizer, which sits beside it
-east       ``dose_valid``, ``dose_data``, ``dose_ready``, towards the
-           serializer by the bumps
-south      ``clk``, ``rst_n``, ``rclk``, ``rrst_n``, ``reg_*``, ``scan_*``,
-           ``test_mode``
-========== ================================================================
+========== ================================================ ===== ==========
+Edge       Pins                                              Layer Count
+========== ================================================ ===== ==========
+west       ``cov_valid``, ``cov_data``, ``cov_ready``,       M4    82
+           from the polygon rasterizer, which sits beside it
+east       ``dose_valid``, ``dose_data``, ``dose_ready``,    M4    42
+           towards the serializer by the bumps
+south      ``clk``, ``rst_n``, ``rclk``, ``rrst_n``,         M5    101
+           ``reg_*``, ``scan_*``, ``test_mode``
+========== ================================================ ===== ==========
 
-Signals use M1 to M7 inside the macro. The supply pins ``VDD`` and ``VSS``
-are on M9, on the macro's own mesh; connect the chip's M9 mesh or bumps to
-them. Nothing of the chip's may route on M8 or M9 over the macro except that
-mesh.
-
-Timing at the boundary
-----------------------
-
-The port budgets are counted from the mean clock arrival at the registers
-inside the macro, as the specification's budget table gives them. The chip
-must deliver:
-
-- ``cov_*`` inputs by 450 ps before the edge and accept ``cov_ready`` with
-  450 ps of outside delay,
-- ``dose_*`` outputs with 650 ps of outside delay and ``dose_ready`` by
-  650 ps before the edge,
-- the register port with 4 ns on either side of a 10 ns ``rclk``.
-
-``rclk`` is asynchronous to ``clk``. Both reset pins may change at any time.
-The macro synchronizes each for both edges, so they need no timing at the
-chip level, and each clock must run for four edges after its reset pin
-changes before the macro has entered or left reset.
-
-Test
-----
-
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6
-on ``clk`` and chain 7 on ``rclk``. Hold ``test_mode`` and ``scan_en`` at 1
-in shift and at 0 in function. The chain lengths and the inversion of each
-chain are in ``build/flow/place/scan_chains.txt`` of the build.
+Pins stay at least 5 um from each corner. The abstract obstructs every layer
+from M1 to M9 over the whole outline, so route no signal over the macro.
+The macro needs no keep-out outside its outline, but leave routing room
+along its west, east and south edges for the pin wires.
 
 Power
 -----
 
-The workload of the testbench draws about 43 mW at TT, most of it in the
-seven SRAMs. Those figures rest on the SRAMs' typical-only abstract view and
-are estimates.
+The supply pins ``VDD`` and ``VSS`` are the straps of the macro's own M9
+mesh, 1.6 um wide at a 10.8 um pitch, running north to south. Connect the
+chip's bumps or M9 grid onto them. The block's own static IR drop is
+1.25% of the supply (8.75 mV) with the grid fed along the whole length of its
+M9 straps. The requirements allow 3% per rail in all, and the drops of the
+macro and of the chip's grid add, so the chip's grid up to the macro's M9
+pins may drop at most 1.75%. The block's figure is pessimistic: the drop
+analysis adds 3 mW to each SRAM on top of the SRAM's own Liberty power, and
+the SRAM figures rest on a typical-only view, so they are estimates. The
+testbench workload draws 43.5 mW at TT, an estimate for the same reason.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``rclk`` at 100 MHz, asynchronous to each other.
+Balance the chip's clock to the macro's mean register arrival, which counts
+from an ideal edge at the macro's pin:
+
+========== =================== ===================
+Corner     ``clk`` mean (range) ``rclk`` mean (range)
+========== =================== ===================
+SS         212 (203-223) ps    77 (76-78) ps
+TT         151 (144-159) ps    55 (53-55) ps
+FF         116 (110-123) ps    42 (40-43) ps
+========== =================== ===================
+
+The figures are over the 5,053 flops on ``clk`` and the 89 on ``rclk``; the
+SRAMs' clock pins are not counted. Sign-off times the ports from 228 ps at
+SS, because its constraints put a BUFx4 driver in front of ``clk``. The
+block's constraints carry 30 ps of setup and 8 ps of hold uncertainty on
+each clock. The chip's clock at the registers that talk to the macro must
+stay within that of the mean arrival.
+
+Port budgets
+------------
+
+Each time below counts from the clock edge as it reaches the macro's
+registers on average (the mean arrival above), for the chip's launching or
+capturing register clocked at that same time.
+
+================== ====== ===================================== ===================================
+Ports              Dir    The chip must                         The macro
+================== ====== ===================================== ===================================
+``cov_valid``,     in     deliver the data by 450 ps after      captures it at the next edge
+``cov_data``              the edge and hold it until 0 ps       (138 ps to spare at SS)
+                          after the next
+``cov_ready``      out    capture it within 450 ps of its       drives it by 520 ps after the edge
+                          output time, setup included           (267 ps to spare at SS)
+``dose_ready``     in     deliver it by 650 ps after the edge   captures it at the next edge
+                                                                (151 ps to spare at SS)
+``dose_valid``,    out    capture them within 650 ps of their   drives them by 320 ps after the
+``dose_data``             output time, setup included           edge (146 ps to spare at SS)
+``reg_*`` inputs   in     deliver them by 4 ns after the        captures them at the next edge
+                          ``rclk`` edge
+``reg_ack``,       out    capture them within 4 ns, setup       drives them by 5.97 ns after the
+``reg_rdata``             included                              ``rclk`` edge
+================== ====== ===================================== ===================================
+
+The time left to the macro is the period less the outside delay and the
+30 ps setup uncertainty. Outputs change no earlier than 8 ps after the edge
+that launches them (the hold uncertainty), and inputs may change from the
+edge on. The spare figures are those of the SS timing model against these
+budgets, from ``make check-views``.
+
+The register port's handshake is given in the interface description.
+
+Resets and the first access
+---------------------------
+
+``rst_n`` resets the core and ``rrst_n`` the register front end. Each pin
+may change at any time; the macro synchronizes each for both edges, so the
+reset pins need no timing at the chip level.
+
+- The core enters reset at the second ``clk`` edge after ``rst_n`` falls and
+  leaves it at the fourth edge after ``rst_n`` rises. ``cov_ready`` is low
+  from the second edge after the fall, and ``dose_valid`` from the third.
+  The first transfer is taken at the first edge at which ``cov_ready`` is
+  high again.
+- ``reg_ack`` is held low from the third ``rclk`` edge after ``rst_n`` or
+  ``rrst_n`` falls until the fifth ``rclk`` edge after it rises. The first
+  access after a register reset, even in its first ``rclk`` cycle, is
+  performed as requested and acknowledged once.
+
+The interface description gives what happens to accesses that a reset
+cuts.
+
+Test
+----
+
+There are eight scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to
+6 on ``clk`` (721 or 722 flops each) and chain 7 on ``rclk`` (85 flops).
+ASAP7's scan flops have only an inverted output, so chains 0, 2, 4 and 7
+invert. ``bpc_channel_scan.txt`` gives each chain's length and inversion.
+
+============ ============ ============ =========================================
+Mode         ``scan_en``  ``test_mode`` Clocks
+============ ============ ============ =========================================
+function     0            0            ``clk`` 1.0 GHz, ``rclk`` 100 MHz
+shift        1            1            ``clk`` and ``rclk`` at 100 MHz
+============ ============ ============ =========================================
+
+In shift, ``test_mode`` bypasses the asynchronous flops of the reset
+synchronizers, so hold ``rst_n`` and ``rrst_n`` high. ``scan_en`` enables
+every clock gate.
+
+Limits of the models
+--------------------
+
+- The SRAMs have a typical-only abstract view. Every figure that rests on
+  it (slack on paths through the SRAMs, their power and their share of the
+  IR drop) is an estimate, and the constraints derate those paths by 10%.
+- DRC is judged on the windows that the sign-off command draws on ASAP7,
+  not on the whole layout. ASAP7 has no LVS deck: the GDS's metal and vias
+  were traced to the cells' pins.
+- One set of extraction rules serves every corner.

@@ -14,3 +14,6 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 08,30fbec6,10,signoff (make signoff; clean checkout),+0.025,0.000,+0.010,0,0,4320.4,28332,SIGNOFF PASS 30 passed; 19.0 min
 09,3b082ad,10,signoff (make signoff; clean checkout),+0.036,0.000,+0.010,0,0,4275.9,27690,one flop fewer (derived swap state); record failed on excepted endpoints 594 for 595; own checks passed
 10,73a5d80,10,signoff (make signoff; clean checkout),+0.036,0.000,+0.010,0,0,4275.9,27690,SIGNOFF PASS 30 passed; 17.1 min
+11,ab8b24d,10,signoff (slack and clocks; RTL of 73a5d80),+0.029,0.000,+0.010,,,,,SRAM clock taps; port register skew 25.1 -> 11.5 ps on run 10's netlist
+12,ab8b24d,10,signoff (slack and clocks; RTL of 30fbec6),+0.027,0.000,+0.010,,,,,SRAM clock taps; port register skew 9.5 -> 10.4 ps on run 08's netlist
+13,e10a47d,10,signoff (make signoff --record; clean checkout),+0.029,0.000,+0.010,0,0,4274.3,27728,SIGNOFF PASS 30 passed under the corrected limits; views rebuilt; 19.4 min

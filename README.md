@@ -9,54 +9,55 @@ macro on ASAP7 at 1.0 GHz with seven 256x64 SRAM macros.
 
 ![Layout of bpc_channel](doc/layout.png)
 
-The routed block of run 10, drawn by `make picture` (`scripts/picture.tcl`):
+The routed block of run 13, drawn by `make picture` (`scripts/picture.tcl`):
 line banks along the north edge, the error row in the north-east corner,
 the calibration pair on the south edge.
 
-The block is signed off: `make signoff` on a clean checkout of commit
-`73a5d80` gave SIGNOFF PASS, 30 checks passed and four not applicable
-(run 10, `runs/09_derived_swap_state.rst`), and the project's own checks
-passed on the same build. The RTL was frozen at commit `5b48916`, with the
-outline of 190.08 x 95.04 um (`doc/plan.rst`, section Frozen outline). It
-changed since at commit `4876095`, for review findings R11 and R12
-(`runs/07_review_fixes.rst`), and at `fdade3f`, which derives one
-register's state from three others (runs 09 and 10), within the same
-outline. Nothing is pending, so `signoff/pending` does not exist. What is open is
-listed under Open items.
+The block is signed off under the corrected limits: `make signoff` on a
+clean checkout of commit `e10a47d` gave SIGNOFF PASS, 30 checks passed and
+four not applicable (run 13, `runs/13_closing_signoff.rst`), and the
+project's own checks passed on the same build. The RTL was frozen at commit
+`5b48916`, with the outline of 190.08 x 95.04 um (`doc/plan.rst`, section
+Frozen outline). It changed since at commit `4876095`, for review findings
+R11 and R12 (`runs/07_review_fixes.rst`), and at `fdade3f`, which derives
+one register's state from three others (runs 09 and 10), within the same
+outline. Nothing is pending, so `signoff/pending` does not exist. What is
+open is listed under Open items.
 
 ## Targets and results
 
-Figures come from run 10 (commit `73a5d80`, `make signoff` on a clean
-checkout); `runs/signoff.csv` holds run 09's, which the record check holds
-run 10 to. Later commits change only documents and records. Figures that rest on the SRAMs' typical-only view are
-estimates (marked *); the sign-off command counts slack on paths that touch
-the SRAMs among those.
+Figures come from run 13 (commit `e10a47d`, `make signoff` on a clean
+checkout), whose figures `runs/signoff.csv` now holds. Figures that rest on
+the SRAMs' typical-only view are estimates (marked *); the sign-off command
+counts slack on paths that touch the SRAMs among those.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS, 0.63 V, 100 C | met | sign-off slack |
-| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV | +35.7 ps* | sign-off slack |
-| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +9.8 ps at FF* | sign-off slack |
-| Shift mode (100 MHz) | setup and hold met | +744 ps / +9.8 ps | sign-off slack |
+| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV | +28.8 ps* | sign-off slack |
+| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +10.3 ps at FF* | sign-off slack |
+| Shift mode (100 MHz) | setup and hold met | +742 ps / +10.3 ps | sign-off slack |
 | Port budgets | 450 / 650 ps / 4 ns from the mean arrival | met | sign-off sdc, slack |
-| Port register skew | within 30 ps of the mean | 25.1 ps | sign-off clocks |
-| Clock skew, insertion (clk) | none stated | 33.8 ps setup skew, 227 ps (sign-off); 47.6 ps spread over 5,060 sinks, 236-284 ps (own report) | sign-off clocks, own clock report |
+| Port register skew | within 50 ps of the mean (5% of the period) | 11.5 ps at SS; flow holds 15 ps at the tree | sign-off clocks, clock tree stage |
+| Clock skew, insertion (clk) | none stated | 20.8 ps setup skew, 228 ps (sign-off); 43.9 ps spread over 5,060 sinks, 236-280 ps (own report) | sign-off clocks, own clock report |
 | Clock slew at TT | 60 ps | 29.4 ps | sign-off clocks |
-| Throughput | 8 pixels a cycle | 10 pixels a cycle (10 lanes) | bench `test=workload` |
+| Throughput | 10 pixels a cycle (one per lane) | 10 pixels a cycle | bench `test=workload`, sign-off goals |
 | Stalled run | bit-identical, no beat after t+2 | passes | bench `test=stalls` (2 seeds) |
-| Cells | about 50,000 planned | 24,356 synthesized, 27,690 placed | sign-off size, placement |
+| Cells | 25,000 planned (first estimate 50,000); at most 37,500 | 24,356 synthesized, 27,728 placed | sign-off size, placement |
 | Outline | 2:1, long edges north and south | 190.08 x 95.04 um | floorplan |
+| Die area | 18,065 to 18,066 um2 (frozen outline) | 18,065.2 um2 | sign-off goals |
 | Utilization | 54% starting figure | 52.9% as frozen; 53.9% sized, 54.9% final now | own floorplan and utilization checks |
 | Routing layers | signals M1-M7, power M8-M9 | signals M2-M7 | sign-off routing |
 | SLVT share | at most 28% of cells | 0% | own utilization check |
-| Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.23% (8.6 mV)* | sign-off ir |
-| Power (workload) | about 45 mW estimated | 43.3 mW* | sign-off power |
+| Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.25% (8.75 mV)*, pessimistic | sign-off ir |
+| Power (workload) | no limit (plan's estimate about 45 mW) | 43.4 mW* | sign-off power |
 | DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | sign-off drc, lvs |
 | Router violations | 0 | 0 | sign-off routing |
 | Equivalence | netlist equal to RTL | proved | sign-off equiv, rtl; equivalence check in CI |
 | Coverage | 90% lines and branches | 100% / 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants |
 | Scan | 8 chains, 7 on clk, 1 on rclk | 7 x 721-722 and 85 flops, all shift | own scan shift run |
+| Hand-off views | LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, GDS | built from the signed-off layout; committed views equal | `make views`, own views check, sign-off rebuilt |
 | Four-state after reset | no unknown control output | none, RTL and netlist | own reset run |
 | Reset assertion | synchronous logic sees no asynchronous edge | only the two plain flops behind each synchronizer | own reset assertion check |
 
@@ -68,7 +69,8 @@ the SRAMs among those.
 | `doc/plan.rst` | specification: function, pipeline, memories, clocks, floorplan, budgets |
 | `doc/interface.rst` | ports, register map, handshakes, resets |
 | `doc/design_review.rst` | review findings and the runs that cover them |
-| `doc/integration.rst` | hand-off views and how to place the macro |
+| `doc/integration.rst` | for chip integration: views, placement, power, clocks, port budgets, resets, test |
+| `views/` | committed abstract, timing models and scan chain description, generated by `make views-commit` |
 | `runs/` | the run table (`runs.csv`), a record of each run that decided something, sign-off excerpts |
 | `tools/README.rst` | tool versions and which tool runs each step |
 
@@ -84,7 +86,10 @@ holds every result and is never committed.
 | `make` | layout to GDS, hand-off views, layout picture and the project's own checks |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make cases` / `make check-cases` | regenerate the test cases from the model, or check that they are current |
+| `make views` / `make check-views` | the hand-off views into `build/checks/views/`, and their check |
+| `make report-paths` | worst paths of each mode and the watched paths into `build/checks/paths/` |
 | `make signoff` | everything above from this checkout, then the sign-off command on the result |
+| `make release` | the same with the sign-off command's release bars |
 | `make ci` | what CI runs (see Testing) |
 
 ## Testing
@@ -99,16 +104,19 @@ check; the reset assertion check of the synthesized netlist; and
 
 The own checks are `make checks` (scan shift through every chain, the
 four-state reset run, the reset assertion check, utilization and SLVT share,
-clock skew and insertion, and the floorplan and scan targets); each has been seen to fail on a
-deliberately bad input (`make checks-failing`). Flat timing across a
+clock skew and insertion, the floorplan and scan targets, and the hand-off
+views); each has been seen to fail on a deliberately bad input (`make
+checks-failing`). The clock tree stage also stops when a port register lies
+more than 15 ps from its clock's mean arrival. Flat timing across a
 hierarchy does not apply, since the block is a single level.
 
 ## Open items
 
-- The block holds about half of the planned 50,000 cells. The lane count
-  went to 10, the largest accepted, and no logic was added to reach a size
+- The block holds 24,356 synthesized cells, near the corrected plan of
+  25,000 at 10 lanes, the largest lane count accepted. The first estimate of
+  50,000 was about twice that, and no logic was added to reach a size
   (`runs/01_lane_count.rst`).
-- No mutant survived the draw of runs 07 to 10 (the default seed). Runs
+- No mutant survived the draw of runs 07 to 13 (the default seed). Runs
   04 to 06 left one, the reset bypass's inverted `test_mode` stuck at 1,
   which changes no output but which the prover cannot decide. Other seeds
   were not run on the current RTL.
@@ -121,21 +129,18 @@ hierarchy does not apply, since the block is a single level.
 - After a swap, the register port waits a whole band longer than before
   (review finding R11), because the band that takes the swap still reads
   the old macro for lane 0.
-- The port registers sit at 25.1 ps from the mean clock arrival in run 10
-  (limit 30 ps), against 9.5 ps in run 08 on the same flow; the tree's
-  placement of them varies from netlist to netlist.
-- The setup margin (+35.7 ps) rests on the deconvolution's product stage.
-  Registering the products in carry-save form would widen it without
-  changing `F`.
-- The locked limits take each SRAM at 3 mW by `macro_mw`, which the sign-off
-  command adds to the power that the macro's Liberty already gives, so the
-  SRAMs count at about 5.8 mW each in the IR analysis. The drop still lies
-  well under the limit. The locked `cells = 100000` is read as the planned
-  size, with 1.5 times that as the ceiling, where the requirements plan
-  50,000.
+- The setup margin (+28.8 ps) rests on the deconvolution's product stage,
+  and it moves by several picoseconds from layout to layout (+24.6 to +35.7
+  ps over runs 08 to 13). Registering the products in carry-save form would
+  widen it without changing `F` (`runs/13_closing_signoff.rst`).
+- The IR figure is pessimistic: the limits take each SRAM at 3 mW on top of
+  the power that the macro's Liberty already gives, so the SRAMs count at
+  about 5.8 mW each in the drop analysis, where the specification takes
+  3 mW.
+- The kit ships one set of extraction rules, so the SS, TT and FF timing
+  models read the same parasitics; only the cell libraries differ.
 - DRC is judged on sampled windows (40 of 200 a run), as the sign-off
-  command does on ASAP7. Three draws on the release layout (the release
-  run's, seeds 3 and 4) found no marker; undrawn windows are unchecked.
+  command does on ASAP7. Undrawn windows are unchecked.
 
 ## Tools
 
