@@ -41,9 +41,11 @@ driving cells, so that no driving cell's delay is counted into its arcs.
 ASAP7 ships one set of extraction rules, with no minimum or maximum RC
 corner, so all three models read the one SPEF of the final layout. The
 models carry the block's 5% on-chip variation derate (10% on paths through
-the SRAMs), so do not derate the macro's arcs again. The model writer drops
-constraints that end at a pin (``-to``), so the ``scan_out`` arcs are
-tighter than the shift mode needs.
+the SRAMs), so do not derate the macro's arcs again. The model writer
+leaves out path exceptions given with ``-to`` or ``-through``. In the
+functional constraints that is the false setup path to ``scan_out``, which
+is timed in shift, so the models give ``scan_out`` an arc that the
+functional mode does not need.
 
 The two SDC files are written from the timing session and stand alone: the
 port budgets appear in them as delays with a reference pin, and they read in
@@ -63,16 +65,16 @@ edges run north and south, matching the channel's stripe. Place it in R0.
 The abstract gives no symmetry, and the port budgets assume the neighbours
 that R0 puts on each edge.
 
-========== ================================================ ===== ==========
-Edge       Pins                                              Layer Count
-========== ================================================ ===== ==========
-west       ``cov_valid``, ``cov_data``, ``cov_ready``,       M4    82
-           from the polygon rasterizer, which sits beside it
-east       ``dose_valid``, ``dose_data``, ``dose_ready``,    M4    42
+========== ==================================================== ====== ======
+Edge       Pins                                                 Layer  Count
+========== ==================================================== ====== ======
+west       ``cov_valid``, ``cov_data``, ``cov_ready``, from the M4     82
+           polygon rasterizer, which sits beside it
+east       ``dose_valid``, ``dose_data``, ``dose_ready``,       M4     42
            towards the serializer by the bumps
-south      ``clk``, ``rst_n``, ``rclk``, ``rrst_n``,         M5    101
-           ``reg_*``, ``scan_*``, ``test_mode``
-========== ================================================ ===== ==========
+south      ``clk``, ``rst_n``, ``rclk``, ``rrst_n``, ``reg_*``, M5     101
+           ``scan_*``, ``test_mode``
+========== ==================================================== ====== ======
 
 Pins stay at least 5 um from each corner. The abstract obstructs every layer
 from M1 to M9 over the whole outline, so route no signal over the macro.
@@ -91,7 +93,7 @@ macro and of the chip's grid add, so the chip's grid up to the macro's M9
 pins may drop at most 1.75%. The block's figure is pessimistic: the drop
 analysis adds 3 mW to each SRAM on top of the SRAM's own Liberty power, and
 the SRAM figures rest on a typical-only view, so they are estimates. The
-testbench workload draws 43.5 mW at TT, an estimate for the same reason.
+testbench workload draws 43.4 mW at TT, an estimate for the same reason.
 
 Clocks
 ------
@@ -100,17 +102,18 @@ Clocks
 Balance the chip's clock to the macro's mean register arrival, which counts
 from an ideal edge at the macro's pin:
 
-========== =================== ===================
-Corner     ``clk`` mean (range) ``rclk`` mean (range)
-========== =================== ===================
-SS         212 (203-223) ps    77 (76-78) ps
-TT         151 (144-159) ps    55 (53-55) ps
-FF         116 (110-123) ps    42 (40-43) ps
-========== =================== ===================
+========== ====================== ======================
+Corner     ``clk`` mean (range)   ``rclk`` mean (range)
+========== ====================== ======================
+SS         212 (203-223) ps       77 (76-78) ps
+TT         151 (144-159) ps       55 (53-55) ps
+FF         116 (110-123) ps       42 (40-43) ps
+========== ====================== ======================
 
 The figures are over the 5,053 flops on ``clk`` and the 89 on ``rclk``; the
-SRAMs' clock pins are not counted. Sign-off times the ports from 228 ps at
-SS, because its constraints put a BUFx4 driver in front of ``clk``. The
+SRAMs' clock pins are not counted. The sign-off command's mean arrival at
+SS is 228 ps; it times ``clk`` behind the BUFx4 driver that the constraints
+put in front of the pin, which the figures above leave out. The
 block's constraints carry 30 ps of setup and 8 ps of hold uncertainty on
 each clock. The chip's clock at the registers that talk to the macro must
 stay within that of the mean arrival.
@@ -176,12 +179,12 @@ There are eight scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to
 ASAP7's scan flops have only an inverted output, so chains 0, 2, 4 and 7
 invert. ``bpc_channel_scan.txt`` gives each chain's length and inversion.
 
-============ ============ ============ =========================================
-Mode         ``scan_en``  ``test_mode`` Clocks
-============ ============ ============ =========================================
-function     0            0            ``clk`` 1.0 GHz, ``rclk`` 100 MHz
-shift        1            1            ``clk`` and ``rclk`` at 100 MHz
-============ ============ ============ =========================================
+============ ============ ============== =====================================
+Mode         ``scan_en``  ``test_mode``  Clocks
+============ ============ ============== =====================================
+function     0            0              ``clk`` 1.0 GHz, ``rclk`` 100 MHz
+shift        1            1              ``clk`` and ``rclk`` at 100 MHz
+============ ============ ============== =====================================
 
 In shift, ``test_mode`` bypasses the asynchronous flops of the reset
 synchronizers, so hold ``rst_n`` and ``rrst_n`` high. ``scan_en`` enables
