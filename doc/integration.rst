@@ -5,7 +5,8 @@ Integration notes
 times on the data-path ASIC, one per stripe. This page is written for you as
 the chip integrator: what the hand-off holds, how to place, power and clock
 the macro, what its ports need from the chip, and where its models stop.
-Figures come from the signed-off build of run 13 (commit ``e10a47d``).
+Figures come from the signed-off build of run 13 (commit ``e10a47d``),
+which the release 1.0 run reproduced exactly.
 
 Views
 -----

@@ -17,3 +17,4 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 11,ab8b24d,10,signoff (slack and clocks; RTL of 73a5d80),+0.029,0.000,+0.010,,,,,SRAM clock taps; port register skew 25.1 -> 11.5 ps on run 10's netlist
 12,ab8b24d,10,signoff (slack and clocks; RTL of 30fbec6),+0.027,0.000,+0.010,,,,,SRAM clock taps; port register skew 9.5 -> 10.4 ps on run 08's netlist
 13,e10a47d,10,signoff (make signoff --record; clean checkout),+0.029,0.000,+0.010,0,0,4274.3,27728,SIGNOFF PASS 30 passed under the corrected limits; views rebuilt; 19.4 min
+14,a98a6a3,10,signoff (make release; clean checkout; empty build),+0.029,0.000,+0.010,0,0,4274.3,27728,release 1.0: SIGNOFF PASS 31 passed with the release bars; record equal to run 13; 16.8 min

@@ -24,10 +24,26 @@ one register's state from three others (runs 09 and 10), within the same
 outline. Nothing is pending, so `signoff/pending` does not exist. What is
 open is listed under Open items.
 
+## Release
+
+Release 1.0 is commit `a98a6a3`, tagged `v1.0`. `make release` on a clean
+checkout of it, with an empty build folder, gave SIGNOFF PASS with the
+sign-off command's release bars: 31 checks passed, three not applicable
+(frozen, antenna, levels), nothing pending (run 14,
+`runs/14_release.rst`). The project's own checks and the views check
+passed on the same build. Its figures equal run 13's in the table below:
+setup +28.8 ps at SS, hold +10.3 ps at FF, port register skew 11.5 ps, IR
+drop 1.25%*, 43.4 mW*, 27,728 placed cells at 54.9% utilization. The
+hand-off views come from `make views` on that build; the abstract, timing
+models and chain description are committed in `views/`. What stays open is
+listed under Open items. Later work adds variants or ECOs beside the
+release and keeps `make signoff` working on its commit.
+
 ## Targets and results
 
 Figures come from run 13 (commit `e10a47d`, `make signoff` on a clean
-checkout), whose figures `runs/signoff.csv` now holds. Figures that rest on
+checkout), whose figures `runs/signoff.csv` holds; the release run 14
+reproduced every one of them. Figures that rest on
 the SRAMs' typical-only view are estimates (marked *); the sign-off command
 counts slack on paths that touch the SRAMs among those.
 
@@ -141,6 +157,13 @@ hierarchy does not apply, since the block is a single level.
   models read the same parasitics; only the cell libraries differ.
 - DRC is judged on sampled windows (40 of 200 a run), as the sign-off
   command does on ASAP7. Undrawn windows are unchecked.
+- The sign-off rtl check compares 737 of the final netlist's 16,026 compare
+  points, the deconvolution's product registers among them, on 20,000
+  random cycles rather than by proof; the equiv check and the equivalence
+  check in CI passed.
+- The clock tree stage holds the port registers to 15 ps with the placed
+  wires' estimate; routing added up to 5 ps in runs 11 to 13, and nothing
+  after the tree steers them.
 
 ## Tools
 
