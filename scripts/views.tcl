@@ -265,7 +265,7 @@ switch $view {
 
   func -
   shift {
-    # Constraints of one mode, written flat so that they read without the sign-off helpers
+    # Constraints of one mode, written flat so that they read without the sign-off installation
     require {DEF_FILE SDC_FILE SPEF_FILE}
     require_files {DEF_FILE SDC_FILE SPEF_FILE}
     set ::clock_tree_built 1
