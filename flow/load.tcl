@@ -2,17 +2,27 @@
 
 source [file dirname [info script]]/settings.tcl
 
-# Read the slow and fast views; the SRAM has a typical view only, which serves both.
+# Read one corner's cell libraries, into a named timing corner if one is
+# given. The SRAM has a typical view only, which stands in at every corner.
+proc read_corner_libraries {tag {corner ""}} {
+    set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    foreach vt $::vt_flavors {
+        foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123} {
+            set found [glob -nocomplain $::lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${release}.lib*]
+            if {[llength $found] != 1} {
+                error "flow: no single $group $vt library at $tag"
+            }
+            read_liberty {*}$scope [lindex $found 0]
+        }
+    }
+    read_liberty {*}$scope $::macro_lib
+}
+
+# read the slow and fast views
 proc read_corners {} {
     define_corners slow fast
-    foreach {corner tag} {slow SS fast FF} {
-        foreach vt $::vt_flavors {
-            foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123} {
-                read_liberty -corner $corner [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${release}.lib*]
-            }
-        }
-        read_liberty -corner $corner $::macro_lib
-    }
+    read_corner_libraries SS slow
+    read_corner_libraries FF fast
 }
 
 proc read_views {} {
