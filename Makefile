@@ -4,8 +4,29 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 LANES ?= 10
-SIGNOFF_CONFIG := signoff/bpc_channel.toml
 SIGNOFF_CORES ?= 8
+
+# Speed grade: 1000 for the 1.0 GHz block, 1200 for the 1.2 GHz grade. Each
+# grade has its own sign-off configuration and build folder.
+GRADE ?= 1000
+ifeq ($(GRADE),1000)
+CORE_PERIOD_PS := 1000
+VT_FLAVORS := RVT LVT
+SIGNOFF_CONFIG := signoff/bpc_channel.toml
+GRADE_BUILD := build
+GRADE_DESIGN := design.json
+else ifeq ($(GRADE),1200)
+CORE_PERIOD_PS := 833
+VT_FLAVORS := RVT LVT SLVT
+SIGNOFF_CONFIG := signoff/bpc_channel_1200.toml
+GRADE_BUILD := build/1200
+GRADE_DESIGN := build/1200/design.json
+else
+$(error GRADE is $(GRADE), not 1000 or 1200)
+endif
+FLOW_BUILD ?= $(GRADE_BUILD)/flow
+CHECKS ?= $(GRADE_BUILD)/checks
+export GRADE CORE_PERIOD_PS VT_FLAVORS
 
 include model/model.mk
 include tools/bench.mk
@@ -14,7 +35,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/reports.mk
 
-.PHONY: all layout signoff release signoff-quick ci ci-function ci-flow ci-early clean
+.PHONY: all layout signoff release signoff-quick ci ci-function ci-flow ci-early check-grade-design check-grade-design-failing clean
 
 # every result: layout, GDS, hand-off views, picture and own checks
 all: layout views picture checks
@@ -23,28 +44,44 @@ layout: flow-gds
 
 # The full sign-off: the layout from this checkout, then the sign-off command
 # and the project's own checks. Its failures are the next work.
-signoff: all
+signoff: all $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The release: the same with the release bars, under which nothing may be
 # open. Run it on a clean checkout, whose build folder starts empty.
-release: all
+release: all $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release $(SIGNOFF_FLAGS)
 
 # slack and electrical only, between layouts
-signoff-quick: layout
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical --out build/signoff/quick
+signoff-quick: layout $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical --out $(GRADE_BUILD)/signoff/quick
 
 # continuous integration: function, then the flow through global placement
 ci: ci-function ci-flow ci-early
 
-ci-function: check-cases
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+ci-function: check-cases check-grade-design $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/signoff/ci
 
 ci-flow: flow-place flow-equivalence check-floorplan check-reset-assertion
 
-ci-early: flow-place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/place/$(DESIGN).def --out build/signoff/early
+ci-early: flow-place $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/place/$(DESIGN).def --out $(GRADE_BUILD)/signoff/early
+
+# The 1.2 GHz grade's design description is design.json with the core period
+# changed, so that its bench runs cannot drift from the released block's.
+build/1200/design.json: design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json --period-ps 833 --write $@
+
+check-grade-design: build/1200/design.json
+	python3 scripts/grade_design.py design.json --period-ps 833 --compare build/1200/design.json
+
+# A description with one bench run left out must fail the comparison.
+check-grade-design-failing: build/1200/design.json
+	@mkdir -p build/checks/bad
+	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); d['bench']['plusargs'].pop(); json.dump(d, open(sys.argv[2], 'w'))" \
+		build/1200/design.json build/checks/bad/one_run_less.json
+	! python3 scripts/grade_design.py design.json --period-ps 833 --compare build/checks/bad/one_run_less.json
 
 clean:
-	rm -rf build/flow build/checks build/tb build/model build/signoff
+	rm -rf build/flow build/checks build/tb build/model build/signoff build/1200

@@ -1,7 +1,13 @@
 # Functional mode constraints
 
 # core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# The period in ps comes from the speed grade, as CORE_PERIOD_PS, so that one
+# file serves both grades.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "func.sdc: CORE_PERIOD_PS is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name clk -period $core_period [get_ports clk]
 
 # register-port clock
 create_clock -name rclk -period 10000 [get_ports rclk]
@@ -128,7 +134,7 @@ set_false_path -setup -to $scan_outputs
 # Both resets reach only the asynchronous stages of the reset synchronizers,
 # which pass both edges on at their own clock. Bound the wire to one core
 # period and skip hold.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n rrst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n rrst_n}]
 # Assertion has no hold requirement, and release is retimed by the synchronizer.
 set_false_path -hold -from [get_ports {rst_n rrst_n}]
 
@@ -136,8 +142,8 @@ set_false_path -hold -from [get_ports {rst_n rrst_n}]
 # synchronizers, while address, data and read data stay stable. Bound every
 # crossing to one core period so that the bus settles before the
 # synchronized request or acknowledge is seen.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rclk]
 # The synchronizers take the crossings, so no hold check applies across them.
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rclk]

@@ -124,10 +124,13 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n rrst_n}]
 # Reset changes only between shift bursts, so no hold check applies.
 set_false_path -hold -from [get_ports {rst_n rrst_n}]
 
-# The functional crossings between rclk and clk stay bounded as in the
-# functional mode; the chains themselves never cross.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rclk]
+# The functional crossings between rclk and clk stay bounded to the grade's
+# core period, as in the functional mode; the chains themselves never cross.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "shift.sdc: CORE_PERIOD_PS is not set"
+}
+set_max_delay $::env(CORE_PERIOD_PS) -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks clk]
+set_max_delay $::env(CORE_PERIOD_PS) -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rclk]
 # The synchronizers take the crossings, so no hold check applies across them.
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rclk]

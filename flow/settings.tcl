@@ -7,12 +7,24 @@ set build_dir [file normalize $::env(FLOW_BUILD)]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list \
-    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef]
 set macro_lef $platform_dir/lef/fakeram_256x64.lef
 set macro_lib $lib_dir/fakeram_256x64.lib
-set vt_flavors {RVT LVT}
+
+# speed grade and its threshold flavors
+foreach name {GRADE VT_FLAVORS} {
+    if {![info exists ::env($name)]} {
+        error "settings: $name is not set"
+    }
+}
+set grade $::env(GRADE)
+set vt_flavors $::env(VT_FLAVORS)
+set vt_suffixes {}
+set cell_lefs {}
+foreach vt $vt_flavors {
+    set suffix [dict get {RVT R LVT L SLVT SL} $vt]
+    lappend vt_suffixes $suffix
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${suffix}_1x_220121a.lef
+}
 set func_sdc $root_dir/constraints/func.sdc
 set site asap7sc7p5t
 set row_height 0.27
@@ -80,9 +92,16 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25
 set filler_cells {}
-foreach vt {R L} {
+foreach vt $vt_suffixes {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend filler_cells ${cell}_ASAP7_75t_$vt
     }
 }
 set rcx_rules $platform_dir/rcx_patterns.rules
+
+# The 1.2 GHz grade differs only where its own settings say.
+if {$grade eq "1200"} {
+    source $root_dir/flow/settings_1200.tcl
+} elseif {$grade ne "1000"} {
+    error "settings: grade $grade is neither 1000 nor 1200"
+}

@@ -16,10 +16,12 @@ gds = "$layout/final/bpc_channel.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 # macro simulation model: the kit's ORs each write into the old word
 [[macro]]

@@ -1,0 +1,1 @@
+# Flow settings of the 1.2 GHz grade

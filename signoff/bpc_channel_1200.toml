@@ -1,0 +1,87 @@
+# BPC rasterizer channel, 1.2 GHz grade: sign-off configuration
+include = "signoff/bpc_channel_1200.limits.toml"
+# written from design.json by make, with only the core period changed
+design = "build/1200/design.json"
+patience = 3
+
+# the flow's build folder; a trial layout elsewhere is judged with -D layout=FOLDER
+[vars]
+layout = "build/1200/flow"
+
+[files]
+synth = "$layout/synth/bpc_channel.v"
+def = "$layout/final/bpc_channel.def"
+gds = "$layout/final/bpc_channel.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
+
+# macro simulation model: the kit's ORs each write into the old word
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/fakeram_256x64_model.v"]
+
+# scan is stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# register port handshake: request and acknowledge levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_q", "u_regs.ack_q"]
+reason = "four-phase handshake; each level crosses through a two-flop synchronizer"
+
+# register port address, data and direction
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.front_write_q", "u_regs.front_addr_q", "u_regs.front_wdata_q"]
+reason = "held stable from the request until the acknowledge; the core copies them when it takes the synchronized request"
+
+# register read data
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_q"]
+reason = "held stable while the acknowledge is high; the front end copies it when the synchronized acknowledge rises"
+
+# resets in shift mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rrst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift the raw resets reach the registers and are held inactive by the tester"
+
+# resets in function
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rrst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a reset synchronizer in each clock domain"
+
+# review finding R1: a macro model that ORs writes must fail the bench
+[[fault]]
+patch = "tests/faults/or_write_model.patch"
+fails = "bench"
+
+# hand-off views, refreshed from the build by make GRADE=1200 views-commit
+[[rebuilt]]
+committed = "views/1200/bpc_channel.lef"
+built = "build/1200/checks/views/bpc_channel.lef"
+
+[[rebuilt]]
+committed = "views/1200/bpc_channel_*.lib"
+built = "build/1200/checks/views/bpc_channel_*.lib"
+
+[[rebuilt]]
+committed = "views/1200/bpc_channel_scan.txt"
+built = "build/1200/checks/views/bpc_channel_scan.txt"
