@@ -49,3 +49,21 @@ report-paths-failing: $(PATHS_DEF) $(PATHS_SLOW_SPEF)
 	@mkdir -p $(PATHS_DIR)/bad
 	sed -e 's/u_flow_ctrl\.ready_q/u_flow_ctrl.ready_hold_q/g' $(PATHS_DEF) > $(PATHS_DIR)/bad/renamed_ready.def
 	$(call expect_failure,path report,$(call PATH_REPORT,$(PATHS_DIR)/bad/renamed_ready.def,func,SS,5,$(PATHS_DIR)/bad),$(PATHS_DIR)/bad/log.txt,FAIL: no cell matches u_flow_ctrl.ready_q)
+
+# Setup budget of a routed layout at another period: every endpoint below
+# BUDGET_LIMIT_PS, grouped by path class and by unit. Run it on sign-off's
+# exported DEF and slow parasitics.
+BUDGET_DIR ?= $(CHECKS)/budget
+BUDGET_DEF ?= $(FINAL_DEF)
+BUDGET_SPEF ?= $(FINAL_SPEF)
+BUDGET_PERIOD_PS ?= $(CORE_PERIOD_PS)
+BUDGET_LIMIT_PS ?= 0
+
+.PHONY: report-budget
+
+report-budget: $(BUDGET_DEF) $(BUDGET_SPEF) scripts/slack_budget.tcl
+	@mkdir -p $(BUDGET_DIR)
+	LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)" DEF_FILE=$(BUDGET_DEF) SPEF_FILE=$(BUDGET_SPEF) \
+		SDC_FILE=constraints/func.sdc CORE_PERIOD_PS=$(BUDGET_PERIOD_PS) SLACK_LIMIT_PS=$(BUDGET_LIMIT_PS) \
+		REPORT_DIR=$(BUDGET_DIR) $(LAYOUT_TOOL) scripts/slack_budget.tcl > $(BUDGET_DIR)/log.txt 2>&1; \
+	status=$$?; grep "^slack budget" $(BUDGET_DIR)/log.txt; exit $$status

@@ -10,9 +10,10 @@ file mkdir $out_dir
 
 set_thread_count 8
 
-# read the slow libraries
+# read the slow libraries of the grade's threshold flavors
+source $root/flow/settings.tcl
 set libraries {}
-foreach vt {RVT LVT} {
+foreach vt $vt_flavors {
     foreach group {INVBUF SIMPLE AO OA} {
         lappend libraries [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
     }
@@ -23,8 +24,8 @@ foreach vt {RVT LVT} {
 lappend libraries $lib_dir/fakeram_256x64.lib
 read_liberty {*}$libraries
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+foreach lef $cell_lefs {
+    read_lef $lef
 }
 read_lef $platform/lef/fakeram_256x64.lef
 

@@ -14,7 +14,8 @@ LAYPNR := laypnr -threads 8 -no_splash -exit
 EQCHECK := eqcheck
 
 SDC_FILES := constraints/func.sdc
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES)
+GRADE_SETTINGS := flow/settings.tcl flow/settings_1200.tcl
+FLOW_COMMON := $(GRADE_SETTINGS) flow/load.tcl $(SDC_FILES)
 
 # A stage is redone when the content of its inputs changes, not their dates:
 # each stage depends on a file of input hashes that is rewritten only when a
@@ -43,7 +44,7 @@ FORCE:
 
 # synthesis
 $(FLOW_BUILD)/synth/inputs.sha: FORCE
-	$(call hash_inputs,$(GATESYN) --version; echo LANES=$(LANES),$(RTL) tools/synth.tcl $(SDC_FILES))
+	$(call hash_inputs,$(GATESYN) --version; echo LANES=$(LANES) GRADE=$(GRADE) CORE_PERIOD_PS=$(CORE_PERIOD_PS),$(RTL) tools/synth.tcl $(SDC_FILES) $(GRADE_SETTINGS))
 
 $(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_BUILD)/synth/inputs.sha
 	@echo "flow: synthesis started"
@@ -106,8 +107,9 @@ $(FLOW_BUILD)/final/$(DESIGN).def: $(FLOW_BUILD)/final/inputs.sha
 
 # GDS: merge the cell layouts into the final DEF. The SRAMs have no layout,
 # so their cells stay empty.
-GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
-KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+VT_SUFFIXES := $(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(VT_FLAVORS))))
+GDS_FILES := $(foreach vt,$(VT_SUFFIXES),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_LEFS := $(foreach vt,$(VT_SUFFIXES),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 $(FLOW_BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_BUILD)/final/klayout_tech.lef
@@ -146,7 +148,7 @@ flow-gds: $(FLOW_BUILD)/final/$(DESIGN).gds
 # scan outputs are taken off both sides.
 EQ_STAGE ?= place
 EQ_DIR = $(realpath $(FLOW_BUILD))/eqcheck
-EQ_LIBS := $(foreach vt,RVT LVT,$(foreach lib,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(lib))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+EQ_LIBS := $(foreach vt,$(VT_FLAVORS),$(foreach lib,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(lib))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 .PHONY: flow-equivalence
 flow-equivalence: $(FLOW_BUILD)/$(EQ_STAGE)/$(DESIGN).odb $(FLOW_BUILD)/synth/$(DESIGN).v
