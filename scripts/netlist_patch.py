@@ -89,6 +89,80 @@ def reset_into_gate(netlist):
     print(f"netlist patch: ENA of {gates[0]} driven from {synchronizers[0]} ({net})")
 
 
+OUTPUT_PINS = ("Y", "QN", "Q", "L", "H", "CON", "SN")
+BUS = re.compile(r"^(.*)\[(\d+):(\d+)\]$")
+
+
+def register_name(name):
+    """RTL name of a register instance, without the synthesis suffix"""
+    return name.split("$")[0]
+
+
+def flag_inversions(netlist, net, flag):
+    """Inversions from a flag register to a net through buffers and inverters, or None"""
+    inversions = 0
+    for _ in range(16):
+        name = netlist.drivers.get(net)
+        if name is None:
+            return None
+        _, master, pins = netlist.instances[name]
+        if register_name(name) == flag:
+            return inversions + (pins.get("QN") == net)
+        if set(pins) != {"A", "Y"}:
+            return None
+        inversions += master.startswith("INV")
+        net = pins["A"]
+    return None
+
+
+def flag_input(netlist, register, flag):
+    """The gate input in a register's D cone that the flag drives"""
+    nets = [netlist.instances[register][2]["D"]]
+    for _ in range(4):
+        following = []
+        for net in nets:
+            name = netlist.drivers.get(net)
+            if name is None:
+                continue
+            _, master, pins = netlist.instances[name]
+            if "D" in pins:
+                continue
+            inputs = sorted((pin, value) for pin, value in pins.items() if pin not in OUTPUT_PINS)
+            for pin, value in inputs:
+                inversions = flag_inversions(netlist, value, flag)
+                if inversions is not None:
+                    return name, master, pin, inversions
+            following.extend(value for _, value in inputs)
+        nets = following
+    return None
+
+
+def unzeroed(netlist, bus, flag):
+    """Cut the zeroing of a register bus: tie the flag's input to its D logic at the flag-low value"""
+    match = BUS.match(bus)
+    if not match:
+        sys.exit(f"netlist patch: {bus} is not NAME[HIGH:LOW]")
+    base, high, low = match.group(1), int(match.group(2)), int(match.group(3))
+    if not any(register_name(name) == flag for name in netlist.instances):
+        sys.exit(f"netlist patch: flag register {flag} is not in the netlist")
+    registers = {register_name(name): name for name in netlist.instances}
+    tied = set()
+    for bit in range(min(low, high), max(low, high) + 1):
+        register = registers.get(f"{base}[{bit}]")
+        if register is None:
+            sys.exit(f"netlist patch: register {base}[{bit}] is not in the netlist")
+        found = flag_input(netlist, register, flag)
+        if found is None:
+            sys.exit(f"netlist patch: {flag} does not reach the D logic of {register}")
+        gate, master, pin, inversions = found
+        if (gate, pin) in tied:
+            continue
+        tied.add((gate, pin))
+        value = "1'b1" if inversions % 2 else "1'b0"
+        netlist.set_pin(gate, pin, value)
+        print(f"netlist patch: {pin} of {gate} ({master}) before {base}[{bit}] tied to {value}, so {flag} no longer zeroes it")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=pathlib.Path)
@@ -97,7 +171,9 @@ def main():
     fault.add_argument("--tie-scan-input", type=int, metavar="CHAIN", help="needs --chains")
     fault.add_argument("--unknown-register", metavar="PORT")
     fault.add_argument("--reset-into-gate", action="store_true")
+    fault.add_argument("--unzeroed", metavar="BUS", help="register bus NAME[HIGH:LOW], needs --flag")
     parser.add_argument("--chains", type=pathlib.Path)
+    parser.add_argument("--flag", metavar="REGISTER", help="register whose high value zeroes the bus")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist.read_text())
@@ -107,6 +183,10 @@ def main():
         tie_scan_input(netlist, args.chains, args.tie_scan_input)
     elif args.reset_into_gate:
         reset_into_gate(netlist)
+    elif args.unzeroed:
+        if args.flag is None:
+            sys.exit("netlist patch: --unzeroed needs --flag")
+        unzeroed(netlist, args.unzeroed, args.flag)
     else:
         unknown_register(netlist, args.unknown_register)
     args.output.parent.mkdir(parents=True, exist_ok=True)
