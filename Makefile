@@ -21,6 +21,7 @@ VT_FLAVORS := RVT LVT SLVT
 SIGNOFF_CONFIG := signoff/bpc_channel_1200.toml
 GRADE_BUILD := build/1200
 GRADE_DESIGN := build/1200/design.json
+VIEWS_COMMITTED := views/1200
 else
 $(error GRADE is $(GRADE), not 1000 or 1200)
 endif

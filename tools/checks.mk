@@ -8,6 +8,7 @@ RTL ?= $(filter-out rtl/fakeram_256x64_model.v,$(sort $(wildcard rtl/*.v)))
 export FLOW_HOME FLOW_BUILD
 
 CHECKS ?= build/checks
+VIEWS_COMMITTED ?= views
 SRAM_MODEL := rtl/fakeram_256x64_model.v
 SETTINGS := flow/settings.tcl
 
@@ -79,7 +80,8 @@ check-reset-x: $(CHECKS)/cells/cells.v $(RTL) $(FINAL_NETLIST)
 	  echo "checks: four-state reset run of the $$kind"; \
 	  $(call RESET_X_SIM,$$sources) > $(CHECKS)/reset_x/$$kind.log 2>&1; \
 	  status=$$?; grep "^reset x" $(CHECKS)/reset_x/$$kind.log; \
-	  test $$status -eq 0 && grep -q "^reset x: no unknown control output" $(CHECKS)/reset_x/$$kind.log || exit 1; \
+	  test $$status -eq 0 && grep -q "^reset x: no unknown control output" $(CHECKS)/reset_x/$$kind.log \
+	    && grep -q "^reset x: known dose data on all" $(CHECKS)/reset_x/$$kind.log || exit 1; \
 	done
 
 # asynchronous reset assertion in the synthesized netlist
@@ -134,6 +136,8 @@ checks-failing: $(CHECKS)/cells/cells.v $(CHECKS)/scan/chains.hex check-views-fa
 	$(call expect_failure,scan shift,$(call SCAN_SIM,$(BAD)/scan_cut.v),$(BAD)/scan.log,chains FAILED)
 	python3 scripts/netlist_patch.py $(FINAL_NETLIST) $(BAD)/unknown_valid.v --unknown-register dose_valid
 	$(call expect_failure,four-state reset run,$(call RESET_X_SIM,$(BAD)/unknown_valid.v),$(BAD)/reset_x.log,reset x: FAILED)
+	python3 scripts/netlist_patch.py $(FINAL_NETLIST) $(BAD)/unzeroed_line.v --unzeroed 'u_window.coverage_q[5][39:32]' --flag u_flow_ctrl.band_frame_q
+	$(call expect_failure,four-state frame start,$(call RESET_X_SIM,$(BAD)/unzeroed_line.v),$(BAD)/reset_x_frame.log,have unknown dose data)
 	python3 scripts/netlist_patch.py $(SYNTH_NETLIST) $(BAD)/reset_gate.v --reset-into-gate
 	$(call expect_failure,reset assertion,$(call RESET_ASSERTION,$(BAD)/reset_gate.v),$(BAD)/reset_assertion.log,clock gate ENA)
 	sed -e '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(FINAL_DEF) > $(BAD)/all_slvt.def
@@ -205,15 +209,15 @@ views: $(BUILT_VIEWS)
 
 # Refresh the committed abstract, timing models and chain description from the build.
 views-commit: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
-	@mkdir -p views
-	@for file in $(COMMITTED_VIEWS); do cp $(VIEWS)/$$file views/$$file; echo "views: refreshed views/$$file"; done
+	@mkdir -p $(VIEWS_COMMITTED)
+	@for file in $(COMMITTED_VIEWS); do cp $(VIEWS)/$$file $(VIEWS_COMMITTED)/$$file; echo "views: refreshed $(VIEWS_COMMITTED)/$$file"; done
 
 # Frozen outline and port budgets, in um and ps. Static test controls, scan
 # ports (timed in shift, at 10 ns) and the synchronized resets are judged by
 # presence, direction and width only.
 VIEW_OUTLINE := 190.08 95.04
 SUPPLY_LAYER := M9
-CLOCK_PERIODS := clk 1000 rclk 10000
+CLOCK_PERIODS := clk $(CORE_PERIOD_PS) rclk 10000
 SETUP_UNCERTAINTY := 30
 PORT_BUDGETS := cov_* clk 450 dose_* clk 650 reg_* rclk 4000
 UNTIMED_PORTS := scan_en test_mode scan_in scan_out rst_n rrst_n
