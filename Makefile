@@ -22,6 +22,7 @@ SIGNOFF_CONFIG := signoff/bpc_channel_1200.toml
 GRADE_BUILD := build/1200
 GRADE_DESIGN := build/1200/design.json
 VIEWS_COMMITTED := views/1200
+GRADE_CHECKS := check-abstract
 else
 $(error GRADE is $(GRADE), not 1000 or 1200)
 endif
@@ -36,7 +37,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/reports.mk
 
-.PHONY: all layout signoff release signoff-quick ci ci-function ci-flow ci-early check-grade-design check-grade-design-failing clean
+.PHONY: all layout signoff release signoff-quick ci ci-function ci-flow ci-early ci-grade check-grade-design check-grade-design-failing clean
 
 # every result: layout, GDS, hand-off views, picture and own checks
 all: layout views picture checks
@@ -65,6 +66,10 @@ ci-function: check-cases check-grade-design $(GRADE_DESIGN)
 
 ci-flow: flow-place flow-equivalence check-floorplan check-reset-assertion
 
+# the 1.2 GHz grade in CI: its design description, bench, flow and early check
+ci-grade: check-grade-design ci-flow ci-early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(GRADE_BUILD)/signoff/ci
+
 ci-early: flow-place $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/place/$(DESIGN).def --out $(GRADE_BUILD)/signoff/early
 
@@ -78,6 +83,8 @@ check-grade-design: build/1200/design.json
 	python3 scripts/grade_design.py design.json --period-ps 833 --compare build/1200/design.json
 
 # A description with one bench run left out must fail the comparison.
+checks-failing: check-grade-design-failing
+
 check-grade-design-failing: build/1200/design.json
 	@mkdir -p build/checks/bad
 	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); d['bench']['plusargs'].pop(); json.dump(d, open(sys.argv[2], 'w'))" \

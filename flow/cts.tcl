@@ -17,9 +17,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# build the tree with its wires on M5
+# build the tree with its wires on M5, its skew bounded where the grade says
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+set skew_options [expr {$clock_max_skew eq "" ? {} : [list -max_skew $clock_max_skew]}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$skew_options
 
 # Collect the leaf nets of a clock net's tree: nets that reach register clock
 # pins through tree buffers alone, never through a clock gate.

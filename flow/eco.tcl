@@ -21,10 +21,15 @@ proc cell_states {} {
     return $states
 }
 
-# repair the last misses on the routed design
+# repair the last slew, capacitance and timing misses on the routed design
 set before [cell_states]
 remove_fillers
 global_route -start_incremental
+# Sign-off judges slew on the scan enable and test mode trees too, which
+# case analysis hides from the repair, so those are repaired without it.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -158,13 +158,38 @@ tapcell -distance $tap_distance \
 
 # Pins by edge: coverage west, dose east below the error row, the rest south
 # clear of the calibration macros.
-set_io_pin_constraint -pin_names [get_ports {cov_*}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {dose_*}] -region right:$core_bottom-[expr {$north_y - $macro_pin_halo}]
-set south_ports [get_ports {reg_* scan_* test_mode rclk rrst_n clk rst_n}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance $pin_corner_keepout \
-    -exclude bottom:[expr {$cal_start - $macro_pin_halo}]-[expr {$cal_end + $macro_pin_halo}]
+if {$pin_abstract eq ""} {
+    set_io_pin_constraint -pin_names [get_ports {cov_*}] -region left:*
+    set_io_pin_constraint -pin_names [get_ports {dose_*}] -region right:$core_bottom-[expr {$north_y - $macro_pin_halo}]
+    set south_ports [get_ports {reg_* scan_* test_mode rclk rrst_n clk rst_n}]
+    set_io_pin_constraint -pin_names $south_ports -region bottom:*
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -corner_avoidance $pin_corner_keepout \
+        -exclude bottom:[expr {$cal_start - $macro_pin_halo}]-[expr {$cal_end + $macro_pin_halo}]
+} else {
+    # Copy every signal pin's layer and shape from the committed abstract.
+    set source [open $pin_abstract]
+    set pin ""
+    set placed 0
+    foreach line [split [read $source] "\n"] {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            set layer ""
+        } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        } elseif {$pin ni {"" VDD VSS} && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            place_pin -pin_name $pin -layer $layer -placed_status \
+                -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+                -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+            incr placed
+            set pin ""
+        }
+    }
+    close $source
+    set ports [llength [get_ports *]]
+    if {$placed != $ports} {
+        error "floorplan: $placed pins placed from $pin_abstract for $ports ports"
+    }
+    puts "floorplan: $placed pins placed as in $pin_abstract"
+}
 
 # swap the flops for scan flops
 set scan_swap $root_dir/flow/scan_swap.tcl

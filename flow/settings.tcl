@@ -60,6 +60,7 @@ set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_keepout 5.0
+set pin_abstract ""
 
 # power grid
 set rail_width 0.018
@@ -81,6 +82,7 @@ set advance_registers {u_flow_ctrl.advance_q*}
 # clock tree
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew ""
 set clock_wire_layer M5
 set setup_margin 0.0
 set hold_margin 5.0
