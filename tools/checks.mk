@@ -48,9 +48,9 @@ UTIL_TOLERANCE_PCT := 3
 
 CHECK_ENV := LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)"
 
-.PHONY: checks checks-failing check-scan check-reset-x check-reset-assertion check-utilization check-clocks check-floorplan check-views check-views-failing picture views views-commit
+.PHONY: check-abstract checks checks-failing check-scan check-reset-x check-reset-assertion check-utilization check-clocks check-floorplan check-views check-views-failing picture views views-commit
 
-checks: check-floorplan check-reset-assertion check-scan check-reset-x check-utilization check-clocks check-views
+checks: check-floorplan check-reset-assertion check-scan check-reset-x check-utilization check-clocks check-views $(GRADE_CHECKS)
 
 # cell models for gate-level simulation
 $(CHECKS)/cells/cells.v: scripts/cell_models.py
@@ -230,6 +230,14 @@ VIEW_CHECK = python3 scripts/views_check.py --top $(DESIGN) --lef $(1) \
 	--periods "$(CLOCK_PERIODS)" --budgets "$(PORT_BUDGETS)" --untimed "$(UNTIMED_PORTS)" \
 	--setup-uncertainty $(SETUP_UNCERTAINTY) --load $(OUTPUT_LOAD) --chain-clocks "$(CHAIN_CLOCKS)"
 
+# A grade's abstract equals the 1.0 GHz block's committed one, apart from
+# the SLVT implant obstruction.
+ABSTRACT_COMPARE = python3 scripts/abstract_compare.py views/$(DESIGN).lef $(1)
+
+check-abstract: $(VIEWS)/$(DESIGN).lef scripts/abstract_compare.py
+	@$(call ABSTRACT_COMPARE,$(VIEWS)/$(DESIGN).lef) > $(VIEW_SESSIONS)/abstract.log 2>&1; \
+	status=$$?; cat $(VIEW_SESSIONS)/abstract.log; exit $$status
+
 check-views: views scripts/views_check.py
 	@$(call VIEW_CHECK,$(VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN)_SS.lib) > $(VIEW_SESSIONS)/check.log 2>&1; \
 	status=$$?; grep "^views check" $(VIEW_SESSIONS)/check.log; exit $$status
@@ -240,6 +248,7 @@ check-views-failing: views
 	awk '/^  PIN cov_data\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 = $(word 1,$(VIEW_OUTLINE)) - 0.084; $$4 = $(word 1,$(VIEW_OUTLINE)); pin = 0 } { print }' \
 		$(VIEWS)/$(DESIGN).lef > $(BAD)/west_pin_east.lef
 	$(call expect_failure,views check,$(call VIEW_CHECK,$(BAD)/west_pin_east.lef,$(VIEWS)/$(DESIGN)_SS.lib),$(BAD)/views_lef.log,cov_data\[0\] at .* is not on the west edge)
+	$(call expect_failure,abstract compare,$(call ABSTRACT_COMPARE,$(BAD)/west_pin_east.lef),$(BAD)/abstract.log,abstract compare: FAIL)
 	awk '/^    pin\("cov_valid"\)/ { pin = 1 } pin && /^      timing\(\) \{/ { held = $$0; next } \
 		held != "" { held = held "\n" $$0; if ($$0 ~ /^      \}/) { if (held !~ /setup_rising/) print held; else pin = 0; held = "" }; next } { print }' \
 		$(VIEWS)/$(DESIGN)_SS.lib > $(BAD)/no_setup.lib
