@@ -172,3 +172,68 @@ high finding is covered by a testbench run.
        for it.
      - ``frames`` (that case, after a zero band and after a full band);
        the model's self-test
+
+1.2 GHz speed grade
+-------------------
+
+The plan for the 1.2 GHz grade (the same channel at 833 ps beside the
+1.0 GHz block, with the testbench locked) was reviewed the same way, for
+faults in its budgets and in what the locked files allow. It found five
+(G1 to G5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Release 1.0's records give only the five worst paths and the watched
+       groups, so every endpoint with 37 to 167 ps of slack at 1,000 ps, the
+       resampler's products and the SRAM read paths among them, would fail at
+       833 ps with no budget.
+     - high
+     - Release 1.0's routed layout is timed again at 833 ps with its
+       sign-off SS parasitics before any layout, and every failing endpoint
+       is grouped by unit and path class. The specification's speed-grade
+       section gives each class's gain and fix.
+     - run 15 (``make report-budget``: 485 endpoints in 21 classes)
+   * - G2
+     - The grade's design description is not locked, so a bench run dropped
+       from its plusargs would weaken the grade's bench without touching the
+       locked bench.
+     - high
+     - The description is written from ``design.json`` by
+       ``scripts/grade_design.py`` with only the core period changed, and
+       ``check-grade-design`` in CI holds the two equal apart from it.
+     - ``check-grade-design``; ``check-grade-design-failing`` (a copy with
+       one run left out fails)
+   * - G3
+     - A carry-save product register adds flops in every lane, so the
+       1.0 GHz block's committed scan description and timing models no
+       longer match the rebuilt ones, and its sign-off fails the rebuilt
+       check.
+     - medium
+     - Means that keep the 1.0 GHz netlist come first. The grade closed with
+       threshold, synthesis period and hold margin alone, so the RTL did not
+       change. The 1.0 GHz block's synthesized netlist and final DEF are
+       byte-identical to release 1.0's, and its committed views stand.
+     - the 1.0 GHz sign-off on release 1.1's commit (run 17)
+   * - G4
+     - If the grade still misses after three attempts, the release bars fail
+       on any pending item, so a release of both grades cannot pass.
+     - medium
+     - Release 1.1 then needs SIGNOFF PASS for the 1.0 GHz block only, and
+       delivers the grade with its open report, marked as not signed off.
+     - run 17 (both grades passed, so the rule was not needed)
+   * - G5
+     - Switching power rises with the clock, so the block's own drop rises
+       from 1.25% to about 1.5%, and the share of the 3% left to the chip's
+       grid falls.
+     - low
+     - The limit stays the specification's 3% a rail. The integration notes
+       give the grade's own drop and the share left to the chip.
+     - the grade's sign-off ``ir`` figure (run 16)

@@ -201,3 +201,87 @@ Limits of the models
   not on the whole layout. ASAP7 has no LVS deck: the GDS's metal and vias
   were traced to the cells' pins.
 - One set of extraction rules serves every corner.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is the same channel with ``clk`` at 833 ps at SS, built
+with ``make GRADE=1200``. Its function, ports, register map, resets, scan
+chains (lengths and inversion) and port budgets in ns are those of the
+1.0 GHz block, and so is its abstract, apart from an obstruction of the
+SLVT implant layers over the whole outline. The views come from ``make
+GRADE=1200 views`` into ``build/1200/checks/views/``, and the abstract,
+timing models and chain description are committed in ``views/1200/``. They
+replace the 1.0 GHz views only where you place the grade. Figures come from
+the grade's signed-off build of run 16 (commit ``162f551``). Those marked *
+rest on the SRAMs' typical-only view.
+
+Port budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's side of each budget is the same as above. The macro's spare time
+at SS, by the grade's SS model, is:
+
+================== ====== ===================================== ===============
+Ports              Dir    The macro                             Spare at SS
+================== ====== ===================================== ===============
+``cov_valid``,     in     captures at the next edge             55 ps
+``cov_data``
+``cov_ready``      out    drives it by 353 ps after the edge    140 ps
+``dose_ready``     in     captures at the next edge             29 ps
+``dose_valid``,    out    drives them by 153 ps after the edge  39 ps
+``dose_data``
+``reg_*``          in/out as for the 1.0 GHz block              5.5 ns
+================== ====== ===================================== ===============
+
+Sign-off times the ports behind the BUFx4 driver that the constraints put
+in front of each input, which the model leaves out, and reads 3.9 ps of
+setup and 8.1 ps of hold on ``dose_ready``, the narrowest path of the
+grade. Keep the chip's ``dose_ready`` path within its 650 ps and its hold
+at 0 ps or more.
+
+Clocks
+~~~~~~
+
+``clk`` runs at 1.2 GHz (833 ps). The grade's tree is built with its skew
+bounded at 20 ps, so it arrives later than the 1.0 GHz block's:
+
+========== ====================== ======================
+Corner     ``clk`` mean (range)   ``rclk`` mean (range)
+========== ====================== ======================
+SS         232 (221-247) ps       103 (102-104) ps
+TT         165 (157-174) ps       73 (72-74) ps
+FF         127 (121-133) ps       55 (55-56) ps
+========== ====================== ======================
+
+Sign-off's mean arrival at SS is 251 ps, with the BUFx4 driver in front of
+the pin. The chip's clock at the registers that talk to the macro must stay
+within 30 ps (setup) and 8 ps (hold) of the mean.
+
+Power and leakage
+~~~~~~~~~~~~~~~~~
+
+The testbench workload draws 48.0 mW* at TT, against 43.4 mW* for the
+1.0 GHz block. The grade's own static IR drop is 1.28%* of the supply
+(8.93 mV) on the worst rail, so the chip's grid up to the macro's M9 pins
+may drop at most 1.72% of the 3%. The figure is pessimistic for the same
+reason as the 1.0 GHz block's.
+
+The grade uses SLVT cells where the 1.0 GHz block has none. Counted by the
+own utilization check on the final layouts, with leakage at TT from the
+sign-off command's power analysis:
+
+=============== ================= ================= =================
+Figure          1.0 GHz block     1.2 GHz grade     Sixteen grades
+=============== ================= ================= =================
+RVT cells       20,524 (74.0%)    21,274 (72.1%)
+LVT cells       7,204 (26.0%)     5,006 (17.0%)
+SLVT cells      0                 3,215 (10.9%)
+cell leakage    12.8 uW*          49.4 uW*          0.79 mW*
+SRAM leakage    0.90 mW*          0.90 mW*          14.4 mW*
+total leakage   0.92 mW*          0.95 mW*          15.2 mW*
+=============== ================= ================= =================
+
+The SLVT share stays under the requirements' 28%. Leakage was computed at
+TT only. The cells' leakage at SS, where it is several times higher, was
+not computed.

@@ -469,6 +469,110 @@ Power is estimated at about 45 mW, 21 mW of it in the seven SRAMs at 3 mW
 each. The static IR drop is held to 3% of the supply on each rail, with each
 SRAM taken at 3 mW. The grid is fed through its M9 pins.
 
+Speed grades
+------------
+
+The channel is built in two speed grades from the same RTL, memories,
+outline, pins and macro places: the 1.0 GHz block and a 1.2 GHz grade whose
+core clock runs at 833 ps at SS. The grade raises a channel from 10 to
+12 Gpixel/s. ``shift`` and ``rclk`` stay at 100 MHz, the uncertainties stay
+30 ps for setup and 8 ps for hold, and the port budgets stay in ns, because
+the rasterizer beside the channel and the wires to the serializer do not
+change with its clock. The make variable ``GRADE`` (``1000`` or ``1200``)
+selects the period, the threshold flavors, the sign-off configuration and the
+build folder.
+
+At 833 ps the block keeps less of each port budget:
+
+==================== ============= =============== ===========================
+Path                 Outside delay Left in block   Register
+==================== ============= =============== ===========================
+``cov_*`` in         450 ps        353 ps          ``input_q`` and the
+                                                   advance logic
+``cov_ready`` out    450 ps        353 ps          ``ready_q``
+``dose_*`` out       650 ps        153 ps          ``dose_data_q``,
+                                                   ``dose_valid_q``
+``dose_ready`` in    650 ps        153 ps          ``ready_q``
+``reg_*``            4 ns          6 ns of 10 ns   ``rclk`` registers
+==================== ============= =============== ===========================
+
+Budget by path class
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's routed layout was timed again at 833 ps with its sign-off SS
+parasitics, with no change to the layout (``make report-budget``; run 15).
+485 setup endpoints fail, in 21 classes of start and end register. Grouped by
+what limits them:
+
+=========================== ========= ========= ==============================
+Path class                  Endpoints Worst     Cause and fix
+=========================== ========= ========= ==============================
+kernel products             250       -139 ps   coefficient times window
+(``u_deconv``, coefficients                     sample and the sums into
+and window into the product                     ``scaled_q``, built for
+and sum registers)                              1,000 ps. Synthesis for
+                                                833 ps with SLVT allowed, and
+                                                the repair's threshold swaps
+resampler interpolation     101       -126 ps   fraction times sample into
+(``u_resampler``)                               the blend and result
+                                                registers; as above
+coverage input              67        -51 ps    ``cov_valid`` enables the 80
+(``cov_valid`` into                             input register bits; its
+``input_q``)                                    buffer tree takes SLVT cells
+dose outputs                41        -52 ps    clock to output of the
+(``dose_data_q``,                               registers at the east pins;
+``dose_valid_q``)                               SLVT registers and drivers
+``dose_ready`` into         1         -42 ps    the register at the pin;
+``ready_q``                                     SLVT register and buffer
+diffusion carry             25        -44 ps    the one-cycle loop from
+(``error_q`` into                               ``error_q`` back into
+``level_q``, ``error_q``)                       ``error_q`` through the
+                                                quantizer; lower-Vt cells on
+                                                the loop, which stays one
+                                                cycle on the flops that the
+                                                stall holds
+=========================== ========= ========= ==============================
+
+Each class must gain its worst slack and keep a margin of 10 to 20 ps for
+the difference between the layout tool's timer and sign-off's. The other
+watched paths already meet 833 ps on release 1.0's layout: every SRAM read
+path has more than 250 ps, the advance copies reach every clock gate with
+206 ps, the transfer count reaches the macro enable registers with 18 ps and
+those registers reach the macro enables with 446 ps. Hold at FF does not
+depend on the period. It was 10.3 ps on release 1.0, and cells of a lower
+threshold hold less, so the grade's hold repair keeps 10 ps in hand, twice
+the 1.0 GHz block's.
+
+Means
+~~~~~
+
+Every fix acts on threshold, size and structure chosen by synthesis and
+repair, so the RTL is unchanged. The column lag ``F`` stays 21, the
+diffusion carry stays a one-cycle loop, and the 1.0 GHz block's netlist stays
+that of release 1.0. The grade's flow differs from the 1.0 GHz block's in
+these settings:
+
+- the period, 833 ps, which synthesis and every repair step target,
+- SLVT cells allowed beside RVT and LVT in synthesis and repair,
+- a hold margin of 10 ps in place of 5,
+- the pins copied from the 1.0 GHz block's committed abstract, so that both
+  grades share it,
+- the tree's skew bounded at 20 ps. Left free, the tree builder put a port
+  register 16 ps from the mean, outside the 15 ps window that the clock
+  tree stage holds.
+
+SLVT is free to the tools, and the own utilization check holds the final
+layout under the requirements' 28% of cells. The floorplan, the macros'
+places and the tree's structure are those of the 1.0 GHz block. The
+abstract differs only by the obstruction of the SLVT implant layers, which
+``check-abstract`` allows and nothing else. Since these settings met every
+class (run 16), the products were not rebuilt in carry-save form.
+
+The ``dose_ready`` input into ``ready_q`` is the narrowest path of the grade.
+Of its 153 ps, the port buffer, the scan flop's setup and hold and the hold
+uncertainty leave setup and hold slack of about 12 ps together, so hold
+buffers trade one for the other.
+
 Verification
 ------------
 

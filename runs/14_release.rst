@@ -1,7 +1,8 @@
 Run 14: release 1.0
 ===================
 
-Release 1.0 is commit ``a98a6a3``, tagged ``v1.0``. Its design and layout
+Release 1.0 is commit ``a98a6a3``. Releases are named by commit; the
+repository carries no tags. Its design and layout
 scripts are those of run 13 (``e10a47d``); the commits between changed only
 documents, run records and the layout picture.
 

@@ -18,3 +18,5 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 12,ab8b24d,10,signoff (slack and clocks; RTL of 30fbec6),+0.027,0.000,+0.010,,,,,SRAM clock taps; port register skew 9.5 -> 10.4 ps on run 08's netlist
 13,e10a47d,10,signoff (make signoff --record; clean checkout),+0.029,0.000,+0.010,0,0,4274.3,27728,SIGNOFF PASS 30 passed under the corrected limits; views rebuilt; 19.4 min
 14,a98a6a3,10,signoff (make release; clean checkout; empty build),+0.029,0.000,+0.010,0,0,4274.3,27728,release 1.0: SIGNOFF PASS 31 passed with the release bars; record equal to run 13; 16.8 min
+15,a98a6a3,10,timing only (release 1.0 layout at 833 ps; 1.2 GHz grade budget),-0.139,,,,,,,485 failing endpoints in 21 classes; kernel -138.6 ps resampler -125.5 ps ports -51.5 ps carry -43.6 ps
+16,162f551,10,signoff 1.2 GHz grade (make GRADE=1200 signoff --record; clean checkout),+0.004,0.000,+0.008,0,0,4441.9,29495,SIGNOFF PASS 30 passed; SLVT 10.9%; 1.0 GHz block on the same commit SIGNOFF PASS 31 passed with record equal to run 13; 18.6 min

@@ -13,3 +13,18 @@ bpc_channel,setup_slack_ns,0.028799
 bpc_channel,synth_cells,24356
 bpc_channel,timed_endpoints,21689
 bpc_channel,wire_length_um,144746
+bpc_channel_1200,bench_pixels_per_cycle,10
+bpc_channel_1200,cell_area_um2,4441.88
+bpc_channel_1200,core_area_um2,16852.1
+bpc_channel_1200,die_area_um2,18065.2
+bpc_channel_1200,excepted_endpoints,594
+bpc_channel_1200,exceptions,20
+bpc_channel_1200,hold_slack_ns,0.008128
+bpc_channel_1200,max_delays_ns,5.833
+bpc_channel_1200,period_ns,0.833
+bpc_channel_1200,pixel_rate_gpixel_s,12.0048
+bpc_channel_1200,power_mw,48.0274
+bpc_channel_1200,setup_slack_ns,0.003928
+bpc_channel_1200,synth_cells,24987
+bpc_channel_1200,timed_endpoints,21689
+bpc_channel_1200,wire_length_um,147085

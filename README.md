@@ -5,78 +5,92 @@ rasterizer of a multi-beam mask writer's data-path ASIC. It takes exact-area
 coverage for a 1,024-column stripe, ten lines a column, resamples each pixel
 at its beamlet's placement offset, deblurs it with the beamlet's 3x3 kernel
 and quantizes it to a 4-bit dose with error diffusion. It is a flat hard
-macro on ASAP7 at 1.0 GHz with seven 256x64 SRAM macros.
+macro on ASAP7 with seven 256x64 SRAM macros, built in two speed grades from
+the same RTL, outline and pins: the 1.0 GHz block and a 1.2 GHz grade.
 
 ![Layout of bpc_channel](doc/layout.png)
 
-The routed block of run 13, drawn by `make picture` (`scripts/picture.tcl`):
-line banks along the north edge, the error row in the north-east corner,
-the calibration pair on the south edge.
+The routed 1.0 GHz block of run 13, drawn by `make picture`
+(`scripts/picture.tcl`): line banks along the north edge, the error row in
+the north-east corner, the calibration pair on the south edge. The 1.2 GHz
+grade of run 16 has the same floorplan (`doc/layout_1200.png`).
 
-The block is signed off under the corrected limits: `make signoff` on a
+Both grades are signed off. For the 1.0 GHz block, `make signoff` on a
 clean checkout of commit `e10a47d` gave SIGNOFF PASS, 30 checks passed and
-four not applicable (run 13, `runs/13_closing_signoff.rst`), and the
-project's own checks passed on the same build. The RTL was frozen at commit
+four not applicable (run 13, `runs/13_closing_signoff.rst`). For the 1.2 GHz
+grade, `make GRADE=1200 signoff` on a clean checkout of commit `162f551` gave
+SIGNOFF PASS, 30 passed and four not applicable, and the 1.0 GHz block on the
+same commit passed again with its record equal to run 13's (run 16,
+`runs/16_grade_closing.rst`). The project's own checks passed on each build.
+The grade changes no RTL: it is synthesized and repaired for 833 ps with SLVT
+cells allowed, keeps the 1.0 GHz block's pins, and bounds the tree's skew
+(`doc/plan.rst`, section Speed grades). The RTL was frozen at commit
 `5b48916`, with the outline of 190.08 x 95.04 um (`doc/plan.rst`, section
 Frozen outline). It changed since at commit `4876095`, for review findings
 R11 and R12 (`runs/07_review_fixes.rst`), and at `fdade3f`, which derives
 one register's state from three others (runs 09 and 10), within the same
-outline. Nothing is pending, so `signoff/pending` does not exist. What is
-open is listed under Open items.
+outline. Nothing is pending, so `signoff/pending` and `tb/pending` do not
+exist. What is open is listed under Open items.
 
 ## Release
 
-Release 1.0 is commit `a98a6a3`, tagged `v1.0`. `make release` on a clean
-checkout of it, with an empty build folder, gave SIGNOFF PASS with the
+Releases are named by their commit; the repository carries no tags.
+
+Release 1.0 is commit `a98a6a3`: the 1.0 GHz block. `make release` on a
+clean checkout of it, with an empty build folder, gave SIGNOFF PASS with the
 sign-off command's release bars: 31 checks passed, three not applicable
-(frozen, antenna, levels), nothing pending (run 14,
-`runs/14_release.rst`). The project's own checks and the views check
-passed on the same build. Its figures equal run 13's in the table below:
-setup +28.8 ps at SS, hold +10.3 ps at FF, port register skew 11.5 ps, IR
-drop 1.25%*, 43.4 mW*, 27,728 placed cells at 54.9% utilization. The
-hand-off views come from `make views` on that build; the abstract, timing
-models and chain description are committed in `views/`. What stays open is
-listed under Open items. Later work adds variants or ECOs beside the
-release and keeps `make signoff` working on its commit.
+(frozen, antenna, levels), nothing pending (run 14, `runs/14_release.rst`).
+The project's own checks and the views check passed on the same build. Its
+figures equal run 13's: setup +28.8 ps at SS, hold +10.3 ps at FF, port
+register skew 11.5 ps, IR drop 1.25%*, 43.4 mW*, 27,728 placed cells at
+54.9% utilization.
+
+Release 1.1 adds the 1.2 GHz grade beside the 1.0 GHz block; its run is
+recorded in `runs/17_release_1_1.rst` once made. The 1.0 GHz block of
+release 1.1 is the same layout as release 1.0's (byte-identical synthesized
+netlist and DEF), so its views in `views/` stand; the grade's are in
+`views/1200/`.
 
 ## Targets and results
 
-Figures come from run 13 (commit `e10a47d`, `make signoff` on a clean
-checkout), whose figures `runs/signoff.csv` holds; the release run 14
-reproduced every one of them. Figures that rest on
-the SRAMs' typical-only view are estimates (marked *); the sign-off command
-counts slack on paths that touch the SRAMs among those.
+The 1.0 GHz figures come from run 13 (commit `e10a47d`, `make signoff` on a
+clean checkout), which runs 14 and 16 reproduced. The 1.2 GHz figures come
+from run 16 (commit `162f551`, `make GRADE=1200 signoff` on a clean
+checkout). `runs/signoff.csv` holds both. Figures that rest on the SRAMs'
+typical-only view are estimates (marked *); the sign-off command counts
+slack on paths that touch the SRAMs among those.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | met | sign-off slack |
-| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV | +28.8 ps* | sign-off slack |
-| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +10.3 ps at FF* | sign-off slack |
-| Shift mode (100 MHz) | setup and hold met | +742 ps / +10.3 ps | sign-off slack |
-| Port budgets | 450 / 650 ps / 4 ns from the mean arrival | met | sign-off sdc, slack |
-| Port register skew | within 50 ps of the mean (5% of the period) | 11.5 ps at SS; flow holds 15 ps at the tree | sign-off clocks, clock tree stage |
-| Clock skew, insertion (clk) | none stated | 20.8 ps setup skew, 228 ps (sign-off); 43.9 ps spread over 5,060 sinks, 236-280 ps (own report) | sign-off clocks, own clock report |
-| Clock slew at TT | 60 ps | 29.4 ps | sign-off clocks |
-| Throughput | 10 pixels a cycle (one per lane) | 10 pixels a cycle | bench `test=workload`, sign-off goals |
-| Stalled run | bit-identical, no beat after t+2 | passes | bench `test=stalls` (2 seeds) |
-| Cells | 25,000 planned (first estimate 50,000); at most 37,500 | 24,356 synthesized, 27,728 placed | sign-off size, placement |
-| Outline | 2:1, long edges north and south | 190.08 x 95.04 um | floorplan |
-| Die area | 18,065 to 18,066 um2 (frozen outline) | 18,065.2 um2 | sign-off goals |
-| Utilization | 54% starting figure | 52.9% as frozen; 53.9% sized, 54.9% final now | own floorplan and utilization checks |
-| Routing layers | signals M1-M7, power M8-M9 | signals M2-M7 | sign-off routing |
-| SLVT share | at most 28% of cells | 0% | own utilization check |
-| Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.25% (8.75 mV)*, pessimistic | sign-off ir |
-| Power (workload) | no limit (plan's estimate about 45 mW) | 43.4 mW* | sign-off power |
-| DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | sign-off drc, lvs |
-| Router violations | 0 | 0 | sign-off routing |
-| Equivalence | netlist equal to RTL | proved | sign-off equiv, rtl; equivalence check in CI |
-| Coverage | 90% lines and branches | 100% / 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants |
-| Scan | 8 chains, 7 on clk, 1 on rclk | 7 x 721-722 and 85 flops, all shift | own scan shift run |
-| Hand-off views | LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, GDS | built from the signed-off layout; committed views equal | `make views`, own views check, sign-off rebuilt |
-| Four-state after reset | no unknown control output | none, RTL and netlist | own reset run |
-| Reset assertion | synchronous logic sees no asynchronous edge | only the two plain flops behind each synchronizer | own reset assertion check |
-
+| Target | Limit | 1.0 GHz block | 1.2 GHz grade | Source |
+|---|---|---|---|---|
+| Clock | 1.0 GHz, or 833 ps for the grade, at SS, 0.63 V, 100 C | met | met | sign-off slack |
+| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV | +28.8 ps* | +3.9 ps* (`dose_ready`; products +19.5 ps) | sign-off slack |
+| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +10.3 ps at FF* | +8.1 ps at FF* | sign-off slack |
+| Shift mode (100 MHz) | setup and hold met | +742 ps / +10.3 ps | +531 ps / +12.6 ps | sign-off slack |
+| Port budgets | 450 / 650 ps / 4 ns from the mean arrival | met | met | sign-off sdc, slack |
+| Port register skew | within 5% of the period of the mean (50 / 41.7 ps) | 11.5 ps; flow holds 15 ps at the tree | 12.2 ps; flow holds 15 ps at the tree | sign-off clocks, clock tree stage |
+| Clock skew, insertion (clk) | none stated | 20.8 ps, 228 ps | 23.9 ps, 251 ps | sign-off clocks |
+| Clock slew at TT | 60 ps | 29.4 ps | 24.6 ps | sign-off clocks |
+| Throughput | 10 pixels a cycle (one per lane) | 10 pixels a cycle | 10 pixels a cycle | bench `test=workload`, sign-off goals |
+| Pixel rate | 12.0 Gpixel/s for the grade | 10.0 Gpixel/s | 12.0 Gpixel/s | sign-off goals |
+| Stalled run | bit-identical, no beat after t+2 | passes | passes | bench `test=stalls` (2 seeds) |
+| Cells | 25,000 planned (first estimate 50,000); at most 37,500 | 24,356 synthesized, 27,728 placed | 24,987 synthesized, 29,495 placed | sign-off size, placement |
+| Outline | 2:1, long edges north and south | 190.08 x 95.04 um | the same | floorplan |
+| Die area | 18,065 to 18,066 um2 (frozen outline) | 18,065.2 um2 | 18,065.2 um2 | sign-off goals |
+| Pins and abstract | the grade keeps the 1.0 GHz abstract | | equal but for the SLVT implant obstruction | own abstract compare |
+| Utilization | 54% starting figure | 52.9% as frozen; 54.9% final | 55.9% final | own floorplan and utilization checks |
+| Routing layers | signals M1-M7, power M8-M9 | signals M2-M7 | signals M2-M7 | sign-off routing |
+| SLVT share | at most 28% of cells | 0% | 10.9% (3,215 cells) | own utilization check |
+| Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.25% (8.75 mV)*, pessimistic | 1.28% (8.93 mV)*, pessimistic | sign-off ir |
+| Power (workload, TT) | no limit (plan's estimate about 45 mW) | 43.4 mW*, leakage 0.92 mW* | 48.0 mW*, leakage 0.95 mW* | sign-off power |
+| DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs |
+| Router violations | 0 | 0 | 0 | sign-off routing |
+| Equivalence | netlist equal to RTL | proved | proved | sign-off equiv, rtl; equivalence check in CI |
+| Coverage | 90% lines and branches | 100% / 100% | 100% / 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
+| Scan | 8 chains, 7 on clk, 1 on rclk | 7 x 721-722 and 85 flops, all shift | the same | own scan shift run |
+| Hand-off views | LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, GDS | committed in `views/`, equal to the build | committed in `views/1200/`, equal to the build | `make views`, own views check, sign-off rebuilt |
+| Four-state after reset | no unknown control output; known dose data after a calibration load, swap and frame start | none unknown; 2,048 of 2,048 frame beats known, RTL and netlist | the same | own reset run |
+| Reset assertion | synchronous logic sees no asynchronous edge | only the two plain flops behind each synchronizer | the same | own reset assertion check |
 
 ## Documents
 
@@ -86,7 +100,7 @@ counts slack on paths that touch the SRAMs among those.
 | `doc/interface.rst` | ports, register map, handshakes, resets |
 | `doc/design_review.rst` | review findings and the runs that cover them |
 | `doc/integration.rst` | for chip integration: views, placement, power, clocks, port budgets, resets, test |
-| `views/` | committed abstract, timing models and scan chain description, generated by `make views-commit` |
+| `views/` | committed abstract, timing models and scan chain description of the 1.0 GHz block, generated by `make views-commit`; the 1.2 GHz grade's in `views/1200/` (`make GRADE=1200 views-commit`) |
 | `runs/` | the run table (`runs.csv`), a record of each run that decided something, sign-off excerpts |
 | `tools/README.rst` | tool versions and which tool runs each step |
 
@@ -97,6 +111,18 @@ ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`. `build/`
 holds every result and is never committed.
 
+Every command builds the 1.0 GHz block unless `GRADE=1200` is given, which
+builds the 1.2 GHz grade with its own settings (`flow/settings_1200.tcl`),
+sign-off configuration (`signoff/bpc_channel_1200.toml`), design description
+(`build/1200/design.json`, written from `design.json` with the core period
+changed) and build folder (`build/1200/`), so that both layouts stand side
+by side.
+
+| Grade | Command | Core clock | Sign-off configuration | Build folder |
+|---|---|---|---|---|
+| 1.0 GHz | `make signoff` | 1,000 ps | `signoff/bpc_channel.toml` | `build/flow`, `build/checks` |
+| 1.2 GHz | `make GRADE=1200 signoff` | 833 ps | `signoff/bpc_channel_1200.toml` | `build/1200/flow`, `build/1200/checks` |
+
 | Command | Result |
 |---|---|
 | `make` | layout to GDS, hand-off views, layout picture and the project's own checks |
@@ -104,25 +130,33 @@ holds every result and is never committed.
 | `make cases` / `make check-cases` | regenerate the test cases from the model, or check that they are current |
 | `make views` / `make check-views` | the hand-off views into `build/checks/views/`, and their check |
 | `make report-paths` | worst paths of each mode and the watched paths into `build/checks/paths/` |
+| `make report-budget` | every setup endpoint under `BUDGET_LIMIT_PS` at the grade's period, by path class and unit |
+| `make check-grade-design` | the grade's design description equals `design.json` but for the core period |
 | `make signoff` | everything above from this checkout, then the sign-off command on the result |
 | `make release` | the same with the sign-off command's release bars |
-| `make ci` | what CI runs (see Testing) |
+| `make ci`, `make GRADE=1200 ci-grade` | what CI runs (see Testing) |
 
 ## Testing
 
-CI runs `.ci/run`, which calls `make ci`: the model's cases are current; the
-sign-off command's lock, design, bench and mutant checks; the flow through
+CI runs `.ci/run`, which calls `make ci` and then `make GRADE=1200
+ci-grade`. `make ci` covers the 1.0 GHz block: the model's cases are
+current; the grade's design description equals `design.json` but for the
+period; the sign-off command's lock, design, bench and mutant checks; the flow through
 global placement, which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply; the equivalence
 check of the placed netlist against the RTL; the floorplan and scan target
 check; the reset assertion check of the synthesized netlist; and
-`signoff run --early` on the placed DEF.
+`signoff run --early` on the placed DEF. `make GRADE=1200 ci-grade` runs the
+same flow steps, equivalence and early check for the grade, and the sign-off
+command's lock, design and bench checks with the grade's description, whose
+bench runs at 833 ps.
 
 The own checks are `make checks` (scan shift through every chain, the
 four-state reset run, the reset assertion check, utilization and SLVT share,
 clock skew and insertion, the floorplan and scan targets, and the hand-off
-views); each has been seen to fail on a deliberately bad input (`make
-checks-failing`). The clock tree stage also stops when a port register lies
+views, and for the grade the abstract compare); each has been seen to fail
+on a deliberately bad input (`make checks-failing`), and so has the design
+description comparison. The clock tree stage also stops when a port register lies
 more than 15 ps from its clock's mean arrival. Flat timing across a
 hierarchy does not apply, since the block is a single level.
 
@@ -145,10 +179,25 @@ hierarchy does not apply, since the block is a single level.
 - After a swap, the register port waits a whole band longer than before
   (review finding R11), because the band that takes the swap still reads
   the old macro for lane 0.
-- The setup margin (+28.8 ps) rests on the deconvolution's product stage,
-  and it moves by several picoseconds from layout to layout (+24.6 to +35.7
-  ps over runs 08 to 13). Registering the products in carry-save form would
-  widen it without changing `F` (`runs/13_closing_signoff.rst`).
+- The 1.0 GHz block's setup margin (+28.8 ps) rests on the deconvolution's
+  product stage, and it moves by several picoseconds from layout to layout
+  (+24.6 to +35.7 ps over runs 08 to 13). Registering the products in
+  carry-save form would widen it without changing `F`
+  (`runs/13_closing_signoff.rst`).
+- The 1.2 GHz grade's setup margin is +3.9 ps, on the `dose_ready` input
+  into `ready_q`, whose 153 ps leave setup and hold about 12 ps together;
+  hold buffers trade one for the other (run 16). Its products have +19.5 ps.
+  A trial that kept the routed ECO's hold margin at 5 ps read +8.1 ps of
+  setup in the layout tool and was not signed off. The grade's tree is
+  built with its skew bounded, which adds about 25 ps of insertion delay
+  against the 1.0 GHz block.
+- The grade's leakage was computed at TT only (0.95 mW a channel, 49 uW of
+  it in cells); SS leakage was not computed.
+- The four-state reset run drives unknown coverage in the band before its
+  frame start, standing for any coverage. By then every word of the line
+  banks and the error row has been written, since one calibration set can
+  only be used after a swap, so the run shows stored words of unknown value
+  kept from the dose data, not words never written.
 - The IR figure is pessimistic: the limits take each SRAM at 3 mW on top of
   the power that the macro's Liberty already gives, so the SRAMs count at
   about 5.8 mW each in the drop analysis, where the specification takes
