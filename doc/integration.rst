@@ -6,7 +6,9 @@ times on the data-path ASIC, one per stripe. This page is written for you as
 the chip integrator: what the hand-off holds, how to place, power and clock
 the macro, what its ports need from the chip, and where its models stop.
 Figures come from the signed-off build of run 13 (commit ``e10a47d``),
-which the release 1.0 run reproduced exactly.
+which the release 1.0 run and the 1.0 GHz block of release 1.1 (commit
+``7cf1fe4``, run 17) reproduced exactly. The 1.2 GHz grade has a section of
+its own at the end.
 
 Views
 -----
@@ -183,7 +185,8 @@ invert. ``bpc_channel_scan.txt`` gives each chain's length and inversion.
 ============ ============ ============== =====================================
 Mode         ``scan_en``  ``test_mode``  Clocks
 ============ ============ ============== =====================================
-function     0            0              ``clk`` 1.0 GHz, ``rclk`` 100 MHz
+function     0            0              ``clk`` 1.0 GHz (1.2 GHz in the
+                                         grade), ``rclk`` 100 MHz
 shift        1            1              ``clk`` and ``rclk`` at 100 MHz
 ============ ============ ============== =====================================
 

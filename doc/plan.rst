@@ -6,7 +6,8 @@ The BPC rasterizer channel (``bpc_channel``) turns exact-area coverage for one
 blanking-array serializer. Each output pixel is resampled at its beamlet's
 placement offset, deblurred by its beamlet's 3x3 kernel and quantized with
 error diffusion. The block is one flat hard macro on ASAP7 at 1.0 GHz with
-seven ``fakeram_256x64`` macros. Sixteen channels sit side by side on the
+seven ``fakeram_256x64`` macros, and is also built as a 1.2 GHz speed grade
+(see `Speed grades`_). Sixteen channels sit side by side on the
 data-path ASIC.
 
 This document is the specification that the RTL, the reference model in
@@ -563,7 +564,8 @@ these settings:
 
 SLVT is free to the tools, and the own utilization check holds the final
 layout under the requirements' 28% of cells. The floorplan, the macros'
-places and the tree's structure are those of the 1.0 GHz block. The
+places and the clock tree stage (with the SRAMs' own taps) are those of the
+1.0 GHz block. The
 abstract differs only by the obstruction of the SLVT implant layers, which
 ``check-abstract`` allows and nothing else. Since these settings met every
 class (run 16), the products were not rebuilt in carry-save form.

@@ -45,11 +45,22 @@ figures equal run 13's: setup +28.8 ps at SS, hold +10.3 ps at FF, port
 register skew 11.5 ps, IR drop 1.25%*, 43.4 mW*, 27,728 placed cells at
 54.9% utilization.
 
-Release 1.1 adds the 1.2 GHz grade beside the 1.0 GHz block; its run is
-recorded in `runs/17_release_1_1.rst` once made. The 1.0 GHz block of
-release 1.1 is the same layout as release 1.0's (byte-identical synthesized
-netlist and DEF), so its views in `views/` stand; the grade's are in
-`views/1200/`.
+Release 1.1 is commit `7cf1fe4`: the 1.0 GHz block and the 1.2 GHz grade.
+On two clean checkouts of it, each with an empty build folder, `make
+release` and `make GRADE=1200 release` both gave SIGNOFF PASS with the
+release bars, 31 checks passed, three not applicable (frozen, antenna,
+levels), nothing pending, and records equal to runs 13 and 16 (run 17,
+`runs/17_release_1_1.rst`). The own checks passed on both builds.
+
+| Grade | Setup SS | Hold FF | Port skew | Cells (synth / placed) | Utilization | SLVT | IR drop | Power |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 GHz | +28.8 ps* | +10.3 ps* | 11.5 ps | 24,356 / 27,728 | 54.9% | 0% | 1.25%* | 43.4 mW* |
+| 1.2 GHz | +3.9 ps* | +8.1 ps* | 12.2 ps | 24,987 / 29,495 | 55.9% | 10.9% | 1.28%* | 48.0 mW* |
+
+The 1.0 GHz block of release 1.1 is the same layout as release 1.0's
+(byte-identical synthesized netlist and DEF), so its views in `views/` are
+unchanged; the grade's are in `views/1200/`. Commits after `7cf1fe4` change
+only documents and run records.
 
 ## Targets and results
 
