@@ -127,8 +127,8 @@ The worst path in both checks is the ``dose_ready`` input into
 ``ready_q``. The 650 ps budget leaves 153 ps at 833 ps, and the path is the
 port buffer and hold buffers into a scan flop at the pin. Setup and hold
 slack together come to about 12 ps, so more hold buffer moves slack from one
-to the other at nearly two picoseconds of setup for each of hold. Trial B's
-route had 23.3 and 3.2 ps. A fourth trial that held the routed ECO's hold
+to the other at nearly two picoseconds of setup for each of hold. Trial B,
+with its own pins and a free tree, had 23.3 and 3.2 ps. A fourth trial that held the routed ECO's hold
 margin to 5 ps read +8.1 ps of setup in the layout tool, but it was not
 signed off, and this run's layout was kept. The kernel products, 139 ps
 short on release 1.0's layout, now have 19.5 ps.
