@@ -160,9 +160,9 @@ VIEW_SESSIONS := $(VIEWS)/sessions
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 PLAIN_TIMER := sta -no_init -no_splash -threads 4 -exit
-COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_scan.txt
-BUILT_VIEWS := $(addprefix $(VIEWS)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).spef \
-	$(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) $(COMMITTED_VIEWS) \
+COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_scan.txt
+BUILT_VIEWS := $(addprefix $(VIEWS)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).spef $(COMMITTED_VIEWS) \
 	$(foreach corner,$(VIEW_CORNERS),clock_insertion_$(corner).txt))
 
 # Hand off the GDS, netlist and parasitics that sign-off judged, not a second
@@ -207,7 +207,7 @@ $(VIEWS)/$(DESIGN)_scan.txt: $(CHAIN_FILE) $(FINAL_NETLIST) scripts/views.tcl
 
 views: $(BUILT_VIEWS)
 
-# Refresh the committed abstract, timing models and chain description from the build.
+# Refresh the committed abstract, timing models, constraints and chain description from the build.
 views-commit: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 	@mkdir -p $(VIEWS_COMMITTED)
 	@for file in $(COMMITTED_VIEWS); do cp $(VIEWS)/$$file $(VIEWS_COMMITTED)/$$file; echo "views: refreshed $(VIEWS_COMMITTED)/$$file"; done
