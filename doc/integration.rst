@@ -14,9 +14,10 @@ Views
 -----
 
 ``make views`` builds every view from the signed-off layout of the same
-build into ``build/checks/views/``. The abstract, the three timing models
-and the scan chain description are also committed in ``views/``, and the
-sign-off command's rebuilt check holds them equal to the ones just built.
+build into ``build/checks/views/``. The abstract, the three timing models,
+the two SDC files and the scan chain description are also committed in
+``views/``, and the sign-off command's rebuilt check holds them equal to the
+ones just built.
 GDS, netlist and SPEF are never committed.
 
 ============================ ================================================
@@ -214,7 +215,8 @@ chains (lengths and inversion) and port budgets in ns are those of the
 1.0 GHz block, and so is its abstract, apart from an obstruction of the
 SLVT implant layers over the whole outline. The views come from ``make
 GRADE=1200 views`` into ``build/1200/checks/views/``, and the abstract,
-timing models and chain description are committed in ``views/1200/``. They
+timing models, SDC files at 833 ps and chain description are committed in
+``views/1200/``. They
 replace the 1.0 GHz views only where you place the grade. Figures come from
 the grade's signed-off build of run 16 (commit ``162f551``). Those marked *
 rest on the SRAMs' typical-only view.

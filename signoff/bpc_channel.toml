@@ -84,3 +84,7 @@ built = "build/checks/views/bpc_channel_*.lib"
 [[rebuilt]]
 committed = "views/bpc_channel_scan.txt"
 built = "build/checks/views/bpc_channel_scan.txt"
+
+[[rebuilt]]
+committed = "views/bpc_channel_*.sdc"
+built = "build/checks/views/bpc_channel_*.sdc"

@@ -85,3 +85,7 @@ built = "build/1200/checks/views/bpc_channel_*.lib"
 [[rebuilt]]
 committed = "views/1200/bpc_channel_scan.txt"
 built = "build/1200/checks/views/bpc_channel_scan.txt"
+
+[[rebuilt]]
+committed = "views/1200/bpc_channel_*.sdc"
+built = "build/1200/checks/views/bpc_channel_*.sdc"
