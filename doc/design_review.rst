@@ -221,14 +221,14 @@ faults in its budgets and in what the locked files allow. It found five
        threshold, synthesis period and hold margin alone, so the RTL did not
        change. The 1.0 GHz block's synthesized netlist and final DEF are
        byte-identical to release 1.0's, and its committed views stand.
-     - the 1.0 GHz sign-off on release 1.1's commit (run 17)
+     - the 1.0 GHz sign-off on release 1.1's commit (run 18)
    * - G4
      - If the grade still misses after three attempts, the release bars fail
        on any pending item, so a release of both grades cannot pass.
      - medium
      - Release 1.1 then needs SIGNOFF PASS for the 1.0 GHz block only, and
        delivers the grade with its open report, marked as not signed off.
-     - run 17 (both grades passed, so the rule was not needed)
+     - run 18 (both grades passed, so the rule was not needed)
    * - G5
      - Switching power rises with the clock, so the block's own drop rises
        from 1.25% to about 1.5%, and the share of the 3% left to the chip's

@@ -7,7 +7,7 @@ the chip integrator: what the hand-off holds, how to place, power and clock
 the macro, what its ports need from the chip, and where its models stop.
 Figures come from the signed-off build of run 13 (commit ``e10a47d``),
 which the release 1.0 run and the 1.0 GHz block of release 1.1 (commit
-``7cf1fe4``, run 17) reproduced exactly. The 1.2 GHz grade has a section of
+``a438336``, run 18) reproduced exactly. The 1.2 GHz grade has a section of
 its own at the end.
 
 Views

@@ -1,9 +1,11 @@
-Run 17: release 1.1
-===================
+Run 17: release 1.1 candidate
+=============================
 
-Release 1.1 is commit ``7cf1fe4``. It carries the 1.0 GHz block and the
-1.2 GHz grade, built from the same RTL and scripts with ``GRADE`` choosing
-between them. Two fresh clones of that commit, beside the locked limits and
+This run was made on commit ``7cf1fe4`` as release 1.1. After it, the SDC
+views of both grades joined the committed views, so release 1.1 moved to
+commit ``a438336`` and was run again (run 18). The commit carries the
+1.0 GHz block and the 1.2 GHz grade, built from the same RTL and scripts
+with ``GRADE`` choosing between them. Two fresh clones of that commit, beside the locked limits and
 each with an empty build folder, ran side by side at 7 cores each:
 ``make release`` in 21 minutes 26 seconds and ``make GRADE=1200 release`` in
 21 minutes 6 seconds. Each builds the layout, the hand-off views, the picture

@@ -20,5 +20,7 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 14,a98a6a3,10,signoff (make release; clean checkout; empty build),+0.029,0.000,+0.010,0,0,4274.3,27728,release 1.0: SIGNOFF PASS 31 passed with the release bars; record equal to run 13; 16.8 min
 15,a98a6a3,10,timing only (release 1.0 layout at 833 ps; 1.2 GHz grade budget),-0.139,,,,,,,485 failing endpoints in 21 classes; kernel -138.6 ps resampler -125.5 ps ports -51.5 ps carry -43.6 ps
 16,162f551,10,signoff 1.2 GHz grade (make GRADE=1200 signoff --record; clean checkout),+0.004,0.000,+0.008,0,0,4441.9,29495,SIGNOFF PASS 30 passed; SLVT 10.9%; 1.0 GHz block on the same commit SIGNOFF PASS 31 passed with record equal to run 13; 18.6 min
-17,7cf1fe4,10,signoff 1.0 GHz (make release; clean checkout; empty build),+0.029,0.000,+0.010,0,0,4274.3,27728,release 1.1: SIGNOFF PASS 31 passed with the release bars; record equal to run 13; 21.4 min
-17,7cf1fe4,10,signoff 1.2 GHz grade (make GRADE=1200 release; clean checkout; empty build),+0.004,0.000,+0.008,0,0,4441.9,29495,release 1.1: SIGNOFF PASS 31 passed with the release bars; record equal to run 16; 21.1 min
+17,7cf1fe4,10,signoff 1.0 GHz (make release; clean checkout; empty build),+0.029,0.000,+0.010,0,0,4274.3,27728,release 1.1 candidate: SIGNOFF PASS 31 passed with the release bars; record equal to run 13; 21.4 min
+17,7cf1fe4,10,signoff 1.2 GHz grade (make GRADE=1200 release; clean checkout; empty build),+0.004,0.000,+0.008,0,0,4441.9,29495,release 1.1 candidate: SIGNOFF PASS 31 passed with the release bars; record equal to run 16; 21.1 min
+18,a438336,10,signoff 1.0 GHz (make release; clean checkout; empty build),+0.029,0.000,+0.010,0,0,4274.3,27728,release 1.1: SIGNOFF PASS 31 passed with the release bars; SDC views committed; record equal to run 13; 18.1 min
+18,a438336,10,signoff 1.2 GHz grade (make GRADE=1200 release; clean checkout; empty build),+0.004,0.000,+0.008,0,0,4441.9,29495,release 1.1: SIGNOFF PASS 31 passed with the release bars; record equal to run 16; 18.1 min

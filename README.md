@@ -45,12 +45,14 @@ figures equal run 13's: setup +28.8 ps at SS, hold +10.3 ps at FF, port
 register skew 11.5 ps, IR drop 1.25%*, 43.4 mW*, 27,728 placed cells at
 54.9% utilization.
 
-Release 1.1 is commit `7cf1fe4`: the 1.0 GHz block and the 1.2 GHz grade.
+Release 1.1 is commit `a438336`: the 1.0 GHz block and the 1.2 GHz grade.
 On two clean checkouts of it, each with an empty build folder, `make
 release` and `make GRADE=1200 release` both gave SIGNOFF PASS with the
 release bars, 31 checks passed, three not applicable (frozen, antenna,
-levels), nothing pending, and records equal to runs 13 and 16 (run 17,
-`runs/17_release_1_1.rst`). The own checks passed on both builds.
+levels), nothing pending, and records equal to runs 13 and 16 (run 18,
+`runs/18_release_1_1.rst`). The own checks passed on both builds. An earlier
+candidate, commit `7cf1fe4`, passed the same way (run 17) before the SDC
+views joined the committed views.
 
 | Grade | Setup SS | Hold FF | Port skew | Cells (synth / placed) | Utilization | SLVT | IR drop | Power |
 |---|---|---|---|---|---|---|---|---|
@@ -59,7 +61,8 @@ levels), nothing pending, and records equal to runs 13 and 16 (run 17,
 
 The 1.0 GHz block of release 1.1 is the same layout as release 1.0's
 (byte-identical synthesized netlist and DEF), so its views in `views/` are
-unchanged; the grade's are in `views/1200/`. Commits after `7cf1fe4` change
+release 1.0's, with the SDC of each mode now committed beside them; the
+grade's are in `views/1200/`. Commits after `a438336` change
 only documents and run records.
 
 ## Targets and results
