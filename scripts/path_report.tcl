@@ -1,15 +1,7 @@
 # Timing path report
 
-foreach name {DEF_FILE LEF_FILES LIB_FILES SDC_FILE SPEF_FILE REPORT_DIR MODE CORNER PATH_COUNT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "path report: $name is not set"
-  }
-}
-foreach name {DEF_FILE SDC_FILE SPEF_FILE} {
-  if {![file exists $::env($name)]} {
-    error "path report: $::env($name) is missing"
-  }
-}
+source [file join [file dirname [info script]] timed_layout.tcl]
+require_inputs "path report" {DEF_FILE LEF_FILES LIB_FILES SDC_FILE SPEF_FILE REPORT_DIR MODE CORNER PATH_COUNT}
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set path_count $::env(PATH_COUNT)
@@ -29,23 +21,8 @@ switch $corner {
   }
 }
 
-# read the layout and its parasitics
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_def $::env(DEF_FILE)
-read_spef $::env(SPEF_FILE)
-
-# The constraints propagate the clocks and take the port budgets from the
-# tree's mean arrival only when they see this flag. That arrival needs the
-# parasitics, so they are read first, and read again after the constraints
-# because a port load set after them is timed wrongly until then.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-read_spef $::env(SPEF_FILE)
+# read the layout, its parasitics and constraints
+read_timed_layout
 puts "path report: $mode mode, $corner corner, $check, read $::env(DEF_FILE) with $::env(SPEF_FILE)"
 
 file mkdir $::env(REPORT_DIR)

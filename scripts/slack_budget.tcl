@@ -1,31 +1,11 @@
 # Setup budget by path class
 
-foreach name {DEF_FILE LEF_FILES LIB_FILES SDC_FILE SPEF_FILE REPORT_DIR CORE_PERIOD_PS SLACK_LIMIT_PS} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "slack budget: $name is not set"
-  }
-}
-foreach name {DEF_FILE SDC_FILE SPEF_FILE} {
-  if {![file exists $::env($name)]} {
-    error "slack budget: $::env($name) is missing"
-  }
-}
+source [file join [file dirname [info script]] timed_layout.tcl]
+require_inputs "slack budget" {DEF_FILE LEF_FILES LIB_FILES SDC_FILE SPEF_FILE REPORT_DIR CORE_PERIOD_PS SLACK_LIMIT_PS}
 set slack_limit $::env(SLACK_LIMIT_PS)
 
-# read the layout and its parasitics
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_def $::env(DEF_FILE)
-read_spef $::env(SPEF_FILE)
-
-# Read the parasitics again after the constraints, as in the path report.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-read_spef $::env(SPEF_FILE)
+# read the layout, its parasitics and constraints, as in the path report
+read_timed_layout
 set source "[file tail $::env(DEF_FILE)] with [file tail $::env(SPEF_FILE)]"
 puts "slack budget: func mode, SS corner, clk at $::env(CORE_PERIOD_PS) ps, read $source"
 
