@@ -9,6 +9,7 @@ SIGNOFF_CORES ?= 8
 # Speed grade: 1000 for the 1.0 GHz block, 1200 for the 1.2 GHz grade. Each
 # grade has its own sign-off configuration and build folder.
 GRADE ?= 1000
+GRADE_1200_PERIOD_PS := 833
 ifeq ($(GRADE),1000)
 CORE_PERIOD_PS := 1000
 VT_FLAVORS := RVT LVT
@@ -16,7 +17,7 @@ SIGNOFF_CONFIG := signoff/bpc_channel.toml
 GRADE_BUILD := build
 GRADE_DESIGN := design.json
 else ifeq ($(GRADE),1200)
-CORE_PERIOD_PS := 833
+CORE_PERIOD_PS := $(GRADE_1200_PERIOD_PS)
 VT_FLAVORS := RVT LVT SLVT
 SIGNOFF_CONFIG := signoff/bpc_channel_1200.toml
 GRADE_BUILD := build/1200
@@ -75,12 +76,14 @@ ci-early: flow-place $(GRADE_DESIGN)
 
 # The 1.2 GHz grade's design description is design.json with the core period
 # changed, so that its bench runs cannot drift from the released block's.
+GRADE_DESIGN_COMPARE = python3 scripts/grade_design.py design.json --period-ps $(GRADE_1200_PERIOD_PS) --compare $(1)
+
 build/1200/design.json: design.json scripts/grade_design.py
 	@mkdir -p $(@D)
-	python3 scripts/grade_design.py design.json --period-ps 833 --write $@
+	python3 scripts/grade_design.py design.json --period-ps $(GRADE_1200_PERIOD_PS) --write $@
 
 check-grade-design: build/1200/design.json
-	python3 scripts/grade_design.py design.json --period-ps 833 --compare build/1200/design.json
+	$(call GRADE_DESIGN_COMPARE,build/1200/design.json)
 
 # A description with one bench run left out must fail the comparison.
 checks-failing: check-grade-design-failing
@@ -89,7 +92,7 @@ check-grade-design-failing: build/1200/design.json
 	@mkdir -p build/checks/bad
 	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); d['bench']['plusargs'].pop(); json.dump(d, open(sys.argv[2], 'w'))" \
 		build/1200/design.json build/checks/bad/one_run_less.json
-	! python3 scripts/grade_design.py design.json --period-ps 833 --compare build/checks/bad/one_run_less.json
+	$(call expect_failure,grade design,$(call GRADE_DESIGN_COMPARE,build/checks/bad/one_run_less.json),build/checks/bad/grade_design.log,plusargs: 12 entries against 11)
 
 clean:
 	rm -rf build/flow build/checks build/tb build/model build/signoff build/1200
