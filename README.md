@@ -63,7 +63,9 @@ The 1.0 GHz block of release 1.1 is the same layout as release 1.0's
 (byte-identical synthesized netlist and DEF), so its views in `views/` are
 release 1.0's, with the SDC of each mode now committed beside them; the
 grade's are in `views/1200/`. Commits after `a438336` change
-only documents and run records.
+documents and run records, the report scripts' shared reading of the layout
+(`scripts/timed_layout.tcl`) and the Makefile's naming of the grade's period;
+the layouts, views and own checks they build are unchanged.
 
 ## Targets and results
 
