@@ -38,7 +38,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/reports.mk
 
-.PHONY: all layout signoff release signoff-quick ci ci-function ci-flow ci-early ci-grade check-grade-design check-grade-design-failing clean
+.PHONY: all layout signoff release signoff-quick ci ci-function ci-flow ci-early ci-grade check-grade-design check-grade-design-failing spare-plan compare-placement compare-placement-failing clean
 
 # every result: layout, GDS, hand-off views, picture and own checks
 all: layout views picture checks
@@ -93,6 +93,28 @@ check-grade-design-failing: build/1200/design.json
 	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); d['bench']['plusargs'].pop(); json.dump(d, open(sys.argv[2], 'w'))" \
 		build/1200/design.json build/checks/bad/one_run_less.json
 	$(call expect_failure,grade design,$(call GRADE_DESIGN_COMPARE,build/checks/bad/one_run_less.json),build/checks/bad/grade_design.log,plusargs: 12 entries against 11)
+
+# Spare plan, written from the 1.0 GHz layout; its registers and rows are the
+# same with and without spares.
+spare-plan: build/flow/final/$(DESIGN).def build/flow/synth/$(DESIGN).v scripts/spare_plan.py
+	python3 scripts/spare_plan.py $(word 1,$^) $(word 2,$^) -o flow/spare_plan.txt
+
+# Placement against a build of an earlier release: every cell but the fill
+# keeps its place, and only spares are new.
+PLACEMENT_REFERENCE ?=
+PLACEMENT_COMPARE = python3 scripts/placement_compare.py $(1) $(2)
+
+compare-placement: $(FLOW_BUILD)/final/$(DESIGN).def
+	@test -n "$(PLACEMENT_REFERENCE)" || { echo "compare-placement: PLACEMENT_REFERENCE is not set"; exit 1; }
+	$(call PLACEMENT_COMPARE,$(PLACEMENT_REFERENCE),$<)
+
+# The layout against itself with one cell moved by a site must fail.
+checks-failing: compare-placement-failing
+
+compare-placement-failing: $(FLOW_BUILD)/final/$(DESIGN).def
+	@mkdir -p $(CHECKS)/bad
+	awk '/^COMPONENTS/ { inside = 1 } inside && !done && $$2 ~ /^u_regs\./ && /PLACED/ { sub(/\( [0-9]+ /, "( " ($$7 + 54) " "); done = 1 } { print }' $< > $(CHECKS)/bad/one_moved.def
+	$(call expect_failure,placement compare,$(call PLACEMENT_COMPARE,$<,$(CHECKS)/bad/one_moved.def),$(CHECKS)/bad/placement.log,placement compare: FAIL: u_regs)
 
 clean:
 	rm -rf build/flow build/checks build/tb build/model build/signoff build/1200

@@ -1,6 +1,7 @@
 # Routed timing ECO
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/spares.tcl
 
 set ::clock_tree_built 1
 open_stage route
@@ -33,6 +34,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# Put the spares on free sites after the repair, ahead of the fillers
+insert_spares $spare_plan
 set after [cell_states]
 
 # Take the wires off every net at a new, resized or moved cell.

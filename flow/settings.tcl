@@ -101,6 +101,14 @@ foreach vt $vt_suffixes {
 }
 set rcx_rules $platform_dir/rcx_patterns.rules
 
+# spare cells, inserted in the routed ECO stage
+set spare_plan $root_dir/flow/spare_plan.txt
+set spare_masters {
+    INV INVx1 NAND2 NAND2x1 NOR2 NOR2x1 AOI21 AOI21x1 OAI21 OAI21x1
+    XOR2 XOR2x1 BUF BUFx2 SDF SDFHx1 TIE TIELOx1
+}
+set spare_flavors {east R register R calibration R grid R}
+
 # The 1.2 GHz grade differs only where its own settings say.
 if {$grade eq "1200"} {
     source $root_dir/flow/settings_1200.tcl

@@ -11,3 +11,8 @@ set pin_abstract $root_dir/views/bpc_channel.lef
 # on port registers, outside the 15 ps window that the 153 ps east budget
 # leaves room for.
 set clock_max_skew 20.0
+
+# A two-input gate added to a dose output path costs 26 ps at SS in RVT and
+# 21 ps in LVT, against the grade's 21 ps of output slack, so the east spares
+# are SLVT. The other core spares are LVT; the register port runs at 10 ns.
+set spare_flavors {east SL register R calibration L grid L}
