@@ -59,14 +59,14 @@ proc insert_spares {plan} {
         [$tie findITerm L] connect $tie_net
         set module_insts [list $tie]
 
-        # spares with their inputs tied low
+        # spares with their inputs, the flop's clock too, tied low
         dict for {kind count} $cells {
             set master [spare_master $kind $region]
             for {set index 0} {$index < $count} {incr index} {
                 set inst [odb::dbInst_create $block $master spare_${name}_[string tolower $kind]_$index]
                 foreach iterm [$inst getITerms] {
                     set mterm [$iterm getMTerm]
-                    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
                         $iterm connect $tie_net
                     }
                 }

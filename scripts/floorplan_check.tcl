@@ -1,14 +1,17 @@
 # Floorplan and scan check
 
-foreach name {SETTINGS_FILE DEF_FILE CHAIN_FILE CHAIN_CLOCKS UTIL_TOLERANCE_PCT PIN_SIDES SIGNAL_LAYERS} {
+foreach name {SETTINGS_FILE DEF_FILE CHAIN_FILE SPARE_PLAN UTIL_RULE CHAIN_CLOCKS UTIL_TOLERANCE_PCT PIN_SIDES SIGNAL_LAYERS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "floorplan check: $name is not set"
   }
 }
-foreach name {SETTINGS_FILE DEF_FILE CHAIN_FILE} {
+foreach name {SETTINGS_FILE DEF_FILE CHAIN_FILE SPARE_PLAN} {
   if {![file exists $::env($name)]} {
     error "floorplan check: $::env($name) is missing"
   }
+}
+if {$::env(UTIL_RULE) ni {placed final}} {
+  error "floorplan check: UTIL_RULE is $::env(UTIL_RULE), not placed or final"
 }
 source $::env(SETTINGS_FILE)
 read_lef $tech_lef
@@ -69,7 +72,9 @@ puts [format "floorplan check: cells %.1f, hold buffers %.1f, taps %.1f, macros 
   $cell_area $hold_area $tap_area $macro_area $core_area]
 puts [format "floorplan check: utilization %.1f%% as sized (target %.1f%%), %.1f%% with taps and no hold buffers" \
   $sized $target $with_taps]
-if {abs($sized - $target) > $::env(UTIL_TOLERANCE_PCT)} {
+if {$::env(UTIL_RULE) eq "final"} {
+  puts "floorplan check: utilization not judged on the final layout, which also holds hold and repair buffers and spares"
+} elseif {abs($sized - $target) > $::env(UTIL_TOLERANCE_PCT)} {
   check_fail [format "utilization %.1f%% is more than %s points from %.1f%%" $sized $::env(UTIL_TOLERANCE_PCT) $target]
 }
 
@@ -404,6 +409,29 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# Name the spare flops of the plan, which stay off the chains
+set spare_flops {}
+set channel [open $::env(SPARE_PLAN)]
+while {[gets $channel line] >= 0} {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] < 5} {
+    error "floorplan check: cannot read '$line' in $::env(SPARE_PLAN)"
+  }
+  foreach entry [lrange $line 4 end] {
+    if {![regexp {^([A-Z0-9]+):([0-9]+)$} $entry -> kind count]} {
+      error "floorplan check: cannot read '$entry' in $::env(SPARE_PLAN)"
+    }
+    if {$kind eq "SDF"} {
+      for {set index 0} {$index < $count} {incr index} {
+        dict set spare_flops spare_[lindex $line 0]_sdf_$index 1
+      }
+    }
+  }
+}
+close $channel
+
 # Trace every chain from scan_in to scan_out
 set chain_clocks $::env(CHAIN_CLOCKS)
 set on_chain {}
@@ -483,14 +511,22 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
 
 # Check that every scan flop is on a chain and the chains of a clock are balanced
 set scan_total 0
+set spares_left_out 0
 set plain {}
 set off_chain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$inst getName]
   if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
     incr scan_total
-    if {![dict exists $on_chain [$inst getName]]} {
-      lappend off_chain [$inst getName]
+    if {[dict exists $spare_flops $name]} {
+      if {[dict exists $on_chain $name]} {
+        check_fail "spare flop $name is on chain [dict get $on_chain $name]"
+      } else {
+        incr spares_left_out
+      }
+    } elseif {![dict exists $on_chain $name]} {
+      lappend off_chain $name
     }
   } elseif {[$master isSequential] && ![$master isBlock] && [$master findMTerm GCLK] eq "NULL"} {
     if {[$master findMTerm RESETN] ne "NULL" || [$master findMTerm SETN] ne "NULL"} {
@@ -501,6 +537,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "floorplan check: [dict size $on_chain] of $scan_total scan flops on [dict size $lengths] chains"
+puts "floorplan check: $spares_left_out spare scan flops left out, of [dict size $spare_flops] in the plan"
 if {[llength $off_chain] > 0} {
   check_fail "[llength $off_chain] scan flops are on no chain, such as [join [lrange $off_chain 0 2] {, }]"
 }

@@ -29,7 +29,29 @@ if {[info exists ::env(PICTURE_WIDTH)]} {
 set picture [file normalize $::env(PICTURE_FILE)]
 file mkdir [file dirname $picture]
 file delete $picture
-save_image -width $width {*}$display_options $picture
+
+# Mark each spare cell with a white dot, since the cells are a few pixels at most
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set markers {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend markers [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  }
+}
+puts "picture: [llength $markers] spare cells marked"
+
+# Draw in the layout viewer, because labels exist only there; it closes again
+# once the image is saved.
+proc draw_picture {} {
+  foreach marker $::markers {
+    add_label -position $marker -anchor center -color white -size 7 "\u25cf"
+  }
+  save_image -width $::width {*}$::display_options $::picture
+}
+gui::show draw_picture false
 if {![file exists $picture] || [file size $picture] == 0} {
   error "picture: no image written to $picture"
 }
