@@ -20,6 +20,7 @@ FINAL_DEF := $(FLOW_BUILD)/final/$(DESIGN).def
 FINAL_NETLIST := $(FLOW_BUILD)/final/$(DESIGN).v
 FINAL_SPEF := $(FLOW_BUILD)/final/$(DESIGN).slow.spef
 FINAL_SDC := constraints/func.sdc
+SPARE_PLAN := flow/spare_plan.txt
 
 # Tools, each pinned to 4 threads
 SIMULATE := poppy sim --threads 4
@@ -48,9 +49,9 @@ UTIL_TOLERANCE_PCT := 3
 
 CHECK_ENV := LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)"
 
-.PHONY: check-abstract checks checks-failing check-scan check-reset-x check-reset-assertion check-utilization check-clocks check-floorplan check-views check-views-failing picture views views-commit
+.PHONY: check-abstract checks checks-failing check-scan check-reset-x check-reset-assertion check-utilization check-clocks check-floorplan check-scan-final check-spares check-spares-failing check-views check-views-failing picture views views-commit
 
-checks: check-floorplan check-reset-assertion check-scan check-reset-x check-utilization check-clocks check-views $(GRADE_CHECKS)
+checks: check-floorplan check-scan-final check-spares check-reset-assertion check-scan check-reset-x check-utilization check-clocks check-views $(GRADE_CHECKS)
 
 # cell models for gate-level simulation
 $(CHECKS)/cells/cells.v: scripts/cell_models.py
@@ -110,14 +111,30 @@ check-clocks: $(FINAL_DEF) $(FINAL_SPEF)
 	status=$$?; grep "^clock report" $(CHECKS)/clocks/log.txt; exit $$status
 
 # floorplan and scan targets of the placed layout
-FLOORPLAN = SETTINGS_FILE=$(SETTINGS) DEF_FILE=$(1) CHAIN_FILE=$(2) CHAIN_CLOCKS="$(CHAIN_CLOCKS)" \
-	UTIL_TOLERANCE_PCT=$(UTIL_TOLERANCE_PCT) PIN_SIDES="$(PIN_SIDES)" SIGNAL_LAYERS="$(SIGNAL_LAYERS)" \
-	$(LAYOUT_TOOL) scripts/floorplan_check.tcl
+FLOORPLAN = SETTINGS_FILE=$(SETTINGS) DEF_FILE=$(1) CHAIN_FILE=$(2) SPARE_PLAN=$(3) UTIL_RULE=$(4) \
+	CHAIN_CLOCKS="$(CHAIN_CLOCKS)" UTIL_TOLERANCE_PCT=$(UTIL_TOLERANCE_PCT) PIN_SIDES="$(PIN_SIDES)" \
+	SIGNAL_LAYERS="$(SIGNAL_LAYERS)" $(LAYOUT_TOOL) scripts/floorplan_check.tcl
 
-check-floorplan: $(PLACED_DEF) $(CHAIN_FILE)
+check-floorplan: $(PLACED_DEF) $(CHAIN_FILE) $(SPARE_PLAN)
 	@mkdir -p $(CHECKS)/floorplan
-	@$(call FLOORPLAN,$(PLACED_DEF),$(CHAIN_FILE)) > $(CHECKS)/floorplan/log.txt 2>&1; \
+	@$(call FLOORPLAN,$(PLACED_DEF),$(CHAIN_FILE),$(SPARE_PLAN),placed) > $(CHECKS)/floorplan/log.txt 2>&1; \
 	status=$$?; grep "^floorplan check" $(CHECKS)/floorplan/log.txt; exit $$status
+
+# The same targets on the final layout, whose spare flops stay off the
+# chains. Utilization is judged on the placed layout only, because the final
+# one also holds the hold and repair buffers and the spares.
+check-scan-final: $(FINAL_DEF) $(CHAIN_FILE) $(SPARE_PLAN)
+	@mkdir -p $(CHECKS)/scan_final
+	@$(call FLOORPLAN,$(FINAL_DEF),$(CHAIN_FILE),$(SPARE_PLAN),final) > $(CHECKS)/scan_final/log.txt 2>&1; \
+	status=$$?; grep "^floorplan check" $(CHECKS)/scan_final/log.txt; exit $$status
+
+# spare cells of the final layout against their plan
+SPARE_REPORT = python3 scripts/spare_report.py $(1) $(2) --lef $(LEF_FILES) --output $(3)
+
+check-spares: $(FINAL_DEF) $(SPARE_PLAN) scripts/spare_report.py
+	@mkdir -p $(CHECKS)/spares
+	@$(call SPARE_REPORT,$(FINAL_DEF),$(SPARE_PLAN),$(CHECKS)/spares) > $(CHECKS)/spares/log.txt 2>&1; \
+	status=$$?; grep "^spare report" $(CHECKS)/spares/log.txt; exit $$status
 
 # Run a check on a bad input and pass only if it fails with the expected message.
 define expect_failure
@@ -130,7 +147,7 @@ endef
 
 BAD := $(CHECKS)/bad
 
-checks-failing: $(CHECKS)/cells/cells.v $(CHECKS)/scan/chains.hex check-views-failing
+checks-failing: $(CHECKS)/cells/cells.v $(CHECKS)/scan/chains.hex check-views-failing check-spares-failing
 	@mkdir -p $(BAD)
 	python3 scripts/netlist_patch.py $(FINAL_NETLIST) $(BAD)/scan_cut.v --tie-scan-input 3 --chains $(CHAIN_FILE)
 	$(call expect_failure,scan shift,$(call SCAN_SIM,$(BAD)/scan_cut.v),$(BAD)/scan.log,chains FAILED)
@@ -146,7 +163,17 @@ checks-failing: $(CHECKS)/cells/cells.v $(CHECKS)/scan/chains.hex check-views-fa
 	$(call expect_failure,clock report,$(call CLOCKS,$(BAD)/half_nets.spef,$(BAD)/clocks),$(BAD)/clocks.log,have no parasitics)
 	sed -e '/fakeram_256x64 + /s/) N /) FS /; /fakeram_256x64 + /s/) FN /) S /' $(PLACED_DEF) > $(BAD)/flipped.def
 	awk '$$1 == 2 { $$2 = $$2 + 1 } { print }' $(CHAIN_FILE) > $(BAD)/scan_chains.txt
-	$(call expect_failure,floorplan check,$(call FLOORPLAN,$(BAD)/flipped.def,$(BAD)/scan_chains.txt),$(BAD)/floorplan.log,FAIL)
+	$(call expect_failure,floorplan check,$(call FLOORPLAN,$(BAD)/flipped.def,$(BAD)/scan_chains.txt,$(SPARE_PLAN),placed),$(BAD)/floorplan.log,FAIL)
+
+# a layout and plan without the east module e3, and a plan one spare flop short
+check-spares-failing: $(FINAL_DEF) $(SPARE_PLAN) $(CHAIN_FILE)
+	@mkdir -p $(BAD)
+	sed -e '/^COMPONENTS/,/^END COMPONENTS/{/^ *- spare_e3_/d}' $(FINAL_DEF) > $(BAD)/no_e3.def
+	grep -v '^e3 ' $(SPARE_PLAN) > $(BAD)/no_e3_plan.txt
+	$(call expect_failure,spare report,$(call SPARE_REPORT,$(BAD)/no_e3.def,$(BAD)/no_e3_plan.txt,$(BAD)/spares),$(BAD)/spares.log,FAIL: east .* under 40)
+	awk '!done && $$1 !~ /^#/ { for (i = 5; i <= NF; i++) if ($$i ~ /^SDF:[1-9]/) { split($$i, entry, ":"); $$i = "SDF:" (entry[2] - 1); done = 1; break } } { print }' \
+		$(SPARE_PLAN) > $(BAD)/one_flop_less.txt
+	$(call expect_failure,final scan check,$(call FLOORPLAN,$(FINAL_DEF),$(CHAIN_FILE),$(BAD)/one_flop_less.txt,final),$(BAD)/scan_final.log,on no chain)
 
 # layout picture for the README
 picture: $(CHECKS)/picture/$(DESIGN).png
