@@ -12,7 +12,8 @@ set pin_abstract $root_dir/views/bpc_channel.lef
 # leaves room for.
 set clock_max_skew 20.0
 
-# A two-input gate added to a dose output path costs 26 ps at SS in RVT and
-# 21 ps in LVT, against the grade's 21 ps of output slack, so the east spares
-# are SLVT. The other core spares are LVT; the register port runs at 10 ns.
-set spare_flavors {east SL register R calibration L grid L}
+# A two-input gate put in series on a dose output costs 26 ps at SS in RVT,
+# 21 ps in LVT and 18 ps in SLVT, against the grade's 21 ps of output slack,
+# so the east spares are SLVT. Elsewhere 54 of 10,583 core endpoints have
+# less than 26 ps, so the other spares stay RVT.
+set spare_flavors {east SL register R calibration R grid R}
