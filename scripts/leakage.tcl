@@ -1,0 +1,60 @@
+# Leakage by threshold flavor
+
+foreach name {NETLIST_FILE LIB_FILES CORNER REPORT_FILE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "leakage: $name is not set"
+  }
+}
+if {![file exists $::env(NETLIST_FILE)]} {
+  error "leakage: $::env(NETLIST_FILE) is missing"
+}
+
+# Read the corner's libraries and the netlist
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST_FILE)
+link_design bpc_channel
+
+# Sum each instance's leakage by flavor, with fill, spares and SRAMs apart
+set totals {}
+set counts {}
+set unmatched 0
+foreach inst [get_cells *] {
+  set cell [get_property $inst ref_name]
+  set name [get_full_name $inst]
+  if {[string match fakeram* $cell]} {
+    set group sram
+  } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} $cell -> flavor]} {
+    set group [dict get {R RVT L LVT SL SLVT} $flavor]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $cell]} {
+      set group "fill $group"
+    } elseif {[string match spare_* $name]} {
+      set group "spare $group"
+    }
+  } else {
+    incr unmatched
+    puts "leakage: FAIL: $name ($cell) has no flavor"
+    continue
+  }
+  set power [lindex [sta::instance_power $inst [sta::cmd_scene]] 2]
+  dict set totals $group [expr {[dict exists $totals $group] ? [dict get $totals $group] + $power : $power}]
+  dict incr counts $group
+}
+if {$unmatched > 0} {
+  error "leakage: $unmatched cells without a flavor"
+}
+
+# Write the table in uW
+set report [open $::env(REPORT_FILE) w]
+puts $report [format "%-12s %8s %12s" group cells leakage_uW]
+set total 0.0
+foreach group [lsort [dict keys $totals]] {
+  set microwatts [expr {[dict get $totals $group] * 1e6}]
+  set total [expr {$total + $microwatts}]
+  puts $report [format "%-12s %8d %12.2f" $group [dict get $counts $group] $microwatts]
+  puts [format "leakage: %s %s: %d cells, %.2f uW" $::env(CORNER) $group [dict get $counts $group] $microwatts]
+}
+puts $report [format "%-12s %8s %12.2f" total "" $total]
+close $report
+puts [format "leakage: %s total %.2f uW" $::env(CORNER) $total]
