@@ -67,3 +67,22 @@ report-budget: $(BUDGET_DEF) $(BUDGET_SPEF) scripts/slack_budget.tcl
 		SDC_FILE=constraints/func.sdc CORE_PERIOD_PS=$(BUDGET_PERIOD_PS) SLACK_LIMIT_PS=$(BUDGET_LIMIT_PS) \
 		REPORT_DIR=$(BUDGET_DIR) $(LAYOUT_TOOL) scripts/slack_budget.tcl > $(BUDGET_DIR)/log.txt 2>&1; \
 	status=$$?; grep "^slack budget" $(BUDGET_DIR)/log.txt; exit $$status
+
+# Leakage of the final netlist by flavor at TT and SS, spares apart. The
+# timer's own state probabilities stand in for the workload's, and the SRAM
+# view is typical at every corner.
+LEAKAGE_DIR ?= $(CHECKS)/leakage
+CORNER_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+.PHONY: report-leakage
+
+LEAKAGE_RUN = NETLIST_FILE=$(FINAL_NETLIST) CORNER=$(1) REPORT_FILE=$(LEAKAGE_DIR)/$(1).txt \
+	LIB_FILES="$(call CORNER_LIBS,$(1))" $(PLAIN_TIMER) scripts/leakage.tcl > $(LEAKAGE_DIR)/$(1).log 2>&1 \
+	|| { tail -n 5 $(LEAKAGE_DIR)/$(1).log; exit 1; }; grep "^leakage" $(LEAKAGE_DIR)/$(1).log
+
+report-leakage: $(FINAL_NETLIST) scripts/leakage.tcl
+	@mkdir -p $(LEAKAGE_DIR)
+	@$(call LEAKAGE_RUN,TT)
+	@$(call LEAKAGE_RUN,SS)
