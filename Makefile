@@ -35,6 +35,7 @@ include model/model.mk
 include tools/bench.mk
 include tb/tb.mk
 include tools/tools.mk
+include tools/eco.mk
 include tools/checks.mk
 include tools/reports.mk
 

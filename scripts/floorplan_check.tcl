@@ -512,6 +512,7 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
 # Check that every scan flop is on a chain and the chains of a clock are balanced
 set scan_total 0
 set spares_left_out 0
+set spares_used 0
 set plain {}
 set off_chain {}
 foreach inst [$block getInsts] {
@@ -519,7 +520,14 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
     incr scan_total
+    # A spare flop whose data pin has left its tie net is in use, and
+    # must then be on a chain like every other register.
+    set spare_used 0
     if {[dict exists $spare_flops $name]} {
+      set data_net [[$inst findITerm D] getNet]
+      set spare_used [expr {$data_net ne "NULL" && ![string match spare_*_tie_lo [$data_net getName]]}]
+    }
+    if {[dict exists $spare_flops $name] && !$spare_used} {
       if {[dict exists $on_chain $name]} {
         check_fail "spare flop $name is on chain [dict get $on_chain $name]"
       } else {
@@ -527,6 +535,9 @@ foreach inst [$block getInsts] {
       }
     } elseif {![dict exists $on_chain $name]} {
       lappend off_chain $name
+    }
+    if {$spare_used} {
+      incr spares_used
     }
   } elseif {[$master isSequential] && ![$master isBlock] && [$master findMTerm GCLK] eq "NULL"} {
     if {[$master findMTerm RESETN] ne "NULL" || [$master findMTerm SETN] ne "NULL"} {
@@ -537,7 +548,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "floorplan check: [dict size $on_chain] of $scan_total scan flops on [dict size $lengths] chains"
-puts "floorplan check: $spares_left_out spare scan flops left out, of [dict size $spare_flops] in the plan"
+puts "floorplan check: $spares_left_out spare scan flops left out and $spares_used in use, of [dict size $spare_flops] in the plan"
 if {[llength $off_chain] > 0} {
   check_fail "[llength $off_chain] scan flops are on no chain, such as [join [lrange $off_chain 0 2] {, }]"
 }
