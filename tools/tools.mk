@@ -105,22 +105,20 @@ $(FLOW_BUILD)/final/inputs.sha: $(FLOW_BUILD)/eco/$(DESIGN).odb FORCE
 $(FLOW_BUILD)/final/$(DESIGN).def: $(FLOW_BUILD)/final/inputs.sha
 	$(call layout_stage,report,final)
 
-# GDS: merge the cell layouts into the final DEF. The SRAMs have no layout,
-# so their cells stay empty.
-VT_SUFFIXES := $(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(VT_FLAVORS))))
-GDS_FILES := $(foreach vt,$(VT_SUFFIXES),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-KLAYOUT_LEFS := $(foreach vt,$(VT_SUFFIXES),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-
-$(FLOW_BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_BUILD)/final/klayout_tech.lef
+# GDS: merge the cell layouts into the DEF in folder $(1). The SRAMs have no
+# layout, so their cells stay empty. The KLayout technology's LEF paths count
+# from that folder, so each folder gets its own.
+define klayout_tech
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(1)/klayout_tech.lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $@ \
-		--lef-files $(FLOW_BUILD)/final/klayout_tech.lef $(KLAYOUT_LEFS) \
-		--reference-dir $(FLOW_BUILD)/final
+		--output $(1)/klayout.lyt \
+		--lef-files $(1)/klayout_tech.lef $(KLAYOUT_LEFS) \
+		--reference-dir $(1)
+endef
 
-$(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUILD)/final/klayout.lyt
-	cd $(FLOW_BUILD)/final && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+define gds_merge
+	cd $(1) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
 		-rd design_name=$(DESIGN) \
 		-rd in_def=$(DESIGN).def \
 		-rd in_files="$(GDS_FILES)" \
@@ -129,7 +127,18 @@ $(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUIL
 		-rd tech_file=klayout.lyt \
 		-rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > merge.log 2>&1 || { tail -n 20 merge.log; exit 1; }
-	@echo "flow: GDS written to $@"
+	@echo "flow: GDS written to $(1)/$(DESIGN).gds"
+endef
+
+VT_SUFFIXES := $(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(VT_FLAVORS))))
+GDS_FILES := $(foreach vt,$(VT_SUFFIXES),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_LEFS := $(foreach vt,$(VT_SUFFIXES),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+$(FLOW_BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	$(call klayout_tech,$(FLOW_BUILD)/final)
+
+$(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUILD)/final/klayout.lyt
+	$(call gds_merge,$(FLOW_BUILD)/final)
 
 .PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-route flow-eco flow-final flow-gds
 flow-synth: $(FLOW_BUILD)/synth/$(DESIGN).v

@@ -1,0 +1,97 @@
+# Metal-only ECO rules
+
+ECO_PATCH ?= eco/rehearsal.patch
+ECO_NAME := $(basename $(notdir $(ECO_PATCH)))
+ECO_BUILD := $(GRADE_BUILD)/eco/$(ECO_NAME)
+ECO_RTL_PATCH := eco/$(ECO_NAME).rtl.patch
+ECO_BASE := $(FLOW_BUILD)/final/$(DESIGN)
+ECO_BASE_HASH := eco/base_$(GRADE).sha256
+ECO_SIGNOFF_CONFIG := $(SIGNOFF_CONFIG:.toml=_eco.toml)
+ECO_BAD := $(GRADE_BUILD)/eco/bad
+
+.PHONY: eco eco-signoff eco-hash-commit check-eco-base check-eco-base-failing
+
+# base layers of the routed block, held to the committed hash
+BASE_HASH_COMPARE = python3 scripts/base_hash.py $(1) --compare $(ECO_BASE_HASH)
+
+$(ECO_BASE).odb: $(ECO_BASE).def
+	@test -f $@ || { echo "eco: $@ is missing"; exit 1; }
+
+check-eco-base: $(ECO_BASE).def $(ECO_BASE).odb scripts/base_hash.py
+	@$(call BASE_HASH_COMPARE,$(ECO_BASE).def)
+
+eco-hash-commit: $(ECO_BASE).def scripts/base_hash.py
+	python3 scripts/base_hash.py $< --write $(ECO_BASE_HASH)
+
+# A base DEF with one cell moved by one site (54 nm) must fail the comparison.
+checks-failing: check-eco-base-failing
+
+# The release's base must equal the committed hash.
+checks: check-eco-base
+
+check-eco-base-failing: $(ECO_BASE).def scripts/base_hash.py
+	@mkdir -p $(ECO_BAD)
+	perl -pe 'if (!$$moved && /^\s*- (?!FILLER)\S+ \S+ .*\+ PLACED \( (-?\d+) /) { $$x = $$1 + 54; s/PLACED \( -?\d+ /PLACED ( $$x /; $$moved = 1 }' \
+		$(ECO_BASE).def > $(ECO_BAD)/moved_cell.def
+	$(call expect_failure,base hash,$(call BASE_HASH_COMPARE,$(ECO_BAD)/moved_cell.def),$(ECO_BAD)/base_hash.log,base hash: FAIL)
+
+# The ECO stage reads the base's database and chain description and writes
+# into its own folder.
+$(ECO_BUILD)/inputs.sha: $(ECO_BASE).odb FORCE
+	$(call hash_inputs,laypnr --version,$< $(FLOW_BUILD)/place/scan_chains.txt $(ECO_PATCH) $(FLOW_COMMON) flow/spares.tcl flow/spare_plan.txt flow/eco_patch.tcl)
+
+$(ECO_BUILD)/$(DESIGN).odb: $(ECO_BUILD)/inputs.sha | check-eco-base
+	@echo "eco: $(ECO_NAME) started on $(ECO_BASE).odb"
+	@start=$$(date +%s); \
+	ECO_PATCH=$(ECO_PATCH) ECO_BUILD=$(ECO_BUILD) $(LAYPNR) -log $(ECO_BUILD)/log.txt flow/eco_patch.tcl > /dev/null; \
+	status=$$?; \
+	grep -h -e "^eco: \(used\|rerouted\|setup\|.* joins chain\)" -e "routing violations" -e "eco: FAIL" $(ECO_BUILD)/log.txt; \
+	echo "eco: $(ECO_NAME) ended with $$status after $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] || rm -f $@; \
+	exit $$status
+
+$(ECO_BUILD)/$(DESIGN).def $(ECO_BUILD)/$(DESIGN).v $(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/$(DESIGN).odb
+	@test -f $@ || { echo "eco: $@ is missing"; exit 1; }
+
+$(ECO_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	@mkdir -p $(@D)
+	$(call klayout_tech,$(ECO_BUILD))
+
+$(ECO_BUILD)/$(DESIGN).gds: $(ECO_BUILD)/$(DESIGN).def $(ECO_BUILD)/klayout.lyt
+	$(call gds_merge,$(ECO_BUILD))
+
+eco: $(ECO_BUILD)/$(DESIGN).gds $(ECO_BUILD)/scan_chains.txt
+
+# A patch with a change of the RTL resynthesizes a patched copy of rtl/.
+# The synthesis script reads the rtl folder beside its own, so it runs from a
+# copy in the ECO folder, beside the patched RTL.
+ifneq ($(wildcard $(ECO_RTL_PATCH)),)
+ECO_SYNTH := $(ECO_BUILD)/synth/$(DESIGN).v
+
+$(ECO_BUILD)/rtl/patched: $(ECO_RTL_PATCH) $(RTL) tools/synth.tcl
+	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tools $(ECO_BUILD)/flow $(ECO_BUILD)/constraints
+	mkdir -p $(ECO_BUILD)/tools
+	cp -r rtl $(ECO_BUILD)/rtl
+	cp tools/synth.tcl $(ECO_BUILD)/tools/synth.tcl
+	ln -s $(abspath flow) $(ECO_BUILD)/flow
+	ln -s $(abspath constraints) $(ECO_BUILD)/constraints
+	patch -p1 -d $(ECO_BUILD) --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	touch $@
+
+$(ECO_SYNTH): $(ECO_BUILD)/rtl/patched $(SDC_FILES) $(GRADE_SETTINGS)
+	@mkdir -p $(@D)
+	@echo "eco: synthesis of the patched RTL started"
+	@$(GATESYN) $(ECO_BUILD)/tools/synth.tcl $(ECO_BUILD)/synth $(LANES) > $(ECO_BUILD)/synth/log.txt 2>&1; \
+	status=$$?; tail -n 3 $(ECO_BUILD)/synth/log.txt; \
+	[ $$status -eq 0 ] || rm -f $@; \
+	exit $$status
+
+eco: $(ECO_SYNTH)
+else
+ECO_SYNTH := $(FLOW_BUILD)/synth/$(DESIGN).v
+endif
+
+# the grade's sign-off checks on the ECO's layout, held to the base
+eco-signoff: eco $(GRADE_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) -D base=$(FLOW_BUILD) -D eco=$(ECO_BUILD) -D synth=$(ECO_SYNTH) \
+		-j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff
