@@ -237,3 +237,89 @@ faults in its budgets and in what the locked files allow. It found five
      - The limit stays the specification's 3% a rail. The integration notes
        give the grade's own drop and the share left to the chip.
      - the grade's sign-off ``ir`` figure (run 16)
+
+Spare cells and metal-only ECO
+------------------------------
+
+The plan for release 1.2 (spare cells in both grades' base layers, and the
+ECO stage that a later metal-only fix will use) was reviewed the same way,
+for faults in ordinary operation, at limits and mode changes, and against
+the budgets. It found five (S1 to S5). A reading of release 1.1 found one
+more (Y1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A plain spare flop fails the floorplan and scan check on every build
+       (no scan flop), and a flop that an ECO brings into use could never be
+       scanned.
+     - high
+     - The spare flop is SDFHx1, the scan flop that every register becomes,
+       with clock, data, scan input and scan enable tied low. The check
+       leaves out only the unused flops that the spare plan names, and
+       reports their count. The ECO stage puts a used spare flop's scan
+       enable on the ``scan_en`` tree and joins it to the shortest chain of
+       its clock, and writes the chain description again.
+     - ``check-scan-final`` on each grade's release build (48 spare flops
+       left out); its bad input, a plan one spare flop short, fails; the
+       flop rehearsal (run 20) with scan shift through chain 7
+   * - S2
+     - Spares placed before legalization make the legalizer redo every row,
+       so the tree, the hold repair and the routing start over, and the
+       grade's margins on ``dose_ready`` (+3.9 ps setup, +8.1 ps hold) are
+       likely lost.
+     - high
+     - The spares go in during the routed ECO stage, after the repairs'
+       detailed placement and before the fillers, on free sites nearest each
+       point of the plan, with every other cell locked. Only the tie nets
+       are new. The stage stops if a placed cell moved.
+     - ``make compare-placement`` against release 1.1's build (every cell in
+       place in both grades, run 19); each grade's release 1.2 sign-off
+       (run 21)
+   * - S3
+     - A recorded hash that nothing compares lets an ECO run on a rebuilt
+       base that differs from the one whose masks were made, while
+       ``[frozen]`` still passes against that rebuilt start.
+     - high
+     - The ECO stage stops unless the rebuilt base's hash equals the one
+       committed with the release, and ``check-eco-base`` is one of the own
+       checks of every build. The release record names the versions of the
+       tools and the kit that built the base.
+     - ``check-eco-base``; ``check-eco-base-failing`` (a base with one cell
+       moved by a site fails); run 21
+   * - S4
+     - OpenDB refuses to connect or disconnect a ``dont_touch`` instance, so
+       the ECO stage would stop at its first edit, and a ``dont_touch`` flop
+       stops the tree builder.
+     - medium
+     - Only the combinational spares and the tie cells are ``dont_touch``.
+       The spare flops stay free, and the ECO stage lifts ``dont_touch``
+       from each spare that it uses.
+     - the rehearsal on each grade (run 20)
+   * - S5
+     - Modules of one or two cells of each kind cannot carry the sizing case,
+       which needs 40 two-input gates of one kind near the dose output
+       registers, and a detour to a far spare costs the grade's dose paths
+       their slack.
+     - medium
+     - Eight east modules hold 40 each of NAND2, NOR2, XOR2 and INV beside
+       the dose output registers, SLVT in the grade, with the grid counted on
+       top.
+     - ``check-spares`` (42 to 44 of each kind in reach, each of the 40
+       registers matched to its own); ``check-spares-failing`` (without east
+       module e3, 37 NAND2 in reach fail)
+   * - Y1
+     - Leakage was computed at TT only, while the chip's leakage budget for
+       sixteen channels is taken hot, where cell leakage is several times
+       the TT figure.
+     - medium
+     - Each grade's leakage is computed at SS (0.63 V, 100 C) and at TT,
+       with the spares in, and both stand in the integration notes.
+     - ``make report-leakage`` (run 21)

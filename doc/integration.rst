@@ -290,3 +290,39 @@ total leakage   0.92 mW*          0.95 mW*          15.2 mW*
 The SLVT share stays under the requirements' 28%. Leakage was computed at
 TT only. The cells' leakage at SS, where it is several times higher, was
 not computed.
+
+Spare cells
+-----------
+
+Both grades hold 592 spare cells and 54 tie cells in their base layers, so
+that a functional fix found after the chip's base masks are made needs new
+metal masks only. The spares are unconnected logic with every input on a
+tie-low cell, so they change no function, timing arc or pin. They are marked
+as white dots in the layout picture.
+
+============= ======= ===== ====== ===== ====== ====== ===== ===== ===== =========
+Region        Modules INV   NAND2  NOR2  AOI21  OAI21  XOR2  BUF   SDF   Flavor
+============= ======= ===== ====== ===== ====== ====== ===== ===== ===== =========
+east          8       40    40     40    0      0      40    0     0     RVT, SLVT
+register port 1       4     2      2     2      2      2     2     2     RVT
+calibration   1       4     2      2     2      2      2     2     2     RVT
+grid          44      88    44     44    44     44     44    44    44    RVT
+all           54      136   88     88    48     48     88    48    48
+============= ======= ===== ====== ===== ====== ====== ===== ===== ===== =========
+
+The east modules stand beside the dose output registers and are SLVT in the
+1.2 GHz grade, RVT in the 1.0 GHz block. Every point of the standard-cell
+rows has each kind of the grid within 20 um (Manhattan), and each of the 40
+dose output registers has its own NAND2, NOR2, XOR2 and INV within 20 um
+(``make check-spares``).
+
+A metal-only fix is a patch in ``eco/`` that the ECO stage maps onto the
+nearest free spares of the released base (``make eco``, described in the
+plan's section on the metal-only ECO). It rewires on M1 to M7 and leaves the
+M8 and M9 supplies, every cell and its place, the pins and the outline as
+they are, which its sign-off holds with ``[frozen]``. The stage first
+rebuilds the base from the release commit and stops unless the base's hash
+equals the one committed with the release. For you this means that a
+metal-only fix of the channel changes the macro's GDS in its metal and via
+layers only, that its LEF stays the same, and that its timing models,
+netlist and scan chain description are delivered again with the fix.

@@ -575,6 +575,158 @@ Of its 153 ps, the port buffer, the scan flop's setup and hold and the hold
 uncertainty leave setup and hold slack of about 12 ps together, so hold
 buffers trade one for the other.
 
+Spare cells
+-----------
+
+Both grades carry spare cells in their base layers. A functional fix found
+after the chip's base masks are made can then be made in metal only: it
+connects spares on M1 to M7 and leaves the M8 and M9 supplies as they are.
+The spares have no function until an ECO connects them, so equivalence and
+every check of the function are unchanged.
+
+Sizing case
+~~~~~~~~~~~
+
+The spares are sized for an ECO of one new flop in the register logic and one
+two-input gate on each of the 40 dose output bits. The dose output registers
+stand within 6 um of each other at the east pins, so 40 gates of one kind
+must lie within 20 um of them, together with inverters for the gates'
+polarity. The rest of the core gets a grid whose mix follows the synthesized
+netlist, in which inverters are 27% of the cells, flops 21%, AND-OR and
+OR-AND gates 27% and adders 12%. AND-OR and OR-AND logic is built from AOI21
+and OAI21 with an inverter, and adder logic from XOR2, NAND2 and NOR2.
+
+============== ================================ =============================== =======
+Module         Place                            Cells                           Count
+============== ================================ =============================== =======
+east           two columns beside the dose      5 each of INV, NAND2, NOR2 and  8
+               output registers                 XOR2
+register       at the register port's           2 of each grid kind, 4 INV      1
+               registers (``u_regs``)
+calibration    at the calibration store's       2 of each grid kind, 4 INV      1
+               address and write registers
+grid           diagonal lattice over the rows   2 INV, 1 each of NAND2, NOR2,   44
+                                                AOI21, OAI21, XOR2, BUF and SDF
+============== ================================ =============================== =======
+
+Each module also has one tie-low cell (TIELOx1), which holds every input of
+its spares, the flop's clock, data, scan input and scan enable included. The
+flop (SDF) is SDFHx1, the scan flop that every register of the block
+becomes, so that a flop that an ECO brings into use can join a scan chain in
+metal. The cells are INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1 and
+BUFx2.
+
+In all there are 592 spares and 54 tie cells: 136 INV, 88 each of NAND2,
+NOR2 and XOR2, and 48 each of AOI21, OAI21, BUF and SDF. That is 2.1% of the
+1.0 GHz block's 27,728 placed cells and 2.0% of the grade's 29,495. They take
+71.3 um2, and utilization rises from 54.9% to 55.3% in the 1.0 GHz block and
+from 55.9% to 56.3% in the grade.
+
+Spread
+~~~~~~
+
+The grid is a diagonal lattice of 17 um Manhattan reach over the rows,
+with points added where the macros cut the lattice, so that every point of
+the rows has each grid kind within 20 um after legalization. The spares of a
+module land up to 9 um from its point. ``scripts/spare_plan.py`` writes the
+plan, ``flow/spare_plan.txt``, from the 1.0 GHz layout's rows and registers
+(``make spare-plan``). Both grades use the same plan, since their rows and
+register names are the same, and the dose output registers of both grades
+lie between x = 180.8 and 186.0 um and y = 36.5 and 47.5 um.
+
+Thresholds
+~~~~~~~~~~
+
+A threshold is a base layer, so the spares' flavor is chosen with the
+grade. The 1.0 GHz block's dose outputs have 113 ps of setup slack and its
+spares are RVT. At 833 ps the dose outputs have 21 ps. A two-input gate put
+in series there costs 26 ps at SS in RVT, 21 ps in LVT and 18 ps in SLVT
+(driving 1.5 fF), so the grade's east modules are SLVT. Elsewhere in the
+grade only 54 of 10,583 core register endpoints have less than 26 ps, so
+its other spares are RVT. The grade's SLVT share rises from 10.9% to 11.2%.
+
+Insertion
+~~~~~~~~~
+
+The routed ECO stage (``flow/eco.tcl``, with ``flow/spares.tcl``) puts the
+spares in after the repairs' detailed placement and before the fillers go
+back. Each module's cells are created at its point with their inputs on the
+tie net. The detailed placer then legalizes them alone while every other cell
+is locked, and the stage stops if a placed cell moved. Only the tie nets are
+routed as new nets. Each grade therefore keeps release 1.1's placement,
+clock tree and port register arrivals. The combinational spares and the tie
+cells are ``dont_touch``. The spare flops are left free, since a
+``dont_touch`` flop stops the tree builder. The spare flops are on no chain,
+and the floorplan and scan check leaves out only the flops that the plan
+names as spares and reports their count.
+
+Metal-only ECO
+--------------
+
+The base of a later metal-only ECO is each grade's final routed database of
+the release. Databases, netlists and GDS are not kept in the repository, so
+the base is rebuilt from the release commit's own sources at the flow's
+pinned eight threads, which gives the same layout each time. A hash of the
+base's components (name, cell, status, place and orientation, fill and taps
+included) is committed with the release in ``eco/base_1000.sha256`` and
+``eco/base_1200.sha256`` (``make eco-hash-commit``). ``check-eco-base`` is one
+of the own checks and fails unless the rebuilt base equals it, so a tool or
+kit update that changes the base stops the ECO before it starts.
+
+An ECO is a patch file in ``eco/``, run with ``make eco ECO_PATCH=eco/NAME.patch``
+(``GRADE=1200`` for the grade). The stage (``flow/eco_patch.tcl``) checks the
+base, maps the patch onto the nearest free spares, lifts ``dont_touch`` from
+each spare that it uses, rewires in the database and reroutes only the
+touched nets. It places, moves and removes no cell, leaves the supplies as
+they are and stops on any router or antenna violation. A spare flop that it
+uses gets its clock and data from the patch, its scan enable from the
+``scan_en`` tree and a place in the shortest chain of its clock, and the
+chain description is written again. Its results go to ``build/eco/NAME`` or
+``build/1200/eco/NAME``. ``make eco-signoff`` runs the grade's ECO sign-off
+configuration (``signoff/bpc_channel_eco.toml``,
+``signoff/bpc_channel_1200_eco.toml``). It holds the grade's limits and adds
+``[frozen]`` with the checked base as its start, keeping the base layers, the
+pins and the outline. A change of the RTL goes with the patch as
+``eco/NAME.rtl.patch``. The ECO rules apply it to a copy of ``rtl/`` and
+synthesize that copy, and equivalence then compares the layout with the new
+netlist.
+
+A patch holds one edit a line, in the order given, with ``#`` comments:
+
+================================== ===========================================
+Line                               Meaning
+================================== ===========================================
+``spare H KIND near INSTANCE``     the free spare of ``KIND`` nearest to the
+                                   instance, called ``H`` in the patch
+``spare H KIND at X Y``            the same, nearest to a point in um
+``... in REGION``                  only the spares of one region of the plan
+                                   (``east``, ``register``, ``calibration``,
+                                   ``grid``)
+``net NAME``                       a new net
+``connect PIN TARGET``             an open pin onto ``TARGET``
+``move PIN TARGET``                a connected input pin off its net onto
+                                   ``TARGET``
+================================== ===========================================
+
+``KIND`` is ``INV``, ``NAND2``, ``NOR2``, ``AOI21``, ``OAI21``, ``XOR2``,
+``BUF`` or ``SDF``. ``PIN`` is ``INSTANCE/PIN``, where the instance is a
+handle, a name as in the netlist, or ``driver:NET`` for the cell that drives
+``NET`` (``driver:dose_data[3]`` is that port's buffer in either grade).
+``TARGET`` is a net's name, or ``INSTANCE/PIN`` for the net that pin is on.
+A spare is free while every input is on its tie net and its output is open.
+Every pin of a used spare must end connected, except a flop's scan input and
+scan enable, which the stage connects. The gate of the sizing case on one
+dose output bit is written as follows:
+
+.. code-block:: text
+
+   spare gate NAND2 near driver:dose_data[3] in east
+   net dose3_gated
+   connect gate/A driver:dose_data[3]/A
+   connect gate/B ENABLE_NET
+   connect gate/Y dose3_gated
+   move driver:dose_data[3]/A dose3_gated
+
 Verification
 ------------
 
