@@ -7,8 +7,10 @@ the chip integrator: what the hand-off holds, how to place, power and clock
 the macro, what its ports need from the chip, and where its models stop.
 Figures come from the signed-off build of run 13 (commit ``e10a47d``),
 which the release 1.0 run and the 1.0 GHz block of release 1.1 (commit
-``a438336``, run 18) reproduced exactly. The 1.2 GHz grade has a section of
-its own at the end.
+``a438336``, run 18) reproduced exactly. With the spare cells of release 1.2
+(run 21, commit ``139f646``) the slack, clock, port, IR drop and power
+figures stand as given. The 1.2 GHz grade and the spare cells have sections
+of their own at the end.
 
 Views
 -----
@@ -218,8 +220,8 @@ GRADE=1200 views`` into ``build/1200/checks/views/``, and the abstract,
 timing models, SDC files at 833 ps and chain description are committed in
 ``views/1200/``. They
 replace the 1.0 GHz views only where you place the grade. Figures come from
-the grade's signed-off build of run 16 (commit ``162f551``). Those marked *
-rest on the SRAMs' typical-only view.
+the grade's signed-off build of run 21 (commit ``139f646``), with the spare
+cells. Those marked * rest on the SRAMs' typical-only view.
 
 Port budgets at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -240,10 +242,10 @@ Ports              Dir    The macro                             Spare at SS
 ================== ====== ===================================== ===============
 
 Sign-off times the ports behind the BUFx4 driver that the constraints put
-in front of each input, which the model leaves out, and reads 3.9 ps of
-setup and 8.1 ps of hold on ``dose_ready``, the narrowest path of the
-grade. Keep the chip's ``dose_ready`` path within its 650 ps and its hold
-at 0 ps or more.
+in front of each input, which the model leaves out, and reads 3.7 ps of
+setup and 8.2 ps of hold on ``dose_ready``, the narrowest path of the
+grade (3.9 ps and 8.1 ps in release 1.1). Keep the chip's ``dose_ready``
+path within its 650 ps and its hold at 0 ps or more.
 
 Clocks
 ~~~~~~
@@ -273,23 +275,37 @@ may drop at most 1.72% of the 3%. The figure is pessimistic for the same
 reason as the 1.0 GHz block's.
 
 The grade uses SLVT cells where the 1.0 GHz block has none. Counted by the
-own utilization check on the final layouts, with leakage at TT from the
-sign-off command's power analysis:
+own utilization check on the final layouts of release 1.2, spares included:
 
-=============== ================= ================= =================
-Figure          1.0 GHz block     1.2 GHz grade     Sixteen grades
-=============== ================= ================= =================
-RVT cells       20,524 (74.0%)    21,274 (72.1%)
-LVT cells       7,204 (26.0%)     5,006 (17.0%)
-SLVT cells      0                 3,215 (10.9%)
-cell leakage    12.8 uW*          49.4 uW*          0.79 mW*
-SRAM leakage    0.90 mW*          0.90 mW*          14.4 mW*
-total leakage   0.92 mW*          0.95 mW*          15.2 mW*
-=============== ================= ================= =================
+=============== ================= =================
+Figure          1.0 GHz block     1.2 GHz grade
+=============== ================= =================
+RVT cells       21,170 (74.6%)    21,752 (72.2%)
+LVT cells       7,204 (25.4%)     5,006 (16.6%)
+SLVT cells      0                 3,383 (11.2%)
+=============== ================= =================
 
-The SLVT share stays under the requirements' 28%. Leakage was computed at
-TT only. The cells' leakage at SS, where it is several times higher, was
-not computed.
+The SLVT share stays under the requirements' 28%. The chip's leakage budget
+is taken hot, so leakage is given at SS (0.63 V, 100 C) beside TT.
+``make report-leakage`` sums each cell's leakage by flavor with the timer's
+own state probabilities (run 19):
+
+=================== =========== =========== =========== =========== ===========
+Leakage             1.0 GHz TT  1.0 GHz SS  1.2 GHz TT  1.2 GHz SS  16 grades SS
+=================== =========== =========== =========== =========== ===========
+logic cells         8.5 uW      92.4 uW     30.7 uW     223.0 uW    3.57 mW
+spare and tie cells 0.07 uW     0.78 uW     1.6 uW      9.0 uW      0.14 mW
+SRAMs               0.90 mW*    0.90 mW*    0.90 mW*    0.90 mW*    14.4 mW*
+=================== =========== =========== =========== =========== ===========
+
+The cells leak about eleven times more at SS than at TT in the 1.0 GHz
+block and seven times more in the grade. The sign-off command's power check
+computes leakage at TT with the workload's state probabilities and gives
+more for the cells (12.8 uW and 49.4 uW in run 18), so take the SS figures
+above as about two thirds of the cells' hot leakage under traffic. The
+SRAMs have a typical view only, so their leakage at SS is not known and the
+typical figure stands in. In the grade, the 168 SLVT spares of the east
+modules leak 8.4 uW at SS, 3.8% of its cells.
 
 Spare cells
 -----------
@@ -326,3 +342,20 @@ equals the one committed with the release. For you this means that a
 metal-only fix of the channel changes the macro's GDS in its metal and via
 layers only, that its LEF stays the same, and that its timing models,
 netlist and scan chain description are delivered again with the fix.
+
+Views of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Against release 1.1, the abstract, the SDC files and the scan chain
+description of each grade are unchanged, since the spares add no pin, no
+obstruction and no chain. The timing models changed a little, because the
+router wired the tie nets among the cells near the ports. In the 1.0 GHz
+block the capacitance of up to 62 pins moved by up to 0.058 fF
+(``dose_data[15]``) and the arcs by up to 1.8 ps (``dose_data[26]``) where
+a table kept its index points. Two tables, on ``dose_data[15]`` at SS and
+``dose_data[39]`` at FF, were written with other index points. In the grade
+up to 86 pin capacitances moved by up to 0.052 fF (``cov_data[54]``) and the arcs
+by up to 1.3 ps (the hold check of ``scan_in[2]``). Read the new models and
+time the chip again; the port spare times at SS above did not change at the
+precision given.
+

@@ -24,3 +24,8 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 17,7cf1fe4,10,signoff 1.2 GHz grade (make GRADE=1200 release; clean checkout; empty build),+0.004,0.000,+0.008,0,0,4441.9,29495,release 1.1 candidate: SIGNOFF PASS 31 passed with the release bars; record equal to run 16; 21.1 min
 18,a438336,10,signoff 1.0 GHz (make release; clean checkout; empty build),+0.029,0.000,+0.010,0,0,4274.3,27728,release 1.1: SIGNOFF PASS 31 passed with the release bars; SDC views committed; record equal to run 13; 18.1 min
 18,a438336,10,signoff 1.2 GHz grade (make GRADE=1200 release; clean checkout; empty build),+0.004,0.000,+0.008,0,0,4441.9,29495,release 1.1: SIGNOFF PASS 31 passed with the release bars; record equal to run 16; 18.1 min
+19,cbd04e4,10,eco with spares 1.0 GHz (make flow-gds; slack clocks electrical with --only),+0.029,0.000,+0.010,0,,4345.6,28374,592 spares and 54 ties put in by the routed ECO stage; every cell of release 1.1 in place; spare flop clocks found open by the spare report and tied
+19,cbd04e4,10,eco with spares 1.2 GHz grade (make GRADE=1200 flow-gds; slack clocks electrical with --only),+0.004,0.000,+0.008,0,,4513.2,30141,east spares SLVT and the rest RVT; setup +3.7 ps hold +8.2 ps on the build with LVT grid spares
+20,8eb5127,10,ECO rehearsal 1.0 GHz (make eco; make eco-signoff),+0.029,0.000,+0.010,0,0,4345.6,28374,two spare inverters ahead of a register port register; frozen 0 cells changed 4 nets rerouted; SIGNOFF FAIL only on record (no row yet)
+21,139f646,10,signoff 1.0 GHz (make signoff --record; clean checkout; empty build),+0.029,0.000,+0.010,0,0,4345.6,28374,release 1.2 candidate with spares: SIGNOFF PASS 30 passed; ECO rehearsal SIGNOFF PASS 30 passed; 18.7 min
+21,139f646,10,signoff 1.2 GHz grade (make GRADE=1200 signoff --record; clean checkout; empty build),+0.004,0.000,+0.008,0,0,4513.2,30141,release 1.2 candidate with spares: SIGNOFF PASS 30 passed; dose_ready setup +3.7 ps; ECO rehearsal SIGNOFF PASS 30 passed; 18.3 min

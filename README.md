@@ -6,31 +6,37 @@ coverage for a 1,024-column stripe, ten lines a column, resamples each pixel
 at its beamlet's placement offset, deblurs it with the beamlet's 3x3 kernel
 and quantizes it to a 4-bit dose with error diffusion. It is a flat hard
 macro on ASAP7 with seven 256x64 SRAM macros, built in two speed grades from
-the same RTL, outline and pins: the 1.0 GHz block and a 1.2 GHz grade.
+the same RTL, outline and pins: the 1.0 GHz block and a 1.2 GHz grade. Both
+grades carry 592 spare cells in their base layers, so that a functional fix
+after the chip's base masks are made needs new metal masks only.
 
 ![Layout of bpc_channel](doc/layout.png)
 
-The routed 1.0 GHz block of run 13, drawn by `make picture`
+The routed 1.0 GHz block of run 21, drawn by `make picture`
 (`scripts/picture.tcl`): line banks along the north edge, the error row in
-the north-east corner, the calibration pair on the south edge. The 1.2 GHz
-grade of run 16 has the same floorplan (`doc/layout_1200.png`).
+the north-east corner, the calibration pair on the south edge. White dots
+mark the spare cells, with the east modules in two columns beside the dose
+output registers. The 1.2 GHz grade has the same floorplan and spares
+(`doc/layout_1200.png`).
 
-Both grades are signed off. For the 1.0 GHz block, `make signoff` on a
-clean checkout of commit `e10a47d` gave SIGNOFF PASS, 30 checks passed and
-four not applicable (run 13, `runs/13_closing_signoff.rst`). For the 1.2 GHz
-grade, `make GRADE=1200 signoff` on a clean checkout of commit `162f551` gave
-SIGNOFF PASS, 30 passed and four not applicable, and the 1.0 GHz block on the
-same commit passed again with its record equal to run 13's (run 16,
-`runs/16_grade_closing.rst`). The project's own checks passed on each build.
-The grade changes no RTL: it is synthesized and repaired for 833 ps with SLVT
-cells allowed, keeps the 1.0 GHz block's pins, and bounds the tree's skew
-(`doc/plan.rst`, section Speed grades). The RTL was frozen at commit
-`5b48916`, with the outline of 190.08 x 95.04 um (`doc/plan.rst`, section
-Frozen outline). It changed since at commit `4876095`, for review findings
-R11 and R12 (`runs/07_review_fixes.rst`), and at `fdade3f`, which derives
-one register's state from three others (runs 09 and 10), within the same
-outline. Nothing is pending, so `signoff/pending` and `tb/pending` do not
-exist. What is open is listed under Open items.
+Both grades are signed off with their spare cells. On clean checkouts of
+commit `139f646`, `make signoff` and `make GRADE=1200 signoff` each gave
+SIGNOFF PASS, 30 checks passed and four not applicable, and the project's
+own checks passed on each build (run 21, `runs/21_spare_signoff.rst`). The
+spares go in during the routed ECO stage, on free sites, with every other
+cell locked, so every cell of release 1.1 keeps its place in both grades
+(`doc/plan.rst`, section Spare cells). The ECO stage that a metal-only fix
+will use (`make eco`) was rehearsed on both grades and signed off with
+`[frozen]` (run 20). The grade changes no RTL: it is synthesized and
+repaired for 833 ps with SLVT cells allowed, keeps the 1.0 GHz block's pins,
+and bounds the tree's skew (`doc/plan.rst`, section Speed grades). The RTL
+was frozen at commit `5b48916`, with the outline of 190.08 x 95.04 um
+(`doc/plan.rst`, section Frozen outline). It changed since at commit
+`4876095`, for review findings R11 and R12 (`runs/07_review_fixes.rst`),
+and at `fdade3f`, which derives one register's state from three others
+(runs 09 and 10), within the same outline. Nothing is pending, so
+`signoff/pending` and `tb/pending` do not exist. What is open is listed
+under Open items.
 
 ## Release
 
@@ -60,27 +66,53 @@ views joined the committed views.
 | 1.2 GHz | +3.9 ps* | +8.1 ps* | 12.2 ps | 24,987 / 29,495 | 55.9% | 10.9% | 1.28%* | 48.0 mW* |
 
 The 1.0 GHz block of release 1.1 is the same layout as release 1.0's
-(byte-identical synthesized netlist and DEF), so its views in `views/` are
-release 1.0's, with the SDC of each mode now committed beside them; the
-grade's are in `views/1200/`. Commits after `a438336` change
-documents and run records, the report scripts' shared reading of the layout
-(`scripts/timed_layout.tcl`) and the Makefile's naming of the grade's period;
-the layouts, views and own checks they build are unchanged.
+(byte-identical synthesized netlist and DEF).
+
+Release 1.2 adds spare cells to both grades and the metal-only ECO stage
+that will use them. Its candidate, commit `139f646`, passed `make signoff`
+and `make GRADE=1200 signoff` on clean checkouts (run 21); the release
+commit and its `make release` runs are named in run 22's record.
+
+| Grade | Setup SS | Hold FF | Port skew | Cells (synth / placed / spare) | Utilization | SLVT | IR drop | Power | Leakage TT / SS (cells) |
+|---|---|---|---|---|---|---|---|---|---|
+| 1.0 GHz | +28.8 ps* | +10.3 ps* | 11.5 ps | 24,356 / 28,374 / 592 | 55.3% | 0% | 1.25%* | 43.4 mW* | 8.6 / 93.2 uW |
+| 1.2 GHz | +3.7 ps* | +8.2 ps* | 12.2 ps | 24,987 / 30,141 / 592 | 56.3% | 11.2% | 1.28%* | 48.0 mW* | 32.3 / 232.0 uW |
+
+What release 1.2 changes against 1.1:
+
+- 592 spare cells and 54 tie cells in each grade (`flow/spare_plan.txt`),
+  put in by the routed ECO stage with every other cell locked. Every cell
+  of release 1.1 keeps its place, type and orientation (`make
+  compare-placement`, run 19), so the clock tree, port register arrivals
+  and routing of release 1.1 stand but for the tie nets. The grade's east
+  spares are SLVT, all others RVT.
+- The abstracts, SDC files and scan chain descriptions are unchanged. In
+  the timing models, pin capacitances moved by up to 0.058 fF and arcs by
+  up to 1.8 ps, from the rerouted neighbours of the tie nets.
+- The metal-only ECO stage (`make eco`, `flow/eco_patch.tcl`) with its
+  patch format, the ECO sign-off configurations, and the hashes of both
+  bases in `eco/`, which `check-eco-base` holds every build to.
+- The own checks gain the spare report, the scan check on the final layout
+  and the base hash check. Leakage is reported at SS as well as TT
+  (`make report-leakage`).
+- The grade's setup slack on `dose_ready` moved from +3.9 to +3.7 ps and
+  its hold from +8.1 to +8.2 ps; the 1.0 GHz block's figures are
+  unchanged.
 
 ## Targets and results
 
-The 1.0 GHz figures come from run 13 (commit `e10a47d`, `make signoff` on a
-clean checkout), which runs 14 and 16 reproduced. The 1.2 GHz figures come
-from run 16 (commit `162f551`, `make GRADE=1200 signoff` on a clean
-checkout). `runs/signoff.csv` holds both. Figures that rest on the SRAMs'
+The figures come from run 21 (commit `139f646`, `make signoff` and `make
+GRADE=1200 signoff` on clean checkouts), with the spare cells in. The
+1.0 GHz block's slack, clock, IR drop and power figures equal run 13's.
+`runs/signoff.csv` holds both grades and their ECO rehearsals. Figures that rest on the SRAMs'
 typical-only view are estimates (marked *); the sign-off command counts
 slack on paths that touch the SRAMs among those.
 
 | Target | Limit | 1.0 GHz block | 1.2 GHz grade | Source |
 |---|---|---|---|---|
 | Clock | 1.0 GHz, or 833 ps for the grade, at SS, 0.63 V, 100 C | met | met | sign-off slack |
-| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV | +28.8 ps* | +3.9 ps* (`dose_ready`; products +19.5 ps) | sign-off slack |
-| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +10.3 ps at FF* | +8.1 ps at FF* | sign-off slack |
+| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV | +28.8 ps* | +3.7 ps* (`dose_ready`) | sign-off slack |
+| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +10.3 ps at FF* | +8.2 ps at FF* | sign-off slack |
 | Shift mode (100 MHz) | setup and hold met | +742 ps / +10.3 ps | +531 ps / +12.6 ps | sign-off slack |
 | Port budgets | 450 / 650 ps / 4 ns from the mean arrival | met | met | sign-off sdc, slack |
 | Port register skew | within 5% of the period of the mean (50 / 41.7 ps) | 11.5 ps; flow holds 15 ps at the tree | 12.2 ps; flow holds 15 ps at the tree | sign-off clocks, clock tree stage |
@@ -89,21 +121,28 @@ slack on paths that touch the SRAMs among those.
 | Throughput | 10 pixels a cycle (one per lane) | 10 pixels a cycle | 10 pixels a cycle | bench `test=workload`, sign-off goals |
 | Pixel rate | 12.0 Gpixel/s for the grade | 10.0 Gpixel/s | 12.0 Gpixel/s | sign-off goals |
 | Stalled run | bit-identical, no beat after t+2 | passes | passes | bench `test=stalls` (2 seeds) |
-| Cells | 25,000 planned (first estimate 50,000); at most 37,500 | 24,356 synthesized, 27,728 placed | 24,987 synthesized, 29,495 placed | sign-off size, placement |
+| Cells | 25,000 planned (first estimate 50,000); at most 37,500 | 24,356 synthesized, 28,374 placed | 24,987 synthesized, 30,141 placed | sign-off size, placement |
+| Spare cells | about 2% of placed cells, 550 to 600 | 592 (2.1%) and 54 tie cells | 592 (2.0%) and 54 tie cells | own spare report |
+| Spare reach | each grid kind within 20 um of every row point | 18.6 um at most | 19.2 um at most | own spare report |
+| Spares at the dose outputs | 40 each of NAND2, NOR2, XOR2, INV within 20 um | 42, 42, 42, 44; each register its own | the same, SLVT | own spare report |
+| Release 1.1's placement | every cell kept | 29,993 of 29,993 (with taps and macros) | 31,760 of 31,760 | own placement compare |
 | Outline | 2:1, long edges north and south | 190.08 x 95.04 um | the same | floorplan |
 | Die area | 18,065 to 18,066 um2 (frozen outline) | 18,065.2 um2 | 18,065.2 um2 | sign-off goals |
 | Pins and abstract | the grade keeps the 1.0 GHz abstract | | equal but for the SLVT implant obstruction | own abstract compare |
-| Utilization | 54% starting figure | 52.9% as frozen; 54.9% final | 55.9% final | own floorplan and utilization checks |
+| Utilization | 54% starting figure | 52.9% as frozen; 55.3% final | 56.3% final | own floorplan and utilization checks |
 | Routing layers | signals M1-M7, power M8-M9 | signals M2-M7 | signals M2-M7 | sign-off routing |
-| SLVT share | at most 28% of cells | 0% | 10.9% (3,215 cells) | own utilization check |
+| SLVT share | at most 28% of cells | 0% | 11.2% (3,383 cells) | own utilization check |
 | Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.25% (8.75 mV)*, pessimistic | 1.28% (8.93 mV)*, pessimistic | sign-off ir |
 | Power (workload, TT) | no limit (plan's estimate about 45 mW) | 43.4 mW*, leakage 0.92 mW* | 48.0 mW*, leakage 0.95 mW* | sign-off power |
+| Cell leakage, TT / SS | no limit; set by the chip's budget | 8.6 / 93.2 uW | 32.3 / 232.0 uW | own leakage report |
 | DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs |
 | Router violations | 0 | 0 | 0 | sign-off routing |
 | Equivalence | netlist equal to RTL | proved | proved | sign-off equiv, rtl; equivalence check in CI |
 | Coverage | 90% lines and branches | 100% / 100% | 100% / 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
-| Scan | 8 chains, 7 on clk, 1 on rclk | 7 x 721-722 and 85 flops, all shift | the same | own scan shift run |
+| Scan | 8 chains, 7 on clk, 1 on rclk | 7 x 721-722 and 85 flops, all shift; 48 spare flops off the chains | the same | own scan shift run, final scan check |
+| ECO base | rebuilt base equal to the committed hash | equal | equal | own base hash check |
+| ECO rehearsal | frozen base layers, pins, outline; full sign-off | 0 cells changed, 4 nets rerouted, SIGNOFF PASS | the same | sign-off with the ECO configuration (runs 20, 21) |
 | Hand-off views | LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, GDS | committed in `views/`, equal to the build | committed in `views/1200/`, equal to the build | `make views`, own views check, sign-off rebuilt |
 | Four-state after reset | no unknown control output; known dose data after a calibration load, swap and frame start | none unknown; 2,048 of 2,048 frame beats known, RTL and netlist | the same | own reset run |
 | Reset assertion | synchronous logic sees no asynchronous edge | only the two plain flops behind each synchronizer | the same | own reset assertion check |
@@ -112,10 +151,12 @@ slack on paths that touch the SRAMs among those.
 
 | Document | Content |
 |---|---|
-| `doc/plan.rst` | specification: function, pipeline, memories, clocks, floorplan, budgets |
+| `doc/plan.rst` | specification: function, pipeline, memories, clocks, floorplan, budgets, speed grades, spare cells and the metal-only ECO |
 | `doc/interface.rst` | ports, register map, handshakes, resets |
 | `doc/design_review.rst` | review findings and the runs that cover them |
-| `doc/integration.rst` | for chip integration: views, placement, power, clocks, port budgets, resets, test |
+| `doc/integration.rst` | for chip integration: views, placement, power, clocks, port budgets, resets, test, the grade, spare cells |
+| `flow/spare_plan.txt` | the spare plan, written by `scripts/spare_plan.py` (`make spare-plan`) |
+| `eco/` | ECO patches, the rehearsal patches, and the hashes of both grades' bases |
 | `views/` | committed abstract, timing models, SDC of each mode and scan chain description of the 1.0 GHz block, generated by `make views-commit`; the 1.2 GHz grade's in `views/1200/` (`make GRADE=1200 views-commit`) |
 | `runs/` | the run table (`runs.csv`), a record of each run that decided something, sign-off excerpts |
 | `tools/README.rst` | tool versions and which tool runs each step |
@@ -148,6 +189,11 @@ by side.
 | `make report-paths` | worst paths of each mode and the watched paths into `build/checks/paths/` |
 | `make report-budget` | every setup endpoint under `BUDGET_LIMIT_PS` at the grade's period, by path class and unit |
 | `make check-grade-design` | the grade's design description equals `design.json` but for the core period |
+| `make check-spares` | the spare report: spares against their plan, reach, and the spares at the dose outputs |
+| `make report-leakage` | leakage of the final netlist by flavor at TT and SS |
+| `make compare-placement PLACEMENT_REFERENCE=DEF` | every cell of an earlier build keeps its place, and only spares are new |
+| `make eco ECO_PATCH=eco/NAME.patch` | the metal-only ECO stage on the rebuilt and checked base, into `build/eco/NAME/` |
+| `make eco-signoff ECO_PATCH=eco/NAME.patch` | the grade's ECO sign-off configuration on that result |
 | `make signoff` | everything above from this checkout, then the sign-off command on the result |
 | `make release` | the same with the sign-off command's release bars |
 | `make ci`, `make GRADE=1200 ci-grade` | what CI runs (see Testing) |
@@ -169,10 +215,11 @@ bench runs at 833 ps.
 
 The own checks are `make checks` (scan shift through every chain, the
 four-state reset run, the reset assertion check, utilization and SLVT share,
-clock skew and insertion, the floorplan and scan targets, and the hand-off
-views, and for the grade the abstract compare); each has been seen to fail
-on a deliberately bad input (`make checks-failing`), and so has the design
-description comparison. The clock tree stage also stops when a port register lies
+clock skew and insertion, the floorplan and scan targets on the placed and
+the final layout, the spare report, the base hash, and the hand-off views,
+and for the grade the abstract compare); each has been seen to fail on a
+deliberately bad input (`make checks-failing`), and so have the design
+description comparison and the placement comparison. The clock tree stage also stops when a port register lies
 more than 15 ps from its clock's mean arrival. Flat timing across a
 hierarchy does not apply, since the block is a single level.
 
@@ -200,15 +247,31 @@ hierarchy does not apply, since the block is a single level.
   (+24.6 to +35.7 ps over runs 08 to 13). Registering the products in
   carry-save form would widen it without changing `F`
   (`runs/13_closing_signoff.rst`).
-- The 1.2 GHz grade's setup margin is +3.9 ps, on the `dose_ready` input
+- The 1.2 GHz grade's setup margin is +3.7 ps, on the `dose_ready` input
   into `ready_q`, whose 153 ps leave setup and hold about 12 ps together;
-  hold buffers trade one for the other (run 16). Its products have +19.5 ps.
+  hold buffers trade one for the other (run 16). It was +3.9 ps before the
+  spares: the mean clock arrival that the port budget counts from moved by
+  0.3 ps (run 21).
   A trial that kept the routed ECO's hold margin at 5 ps read +8.1 ps of
   setup in the layout tool and was not signed off. The grade's tree is
   built with its skew bounded, which adds about 25 ps of insertion delay
   against the 1.0 GHz block.
-- The grade's leakage was computed at TT only (0.95 mW a channel, 49 uW of
-  it in cells); SS leakage was not computed.
+- Leakage at SS is computed by the own report with the timer's state
+  probabilities, which gives about two thirds of what the sign-off
+  command's power check gives at TT with the workload's. The SRAMs' view is
+  typical only, so their leakage at SS is not known.
+- The grade's dose outputs have 21 ps of setup slack. A two-input gate put
+  in series there on an east SLVT spare read +0.1 ps in the layout tool,
+  and -6.3 ps on the nearest RVT grid spare (run 19), so a fix there should
+  take the place of the inverter ahead of the port buffer rather than add
+  a stage.
+- The spare report holds every spare input to its tie net, so it fails on
+  an ECO result, which has spares in use; it is not run on ECO results.
+  The ECO stage's retry after a router pin-access error (DRT-1231) was
+  never provoked. The flop rehearsal was checked by `frozen`, `equiv`,
+  scan shift and the final scan check, not by the full sign-off.
+- Several grid modules stand in empty rows at the corners and along the
+  south edge, where the reach rule puts them but few fixes will need them.
 - The four-state reset run drives unknown coverage in the band before its
   frame start, standing for any coverage. By then every word of the line
   banks and the error row has been written, since one calibration set can
