@@ -26,9 +26,15 @@ Each run first held the rebuilt base to its committed hash::
     base hash: build/flow/final/bpc_channel.def: 68710 components, sha256 eca5a227f15cbb1e7bb293b5d548818319017a809c017cdbc7a01a7f38e63104
     base hash: pass, equal to eco/base_1000.sha256
 
-and its bad input, the base with one cell moved by a site, stopped it::
+and its bad input, the base with one cell moved by a site, fails the
+comparison (``check-eco-base-failing``). The stage itself was also seen to
+stop on such a base: with ``u_regs.ack_q`` moved by 54 nm in the built
+base's DEF, ``make eco ECO_PATCH=eco/rehearsal.patch`` (into a fresh folder)
+ended before the stage ran::
 
+    base hash: build/flow/final/bpc_channel.def: 68710 components, sha256 f63d75ac3a65567d926cf9cef0a1a492b01d321821b52fea935978dc4fb81d8c
     base hash: FAIL: the components differ from eco/base_1000.sha256 in master, status, place or orientation (the file holds only the hash, so the cells that differ cannot be named)
+    make: *** [tools/eco.mk:21: check-eco-base] Error 1
 
 The stage then mapped and rewired, in the 1.0 GHz block::
 

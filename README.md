@@ -20,9 +20,10 @@ output registers. The 1.2 GHz grade has the same floorplan and spares
 (`doc/layout_1200.png`).
 
 Both grades are signed off with their spare cells. On clean checkouts of
-commit `139f646`, `make signoff` and `make GRADE=1200 signoff` each gave
-SIGNOFF PASS, 30 checks passed and four not applicable, and the project's
-own checks passed on each build (run 21, `runs/21_spare_signoff.rst`). The
+commit `a0304a3`, release 1.2, `make release` and `make GRADE=1200 release`
+each gave SIGNOFF PASS with the release bars, 31 checks passed and three
+not applicable, and the project's own checks passed on each build (run 22,
+`runs/22_release_1_2.rst`). The
 spares go in during the routed ECO stage, on free sites, with every other
 cell locked, so every cell of release 1.1 keeps its place in both grades
 (`doc/plan.rst`, section Spare cells). The ECO stage that a metal-only fix
@@ -68,10 +69,15 @@ views joined the committed views.
 The 1.0 GHz block of release 1.1 is the same layout as release 1.0's
 (byte-identical synthesized netlist and DEF).
 
-Release 1.2 adds spare cells to both grades and the metal-only ECO stage
-that will use them. Its candidate, commit `139f646`, passed `make signoff`
-and `make GRADE=1200 signoff` on clean checkouts (run 21); the release
-commit and its `make release` runs are named in run 22's record.
+Release 1.2 is commit `a0304a3`: both grades with spare cells, and the
+metal-only ECO stage that will use them. On two clean checkouts of it, each
+with an empty build folder, `make release` and `make GRADE=1200 release`
+both gave SIGNOFF PASS with the release bars, 31 checks passed, three not
+applicable (frozen, antenna, levels), nothing pending, and records equal to
+run 21's (run 22, `runs/22_release_1_2.rst`). The own checks passed on both
+builds, and the ECO rehearsal on each passed its ECO configuration's
+sign-off. Its candidate, commit `139f646`, passed the same checks without
+the release bars (run 21).
 
 | Grade | Setup SS | Hold FF | Port skew | Cells (synth / placed / spare) | Utilization | SLVT | IR drop | Power | Leakage TT / SS (cells) |
 |---|---|---|---|---|---|---|---|---|---|
@@ -99,10 +105,15 @@ What release 1.2 changes against 1.1:
   its hold from +8.1 to +8.2 ps; the 1.0 GHz block's figures are
   unchanged.
 
+Commits after `a0304a3` add only run 22's record and excerpts, the note in
+run 20 of the ECO stage stopping on a moved base, and this section's
+references to run 22.
+
 ## Targets and results
 
 The figures come from run 21 (commit `139f646`, `make signoff` and `make
-GRADE=1200 signoff` on clean checkouts), with the spare cells in. The
+GRADE=1200 signoff` on clean checkouts), with the spare cells in, and run 22
+(release 1.2) reproduced them. The
 1.0 GHz block's slack, clock, IR drop and power figures equal run 13's.
 `runs/signoff.csv` holds both grades and their ECO rehearsals. Figures that rest on the SRAMs'
 typical-only view are estimates (marked *); the sign-off command counts
