@@ -620,7 +620,9 @@ In all there are 592 spares and 54 tie cells: 136 INV, 88 each of NAND2,
 NOR2 and XOR2, and 48 each of AOI21, OAI21, BUF and SDF. That is 2.1% of the
 1.0 GHz block's 27,728 placed cells and 2.0% of the grade's 29,495. They take
 71.3 um2, and utilization rises from 54.9% to 55.3% in the 1.0 GHz block and
-from 55.9% to 56.3% in the grade.
+from 55.9% to 56.3% in the grade. The spares and ties leak 0.07 uW at TT and
+0.78 uW at SS in the 1.0 GHz block, and 1.6 uW and 9.0 uW in the grade,
+most of it in the 168 SLVT spares of its east modules (run 19).
 
 Spread
 ~~~~~~
