@@ -313,8 +313,12 @@ Spare cells
 Both grades hold 592 spare cells and 54 tie cells in their base layers, so
 that a functional fix found after the chip's base masks are made needs new
 metal masks only. The spares are unconnected logic with every input on a
-tie-low cell, so they change no function, timing arc or pin. They are marked
-as white dots in the layout picture.
+tie-low cell, so they change no function, timing arc or pin. The picture
+of the 1.0 GHz block marks each spare with a white dot; the grade's spares
+stand at the same points of the plan.
+
+.. image:: layout.png
+   :alt: Layout of the 1.0 GHz block with its spare cells marked
 
 ============= ======= ===== ====== ===== ====== ====== ===== ===== ===== =========
 Region        Modules INV   NAND2  NOR2  AOI21  OAI21  XOR2  BUF   SDF   Flavor
@@ -330,7 +334,8 @@ The east modules stand beside the dose output registers and are SLVT in the
 1.2 GHz grade, RVT in the 1.0 GHz block. Every point of the standard-cell
 rows has each kind of the grid within 20 um (Manhattan), and each of the 40
 dose output registers has its own NAND2, NOR2, XOR2 and INV within 20 um
-(``make check-spares``).
+(``make check-spares``). Their leakage at TT and SS is in the leakage
+table of the 1.2 GHz grade's section Power and leakage.
 
 A metal-only fix is a patch in ``eco/`` that the ECO stage maps onto the
 nearest free spares of the released base (``make eco``, described in the

@@ -107,7 +107,8 @@ What release 1.2 changes against 1.1:
 
 Commits after `a0304a3` add only run 22's record and excerpts, the note in
 run 20 of the ECO stage stopping on a moved base, the spares' leakage in the
-plan's section Spare cells, and this section's references to run 22.
+plan's section Spare cells, the spare picture in the integration notes, and
+this section's references to run 22.
 
 ## Targets and results
 
