@@ -102,14 +102,17 @@ since the configuration had no row in ``runs/signoff.csv`` yet::
 
 Both grades' rehearsals were then signed off with ``--record`` on the
 clean checkouts of run 21, after their sign-off, and both gave SIGNOFF PASS
-with 30 checks passed (run 21).
+with 30 checks passed (run 21). On the release checkouts of run 22, both
+rehearsals and both flop rehearsals passed the full sign-off of their ECO
+configuration with the record check, 31 checks each, and the flop
+rehearsals' netlists passed scan shift and the final scan check there too
+(run 22).
 
 Not checked
 -----------
 
 The stage's retry after a pin without access point (DRT-1231) was not
-provoked and is untested. The flop rehearsal got ``frozen``, ``equiv``, the
-scan shift and the final scan check, not the full sign-off. A spare report
+provoked and is untested. A spare report
 on an ECO result would fail its rule that every spare input sits on its tie
 net, because it has no list of spares in use, so it is not run on ECO
 results.

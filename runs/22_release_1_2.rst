@@ -91,6 +91,23 @@ record check against run 21's rows::
 verdict lines are in ``runs/excerpts/22_eco_rehearsal_1000.txt`` and
 ``22_eco_rehearsal_1200.txt``.
 
+The flop rehearsal (``eco/rehearsal_flop.patch``, run 20) was then signed
+off the same way on both checkouts::
+
+    eco: spare_g04_sdf_0 joins chain 7 on rclk ahead of u_regs.front_wdata_q[7]$_DFFE_PP_, 2.70 um of detour
+    SIGNOFF PASS bpc_channel-eco: 31 passed; not applicable: antenna, rebuilt, levels
+    eco: spare_g04_sdf_0 joins chain 7 on rclk ahead of u_regs.front_wdata_q[19]$_DFFE_PP_, 1.30 um of detour
+    SIGNOFF PASS bpc_channel_1200-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+``frozen`` counted no cell changed and 9 nets rerouted, with the clock net
+of the used flop among them, and slack equalled the base's (shift hold
++10.3 ps and +12.6 ps). On each result, scan shift with the rewritten chain
+description passed through all 8 chains (``chain 7: 150 bits checked, 0
+wrong``), and the final scan check found chain 7 at 86 flops with the used
+spare flop on it (``47 spare scan flops left out and 1 in use, of 48 in the
+plan``). The lines are in ``runs/excerpts/22_eco_flop_1000.txt`` and
+``22_eco_flop_1200.txt``.
+
 Not checked
 -----------
 

@@ -31,3 +31,5 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 21,139f646,10,signoff 1.2 GHz grade (make GRADE=1200 signoff --record; clean checkout; empty build),+0.004,0.000,+0.008,0,0,4513.2,30141,release 1.2 candidate with spares: SIGNOFF PASS 30 passed; dose_ready setup +3.7 ps; ECO rehearsal SIGNOFF PASS 30 passed; 18.3 min
 22,a0304a3,10,signoff 1.0 GHz (make release; clean checkout; empty build),+0.029,0.000,+0.010,0,0,4345.6,28374,release 1.2: SIGNOFF PASS 31 passed with the release bars; record equal to run 21; ECO rehearsal SIGNOFF PASS 31 passed; 17.4 min
 22,a0304a3,10,signoff 1.2 GHz grade (make GRADE=1200 release; clean checkout; empty build),+0.004,0.000,+0.008,0,0,4513.2,30141,release 1.2: SIGNOFF PASS 31 passed with the release bars; record equal to run 21; ECO rehearsal SIGNOFF PASS 31 passed; 18.5 min
+22,a0304a3,10,ECO flop rehearsal 1.0 GHz (make eco-signoff ECO_PATCH=eco/rehearsal_flop.patch; release checkout),+0.029,0.000,+0.010,0,0,4345.6,28374,two spare inverters and a spare flop joined to chain 7; frozen 0 cells changed 9 nets rerouted; SIGNOFF PASS 31 passed; scan shift passed
+22,a0304a3,10,ECO flop rehearsal 1.2 GHz grade (make GRADE=1200 eco-signoff ECO_PATCH=eco/rehearsal_flop.patch; release checkout),+0.004,0.000,+0.008,0,0,4513.2,30141,two spare inverters and a spare flop joined to chain 7; frozen 0 cells changed 9 nets rerouted; SIGNOFF PASS 31 passed; scan shift passed

@@ -107,8 +107,9 @@ What release 1.2 changes against 1.1:
 
 Commits after `a0304a3` add only run 22's record and excerpts, the note in
 run 20 of the ECO stage stopping on a moved base, the spares' leakage in the
-plan's section Spare cells, the spare picture in the integration notes, and
-this section's references to run 22.
+plan's section Spare cells, the spare picture in the integration notes, the
+flop rehearsal's sign-off on both grades (run 22), and this section's
+references to run 22.
 
 ## Targets and results
 
@@ -154,7 +155,7 @@ slack on paths that touch the SRAMs among those.
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
 | Scan | 8 chains, 7 on clk, 1 on rclk | 7 x 721-722 and 85 flops, all shift; 48 spare flops off the chains | the same | own scan shift run, final scan check |
 | ECO base | rebuilt base equal to the committed hash | equal | equal | own base hash check |
-| ECO rehearsal | frozen base layers, pins, outline; full sign-off | 0 cells changed, 4 nets rerouted, SIGNOFF PASS | the same | sign-off with the ECO configuration (runs 20, 21) |
+| ECO rehearsal | frozen base layers, pins, outline; full sign-off | 0 cells changed, 4 nets rerouted, SIGNOFF PASS; with a spare flop, 9 nets, SIGNOFF PASS | the same | sign-off with the ECO configuration (runs 20 to 22) |
 | Hand-off views | LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, GDS | committed in `views/`, equal to the build | committed in `views/1200/`, equal to the build | `make views`, own views check, sign-off rebuilt |
 | Four-state after reset | no unknown control output; known dose data after a calibration load, swap and frame start | none unknown; 2,048 of 2,048 frame beats known, RTL and netlist | the same | own reset run |
 | Reset assertion | synchronous logic sees no asynchronous edge | only the two plain flops behind each synchronizer | the same | own reset assertion check |
@@ -280,8 +281,7 @@ hierarchy does not apply, since the block is a single level.
 - The spare report holds every spare input to its tie net, so it fails on
   an ECO result, which has spares in use; it is not run on ECO results.
   The ECO stage's retry after a router pin-access error (DRT-1231) was
-  never provoked. The flop rehearsal was checked by `frozen`, `equiv`,
-  scan shift and the final scan check, not by the full sign-off.
+  never provoked.
 - Several grid modules stand in empty rows at the corners and along the
   south edge, where the reach rule puts them but few fixes will need them.
 - The four-state reset run drives unknown coverage in the band before its
