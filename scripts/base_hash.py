@@ -4,8 +4,9 @@
 import argparse
 import hashlib
 import pathlib
-import re
 import sys
+
+import def_components
 
 WRITER = "make eco-hash-commit"
 
@@ -17,34 +18,9 @@ def fail(message):
 
 def read_components(path):
     try:
-        text = path.read_text()
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-    section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.S | re.M)
-    if not section:
-        fail(f"{path} has no COMPONENTS section")
-    declared = int(section.group(1))
-
-    components = {}
-    for statement in section.group(2).split(";"):
-        words = statement.split()
-        if not words:
-            continue
-        if words[0] != "-" or len(words) < 3:
-            fail(f"cannot read the component '{' '.join(words[:6])}' in {path}")
-        name, master = words[1], words[2]
-        status, x, y, orient = "UNPLACED", "-", "-", "-"
-        for index, word in enumerate(words):
-            if word in ("PLACED", "FIXED", "COVER") and words[index - 1] == "+":
-                if len(words) < index + 6 or words[index + 1] != "(" or words[index + 4] != ")":
-                    fail(f"cannot read the place of {name} in {path}")
-                status, x, y, orient = word, words[index + 2], words[index + 3], words[index + 5]
-        if name in components:
-            fail(f"{name} is listed twice in {path}")
-        components[name] = (master, status, x, y, orient)
-    if len(components) != declared:
-        fail(f"{path} declares {declared} components and lists {len(components)}")
-    return components
+        return def_components.read_components(path)
+    except def_components.DefError as error:
+        fail(str(error))
 
 
 # Hash name, master, status, place and orientation of every component,

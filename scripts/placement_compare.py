@@ -5,35 +5,21 @@ import argparse
 import re
 import sys
 
+import def_components
+
 FILL = re.compile(r"^(FILLER|DECAP)")
 
 
+# Compare cell, place and orientation; a change of placement status alone
+# moves no cell.
 def components(path):
-    found = {}
-    pending = ""
-    inside = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("COMPONENTS"):
-                inside = True
-                continue
-            if line.startswith("END COMPONENTS"):
-                inside = False
-                continue
-            if not inside:
-                continue
-            pending += line
-            if not line.rstrip().endswith(";"):
-                continue
-            match = re.match(r"\s*-\s+(\S+)\s+(\S+)(?:.*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+))?", pending, re.S)
-            pending = ""
-            if not match:
-                sys.exit("placement compare: FAIL: cannot read a component in %s" % path)
-            name, master, status, x, y, orient = match.groups()
-            found[name] = (master, x, y, orient)
+    try:
+        found = def_components.read_components(path)
+    except def_components.DefError as error:
+        sys.exit("placement compare: FAIL: %s" % error)
     if not found:
         sys.exit("placement compare: FAIL: %s has no components" % path)
-    return found
+    return {name: (master, x, y, orient) for name, (master, status, x, y, orient) in found.items()}
 
 
 def main():

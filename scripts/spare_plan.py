@@ -3,11 +3,12 @@
 
 import argparse
 import collections
-import math
 import re
 import sys
 
 import numpy as np
+
+import def_components
 
 GRID_MIX = {"INV": 2, "NAND2": 1, "NOR2": 1, "AOI21": 1, "OAI21": 1, "XOR2": 1, "BUF": 1, "SDF": 1}
 CLUSTER_MIX = {kind: 2 * count for kind, count in GRID_MIX.items()}
@@ -19,10 +20,6 @@ KIND_ORDER = ["INV", "NAND2", "NOR2", "AOI21", "OAI21", "XOR2", "BUF", "SDF"]
 def parse_def(path):
     units = None
     rows = []
-    macros = []
-    registers = collections.defaultdict(list)
-    in_components = False
-    pending = ""
     with open(path) as handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -31,25 +28,15 @@ def parse_def(path):
                 fields = line.split()
                 x, y, count, step = float(fields[3]), float(fields[4]), int(fields[7]), float(fields[11])
                 rows.append((x, y, count, step))
-            elif line.startswith("COMPONENTS"):
-                in_components = True
-            elif line.startswith("END COMPONENTS"):
-                in_components = False
-            elif in_components:
-                pending += line
-                if not line.rstrip().endswith(";"):
-                    continue
-                match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", pending, re.S)
-                pending = ""
-                if not match:
-                    continue
-                name, master, x, y, orient = match.groups()
-                if master.startswith("fakeram"):
-                    macros.append((name, float(x), float(y), orient))
-                elif master.startswith("SDFH"):
-                    registers[name] = (float(x), float(y))
     if units is None or not rows:
         sys.exit("spare plan: %s has no units or rows" % path)
+    try:
+        components = def_components.read_components(path)
+    except def_components.DefError as error:
+        sys.exit("spare plan: %s" % error)
+    macros = [name for name, (master, *place) in components.items() if master.startswith("fakeram")]
+    registers = {name: (float(x), float(y)) for name, (master, status, x, y, orient) in components.items()
+                 if master.startswith("SDFH")}
     return units, rows, macros, registers
 
 
