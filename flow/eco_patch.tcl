@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/spares.tcl
+source [file dirname [info script]]/scan_trace.tcl
 
 foreach name {ECO_PATCH ECO_BUILD} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -291,72 +292,6 @@ proc check_editable {iterm} {
     }
 }
 
-# Trace a net back through buffers, inverters and clock gates to its input port.
-proc net_root {net} {
-    set inverted 0
-    for {set depth 0} {$depth < 64} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [list [$bterm getName] $inverted]
-            }
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return [list "" $inverted]
-        }
-        set master [$driver getMaster]
-        if {[$master findMTerm GCLK] ne "NULL"} {
-            set net [[$driver findITerm CLK] getNet]
-        } elseif {[regexp {^(INV|CKINV|BUF|HB)} [$master getName]]} {
-            set inverted [expr {$inverted ^ [regexp {^(INV|CKINV)} [$master getName]]}]
-            set net [[$driver findITerm A] getNet]
-        } else {
-            return [list "" $inverted]
-        }
-        if {$net eq "NULL"} {
-            return [list "" $inverted]
-        }
-    }
-    return [list "" $inverted]
-}
-
-# Follow a net through buffers and inverters to the SI pins and scan outputs it reaches.
-proc scan_successors {net} {
-    set found {}
-    set pending [list $net 0]
-    set seen {}
-    while {[llength $pending]} {
-        set pending [lassign $pending net inverted]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
-                lappend found [list port $bterm $inverted]
-            }
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master_name [[$inst getMaster] getName]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                lappend found [list flop $iterm $inverted]
-            } elseif {[regexp {^(INV|CKINV|BUF|HB)} $master_name] && [[$inst findITerm Y] getNet] ne "NULL"} {
-                lappend pending [[$inst findITerm Y] getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master_name]}]
-            }
-        }
-    }
-    return $found
-}
-
 # Trace one chain from its scan input: the SI pins in order and the inversions.
 proc trace_chain {index} {
     set scan_in [$::block findBTerm "scan_in\[$index\]"]
@@ -508,7 +443,7 @@ dict for {handle entry} $spares {
             eco_fail "the patch leaves $handle/$pin open"
         }
     }
-    set clock [lindex [net_root [[$inst findITerm CLK] getNet]] 0]
+    set clock [lindex [scan_net_root [[$inst findITerm CLK] getNet]] 0]
     set chosen ""
     dict for {index line} $chains {
         if {[lindex $line 2] eq $clock && ($chosen eq "" || [lindex $line 1] < [lindex [dict get $chains $chosen] 1])} {
@@ -546,7 +481,7 @@ dict for {handle entry} $spares {
     set enable [$inst findITerm SE]
     if {[$enable getNet] eq "NULL"} {
         set se_net [[$next findITerm SE] getNet]
-        if {[net_root $se_net] ne {scan_en 0}} {
+        if {[scan_net_root $se_net] ne {scan_en 0}} {
             eco_fail "[plain [$next getName]]/SE does not come from scan_en"
         }
         $enable connect $se_net

@@ -14,6 +14,7 @@ if {$::env(UTIL_RULE) ni {placed final}} {
   error "floorplan check: UTIL_RULE is $::env(UTIL_RULE), not placed or final"
 }
 source $::env(SETTINGS_FILE)
+source $root_dir/flow/scan_trace.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
@@ -292,29 +293,8 @@ dict for {layer count} $wire_layers {
 
 # Trace a clock net back to its port
 proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
-          set next [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(INV|CKINV|BUF|HB)} [[$inst getMaster] getName]]} {
-          set next [[$inst findITerm A] getNet]
-        }
-      }
-    }
-    if {$next eq "" || $next eq "NULL"} {
-      return "?"
-    }
-    set net $next
-  }
-  return "?"
+  set root [lindex [scan_net_root $net] 0]
+  return [expr {$root eq "" ? "?" : $root}]
 }
 
 proc domain_of {inst} {
@@ -365,34 +345,10 @@ proc source_domains {net} {
 
 # Find the next SI pins and scan outputs behind a net, through buffers and inverters
 proc follow {net} {
-  set found {}
-  set pending [list $net 0]
-  set seen {}
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net inverted]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend found [list port [$bterm getName] $inverted]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list flop $inst $inverted]
-      } elseif {[regexp {^(INV|CKINV|BUF|HB)} $master_name] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend pending [[$inst findITerm Y] getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master_name]}]
-      }
-    }
+  lmap item [scan_successors $net] {
+    lassign $item kind object inverted
+    list $kind [expr {$kind eq "flop" ? [$object getInst] : [$object getName]}] $inverted
   }
-  return $found
 }
 
 # Read the chain description of the stitch
