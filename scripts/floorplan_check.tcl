@@ -15,6 +15,7 @@ if {$::env(UTIL_RULE) ni {placed final}} {
 }
 source $::env(SETTINGS_FILE)
 source $root_dir/flow/scan_trace.tcl
+source $root_dir/flow/spares.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
@@ -367,26 +368,14 @@ close $channel
 
 # Name the spare flops of the plan, which stay off the chains
 set spare_flops {}
-set channel [open $::env(SPARE_PLAN)]
-while {[gets $channel line] >= 0} {
-  if {[string match #* $line] || [string trim $line] eq ""} {
-    continue
-  }
-  if {[llength $line] < 5} {
-    error "floorplan check: cannot read '$line' in $::env(SPARE_PLAN)"
-  }
-  foreach entry [lrange $line 4 end] {
-    if {![regexp {^([A-Z0-9]+):([0-9]+)$} $entry -> kind count]} {
-      error "floorplan check: cannot read '$entry' in $::env(SPARE_PLAN)"
-    }
-    if {$kind eq "SDF"} {
-      for {set index 0} {$index < $count} {incr index} {
-        dict set spare_flops spare_[lindex $line 0]_sdf_$index 1
-      }
+foreach module [read_spare_plan $::env(SPARE_PLAN)] {
+  set cells [lindex $module 4]
+  if {[dict exists $cells SDF]} {
+    for {set index 0} {$index < [dict get $cells SDF]} {incr index} {
+      dict set spare_flops spare_[lindex $module 0]_sdf_$index 1
     }
   }
 }
-close $channel
 
 # Trace every chain from scan_in to scan_out
 set chain_clocks $::env(CHAIN_CLOCKS)
