@@ -501,6 +501,7 @@ dict for {handle entry} $spares {
     touch $scan_net
     touch $output
     dict set spliced $chosen 1
+    dict set chains $chosen [lreplace [dict get $chains $chosen] 1 1 [expr {[lindex [dict get $chains $chosen] 1] + 1}]]
     puts "eco: $name joins chain $chosen on $clock ahead of [plain [$next getName]], [um $detour] um of detour"
 }
 
