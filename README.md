@@ -105,11 +105,18 @@ What release 1.2 changes against 1.1:
   its hold from +8.1 to +8.2 ps; the 1.0 GHz block's figures are
   unchanged.
 
-Commits after `a0304a3` add only run 22's record and excerpts, the note in
-run 20 of the ECO stage stopping on a moved base, the spares' leakage in the
-plan's section Spare cells, the spare picture in the integration notes, the
-flop rehearsal's sign-off on both grades (run 22), and this section's
-references to run 22.
+Commits after `a0304a3` add run 22's record and excerpts, the note in run 20
+of the ECO stage stopping on a moved base, the spares' leakage in the plan's
+section Spare cells, the spare picture in the integration notes, the flop
+rehearsal's sign-off on both grades (run 22), and this section's references
+to run 22. Four later commits change scripts but no base layout: the base
+hash, placement compare and spare plan share one DEF component reader; the
+ECO stage and the floorplan check share the scan tracing of
+`flow/scan_trace.tcl` and the spare plan reader of `flow/spares.tcl`; and
+the ECO stage now counts each spare flop that it splices into a chain
+before it chooses the chain of the next, which a patch with two flops on
+`clk` had shown unbalanced. The base hashes, the spare plan, the checks'
+output and both rehearsals' results are unchanged by them.
 
 ## Targets and results
 
