@@ -71,6 +71,26 @@ stream column ``j = 1024k + c``.
 - With ``cov_valid`` and ``dose_ready`` held high, one beat of ``LANES``
   pixels appears every cycle.
 
+Blanking
+~~~~~~~~
+
+While ``BLANK`` is 1, every beat carries zero dose: ``dose_data`` is 0. A
+beat is blanked exactly when ``BLANK`` is 1 at the advance that loads it into
+the output register, which for the beat of stream column ``j`` is the
+advance of transfer ``j + F``, one cycle before the beat appears. Blanking
+changes nothing else. ``dose_valid``, the number and timing of beats, the
+stall behavior and the quantizer's error diffusion are the same as without
+it, so the first beat loaded after ``BLANK`` returns to 0 equals the beat of
+the unblanked stream.
+
+A ``BLANK`` write made while the stream runs takes effect at one beat. Beats
+loaded before the write's ``reg_req`` rises keep their old state, beats
+loaded after its ``reg_ack`` rises take the new one, and beats loaded in
+between may take either, with one switch point: once a beat has the new
+state, every later beat has it until the next write. While no beat is
+loaded, ``dose_data`` keeps the last beat's value, so a write made during a
+stall changes ``dose_data`` only at the next advance.
+
 Frame sequence
 --------------
 
@@ -126,7 +146,10 @@ Address           Name       Access   Content
                                       ``u_cal0`` is active), bit 3
                                       ``CAL_ERROR`` (sticky; writing 1 clears
                                       it)
-``0x002``         INFO       R        bits 7:0 ``LANES``, bits 15:8 ``F``
+``0x002``         INFO       R        bits 7:0 ``LANES``, bits 15:8 ``F``,
+                                      bits 23:16 ``REV``
+``0x003``         BLANK      R/W      bit 0 ``BLANK``: 1 sets the dose of
+                                      every beat to 0 (revision 1 only)
 ``0x400 + 2b``    CAL_LO     R/W      low half of shadow word ``b`` (0 to 255)
 ``0x401 + 2b``    CAL_HI     R/W      high half of shadow word ``b``
 other                        R/W      reads 0, writes are ignored
@@ -134,7 +157,25 @@ other                        R/W      reads 0, writes are ignored
 
 Every access is acknowledged. Bits not listed read 0. A ``STATUS`` write
 clears ``CAL_ERROR`` where bit 3 is 1 and changes nothing else, and an
-``INFO`` write has no effect.
+``INFO`` write has no effect. A ``BLANK`` write sets ``BLANK`` to bit 0 of
+the data, and a read returns it in bit 0.
+
+Revisions
+~~~~~~~~~
+
+``INFO.REV`` is the channel's metal revision. A later change made in metal
+only raises it.
+
+======== ============= ========================================================
+``REV``  Releases      Difference
+======== ============= ========================================================
+0        1.0 to 1.2    ``0x003`` is unmapped: it reads 0, and a write is
+                       ignored
+1        1.3           ``0x003`` is ``BLANK``
+======== ============= ========================================================
+
+Read ``INFO`` to learn which revision you have before you use ``BLANK``. On
+revision 0 a ``BLANK`` write is ignored and the stream is never blanked.
 
 Calibration word
 ~~~~~~~~~~~~~~~~
@@ -213,8 +254,8 @@ Core reset
 A core reset alone empties the pipeline, holds ``cov_ready`` and
 ``dose_valid`` low (``cov_ready`` from the second ``clk`` edge after ``rst_n``
 falls and ``dose_valid`` from the third, so transfers and beats may still
-take place before that), clears ``SWAP_PENDING``, ``FRAME_PENDING`` and
-``CAL_ERROR``, selects ``u_cal0`` as active and sets the column count to 0.
+take place before that), clears ``SWAP_PENDING``, ``FRAME_PENDING``,
+``CAL_ERROR`` and ``BLANK``, selects ``u_cal0`` as active and sets the column count to 0.
 The band after a core reset starts a frame. The macros keep their contents.
 
 ``reg_ack`` stays low during a core reset, from the third ``rclk`` edge after
@@ -231,7 +272,8 @@ Register reset
 ~~~~~~~~~~~~~~
 
 A register reset alone holds ``reg_ack`` low from the third ``rclk`` edge
-after ``rrst_n`` falls, clears the front end and leaves the stream running. An access that a register reset cuts is never
+after ``rrst_n`` falls, clears the front end and leaves the stream running.
+It leaves ``BLANK`` as it was. An access that a register reset cuts is never
 acknowledged. It was performed exactly once if the core had taken it, and not
 at all otherwise; which one depends on the timing, so read back to learn
 which. The first access after the register reset, even in the first ``rclk``

@@ -729,6 +729,104 @@ dose output bit is written as follows:
    connect gate/Y dose3_gated
    move driver:dose_data[3]/A dose3_gated
 
+Channel blanking and metal revision
+-----------------------------------
+
+Release 1.3 adds two things to the channel of release 1.2, in metal only and
+in both grades. The ``BLANK`` register (``0x003``) sets the dose of every
+beat to 0 while the stream keeps running, so that the chip can blank a whole
+channel while the stage settles or when a channel's beamlet group is found
+faulty. ``INFO.REV`` (bits 23:16) is the metal revision, 0 in releases 1.0
+to 1.2 and 1 with this change, so that software can tell the two apart. What
+you see at the ports and registers is given in the interface description,
+sections Register map, Revisions and Blanking.
+
+Function
+~~~~~~~~
+
+``blank_q`` is a register of the register block on ``clk``. It is written in
+the first step of an access, like ``CONTROL``, cleared by the core reset and
+left as it is by a register reset, and it is read back in the last step, like
+``STATUS``. The dose output gates the data input of its output registers
+with it, ahead of their load-enable multiplexers::
+
+   dose_data_q <= advance ? (blank_q ? 0 : aligned) : dose_data_q
+
+So a beat is blanked exactly when ``blank_q`` is 1 at the advance that loads
+it, and nothing upstream of the output registers changes. The error diffusion
+runs on the unblanked levels, and ``dose_valid`` is not gated. No cell is put
+between ``dose_data_q`` and its pin, because the grade's dose outputs keep
+only 21 ps of their budget.
+
+A write reaches ``blank_q`` a fixed number of ``clk`` cycles after the core
+takes the synchronized request and before the core's acknowledge starts back,
+so each beat is loaded either before or after the change, and the switch
+point lies between the rise of ``reg_req`` and the rise of ``reg_ack``.
+
+The frozen design
+~~~~~~~~~~~~~~~~~
+
+The change is kept as a metal-only ECO on the base of release 1.2. The RTL,
+the testbench, the model and the test cases of ``rtl/``, ``tb/``, ``model/``
+and ``tests/cases/`` stay as they are, so that the base is rebuilt exactly and
+held to its committed hash. The change is one change name, ``blank``, which
+selects these parts:
+
+=================================== ==========================================
+Part                                Content
+=================================== ==========================================
+``eco/blank.rtl.patch``             ``blank_q``, its decode, reset and read
+                                    back, ``REV``, and the gate in
+                                    ``bpc_dose_out``
+``eco/blank.test.patch``            model, testbench and test cases of the
+                                    changed channel
+``eco/blank_1000.patch``            gate-level patch of the 1.0 GHz block
+``eco/blank_1200.patch``            gate-level patch of the grade
+``signoff/bpc_channel_blank.toml``  sign-off of the 1.0 GHz block's ECO
+``signoff/bpc_channel_1200_blank.toml`` sign-off of the grade's ECO
+=================================== ==========================================
+
+The ECO rules apply the RTL patch and the test patch to copies, resynthesize
+the patched RTL for equivalence and run the patched testbench, and a missing
+part stops them.
+
+Test change
+~~~~~~~~~~~
+
+The test patch is written from this specification and the interface
+description, apart from the RTL patch. The base testbench reads ``INFO`` whole
+at the start of every run and probes ``0x003`` as an unmapped word, so exactly
+two of its expectations change: ``INFO`` gains ``REV`` = 1, still checked
+with the full mask, and the unmapped probe moves to another unmapped word.
+The ``registers`` case is written again by the patched model. Nothing else of
+the base testbench is removed or loosened, so every base run passes on the
+patched RTL. The new run ``test=blank`` sets and clears ``BLANK`` in the
+running stream, under stalls, across a band boundary and a swap, and compares
+each beat with the model's unblanked stream before and after the switch
+points. It also covers a core reset with ``BLANK`` set, a register reset
+alone with ``BLANK`` set, and the read back of ``BLANK`` and ``INFO``.
+
+The patched copy's design description is written from ``design.json``, with
+only its file list changed and ``test=blank`` added. The ECO sign-off plants
+three faults in the patched copy (no gate, no reset of ``BLANK`` and ``REV``
+at 0), each of which the patched testbench must catch.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+Each grade's netlist differs, so each grade has its own gate-level patch.
+``blank_q`` goes on a spare flop on ``clk``, clocked from a leaf net that
+drives no port register, and joins the shortest ``clk`` chain. Where chains
+tie, the ECO stage takes the one that adds the least scan wire and reports
+that length. The decode, reset and read back go on the register cluster's
+spares, the 40 dose gates on the east modules, the fan-out of ``blank_q`` to
+them on spare buffers, and ``REV`` through one gate on bit 16 of the read
+data.
+
+The path from ``blank_q`` to the 40 gates is a full-cycle path across the
+block. Each grade closes it with the limits and clock uncertainty of its
+base, and the grade's ``dose_ready`` and dose output margins must not fall.
+
 Verification
 ------------
 
