@@ -428,36 +428,12 @@ foreach edit $edits {
     }
 }
 
-# Splice each used spare flop into the shortest chain of its clock, ahead of
-# the flop where the detour is shortest. The chain's last flop stays last,
-# since the stitch chose it as no synchronizer's first stage.
-set spliced {}
-dict for {handle entry} $spares {
-    lassign $entry inst kind
-    if {![[$inst getMaster] isSequential]} {
-        continue
-    }
-    set name [plain [$inst getName]]
-    foreach pin {CLK D} {
-        if {[[$inst findITerm $pin] getNet] eq "NULL"} {
-            eco_fail "the patch leaves $handle/$pin open"
-        }
-    }
-    set clock [lindex [scan_net_root [[$inst findITerm CLK] getNet]] 0]
-    set chosen ""
-    dict for {index line} $chains {
-        if {[lindex $line 2] eq $clock && ($chosen eq "" || [lindex $line 1] < [lindex [dict get $chains $chosen] 1])} {
-            set chosen $index
-        }
-    }
-    if {$chosen eq ""} {
-        eco_fail "$handle is clocked from '$clock', which has no chain"
-    }
-
-    set entries [lindex [trace_chain $chosen] 0]
-    set here [center $inst]
+# Find where a flop at a point joins a chain: the scan input ahead of which
+# the scan wire makes the shortest detour, and that detour. The chain's last
+# flop stays last, since the stitch chose it as no synchronizer's first stage.
+proc best_splice {index here} {
     set best ""
-    foreach si $entries {
+    foreach si [lindex [trace_chain $index] 0] {
         set driver ""
         foreach iterm [[$si getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -472,6 +448,56 @@ dict for {handle entry} $spares {
         set detour [expr {[distance $driver $here] + [distance $here $after] - [distance $driver $after]}]
         if {$best eq "" || $detour < [lindex $best 0]} {
             set best [list $detour $si]
+        }
+    }
+    return $best
+}
+
+# Splice each used spare flop into the shortest chain of its clock. Where
+# chains tie, the one with the least added scan wire is taken, and the lower
+# index where that ties too. A flop spliced earlier counts in its chain's length.
+set spliced {}
+dict for {handle entry} $spares {
+    lassign $entry inst kind
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set name [plain [$inst getName]]
+    foreach pin {CLK D} {
+        if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+            eco_fail "the patch leaves $handle/$pin open"
+        }
+    }
+    set clock [lindex [scan_net_root [[$inst findITerm CLK] getNet]] 0]
+    set shortest ""
+    dict for {index line} $chains {
+        if {[lindex $line 2] eq $clock && ($shortest eq "" || [lindex $line 1] < $shortest)} {
+            set shortest [lindex $line 1]
+        }
+    }
+    if {$shortest eq ""} {
+        eco_fail "$handle is clocked from '$clock', which has no chain"
+    }
+
+    # added wire of each shortest chain
+    set here [center $inst]
+    set chosen ""
+    set best ""
+    set candidates {}
+    dict for {index line} $chains {
+        if {[lindex $line 2] ne $clock} {
+            continue
+        }
+        if {[lindex $line 1] > $shortest} {
+            puts "eco: $name passes over chain $index on $clock, [lindex $line 1] flops"
+            continue
+        }
+        set splice [best_splice $index $here]
+        lappend candidates $index
+        puts "eco: $name candidate chain $index on $clock, [lindex $line 1] flops, [um [lindex $splice 0]] um of added scan wire ahead of [plain [[[lindex $splice 1] getInst] getName]]"
+        if {$chosen eq "" || [lindex $splice 0] < [lindex $best 0]} {
+            set chosen $index
+            set best $splice
         }
     }
     lassign $best detour si
@@ -502,7 +528,12 @@ dict for {handle entry} $spares {
     touch $output
     dict set spliced $chosen 1
     dict set chains $chosen [lreplace [dict get $chains $chosen] 1 1 [expr {[lindex [dict get $chains $chosen] 1] + 1}]]
-    puts "eco: $name joins chain $chosen on $clock ahead of [plain [$next getName]], [um $detour] um of detour"
+    if {[llength $candidates] > 1} {
+        set reason "the least added wire of chains [join $candidates {, }] at $shortest flops"
+    } else {
+        set reason "the only chain at $shortest flops"
+    }
+    puts "eco: $name joins chain $chosen on $clock ahead of [plain [$next getName]], [um $detour] um of detour, $reason"
 }
 
 # Every pin of a used spare is connected, and every new net has two pins or more.
@@ -609,6 +640,17 @@ foreach line $chain_lines {
 }
 close $channel
 puts "eco: wrote $eco_dir/scan_chains.txt"
+
+# list the used spares for the spare report
+set channel [open $eco_dir/used_spares.txt w]
+puts $channel "# Spares used by the ECO stage for $::env(ECO_PATCH)"
+puts $channel "# instance kind handle"
+dict for {handle entry} $spares {
+    lassign $entry inst kind
+    puts $channel "[plain [$inst getName]] $kind $handle"
+}
+close $channel
+puts "eco: wrote $eco_dir/used_spares.txt, [dict size $spares] spares"
 
 # time the result: setup at the slow corner, hold at the fast one
 time_extracted $eco_dir/$design.spef
