@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Design description of a speed grade"""
+"""Design description of a speed grade, or of a change's patched copy"""
 
 import argparse
 import json
@@ -23,6 +23,16 @@ def without_core_period(description):
     return copy
 
 
+def patched_copy(description, change, source):
+    copy = json.loads(json.dumps(description))
+    bench = copy["bench"]
+    for group, key in ((copy, "files"), (copy, "inc"), (bench, "files"), (bench, "inc"), (bench, "data")):
+        group[key] = [f"{source}/{path}" for path in group[key]]
+    copy["model"] = f"{source}/{copy['model']}"
+    bench["plusargs"].append(f"+test={change}")
+    return copy
+
+
 def differences(left, right, path=""):
     if type(left) is not type(right):
         return [f"{path or '/'}: {left!r} against {right!r}"]
@@ -36,7 +46,11 @@ def differences(left, right, path=""):
         return found
     if isinstance(left, list):
         if len(left) != len(right):
-            return [f"{path}: {len(left)} entries against {len(right)}"]
+            found = f"{path}: {len(left)} entries against {len(right)}"
+            if all(isinstance(entry, str) for entry in left + right):
+                found += "".join(f", without {entry!r}" for entry in left if entry not in right)
+                found += "".join(f", with {entry!r} too" for entry in right if entry not in left)
+            return [found]
         found = []
         for index, (a, b) in enumerate(zip(left, right)):
             found += differences(a, b, f"{path}[{index}]")
@@ -48,13 +62,23 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="the 1.0 GHz design description")
     parser.add_argument("--period-ps", type=int, required=True, help="the grade's core clock period")
+    parser.add_argument("--change", help="name of a change whose patched copy the description runs")
+    parser.add_argument("--source", help="folder of the patched copy of that change")
     parser.add_argument("--write", help="write the grade's description here")
-    parser.add_argument("--compare", help="hold this description to the base apart from the period")
+    parser.add_argument("--compare", help="hold this description to the base apart from the period and the change")
     arguments = parser.parse_args()
 
     with open(arguments.base) as file:
         base = json.load(file)
     arguments.period_ns = arguments.period_ps / 1000
+    label = "grade design"
+
+    # start a change's description from the patched copy's files and run
+    if arguments.change:
+        if not arguments.source:
+            raise SystemExit("eco design: --change needs --source")
+        base = patched_copy(base, arguments.change, arguments.source)
+        label = "eco design"
 
     # write the grade's description
     if arguments.write:
@@ -65,7 +89,7 @@ def main():
         with open(arguments.write, "w") as file:
             json.dump(grade, file, indent=2)
             file.write("\n")
-        print(f"grade design: wrote {arguments.write} with {CORE_CLOCK} at {arguments.period_ns} ns")
+        print(f"{label}: wrote {arguments.write} with {CORE_CLOCK} at {arguments.period_ns} ns")
 
     # compare a grade's description with the base
     if arguments.compare:
@@ -78,11 +102,15 @@ def main():
                          f"expected {arguments.period_ns}")
         found += differences(without_core_period(base), without_core_period(grade))
         for line in found:
-            print(f"grade design: FAIL: {arguments.compare}{line}")
+            print(f"{label}: FAIL: {arguments.compare}: {line}")
         if found:
             return 1
-        print(f"grade design: {arguments.compare} equals {arguments.base} but for the period, "
-              f"{arguments.period_ns} ns")
+        if arguments.change:
+            print(f"{label}: {arguments.compare} equals {arguments.base} but for the period, "
+                  f"{arguments.period_ns} ns, the files of {arguments.source} and +test={arguments.change}")
+        else:
+            print(f"{label}: {arguments.compare} equals {arguments.base} but for the period, "
+                  f"{arguments.period_ns} ns")
     return 0
 
 

@@ -30,24 +30,41 @@ set picture [file normalize $::env(PICTURE_FILE)]
 file mkdir [file dirname $picture]
 file delete $picture
 
-# Mark each spare cell with a white dot, since the cells are a few pixels at most
+# Mark each spare cell with a dot, since the cells are a few pixels at most:
+# white while every input is on its tie net, yellow once an ECO has used it
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set markers {}
+set used 0
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    set box [$inst getBBox]
-    lappend markers [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  if {![string match spare_* [$inst getName]] || [string match *_tie [$inst getName]]} {
+    continue
   }
+  set color white
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![string match spare_*_tie_lo [$net getName]]} {
+        set color yellow
+      }
+    }
+  }
+  if {$color eq "yellow"} {
+    incr used
+  }
+  set box [$inst getBBox]
+  lappend markers [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}] $color]
 }
-puts "picture: [llength $markers] spare cells marked"
+puts "picture: [llength $markers] spare cells marked, $used of them in use"
 
 # Draw in the layout viewer, because labels exist only there; it closes again
 # once the image is saved.
 proc draw_picture {} {
-  foreach marker $::markers {
-    add_label -position $marker -anchor center -color white -size 7 "\u25cf"
+  # draw the used spares last, on top of the free ones beside them
+  foreach marker [lsort -index 2 -increasing $::markers] {
+    lassign $marker x y color
+    add_label -position [list $x $y] -anchor center -color $color -size 7 "\u25cf"
   }
   save_image -width $::width {*}$::display_options $::picture
 }

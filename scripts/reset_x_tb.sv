@@ -191,6 +191,15 @@ module reset_x_tb;
     end
   end
 
+  // Take the metal revision that INFO must show
+  integer revision = 0;
+
+  initial begin
+    if ($value$plusargs("revision=%d", revision)) begin
+      $display("reset x: expecting metal revision %0d", revision);
+    end
+  end
+
   // Access a register through the port's handshake
   // The request is held until the edge after reg_ack is seen high and then
   // dropped, because a request still high after that edge starts another
@@ -271,11 +280,21 @@ module reset_x_tb;
     register_running = 1'b1;
     dose_ready = 1'b1;
 
-    // check the idle state and the sizes
+    // check the idle state, the sizes and the metal revision
     expect_status(4'b0000, "before the calibration load");
     register_access(1'b0, 12'h002, 32'd0, read_data);
-    if (read_data !== {16'd0, 8'(F), 8'(LANES)}) begin
-      $fatal(1, "reset x: FAILED, INFO reads 0x%h, expected LANES %0d and F %0d", read_data, LANES, F);
+    if (read_data !== {8'd0, 8'(revision), 8'(F), 8'(LANES)}) begin
+      $fatal(1, "reset x: FAILED, INFO reads 0x%h, expected LANES %0d, F %0d and REV %0d", read_data, LANES, F, revision);
+    end
+    $display("reset x: INFO 0x%h, REV %0d as expected", read_data, revision);
+
+    // BLANK exists from revision 1 on and is cleared by the core reset
+    if (revision > 0) begin
+      register_access(1'b0, 12'h003, 32'd0, read_data);
+      if (read_data !== 32'd0) begin
+        $fatal(1, "reset x: FAILED, BLANK reads 0x%h after reset, expected 0", read_data);
+      end
+      $display("reset x: BLANK 0x%h after reset as expected", read_data);
     end
 
     // write every shadow word, low half first

@@ -82,6 +82,28 @@ def planned_cells(modules):
     return cells
 
 
+# Spares that an ECO used: instance, kind and handle, one a line
+
+def read_used(path, planned):
+    used = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 3:
+            raise Unreadable(f"{path}:{number}: cannot read '{line}', expected instance, kind and handle")
+        name, kind, handle = fields
+        if name not in planned or planned[name][1] == "TIE":
+            raise Unreadable(f"{path}:{number}: {name} is no spare of the plan")
+        if planned[name][1] != kind:
+            raise Unreadable(f"{path}:{number}: {name} is {planned[name][1]} in the plan, not {kind}")
+        if name in used:
+            raise Unreadable(f"{path}:{number}: {name} is listed twice")
+        used[name] = handle
+    return used
+
+
 # LEF masters and sites
 
 def read_lefs(paths):
@@ -95,7 +117,7 @@ def read_lefs(paths):
                 continue
             if fields[0] == "MACRO":
                 macro = fields[1]
-                masters[macro] = {"size": None, "class": "", "inputs": []}
+                masters[macro] = {"size": None, "class": "", "inputs": [], "outputs": []}
             elif fields[0] == "SITE" and macro is None and len(fields) == 2:
                 site = fields[1]
             elif fields[0] == "SIZE" and len(fields) >= 4:
@@ -114,8 +136,8 @@ def read_lefs(paths):
                 pin["use"] = fields[1]
             elif fields[0] == "END" and len(fields) == 2:
                 if pin is not None and fields[1] == pin["name"]:
-                    if pin["direction"] == "INPUT" and pin["use"] not in ("POWER", "GROUND"):
-                        masters[macro]["inputs"].append(pin["name"])
+                    if pin["use"] not in ("POWER", "GROUND") and pin["direction"] in ("INPUT", "OUTPUT"):
+                        masters[macro][pin["direction"].lower() + "s"].append(pin["name"])
                     pin = None
                 elif fields[1] == macro:
                     macro = None
@@ -211,7 +233,8 @@ def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
         epilog=f"Fails when a planned spare is missing or of another kind, a spare-named cell is not in the plan, "
-               f"an input of a spare is not on its module's tie net, the spare count is outside "
+               f"an input of a spare is not on its module's tie net or its output drives a net (spares listed "
+               f"with --used are left out of both), the spare count is outside "
                f"{SPARE_COUNT_RANGE[0]} to {SPARE_COUNT_RANGE[1]}, a point of the rows is farther than the reach "
                f"from a spare of a grid kind, or fewer than the east minimum of an east kind lie within the reach "
                f"of the {DOSE_REGISTER_COUNT} dose output registers ({DOSE_REGISTERS}*), one each. "
@@ -227,6 +250,8 @@ def main():
     parser.add_argument("--east-kinds", nargs="+", default=EAST_KINDS, metavar="KIND",
                         help=f"kinds counted at the dose output registers (default {' '.join(EAST_KINDS)})")
     parser.add_argument("--east-minimum", type=int, default=EAST_MINIMUM, help="spares of each east kind in reach (default %(default)s)")
+    parser.add_argument("--used", type=pathlib.Path, metavar="FILE",
+                        help="spares that an ECO used, as its stage lists them (instance, kind, handle a line)")
     args = parser.parse_args()
     report = Report()
 
@@ -238,6 +263,14 @@ def main():
         report.fail(str(error))
         return 1
     planned = planned_cells(modules)
+    used = {}
+    if args.used is not None:
+        try:
+            used = read_used(args.used, planned)
+        except (OSError, Unreadable) as error:
+            report.fail(str(error))
+            return 1
+        report.note(f"{len(used)} spares used by the ECO, from {args.used}")
     report.note(f"read {len(components)} components and {len(rows)} rows from {args.def_file}")
     report.note(f"plan {args.plan}: {len(modules)} modules, {sum(1 for kind in planned.values() if kind[1] != 'TIE')} spares and {len(modules)} tie cells")
     unknown = sorted({component.master for component in components.values() if masters.get(component.master, {}).get("size") is None})
@@ -256,6 +289,8 @@ def main():
     wrong_kind = []
     unplaced = []
     untied = []
+    driving = []
+    unused = []
     for name in sorted(set(planned) & set(layout_spares)):
         module, kind = planned[name]
         component = layout_spares[name]
@@ -263,18 +298,32 @@ def main():
             wrong_kind.append(f"{name} ({component.master})")
         if component.status == "UNPLACED":
             unplaced.append(name)
+
+        # A used spare's pins are the patch's, but it must drive something.
+        if name in used:
+            if not any(connections.get((name, pin)) for pin in masters[component.master]["outputs"]):
+                unused.append(name)
+            continue
         tie_net = f"spare_{module.name}_tie_lo"
         pins = ["L"] if kind == "TIE" else masters[component.master]["inputs"]
         for pin in pins:
             net = connections.get((name, pin))
             if net != tie_net:
                 untied.append(f"{name} {pin} ({'open' if net is None else 'on ' + net})")
+        if kind != "TIE":
+            for pin in masters[component.master]["outputs"]:
+                if connections.get((name, pin)) is not None:
+                    driving.append(f"{name} {pin} (on {connections[(name, pin)]})")
     if wrong_kind:
         report.fail(f"{len(wrong_kind)} spares are not of their planned kind, such as {', '.join(wrong_kind[:3])}")
     if unplaced:
         report.fail(f"{len(unplaced)} spares are not placed, such as {', '.join(unplaced[:3])}")
     if untied:
         report.fail(f"{len(untied)} pins of spares are not on their module's tie net, such as {', '.join(untied[:3])}")
+    if driving:
+        report.fail(f"{len(driving)} outputs of spares not listed as used drive a net, such as {', '.join(driving[:3])}")
+    if unused:
+        report.fail(f"{len(unused)} spares listed as used drive nothing, such as {', '.join(unused[:3])}")
     found = {name: planned[name] for name in planned if name in layout_spares and layout_spares[name].status != "UNPLACED"}
     report.note(f"{len(found)} of {len(planned)} planned cells placed, {len(planned) - len(found)} missing, {len(extra)} not in the plan")
 
@@ -306,6 +355,23 @@ def main():
         report.note(f"{region}: {text}, flavors {' '.join(sorted(flavors[region]))}")
     text = " ".join(f"{kind} {sum(counts[(region, kind)] for region in regions)}" for kind in kinds)
     report.note(f"all: {text}, {spare_count} spares and {sum(counts[(region, 'TIE')] for region in regions)} tie cells")
+
+    # Count the used and free spares by kind and region
+    used_counts = collections.Counter()
+    for name in used:
+        if name in found:
+            module, kind = found[name]
+            used_counts[(module.region, kind)] += 1
+    usage = []
+    if args.used is not None:
+        for region in regions + ["all"]:
+            picked = regions if region == "all" else [region]
+            used_row = [sum(used_counts[(r, kind)] for r in picked) for kind in kinds]
+            free_row = [sum(counts[(r, kind)] - used_counts[(r, kind)] for r in picked) for kind in kinds]
+            usage.append((region, used_row, free_row))
+            used_text = " ".join(f"{kind} {count}" for kind, count in zip(kinds, used_row) if count) or "none"
+            free_text = " ".join(f"{kind} {count}" for kind, count in zip(kinds, free_row) if count) or "none"
+            report.note(f"{region}: used {used_text} ({sum(used_row)}), free {free_text} ({sum(free_row)})")
 
     # Compare the area with the core, taken as the box of the rows as the floorplan check measures it
     row_boxes = np.array([(x / units, y / units, (x + count_x * step_x) / units, y / units + row_height[site])
@@ -397,6 +463,12 @@ def main():
         for region in regions + ["all"]:
             picked = regions if region == "all" else [region]
             out.write(f"{region:<12}" + "".join(f"{sum(counts[(r, kind)] for r in picked):>7}" for kind in kinds + ["TIE"]) + "\n")
+        if usage:
+            out.write(f"\nUsed and free spares, as listed in {args.used}\n\n")
+            out.write(f"{'region':<18}" + "".join(f"{kind:>7}" for kind in kinds) + "\n")
+            for region, used_row, free_row in usage:
+                out.write(f"{region + ' used':<18}" + "".join(f"{count:>7}" for count in used_row) + "\n")
+                out.write(f"{region + ' free':<18}" + "".join(f"{count:>7}" for count in free_row) + "\n")
         out.write(f"\nspares {spare_count} of {logic_cells} placed cells ({100.0 * spare_count / logic_cells:.2f}%), "
                   f"area {area['spare'] + area['tie']:.1f} um2 with tie cells, "
                   f"{100 * (area['spare'] + area['tie']) / core_area:.2f}% of the core box of the rows ({core_area:.1f} um2)\n\n")
