@@ -15,11 +15,21 @@ SETTINGS := flow/settings.tcl
 # Stage outputs of the flow
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN).v
 PLACED_DEF := $(FLOW_BUILD)/place/$(DESIGN).def
-CHAIN_FILE := $(FLOW_BUILD)/place/scan_chains.txt
-FINAL_DEF := $(FLOW_BUILD)/final/$(DESIGN).def
-FINAL_NETLIST := $(FLOW_BUILD)/final/$(DESIGN).v
-FINAL_SPEF := $(FLOW_BUILD)/final/$(DESIGN).slow.spef
+PLACED_CHAIN_FILE := $(FLOW_BUILD)/place/scan_chains.txt
+BASE_DEF := $(FLOW_BUILD)/final/$(DESIGN).def
 FINAL_SDC := constraints/func.sdc
+
+# The final layout is the ECO stage's result on the routed base, whose
+# folder holds its DEF, netlist, parasitics, GDS and chain description. Its
+# RTL is the change's patched copy, and INFO.REV reads its metal revision.
+FINAL_LAYOUT ?= $(ECO_BUILD)
+FINAL_RTL ?= $(ECO_RTL)
+FINAL_REVISION ?= $(ECO_REVISION)
+FINAL_DEF := $(FINAL_LAYOUT)/$(DESIGN).def
+FINAL_NETLIST := $(FINAL_LAYOUT)/$(DESIGN).v
+FINAL_SPEF := $(FINAL_LAYOUT)/$(DESIGN).spef
+FINAL_GDS := $(FINAL_LAYOUT)/$(DESIGN).gds
+CHAIN_FILE := $(FINAL_LAYOUT)/scan_chains.txt
 SPARE_PLAN := flow/spare_plan.txt
 
 # Tools, each pinned to 4 threads
@@ -74,12 +84,12 @@ check-scan: $(CHECKS)/cells/cells.v $(CHECKS)/scan/chains.hex $(FINAL_NETLIST)
 RESET_X_SIM = $(SIMULATE) $(CHECKS)/cells/cells.v $(1) $(SRAM_MODEL) scripts/reset_x_tb.sv \
 	--top reset_x_tb -nospecify
 
-check-reset-x: $(CHECKS)/cells/cells.v $(RTL) $(FINAL_NETLIST)
+check-reset-x: $(CHECKS)/cells/cells.v $(FINAL_RTL) $(FINAL_NETLIST)
 	@mkdir -p $(CHECKS)/reset_x
 	@for kind in rtl netlist; do \
-	  if [ $$kind = rtl ]; then sources="$(RTL)"; else sources="$(FINAL_NETLIST)"; fi; \
+	  if [ $$kind = rtl ]; then sources="$(FINAL_RTL)"; else sources="$(FINAL_NETLIST)"; fi; \
 	  echo "checks: four-state reset run of the $$kind"; \
-	  $(call RESET_X_SIM,$$sources) > $(CHECKS)/reset_x/$$kind.log 2>&1; \
+	  $(call RESET_X_SIM,$$sources) +revision=$(FINAL_REVISION) > $(CHECKS)/reset_x/$$kind.log 2>&1; \
 	  status=$$?; grep "^reset x" $(CHECKS)/reset_x/$$kind.log; \
 	  test $$status -eq 0 && grep -q "^reset x: no unknown control output" $(CHECKS)/reset_x/$$kind.log \
 	    && grep -q "^reset x: known dose data on all" $(CHECKS)/reset_x/$$kind.log || exit 1; \
@@ -115,9 +125,9 @@ FLOORPLAN = SETTINGS_FILE=$(SETTINGS) DEF_FILE=$(1) CHAIN_FILE=$(2) SPARE_PLAN=$
 	CHAIN_CLOCKS="$(CHAIN_CLOCKS)" UTIL_TOLERANCE_PCT=$(UTIL_TOLERANCE_PCT) PIN_SIDES="$(PIN_SIDES)" \
 	SIGNAL_LAYERS="$(SIGNAL_LAYERS)" $(LAYOUT_TOOL) scripts/floorplan_check.tcl
 
-check-floorplan: $(PLACED_DEF) $(CHAIN_FILE) $(SPARE_PLAN)
+check-floorplan: $(PLACED_DEF) $(PLACED_CHAIN_FILE) $(SPARE_PLAN)
 	@mkdir -p $(CHECKS)/floorplan
-	@$(call FLOORPLAN,$(PLACED_DEF),$(CHAIN_FILE),$(SPARE_PLAN),placed) > $(CHECKS)/floorplan/log.txt 2>&1; \
+	@$(call FLOORPLAN,$(PLACED_DEF),$(PLACED_CHAIN_FILE),$(SPARE_PLAN),placed) > $(CHECKS)/floorplan/log.txt 2>&1; \
 	status=$$?; grep "^floorplan check" $(CHECKS)/floorplan/log.txt; exit $$status
 
 # The same targets on the final layout, whose spare flops stay off the
@@ -128,12 +138,13 @@ check-scan-final: $(FINAL_DEF) $(CHAIN_FILE) $(SPARE_PLAN)
 	@$(call FLOORPLAN,$(FINAL_DEF),$(CHAIN_FILE),$(SPARE_PLAN),final) > $(CHECKS)/scan_final/log.txt 2>&1; \
 	status=$$?; grep "^floorplan check" $(CHECKS)/scan_final/log.txt; exit $$status
 
-# spare cells of the final layout against their plan
+# Spare cells of the routed base against their plan, every one on its ties.
+# The ECO's own checks judge the spares that it used.
 SPARE_REPORT = python3 scripts/spare_report.py $(1) $(2) --lef $(LEF_FILES) --output $(3)
 
-check-spares: $(FINAL_DEF) $(SPARE_PLAN) scripts/spare_report.py
+check-spares: $(BASE_DEF) $(SPARE_PLAN) scripts/spare_report.py
 	@mkdir -p $(CHECKS)/spares
-	@$(call SPARE_REPORT,$(FINAL_DEF),$(SPARE_PLAN),$(CHECKS)/spares) > $(CHECKS)/spares/log.txt 2>&1; \
+	@$(call SPARE_REPORT,$(BASE_DEF),$(SPARE_PLAN),$(CHECKS)/spares) > $(CHECKS)/spares/log.txt 2>&1; \
 	status=$$?; grep "^spare report" $(CHECKS)/spares/log.txt; exit $$status
 
 # Run a check on a bad input and pass only if it fails with the expected message.
@@ -152,9 +163,9 @@ checks-failing: $(CHECKS)/cells/cells.v $(CHECKS)/scan/chains.hex check-views-fa
 	python3 scripts/netlist_patch.py $(FINAL_NETLIST) $(BAD)/scan_cut.v --tie-scan-input 3 --chains $(CHAIN_FILE)
 	$(call expect_failure,scan shift,$(call SCAN_SIM,$(BAD)/scan_cut.v),$(BAD)/scan.log,chains FAILED)
 	python3 scripts/netlist_patch.py $(FINAL_NETLIST) $(BAD)/unknown_valid.v --unknown-register dose_valid
-	$(call expect_failure,four-state reset run,$(call RESET_X_SIM,$(BAD)/unknown_valid.v),$(BAD)/reset_x.log,reset x: FAILED)
+	$(call expect_failure,four-state reset run,$(call RESET_X_SIM,$(BAD)/unknown_valid.v) +revision=$(FINAL_REVISION),$(BAD)/reset_x.log,reset x: FAILED)
 	python3 scripts/netlist_patch.py $(FINAL_NETLIST) $(BAD)/unzeroed_line.v --unzeroed 'u_window.coverage_q[5][39:32]' --flag u_flow_ctrl.band_frame_q
-	$(call expect_failure,four-state frame start,$(call RESET_X_SIM,$(BAD)/unzeroed_line.v),$(BAD)/reset_x_frame.log,have unknown dose data)
+	$(call expect_failure,four-state frame start,$(call RESET_X_SIM,$(BAD)/unzeroed_line.v) +revision=$(FINAL_REVISION),$(BAD)/reset_x_frame.log,have unknown dose data)
 	python3 scripts/netlist_patch.py $(SYNTH_NETLIST) $(BAD)/reset_gate.v --reset-into-gate
 	$(call expect_failure,reset assertion,$(call RESET_ASSERTION,$(BAD)/reset_gate.v),$(BAD)/reset_assertion.log,clock gate ENA)
 	sed -e '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(FINAL_DEF) > $(BAD)/all_slvt.def
@@ -162,13 +173,13 @@ checks-failing: $(CHECKS)/cells/cells.v $(CHECKS)/scan/chains.hex check-views-fa
 	awk '/^\*D_NET/ { count++; skip = count % 2 } !skip { print } /^\*END/ { skip = 0 }' $(FINAL_SPEF) > $(BAD)/half_nets.spef
 	$(call expect_failure,clock report,$(call CLOCKS,$(BAD)/half_nets.spef,$(BAD)/clocks),$(BAD)/clocks.log,have no parasitics)
 	sed -e '/fakeram_256x64 + /s/) N /) FS /; /fakeram_256x64 + /s/) FN /) S /' $(PLACED_DEF) > $(BAD)/flipped.def
-	awk '$$1 == 2 { $$2 = $$2 + 1 } { print }' $(CHAIN_FILE) > $(BAD)/scan_chains.txt
+	awk '$$1 == 2 { $$2 = $$2 + 1 } { print }' $(PLACED_CHAIN_FILE) > $(BAD)/scan_chains.txt
 	$(call expect_failure,floorplan check,$(call FLOORPLAN,$(BAD)/flipped.def,$(BAD)/scan_chains.txt,$(SPARE_PLAN),placed),$(BAD)/floorplan.log,FAIL)
 
 # a layout and plan without the east module e3, and a plan one spare flop short
-check-spares-failing: $(FINAL_DEF) $(SPARE_PLAN) $(CHAIN_FILE)
+check-spares-failing: $(BASE_DEF) $(FINAL_DEF) $(SPARE_PLAN) $(CHAIN_FILE)
 	@mkdir -p $(BAD)
-	sed -e '/^COMPONENTS/,/^END COMPONENTS/{/^ *- spare_e3_/d}' $(FINAL_DEF) > $(BAD)/no_e3.def
+	sed -e '/^COMPONENTS/,/^END COMPONENTS/{/^ *- spare_e3_/d}' $(BASE_DEF) > $(BAD)/no_e3.def
 	grep -v '^e3 ' $(SPARE_PLAN) > $(BAD)/no_e3_plan.txt
 	$(call expect_failure,spare report,$(call SPARE_REPORT,$(BAD)/no_e3.def,$(BAD)/no_e3_plan.txt,$(BAD)/spares),$(BAD)/spares.log,FAIL: east .* under 40)
 	awk '!done && $$1 !~ /^#/ { for (i = 5; i <= NF; i++) if ($$i ~ /^SDF:[1-9]/) { split($$i, entry, ":"); $$i = "SDF:" (entry[2] - 1); done = 1; break } } { print }' \
@@ -194,7 +205,7 @@ BUILT_VIEWS := $(addprefix $(VIEWS)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).spef $(
 
 # Hand off the GDS, netlist and parasitics that sign-off judged, not a second
 # write of the same database.
-$(VIEWS)/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).gds
+$(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
