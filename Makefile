@@ -38,38 +38,54 @@ include tools/tools.mk
 include tools/eco.mk
 include tools/checks.mk
 include tools/reports.mk
+-include tools/eco_checks.mk
 
-.PHONY: all layout signoff release signoff-quick ci ci-function ci-flow ci-early ci-grade check-grade-design check-grade-design-failing spare-plan compare-placement compare-placement-failing clean
+.PHONY: all layout signoff release signoff-quick base base-signoff ci ci-function ci-flow ci-early ci-grade ci-eco check-grade-design check-grade-design-failing spare-plan compare-placement compare-placement-failing clean
 
-# every result: layout, GDS, hand-off views, picture and own checks
+# Every result: layout, GDS, hand-off views, picture and own checks. The
+# layout is the routed base with the change ECO (blank unless given) made on
+# it in metal.
 all: layout views picture checks
 
-layout: flow-gds
+layout: eco
 
 # The full sign-off: the layout from this checkout, then the sign-off command
-# and the project's own checks. Its failures are the next work.
-signoff: all $(GRADE_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+# with the change's configuration and the project's own checks. Its failures
+# are the next work.
+signoff: all $(ECO_DESIGN)
+	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # The release: the same with the release bars, under which nothing may be
 # open. Run it on a clean checkout, whose build folder starts empty.
-release: all $(GRADE_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release $(SIGNOFF_FLAGS)
+release: all $(ECO_DESIGN)
+	$(ECO_SIGNOFF) --release $(SIGNOFF_FLAGS)
 
 # slack and electrical only, between layouts
-signoff-quick: layout $(GRADE_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical --out $(GRADE_BUILD)/signoff/quick
+signoff-quick: layout $(ECO_DESIGN)
+	$(ECO_SIGNOFF) --only slack,electrical --out $(GRADE_BUILD)/signoff/quick
+
+# the routed base alone, held to its committed hash, and its sign-off
+base: flow-gds check-eco-base
+
+base-signoff: base $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# own checks of the ECO's result, where they are kept
+ifneq ($(wildcard tools/eco_checks.mk),)
+checks: eco-checks
+checks-failing: eco-checks-failing
+endif
 
 # continuous integration: function, then the flow through global placement
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early ci-eco
 
 ci-function: check-cases check-grade-design $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/signoff/ci
 
 ci-flow: flow-place flow-equivalence check-floorplan check-reset-assertion
 
-# the 1.2 GHz grade in CI: its design description, bench, flow and early check
-ci-grade: check-grade-design ci-flow ci-early
+# the 1.2 GHz grade in CI: its design descriptions, bench, flow and early check
+ci-grade: check-grade-design check-eco-design check-eco-design-failing ci-flow ci-early
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(GRADE_BUILD)/signoff/ci
 
 ci-early: flow-place $(GRADE_DESIGN)
@@ -94,6 +110,39 @@ check-grade-design-failing: build/1200/design.json
 	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); d['bench']['plusargs'].pop(); json.dump(d, open(sys.argv[2], 'w'))" \
 		build/1200/design.json build/checks/bad/one_run_less.json
 	$(call expect_failure,grade design,$(call GRADE_DESIGN_COMPARE,build/checks/bad/one_run_less.json),build/checks/bad/grade_design.log,plusargs: 12 entries against 11)
+
+# A change's patched copy has a design description of its own in each grade:
+# design.json with the copy's files, the change's run added last and the
+# grade's period. The model is the copy's too, and the specification stays
+# the checkout's.
+ECO_DESIGN_ARGUMENTS = design.json --period-ps $(CORE_PERIOD_PS) --change $(ECO_NAME) --source $(ECO_SOURCE)
+ECO_DESIGN_COMPARE = python3 scripts/grade_design.py $(ECO_DESIGN_ARGUMENTS) --compare $(1)
+
+ifneq ($(ECO_FUNCTIONAL),)
+.PHONY: check-eco-design check-eco-design-failing
+
+$(ECO_DESIGN): design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $(ECO_DESIGN_ARGUMENTS) --write $@
+
+check-eco-design: $(ECO_DESIGN)
+	$(call ECO_DESIGN_COMPARE,$(ECO_DESIGN))
+
+# A description of the copy with one base run left out must fail the comparison.
+checks-failing: check-eco-design-failing
+
+check-eco-design-failing: $(ECO_DESIGN)
+	@mkdir -p $(ECO_BAD)
+	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); d['bench']['plusargs'].pop(0); json.dump(d, open(sys.argv[2], 'w'))" \
+		$(ECO_DESIGN) $(ECO_BAD)/$(ECO_NAME)_one_run_less.json
+	$(call expect_failure,eco design,$(call ECO_DESIGN_COMPARE,$(ECO_BAD)/$(ECO_NAME)_one_run_less.json),$(ECO_BAD)/eco_design.log,plusargs: 13 entries against 12$(comma) without '+test=workload')
+endif
+
+# The change in CI: its patched copy, its description held to design.json
+# and the patched bench. The design check's limit of twelve runs stands in
+# the pending list, so a pass here ends SIGNOFF PARTIAL.
+ci-eco: eco-source check-eco-design check-eco-design-failing
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(ECO_BUILD)/signoff/ci
 
 # Spare plan, written from the 1.0 GHz layout; its registers and rows are the
 # same with and without spares.

@@ -71,20 +71,3 @@ reason = "asserted asynchronously and released through a reset synchronizer in e
 [[fault]]
 patch = "tests/faults/or_write_model.patch"
 fails = "bench"
-
-# hand-off views, refreshed from the build by make views-commit
-[[rebuilt]]
-committed = "views/bpc_channel.lef"
-built = "build/checks/views/bpc_channel.lef"
-
-[[rebuilt]]
-committed = "views/bpc_channel_*.lib"
-built = "build/checks/views/bpc_channel_*.lib"
-
-[[rebuilt]]
-committed = "views/bpc_channel_scan.txt"
-built = "build/checks/views/bpc_channel_scan.txt"
-
-[[rebuilt]]
-committed = "views/bpc_channel_*.sdc"
-built = "build/checks/views/bpc_channel_*.sdc"

@@ -72,20 +72,3 @@ reason = "asserted asynchronously and released through a reset synchronizer in e
 [[fault]]
 patch = "tests/faults/or_write_model.patch"
 fails = "bench"
-
-# hand-off views, refreshed from the build by make GRADE=1200 views-commit
-[[rebuilt]]
-committed = "views/1200/bpc_channel.lef"
-built = "build/1200/checks/views/bpc_channel.lef"
-
-[[rebuilt]]
-committed = "views/1200/bpc_channel_*.lib"
-built = "build/1200/checks/views/bpc_channel_*.lib"
-
-[[rebuilt]]
-committed = "views/1200/bpc_channel_scan.txt"
-built = "build/1200/checks/views/bpc_channel_scan.txt"
-
-[[rebuilt]]
-committed = "views/1200/bpc_channel_*.sdc"
-built = "build/1200/checks/views/bpc_channel_*.sdc"
