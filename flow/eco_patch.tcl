@@ -374,6 +374,7 @@ dict for {handle entry} $spares {
 }
 
 # apply the edits in their order
+set new_nets {}
 foreach edit $edits {
     set where [lindex $edit end]
     switch -- [lindex $edit 0] {
@@ -383,6 +384,7 @@ foreach edit $edits {
                 eco_fail "$where: the net $name exists"
             }
             odb::dbNet_create $block $name
+            lappend new_nets $name
             puts "eco: new net $name"
         }
         connect {
@@ -570,6 +572,16 @@ dict for {name net} $touched {
     }
 }
 puts "eco: [dict size $touched] nets to route again"
+
+# Route the new nets at twice the spacing, to lower their coupling to the
+# clock and port nets beside them.
+if {[llength $new_nets] > 0} {
+    create_ndr -name eco_spacing -spacing *2
+    foreach name $new_nets {
+        assign_ndr -ndr eco_spacing -net $name
+    }
+    puts "eco: [llength $new_nets] new nets routed at twice the spacing"
+}
 global_route -end_incremental
 
 # An untouched net can stop the router with DRT-1231 (a pin without access
