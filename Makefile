@@ -142,7 +142,34 @@ endif
 # and the patched bench. The design check's limit of twelve runs stands in
 # the pending list, so a pass here ends SIGNOFF PARTIAL.
 ci-eco: eco-source check-eco-design check-eco-design-failing
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(ECO_BUILD)/signoff/ci
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(ECO_BUILD)/ci
+
+# The dose gate section of a grade's blanking patch is written by
+# scripts/dose_gates.py from the base's final netlist and DEF; the committed
+# patch must hold exactly what it writes.
+DOSE_GATES := python3 scripts/dose_gates.py $(FLOW_BUILD)/final/$(DESIGN).v $(FLOW_BUILD)/final/$(DESIGN).def \
+	--split-um 42 --lef $(KLAYOUT_LEFS)
+DOSE_GATES_COMPARE = sed -n '/^\# Dose gates, written by/,$$p' $(1) | diff -q - $(CHECKS)/dose_gates/written.txt > /dev/null \
+	&& echo "dose gates: $(1) holds the written section" || { echo "dose gates: FAIL: $(1) differs from scripts/dose_gates.py"; false; }
+
+.PHONY: check-dose-gates check-dose-gates-failing
+
+$(CHECKS)/dose_gates/written.txt: $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUILD)/final/$(DESIGN).v scripts/dose_gates.py
+	@mkdir -p $(@D)
+	$(DOSE_GATES) > $@
+
+check-dose-gates: $(CHECKS)/dose_gates/written.txt
+	@$(call DOSE_GATES_COMPARE,eco/blank_$(GRADE).patch)
+
+# The patch without its last dose gate move must fail.
+check-dose-gates-failing: $(CHECKS)/dose_gates/written.txt
+	@mkdir -p $(CHECKS)/bad
+	awk '/^move / { last = NR } { line[NR] = $$0 } END { for (i = 1; i <= NR; i++) if (i != last) print line[i] }' \
+		eco/blank_$(GRADE).patch > $(CHECKS)/bad/one_move_less.patch
+	$(call expect_failure,dose gates,$(call DOSE_GATES_COMPARE,$(CHECKS)/bad/one_move_less.patch),$(CHECKS)/bad/dose_gates.log,dose gates: FAIL)
+
+checks: check-dose-gates
+checks-failing: check-dose-gates-failing
 
 # Spare plan, written from the 1.0 GHz layout; its registers and rows are the
 # same with and without spares.
