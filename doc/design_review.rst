@@ -323,3 +323,72 @@ more (Y1).
      - Each grade's leakage is computed at SS (0.63 V, 100 C) and at TT,
        with the spares in, and both stand in the integration notes.
      - ``make report-leakage`` (run 21)
+
+Channel blanking and metal revision ECO
+---------------------------------------
+
+The plan for release 1.3 (the ``BLANK`` register and ``INFO.REV``, made in
+metal only on the spares of release 1.2 in both grades, with the RTL and
+test changes kept as patches that are applied to copies) was read for faults
+in ordinary operation, at limits and mode changes, and against the budgets.
+The function itself was worked through the RTL without a fault. It found
+four (B1 to B4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - No base run can pass unchanged on the patched RTL. Every run reads
+       ``INFO`` whole at start-up, which ``REV`` = 1 changes, and the
+       ``registers`` run writes all ones to ``0x003`` as an unmapped word,
+       which now sets ``BLANK`` and blanks the rest of that run.
+     - high
+     - The test patch changes exactly these two expectations: ``INFO`` with
+       ``REV`` = 1, still under the full mask, and the unmapped probe moved
+       to ``0x004``. The ``registers`` case is written again by the patched
+       model. Nothing else of the base testbench is removed or loosened.
+     - every base run on the patched RTL (all 13 pass, and all 13 fail on
+       the base RTL); the test patch's diff against the base testbench
+       (3 lines replaced, the rest added)
+   * - B2
+     - The lock holds only the base testbench, so it passes whatever the
+       test patch does. A patch that masked ``INFO`` bits 23:16, or a
+       description of the patched copy that dropped a run, would pass every
+       check.
+     - high
+     - The test patch is written from the specification apart from the RTL
+       patch and is shown failing on the base RTL. The patched copy's
+       description is written from ``design.json`` with only its file list
+       changed and ``test=blank`` added, and CI holds it to that. The ECO
+       sign-off plants three faults in the patched copy.
+     - ``check-eco-design`` and ``check-eco-design-failing`` (one run
+       removed fails) in CI; the faults no gate, no reset of ``BLANK`` and
+       ``REV`` at 0 in each grade's ECO sign-off
+   * - B3
+     - The ECO stage took the first of the shortest chains, and chains 0, 2
+       and 4 tie at 721 ``clk`` flops in both grades. Chain 0 holds the
+       westmost flops, so ``blank_q`` got 192 um (198 um in the grade) of
+       new scan wire and a western ``scan_en`` branch.
+     - medium
+     - Among equally short chains the stage takes the one with the least
+       added wire, and logs every candidate with its length and wire.
+     - the ECO stage's log on both grades (chain 4, 0.5 um and 1.2 um of
+       added wire); the final scan check and scan shift on both ECO results
+   * - B4
+     - The make rules looked for ``eco/NAME.rtl.patch`` after the gate-level
+       patch's name, so per-grade patch names found no RTL patch, used the
+       base netlist as the resynthesized one and ran the base's ECO
+       configuration. No rule applied a test patch.
+     - high
+     - One change name (``ECO=blank``) selects the RTL patch, the test
+       patch, each grade's gate-level patch and each grade's ECO
+       configuration, and a missing part stops the rules. A grade's
+       gate-level patch given alone is refused.
+     - ``make eco`` and ``make eco-signoff`` with ``ECO=blank`` on both
+       grades; the rules stopping on a missing test patch
