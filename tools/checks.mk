@@ -176,14 +176,16 @@ checks-failing: $(CHECKS)/cells/cells.v $(CHECKS)/scan/chains.hex check-views-fa
 	awk '$$1 == 2 { $$2 = $$2 + 1 } { print }' $(PLACED_CHAIN_FILE) > $(BAD)/scan_chains.txt
 	$(call expect_failure,floorplan check,$(call FLOORPLAN,$(BAD)/flipped.def,$(BAD)/scan_chains.txt,$(SPARE_PLAN),placed),$(BAD)/floorplan.log,FAIL)
 
-# a layout and plan without the east module e3, and a plan one spare flop short
+# A layout and plan without the east module e3, and a plan one spare flop
+# short in a module whose spare flops the ECO left unused.
 check-spares-failing: $(BASE_DEF) $(FINAL_DEF) $(SPARE_PLAN) $(CHAIN_FILE)
 	@mkdir -p $(BAD)
 	sed -e '/^COMPONENTS/,/^END COMPONENTS/{/^ *- spare_e3_/d}' $(BASE_DEF) > $(BAD)/no_e3.def
 	grep -v '^e3 ' $(SPARE_PLAN) > $(BAD)/no_e3_plan.txt
 	$(call expect_failure,spare report,$(call SPARE_REPORT,$(BAD)/no_e3.def,$(BAD)/no_e3_plan.txt,$(BAD)/spares),$(BAD)/spares.log,FAIL: east .* under 40)
-	awk '!done && $$1 !~ /^#/ { for (i = 5; i <= NF; i++) if ($$i ~ /^SDF:[1-9]/) { split($$i, entry, ":"); $$i = "SDF:" (entry[2] - 1); done = 1; break } } { print }' \
-		$(SPARE_PLAN) > $(BAD)/one_flop_less.txt
+	awk -v plan=$(SPARE_PLAN) 'FILENAME != plan { if (match($$1, /^spare_.*_sdf_/)) used[substr($$1, 7, RLENGTH - 11)] = 1; next } \
+		!done && $$1 !~ /^#/ && !($$1 in used) { for (i = 5; i <= NF; i++) if ($$i ~ /^SDF:[1-9]/) { split($$i, entry, ":"); $$i = "SDF:" (entry[2] - 1); done = 1; break } } { print }' \
+		$(wildcard $(FINAL_LAYOUT)/used_spares.txt) $(SPARE_PLAN) > $(BAD)/one_flop_less.txt
 	$(call expect_failure,final scan check,$(call FLOORPLAN,$(FINAL_DEF),$(CHAIN_FILE),$(BAD)/one_flop_less.txt,final),$(BAD)/scan_final.log,on no chain)
 
 # layout picture for the README
