@@ -364,3 +364,63 @@ by up to 1.3 ps (the hold check of ``scan_in[2]``). Read the new models and
 time the chip again; the port spare times at SS above did not change at the
 precision given.
 
+
+Revision 1 (release 1.3)
+------------------------
+
+Release 1.3 is revision 1 of the channel in both grades. It adds the
+``BLANK`` register at ``0x003``, which sets the dose of every beat to 0
+while the stream keeps running, and ``INFO.REV`` in bits 23:16, which reads
+1. Releases 1.0 to 1.2 are revision 0 and read ``REV`` as 0; there
+``0x003`` is an unmapped word. Read ``INFO`` to tell the two apart before
+you write ``BLANK``. The register and the switch point of a write against
+the running stream are specified in the interface description, sections
+Register map, Revisions and Blanking. ``dose_valid``, the beat timing and
+the stall behavior are the same in both revisions, so the serializer needs
+no change.
+
+The change was made in metal only, on the base layers of release 1.2, so a
+chip that already has release 1.2's base masks needs new metal and via
+masks only. Every cell, its place and its threshold, the pins, the outline
+and the M8 and M9 supplies are those of release 1.2, which the ECO's
+sign-off holds with ``[frozen]``. For you this means:
+
+- The GDS differs from release 1.2's in the metal and via layers of M1 to
+  M7.
+- The LEF and both SDC files are unchanged.
+- The scan chain description changed in one line. Chain 4 gained
+  ``blank_q``'s flop and holds 722 flops, and its inversion flag changed
+  from 1 to 0. Generate the patterns again from the new description.
+- The timing models were written again from the changed layout. Up to 44
+  output pins changed capacitance, by up to 0.085 fF (``dose_data[33]``
+  and ``dose_data[18]``), because new wires run beside the output wires.
+  Where a table kept its index points its values moved by up to 0.5 ps,
+  and most tables were written with index points that moved by under 1 ps
+  at the slow end. Read the new models and time the chip again.
+- The port margins of the grade moved by tenths of a ps (run 23): its
+  ``dose_ready`` setup margin at SS is +3.46 ps (release 1.2: +3.67 ps),
+  and its dose outputs keep over 37 ps.
+
+The ECO used 99 of the 592 spares in each grade, and 493 are left for a
+later fix:
+
+============= ======== ===== ====== ===== ====== ====== ===== ===== =====
+Region        Spares   INV   NAND2  NOR2  AOI21  OAI21  XOR2  BUF   SDF
+============= ======== ===== ====== ===== ====== ====== ===== ===== =====
+east          used     40    40     0     0      0      0     0     0
+east          left     0     0      40    0      0      40    0     0
+register port used     1     2      2     2      0      0     1     1
+register port left     3     0      0     0      2      2     1     1
+calibration   left     4     2      2     2      2      2     2     2
+grid          used     2     1      4     1      0      0     2     0
+grid          left     86    43     40    43     44     44    42    44
+all           used     43    43     6     3      0      0     3     1
+all           left     93    45     82    45     48     88    45     47
+============= ======== ===== ====== ===== ====== ====== ===== ===== =====
+
+The east modules have no NAND2 or inverter left, so a later fix of the
+dose outputs has the 40 NOR2 and 40 XOR2 there, with inverters from the
+grid. The pictures mark the spares in use in yellow:
+
+.. image:: layout_1200.png
+   :alt: Layout of the 1.2 GHz grade with the spares in use marked

@@ -823,6 +823,21 @@ spares, the 40 dose gates on the east modules, the fan-out of ``blank_q`` to
 them on spare buffers, and ``REV`` through one gate on bit 16 of the read
 data.
 
+The register part needs 17 cells: the flop, three cells for the address
+decode, five for the write, the core reset and the hold, four for the read
+back on bit 0 and two for ``REV``. The read back and ``REV`` each merge
+into the existing read-data logic ahead of the load multiplexer of
+``u_regs.rdata_q[0]`` and ``[16]``, as an AOI21 with the old data as its
+third input and an inverter. Each dose bit's load multiplexer takes its
+data inverted (an AO21 with a NOR2) or true (an AO22), so each bit gets an
+east inverter and NAND2 (``scripts/dose_gates.py`` writes these lines from
+the base's netlist and DEF, giving each bit the east spares that make the
+total wire shortest). ``blank_q``'s inverted output reaches the 40 NAND2
+through a buffer at the register cluster and one north and one south of
+the dose registers. The ECO uses 99 spares in each grade and routes its new
+nets at twice the spacing, to lower their coupling to the clock and port
+nets beside them.
+
 The path from ``blank_q`` to the 40 gates is a full-cycle path across the
 block. Each grade closes it with the limits and clock uncertainty of its
 base, and the grade's ``dose_ready`` and dose output margins must not fall.

@@ -33,3 +33,7 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 22,a0304a3,10,signoff 1.2 GHz grade (make GRADE=1200 release; clean checkout; empty build),+0.004,0.000,+0.008,0,0,4513.2,30141,release 1.2: SIGNOFF PASS 31 passed with the release bars; record equal to run 21; ECO rehearsal SIGNOFF PASS 31 passed; 18.5 min
 22,a0304a3,10,ECO flop rehearsal 1.0 GHz (make eco-signoff ECO_PATCH=eco/rehearsal_flop.patch; release checkout),+0.029,0.000,+0.010,0,0,4345.6,28374,two spare inverters and a spare flop joined to chain 7; frozen 0 cells changed 9 nets rerouted; SIGNOFF PASS 31 passed; scan shift passed
 22,a0304a3,10,ECO flop rehearsal 1.2 GHz grade (make GRADE=1200 eco-signoff ECO_PATCH=eco/rehearsal_flop.patch; release checkout),+0.004,0.000,+0.008,0,0,4513.2,30141,two spare inverters and a spare flop joined to chain 7; frozen 0 cells changed 9 nets rerouted; SIGNOFF PASS 31 passed; scan shift passed
+23,505ff8c,10,ECO blanking 1.2 GHz grade (make GRADE=1200 eco; signoff --only slack clocks),+0.003,0.000,+0.009,0,0,4513.2,30141,three attempts at the dose port margins; kept attempt 2: dose_ready setup +3.67 to +3.46 ps; 99 spares; 0 cells moved; proved equal to the patched RTL
+23,505ff8c,10,ECO blanking 1.0 GHz (make eco; signoff --only slack clocks),+0.029,0.000,+0.010,0,0,4345.6,28374,99 spares; 0 cells moved; blank_q on chain 4 with 0.54 um of scan wire; proved equal to the patched RTL
+24,505ff8c,10,signoff 1.0 GHz revision 1 (make signoff --record; clean checkout; empty build),+0.029,0.000,+0.010,0,0,4345.6,28374,SIGNOFF OPEN 29 passed; open: design bench/runs 13 of 12 (tool row); faults 4 of 4; frozen 0 changes; 24.0 min
+24,505ff8c,10,signoff 1.2 GHz grade revision 1 (make GRADE=1200 signoff --record; clean checkout; empty build),+0.003,0.000,+0.009,0,0,4513.2,30141,SIGNOFF OPEN 29 passed; open: design bench/runs 13 of 12 (tool row); faults 4 of 4; frozen 0 changes; dose_ready +3.46 ps
