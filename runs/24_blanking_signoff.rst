@@ -8,7 +8,7 @@ under ``/var/cache``, and each ran ``make signoff SIGNOFF_FLAGS=--record``
 its hash, builds the patched copy, resynthesizes it, makes the blanking ECO
 and judges it with the change's configuration
 (``signoff/bpc_channel_blank.toml``, ``signoff/bpc_channel_1200_blank.toml``).
-Each took 24 minutes.
+They took 24 and 27 minutes.
 
 Verdicts
 --------
