@@ -875,6 +875,10 @@ Run                      What it shows
                          lane 0 of the swap band against both sets
 ======================== =====================================================
 
+Revision 1's testbench is the patched copy's (section Channel blanking and
+metal revision). It keeps these twelve runs, with ``INFO`` read with
+``REV`` = 1 and the unmapped probe at ``0x004``, and adds ``test=blank``.
+
 The netlist check ``check-reset-assertion`` follows the fan-out of every
 asynchronously cleared flop in the synthesized netlist and fails unless it
 reaches synchronous logic only through two plain flops. Zero-delay simulation

@@ -37,3 +37,5 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 23,505ff8c,10,ECO blanking 1.0 GHz (make eco; signoff --only slack clocks),+0.029,0.000,+0.010,0,0,4345.6,28374,99 spares; 0 cells moved; blank_q on chain 4 with 0.54 um of scan wire; proved equal to the patched RTL
 24,505ff8c,10,signoff 1.0 GHz revision 1 (make signoff --record; clean checkout; empty build),+0.029,0.000,+0.010,0,0,4345.6,28374,SIGNOFF OPEN 29 passed; open: design bench/runs 13 of 12 (tool row); faults 4 of 4; frozen 0 changes; 24.0 min
 24,505ff8c,10,signoff 1.2 GHz grade revision 1 (make GRADE=1200 signoff --record; clean checkout; empty build),+0.003,0.000,+0.009,0,0,4513.2,30141,SIGNOFF OPEN 29 passed; open: design bench/runs 13 of 12 (tool row); faults 4 of 4; frozen 0 changes; dose_ready +3.46 ps
+25,4dd844b,10,signoff 1.0 GHz revision 1 (make release; clean checkout; empty build),+0.029,0.000,+0.010,0,0,4345.6,28374,release 1.3: SIGNOFF FAIL 31 passed; failed: design bench/runs 13 of 12 (tool row not accepted under the release bars); record equal to run 24; 24.4 min
+25,4dd844b,10,signoff 1.2 GHz grade revision 1 (make GRADE=1200 release; clean checkout; empty build),+0.003,0.000,+0.009,0,0,4513.2,30141,release 1.3: SIGNOFF FAIL 31 passed; failed: design bench/runs 13 of 12 (tool row not accepted under the release bars); record equal to run 24; 25.7 min

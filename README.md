@@ -23,25 +23,37 @@ on the south edge and the east modules beside the dose output registers.
 White ones are free. The 1.2 GHz grade has the same floorplan and spares
 (`doc/layout_1200.png`).
 
-Both grades are signed off with their spare cells. On clean checkouts of
-commit `a0304a3`, release 1.2, `make release` and `make GRADE=1200 release`
-each gave SIGNOFF PASS with the release bars, 31 checks passed and three
-not applicable, and the project's own checks passed on each build (run 22,
-`runs/22_release_1_2.rst`). The
-spares go in during the routed ECO stage, on free sites, with every other
+Release 1.3 (revision 1) is not signed off. On clean checkouts of its
+commit, `4dd844b`, `make release` and `make GRADE=1200 release` each gave
+SIGNOFF FAIL with the release bars, 31 checks passed, one failed and two
+not applicable, and the project's own checks passed on each build (run 25,
+`runs/25_release_1_3.rst`). The one check that does not pass is the sign-off
+command's design check, which allows twelve bench runs, where the patched
+copy's description has the base's twelve and `test=blank`, as the
+specification asks; it stands as a tool row in `signoff/pending`, and the
+bench, gate-level, coverage, mutant and fault checks run all thirteen.
+`signoff/pending` also lists, under an own key, the grade's `dose_ready`
+setup margin, which the ECO took from +3.67 to +3.46 ps (run 23). Release
+1.2 (commit `a0304a3`) stays signed off: both grades gave SIGNOFF PASS with
+the release bars, 31 checks passed (run 22), and `make base` and `make
+base-signoff` still build and judge that layout, held to its hash.
+
+The blanking change was made as a metal-only ECO on release 1.2's routed
+base (`doc/plan.rst`, section Channel blanking and metal revision): the RTL,
+testbench, model and cases stay as they are, and `eco/` holds the RTL patch,
+the test patch and one gate-level patch a grade. No cell moved, and the base
+layers, pins and outline equal release 1.2's (`[frozen]`, run 24). The
+spares went in during the routed ECO stage of release 1.2, with every other
 cell locked, so every cell of release 1.1 keeps its place in both grades
-(`doc/plan.rst`, section Spare cells). The ECO stage that a metal-only fix
-will use (`make eco`) was rehearsed on both grades and signed off with
-`[frozen]` (run 20). The grade changes no RTL: it is synthesized and
-repaired for 833 ps with SLVT cells allowed, keeps the 1.0 GHz block's pins,
-and bounds the tree's skew (`doc/plan.rst`, section Speed grades). The RTL
-was frozen at commit `5b48916`, with the outline of 190.08 x 95.04 um
-(`doc/plan.rst`, section Frozen outline). It changed since at commit
-`4876095`, for review findings R11 and R12 (`runs/07_review_fixes.rst`),
-and at `fdade3f`, which derives one register's state from three others
-(runs 09 and 10), within the same outline. Nothing is pending, so
-`signoff/pending` and `tb/pending` do not exist. What is open is listed
-under Open items.
+(`doc/plan.rst`, section Spare cells). The grade changes no RTL: it is
+synthesized and repaired for 833 ps with SLVT cells allowed, keeps the
+1.0 GHz block's pins, and bounds the tree's skew (`doc/plan.rst`, section
+Speed grades). The RTL was frozen at commit `5b48916`, with the outline of
+190.08 x 95.04 um (`doc/plan.rst`, section Frozen outline). It changed since
+at commit `4876095`, for review findings R11 and R12
+(`runs/07_review_fixes.rst`), and at `fdade3f`, which derives one register's
+state from three others (runs 09 and 10), within the same outline. What is
+open is listed under Open items.
 
 ## Release
 
@@ -122,8 +134,19 @@ before it chooses the chain of the next, which a patch with two flops on
 `clk` had shown unbalanced. The base hashes, the spare plan, the checks'
 output and both rehearsals' results are unchanged by them.
 
-Release 1.3 is commit `RELEASE_COMMIT`: revision 1 of both grades, the
-base of release 1.2 with the blanking ECO made in metal. RELEASE_VERDICT
+Release 1.3 is commit `4dd844b`: revision 1 of both grades, the
+base of release 1.2 with the blanking ECO made in metal. On two clean
+checkouts of it, each with an empty build folder, `make release` and `make
+GRADE=1200 release` both gave SIGNOFF FAIL with the release bars: 31 checks
+passed, lock and record among them, and only the design check failed, on
+its limit of twelve bench runs (run 25, `runs/25_release_1_3.rst`). Without
+the release bars, its candidate `505ff8c` gave SIGNOFF OPEN, 29 passed,
+with that item open as a tool row (run 24). Both runs' figures are equal.
+
+| Grade | Setup SS | Hold FF | Port skew | Cells (synth / placed / spares used) | Utilization | SLVT | IR drop | Power |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 GHz | +28.8 ps* | +10.2 ps* | 11.4 ps | 24,621 / 28,374 / 99 | 55.3% | 0% | 1.25%* | 43.4 mW* |
+| 1.2 GHz | +3.5 ps* | +8.9 ps* | 12.1 ps | 25,157 / 30,141 / 99 | 56.3% | 11.2% | 1.28%* | 48.0 mW* |
 
 What release 1.3 changes against 1.2:
 
@@ -151,29 +174,29 @@ What release 1.3 changes against 1.2:
 
 ## Targets and results
 
-The figures come from run 21 (commit `139f646`, `make signoff` and `make
-GRADE=1200 signoff` on clean checkouts), with the spare cells in, and run 22
-(release 1.2) reproduced them. The
-1.0 GHz block's slack, clock, IR drop and power figures equal run 13's.
-`runs/signoff.csv` holds both grades and their ECO rehearsals. Figures that rest on the SRAMs'
-typical-only view are estimates (marked *); the sign-off command counts
-slack on paths that touch the SRAMs among those.
+The figures are those of revision 1, release 1.3's layout, from run 24
+(commit `505ff8c`, `make signoff` and `make GRADE=1200 signoff` on clean
+checkouts, judged by the blanking configurations), which run 25 reproduced.
+`runs/signoff.csv` holds both grades' base, ECO rehearsal and blanking
+configurations. Figures that rest on the SRAMs' typical-only view are
+estimates (marked *); the sign-off command counts slack on paths that touch
+the SRAMs among those.
 
 | Target | Limit | 1.0 GHz block | 1.2 GHz grade | Source |
 |---|---|---|---|---|
 | Clock | 1.0 GHz, or 833 ps for the grade, at SS, 0.63 V, 100 C | met | met | sign-off slack |
-| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV | +28.8 ps* | +3.7 ps* (`dose_ready`) | sign-off slack |
-| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +10.3 ps at FF* | +8.2 ps at FF* | sign-off slack |
-| Shift mode (100 MHz) | setup and hold met | +742 ps / +10.3 ps | +531 ps / +12.6 ps | sign-off slack |
+| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV | +28.8 ps* | +3.5 ps* (`dose_ready`) | sign-off slack |
+| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +10.2 ps at FF* | +8.9 ps at FF* | sign-off slack |
+| Shift mode (100 MHz) | setup and hold met | +741 ps / +10.2 ps | +531 ps / +12.6 ps | sign-off slack |
 | Port budgets | 450 / 650 ps / 4 ns from the mean arrival | met | met | sign-off sdc, slack |
-| Port register skew | within 5% of the period of the mean (50 / 41.7 ps) | 11.5 ps; flow holds 15 ps at the tree | 12.2 ps; flow holds 15 ps at the tree | sign-off clocks, clock tree stage |
-| Clock skew, insertion (clk) | none stated | 20.8 ps, 228 ps | 23.9 ps, 251 ps | sign-off clocks |
+| Port register skew | within 5% of the period of the mean (50 / 41.7 ps) | 11.4 ps; flow holds 15 ps at the tree | 12.1 ps; flow holds 15 ps at the tree | sign-off clocks, clock tree stage |
+| Clock skew, insertion (clk) | none stated | 20.8 ps, 228 ps | 26.5 ps, 252 ps | sign-off clocks |
 | Clock slew at TT | 60 ps | 29.4 ps | 24.6 ps | sign-off clocks |
 | Throughput | 10 pixels a cycle (one per lane) | 10 pixels a cycle | 10 pixels a cycle | bench `test=workload`, sign-off goals |
 | Pixel rate | 12.0 Gpixel/s for the grade | 10.0 Gpixel/s | 12.0 Gpixel/s | sign-off goals |
 | Stalled run | bit-identical, no beat after t+2 | passes | passes | bench `test=stalls` (2 seeds) |
-| Cells | 25,000 planned (first estimate 50,000); at most 37,500 | 24,356 synthesized, 28,374 placed | 24,987 synthesized, 30,141 placed | sign-off size, placement |
-| Spare cells | about 2% of placed cells, 550 to 600 | 592 (2.1%) and 54 tie cells | 592 (2.0%) and 54 tie cells | own spare report |
+| Cells | 25,000 planned (first estimate 50,000); at most 37,500 | 24,621 synthesized from the patched RTL (base 24,356), 28,374 placed | 25,157 (base 24,987), 30,141 placed | sign-off size, placement |
+| Spare cells | about 2% of placed cells, 550 to 600 | 592 (2.1%) and 54 tie cells; 99 used by revision 1, 493 left | the same | own spare report |
 | Spare reach | each grid kind within 20 um of every row point | 18.6 um at most | 19.2 um at most | own spare report |
 | Spares at the dose outputs | 40 each of NAND2, NOR2, XOR2, INV within 20 um | 42, 42, 42, 44; each register its own | the same, SLVT | own spare report |
 | Release 1.1's placement | every cell kept | 29,993 of 29,993 (with taps and macros) | 31,760 of 31,760 | own placement compare |
@@ -188,14 +211,19 @@ slack on paths that touch the SRAMs among those.
 | Cell leakage, TT / SS | no limit; set by the chip's budget | 8.6 / 93.2 uW | 32.3 / 232.0 uW | own leakage report |
 | DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs |
 | Router violations | 0 | 0 | 0 | sign-off routing |
-| Equivalence | netlist equal to RTL | proved | proved | sign-off equiv, rtl; equivalence check in CI |
-| Coverage | 90% lines and branches | 100% / 100% | 100% / 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
-| Scan | 8 chains, 7 on clk, 1 on rclk | 7 x 721-722 and 85 flops, all shift; 48 spare flops off the chains | the same | own scan shift run, final scan check |
+| Equivalence | netlist equal to RTL | ECO netlist proved equal to the resynthesized patched RTL | the same | sign-off equiv, rtl; equivalence check in CI |
+| Blanking and `REV` | specification, section Channel blanking and metal revision | `test=blank` passes (1,297 beats blanked); `INFO` reads `0x0001150a` | passes (1,315 beats blanked); the same | bench of the patched copy, sign-off goals, own four-state run |
+| Patched bench | the base's 12 runs and `test=blank` | 13 runs pass on RTL and netlists; the design check allows 12 (open, tool) | the same | sign-off bench, gatesim, design |
+| Planted faults (B2) | no gate, no reset of `BLANK`, `REV` at 0 caught | 4 of 4 with R1 | 4 of 4 | sign-off faults |
+| Metal-only change | base layers, pins, outline of release 1.2 | 0 cells added, removed, resized or moved; 227 nets rerouted | 0; 223 nets rerouted | sign-off frozen |
+| Grade's dose port margins | not below release 1.2's | | `dose_ready` setup +3.67 to +3.46 ps (missed), hold +8.19 to +8.86 ps; outputs setup +37.61 to +37.49 ps (missed), hold +40.87 to +39.94 ps (missed) | sign-off slack (run 23) |
+| Coverage | 90% lines and branches | 100% / 100% on the patched RTL | 100% / 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 on the patched RTL | 30 of 30, 20 of 20 | sign-off mutants |
+| Scan | 8 chains, 7 on clk, 1 on rclk | 7 x 721-722 and 85 flops, all shift; `blank_q` on chain 4; 47 spare flops off the chains | the same | own scan shift run, final scan check |
 | ECO base | rebuilt base equal to the committed hash | equal | equal | own base hash check |
-| ECO rehearsal | frozen base layers, pins, outline; full sign-off | 0 cells changed, 4 nets rerouted, SIGNOFF PASS; with a spare flop, 9 nets, SIGNOFF PASS | the same | sign-off with the ECO configuration (runs 20 to 22) |
+| ECO rehearsal | frozen base layers, pins, outline; full sign-off | 0 cells changed, 4 nets rerouted, SIGNOFF PASS; with a spare flop, 9 nets, SIGNOFF PASS | the same | sign-off with the ECO configuration (runs 20 to 22, before the stage's changes of release 1.3) |
 | Hand-off views | LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, GDS | committed in `views/`, equal to the build | committed in `views/1200/`, equal to the build | `make views`, own views check, sign-off rebuilt |
-| Four-state after reset | no unknown control output; known dose data after a calibration load, swap and frame start | none unknown; 2,048 of 2,048 frame beats known, RTL and netlist | the same | own reset run |
+| Four-state after reset | no unknown control output; known dose data after a calibration load, swap and frame start; `BLANK` 0 and `REV` 1 | none unknown; 2,048 of 2,048 frame beats known; `BLANK` 0, `REV` 1; patched RTL and ECO netlist | the same | own reset run |
 | Reset assertion | synchronous logic sees no asynchronous edge | only the two plain flops behind each synchronizer | the same | own reset assertion check |
 
 ## Documents
