@@ -9,8 +9,8 @@ Figures come from the signed-off build of run 13 (commit ``e10a47d``),
 which the release 1.0 run and the 1.0 GHz block of release 1.1 (commit
 ``a438336``, run 18) reproduced exactly. With the spare cells of release 1.2
 (run 21, commit ``139f646``) the slack, clock, port, IR drop and power
-figures stand as given. The 1.2 GHz grade and the spare cells have sections
-of their own at the end.
+figures stand as given. The 1.2 GHz grade, the spare cells and revision 1
+(release 1.3, run 24) have sections of their own at the end.
 
 Views
 -----
