@@ -92,7 +92,9 @@ check-reset-x: $(CHECKS)/cells/cells.v $(FINAL_RTL) $(FINAL_NETLIST)
 	  $(call RESET_X_SIM,$$sources) +revision=$(FINAL_REVISION) > $(CHECKS)/reset_x/$$kind.log 2>&1; \
 	  status=$$?; grep "^reset x" $(CHECKS)/reset_x/$$kind.log; \
 	  test $$status -eq 0 && grep -q "^reset x: no unknown control output" $(CHECKS)/reset_x/$$kind.log \
-	    && grep -q "^reset x: known dose data on all" $(CHECKS)/reset_x/$$kind.log || exit 1; \
+	    && grep -q "^reset x: known dose data on all" $(CHECKS)/reset_x/$$kind.log \
+	    && grep -q "^reset x: INFO .*, REV $(FINAL_REVISION) as expected" $(CHECKS)/reset_x/$$kind.log \
+	    && { [ $(FINAL_REVISION) -eq 0 ] || grep -q "^reset x: BLANK 0x0\+ after reset as expected" $(CHECKS)/reset_x/$$kind.log; } || exit 1; \
 	done
 
 # asynchronous reset assertion in the synthesized netlist
