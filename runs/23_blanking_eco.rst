@@ -105,7 +105,8 @@ ps late arrival at SS) to ``g_lane[0].u_resampler.upper_blend_q[5]``
 output setup move against each other, because ``ready_q`` and the dose
 registers share the east branch of the tree. Attempt 2 is kept: its largest
 fall on ``dose_ready`` is 0.21 ps, and the dose outputs keep over 37 ps.
-The shortfall stands in ``signoff/pending`` under ``eco-port-margins``.
+The shortfall stands in the pending list under ``eco-port-margins``
+(``tb/pending``, since the testbench is locked).
 
 In the 1.0 GHz block, attempt 2 leaves setup at +28.8 ps and the dose
 outputs at +144.4 ps (setup) and +54.4 ps (hold). Its hold at FF fell from

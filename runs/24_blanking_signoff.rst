@@ -68,3 +68,6 @@ were not reached, and run 25 runs them.
 
 Excerpts: ``runs/excerpts/24_1000_signoff.txt``, ``24_1200_signoff.txt``,
 ``24_1000_own_checks.txt`` and ``24_1200_own_checks.txt``.
+
+The pending rows have since moved to ``tb/pending``, the pending list of
+the locked testbench; the verdicts are the same with them there.

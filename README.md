@@ -30,9 +30,9 @@ not applicable, and the project's own checks passed on each build (run 25,
 `runs/25_release_1_3.rst`). The one check that does not pass is the sign-off
 command's design check, which allows twelve bench runs, where the patched
 copy's description has the base's twelve and `test=blank`, as the
-specification asks; it stands as a tool row in `signoff/pending`, and the
+specification asks; it stands as a tool row in `tb/pending`, and the
 bench, gate-level, coverage, mutant and fault checks run all thirteen.
-`signoff/pending` also lists, under an own key, the grade's `dose_ready`
+`tb/pending` also lists, under an own key, the grade's `dose_ready`
 setup margin, which the ECO took from +3.67 to +3.46 ps (run 23). Release
 1.2 (commit `a0304a3`) stays signed off: both grades gave SIGNOFF PASS with
 the release bars, 31 checks passed (run 22), and `make base` and `make
@@ -199,16 +199,16 @@ the SRAMs among those.
 | Spare cells | about 2% of placed cells, 550 to 600 | 592 (2.1%) and 54 tie cells; 99 used by revision 1, 493 left | the same | own spare report |
 | Spare reach | each grid kind within 20 um of every row point | 18.6 um at most | 19.2 um at most | own spare report |
 | Spares at the dose outputs | 40 each of NAND2, NOR2, XOR2, INV within 20 um | 42, 42, 42, 44; each register its own | the same, SLVT | own spare report |
-| Release 1.1's placement | every cell kept | 29,993 of 29,993 (with taps and macros) | 31,760 of 31,760 | own placement compare |
+| Release 1.1's placement | every cell kept | 29,993 of 29,993 (with taps and macros) | 31,760 of 31,760 | own placement compare, run 19 (`cbd04e4`); no cell moved since |
 | Outline | 2:1, long edges north and south | 190.08 x 95.04 um | the same | floorplan |
 | Die area | 18,065 to 18,066 um2 (frozen outline) | 18,065.2 um2 | 18,065.2 um2 | sign-off goals |
 | Pins and abstract | the grade keeps the 1.0 GHz abstract | | equal but for the SLVT implant obstruction | own abstract compare |
-| Utilization | 54% starting figure | 52.9% as frozen; 55.3% final | 56.3% final | own floorplan and utilization checks |
+| Utilization | 54% starting figure | 52.9% as frozen (plan, section Frozen outline); 55.3% final | 56.3% final | own floorplan and utilization checks |
 | Routing layers | signals M1-M7, power M8-M9 | signals M2-M7 | signals M2-M7 | sign-off routing |
 | SLVT share | at most 28% of cells | 0% | 11.2% (3,383 cells) | own utilization check |
 | Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.25% (8.75 mV)*, pessimistic | 1.28% (8.93 mV)*, pessimistic | sign-off ir |
 | Power (workload, TT) | no limit (plan's estimate about 45 mW) | 43.4 mW*, leakage 0.92 mW* | 48.0 mW*, leakage 0.95 mW* | sign-off power |
-| Cell leakage, TT / SS | no limit; set by the chip's budget | 8.6 / 93.2 uW | 32.3 / 232.0 uW | own leakage report |
+| Cell leakage, TT / SS | no limit; set by the chip's budget | 8.6 / 93.2 uW | 32.3 / 232.0 uW | own leakage report, run 21 (`139f646`); no cell changed since |
 | DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs |
 | Router violations | 0 | 0 | 0 | sign-off routing |
 | Equivalence | netlist equal to RTL | ECO netlist proved equal to the resynthesized patched RTL | the same | sign-off equiv, rtl; equivalence check in CI |
@@ -295,7 +295,7 @@ check; the reset assertion check of the synthesized netlist; and
 ci-eco`): its patched copy, its description held to `design.json` (and seen
 to fail with one run removed), and the sign-off command's design and bench
 checks on the patched copy, whose thirteen runs pass while the design
-check's limit of twelve runs stands in `signoff/pending`, so that this step
+check's limit of twelve runs stands in `tb/pending`, so that this step
 ends SIGNOFF PARTIAL. `make GRADE=1200 ci-grade` runs the same flow steps,
 equivalence and early check for the grade, both descriptions' comparisons,
 and the sign-off command's lock, design and bench checks with the grade's
@@ -365,11 +365,11 @@ hierarchy does not apply, since the block is a single level.
 - The sign-off command's design check allows twelve bench runs, and the
   patched copy's description has the base's twelve and `test=blank`, as
   the specification asks, so `design:bench/runs` of both blanking
-  configurations stands in `signoff/pending` as a tool row. The bench,
+  configurations stands in `tb/pending` as a tool row. The bench,
   gate-level, coverage, mutant and fault checks run all thirteen.
 - The grade's `dose_ready` setup margin fell from +3.67 to +3.46 ps with
   the blanking ECO, and its dose output hold margin from +40.87 to
-  +39.94 ps (`eco-port-margins` in `signoff/pending`). Three attempts
+  +39.94 ps (`eco-port-margins` in `tb/pending`). Three attempts
   (run 23) each kept some of the four dose port margins and not the
   others: the port budgets count from the register nearest the mean clock
   arrival, and the new wires' coupling to clock nets moves the arrivals by
