@@ -112,35 +112,49 @@ check-grade-design-failing: build/1200/design.json
 	$(call expect_failure,grade design,$(call GRADE_DESIGN_COMPARE,build/checks/bad/one_run_less.json),build/checks/bad/grade_design.log,plusargs: 12 entries against 11)
 
 # A change's patched copy has a design description of its own in each grade:
-# design.json with the copy's files, the change's run added last and the
-# grade's period. The model is the copy's too, and the specification stays
-# the checkout's.
-ECO_DESIGN_ARGUMENTS = design.json --period-ps $(CORE_PERIOD_PS) --change $(ECO_NAME) --source $(ECO_SOURCE)
-ECO_DESIGN_COMPARE = python3 scripts/grade_design.py $(ECO_DESIGN_ARGUMENTS) --compare $(1)
+# design.json with the copy's files and the grade's period, and the change's
+# part played second in one base run, never the workload's. The model is the
+# copy's too, and the specification stays the checkout's.
+ECO_RUN := +test=swap_boundary
+ECO_PART := +then=$(ECO_NAME)
+ECO_DESIGN_ARGUMENTS = design.json --period-ps $(CORE_PERIOD_PS) --change $(ECO_NAME) --source $(ECO_SOURCE) \
+	--run "$(ECO_RUN)" --part "$(ECO_PART)"
+
+# The check reads design.json itself, not the writer's output.
+ECO_DESIGN_CHECK = python3 scripts/eco_design_check.py design.json $(1) --period-ps $(CORE_PERIOD_PS) \
+	--source $(ECO_SOURCE) --run "$(ECO_RUN)" --part "$(ECO_PART)"
 
 ifneq ($(ECO_FUNCTIONAL),)
 .PHONY: check-eco-design check-eco-design-failing
 
-$(ECO_DESIGN): design.json scripts/grade_design.py
+$(ECO_DESIGN): design.json scripts/grade_design.py Makefile
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py $(ECO_DESIGN_ARGUMENTS) --write $@
 
-check-eco-design: $(ECO_DESIGN)
-	$(call ECO_DESIGN_COMPARE,$(ECO_DESIGN))
+check-eco-design: $(ECO_DESIGN) scripts/eco_design_check.py
+	$(call ECO_DESIGN_CHECK,$(ECO_DESIGN))
 
-# A description of the copy with one base run left out must fail the comparison.
+# Four bad descriptions must fail: a base run removed, the part missing, the
+# part on the workload run, and a thirteenth run.
 checks-failing: check-eco-design-failing
 
-check-eco-design-failing: $(ECO_DESIGN)
+ECO_DESIGN_BAD = python3 -c "import json, sys; d = json.load(open(sys.argv[1])); r = d['bench']['plusargs']; $(1); \
+	json.dump(d, open(sys.argv[2], 'w'), indent=2)" $(ECO_DESIGN) $(ECO_BAD)/$(ECO_NAME)_$(2).json
+
+check-eco-design-failing: $(ECO_DESIGN) scripts/eco_design_check.py
 	@mkdir -p $(ECO_BAD)
-	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); d['bench']['plusargs'].pop(0); json.dump(d, open(sys.argv[2], 'w'))" \
-		$(ECO_DESIGN) $(ECO_BAD)/$(ECO_NAME)_one_run_less.json
-	$(call expect_failure,eco design,$(call ECO_DESIGN_COMPARE,$(ECO_BAD)/$(ECO_NAME)_one_run_less.json),$(ECO_BAD)/eco_design.log,plusargs: 13 entries against 12$(comma) without '+test=workload')
+	$(call ECO_DESIGN_BAD,r.remove('+test=gaps'),run_removed)
+	$(call expect_failure,eco design without a base run,$(call ECO_DESIGN_CHECK,$(ECO_BAD)/$(ECO_NAME)_run_removed.json),$(ECO_BAD)/eco_design_run_removed.log,'+test=gaps' of design.json is missing)
+	$(call ECO_DESIGN_BAD,r.__setitem__(r.index('$(ECO_RUN) $(ECO_PART)'), '$(ECO_RUN)'),part_missing)
+	$(call expect_failure,eco design without the part,$(call ECO_DESIGN_CHECK,$(ECO_BAD)/$(ECO_NAME)_part_missing.json),$(ECO_BAD)/eco_design_part_missing.log,the part $(ECO_PART) stands 0 times)
+	$(call ECO_DESIGN_BAD,r.__setitem__(r.index('+test=workload'), '+test=workload $(ECO_PART)'),part_on_workload)
+	$(call expect_failure,eco design with the part on the workload run,$(call ECO_DESIGN_CHECK,$(ECO_BAD)/$(ECO_NAME)_part_on_workload.json),$(ECO_BAD)/eco_design_part_on_workload.log,the workload run carries the part)
+	$(call ECO_DESIGN_BAD,r.append('+test=$(ECO_NAME)'),thirteen_runs)
+	$(call expect_failure,eco design with thirteen runs,$(call ECO_DESIGN_CHECK,$(ECO_BAD)/$(ECO_NAME)_thirteen_runs.json),$(ECO_BAD)/eco_design_thirteen_runs.log,13 runs$(comma) design.json has 12)
 endif
 
 # The change in CI: its patched copy, its description held to design.json
-# and the patched bench. The design check's limit of twelve runs stands in
-# the pending list, so a pass here ends SIGNOFF PARTIAL.
+# and the patched bench.
 ci-eco: eco-source check-eco-design check-eco-design-failing
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(ECO_BUILD)/ci
 

@@ -91,6 +91,24 @@ state, every later beat has it until the next write. While no beat is
 loaded, ``dose_data`` keeps the last beat's value, so a write made during a
 stall changes ``dose_data`` only at the next advance.
 
+The resets act on ``BLANK`` as follows:
+
+- A core reset clears ``BLANK``. Every beat that still appears before
+  ``dose_valid`` falls was loaded before the reset and follows the rule
+  above. After the core reset, beats are unblanked until ``BLANK`` is
+  written again.
+- A ``BLANK`` write cut by a core reset is performed after the reset ends,
+  as every cut access is. Beats loaded before the reset may take the old or
+  the new state, with one switch point. Beats loaded after the reset are
+  unblanked until the write is performed and take the written state from
+  then on, with one switch point, and every beat loaded after ``reg_ack``
+  rises has the written state.
+- A register reset leaves ``BLANK`` as it is. A ``BLANK`` write cut by it
+  was performed once or not at all. Beats loaded after its ``reg_req``
+  rose may take the old or the new state, with one switch point, and every
+  beat loaded after the register reset ends has the state that a read of
+  ``BLANK`` then returns.
+
 Frame sequence
 --------------
 

@@ -23,13 +23,20 @@ def without_core_period(description):
     return copy
 
 
-def patched_copy(description, change, source):
+def patched_copy(description, source, run, part):
     copy = json.loads(json.dumps(description))
     bench = copy["bench"]
     for group, key in ((copy, "files"), (copy, "inc"), (bench, "files"), (bench, "inc"), (bench, "data")):
         group[key] = [f"{source}/{path}" for path in group[key]]
     copy["model"] = f"{source}/{copy['model']}"
-    bench["plusargs"].append(f"+test={change}")
+
+    # add the change's part to one base run, never the workload's
+    chosen = [index for index, plusargs in enumerate(bench["plusargs"]) if plusargs == run]
+    if len(chosen) != 1:
+        raise SystemExit(f"eco design: {len(chosen)} runs are {run!r}, expected one")
+    if "workload" in run:
+        raise SystemExit(f"eco design: {run!r} is the workload run, which must stay as it is")
+    bench["plusargs"][chosen[0]] = f"{run} {part}"
     return copy
 
 
@@ -64,6 +71,8 @@ def main():
     parser.add_argument("--period-ps", type=int, required=True, help="the grade's core clock period")
     parser.add_argument("--change", help="name of a change whose patched copy the description runs")
     parser.add_argument("--source", help="folder of the patched copy of that change")
+    parser.add_argument("--run", help="plusargs of the base run that plays the change's part second")
+    parser.add_argument("--part", help="plusargs that add the change's part to that run")
     parser.add_argument("--write", help="write the grade's description here")
     parser.add_argument("--compare", help="hold this description to the base apart from the period and the change")
     arguments = parser.parse_args()
@@ -75,9 +84,9 @@ def main():
 
     # start a change's description from the patched copy's files and run
     if arguments.change:
-        if not arguments.source:
-            raise SystemExit("eco design: --change needs --source")
-        base = patched_copy(base, arguments.change, arguments.source)
+        if not (arguments.source and arguments.run and arguments.part):
+            raise SystemExit("eco design: --change needs --source, --run and --part")
+        base = patched_copy(base, arguments.source, arguments.run, arguments.part)
         label = "eco design"
 
     # write the grade's description
@@ -92,6 +101,8 @@ def main():
         print(f"{label}: wrote {arguments.write} with {CORE_CLOCK} at {arguments.period_ns} ns")
 
     # compare a grade's description with the base
+    if arguments.compare and arguments.change:
+        raise SystemExit("eco design: a change's description is checked by scripts/eco_design_check.py")
     if arguments.compare:
         with open(arguments.compare) as file:
             grade = json.load(file)
@@ -105,12 +116,8 @@ def main():
             print(f"{label}: FAIL: {arguments.compare}: {line}")
         if found:
             return 1
-        if arguments.change:
-            print(f"{label}: {arguments.compare} equals {arguments.base} but for the period, "
-                  f"{arguments.period_ns} ns, the files of {arguments.source} and +test={arguments.change}")
-        else:
-            print(f"{label}: {arguments.compare} equals {arguments.base} but for the period, "
-                  f"{arguments.period_ns} ns")
+        print(f"{label}: {arguments.compare} equals {arguments.base} but for the period, "
+              f"{arguments.period_ns} ns")
     return 0
 
 
