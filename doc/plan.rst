@@ -800,16 +800,31 @@ two of its expectations change: ``INFO`` gains ``REV`` = 1, still checked
 with the full mask, and the unmapped probe moves to another unmapped word.
 The ``registers`` case is written again by the patched model. Nothing else of
 the base testbench is removed or loosened, so every base run passes on the
-patched RTL. The new run ``test=blank`` sets and clears ``BLANK`` in the
-running stream, under stalls, across a band boundary and a swap, and compares
-each beat with the model's unblanked stream before and after the switch
-points. It also covers a core reset with ``BLANK`` set, a register reset
-alone with ``BLANK`` set, and the read back of ``BLANK`` and ``INFO``.
+patched RTL. The blank scenario is played as the second part of the run
+``+test=swap_boundary +then=blank``, because the sign-off command allows at
+most twelve testbench runs and the base has twelve. The base part plays
+first exactly as in the base testbench and ends with its own end-of-case
+checks and totals. Both resets are then applied and released as at the
+start of a run, and the blank part plays its own case. It sets and clears
+``BLANK`` in the running stream, under stalls, across a band boundary and a
+swap, and compares each beat with the model's unblanked stream before and
+after the switch points. It also covers a core reset with ``BLANK`` set
+while the stream runs, a ``BLANK`` write cut by a core reset and one cut by
+a register reset, a register reset alone with ``BLANK`` set, and the read
+back of ``BLANK`` and ``INFO``. The run passes only when both parts pass,
+its watchdog covers both, and every message names the run by all its
+plusargs and the part.
+
+The workload run stays as it is, because it gives the throughput and the
+activity of the power analysis.
 
 The patched copy's design description is written from ``design.json``, with
-only its file list changed and ``test=blank`` added. The ECO sign-off plants
-three faults in the patched copy (no gate, no reset of ``BLANK`` and ``REV``
-at 0), each of which the patched testbench must catch.
+only its file list changed and ``+then=blank`` added to
+``+test=swap_boundary``. ``make check-eco-design`` holds it to
+``design.json`` itself: the same runs in the same order, each equal to its
+text there, and the blank part on the chosen run only. The ECO sign-off
+plants three faults in the patched copy (no gate, no reset of ``BLANK`` and
+``REV`` at 0), each of which the patched testbench must catch.
 
 Gate-level patch
 ~~~~~~~~~~~~~~~~
@@ -877,7 +892,8 @@ Run                      What it shows
 
 Revision 1's testbench is the patched copy's (section Channel blanking and
 metal revision). It keeps these twelve runs, with ``INFO`` read with
-``REV`` = 1 and the unmapped probe at ``0x004``, and adds ``test=blank``.
+``REV`` = 1 and the unmapped probe at ``0x004``, and plays the blank
+scenario after the base part of ``test=swap_boundary`` (``+then=blank``).
 
 The netlist check ``check-reset-assertion`` follows the fan-out of every
 asynchronously cleared flop in the synthesized netlist and fails unless it
