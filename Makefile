@@ -153,6 +153,31 @@ check-eco-design-failing: $(ECO_DESIGN) scripts/eco_design_check.py
 	$(call expect_failure,eco design with thirteen runs,$(call ECO_DESIGN_CHECK,$(ECO_BAD)/$(ECO_NAME)_thirteen_runs.json),$(ECO_BAD)/eco_design_thirteen_runs.log,13 runs$(comma) design.json has 12)
 endif
 
+# A change whose layout has been released before is held to that layout's
+# hashes (the GDS without its dates), so that a release that changes only
+# tests and descriptions is shown to sign off the same layout.
+ECO_LAYOUT_HASH := $(wildcard eco/$(ECO_NAME)_$(GRADE)_layout.sha256)
+ECO_LAYOUT_FILES = $(addprefix $(1)/$(DESIGN).,def v spef gds)
+ECO_LAYOUT_COMPARE = python3 scripts/layout_hash.py $(1) --compare $(ECO_LAYOUT_HASH)
+
+ifneq ($(ECO_LAYOUT_HASH),)
+.PHONY: check-eco-layout check-eco-layout-failing
+
+checks: check-eco-layout
+checks-failing: check-eco-layout-failing
+
+check-eco-layout: $(call ECO_LAYOUT_FILES,$(ECO_BUILD)) scripts/layout_hash.py
+	$(call ECO_LAYOUT_COMPARE,$(call ECO_LAYOUT_FILES,$(ECO_BUILD)))
+
+# The ECO's DEF with one cell moved by one site must fail.
+check-eco-layout-failing: $(call ECO_LAYOUT_FILES,$(ECO_BUILD)) scripts/layout_hash.py
+	@mkdir -p $(ECO_BAD)/layout
+	perl -pe 'if (!$$moved && /^\s*- (?!FILLER)\S+ \S+ .*\+ PLACED \( (-?\d+) /) { $$x = $$1 + 54; s/PLACED \( -?\d+ /PLACED ( $$x /; $$moved = 1 }' \
+		$(ECO_BUILD)/$(DESIGN).def > $(ECO_BAD)/layout/$(DESIGN).def
+	cp $(addprefix $(ECO_BUILD)/$(DESIGN).,v spef gds) $(ECO_BAD)/layout/
+	$(call expect_failure,layout hash,$(call ECO_LAYOUT_COMPARE,$(call ECO_LAYOUT_FILES,$(ECO_BAD)/layout)),$(ECO_BAD)/layout_hash.log,layout hash: FAIL: .* bpc_channel.def$(comma) expected)
+endif
+
 # The change in CI: its patched copy, its description held to design.json
 # and the patched bench.
 ci-eco: eco-source check-eco-design check-eco-design-failing
