@@ -1,7 +1,7 @@
 # BPC rasterizer channel, 1.2 GHz grade, channel blanking and metal revision ECO: sign-off configuration
 include = "signoff/bpc_channel_1200.limits.toml"
 # written by make from design.json, with the patched copy's files, the
-# blank run and the grade's period
+# blank part added to +test=swap_boundary and the grade's period
 design = "$eco/design.json"
 patience = 3
 
@@ -104,7 +104,7 @@ fails = "bench"
 figure = "bench_pixels_per_cycle"
 min = 10.0
 
-# beats that the blank run saw blanked
+# beats that the blank part saw blanked
 [[goal]]
 figure = "bench_blanked_beats"
 min = 1.0
