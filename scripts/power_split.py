@@ -1,0 +1,268 @@
+#!/usr/bin/env python3
+"""Workload power split by class and unit"""
+
+import argparse
+import collections
+import csv
+import json
+import pathlib
+import re
+import sys
+import tomllib
+
+# Combinational logic is split by these units, in this order. Their
+# instance names carry the RTL's module path.
+UNITS = [
+    ("window and line buffers", re.compile(r"^(u_window|u_line\w*)\.")),
+    ("calibration store", re.compile(r"^u_cal_store\.")),
+    ("resampler", re.compile(r"^g_lane\[\d+\]\.u_resampler\.")),
+    ("deconvolution", re.compile(r"^g_lane\[\d+\]\.u_deconv\.")),
+    ("quantizer", re.compile(r"^g_lane\[\d+\]\.u_quantizer\.")),
+    ("output and control", re.compile(r"^(u_dose_out|u_regs|u_flow_ctrl|u_\w+_sync)\.")),
+]
+NO_UNIT = "no unit prefix"
+SYNTHESIZED = re.compile(r"^_\d+_$")
+OUTPUT_PORT_UNIT = "output and control"
+
+CLASSES = ["clock", "register", "combinational", "macro"]
+TOOL_GROUPS = {"Clock": "clock", "Sequential": "register", "Combinational": "combinational", "Macro": "macro"}
+FIELDS = ["internal", "switching", "leakage", "total"]
+
+# A sum may differ from the tool's group by its six printed digits.
+SUM_TOLERANCE = 2e-5
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_table(path, columns):
+    try:
+        with open(path, newline="") as channel:
+            reader = csv.reader(channel, delimiter="\t")
+            header = next(reader, None)
+            if header != columns:
+                raise Unreadable(f"{path}: header {header}, expected {columns}")
+            rows = []
+            for number, row in enumerate(reader, start=2):
+                if len(row) != len(columns):
+                    raise Unreadable(f"{path} line {number}: {len(row)} fields, expected {len(columns)}")
+                rows.append(row)
+            return rows
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+
+
+def read_instances(path):
+    instances = {}
+    for name, cell, kind, *values in read_table(path, ["instance", "cell", "class", "internal_w", "switching_w",
+                                                       "leakage_w", "total_w"]):
+        if kind not in CLASSES:
+            raise Unreadable(f"{path}: {name} has the unknown class {kind}")
+        try:
+            power = dict(zip(FIELDS, (float(value) for value in values)))
+        except ValueError:
+            raise Unreadable(f"{path}: {name} has a power that is not a number")
+        if abs(power["internal"] + power["switching"] + power["leakage"] - power["total"]) > 1e-12 + 1e-6 * abs(power["total"]):
+            raise Unreadable(f"{path}: the parts of {name} do not add up to its total")
+        instances[name] = {"cell": cell, "class": kind, "power": power}
+    if not instances:
+        raise Unreadable(f"{path} lists no instance")
+    return instances
+
+
+def read_groups(path):
+    try:
+        groups = json.loads(path.read_text())
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    except json.JSONDecodeError as error:
+        raise Unreadable(f"{path}: {error}")
+    for group in list(TOOL_GROUPS) + ["Pad", "Total"]:
+        if group not in groups or any(field not in groups[group] for field in FIELDS):
+            raise Unreadable(f"{path} has no complete group {group}")
+    return groups
+
+
+def unit_of(name):
+    for unit, pattern in UNITS:
+        if pattern.match(name):
+            return unit
+    if "." in name:
+        raise Unreadable(f"{name} has a module path that no unit matches")
+    return None
+
+
+# Synthesized gates without a name
+
+def cone_units(instances, pins_path):
+    """Count, for each synthesized gate, the endpoints of each unit in its fanout."""
+    drivers = {}
+    inputs = collections.defaultdict(list)
+    endpoints = []
+    for instance, pin, direction, net in read_table(pins_path, ["instance", "pin", "direction", "net"]):
+        if instance == "":
+            if direction == "input":
+                drivers[net] = None
+            elif direction == "output":
+                endpoints.append((OUTPUT_PORT_UNIT, net))
+            continue
+        if instance not in instances:
+            raise Unreadable(f"{pins_path}: pin {pin} of {instance}, which has no power")
+        if direction == "output":
+            if drivers.get(net) is not None:
+                raise Unreadable(f"{pins_path}: net {net} has two drivers")
+            drivers[net] = instance
+        elif direction == "input":
+            inputs[instance].append(net)
+        else:
+            raise Unreadable(f"{pins_path}: pin {pin} of {instance} has the direction {direction}")
+
+    # Logic that carries no unit of its own is passed through: synthesized
+    # gates, repair buffers and spares in use. Every other input is an endpoint.
+    passed = {name for name, entry in instances.items()
+              if entry["class"] == "combinational" and entry["unit"] is None}
+    for name, entry in instances.items():
+        if name not in passed:
+            unit = entry["unit"] or NO_UNIT
+            endpoints.extend((unit, net) for net in inputs[name])
+
+    counts = collections.defaultdict(collections.Counter)
+    for unit, net in endpoints:
+        seen = set()
+        stack = [net]
+        while stack:
+            driver = drivers.get(stack.pop())
+            if driver is None or driver not in passed or driver in seen:
+                continue
+            seen.add(driver)
+            counts[driver][unit] += 1
+            stack.extend(inputs[driver])
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("report_dir", type=pathlib.Path, help="folder of instances.tsv, pins.tsv, groups.json and coverage.txt")
+    parser.add_argument("--limits", type=pathlib.Path, required=True, help="sign-off limits with the macro allowance")
+    parser.add_argument("--signoff-mw", type=float, required=True, help="workload power of the sign-off power check")
+    parser.add_argument("--title", required=True)
+    parser.add_argument("--output", type=pathlib.Path, required=True)
+    args = parser.parse_args()
+
+    def fail(text):
+        print(f"power split: FAIL: {text}")
+        sys.exit(1)
+
+    try:
+        instances = read_instances(args.report_dir / "instances.tsv")
+        groups = read_groups(args.report_dir / "groups.json")
+        coverage = (args.report_dir / "coverage.txt").read_text().splitlines()
+        limits = tomllib.loads(args.limits.read_text())
+        for name, entry in instances.items():
+            entry["unit"] = unit_of(name) if not SYNTHESIZED.match(name) else None
+        counts = cone_units(instances, args.report_dir / "pins.tsv")
+    except (Unreadable, OSError, tomllib.TOMLDecodeError) as error:
+        fail(str(error))
+    print(f"power split: read {len(instances)} instances from {args.report_dir}")
+
+    # Hold each class to the tool's own group
+    for group, kind in TOOL_GROUPS.items():
+        for field in FIELDS:
+            summed = sum(entry["power"][field] for entry in instances.values() if entry["class"] == kind)
+            reported = float(groups[group][field])
+            if abs(summed - reported) > 1e-10 + SUM_TOLERANCE * abs(reported):
+                fail(f"{kind} {field} sums to {summed:.6e} W, the tool's group {group} has {reported:.6e} W")
+    if float(groups["Pad"]["total"]) != 0.0:
+        fail(f"the tool reports {groups['Pad']['total']} W of pads, which the design has none of")
+
+    # Give each synthesized gate the unit that takes most of its fanout
+    order = [unit for unit, _ in UNITS] + [NO_UNIT]
+    shared_power = 0.0
+    shared_count = 0
+    dangling = 0
+    synthesized = 0
+    for name, entry in instances.items():
+        if entry["class"] != "combinational" or not SYNTHESIZED.match(name):
+            continue
+        synthesized += 1
+        reached = counts.get(name)
+        if not reached:
+            dangling += 1
+            continue
+        entry["unit"] = max(reached, key=lambda unit: (reached[unit], -order.index(unit)))
+        if entry["unit"] == NO_UNIT:
+            entry["unit"] = None
+        if len(reached) > 1:
+            shared_count += 1
+            shared_power += entry["power"]["total"]
+
+    # Sum the rows
+    rows = collections.OrderedDict()
+    rows["Clock network"] = lambda entry: entry["class"] == "clock"
+    rows["Registers"] = lambda entry: entry["class"] == "register"
+    for unit in order:
+        wanted = None if unit == NO_UNIT else unit
+        rows[f"Logic, {unit}"] = lambda entry, wanted=wanted: entry["class"] == "combinational" and entry["unit"] == wanted
+    rows["SRAM macros"] = lambda entry: entry["class"] == "macro"
+    sums = {}
+    for row, belongs in rows.items():
+        members = [entry for entry in instances.values() if belongs(entry)]
+        sums[row] = {field: 1e3 * sum(entry["power"][field] for entry in members) for field in FIELDS}
+        sums[row]["cells"] = len(members)
+    total = {field: 1e3 * sum(entry["power"][field] for entry in instances.values()) for field in FIELDS}
+    total["cells"] = len(instances)
+    if sum(row["cells"] for row in sums.values()) != total["cells"]:
+        fail(f"the rows hold {sum(row['cells'] for row in sums.values())} instances of {total['cells']}")
+    for field in FIELDS:
+        summed = sum(row[field] for row in sums.values())
+        reported = 1e3 * float(groups["Total"][field])
+        if abs(summed - total[field]) > 1e-9 or abs(summed - reported) > 1e-7 + SUM_TOLERANCE * abs(reported):
+            fail(f"the rows' {field} power sums to {summed:.6f} mW, the tool's total is {reported:.6f} mW")
+
+    # Add the sign-off's allowance for each macro
+    allowance_mw = limits.get("power", {}).get("macro_mw", {})
+    macro_cells = collections.Counter(entry["cell"] for entry in instances.values() if entry["class"] == "macro")
+    allowance = 0.0
+    allowance_text = []
+    for cell, count in sorted(macro_cells.items()):
+        if cell in allowance_mw:
+            allowance += count * float(allowance_mw[cell])
+            allowance_text.append(f"{count} x {float(allowance_mw[cell]):.1f} mW ({cell})")
+    with_allowance = total["total"] + allowance
+    difference = with_allowance - args.signoff_mw
+
+    # Write the table
+    lines = [args.title, ""]
+    lines.append(f"{'Row':<36} {'Cells':>7} {'Internal':>10} {'Switching':>10} {'Leakage':>10} {'Total':>10} {'Share':>7}")
+    lines.append(f"{'':<36} {'':>7} {'mW':>10} {'mW':>10} {'mW':>10} {'mW':>10} {'%':>7}")
+    rule = "-" * len(lines[-1])
+    lines.append(rule)
+    for row, values in list(sums.items()) + [("Total", total)]:
+        if row == "Total":
+            lines.append(rule)
+        share = 100.0 * values["total"] / total["total"]
+        lines.append(f"{row:<36} {values['cells']:>7d} {values['internal']:>10.4f} {values['switching']:>10.4f} "
+                     f"{values['leakage']:>10.4f} {values['total']:>10.4f} {share:>7.2f}")
+    lines.append("")
+    lines.append(f"{'Sign-off macro allowance':<36} {', '.join(allowance_text) or 'none':>40} {allowance:>10.4f}")
+    lines.append(f"{'Total with the allowance':<36} {'':>40} {with_allowance:>10.4f}")
+    lines.append(f"{'Sign-off power check':<36} {'':>40} {args.signoff_mw:>10.4f}")
+    lines.append(f"{'Difference':<36} {'':>40} {difference:>+10.4f} ({100.0 * difference / args.signoff_mw:+.2f}%)")
+    lines.append("")
+    lines.append(f"Synthesized gates without a unit prefix, each given the unit of most of the registers, "
+                 f"SRAM pins and output ports in its fanout: {synthesized}")
+    lines.append(f"Of these, gates that feed more than one unit: {shared_count} ({1e3 * shared_power:.4f} mW)")
+    lines.append(f"Of these, gates that feed no unit and stay in the row without a unit prefix: {dangling}")
+    lines.extend(coverage)
+    try:
+        args.output.write_text("\n".join(lines) + "\n")
+    except OSError as error:
+        fail(f"cannot write {args.output}: {error.strerror}")
+    print(f"power split: total {total['total']:.3f} mW, {with_allowance:.3f} mW with the sign-off's "
+          f"{allowance:.1f} mW macro allowance, against {args.signoff_mw} mW ({difference:+.3f} mW)")
+    print(f"power split: wrote {args.output}")
+
+
+if __name__ == "__main__":
+    main()
