@@ -190,6 +190,69 @@ check-spares-failing: $(BASE_DEF) $(FINAL_DEF) $(SPARE_PLAN) $(CHAIN_FILE)
 		$(wildcard $(FINAL_LAYOUT)/used_spares.txt) $(SPARE_PLAN) > $(BAD)/one_flop_less.txt
 	$(call expect_failure,final scan check,$(call FLOORPLAN,$(FINAL_DEF),$(CHAIN_FILE),$(BAD)/one_flop_less.txt,final),$(BAD)/scan_final.log,on no chain)
 
+# Workload power of the final layout at TT, by class and unit
+POWER_DIR := $(CHECKS)/power_split
+POWER_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD_PS) / 1000 }')
+POWER_BENCH := $(if $(ECO_FUNCTIONAL),$(ECO_SOURCE)/tb/bpc_channel_tb.sv,tb/bpc_channel_tb.sv)
+POWER_LIBS := $(foreach vt,$(VT_FLAVORS),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+POWER_LIMITS := $(SIGNOFF_CONFIG:.toml=.limits.toml)
+POWER_UNANNOTATED_MAX_PCT := 1
+
+# workload power of the sign-off's power check, as the integration notes give it
+POWER_SIGNOFF_MW := $(if $(filter 1200,$(GRADE)),48.0,43.4)
+POWER_TITLE := Workload power at TT, revision $(FINAL_REVISION), $(if $(filter 1200,$(GRADE)),1.2 GHz grade,1.0 GHz block), clk $(POWER_PERIOD_NS) ns
+
+.PHONY: report-power-split report-power-split-failing
+
+# The SRAM model drives X on its read port while idle, and a four-state run
+# carries that into the data path for most of the workload. The design runs
+# in two states from 0 instead, as in the sign-off's own simulation. The dump
+# covers the whole run, because the sign-off configurations set no power window.
+POWER_SIM = $(SIMULATE) --timescale 1ns/1ps $(CHECKS)/cells/cells.v $(FINAL_NETLIST) $(SRAM_MODEL) $(POWER_BENCH) \
+	scripts/workload_dump.sv --top workload_dump -nospecify --two-state=0 --two-state-module $(DESIGN) \
+	+test=workload +period_ns=$(POWER_PERIOD_NS) +vcd=$(1)
+
+ifneq ($(ECO_FUNCTIONAL),)
+$(POWER_BENCH): $(ECO_SOURCE)/patched ;
+endif
+
+$(POWER_DIR)/workload.vcd: $(CHECKS)/cells/cells.v $(FINAL_NETLIST) $(SRAM_MODEL) $(POWER_BENCH) scripts/workload_dump.sv
+	@mkdir -p $(@D)
+	@rm -f $@ $@.part
+	@echo "checks: workload run of $(FINAL_NETLIST) at $(POWER_PERIOD_NS) ns"
+	@start=$$(date +%s); \
+	$(call POWER_SIM,$@.part) < /dev/null > $(@D)/workload.log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -v '^- \|^FIGURE \|^[[:space:]]*$$' $(@D)/workload.log | tail -n 1); \
+	echo "checks: workload run ended with $$status after $$(( $$(date +%s) - start )) s: $$verdict"; \
+	[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' $(@D)/workload.log \
+	  && grep -q "clk period $(POWER_PERIOD_NS) ns" $(@D)/workload.log && mv $@.part $@
+
+POWER_SPLIT = NETLIST_FILE=$(FINAL_NETLIST) LIB_FILES="$(POWER_LIBS)" SDC_FILE=$(FINAL_SDC) SPEF_FILE=$(FINAL_SPEF) \
+	VCD_FILE=$(1) VCD_SCOPE=workload_dump/bench/dut REPORT_DIR=$(2) UNANNOTATED_MAX_PCT=$(POWER_UNANNOTATED_MAX_PCT) \
+	$(LAYOUT_TOOL) scripts/power_split.tcl
+POWER_TABLE = python3 scripts/power_split.py $(1) --limits $(POWER_LIMITS) --signoff-mw $(POWER_SIGNOFF_MW) \
+	--title "$(POWER_TITLE)" --output $(1)/table.txt
+POWER_REPORT = { $(call POWER_SPLIT,$(1),$(2)) && $(call POWER_TABLE,$(2)); }
+
+report-power-split: $(POWER_DIR)/workload.vcd $(FINAL_NETLIST) $(FINAL_SPEF) $(POWER_LIMITS) scripts/power_split.tcl scripts/power_split.py
+	@start=$$(date +%s); \
+	$(call POWER_REPORT,$<,$(POWER_DIR)) > $(POWER_DIR)/log.txt 2>&1; \
+	status=$$?; grep "^power split" $(POWER_DIR)/log.txt; \
+	echo "checks: power split ended with $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+	@cat $(POWER_DIR)/table.txt
+
+# The report without its activity file must fail.
+report-power-split-failing: $(FINAL_NETLIST) $(FINAL_SPEF) scripts/power_split.tcl scripts/power_split.py
+	@mkdir -p $(POWER_DIR)/bad
+	@rm -f $(POWER_DIR)/bad/workload.vcd
+	$(call expect_failure,power split,$(call POWER_REPORT,$(POWER_DIR)/bad/workload.vcd,$(POWER_DIR)/bad),$(POWER_DIR)/bad/log.txt,power split: FAIL: .*workload.vcd is missing)
+
+checks: report-power-split
+checks-failing: report-power-split-failing
+
 # layout picture for the README
 picture: $(CHECKS)/picture/$(DESIGN).png
 
