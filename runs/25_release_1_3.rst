@@ -44,3 +44,13 @@ Excerpts: ``runs/excerpts/25_1000_signoff.txt``, ``25_1200_signoff.txt``,
 
 Not run: the ECO rehearsals on the changed ECO stage, the own leakage
 report (no cell changed), ``make report-paths``.
+
+Cause and fix
+-------------
+
+The failing item was not a fault of the sign-off command. Its limit of
+twelve bench runs is documented, and the plan's rule for the patched
+copy's description, which added ``test=blank`` to the base's twelve runs,
+broke it (review finding B5). Release 1.3.1 keeps release 1.3's layout and
+plays the blank scenario as the second part of ``+test=swap_boundary
++then=blank``, so the patched copy has twelve runs (runs 26 to 28).
