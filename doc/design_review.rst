@@ -353,9 +353,11 @@ four (B1 to B4).
        ``REV`` = 1, still under the full mask, and the unmapped probe moved
        to ``0x004``. The ``registers`` case is written again by the patched
        model. Nothing else of the base testbench is removed or loosened.
-     - every base run on the patched RTL (all 13 pass, and all 13 fail on
-       the base RTL); the test patch's diff against the base testbench
-       (3 lines replaced, the rest added)
+     - every base run on the patched RTL (all 12 pass, and all 12 fail on
+       the base RTL, release 1.3.1); the test patch's diff against the base
+       testbench (8 lines replaced: these two, the case folder, the run's
+       name and the totals line that counts each part's errors; the rest
+       added)
    * - B2
      - The lock holds only the base testbench, so it passes whatever the
        test patch does. A patch that masked ``INFO`` bits 23:16, or a
@@ -365,11 +367,11 @@ four (B1 to B4).
      - The test patch is written from the specification apart from the RTL
        patch and is shown failing on the base RTL. The patched copy's
        description is written from ``design.json`` with only its file list
-       changed and ``test=blank`` added, and CI holds it to that. The ECO
-       sign-off plants three faults in the patched copy.
-     - ``check-eco-design`` and ``check-eco-design-failing`` (one run
-       removed fails) in CI; the faults no gate, no reset of ``BLANK`` and
-       ``REV`` at 0 in each grade's ECO sign-off
+       changed and the blank part added to one run (B5, B6), and CI holds it
+       to that. The ECO sign-off plants three faults in the patched copy.
+     - ``check-eco-design`` and ``check-eco-design-failing`` in CI (B6);
+       the faults no gate, no reset of ``BLANK`` and ``REV`` at 0 in each
+       grade's ECO sign-off
    * - B3
      - The ECO stage took the first of the shortest chains, and chains 0, 2
        and 4 tie at 721 ``clk`` flops in both grades. Chain 0 holds the
@@ -392,3 +394,67 @@ four (B1 to B4).
        gate-level patch given alone is refused.
      - ``make eco`` and ``make eco-signoff`` with ``ECO=blank`` on both
        grades; the rules stopping on a missing test patch
+
+Found after release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's own release runs showed a fault that the review above missed
+(B5), and the fix opened three more (B6 to B8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B5
+     - B2's fix added ``test=blank`` to the base's twelve runs, and the
+       sign-off command's design check allows twelve, so both grades'
+       release runs ended SIGNOFF FAIL on ``design:bench/runs`` with 13
+       runs. The limit is documented and the testbench can meet it.
+     - high
+     - The blank scenario is the second part of ``+test=swap_boundary
+       +then=blank``, after the base part's own end-of-case checks and both
+       resets. The workload run stays as it is. The two pending rows that
+       called the limit a tool item are removed.
+     - both grades' release runs of release 1.3.1 (run 28), with twelve
+       runs
+   * - B6
+     - The description check compared the patched copy's description with
+       the output of the script that writes it, so it passed whatever the
+       writer did. A writer that replaced ``+test=swap_boundary`` by the
+       blank run would have passed, and that run would have left revision
+       1's sign-off unseen.
+     - high
+     - ``scripts/eco_design_check.py`` holds the description to
+       ``design.json`` itself: the same runs in the same order, each equal
+       to its text there, the blank part on the chosen run only and never
+       on the workload run.
+     - ``check-eco-design``, and ``check-eco-design-failing`` with a base
+       run removed, the part missing, the part on the workload run and a
+       thirteenth run, in CI and in ``make checks-failing``
+   * - B7
+     - Nothing showed that the merged run's base part is played and judged
+       in full. Every patched run fails on the base RTL at its first
+       ``INFO`` read, and two of the planted faults fail only in the blank
+       part, so a base part cut short before its last beats and totals
+       would have passed every listed check.
+     - medium
+     - The base part ends with the base testbench's end-of-case checks and
+       totals before the resets.
+     - ``check-eco-merged-run``: the merged run's log through the base
+       part's totals line equals that of ``+test=swap_boundary`` alone on
+       the patched copy, at each grade's period; its bad inputs (totals one
+       beat short, a log cut before its totals) fail
+   * - B8
+     - The testbench named a run from ``test`` and ``seed`` only, so a
+       failure in the blank part was printed under the base run's name,
+       with beat numbers past the base case's end.
+     - low
+     - Every message carries the run's name from all its plusargs and the
+       part (``test=swap_boundary,then=blank blank: ...``).
+     - the planted faults without the gate and without ``BLANK``'s reset,
+       whose first errors name the blank part (run 26)

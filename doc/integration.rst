@@ -100,6 +100,7 @@ pins may drop at most 1.75%. The block's figure is pessimistic: the drop
 analysis adds 3 mW to each SRAM on top of the SRAM's own Liberty power, and
 the SRAM figures rest on a typical-only view, so they are estimates. The
 testbench workload draws 43.4 mW at TT, an estimate for the same reason.
+Section Workload power of revision 1 splits it by part.
 
 Clocks
 ------
@@ -424,3 +425,42 @@ grid. The pictures mark the spares in use in yellow:
 
 .. image:: layout_1200.png
    :alt: Layout of the 1.2 GHz grade with the spares in use marked
+
+Workload power of revision 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload power given above (43.4 mW and 48.0 mW) is the sign-off
+command's figure, which adds an allowance of 3 mW to each SRAM's Liberty
+power. ``make checks`` splits the same power with the layout tool's power
+report (``report-power-split``): the workload run on the final netlist of
+revision 1, every net's activity from that run, the extracted parasitics and
+the TT Liberty. Every connected pin was annotated. In mW (run 27):
+
+=================================== =========== ========== =========== ==========
+Part                                1.0 GHz     of it      1.2 GHz     of it
+                                    total       leakage    total       leakage
+=================================== =========== ========== =========== ==========
+clock network (buffers, gates)      0.974       0.000      1.681       0.003
+registers                           1.243       0.003      1.371       0.006
+logic, window and line buffers      0.018       0.000      0.021       0.000
+logic, calibration store            0.005       0.000      0.005       0.000
+logic, resampler                    0.126       0.002      0.135       0.006
+logic, deconvolution                0.149       0.006      0.181       0.028
+logic, quantizer                    0.014       0.000      0.015       0.001
+logic, output and control           0.003       0.000      0.004       0.000
+cells without a unit name           0.101       0.001      0.140       0.006
+SRAMs, Liberty                      19.757      0.902      23.533      0.902
+**total, Liberty**                  **22.390**  **0.915**  **27.086**  **0.953**
+SRAM allowance, 7 x 3 mW            21.0                   21.0
+total with the allowance            43.39                  48.09
+=================================== =========== ========== =========== ==========
+
+Synthesis leaves most logic gates without a unit name, so each is counted
+with the unit that holds most of the registers, SRAM pins and ports in its
+fan-out. Cells without a unit name are the buffers of timing repair, the
+spares (the 99 in use among them) and the tie cells. The SRAMs' typical-only view charges about 2.7 mW of internal power
+to each macro whether it is accessed or not, so the SRAM rows, 88% of the
+total, are estimates. The totals with the allowance are within 0.09 mW of
+the sign-off figures. The rest comes from the sign-off command's own
+extraction and, in the grade, from a simulated clock period of 834 ps, since
+the testbench's half period rounds to 1 ps.

@@ -57,7 +57,7 @@ bpc_channel_1200-eco,setup_slack_ns,0.003672
 bpc_channel_1200-eco,synth_cells,24987
 bpc_channel_1200-eco,timed_endpoints,21689
 bpc_channel_1200-eco,wire_length_um,147449
-bpc_channel_blank,bench_blanked_beats,1297
+bpc_channel_blank,bench_blanked_beats,2340
 bpc_channel_blank,bench_pixels_per_cycle,10
 bpc_channel_blank,cell_area_um2,4345.61
 bpc_channel_blank,core_area_um2,16852.1
@@ -72,7 +72,7 @@ bpc_channel_blank,setup_slack_ns,0.028799
 bpc_channel_blank,synth_cells,24621
 bpc_channel_blank,timed_endpoints,21693
 bpc_channel_blank,wire_length_um,146295
-bpc_channel_1200_blank,bench_blanked_beats,1315
+bpc_channel_1200_blank,bench_blanked_beats,2355
 bpc_channel_1200_blank,bench_pixels_per_cycle,10
 bpc_channel_1200_blank,cell_area_um2,4513.18
 bpc_channel_1200_blank,core_area_um2,16852.1
