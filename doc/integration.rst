@@ -10,7 +10,7 @@ which the release 1.0 run and the 1.0 GHz block of release 1.1 (commit
 ``a438336``, run 18) reproduced exactly. With the spare cells of release 1.2
 (run 21, commit ``139f646``) the slack, clock, port, IR drop and power
 figures stand as given. The 1.2 GHz grade, the spare cells and revision 1
-(release 1.3, run 24) have sections of their own at the end.
+(releases 1.3 and 1.3.1, run 24) have sections of their own at the end.
 
 Views
 -----
@@ -366,10 +366,12 @@ time the chip again; the port spare times at SS above did not change at the
 precision given.
 
 
-Revision 1 (release 1.3)
-------------------------
+Revision 1 (releases 1.3 and 1.3.1)
+------------------------------------
 
-Release 1.3 is revision 1 of the channel in both grades. It adds the
+Revision 1 of the channel is the layout of releases 1.3 and 1.3.1 in both
+grades. Release 1.3.1 signs it off (run 28) and release 1.3 was not signed
+off, so take release 1.3.1; its views are the same. Revision 1 adds the
 ``BLANK`` register at ``0x003``, which sets the dose of every beat to 0
 while the stream keeps running, and ``INFO.REV`` in bits 23:16, which reads
 1. Releases 1.0 to 1.2 are revision 0 and read ``REV`` as 0; there

@@ -45,7 +45,7 @@ Figure                      1.0 GHz,     1.0 GHz,     1.2 GHz,     1.2 GHz,
 ``bench_pixels_per_cycle``  10           10           10           10
 ``setup_slack_ns``          0.028799     0.028799     0.003459     0.003459
 ``hold_slack_ns``           0.010234     0.010234     0.008856     0.008856
-``power_mw``                43.3708      43.3708      48.034       48.034
+``power_mw``                43.3708      43.3708      48.0337      48.0337
 =========================== ============ ============ ============ ============
 
 The two ``bench_blanked_beats`` rows of ``runs/signoff.csv`` were written

@@ -15,7 +15,7 @@ metal on 99 spares of release 1.2's base layers in both grades.
 
 ![Layout of bpc_channel](doc/layout.png)
 
-The routed 1.0 GHz block of release 1.3 (run 24), drawn by `make picture`
+The routed 1.0 GHz block of revision 1 (release 1.3 and 1.3.1, run 24), drawn by `make picture`
 (`scripts/picture.tcl`): line banks along the north edge, the error row in
 the north-east corner, the calibration pair on the south edge. Dots mark the
 spare cells, yellow where the blanking ECO uses them: the register cluster
@@ -23,19 +23,17 @@ on the south edge and the east modules beside the dose output registers.
 White ones are free. The 1.2 GHz grade has the same floorplan and spares
 (`doc/layout_1200.png`).
 
-Release 1.3 (revision 1) is not signed off. On clean checkouts of its
-commit, `4dd844b`, `make release` and `make GRADE=1200 release` each gave
-SIGNOFF FAIL with the release bars, 31 checks passed, one failed and two
-not applicable, and the project's own checks passed on each build (run 25,
-`runs/25_release_1_3.rst`). The one check that does not pass is the sign-off
-command's design check, which allows twelve bench runs, where the patched
-copy's description has the base's twelve and `test=blank`, as the
-specification asks; it stands as a tool row in `tb/pending`, and the
-bench, gate-level, coverage, mutant and fault checks run all thirteen.
-`tb/pending` also lists, under an own key, the grade's `dose_ready`
-setup margin, which the ECO took from +3.67 to +3.46 ps (run 23). Release
-1.2 (commit `a0304a3`) stays signed off: both grades gave SIGNOFF PASS with
-the release bars, 31 checks passed (run 22), and `make base` and `make
+Release 1.3.1 (revision 1) is signed off: on clean checkouts of its
+commit, `d18986d`, `make release` and `make GRADE=1200 release` each gave
+SIGNOFF PASS with the release bars, 32 checks passed, and the project's own
+checks passed on each build (run 28, `runs/28_release_1_3_1.rst`). It is
+release 1.3's layout, hash for hash, signed off with a testbench that plays
+the blank scenario within the sign-off command's twelve runs. Release 1.3
+(commit `4dd844b`) was not signed off: its patched testbench had thirteen
+runs, and its release runs failed the design check on that one item (run
+25). `tb/pending` lists, under an own key, the grade's dose port margins,
+three of which the ECO lowered by 0.1 to 0.9 ps (run 23). Release 1.2
+(commit `a0304a3`) stays signed off, and `make base` and `make
 base-signoff` still build and judge that layout, held to its hash.
 
 The blanking change was made as a metal-only ECO on release 1.2's routed
@@ -172,11 +170,56 @@ What release 1.3 changes against 1.2:
 - The grade's `dose_ready` setup margin moved from +3.67 to +3.46 ps, and
   its hold from +8.19 to +8.86 ps (run 23).
 
+Release 1.3 is not signed off. Its one failing item is the design check's
+limit of twelve bench runs, which the plan's rule for the patched copy's
+description broke by adding `test=blank` as a thirteenth run (review
+finding B5).
+
+Release 1.3.1 is commit `d18986d`: release 1.3's layout in both grades,
+signed off with a twelve-run testbench. On two clean checkouts of it in the
+workplace, each with an empty build folder, `make release` and `make
+GRADE=1200 release` both gave SIGNOFF PASS with the release bars: 32 checks
+passed, lock and record among them, two not applicable (antenna, levels),
+nothing pending (run 28, `runs/28_release_1_3_1.rst`). Its candidate
+`be25621` gave SIGNOFF PASS with 30 checks passed, outside the workplace
+and with `--record`, which wrote the record (run 27). The figures are release 1.3's but the blanked beat count.
+
+| Grade | Setup SS | Hold FF | Port skew | Bench runs | Blanked beats | Coverage | Mutants | Power (workload, TT) |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 GHz | +28.8 ps* | +10.2 ps* | 11.4 ps | 12 | 2,340 | 100% / 100% | 30 of 30, 20 of 20 | 43.4 mW*: 22.4 mW from Liberty and the SRAM allowance of 21.0 mW |
+| 1.2 GHz | +3.5 ps* | +8.9 ps* | 12.1 ps | 12 | 2,355 | 100% / 100% | 30 of 30, 20 of 20 | 48.0 mW*: 27.1 mW from Liberty and 21.0 mW |
+
+What release 1.3.1 changes against 1.3:
+
+- The layout does not change. The ECO's DEF, netlist, SPEF and GDS of each
+  grade equal those of a build of `4dd844b` (the GDS with its record dates
+  zeroed), the base hashes hold, and the committed views are release
+  1.3's. `make check-eco-layout` holds every build to those hashes.
+- The test patch plays the blank scenario as the second part of
+  `+test=swap_boundary +then=blank`, after the base part's own end-of-case
+  checks and both resets; every message names the run by all its plusargs
+  and the part. The blank part also resets the core while the stream runs
+  with `BLANK` set and cuts `BLANK` writes by both resets, whose outcomes
+  the interface specification now states (section Blanking).
+- The patched copy's description has design.json's twelve runs with
+  `+then=blank` added to `+test=swap_boundary`, and `make check-eco-design`
+  holds it to `design.json` itself (review findings B5 to B8).
+- The record's blanked beat count rose from 1,297 and 1,315 to 2,340 and
+  2,355; no other figure changed.
+- The two pending rows that called the run limit a tool item are gone.
+- New own checks: the merged run's base part against the base run alone,
+  the layout hashes, and the workload power split by part
+  (`doc/integration.rst`, section Workload power of revision 1).
+- Both ECO rehearsals were signed off again on both grades with the ECO
+  stage of release 1.3 (run 26).
+
 ## Targets and results
 
-The figures are those of revision 1, release 1.3's layout, from run 24
-(commit `505ff8c`, `make signoff` and `make GRADE=1200 signoff` on clean
-checkouts, judged by the blanking configurations), which run 25 reproduced.
+The figures are those of revision 1, the layout of releases 1.3 and 1.3.1,
+from run 24 (commit `505ff8c`, `make signoff` and `make GRADE=1200 signoff`
+on clean checkouts, judged by the blanking configurations), which runs 25,
+27 and 28 reproduced. The rows on the patched testbench come from run 28
+(commit `d18986d`).
 `runs/signoff.csv` holds both grades' base, ECO rehearsal and blanking
 configurations. Figures that rest on the SRAMs' typical-only view are
 estimates (marked *); the sign-off command counts slack on paths that touch
@@ -207,13 +250,13 @@ the SRAMs among those.
 | Routing layers | signals M1-M7, power M8-M9 | signals M2-M7 | signals M2-M7 | sign-off routing |
 | SLVT share | at most 28% of cells | 0% | 11.2% (3,383 cells) | own utilization check |
 | Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.25% (8.75 mV)*, pessimistic | 1.28% (8.93 mV)*, pessimistic | sign-off ir |
-| Power (workload, TT) | no limit (plan's estimate about 45 mW) | 43.4 mW*, leakage 0.92 mW* | 48.0 mW*, leakage 0.95 mW* | sign-off power |
+| Power (workload, TT) | no limit (plan's estimate about 45 mW) | 43.4 mW*, leakage 0.92 mW*; 22.4 mW from Liberty, 19.8 of it in the SRAMs | 48.0 mW*, leakage 0.95 mW*; 27.1 mW from Liberty, 23.5 in the SRAMs | sign-off power; own power split, run 27 |
 | Cell leakage, TT / SS | no limit; set by the chip's budget | 8.6 / 93.2 uW | 32.3 / 232.0 uW | own leakage report, run 21 (`139f646`); no cell changed since |
 | DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs |
 | Router violations | 0 | 0 | 0 | sign-off routing |
 | Equivalence | netlist equal to RTL | ECO netlist proved equal to the resynthesized patched RTL | the same | sign-off equiv, rtl; equivalence check in CI |
-| Blanking and `REV` | specification, section Channel blanking and metal revision | `test=blank` passes (1,297 beats blanked); `INFO` reads `0x0001150a` | passes (1,315 beats blanked); the same | bench of the patched copy, sign-off goals, own four-state run |
-| Patched bench | the base's 12 runs and `test=blank` | 13 runs pass on RTL and netlists; the design check allows 12 (open, tool) | the same | sign-off bench, gatesim, design |
+| Blanking and `REV` | specification, section Channel blanking and metal revision | the blank part of `test=swap_boundary,then=blank` passes (2,340 beats blanked); `INFO` reads `0x0001150a` | passes (2,355 beats blanked); the same | bench of the patched copy, sign-off goals, own four-state run |
+| Patched bench | 12 runs at most; the base's runs, one with the blank part added | 12 runs pass on RTL and netlists; the merged run's base part equals the base run alone | the same | sign-off design, bench, gatesim; own merged run check |
 | Planted faults (B2) | no gate, no reset of `BLANK`, `REV` at 0 caught | 4 of 4 with R1 | 4 of 4 | sign-off faults |
 | Metal-only change | base layers, pins, outline of release 1.2 | 0 cells added, removed, resized or moved; 227 nets rerouted | 0; 223 nets rerouted | sign-off frozen |
 | Grade's dose port margins | not below release 1.2's | | `dose_ready` setup +3.67 to +3.46 ps (missed), hold +8.19 to +8.86 ps; outputs setup +37.61 to +37.49 ps (missed), hold +40.87 to +39.94 ps (missed) | sign-off slack (run 23) |
@@ -221,7 +264,8 @@ the SRAMs among those.
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 on the patched RTL | 30 of 30, 20 of 20 | sign-off mutants |
 | Scan | 8 chains, 7 on clk, 1 on rclk | 7 x 721-722 and 85 flops, all shift; `blank_q` on chain 4; 47 spare flops off the chains | the same | own scan shift run, final scan check |
 | ECO base | rebuilt base equal to the committed hash | equal | equal | own base hash check |
-| ECO rehearsal | frozen base layers, pins, outline; full sign-off | 0 cells changed, 4 nets rerouted, SIGNOFF PASS; with a spare flop, 9 nets, SIGNOFF PASS | the same | sign-off with the ECO configuration (runs 20 to 22, before the stage's changes of release 1.3) |
+| ECO rehearsal | frozen base layers, pins, outline; full sign-off | 0 cells changed, 4 nets rerouted, SIGNOFF PASS; with a spare flop, 9 nets, SIGNOFF PASS | the same | sign-off with the ECO configuration, run 26 (`6eea187`), with the ECO stage of release 1.3 |
+| Revision 1's layout | release 1.3.1 equals release 1.3 | DEF, netlist, SPEF, GDS equal | equal | own layout hash check, runs 26 to 28 |
 | Hand-off views | LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, GDS | committed in `views/`, equal to the build | committed in `views/1200/`, equal to the build | `make views`, own views check, sign-off rebuilt |
 | Four-state after reset | no unknown control output; known dose data after a calibration load, swap and frame start; `BLANK` 0 and `REV` 1 | none unknown; 2,048 of 2,048 frame beats known; `BLANK` 0, `REV` 1; patched RTL and ECO netlist | the same | own reset run |
 | Reset assertion | synchronous logic sees no asynchronous edge | only the two plain flops behind each synchronizer | the same | own reset assertion check |
@@ -265,7 +309,10 @@ by side.
 | `make base` / `make base-signoff` | the routed base of release 1.2 alone, held to its hash, and its sign-off with the base configuration |
 | `make eco` (`ECO=blank`, the default) | the patched copy of the sources (`build/eco/blank/source/`), the patched RTL's synthesis and the metal-only ECO stage on the rebuilt and checked base, into `build/eco/blank/` |
 | `make eco-signoff` | the change's sign-off configuration (`signoff/bpc_channel_blank.toml`, `signoff/bpc_channel_1200_blank.toml`) on that result |
-| `make check-eco-design` | the patched copy's design description equals `design.json` but for its files, `test=blank` and the grade's period |
+| `make check-eco-design` | the patched copy's design description against `design.json`: the same runs in order, `+then=blank` on `+test=swap_boundary` only, the copy's files and the grade's period |
+| `make check-eco-merged-run` | the merged run's base part against `+test=swap_boundary` alone on the patched copy |
+| `make check-eco-layout` | the ECO's DEF, netlist, SPEF and GDS against `eco/blank_GRADE_layout.sha256`, release 1.3's |
+| `make report-power-split` | the workload power of the final layout at TT by clock network, registers, each unit's logic, SRAMs and leakage |
 | `make check-dose-gates` | the dose gate section of the grade's patch equals what `scripts/dose_gates.py` writes |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make cases` / `make check-cases` | regenerate the test cases from the model, or check that they are current |
@@ -293,10 +340,9 @@ check of the placed netlist against the RTL; the floorplan and scan target
 check; the reset assertion check of the synthesized netlist; and
 `signoff run --early` on the placed DEF; and the blanking change (`make
 ci-eco`): its patched copy, its description held to `design.json` (and seen
-to fail with one run removed), and the sign-off command's design and bench
-checks on the patched copy, whose thirteen runs pass while the design
-check's limit of twelve runs stands in `tb/pending`, so that this step
-ends SIGNOFF PARTIAL. `make GRADE=1200 ci-grade` runs the same flow steps,
+to fail with a run removed, the blank part missing, the blank part on the
+workload run and a thirteenth run), and the sign-off command's design and
+bench checks on the patched copy's twelve runs. `make GRADE=1200 ci-grade` runs the same flow steps,
 equivalence and early check for the grade, both descriptions' comparisons,
 and the sign-off command's lock, design and bench checks with the grade's
 description, whose bench runs at 833 ps.
@@ -307,8 +353,9 @@ clock skew and insertion, the floorplan and scan targets on the placed and
 the final layout, the spare report on the base and, with the ECO's list of
 used spares, on the ECO's result, the four-state run's `INFO.REV` and
 `BLANK` after reset on the ECO's netlist, the dose gate section of the
-grade's patch, the base hash, and the hand-off views, and for the grade the
-abstract compare); each has been seen to fail on a
+grade's patch, the base hash, the layout hashes of revision 1, the merged
+run's base part, the workload power split, and the hand-off views, and for
+the grade the abstract compare); each has been seen to fail on a
 deliberately bad input (`make checks-failing`), and so have the design
 description comparison and the placement comparison. The clock tree stage also stops when a port register lies
 more than 15 ps from its clock's mean arrival. Flat timing across a
@@ -362,22 +409,24 @@ hierarchy does not apply, since the block is a single level.
   plan, not what is left; the free counts are printed but not judged. The
   ECO stage's retry after a router pin-access error (DRT-1231) was never
   provoked.
-- The sign-off command's design check allows twelve bench runs, and the
-  patched copy's description has the base's twelve and `test=blank`, as
-  the specification asks, so `design:bench/runs` of both blanking
-  configurations stands in `tb/pending` as a tool row. The bench,
-  gate-level, coverage, mutant and fault checks run all thirteen.
 - The grade's `dose_ready` setup margin fell from +3.67 to +3.46 ps with
-  the blanking ECO, and its dose output hold margin from +40.87 to
-  +39.94 ps (`eco-port-margins` in `tb/pending`). Three attempts
+  the blanking ECO, its dose output setup margin from +37.61 to +37.49 ps
+  and its dose output hold margin from +40.87 to +39.94 ps
+  (`eco-port-margins` in `tb/pending`). Three attempts
   (run 23) each kept some of the four dose port margins and not the
   others: the port budgets count from the register nearest the mean clock
   arrival, and the new wires' coupling to clock nets moves the arrivals by
   tenths of a ps and can change that register.
-- The blank run does not cut a `BLANK` write by a register or core reset,
-  and makes its core reset with `BLANK` set while the stream is stopped.
-  Its case lifts coverage to 128 and above, so that no beat is zero but a
-  blanked one, and so covers no low doses; the base runs do.
+- The blank part's case lifts coverage to 128 and above, so that no beat
+  is zero but a blanked one, and so covers no low doses; the base runs do.
+  After a core reset that cuts a `BLANK` write, the specification allows
+  unblanked beats until the write is performed again, but the write was
+  always performed before the first beat, so that case is never seen.
+  Each period sees one outcome of that cut, at one timing and for a write
+  of 1; the register reset cuts see both outcomes, at fixed times. Beats
+  of the junk stream around a core reset are judged only as zero or not.
+  The merged run check compares the project simulator's logs; the
+  Verilator logs were compared once by hand (run 26).
 - Several grid modules stand in empty rows at the corners and along the
   south edge, where the reach rule puts them but few fixes will need them.
 - The four-state reset run drives unknown coverage in the band before its
