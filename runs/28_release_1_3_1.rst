@@ -48,3 +48,8 @@ Excerpts: ``runs/excerpts/28_1000_signoff.txt``, ``28_1200_signoff.txt``,
 
 Not run: ``make report-paths`` and ``make report-leakage``; no cell
 changed since release 1.3.
+
+CI (``.ci/run`` without ``HOME``) on a fresh clone of ``5a9d1da``, the
+commit that records this run, passed in 464 s: ``make ci`` with
+``ci-eco``, whose description check failed its four bad inputs as it
+should, then ``make GRADE=1200 ci-grade``.
