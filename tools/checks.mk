@@ -192,7 +192,7 @@ check-spares-failing: $(BASE_DEF) $(FINAL_DEF) $(SPARE_PLAN) $(CHAIN_FILE)
 
 # Workload power of the final layout at TT, by class and unit
 POWER_DIR := $(CHECKS)/power_split
-POWER_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD_PS) / 1000 }')
+POWER_PERIOD_NS := $(CORE_PERIOD_NS)
 POWER_BENCH := $(if $(ECO_FUNCTIONAL),$(ECO_SOURCE)/tb/bpc_channel_tb.sv,tb/bpc_channel_tb.sv)
 POWER_LIBS := $(foreach vt,$(VT_FLAVORS),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
 	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))) \

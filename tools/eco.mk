@@ -79,10 +79,13 @@ checks-failing: check-eco-base-failing
 # The release's base must equal the committed hash.
 checks: check-eco-base
 
+# one cell of a DEF moved by one site (54 nm)
+MOVE_ONE_CELL = perl -pe 'if (!$$moved && /^\s*- (?!FILLER)\S+ \S+ .*\+ PLACED \( (-?\d+) /) { $$x = $$1 + 54; s/PLACED \( -?\d+ /PLACED ( $$x /; $$moved = 1 }' \
+	$(1) > $(2)
+
 check-eco-base-failing: $(ECO_BASE).def scripts/base_hash.py
 	@mkdir -p $(ECO_BAD)
-	perl -pe 'if (!$$moved && /^\s*- (?!FILLER)\S+ \S+ .*\+ PLACED \( (-?\d+) /) { $$x = $$1 + 54; s/PLACED \( -?\d+ /PLACED ( $$x /; $$moved = 1 }' \
-		$(ECO_BASE).def > $(ECO_BAD)/moved_cell.def
+	$(call MOVE_ONE_CELL,$(ECO_BASE).def,$(ECO_BAD)/moved_cell.def)
 	$(call expect_failure,base hash,$(call BASE_HASH_COMPARE,$(ECO_BAD)/moved_cell.def),$(ECO_BAD)/base_hash.log,base hash: FAIL)
 
 # The ECO stage reads the base's database and chain description and writes

@@ -39,7 +39,7 @@ ifneq ($(ECO_FUNCTIONAL),)
 # the patched copy in the simulator, at the grade's period.
 ECO_MERGED := $(CHECKS)/eco_merged_run
 ECO_MERGED_SIM = $(BENCH_SIM) -f $(ECO_MERGED)/files.f --top $(TB_TOP)
-ECO_MERGED_PERIOD_NS = $(shell awk 'BEGIN { print $(CORE_PERIOD_PS) / 1000 }')
+ECO_MERGED_PERIOD_NS := $(CORE_PERIOD_NS)
 ECO_MERGED_NAME = $(subst $() $(),$(comma),$(patsubst +%,%,$(ECO_RUN) $(ECO_PART)))
 ECO_ALONE_NAME = $(subst $() $(),$(comma),$(patsubst +%,%,$(ECO_RUN)))
 ECO_TOTALS = base: [0-9]* of [0-9]* transfers, [0-9]* of [0-9]* beats,

@@ -8,6 +8,9 @@ RTL := $(filter-out rtl/fakeram_256x64_model.v,$(sort $(wildcard rtl/*.v)))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME FLOW_BUILD
 
+# the grade's core period in ns, for simulator runs at that period
+CORE_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD_PS) / 1000 }')
+
 # Every tool run is pinned to 8 threads.
 GATESYN := gatesyn
 LAYPNR := laypnr -threads 8 -no_splash -exit
