@@ -172,8 +172,7 @@ check-eco-layout: $(call ECO_LAYOUT_FILES,$(ECO_BUILD)) scripts/layout_hash.py
 # The ECO's DEF with one cell moved by one site must fail.
 check-eco-layout-failing: $(call ECO_LAYOUT_FILES,$(ECO_BUILD)) scripts/layout_hash.py
 	@mkdir -p $(ECO_BAD)/layout
-	perl -pe 'if (!$$moved && /^\s*- (?!FILLER)\S+ \S+ .*\+ PLACED \( (-?\d+) /) { $$x = $$1 + 54; s/PLACED \( -?\d+ /PLACED ( $$x /; $$moved = 1 }' \
-		$(ECO_BUILD)/$(DESIGN).def > $(ECO_BAD)/layout/$(DESIGN).def
+	$(call MOVE_ONE_CELL,$(ECO_BUILD)/$(DESIGN).def,$(ECO_BAD)/layout/$(DESIGN).def)
 	cp $(addprefix $(ECO_BUILD)/$(DESIGN).,v spef gds) $(ECO_BAD)/layout/
 	$(call expect_failure,layout hash,$(call ECO_LAYOUT_COMPARE,$(call ECO_LAYOUT_FILES,$(ECO_BAD)/layout)),$(ECO_BAD)/layout_hash.log,layout hash: FAIL: .* bpc_channel.def$(comma) expected)
 endif
