@@ -41,7 +41,7 @@
       "+test=register_reset",
       "+test=registers",
       "+test=frames",
-      "+test=swap_boundary"
+      "+test=swap_boundary +then=blank"
     ]
   },
   "spec": "doc/plan.rst",

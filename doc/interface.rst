@@ -181,15 +181,15 @@ the data, and a read returns it in bit 0.
 Revisions
 ~~~~~~~~~
 
-``INFO.REV`` is the channel's metal revision. A later change made in metal
-only raises it.
+``INFO.REV`` counts revisions of the register map and function. A change of
+the layout or of the power that keeps both leaves it as it is.
 
 ======== ============= ========================================================
 ``REV``  Releases      Difference
 ======== ============= ========================================================
 0        1.0 to 1.2    ``0x003`` is unmapped: it reads 0, and a write is
                        ignored
-1        1.3           ``0x003`` is ``BLANK``
+1        1.3 to 2.0    ``0x003`` is ``BLANK``
 ======== ============= ========================================================
 
 Read ``INFO`` to learn which revision you have before you use ``BLANK``. On

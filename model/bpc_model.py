@@ -16,6 +16,7 @@ STORED_RESAMPLED = 2
 CONTROL = 0x000
 STATUS = 0x001
 INFO = 0x002
+BLANK = 0x003
 CAL_FIRST = 0x400
 CAL_LAST = CAL_FIRST + 2 * BEAMLETS - 1
 
@@ -26,6 +27,10 @@ SWAP_PENDING = 1 << 0
 FRAME_PENDING = 1 << 1
 ACTIVE = 1 << 2
 CAL_ERROR = 1 << 3
+
+# metal revision in INFO
+REV = 1
+INFO_VALUE = LANES | F << 8 | REV << 16
 
 
 class ModelError(Exception):
@@ -221,8 +226,10 @@ class Channel:
         self.swap_band = None
         self.frame_pending = False
         self.cal_error = False
+        self.blank = False
         self.count = 0
         self.bands = []
+        self.blanked = []
 
     # count beats out so far
     def beats_out(self):
@@ -259,6 +266,10 @@ class Channel:
             if taken and not band.frame_start:
                 band.lane0_calibration = [decode_calibration(word) for word in self.macros[self.active]]
 
+        # A beat takes BLANK as it is at the advance that loads it.
+        if self.count >= F:
+            self.blanked.append(self.blank)
+
         self.count += 1
 
     def core_reset(self):
@@ -280,8 +291,13 @@ class Channel:
                                      band.lane0_calibration, self.stats)
             columns.extend(zip(*levels))
         for column, lanes in enumerate(columns[:max(self.count - F, 0)]):
-            self.beats.append(pack_beat(lanes, len(self.beats), column))
+            if self.blanked[column]:
+                self.beats.append(0)
+                self.stats["blanked"] += 1
+            else:
+                self.beats.append(pack_beat(lanes, len(self.beats), column))
         self.bands = []
+        self.blanked = []
 
     # register port
     def swap_pending(self):
@@ -301,6 +317,8 @@ class Channel:
         elif address == STATUS:
             if data & CAL_ERROR:
                 self.cal_error = False
+        elif address == BLANK:
+            self.blank = bool(data & 1)
         elif self.calibration_address(address):
             if self.swap_pending():
                 self.cal_error = True
@@ -317,7 +335,9 @@ class Channel:
             return (SWAP_PENDING * self.swap_pending() | FRAME_PENDING * self.frame_pending
                     | ACTIVE * self.active | CAL_ERROR * self.cal_error)
         if address == INFO:
-            return LANES | F << 8
+            return INFO_VALUE
+        if address == BLANK:
+            return int(self.blank)
         if self.calibration_address(address):
             if self.swap_pending():
                 self.cal_error = True
@@ -526,6 +546,36 @@ def self_test():
     check("resampled line -2 and -1", [trace[("res", line, 500)] for line in (-2, -1)], [0, 1020])
     check("dec of line -1 and line 0", [trace[("dec", line, 500)] for line in (-1, 0)], [638, 510])
     check("output line -4 is zero", trace[("dec", -4, 500)], 0)
+
+    print("self-test: revision and blanking")
+    channel = Channel()
+    check("INFO carries REV 1", channel.read(INFO), 0x01150A)
+    channel.write(BLANK, 0xFFFFFFFF)
+    check("BLANK reads bit 0 only", channel.read(BLANK), 1)
+    channel.write(BLANK, 0xFFFFFFFE)
+    check("BLANK cleared by bit 0", channel.read(BLANK), 0)
+    channel.write(BLANK, 1)
+    channel.core_reset()
+    check("core reset clears BLANK", channel.read(BLANK), 0)
+
+    # blank beats 1100 to 1199 of a stream whose levels carry error
+    ramp = [pack_coverage([(37 * x + 11 * lane) & 0xFF for lane in range(LANES)]) for x in range(COLUMNS)]
+    streams = []
+    for blank in (False, True):
+        channel = Channel()
+        load(channel, [identity_word()] * BEAMLETS)
+        channel.write(CONTROL, SWAP)
+        for position in range(2 * COLUMNS + F):
+            if blank and position in (1100 + F, 1200 + F):
+                channel.write(BLANK, position == 1100 + F)
+            channel.transfer(ramp[position % COLUMNS])
+        streams.append(channel.finish())
+    plain, blanked = streams
+    differ = [index for index, (a, b) in enumerate(zip(plain, blanked)) if a != b]
+    check("blanked beats are the loads from the write on", (differ[:1], differ[-1:], len(differ)),
+          ([1100], [1199], 100))
+    check("blanked beats are 0", set(blanked[1100:1200]), {0})
+    check("beats after BLANK clears equal the plain stream", blanked[1200:] == plain[1200:], True)
 
     failed = results.count(False)
     print(f"self-test: {len(results) - failed} of {len(results)} checks passed")

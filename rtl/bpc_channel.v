@@ -244,6 +244,8 @@ module bpc_channel #(
     endgenerate
 
     // dose output
+    wire blank;
+
     bpc_dose_out #(
         .LANES (LANES)
     ) u_dose_out (
@@ -253,6 +255,7 @@ module bpc_channel #(
         .advance      (advance[DOSE]),
         .reset        (region_reset[DOSE]),
         .core_reset_n (core_reset_n),
+        .blank        (blank),
         .level        (level),
         .dose_valid   (dose_valid),
         .dose_data    (dose_data)
@@ -284,7 +287,8 @@ module bpc_channel #(
         .cal_high          (cal_high),
         .cal_word          (cal_word),
         .cal_wdata         (cal_wdata),
-        .cal_rdata         (cal_rdata)
+        .cal_rdata         (cal_rdata),
+        .blank             (blank)
     );
 
 endmodule

@@ -9,6 +9,7 @@ module bpc_dose_out #(
     input  wire               advance,
     input  wire               reset,
     input  wire               core_reset_n,
+    input  wire               blank,
     input  wire [4*LANES-1:0] level,
     output wire               dose_valid,
     output wire [4*LANES-1:0] dose_data
@@ -67,13 +68,19 @@ module bpc_dose_out #(
         end
     end
 
+    // Blank ahead of the load multiplexer, never between the register and its pin, so the
+    // output timing is kept.
+    wire [4*LANES-1:0] shown;
+
+    assign shown = blank ? {4*LANES{1'b0}} : aligned;
+
     // load the output port registers
     reg [4*LANES-1:0] dose_data_q;
     reg               dose_valid_q;
 
     always @(posedge clk) begin
         if (advance) begin
-            dose_data_q <= aligned;
+            dose_data_q <= shown;
         end
     end
 

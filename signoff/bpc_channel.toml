@@ -71,3 +71,20 @@ reason = "asserted asynchronously and released through a reset synchronizer in e
 [[fault]]
 patch = "tests/faults/or_write_model.patch"
 fails = "bench"
+
+# review finding B2: faults planted in the blanking logic and INFO must fail the bench
+# dose output registers without the blanking gate
+[[fault]]
+patch = "tests/faults/blank_no_gate.patch"
+fails = "bench"
+
+# BLANK kept through a core reset
+[[fault]]
+patch = "tests/faults/blank_no_reset.patch"
+fails = "bench"
+
+# INFO.REV left at 0
+[[fault]]
+patch = "tests/faults/blank_rev_zero.patch"
+fails = "bench"
+

@@ -5,6 +5,7 @@ module bpc_channel_tb;
 
   localparam int LANES = 10;
   localparam int F = 11 + LANES;
+  localparam int COLUMNS = 1024;
   localparam int MAX_TRANSFERS = 32768;
   localparam int MAX_BEATS = 32768;
   localparam int MAX_EVENTS = 8192;
@@ -24,14 +25,29 @@ module bpc_channel_tb;
   localparam logic [11:0] CONTROL = 12'h000;
   localparam logic [11:0] STATUS = 12'h001;
   localparam logic [11:0] INFO = 12'h002;
+  localparam logic [11:0] BLANK = 12'h003;
   localparam logic [11:0] CAL_BASE = 12'h400;
   localparam int RACE_WORD = 200;
   localparam int RACE_POINTS = 10;
-  localparam logic [31:0] INFO_VALUE = (F << 8) | LANES;
+  localparam int REV = 1;
+  localparam logic [31:0] INFO_VALUE = (REV << 16) | (F << 8) | LANES;
+  localparam int BLANK_LEAD = 400;
+  localparam int BLANK_TAIL = 1000;
+  localparam int BLANK_SET_LEAD = 300;
+  localparam int BLANK_QUIET = 1300;
+  localparam int BLANK_UNKNOWN = 2;
+  localparam int JUNK_CYCLES = 64;
+  localparam real CORE_CUT_NS = 8.0;
+  localparam int CUT_STREAM = 200;
+  localparam int REGISTER_CUTS = 4;
+
+  // The ECO build runs this bench from the repository root on the patched copy and its cases.
+  localparam string CASE_FOLDER = "build/eco/blank/source/tests/cases/";
 
   localparam logic [7:0] OP_WRITE = 8'h01;
   localparam logic [7:0] OP_READ = 8'h02;
   localparam logic [7:0] OP_CORE_RESET = 8'h03;
+  localparam logic [7:0] OP_STREAM_RESET = 8'h04;
 
   // design ports
   logic clk = 1'b0;
@@ -81,6 +97,8 @@ module bpc_channel_tb;
   // run settings
   string test_name = "";
   string case_name = "";
+  string then_name = "";
+  string full_name = "";
   string run_name = "";
   int seed = 1;
   real clk_period = 1.0;
@@ -173,13 +191,38 @@ module bpc_channel_tb;
   int ack_count = 0;
   string access_text = "";
 
+  // blanking state of the blank part
+  bit blank_run = 1'b0;
+  bit blank_open = 1'b0;
+  bit blank_cut_armed = 1'b0;
+  int blank_old = 0;
+  int blank_target = 0;
+  int blank_new = 0;
+  bit blank_switched = 1'b0;
+  bit blank_restarted = 1'b0;
+  real blank_request_time = 0.0;
+  real blank_reset_time = 1.0e15;
+  real blank_settle_time = 0.0;
+  int window_beats = 0;
+  int switch_count = -1;
+  int restart_beats = 0;
+  int restart_count = -1;
+  int junk_beats = 0;
+  int blanked_beats = 0;
+
   int error_count = 0;
+  int part_first_error = 0;
+
+  // totals of the part that is playing
+  function automatic void part_totals();
+    $display("%s: %0d of %0d transfers, %0d of %0d beats, %0d of %0d events, %0d acknowledges for %0d accesses, %0d errors",
+             run_name, case_position, transfer_total, beat_index, beat_total, event_index, event_total,
+             ack_count, access_count, error_count - part_first_error);
+  endfunction
 
   // stop the run
   function automatic void end_run();
-    $display("%s: %0d of %0d transfers, %0d of %0d beats, %0d of %0d events, %0d acknowledges for %0d accesses, %0d errors",
-             run_name, case_position, transfer_total, beat_index, beat_total, event_index, event_total,
-             ack_count, access_count, error_count);
+    part_totals();
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -385,6 +428,8 @@ module bpc_channel_tb;
       core_free_edges = 0;
     else if (core_free_edges < 1000)
       core_free_edges++;
+    if (blank_run && core_held && !core_held_before)
+      blank_core_reset();
 
     // The ports work normally until the reset is asserted. cov_ready is low in the cycles before the edges at
     // which the core is held, and dose_valid, a register, one edge later.
@@ -413,12 +458,16 @@ module bpc_channel_tb;
 
     // compare each beat of the case in order, once the reset has acted
     if (core_judged && dose_valid === 1'b1 && free_stream) begin
+      if (blank_run)
+        blank_junk_beat();
       progress++;
     end else if (core_judged && dose_valid === 1'b1) begin
       if (beat_index >= beat_total) begin
         fail($sformatf("extra beat %0d with data %h, expected only %0d beats", beat_index, dose_data, beat_total));
       end else begin
         expected = output_words[beat_index][4*LANES-1:0];
+        if (blank_run)
+          expected = blank_expected(expected);
         if (dose_data !== expected)
           fail($sformatf("beat %0d mismatch: dose_data %h, expected %h (column %0d since core reset)", beat_index,
                          dose_data, expected, due_far_column));
@@ -685,6 +734,9 @@ module bpc_channel_tb;
       end
       OP_CORE_RESET: begin
         case_core_reset();
+      end
+      OP_STREAM_RESET: begin
+        stream_core_reset();
       end
       default: begin
         fail_now($sformatf("event %0d has unknown operation %h", index, op));
@@ -1179,7 +1231,7 @@ module bpc_channel_tb;
   task automatic register_map_checks();
     logic [31:0] read_data;
     logic [11:0] unmapped [0:7];
-    unmapped = '{12'h003, 12'h0ff, 12'h3ff, 12'h600, 12'h7ff, 12'h800, 12'h801, 12'hfff};
+    unmapped = '{12'h004, 12'h0ff, 12'h3ff, 12'h600, 12'h7ff, 12'h800, 12'h801, 12'hfff};
     $display("%s: register map with the stream idle", run_name);
     reg_check(CONTROL, 32'h0, 32'hffffffff, read_data);
     for (int i = 0; i < 8; i++)
@@ -1191,10 +1243,450 @@ module bpc_channel_tb;
     reg_check(STATUS, 32'h0, 32'hffffffff, read_data);
   endtask
 
+  // State that a beat loaded in the cycle before must show. Beats loaded before a BLANK write's request rose keep
+  // the old state, and those loaded after the write settled (its acknowledge rose, or the register reset that cut
+  // it ended) take the new one. Those loaded in between may take either, with one switch point, which the first
+  // beat that shows the written state fixes. After a core reset inside the write, beats start again from 0 with
+  // a switch point of their own. A beat with zero dose shows BLANK set: the case has no zero beat but the blanked
+  // ones, and a junk beat is taken as nonzero unless blanked.
+  function automatic bit blank_state(input bit shown, input bit telling);
+    real load_time;
+    load_time = $realtime - clk_period;
+    if (load_time < blank_request_time)
+      return blank_old[0];
+
+    // after the write settled, where a register reset cut leaves the new state to the first beat or the read
+    if (load_time > blank_settle_time) begin
+      if (blank_new == BLANK_UNKNOWN && telling)
+        blank_new = blank_switched ? blank_target : int'(shown);
+      if (blank_new == BLANK_UNKNOWN)
+        return shown;
+      return blank_new[0];
+    end
+
+    // after a core reset that cut the write
+    if (load_time >= blank_reset_time) begin
+      restart_beats++;
+      if (!blank_restarted && telling && blank_target != 0 && shown) begin
+        blank_restarted = 1'b1;
+        restart_count = restart_beats - 1;
+      end
+      return blank_restarted ? blank_target[0] : 1'b0;
+    end
+
+    // while the write was open
+    window_beats++;
+    if (!blank_switched && telling && blank_target != blank_old && shown == blank_target[0]) begin
+      blank_switched = 1'b1;
+      switch_count = window_beats - 1;
+    end
+    return blank_switched ? blank_target[0] : blank_old[0];
+  endfunction
+
+  function automatic logic [4*LANES-1:0] blank_expected(input logic [4*LANES-1:0] unblanked);
+    bit shown;
+    shown = (dose_data === '0);
+    if (shown)
+      blanked_beats++;
+    return blank_state(shown, unblanked != '0) ? '0 : unblanked;
+  endfunction
+
+  // a junk beat shows only its state
+  function automatic void blank_junk_beat();
+    bit shown;
+    bit state;
+    shown = (dose_data === '0);
+    state = blank_state(shown, 1'b1);
+    junk_beats++;
+    if (shown)
+      blanked_beats++;
+    if (shown != state)
+      fail($sformatf("junk beat with data %h after case position %0d, expected it %s", dose_data, case_position,
+                     state ? "blanked" : "unblanked"));
+  endfunction
+
+  // A core reset clears BLANK. Inside an open write the beats start again, else every later one is unblanked.
+  function automatic void blank_core_reset();
+    if (blank_open) begin
+      blank_reset_time = $realtime;
+    end else begin
+      blank_old = blank_new;
+      blank_target = 0;
+      blank_new = 0;
+      blank_request_time = $realtime;
+      blank_settle_time = $realtime;
+      blank_reset_time = 1.0e15;
+    end
+  endfunction
+
+  // note when the BLANK write settles
+  always @(posedge reg_ack) begin
+    if (blank_open)
+      blank_settle_time = $realtime;
+  end
+
+  // open the record of a BLANK write as its request rises
+  function automatic void blank_open_write(input bit value);
+    blank_old = blank_new;
+    blank_target = int'(value);
+    blank_new = int'(value);
+    blank_switched = 1'b0;
+    blank_restarted = 1'b0;
+    window_beats = 0;
+    switch_count = -1;
+    restart_beats = 0;
+    restart_count = -1;
+    blank_request_time = $realtime;
+    blank_reset_time = 1.0e15;
+    blank_settle_time = 1.0e15;
+    blank_open = 1'b1;
+  endfunction
+
+  // report where the beats took the written state
+  function automatic void blank_report(input string what, input int position);
+    string text;
+    if (window_beats == 0)
+      text = "no beat loaded during the write";
+    else if (blank_new == blank_old)
+      text = $sformatf("%0d beats loaded during the write, no switch", window_beats);
+    else if (switch_count >= 0)
+      text = $sformatf("%0d beats loaded during the write, switch after %0d", window_beats, switch_count);
+    else
+      text = $sformatf("%0d beats loaded during the write, switch after them", window_beats);
+    if (blank_reset_time < 1.0e14 && restart_count >= 0)
+      text = $sformatf("%s; %0d after the core reset, switch after %0d", text, restart_beats, restart_count);
+    else if (blank_reset_time < 1.0e14)
+      text = $sformatf("%s; %0d after the core reset, switch after them", text, restart_beats);
+    $display("%s: %s %0d to %0d at position %0d, %s", run_name, what, blank_old, blank_target, position, text);
+  endfunction
+
+  // write BLANK with junk in the other bits
+  task automatic blank_write(input bit value);
+    logic [31:0] data;
+    logic [31:0] unused;
+    int position;
+    if (reg_req === 1'b1)
+      fail_now("a BLANK write found the request already raised");
+    if (!request_slot)
+      @(negedge rclk);
+    request_slot = 1'b1;
+    data = draw(pick_state);
+    data[0] = value;
+    position = case_position;
+    blank_open_write(value);
+    reg_access(1'b1, BLANK, data, 1'b0, unused);
+    blank_open = 1'b0;
+    blank_report("BLANK", position);
+  endtask
+
+  // write BLANK once the running stream reaches a position, and require beats loaded during the write
+  task automatic blank_at(input int position, input bit value);
+    while (case_position < position)
+      @(negedge clk);
+    blank_write(value);
+    if (window_beats == 0)
+      fail($sformatf("no beat was loaded during the BLANK write at position %0d, so its switch went untested",
+                     case_position));
+  endtask
+
+  // pull the core reset in the junk stream, then release it with an rclk falling edge in the first cycle after
+  task automatic junk_core_reset();
+    int sent_at_fall;
+    @(negedge clk);
+    sent_at_fall = free_sent;
+    rst_n = 1'b0;
+    core_fall_time = $realtime;
+    repeat (RESET_CYCLES) @(negedge clk);
+    if (sent_at_fall == 0)
+      fail("no junk column was transferred before rst_n fell, so the stream was not running");
+    $display("%s: %0d junk transfers before rst_n fell and %0d after, %0d junk beats", run_name, sent_at_fall,
+             free_sent - sent_at_fall, junk_beats);
+    free_stream = 1'b0;
+    send_limit = case_position;
+    while (!(time_to_rclk_fall() > (RELEASE_EDGES - 0.5) * clk_period &&
+             time_to_rclk_fall() < (RELEASE_EDGES + 0.5) * clk_period))
+      @(negedge clk);
+    release_core_reset();
+  endtask
+
+  // Core reset in the running stream, from a case event. Junk columns follow the case's last transfer, rst_n
+  // falls while they are taken, and the case goes on from the event's position after the release. When the blank
+  // part has armed it, a BLANK write of 1 is raised in the junk stream and cut by the reset, and the stream runs
+  // on while the write waits to be performed.
+  task automatic stream_core_reset();
+    logic [31:0] read_data;
+    bit cut;
+    cut = blank_cut_armed;
+    blank_cut_armed = 1'b0;
+    $display("%s: core reset in the running stream at position %0d, BLANK %0d", run_name, case_position, blank_new);
+    junk_beats = 0;
+    free_sent = 0;
+    free_limit = MAX_TRANSFERS;
+    free_stream = 1'b1;
+    repeat (JUNK_CYCLES) @(negedge clk);
+    if (!cut) begin
+      junk_core_reset();
+      reg_check(BLANK, 32'h0, 32'hffffffff, read_data);
+      reg_check(STATUS, 32'h0, 32'hffffffff, read_data);
+      return;
+    end
+
+    fork
+      blank_write(1'b1);
+      begin
+        wait (blank_open);
+        #(CORE_CUT_NS);
+        junk_core_reset();
+        send_limit = case_position + CUT_STREAM;
+      end
+    join
+    if (blank_reset_time > 1.0e14)
+      fail("the BLANK write was acknowledged before the core reset, so no cut was tested");
+    if (restart_beats == 0)
+      fail("no beat was loaded between the core reset and the acknowledge of the cut BLANK write");
+  endtask
+
+  // BLANK write cut by a register reset in the running stream, read back in the first rclk cycle after the reset
+  task automatic blank_register_cut(input int position, input real cut_ns, output bit cut);
+    logic [31:0] data;
+    logic [31:0] read_data;
+    real raised;
+    bit value;
+    string outcome;
+    while (case_position < position)
+      @(negedge clk);
+    if (reg_req === 1'b1)
+      fail_now("a cut BLANK write found the request already raised");
+    if (!request_slot)
+      @(negedge rclk);
+    request_slot = 1'b0;
+    value = !blank_new[0];
+    data = draw(pick_state);
+    data[0] = value;
+    blank_open_write(value);
+    blank_new = BLANK_UNKNOWN;
+    drive_request(1'b1, BLANK, data);
+    open_access(rclk_cycle + 1);
+    raised = $realtime;
+    while ($realtime - raised < cut_ns)
+      #0.5;
+
+    // reset the front end with the request dropped, as the host is reset too
+    rrst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_addr = 12'(draw(junk_state));
+    reg_wdata = draw(junk_state);
+    repeat (2) @(posedge rclk);
+    @(negedge rclk);
+    rrst_n = 1'b1;
+    repeat (RELEASE_EDGES) @(posedge rclk);
+    cut = !access_acked;
+    if (cut)
+      blank_settle_time = $realtime;
+    blank_open = 1'b0;
+
+    // read in the first rclk cycle after the reset, which every later beat must follow
+    @(negedge rclk);
+    request_slot = 1'b1;
+    reg_access(1'b0, BLANK, '0, 1'b0, read_data);
+    if (read_data !== {31'h0, value} && (read_data !== {31'h0, blank_old[0]} || !cut))
+      fail($sformatf("read of BLANK after a %s write returned %h, expected %s", cut ? "cut" : "acknowledged",
+                     read_data, cut ? "either state" : "the written one"));
+    else if (blank_new != BLANK_UNKNOWN && read_data[0] != blank_new[0])
+      fail($sformatf("beats loaded after the register reset show BLANK %0d, the read returns %0d", blank_new,
+                     read_data[0]));
+    else if (blank_switched && read_data[0] != value)
+      fail($sformatf("beats switched to BLANK %0d during the cut write, the read returns %0d", value, read_data[0]));
+    blank_new = int'(read_data[0]);
+
+    // report the outcome
+    if (!cut)
+      outcome = "acknowledged before it";
+    else if (blank_new == int'(value))
+      outcome = "cut and performed";
+    else
+      outcome = "cut and not performed";
+    blank_report($sformatf("register reset %0.1f ns after the request of a BLANK write, %s:", cut_ns, outcome),
+                 position);
+  endtask
+
+  // write BLANK in the running stream around a band boundary that takes a swap
+  task automatic blank_scenario(input int boundary);
+    logic [31:0] read_data;
+
+    // blank across the boundary under stalls
+    blank_at(boundary - 300, 1'b1);
+    reg_check(BLANK, 32'h1, 32'hffffffff, read_data);
+    blank_at(boundary + 200, 1'b0);
+    reg_check(BLANK, 32'h0, 32'hffffffff, read_data);
+
+    // reset the register port alone with BLANK set, then read in the first rclk cycle after it
+    blank_at(boundary + 350, 1'b1);
+    @(negedge rclk);
+    $display("%s: register reset with BLANK set at position %0d", run_name, case_position);
+    rrst_n = 1'b0;
+    repeat (3) @(posedge rclk);
+    @(negedge rclk);
+    rrst_n = 1'b1;
+    repeat (RELEASE_EDGES) @(negedge rclk);
+    request_slot = 1'b1;
+    reg_check(BLANK, 32'h1, 32'hffffffff, read_data);
+    blank_at(boundary + 650, 1'b0);
+
+    // write in a stall, which shows only at the next advance
+    while (case_position < boundary + 750)
+      @(negedge clk);
+    force_stall = 1'b1;
+    repeat (8) @(negedge clk);
+    blank_write(1'b1);
+    repeat (8) @(negedge clk);
+    force_stall = 1'b0;
+    blank_at(boundary + 850, 1'b0);
+    reg_check(BLANK, 32'h0, 32'hffffffff, read_data);
+    $display("%s: BLANK writes done at position %0d", run_name, case_position);
+  endtask
+
+  // Clear BLANK after the cut core reset, then reset the register port at swept times after BLANK writes. The
+  // sweep starts before the front end samples the request, and must cut at least one write.
+  task automatic register_cut_scenario(input int start);
+    logic [31:0] read_data;
+    real cut_ns [0:REGISTER_CUTS-1];
+    bit cut;
+    int cuts;
+    cut_ns = '{3.0, 6.0, 9.0, 13.0};
+    cuts = 0;
+    reg_check(BLANK, 32'h1, 32'hffffffff, read_data);
+    blank_at(start + 400, 1'b0);
+    for (int i = 0; i < REGISTER_CUTS; i++) begin
+      blank_register_cut(start + 550 + 150 * i, cut_ns[i], cut);
+      cuts += cut;
+    end
+    if (cuts == 0)
+      fail("no register reset cut its BLANK write");
+    if (blank_new != 0)
+      blank_at(start + 1150, 1'b0);
+    reg_check(BLANK, 32'h0, 32'hffffffff, read_data);
+    $display("%s: cut BLANK writes done at position %0d", run_name, case_position);
+  endtask
+
+  // number of events from one position to another
+  function automatic int events_within(input int first, input int last);
+    int count;
+    count = 0;
+    for (int i = 0; i < event_total; i++)
+      if (event_position(i) >= first && event_position(i) <= last)
+        count++;
+    return count;
+  endfunction
+
+  // play the blank case with the testbench's own BLANK writes in the stretches that the case leaves free
+  task automatic run_blank();
+    int start;
+    int finish;
+    int boundary;
+    int resets [0:1];
+    int found;
+
+    // find the stretch around a band boundary, and the two core resets in the running stream
+    start = -1;
+    for (int i = 0; i + 1 < event_total && start < 0; i++) begin
+      if (event_op(i) == OP_CORE_RESET)
+        break;
+      boundary = (event_position(i) / COLUMNS + 1) * COLUMNS;
+      if (boundary - event_position(i) >= BLANK_LEAD && event_position(i + 1) - boundary >= BLANK_TAIL) begin
+        start = event_position(i);
+        finish = event_position(i + 1);
+      end
+    end
+    if (start < 0)
+      fail_now("the blank case has no event-free stretch around a band boundary");
+    found = 0;
+    for (int i = 0; i < event_total; i++) begin
+      if (event_op(i) == OP_STREAM_RESET && found < 2)
+        resets[found] = event_position(i);
+      if (event_op(i) == OP_STREAM_RESET)
+        found++;
+    end
+    if (found != 2)
+      fail_now($sformatf("the blank case has %0d core resets in the running stream, expected 2", found));
+    if (events_within(resets[0] - BLANK_SET_LEAD - 1, resets[0] - 1) != 0 ||
+        events_within(resets[1], resets[1] + BLANK_QUIET - 1) != 1)
+      fail_now("the blank case has events where the testbench writes BLANK around its core resets");
+    $display("%s: BLANK writes in the stream from position %0d to %0d, band boundary at %0d", run_name, start,
+             finish, boundary);
+
+    // writes across the boundary
+    play_case(start);
+    fork
+      play_case(finish - 1);
+      blank_scenario(boundary);
+    join
+
+    // BLANK set before the first core reset in the running stream
+    play_case(resets[0] - BLANK_SET_LEAD - 1);
+    fork
+      play_case(resets[0] - 1);
+      blank_at(resets[0] - BLANK_SET_LEAD, 1'b1);
+    join
+    play_case(resets[0]);
+
+    // the second core reset cuts a BLANK write, and register resets cut more after it
+    blank_cut_armed = 1'b1;
+    play_case(resets[1]);
+    fork
+      play_case(resets[1] + BLANK_QUIET - 1);
+      register_cut_scenario(resets[1]);
+    join
+    play_case(transfer_total);
+  endtask
+
+  // Second part of a run: both domains reset as at the start of a run, then the blank case with its own stimulus.
+  task automatic play_blank_part();
+    logic [31:0] read_data;
+    part_first_error = error_count;
+    run_name = {full_name, " blank"};
+    case_name = "blank";
+    stall_mode = 1;
+    stall_percent = 20;
+    gap_percent = 5;
+    measure_throughput = 1'b0;
+    background_pending = 1'b0;
+    stall_state = seeded(1);
+    gap_state = seeded(2);
+    junk_state = seeded(3);
+    pick_state = seeded(4);
+
+    // start the stream and register port records again
+    case_position = 0;
+    send_limit = 0;
+    stopped_position = -1;
+    event_index = 0;
+    beat_index = 0;
+    stall_left = 0;
+    gap_left = 0;
+    force_stall = 1'b0;
+    force_ready = 0;
+    free_stream = 1'b0;
+    ready_low_cycles = 0;
+    stream_cycles = 0;
+    access_count = 0;
+    ack_count = 0;
+    blank_run = 1'b1;
+    $display("%s: clk period %0.3f ns, rclk period %0.1f ns", run_name, clk_period, 2.0 * RCLK_HALF_NS);
+
+    load_case();
+    $display("%s: power-up reset", run_name);
+    power_up_reset();
+    reg_check(INFO, INFO_VALUE, 32'hffffffff, read_data);
+    reg_check(STATUS, 32'h0, 32'hffffffff, read_data);
+    run_blank();
+    finish_case();
+  endtask
+
   // load one case folder
   task automatic load_case();
     string folder;
-    folder = {"tests/cases/", case_name, "/"};
+    folder = {CASE_FOLDER, case_name, "/"};
     for (int i = 0; i < 3; i++)
       counts[i] = '1;
     $readmemh({folder, "counts.hex"}, counts);
@@ -1240,9 +1732,18 @@ module bpc_channel_tb;
       test_name = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    run_name = $sformatf("test=%s", test_name);
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
+
+    // name the run by its plusargs, and every message by the run and its part
+    full_name = $sformatf("test=%s", test_name);
     if ($test$plusargs("seed="))
-      run_name = $sformatf("test=%s,seed=%0d", test_name, seed);
+      full_name = $sformatf("%s,seed=%0d", full_name, seed);
+    if (then_name != "")
+      full_name = {full_name, ",then=", then_name};
+    run_name = {full_name, " base"};
+    if (then_name != "" && then_name != "blank")
+      fail_now($sformatf("unknown second part '%s'", then_name));
     stall_state = seeded(1);
     gap_state = seeded(2);
     junk_state = seeded(3);
@@ -1347,6 +1848,8 @@ module bpc_channel_tb;
           fail($sformatf("throughput %0.3f pixels a cycle, expected %0d", figure, LANES));
       end
     end
+    if (blank_run)
+      $display("FIGURE blanked_beats %0d", blanked_beats);
   endtask
 
   // run the register resets beside the stream
@@ -1411,6 +1914,10 @@ module bpc_channel_tb;
       default: play_case(transfer_total);
     endcase
     finish_case();
+    if (then_name == "blank") begin
+      part_totals();
+      play_blank_part();
+    end
     end_run();
   end
 
