@@ -19,17 +19,29 @@ PLACED_CHAIN_FILE := $(FLOW_BUILD)/place/scan_chains.txt
 BASE_DEF := $(FLOW_BUILD)/final/$(DESIGN).def
 FINAL_SDC := constraints/func.sdc
 
-# The final layout is the ECO stage's result on the routed base, whose
-# folder holds its DEF, netlist, parasitics, GDS and chain description. Its
-# RTL is the change's patched copy, and INFO.REV reads its metal revision.
+# The final layout is the routed base, or the ECO stage's result when a
+# patch is given, whose folder holds its DEF, netlist, parasitics, GDS and
+# chain description. INFO.REV reads the register map's revision.
+ifneq ($(ECO_PATCH),)
 FINAL_LAYOUT ?= $(ECO_BUILD)
-FINAL_RTL ?= $(ECO_RTL)
-FINAL_REVISION ?= $(ECO_REVISION)
 FINAL_DEF := $(FINAL_LAYOUT)/$(DESIGN).def
 FINAL_NETLIST := $(FINAL_LAYOUT)/$(DESIGN).v
 FINAL_SPEF := $(FINAL_LAYOUT)/$(DESIGN).spef
 FINAL_GDS := $(FINAL_LAYOUT)/$(DESIGN).gds
 CHAIN_FILE := $(FINAL_LAYOUT)/scan_chains.txt
+else
+FINAL_LAYOUT ?= $(FLOW_BUILD)/final
+FINAL_DEF := $(FINAL_LAYOUT)/$(DESIGN).def
+FINAL_NETLIST := $(FINAL_LAYOUT)/$(DESIGN).v
+FINAL_SPEF := $(FINAL_LAYOUT)/$(DESIGN).slow.spef
+FINAL_GDS := $(FINAL_LAYOUT)/$(DESIGN).gds
+CHAIN_FILE := $(PLACED_CHAIN_FILE)
+endif
+FINAL_RTL ?= $(RTL)
+FINAL_REVISION ?= 1
+
+$(FLOW_BUILD)/final/$(DESIGN).v $(FLOW_BUILD)/final/$(DESIGN).slow.spef: $(FLOW_BUILD)/final/$(DESIGN).def
+	@test -f $@ || { echo "checks: $@ is missing"; exit 1; }
 SPARE_PLAN := flow/spare_plan.txt
 
 # Tools, each pinned to 4 threads
@@ -193,7 +205,7 @@ check-spares-failing: $(BASE_DEF) $(FINAL_DEF) $(SPARE_PLAN) $(CHAIN_FILE)
 # Workload power of the final layout at TT, by class and unit
 POWER_DIR := $(CHECKS)/power_split
 POWER_PERIOD_NS := $(CORE_PERIOD_NS)
-POWER_BENCH := $(if $(ECO_FUNCTIONAL),$(ECO_SOURCE)/tb/bpc_channel_tb.sv,tb/bpc_channel_tb.sv)
+POWER_BENCH := tb/bpc_channel_tb.sv
 POWER_LIBS := $(foreach vt,$(VT_FLAVORS),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
 	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -209,14 +221,10 @@ POWER_TITLE := Workload power at TT, revision $(FINAL_REVISION), $(if $(filter 1
 # The SRAM model drives X on its read port while idle, and a four-state run
 # carries that into the data path for most of the workload. The design runs
 # in two states from 0 instead, as in the sign-off's own simulation. The dump
-# covers the whole run, because the sign-off configurations set no power window.
+# covers the whole run.
 POWER_SIM = $(SIMULATE) --timescale 1ns/1ps $(CHECKS)/cells/cells.v $(FINAL_NETLIST) $(SRAM_MODEL) $(POWER_BENCH) \
 	scripts/workload_dump.sv --top workload_dump -nospecify --two-state=0 --two-state-module $(DESIGN) \
 	+test=workload +period_ns=$(POWER_PERIOD_NS) +vcd=$(1)
-
-ifneq ($(ECO_FUNCTIONAL),)
-$(POWER_BENCH): $(ECO_SOURCE)/patched ;
-endif
 
 $(POWER_DIR)/workload.vcd: $(CHECKS)/cells/cells.v $(FINAL_NETLIST) $(SRAM_MODEL) $(POWER_BENCH) scripts/workload_dump.sv
 	@mkdir -p $(@D)

@@ -1,60 +1,21 @@
 # Metal-only ECO rules
 
-# A change is made by its name (ECO=NAME), which selects its patches in eco/
-# and the grade's sign-off configuration for it. A rehearsal that keeps the
-# function is a gate-level patch given alone (ECO_PATCH=eco/NAME.patch).
-ifneq ($(origin ECO_PATCH),undefined)
-ifeq ($(origin ECO),undefined)
-ECO_REHEARSAL := $(ECO_PATCH)
-endif
-endif
-ECO ?= blank
+# An ECO is a gate-level patch on the routed base, given as
+# ECO_PATCH=eco/NAME.patch. Its result is held to the base's function by the
+# grade's ECO configuration. Without ECO_PATCH the layout is the routed base.
 ECO_BASE := $(FLOW_BUILD)/final/$(DESIGN)
 ECO_BASE_HASH := eco/base_$(GRADE).sha256
 ECO_BAD := $(GRADE_BUILD)/eco/bad
-
-ifdef ECO_REHEARSAL
 ECO_NAME := $(basename $(notdir $(ECO_PATCH)))
-ECO_FUNCTIONAL :=
-else
-ECO_NAME := $(ECO)
-ECO_RTL_PATCH := eco/$(ECO_NAME).rtl.patch
-ECO_TEST_PATCH := eco/$(ECO_NAME).test.patch
-ECO_CHANGE_CONFIG := $(SIGNOFF_CONFIG:.toml=_$(ECO_NAME).toml)
-ECO_FUNCTIONAL := $(wildcard $(ECO_RTL_PATCH) $(ECO_TEST_PATCH) $(ECO_CHANGE_CONFIG))
-endif
-
-# A functional change has an RTL patch, a test patch, a gate-level patch and
-# a sign-off configuration for each grade. Any other change is held to the
-# base's function by the grade's ECO configuration.
-ifneq ($(ECO_FUNCTIONAL),)
-ECO_PATCH ?= eco/$(ECO_NAME)_$(GRADE).patch
-ECO_SIGNOFF_CONFIG := $(ECO_CHANGE_CONFIG)
-ECO_PARTS := $(ECO_RTL_PATCH) $(ECO_TEST_PATCH) $(ECO_PATCH) $(ECO_SIGNOFF_CONFIG)
-else
-ECO_PATCH ?= $(firstword $(wildcard eco/$(ECO_NAME)_$(GRADE).patch) eco/$(ECO_NAME).patch)
 ECO_SIGNOFF_CONFIG := $(SIGNOFF_CONFIG:.toml=_eco.toml)
 ECO_PARTS := $(ECO_PATCH)
-endif
 ECO_BUILD := $(GRADE_BUILD)/eco/$(ECO_NAME)
 
-# INFO.REV of the ECO's result: a functional change raises the metal
-# revision to 1, and a later one must set it here.
-ECO_REVISION ?= $(if $(ECO_FUNCTIONAL),1,0)
-
-# A gate-level patch of a functional change, given alone, would be judged
-# against the base's function, so it is refused.
-ECO_OWNER := $(firstword $(foreach name,$(ECO_NAME) $(patsubst %_$(GRADE),%,$(ECO_NAME)),\
-	$(if $(wildcard eco/$(name).rtl.patch eco/$(name).test.patch),$(name))))
-ECO_REFUSED := $(if $(ECO_FUNCTIONAL),,$(ECO_OWNER))
-
-.PHONY: eco eco-parts eco-source eco-synth eco-signoff eco-hash-commit check-eco-base check-eco-base-failing
+.PHONY: eco eco-parts eco-signoff eco-hash-commit check-eco-base check-eco-base-failing
 
 # Stop unless every part of the change is there.
 eco-parts:
-ifneq ($(ECO_REFUSED),)
-	@echo "eco: $(ECO_PATCH) belongs to the change $(ECO_REFUSED); run it with ECO=$(ECO_REFUSED)"; exit 1
-endif
+	@test -n "$(ECO_PATCH)" || { echo "eco: no ECO_PATCH given"; exit 1; }
 	@missing=0; \
 	for part in $(ECO_PARTS); do \
 	  [ -f $$part ] || { echo "eco: $(ECO_NAME) has no $$part"; missing=1; }; \
@@ -115,77 +76,11 @@ $(ECO_BUILD)/$(DESIGN).gds: $(ECO_BUILD)/$(DESIGN).def $(ECO_BUILD)/klayout.lyt
 
 eco: $(ECO_BUILD)/$(DESIGN).gds $(ECO_BUILD)/scan_chains.txt
 
-ifneq ($(ECO_FUNCTIONAL),)
-# The patched sources: one copy of rtl/, tb/, model/ and tests/cases/ for
-# both grades, patched by the RTL and test patches, with its cases written
-# again by the patched model.
-ECO_SOURCE := build/eco/$(ECO_NAME)/source
-ECO_COPIED := $(sort $(shell find rtl tb model tests/cases -type f -not -name '*.pyc' 2> /dev/null))
-ECO_DESIGN := $(ECO_BUILD)/design.json
-
-$(ECO_SOURCE)/inputs.sha: eco-parts FORCE
-	$(call hash_inputs,$(PYTHON) --version; patch --version | head -n 1,$(ECO_RTL_PATCH) $(ECO_TEST_PATCH) $(ECO_COPIED))
-
-# Clear the copied cases before they are written again, so that none that
-# the patched model no longer writes is left behind.
-$(ECO_SOURCE)/patched: $(ECO_SOURCE)/inputs.sha
-	@echo "eco: patched copy of the sources in $(ECO_SOURCE)"
-	@rm -f $@
-	@rm -rf $(addprefix $(ECO_SOURCE)/,rtl tb model tests)
-	@mkdir -p $(ECO_SOURCE)/tests
-	@cp -r rtl tb model $(ECO_SOURCE)/
-	@cp -r tests/cases $(ECO_SOURCE)/tests/
-	@rm -rf $(ECO_SOURCE)/model/__pycache__
-	patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch --forward < $(ECO_RTL_PATCH)
-	patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch --forward < $(ECO_TEST_PATCH)
-	@cd $(ECO_SOURCE) && { $(MODEL_PYTHON) model/bpc_model.py --self-test > self_test.log 2>&1; \
-	status=$$?; tail -n 1 self_test.log | sed 's/^/eco: /'; exit $$status; }
-	@rm -rf $(ECO_SOURCE)/tests/cases
-	@cd $(ECO_SOURCE) && { $(MODEL_PYTHON) model/make_cases.py --out tests/cases > cases.log 2>&1; \
-	status=$$?; sed 's/^/eco: /' cases.log; exit $$status; }
-	@touch $@
-
-eco-source: $(ECO_SOURCE)/patched
-
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
-
-$(ECO_RTL): $(ECO_SOURCE)/patched ;
-
-# Resynthesis of the patched RTL for the grade. The synthesis script reads
-# the rtl folder beside its own, so it runs from a copy in the ECO folder,
-# beside a link to the patched copy's rtl/.
-ECO_SYNTH := $(ECO_BUILD)/synth/$(DESIGN).v
-
-$(ECO_BUILD)/synth/inputs.sha: $(ECO_SOURCE)/patched FORCE
-	$(call hash_inputs,$(GATESYN) --version; echo LANES=$(LANES) GRADE=$(GRADE) CORE_PERIOD_PS=$(CORE_PERIOD_PS),$(ECO_SOURCE)/rtl/*.v tools/synth.tcl $(SDC_FILES) $(GRADE_SETTINGS))
-
-$(ECO_SYNTH): $(ECO_BUILD)/synth/inputs.sha
-	@rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tools $(ECO_BUILD)/flow $(ECO_BUILD)/constraints
-	@mkdir -p $(ECO_BUILD)/tools
-	@cp tools/synth.tcl $(ECO_BUILD)/tools/synth.tcl
-	@ln -s $$(realpath --relative-to=$(ECO_BUILD) $(ECO_SOURCE)/rtl) $(ECO_BUILD)/rtl
-	@ln -s $(abspath flow) $(ECO_BUILD)/flow
-	@ln -s $(abspath constraints) $(ECO_BUILD)/constraints
-	@echo "eco: synthesis of the patched RTL started"
-	@start=$$(date +%s); \
-	$(GATESYN) $(ECO_BUILD)/tools/synth.tcl $(ECO_BUILD)/synth $(LANES) > $(ECO_BUILD)/synth/log.txt 2>&1; \
-	status=$$?; tail -n 3 $(ECO_BUILD)/synth/log.txt; \
-	echo "eco: synthesis ended with $$status after $$(( $$(date +%s) - start )) s"; \
-	[ $$status -eq 0 ] || rm -f $@; \
-	exit $$status
-
-eco-synth: $(ECO_SYNTH)
-
-eco: $(ECO_SYNTH)
-else
 ECO_SYNTH := $(FLOW_BUILD)/synth/$(DESIGN).v
-ECO_DESIGN := $(GRADE_DESIGN)
-ECO_RTL := $(RTL)
-endif
 
 # the grade's sign-off checks on the ECO's layout, held to the base
 ECO_SIGNOFF = signoff run $(ECO_SIGNOFF_CONFIG) -D base=$(FLOW_BUILD) -D eco=$(ECO_BUILD) -D synth=$(ECO_SYNTH) \
 	-j $(SIGNOFF_CORES)
 
-eco-signoff: eco $(ECO_DESIGN)
+eco-signoff: eco $(GRADE_DESIGN)
 	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff

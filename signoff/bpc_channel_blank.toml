@@ -1,127 +1,0 @@
-# BPC rasterizer channel, channel blanking and metal revision ECO: sign-off configuration
-include = "signoff/bpc_channel.limits.toml"
-# written by make from design.json, with the patched copy's files, the
-# blank part added to +test=swap_boundary and the grade's period
-design = "$eco/design.json"
-patience = 3
-
-# The ECO's build folder, and the synthesized netlist of the patched RTL that
-# equivalence holds the layout to. Other folders are given with -D.
-[vars]
-base = "build/flow"
-eco = "build/eco/blank"
-synth = "build/eco/blank/synth/bpc_channel.v"
-
-[files]
-synth = "$synth"
-def = "$eco/bpc_channel.def"
-gds = "$eco/bpc_channel.gds"
-
-# the routed base, held to its committed hash before the ECO
-[frozen]
-start = "$base/final/bpc_channel.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "a metal-only change on the spare cells of the routed block"
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-vars = { CORE_PERIOD_PS = "1000" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-vars = { CORE_PERIOD_PS = "1000" }
-
-# macro simulation model: the kit's ORs each write into the old word
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/fakeram_256x64_model.v"]
-
-# scan is stitched by the flow after placement
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# register port handshake: request and acknowledge levels
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.request_q", "u_regs.ack_q"]
-reason = "four-phase handshake; each level crosses through a two-flop synchronizer"
-
-# register port address, data and direction
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.front_write_q", "u_regs.front_addr_q", "u_regs.front_wdata_q"]
-reason = "held stable from the request until the acknowledge; the core copies them when it takes the synchronized request"
-
-# register read data
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.rdata_q"]
-reason = "held stable while the acknowledge is high; the front end copies it when the synchronized acknowledge rises"
-
-# resets in shift mode
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rrst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so in shift the raw resets reach the registers and are held inactive by the tester"
-
-# resets in function
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "rrst_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released through a reset synchronizer in each clock domain"
-
-# review finding R1: a macro model that ORs writes must fail the bench
-[[fault]]
-patch = "tests/faults/or_write_model.patch"
-fails = "bench"
-
-# review finding B2: faults planted in the patched copy must fail its bench
-# dose output registers without the blanking gate
-[[fault]]
-patch = "tests/faults/blank_no_gate.patch"
-fails = "bench"
-
-# BLANK kept through a core reset
-[[fault]]
-patch = "tests/faults/blank_no_reset.patch"
-fails = "bench"
-
-# INFO.REV left at 0
-[[fault]]
-patch = "tests/faults/blank_rev_zero.patch"
-fails = "bench"
-
-# throughput of the patched channel
-[[goal]]
-figure = "bench_pixels_per_cycle"
-min = 10.0
-
-# beats that the blank part saw blanked
-[[goal]]
-figure = "bench_blanked_beats"
-min = 1.0
-
-# hand-off views of the ECO's layout, refreshed from the build by make views-commit
-[[rebuilt]]
-committed = "views/bpc_channel.lef"
-built = "build/checks/views/bpc_channel.lef"
-
-[[rebuilt]]
-committed = "views/bpc_channel_*.lib"
-built = "build/checks/views/bpc_channel_*.lib"
-
-[[rebuilt]]
-committed = "views/bpc_channel_scan.txt"
-built = "build/checks/views/bpc_channel_scan.txt"
-
-[[rebuilt]]
-committed = "views/bpc_channel_*.sdc"
-built = "build/checks/views/bpc_channel_*.sdc"
