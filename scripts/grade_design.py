@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Design description of a speed grade, or of a change's patched copy"""
+"""Design description of a speed grade"""
 
 import argparse
 import json
@@ -23,23 +23,6 @@ def without_core_period(description):
     return copy
 
 
-def patched_copy(description, source, run, part):
-    copy = json.loads(json.dumps(description))
-    bench = copy["bench"]
-    for group, key in ((copy, "files"), (copy, "inc"), (bench, "files"), (bench, "inc"), (bench, "data")):
-        group[key] = [f"{source}/{path}" for path in group[key]]
-    copy["model"] = f"{source}/{copy['model']}"
-
-    # add the change's part to one base run, never the workload's
-    chosen = [index for index, plusargs in enumerate(bench["plusargs"]) if plusargs == run]
-    if len(chosen) != 1:
-        raise SystemExit(f"eco design: {len(chosen)} runs are {run!r}, expected one")
-    if "workload" in run:
-        raise SystemExit(f"eco design: {run!r} is the workload run, which must stay as it is")
-    bench["plusargs"][chosen[0]] = f"{run} {part}"
-    return copy
-
-
 def differences(left, right, path=""):
     if type(left) is not type(right):
         return [f"{path or '/'}: {left!r} against {right!r}"]
@@ -53,11 +36,7 @@ def differences(left, right, path=""):
         return found
     if isinstance(left, list):
         if len(left) != len(right):
-            found = f"{path}: {len(left)} entries against {len(right)}"
-            if all(isinstance(entry, str) for entry in left + right):
-                found += "".join(f", without {entry!r}" for entry in left if entry not in right)
-                found += "".join(f", with {entry!r} too" for entry in right if entry not in left)
-            return [found]
+            return [f"{path}: {len(left)} entries against {len(right)}"]
         found = []
         for index, (a, b) in enumerate(zip(left, right)):
             found += differences(a, b, f"{path}[{index}]")
@@ -69,25 +48,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="the 1.0 GHz design description")
     parser.add_argument("--period-ps", type=int, required=True, help="the grade's core clock period")
-    parser.add_argument("--change", help="name of a change whose patched copy the description runs")
-    parser.add_argument("--source", help="folder of the patched copy of that change")
-    parser.add_argument("--run", help="plusargs of the base run that plays the change's part second")
-    parser.add_argument("--part", help="plusargs that add the change's part to that run")
     parser.add_argument("--write", help="write the grade's description here")
-    parser.add_argument("--compare", help="hold this description to the base apart from the period and the change")
+    parser.add_argument("--compare", help="hold this description to the base apart from the period")
     arguments = parser.parse_args()
 
     with open(arguments.base) as file:
         base = json.load(file)
     arguments.period_ns = arguments.period_ps / 1000
-    label = "grade design"
-
-    # start a change's description from the patched copy's files and run
-    if arguments.change:
-        if not (arguments.source and arguments.run and arguments.part):
-            raise SystemExit("eco design: --change needs --source, --run and --part")
-        base = patched_copy(base, arguments.source, arguments.run, arguments.part)
-        label = "eco design"
 
     # write the grade's description
     if arguments.write:
@@ -98,11 +65,9 @@ def main():
         with open(arguments.write, "w") as file:
             json.dump(grade, file, indent=2)
             file.write("\n")
-        print(f"{label}: wrote {arguments.write} with {CORE_CLOCK} at {arguments.period_ns} ns")
+        print(f"grade design: wrote {arguments.write} with {CORE_CLOCK} at {arguments.period_ns} ns")
 
     # compare a grade's description with the base
-    if arguments.compare and arguments.change:
-        raise SystemExit("eco design: a change's description is checked by scripts/eco_design_check.py")
     if arguments.compare:
         with open(arguments.compare) as file:
             grade = json.load(file)
@@ -113,10 +78,10 @@ def main():
                          f"expected {arguments.period_ns}")
         found += differences(without_core_period(base), without_core_period(grade))
         for line in found:
-            print(f"{label}: FAIL: {arguments.compare}: {line}")
+            print(f"grade design: FAIL: {arguments.compare}{line}")
         if found:
             return 1
-        print(f"{label}: {arguments.compare} equals {arguments.base} but for the period, "
+        print(f"grade design: {arguments.compare} equals {arguments.base} but for the period, "
               f"{arguments.period_ns} ns")
     return 0
 

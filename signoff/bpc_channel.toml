@@ -88,3 +88,24 @@ fails = "bench"
 patch = "tests/faults/blank_rev_zero.patch"
 fails = "bench"
 
+# beats that the blank part saw blanked
+[[goal]]
+figure = "bench_blanked_beats"
+min = 1.0
+
+# hand-off views of the layout, refreshed from the build by make views-commit
+[[rebuilt]]
+committed = "views/bpc_channel.lef"
+built = "build/checks/views/bpc_channel.lef"
+
+[[rebuilt]]
+committed = "views/bpc_channel_*.lib"
+built = "build/checks/views/bpc_channel_*.lib"
+
+[[rebuilt]]
+committed = "views/bpc_channel_scan.txt"
+built = "build/checks/views/bpc_channel_scan.txt"
+
+[[rebuilt]]
+committed = "views/bpc_channel_*.sdc"
+built = "build/checks/views/bpc_channel_*.sdc"

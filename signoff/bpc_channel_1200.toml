@@ -89,3 +89,24 @@ fails = "bench"
 patch = "tests/faults/blank_rev_zero.patch"
 fails = "bench"
 
+# beats that the blank part saw blanked
+[[goal]]
+figure = "bench_blanked_beats"
+min = 1.0
+
+# hand-off views of the layout, refreshed from the build by make GRADE=1200 views-commit
+[[rebuilt]]
+committed = "views/1200/bpc_channel.lef"
+built = "build/1200/checks/views/bpc_channel.lef"
+
+[[rebuilt]]
+committed = "views/1200/bpc_channel_*.lib"
+built = "build/1200/checks/views/bpc_channel_*.lib"
+
+[[rebuilt]]
+committed = "views/1200/bpc_channel_scan.txt"
+built = "build/1200/checks/views/bpc_channel_scan.txt"
+
+[[rebuilt]]
+committed = "views/1200/bpc_channel_*.sdc"
+built = "build/1200/checks/views/bpc_channel_*.sdc"
