@@ -174,7 +174,7 @@ Unit                 Module                Work
 Flow control         ``bpc_flow_ctrl``     ready register, ``cov_ready``, advance register
                                            and its copies
 Line buffer          ``bpc_line_buffer``   four column banks and the error row, their
-                                           schedules and read-hold registers
+                                           schedules and capture registers
 Window               ``bpc_window``        coverage window of ``B+5`` lines by 6 columns,
                                            resampled window of ``B+2`` lines by 3 columns
 Calibration store    ``bpc_cal_store``     active and shadow macros, swap, capture and
@@ -290,18 +290,47 @@ different phases of the column count modulo eight. It stores 6-bit errors,
 but lane 0 takes only a quarter of each, so only the upper four bits of a
 stored error are read.
 
-Every macro input is driven straight from a register and every read goes into
+Every macro input is driven straight from a register, and every read goes into
 a capture register beside the macros. The four banks share one capture
-register and one hold register behind a multiplexer with a registered bank
-select. The kit's simulation model of
-``fakeram_256x64`` ORs each write into the old word, so the project's own model
-(``rtl/fakeram_256x64_model.v``) replaces the word on a write, starts
-unknown, and drives unknown read data after an edge with ``ce_in`` low. It
-stands behind ``bpc_sram_256x64`` in every simulation. Because a real SRAM may
-also lose its output across an idle cycle, every pipeline read path has a hold
-register that captures the read data in the first stalled cycle after a read,
-and a registered select chooses the hold register until the next pipeline
-read. Writes take place only on an advance, so a stall never repeats a write.
+register behind a multiplexer with a registered bank select.
+
+Each macro takes ``clk`` through a clock gate of its own (``u_clock_gate`` in
+``bpc_sram_256x64``). The gate's enable is the macro enable register that also
+drives ``ce_in``, so a macro sees a clock edge only in a cycle in which it is
+read or written. A macro enable register is set only by a transfer or by a
+register-port access to the shadow calibration macro, so stalls, input gaps
+and an idle stream give the macros no clock edge.
+
+The read path relies on one property of the macro: read data holds from the
+edge of the read until the macro's next clock edge. Each read is therefore
+captured straight from the macro's read data at or before that edge, as
+follows (transfer ``n`` is the transfer that sets the macro enable):
+
+======================== ======================== ========================= ==========================
+Read                     Read edge                Captured at               Next edge of that macro,
+                                                                            at the earliest
+======================== ======================== ========================= ==========================
+bank record, column      advance of transfer      next advance, into        advance of transfer
+``n+2``                  ``n``                    ``bank_capture_q``        ``n+2`` (a write)
+error row word ``w``     advance of transfer      next advance, into        advance of transfer
+                         ``8w+8``                 ``error_shift_q``         ``8w+13`` (a write)
+calibration word,        advance of transfer      next advance, into        advance of transfer
+pipeline                 ``n``                    ``capture_q`` and         ``n+1``
+                                                  ``lane0_capture_q``
+calibration word,        end of the cycle after   next ``clk`` edge, into   the next register-port
+register port            the access's first step  ``port_capture_q``        access
+======================== ======================== ========================= ==========================
+
+A capture at the same edge as the macro's next edge takes the data of the
+earlier read. Writes take place only on an advance, so a stall never repeats
+a write.
+
+The kit's simulation model of ``fakeram_256x64`` ORs each write into the old
+word, so the project's own model (``rtl/fakeram_256x64_model.v``) replaces the
+word on a write, starts unknown, and drives unknown read data after a write
+and after an edge with ``ce_in`` low. It stands behind ``bpc_sram_256x64`` in
+every simulation, so a clock gate that opens when its macro is not accessed
+spoils the read data and fails the testbench.
 
 Calibration store
 -----------------
@@ -324,8 +353,8 @@ the same macro for its offsets and for the coefficients of lanes 1 to
 Lane 0's deconvolution needs the previous band's set (see `Band
 boundaries`_), which after a swap is in the other macro. In the band that
 takes a swap, every column is therefore read from both macros at the same
-word. The old macro's coefficients pass through a capture register, a hold
-register and a delay of their own to lane 0's deconvolution, which takes
+word. The old macro's coefficients pass through a capture register and a
+delay of their own to lane 0's deconvolution, which takes
 them in place of the new ones while the select bit that travels with the
 read is set. In every other band this path carries the active macro's
 coefficients. The swap counts as done for the register port
@@ -335,6 +364,14 @@ advance of transfer ``1024(k+1)``. Until then the old macro is still read, so
 the register port must not reach it. A calibration access made while a swap
 is pending is acknowledged at once, has no effect and sets the sticky
 ``STATUS.CAL_ERROR`` bit, so an idle stream can never hold the register port.
+
+The active macro is read once a column, so its clock gate closes only in
+stalls, input gaps and while the stream is idle. The shadow macro is clocked
+only for register-port accesses, and in the band that takes a swap for the
+dual reads of the old macro. Because the register port is refused from the
+swap request until the first advance after the last dual read, and that
+advance captures the last dual read, a register-port access never gives a
+clock edge to a macro whose pipeline read is still to be captured.
 
 Clocks and resets
 -----------------
@@ -367,6 +404,11 @@ given in the interface description. In short, a core reset empties the
 pipeline and leaves the register front end waiting, and a register reset
 leaves the stream running.
 
+A core reset clears the macro enable registers, so no macro sees a clock
+edge during it and every macro keeps its contents. The capture registers
+load during the reset like every other gated register, and what they take
+belongs to no column that gives a beat.
+
 Test
 ----
 
@@ -375,8 +417,13 @@ Every register is a scan flop except the reset synchronizers, which
 ``rclk``, so no chain crosses a domain, and none ends on a synchronizer's first
 stage. The flow swaps flops for scan flops after the floorplan and stitches the
 chains by location after global placement. Every clock gate's test enable is
-``scan_en``. In the functional mode ``scan_en`` and ``test_mode`` are 0, and in
-the shift mode both are 1, with both clocks at 100 MHz.
+``scan_en``, the macros' gates included. In the functional mode ``scan_en`` and
+``test_mode`` are 0, and in the shift mode both are 1, with both clocks at
+100 MHz.
+
+In the shift mode every macro is clocked in every cycle with whatever enable,
+write enable and address the chains hold, so the macros' contents are lost.
+Load the calibration store again after scan.
 
 Floorplan
 ---------
