@@ -159,6 +159,7 @@ module bpc_cal_store (
 
     bpc_sram_256x64 u_cal0 (
         .clk          (clk),
+        .test_enable  (scan_en),
         .chip_enable  (select_q[0]),
         .write_enable (write_q[0]),
         .address      (address_q[0]),
@@ -168,6 +169,7 @@ module bpc_cal_store (
 
     bpc_sram_256x64 u_cal1 (
         .clk          (clk),
+        .test_enable  (scan_en),
         .chip_enable  (select_q[1]),
         .write_enable (write_q[1]),
         .address      (address_q[1]),
@@ -176,7 +178,6 @@ module bpc_cal_store (
     );
 
     // register the macro of each read, since every advance reads one
-    reg pipe_read_done_q;
     reg pipe_data_select_q;
     reg pipe_data_old_q;
     reg port_read_done_q;
@@ -185,10 +186,8 @@ module bpc_cal_store (
 
     always @(posedge clk) begin
         if (reset) begin
-            pipe_read_done_q <= 1'b0;
             port_read_done_q <= 1'b0;
         end else begin
-            pipe_read_done_q <= advance;
             port_read_done_q <= port_read_q;
         end
     end
@@ -222,33 +221,9 @@ module bpc_cal_store (
     assign lane0_data = pipe_data_old_q ? old_word[55:32] : pipe_word[55:32];
     assign old_word_unused = {old_word[63:56], old_word[31:0]};
 
-    // hold the pipeline read across a stall
-    wire        hold_clk;
-    reg  [37:0] hold_q;
-    reg  [23:0] lane0_hold_q;
-    reg         hold_select_q;
-
-    bpc_clock_gate u_hold_gate (
-        .clk         (clk),
-        .enable      (pipe_read_done_q & ~advance),
-        .test_enable (scan_en),
-        .gated_clk   (hold_clk)
-    );
-
-    always @(posedge hold_clk) begin
-        hold_q <= pipe_data;
-        lane0_hold_q <= lane0_data;
-    end
-
-    always @(posedge clk) begin
-        if (reset | advance) begin
-            hold_select_q <= 1'b0;
-        end else if (pipe_read_done_q) begin
-            hold_select_q <= 1'b1;
-        end
-    end
-
-    // capture the word and delay the coefficients
+    // Capture the word straight from the macro at the next advance, then delay the
+    // coefficients. A macro is clocked only when accessed, so its read data holds
+    // through a stall.
     wire        pipe_clk;
     reg  [37:0] capture_q;
     reg  [23:0] lane0_capture_q;
@@ -263,12 +238,12 @@ module bpc_cal_store (
     );
 
     always @(posedge pipe_clk) begin
-        capture_q <= hold_select_q ? hold_q : pipe_data;
+        capture_q <= pipe_data;
         coefficient_delay_q[0] <= capture_q[37:14];
         coefficient_delay_q[1] <= coefficient_delay_q[0];
         coefficient_delay_q[2] <= coefficient_delay_q[1];
         coefficient_delay_q[3] <= coefficient_delay_q[2];
-        lane0_capture_q <= hold_select_q ? lane0_hold_q : lane0_data;
+        lane0_capture_q <= lane0_data;
         lane0_delay_q[0] <= lane0_capture_q;
         lane0_delay_q[1] <= lane0_delay_q[0];
         lane0_delay_q[2] <= lane0_delay_q[1];

@@ -143,7 +143,6 @@ module bpc_channel #(
         .bank_advance       (advance[WINDOW]),
         .bank_reset         (region_reset[WINDOW]),
         .error_enable       (region_enable[QUANTIZER]),
-        .error_advance      (advance[QUANTIZER]),
         .error_reset        (region_reset[QUANTIZER]),
         .transfer           (transfer),
         .transfer_column    (transfer_column),

@@ -9,7 +9,6 @@ module bpc_line_buffer #(
     input  wire        bank_advance,
     input  wire        bank_reset,
     input  wire        error_enable,
-    input  wire        error_advance,
     input  wire        error_reset,
     input  wire        transfer,
     input  wire [9:0]  transfer_column,
@@ -97,6 +96,7 @@ module bpc_line_buffer #(
 
     bpc_sram_256x64 u_bank0 (
         .clk          (clk),
+        .test_enable  (scan_en),
         .chip_enable  (bank_select_q[0]),
         .write_enable (bank_write_q[0]),
         .address      (bank_address_q[0]),
@@ -106,6 +106,7 @@ module bpc_line_buffer #(
 
     bpc_sram_256x64 u_bank1 (
         .clk          (clk),
+        .test_enable  (scan_en),
         .chip_enable  (bank_select_q[1]),
         .write_enable (bank_write_q[1]),
         .address      (bank_address_q[1]),
@@ -115,6 +116,7 @@ module bpc_line_buffer #(
 
     bpc_sram_256x64 u_bank2 (
         .clk          (clk),
+        .test_enable  (scan_en),
         .chip_enable  (bank_select_q[2]),
         .write_enable (bank_write_q[2]),
         .address      (bank_address_q[2]),
@@ -124,6 +126,7 @@ module bpc_line_buffer #(
 
     bpc_sram_256x64 u_bank3 (
         .clk          (clk),
+        .test_enable  (scan_en),
         .chip_enable  (bank_select_q[3]),
         .write_enable (bank_write_q[3]),
         .address      (bank_address_q[3]),
@@ -132,16 +135,7 @@ module bpc_line_buffer #(
     );
 
     // register the bank of each read, since every advance reads one
-    reg       bank_read_done_q;
     reg [1:0] bank_data_select_q;
-
-    always @(posedge clk) begin
-        if (bank_reset) begin
-            bank_read_done_q <= 1'b0;
-        end else begin
-            bank_read_done_q <= bank_advance;
-        end
-    end
 
     always @(posedge clk) begin
         if (bank_advance) begin
@@ -155,35 +149,12 @@ module bpc_line_buffer #(
     assign bank_data = bank_read_data[bank_data_select_q];
     assign bank_data_unused = bank_data[63:60];
 
-    // hold the read data across a stall
-    wire bank_hold_clk;
-    reg  [59:0] bank_hold_q;
-    reg         bank_hold_select_q;
-
-    bpc_clock_gate u_bank_hold_gate (
-        .clk         (clk),
-        .enable      (bank_read_done_q & ~bank_advance),
-        .test_enable (scan_en),
-        .gated_clk   (bank_hold_clk)
-    );
-
-    always @(posedge bank_hold_clk) begin
-        bank_hold_q <= bank_data[59:0];
-    end
-
-    always @(posedge clk) begin
-        if (bank_reset | bank_advance) begin
-            bank_hold_select_q <= 1'b0;
-        end else if (bank_read_done_q) begin
-            bank_hold_select_q <= 1'b1;
-        end
-    end
-
-    // capture the record
+    // Capture the record straight from the bank at the next advance. A bank is clocked
+    // only when accessed, so its read data holds through any stall before that advance.
     reg [59:0] bank_capture_q;
 
     always @(posedge bank_clk) begin
-        bank_capture_q <= bank_hold_select_q ? bank_hold_q : bank_data[59:0];
+        bank_capture_q <= bank_data[59:0];
     end
 
     // zero the previous band at a frame start
@@ -204,15 +175,12 @@ module bpc_line_buffer #(
     reg       error_select_q;
     reg       error_write_q;
     reg [6:0] error_address_q;
-    reg       error_read_q;
 
     always @(posedge clk) begin
         if (error_reset) begin
             error_select_q <= 1'b0;
-            error_read_q <= 1'b0;
         end else begin
             error_select_q <= transfer & (error_read | error_write);
-            error_read_q <= transfer & error_read;
         end
     end
 
@@ -244,6 +212,7 @@ module bpc_line_buffer #(
 
     bpc_sram_256x64 u_error_row (
         .clk          (clk),
+        .test_enable  (scan_en),
         .chip_enable  (error_select_q),
         .write_enable (error_write_q),
         .address      ({1'b0, error_address_q}),
@@ -252,43 +221,6 @@ module bpc_line_buffer #(
     );
 
     assign error_data_unused = error_read_data[63:48];
-
-    // hold the error word across a stall
-    reg         error_read_done_q;
-    wire        error_hold_clk;
-    reg  [47:0] error_hold_q;
-    reg         error_hold_select_q;
-
-    always @(posedge clk) begin
-        if (error_reset) begin
-            error_read_done_q <= 1'b0;
-        end else begin
-            error_read_done_q <= error_read_q;
-        end
-    end
-
-    bpc_clock_gate u_error_hold_gate (
-        .clk         (clk),
-        .enable      (error_read_done_q & ~error_advance),
-        .test_enable (scan_en),
-        .gated_clk   (error_hold_clk)
-    );
-
-    always @(posedge error_hold_clk) begin
-        error_hold_q <= error_read_data[47:0];
-    end
-
-    always @(posedge clk) begin
-        if (error_reset | error_advance) begin
-            error_hold_select_q <= 1'b0;
-        end else if (error_read_done_q) begin
-            error_hold_select_q <= 1'b1;
-        end
-    end
-
-    wire [47:0] error_word;
-
-    assign error_word = error_hold_select_q ? error_hold_q : error_read_data[47:0];
 
     // carry the frame flag to the error-row load
     reg [8:0] frame_delay_q;
@@ -315,7 +247,7 @@ module bpc_line_buffer #(
 
     always @(posedge error_clk) begin
         if (error_load) begin
-            error_shift_q <= error_word & {48{~frame_delay_q[8]}};
+            error_shift_q <= error_read_data[47:0] & {48{~frame_delay_q[8]}};
         end else begin
             error_shift_q <= {6'd0, error_shift_q[47:6]};
         end

@@ -2,6 +2,7 @@
 
 module bpc_sram_256x64 (
     input  wire        clk,
+    input  wire        test_enable,
     input  wire        chip_enable,
     input  wire        write_enable,
     input  wire [7:0]  address,
@@ -9,12 +10,23 @@ module bpc_sram_256x64 (
     output wire [63:0] read_data
 );
 
+    // Clock the macro only in a cycle that accesses it. The read path relies on read
+    // data holding until the next access, so chip_enable must come straight from a register.
+    wire macro_clk;
+
+    bpc_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (chip_enable),
+        .test_enable (test_enable),
+        .gated_clk   (macro_clk)
+    );
+
     fakeram_256x64 u_macro (
         .rd_out  (read_data),
         .addr_in (address),
         .we_in   (write_enable),
         .wd_in   (write_data),
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (chip_enable)
     );
 
