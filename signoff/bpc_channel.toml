@@ -88,6 +88,11 @@ fails = "bench"
 patch = "tests/faults/blank_rev_zero.patch"
 fails = "bench"
 
+# review finding P3: a macro clock gate that opens with ce_in low must fail the bench
+[[fault]]
+patch = "tests/faults/macro_gate_open.patch"
+fails = "bench"
+
 # beats that the blank part saw blanked
 [[goal]]
 figure = "bench_blanked_beats"
