@@ -344,6 +344,12 @@ deconvolution before each lane's deconvolution copies them. The macro select is 
 with each pipeline read, and register-port reads of the shadow macro have
 their own capture register.
 
+A word serves the four columns of its beamlet, so the capture register loads
+only at the advance that brings a new word (of a transfer in column phase 2),
+and the lane copies one advance later. The resampler and the deconvolution
+are four advances apart, one beamlet, so the delay is a register that keeps
+the previous beamlet's word.
+
 The read of column ``c`` of band ``k`` is made at the advance of transfer
 ``1024k + c + 1``. A swap request (``CONTROL.SWAP``) is taken at the next
 band-boundary read, the read of column 0, so every column of a band reads

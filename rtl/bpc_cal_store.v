@@ -3,7 +3,6 @@
 module bpc_cal_store (
     input  wire        clk,
     input  wire        scan_en,
-    input  wire        enable,
     input  wire        advance,
     input  wire        reset,
     input  wire        transfer,
@@ -21,7 +20,10 @@ module bpc_cal_store (
     output wire [6:0]  offset_x,
     output wire [6:0]  offset_y,
     output wire [23:0] coefficients,
-    output wire [23:0] lane0_coefficients
+    output wire [23:0] lane0_coefficients,
+    output wire        offset_load,
+    output wire        coefficient_load,
+    output wire        weight_load
 );
 
     // The read select flips at the transfer of column 1, so the column-0 read at its advance
@@ -221,33 +223,59 @@ module bpc_cal_store (
     assign lane0_data = pipe_data_old_q ? old_word[55:32] : pipe_word[55:32];
     assign old_word_unused = {old_word[63:56], old_word[31:0]};
 
-    // Capture the word straight from the macro at the next advance, then delay the
-    // coefficients. A macro is clocked only when accessed, so its read data holds
-    // through a stall.
-    wire        pipe_clk;
+    // Columns 4b to 4b+3 read word b at transfers 4b+1 to 4b+4, so a new word reaches the
+    // capture only at the advance of a transfer with column phase 2.
+    reg beamlet_q;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            beamlet_q <= 1'b0;
+        end else begin
+            beamlet_q <= transfer & (transfer_column[1:0] == 2'd2);
+        end
+    end
+
+    // The lane copies take a new word one advance after the capture, and the deconvolution's
+    // edge and corner weights one advance later still. Each unit gets its own enable
+    // registers, as it gets its own advance copy.
+    (* keep *) reg offset_load_q;
+    (* keep *) reg coefficient_load_q;
+    (* keep *) reg weight_load_q;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            offset_load_q <= 1'b0;
+            coefficient_load_q <= 1'b0;
+            weight_load_q <= 1'b0;
+        end else begin
+            offset_load_q <= transfer & (transfer_column[1:0] == 2'd3);
+            coefficient_load_q <= transfer & (transfer_column[1:0] == 2'd3);
+            weight_load_q <= transfer & (transfer_column[1:0] == 2'd0);
+        end
+    end
+
+    // Capture the word straight from the macro once a beamlet. A macro is clocked only
+    // when accessed, so its read data holds through a stall.
+    wire        beamlet_clk;
     reg  [37:0] capture_q;
     reg  [23:0] lane0_capture_q;
-    reg  [23:0] coefficient_delay_q [0:3];
-    reg  [23:0] lane0_delay_q [0:3];
+    reg  [23:0] coefficient_previous_q;
+    reg  [23:0] lane0_previous_q;
 
-    bpc_clock_gate u_pipe_gate (
+    bpc_clock_gate u_beamlet_gate (
         .clk         (clk),
-        .enable      (enable),
+        .enable      (beamlet_q | reset),
         .test_enable (scan_en),
-        .gated_clk   (pipe_clk)
+        .gated_clk   (beamlet_clk)
     );
 
-    always @(posedge pipe_clk) begin
+    // The coefficients are needed four advances after the offsets, which is the previous
+    // beamlet's word while the capture holds the next one.
+    always @(posedge beamlet_clk) begin
         capture_q <= pipe_data;
-        coefficient_delay_q[0] <= capture_q[37:14];
-        coefficient_delay_q[1] <= coefficient_delay_q[0];
-        coefficient_delay_q[2] <= coefficient_delay_q[1];
-        coefficient_delay_q[3] <= coefficient_delay_q[2];
         lane0_capture_q <= lane0_data;
-        lane0_delay_q[0] <= lane0_capture_q;
-        lane0_delay_q[1] <= lane0_delay_q[0];
-        lane0_delay_q[2] <= lane0_delay_q[1];
-        lane0_delay_q[3] <= lane0_delay_q[2];
+        coefficient_previous_q <= capture_q[37:14];
+        lane0_previous_q <= lane0_capture_q;
     end
 
     // saturate the offsets to plus or minus 32
@@ -259,8 +287,11 @@ module bpc_cal_store (
 
     assign offset_x = (~raw_x[6] & raw_x[5] & (|raw_x[4:0])) ? 7'b0100000 : (raw_x[6] & ~raw_x[5]) ? 7'b1100000 : raw_x;
     assign offset_y = (~raw_y[6] & raw_y[5] & (|raw_y[4:0])) ? 7'b0100000 : (raw_y[6] & ~raw_y[5]) ? 7'b1100000 : raw_y;
-    assign coefficients = coefficient_delay_q[3];
-    assign lane0_coefficients = lane0_delay_q[3];
+    assign coefficients = coefficient_previous_q;
+    assign lane0_coefficients = lane0_previous_q;
+    assign offset_load = offset_load_q;
+    assign coefficient_load = coefficient_load_q;
+    assign weight_load = weight_load_q;
 
     // capture register-port reads
     wire        port_capture_clk;

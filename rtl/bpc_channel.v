@@ -172,11 +172,13 @@ module bpc_channel #(
     wire [6:0]  offset_y;
     wire [23:0] coefficients;
     wire [23:0] lane0_coefficients;
+    wire        offset_load;
+    wire        coefficient_load;
+    wire        weight_load;
 
     bpc_cal_store u_cal_store (
         .clk             (clk),
         .scan_en         (scan_en),
-        .enable          (region_enable[CAL]),
         .advance         (advance[CAL]),
         .reset           (region_reset[CAL]),
         .transfer        (transfer),
@@ -194,7 +196,10 @@ module bpc_channel #(
         .offset_x        (offset_x),
         .offset_y        (offset_y),
         .coefficients    (coefficients),
-        .lane0_coefficients (lane0_coefficients)
+        .lane0_coefficients (lane0_coefficients),
+        .offset_load     (offset_load),
+        .coefficient_load (coefficient_load),
+        .weight_load     (weight_load)
     );
 
     // Lane 0 takes its upper errors from the error row and every other lane from the lane above.
@@ -209,6 +214,7 @@ module bpc_channel #(
             bpc_resampler u_resampler (
                 .clk       (clk),
                 .enable    (region_enable[RESAMPLER]),
+                .offset_load (offset_load),
                 .scan_en   (scan_en),
                 .window    (resampler_window[288*lane +: 288]),
                 .offset_x  (offset_x),
@@ -219,6 +225,8 @@ module bpc_channel #(
             bpc_deconv u_deconv (
                 .clk          (clk),
                 .enable       (region_enable[DECONV]),
+                .coefficient_load (coefficient_load),
+                .weight_load  (weight_load),
                 .scan_en      (scan_en),
                 .window       (deconv_window[90*lane +: 90]),
                 .coefficients (lane == 0 ? lane0_coefficients : coefficients),
@@ -275,6 +283,7 @@ module bpc_channel #(
         .reg_ack           (reg_ack),
         .reg_rdata         (reg_rdata),
         .clk               (clk),
+        .scan_en           (scan_en),
         .core_reset        (register_core_reset),
         .swap_pending      (swap_pending),
         .frame_pending     (frame_pending),

@@ -3,6 +3,8 @@
 module bpc_deconv (
     input  wire        clk,
     input  wire        enable,
+    input  wire        coefficient_load,
+    input  wire        weight_load,
     input  wire        scan_en,
     input  wire [89:0] window,
     input  wire [23:0] coefficients,
@@ -19,10 +21,18 @@ module bpc_deconv (
         .gated_clk(gated_clk)
     );
 
-    // copy the coefficients
+    // copy the coefficients once a beamlet
+    wire       coefficient_clk;
     reg [23:0] coefficients_q;
 
-    always @(posedge gated_clk) begin
+    bpc_clock_gate u_coefficient_gate (
+        .clk(clk),
+        .enable(coefficient_load),
+        .test_enable(scan_en),
+        .gated_clk(coefficient_clk)
+    );
+
+    always @(posedge coefficient_clk) begin
         coefficients_q <= coefficients;
     end
 
@@ -51,13 +61,26 @@ module bpc_deconv (
     reg        [11:0] edge_sum_q;
     reg        [11:0] corner_sum_q;
     reg signed [17:0] center_product_q;
-    reg signed [7:0]  edge_coefficient_q;
-    reg signed [7:0]  corner_coefficient_q;
 
     always @(posedge gated_clk) begin
         edge_sum_q <= edge_sum;
         corner_sum_q <= corner_sum;
         center_product_q <= center_product;
+    end
+
+    // move the edge and corner weights on once a beamlet
+    wire              weight_clk;
+    reg signed [7:0]  edge_coefficient_q;
+    reg signed [7:0]  corner_coefficient_q;
+
+    bpc_clock_gate u_weight_gate (
+        .clk(clk),
+        .enable(weight_load),
+        .test_enable(scan_en),
+        .gated_clk(weight_clk)
+    );
+
+    always @(posedge weight_clk) begin
         edge_coefficient_q <= edge_coefficient;
         corner_coefficient_q <= corner_coefficient;
     end

@@ -15,6 +15,7 @@ module bpc_regs #(
     output wire        reg_ack,
     output wire [31:0] reg_rdata,
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        core_reset,
     input  wire        swap_pending,
     input  wire        frame_pending,
@@ -107,16 +108,22 @@ module bpc_regs #(
     reg  [31:0] wdata_q;
     wire        busy;
     wire        take;
+    wire        take_clk;
 
     assign busy = |step_q;
     assign take = request_synced & ~ack_q & ~busy;
 
-    always @(posedge clk) begin
-        if (take) begin
-            write_q <= front_write_q;
-            addr_q <= front_addr_q;
-            wdata_q <= front_wdata_q;
-        end
+    bpc_clock_gate u_take_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (take_clk)
+    );
+
+    always @(posedge take_clk) begin
+        write_q <= front_write_q;
+        addr_q <= front_addr_q;
+        wdata_q <= front_wdata_q;
     end
 
     // An access whose request falls before it completes was cut by a register reset,
@@ -202,25 +209,31 @@ module bpc_regs #(
     reg  [31:0] rdata_q;
     wire [31:0] status;
     wire [31:0] info;
+    wire        rdata_clk;
 
     assign status = {28'd0, cal_error_q, active, frame_pending, swap_pending};
     assign info = {8'd0, INFO_REV, INFO_F, INFO_LANES};
 
-    always @(posedge clk) begin
-        if (step_q[3]) begin
-            if (write_q) begin
-                rdata_q <= 32'd0;
-            end else if (is_status) begin
-                rdata_q <= status;
-            end else if (is_info) begin
-                rdata_q <= info;
-            end else if (is_blank) begin
-                rdata_q <= {31'd0, blank_q};
-            end else if (is_cal & ~refused_q) begin
-                rdata_q <= cal_rdata;
-            end else begin
-                rdata_q <= 32'd0;
-            end
+    bpc_clock_gate u_rdata_gate (
+        .clk         (clk),
+        .enable      (step_q[3]),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always @(posedge rdata_clk) begin
+        if (write_q) begin
+            rdata_q <= 32'd0;
+        end else if (is_status) begin
+            rdata_q <= status;
+        end else if (is_info) begin
+            rdata_q <= info;
+        end else if (is_blank) begin
+            rdata_q <= {31'd0, blank_q};
+        end else if (is_cal & ~refused_q) begin
+            rdata_q <= cal_rdata;
+        end else begin
+            rdata_q <= 32'd0;
         end
     end
 

@@ -3,6 +3,7 @@
 module bpc_resampler (
     input  wire         clk,
     input  wire         enable,
+    input  wire         offset_load,
     input  wire         scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [287:0] window,
@@ -22,11 +23,19 @@ module bpc_resampler (
         .gated_clk(gated_clk)
     );
 
-    // copy the offsets
+    // copy the offsets once a beamlet
+    wire      offset_clk;
     reg [6:0] offset_x_q;
     reg [6:0] offset_y_q;
 
-    always @(posedge gated_clk) begin
+    bpc_clock_gate u_offset_gate (
+        .clk(clk),
+        .enable(offset_load),
+        .test_enable(scan_en),
+        .gated_clk(offset_clk)
+    );
+
+    always @(posedge offset_clk) begin
         offset_x_q <= offset_x;
         offset_y_q <= offset_y;
     end
