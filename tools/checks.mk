@@ -212,7 +212,8 @@ POWER_LIBS := $(foreach vt,$(VT_FLAVORS),$(foreach group,INVBUF SIMPLE AO OA SEQ
 POWER_LIMITS := $(SIGNOFF_CONFIG:.toml=.limits.toml)
 POWER_UNANNOTATED_MAX_PCT := 1
 
-# workload power of the sign-off's power check, as the integration notes give it
+# workload power of the sign-off power check over the whole run and in each
+# window, release 1.3.1 (revision 1, runs 28 and 29)
 POWER_SIGNOFF_MW := $(if $(filter 1200,$(GRADE)),48.0,43.4)
 POWER_TITLE := Workload power at TT, revision $(FINAL_REVISION), $(if $(filter 1200,$(GRADE)),1.2 GHz grade,1.0 GHz block), clk $(POWER_PERIOD_NS) ns
 
@@ -242,7 +243,7 @@ POWER_SPLIT = NETLIST_FILE=$(FINAL_NETLIST) LIB_FILES="$(POWER_LIBS)" SDC_FILE=$
 	VCD_FILE=$(1) VCD_SCOPE=workload_dump/bench/dut REPORT_DIR=$(2) UNANNOTATED_MAX_PCT=$(POWER_UNANNOTATED_MAX_PCT) \
 	$(LAYOUT_TOOL) scripts/power_split.tcl
 POWER_TABLE = python3 scripts/power_split.py $(1) --limits $(POWER_LIMITS) --signoff-mw $(POWER_SIGNOFF_MW) \
-	--title "$(POWER_TITLE)" --output $(1)/table.txt
+	--title "$(POWER_TITLE)" --vcd $(POWER_DIR)/workload.vcd --output $(1)/table.txt
 POWER_REPORT = { $(call POWER_SPLIT,$(1),$(2)) && $(call POWER_TABLE,$(2)); }
 
 report-power-split: $(POWER_DIR)/workload.vcd $(FINAL_NETLIST) $(FINAL_SPEF) $(POWER_LIMITS) scripts/power_split.tcl scripts/power_split.py
@@ -260,6 +261,84 @@ report-power-split-failing: $(FINAL_NETLIST) $(FINAL_SPEF) scripts/power_split.t
 
 checks: report-power-split
 checks-failing: report-power-split-failing
+
+# Workload power in a window of the workload run, and the stream window check
+
+# Each window is a pair of rising clk edges (ns) in the workload run at the
+# grade's simulated period. The bench's half period of 0.4165 ns rounds to
+# 0.417 ns at 1 ps precision, so the grade's clk runs at 0.834 ns.
+ifeq ($(GRADE),1200)
+POWER_WINDOW_stream := 31314.615 33023.481
+POWER_WINDOW_load := 311.499 31017.711
+POWER_WINDOW_BAD := 30000.231 33023.481
+else
+POWER_WINDOW_stream := 31361.5 33410.5
+POWER_WINDOW_load := 311.5 31017.5
+POWER_WINDOW_BAD := 30000.5 33410.5
+endif
+
+# the sign-off power check in each window, release 1.3.1 (run 29)
+POWER_WINDOW_SIGNOFF_MW_stream := $(if $(filter 1200,$(GRADE)),61.693,53.786)
+POWER_WINDOW_SIGNOFF_MW_load := $(if $(filter 1200,$(GRADE)),46.424,41.902)
+
+STREAM_WINDOW = python3 scripts/stream_window.py $(POWER_DIR)/workload.vcd --clock clk \
+	--from-ns $(word 1,$(1)) --to-ns $(word 2,$(1))
+
+.PHONY: check-stream-window check-stream-window-failing report-power-windows
+
+# The throughput window must hold a transfer and a beat in every cycle.
+check-stream-window: $(POWER_DIR)/workload.vcd scripts/stream_window.py
+	$(call STREAM_WINDOW,$(POWER_WINDOW_stream))
+
+# A window that starts in the calibration load must fail.
+check-stream-window-failing: $(POWER_DIR)/workload.vcd scripts/stream_window.py
+	@mkdir -p $(POWER_DIR)/bad
+	$(call expect_failure,stream window,$(call STREAM_WINDOW,$(POWER_WINDOW_BAD)),$(POWER_DIR)/bad/stream_window.log,stream window: FAIL: .* cycles lack a transfer or a beat)
+
+checks: check-stream-window
+checks-failing: check-stream-window-failing
+
+# Times of the load, the stream and the windows in the dump
+$(POWER_DIR)/times.txt: $(POWER_DIR)/workload.vcd scripts/workload_times.py scripts/stream_window.py
+	python3 scripts/workload_times.py $< > $@.part && mv $@.part $@
+	@grep -v ': read [0-9]' $@
+
+# The dump cut to a window, which starts at time 0 and names its window
+$(POWER_DIR)/%/window.vcd: $(POWER_DIR)/workload.vcd scripts/vcd_window.py
+	@mkdir -p $(@D)
+	python3 scripts/vcd_window.py $< --from-ns $(word 1,$(POWER_WINDOW_$*)) --to-ns $(word 2,$(POWER_WINDOW_$*)) \
+		--output $@.part > $(@D)/cut.log && mv $@.part $@
+
+# Keep the cut dumps for the SRAM access counts.
+.PRECIOUS: $(POWER_DIR)/%/window.vcd
+
+POWER_WINDOW_REPORT = { WINDOW_FROM_NS=$(word 1,$(POWER_WINDOW_$(1))) WINDOW_TO_NS=$(word 2,$(POWER_WINDOW_$(1))) \
+	$(call POWER_SPLIT,$(POWER_DIR)/$(1)/window.vcd,$(POWER_DIR)/$(1)) && \
+	python3 scripts/power_split.py $(POWER_DIR)/$(1) --limits $(POWER_LIMITS) --signoff-mw $(POWER_WINDOW_SIGNOFF_MW_$(1)) \
+	--title "$(POWER_TITLE), $(1) window $(word 1,$(POWER_WINDOW_$(1))) to $(word 2,$(POWER_WINDOW_$(1))) ns" \
+	--vcd $(POWER_DIR)/$(1)/window.vcd --output $(POWER_DIR)/$(1)/table.txt; }
+
+report-power-window-%: $(POWER_DIR)/%/window.vcd $(FINAL_NETLIST) $(FINAL_SPEF) $(POWER_LIMITS) scripts/power_split.tcl scripts/power_split.py
+	@start=$$(date +%s); \
+	$(call POWER_WINDOW_REPORT,$*) > $(POWER_DIR)/$*/log.txt 2>&1; \
+	status=$$?; grep "^power split" $(POWER_DIR)/$*/log.txt; \
+	echo "checks: power split of the $* window ended with $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+	@cat $(POWER_DIR)/$*/table.txt
+
+report-power-windows: report-power-window-stream report-power-window-load
+
+# The split must refuse the whole run's dump for a window, and a cut dump
+# for the whole run.
+.PHONY: report-power-window-failing
+checks-failing: report-power-window-failing
+
+report-power-window-failing: $(POWER_DIR)/workload.vcd $(POWER_DIR)/stream/window.vcd $(FINAL_NETLIST) $(FINAL_SPEF) scripts/power_split.tcl
+	@mkdir -p $(POWER_DIR)/bad
+	$(call expect_failure,power split window,WINDOW_FROM_NS=$(word 1,$(POWER_WINDOW_stream)) WINDOW_TO_NS=$(word 2,$(POWER_WINDOW_stream)) \
+		$(call POWER_SPLIT,$(POWER_DIR)/workload.vcd,$(POWER_DIR)/bad/window),$(POWER_DIR)/bad/window_whole_dump.log,power split: FAIL: .* holds no window)
+	$(call expect_failure,power split window,$(call POWER_SPLIT,$(POWER_DIR)/stream/window.vcd,$(POWER_DIR)/bad/window),$(POWER_DIR)/bad/window_cut_dump.log,power split: FAIL: .* and no window was asked for)
+
+checks: report-power-window-stream
 
 # layout picture for the README
 picture: $(CHECKS)/picture/$(DESIGN).png
