@@ -10,6 +10,8 @@ import re
 import sys
 import tomllib
 
+from stream_window import Dump, Unreadable as StreamUnreadable
+
 # Combinational logic is split by these units, in this order. Their
 # instance names carry the RTL's module path.
 UNITS = [
@@ -23,6 +25,19 @@ UNITS = [
 NO_UNIT = "no unit prefix"
 SYNTHESIZED = re.compile(r"^_\d+_$")
 OUTPUT_PORT_UNIT = "output and control"
+
+# Content of each SRAM macro, by instance
+MACRO_CONTENTS = {
+    "u_line_buffer.u_bank0.u_macro": "line records, columns 0 mod 4",
+    "u_line_buffer.u_bank1.u_macro": "line records, columns 1 mod 4",
+    "u_line_buffer.u_bank2.u_macro": "line records, columns 2 mod 4",
+    "u_line_buffer.u_bank3.u_macro": "line records, columns 3 mod 4",
+    "u_line_buffer.u_error_row.u_macro": "error row",
+    "u_cal_store.u_cal0.u_macro": "calibration 0",
+    "u_cal_store.u_cal1.u_macro": "calibration 1",
+}
+MACRO_CLOCK_PIN = "clk"
+MACRO_ENABLE_PIN = "ce_in"
 
 CLASSES = ["clock", "register", "combinational", "macro"]
 TOOL_GROUPS = {"Clock": "clock", "Sequential": "register", "Combinational": "combinational", "Macro": "macro"}
@@ -141,6 +156,43 @@ def cone_units(instances, pins_path):
     return counts
 
 
+# SRAM accesses in the dump
+
+def macro_accesses(instances, pins_path, vcd_path):
+    """Count, for each macro, the rising edges at its clock pin and those with its enable high."""
+    macros = {name for name, entry in instances.items() if entry["class"] == "macro"}
+    unknown = sorted(macros - set(MACRO_CONTENTS))
+    if unknown:
+        raise Unreadable(f"no content is known for the macro {', '.join(unknown)}")
+    nets = collections.defaultdict(dict)
+    for instance, pin, _, net in read_table(pins_path, ["instance", "pin", "direction", "net"]):
+        if instance in macros and pin in (MACRO_CLOCK_PIN, MACRO_ENABLE_PIN):
+            nets[instance][pin] = net
+    for name in sorted(macros):
+        if len(nets[name]) != 2:
+            raise Unreadable(f"{pins_path} has no {MACRO_CLOCK_PIN} and {MACRO_ENABLE_PIN} nets of {name}")
+    names = sorted({net for pins in nets.values() for net in pins.values()})
+    try:
+        dump = Dump(vcd_path, names, label="power split")
+    except StreamUnreadable as error:
+        raise Unreadable(str(error))
+    values = {name: "x" for name in names}
+    counts = {name: {"edges": 0, "accesses": 0} for name in macros}
+    start_ns = None
+    try:
+        for time_ns, changes in dump.steps():
+            if start_ns is None:
+                start_ns = time_ns
+            for name, pins in nets.items():
+                if values[pins[MACRO_CLOCK_PIN]] == "0" and changes.get(pins[MACRO_CLOCK_PIN]) == "1":
+                    counts[name]["edges"] += 1
+                    counts[name]["accesses"] += values[pins[MACRO_ENABLE_PIN]] == "1"
+            values.update(changes)
+    except StreamUnreadable as error:
+        raise Unreadable(str(error))
+    return counts, dump.end_ns - start_ns
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report_dir", type=pathlib.Path, help="folder of instances.tsv, pins.tsv, groups.json and coverage.txt")
@@ -148,6 +200,7 @@ def main():
     parser.add_argument("--signoff-mw", type=float, required=True, help="workload power of the sign-off power check")
     parser.add_argument("--title", required=True)
     parser.add_argument("--output", type=pathlib.Path, required=True)
+    parser.add_argument("--vcd", type=pathlib.Path, help="dump that the power was read from, for the SRAM accesses")
     args = parser.parse_args()
 
     def fail(text):
@@ -162,6 +215,10 @@ def main():
         for name, entry in instances.items():
             entry["unit"] = unit_of(name) if not SYNTHESIZED.match(name) else None
         counts = cone_units(instances, args.report_dir / "pins.tsv")
+        accesses = None
+        if args.vcd is not None:
+            print(f"power split: counting SRAM accesses in {args.vcd}")
+            accesses, dump_ns = macro_accesses(instances, args.report_dir / "pins.tsv", args.vcd)
     except (Unreadable, OSError, tomllib.TOMLDecodeError) as error:
         fail(str(error))
     print(f"power split: read {len(instances)} instances from {args.report_dir}")
@@ -249,6 +306,28 @@ def main():
     lines.append(f"{'Total with the allowance':<36} {'':>40} {with_allowance:>10.4f}")
     lines.append(f"{'Sign-off power check':<36} {'':>40} {args.signoff_mw:>10.4f}")
     lines.append(f"{'Difference':<36} {'':>40} {difference:>+10.4f} ({100.0 * difference / args.signoff_mw:+.2f}%)")
+
+    # List each macro against its accesses
+    if accesses is not None:
+        lines.append("")
+        lines.append(f"SRAM macros over the dump's {dump_ns:.3f} ns, edges and accesses at each clock pin")
+        lines.append("")
+        lines.append(f"{'Instance':<36} {'Content':<30} {'Edges':>6} {'Accesses':>8} {'Accessed':>8} "
+                     f"{'Internal':>9} {'Total':>9} {'Energy':>9}")
+        lines.append(f"{'':<36} {'':<30} {'':>6} {'':>8} {'%':>8} {'mW':>9} {'mW':>9} {'pJ/cycle':>9}")
+        rule = "-" * len(lines[-1])
+        lines.append(rule)
+        for name in sorted(accesses, key=lambda name: list(MACRO_CONTENTS).index(name)):
+            count = accesses[name]
+            power = instances[name]["power"]
+            share = 100.0 * count["accesses"] / count["edges"] if count["edges"] else 0.0
+            energy = 1e3 * power["internal"] * dump_ns / count["edges"] if count["edges"] else 0.0
+            lines.append(f"{name:<36} {MACRO_CONTENTS[name]:<30} {count['edges']:>6d} {count['accesses']:>8d} "
+                         f"{share:>8.2f} {1e3 * power['internal']:>9.4f} {1e3 * power['total']:>9.4f} {energy:>9.4f}")
+        lines.append(rule)
+        lines.append("Edges are rising edges at the macro's clock pin, and an access is an edge with ce_in high. Energy is")
+        lines.append("the macro's internal energy over the dump for each clock cycle at its pin.")
+
     lines.append("")
     lines.append(f"Synthesized gates without a unit prefix, each given the unit of most of the registers, "
                  f"SRAM pins and output ports in its fanout: {synthesized}")

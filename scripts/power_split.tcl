@@ -20,6 +20,50 @@ foreach file {instances.tsv pins.tsv groups.json summary.txt coverage.txt} {
   file delete [file join $::env(REPORT_DIR) $file]
 }
 
+# Hold the dump to the window asked for
+# A dump cut to a window carries its window in a comment. Without a window the
+# dump must be the whole run, so that neither is reported as the other.
+set window_asked {}
+foreach name {WINDOW_FROM_NS WINDOW_TO_NS} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    if {![string is double -strict $::env($name)]} {
+      error "power split: FAIL: $name is '$::env($name)', not a time in ns"
+    }
+    lappend window_asked $::env($name)
+  }
+}
+if {[llength $window_asked] == 1} {
+  error "power split: FAIL: WINDOW_FROM_NS and WINDOW_TO_NS must be set together"
+}
+set window_found ""
+set channel [open $::env(VCD_FILE)]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\$comment window (\S+) to (\S+) ns} $line -> from_ns to_ns]} {
+    set window_found [list $from_ns $to_ns]
+  }
+  if {[string match {$enddefinitions*} $line]} {
+    break
+  }
+}
+close $channel
+if {$window_asked eq {} && $window_found ne ""} {
+  error "power split: FAIL: $::env(VCD_FILE) holds the window [join $window_found { to }] ns, and no window was asked for"
+}
+if {$window_asked ne {}} {
+  if {$window_found eq ""} {
+    error "power split: FAIL: $::env(VCD_FILE) holds no window, [join $window_asked { to }] ns was asked for"
+  }
+  foreach asked $window_asked found $window_found {
+    if {abs($asked - $found) > 1e-6} {
+      error "power split: FAIL: $::env(VCD_FILE) holds the window [join $window_found { to }] ns, not [join $window_asked { to }] ns"
+    }
+  }
+  set window_text "Window: [join $window_asked { to }] ns of the workload run"
+} else {
+  set window_text "Window: the whole workload run"
+}
+puts "power split: $window_text"
+
 # Read the typical corner, the final netlist and its parasitics
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
@@ -109,6 +153,7 @@ puts "power split: $physical fill, decap and tap cells have no Liberty cell and 
 # Pins of the ungated clock network take the SDC clock's rate in place of the
 # dump's, which is the same for a clock that never stops.
 set coverage [open [file join $::env(REPORT_DIR) coverage.txt] w]
+puts $coverage $window_text
 set annotated 0
 foreach origin [lsort [array names origins]] {
   set line "Pins with activity from $origin: $origins($origin)"
