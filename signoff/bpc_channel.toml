@@ -93,6 +93,19 @@ fails = "bench"
 patch = "tests/faults/macro_gate_open.patch"
 fails = "bench"
 
+# Power is judged in the workload's throughput window, beat 256 to beat 2,304,
+# where every cycle carries a transfer and a beat: rising clk edges at
+# 1.0 ns, held by make check-stream-window.
+[power]
+from_ns = 31361.5
+to_ns = 33410.5
+
+# revision 2's power goal: 8.0 mW below release 1.3.1's 53.786 mW in the
+# same window (run 29)
+[[goal]]
+figure = "power_mw"
+max = 45.786
+
 # beats that the blank part saw blanked
 [[goal]]
 figure = "bench_blanked_beats"

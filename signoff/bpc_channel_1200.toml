@@ -94,6 +94,19 @@ fails = "bench"
 patch = "tests/faults/macro_gate_open.patch"
 fails = "bench"
 
+# Power is judged in the workload's throughput window, beat 256 to beat 2,304,
+# where every cycle carries a transfer and a beat: rising clk edges at
+# 0.834 ns (the bench rounds its half period to 1 ps), held by make check-stream-window.
+[power]
+from_ns = 31314.615
+to_ns = 33023.481
+
+# revision 2's power goal: 9.5 mW below release 1.3.1's 61.693 mW in the
+# same window (run 29)
+[[goal]]
+figure = "power_mw"
+max = 52.193
+
 # beats that the blank part saw blanked
 [[goal]]
 figure = "bench_blanked_beats"

@@ -82,3 +82,8 @@ reason = "asserted asynchronously and released through a reset synchronizer in e
 [[fault]]
 patch = "tests/faults/or_write_model.patch"
 fails = "bench"
+
+# power in the workload's throughput window, as in the grade's configuration
+[power]
+from_ns = 31314.615
+to_ns = 33023.481
