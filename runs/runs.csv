@@ -45,3 +45,5 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 27,be25621,10,signoff 1.2 GHz grade revision 1 (make GRADE=1200 signoff --record; clean checkout; empty build),+0.003,0.000,+0.009,0,0,4513.2,30141,release 1.3.1 candidate: SIGNOFF PASS 30 passed; design 12 runs; faults 4 of 4; blanked beats 2355 (record renewed); dose_ready +3.46 ps; 30.7 min
 28,d18986d,10,signoff 1.0 GHz revision 1 (make release; clean checkout; empty build),+0.029,0.000,+0.010,0,0,4345.6,28374,release 1.3.1: SIGNOFF PASS 32 passed; lock and record (17 of 17) passed; design 12 runs; layout equal to release 1.3; 25.5 min
 28,d18986d,10,signoff 1.2 GHz grade revision 1 (make GRADE=1200 release; clean checkout; empty build),+0.003,0.000,+0.009,0,0,4513.2,30141,release 1.3.1: SIGNOFF PASS 32 passed; lock and record (18 of 18) passed; design 12 runs; layout equal to release 1.3; dose_ready +3.46 ps; 26.0 min
+29,d18986d,10,power baseline 1.0 GHz (make layout; signoff run --only power whole/load/stream windows; clean checkout),,,,,,,,release 1.3.1 layout rebuilt equal to its hashes; power_mw 43.371 whole 41.902 load 53.786 stream (31361.5-33410.5 ns)
+29,d18986d,10,power baseline 1.2 GHz grade (the same with GRADE=1200),,,,,,,,power_mw 48.034 whole 46.424 load 61.693 stream (31314.615-33023.481 ns)
