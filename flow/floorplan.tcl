@@ -65,6 +65,13 @@ foreach count [list [expr {int(floor($steps))}] [expr {int(ceil($steps))}]] {
     }
 }
 set die_width [expr {$ratio * $die_height}]
+
+# Keep the frozen outline. A netlist with less area leaves the pins, macro
+# places and spare plan where they are, at a lower utilization.
+if {$frozen_die ne ""} {
+    puts [format "floorplan: the netlist alone asks for a die of %.3f x %.3f um" $die_width $die_height]
+    lassign $frozen_die die_width die_height
+}
 set core_area [expr {($die_width - 2.0 * $margin) * ($die_height - 2.0 * $margin)}]
 puts [format "floorplan: %d flops, cells %.1f um2 with scan, hold buffers %.1f um2, macros %.1f um2" \
     $flop_count $cell_area $hold_area $macro_area]

@@ -117,3 +117,169 @@ proc port_registers {ports direction} {
     }
     return $found
 }
+
+# Read a pin's rising clock arrival, early and late, at one corner.
+proc clock_arrival {pin corner} {
+    sta::redirect_string_begin
+    report_arrival -scene $corner -digits 3 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "flow: no rising clock arrival at [get_full_name $pin] at $corner"
+    }
+    return [list $early $late]
+}
+
+# Collect the clock pins of registers among cells, macros left out.
+proc register_clock_pins {cells} {
+    set pins {}
+    foreach cell $cells {
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin is_register_clock]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+# Find the clock gate that drives a macro's clock pin through buffers.
+proc macro_clock_gate {macro} {
+    set net [[$macro findITerm clk] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [$driver getMaster]
+        if {[$master findMTerm GCLK] ne "NULL"} {
+            return $driver
+        }
+        if {![string match BUF* [$master getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Print each macro clock pin's arrival at both corners against the clock
+# pins of the registers that drive its inputs and capture its outputs, and
+# the setup slack at the slow corner of the gate's enable. The differences
+# are the pin's arrival less the latest input register's and less the
+# earliest output register's.
+proc report_macro_clocks {stage} {
+    set macros {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+        set name [$macro getName]
+        set clock_pin [get_pins $name/clk]
+        set inputs {}
+        set outputs {}
+        foreach pin [get_pins -of_objects [get_cells $name]] {
+            set direction [get_property $pin direction]
+            if {[get_full_name $pin] eq "$name/clk" || [get_property $pin net] eq ""} {
+                continue
+            }
+            if {$direction eq "input"} {
+                lappend inputs $pin
+            } elseif {$direction eq "output"} {
+                lappend outputs $pin
+            }
+        }
+        set starts {}
+        foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+            if {![$pin is_top_level_port]} {
+                lappend starts $pin
+            }
+        }
+        set drivers [register_clock_pins [get_cells -quiet -of_objects $starts]]
+        set captures [register_clock_pins [get_cells -quiet -of_objects \
+            [get_fanout -from $outputs -endpoints_only -flat]]]
+        if {![llength $drivers] || ![llength $captures]} {
+            error "$stage: $name has no input or output registers"
+        }
+        foreach corner {slow fast} {
+            set pin_arrival [lindex [clock_arrival $clock_pin $corner] 1]
+            set figures {}
+            foreach group [list $drivers $captures] {
+                set arrivals {}
+                foreach pin $group {
+                    lappend arrivals [lindex [clock_arrival $pin $corner] 1]
+                }
+                set arrivals [lsort -real $arrivals]
+                lappend figures [lindex $arrivals 0] [lindex $arrivals end]
+            }
+            lassign $figures input_low input_high output_low output_high
+            puts [format "%s: %s %s clock %.1f ps, %d input registers %.1f to %.1f ps (%+.1f), %d output registers %.1f to %.1f ps (%+.1f)" \
+                $stage $name $corner $pin_arrival [llength $drivers] $input_low $input_high \
+                [expr {$pin_arrival - $input_high}] [llength $captures] $output_low $output_high \
+                [expr {$pin_arrival - $output_low}]]
+        }
+        set gate [macro_clock_gate $macro]
+        if {$gate ne ""} {
+            set enable [get_pins [$gate getName]/ENA]
+            sta::redirect_string_begin
+            report_checks -path_delay max -corner slow -to $enable -format end -digits 3
+            set text [sta::redirect_string_end]
+            if {![regexp {\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+                error "$stage: no enable check at [$gate getName]"
+            }
+            puts [format "%s: %s gate %s (%s) enable slack %.1f ps at slow" $stage $name \
+                [$gate getName] [[$gate getMaster] getName] $slack]
+        }
+    }
+}
+
+# Reopen a saved stage with the typical libraries alone and hold the slew at
+# every macro clock pin to the limit. The sign-off limit on clock slew is set
+# at the typical corner, which the flow's sessions do not load. This clears
+# the session, so it comes last in a stage.
+proc check_typical_macro_slews {stage parasitics} {
+    ord::clear
+    define_corners typical
+    read_corner_libraries TT typical
+    read_db [stage_file $stage odb]
+    set ::block [ord::get_db_block]
+    set ::clock_tree_built 1
+    read_sdc $::func_sdc
+    source $::platform_dir/setRC.tcl
+    if {$parasitics eq "placement"} {
+        set_wire_rc -clock -layer $::clock_wire_layer
+        estimate_parasitics -placement
+    } else {
+        extract_parasitics -ext_model_file $::rcx_rules
+    }
+    set failures 0
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/clk]
+        sta::redirect_string_begin
+        report_slews -corner typical -digits 3 $pin
+        set text [sta::redirect_string_end]
+        if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+            error "$stage: no slew at [get_full_name $pin]"
+        }
+        set slew [expr {max($rise, $fall)}]
+        puts [format "%s: %s clock slew %.1f ps at typical" $stage [$inst getName] $slew]
+        if {$slew > $::macro_clock_max_slew} {
+            incr failures
+        }
+    }
+    if {$failures} {
+        error "$stage: $failures macro clock pins over $::macro_clock_max_slew ps of slew at typical"
+    }
+}

@@ -23,6 +23,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 report_stage route
+report_macro_clocks route
 
 # fill the rows ahead of detailed routing
 filler_placement $filler_cells
@@ -37,3 +38,5 @@ check_antennas
 count_violations $drc_report
 
 save_stage route
+
+check_typical_macro_slews route extraction

@@ -36,6 +36,7 @@ set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP
 
 # floorplan
 set target_utilization 0.54
+set frozen_die {190.08 95.04}
 set aspect_ratio 2.0
 set core_margin 2.16
 set core_edge_step 2.16
@@ -88,6 +89,13 @@ set setup_margin 0.0
 set hold_margin 5.0
 set timed_ports {cov_* dose_* reg_*}
 set port_clock_window 15.0
+set macro_clock_max_slew 60.0
+set sram_gate_branch_reach 20.0
+set sram_gate_port_margin 3.0
+
+# The DC gates take 5.5 fF at the clock pin, against 2 fF for these, which
+# delays a lightly loaded branch net by several picoseconds more.
+set sram_gate_masters {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 
 # routing
 set signal_layers M2-M7
