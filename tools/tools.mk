@@ -61,7 +61,7 @@ $(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_BUILD)/synth/inputs.sha
 
 # floorplan, scan swap included
 $(FLOW_BUILD)/floorplan/inputs.sha: $(FLOW_BUILD)/synth/$(DESIGN).v FORCE
-	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl)
+	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl views/bpc_channel.lef)
 
 $(FLOW_BUILD)/floorplan/$(DESIGN).odb: $(FLOW_BUILD)/floorplan/inputs.sha
 	$(call layout_stage,floorplan,floorplan)
