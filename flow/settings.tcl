@@ -61,7 +61,10 @@ set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_keepout 5.0
-set pin_abstract ""
+
+# Pins are copied from the committed abstract, so that a new netlist keeps
+# the places that chip integration has wired to.
+set pin_abstract $root_dir/views/bpc_channel.lef
 
 # power grid
 set rail_width 0.018

@@ -3,10 +3,6 @@
 # SLVT cells on short paths hold less, so hold repair keeps more in hand.
 set hold_margin 10.0
 
-# The grade keeps the 1.0 GHz block's abstract, so its pins are copied from
-# the committed one rather than placed for its own netlist.
-set pin_abstract $root_dir/views/bpc_channel.lef
-
 # Bound the tree's skew: left free, the tree builder spent up to 16 ps of it
 # on port registers, outside the 15 ps window that the 153 ps east budget
 # leaves room for.
