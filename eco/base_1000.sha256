@@ -1,3 +1,3 @@
 # Base layers of the routed block, written by make eco-hash-commit
-sha256 eca5a227f15cbb1e7bb293b5d548818319017a809c017cdbc7a01a7f38e63104
-components 68710
+sha256 46c747de7408f35470117e138d97f4167a8975fe1cb105110caaf430d89a0d90
+components 68037

@@ -1,3 +1,3 @@
 # Base layers of the routed block, written by make eco-hash-commit
-sha256 be1251d50189f25aabd68f599500744623b86fe709475ee8425f7b3c9e49ef36
-components 69901
+sha256 68dd58f619e530f2e6042f97745c6d3c6f08ccfdd96db02593e60eec181b388e
+components 69712
