@@ -123,6 +123,23 @@ check-grade-design-failing: build/1200/design.json
 		build/1200/design.json build/checks/bad/one_run_less.json
 	$(call expect_failure,grade design,$(call GRADE_DESIGN_COMPARE,build/checks/bad/one_run_less.json),build/checks/bad/grade_design.log,plusargs: 12 entries against 11)
 
+# Hold buffers ahead of the 518 macro inputs, against revision 1's 119 at
+# 1.0 GHz and 950 in the grade (run 30)
+.PHONY: report-macro-hold report-macro-hold-failing
+
+report-macro-hold: $(FINAL_DEF) scripts/macro_hold_buffers.py
+	@python3 scripts/macro_hold_buffers.py $<
+
+checks: report-macro-hold
+
+# A DEF without its nets must fail.
+checks-failing: report-macro-hold-failing
+
+report-macro-hold-failing: $(FINAL_DEF) scripts/macro_hold_buffers.py
+	@mkdir -p $(CHECKS)/bad
+	sed '/^NETS/,/^END NETS/d' $< > $(CHECKS)/bad/no_nets.def
+	$(call expect_failure,macro hold buffers,python3 scripts/macro_hold_buffers.py $(CHECKS)/bad/no_nets.def,$(CHECKS)/bad/macro_hold.log,has no COMPONENTS or NETS section)
+
 # Spare plan, written from the 1.0 GHz layout; its registers and rows are the
 # same with and without spares.
 spare-plan: build/flow/final/$(DESIGN).def build/flow/synth/$(DESIGN).v scripts/spare_plan.py

@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+"""Hold buffers ahead of the SRAM macro inputs"""
+
+import argparse
+import collections
+import re
+import sys
+
+MACRO_MASTER = "fakeram_256x64"
+MACRO_OUTPUTS = re.compile(r"^rd_out\[\d+\]$")
+MACRO_CLOCK = "clk"
+HOLD_NAME = re.compile(r"^hold\d+$")
+BUFFER_MASTER = re.compile(r"^BUFx\w+_ASAP7_75t_\w+$")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_def(path):
+    """Return the masters of the components and, for each net, its (instance, pin) pairs."""
+    masters = {}
+    nets = {}
+    section = None
+    statement = ""
+    try:
+        source = open(path)
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    with source:
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "COMPONENTS":
+                section = "components"
+                continue
+            if words[0] == "NETS":
+                section = "nets"
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "NETS"):
+                section = None
+                continue
+            if section is None:
+                continue
+            statement += " " + line.strip()
+            if not statement.rstrip().endswith(";"):
+                continue
+            text, statement = statement.strip(), ""
+            if not text.startswith("- "):
+                continue
+            if section == "components":
+                fields = text.split()
+                masters[fields[1]] = fields[2]
+            else:
+                name = text.split()[1]
+                nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
+    if not masters or not nets:
+        raise Unreadable(f"{path} has no COMPONENTS or NETS section")
+    return masters, nets
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    arguments = parser.parse_args()
+
+    try:
+        print(f"macro hold buffers: reading {arguments.def_file}")
+        masters, nets = read_def(arguments.def_file)
+    except Unreadable as error:
+        print(f"macro hold buffers: FAIL: {error}")
+        return 1
+
+    # index each pin's net
+    net_of = {}
+    for net, pins in nets.items():
+        for pin in pins:
+            net_of[pin] = net
+
+    macros = sorted(name for name, master in masters.items() if master == MACRO_MASTER)
+    if not macros:
+        print(f"macro hold buffers: FAIL: no {MACRO_MASTER} instance in {arguments.def_file}")
+        return 1
+
+    # walk back from each macro input through hold buffers
+    found = collections.defaultdict(set)
+    inputs = collections.Counter()
+    for (instance, pin), net in net_of.items():
+        if instance not in macros or pin == MACRO_CLOCK or MACRO_OUTPUTS.match(pin):
+            continue
+        inputs[instance] += 1
+        while True:
+            drivers = [(other, other_pin) for other, other_pin in nets[net]
+                       if other_pin == "Y" and HOLD_NAME.match(other) and BUFFER_MASTER.match(masters.get(other, ""))]
+            if not drivers:
+                break
+            buffer = drivers[0][0]
+            if buffer in found[instance]:
+                break
+            found[instance].add(buffer)
+            net = net_of.get((buffer, "A"))
+            if net is None:
+                print(f"macro hold buffers: FAIL: {buffer} has no net on its input")
+                return 1
+
+    total_inputs = sum(inputs.values())
+    total = 0
+    for instance in macros:
+        print(f"macro hold buffers: {instance}: {len(found[instance])} hold buffers ahead of {inputs[instance]} connected inputs")
+        total += len(found[instance])
+    every = sum(1 for name, master in masters.items() if HOLD_NAME.match(name) and BUFFER_MASTER.match(master))
+    print(f"macro hold buffers: {total} ahead of {total_inputs} macro inputs, of {every} hold buffers in the layout")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
