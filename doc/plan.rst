@@ -316,7 +316,8 @@ error row word ``w``     advance of transfer      next advance, into        adva
                          ``8w+8``                 ``error_shift_q``         ``8w+13`` (a write)
 calibration word,        advance of transfer      next advance, into        advance of transfer
 pipeline                 ``n``                    ``capture_q`` and         ``n+1``
-                                                  ``lane0_capture_q``
+                                                  ``lane0_capture_q``, when
+                                                  the word is new
 calibration word,        end of the cycle after   next ``clk`` edge, into   the next register-port
 register port            the access's first step  ``port_capture_q``        access
 ======================== ======================== ========================= ==========================
@@ -741,10 +742,9 @@ chain description is written again. Its results go to ``build/eco/NAME`` or
 configuration (``signoff/bpc_channel_eco.toml``,
 ``signoff/bpc_channel_1200_eco.toml``). It holds the grade's limits and adds
 ``[frozen]`` with the checked base as its start, keeping the base layers, the
-pins and the outline. A change of the RTL goes with the patch as
-``eco/NAME.rtl.patch``. The ECO rules apply it to a copy of ``rtl/`` and
-synthesize that copy, and equivalence then compares the layout with the new
-netlist.
+pins and the outline. Equivalence holds the ECO's result to the base's
+synthesized netlist, so a patch must keep the function. A change of the
+function goes into the RTL and a new build.
 
 A patch holds one edit a line, in the order given, with ``#`` comments:
 
@@ -782,15 +782,16 @@ dose output bit is written as follows:
    connect gate/Y dose3_gated
    move driver:dose_data[3]/A dose3_gated
 
-Channel blanking and metal revision
------------------------------------
+Channel blanking
+----------------
 
 Release 1.3 adds two things to the channel of release 1.2, in metal only and
 in both grades. The ``BLANK`` register (``0x003``) sets the dose of every
 beat to 0 while the stream keeps running, so that the chip can blank a whole
 channel while the stage settles or when a channel's beamlet group is found
-faulty. ``INFO.REV`` (bits 23:16) is the metal revision, 0 in releases 1.0
-to 1.2 and 1 with this change, so that software can tell the two apart. What
+faulty. ``INFO.REV`` (bits 23:16) counts revisions of the register map and
+function: 0 in releases 1.0 to 1.2 and 1 from release 1.3 on, so that
+software can tell the two apart. What
 you see at the ports and registers is given in the interface description,
 sections Register map, Revisions and Blanking.
 
@@ -816,99 +817,30 @@ takes the synchronized request and before the core's acknowledge starts back,
 so each beat is loaded either before or after the change, and the switch
 point lies between the rise of ``reg_req`` and the rise of ``reg_ack``.
 
-The frozen design
-~~~~~~~~~~~~~~~~~
+Build
+~~~~~
 
-The change is kept as a metal-only ECO on the base of release 1.2. The RTL,
-the testbench, the model and the test cases of ``rtl/``, ``tb/``, ``model/``
-and ``tests/cases/`` stay as they are, so that the base is rebuilt exactly and
-held to its committed hash. The change is one change name, ``blank``, which
-selects these parts:
+Release 1.3 made this change in metal only, on the spare cells of release
+1.2 in both grades, with the RTL and test changes kept as patches. From
+release 2.0 it is part of ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/``,
+and both grades are built from it. Release 1.3.1 is rebuilt from a clean
+checkout of its own commit.
 
-=================================== ==========================================
-Part                                Content
-=================================== ==========================================
-``eco/blank.rtl.patch``             ``blank_q``, its decode, reset and read
-                                    back, ``REV``, and the gate in
-                                    ``bpc_dose_out``
-``eco/blank.test.patch``            model, testbench and test cases of the
-                                    changed channel
-``eco/blank_1000.patch``            gate-level patch of the 1.0 GHz block
-``eco/blank_1200.patch``            gate-level patch of the grade
-``signoff/bpc_channel_blank.toml``  sign-off of the 1.0 GHz block's ECO
-``signoff/bpc_channel_1200_blank.toml`` sign-off of the grade's ECO
-=================================== ==========================================
-
-The ECO rules apply the RTL patch and the test patch to copies, resynthesize
-the patched RTL for equivalence and run the patched testbench, and a missing
-part stops them.
-
-Test change
-~~~~~~~~~~~
-
-The test patch is written from this specification and the interface
-description, apart from the RTL patch. The base testbench reads ``INFO`` whole
-at the start of every run and probes ``0x003`` as an unmapped word, so exactly
-two of its expectations change: ``INFO`` gains ``REV`` = 1, still checked
-with the full mask, and the unmapped probe moves to another unmapped word.
-The ``registers`` case is written again by the patched model. Nothing else of
-the base testbench is removed or loosened, so every base run passes on the
-patched RTL. The blank scenario is played as the second part of the run
+The testbench plays the blank scenario as the second part of the run
 ``+test=swap_boundary +then=blank``, because the sign-off command allows at
-most twelve testbench runs and the base has twelve. The base part plays
-first exactly as in the base testbench and ends with its own end-of-case
-checks and totals. Both resets are then applied and released as at the
-start of a run, and the blank part plays its own case. It sets and clears
-``BLANK`` in the running stream, under stalls, across a band boundary and a
-swap, and compares each beat with the model's unblanked stream before and
-after the switch points. It also covers a core reset with ``BLANK`` set
+most twelve testbench runs. The base part plays first and ends with its own
+end-of-case checks and totals. Both resets are then applied and released as
+at the start of a run, and the blank part plays its own case. It sets and
+clears ``BLANK`` in the running stream, under stalls, across a band boundary
+and a swap, and compares each beat with the model's unblanked stream before
+and after the switch points. It also covers a core reset with ``BLANK`` set
 while the stream runs, a ``BLANK`` write cut by a core reset and one cut by
 a register reset, a register reset alone with ``BLANK`` set, and the read
-back of ``BLANK`` and ``INFO``. The run passes only when both parts pass,
-its watchdog covers both, and every message names the run by all its
-plusargs and the part.
-
-The workload run stays as it is, because it gives the throughput and the
-activity of the power analysis.
-
-The patched copy's design description is written from ``design.json``, with
-only its file list changed and ``+then=blank`` added to
-``+test=swap_boundary``. ``make check-eco-design`` holds it to
-``design.json`` itself: the same runs in the same order, each equal to its
-text there, and the blank part on the chosen run only. The ECO sign-off
-plants three faults in the patched copy (no gate, no reset of ``BLANK`` and
-``REV`` at 0), each of which the patched testbench must catch.
-
-Gate-level patch
-~~~~~~~~~~~~~~~~
-
-Each grade's netlist differs, so each grade has its own gate-level patch.
-``blank_q`` goes on a spare flop on ``clk``, clocked from a leaf net that
-drives no port register, and joins the shortest ``clk`` chain. Where chains
-tie, the ECO stage takes the one that adds the least scan wire and reports
-that length. The decode, reset and read back go on the register cluster's
-spares, the 40 dose gates on the east modules, the fan-out of ``blank_q`` to
-them on spare buffers, and ``REV`` through one gate on bit 16 of the read
-data.
-
-The register part needs 17 cells: the flop, three cells for the address
-decode, five for the write, the core reset and the hold, four for the read
-back on bit 0 and two for ``REV``. The read back and ``REV`` each merge
-into the existing read-data logic ahead of the load multiplexer of
-``u_regs.rdata_q[0]`` and ``[16]``, as an AOI21 with the old data as its
-third input and an inverter. Each dose bit's load multiplexer takes its
-data inverted (an AO21 with a NOR2) or true (an AO22), so each bit gets an
-east inverter and NAND2 (``scripts/dose_gates.py`` writes these lines from
-the base's netlist and DEF, giving each bit the east spares that make the
-total wire shortest). ``blank_q``'s inverted output reaches the 40 NAND2
-through a buffer at the register cluster and one north and one south of
-the dose registers. The ECO uses 99 spares in each grade and routes its new
-nets at twice the spacing, to lower their coupling to the clock and port
-nets beside them.
-
-The path from ``blank_q`` to the 40 gates is a full-cycle path across the
-block. Each grade closes it with the limits and clock uncertainty of its
-base, and the grade's ``dose_ready`` and dose output margins must not fall.
+back of ``BLANK`` and ``INFO``. Every message names the run by all its
+plusargs and the part. The testbench reads its cases from
+``build/eco/blank/source/tests/cases``, the folder of release 1.3's patched
+copy, which make links to ``tests/cases``. Three planted faults (no gate, no
+reset of ``BLANK`` and ``REV`` at 0) must each fail it.
 
 Verification
 ------------
@@ -943,10 +875,9 @@ Run                      What it shows
                          lane 0 of the swap band against both sets
 ======================== =====================================================
 
-Revision 1's testbench is the patched copy's (section Channel blanking and
-metal revision). It keeps these twelve runs, with ``INFO`` read with
-``REV`` = 1 and the unmapped probe at ``0x004``, and plays the blank
-scenario after the base part of ``test=swap_boundary`` (``+then=blank``).
+The testbench reads ``INFO`` with ``REV`` = 1, probes the unmapped word
+``0x004``, and plays the blank scenario after the base part of
+``test=swap_boundary`` (``+then=blank``).
 
 The netlist check ``check-reset-assertion`` follows the fan-out of every
 asynchronously cleared flop in the synthesized netlist and fails unless it
