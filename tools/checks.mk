@@ -215,7 +215,7 @@ POWER_UNANNOTATED_MAX_PCT := 1
 # workload power of the sign-off power check over the whole run and in each
 # window, release 1.3.1 (revision 1, runs 28 and 29)
 POWER_SIGNOFF_MW := $(if $(filter 1200,$(GRADE)),48.0,43.4)
-POWER_TITLE := Workload power at TT, revision $(FINAL_REVISION), $(if $(filter 1200,$(GRADE)),1.2 GHz grade,1.0 GHz block), clk $(POWER_PERIOD_NS) ns
+POWER_TITLE := Workload power at TT, $(if $(filter 1200,$(GRADE)),1.2 GHz grade,1.0 GHz block), clk $(POWER_PERIOD_NS) ns
 
 .PHONY: report-power-split report-power-split-failing
 
