@@ -458,3 +458,87 @@ Release 1.3's own release runs showed a fault that the review above missed
        part (``test=swap_boundary,then=blank blank: ...``).
      - the planted faults without the gate and without ``BLANK``'s reset,
        whose first errors name the blank part (run 26)
+
+With revision 1 in the sources from release 2.0, ``check-eco-design`` and
+``check-eco-merged-run`` were retired with the patched copy they checked:
+the testbench is the locked one and its description is ``design.json``
+itself. B5 and B8 stand as the testbench's own behaviour.
+
+Revision 2: power recovery
+--------------------------
+
+The plan for release 2.0 (revision 1 in the sources, each macro's clock
+gated by its enable, power judged in the workload's throughput window, both
+grades built anew in the same outline) was read for faults in ordinary
+operation, at limits and mode changes, and against the budgets. The gating
+was worked through the RTL for stalls, swap bands, register-port accesses
+during streaming, both resets, scan shift, the stripe edges and frame starts
+without a functional fault. It found three (P1 to P3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A gate at the macro's clock pin, an ICGx1 driving the pin's 25 fF,
+       gives about 200 ps of slew at TT against the 60 ps limit, and moves
+       the macro's edge about 70 ps later at FF, where hold into the macro
+       inputs had 21 to 23 ps. All 518 macro inputs would miss hold, and
+       their repair would add buffers that toggle in the power window. The
+       tree stage also detached every macro clock pin into a branch of its
+       own, which a gate at the pin breaks.
+     - high
+     - The gate stands where the macro's tap buffer stood, beside the
+       branch buffer that least delays the registers below it, and the
+       macro's own BUFx12 at the pin stays. The tree stage sizes the gate
+       (ICGx1 to ICGx5) to the arrival a tap buffer gives at the same
+       place, prints each macro clock pin's arrival against the registers
+       that drive its inputs and capture its outputs, and fails on a pin
+       slew over 60 ps at TT.
+     - the tree and route stages of both grades (run 30): every macro
+       clock pin 20.3 ps at TT routed (24.2 to 24.8 ps at the tree); the
+       routed pin arrives 0.9 to 8.4 ps after its latest input register
+       at FF in the 1.0 GHz block; ``report-macro-hold``: 56 hold buffers
+       ahead of the 518 inputs against revision 1's 119 at 1.0 GHz, and 794
+       against 950 in the grade; hold slack +10.2 ps and +9.3 ps at
+       sign-off
+   * - P2
+     - The planned saving took one swap band in four, but the throughput
+       window runs from beat 256 to beat 2,304 of the workload, whose first
+       band takes the swap, so the old calibration macro is clocked in 747
+       of its 2,049 cycles. The saving is about 3.4 macros' clock power,
+       9.1 mW at 1.0 GHz and 10.9 mW in the grade, and the gates' own power
+       comes off it.
+     - medium
+     - The plan states the corrected estimate, and the goals on
+       ``power_mw`` count the gates and any added buffers, since they are
+       set on the sign-off command's whole figure in the window.
+     - run 29 (revision 1 in the window, each SRAM against its accesses);
+       run 30 (revision 2: 43.934 mW against 53.786 mW, and 49.422 mW
+       against 61.693 mW; each SRAM's power in proportion to its accesses)
+   * - P3
+     - With the macro clocks gated, no edge with ``ce_in`` low reaches a
+       macro between a read and the advance that captures it, so the read
+       hold registers would change no output, and no test could tell them
+       from their mutants.
+     - medium
+     - The read hold registers are removed, the specification states that
+       read data holds until the macro's next clock edge, and the SRAM
+       model still drives unknown data after an edge with ``ce_in`` low, so
+       a gate that opens when it should not fails the testbench.
+     - the planted fault ``macro_gate_open`` (every macro gate stuck open)
+       in both grades' sign-off; its first error is
+       ``test=stalls,seed=1 base: beat 2 mismatch`` (run 30); mutants 30 of
+       30 and 20 of 20
+
+The gate's enable is the register that drives ``ce_in``, so a mutant of it
+shows at the macro's pins and is never set aside as changing no output. The
+register sets of the two revisions differ by the hold registers and the
+calibration delay, so revision 2's RTL is not proved equal to revision 1's.
+The locked testbench and its cases are the evidence that the function is
+unchanged.
