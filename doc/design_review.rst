@@ -532,9 +532,9 @@ without a functional fault. It found three (P1 to P3).
        model still drives unknown data after an edge with ``ce_in`` low, so
        a gate that opens when it should not fails the testbench.
      - the planted fault ``macro_gate_open`` (every macro gate stuck open)
-       in both grades' sign-off; its first error is
-       ``test=stalls,seed=1 base: beat 2 mismatch`` (run 30); mutants 30 of
-       30 and 20 of 20
+       in both grades' sign-off; its first errors are
+       ``test=stalls,seed=1 base: beat 24 mismatch`` (1.0 GHz) and
+       ``beat 0 mismatch`` (grade), run 30; mutants 30 of 30 and 20 of 20
 
 The gate's enable is the register that drives ``ce_in``, so a mutant of it
 shows at the macro's pins and is never set aside as changing no output. The

@@ -57,34 +57,3 @@ bpc_channel_1200-eco,setup_slack_ns,0.003672
 bpc_channel_1200-eco,synth_cells,24987
 bpc_channel_1200-eco,timed_endpoints,21689
 bpc_channel_1200-eco,wire_length_um,147449
-bpc_channel_blank,bench_blanked_beats,2340
-bpc_channel_blank,bench_pixels_per_cycle,10
-bpc_channel_blank,cell_area_um2,4345.61
-bpc_channel_blank,core_area_um2,16852.1
-bpc_channel_blank,die_area_um2,18065.2
-bpc_channel_blank,excepted_endpoints,594
-bpc_channel_blank,exceptions,20
-bpc_channel_blank,hold_slack_ns,0.010234
-bpc_channel_blank,max_delays_ns,6
-bpc_channel_blank,period_ns,1
-bpc_channel_blank,power_mw,43.3708
-bpc_channel_blank,setup_slack_ns,0.028799
-bpc_channel_blank,synth_cells,24621
-bpc_channel_blank,timed_endpoints,21693
-bpc_channel_blank,wire_length_um,146295
-bpc_channel_1200_blank,bench_blanked_beats,2355
-bpc_channel_1200_blank,bench_pixels_per_cycle,10
-bpc_channel_1200_blank,cell_area_um2,4513.18
-bpc_channel_1200_blank,core_area_um2,16852.1
-bpc_channel_1200_blank,die_area_um2,18065.2
-bpc_channel_1200_blank,excepted_endpoints,594
-bpc_channel_1200_blank,exceptions,20
-bpc_channel_1200_blank,hold_slack_ns,0.008856
-bpc_channel_1200_blank,max_delays_ns,5.833
-bpc_channel_1200_blank,period_ns,0.833
-bpc_channel_1200_blank,pixel_rate_gpixel_s,12.0048
-bpc_channel_1200_blank,power_mw,48.0337
-bpc_channel_1200_blank,setup_slack_ns,0.003459
-bpc_channel_1200_blank,synth_cells,25157
-bpc_channel_1200_blank,timed_endpoints,21693
-bpc_channel_1200_blank,wire_length_um,148613
