@@ -5,17 +5,18 @@ Integration notes
 times on the data-path ASIC, one per stripe. This page is written for you as
 the chip integrator: what the hand-off holds, how to place, power and clock
 the macro, what its ports need from the chip, and where its models stop.
-Figures come from the signed-off build of run 13 (commit ``e10a47d``),
-which the release 1.0 run and the 1.0 GHz block of release 1.1 (commit
-``a438336``, run 18) reproduced exactly. With the spare cells of release 1.2
-(run 21, commit ``139f646``) the slack, clock, port, IR drop and power
-figures stand as given. The 1.2 GHz grade, the spare cells and revision 1
-(releases 1.3 and 1.3.1, run 24) have sections of their own at the end.
+It describes release 2.0, in which each SRAM's clock is gated by the
+macro's enable. Figures come from run 30, the layouts of both grades built
+at commit ``f642103``. In that run every check of the sign-off command
+passed in both grades except its comparison with the recorded figures,
+which still held revision 1's, so the release's own sign-off runs are still
+to come. The 1.2 GHz grade, the spare cells and revision 1 have sections of
+their own at the end.
 
 Views
 -----
 
-``make views`` builds every view from the signed-off layout of the same
+``make views`` builds every view from the final layout of the same
 build into ``build/checks/views/``. The abstract, the three timing models,
 the two SDC files and the scan chain description are also committed in
 ``views/``, and the sign-off command's rebuilt check holds them equal to the
@@ -93,14 +94,118 @@ Power
 The supply pins ``VDD`` and ``VSS`` are the straps of the macro's own M9
 mesh, 1.6 um wide at a 10.8 um pitch, running north to south. Connect the
 chip's bumps or M9 grid onto them. The block's own static IR drop is
-1.25% of the supply (8.75 mV) with the grid fed along the whole length of its
-M9 straps. The requirements allow 3% per rail in all, and the drops of the
-macro and of the chip's grid add, so the chip's grid up to the macro's M9
-pins may drop at most 1.75%. The block's figure is pessimistic: the drop
-analysis adds 3 mW to each SRAM on top of the SRAM's own Liberty power, and
-the SRAM figures rest on a typical-only view, so they are estimates. The
-testbench workload draws 43.4 mW at TT, an estimate for the same reason.
-Section Workload power of revision 1 splits it by part.
+1.06% of the supply (7.44 mV, on ``VSS``) with the grid fed along the whole
+length of its M9 straps. The requirements allow 3% per rail in all, and the
+drops of the macro and of the chip's grid add, so the chip's grid up to the
+macro's M9 pins may drop at most 1.93%. The block's figure is pessimistic:
+the drop analysis adds 3 mW to each SRAM on top of the SRAM's own Liberty
+power, and the SRAM figures rest on a typical-only view, so they are
+estimates.
+
+The power of the channel depends on what its stream does. The testbench's
+workload run first loads the calibration store through the register port,
+with the stream idle, and then makes 4,096 transfers. Its throughput window,
+from beat 256 to beat 2,304, carries a transfer and a beat in every cycle
+and gives the power of a channel that writes. The load window gives the
+power of a channel whose stream is idle while only the register port
+works. Every figure below is at TT and includes the sign-off command's
+allowance of 3 mW for each of the seven SRAMs (21 mW). The SRAM power rests
+on that allowance and on the SRAMs' typical-only view, so the figures are
+estimates:
+
+====================== ============================= ============ ============
+Window                 Source                        1.0 GHz      1.2 GHz
+                                                     block, mW    grade, mW
+====================== ============================= ============ ============
+throughput window      sign-off power check          43.934       49.422
+load window            own power split               23.14        23.74
+whole workload run     own power split               25.61        26.34
+====================== ============================= ============ ============
+
+The idle and whole-run figures come from the project's own power split,
+not from the sign-off command. In the throughput window the split lies
+0.13 mW (0.16 mW in the grade) above the sign-off command.
+**Not yet measured:** the sign-off command's figure over the whole workload
+run for release 2.0 is given in run 31.
+
+Releases up to 1.3.1 gave 43.4 mW and 48.0 mW. That was the sign-off
+command's figure over the whole workload run, whose calibration load takes
+87% of the run (89% in the grade), so it mostly averaged an idle stream.
+In the same throughput window, revision 1 (release 1.3.1) draws 53.786 mW
+and 61.693 mW. Section Power of release 2.0 splits the figures by part.
+
+Power of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM takes ``clk`` through a clock gate of its own, enabled by the
+register that also drives the macro's ``ce_in``. A macro therefore sees a
+clock edge, and draws clock power, only in a cycle in which it is read or
+written, and stalls, input gaps and an idle stream give it none.
+
+``make checks`` splits the power by part with the layout tool's power report
+(``report-power-split`` for the whole run, ``report-power-windows`` for the
+throughput and load windows). It reads the workload run on the final
+netlist, every net's activity from that run cut to each window, the
+extracted parasitics and the TT Liberty, and every connected pin was
+annotated. Liberty power in mW (run 30):
+
+=================================== =========== =========== =========== ===========
+Part                                1.0 GHz     1.0 GHz     1.2 GHz     1.2 GHz
+                                    throughput  load        throughput  load
+=================================== =========== =========== =========== ===========
+clock network (buffers, gates)      3.068       0.801       4.126       1.234
+registers                           6.048       0.341       7.516       0.435
+logic, window and line buffers      0.147       0.000       0.212       0.002
+logic, calibration store            0.017       0.001       0.023       0.002
+logic, resampler                    1.082       0.003       1.379       0.021
+logic, deconvolution                1.224       0.007       1.653       0.050
+logic, quantizer                    0.117       0.000       0.149       0.003
+logic, output and control           0.014       0.001       0.020       0.002
+cells without a unit name           0.565       0.059       0.755       0.071
+SRAMs, Liberty                      10.780      0.925       12.744      0.925
+**total, Liberty**                  **23.060**  **2.139**   **28.578**  **2.744**
+SRAM allowance, 7 x 3 mW            21.0        21.0        21.0        21.0
+total with the allowance            44.060      23.139      49.578      23.744
+sign-off power check                43.934                  49.422
+=================================== =========== =========== =========== ===========
+
+Synthesis leaves most logic gates without a unit name, so each is counted
+with the unit that holds most of the registers, SRAM pins and ports in its
+fan-out. Cells without a unit name are the buffers of timing repair, the
+spares and the tie cells. In the load window the stream is idle and only
+``u_cal1`` is written, so the SRAMs draw little more than their leakage and
+the clock network and the registers draw most of the rest.
+
+In the throughput window each SRAM's power follows its accesses. An access
+is a rising edge at the macro's clock pin with ``ce_in`` high, and with the
+gates every edge is an access:
+
+======================================= ================================ ======== ====== ========= =========
+Instance                                Content                          Accesses Share  1.0 GHz   1.2 GHz
+                                                                         of 2,049        mW        mW
+======================================= ================================ ======== ====== ========= =========
+``u_line_buffer.u_bank0.u_macro``       line records, columns 0 mod 4    1,025    50.0%  1.514     1.789
+``u_line_buffer.u_bank1.u_macro``       line records, columns 1 mod 4    1,024    50.0%  1.497     1.769
+``u_line_buffer.u_bank2.u_macro``       line records, columns 2 mod 4    1,025    50.0%  1.498     1.770
+``u_line_buffer.u_bank3.u_macro``       line records, columns 3 mod 4    1,024    50.0%  1.516     1.792
+``u_line_buffer.u_error_row.u_macro``   previous band's last-line errors 512      25.0%  0.812     0.949
+``u_cal_store.u_cal0.u_macro``          calibration, old active          747      36.5%  1.110     1.306
+``u_cal_store.u_cal1.u_macro``          calibration, loaded and active   2,049    100%   2.832     3.370
+======================================= ================================ ======== ====== ========= =========
+
+The workload loads ``u_cal1`` (256 accesses in the load window) and swaps
+it in at the first band, so in the throughput window ``u_cal1`` is read in
+every cycle and ``u_cal0`` only in the swap band's dual reads. Each access
+costs a macro 2.69 to 2.73 pJ of internal energy, and each macro leaks
+0.129 mW whether it is accessed or not.
+
+The SRAM figures rest on the kit's typical-only view and are estimates, and
+so is every total that contains them. The allowance of 3 mW a macro is the
+sign-off command's and does not follow the accesses. The split reads the
+flow's parasitics and the sign-off command its own extraction, and in the
+grade the testbench runs ``clk`` at 834 ps because its half period rounds to
+1 ps. These are the likely causes of the small difference between the two
+in the throughput window, which was not traced further.
 
 Clocks
 ------
@@ -112,16 +217,18 @@ from an ideal edge at the macro's pin:
 ========== ====================== ======================
 Corner     ``clk`` mean (range)   ``rclk`` mean (range)
 ========== ====================== ======================
-SS         212 (203-223) ps       77 (76-78) ps
-TT         151 (144-159) ps       55 (53-55) ps
-FF         116 (110-123) ps       42 (40-43) ps
+SS         213 (205-233) ps       77 (76-78) ps
+TT         151 (146-164) ps       55 (53-56) ps
+FF         116 (111-125) ps       42 (40-44) ps
 ========== ====================== ======================
 
-The figures are over the 5,053 flops on ``clk`` and the 89 on ``rclk``; the
+The figures are over the 4,753 flops on ``clk`` and the 89 on ``rclk``. The
 SRAMs' clock pins are not counted. The sign-off command's mean arrival at
-SS is 228 ps; it times ``clk`` behind the BUFx4 driver that the constraints
-put in front of the pin, which the figures above leave out. The
-block's constraints carry 30 ps of setup and 8 ps of hold uncertainty on
+SS is 231 ps, because it times ``clk`` behind the BUFx4 driver that the
+constraints put in front of the pin, which the figures above leave out. By
+the sign-off command, every port register of ``clk`` lies within 18.9 ps of
+that mean at SS (a bank select register of the line buffer is the farthest).
+The block's constraints carry 30 ps of setup and 8 ps of hold uncertainty on
 each clock. The chip's clock at the registers that talk to the macro must
 stay within that of the mean arrival.
 
@@ -136,14 +243,14 @@ capturing register clocked at that same time.
 Ports              Dir    The chip must                         The macro
 ================== ====== ===================================== ===================================
 ``cov_valid``,     in     deliver the data by 450 ps after      captures it at the next edge
-``cov_data``              the edge and hold it until 0 ps       (138 ps to spare at SS)
+``cov_data``              the edge and hold it until 0 ps       (155 ps to spare at SS)
                           after the next
 ``cov_ready``      out    capture it within 450 ps of its       drives it by 520 ps after the edge
-                          output time, setup included           (267 ps to spare at SS)
+                          output time, setup included           (233 ps to spare at SS)
 ``dose_ready``     in     deliver it by 650 ps after the edge   captures it at the next edge
-                                                                (151 ps to spare at SS)
+                                                                (177 ps to spare at SS)
 ``dose_valid``,    out    capture them within 650 ps of their   drives them by 320 ps after the
-``dose_data``             output time, setup included           edge (146 ps to spare at SS)
+``dose_data``             output time, setup included           edge (157 ps to spare at SS)
 ``reg_*`` inputs   in     deliver them by 4 ns after the        captures them at the next edge
                           ``rclk`` edge
 ``reg_ack``,       out    capture them within 4 ns, setup       drives them by 5.97 ns after the
@@ -182,9 +289,9 @@ Test
 ----
 
 There are eight scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to
-6 on ``clk`` (721 or 722 flops each) and chain 7 on ``rclk`` (85 flops).
-ASAP7's scan flops have only an inverted output, so chains 0, 2, 4 and 7
-invert. ``bpc_channel_scan.txt`` gives each chain's length and inversion.
+6 on ``clk`` (678 or 679 flops each) and chain 7 on ``rclk`` (85 flops).
+ASAP7's scan flops have only an inverted output, so chains 1, 2, 4, 5, 6
+and 7 invert. ``bpc_channel_scan.txt`` gives each chain's length and inversion.
 
 ============ ============ ============== =====================================
 Mode         ``scan_en``  ``test_mode``  Clocks
@@ -221,8 +328,8 @@ GRADE=1200 views`` into ``build/1200/checks/views/``, and the abstract,
 timing models, SDC files at 833 ps and chain description are committed in
 ``views/1200/``. They
 replace the 1.0 GHz views only where you place the grade. Figures come from
-the grade's signed-off build of run 21 (commit ``139f646``), with the spare
-cells. Those marked * rest on the SRAMs' typical-only view.
+the grade's layout of run 30 (commit ``f642103``). Those marked * rest on
+the SRAMs' typical-only view.
 
 Port budgets at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -233,20 +340,20 @@ at SS, by the grade's SS model, is:
 ================== ====== ===================================== ===============
 Ports              Dir    The macro                             Spare at SS
 ================== ====== ===================================== ===============
-``cov_valid``,     in     captures at the next edge             55 ps
+``cov_valid``,     in     captures at the next edge             64 ps
 ``cov_data``
-``cov_ready``      out    drives it by 353 ps after the edge    140 ps
-``dose_ready``     in     captures at the next edge             29 ps
-``dose_valid``,    out    drives them by 153 ps after the edge  39 ps
+``cov_ready``      out    drives it by 353 ps after the edge    142 ps
+``dose_ready``     in     captures at the next edge             43 ps
+``dose_valid``,    out    drives them by 153 ps after the edge  42 ps
 ``dose_data``
 ``reg_*``          in/out as for the 1.0 GHz block              5.5 ns
 ================== ====== ===================================== ===============
 
 Sign-off times the ports behind the BUFx4 driver that the constraints put
-in front of each input, which the model leaves out, and reads 3.7 ps of
-setup and 8.2 ps of hold on ``dose_ready``, the narrowest path of the
-grade (3.9 ps and 8.1 ps in release 1.1). Keep the chip's ``dose_ready``
-path within its 650 ps and its hold at 0 ps or more.
+in front of each input, which the model leaves out, and reads 16.2 ps of
+setup at SS and 9.3 ps of hold at FF on ``dose_ready``, the narrowest path
+of the grade. Keep the chip's ``dose_ready`` path within its 650 ps and its
+hold at 0 ps or more.
 
 Clocks
 ~~~~~~
@@ -257,56 +364,73 @@ bounded at 20 ps, so it arrives later than the 1.0 GHz block's:
 ========== ====================== ======================
 Corner     ``clk`` mean (range)   ``rclk`` mean (range)
 ========== ====================== ======================
-SS         232 (221-247) ps       103 (102-104) ps
-TT         165 (157-174) ps       73 (72-74) ps
-FF         127 (121-133) ps       55 (55-56) ps
+SS         233 (220-252) ps       79 (78-80) ps
+TT         166 (158-177) ps       56 (55-58) ps
+FF         128 (121-135) ps       43 (42-45) ps
 ========== ====================== ======================
 
-Sign-off's mean arrival at SS is 251 ps, with the BUFx4 driver in front of
-the pin. The chip's clock at the registers that talk to the macro must stay
+Sign-off's mean arrival at SS is 261 ps, with the BUFx4 driver in front of
+the pin, and it finds every port register of ``clk`` within 15.6 ps of that
+mean at SS. The chip's clock at the registers that talk to the macro must stay
 within 30 ps (setup) and 8 ps (hold) of the mean.
 
 Power and leakage
 ~~~~~~~~~~~~~~~~~
 
-The testbench workload draws 48.0 mW* at TT, against 43.4 mW* for the
-1.0 GHz block. The grade's own static IR drop is 1.28%* of the supply
-(8.93 mV) on the worst rail, so the chip's grid up to the macro's M9 pins
-may drop at most 1.72% of the 3%. The figure is pessimistic for the same
+In the throughput window the grade draws 49.422 mW* at TT, against
+43.934 mW* for the 1.0 GHz block, and section Power gives its other
+windows. The grade's own static IR drop is 1.09%* of the supply (7.60 mV)
+on its worst rail, ``VDD``, so the chip's grid up to the macro's M9 pins may
+drop at most 1.91% of the 3%. The figure is pessimistic for the same
 reason as the 1.0 GHz block's.
 
 The grade uses SLVT cells where the 1.0 GHz block has none. Counted by the
-own utilization check on the final layouts of release 1.2, spares included:
+own utilization check on the final layouts of release 2.0, spares included:
 
 =============== ================= =================
 Figure          1.0 GHz block     1.2 GHz grade
 =============== ================= =================
-RVT cells       21,170 (74.6%)    21,752 (72.2%)
-LVT cells       7,204 (25.4%)     5,006 (16.6%)
-SLVT cells      0                 3,383 (11.2%)
+RVT cells       20,228 (72.2%)    19,184 (64.5%)
+LVT cells       7,772 (27.8%)     4,602 (15.5%)
+SLVT cells      0                 5,957 (20.0%)
 =============== ================= =================
 
 The SLVT share stays under the requirements' 28%. The chip's leakage budget
-is taken hot, so leakage is given at SS (0.63 V, 100 C) beside TT.
-``make report-leakage`` sums each cell's leakage by flavor with the timer's
-own state probabilities (run 19):
+is taken hot. For release 2.0 only the leakage at TT is known. The own power
+split gives it for the cells with the state probabilities of each window of
+the workload run, apart from the SRAMs' 0.90 mW*:
+
+=================== =========== ===========
+Window              1.0 GHz TT  1.2 GHz TT
+=================== =========== ===========
+throughput window   9.8 uW      70.6 uW
+load window         14.9 uW     107.0 uW
+whole workload run  13.5 uW     97.8 uW
+=================== =========== ===========
+
+Over the whole workload run the grade's cells leak about twice as much at
+TT as in release 1.3.1 by the same split (97.8 uW against 50.3 uW, run 29),
+and its SLVT share has risen from 11.2% to 20.0%. In the 1.0 GHz block the
+figure hardly moved (13.5 uW against 12.6 uW).
+Release 2.0 was not measured at SS (0.63 V, 100 C). The figures at SS below
+are those of release 1.2's layouts (run 19), summed by flavor by ``make
+report-leakage`` with the timer's own state probabilities, so take the
+grade's as too low for release 2.0:
 
 =================== =========== =========== =========== =========== ===========
-Leakage             1.0 GHz TT  1.0 GHz SS  1.2 GHz TT  1.2 GHz SS  16 grades SS
+Release 1.2         1.0 GHz TT  1.0 GHz SS  1.2 GHz TT  1.2 GHz SS  16 grades SS
 =================== =========== =========== =========== =========== ===========
 logic cells         8.5 uW      92.4 uW     30.7 uW     223.0 uW    3.57 mW
 spare and tie cells 0.07 uW     0.78 uW     1.6 uW      9.0 uW      0.14 mW
 SRAMs               0.90 mW*    0.90 mW*    0.90 mW*    0.90 mW*    14.4 mW*
 =================== =========== =========== =========== =========== ===========
 
-The cells leak about eleven times more at SS than at TT in the 1.0 GHz
-block and seven times more in the grade. The sign-off command's power check
-computes leakage at TT with the workload's state probabilities and gives
-more for the cells (12.8 uW and 49.4 uW in run 18), so take the SS figures
-above as about two thirds of the cells' hot leakage under traffic. The
-SRAMs have a typical view only, so their leakage at SS is not known and the
-typical figure stands in. In the grade, the 168 SLVT spares of the east
-modules leak 8.4 uW at SS, 3.8% of its cells.
+In release 1.2 the cells leaked about eleven times more at SS than at TT in
+the 1.0 GHz block and seven times more in the grade, and the sign-off
+command's workload state probabilities gave about half as much again as the
+timer's at TT. The SRAMs have a typical view only, so their leakage at SS is
+not known and the typical figure stands in. In the grade, the 168 SLVT
+spares of the east modules leak 8.4 uW at SS (run 19).
 
 Spare cells
 -----------
@@ -314,12 +438,15 @@ Spare cells
 Both grades hold 592 spare cells and 54 tie cells in their base layers, so
 that a functional fix found after the chip's base masks are made needs new
 metal masks only. The spares are unconnected logic with every input on a
-tie-low cell, so they change no function, timing arc or pin. The picture
-of the 1.0 GHz block marks each spare with a white dot; the grade's spares
-stand at the same points of the plan.
+tie-low cell, so they change no function, timing arc or pin. The pictures
+of the 1.0 GHz block and of the grade mark each spare with a white dot, and
+the grade's spares stand at the same points of the plan.
 
 .. image:: layout.png
    :alt: Layout of the 1.0 GHz block with its spare cells marked
+
+.. image:: layout_1200.png
+   :alt: Layout of the 1.2 GHz grade with its spare cells marked
 
 ============= ======= ===== ====== ===== ====== ====== ===== ===== ===== =========
 Region        Modules INV   NAND2  NOR2  AOI21  OAI21  XOR2  BUF   SDF   Flavor
@@ -349,120 +476,20 @@ metal-only fix of the channel changes the macro's GDS in its metal and via
 layers only, that its LEF stays the same, and that its timing models,
 netlist and scan chain description are delivered again with the fix.
 
-Views of release 1.2
-~~~~~~~~~~~~~~~~~~~~
-
-Against release 1.1, the abstract, the SDC files and the scan chain
-description of each grade are unchanged, since the spares add no pin, no
-obstruction and no chain. The timing models changed a little, because the
-router wired the tie nets among the cells near the ports. In the 1.0 GHz
-block the capacitance of up to 62 pins moved by up to 0.058 fF
-(``dose_data[15]``) and the arcs by up to 1.8 ps (``dose_data[26]``) where
-a table kept its index points. Two tables, on ``dose_data[15]`` at SS and
-``dose_data[39]`` at FF, were written with other index points. In the grade
-up to 86 pin capacitances moved by up to 0.052 fF (``cov_data[54]``) and the arcs
-by up to 1.3 ps (the hold check of ``scan_in[2]``). Read the new models and
-time the chip again; the port spare times at SS above did not change at the
-precision given.
-
-
 Revision 1 (releases 1.3 and 1.3.1)
 ------------------------------------
 
-Revision 1 of the channel is the layout of releases 1.3 and 1.3.1 in both
-grades. Release 1.3.1 signs it off (run 28) and release 1.3 was not signed
-off, so take release 1.3.1; its views are the same. Revision 1 adds the
-``BLANK`` register at ``0x003``, which sets the dose of every beat to 0
-while the stream keeps running, and ``INFO.REV`` in bits 23:16, which reads
-1. Releases 1.0 to 1.2 are revision 0 and read ``REV`` as 0; there
-``0x003`` is an unmapped word. Read ``INFO`` to tell the two apart before
-you write ``BLANK``. The register and the switch point of a write against
-the running stream are specified in the interface description, sections
-Register map, Revisions and Blanking. ``dose_valid``, the beat timing and
-the stall behavior are the same in both revisions, so the serializer needs
-no change.
+Release 2.0 keeps revision 1's register map and function. Its RTL holds the
+``BLANK`` register at ``0x003``, which sets the dose of every beat to 0 while
+the stream keeps running, and ``INFO.REV`` reads 1, as in releases 1.3 and
+1.3.1. Releases 1.0 to 1.2 read ``REV`` as 0, so read ``INFO`` before you
+write ``BLANK``. The register and the switch point of a write against the
+running stream are specified in the interface description, sections
+Register map, Revisions and Blanking.
 
-The change was made in metal only, on the base layers of release 1.2, so a
-chip that already has release 1.2's base masks needs new metal and via
-masks only. Every cell, its place and its threshold, the pins, the outline
-and the M8 and M9 supplies are those of release 1.2, which the ECO's
-sign-off holds with ``[frozen]``. For you this means:
-
-- The GDS differs from release 1.2's in the metal and via layers of M1 to
-  M7.
-- The LEF and both SDC files are unchanged.
-- The scan chain description changed in one line. Chain 4 gained
-  ``blank_q``'s flop and holds 722 flops, and its inversion flag changed
-  from 1 to 0. Generate the patterns again from the new description.
-- The timing models were written again from the changed layout. Up to 44
-  output pins changed capacitance, by up to 0.085 fF (``dose_data[33]``
-  and ``dose_data[18]``), because new wires run beside the output wires.
-  Where a table kept its index points its values moved by up to 0.5 ps,
-  and most tables were written with index points that moved by under 1 ps
-  at the slow end. Read the new models and time the chip again.
-- The port margins of the grade moved by tenths of a ps (run 23): its
-  ``dose_ready`` setup margin at SS is +3.46 ps (release 1.2: +3.67 ps),
-  and its dose outputs keep over 37 ps.
-
-The ECO used 99 of the 592 spares in each grade, and 493 are left for a
-later fix:
-
-============= ======== ===== ====== ===== ====== ====== ===== ===== =====
-Region        Spares   INV   NAND2  NOR2  AOI21  OAI21  XOR2  BUF   SDF
-============= ======== ===== ====== ===== ====== ====== ===== ===== =====
-east          used     40    40     0     0      0      0     0     0
-east          left     0     0      40    0      0      40    0     0
-register port used     1     2      2     2      0      0     1     1
-register port left     3     0      0     0      2      2     1     1
-calibration   left     4     2      2     2      2      2     2     2
-grid          used     2     1      4     1      0      0     2     0
-grid          left     86    43     40    43     44     44    42    44
-all           used     43    43     6     3      0      0     3     1
-all           left     93    45     82    45     48     88    45     47
-============= ======== ===== ====== ===== ====== ====== ===== ===== =====
-
-The east modules have no NAND2 or inverter left, so a later fix of the
-dose outputs has the 40 NOR2 and 40 XOR2 there, with inverters from the
-grid. The pictures mark the spares in use in yellow:
-
-.. image:: layout_1200.png
-   :alt: Layout of the 1.2 GHz grade with the spares in use marked
-
-Workload power of revision 1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The workload power given above (43.4 mW and 48.0 mW) is the sign-off
-command's figure, which adds an allowance of 3 mW to each SRAM's Liberty
-power. ``make checks`` splits the same power with the layout tool's power
-report (``report-power-split``): the workload run on the final netlist of
-revision 1, every net's activity from that run, the extracted parasitics and
-the TT Liberty. Every connected pin was annotated. In mW (run 27):
-
-=================================== =========== ========== =========== ==========
-Part                                1.0 GHz     of it      1.2 GHz     of it
-                                    total       leakage    total       leakage
-=================================== =========== ========== =========== ==========
-clock network (buffers, gates)      0.974       0.000      1.681       0.003
-registers                           1.243       0.003      1.371       0.006
-logic, window and line buffers      0.018       0.000      0.021       0.000
-logic, calibration store            0.005       0.000      0.005       0.000
-logic, resampler                    0.126       0.002      0.135       0.006
-logic, deconvolution                0.149       0.006      0.181       0.028
-logic, quantizer                    0.014       0.000      0.015       0.001
-logic, output and control           0.003       0.000      0.004       0.000
-cells without a unit name           0.101       0.001      0.140       0.006
-SRAMs, Liberty                      19.757      0.902      23.533      0.902
-**total, Liberty**                  **22.390**  **0.915**  **27.086**  **0.953**
-SRAM allowance, 7 x 3 mW            21.0                   21.0
-total with the allowance            43.39                  48.09
-=================================== =========== ========== =========== ==========
-
-Synthesis leaves most logic gates without a unit name, so each is counted
-with the unit that holds most of the registers, SRAM pins and ports in its
-fan-out. Cells without a unit name are the buffers of timing repair, the
-spares (the 99 in use among them) and the tie cells. The SRAMs' typical-only view charges about 2.7 mW of internal power
-to each macro whether it is accessed or not, so the SRAM rows, 88% of the
-total, are estimates. The totals with the allowance are within 0.09 mW of
-the sign-off figures. The rest comes from the sign-off command's own
-extraction and, in the grade, from a simulated clock period of 834 ps, since
-the testbench's half period rounds to 1 ps.
+Release 2.0 is built anew from its RTL, not made in metal only on release
+1.3.1's base layers, so a chip that takes it needs a full mask set. Its
+outline, pins and abstract are those of release 1.3.1. Its timing models,
+SDC files and scan chain description are new, so read them, time the chip
+again and generate the scan patterns again. Release 1.3.1 is rebuilt from
+its own commit, ``d18986d``, whose layouts equal the release's.
