@@ -1,18 +1,19 @@
 name,figure,value
+bpc_channel,bench_blanked_beats,2340
 bpc_channel,bench_pixels_per_cycle,10
-bpc_channel,cell_area_um2,4345.61
+bpc_channel,cell_area_um2,4236.53
 bpc_channel,core_area_um2,16852.1
 bpc_channel,die_area_um2,18065.2
-bpc_channel,excepted_endpoints,594
+bpc_channel,excepted_endpoints,597
 bpc_channel,exceptions,20
-bpc_channel,hold_slack_ns,0.010327
+bpc_channel,hold_slack_ns,0.010244
 bpc_channel,max_delays_ns,6
 bpc_channel,period_ns,1
-bpc_channel,power_mw,43.3673
-bpc_channel,setup_slack_ns,0.028799
-bpc_channel,synth_cells,24356
-bpc_channel,timed_endpoints,21689
-bpc_channel,wire_length_um,145072
+bpc_channel,power_mw,43.9338
+bpc_channel,setup_slack_ns,0.031837
+bpc_channel,synth_cells,23910
+bpc_channel,timed_endpoints,20561
+bpc_channel,wire_length_um,146122
 bpc_channel-eco,bench_pixels_per_cycle,10
 bpc_channel-eco,cell_area_um2,4345.61
 bpc_channel-eco,core_area_um2,16852.1
@@ -27,21 +28,22 @@ bpc_channel-eco,setup_slack_ns,0.028799
 bpc_channel-eco,synth_cells,24356
 bpc_channel-eco,timed_endpoints,21689
 bpc_channel-eco,wire_length_um,145084
+bpc_channel_1200,bench_blanked_beats,2355
 bpc_channel_1200,bench_pixels_per_cycle,10
-bpc_channel_1200,cell_area_um2,4513.18
+bpc_channel_1200,cell_area_um2,4411.95
 bpc_channel_1200,core_area_um2,16852.1
 bpc_channel_1200,die_area_um2,18065.2
-bpc_channel_1200,excepted_endpoints,594
+bpc_channel_1200,excepted_endpoints,597
 bpc_channel_1200,exceptions,20
-bpc_channel_1200,hold_slack_ns,0.008194
+bpc_channel_1200,hold_slack_ns,0.009292
 bpc_channel_1200,max_delays_ns,5.833
 bpc_channel_1200,period_ns,0.833
 bpc_channel_1200,pixel_rate_gpixel_s,12.0048
-bpc_channel_1200,power_mw,48.0292
-bpc_channel_1200,setup_slack_ns,0.003672
-bpc_channel_1200,synth_cells,24987
-bpc_channel_1200,timed_endpoints,21689
-bpc_channel_1200,wire_length_um,147438
+bpc_channel_1200,power_mw,49.4224
+bpc_channel_1200,setup_slack_ns,0.016229
+bpc_channel_1200,synth_cells,24601
+bpc_channel_1200,timed_endpoints,20561
+bpc_channel_1200,wire_length_um,149709
 bpc_channel_1200-eco,bench_pixels_per_cycle,10
 bpc_channel_1200-eco,cell_area_um2,4513.18
 bpc_channel_1200-eco,core_area_um2,16852.1
