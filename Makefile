@@ -86,7 +86,7 @@ bench-cases:
 	@mkdir -p $(dir $(BENCH_CASES))
 	@ln -sfn $(abspath tests/cases) $(BENCH_CASES)
 
-bench bench-verilator bench-build ci-function ci-grade signoff release signoff-quick eco-signoff $(POWER_DIR)/workload.vcd: bench-cases
+bench bench-verilator bench-build ci-function ci-grade signoff release signoff-quick eco-signoff $(POWER_DIR)/workload.vcd: | bench-cases
 
 # continuous integration: function, then the flow through global placement
 ci: ci-function ci-flow ci-early
