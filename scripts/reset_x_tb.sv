@@ -191,12 +191,12 @@ module reset_x_tb;
     end
   end
 
-  // Take the metal revision that INFO must show
+  // Take the revision that INFO must show
   integer revision = 0;
 
   initial begin
     if ($value$plusargs("revision=%d", revision)) begin
-      $display("reset x: expecting metal revision %0d", revision);
+      $display("reset x: expecting revision %0d", revision);
     end
   end
 
@@ -280,7 +280,7 @@ module reset_x_tb;
     register_running = 1'b1;
     dose_ready = 1'b1;
 
-    // check the idle state, the sizes and the metal revision
+    // check the idle state, the sizes and the revision
     expect_status(4'b0000, "before the calibration load");
     register_access(1'b0, 12'h002, 32'd0, read_data);
     if (read_data !== {8'd0, 8'(revision), 8'(F), 8'(LANES)}) begin
