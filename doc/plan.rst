@@ -520,9 +520,20 @@ across the die (about 200 ps of wire and buffers at 210 um), the advance
 copies to every clock gate and macro enable, the one-cycle diffusion carry,
 the kernel products, and hold into the 518 SRAM input pins.
 
-Power is estimated at about 45 mW, 21 mW of it in the seven SRAMs at 3 mW
-each. The static IR drop is held to 3% of the supply on each rail, with each
-SRAM taken at 3 mW. The grid is fed through its M9 pins.
+Power is judged at TT in the workload's throughput window, from beat 256
+to beat 2,304, where every cycle carries a transfer and a beat, with the
+sign-off allowance of 3 mW for each SRAM. The window's times are set in
+each grade's sign-off configuration, and ``check-stream-window`` holds them
+to the sustained stream. Before revision 2 the SRAMs were clocked in every
+cycle, and each drew about 2.7 mW of clock power at 1.0 GHz whether it was
+accessed or not. Gating each SRAM's clock with its enable stops the edges
+of 3.4 macros in the window (the four line banks in half the cycles, the
+error row in three quarters, the old calibration macro outside the swap
+band's dual reads), about 9.1 mW at 1.0 GHz and 10.9 mW in the grade before
+the gates' own power. The goals are 8.0 mW and 9.5 mW below revision 1's
+53.8 mW and 61.7 mW in the same window. The static IR drop is held to 3%
+of the supply on each rail, with each SRAM taken at 3 mW. The grid is fed
+through its M9 pins.
 
 Speed grades
 ------------
