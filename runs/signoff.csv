@@ -14,20 +14,21 @@ bpc_channel,setup_slack_ns,0.031837
 bpc_channel,synth_cells,23910
 bpc_channel,timed_endpoints,20561
 bpc_channel,wire_length_um,146122
+bpc_channel-eco,bench_blanked_beats,2340
 bpc_channel-eco,bench_pixels_per_cycle,10
-bpc_channel-eco,cell_area_um2,4345.61
+bpc_channel-eco,cell_area_um2,4236.53
 bpc_channel-eco,core_area_um2,16852.1
 bpc_channel-eco,die_area_um2,18065.2
-bpc_channel-eco,excepted_endpoints,594
+bpc_channel-eco,excepted_endpoints,597
 bpc_channel-eco,exceptions,20
-bpc_channel-eco,hold_slack_ns,0.010327
+bpc_channel-eco,hold_slack_ns,0.010244
 bpc_channel-eco,max_delays_ns,6
 bpc_channel-eco,period_ns,1
-bpc_channel-eco,power_mw,43.3674
-bpc_channel-eco,setup_slack_ns,0.028799
-bpc_channel-eco,synth_cells,24356
-bpc_channel-eco,timed_endpoints,21689
-bpc_channel-eco,wire_length_um,145084
+bpc_channel-eco,power_mw,43.9338
+bpc_channel-eco,setup_slack_ns,0.031837
+bpc_channel-eco,synth_cells,23910
+bpc_channel-eco,timed_endpoints,20561
+bpc_channel-eco,wire_length_um,146128
 bpc_channel_1200,bench_blanked_beats,2355
 bpc_channel_1200,bench_pixels_per_cycle,10
 bpc_channel_1200,cell_area_um2,4411.95
@@ -44,18 +45,19 @@ bpc_channel_1200,setup_slack_ns,0.016229
 bpc_channel_1200,synth_cells,24601
 bpc_channel_1200,timed_endpoints,20561
 bpc_channel_1200,wire_length_um,149709
+bpc_channel_1200-eco,bench_blanked_beats,2355
 bpc_channel_1200-eco,bench_pixels_per_cycle,10
-bpc_channel_1200-eco,cell_area_um2,4513.18
+bpc_channel_1200-eco,cell_area_um2,4411.95
 bpc_channel_1200-eco,core_area_um2,16852.1
 bpc_channel_1200-eco,die_area_um2,18065.2
-bpc_channel_1200-eco,excepted_endpoints,594
+bpc_channel_1200-eco,excepted_endpoints,597
 bpc_channel_1200-eco,exceptions,20
-bpc_channel_1200-eco,hold_slack_ns,0.008194
+bpc_channel_1200-eco,hold_slack_ns,0.009292
 bpc_channel_1200-eco,max_delays_ns,5.833
 bpc_channel_1200-eco,period_ns,0.833
 bpc_channel_1200-eco,pixel_rate_gpixel_s,12.0048
-bpc_channel_1200-eco,power_mw,48.0293
-bpc_channel_1200-eco,setup_slack_ns,0.003672
-bpc_channel_1200-eco,synth_cells,24987
-bpc_channel_1200-eco,timed_endpoints,21689
-bpc_channel_1200-eco,wire_length_um,147449
+bpc_channel_1200-eco,power_mw,49.4224
+bpc_channel_1200-eco,setup_slack_ns,0.016229
+bpc_channel_1200-eco,synth_cells,24601
+bpc_channel_1200-eco,timed_endpoints,20561
+bpc_channel_1200-eco,wire_length_um,149718
