@@ -212,9 +212,9 @@ POWER_LIBS := $(foreach vt,$(VT_FLAVORS),$(foreach group,INVBUF SIMPLE AO OA SEQ
 POWER_LIMITS := $(SIGNOFF_CONFIG:.toml=.limits.toml)
 POWER_UNANNOTATED_MAX_PCT := 1
 
-# workload power of the sign-off power check over the whole run and in each
-# window, release 1.3.1 (revision 1, runs 28 and 29)
-POWER_SIGNOFF_MW := $(if $(filter 1200,$(GRADE)),48.0,43.4)
+# workload power of the sign-off power check over the whole run, release
+# 2.0's layouts (run 31)
+POWER_SIGNOFF_MW := $(if $(filter 1200,$(GRADE)),26.318,25.591)
 POWER_TITLE := Workload power at TT, $(if $(filter 1200,$(GRADE)),1.2 GHz grade,1.0 GHz block), clk $(POWER_PERIOD_NS) ns
 
 .PHONY: report-power-split report-power-split-failing
@@ -277,9 +277,9 @@ POWER_WINDOW_load := 311.5 31017.5
 POWER_WINDOW_BAD := 30000.5 33410.5
 endif
 
-# the sign-off power check in each window, release 1.3.1 (run 29)
-POWER_WINDOW_SIGNOFF_MW_stream := $(if $(filter 1200,$(GRADE)),61.693,53.786)
-POWER_WINDOW_SIGNOFF_MW_load := $(if $(filter 1200,$(GRADE)),46.424,41.902)
+# the sign-off power check in each window, release 2.0's layouts (runs 30 and 31)
+POWER_WINDOW_SIGNOFF_MW_stream := $(if $(filter 1200,$(GRADE)),49.422,43.934)
+POWER_WINDOW_SIGNOFF_MW_load := $(if $(filter 1200,$(GRADE)),23.729,23.132)
 
 STREAM_WINDOW = python3 scripts/stream_window.py $(POWER_DIR)/workload.vcd --clock clk \
 	--from-ns $(word 1,$(1)) --to-ns $(word 2,$(1))
