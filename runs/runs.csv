@@ -47,3 +47,7 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 28,d18986d,10,signoff 1.2 GHz grade revision 1 (make GRADE=1200 release; clean checkout; empty build),+0.003,0.000,+0.009,0,0,4513.2,30141,release 1.3.1: SIGNOFF PASS 32 passed; lock and record (18 of 18) passed; design 12 runs; layout equal to release 1.3; dose_ready +3.46 ps; 26.0 min
 29,d18986d,10,power baseline 1.0 GHz (make layout; signoff run --only power whole/load/stream windows; clean checkout),,,,,,,,release 1.3.1 layout rebuilt equal to its hashes; power_mw 43.371 whole 41.902 load 53.786 stream (31361.5-33410.5 ns)
 29,d18986d,10,power baseline 1.2 GHz grade (the same with GRADE=1200),,,,,,,,power_mw 48.034 whole 46.424 load 61.693 stream (31314.615-33023.481 ns)
+30,f642103,10,signoff 1.0 GHz revision 2 (signoff run; working checkout),+0.032,0.000,+0.010,0,0,4236.5,28000,revision 2 layout: 30 passed; record failed on revision 1's figures; power 43.934 mW in the throughput window (goal 45.786); macro hold buffers 56 (revision 1: 119)
+30,f642103,10,signoff 1.2 GHz grade revision 2 (signoff run; working checkout),+0.016,0.000,+0.009,0,0,4412.0,29743,revision 2 layout: 30 passed; record failed on revision 1's figures; power 49.422 mW in the throughput window (goal 52.193); macro hold buffers 794 (revision 1: 950)
+31,f642103,10,signoff 1.0 GHz revision 2 (--record; rehearsals; power --only),+0.032,0.000,+0.010,0,0,4236.5,28000,SIGNOFF PASS 30 passed with --record; rehearsals SIGNOFF PASS 30 and 31 passed; power 25.591 mW whole run and 23.132 mW in the load; power items save 0.789 mW (estimate 0.464)
+31,f642103,10,signoff 1.2 GHz grade revision 2 (--record; rehearsals; power --only),+0.016,0.000,+0.009,0,0,4412.0,29743,SIGNOFF PASS 30 passed with --record; rehearsals SIGNOFF PASS 30 and 31 passed; power 26.318 mW whole run and 23.729 mW in the load
