@@ -118,15 +118,13 @@ Window                 Source                        1.0 GHz      1.2 GHz
                                                      block, mW    grade, mW
 ====================== ============================= ============ ============
 throughput window      sign-off power check          43.934       49.422
-load window            own power split               23.14        23.74
-whole workload run     own power split               25.61        26.34
+load window            sign-off power check          23.132       23.729
+whole workload run     sign-off power check          25.591       26.318
 ====================== ============================= ============ ============
 
-The idle and whole-run figures come from the project's own power split,
-not from the sign-off command. In the throughput window the split lies
-0.13 mW (0.16 mW in the grade) above the sign-off command.
-**Not yet measured:** the sign-off command's figure over the whole workload
-run for release 2.0 is given in run 31.
+The load and whole-run figures come from run 31, the throughput window's
+from run 30. The project's own power split (below) lies 0.13 mW (0.16 mW in
+the grade) above the sign-off command in the throughput window.
 
 Releases up to 1.3.1 gave 43.4 mW and 48.0 mW. That was the sign-off
 command's figure over the whole workload run, whose calibration load takes
