@@ -5,13 +5,12 @@ Integration notes
 times on the data-path ASIC, one per stripe. This page is written for you as
 the chip integrator: what the hand-off holds, how to place, power and clock
 the macro, what its ports need from the chip, and where its models stop.
-It describes release 2.0, in which each SRAM's clock is gated by the
-macro's enable. Figures come from run 30, the layouts of both grades built
-at commit ``f642103``. In that run every check of the sign-off command
-passed in both grades except its comparison with the recorded figures,
-which still held revision 1's, so the release's own sign-off runs are still
-to come. The 1.2 GHz grade, the spare cells and revision 1 have sections of
-their own at the end.
+It describes release 2.0 (commit ``37bcd37``), in which each SRAM's clock
+is gated by the macro's enable. Figures come from run 30, the layouts of
+both grades built at commit ``f642103``, which the release runs (run 32)
+rebuilt equal to their committed hashes and signed off in both grades. The
+1.2 GHz grade, the spare cells and revision 1 have sections of their own at
+the end.
 
 Views
 -----

@@ -1,0 +1,60 @@
+Run 32: release 2.0
+===================
+
+Release 2.0 is commit ``37bcd37``: revision 2 of both grades, with revision
+1 in the sources, each SRAM's clock gated by its enable, the power items of
+``d609e4a``, the record of run 31 and the sign-off figures that the power
+tables print. Its layouts equal run 30's: the rebuilt bases equal the
+committed hashes.
+
+Two clean clones of the commit were made in the workplace, each with an
+empty build folder under ``/var/cache``, and ``make release`` and ``make
+GRADE=1200 release`` ran side by side (``SIGNOFF_CORES=7``)::
+
+    SIGNOFF PASS bpc_channel: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bpc_channel_1200: 31 passed; not applicable: frozen, antenna, levels
+
+Lock and record passed (record 17 of 17 and 18 of 18 items), with the
+release bars and nothing pending. The runs took 35 and 37 minutes from an
+empty build folder, beside the ECO rehearsals of run 31 for their first
+quarter hour.
+
+============================== ================= =================
+Figure                         1.0 GHz           1.2 GHz grade
+============================== ================= =================
+setup slack, SS                +31.8 ps*         +16.2 ps*
+hold slack, FF                 +10.2 ps*         +9.3 ps*
+power in the throughput window 43.934 mW*        49.422 mW*
+goal on that power             at most 45.786    at most 52.193
+blanked beats                  2,340             2,355
+throughput                     10 pixels/cycle   10 pixels/cycle
+pixel rate                                       12.005 Gpixel/s
+synthesized cells              23,910            24,601
+cell area                      4,236.5 um2       4,412.0 um2
+planted faults caught          5 of 5            5 of 5
+============================== ================= =================
+
+Figures marked * rest on the SRAMs' typical-only view.
+
+``make release`` runs every own check before the sign-off command, and all
+passed on each build: the base hash, the spare report, scan shift through
+all eight chains, the views check, the stream window check (2,049 cycles,
+each with a transfer and a beat), the power split over the whole run and
+in the window (44.060 mW and 49.578 mW with the allowance, 0.13 mW and
+0.16 mW above the sign-off command), the hold buffers ahead of the macro
+inputs (56 and 794), the four-state reset run and, in the grade, the
+abstract compare. ``make checks-failing`` then ran on each build, and 20 of
+20 bad inputs failed as they should in each grade.
+
+CI (``.ci/run`` with an empty ``HOME`` and a bare environment) passed on a
+third clean clone of ``37bcd37`` in 830 s.
+
+Excerpts: ``runs/excerpts/32_1000_release.txt`` and
+``runs/excerpts/32_1200_release.txt``.
+
+Not checked
+-----------
+
+Antenna rules do not exist in the kit, and the block has no hardened
+sub-block for the levels check. DRC was judged on 40 sampled windows of 200.
+The commits after ``37bcd37`` change documents and run records only.
