@@ -52,6 +52,15 @@ third clean clone of ``37bcd37`` in 830 s.
 Excerpts: ``runs/excerpts/32_1000_release.txt`` and
 ``runs/excerpts/32_1200_release.txt``.
 
+After the release
+-----------------
+
+``make report-leakage`` ran on the working checkout's builds, whose bases
+equal the release's hashes. The logic cells leak 9.2 uW at TT and 99.1 uW
+at SS in the 1.0 GHz block, and 63.8 uW and 422.6 uW in the grade, 350 uW
+of the latter in its 5,789 SLVT logic cells (release 1.2: 223 uW at SS with
+11.2% SLVT). The SRAMs' 0.90 mW* is their typical figure.
+
 Not checked
 -----------
 

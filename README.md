@@ -147,6 +147,7 @@ SRAMs' typical-only view are estimates (marked *).
 | Routing layers | signals M1-M7, power M8-M9 | signals M2-M7 | signals M2-M7 | sign-off routing |
 | SLVT share | at most 28% of cells | 0% | 20.0% (5,957 cells) | own utilization check |
 | Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.06% (7.44 mV)*, pessimistic | 1.09% (7.60 mV)*, pessimistic | sign-off ir |
+| Cell leakage, TT / SS | no limit; set by the chip's budget | 9.2 / 99.1 uW | 63.8 / 422.6 uW (SLVT 350 uW at SS) | own leakage report on release 2.0's layouts (run 32) |
 | DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs |
 | Router violations | 0 | 0 | 0 | sign-off routing |
 | Equivalence | netlist equal to RTL | final netlist equal to the synthesized one; RTL check passed | the same | sign-off equiv, rtl; equivalence check in CI |
@@ -294,10 +295,9 @@ block is a single level.
   product stage, and it moves by several picoseconds from layout to layout.
   The grade's (+16.2 ps) is on the `dose_ready` input into `ready_q`, whose
   153 ps leave setup and hold about 25 ps together.
-- Leakage at SS was not reported again for release 2.0 (`make
-  report-leakage`); the integration notes keep release 1.2's SS table and
-  say so. The SRAMs' view is typical only, so their leakage at SS is not
-  known.
+- Leakage at SS is computed by the own report with the timer's state
+  probabilities, about two thirds of what the workload's give at TT. The
+  SRAMs' view is typical only, so their leakage at SS is not known.
 - The spare report on an ECO result counts the used spares towards the
   reach rule and the east modules' 40 of each kind, so it judges the plan,
   not what is left. The ECO stage's retry after a router pin-access error
