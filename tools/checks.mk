@@ -298,6 +298,25 @@ check-stream-window-failing: $(POWER_DIR)/workload.vcd scripts/stream_window.py
 checks: check-stream-window
 checks-failing: check-stream-window-failing
 
+# The grade's sign-off and ECO configurations must judge power in that window.
+POWER_WINDOW_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG:.toml=_eco.toml)
+POWER_WINDOW_CHECK = python3 scripts/power_window_check.py $(1) --from-ns $(word 1,$(POWER_WINDOW_stream)) \
+	--to-ns $(word 2,$(POWER_WINDOW_stream))
+
+.PHONY: check-power-window check-power-window-failing
+
+check-power-window: $(POWER_WINDOW_CONFIGS) scripts/power_window_check.py
+	@for config in $(POWER_WINDOW_CONFIGS); do $(call POWER_WINDOW_CHECK,$$config) || exit 1; done
+
+# A configuration whose window starts in the calibration load must fail.
+check-power-window-failing: $(SIGNOFF_CONFIG) scripts/power_window_check.py
+	@mkdir -p $(POWER_DIR)/bad
+	sed 's/^from_ns = .*/from_ns = $(word 1,$(POWER_WINDOW_BAD))/' $(SIGNOFF_CONFIG) > $(POWER_DIR)/bad/config.toml
+	$(call expect_failure,power window,$(call POWER_WINDOW_CHECK,$(POWER_DIR)/bad/config.toml),$(POWER_DIR)/bad/power_window.log,power window: FAIL: .* the stream window is)
+
+checks: check-power-window
+checks-failing: check-power-window-failing
+
 # Times of the load, the stream and the windows in the dump
 $(POWER_DIR)/times.txt: $(POWER_DIR)/workload.vcd scripts/workload_times.py scripts/stream_window.py
 	python3 scripts/workload_times.py $< > $@.part && mv $@.part $@
