@@ -227,7 +227,8 @@ The own checks are `make checks`: scan shift through every chain, the
 four-state reset run with `INFO.REV` and `BLANK` after reset, the reset
 assertion check, utilization and SLVT share, clock skew and insertion, the
 floorplan and scan targets on the placed and the final layout, the spare
-report, the base hash, the stream window check, the power split over the
+report, the base hash, the stream window check and the configurations'
+power window against it (added after release 2.0), the power split over the
 whole run and in the throughput window, the hold buffers ahead of the macro
 inputs, the hand-off views, and for the grade the abstract compare. Each
 has been seen to fail on a deliberately bad input (`make checks-failing`),
@@ -252,10 +253,12 @@ block is a single level.
   routing and repair move them by up to 14 ps more; nothing after the tree
   steers them.
 - The throughput window's times are typed twice: in each grade's sign-off
-  configuration (`[power]`) and in `tools/checks.mk`, whose copy
-  `check-stream-window` holds to the sustained stream. Nothing compares the
-  two copies. The sign-off figures that the power split prints beside its
-  own are typed in `tools/checks.mk` too, and are only printed.
+  configurations (`[power]`) and in `tools/checks.mk`, whose copy
+  `check-stream-window` holds to the sustained stream.
+  `check-power-window` holds the configurations to that copy; it was added
+  after release 2.0 and has run on the working checkout only. The sign-off
+  figures that the power split prints beside its own are typed in
+  `tools/checks.mk` too, and are only printed.
 - The own power split reads the flow's parasitics and lies 0.13 mW
   (0.16 mW in the grade) above the sign-off command in the window; the
   cause was not traced. Its idle figure comes from the calibration load,
