@@ -61,9 +61,16 @@ at SS in the 1.0 GHz block, and 63.8 uW and 422.6 uW in the grade, 350 uW
 of the latter in its 5,789 SLVT logic cells (release 1.2: 223 uW at SS with
 11.2% SLVT). The SRAMs' 0.90 mW* is their typical figure.
 
+``check-power-window``, which holds each grade's sign-off and ECO
+configurations to the stream window's times, was added after the release
+(commit ``f88d756``). On the working checkout at ``931f23f``, ``make
+checks`` passed in both grades, with it among them, and ``make
+checks-failing`` gave 21 of 21 bad inputs failing in each grade. CI passed
+on a clean clone of ``931f23f`` in 571 s.
+
 Not checked
 -----------
 
 Antenna rules do not exist in the kit, and the block has no hardened
 sub-block for the levels check. DRC was judged on 40 sampled windows of 200.
-The commits after ``37bcd37`` change documents and run records only.
+The commits after ``37bcd37`` change documents, run records and own checks only.
