@@ -536,7 +536,11 @@ without a functional fault. It found three (P1 to P3).
        ``test=stalls,seed=1 base: beat 24 mismatch`` (1.0 GHz) and
        ``beat 0 mismatch`` (grade), run 30; mutants 30 of 30 and 20 of 20
 
-The gate's enable is the register that drives ``ce_in``, so a mutant of it
+The fixes of R2 and R5 named the read hold registers, which revision 2
+removes: a stall gives a macro no edge, and a register-port access reaches
+the shadow macro through its own gate, so the read data that R5's case
+needs holds without them. The ``stalls`` and ``calibration`` runs that
+cover R2 and R5 pass on revision 2. The gate's enable is the register that drives ``ce_in``, so a mutant of it
 shows at the macro's pins and is never set aside as changing no output. The
 register sets of the two revisions differ by the hold registers and the
 calibration delay, so revision 2's RTL is not proved equal to revision 1's.
