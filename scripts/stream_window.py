@@ -17,6 +17,16 @@ class Unreadable(Exception):
     pass
 
 
+def timescale_ns(text):
+    """Return a dump's time unit in ns from its $timescale text."""
+    text = text.replace(" ", "")
+    digits = text.rstrip("abcdefghijklmnopqrstuvwxyz")
+    unit = text[len(digits):]
+    if digits not in ("1", "10", "100") or unit not in NS_PER_UNIT:
+        raise Unreadable(f"timescale '{text}' is not understood")
+    return int(digits) * NS_PER_UNIT[unit]
+
+
 class Dump:
     """A value change dump, read once for a few named signals of one scope."""
 
@@ -96,12 +106,10 @@ class Dump:
             self.widths[name] = width
 
     def _scale(self, text, number):
-        text = text.replace(" ", "")
-        digits = text.rstrip("abcdefghijklmnopqrstuvwxyz")
-        unit = text[len(digits):]
-        if digits not in ("1", "10", "100") or unit not in NS_PER_UNIT:
-            raise Unreadable(f"{self.path} line {number}: timescale '{text}' is not understood")
-        return int(digits) * NS_PER_UNIT[unit]
+        try:
+            return timescale_ns(text)
+        except Unreadable as error:
+            raise Unreadable(f"{self.path} line {number}: {error}")
 
     def steps(self):
         """Yield each time in ns with the changes of the named signals at it."""

@@ -5,21 +5,7 @@ import argparse
 import os
 import sys
 
-NS_PER_UNIT = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
-PROGRESS_BYTES = 64 << 20
-
-
-class Unreadable(Exception):
-    pass
-
-
-def timescale_ns(text):
-    text = text.replace(" ", "")
-    digits = text.rstrip("abcdefghijklmnopqrstuvwxyz")
-    unit = text[len(digits):]
-    if digits not in ("1", "10", "100") or unit not in NS_PER_UNIT:
-        raise Unreadable(f"timescale '{text}' is not understood")
-    return int(digits) * NS_PER_UNIT[unit]
+from stream_window import PROGRESS_BYTES, Unreadable, timescale_ns
 
 
 def change_of(raw):
