@@ -242,9 +242,10 @@ $(POWER_DIR)/workload.vcd: $(CHECKS)/cells/cells.v $(FINAL_NETLIST) $(SRAM_MODEL
 POWER_SPLIT = NETLIST_FILE=$(FINAL_NETLIST) LIB_FILES="$(POWER_LIBS)" SDC_FILE=$(FINAL_SDC) SPEF_FILE=$(FINAL_SPEF) \
 	VCD_FILE=$(1) VCD_SCOPE=workload_dump/bench/dut REPORT_DIR=$(2) UNANNOTATED_MAX_PCT=$(POWER_UNANNOTATED_MAX_PCT) \
 	$(LAYOUT_TOOL) scripts/power_split.tcl
-POWER_TABLE = python3 scripts/power_split.py $(1) --limits $(POWER_LIMITS) --signoff-mw $(POWER_SIGNOFF_MW) \
-	--title "$(POWER_TITLE)" --vcd $(POWER_DIR)/workload.vcd --output $(1)/table.txt
-POWER_REPORT = { $(call POWER_SPLIT,$(1),$(2)) && $(call POWER_TABLE,$(2)); }
+# the table of report folder $(1): sign-off figure $(2), title $(3), dump $(4)
+POWER_TABLE = python3 scripts/power_split.py $(1) --limits $(POWER_LIMITS) --signoff-mw $(2) \
+	--title "$(3)" --vcd $(4) --output $(1)/table.txt
+POWER_REPORT = { $(call POWER_SPLIT,$(1),$(2)) && $(call POWER_TABLE,$(2),$(POWER_SIGNOFF_MW),$(POWER_TITLE),$(POWER_DIR)/workload.vcd); }
 
 report-power-split: $(POWER_DIR)/workload.vcd $(FINAL_NETLIST) $(FINAL_SPEF) $(POWER_LIMITS) scripts/power_split.tcl scripts/power_split.py
 	@start=$$(date +%s); \
@@ -333,9 +334,8 @@ $(POWER_DIR)/%/window.vcd: $(POWER_DIR)/workload.vcd scripts/vcd_window.py
 
 POWER_WINDOW_REPORT = { WINDOW_FROM_NS=$(word 1,$(POWER_WINDOW_$(1))) WINDOW_TO_NS=$(word 2,$(POWER_WINDOW_$(1))) \
 	$(call POWER_SPLIT,$(POWER_DIR)/$(1)/window.vcd,$(POWER_DIR)/$(1)) && \
-	python3 scripts/power_split.py $(POWER_DIR)/$(1) --limits $(POWER_LIMITS) --signoff-mw $(POWER_WINDOW_SIGNOFF_MW_$(1)) \
-	--title "$(POWER_TITLE), $(1) window $(word 1,$(POWER_WINDOW_$(1))) to $(word 2,$(POWER_WINDOW_$(1))) ns" \
-	--vcd $(POWER_DIR)/$(1)/window.vcd --output $(POWER_DIR)/$(1)/table.txt; }
+	$(call POWER_TABLE,$(POWER_DIR)/$(1),$(POWER_WINDOW_SIGNOFF_MW_$(1)),$(POWER_TITLE)$(comma) $(1) window \
+	$(word 1,$(POWER_WINDOW_$(1))) to $(word 2,$(POWER_WINDOW_$(1))) ns,$(POWER_DIR)/$(1)/window.vcd); }
 
 report-power-window-%: $(POWER_DIR)/%/window.vcd $(FINAL_NETLIST) $(FINAL_SPEF) $(POWER_LIMITS) scripts/power_split.tcl scripts/power_split.py
 	@start=$$(date +%s); \
