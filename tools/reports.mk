@@ -86,3 +86,33 @@ report-leakage: $(FINAL_NETLIST) scripts/leakage.tcl
 	@mkdir -p $(LEAKAGE_DIR)
 	@$(call LEAKAGE_RUN,TT)
 	@$(call LEAKAGE_RUN,SS)
+
+# Clock arrival at each SRAM clock pin of a routed layout at SS and FF, one
+# session a corner. MACRO_CLOCK_DEF and MACRO_CLOCK_SPEF select another
+# layout, such as an earlier release's build.
+MACRO_CLOCK_DEF ?= $(FINAL_DEF)
+MACRO_CLOCK_SPEF ?= $(FINAL_SPEF)
+MACRO_CLOCK_REPORT = LEF_FILES="$(LEF_FILES)" LIB_FILES="$(if $(filter SS,$(3)),$(SLOW_LIBS),$(FAST_LIBS))" \
+	DEF_FILE=$(1) SPEF_FILE=$(2) SDC_FILE=constraints/func.sdc CORNER=$(3) $(LAYOUT_TOOL) scripts/macro_clock_arrival.tcl
+
+.PHONY: report-macro-clocks report-macro-clocks-failing
+
+define macro_clock_session
+	@$(call MACRO_CLOCK_REPORT,$(MACRO_CLOCK_DEF),$(MACRO_CLOCK_SPEF),$(1)) > $(CHECKS)/macro_clocks/$(1).log 2>&1 \
+	  || { tail -n 5 $(CHECKS)/macro_clocks/$(1).log; exit 1; }
+	@grep "^macro clocks: $(1) " $(CHECKS)/macro_clocks/$(1).log
+endef
+
+report-macro-clocks: $(MACRO_CLOCK_DEF) $(MACRO_CLOCK_SPEF) scripts/macro_clock_arrival.tcl
+	@mkdir -p $(CHECKS)/macro_clocks
+	$(call macro_clock_session,SS)
+	$(call macro_clock_session,FF)
+
+# The report without its parasitics must fail.
+report-macro-clocks-failing: $(FINAL_DEF) scripts/macro_clock_arrival.tcl
+	@mkdir -p $(CHECKS)/bad
+	@rm -f $(CHECKS)/bad/no_parasitics.spef
+	$(call expect_failure,macro clocks,$(call MACRO_CLOCK_REPORT,$(FINAL_DEF),$(CHECKS)/bad/no_parasitics.spef,FF),$(CHECKS)/bad/macro_clocks.log,macro clocks: .*no_parasitics.spef is missing)
+
+checks: report-macro-clocks
+checks-failing: report-macro-clocks-failing
