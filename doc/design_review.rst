@@ -503,7 +503,9 @@ without a functional fault. It found three (P1 to P3).
      - the tree and route stages of both grades (run 30): every macro
        clock pin 20.3 ps at TT routed (24.2 to 24.8 ps at the tree); the
        routed pin arrives 0.9 to 8.4 ps after its latest input register
-       at FF in the 1.0 GHz block; ``report-macro-hold``: 56 hold buffers
+       at FF in the 1.0 GHz block; ``report-macro-clocks``: each pin within
+       4.9 ps of revision 1's at FF, but -15.2 to +10.2 ps off at SS (run 32,
+       in ``tb/pending``); ``report-macro-hold``: 56 hold buffers
        ahead of the 518 inputs against revision 1's 119 at 1.0 GHz, and 794
        against 950 in the grade; hold slack +10.2 ps and +9.3 ps at
        sign-off

@@ -68,6 +68,29 @@ checks`` passed in both grades, with it among them, and ``make
 checks-failing`` gave 21 of 21 bad inputs failing in each grade. CI passed
 on a clean clone of ``931f23f`` in 571 s.
 
+``make report-macro-clocks`` (added after the release, commit ``c7d8462``)
+times each SRAM clock pin on the extracted layout, one session a corner.
+Run on release 2.0's layouts and, with ``MACRO_CLOCK_DEF`` and
+``MACRO_CLOCK_SPEF``, on release 1.3.1's rebuilt ones (run 29), in ps:
+
+================= ============== ============== ============== ==============
+Macro             1.0 GHz FF     1.0 GHz SS     1.2 GHz FF     1.2 GHz SS
+                  r1 / r2        r1 / r2        r1 / r2        r1 / r2
+================= ============== ============== ============== ==============
+``u_cal0``        142.7 / 138.0  277.1 / 261.9  153.9 / 158.8  300.0 / 306.1
+``u_cal1``        141.3 / 141.7  267.4 / 266.1  154.9 / 158.8  303.5 / 306.7
+``u_bank0``       146.0 / 147.9  277.5 / 278.9  160.6 / 157.8  303.5 / 307.4
+``u_bank1``       144.9 / 142.9  270.3 / 271.6  158.7 / 155.6  299.6 / 303.0
+``u_bank2``       145.0 / 142.3  270.8 / 270.6  158.4 / 157.2  298.9 / 305.4
+``u_bank3``       141.7 / 140.4  271.9 / 270.2  157.7 / 159.6  296.8 / 307.0
+``u_error_row``   146.3 / 142.3  279.8 / 274.3  164.9 / 164.4  312.6 / 316.6
+================= ============== ============== ============== ==============
+
+At FF, where hold into the macro inputs is judged, every pin is within
+4.9 ps of revision 1's. At SS they differ from -15.2 to +10.2 ps, so the
+plan's rule that the arrival stays revision 1's is missed there; it stands
+in ``tb/pending`` as ``macro-clock-arrival``.
+
 Not checked
 -----------
 

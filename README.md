@@ -130,6 +130,7 @@ SRAMs' typical-only view are estimates (marked *).
 | Clock skew, insertion (clk) | none stated | 27.1 ps, 231 ps | 30.1 ps, 261 ps | sign-off clocks |
 | Clock slew at TT | 60 ps | 28.7 ps | 30.5 ps | sign-off clocks |
 | Macro clock pin slew at TT | 60 ps | 20.3 ps on all seven | 20.3 ps on all seven | tree and route stages |
+| Macro clock pin arrival | revision 1's | within 4.9 ps at FF; -15.2 to +1.3 ps at SS (missed, `tb/pending`) | within 4.9 ps at FF; +3.3 to +10.2 ps at SS (missed) | `make report-macro-clocks` after the release (run 32) |
 | Macro gate enable, SS | a full cycle from its register | 455 to 667 ps of slack | 302 to 404 ps | route stage |
 | Hold buffers ahead of the 518 macro inputs | no more than revision 1's | 56 (revision 1: 119) | 794 (revision 1: 950) | `make report-macro-hold` |
 | Power in the throughput window | 8.0 / 9.5 mW below revision 1's | 43.934 mW* (9.85 mW below) | 49.422 mW* (12.27 mW below) | sign-off power and goals |
@@ -240,13 +241,14 @@ block is a single level.
 
 ## Open items
 
-- The macro clock pins' arrivals are not revision 1's within a few
-  picoseconds, as the plan asks: against release 1.3.1 they differ by tens
-  of picoseconds either way, because revision 2's netlist gives a different
-  tree (a control build without gates differed as much). The purpose of
-  that rule holds: hold into the 518 macro inputs needs 56 and 794 hold
-  buffers against revision 1's 119 and 950, and hold slack is +10.2 and
-  +9.3 ps at sign-off.
+- The SRAM clock pins arrive within 4.9 ps of revision 1's at FF in both
+  grades, but from -15.2 to +10.2 ps off at SS (`make report-macro-clocks`
+  on both releases' layouts, run 32), where the plan asks for revision 1's
+  arrival. It stands in `tb/pending` (`macro-clock-arrival`). The tree is
+  built anew on revision 2's netlist, and the gate is sized to a tap
+  buffer's arrival at the tree stage only. What the rule protects holds:
+  the macro inputs need 56 and 794 hold buffers against revision 1's 119
+  and 950, and setup and hold are met.
 - The port register skew rose from 11.4 and 12.1 ps to 18.9 and 15.6 ps,
   within the limit of 5% of the period. The tree stage holds the port
   registers to 15 ps with placement estimates (+4.7 ps at 1.0 GHz), and
