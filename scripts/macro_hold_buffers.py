@@ -6,6 +6,8 @@ import collections
 import re
 import sys
 
+from def_components import DefError, read_components
+
 MACRO_MASTER = "fakeram_256x64"
 MACRO_OUTPUTS = re.compile(r"^rd_out\[\d+\]$")
 MACRO_CLOCK = "clk"
@@ -17,11 +19,10 @@ class Unreadable(Exception):
     pass
 
 
-def read_def(path):
-    """Return the masters of the components and, for each net, its (instance, pin) pairs."""
-    masters = {}
+def read_nets(path):
+    """Return, for each net of a DEF, its (instance, pin) pairs."""
     nets = {}
-    section = None
+    inside = False
     statement = ""
     try:
         source = open(path)
@@ -32,32 +33,22 @@ def read_def(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "COMPONENTS":
-                section = "components"
-                continue
             if words[0] == "NETS":
-                section = "nets"
+                inside = True
                 continue
-            if words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "NETS"):
-                section = None
-                continue
-            if section is None:
+            if words[:2] == ["END", "NETS"]:
+                break
+            if not inside:
                 continue
             statement += " " + line.strip()
             if not statement.rstrip().endswith(";"):
                 continue
             text, statement = statement.strip(), ""
-            if not text.startswith("- "):
-                continue
-            if section == "components":
-                fields = text.split()
-                masters[fields[1]] = fields[2]
-            else:
-                name = text.split()[1]
-                nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
-    if not masters or not nets:
+            if text.startswith("- "):
+                nets[text.split()[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
+    if not nets:
         raise Unreadable(f"{path} has no COMPONENTS or NETS section")
-    return masters, nets
+    return nets
 
 
 def main():
@@ -67,8 +58,9 @@ def main():
 
     try:
         print(f"macro hold buffers: reading {arguments.def_file}")
-        masters, nets = read_def(arguments.def_file)
-    except Unreadable as error:
+        masters = {name: entry[0] for name, entry in read_components(arguments.def_file).items()}
+        nets = read_nets(arguments.def_file)
+    except (Unreadable, DefError) as error:
         print(f"macro hold buffers: FAIL: {error}")
         return 1
 
