@@ -202,6 +202,7 @@ changed) and build folder (`build/1200/`).
 | `make check-stream-window` | the throughput window holds a transfer and a beat in every cycle of the final netlist's workload run |
 | `make report-power-split`, `make report-power-windows` | the workload power at TT by clock network, registers, each unit's logic and SRAMs, over the whole run and in the throughput and load windows, with each SRAM's accesses |
 | `make report-macro-hold` | the hold buffers ahead of the SRAM inputs |
+| `make report-macro-clocks` | each SRAM clock pin's arrival at SS and FF on the extracted layout; `MACRO_CLOCK_DEF` and `MACRO_CLOCK_SPEF` point it at another build |
 | `make views` / `make check-views` | the hand-off views into `build/checks/views/`, and their check |
 | `make report-paths` | worst paths of each mode and the watched paths into `build/checks/paths/` |
 | `make report-budget` | every setup endpoint under `BUDGET_LIMIT_PS` at the grade's period, by path class and unit |
@@ -231,7 +232,8 @@ floorplan and scan targets on the placed and the final layout, the spare
 report, the base hash, the stream window check and the configurations'
 power window against it (added after release 2.0), the power split over the
 whole run and in the throughput window, the hold buffers ahead of the macro
-inputs, the hand-off views, and for the grade the abstract compare. Each
+inputs, each macro clock pin's arrival at SS and FF (added after release
+2.0), the hand-off views, and for the grade the abstract compare. Each
 has been seen to fail on a deliberately bad input (`make checks-failing`),
 and so have the design description comparison and the placement
 comparison. The clock tree stage also stops when a port register lies more
