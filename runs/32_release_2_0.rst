@@ -66,7 +66,11 @@ configurations to the stream window's times, was added after the release
 (commit ``f88d756``). On the working checkout at ``931f23f``, ``make
 checks`` passed in both grades, with it among them, and ``make
 checks-failing`` gave 21 of 21 bad inputs failing in each grade. CI passed
-on a clean clone of ``931f23f`` in 571 s.
+on a clean clone of ``931f23f`` in 571 s. After the macro clock report and a
+review of the change (commits up to ``d813742``, scripts and make rules
+only, no layout change), ``make checks`` passed in both grades,
+``make checks-failing`` gave 22 of 22, and CI passed on a clean clone of
+``d813742`` in 572 s.
 
 ``make report-macro-clocks`` (added after the release, commit ``c7d8462``)
 times each SRAM clock pin on the extracted layout, one session a corner.
