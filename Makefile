@@ -6,10 +6,14 @@ SHELL := /bin/bash
 LANES ?= 10
 SIGNOFF_CORES ?= 8
 
-# Speed grade: 1000 for the 1.0 GHz block, 1200 for the 1.2 GHz grade. Each
-# grade has its own sign-off configuration and build folder.
+# Speed grade: 1000 for the 1.0 GHz block, 1200 for the 1.2 GHz grade, and
+# compact for the 1.0 GHz compact derivative. Each has its own sign-off
+# configuration and build folder.
 GRADE ?= 1000
 GRADE_1200_PERIOD_PS := 833
+SRAM_MASTERS := fakeram_256x64
+RTL_DEFINES :=
+VIEW_NAME := bpc_channel
 ifeq ($(GRADE),1000)
 CORE_PERIOD_PS := 1000
 VT_FLAVORS := RVT LVT
@@ -24,12 +28,22 @@ GRADE_BUILD := build/1200
 GRADE_DESIGN := build/1200/design.json
 VIEWS_COMMITTED := views/1200
 GRADE_CHECKS := check-abstract
+else ifeq ($(GRADE),compact)
+CORE_PERIOD_PS := 1000
+VT_FLAVORS := RVT LVT
+SRAM_MASTERS := fakeram_256x64 fakeram7_128x64
+RTL_DEFINES := BPC_ERROR_ROW_128X64
+SIGNOFF_CONFIG := signoff/bpc_channel_compact.toml
+GRADE_BUILD := build/compact
+GRADE_DESIGN := build/compact/design.json
+VIEWS_COMMITTED := views/compact
+VIEW_NAME := bpc_channel_compact
 else
-$(error GRADE is $(GRADE), not 1000 or 1200)
+$(error GRADE is $(GRADE), not 1000, 1200 or compact)
 endif
 FLOW_BUILD ?= $(GRADE_BUILD)/flow
 CHECKS ?= $(GRADE_BUILD)/checks
-export GRADE CORE_PERIOD_PS VT_FLAVORS
+export GRADE CORE_PERIOD_PS VT_FLAVORS SRAM_MASTERS RTL_DEFINES
 
 include model/model.mk
 include tools/bench.mk
@@ -163,4 +177,4 @@ compare-placement-failing: $(FLOW_BUILD)/final/$(DESIGN).def
 	$(call expect_failure,placement compare,$(call PLACEMENT_COMPARE,$<,$(CHECKS)/bad/one_moved.def),$(CHECKS)/bad/placement.log,placement compare: FAIL: u_regs)
 
 clean:
-	rm -rf build/flow build/checks build/tb build/model build/signoff build/1200
+	rm -rf build/flow build/checks build/tb build/model build/signoff build/1200 build/compact

@@ -90,11 +90,22 @@ set core_bottom [expr {[$core yMin] / double($units)}]
 set core_right [expr {[$core xMax] / double($units)}]
 set core_top [expr {[$core yMax] / double($units)}]
 
+# Find the SRAMs by class, and stop unless all of them are there.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams $inst
+    }
+}
+if {[llength $srams] != $sram_count} {
+    error "floorplan: [llength $srams] SRAMs found, $sram_count expected"
+}
+
 # Find a macro by the instance name of its wrapper.
 proc find_macro {name} {
     set found {}
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])${name}(\[./\]|$)" [$inst getName]]} {
+    foreach inst $::srams {
+        if {[regexp "(^|\[./\])${name}(\[./\]|$)" [$inst getName]]} {
             lappend found $inst
         }
     }
@@ -104,9 +115,13 @@ proc find_macro {name} {
     return [lindex $found 0]
 }
 
-set macro_master [$db findMaster fakeram_256x64]
-set macro_width [expr {[$macro_master getWidth] / double($units)}]
-set macro_height [expr {[$macro_master getHeight] / double($units)}]
+# Read a macro's width and height from its own master.
+proc macro_size {name} {
+    set master [[find_macro $name] getMaster]
+    list [expr {[$master getWidth] / double($::units)}] [expr {[$master getHeight] / double($::units)}]
+}
+lassign [macro_size u_bank0] macro_width macro_height
+lassign [macro_size u_error_row] error_row_width error_row_height
 
 # Place a macro; R0 has its pins on the west edge and MY on the east edge.
 proc place_sram {name x y orientation} {
@@ -138,8 +153,8 @@ set bank_row_end [expr {$x + $pair_width}]
 
 # Error row in the north-east corner over the quantizer, pins facing west.
 # Flush with the east edge, it leaves no sliver of rows beside it.
-set error_row_start [on_grid [expr {$core_right - $macro_width}] $site_width]
-place_sram u_error_row $error_row_start $north_y R0
+set error_row_start [on_grid [expr {$core_right - $error_row_width}] $site_width]
+place_sram u_error_row $error_row_start [expr {$core_top - $error_row_height}] R0
 
 # Calibration pair on the south edge under the resampler and deconvolution,
 # centered in the span that no north macro covers.
@@ -163,40 +178,127 @@ tapcell -distance $tap_distance \
     -halo_width_x $macro_pin_halo \
     -halo_width_y $macro_row_halo
 
-# Pins by edge: coverage west, dose east below the error row, the rest south
-# clear of the calibration macros.
-if {$pin_abstract eq ""} {
-    set_io_pin_constraint -pin_names [get_ports {cov_*}] -region left:*
-    set_io_pin_constraint -pin_names [get_ports {dose_*}] -region right:$core_bottom-[expr {$north_y - $macro_pin_halo}]
-    set south_ports [get_ports {reg_* scan_* test_mode rclk rrst_n clk rst_n}]
-    set_io_pin_constraint -pin_names $south_ports -region bottom:*
-    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-        -corner_avoidance $pin_corner_keepout \
-        -exclude bottom:[expr {$cal_start - $macro_pin_halo}]-[expr {$cal_end + $macro_pin_halo}]
-} else {
-    # Copy every signal pin's layer and shape from the committed abstract.
-    set source [open $pin_abstract]
+# Read each signal pin's layer and shape from an abstract: a dict of pin
+# name to {layer x1 y1 x2 y2}, and the abstract's size.
+proc read_abstract_pins {path} {
+    set source [open $path]
+    set pins {}
+    set size {}
     set pin ""
-    set placed 0
     foreach line [split [read $source] "\n"] {
-        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+            set size [list $width $height]
+        } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
             set layer ""
         } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
         } elseif {$pin ni {"" VDD VSS} && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
-            place_pin -pin_name $pin -layer $layer -placed_status \
-                -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
-                -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
-            incr placed
+            dict set pins $pin [list $layer $x1 $y1 $x2 $y2]
             set pin ""
         }
     }
     close $source
-    set ports [llength [get_ports *]]
-    if {$placed != $ports} {
-        error "floorplan: $placed pins placed from $pin_abstract for $ports ports"
+    if {[llength $size] != 2 || [dict size $pins] == 0} {
+        error "floorplan: $path has no SIZE or no signal pins"
     }
-    puts "floorplan: $placed pins placed as in $pin_abstract"
+    list $pins $size
 }
+
+# Place one pin by its shape's center and size.
+proc place_pin_shape {name layer x1 y1 x2 y2} {
+    place_pin -pin_name $name -layer $layer -placed_status \
+        -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
+
+# Snap a coordinate in um to the nearest track of a layer's grid.
+proc nearest_track {layer axis value} {
+    set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set target [expr {round($value * $::units)}]
+    set best [lindex $tracks 0]
+    foreach track $tracks {
+        if {abs($track - $target) < abs($best - $target)} {
+            set best $track
+        }
+    }
+    expr {$best / double($::units)}
+}
+
+set die_box [$block getDieArea]
+set die_right [expr {[$die_box xMax] / double($units)}]
+set die_top [expr {[$die_box yMax] / double($units)}]
+if {$pin_abstract ne "" && [file exists $pin_abstract]} {
+    # Copy every signal pin's layer and shape from the committed abstract.
+    lassign [read_abstract_pins $pin_abstract] pins size
+    if {abs([lindex $size 0] - $die_right) > 0.001 || abs([lindex $size 1] - $die_top) > 0.001} {
+        error "floorplan: $pin_abstract is $size, the die [list $die_right $die_top]"
+    }
+    dict for {pin shape} $pins {
+        place_pin_shape $pin {*}$shape
+    }
+    set source $pin_abstract
+} elseif {$pin_template ne ""} {
+    # Carry each pin over from a larger abstract: the same edge, its place
+    # along the edge scaled to the new edge, then moved out along the edge
+    # until it stands pin_track_gap tracks clear of the pin before it, so
+    # that every edge keeps its order.
+    lassign [read_abstract_pins $pin_template] pins size
+    lassign $size template_width template_height
+    set scale_x [expr {$die_right / $template_width}]
+    set scale_y [expr {$die_top / $template_height}]
+    set by_edge {west {} east {} south {} north {}}
+    dict for {pin shape} $pins {
+        lassign $shape layer x1 y1 x2 y2
+        if {$x1 == 0} {
+            set edge west
+            set along [expr {($y1 + $y2) / 2.0 * $scale_y}]
+        } elseif {abs($x2 - $template_width) < 0.001} {
+            set edge east
+            set along [expr {($y1 + $y2) / 2.0 * $scale_y}]
+        } elseif {$y1 == 0} {
+            set edge south
+            set along [expr {($x1 + $x2) / 2.0 * $scale_x}]
+        } elseif {abs($y2 - $template_height) < 0.001} {
+            set edge north
+            set along [expr {($x1 + $x2) / 2.0 * $scale_x}]
+        } else {
+            error "floorplan: $pin in $pin_template lies on no edge"
+        }
+        dict lappend by_edge $edge [list $along $pin $layer [expr {$x2 - $x1}] [expr {$y2 - $y1}] [expr {($x1 + $x2) / 2.0}]]
+    }
+    foreach edge {west east south north} {
+        set previous ""
+        foreach entry [lsort -real -index 0 [dict get $by_edge $edge]] {
+            lassign $entry along pin layer width height old_x
+            set axis [expr {$edge in {west east} ? "y" : "x"}]
+            set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+            set pitch [expr {([lindex [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}] 1] \
+                - [lindex [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}] 0]) / double($units)}]
+            set along [nearest_track $layer $axis $along]
+            if {$previous ne "" && $along < $previous + $pin_track_gap * $pitch - 0.0005} {
+                set along [nearest_track $layer $axis [expr {$previous + $pin_track_gap * $pitch}]]
+            }
+            set previous $along
+            switch $edge {
+                west { place_pin_shape $pin $layer 0 [expr {$along - $height / 2}] $width [expr {$along + $height / 2}] }
+                east { place_pin_shape $pin $layer [expr {$die_right - $width}] [expr {$along - $height / 2}] $die_right [expr {$along + $height / 2}] }
+                south { place_pin_shape $pin $layer [expr {$along - $width / 2}] 0 [expr {$along + $width / 2}] $height }
+                north { place_pin_shape $pin $layer [expr {$along - $width / 2}] [expr {$die_top - $height}] [expr {$along + $width / 2}] $die_top }
+            }
+        }
+        if {$previous ne "" && $previous > ($edge in {west east} ? $die_top : $die_right) - $pin_corner_keepout} {
+            error "floorplan: the $edge pins run to $previous, into the corner keep-out"
+        }
+    }
+    set source "$pin_template, scaled by [format %.4f $scale_x] x [format %.4f $scale_y]"
+} else {
+    error "floorplan: no pin abstract or template is set"
+}
+set ports [llength [get_ports *]]
+if {[dict size $pins] != $ports} {
+    error "floorplan: [dict size $pins] pins placed from $source for $ports ports"
+}
+puts "floorplan: [dict size $pins] pins placed as in $source"
 
 # swap the flops for scan flops
 set scan_swap $root_dir/flow/scan_swap.tcl

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 
 # Read one corner's cell libraries, into a named timing corner if one is
-# given. The SRAM has a typical view only, which stands in at every corner.
+# given. The SRAMs have a typical view only, which stands in at every corner.
 proc read_corner_libraries {tag {corner ""}} {
     set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
     foreach vt $::vt_flavors {
@@ -15,7 +15,9 @@ proc read_corner_libraries {tag {corner ""}} {
             read_liberty {*}$scope [lindex $found 0]
         }
     }
-    read_liberty {*}$scope $::macro_lib
+    foreach lib $::macro_libs {
+        read_liberty {*}$scope $lib
+    }
 }
 
 # read the slow and fast views
@@ -30,7 +32,9 @@ proc read_views {} {
     foreach lef $::cell_lefs {
         read_lef $lef
     }
-    read_lef $::macro_lef
+    foreach lef $::macro_lefs {
+        read_lef $lef
+    }
 }
 
 proc stage_file {stage extension} {

@@ -7,17 +7,23 @@ set build_dir [file normalize $::env(FLOW_BUILD)]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-set macro_lef $platform_dir/lef/fakeram_256x64.lef
-set macro_lib $lib_dir/fakeram_256x64.lib
 
-# speed grade and its threshold flavors
-foreach name {GRADE VT_FLAVORS} {
+# speed grade or derivative, its threshold flavors and its SRAM masters
+foreach name {GRADE VT_FLAVORS SRAM_MASTERS} {
     if {![info exists ::env($name)]} {
         error "settings: $name is not set"
     }
 }
 set grade $::env(GRADE)
 set vt_flavors $::env(VT_FLAVORS)
+set sram_masters $::env(SRAM_MASTERS)
+set sram_count 7
+set macro_lefs {}
+set macro_libs {}
+foreach master $sram_masters {
+    lappend macro_lefs $platform_dir/lef/$master.lef
+    lappend macro_libs $lib_dir/$master.lib
+}
 set vt_suffixes {}
 set cell_lefs {}
 foreach vt $vt_flavors {
@@ -65,6 +71,8 @@ set pin_corner_keepout 5.0
 # Pins are copied from the committed abstract, so that a new netlist keeps
 # the places that chip integration has wired to.
 set pin_abstract $root_dir/views/bpc_channel.lef
+set pin_template ""
+set pin_track_gap 2
 
 # power grid
 set rail_width 0.018
@@ -120,9 +128,10 @@ set spare_masters {
 }
 set spare_flavors {east R register R calibration R grid R}
 
-# The 1.2 GHz grade differs only where its own settings say.
-if {$grade eq "1200"} {
-    source $root_dir/flow/settings_1200.tcl
+# The 1.2 GHz grade and the compact derivative differ only where their own
+# settings say.
+if {$grade in {1200 compact}} {
+    source $root_dir/flow/settings_$grade.tcl
 } elseif {$grade ne "1000"} {
-    error "settings: grade $grade is neither 1000 nor 1200"
+    error "settings: grade $grade is neither 1000, 1200 nor compact"
 }

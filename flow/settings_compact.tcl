@@ -1,0 +1,17 @@
+# Flow settings of the compact derivative
+
+# The slot that chip integration wires to, held from the first layout.
+set frozen_die {172.8 86.4}
+
+# Six 42 um macros stand side by side in the 82 um core: the channels beside
+# the bank pairs narrow from 16 to 12 um so that the calibration pair fits
+# between the banks and the error row.
+set bank_pair_gap 12.0
+
+# Pins come from the derivative's own abstract once it is committed, and
+# until then from the 1.0 GHz block's, scaled to the slot.
+set pin_abstract $root_dir/views/compact/bpc_channel_compact.lef
+set pin_template $root_dir/views/bpc_channel.lef
+
+# spare cells of the derivative's layout
+set spare_plan $root_dir/flow/spare_plan_compact.txt
