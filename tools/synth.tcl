@@ -20,14 +20,13 @@ foreach vt $vt_flavors {
     lappend libraries [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
 }
 
-# The macro view comes last: the first library sets the units (ps, fF).
-lappend libraries $lib_dir/fakeram_256x64.lib
+# The macro views come last: the first library sets the units (ps, fF).
+lappend libraries {*}$macro_libs
 read_liberty {*}$libraries
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
 
 # Bar flops that have no scan twin and the cells that the flow places itself.
 # The flow swaps DFFHQN for SDFH after the floorplan, so scan flops stay out here.
@@ -44,8 +43,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # read the sources
-set sources [lsearch -all -inline -not [lsort [glob $root/rtl/*.v]] */fakeram_256x64_model.v]
+set sources [lsearch -all -inline -not [lsort [glob $root/rtl/*.v]] *_model.v]
 set options [list -top $top]
+foreach define $::env(RTL_DEFINES) {
+    lappend options -define $define
+}
 if {$lanes ne ""} {
     lappend options -parameter LANES=$lanes
 }

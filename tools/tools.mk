@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 DESIGN := bpc_channel
 comma := ,
-RTL := $(filter-out rtl/fakeram_256x64_model.v,$(sort $(wildcard rtl/*.v)))
+RTL := $(filter-out %_model.v,$(sort $(wildcard rtl/*.v)))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME FLOW_BUILD
 
@@ -17,7 +17,7 @@ LAYPNR := laypnr -threads 8 -no_splash -exit
 EQCHECK := eqcheck
 
 SDC_FILES := constraints/func.sdc
-GRADE_SETTINGS := flow/settings.tcl flow/settings_1200.tcl
+GRADE_SETTINGS := flow/settings.tcl flow/settings_1200.tcl flow/settings_compact.tcl
 FLOW_COMMON := $(GRADE_SETTINGS) flow/load.tcl $(SDC_FILES)
 
 # A stage is redone when the content of its inputs changes, not their dates:
@@ -47,7 +47,7 @@ FORCE:
 
 # synthesis
 $(FLOW_BUILD)/synth/inputs.sha: FORCE
-	$(call hash_inputs,$(GATESYN) --version; echo LANES=$(LANES) GRADE=$(GRADE) CORE_PERIOD_PS=$(CORE_PERIOD_PS),$(RTL) tools/synth.tcl $(SDC_FILES) $(GRADE_SETTINGS))
+	$(call hash_inputs,$(GATESYN) --version; echo LANES=$(LANES) GRADE=$(GRADE) CORE_PERIOD_PS=$(CORE_PERIOD_PS) SRAM_MASTERS=$(SRAM_MASTERS) RTL_DEFINES=$(RTL_DEFINES),$(RTL) tools/synth.tcl $(SDC_FILES) $(GRADE_SETTINGS))
 
 $(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_BUILD)/synth/inputs.sha
 	@echo "flow: synthesis started"
@@ -61,7 +61,7 @@ $(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_BUILD)/synth/inputs.sha
 
 # floorplan, scan swap included
 $(FLOW_BUILD)/floorplan/inputs.sha: $(FLOW_BUILD)/synth/$(DESIGN).v FORCE
-	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl views/bpc_channel.lef)
+	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl views/bpc_channel.lef $(wildcard views/compact/bpc_channel_compact.lef))
 
 $(FLOW_BUILD)/floorplan/$(DESIGN).odb: $(FLOW_BUILD)/floorplan/inputs.sha
 	$(call layout_stage,floorplan,floorplan)
@@ -135,7 +135,7 @@ endef
 
 VT_SUFFIXES := $(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(VT_FLAVORS))))
 GDS_FILES := $(foreach vt,$(VT_SUFFIXES),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-KLAYOUT_LEFS := $(foreach vt,$(VT_SUFFIXES),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+KLAYOUT_LEFS := $(foreach vt,$(VT_SUFFIXES),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 
 $(FLOW_BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 	$(call klayout_tech,$(FLOW_BUILD)/final)
@@ -160,12 +160,12 @@ flow-gds: $(FLOW_BUILD)/final/$(DESIGN).gds
 # scan outputs are taken off both sides.
 EQ_STAGE ?= place
 EQ_DIR = $(realpath $(FLOW_BUILD))/eqcheck
-EQ_LIBS := $(foreach vt,$(VT_FLAVORS),$(foreach lib,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(lib))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+EQ_LIBS := $(foreach vt,$(VT_FLAVORS),$(foreach lib,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(lib))) $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
 
 .PHONY: flow-equivalence
 flow-equivalence: $(FLOW_BUILD)/$(EQ_STAGE)/$(DESIGN).odb $(FLOW_BUILD)/synth/$(DESIGN).v
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -D ,$(RTL_DEFINES)) --remove-port scan_out \
 		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1
 	perl -0pe 's/(module $(DESIGN) \([^;]*?),\s*scan_out\b/$$1/; s/\boutput\s+(\[\d+:\d+\]\s+)?scan_out;/wire $$1scan_out;/' \
 		$(FLOW_BUILD)/$(EQ_STAGE)/$(DESIGN).v > $(EQ_DIR)/in/netlist.v
