@@ -239,28 +239,29 @@ if {$pin_abstract ne "" && [file exists $pin_abstract]} {
     set source $pin_abstract
 } elseif {$pin_template ne ""} {
     # Carry each pin over from a larger abstract: the same edge, its place
-    # along the edge scaled to the new edge, then moved out along the edge
-    # until it stands pin_track_gap tracks clear of the pin before it, so
-    # that every edge keeps its order.
+    # between the corner keep-outs scaled to the new edge, then moved on
+    # along the edge until it stands pin_track_gap tracks clear of the pin
+    # before it, so that every edge keeps its order.
     lassign [read_abstract_pins $pin_template] pins size
     lassign $size template_width template_height
-    set scale_x [expr {$die_right / $template_width}]
-    set scale_y [expr {$die_top / $template_height}]
+    set keepout $pin_corner_keepout
+    set scale_x [expr {($die_right - 2 * $keepout) / ($template_width - 2 * $keepout)}]
+    set scale_y [expr {($die_top - 2 * $keepout) / ($template_height - 2 * $keepout)}]
     set by_edge {west {} east {} south {} north {}}
     dict for {pin shape} $pins {
         lassign $shape layer x1 y1 x2 y2
         if {$x1 == 0} {
             set edge west
-            set along [expr {($y1 + $y2) / 2.0 * $scale_y}]
+            set along [expr {$keepout + (($y1 + $y2) / 2.0 - $keepout) * $scale_y}]
         } elseif {abs($x2 - $template_width) < 0.001} {
             set edge east
-            set along [expr {($y1 + $y2) / 2.0 * $scale_y}]
+            set along [expr {$keepout + (($y1 + $y2) / 2.0 - $keepout) * $scale_y}]
         } elseif {$y1 == 0} {
             set edge south
-            set along [expr {($x1 + $x2) / 2.0 * $scale_x}]
+            set along [expr {$keepout + (($x1 + $x2) / 2.0 - $keepout) * $scale_x}]
         } elseif {abs($y2 - $template_height) < 0.001} {
             set edge north
-            set along [expr {($x1 + $x2) / 2.0 * $scale_x}]
+            set along [expr {$keepout + (($x1 + $x2) / 2.0 - $keepout) * $scale_x}]
         } else {
             error "floorplan: $pin in $pin_template lies on no edge"
         }
