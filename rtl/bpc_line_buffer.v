@@ -210,6 +210,18 @@ module bpc_line_buffer #(
     wire [63:0] error_read_data;
     wire [15:0] error_data_unused;
 
+    // choose the 128-word macro for the compact derivative
+`ifdef BPC_ERROR_ROW_128X64
+    bpc_sram_128x64 u_error_row (
+        .clk          (clk),
+        .test_enable  (scan_en),
+        .chip_enable  (error_select_q),
+        .write_enable (error_write_q),
+        .address      (error_address_q),
+        .write_data   ({16'd0, error_collect_q}),
+        .read_data    (error_read_data)
+    );
+`else
     bpc_sram_256x64 u_error_row (
         .clk          (clk),
         .test_enable  (scan_en),
@@ -219,6 +231,7 @@ module bpc_line_buffer #(
         .write_data   ({16'd0, error_collect_q}),
         .read_data    (error_read_data)
     );
+`endif
 
     assign error_data_unused = error_read_data[63:48];
 
