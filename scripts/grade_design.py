@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Design description of a speed grade"""
+"""Design description of a speed grade or derivative"""
 
 import argparse
 import json
@@ -15,11 +15,15 @@ def core_clock(description):
     return clocks[0]
 
 
-def without_core_period(description):
+def without_grade_items(description, arguments):
     copy = json.loads(json.dumps(description))
-    clock = core_clock(copy)
-    clock["period_ns"] = None
-    clock["target_ns"] = None
+    if arguments.period_ns is not None:
+        clock = core_clock(copy)
+        clock["period_ns"] = None
+        clock["target_ns"] = None
+    for key in ("defines", "macros"):
+        if getattr(arguments, key) is not None:
+            copy.pop(key, None)
     return copy
 
 
@@ -44,45 +48,81 @@ def differences(left, right, path=""):
     return [] if left == right else [f"{path}: {left!r} against {right!r}"]
 
 
+def list_differences(key, expected, description):
+    if key not in description:
+        return [f"/{key}: missing, expected {expected}"]
+    found = description[key]
+    if not isinstance(found, list) or not all(isinstance(name, str) for name in found):
+        return [f"/{key}: {found!r} is not a list of names, expected {expected}"]
+    lines = [f"/{key}: {name} is missing" for name in expected if name not in found]
+    lines += [f"/{key}: {name} is not expected" for name in found if name not in expected]
+    if not lines and found != expected:
+        lines.append(f"/{key}: {found} against {expected}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="the 1.0 GHz design description")
-    parser.add_argument("--period-ps", type=int, required=True, help="the grade's core clock period")
-    parser.add_argument("--write", help="write the grade's description here")
-    parser.add_argument("--compare", help="hold this description to the base apart from the period")
+    parser.add_argument("--period-ps", type=int, help="the core clock period, if not the base's")
+    parser.add_argument("--define", dest="defines", action="append", metavar="NAME",
+                        help="an RTL define of this description, repeated for each")
+    parser.add_argument("--macro", dest="macros", action="append", metavar="MASTER",
+                        help="an SRAM master of this description, repeated for each")
+    parser.add_argument("--name", default="grade design", help="the name in progress and failure lines")
+    parser.add_argument("--write", help="write the description here")
+    parser.add_argument("--compare", help="hold this description to the base apart from the given items")
     arguments = parser.parse_args()
+    name = arguments.name
 
     with open(arguments.base) as file:
         base = json.load(file)
-    arguments.period_ns = arguments.period_ps / 1000
+    arguments.period_ns = None if arguments.period_ps is None else arguments.period_ps / 1000
 
-    # write the grade's description
-    if arguments.write:
-        grade = json.loads(json.dumps(base))
-        clock = core_clock(grade)
+    # list what differs from the base
+    expected = json.loads(json.dumps(base))
+    written = []
+    changes = []
+    if arguments.period_ns is not None:
+        clock = core_clock(expected)
         clock["period_ns"] = arguments.period_ns
         clock["target_ns"] = arguments.period_ns
-        with open(arguments.write, "w") as file:
-            json.dump(grade, file, indent=2)
-            file.write("\n")
-        print(f"grade design: wrote {arguments.write} with {CORE_CLOCK} at {arguments.period_ns} ns")
+        written.append(f"{CORE_CLOCK} at {arguments.period_ns} ns")
+        changes.append(f"the period, {arguments.period_ns} ns")
+    for key in ("defines", "macros"):
+        if getattr(arguments, key) is not None:
+            expected[key] = getattr(arguments, key)
+            written.append(f"{key} {' '.join(expected[key])}")
+            changes.append(f"the {key} {' '.join(expected[key])}")
+    if not changes:
+        parser.error("give at least one of --period-ps, --define and --macro")
 
-    # compare a grade's description with the base
+    # write the description
+    if arguments.write:
+        with open(arguments.write, "w") as file:
+            json.dump(expected, file, indent=2)
+            file.write("\n")
+        print(f"{name}: wrote {arguments.write} with {' and '.join(written)}")
+
+    # compare a description with the base
     if arguments.compare:
         with open(arguments.compare) as file:
-            grade = json.load(file)
-        clock = core_clock(grade)
+            description = json.load(file)
         found = []
-        if clock["period_ns"] != arguments.period_ns or clock["target_ns"] != arguments.period_ns:
-            found.append(f"{CORE_CLOCK} period {clock['period_ns']} and target {clock['target_ns']} ns, "
-                         f"expected {arguments.period_ns}")
-        found += differences(without_core_period(base), without_core_period(grade))
+        if arguments.period_ns is not None:
+            clock = core_clock(description)
+            if clock["period_ns"] != arguments.period_ns or clock["target_ns"] != arguments.period_ns:
+                found.append(f": {CORE_CLOCK} period {clock['period_ns']} and target {clock['target_ns']} ns, "
+                             f"expected {arguments.period_ns}")
+        for key in ("defines", "macros"):
+            if getattr(arguments, key) is not None:
+                found += list_differences(key, getattr(arguments, key), description)
+        found += differences(without_grade_items(base, arguments), without_grade_items(description, arguments))
         for line in found:
-            print(f"grade design: FAIL: {arguments.compare}{line}")
+            print(f"{name}: FAIL: {arguments.compare}{line}")
         if found:
             return 1
-        print(f"grade design: {arguments.compare} equals {arguments.base} but for the period, "
-              f"{arguments.period_ns} ns")
+        print(f"{name}: {arguments.compare} equals {arguments.base} but for {' and '.join(changes)}")
     return 0
 
 
