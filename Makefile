@@ -11,6 +11,8 @@ SIGNOFF_CORES ?= 8
 # configuration and build folder.
 GRADE ?= 1000
 GRADE_1200_PERIOD_PS := 833
+COMPACT_SRAM_MASTERS := fakeram_256x64 fakeram7_128x64
+COMPACT_RTL_DEFINES := BPC_ERROR_ROW_128X64
 SRAM_MASTERS := fakeram_256x64
 RTL_DEFINES :=
 VIEW_NAME := bpc_channel
@@ -31,8 +33,8 @@ GRADE_CHECKS := check-abstract
 else ifeq ($(GRADE),compact)
 CORE_PERIOD_PS := 1000
 VT_FLAVORS := RVT LVT
-SRAM_MASTERS := fakeram_256x64 fakeram7_128x64
-RTL_DEFINES := BPC_ERROR_ROW_128X64
+SRAM_MASTERS := $(COMPACT_SRAM_MASTERS)
+RTL_DEFINES := $(COMPACT_RTL_DEFINES)
 SIGNOFF_CONFIG := signoff/bpc_channel_compact.toml
 GRADE_BUILD := build/compact
 GRADE_DESIGN := build/compact/design.json
@@ -54,7 +56,7 @@ include tools/checks.mk
 include tools/reports.mk
 -include tools/eco_checks.mk
 
-.PHONY: all layout signoff release signoff-quick base ci ci-function ci-flow ci-early ci-grade check-grade-design check-grade-design-failing spare-plan compare-placement compare-placement-failing clean
+.PHONY: all layout signoff release signoff-quick base ci ci-function ci-flow ci-early ci-grade check-grade-design check-grade-design-failing check-compact-design check-compact-design-failing spare-plan compare-placement compare-placement-failing clean
 
 # Every result: layout, GDS, hand-off views, picture and own checks. With
 # ECO_PATCH given, the layout is that metal-only ECO on the routed base.
@@ -105,13 +107,13 @@ bench bench-verilator bench-build ci-function ci-grade signoff release signoff-q
 # continuous integration: function, then the flow through global placement
 ci: ci-function ci-flow ci-early
 
-ci-function: check-cases check-grade-design $(GRADE_DESIGN)
+ci-function: check-cases check-grade-design check-compact-design $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/signoff/ci
 
 ci-flow: flow-place flow-equivalence check-floorplan check-reset-assertion
 
-# the 1.2 GHz grade in CI: its design descriptions, bench, flow and early check
-ci-grade: check-grade-design ci-flow ci-early
+# a grade or the derivative in CI: the design descriptions, bench, flow and early check
+ci-grade: check-grade-design check-compact-design ci-flow ci-early
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(GRADE_BUILD)/signoff/ci
 
 ci-early: flow-place $(GRADE_DESIGN)
@@ -136,6 +138,41 @@ check-grade-design-failing: build/1200/design.json
 	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); d['bench']['plusargs'].pop(); json.dump(d, open(sys.argv[2], 'w'))" \
 		build/1200/design.json build/checks/bad/one_run_less.json
 	$(call expect_failure,grade design,$(call GRADE_DESIGN_COMPARE,build/checks/bad/one_run_less.json),build/checks/bad/grade_design.log,plusargs: 12 entries against 11)
+
+# The compact derivative's description is design.json with its RTL define and
+# SRAM masters added, at the same period. Both come from the variables that
+# its synthesis and floorplan read.
+COMPACT_DESIGN_OPTIONS := --name "compact design" $(addprefix --define ,$(COMPACT_RTL_DEFINES)) $(addprefix --macro ,$(COMPACT_SRAM_MASTERS))
+COMPACT_DESIGN_COMPARE = python3 scripts/grade_design.py design.json $(COMPACT_DESIGN_OPTIONS) --compare $(1)
+
+build/compact/design.json: design.json scripts/grade_design.py Makefile
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json $(COMPACT_DESIGN_OPTIONS) --write $@
+
+check-compact-design: build/compact/design.json
+	$(call COMPACT_DESIGN_COMPARE,build/compact/design.json)
+
+ifeq ($(GRADE),compact)
+checks: check-compact-design
+endif
+
+# Descriptions with one bench run left out, without the define, without the
+# 128-word master or with one more source must fail the comparison.
+checks-failing: check-compact-design-failing
+
+COMPACT_BAD := build/checks/bad/compact
+COMPACT_DESIGN_EDIT = python3 -c "import json, sys; d = json.load(open(sys.argv[1])); $(1); json.dump(d, open(sys.argv[2], 'w'))" build/compact/design.json $(2)
+
+check-compact-design-failing: build/compact/design.json
+	@mkdir -p $(COMPACT_BAD)
+	$(call COMPACT_DESIGN_EDIT,d['bench']['plusargs'].pop(),$(COMPACT_BAD)/one_run_less.json)
+	$(call expect_failure,compact design,$(call COMPACT_DESIGN_COMPARE,$(COMPACT_BAD)/one_run_less.json),$(COMPACT_BAD)/one_run_less.log,plusargs: 12 entries against 11)
+	$(call COMPACT_DESIGN_EDIT,d.pop('defines'),$(COMPACT_BAD)/no_define.json)
+	$(call expect_failure,compact design,$(call COMPACT_DESIGN_COMPARE,$(COMPACT_BAD)/no_define.json),$(COMPACT_BAD)/no_define.log,defines: missing)
+	$(call COMPACT_DESIGN_EDIT,d['macros'].remove('$(lastword $(COMPACT_SRAM_MASTERS))'),$(COMPACT_BAD)/no_small_macro.json)
+	$(call expect_failure,compact design,$(call COMPACT_DESIGN_COMPARE,$(COMPACT_BAD)/no_small_macro.json),$(COMPACT_BAD)/no_small_macro.log,macros: $(lastword $(COMPACT_SRAM_MASTERS)) is missing)
+	$(call COMPACT_DESIGN_EDIT,d['files'].append('rtl/fakeram_256x64_model.v'),$(COMPACT_BAD)/one_file_more.json)
+	$(call expect_failure,compact design,$(call COMPACT_DESIGN_COMPARE,$(COMPACT_BAD)/one_file_more.json),$(COMPACT_BAD)/one_file_more.log,/files: [0-9]* entries against)
 
 # Hold buffers ahead of the 518 macro inputs, against revision 1's 119 at
 # 1.0 GHz and 950 in the grade (run 30)

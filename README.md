@@ -207,6 +207,7 @@ changed) and build folder (`build/1200/`).
 | `make report-paths` | worst paths of each mode and the watched paths into `build/checks/paths/` |
 | `make report-budget` | every setup endpoint under `BUDGET_LIMIT_PS` at the grade's period, by path class and unit |
 | `make check-grade-design` | the grade's design description equals `design.json` but for the core period |
+| `make check-compact-design` | the compact derivative's design description equals `design.json` but for its RTL define and SRAM masters |
 | `make check-spares` | the spare report: spares against their plan, reach, and the spares at the dose outputs |
 | `make report-leakage` | leakage of the final netlist by flavor at TT and SS |
 | `make ci`, `make GRADE=1200 ci-grade` | what CI runs (see Testing) |
@@ -216,7 +217,8 @@ changed) and build folder (`build/1200/`).
 CI runs `.ci/run`, which calls `make ci` and then `make GRADE=1200
 ci-grade`. `make ci` covers the 1.0 GHz block: the model's cases are
 current; the grade's design description equals `design.json` but for the
-period; the sign-off command's lock, design, bench, coverage and mutant
+period, and the compact derivative's but for its RTL define and SRAM
+masters; the sign-off command's lock, design, bench, coverage and mutant
 checks; the flow through global placement; the equivalence check of the
 placed netlist against the RTL; the floorplan and scan target check; the
 reset assertion check of the synthesized netlist; and `signoff run --early`
