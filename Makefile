@@ -142,7 +142,8 @@ check-grade-design-failing: build/1200/design.json
 # The compact derivative's description is design.json with its RTL define and
 # SRAM masters added, at the same period. Both come from the variables that
 # its synthesis and floorplan read.
-COMPACT_DESIGN_OPTIONS := --name "compact design" $(addprefix --define ,$(COMPACT_RTL_DEFINES)) $(addprefix --macro ,$(COMPACT_SRAM_MASTERS))
+COMPACT_DESIGN_OPTIONS := --name "compact design" $(addprefix --define ,$(COMPACT_RTL_DEFINES)) $(addprefix --macro ,$(COMPACT_SRAM_MASTERS)) \
+	--file rtl/bpc_sram_256x64.v rtl/bpc_sram_128x64.v
 COMPACT_DESIGN_COMPARE = python3 scripts/grade_design.py design.json $(COMPACT_DESIGN_OPTIONS) --compare $(1)
 
 build/compact/design.json: design.json scripts/grade_design.py Makefile

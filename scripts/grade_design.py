@@ -24,6 +24,8 @@ def without_grade_items(description, arguments):
     for key in ("defines", "macros"):
         if getattr(arguments, key) is not None:
             copy.pop(key, None)
+    if arguments.files:
+        copy["files"] = [path for path in copy["files"] if path not in [new for _, new in arguments.files]]
     return copy
 
 
@@ -69,6 +71,8 @@ def main():
                         help="an RTL define of this description, repeated for each")
     parser.add_argument("--macro", dest="macros", action="append", metavar="MASTER",
                         help="an SRAM master of this description, repeated for each")
+    parser.add_argument("--file", dest="files", action="append", nargs=2, metavar=("AFTER", "FILE"),
+                        help="a source file of this description, listed after another, repeated for each")
     parser.add_argument("--name", default="grade design", help="the name in progress and failure lines")
     parser.add_argument("--write", help="write the description here")
     parser.add_argument("--compare", help="hold this description to the base apart from the given items")
@@ -94,8 +98,14 @@ def main():
             expected[key] = getattr(arguments, key)
             written.append(f"{key} {' '.join(expected[key])}")
             changes.append(f"the {key} {' '.join(expected[key])}")
+    for after, new in arguments.files or []:
+        if after not in expected["files"] or new in expected["files"]:
+            parser.error(f"cannot list {new} after {after} in {arguments.base}")
+        expected["files"].insert(expected["files"].index(after) + 1, new)
+        written.append(f"file {new}")
+        changes.append(f"the file {new}")
     if not changes:
-        parser.error("give at least one of --period-ps, --define and --macro")
+        parser.error("give at least one of --period-ps, --define, --macro and --file")
 
     # write the description
     if arguments.write:
@@ -117,6 +127,8 @@ def main():
         for key in ("defines", "macros"):
             if getattr(arguments, key) is not None:
                 found += list_differences(key, getattr(arguments, key), description)
+        if arguments.files and description.get("files") != expected["files"]:
+            found.append(f"/files: {description.get('files')} against {expected['files']}")
         found += differences(without_grade_items(base, arguments), without_grade_items(description, arguments))
         for line in found:
             print(f"{name}: FAIL: {arguments.compare}{line}")

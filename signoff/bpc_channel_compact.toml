@@ -1,0 +1,127 @@
+# BPC rasterizer channel, compact derivative: sign-off configuration
+include = "signoff/bpc_channel_compact.limits.toml"
+# written from design.json by make, with the error row's define, master and wrapper added
+design = "build/compact/design.json"
+patience = 3
+
+# the flow's build folder; a trial layout elsewhere is judged with -D layout=FOLDER
+[vars]
+layout = "build/compact/flow"
+
+[files]
+synth = "$layout/synth/bpc_channel.v"
+def = "$layout/final/bpc_channel.def"
+gds = "$layout/final/bpc_channel.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+# macro simulation models: the kit's 256-word model ORs each write into the
+# old word, and the kit has none for the 128-word macro
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/fakeram_256x64_model.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/fakeram7_128x64_model.v"]
+
+# scan is stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# register port handshake: request and acknowledge levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_q", "u_regs.ack_q"]
+reason = "four-phase handshake; each level crosses through a two-flop synchronizer"
+
+# register port address, data and direction
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.front_write_q", "u_regs.front_addr_q", "u_regs.front_wdata_q"]
+reason = "held stable from the request until the acknowledge; the core copies them when it takes the synchronized request"
+
+# register read data
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_q"]
+reason = "held stable while the acknowledge is high; the front end copies it when the synchronized acknowledge rises"
+
+# resets in shift mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rrst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift the raw resets reach the registers and are held inactive by the tester"
+
+# resets in function
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rrst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a reset synchronizer in each clock domain"
+
+# review finding R1: a macro model that ORs writes must fail the bench
+[[fault]]
+patch = "tests/faults/or_write_model.patch"
+fails = "bench"
+
+# the same fault in the error row's 128-word model
+[[fault]]
+patch = "tests/faults/or_write_model_128.patch"
+fails = "bench"
+
+# review finding B2: faults planted in the blanking logic and INFO must fail the bench
+# dose output registers without the blanking gate
+[[fault]]
+patch = "tests/faults/blank_no_gate.patch"
+fails = "bench"
+
+# BLANK kept through a core reset
+[[fault]]
+patch = "tests/faults/blank_no_reset.patch"
+fails = "bench"
+
+# INFO.REV left at 0
+[[fault]]
+patch = "tests/faults/blank_rev_zero.patch"
+fails = "bench"
+
+# review finding P3: a macro clock gate that opens with ce_in low must fail the bench
+[[fault]]
+patch = "tests/faults/macro_gate_open.patch"
+fails = "bench"
+
+# beats that the blank part saw blanked
+[[goal]]
+figure = "bench_blanked_beats"
+min = 1.0
+
+# hand-off views of the layout, named bpc_channel_compact, refreshed from the build by make GRADE=compact views-commit
+[[rebuilt]]
+committed = "views/compact/bpc_channel_compact.lef"
+built = "build/compact/checks/views/bpc_channel_compact.lef"
+
+[[rebuilt]]
+committed = "views/compact/bpc_channel_compact_*.lib"
+built = "build/compact/checks/views/bpc_channel_compact_*.lib"
+
+[[rebuilt]]
+committed = "views/compact/bpc_channel_compact_scan.txt"
+built = "build/compact/checks/views/bpc_channel_compact_scan.txt"
+
+[[rebuilt]]
+committed = "views/compact/bpc_channel_compact_*.sdc"
+built = "build/compact/checks/views/bpc_channel_compact_*.sdc"
