@@ -16,6 +16,7 @@ COMPACT_RTL_DEFINES := BPC_ERROR_ROW_128X64
 SRAM_MASTERS := fakeram_256x64
 RTL_DEFINES :=
 VIEW_NAME := bpc_channel
+SPARE_PLAN := flow/spare_plan.txt
 ifeq ($(GRADE),1000)
 CORE_PERIOD_PS := 1000
 VT_FLAVORS := RVT LVT
@@ -40,6 +41,7 @@ GRADE_BUILD := build/compact
 GRADE_DESIGN := build/compact/design.json
 VIEWS_COMMITTED := views/compact
 VIEW_NAME := bpc_channel_compact
+SPARE_PLAN := flow/spare_plan_compact.txt
 else
 $(error GRADE is $(GRADE), not 1000, 1200 or compact)
 endif
@@ -192,10 +194,9 @@ report-macro-hold-failing: $(FINAL_DEF) scripts/macro_hold_buffers.py
 	sed '/^NETS/,/^END NETS/d' $< > $(CHECKS)/bad/no_nets.def
 	$(call expect_failure,macro hold buffers,python3 scripts/macro_hold_buffers.py $(CHECKS)/bad/no_nets.def,$(CHECKS)/bad/macro_hold.log,has no COMPONENTS or NETS section)
 
-# Spare plan, written from the 1.0 GHz layout; its registers and rows are the
-# same with and without spares.
-spare-plan: build/flow/final/$(DESIGN).def build/flow/synth/$(DESIGN).v scripts/spare_plan.py
-	python3 scripts/spare_plan.py $(word 1,$^) $(word 2,$^) -o flow/spare_plan.txt
+# Spare plan of a grade, written from its routed layout before the spares go in
+spare-plan: $(FLOW_BUILD)/route/$(DESIGN).def $(FLOW_BUILD)/synth/$(DESIGN).v scripts/spare_plan.py
+	python3 scripts/spare_plan.py $(word 1,$^) $(word 2,$^) --layout "the $(VIEW_NAME) layout" -o $(SPARE_PLAN)
 
 # Placement against a build of an earlier release: every cell but the fill
 # keeps its place, and only spares are new.

@@ -15,3 +15,7 @@ set pin_template $root_dir/views/bpc_channel.lef
 
 # spare cells of the derivative's layout
 set spare_plan $root_dir/flow/spare_plan_compact.txt
+
+# Bound the tree's skew: left free, the tree builder put a port register
+# 15.1 ps after the mean arrival, outside the 15 ps window.
+set clock_max_skew 20.0

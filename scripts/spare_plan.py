@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--reach", type=float, default=20.0)
     parser.add_argument("--margin", type=float, default=3.0)
     parser.add_argument("--row-height", type=float, default=0.27)
+    parser.add_argument("--layout", default="the 1.0 GHz layout", help="the layout named in the plan's header")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -158,7 +159,7 @@ def main():
     cells = sum(counts.values())
     with open(args.output, "w") as out:
         out.write("# Spare cell plan\n")
-        out.write("# Written by scripts/spare_plan.py from the 1.0 GHz layout; change the generator, not this file.\n")
+        out.write("# Written by scripts/spare_plan.py from %s; change the generator, not this file.\n" % args.layout)
         out.write("# Synthesized gate mix: %s of %d cells\n" % (
             ", ".join("%s %.1f%%" % (kind, 100.0 * n / total_mix) for kind, n in mix.most_common(8)), total_mix))
         out.write("# Spares: %d cells and %d tie cells, %s\n" % (cells, len(modules), mix_text(counts)))
