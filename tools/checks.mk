@@ -39,7 +39,7 @@ FINAL_REVISION ?= 1
 
 $(FLOW_BUILD)/final/$(DESIGN).v $(FLOW_BUILD)/final/$(DESIGN).slow.spef: $(FLOW_BUILD)/final/$(DESIGN).def
 	@test -f $@ || { echo "checks: $@ is missing"; exit 1; }
-SPARE_PLAN := flow/spare_plan.txt
+SPARE_PLAN ?= flow/spare_plan.txt
 
 # Tools, each pinned to 4 threads
 SIMULATE := poppy sim --threads 4

@@ -96,7 +96,7 @@ $(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.sha
 
 # routed ECO
 $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb FORCE
-	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/eco.tcl flow/spares.tcl flow/spare_plan.txt)
+	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/eco.tcl flow/spares.tcl $(SPARE_PLAN))
 
 $(FLOW_BUILD)/eco/$(DESIGN).odb: $(FLOW_BUILD)/eco/inputs.sha
 	$(call layout_stage,eco,eco)
