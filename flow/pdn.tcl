@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_to_m9_cut_pitch
 
 # The SRAMs carry their supply on M4 stripes: the M5 straps that cross them
 # take vias down to those stripes.
-define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
     -halo [list $macro_row_halo $macro_row_halo $macro_row_halo $macro_row_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
