@@ -193,3 +193,10 @@ flow-equivalence: $(FLOW_BUILD)/$(EQ_STAGE)/$(DESIGN).odb $(FLOW_BUILD)/synth/$(
 	grep -h "Verdict" run.log || tail -n 5 run.log; \
 	echo "flow: equivalence ended with $$status"; \
 	exit $$status
+
+# Global route trial of the clock tree stage, to judge a floorplan before
+# detailed routing: overflow, congestion report and timing on the estimate.
+.PHONY: flow-route-trial
+flow-route-trial: $(FLOW_BUILD)/cts/$(DESIGN).odb
+	$(call layout_stage,route_trial,route_trial)
+	@grep -h "^flow: route_trial\|^route_trial:\|GRT-9038\|GRT-9011" $(FLOW_BUILD)/route_trial/log.txt
