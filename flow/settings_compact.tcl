@@ -3,10 +3,10 @@
 # The slot that chip integration wires to, held from the first layout.
 set frozen_die {172.8 86.4}
 
-# Six 42 um macros stand side by side in the 82 um core: the channels beside
-# the bank pairs narrow from 16 to 12 um so that the calibration pair fits
-# between the banks and the error row.
-set bank_pair_gap 12.0
+# Six 42 um macros stand side by side in the 82 um core. Channels of 14 um
+# beside the bank pairs gave the most setup slack of 12, 14 and 16 um; at
+# 16 um the calibration pair crowds the error row.
+set bank_pair_gap 14.0
 
 # Pins come from the derivative's own abstract once it is committed, and
 # until then from the 1.0 GHz block's, scaled to the slot.
