@@ -53,3 +53,6 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 31,f642103,10,signoff 1.2 GHz grade revision 2 (--record; rehearsals; power --only),+0.016,0.000,+0.009,0,0,4412.0,29743,SIGNOFF PASS 30 passed with --record; rehearsals SIGNOFF PASS 30 and 31 passed; power 26.318 mW whole run and 23.729 mW in the load
 32,37bcd37,10,signoff 1.0 GHz revision 2 (make release; clean checkout; empty build),+0.032,0.000,+0.010,0,0,4236.5,28000,release 2.0: SIGNOFF PASS 31 passed; lock and record (17 of 17) passed; power 43.934 mW in the throughput window; checks-failing 20 of 20; 35.3 min
 32,37bcd37,10,signoff 1.2 GHz grade revision 2 (make GRADE=1200 release; clean checkout; empty build),+0.016,0.000,+0.009,0,0,4412.0,29743,release 2.0: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; power 49.422 mW in the throughput window; checks-failing 20 of 20; 36.9 min
+34,80b98d7,10,compact floorplan 12 um channels (global route trial; signoff --only slack electrical),+0.023,0.000,+0.008,0,0,,,global route +15.5 ps; first routes 435 tracks over; tightest 88%
+34,80b98d7,10,compact floorplan 14 um channels (global route trial; signoff --only slack electrical),+0.026,0.000,+0.009,0,0,,,chosen; global route +20.2 ps; first routes 496 tracks over; tightest 89%
+34,80b98d7,10,compact floorplan 16 um channels (global route trial; signoff --only slack electrical),+0.024,0.000,+0.008,0,0,,,global route +23.3 ps; first routes 757 tracks over; tightest 88%
