@@ -16,11 +16,12 @@ proc require_files {names} {
   }
 }
 
-require {SETTINGS_FILE VIEW VIEWS_DIR SESSION_DIR}
+require {SETTINGS_FILE VIEW VIEW_NAME VIEWS_DIR SESSION_DIR}
 
 # Read the settings through the flow's loader, which also reads the kit's views.
 source [file join [file dirname $::env(SETTINGS_FILE)] load.tcl]
 set view $::env(VIEW)
+set view_name $::env(VIEW_NAME)
 set out $::env(VIEWS_DIR)
 set session_dir $::env(SESSION_DIR)
 file mkdir $out $session_dir
@@ -34,13 +35,23 @@ proc read_layout {} {
   read_def $::env(DEF_FILE)
 }
 
-# Replace the writer's own first line with the line that names the make target
-proc stamp_file {path opening closing} {
+# Replace the writer's own first line with the line that names the make
+# target, and give the cell the view's name in the lines that the patterns
+# match. Each pattern must match exactly once.
+proc stamp_file {path opening closing {patterns {}}} {
   set source [open $path]
   set lines [split [read $source] "\n"]
   close $source
   if {[string match "*generated-by*" [lindex $lines 0]]} {
     set lines [lrange $lines 1 end]
+  }
+  foreach pattern $patterns {
+    set found [lsearch -all -regexp $lines $pattern]
+    if {[llength $found] != 1} {
+      error "views: [llength $found] lines of $path match '$pattern', expected one"
+    }
+    set index [lindex $found 0]
+    lset lines $index [regsub "\\m$::design\\M" [lindex $lines $index] $::view_name]
   }
   set sink [open $path w]
   puts $sink "$opening$::stamp$closing"
@@ -51,11 +62,14 @@ proc stamp_file {path opening closing} {
 
 switch $view {
   confirm {
-    # Confirm in a plain timer that a written SDC stands alone
-    require {NETLIST_FILE SPEF_FILE MODE}
+    # Confirm in a plain timer that a written SDC stands alone with the
+    # hand-off netlist and parasitics
+    require {MODE}
     set mode $::env(MODE)
-    set sdc $out/${design}_$mode.sdc
-    foreach path [list $sdc $::env(NETLIST_FILE) $::env(SPEF_FILE)] {
+    set sdc $out/${view_name}_$mode.sdc
+    set netlist $out/$view_name.v
+    set parasitics $out/$view_name.spef
+    foreach path [list $sdc $netlist $parasitics] {
       if {![file exists $path]} {
         error "views: $path is missing"
       }
@@ -67,8 +81,8 @@ switch $view {
       error "views: $sdc still reads another file ($line)"
     }
     read_corner_libraries SS
-    read_verilog $::env(NETLIST_FILE)
-    link_design $design
+    read_verilog $netlist
+    link_design $view_name
 
     sta::redirect_string_begin
     set failed [catch {read_sdc $sdc} message]
@@ -77,9 +91,9 @@ switch $view {
       puts $messages
       error "views: $sdc does not read cleanly in a plain session: $message"
     }
-    read_spef $::env(SPEF_FILE)
+    read_spef $parasitics
     puts [format "views: %s read cleanly with %s, SS setup WNS %.1f ps, hold WNS %.1f ps" \
-      [file tail $sdc] [file tail $::env(NETLIST_FILE)] [worst_slack -max] [worst_slack -min]]
+      [file tail $sdc] [file tail $netlist] [worst_slack -max] [worst_slack -min]]
   }
 
   abstract {
@@ -87,8 +101,8 @@ switch $view {
     require {DEF_FILE}
     require_files {DEF_FILE}
     read_layout
-    write_abstract_lef -bloat_occupied_layers $out/$design.lef
-    stamp_file $out/$design.lef "# " ""
+    write_abstract_lef -bloat_occupied_layers $out/$view_name.lef
+    stamp_file $out/$view_name.lef "# " "" [list "^MACRO $design\$" "^  FOREIGN $design " "^END $design\$"]
   }
 
   scan {
@@ -185,7 +199,7 @@ switch $view {
       return $found
     }
 
-    set description [open $out/${design}_scan.txt w]
+    set description [open $out/${view_name}_scan.txt w]
     puts $description "# $stamp"
     puts $description "# Chains in order. inverted 1: scan_out gives the complement of the bit shifted in."
     puts $description "# chain scan_in scan_out clock length inverted"
@@ -238,7 +252,7 @@ switch $view {
       puts "views: chain $index from $scan_in to $scan_out on $clock, $length flops, inverted $inverted"
     }
     close $description
-    puts "views: wrote $out/${design}_scan.txt"
+    puts "views: wrote $out/${view_name}_scan.txt"
   }
 
   func -
@@ -253,8 +267,8 @@ switch $view {
     read_layout
     read_sdc $::env(SDC_FILE)
     read_spef $::env(SPEF_FILE)
-    write_sdc $out/${design}_$view.sdc
-    stamp_file $out/${design}_$view.sdc "# " ""
+    write_sdc $out/${view_name}_$view.sdc
+    stamp_file $out/${view_name}_$view.sdc "# " "" [list "^current_design $design\$"]
   }
 
   default {
@@ -284,8 +298,8 @@ switch $view {
     read_spef $::env(SPEF_FILE)
 
     # The model carries the constraints' OCV derates, so the chip must not derate its arcs again.
-    write_timing_model -library_name ${design}_$view $out/${design}_$view.lib
-    stamp_file $out/${design}_$view.lib "/* " " */"
+    write_timing_model -library_name ${view_name}_$view -cell_name $view_name $out/${view_name}_$view.lib
+    stamp_file $out/${view_name}_$view.lib "/* " " */"
 
     # Record the register clock arrival, midway between early and late, as the port budgets count it
     set report [open $out/clock_insertion_$view.txt w]

@@ -77,7 +77,7 @@ def read_lef(path):
     for number, line in enumerate(text.splitlines(), 1):
         line = line.split("#", 1)[0]
         tokens.extend((token, number) for token in line.replace(";", " ; ").split())
-    macro = {"pins": {}, "size": None, "name": None}
+    macro = {"pins": {}, "size": None, "name": None, "foreign": None, "ends": []}
     position = 0
 
     def statement():
@@ -95,6 +95,9 @@ def read_lef(path):
         if word == "MACRO":
             macro["name"] = tokens[position + 1][0]
             position += 2
+        elif word == "FOREIGN":
+            fields = statement()
+            macro["foreign"] = fields[1] if len(fields) > 1 else None
         elif word == "SIZE":
             fields = statement()
             if len(fields) != 4 or fields[2] != "BY":
@@ -138,6 +141,8 @@ def read_lef(path):
                 statement()
             position += 1
         elif word in ("END", "UNITS", "PROPERTYDEFINITIONS"):
+            if word == "END" and position + 1 < len(tokens):
+                macro["ends"].append(tokens[position + 1][0])
             position += 2 if word == "END" and position + 1 < len(tokens) and tokens[position + 1][0] != ";" else 1
         else:
             statement()
@@ -163,6 +168,12 @@ def check_lef(path, bits, args, report):
     text = read_text(path)
     check_stamp(path, text, report)
     macro = read_lef(path)
+    if macro["name"] != args.top:
+        report.fail(f"{path.name} holds MACRO {macro['name']}, not {args.top}")
+    if macro["foreign"] != args.top:
+        report.fail(f"{path.name} FOREIGN is {macro['foreign']}, not {args.top}")
+    if macro["name"] not in macro["ends"]:
+        report.fail(f"{path.name} has no END {macro['name']}")
     width, height = macro["size"]
     outline = tuple(float(value) for value in args.outline.split())
     if abs(width - outline[0]) > EDGE_TOLERANCE or abs(height - outline[1]) > EDGE_TOLERANCE:
@@ -389,6 +400,8 @@ def check_liberty(corner, path, netlist_ports, args, insertion, report):
     text = read_text(path)
     check_stamp(path, text, report)
     library, cell, templates, types = liberty_cell(path, args.top)
+    if library["names"] != [f"{args.top}_{corner}"]:
+        report.fail(f"{path.name} is library {library['names'][0]}, not {args.top}_{corner}")
     ports = liberty_ports(path, cell, types)
     for name in sorted(set(ports) - set(netlist_ports)):
         report.fail(f"{path.name} port {name} is no port of the netlist")
@@ -499,6 +512,47 @@ def check_scan(path, netlist_bits, args, report):
     report.note(f"{path.name}: {len(chains)} chains, {sum(int(fields[4]) for fields in chains)} flops")
 
 
+# Cell name in the constraints, parasitics and GDS
+
+def check_constraints(path, args, report):
+    text = read_text(path)
+    check_stamp(path, text, report)
+    designs = re.findall(r"^current_design\s+(\S+)", text, re.M)
+    if designs != [args.top]:
+        report.fail(f"{path.name} sets current_design {designs or 'nowhere'}, expected {args.top} once")
+    else:
+        report.note(f"{path.name}: current_design {args.top}")
+
+
+def check_parasitics(path, args, report):
+    try:
+        with path.open() as source:
+            head = [source.readline() for _ in range(20)]
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    designs = [match.group(1) for line in head for match in [re.match(r'^\*DESIGN\s+"([^"]*)"', line)] if match]
+    if designs != [args.top]:
+        report.fail(f"{path.name} names *DESIGN {designs or 'nowhere'} in its header, expected {args.top}")
+    else:
+        report.note(f"{path.name}: *DESIGN {args.top}")
+
+
+def check_layout(path, args, report):
+    try:
+        import klayout.db as db
+    except ImportError as error:
+        raise Unreadable(f"cannot read {path} without KLayout's Python module: {error}")
+    if not path.is_file():
+        raise Unreadable(f"cannot read {path}: it is missing")
+    layout = db.Layout()
+    layout.read(str(path))
+    tops = sorted(cell.name for cell in layout.top_cells())
+    if tops != [args.top]:
+        report.fail(f"{path.name} has top cells {tops}, expected {args.top} alone")
+    else:
+        report.note(f"{path.name}: top cell {args.top}, {layout.cells()} cells")
+
+
 def read_setting(path, name):
     match = re.search(r"^set\s+" + name + r"\s+(\S+)", read_text(path), re.M)
     if not match:
@@ -513,6 +567,9 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="CORNER=FILE, SS among them")
     parser.add_argument("--netlist", type=pathlib.Path, required=True)
     parser.add_argument("--scan", type=pathlib.Path, required=True)
+    parser.add_argument("--sdc", type=pathlib.Path, nargs="+", required=True, help="constraints of each mode")
+    parser.add_argument("--spef", type=pathlib.Path, required=True)
+    parser.add_argument("--gds", type=pathlib.Path, required=True)
     parser.add_argument("--insertion", type=pathlib.Path, required=True, help="clock arrival at SS")
     parser.add_argument("--settings", type=pathlib.Path, required=True)
     parser.add_argument("--outline", required=True, help="width and height in um")
@@ -559,6 +616,14 @@ def main():
 
         report.note(f"scan chains {args.scan}")
         check_scan(args.scan, bits, args, report)
+
+        for path in args.sdc:
+            report.note(f"constraints {path}")
+            check_constraints(path, args, report)
+        report.note(f"parasitics {args.spef}")
+        check_parasitics(args.spef, args, report)
+        report.note(f"layout {args.gds}")
+        check_layout(args.gds, args, report)
     except Unreadable as error:
         report.fail(str(error))
     if report.failures:
