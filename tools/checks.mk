@@ -9,6 +9,7 @@ export FLOW_HOME FLOW_BUILD
 
 CHECKS ?= build/checks
 VIEWS_COMMITTED ?= views
+VIEW_NAME ?= $(DESIGN)
 SRAM_MODEL := rtl/fakeram_256x64_model.v
 SETTINGS := flow/settings.tcl
 
@@ -71,6 +72,8 @@ CHECK_ENV := LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)"
 .PHONY: check-abstract checks checks-failing check-scan check-reset-x check-reset-assertion check-utilization check-clocks check-floorplan check-scan-final check-spares check-spares-failing check-views check-views-failing picture views views-commit
 
 checks: check-floorplan check-scan-final check-spares check-reset-assertion check-scan check-reset-x check-utilization check-clocks check-views $(GRADE_CHECKS)
+
+checks-failing: $(GRADE_CHECKS_FAILING)
 
 # cell models for gate-level simulation
 $(CHECKS)/cells/cells.v: scripts/cell_models.py
@@ -368,24 +371,27 @@ VIEW_SESSIONS := $(VIEWS)/sessions
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 PLAIN_TIMER := sta -no_init -no_splash -threads 4 -exit
-COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
-	$(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_scan.txt
-BUILT_VIEWS := $(addprefix $(VIEWS)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).spef $(COMMITTED_VIEWS) \
+COMMITTED_VIEWS := $(VIEW_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_NAME)_$(mode).sdc) $(VIEW_NAME)_scan.txt
+BUILT_VIEWS := $(addprefix $(VIEWS)/,$(VIEW_NAME).gds $(VIEW_NAME).v $(VIEW_NAME).spef $(COMMITTED_VIEWS) \
 	$(foreach corner,$(VIEW_CORNERS),clock_insertion_$(corner).txt))
 
 # Hand off the GDS, netlist and parasitics that sign-off judged, not a second
-# write of the same database.
-$(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
+# write of the same database. Under another cell name only the top module,
+# the parasitics' design and the GDS top cell are renamed.
+VIEW_COPY = $(if $(filter $(DESIGN),$(VIEW_NAME)),cp $(1) $(2),python3 scripts/view_rename.py $(DESIGN) $(VIEW_NAME) $(1) $(2))
 
-$(VIEWS)/$(DESIGN).v: $(FINAL_NETLIST)
+$(VIEWS)/$(VIEW_NAME).gds: $(FINAL_GDS) scripts/view_rename.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call VIEW_COPY,$<,$@)
 
-$(VIEWS)/$(DESIGN).spef: $(FINAL_SPEF)
+$(VIEWS)/$(VIEW_NAME).v: $(FINAL_NETLIST) scripts/view_rename.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call VIEW_COPY,$<,$@)
+
+$(VIEWS)/$(VIEW_NAME).spef: $(FINAL_SPEF) scripts/view_rename.py
+	@mkdir -p $(@D)
+	$(call VIEW_COPY,$<,$@)
 
 # One session a view: the view, the mode's constraints, the tool and the log's name.
 # The kit ships one set of extraction rules, with no corner models and no
@@ -393,24 +399,25 @@ $(VIEWS)/$(DESIGN).spef: $(FINAL_SPEF)
 define view_session
 	@mkdir -p $(VIEW_SESSIONS)
 	@SETTINGS_FILE=$(SETTINGS) DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_SPEF) NETLIST_FILE=$(FINAL_NETLIST) \
-	CHAIN_FILE=$(CHAIN_FILE) SDC_FILE=$(2) MODE=$(4) VIEW=$(1) VIEWS_DIR=$(VIEWS) SESSION_DIR=$(VIEW_SESSIONS) \
+	CHAIN_FILE=$(CHAIN_FILE) SDC_FILE=$(2) MODE=$(4) VIEW=$(1) VIEW_NAME=$(VIEW_NAME) VIEWS_DIR=$(VIEWS) SESSION_DIR=$(VIEW_SESSIONS) \
 	$(3) scripts/views.tcl > $(VIEW_SESSIONS)/$(5).log 2>&1 \
 	|| { tail -n 20 $(VIEW_SESSIONS)/$(5).log; exit 1; }; grep "^views" $(VIEW_SESSIONS)/$(5).log
 endef
 
-$(VIEWS)/$(DESIGN).lef: $(FINAL_DEF) scripts/views.tcl
+$(VIEWS)/$(VIEW_NAME).lef: $(FINAL_DEF) scripts/views.tcl
 	$(call view_session,abstract,,$(LAYOUT_TOOL),,abstract)
 
-# constraints of each mode, then a read in a plain timer with the final netlist
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_NETLIST) scripts/views.tcl
+# constraints of each mode, then a read in a plain timer with the hand-off
+# netlist and parasitics
+$(VIEWS)/$(VIEW_NAME)_%.sdc: constraints/%.sdc $(FINAL_DEF) $(FINAL_SPEF) $(VIEWS)/$(VIEW_NAME).v $(VIEWS)/$(VIEW_NAME).spef scripts/views.tcl
 	$(call view_session,$*,$<,$(LAYOUT_TOOL),,$*)
 	$(call view_session,confirm,,$(PLAIN_TIMER),$*,confirm_$*)
 
 # one timing model and clock arrival a corner
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/clock_insertion_%.txt: $(FINAL_SDC) $(FINAL_DEF) $(FINAL_SPEF) scripts/views.tcl
+$(VIEWS)/$(VIEW_NAME)_%.lib $(VIEWS)/clock_insertion_%.txt: $(FINAL_SDC) $(FINAL_DEF) $(FINAL_SPEF) scripts/views.tcl
 	$(call view_session,$*,$(FINAL_SDC),$(LAYOUT_TOOL),,$*)
 
-$(VIEWS)/$(DESIGN)_scan.txt: $(CHAIN_FILE) $(FINAL_NETLIST) scripts/views.tcl
+$(VIEWS)/$(VIEW_NAME)_scan.txt: $(CHAIN_FILE) $(FINAL_NETLIST) scripts/views.tcl
 	$(call view_session,scan,,$(LAYOUT_TOOL),,scan)
 
 views: $(BUILT_VIEWS)
@@ -423,7 +430,7 @@ views-commit: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 # Frozen outline and port budgets, in um and ps. Static test controls, scan
 # ports (timed in shift, at 10 ns) and the synchronized resets are judged by
 # presence, direction and width only.
-VIEW_OUTLINE := 190.08 95.04
+VIEW_OUTLINE ?= 190.08 95.04
 SUPPLY_LAYER := M9
 CLOCK_PERIODS := clk $(CORE_PERIOD_PS) rclk 10000
 SETUP_UNCERTAINTY := 30
@@ -431,9 +438,10 @@ PORT_BUDGETS := cov_* clk 450 dose_* clk 650 reg_* rclk 4000
 UNTIMED_PORTS := scan_en test_mode scan_in scan_out rst_n rrst_n
 OUTPUT_LOAD := 5
 
-VIEW_CHECK = python3 scripts/views_check.py --top $(DESIGN) --lef $(1) \
-	--liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(if $(filter SS,$(corner)),$(2),$(VIEWS)/$(DESIGN)_$(corner).lib)) \
-	--netlist $(VIEWS)/$(DESIGN).v --scan $(VIEWS)/$(DESIGN)_scan.txt --insertion $(VIEWS)/clock_insertion_SS.txt \
+VIEW_CHECK = python3 scripts/views_check.py --top $(VIEW_NAME) --lef $(1) \
+	--liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(if $(filter SS,$(corner)),$(2),$(VIEWS)/$(VIEW_NAME)_$(corner).lib)) \
+	--netlist $(VIEWS)/$(VIEW_NAME).v --scan $(VIEWS)/$(VIEW_NAME)_scan.txt --insertion $(VIEWS)/clock_insertion_SS.txt \
+	--sdc $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(VIEW_NAME)_$(mode).sdc) --spef $(VIEWS)/$(VIEW_NAME).spef --gds $(VIEWS)/$(VIEW_NAME).gds \
 	--settings $(SETTINGS) --outline "$(VIEW_OUTLINE)" --pin-sides "$(PIN_SIDES)" --supply-layer $(SUPPLY_LAYER) \
 	--periods "$(CLOCK_PERIODS)" --budgets "$(PORT_BUDGETS)" --untimed "$(UNTIMED_PORTS)" \
 	--setup-uncertainty $(SETUP_UNCERTAINTY) --load $(OUTPUT_LOAD) --chain-clocks "$(CHAIN_CLOCKS)"
@@ -442,22 +450,49 @@ VIEW_CHECK = python3 scripts/views_check.py --top $(DESIGN) --lef $(1) \
 # the SLVT implant obstruction.
 ABSTRACT_COMPARE = python3 scripts/abstract_compare.py views/$(DESIGN).lef $(1)
 
-check-abstract: $(VIEWS)/$(DESIGN).lef scripts/abstract_compare.py
-	@$(call ABSTRACT_COMPARE,$(VIEWS)/$(DESIGN).lef) > $(VIEW_SESSIONS)/abstract.log 2>&1; \
+check-abstract: $(VIEWS)/$(VIEW_NAME).lef scripts/abstract_compare.py
+	@$(call ABSTRACT_COMPARE,$(VIEWS)/$(VIEW_NAME).lef) > $(VIEW_SESSIONS)/abstract.log 2>&1; \
 	status=$$?; cat $(VIEW_SESSIONS)/abstract.log; exit $$status
 
 check-views: views scripts/views_check.py
-	@$(call VIEW_CHECK,$(VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN)_SS.lib) > $(VIEW_SESSIONS)/check.log 2>&1; \
+	@$(call VIEW_CHECK,$(VIEWS)/$(VIEW_NAME).lef,$(VIEWS)/$(VIEW_NAME)_SS.lib) > $(VIEW_SESSIONS)/check.log 2>&1; \
 	status=$$?; grep "^views check" $(VIEW_SESSIONS)/check.log; exit $$status
 
-# a west pin moved to the east edge, and a timing model without one setup arc
+# a west pin moved to the east edge, an abstract under another cell name,
+# and a timing model without one setup arc
 check-views-failing: views
 	@mkdir -p $(BAD)
 	awk '/^  PIN cov_data\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 = $(word 1,$(VIEW_OUTLINE)) - 0.084; $$4 = $(word 1,$(VIEW_OUTLINE)); pin = 0 } { print }' \
-		$(VIEWS)/$(DESIGN).lef > $(BAD)/west_pin_east.lef
-	$(call expect_failure,views check,$(call VIEW_CHECK,$(BAD)/west_pin_east.lef,$(VIEWS)/$(DESIGN)_SS.lib),$(BAD)/views_lef.log,cov_data\[0\] at .* is not on the west edge)
+		$(VIEWS)/$(VIEW_NAME).lef > $(BAD)/west_pin_east.lef
+	$(call expect_failure,views check,$(call VIEW_CHECK,$(BAD)/west_pin_east.lef,$(VIEWS)/$(VIEW_NAME)_SS.lib),$(BAD)/views_lef.log,cov_data\[0\] at .* is not on the west edge)
+	sed -E 's/^(MACRO|  FOREIGN|END) $(VIEW_NAME)\b/\1 $(VIEW_NAME)_other/' $(VIEWS)/$(VIEW_NAME).lef > $(BAD)/other_name.lef
+	$(call expect_failure,views check,$(call VIEW_CHECK,$(BAD)/other_name.lef,$(VIEWS)/$(VIEW_NAME)_SS.lib),$(BAD)/views_name.log,other_name.lef holds MACRO $(VIEW_NAME)_other)
 	$(call expect_failure,abstract compare,$(call ABSTRACT_COMPARE,$(BAD)/west_pin_east.lef),$(BAD)/abstract.log,abstract compare: FAIL)
 	awk '/^    pin\("cov_valid"\)/ { pin = 1 } pin && /^      timing\(\) \{/ { held = $$0; next } \
 		held != "" { held = held "\n" $$0; if ($$0 ~ /^      \}/) { if (held !~ /setup_rising/) print held; else pin = 0; held = "" }; next } { print }' \
-		$(VIEWS)/$(DESIGN)_SS.lib > $(BAD)/no_setup.lib
-	$(call expect_failure,views check,$(call VIEW_CHECK,$(VIEWS)/$(DESIGN).lef,$(BAD)/no_setup.lib),$(BAD)/views_lib.log,cov_valid has no setup arc from clk)
+		$(VIEWS)/$(VIEW_NAME)_SS.lib > $(BAD)/no_setup.lib
+	$(call expect_failure,views check,$(call VIEW_CHECK,$(VIEWS)/$(VIEW_NAME).lef,$(BAD)/no_setup.lib),$(BAD)/views_lib.log,cov_valid has no setup arc from clk)
+
+# The released block's views and the derivative's, read into one library.
+# The derivative's come from views/compact once committed, and from its own
+# build before that.
+DERIVATIVE_VIEWS ?= $(if $(wildcard views/compact/bpc_channel_compact.lef),views/compact,build/compact/checks/views)
+VIEW_LIBRARY_SETS := views/bpc_channel $(DERIVATIVE_VIEWS)/bpc_channel_compact
+VIEW_SET_FILES = $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib)
+VIEW_LIBRARY_FILES := $(foreach prefix,$(VIEW_LIBRARY_SETS),$(call VIEW_SET_FILES,$(prefix)))
+VIEW_LIBRARY = LEF_FILES="$(LEF_FILES)" VIEW_PREFIXES="$(1)" CORNERS="$(VIEW_CORNERS)" $(LAYOUT_TOOL) scripts/view_library.tcl
+
+.PHONY: check-view-library check-view-library-failing
+
+check-view-library: $(VIEW_LIBRARY_FILES) scripts/view_library.tcl
+	@mkdir -p $(CHECKS)/view_library
+	@$(call VIEW_LIBRARY,$(VIEW_LIBRARY_SETS)) > $(CHECKS)/view_library/log.txt 2>&1; \
+	status=$$?; grep "^view library" $(CHECKS)/view_library/log.txt; exit $$status
+
+# the derivative's views left under the released block's name
+check-view-library-failing: $(VIEW_LIBRARY_FILES) scripts/view_library.tcl
+	@mkdir -p $(BAD)/view_library
+	@for file in $(call VIEW_SET_FILES,$(DERIVATIVE_VIEWS)/bpc_channel_compact); do \
+	  sed 's/bpc_channel_compact/bpc_channel/g' $$file > $(BAD)/view_library/$$(basename $$file); \
+	done
+	$(call expect_failure,view library,$(call VIEW_LIBRARY,views/bpc_channel $(BAD)/view_library/bpc_channel_compact),$(BAD)/view_library.log,macro bpc_channel is defined 2 times)
