@@ -13,6 +13,10 @@ GRADE ?= 1000
 GRADE_1200_PERIOD_PS := 833
 SRAM_MASTERS := fakeram_256x64
 RTL_DEFINES :=
+
+# Cell name of the hand-off views. The derivative's RTL top and layout keep
+# the name bpc_channel, which the locked testbench instantiates, and only its
+# views are renamed, so that a chip library can hold both macros.
 VIEW_NAME := bpc_channel
 ifeq ($(GRADE),1000)
 CORE_PERIOD_PS := 1000
@@ -38,6 +42,9 @@ GRADE_BUILD := build/compact
 GRADE_DESIGN := build/compact/design.json
 VIEWS_COMMITTED := views/compact
 VIEW_NAME := bpc_channel_compact
+VIEW_OUTLINE := 172.8 86.4
+GRADE_CHECKS := check-view-library
+GRADE_CHECKS_FAILING := check-view-library-failing
 else
 $(error GRADE is $(GRADE), not 1000, 1200 or compact)
 endif
