@@ -53,3 +53,5 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 31,f642103,10,signoff 1.2 GHz grade revision 2 (--record; rehearsals; power --only),+0.016,0.000,+0.009,0,0,4412.0,29743,SIGNOFF PASS 30 passed with --record; rehearsals SIGNOFF PASS 30 and 31 passed; power 26.318 mW whole run and 23.729 mW in the load
 32,37bcd37,10,signoff 1.0 GHz revision 2 (make release; clean checkout; empty build),+0.032,0.000,+0.010,0,0,4236.5,28000,release 2.0: SIGNOFF PASS 31 passed; lock and record (17 of 17) passed; power 43.934 mW in the throughput window; checks-failing 20 of 20; 35.3 min
 32,37bcd37,10,signoff 1.2 GHz grade revision 2 (make GRADE=1200 release; clean checkout; empty build),+0.016,0.000,+0.009,0,0,4412.0,29743,release 2.0: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; power 49.422 mW in the throughput window; checks-failing 20 of 20; 36.9 min
+33,37bcd37,10,worst paths 1.0 GHz (make report-paths on release 2.0's final layout; layout tool's timer with the flow's parasitics),+0.027,,+0.010,,,,,setup +27.1 ps on the kernel products (g_lane[3] scaled_q[10]); hold +10.3 ps on a resampler scan step; shift +782.8 / +10.3 ps
+33,37bcd37,10,worst paths 1.2 GHz grade (the same with GRADE=1200),+0.011,,+0.011,,,,,setup +11.3 ps on dose_data[3]; dose_ready to ready_q +14.8 ps setup and +10.8 ps hold; kernel products +14.7 ps; shift +621.5 / +11.8 ps
