@@ -22,6 +22,17 @@ the two SDC files and the scan chain description are also committed in
 ones just built.
 GDS, netlist and SPEF are never committed.
 
+The compact derivative keeps ``bpc_channel`` as the name of its RTL top
+and of its layout, because the testbench instantiates that module. Its
+hand-off views carry the cell name ``bpc_channel_compact`` instead, so
+that a library or GDS that holds both macros keeps them apart. The name
+is given to the abstract's ``MACRO`` and ``FOREIGN``, the Liberty library
+(``bpc_channel_compact_SS`` and so on) and its cell, ``current_design`` in
+both SDC files, the netlist's top module, the SPEF's ``*DESIGN`` and the GDS
+top cell. The files are named after it (``bpc_channel_compact.lef``,
+``bpc_channel_compact_SS.lib`` and so on), and the committed ones go to
+``views/compact/``. Instances and nets inside the macro keep their names.
+
 ============================ ================================================
 File                         Content
 ============================ ================================================
@@ -60,8 +71,12 @@ functional timing and ``bpc_channel_shift.sdc`` with ``scan_en`` and
 ``test_mode`` at 1.
 
 ``make check-views`` reads the views back: the abstract's size against the
-frozen outline, each pin's edge and layer, the supply pins on M9, and each
-timing model's ports, arcs and fit to the port budgets at SS.
+frozen outline, each pin's edge and layer, the supply pins on M9, each
+timing model's ports, arcs and fit to the port budgets at SS, and the cell
+name in every view. ``make GRADE=compact check-view-library`` reads the
+1.0 GHz block's abstract and timing models with the derivative's into one
+session, as a chip library would hold them, and fails when a macro, library
+or cell name is read twice or a reader warns.
 
 Placement
 ---------

@@ -204,6 +204,7 @@ changed) and build folder (`build/1200/`).
 | `make report-macro-hold` | the hold buffers ahead of the SRAM inputs |
 | `make report-macro-clocks` | each SRAM clock pin's arrival at SS and FF on the extracted layout; `MACRO_CLOCK_DEF` and `MACRO_CLOCK_SPEF` point it at another build |
 | `make views` / `make check-views` | the hand-off views into `build/checks/views/`, and their check |
+| `make GRADE=compact check-view-library` | the 1.0 GHz block's abstract and timing models beside the compact derivative's in one library, with no name read twice |
 | `make report-paths` | worst paths of each mode and the watched paths into `build/checks/paths/` |
 | `make report-budget` | every setup endpoint under `BUDGET_LIMIT_PS` at the grade's period, by path class and unit |
 | `make check-grade-design` | the grade's design description equals `design.json` but for the core period |
@@ -233,8 +234,9 @@ report, the base hash, the stream window check and the configurations'
 power window against it (added after release 2.0), the power split over the
 whole run and in the throughput window, the hold buffers ahead of the macro
 inputs, each macro clock pin's arrival at SS and FF (added after release
-2.0), the hand-off views, and for the grade the abstract compare. Each
-has been seen to fail on a deliberately bad input (`make checks-failing`),
+2.0), the hand-off views, for the grade the abstract compare, and for the
+compact derivative the view library check. Each has been seen to fail on a
+deliberately bad input (`make checks-failing`),
 and so have the design description comparison and the placement
 comparison. The clock tree stage also stops when a port register lies more
 than 15 ps from its clock's mean arrival, or a macro clock pin's slew at TT
