@@ -15,6 +15,10 @@ COMPACT_SRAM_MASTERS := fakeram_256x64 fakeram7_128x64
 COMPACT_RTL_DEFINES := BPC_ERROR_ROW_128X64
 SRAM_MASTERS := fakeram_256x64
 RTL_DEFINES :=
+
+# Cell name of the hand-off views. The derivative's RTL top and layout keep
+# the name bpc_channel, which the locked testbench instantiates, and only its
+# views are renamed, so that a chip library can hold both macros.
 VIEW_NAME := bpc_channel
 SPARE_PLAN := flow/spare_plan.txt
 ifeq ($(GRADE),1000)
@@ -42,6 +46,9 @@ GRADE_DESIGN := build/compact/design.json
 VIEWS_COMMITTED := views/compact
 VIEW_NAME := bpc_channel_compact
 SPARE_PLAN := flow/spare_plan_compact.txt
+VIEW_OUTLINE := 172.8 86.4
+GRADE_CHECKS := check-view-library
+GRADE_CHECKS_FAILING := check-view-library-failing
 else
 $(error GRADE is $(GRADE), not 1000, 1200 or compact)
 endif
