@@ -43,7 +43,19 @@ $(error GRADE is $(GRADE), not 1000, 1200 or compact)
 endif
 FLOW_BUILD ?= $(GRADE_BUILD)/flow
 CHECKS ?= $(GRADE_BUILD)/checks
-export GRADE CORE_PERIOD_PS VT_FLAVORS SRAM_MASTERS RTL_DEFINES
+SRAM_COUNT := 7
+export GRADE CORE_PERIOD_PS VT_FLAVORS SRAM_MASTERS SRAM_COUNT RTL_DEFINES
+
+# A layout or netlist without the error row's SRAM, for the checks that
+# count the SRAMs. The DEF drops the component and its net connections, and
+# the netlist drops the instance.
+ERROR_ROW_SRAM := u_line_buffer.u_error_row.u_macro
+DROP_ERROR_ROW_DEF = perl -pe 'BEGIN { $$name = quotemeta "$(ERROR_ROW_SRAM)" } \
+	$$inside = 1 if /^COMPONENTS /; $$inside = 0 if /^END COMPONENTS/; \
+	s/^COMPONENTS (\d+)/"COMPONENTS " . ($$1 - 1)/e; $$_ = "" if $$inside && /^\s*- $$name\s/; \
+	s/\(\s*$$name\s+\S+\s*\)\s*//g' $(1) > $(2)
+DROP_ERROR_ROW_NETLIST = perl -0777 -pe 'BEGIN { $$name = quotemeta "$(ERROR_ROW_SRAM)" } \
+	s/\n\s*\S+\s+\\?$$name\s+\(.*?\);//s' $(1) > $(2)
 
 include model/model.mk
 include tools/bench.mk
@@ -137,27 +149,43 @@ check-grade-design-failing: build/1200/design.json
 		build/1200/design.json build/checks/bad/one_run_less.json
 	$(call expect_failure,grade design,$(call GRADE_DESIGN_COMPARE,build/checks/bad/one_run_less.json),build/checks/bad/grade_design.log,plusargs: 12 entries against 11)
 
-# Hold buffers ahead of the 518 macro inputs, against revision 1's 119 at
-# 1.0 GHz and 950 in the grade (run 30)
+# Hold buffers ahead of the macro inputs (518 in the released levels, 517 in
+# the compact derivative), against revision 1's 119 at 1.0 GHz and 950 in the
+# grade (run 30)
 .PHONY: report-macro-hold report-macro-hold-failing
 
+MACRO_HOLD = python3 scripts/macro_hold_buffers.py $(1) --lef $(LEF_FILES)
+
 report-macro-hold: $(FINAL_DEF) scripts/macro_hold_buffers.py
-	@python3 scripts/macro_hold_buffers.py $<
+	@$(call MACRO_HOLD,$<)
 
 checks: report-macro-hold
 
-# A DEF without its nets must fail.
+# A DEF without its nets, and one without the error row's SRAM, must fail.
 checks-failing: report-macro-hold-failing
 
 report-macro-hold-failing: $(FINAL_DEF) scripts/macro_hold_buffers.py
 	@mkdir -p $(CHECKS)/bad
 	sed '/^NETS/,/^END NETS/d' $< > $(CHECKS)/bad/no_nets.def
-	$(call expect_failure,macro hold buffers,python3 scripts/macro_hold_buffers.py $(CHECKS)/bad/no_nets.def,$(CHECKS)/bad/macro_hold.log,has no COMPONENTS or NETS section)
+	$(call expect_failure,macro hold buffers,$(call MACRO_HOLD,$(CHECKS)/bad/no_nets.def),$(CHECKS)/bad/macro_hold.log,has no COMPONENTS or NETS section)
+	$(call DROP_ERROR_ROW_DEF,$<,$(CHECKS)/bad/no_error_row.def)
+	$(call expect_failure,macro hold buffers,$(call MACRO_HOLD,$(CHECKS)/bad/no_error_row.def),$(CHECKS)/bad/macro_hold_srams.log,holds 6 SRAMs$(comma) 7 expected)
 
 # Spare plan, written from the 1.0 GHz layout; its registers and rows are the
 # same with and without spares.
+SPARE_PLAN_WRITE = python3 scripts/spare_plan.py $(1) $(2) --lef $(LEF_FILES) -o $(3)
+
 spare-plan: build/flow/final/$(DESIGN).def build/flow/synth/$(DESIGN).v scripts/spare_plan.py
-	python3 scripts/spare_plan.py $(word 1,$^) $(word 2,$^) -o flow/spare_plan.txt
+	$(call SPARE_PLAN_WRITE,$(word 1,$^),$(word 2,$^),flow/spare_plan.txt)
+
+# A layout without the error row's SRAM must stop the plan.
+.PHONY: spare-plan-failing
+checks-failing: spare-plan-failing
+
+spare-plan-failing: $(FINAL_DEF) $(SYNTH_NETLIST) scripts/spare_plan.py
+	@mkdir -p $(CHECKS)/bad
+	$(call DROP_ERROR_ROW_DEF,$<,$(CHECKS)/bad/no_error_row.def)
+	$(call expect_failure,spare plan,$(call SPARE_PLAN_WRITE,$(CHECKS)/bad/no_error_row.def,$(SYNTH_NETLIST),$(CHECKS)/bad/spare_plan.txt),$(CHECKS)/bad/spare_plan.log,holds 6 SRAMs$(comma) 7 expected)
 
 # Placement against a build of an earlier release: every cell but the fill
 # keeps its place, and only spares are new.

@@ -25,9 +25,21 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM view is typical only, so its delays get twice the derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# The SRAM views are typical only, so their delays get twice the derate.
+# The SRAMs are found by their Liberty memory group, and every library that
+# was read holds its own copy of each master, so the derate names the
+# masters in all of them.
+set sram_instances [get_cells -hierarchical -filter is_memory *]
+if {[llength $sram_instances] != 7} {
+    error "shift.sdc: [llength $sram_instances] SRAM instances found, 7 expected"
+}
+set sram_patterns {}
+foreach instance $sram_instances {
+    lappend sram_patterns */[get_property $instance ref_name]
+}
+set sram_lib_cells [get_lib_cells [lsort -unique $sram_patterns]]
+set_timing_derate -early 0.90 -cell_delay $sram_lib_cells
+set_timing_derate -late 1.10 -cell_delay $sram_lib_cells
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -11,16 +11,14 @@ set block [ord::get_db_block]
 # hang each gate on the register tree afterwards, where a tap buffer would
 # stand.
 set sram_gates {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set gate [macro_clock_gate $inst]
-        if {$gate eq ""} {
-            error "cts: no clock gate drives [$inst getName]/clk"
-        }
-        set gate_clock [$gate findITerm CLK]
-        lappend sram_gates $inst $gate [[$gate_clock getNet] getName]
-        $gate_clock disconnect
+foreach inst [find_srams cts] {
+    set gate [macro_clock_gate $inst]
+    if {$gate eq ""} {
+        error "cts: no clock gate drives [$inst getName]/clk"
     }
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_gates $inst $gate [[$gate_clock getNet] getName]
+    $gate_clock disconnect
 }
 
 # build the tree with its wires on M5, its skew bounded where the grade says

@@ -41,10 +41,28 @@ proc stage_file {stage extension} {
     return $::build_dir/$stage/$::design.$extension
 }
 
-# Open the database that a stage saved, with its constraints and wire values.
+# Find the SRAMs by class, in the database's order, and stop unless all of
+# them are there.
+proc find_srams {where} {
+    set srams {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend srams $inst
+        }
+    }
+    if {[llength $srams] != $::sram_count} {
+        error "$where: [llength $srams] SRAMs found, $::sram_count expected"
+    }
+    return $srams
+}
+
+# Open the database that a stage saved, with its SRAMs, constraints and wire
+# values. The SRAMs are counted before the constraints are read, so that a
+# database short of one stops here rather than in the constraints.
 proc open_stage {stage} {
     read_corners
     read_db [stage_file $stage odb]
+    find_srams "flow: $stage database"
     read_sdc $::func_sdc
     source $::platform_dir/setRC.tcl
     set_dont_use $::dont_use_cells
@@ -180,12 +198,7 @@ proc macro_clock_gate {macro} {
 # are the pin's arrival less the latest input register's and less the
 # earliest output register's.
 proc report_macro_clocks {stage} {
-    set macros {}
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend macros $inst
-        }
-    }
+    set macros [find_srams $stage]
     foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
         set name [$macro getName]
         set clock_pin [get_pins $name/clk]
@@ -256,6 +269,7 @@ proc check_typical_macro_slews {stage parasitics} {
     read_corner_libraries TT typical
     read_db [stage_file $stage odb]
     set ::block [ord::get_db_block]
+    set srams [find_srams $stage]
     set ::clock_tree_built 1
     read_sdc $::func_sdc
     source $::platform_dir/setRC.tcl
@@ -266,10 +280,7 @@ proc check_typical_macro_slews {stage parasitics} {
         extract_parasitics -ext_model_file $::rcx_rules
     }
     set failures 0
-    foreach inst [$::block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
+    foreach inst $srams {
         set pin [get_pins [$inst getName]/clk]
         sta::redirect_string_begin
         report_slews -corner typical -digits 3 $pin

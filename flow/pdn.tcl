@@ -30,8 +30,11 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m5_to_m8_cut_pitch -max_r
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_to_m9_cut_pitch
 
 # The SRAMs carry their supply on M4 stripes: the M5 straps that cross them
-# take vias down to those stripes.
-define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
+# take vias down to those stripes. The grid takes every master that the
+# SRAMs use.
+set grid_masters [lsort -unique [lmap sram [find_srams pdn] {[$sram getMaster] getName}]]
+puts "pdn: SRAM grid on [join $grid_masters {, }]"
+define_pdn_grid -name sram -macro -cells $grid_masters -voltage_domains CORE \
     -halo [list $macro_row_halo $macro_row_halo $macro_row_halo $macro_row_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 

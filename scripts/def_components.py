@@ -1,5 +1,6 @@
 """DEF component reader"""
 
+import os
 import re
 
 
@@ -40,3 +41,32 @@ def read_components(path):
     if len(components) != declared:
         raise DefError(f"{path} declares {declared} components and lists {len(components)}")
     return components
+
+
+# Read the masters of CLASS BLOCK from LEF files.
+def read_block_masters(paths):
+    masters = set()
+    for path in paths:
+        try:
+            with open(path) as handle:
+                lines = handle.read().splitlines()
+        except OSError as error:
+            raise DefError(f"cannot read {path}: {error.strerror}")
+        macro = None
+        for line in lines:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and words[:2] == ["END", macro]:
+                macro = None
+            elif macro and len(words) >= 2 and words[0] == "CLASS" and words[1] == "BLOCK":
+                masters.add(macro)
+    return masters
+
+
+# Read the number of SRAMs that the design holds from the environment.
+def sram_count():
+    value = os.environ.get("SRAM_COUNT", "")
+    if not value.isdigit():
+        raise DefError("SRAM_COUNT is not set")
+    return int(value)

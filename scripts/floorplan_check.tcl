@@ -20,11 +20,15 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-read_lef $macro_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
 foreach vt $vt_flavors {
   read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
 }
-read_liberty $macro_lib
+foreach lib $macro_libs {
+  read_liberty $lib
+}
 read_def $::env(DEF_FILE)
 puts "floorplan check: read $::env(DEF_FILE) with the settings of $::env(SETTINGS_FILE)"
 
@@ -220,8 +224,8 @@ foreach inst $macros {
       $name [um $run] [um $pin_keepout]]
   }
 }
-if {[llength $macros] == 0} {
-  check_fail "the DEF has no macros"
+if {[llength $macros] != $sram_count} {
+  check_fail "the DEF holds [llength $macros] SRAMs, $sram_count expected"
 }
 
 # Check the pins' edges and layers

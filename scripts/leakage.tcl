@@ -1,6 +1,6 @@
 # Leakage by threshold flavor
 
-foreach name {NETLIST_FILE LIB_FILES CORNER REPORT_FILE} {
+foreach name {NETLIST_FILE LIB_FILES CORNER REPORT_FILE SRAM_COUNT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "leakage: $name is not set"
   }
@@ -16,6 +16,12 @@ foreach lib $::env(LIB_FILES) {
 read_verilog $::env(NETLIST_FILE)
 link_design bpc_channel
 
+# Find the SRAMs by their Liberty memory group, and stop unless all are there
+set sram_count [llength [get_cells -filter is_memory *]]
+if {$sram_count != $::env(SRAM_COUNT)} {
+  error "leakage: FAIL: $::env(NETLIST_FILE) holds $sram_count SRAMs, $::env(SRAM_COUNT) expected"
+}
+
 # Sum each instance's leakage by flavor, with fill, spares and SRAMs apart
 set totals {}
 set counts {}
@@ -23,7 +29,7 @@ set unmatched 0
 foreach inst [get_cells *] {
   set cell [get_property $inst ref_name]
   set name [get_full_name $inst]
-  if {[string match fakeram* $cell]} {
+  if {[get_property $inst is_memory]} {
     set group sram
   } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} $cell -> flavor]} {
     set group [dict get {R RVT L LVT SL SLVT} $flavor]

@@ -1,6 +1,6 @@
 # Macro clock pin arrival
 
-foreach name {DEF_FILE LEF_FILES LIB_FILES SDC_FILE SPEF_FILE CORNER} {
+foreach name {DEF_FILE LEF_FILES LIB_FILES SDC_FILE SPEF_FILE CORNER SRAM_COUNT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "macro clocks: $name is not set"
   }
@@ -19,6 +19,19 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_def $::env(DEF_FILE)
+
+# Find the SRAMs by class before the constraints, which count them too.
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+  }
+}
+set macros [lsort $macros]
+if {[llength $macros] != $::env(SRAM_COUNT)} {
+  error "macro clocks: FAIL: $::env(DEF_FILE) holds [llength $macros] SRAMs, $::env(SRAM_COUNT) expected"
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -26,10 +39,6 @@ read_spef $::env(SPEF_FILE)
 puts "macro clocks: read $::env(DEF_FILE) with $::env(SPEF_FILE) at $::env(CORNER)"
 
 # print the late rising arrival at each SRAM clock pin
-set macros [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *] {get_full_name $cell}]]
-if {![llength $macros]} {
-  error "macro clocks: FAIL: $::env(DEF_FILE) holds no fakeram_256x64"
-}
 foreach macro $macros {
   sta::redirect_string_begin
   report_arrival -digits 3 [get_pins $macro/clk]

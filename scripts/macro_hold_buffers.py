@@ -6,9 +6,8 @@ import collections
 import re
 import sys
 
-from def_components import DefError, read_components
+from def_components import DefError, read_block_masters, read_components, sram_count
 
-MACRO_MASTER = "fakeram_256x64"
 MACRO_OUTPUTS = re.compile(r"^rd_out\[\d+\]$")
 MACRO_CLOCK = "clk"
 HOLD_NAME = re.compile(r"^hold\d+$")
@@ -54,10 +53,13 @@ def read_nets(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEFs of every macro master in the DEF")
     arguments = parser.parse_args()
 
     try:
         print(f"macro hold buffers: reading {arguments.def_file}")
+        expected = sram_count()
+        blocks = read_block_masters(arguments.lef)
         masters = {name: entry[0] for name, entry in read_components(arguments.def_file).items()}
         nets = read_nets(arguments.def_file)
     except (Unreadable, DefError) as error:
@@ -70,9 +72,10 @@ def main():
         for pin in pins:
             net_of[pin] = net
 
-    macros = sorted(name for name, master in masters.items() if master == MACRO_MASTER)
-    if not macros:
-        print(f"macro hold buffers: FAIL: no {MACRO_MASTER} instance in {arguments.def_file}")
+    # find the SRAMs by the class of their masters
+    macros = sorted(name for name, master in masters.items() if master in blocks)
+    if len(macros) != expected:
+        print(f"macro hold buffers: FAIL: {arguments.def_file} holds {len(macros)} SRAMs, {expected} expected")
         return 1
 
     # walk back from each macro input through hold buffers
@@ -102,7 +105,7 @@ def main():
         print(f"macro hold buffers: {instance}: {len(found[instance])} hold buffers ahead of {inputs[instance]} connected inputs")
         total += len(found[instance])
     every = sum(1 for name, master in masters.items() if HOLD_NAME.match(name) and BUFFER_MASTER.match(master))
-    print(f"macro hold buffers: {total} ahead of {total_inputs} macro inputs, of {every} hold buffers in the layout")
+    print(f"macro hold buffers: {total} ahead of {total_inputs} macro inputs of {len(macros)} SRAMs, of {every} hold buffers in the layout")
     return 0
 
 

@@ -17,7 +17,7 @@ EAST_MODULES = 8
 KIND_ORDER = ["INV", "NAND2", "NOR2", "AOI21", "OAI21", "XOR2", "BUF", "SDF"]
 
 
-def parse_def(path):
+def parse_def(path, lefs):
     units = None
     rows = []
     with open(path) as handle:
@@ -32,9 +32,13 @@ def parse_def(path):
         sys.exit("spare plan: %s has no units or rows" % path)
     try:
         components = def_components.read_components(path)
+        blocks = def_components.read_block_masters(lefs)
+        expected = def_components.sram_count()
     except def_components.DefError as error:
         sys.exit("spare plan: %s" % error)
-    macros = [name for name, (master, *place) in components.items() if master.startswith("fakeram")]
+    macros = [name for name, (master, *place) in components.items() if master in blocks]
+    if len(macros) != expected:
+        sys.exit("spare plan: %s holds %d SRAMs, %d expected" % (path, len(macros), expected))
     registers = {name: (float(x), float(y)) for name, (master, status, x, y, orient) in components.items()
                  if master.startswith("SDFH")}
     return units, rows, macros, registers
@@ -64,13 +68,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("netlist")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEFs of every macro master in the DEF")
     parser.add_argument("--reach", type=float, default=20.0)
     parser.add_argument("--margin", type=float, default=3.0)
     parser.add_argument("--row-height", type=float, default=0.27)
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
-    units, rows, macros, registers = parse_def(args.def_file)
+    units, rows, macros, registers = parse_def(args.def_file, args.lef)
     print("spare plan: read %d rows, %d macros, %d scan flops from %s" % (len(rows), len(macros), len(registers), args.def_file))
 
     # Sample the standard-cell rows every micron

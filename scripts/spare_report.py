@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import os
 import pathlib
 import re
 import sys
@@ -277,6 +278,16 @@ def main():
     if unknown:
         report.fail(f"{len(unknown)} masters have no size in the LEFs, such as {', '.join(unknown[:3])}")
         return 1
+
+    # Find the SRAMs by the class of their masters, since the reach is judged
+    # in the rows beside them
+    if not os.environ.get("SRAM_COUNT", "").isdigit():
+        report.fail("SRAM_COUNT is not set")
+        return 1
+    srams = [name for name, component in components.items() if masters[component.master]["class"].startswith("BLOCK")]
+    report.note(f"{len(srams)} SRAMs, of {len({components[name].master for name in srams})} masters")
+    if len(srams) != int(os.environ["SRAM_COUNT"]):
+        report.fail(f"the layout holds {len(srams)} SRAMs, {os.environ['SRAM_COUNT']} expected")
 
     # Hold the layout to the plan and its tie nets
     layout_spares = {name: component for name, component in components.items() if name.startswith("spare_")}
