@@ -4,12 +4,12 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 DESIGN ?= bpc_channel
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-RTL ?= $(filter-out rtl/fakeram_256x64_model.v,$(sort $(wildcard rtl/*.v)))
+RTL ?= $(filter-out %_model.v,$(sort $(wildcard rtl/*.v)))
 export FLOW_HOME FLOW_BUILD
 
 CHECKS ?= build/checks
 VIEWS_COMMITTED ?= views
-SRAM_MODEL := rtl/fakeram_256x64_model.v
+SRAM_MODEL := $(foreach master,$(SRAM_MASTERS),rtl/$(master)_model.v)
 SETTINGS := flow/settings.tcl
 
 # Stage outputs of the flow
@@ -46,14 +46,16 @@ SIMULATE := poppy sim --threads 4
 LAYOUT_TOOL := laypnr -threads 4 -no_splash -exit
 PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit
 
-# Views of the kit read by the checks
+# Views of the kit read by the checks. The SRAMs have a typical view only,
+# which stands in at every corner.
+SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+	$(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,\
 	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))))) \
 	$(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+	$(SRAM_LIBS)
 
 # Limits and layout rules from the specification
 SLVT_MAX_PCT := 28
@@ -158,6 +160,9 @@ check-spares: $(BASE_DEF) $(SPARE_PLAN) scripts/spare_report.py
 	@$(call SPARE_REPORT,$(BASE_DEF),$(SPARE_PLAN),$(CHECKS)/spares) > $(CHECKS)/spares/log.txt 2>&1; \
 	status=$$?; grep "^spare report" $(CHECKS)/spares/log.txt; exit $$status
 
+# sed expressions that turn the macros of master $(1) upside down
+FLIP_MACROS = -e '/ $(1) + /s/) N /) FS /; / $(1) + /s/) FN /) S /'
+
 # Run a check on a bad input and pass only if it fails with the expected message.
 define expect_failure
 	@echo "checks: $(1) on a bad input"
@@ -183,7 +188,7 @@ checks-failing: $(CHECKS)/cells/cells.v $(CHECKS)/scan/chains.hex check-views-fa
 	$(call expect_failure,utilization,$(call UTILIZATION,$(BAD)/all_slvt.def),$(BAD)/utilization.log,SLVT share)
 	awk '/^\*D_NET/ { count++; skip = count % 2 } !skip { print } /^\*END/ { skip = 0 }' $(FINAL_SPEF) > $(BAD)/half_nets.spef
 	$(call expect_failure,clock report,$(call CLOCKS,$(BAD)/half_nets.spef,$(BAD)/clocks),$(BAD)/clocks.log,have no parasitics)
-	sed -e '/fakeram_256x64 + /s/) N /) FS /; /fakeram_256x64 + /s/) FN /) S /' $(PLACED_DEF) > $(BAD)/flipped.def
+	sed $(foreach master,$(SRAM_MASTERS),$(call FLIP_MACROS,$(master))) $(PLACED_DEF) > $(BAD)/flipped.def
 	awk '$$1 == 2 { $$2 = $$2 + 1 } { print }' $(PLACED_CHAIN_FILE) > $(BAD)/scan_chains.txt
 	$(call expect_failure,floorplan check,$(call FLOORPLAN,$(BAD)/flipped.def,$(BAD)/scan_chains.txt,$(SPARE_PLAN),placed),$(BAD)/floorplan.log,FAIL)
 
@@ -205,7 +210,7 @@ POWER_PERIOD_NS := $(CORE_PERIOD_NS)
 POWER_BENCH := tb/bpc_channel_tb.sv
 POWER_LIBS := $(foreach vt,$(VT_FLAVORS),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
 	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+	$(SRAM_LIBS)
 POWER_LIMITS := $(SIGNOFF_CONFIG:.toml=.limits.toml)
 POWER_UNANNOTATED_MAX_PCT := 1
 
@@ -461,3 +466,37 @@ check-views-failing: views
 		held != "" { held = held "\n" $$0; if ($$0 ~ /^      \}/) { if (held !~ /setup_rising/) print held; else pin = 0; held = "" }; next } { print }' \
 		$(VIEWS)/$(DESIGN)_SS.lib > $(BAD)/no_setup.lib
 	$(call expect_failure,views check,$(call VIEW_CHECK,$(VIEWS)/$(DESIGN).lef,$(BAD)/no_setup.lib),$(BAD)/views_lib.log,cov_valid has no setup arc from clk)
+
+# Layouts and a netlist without the error row's SRAM. Every stage, report and
+# check that counts the SRAMs must stop on them. The flow's stages read the
+# layouts as databases of a build folder of their own.
+BAD_FLOW := $(BAD)/flow
+LAYOUT_DB = LEF_FILES="$(LEF_FILES)" DEF_FILE=$(1) DB_FILE=$(2) $(LAYOUT_TOOL) scripts/layout_db.tcl > $(2).log 2>&1 \
+	|| { tail -n 5 $(2).log; exit 1; }
+FLOW_MACRO_REPORT = FLOW_BUILD=$(BAD_FLOW) STAGE=place REPORT=$(1) $(LAYOUT_TOOL) scripts/flow_macro_reports.tcl
+BAD_LEAKAGE = NETLIST_FILE=$(1) CORNER=TT REPORT_FILE=$(BAD)/leakage.txt LIB_FILES="$(call CORNER_LIBS,TT)" \
+	$(PLAIN_TIMER) scripts/leakage.tcl
+
+.PHONY: check-sram-count-failing
+checks-failing: check-sram-count-failing
+
+check-sram-count-failing: $(FLOW_BUILD)/floorplan/$(DESIGN).odb $(PLACED_DEF) $(PLACED_CHAIN_FILE) $(SPARE_PLAN) \
+		$(BASE_DEF) $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_NETLIST) scripts/layout_db.tcl scripts/flow_macro_reports.tcl
+	@mkdir -p $(BAD_FLOW)/floorplan $(BAD_FLOW)/place
+	$(call DROP_ERROR_ROW_DEF,$(FLOW_BUILD)/floorplan/$(DESIGN).def,$(BAD)/floorplan_no_error_row.def)
+	$(call DROP_ERROR_ROW_DEF,$(PLACED_DEF),$(BAD)/placed_no_error_row.def)
+	$(call DROP_ERROR_ROW_DEF,$(BASE_DEF),$(BAD)/base_no_error_row.def)
+	$(call DROP_ERROR_ROW_DEF,$(FINAL_DEF),$(BAD)/final_no_error_row.def)
+	$(call DROP_ERROR_ROW_NETLIST,$(FINAL_NETLIST),$(BAD)/final_no_error_row.v)
+	@$(call LAYOUT_DB,$(BAD)/floorplan_no_error_row.def,$(BAD_FLOW)/floorplan/$(DESIGN).odb)
+	@$(call LAYOUT_DB,$(BAD)/placed_no_error_row.def,$(BAD_FLOW)/place/$(DESIGN).odb)
+	$(call expect_failure,power grid stage,FLOW_BUILD=$(BAD_FLOW) $(LAYOUT_TOOL) flow/pdn.tcl,$(BAD)/pdn.log,flow: floorplan database: 6 SRAMs found)
+	$(call expect_failure,clock tree stage,FLOW_BUILD=$(BAD_FLOW) $(LAYOUT_TOOL) flow/cts.tcl,$(BAD)/cts.log,flow: place database: 6 SRAMs found)
+	$(call expect_failure,flow macro clock report,$(call FLOW_MACRO_REPORT,clocks),$(BAD)/flow_macro_clocks.log,place: 6 SRAMs found)
+	$(call expect_failure,flow typical macro slews,$(call FLOW_MACRO_REPORT,slews),$(BAD)/flow_macro_slews.log,place: 6 SRAMs found)
+	$(call expect_failure,functional constraints,$(call PATH_REPORT,$(BAD)/final_no_error_row.def,func,SS,1,$(BAD)/paths_func),$(BAD)/func_sdc.log,func.sdc: 6 SRAM instances found)
+	$(call expect_failure,shift constraints,$(call PATH_REPORT,$(BAD)/final_no_error_row.def,shift,SS,1,$(BAD)/paths_shift),$(BAD)/shift_sdc.log,shift.sdc: 6 SRAM instances found)
+	$(call expect_failure,floorplan check,$(call FLOORPLAN,$(BAD)/placed_no_error_row.def,$(PLACED_CHAIN_FILE),$(SPARE_PLAN),placed),$(BAD)/floorplan_srams.log,the DEF holds 6 SRAMs)
+	$(call expect_failure,macro clocks,$(call MACRO_CLOCK_REPORT,$(BAD)/final_no_error_row.def,$(FINAL_SPEF),SS),$(BAD)/macro_clocks_srams.log,holds 6 SRAMs)
+	$(call expect_failure,spare report,$(call SPARE_REPORT,$(BAD)/base_no_error_row.def,$(SPARE_PLAN),$(BAD)/spares_srams),$(BAD)/spares_srams.log,the layout holds 6 SRAMs)
+	$(call expect_failure,leakage,$(call BAD_LEAKAGE,$(BAD)/final_no_error_row.v),$(BAD)/leakage.log,holds 6 SRAMs)

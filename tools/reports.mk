@@ -9,7 +9,7 @@ PATHS_FAST_SPEF ?= $(FLOW_BUILD)/final/$(DESIGN).fast.spef
 FAST_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,\
 	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib.gz))))) \
 	$(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_*.lib)) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+	$(SRAM_LIBS)
 
 # Time each mode and corner in a session of its own, setup at SS and hold at
 # FF. The arguments are the DEF, mode, corner, path count and report folder.
@@ -74,7 +74,7 @@ report-budget: $(BUDGET_DEF) $(BUDGET_SPEF) scripts/slack_budget.tcl
 LEAKAGE_DIR ?= $(CHECKS)/leakage
 CORNER_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
 	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+	$(SRAM_LIBS)
 
 .PHONY: report-leakage
 

@@ -121,7 +121,7 @@ define klayout_tech
 endef
 
 define gds_merge
-	cd $(1) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	cd $(1) && GDS_ALLOW_EMPTY='^($(subst $(eval) ,|,$(SRAM_MASTERS)))$$' klayout -zz \
 		-rd design_name=$(DESIGN) \
 		-rd in_def=$(DESIGN).def \
 		-rd in_files="$(GDS_FILES)" \
