@@ -894,3 +894,89 @@ The netlist check ``check-reset-assertion`` follows the fan-out of every
 asynchronously cleared flop in the synthesized netlist and fails unless it
 reaches synchronous logic only through two plain flops. Zero-delay simulation
 resets every flop at once, so no testbench run can show this hazard.
+
+Compact derivative
+------------------
+
+The compact derivative (``bpc_channel_compact``) places the 1.0 GHz channel
+in the 172.8 x 86.4 um slot of a denser data-path die. Its function,
+register map (``INFO`` reads ``0x0001150a``), lane count, clocks, port
+budgets, pin names and pin edges are those of the 1.0 GHz block. It is built
+with ``make GRADE=compact`` into ``build/compact/``, signed off with
+``signoff/bpc_channel_compact.toml``, and leaves the 1.0 GHz block and the
+1.2 GHz grade as released.
+
+Error row macro
+~~~~~~~~~~~~~~~
+
+The error row uses words 0 to 127 of its macro (eight columns of 6 bits a
+word, word ``c >> 3``), so the derivative holds it in the kit's
+``fakeram7_128x64``: 16.72 x 21.6 um and 361 um2 in its LEF against
+702 um2, the same pins with a 7-bit address, and the same Liberty timing
+and power. The wrapper ``bpc_sram_128x64`` gives it its own clock gate,
+and the line buffer keeps the enable register and the capture as for the
+256-word macro. The line buffer instantiates this wrapper as
+``u_error_row`` when ``BPC_ERROR_ROW_128X64`` is defined, and the 256-word
+wrapper otherwise. Only the derivative's design description, written from
+``design.json`` by ``make``, sets the define and adds the wrapper and the
+second master. The kit has no simulation model of the 128-word macro, so
+``rtl/fakeram7_128x64_model.v`` gives it the behaviour of the 256-word
+model. The derivative has 517 macro input pins.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is 168.48 x 82.08 um (13,829 um2), 2.16 um inside the slot on
+every side. Two 42 um macros cannot stack north over south in it, so the six
+tall macros stand side by side along the data flow, as in the 1.0 GHz block
+but with narrower channels:
+
+===================== ======================= ===================================
+Macro                 Place (um), orientation Reason
+===================== ======================= ===================================
+``u_bank0``,          16.146 and 34.884,      north edge over the window, pin
+``u_bank1``           42.240; R0 and MY       edges facing the channels
+``u_bank2``,          65.610 and 84.348,      north edge over the resampler
+``u_bank3``           42.240; R0 and MY
+``u_cal0``,           109.782 and 128.520,    south edge under the resampler and
+``u_cal1``            2.160; R0 and MY        deconvolution, centered between
+                                              the banks and the error row
+``u_error_row``       153.900, 62.640; R0     north-east corner over the
+                                              quantizer, pins facing west
+===================== ======================= ===================================
+
+The channels beside the bank pairs are 14 um wide, against 16 um in the
+1.0 GHz block. Of 12, 14 and 16 um, 14 um gave the most setup and hold slack
+with no overflow at global route, and 16 um crowded the calibration pair
+against the error row (run 34). The pins keep the 1.0 GHz block's edges and
+order. The first layout scaled their places between the 5 um corner
+keep-outs to the slot's edges, at least two tracks apart, and every later
+layout copies them from the derivative's committed abstract.
+
+============ ==========================================
+Item         Size
+============ ==========================================
+die          172.800 x 86.400 um (14,930 um2), 2:1
+core         168.480 x 82.080 um (13,829 um2)
+macros       4,574.6 um2 (six of 702.2 um2, one of 361.2 um2)
+cells        3,833.9 um2 with scan, and 72.9 um2 for
+             1,000 hold buffers
+utilization  61.3% as sized, 64% after the tree
+============ ==========================================
+
+The slot is fixed: the derivative's flow holds the outline from its first
+layout, and the limits hold the die area to 14,929 to 14,931 um2 and the
+width over height to 2.0. Its spare plan is written from its own layout by
+the same rules as the 1.0 GHz block's, about 2% of the placed cells
+(520 spares and 46 tie cells, each grid kind within 17.0 um of every row
+point, and 40 of each kind at the dose outputs).
+
+Hand-off name
+~~~~~~~~~~~~~
+
+The testbench instantiates ``bpc_channel``, so the derivative's RTL top and
+layout keep that name. Its hand-off views (abstract, Liberty SS/TT/FF,
+netlist, SPEF, GDS top cell, SDC of each mode and the scan description)
+carry the cell name ``bpc_channel_compact``, so that a chip library or GDS
+that holds both macros keeps them apart. The committed views are in
+``views/compact/``.
