@@ -19,3 +19,8 @@ set spare_plan $root_dir/flow/spare_plan_compact.txt
 # Bound the tree's skew: left free, the tree builder put a port register
 # 15.1 ps after the mean arrival, outside the 15 ps window.
 set clock_max_skew 20.0
+
+# The slot fixes the outline, so the floorplan check holds the placement to
+# the utilization that the slot gives the release 2.0 netlist, not to the
+# 54% that sized the 1.0 GHz block.
+set target_utilization 0.64
