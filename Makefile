@@ -46,6 +46,7 @@ GRADE_DESIGN := build/compact/design.json
 VIEWS_COMMITTED := views/compact
 VIEW_NAME := bpc_channel_compact
 SPARE_PLAN := flow/spare_plan_compact.txt
+SPARE_MIN := 550
 VIEW_OUTLINE := 172.8 86.4
 GRADE_CHECKS := check-view-library
 GRADE_CHECKS_FAILING := check-view-library-failing
@@ -218,8 +219,11 @@ report-macro-hold-failing: $(FINAL_DEF) scripts/macro_hold_buffers.py
 	$(call DROP_ERROR_ROW_DEF,$<,$(CHECKS)/bad/no_error_row.def)
 	$(call expect_failure,macro hold buffers,$(call MACRO_HOLD,$(CHECKS)/bad/no_error_row.def),$(CHECKS)/bad/macro_hold_srams.log,holds 6 SRAMs$(comma) 7 expected)
 
-# Spare plan of a grade, written from its routed layout before the spares go in
-SPARE_PLAN_WRITE = python3 scripts/spare_plan.py $(1) $(2) --lef $(LEF_FILES) --layout "the $(VIEW_NAME) layout" -o $(3)
+# Spare plan of a grade, written from its routed layout before the spares go
+# in. The derivative's smaller rows are covered with fewer grid modules, so
+# its plan is filled up to the 550 spares that its placed cell count asks for.
+SPARE_PLAN_WRITE = python3 scripts/spare_plan.py $(1) $(2) --lef $(LEF_FILES) --layout "the $(VIEW_NAME) layout" \
+	$(if $(SPARE_MIN),--min-spares $(SPARE_MIN)) -o $(3)
 
 spare-plan: $(FLOW_BUILD)/route/$(DESIGN).def $(FLOW_BUILD)/synth/$(DESIGN).v scripts/spare_plan.py
 	$(call SPARE_PLAN_WRITE,$(word 1,$^),$(word 2,$^),$(SPARE_PLAN))

@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--reach", type=float, default=20.0)
     parser.add_argument("--margin", type=float, default=3.0)
     parser.add_argument("--row-height", type=float, default=0.27)
+    parser.add_argument("--min-spares", type=int, default=0, help="add grid modules until the plan holds this many spares")
     parser.add_argument("--layout", default="the 1.0 GHz layout", help="the layout named in the plan's header")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -149,6 +150,18 @@ def main():
         best = distances_to_grid()
         added += 1
     cluster_count = sum(1 for m in modules if m[4] is CLUSTER_MIX)
+
+    # Add grid points where the rows lie furthest from the grid until the
+    # plan holds the spares that the placed cell count asks for
+    def planned_spares():
+        return sum(sum(m[4].values()) for m in modules) + (len(grid) - cluster_count) * sum(GRID_MIX.values())
+    filled = 0
+    while planned_spares() < args.min_spares:
+        grid.append(samples[int(np.argmax(best))])
+        best = distances_to_grid()
+        filled += 1
+    if filled:
+        print("spare plan: %d grid modules added to reach %d spares" % (filled, args.min_spares))
     for index, point in enumerate(grid[cluster_count:]):
         modules.append(("g%02d" % index, "grid", float(point[0]), float(point[1]), GRID_MIX))
     print("spare plan: %d grid modules (%d added for gaps), reach %.1f um at most from the plan points"
