@@ -16,9 +16,12 @@ set pin_template $root_dir/views/bpc_channel.lef
 # spare cells of the derivative's layout
 set spare_plan $root_dir/flow/spare_plan_compact.txt
 
-# Bound the tree's skew: left free, the tree builder put a port register
-# 15.1 ps after the mean arrival, outside the 15 ps window.
-set clock_max_skew 20.0
+# Bound the tree's skew at 30 ps. Left free, it put a port register 15.2 ps
+# after the mean arrival, outside the 15 ps window. Bounded at 20 ps, the
+# tree took 476 buffers and drew 3.59 mW in the throughput window, 0.54 mW
+# more than at 30 ps (294 buffers, port registers +2.0 to +10.2 ps), which
+# put the window power over its goal.
+set clock_max_skew 30.0
 
 # The slot fixes the outline, so the floorplan check holds the placement to
 # the utilization that the slot gives the release 2.0 netlist, not to the

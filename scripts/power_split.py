@@ -197,7 +197,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report_dir", type=pathlib.Path, help="folder of instances.tsv, pins.tsv, groups.json and coverage.txt")
     parser.add_argument("--limits", type=pathlib.Path, required=True, help="sign-off limits with the macro allowance")
-    parser.add_argument("--signoff-mw", type=float, required=True, help="workload power of the sign-off power check")
+    parser.add_argument("--signoff-mw", type=float, help="workload power of the sign-off power check, where one was run")
     parser.add_argument("--title", required=True)
     parser.add_argument("--output", type=pathlib.Path, required=True)
     parser.add_argument("--vcd", type=pathlib.Path, help="dump that the power was read from, for the SRAM accesses")
@@ -287,7 +287,7 @@ def main():
             allowance += count * float(allowance_mw[cell])
             allowance_text.append(f"{count} x {float(allowance_mw[cell]):.1f} mW ({cell})")
     with_allowance = total["total"] + allowance
-    difference = with_allowance - args.signoff_mw
+    difference = None if args.signoff_mw is None else with_allowance - args.signoff_mw
 
     # Write the table
     lines = [args.title, ""]
@@ -304,8 +304,11 @@ def main():
     lines.append("")
     lines.append(f"{'Sign-off macro allowance':<36} {', '.join(allowance_text) or 'none':>40} {allowance:>10.4f}")
     lines.append(f"{'Total with the allowance':<36} {'':>40} {with_allowance:>10.4f}")
-    lines.append(f"{'Sign-off power check':<36} {'':>40} {args.signoff_mw:>10.4f}")
-    lines.append(f"{'Difference':<36} {'':>40} {difference:>+10.4f} ({100.0 * difference / args.signoff_mw:+.2f}%)")
+    if difference is None:
+        lines.append(f"{'Sign-off power check':<36} {'not run for this window':>40}")
+    else:
+        lines.append(f"{'Sign-off power check':<36} {'':>40} {args.signoff_mw:>10.4f}")
+        lines.append(f"{'Difference':<36} {'':>40} {difference:>+10.4f} ({100.0 * difference / args.signoff_mw:+.2f}%)")
 
     # List each macro against its accesses
     if accesses is not None:
@@ -338,8 +341,9 @@ def main():
         args.output.write_text("\n".join(lines) + "\n")
     except OSError as error:
         fail(f"cannot write {args.output}: {error.strerror}")
+    against = "no sign-off figure" if difference is None else f"against {args.signoff_mw} mW ({difference:+.3f} mW)"
     print(f"power split: total {total['total']:.3f} mW, {with_allowance:.3f} mW with the sign-off's "
-          f"{allowance:.1f} mW macro allowance, against {args.signoff_mw} mW ({difference:+.3f} mW)")
+          f"{allowance:.1f} mW macro allowance, {against}")
     print(f"power split: wrote {args.output}")
 
 

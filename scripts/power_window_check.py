@@ -13,13 +13,24 @@ def main():
     parser.add_argument("--to-ns", type=float, required=True, help="end of the stream window")
     arguments = parser.parse_args()
 
-    # read the configuration's own [power] table
-    try:
-        with open(arguments.config, "rb") as source:
-            power = tomllib.load(source).get("power", {})
-    except (OSError, tomllib.TOMLDecodeError) as error:
-        print(f"power window: FAIL: {arguments.config}: {error}")
-        return 1
+    # read the [power] tables of the configuration and the files it includes
+    power = {}
+    pending = [arguments.config]
+    while pending:
+        path = pending.pop(0)
+        try:
+            with open(path, "rb") as source:
+                config = tomllib.load(source)
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            print(f"power window: FAIL: {path}: {error}")
+            return 1
+        for key, value in config.get("power", {}).items():
+            if key in ("from_ns", "to_ns") and key in power:
+                print(f"power window: FAIL: {path} sets [power] {key} again")
+                return 1
+            power.setdefault(key, value)
+        included = config.get("include", [])
+        pending += [included] if isinstance(included, str) else included
     missing = [key for key in ("from_ns", "to_ns") if key not in power]
     if missing:
         print(f"power window: FAIL: {arguments.config} has no [power] {' or '.join(missing)}")
