@@ -218,9 +218,16 @@ POWER_LIMITS := $(SIGNOFF_CONFIG:.toml=.limits.toml)
 POWER_UNANNOTATED_MAX_PCT := 1
 
 # workload power of the sign-off power check over the whole run, release
-# 2.0's layouts (run 31)
-POWER_SIGNOFF_MW := $(if $(filter 1200,$(GRADE)),26.318,25.591)
-POWER_TITLE := Workload power at TT, $(if $(filter 1200,$(GRADE)),1.2 GHz grade,1.0 GHz block), clk $(POWER_PERIOD_NS) ns
+# 2.0's layouts (run 31); the derivative's limits fix its window, so the
+# whole run has no sign-off figure there
+POWER_SIGNOFF_MW_1000 := 25.591
+POWER_SIGNOFF_MW_1200 := 26.318
+POWER_SIGNOFF_MW_compact :=
+POWER_SIGNOFF_MW := $(POWER_SIGNOFF_MW_$(GRADE))
+POWER_TITLE_1000 := 1.0 GHz block
+POWER_TITLE_1200 := 1.2 GHz grade
+POWER_TITLE_compact := compact derivative
+POWER_TITLE := Workload power at TT, $(POWER_TITLE_$(GRADE)), clk $(POWER_PERIOD_NS) ns
 
 .PHONY: report-power-split report-power-split-failing
 
@@ -248,7 +255,7 @@ POWER_SPLIT = NETLIST_FILE=$(FINAL_NETLIST) LIB_FILES="$(POWER_LIBS)" SDC_FILE=$
 	VCD_FILE=$(1) VCD_SCOPE=workload_dump/bench/dut REPORT_DIR=$(2) UNANNOTATED_MAX_PCT=$(POWER_UNANNOTATED_MAX_PCT) \
 	$(LAYOUT_TOOL) scripts/power_split.tcl
 # the table of report folder $(1): sign-off figure $(2), title $(3), dump $(4)
-POWER_TABLE = python3 scripts/power_split.py $(1) --limits $(POWER_LIMITS) --signoff-mw $(2) \
+POWER_TABLE = python3 scripts/power_split.py $(1) --limits $(POWER_LIMITS) $(if $(2),--signoff-mw $(2)) \
 	--title "$(3)" --vcd $(4) --output $(1)/table.txt
 POWER_REPORT = { $(call POWER_SPLIT,$(1),$(2)) && $(call POWER_TABLE,$(2),$(POWER_SIGNOFF_MW),$(POWER_TITLE),$(POWER_DIR)/workload.vcd); }
 
@@ -304,7 +311,8 @@ check-stream-window-failing: $(POWER_DIR)/workload.vcd scripts/stream_window.py
 checks: check-stream-window
 checks-failing: check-stream-window-failing
 
-# The grade's sign-off and ECO configurations must judge power in that window.
+# The grade's sign-off and ECO configurations, or the limits that they
+# include, must judge power in that window.
 POWER_WINDOW_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG:.toml=_eco.toml)
 POWER_WINDOW_CHECK = python3 scripts/power_window_check.py $(1) --from-ns $(word 1,$(POWER_WINDOW_stream)) \
 	--to-ns $(word 2,$(POWER_WINDOW_stream))
@@ -317,7 +325,7 @@ check-power-window: $(POWER_WINDOW_CONFIGS) scripts/power_window_check.py
 # A configuration whose window starts in the calibration load must fail.
 check-power-window-failing: $(SIGNOFF_CONFIG) scripts/power_window_check.py
 	@mkdir -p $(POWER_DIR)/bad
-	sed 's/^from_ns = .*/from_ns = $(word 1,$(POWER_WINDOW_BAD))/' $(SIGNOFF_CONFIG) > $(POWER_DIR)/bad/config.toml
+	printf '[power]\nfrom_ns = %s\nto_ns = %s\n' $(POWER_WINDOW_BAD) > $(POWER_DIR)/bad/config.toml
 	$(call expect_failure,power window,$(call POWER_WINDOW_CHECK,$(POWER_DIR)/bad/config.toml),$(POWER_DIR)/bad/power_window.log,power window: FAIL: .* the stream window is)
 
 checks: check-power-window
