@@ -1,3 +1,3 @@
 # Base layers of the routed block, written by make eco-hash-commit
-sha256 722102bd19482adef841229bb035e72971ce19d6801e6d81b18a4e7f67797a75
-components 59007
+sha256 e575868da8ba787b8bbf281ed0a5fa9bed75f2e99894eed0fce49ea2240f43eb
+components 59032
