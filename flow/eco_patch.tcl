@@ -433,9 +433,13 @@ foreach edit $edits {
 # Find where a flop at a point joins a chain: the scan input ahead of which
 # the scan wire makes the shortest detour, and that detour. The chain's last
 # flop stays last, since the stitch chose it as no synchronizer's first stage.
+# Its first flop stays first too: hold repair left the path from the scan
+# input port only a few picoseconds, and a spare put ahead of that flop takes
+# the path without its repair (6.8 ps short at FF in the compact
+# derivative's rehearsal).
 proc best_splice {index here} {
     set best ""
-    foreach si [lindex [trace_chain $index] 0] {
+    foreach si [lrange [lindex [trace_chain $index] 0] 1 end] {
         set driver ""
         foreach iterm [[$si getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
