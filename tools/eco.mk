@@ -52,7 +52,7 @@ check-eco-base-failing: $(ECO_BASE).def scripts/base_hash.py
 # The ECO stage reads the base's database and chain description and writes
 # into its own folder.
 $(ECO_BUILD)/inputs.sha: eco-parts $(ECO_BASE).odb FORCE
-	$(call hash_inputs,laypnr --version,$(ECO_BASE).odb $(FLOW_BUILD)/place/scan_chains.txt $(ECO_PATCH) $(FLOW_COMMON) flow/spares.tcl flow/spare_plan.txt flow/eco_patch.tcl flow/scan_trace.tcl)
+	$(call hash_inputs,laypnr --version,$(ECO_BASE).odb $(FLOW_BUILD)/place/scan_chains.txt $(ECO_PATCH) $(FLOW_COMMON) flow/spares.tcl $(SPARE_PLAN) flow/eco_patch.tcl flow/scan_trace.tcl)
 
 $(ECO_BUILD)/$(DESIGN).odb: $(ECO_BUILD)/inputs.sha | check-eco-base
 	@echo "eco: $(ECO_NAME) started on $(ECO_BASE).odb"
