@@ -290,9 +290,16 @@ POWER_WINDOW_load := 311.5 31017.5
 POWER_WINDOW_BAD := 30000.5 33410.5
 endif
 
-# the sign-off power check in each window, release 2.0's layouts (runs 30 and 31)
-POWER_WINDOW_SIGNOFF_MW_stream := $(if $(filter 1200,$(GRADE)),49.422,43.934)
-POWER_WINDOW_SIGNOFF_MW_load := $(if $(filter 1200,$(GRADE)),23.729,23.132)
+# the sign-off power check in each window, release 2.0's layouts (runs 30
+# and 31) and the derivative's (run 35), whose load window has none
+POWER_WINDOW_SIGNOFF_MW_stream_1000 := 43.934
+POWER_WINDOW_SIGNOFF_MW_stream_1200 := 49.422
+POWER_WINDOW_SIGNOFF_MW_stream_compact := 43.943
+POWER_WINDOW_SIGNOFF_MW_load_1000 := 23.132
+POWER_WINDOW_SIGNOFF_MW_load_1200 := 23.729
+POWER_WINDOW_SIGNOFF_MW_load_compact :=
+POWER_WINDOW_SIGNOFF_MW_stream := $(POWER_WINDOW_SIGNOFF_MW_stream_$(GRADE))
+POWER_WINDOW_SIGNOFF_MW_load := $(POWER_WINDOW_SIGNOFF_MW_load_$(GRADE))
 
 STREAM_WINDOW = python3 scripts/stream_window.py $(POWER_DIR)/workload.vcd --clock clk \
 	--from-ns $(word 1,$(1)) --to-ns $(word 2,$(1))
