@@ -548,3 +548,117 @@ register sets of the two revisions differ by the hold registers and the
 calibration delay, so revision 2's RTL is not proved equal to revision 1's.
 The locked testbench and its cases are the evidence that the function is
 unchanged.
+
+Compact derivative
+------------------
+
+The plan for release 2.1 (the 1.0 GHz block in a 172.8 x 86.4 um slot,
+its error row in the kit's 128-word macro, level ``bpc_channel_compact``)
+was read for faults in ordinary operation, at limits and mode changes, and
+against the budgets, with the released sources, flow scripts, own checks
+and the kit's macro views beside it. The error row's addressing, the macro
+fit in the new core, the pin counts on the new edges and the locked clocks
+and budgets held. It found three (C1 to C3), and corrected two figures of
+the plan: the 128-word macro covers 361 um2 in its LEF (344 um2 in its
+Liberty), and the derivative has 517 macro input pins, not 518.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The error row is ``bpc_sram_256x64 u_error_row``, and that wrapper
+       also serves the banks and the calibration pair, so a swapped file
+       would change all seven macros. The shared scripts named
+       ``fakeram_256x64`` alone: the constraints' derate for the
+       typical-only view would leave the error row without it, the power
+       grid's macro straps would leave its M4 supply pins off the grid, the
+       floorplan would put the 21.6 um macro 20.4 um below the north edge,
+       and the macro clock and hold buffer reports would pass on six macros.
+     - high
+     - A wrapper ``bpc_sram_128x64`` with its own clock gate, chosen in the
+       line buffer by ``BPC_ERROR_ROW_128X64``, which only the derivative's
+       description sets. The constraints find the SRAM instances by their
+       Liberty memory group and derate every master they use; the power
+       grid, the floorplan, the tree stage, the macro clock and slew
+       reports, the macro clock arrival, hold buffer, spare plan, spare
+       and leakage reports and the floorplan check find the SRAMs by class
+       and stop unless they find seven. The floorplan reads each macro's
+       size from its own master.
+     - both released bases rebuilt equal to their hashes after the edits,
+       before the derivative's first layout, and again after every later
+       change of the shared files (``make base``, ``GRADE=1200``); each
+       changed script seen to fail on a layout or netlist without the error
+       row's SRAM (``make checks-failing``, ``check-sram-count-failing``:
+       ``6 SRAMs found, 7 expected`` and the like); the derivative's sign-off
+       sdc and grid checks passed (run 35)
+   * - C2
+     - The limits held the die area only below 15,000 um2, so a netlist
+       change could move the outline and every pin by a core step and still
+       pass sign-off.
+     - medium
+     - The slot is 172.8 x 86.4 um, the locked limits hold the die area to
+       14,929 to 14,931 um2 and width over height to 2.0, the derivative's
+       flow holds the outline from its first layout, and its pins come
+       from its own committed abstract once that exists.
+     - the sign-off goals ``die_area_um2`` 14,930 and ``die_aspect`` 2.0
+       (run 35); the layout with its pins copied from the committed
+       abstract equal to the one with scaled pins (same base hash, run 35);
+       the rebuilt abstract equal to the committed one (sign-off rebuilt)
+   * - C3
+     - The derivative's top keeps the name ``bpc_channel`` for the locked
+       testbench, so its abstract, Liberty cell and GDS top cell would share
+       the name of release 2.0's 190.08 x 95.04 um macro, and a library or
+       GDS merge of both would keep one of them silently.
+     - medium
+     - The derivative's hand-off views carry the cell name
+       ``bpc_channel_compact``: abstract, Liberty SS/TT/FF, netlist, SPEF,
+       GDS top cell and ``current_design`` in the SDC. The integration
+       notes state the mapping.
+     - the own views check on the renamed views, which also holds every
+       view to the name; ``check-view-library``, which reads both abstracts
+       and both Liberty sets into one session and passes, and fails with
+       ``macro bpc_channel is defined 2 times`` when the derivative's views
+       keep the old name (run 35)
+
+Review of release 2.0
+---------------------
+
+Two findings came from reading release 2.0's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The newest worst-path excerpts were from release 1.2's layouts, so
+       no excerpt showed where revision 2's margins rest.
+     - low
+     - Short ``make report-paths`` excerpts of each mode's worst paths for
+       release 2.0's layouts in both grades and for the derivative.
+     - run 33 (release 2.0: the 1.0 GHz block's setup margin is the
+       deconvolution's product stage, +27.1 ps in the layout tool's timer;
+       the grade's is the dose interface, ``dose_data[3]`` at +11.3 ps and
+       ``dose_ready`` into ``ready_q`` at +14.8 ps, and the product stage
+       at +14.7 ps); run 35 (the derivative: the product stage, +16.9 ps)
+   * - Q2
+     - ``tb/pending`` holds a row of the project's own key,
+       ``macro-clock-arrival``, and the records did not say what the
+       release bars do with it.
+     - low
+     - The sign-off command reads only rows keyed by a level and a check.
+       A row of another key is the project's own, so the release bars
+       neither count it as open nor fail on it, and the item stays listed
+       in the README's open items.
+     - the release runs of 2.1 (run 36), whose verdicts count nothing as
+       pending while the row stands
