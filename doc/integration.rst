@@ -5,12 +5,14 @@ Integration notes
 times on the data-path ASIC, one per stripe. This page is written for you as
 the chip integrator: what the hand-off holds, how to place, power and clock
 the macro, what its ports need from the chip, and where its models stop.
-It describes release 2.0 (commit ``37bcd37``), in which each SRAM's clock
-is gated by the macro's enable. Figures come from run 30, the layouts of
-both grades built at commit ``f642103``, which the release runs (run 32)
-rebuilt equal to their committed hashes and signed off in both grades. The
-1.2 GHz grade, the spare cells and revision 1 have sections of their own at
-the end.
+It describes release 2.1, which adds the compact derivative for a smaller
+slot and leaves the 1.0 GHz block and the 1.2 GHz grade as release 2.0
+(commit ``37bcd37``) built them, with each SRAM's clock gated by the
+macro's enable. Figures of the two released levels come from run 30, the
+layouts of both grades built at commit ``f642103``, which the release runs
+of 2.0 and 2.1 rebuilt equal to their committed hashes. The 1.2 GHz grade,
+the compact derivative, the spare cells and revision 1 have sections of
+their own at the end.
 
 Views
 -----
@@ -437,6 +439,107 @@ The workload's state probabilities give about one and a half times the
 timer's figure at TT. The SRAMs have a typical view only, so their leakage
 at SS is not known and the typical figure stands in. In the grade, the 168
 SLVT spares of the east modules leak 8.4 uW at SS.
+
+Compact derivative
+------------------
+
+The compact derivative is the 1.0 GHz channel for the 172.8 x 86.4 um slot
+of a denser data-path die, built with ``make GRADE=compact``. Its function,
+ports, register map, resets, scan chains (lengths and inversion), clocks
+and port budgets are those of the 1.0 GHz block, and its error row sits in
+the kit's 128-word macro. Its views carry the cell name
+``bpc_channel_compact`` (section Views) and are committed in
+``views/compact/`` with its layout picture. Place one or the other macro
+in a stripe, never both. Figures come from the derivative's layout at
+commit ``667ff1d``, signed off in run 35. Those marked * rest on the SRAMs'
+typical-only view.
+
+Slot and pins
+~~~~~~~~~~~~~
+
+The macro is a 2:1 rectangle, 172.8 x 86.4 um (14,930 um2), with its long
+edges north and south. Place it in R0, as the 1.0 GHz block. Its pins are
+on the same edges and layers, in the same order along each edge, with their
+places scaled to the shorter edges:
+
+========== ============================ ====== ====== ========================
+Edge       Pins                         Layer  Count  Span along the edge
+========== ============================ ====== ====== ========================
+west       ``cov_*``                    M4     82     y 21.47 to 68.46 um
+east       ``dose_*``                   M4     42     y 33.37 to 42.78 um
+south      ``clk``, ``rst_n``,          M5     101    x 5.20 to 167.68 um
+           ``rclk``, ``rrst_n``,
+           ``reg_*``, ``scan_*``,
+           ``test_mode``
+========== ============================ ====== ====== ========================
+
+The supply pins are M9 straps, as in the 1.0 GHz block. The macros inside
+are placed as the plan's section Compact derivative gives: the four line
+banks along the north edge in its west half, the calibration pair on the
+south edge from x 109.8 to 145.2 um, and the error row in the north-east
+corner.
+
+Power
+~~~~~
+
+============================= ========================= ============ =============
+Window                        Source                    Derivative   1.0 GHz block
+============================= ========================= ============ =============
+throughput window (stream)    sign-off power check      43.943 mW*   43.934 mW*
+calibration load (stream      own power split, with the 23.064 mW*   23.132 mW*
+idle)                         21 mW SRAM allowance                   (sign-off)
+whole workload run            own power split, with the 25.547 mW*   25.591 mW*
+                              allowance                              (sign-off)
+============================= ========================= ============ =============
+
+The derivative's limits fix its power window, so the sign-off command
+judges only the stream there. The idle and whole-run figures are the own
+power split's (``make GRADE=compact report-power-window-load`` and
+``report-power-split``), which read 0.13 mW above the sign-off command in
+the stream window. The static IR drop on the worst rail is 1.43%* of the
+supply (10.0 mV), so the chip's grid may drop at most 1.57% of the 3%. The
+derivative uses no SLVT cells (74.9% RVT, 25.1% LVT).
+
+Clocks
+~~~~~~
+
+The derivative's tree is built with its skew bounded at 30 ps. Balance the
+chip's clock to its mean register arrival:
+
+========== ====================== ======================
+Corner     ``clk`` mean (range)   ``rclk`` mean (range)
+========== ====================== ======================
+SS         240 (228-261) ps       78 (78-79) ps
+TT         170 (160-185) ps       55 (54-56) ps
+FF         130 (121-141) ps       42 (41-44) ps
+========== ====================== ======================
+
+The sign-off command's mean arrival at SS is 257 ps, with the BUFx4 driver
+in front of the pin, and every port register of ``clk`` lies within
+18.1 ps of that mean.
+
+Port budgets
+~~~~~~~~~~~~
+
+The chip's side of each budget is that of the 1.0 GHz block. The macro's
+spare time at SS, by the derivative's SS model (``make GRADE=compact
+check-views``):
+
+================== ====== =============================================
+Ports              Dir    Spare at SS
+================== ====== =============================================
+``cov_valid``,     in     120 ps (1.0 GHz block: 155 ps)
+``cov_data``
+``cov_ready``      out    186 ps (233 ps)
+``dose_ready``     in     142 ps (177 ps)
+``dose_valid``,    out    133 ps (157 ps)
+``dose_data``
+``reg_*``          in/out 5.43 ns in, 5.75 ns out
+================== ====== =============================================
+
+The later tree takes 24 to 47 ps of each spare against the 1.0 GHz block.
+Sign-off reads +22.9 ps of setup at SS (the deconvolution's product stage)
+and +9.3 ps of hold at FF, against the 1.0 GHz block's +31.8 and +10.2 ps.
 
 Spare cells
 -----------
