@@ -58,3 +58,6 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 34,80b98d7,10,compact floorplan 12 um channels (global route trial; signoff --only slack electrical),+0.023,0.000,+0.008,0,0,,,global route +15.5 ps; first routes 435 tracks over; tightest 88%
 34,80b98d7,10,compact floorplan 14 um channels (global route trial; signoff --only slack electrical),+0.026,0.000,+0.009,0,0,,,chosen; global route +20.2 ps; first routes 496 tracks over; tightest 89%
 34,80b98d7,10,compact floorplan 16 um channels (global route trial; signoff --only slack electrical),+0.024,0.000,+0.008,0,0,,,global route +23.3 ps; first routes 757 tracks over; tightest 88%
+35,0c9c2ed,10,signoff compact derivative (full; working checkout),+0.029,0.000,+0.008,0,0,4293.1,28314,SIGNOFF FAIL: power_mw 44.505 over 44.4 (tree skew bounded at 20 ps; 476 tree buffers); record had no row
+35,667ff1d,10,signoff compact derivative (full --record; working checkout),+0.023,0.000,+0.009,0,0,4262.4,28117,SIGNOFF PASS 30 passed; power 43.943 mW in the throughput window; tree bounded at 30 ps; 556 spares; own checks passed; checks-failing 40 of 40
+35,3ce16f6,10,signoff compact derivative spare-flop rehearsal (make GRADE=compact eco-signoff --record),+0.023,0.000,+0.009,0,0,4262.4,,SIGNOFF PASS 30 passed; frozen passed; 9 nets rerouted; the first attempt before 6e7860e missed hold by 6.8 ps at FF (scan_in[7] to the spare flop)

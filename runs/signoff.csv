@@ -61,3 +61,35 @@ bpc_channel_1200-eco,setup_slack_ns,0.016229
 bpc_channel_1200-eco,synth_cells,24601
 bpc_channel_1200-eco,timed_endpoints,20561
 bpc_channel_1200-eco,wire_length_um,149718
+bpc_channel_compact,bench_blanked_beats,2340
+bpc_channel_compact,bench_pixels_per_cycle,10
+bpc_channel_compact,cell_area_um2,4262.4
+bpc_channel_compact,core_area_um2,13828.8
+bpc_channel_compact,die_area_um2,14929.9
+bpc_channel_compact,die_aspect,2
+bpc_channel_compact,excepted_endpoints,597
+bpc_channel_compact,exceptions,20
+bpc_channel_compact,hold_slack_ns,0.009326
+bpc_channel_compact,max_delays_ns,6
+bpc_channel_compact,period_ns,1
+bpc_channel_compact,power_mw,43.9429
+bpc_channel_compact,setup_slack_ns,0.022855
+bpc_channel_compact,synth_cells,23976
+bpc_channel_compact,timed_endpoints,20561
+bpc_channel_compact,wire_length_um,151299
+bpc_channel_compact-eco,bench_blanked_beats,2340
+bpc_channel_compact-eco,bench_pixels_per_cycle,10
+bpc_channel_compact-eco,cell_area_um2,4262.4
+bpc_channel_compact-eco,core_area_um2,13828.8
+bpc_channel_compact-eco,die_area_um2,14929.9
+bpc_channel_compact-eco,die_aspect,2
+bpc_channel_compact-eco,excepted_endpoints,597
+bpc_channel_compact-eco,exceptions,20
+bpc_channel_compact-eco,hold_slack_ns,0.009331
+bpc_channel_compact-eco,max_delays_ns,6
+bpc_channel_compact-eco,period_ns,1
+bpc_channel_compact-eco,power_mw,43.9431
+bpc_channel_compact-eco,setup_slack_ns,0.022855
+bpc_channel_compact-eco,synth_cells,23976
+bpc_channel_compact-eco,timed_endpoints,20565
+bpc_channel_compact-eco,wire_length_um,151334

@@ -5,17 +5,20 @@ rasterizer of a multi-beam mask writer's data-path ASIC. It takes exact-area
 coverage for a 1,024-column stripe, ten lines a column, resamples each pixel
 at its beamlet's placement offset, deblurs it with the beamlet's 3x3 kernel
 and quantizes it to a 4-bit dose with error diffusion. It is a flat hard
-macro on ASAP7 with seven 256x64 SRAM macros, built in two speed grades from
-the same RTL, outline and pins: the 1.0 GHz block and a 1.2 GHz grade. Both
-grades carry 592 spare cells in their base layers for metal-only fixes.
+macro on ASAP7 with seven SRAM macros, built from the same RTL in three
+levels: the 1.0 GHz block and a 1.2 GHz grade, which share their outline
+and pins, and a compact derivative of the 1.0 GHz block for the
+172.8 x 86.4 um slot of a denser die, whose error row sits in the kit's
+128-word macro and whose hand-off views are named `bpc_channel_compact`.
+Every level carries about 2% spare cells in its base layers for metal-only
+fixes.
 
-Release 2.0 is revision 2, a full-mask build of both grades. It holds
-revision 1's `BLANK` register and `INFO.REV` = 1 in its sources, and lowers
-the power of a streaming channel: each SRAM's clock passes through a clock
-gate of its own, opened only in a cycle that reads or writes that SRAM, and
-registers whose value changes once a beamlet are clocked only then. The
-function, register map, outline, pins, macro places, lane count, clocks and
-limits are revision 1's.
+Release 2.1 adds the compact derivative. Its function, register map
+(`INFO` reads `0x0001150a`), lane count, clocks, port budgets, pin names
+and pin edges are the 1.0 GHz block's. The 1.0 GHz block and the 1.2 GHz
+grade stay as release 2.0 built them (revision 2, with each SRAM's clock
+gated by its own enable), and their bases rebuild equal to the committed
+hashes.
 
 ![Layout of bpc_channel](doc/layout.png)
 
@@ -25,29 +28,36 @@ the north-east corner, the calibration pair on the south edge. White dots
 mark the 592 free spare cells. The 1.2 GHz grade has the same floorplan and
 spares (`doc/layout_1200.png`).
 
+![Layout of bpc_channel_compact](views/compact/layout.png)
+
+The routed compact derivative (run 35, commit `667ff1d`), drawn the same
+way (`make GRADE=compact picture`): the same order of macros in a core of
+168.5 x 82.1 um, with 14 um channels beside the bank pairs and the 21.6 um
+error row in the north-east corner; 556 free spare cells.
+
 ## Status
 
-Release 2.0 (revision 2) is signed off: on clean checkouts of its commit,
-`37bcd37`, `make release` and `make GRADE=1200 release` each gave SIGNOFF
-PASS with the release bars, 31 checks passed, lock and record among them,
-three not applicable (frozen, antenna, levels), nothing pending, and the
-project's own checks passed on each build (run 32,
-`runs/32_release_2_0.rst`). In the workload's throughput window it draws
-43.934 mW at 1.0 GHz and 49.422 mW in the grade, 9.85 mW and 12.27 mW below
-revision 1, against goals of 8.0 mW and 9.5 mW. Both ECO rehearsals gave
-SIGNOFF PASS on revision 2's base in both grades (run 31). Release 1.3.1
-(commit `d18986d`) stays signed off and is rebuilt from its own commit.
+Release 2.1 is a candidate: the compact derivative gave SIGNOFF PASS with
+its configuration in the working checkout (run 35), and its spare-flop
+rehearsal gave SIGNOFF PASS with its ECO configuration. The release runs of all three levels on clean
+checkouts of one commit follow in run 36.
+
+Release 2.0 (revision 2, commit `37bcd37`) is signed off in both released
+levels (run 32). In the workload's throughput window the three levels draw
+43.934 mW (1.0 GHz), 49.422 mW (1.2 GHz) and 43.943 mW (derivative, goal at
+most 44.4 mW).
 
 What is open is listed under Open items. The figures in this file come from
-run 30 (commit `f642103`, the layouts of both grades) and runs 31 and 32,
-whose layouts are the same (the release's bases equal the committed
-hashes).
+run 30 (commit `f642103`, the layouts of the two released levels), runs 31
+and 32, whose layouts are the same (their bases equal the committed
+hashes), and runs 34 and 35 for the derivative.
 
 ## Release
 
 Releases are named by their commit; the repository carries no tags. A
-release is rebuilt from a clean checkout of its commit with `make release`
-and `make GRADE=1200 release`.
+release is rebuilt from a clean checkout of its commit with `make release`,
+`make GRADE=1200 release` and, from release 2.1 on, `make GRADE=compact
+release`.
 
 | Release | Commit | Content | Verdict with the release bars | Run |
 |---|---|---|---|---|
@@ -66,17 +76,51 @@ idle stream. Release 2.0 is judged in the workload's throughput window, from
 beat 256 to beat 2,304, where every cycle carries a transfer and a beat
 (`make check-stream-window`).
 
-| Power at TT, with the SRAM allowance of 21 mW | 1.0 GHz, revision 1 | 1.0 GHz, revision 2 | 1.2 GHz, revision 1 | 1.2 GHz, revision 2 |
-|---|---|---|---|---|
-| throughput window, sign-off power check | 53.786 mW* | **43.934 mW*** (goal at most 45.786) | 61.693 mW* | **49.422 mW*** (goal at most 52.193) |
-| whole workload run, sign-off power check | 43.371 mW* | 25.591 mW* | 48.034 mW* | 26.318 mW* |
-| calibration load (stream idle), sign-off power check | 41.902 mW* | 23.132 mW* | 46.424 mW* | 23.729 mW* |
+| Power at TT, with the SRAM allowance of 21 mW | 1.0 GHz, revision 1 | 1.0 GHz, revision 2 | 1.2 GHz, revision 1 | 1.2 GHz, revision 2 | compact derivative |
+|---|---|---|---|---|---|
+| throughput window, sign-off power check | 53.786 mW* | **43.934 mW*** (goal at most 45.786) | 61.693 mW* | **49.422 mW*** (goal at most 52.193) | **43.943 mW*** (goal at most 44.4) |
+| whole workload run, sign-off power check | 43.371 mW* | 25.591 mW* | 48.034 mW* | 26.318 mW* | 25.547 mW*, own power split |
+| calibration load (stream idle), sign-off power check | 41.902 mW* | 23.132 mW* | 46.424 mW* | 23.729 mW* | 23.064 mW*, own power split |
 
 Revision 1's figures are release 1.3.1's (run 29); revision 2's come from
-runs 30 and 31. The saving in the window is 9.85 mW at 1.0 GHz and
+runs 30 and 31, the derivative's from run 35. The derivative's limits fix
+its power window, so its whole-run and idle figures are the own power
+split's, which reads 0.13 mW above the sign-off command in the stream
+window. The saving in the window is 9.85 mW at 1.0 GHz and
 12.27 mW in the grade, against goals of 8.0 mW and 9.5 mW.
 
-What release 2.0 changes against 1.3.1:
+What release 2.1 changes against 2.0:
+
+- The compact derivative (`make GRADE=compact`, `build/compact/`,
+  `signoff/bpc_channel_compact.toml` and its `_eco` configuration, locked
+  limits `signoff/bpc_channel_compact.limits.toml`). Its design description
+  is written from `design.json` with the define `BPC_ERROR_ROW_128X64`, the
+  master `fakeram7_128x64` and the wrapper `rtl/bpc_sram_128x64.v` added,
+  and held to it by `make check-compact-design`.
+- The line buffer instantiates the 128-word wrapper as `u_error_row` when
+  that define is set. The wrapper has its own clock gate, and
+  `rtl/fakeram7_128x64_model.v` gives the kit's macro the behaviour of the
+  256-word model; a write that ORs into the old word is planted in it and
+  fails the testbench. Without the define the sources elaborate as before.
+- The constraints, power grid, floorplan, tree stage and every own check
+  that lists macros find the SRAMs by class and stop unless they find seven
+  (review finding C1). The floorplan reads each macro's size from its own
+  master, and can carry a larger abstract's pins to a new die, edge by
+  edge and in order.
+- The derivative's floorplan (run 34), its tree bounded at 30 ps of skew,
+  its spare plan filled up to 550 spares, its base hash, and its views in
+  `views/compact/` under the cell name `bpc_channel_compact` (C3), with a
+  check that reads them beside the 1.0 GHz block's into one library.
+- The ECO stage keeps each scan chain's first flop first when it splices a
+  spare flop in (run 35). The released grades' rehearsal flops join the
+  middle of their chain, as before.
+- CI runs the derivative's description check, lock, design and bench with
+  its description, its flow through placement, the equivalence check and
+  the early check, and prints its time.
+- Worst-path excerpts of release 2.0's layouts (run 33) and of the
+  derivative's (run 35).
+
+What release 2.0 changed against 1.3.1:
 
 - Revision 1 is in `rtl/`, `tb/`, `model/` and `tests/cases/`; its patches,
   its ECO configurations and the build of release 1.2's base are gone. The
@@ -113,68 +157,69 @@ What release 2.0 changes against 1.3.1:
 
 ## Targets and results
 
-Figures are revision 2's, from run 30 and the record runs (commit
-`f642103`'s layouts), against revision 1's (release 1.3.1, runs 28 and 29)
-where both are given. `runs/signoff.csv` holds the recorded
-figures of both grades and their ECO rehearsals. Figures that rest on the
-SRAMs' typical-only view are estimates (marked *).
+Figures of the two released levels are revision 2's, from run 30 and the
+record runs (commit `f642103`'s layouts), against revision 1's (release
+1.3.1, runs 28 and 29) where both are given. The compact derivative's come
+from run 35 (commit `667ff1d`'s layout). `runs/signoff.csv` holds the
+recorded figures of all three levels and their ECO rehearsals. Figures that
+rest on the SRAMs' typical-only view are estimates (marked *).
 
-| Target | Limit | 1.0 GHz block | 1.2 GHz grade | Source |
-|---|---|---|---|---|
-| Clock | 1.0 GHz, or 833 ps for the grade, at SS, 0.63 V, 100 C | met | met | sign-off slack |
-| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV | +31.8 ps* (revision 1: +28.8) | +16.2 ps* (revision 1: +3.5, `dose_ready`) | sign-off slack |
-| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +10.2 ps at FF* (revision 1: +10.2) | +9.3 ps at FF* (revision 1: +8.9) | sign-off slack |
-| Shift mode (100 MHz) | setup and hold met | +788 ps / +10.2 ps | +624 ps / +11.8 ps | sign-off slack |
-| Port budgets | 450 / 650 ps / 4 ns from the mean arrival | met | met | sign-off sdc, slack |
-| Port register skew | within 5% of the period of the mean (50 / 41.7 ps) | 18.9 ps (revision 1: 11.4); the flow holds 15 ps at the tree | 15.6 ps (revision 1: 12.1) | sign-off clocks, clock tree stage |
-| Clock skew, insertion (clk) | none stated | 27.1 ps, 231 ps | 30.1 ps, 261 ps | sign-off clocks |
-| Clock slew at TT | 60 ps | 28.7 ps | 30.5 ps | sign-off clocks |
-| Macro clock pin slew at TT | 60 ps | 20.3 ps on all seven | 20.3 ps on all seven | tree and route stages |
-| Macro clock pin arrival | revision 1's | within 4.9 ps at FF; -15.2 to +1.3 ps at SS (missed, `tb/pending`) | within 4.9 ps at FF; +3.3 to +10.2 ps at SS (missed) | `make report-macro-clocks` after the release (run 32) |
-| Macro gate enable, SS | a full cycle from its register | 455 to 667 ps of slack | 302 to 404 ps | route stage |
-| Hold buffers ahead of the 518 macro inputs | no more than revision 1's | 56 (revision 1: 119) | 794 (revision 1: 950) | `make report-macro-hold` |
-| Power in the throughput window | 8.0 / 9.5 mW below revision 1's | 43.934 mW* (9.85 mW below) | 49.422 mW* (12.27 mW below) | sign-off power and goals |
-| Throughput | 10 pixels a cycle (one per lane) | 10 pixels a cycle | 10 pixels a cycle | bench `test=workload`, sign-off goals |
-| Pixel rate | 12.0 Gpixel/s for the grade | 10.0 Gpixel/s | 12.0 Gpixel/s | sign-off goals |
-| Stalled run | bit-identical, no beat after t+2 | passes | passes | bench `test=stalls` (2 seeds) |
-| Cells | 25,000 planned (first estimate 50,000); at most 37,500 | 23,910 synthesized, 28,000 placed | 24,601 synthesized, 29,743 placed | sign-off size, placement |
-| Spare cells | about 2% of placed cells, 550 to 600 | 592 (2.2%) and 54 tie cells, all free | the same (2.0%) | own spare report |
-| Spare reach | each grid kind within 20 um of every row point | 18.1 um at most | 18.7 um at most | own spare report |
-| Spares at the dose outputs | 40 each of NAND2, NOR2, XOR2, INV within 20 um | 42, 42, 42, 44; each register its own | the same, SLVT | own spare report |
-| Outline | 2:1, long edges north and south, frozen | 190.08 x 95.04 um | the same | floorplan |
-| Die area | 18,065 to 18,066 um2 | 18,065.2 um2 | 18,065.2 um2 | sign-off goals |
-| Pins, macro places | revision 1's | copied from the committed abstract; macros at revision 1's places | the same | floorplan, rebuilt abstract equal to the committed one |
-| Utilization | 54% starting figure | 52.3% as sized; 54.7% final | 55.7% final | own floorplan and utilization checks |
-| Routing layers | signals M1-M7, power M8-M9 | signals M2-M7 | signals M2-M7 | sign-off routing |
-| SLVT share | at most 28% of cells | 0% | 20.0% (5,957 cells) | own utilization check |
-| Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.06% (7.44 mV)*, pessimistic | 1.09% (7.60 mV)*, pessimistic | sign-off ir |
-| Cell leakage, TT / SS | no limit; set by the chip's budget | 9.2 / 99.1 uW | 63.8 / 422.6 uW (SLVT 350 uW at SS) | own leakage report on release 2.0's layouts (run 32) |
-| DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs |
-| Router violations | 0 | 0 | 0 | sign-off routing |
-| Equivalence | netlist equal to RTL | final netlist equal to the synthesized one; RTL check passed | the same | sign-off equiv, rtl; equivalence check in CI |
-| Blanking and `REV` | interface specification, section Blanking | the blank part of `test=swap_boundary,then=blank` passes (2,340 beats blanked); `INFO` reads `0x0001150a` | passes (2,355 beats blanked) | bench, sign-off goals, own four-state run |
-| Planted faults | R1, B2 and P3 caught | 5 of 5 | 5 of 5 | sign-off faults |
-| Coverage | 90% lines and branches | 100% / 100% | 100% / 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
-| Gate-level simulation | synthesized and final netlists, random starts and all ones | 24 of 24 | 24 of 24 | sign-off gatesim |
-| Scan | 8 chains, 7 on clk, 1 on rclk | 7 x 678-679 and 85 flops, all shift; 48 spare flops off the chains | the same | own scan shift run, final scan check |
-| ECO base | rebuilt base equal to the committed hash | equal | equal | own base hash check |
-| ECO rehearsal | frozen base layers, pins, outline; full sign-off | two inverters: 0 cells changed, 4 nets rerouted, SIGNOFF PASS; with a spare flop, 9 nets, SIGNOFF PASS | the same | sign-off with the ECO configuration, run 31 |
-| Hand-off views | LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, GDS | committed in `views/`, equal to the build | committed in `views/1200/`, equal to the build | `make views`, own views check, sign-off rebuilt |
-| Four-state after reset | no unknown control output; known dose data after a calibration load, swap and frame start; `BLANK` 0 and `REV` 1 | none unknown; 2,048 of 2,048 frame beats known | the same | own reset run |
-| Reset assertion | synchronous logic sees no asynchronous edge | only the two plain flops behind each synchronizer | the same | own reset assertion check |
+| Target | Limit | 1.0 GHz block | 1.2 GHz grade | Compact derivative | Source |
+|---|---|---|---|---|---|
+| Clock | 1.0 GHz, or 833 ps for the grade, at SS, 0.63 V, 100 C | met | met | met | sign-off slack |
+| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV | +31.8 ps* (revision 1: +28.8) | +16.2 ps* (revision 1: +3.5, `dose_ready`) | +22.9 ps* (product stage) | sign-off slack |
+| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +10.2 ps at FF* (revision 1: +10.2) | +9.3 ps at FF* (revision 1: +8.9) | +9.3 ps at FF* | sign-off slack |
+| Shift mode (100 MHz) | setup and hold met | +788 ps / +10.2 ps | +624 ps / +11.8 ps | +759 ps / +9.3 ps | sign-off slack |
+| Port budgets | 450 / 650 ps / 4 ns from the mean arrival | met | met | met | sign-off sdc, slack |
+| Port register skew | within 5% of the period of the mean (50 / 41.7 ps) | 18.9 ps (revision 1: 11.4); the flow holds 15 ps at the tree | 15.6 ps (revision 1: 12.1) | 18.1 ps; +2.0 to +10.2 ps at the tree | sign-off clocks, clock tree stage |
+| Clock skew, insertion (clk) | none stated | 27.1 ps, 231 ps | 30.1 ps, 261 ps | 30.9 ps, 257 ps (tree bounded at 30 ps) | sign-off clocks |
+| Clock slew at TT | 60 ps | 28.7 ps | 30.5 ps | 31.7 ps | sign-off clocks |
+| Macro clock pin slew at TT | 60 ps | 20.3 ps on all seven | 20.3 ps on all seven | 20.3 ps on all seven | tree and route stages |
+| Macro clock pin arrival | revision 1's | within 4.9 ps at FF; -15.2 to +1.3 ps at SS (missed, `tb/pending`) | within 4.9 ps at FF; +3.3 to +10.2 ps at SS (missed) | not compared (no earlier layout) | `make report-macro-clocks` after the release (run 32) |
+| Macro gate enable, SS | a full cycle from its register | 455 to 667 ps of slack | 302 to 404 ps | 482 to 634 ps | route stage |
+| Hold buffers ahead of the macro inputs (518; 517 in the derivative) | no more than revision 1's; the derivative's reported against release 2.0's 56 | 56 (revision 1: 119) | 794 (revision 1: 950) | 201 of 517 (release 2.0: 56; not traced, Open items) | `make report-macro-hold` |
+| Power in the throughput window | 8.0 / 9.5 mW below revision 1's; at most 44.4 mW for the derivative | 43.934 mW* (9.85 mW below) | 49.422 mW* (12.27 mW below) | 43.943 mW* (goal at most 44.4) | sign-off power and goals |
+| Throughput | 10 pixels a cycle (one per lane) | 10 pixels a cycle | 10 pixels a cycle | 10 pixels a cycle | bench `test=workload`, sign-off goals |
+| Pixel rate | 12.0 Gpixel/s for the grade | 10.0 Gpixel/s | 12.0 Gpixel/s | 10.0 Gpixel/s | sign-off goals |
+| Stalled run | bit-identical, no beat after t+2 | passes | passes | passes | bench `test=stalls` (2 seeds) |
+| Cells | 25,000 planned (first estimate 50,000); at most 37,500 | 23,910 synthesized, 28,000 placed | 24,601 synthesized, 29,743 placed | 23,976 synthesized, 28,117 placed | sign-off size, placement |
+| Spare cells | about 2% of placed cells, 550 to 600 | 592 (2.2%) and 54 tie cells, all free | the same (2.0%) | 556 (2.0%) and 50 tie cells, all free | own spare report |
+| Spare reach | each grid kind within 20 um of every row point | 18.1 um at most | 18.7 um at most | 18.5 um at most | own spare report |
+| Spares at the dose outputs | 40 each of NAND2, NOR2, XOR2, INV within 20 um | 42, 42, 42, 44; each register its own | the same, SLVT | 42, 43, 42, 46 | own spare report |
+| Outline | 2:1, long edges north and south, frozen | 190.08 x 95.04 um | the same | 172.8 x 86.4 um, held from its first layout | floorplan |
+| Die area | 18,065 to 18,066 um2; the derivative's slot 14,929 to 14,931 um2 | 18,065.2 um2 | 18,065.2 um2 | 14,930 um2, width over height 2.0 | sign-off goals |
+| Pins, macro places | revision 1's | copied from the committed abstract; macros at revision 1's places | the same | the 1.0 GHz block's edges and order, scaled to the slot, then copied from its own committed abstract; macros as the plan's section Compact derivative | floorplan, rebuilt abstract equal to the committed one |
+| Utilization | 54% starting figure; 64% for the derivative's slot | 52.3% as sized; 54.7% final | 55.7% final | 62.2% placed, 64.3% final | own floorplan and utilization checks |
+| Routing layers | signals M1-M7, power M8-M9 | signals M2-M7 | signals M2-M7 | signals M2-M7 | sign-off routing |
+| SLVT share | at most 28% of cells | 0% | 20.0% (5,957 cells) | 0% | own utilization check |
+| Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.06% (7.44 mV)*, pessimistic | 1.09% (7.60 mV)*, pessimistic | 1.43% (10.0 mV)* | sign-off ir |
+| Cell leakage, TT / SS | no limit; set by the chip's budget | 9.2 / 99.1 uW | 63.8 / 422.6 uW (SLVT 350 uW at SS) | 8.7 / 94.7 uW | own leakage report on release 2.0's layouts (run 32) |
+| DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs |
+| Router violations | 0 | 0 | 0 | 0 | sign-off routing |
+| Equivalence | netlist equal to RTL | final netlist equal to the synthesized one; RTL check passed | the same | the same | sign-off equiv, rtl; equivalence check in CI |
+| Blanking and `REV` | interface specification, section Blanking | the blank part of `test=swap_boundary,then=blank` passes (2,340 beats blanked); `INFO` reads `0x0001150a` | passes (2,355 beats blanked) | passes (2,340 beats blanked) | bench, sign-off goals, own four-state run |
+| Planted faults | R1, B2, P3 and the 128-word model's caught | 5 of 5 | 5 of 5 | 6 of 6, with the 128-word model's | sign-off faults |
+| Coverage | 90% lines and branches | 100% / 100% | 100% / 100% | 100% / 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
+| Gate-level simulation | synthesized and final netlists, random starts and all ones | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim |
+| Scan | 8 chains, 7 on clk, 1 on rclk | 7 x 678-679 and 85 flops, all shift; 48 spare flops off the chains | the same | the same; 44 spare flops off the chains | own scan shift run, final scan check |
+| ECO base | rebuilt base equal to the committed hash | equal | equal | equal | own base hash check |
+| ECO rehearsal | frozen base layers, pins, outline; full sign-off | two inverters: 0 cells changed, 4 nets rerouted, SIGNOFF PASS; with a spare flop, 9 nets, SIGNOFF PASS | the same | with a spare flop: 9 nets rerouted, SIGNOFF PASS, 30 passed (run 35) | sign-off with the ECO configuration, runs 31 and 35 |
+| Hand-off views | LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, GDS | committed in `views/`, equal to the build | committed in `views/1200/`, equal to the build | committed in `views/compact/`, named `bpc_channel_compact`, equal to the build | `make views`, own views check, sign-off rebuilt |
+| Four-state after reset | no unknown control output; known dose data after a calibration load, swap and frame start; `BLANK` 0 and `REV` 1 | none unknown; 2,048 of 2,048 frame beats known | the same | the same | own reset run |
+| Reset assertion | synchronous logic sees no asynchronous edge | only the two plain flops behind each synchronizer | the same | the same | own reset assertion check |
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| `doc/plan.rst` | specification: function, pipeline, memories and their clock gates, clocks, floorplan, budgets, speed grades, spare cells, the metal-only ECO, and channel blanking |
+| `doc/plan.rst` | specification: function, pipeline, memories and their clock gates, clocks, floorplan, budgets, speed grades, spare cells, the metal-only ECO, channel blanking and the compact derivative |
 | `doc/interface.rst` | ports, register map, revisions, blanking, handshakes, resets |
-| `doc/design_review.rst` | review findings and the runs that cover them, P1 to P3 for revision 2 |
-| `doc/integration.rst` | for chip integration: views, placement, power in the stream and idle with the split, clocks, port budgets, resets, test, the grade, spare cells |
-| `flow/spare_plan.txt` | the spare plan, written by `scripts/spare_plan.py` (`make spare-plan`) |
-| `eco/` | the rehearsal patches and the hashes of both grades' bases (`make eco-hash-commit`) |
-| `views/` | committed abstract, timing models, SDC of each mode and scan chain description of the 1.0 GHz block, generated by `make views-commit`; the 1.2 GHz grade's in `views/1200/` |
+| `doc/design_review.rst` | review findings and the runs that cover them: P1 to P3 for revision 2, C1 to C3 for the compact derivative, Q1 and Q2 from the review of release 2.0 |
+| `doc/integration.rst` | for chip integration: views and their names, placement, power in the stream and idle with the split, clocks, port budgets, resets, test, the grade, the compact derivative, spare cells |
+| `flow/spare_plan.txt`, `flow/spare_plan_compact.txt` | the spare plans of the released levels and of the derivative, written by `scripts/spare_plan.py` (`make spare-plan`, `make GRADE=compact spare-plan`) |
+| `eco/` | the rehearsal patches and the hashes of the three levels' bases (`make eco-hash-commit`) |
+| `views/` | committed abstract, timing models, SDC of each mode and scan chain description of the 1.0 GHz block, generated by `make views-commit`; the 1.2 GHz grade's in `views/1200/`; the derivative's, named `bpc_channel_compact`, with its layout picture in `views/compact/` |
 | `runs/` | the run table (`runs.csv`), a record of each run that decided something, sign-off excerpts |
 | `tools/README.rst` | tool versions and which tool runs each step |
 
@@ -189,7 +234,11 @@ Every command builds the 1.0 GHz block unless `GRADE=1200` is given, which
 builds the 1.2 GHz grade with its own settings (`flow/settings_1200.tcl`),
 sign-off configuration (`signoff/bpc_channel_1200.toml`), design description
 (`build/1200/design.json`, written from `design.json` with the core period
-changed) and build folder (`build/1200/`).
+changed) and build folder (`build/1200/`). `GRADE=compact` builds the
+compact derivative in the same way, with `flow/settings_compact.tcl`,
+`signoff/bpc_channel_compact.toml`, `build/compact/design.json` (the RTL
+define, the second SRAM master and the 128-word wrapper added) and
+`build/compact/`; its hand-off views come out as `bpc_channel_compact.*`.
 
 | Command | Result |
 |---|---|
@@ -208,15 +257,16 @@ changed) and build folder (`build/1200/`).
 | `make report-paths` | worst paths of each mode and the watched paths into `build/checks/paths/` |
 | `make report-budget` | every setup endpoint under `BUDGET_LIMIT_PS` at the grade's period, by path class and unit |
 | `make check-grade-design` | the grade's design description equals `design.json` but for the core period |
-| `make check-compact-design` | the compact derivative's design description equals `design.json` but for its RTL define and SRAM masters |
+| `make check-compact-design` | the compact derivative's design description equals `design.json` but for its RTL define, SRAM masters and the 128-word wrapper |
+| `make GRADE=compact flow-route-trial` | global route of the tree stage's database, to judge a floorplan: overflow, the tightest cells and timing on the estimate |
 | `make check-spares` | the spare report: spares against their plan, reach, and the spares at the dose outputs |
 | `make report-leakage` | leakage of the final netlist by flavor at TT and SS |
-| `make ci`, `make GRADE=1200 ci-grade` | what CI runs (see Testing) |
+| `make ci`, `make GRADE=1200 ci-grade`, `make GRADE=compact ci-grade` | what CI runs (see Testing) |
 
 ## Testing
 
-CI runs `.ci/run`, which calls `make ci` and then `make GRADE=1200
-ci-grade`. `make ci` covers the 1.0 GHz block: the model's cases are
+CI runs `.ci/run`, which calls `make ci`, `make GRADE=1200 ci-grade` and
+`make GRADE=compact ci-grade`, and prints its time. `make ci` covers the 1.0 GHz block: the model's cases are
 current; the grade's design description equals `design.json` but for the
 period, and the compact derivative's but for its RTL define and SRAM
 masters; the sign-off command's lock, design, bench, coverage and mutant
@@ -226,7 +276,9 @@ reset assertion check of the synthesized netlist; and `signoff run --early`
 on the placed DEF. `make GRADE=1200 ci-grade` runs the same flow steps,
 equivalence and early check for the grade, and the sign-off command's lock,
 design and bench checks with the grade's description, whose bench runs at
-833 ps.
+833 ps. `make GRADE=compact ci-grade` does the same for the compact
+derivative, whose bench runs with its own description (the 128-word
+wrapper and model).
 
 The own checks are `make checks`: scan shift through every chain, the
 four-state reset run with `INFO.REV` and `BLANK` after reset, the reset
@@ -237,7 +289,11 @@ power window against it (added after release 2.0), the power split over the
 whole run and in the throughput window, the hold buffers ahead of the macro
 inputs, each macro clock pin's arrival at SS and FF (added after release
 2.0), the hand-off views, for the grade the abstract compare, and for the
-compact derivative the view library check. Each has been seen to fail on a
+compact derivative its description check and the view library check. Each
+script that counts the SRAMs (the power grid and tree stages, the
+constraints, the floorplan check, the macro clock, hold buffer, spare and
+leakage reports) is also run on a layout or netlist without the error
+row's SRAM, and must stop. Each has been seen to fail on a
 deliberately bad input (`make checks-failing`),
 and so have the design description comparison and the placement
 comparison. The clock tree stage also stops when a port register lies more
@@ -250,26 +306,32 @@ block is a single level.
 - The SRAM clock pins arrive within 4.9 ps of revision 1's at FF in both
   grades, but from -15.2 to +10.2 ps off at SS (`make report-macro-clocks`
   on both releases' layouts, run 32), where the plan asks for revision 1's
-  arrival. It stands in `tb/pending` (`macro-clock-arrival`). The tree is
+  arrival. It stands in `tb/pending` (`macro-clock-arrival`), a row of the
+  project's own key: the sign-off command reads only rows keyed by a level
+  and a check, so the release bars neither count it as open nor fail on it
+  (review finding Q2). The tree is
   built anew on revision 2's netlist, and the gate is sized to a tap
   buffer's arrival at the tree stage only. What the rule protects holds:
   the macro inputs need 56 and 794 hold buffers against revision 1's 119
   and 950, and setup and hold are met.
 - The port register skew rose from 11.4 and 12.1 ps to 18.9 and 15.6 ps,
-  within the limit of 5% of the period. The tree stage holds the port
-  registers to 15 ps with placement estimates (+4.7 ps at 1.0 GHz), and
+  within the limit of 5% of the period, and is 18.1 ps in the compact
+  derivative. The tree stage holds the port registers to 15 ps with
+  placement estimates (+4.7 ps at 1.0 GHz, +10.2 ps in the derivative), and
   routing and repair move them by up to 14 ps more; nothing after the tree
   steers them.
-- The throughput window's times are typed twice: in each grade's sign-off
-  configurations (`[power]`) and in `tools/checks.mk`, whose copy
-  `check-stream-window` holds to the sustained stream.
-  `check-power-window` holds the configurations to that copy; it was added
-  after release 2.0 and has run on the working checkout only. The sign-off
-  figures that the power split prints beside its own are typed in
-  `tools/checks.mk` too, and are only printed.
+- The throughput window's times are typed twice: in each released grade's
+  sign-off configurations (`[power]`) or the derivative's locked limits,
+  and in `tools/checks.mk`, whose copy `check-stream-window` holds to the
+  sustained stream. `check-power-window` holds the configurations and the
+  limits they include to that copy. The sign-off figures that the power
+  split prints beside its own are typed in `tools/checks.mk` too, and are
+  only printed.
 - The own power split reads the flow's parasitics and lies 0.13 mW
-  (0.16 mW in the grade) above the sign-off command in the window; the
-  cause was not traced. Its idle figure comes from the calibration load,
+  (0.16 mW in the grade, 0.13 mW in the derivative) above the sign-off
+  command in the window; the cause was not traced. The derivative's limits
+  fix its sign-off window, so its whole-run and idle figures exist only as
+  the own split's. Its idle figure comes from the calibration load,
   which the workload run's register port keeps busy, not from a channel
   with nothing to do.
 - The power items' saving was measured on one pair of 1.0 GHz layouts,
@@ -305,7 +367,35 @@ block is a single level.
 - The 1.0 GHz block's setup margin (+31.8 ps) rests on the deconvolution's
   product stage, and it moves by several picoseconds from layout to layout.
   The grade's (+16.2 ps) is on the `dose_ready` input into `ready_q`, whose
-  153 ps leave setup and hold about 25 ps together.
+  153 ps leave setup and hold about 25 ps together. In the layout tool's
+  timer with the flow's parasitics (run 33) the grade's dose outputs come
+  first (`dose_data[3]`, +11.3 ps), then `dose_ready` (+14.8 ps) and the
+  product stage (+14.7 ps), so the grade's margin rests on the dose
+  interface as a whole.
+- The compact derivative's setup margin is +22.9 ps at sign-off, on the
+  same product stage, against the 1.0 GHz block's +31.8 ps. Its tree is
+  bounded at 30 ps of skew to keep the window power under its goal; at
+  20 ps it had +29.0 ps and drew 44.505 mW (run 35).
+- The derivative needs 201 hold buffers ahead of its 517 macro inputs,
+  against release 2.0's 56 of 518, and 2,060 in all against 1,854. Its
+  registers arrive 14 ps later at FF and its macro clock pins 0.7 to
+  9.1 ps later; the cause was not traced further.
+- The derivative's pins were scaled from the 1.0 GHz block's between the
+  corner keep-outs and pushed two tracks apart where scaling packed them;
+  no chip-level route to them was tried.
+- The derivative's spare plan reaches its 550 spares by four grid modules
+  added where the rows lie furthest from the grid, which no demand placed.
+- The ECO stage prints the result's setup and hold but does not stop on a
+  miss; the sign-off with the ECO configuration judges it. The derivative's
+  first rehearsal reached sign-off with a hold miss of 6.8 ps (run 35). The
+  released grades' rehearsals were signed off in run 31, before the stage
+  kept each chain's first flop first; their ECO stage at the new rule
+  splices the flop where it did, and was not signed off again.
+- The SRAM count of seven is typed in the constraints, the Makefile and
+  the flow settings.
+- The locked testbench's file list takes every file in `rtl/`, so the
+  released levels' bench also compiles the 128-word wrapper and model,
+  which nothing there instantiates.
 - Leakage at SS is computed by the own report with the timer's state
   probabilities, about two thirds of what the workload's give at TT. The
   SRAMs' view is typical only, so their leakage at SS is not known.
