@@ -967,9 +967,15 @@ utilization  61.3% as sized, 64% after the tree
 The slot is fixed: the derivative's flow holds the outline from its first
 layout, and the limits hold the die area to 14,929 to 14,931 um2 and the
 width over height to 2.0. Its spare plan is written from its own layout by
-the same rules as the 1.0 GHz block's, about 2% of the placed cells
-(520 spares and 46 tie cells, each grid kind within 17.0 um of every row
-point, and 40 of each kind at the dose outputs).
+the same rules as the 1.0 GHz block's: each grid kind within 20 um of every
+row point and 40 of each kind at the dose outputs. Its shorter rows need
+fewer grid modules for that reach, so the plan adds grid modules where the
+rows lie furthest from the grid until it holds 550 spares, about 2% of the
+28,117 placed cells (556 spares and 50 tie cells).
+
+The tree's skew is bounded at 30 ps. Left free, it put a port register
+outside the tree stage's 15 ps window, and bounded at 20 ps its extra
+buffers put the window power over the derivative's goal (run 35).
 
 Hand-off name
 ~~~~~~~~~~~~~
