@@ -61,3 +61,6 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 35,0c9c2ed,10,signoff compact derivative (full; working checkout),+0.029,0.000,+0.008,0,0,4293.1,28314,SIGNOFF FAIL: power_mw 44.505 over 44.4 (tree skew bounded at 20 ps; 476 tree buffers); record had no row
 35,667ff1d,10,signoff compact derivative (full --record; working checkout),+0.023,0.000,+0.009,0,0,4262.4,28117,SIGNOFF PASS 30 passed; power 43.943 mW in the throughput window; tree bounded at 30 ps; 556 spares; own checks passed; checks-failing 40 of 40
 35,3ce16f6,10,signoff compact derivative spare-flop rehearsal (make GRADE=compact eco-signoff --record),+0.023,0.000,+0.009,0,0,4262.4,,SIGNOFF PASS 30 passed; frozen passed; 9 nets rerouted; the first attempt before 6e7860e missed hold by 6.8 ps at FF (scan_in[7] to the spare flop)
+36,6e76984,10,signoff 1.0 GHz revision 2 (make release; clean checkout; empty build),+0.032,0.000,+0.010,0,0,4236.5,28000,release 2.1: SIGNOFF PASS 31 passed; lock and record (17 of 17) passed; base equal to release 2.0's hash; checks-failing 39 of 39; 33.1 min
+36,6e76984,10,signoff 1.2 GHz grade revision 2 (make GRADE=1200 release; clean checkout; empty build),+0.016,0.000,+0.009,0,0,4412.0,29743,release 2.1: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; base equal to release 2.0's hash; checks-failing 39 of 39; 31.4 min
+36,6e76984,10,signoff compact derivative (make GRADE=compact release; clean checkout; empty build),+0.023,0.000,+0.009,0,0,4262.4,28117,release 2.1: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; power 43.943 mW in the throughput window; checks-failing 40 of 40; 32.9 min

@@ -37,20 +37,25 @@ error row in the north-east corner; 556 free spare cells.
 
 ## Status
 
-Release 2.1 is a candidate: the compact derivative gave SIGNOFF PASS with
-its configuration in the working checkout (run 35), and its spare-flop
-rehearsal gave SIGNOFF PASS with its ECO configuration. The release runs of all three levels on clean
-checkouts of one commit follow in run 36.
-
-Release 2.0 (revision 2, commit `37bcd37`) is signed off in both released
-levels (run 32). In the workload's throughput window the three levels draw
-43.934 mW (1.0 GHz), 49.422 mW (1.2 GHz) and 43.943 mW (derivative, goal at
-most 44.4 mW).
+Release 2.1 is signed off: on clean checkouts of its commit, `6e76984`,
+`make release`, `make GRADE=1200 release` and `make GRADE=compact release`
+each gave SIGNOFF PASS with the release bars, 31 checks passed, lock and
+record among them, three not applicable (frozen, antenna, levels), nothing
+pending, and the project's own checks passed on each build (run 36,
+`runs/36_release_2_1.rst`). The 1.0 GHz block and the 1.2 GHz grade
+rebuilt equal to release 2.0's base hashes, and gave release 2.0's figures.
+In the workload's throughput window the compact derivative draws
+43.943 mW against its goal of at most 44.4 mW, with setup and hold slack of
++22.9 ps and +9.3 ps. Its spare-flop rehearsal gave SIGNOFF PASS with its
+ECO configuration on the same base (run 35). Release 2.0 (commit `37bcd37`)
+stays signed off and is rebuilt from its own commit.
 
 What is open is listed under Open items. The figures in this file come from
-run 30 (commit `f642103`, the layouts of the two released levels), runs 31
-and 32, whose layouts are the same (their bases equal the committed
-hashes), and runs 34 and 35 for the derivative.
+run 30 (commit `f642103`, the layouts of the two released levels), runs 31,
+32 and 36, whose layouts are the same (their bases equal the committed
+hashes), and runs 34, 35 and 36 for the derivative (commit `667ff1d`'s
+layout, which the release rebuilt equal to its hash). Commits after
+`6e76984` change only run records and documents.
 
 ## Release
 
@@ -67,6 +72,7 @@ release`.
 | 1.3 | `4dd844b` | revision 1 (`BLANK`, `INFO.REV`) as a metal-only ECO on release 1.2 | SIGNOFF FAIL, on the design check's limit of twelve bench runs | 25 |
 | 1.3.1 | `d18986d` | release 1.3's layout, signed off with a twelve-run testbench | SIGNOFF PASS | 28 |
 | 2.0 | `37bcd37` | revision 2, a full-mask build of both grades | SIGNOFF PASS | 32 |
+| 2.1 | `6e76984` | the compact derivative beside release 2.0's two grades | SIGNOFF PASS, all three levels | 36 |
 
 Earlier releases gave 43.4 mW and 48.0 mW from the sign-off command's power
 check over the whole workload run. That run loads 256 calibration words in
