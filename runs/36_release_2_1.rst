@@ -44,6 +44,12 @@ verdicts count nothing as pending: the sign-off command reads rows keyed by
 a level and a check, and the release bars left this row alone (review
 finding Q2). The item stays in the README's open items.
 
+CI (``.ci/run`` in a bare environment with an empty ``HOME``) passed on a
+fourth clean checkout of ``6e76984`` after 785 s: ``make ci``, ``make
+GRADE=1200 ci-grade`` and ``make GRADE=compact ci-grade``, the last with
+the derivative's description checks, its lock, design and bench checks, its
+flow through placement, the equivalence check and the early check.
+
 Not run here: the ECO rehearsals, which are not part of the release bars;
 the derivative's spare-flop rehearsal was signed off in run 35 on the same
 base (equal hash), and the released grades' in run 31.

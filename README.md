@@ -284,7 +284,8 @@ equivalence and early check for the grade, and the sign-off command's lock,
 design and bench checks with the grade's description, whose bench runs at
 833 ps. `make GRADE=compact ci-grade` does the same for the compact
 derivative, whose bench runs with its own description (the 128-word
-wrapper and model).
+wrapper and model). On release 2.1's commit CI passed in 785 s
+(run 36).
 
 The own checks are `make checks`: scan shift through every chain, the
 four-state reset run with `INFO.REV` and `BLANK` after reset, the reset
