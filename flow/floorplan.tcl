@@ -91,15 +91,7 @@ set core_right [expr {[$core xMax] / double($units)}]
 set core_top [expr {[$core yMax] / double($units)}]
 
 # Find the SRAMs by class, and stop unless all of them are there.
-set srams {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend srams $inst
-    }
-}
-if {[llength $srams] != $sram_count} {
-    error "floorplan: [llength $srams] SRAMs found, $sram_count expected"
-}
+set srams [find_srams floorplan]
 
 # Find a macro by the instance name of its wrapper.
 proc find_macro {name} {
@@ -210,10 +202,14 @@ proc place_pin_shape {name layer x1 y1 x2 y2} {
         -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
 }
 
-# Snap a coordinate in um to the nearest track of a layer's grid.
-proc nearest_track {layer axis value} {
+# List a layer's track positions on one axis, in database units.
+proc layer_tracks {layer axis} {
     set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}
+}
+
+# Snap a coordinate in um to the nearest of a layer's tracks.
+proc nearest_track {tracks value} {
     set target [expr {round($value * $::units)}]
     set best [lindex $tracks 0]
     foreach track $tracks {
@@ -265,19 +261,17 @@ if {$pin_abstract ne "" && [file exists $pin_abstract]} {
         } else {
             error "floorplan: $pin in $pin_template lies on no edge"
         }
-        dict lappend by_edge $edge [list $along $pin $layer [expr {$x2 - $x1}] [expr {$y2 - $y1}] [expr {($x1 + $x2) / 2.0}]]
+        dict lappend by_edge $edge [list $along $pin $layer [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
     }
     foreach edge {west east south north} {
         set previous ""
         foreach entry [lsort -real -index 0 [dict get $by_edge $edge]] {
-            lassign $entry along pin layer width height old_x
-            set axis [expr {$edge in {west east} ? "y" : "x"}]
-            set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-            set pitch [expr {([lindex [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}] 1] \
-                - [lindex [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}] 0]) / double($units)}]
-            set along [nearest_track $layer $axis $along]
+            lassign $entry along pin layer width height
+            set tracks [layer_tracks $layer [expr {$edge in {west east} ? "y" : "x"}]]
+            set pitch [expr {([lindex $tracks 1] - [lindex $tracks 0]) / double($units)}]
+            set along [nearest_track $tracks $along]
             if {$previous ne "" && $along < $previous + $pin_track_gap * $pitch - 0.0005} {
-                set along [nearest_track $layer $axis [expr {$previous + $pin_track_gap * $pitch}]]
+                set along [nearest_track $tracks [expr {$previous + $pin_track_gap * $pitch}]]
             }
             set previous $along
             switch $edge {

@@ -3,12 +3,13 @@
 
 import argparse
 import collections
-import os
 import pathlib
 import re
 import sys
 
 import numpy as np
+
+import def_components
 
 REACH_UM = 20.0
 SAMPLE_STEP_UM = 1.0
@@ -281,13 +282,15 @@ def main():
 
     # Find the SRAMs by the class of their masters, since the reach is judged
     # in the rows beside them
-    if not os.environ.get("SRAM_COUNT", "").isdigit():
-        report.fail("SRAM_COUNT is not set")
+    try:
+        expected = def_components.sram_count()
+    except def_components.DefError as error:
+        report.fail(str(error))
         return 1
     srams = [name for name, component in components.items() if masters[component.master]["class"].startswith("BLOCK")]
     report.note(f"{len(srams)} SRAMs, of {len({components[name].master for name in srams})} masters")
-    if len(srams) != int(os.environ["SRAM_COUNT"]):
-        report.fail(f"the layout holds {len(srams)} SRAMs, {os.environ['SRAM_COUNT']} expected")
+    if len(srams) != expected:
+        report.fail(f"the layout holds {len(srams)} SRAMs, {expected} expected")
 
     # Hold the layout to the plan and its tie nets
     layout_spares = {name: component for name, component in components.items() if name.startswith("spare_")}
