@@ -55,7 +55,9 @@ run 30 (commit `f642103`, the layouts of the two released levels), runs 31,
 32 and 36, whose layouts are the same (their bases equal the committed
 hashes), and runs 34, 35 and 36 for the derivative (commit `667ff1d`'s
 layout, which the release rebuilt equal to its hash). Commits after
-`6e76984` change only run records and documents.
+`6e76984` change run records and documents, and one cleanup of the
+floorplan and spare report scripts (`3192f36`) after which all three bases
+rebuild equal to their hashes.
 
 ## Release
 
@@ -386,7 +388,9 @@ block is a single level.
 - The derivative needs 201 hold buffers ahead of its 517 macro inputs,
   against release 2.0's 56 of 518, and 2,060 in all against 1,854. Its
   registers arrive 14 ps later at FF and its macro clock pins 0.7 to
-  9.1 ps later; the cause was not traced further.
+  9.1 ps later; the cause was not traced further. It stands in
+  `tb/pending` (`compact-macro-hold-buffers`), a row of the project's own
+  key.
 - The derivative's pins were scaled from the 1.0 GHz block's between the
   corner keep-outs and pushed two tracks apart where scaling packed them;
   no chip-level route to them was tried.
