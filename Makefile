@@ -21,6 +21,11 @@ RTL_DEFINES :=
 # views are renamed, so that a chip library can hold both macros.
 VIEW_NAME := bpc_channel
 SPARE_PLAN := flow/spare_plan.txt
+
+# The final stage reads the routed repair, or in the grade the leakage
+# recovery after it, which returns SLVT cells to LVT or RVT wherever setup
+# keeps its margin.
+FINAL_SOURCE := eco
 ifeq ($(GRADE),1000)
 CORE_PERIOD_PS := 1000
 VT_FLAVORS := RVT LVT
@@ -33,8 +38,12 @@ VT_FLAVORS := RVT LVT SLVT
 SIGNOFF_CONFIG := signoff/bpc_channel_1200.toml
 GRADE_BUILD := build/1200
 GRADE_DESIGN := build/1200/design.json
+FINAL_SOURCE := recover
 VIEWS_COMMITTED := views/1200
-GRADE_CHECKS := check-abstract
+SLVT_MAX_PCT := 11.2
+LOGIC_LEAKAGE_MAX_UW := 223
+GRADE_CHECKS := check-abstract check-leakage
+GRADE_CHECKS_FAILING := check-leakage-failing
 else ifeq ($(GRADE),compact)
 CORE_PERIOD_PS := 1000
 VT_FLAVORS := RVT LVT
@@ -56,7 +65,7 @@ endif
 FLOW_BUILD ?= $(GRADE_BUILD)/flow
 CHECKS ?= $(GRADE_BUILD)/checks
 SRAM_COUNT := 7
-export GRADE CORE_PERIOD_PS VT_FLAVORS SRAM_MASTERS SRAM_COUNT RTL_DEFINES
+export GRADE CORE_PERIOD_PS VT_FLAVORS SRAM_MASTERS SRAM_COUNT RTL_DEFINES FINAL_SOURCE
 
 # A layout or netlist without the error row's SRAM, for the checks that
 # count the SRAMs. The DEF drops the component and its net connections, and

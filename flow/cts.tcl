@@ -262,7 +262,7 @@ read_sdc $func_sdc
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 

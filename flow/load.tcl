@@ -77,6 +77,20 @@ proc save_stage {stage} {
     puts "flow: saved $stage"
 }
 
+# Repair hold without SLVT cells, which would leak most for the little
+# delay that hold needs.
+proc repair_hold {} {
+    set slvt [get_lib_cells -quiet */*_ASAP7_75t_SL]
+    if {[llength $slvt]} {
+        set_dont_use $slvt
+    }
+    repair_timing -hold -hold_margin $::hold_margin
+    if {[llength $slvt]} {
+        unset_dont_use $slvt
+        set_dont_use $::dont_use_cells
+    }
+}
+
 # Print the setup and hold figures of both corners and write the worst paths.
 proc report_stage {stage} {
     foreach corner {slow fast} {

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/load.tcl
 
 set ::clock_tree_built 1
-open_stage eco
+open_stage $final_source
 set block [ord::get_db_block]
 set final_dir $build_dir/final
 set report_dir $build_dir/reports

@@ -9,7 +9,7 @@ set lib_dir $platform_dir/lib/NLDM
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 
 # speed grade or derivative, its threshold flavors and its SRAM masters
-foreach name {GRADE VT_FLAVORS SRAM_MASTERS} {
+foreach name {GRADE VT_FLAVORS SRAM_MASTERS FINAL_SOURCE} {
     if {![info exists ::env($name)]} {
         error "settings: $name is not set"
     }
@@ -17,6 +17,7 @@ foreach name {GRADE VT_FLAVORS SRAM_MASTERS} {
 set grade $::env(GRADE)
 set vt_flavors $::env(VT_FLAVORS)
 set sram_masters $::env(SRAM_MASTERS)
+set final_source $::env(FINAL_SOURCE)
 set sram_count 7
 set macro_lefs {}
 set macro_libs {}
@@ -119,6 +120,11 @@ foreach vt $vt_suffixes {
     }
 }
 set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Leakage recovery after the routed repair, in grades whose final stage
+# reads it. The dose interface keeps its cells.
+set recovery_kept_outputs {dose_valid dose_data*}
+set recovery_kept_inputs {dose_ready}
 
 # spare cells, inserted in the routed ECO stage
 set spare_plan $root_dir/flow/spare_plan.txt

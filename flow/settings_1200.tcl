@@ -1,7 +1,14 @@
 # Flow settings of the 1.2 GHz grade
 
-# SLVT cells on short paths hold less, so hold repair keeps more in hand.
-set hold_margin 10.0
+# Every repair that may choose SLVT, and the leakage recovery, keeps this
+# much setup slack in the flow's own timer. Sign-off read up to 6.2 ps more
+# than the flow on a product path but only 1.4 ps more on dose_ready, so no
+# credit is taken for the difference.
+set setup_margin 3.5
+
+# Sign-off read 1.5 ps less hold than the flow on dose_ready, the worst
+# hold path, and the 1.0 GHz block keeps 5 ps.
+set hold_margin 5.0
 
 # Bound the tree's skew: left free, the tree builder spent up to 16 ps of it
 # on port registers, outside the 15 ps window that the 153 ps east budget

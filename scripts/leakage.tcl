@@ -64,3 +64,23 @@ foreach group [lsort [dict keys $totals]] {
 puts $report [format "%-12s %8s %12.2f" total "" $total]
 close $report
 puts [format "leakage: %s total %.2f uW" $::env(CORNER) $total]
+
+# Hold the logic's leakage, fill, spares and SRAMs apart, to a limit where
+# one is given
+set logic 0.0
+set spares 0.0
+foreach group [dict keys $totals] {
+  set microwatts [expr {[dict get $totals $group] * 1e6}]
+  if {$group in {RVT LVT SLVT}} {
+    set logic [expr {$logic + $microwatts}]
+  } elseif {[string match "spare *" $group]} {
+    set spares [expr {$spares + $microwatts}]
+  }
+}
+puts [format "leakage: %s logic %.2f uW, with spares %.2f uW" $::env(CORNER) $logic [expr {$logic + $spares}]]
+if {[info exists ::env(LOGIC_LEAKAGE_MAX_UW)] && $::env(LOGIC_LEAKAGE_MAX_UW) ne ""} {
+  if {$logic > $::env(LOGIC_LEAKAGE_MAX_UW)} {
+    error [format "leakage: FAIL: logic leakage %.2f uW at %s is over %s uW" $logic $::env(CORNER) $::env(LOGIC_LEAKAGE_MAX_UW)]
+  }
+  puts [format "leakage: pass, logic at most %s uW" $::env(LOGIC_LEAKAGE_MAX_UW)]
+}

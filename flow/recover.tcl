@@ -1,0 +1,172 @@
+# Leakage recovery
+
+source [file dirname [info script]]/load.tcl
+
+set ::clock_tree_built 1
+open_stage eco
+set block [ord::get_db_block]
+set db [ord::get_db]
+file mkdir $build_dir/recover
+
+# time the routed wires
+set_routing_layers -signal $signal_layers -clock $clock_layers
+time_extracted $build_dir/recover/routed.spef
+report_stage recover
+
+# Keep the dose interface as built: the cells from the dose output
+# registers to the output ports, and dose_ready's path to its registers.
+# A gate put in series on a dose output in metal needs their slack, and a
+# threshold can't change in metal.
+set kept {}
+foreach cell [get_cells -quiet [get_fanin -to [get_ports $recovery_kept_outputs] -flat -only_cells]] {
+    dict set kept [get_full_name $cell] 1
+}
+foreach cell [get_cells -quiet [get_fanout -from [get_ports $recovery_kept_inputs] -flat -only_cells]] {
+    dict set kept [get_full_name $cell] 1
+}
+puts "recover: [dict size $kept] cells of the dose interface kept"
+
+# Find a twin of another threshold with the same outline and pins.
+proc twin {master flavor} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem]} {
+        return ""
+    }
+    set other [$::db findMaster $stem$flavor]
+    if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+        return ""
+    }
+    return $other
+}
+
+# Read the worst setup slack through a cell, over its output pins. A cell
+# that drives a clock counts as having none, since the tree was balanced
+# with its delay.
+proc cell_slack {name} {
+    set worst 1e30
+    foreach pin [get_pins -quiet $name/*] {
+        if {[get_property $pin direction] eq "output"} {
+            if {[llength [get_property $pin clocks]]} {
+                return -1e30
+            }
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+# List the cells of one flavor that may change, most slack first. Spares
+# keep their flavor for metal changes, and the dose interface is kept.
+proc candidates {suffix} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        set name [$inst getName]
+        if {![string match *_ASAP7_75t_$suffix [$master getName]] || [string match spare_* $name]
+            || [dict exists $::kept $name] || [$inst isFixed]} {
+            continue
+        }
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+            continue
+        }
+        lappend found [list $name [cell_slack $name]]
+    }
+    return [lsort -real -decreasing -index 1 $found]
+}
+
+# Change each cell to the slowest twin that keeps its own paths and the
+# whole block above the floor. The block's worst slack may already lie
+# under the floor, and a change must not lower it further.
+proc recover {suffix flavors} {
+    set floor $::setup_margin
+    set changed {}
+    set entries [candidates $suffix]
+    set done 0
+    foreach entry $entries {
+        lassign $entry name slack
+        if {[incr done] % 1000 == 0} {
+            puts "recover: $suffix $done of [llength $entries], [dict size $changed] changed"
+        }
+        if {$slack < $floor} {
+            continue
+        }
+        set inst [$::block findInst $name]
+        set master [$inst getMaster]
+        set worst_before [worst_slack -max -corner slow]
+        foreach flavor $flavors {
+            set other [twin $master $flavor]
+            if {$other eq ""} {
+                continue
+            }
+            replace_cell [get_cells $name] [get_lib_cells [$other getName]]
+            set worst [worst_slack -max -corner slow]
+            if {[cell_slack $name] >= $floor && $worst >= min($floor, $worst_before)} {
+                dict set changed $name [$master getName]
+                break
+            }
+            replace_cell [get_cells $name] [get_lib_cells [$master getName]]
+        }
+    }
+    return $changed
+}
+
+# Return cells to their earlier flavor where a slew or capacitance limit
+# now fails at their output or at the pins that they drive.
+proc limit_failures {changed} {
+    set undone 0
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+        set pin [lindex $line 0]
+        if {![string match */* $pin]} {
+            continue
+        }
+        set drivers [get_full_name [get_cells -quiet -of_objects \
+            [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction == output"]]]
+        foreach name [concat [file dirname $pin] $drivers] {
+            if {[dict exists $changed $name]} {
+                replace_cell [get_cells $name] [get_lib_cells [dict get $changed $name]]
+                dict unset changed $name
+                incr undone
+            }
+        }
+    }
+    return [list $changed $undone]
+}
+
+# SLVT first, to LVT or RVT, then LVT to RVT
+set start [clock seconds]
+set slvt [recover SL {R L}]
+puts "recover: [dict size $slvt] SLVT cells changed after [expr {[clock seconds] - $start}] s"
+set lvt [recover L {R}]
+puts "recover: [dict size $lvt] LVT cells changed after [expr {[clock seconds] - $start}] s"
+set changed [dict merge $slvt $lvt]
+lassign [limit_failures $changed] changed undone
+puts "recover: $undone changes taken back for slew or capacitance limits"
+
+# Stop below the floor or on a hold miss; the changes move no wire, so
+# the extraction still holds.
+report_stage recover
+set worst_setup [worst_slack -max -corner slow]
+set worst_hold [worst_slack -min -corner fast]
+if {$worst_hold < 0} {
+    error [format "recover: hold slack %.1f ps at fast after the changes" $worst_hold]
+}
+puts [format "recover: %d cells changed, setup %.1f ps at slow, hold %.1f ps at fast" \
+    [dict size $changed] $worst_setup $worst_hold]
+
+# Write the changed cells, then check the routing against the new masters.
+set list [open $build_dir/recover/changed.txt w]
+dict for {name master} $changed {
+    puts $list "$name $master [[[$block findInst $name] getMaster] getName]"
+}
+close $list
+save_stage recover
+set drc_report $build_dir/recover/drc.rpt
+drt::check_drc -output_file $drc_report
+if {[count_violations $drc_report] > 0} {
+    error "recover: routing violations after the changes"
+}
