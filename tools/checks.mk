@@ -59,7 +59,7 @@ SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,\
 	$(SRAM_LIBS)
 
 # Limits and layout rules from the specification
-SLVT_MAX_PCT := 28
+SLVT_MAX_PCT ?= 28
 CHAIN_CLOCKS := clk clk clk clk clk clk clk rclk
 PIN_SIDES := cov_* west dose_* east * south
 SIGNAL_LAYERS := M1 M2 M3 M4 M5 M6 M7

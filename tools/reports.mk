@@ -87,6 +87,21 @@ report-leakage: $(FINAL_NETLIST) scripts/leakage.tcl
 	@$(call LEAKAGE_RUN,TT)
 	@$(call LEAKAGE_RUN,SS)
 
+# The logic's leakage at SS held to the grade's limit, by the same report.
+# A netlist with every cell in SLVT must fail it.
+.PHONY: check-leakage check-leakage-failing
+
+check-leakage: $(FINAL_NETLIST) scripts/leakage.tcl
+	@test -n "$(LOGIC_LEAKAGE_MAX_UW)" || { echo "leakage: no LOGIC_LEAKAGE_MAX_UW for grade $(GRADE)"; exit 1; }
+	@mkdir -p $(LEAKAGE_DIR)
+	@LOGIC_LEAKAGE_MAX_UW=$(LOGIC_LEAKAGE_MAX_UW) $(call LEAKAGE_RUN,SS)
+
+check-leakage-failing: $(FINAL_NETLIST) scripts/leakage.tcl
+	@mkdir -p $(CHECKS)/bad
+	sed -e 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(FINAL_NETLIST) > $(CHECKS)/bad/all_slvt.v
+	$(call expect_failure,leakage limit,NETLIST_FILE=$(CHECKS)/bad/all_slvt.v CORNER=SS REPORT_FILE=$(CHECKS)/bad/leakage_all_slvt.txt \
+		LIB_FILES="$(call CORNER_LIBS,SS)" LOGIC_LEAKAGE_MAX_UW=$(LOGIC_LEAKAGE_MAX_UW) $(PLAIN_TIMER) scripts/leakage.tcl,$(CHECKS)/bad/leakage_all_slvt.log,leakage: FAIL: logic leakage)
+
 # Clock arrival at each SRAM clock pin of a routed layout at SS and FF, one
 # session a corner. MACRO_CLOCK_DEF and MACRO_CLOCK_SPEF select another
 # layout, such as an earlier release's build.

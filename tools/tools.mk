@@ -101,8 +101,16 @@ $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb FORCE
 $(FLOW_BUILD)/eco/$(DESIGN).odb: $(FLOW_BUILD)/eco/inputs.sha
 	$(call layout_stage,eco,eco)
 
+# leakage recovery on the routed database, in grades whose final stage
+# reads it (FINAL_SOURCE)
+$(FLOW_BUILD)/recover/inputs.sha: $(FLOW_BUILD)/eco/$(DESIGN).odb FORCE
+	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/recover.tcl)
+
+$(FLOW_BUILD)/recover/$(DESIGN).odb: $(FLOW_BUILD)/recover/inputs.sha
+	$(call layout_stage,recover,recover)
+
 # final reports, netlist and DEF
-$(FLOW_BUILD)/final/inputs.sha: $(FLOW_BUILD)/eco/$(DESIGN).odb FORCE
+$(FLOW_BUILD)/final/inputs.sha: $(FLOW_BUILD)/$(FINAL_SOURCE)/$(DESIGN).odb FORCE
 	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/report.tcl)
 
 $(FLOW_BUILD)/final/$(DESIGN).def: $(FLOW_BUILD)/final/inputs.sha
@@ -143,7 +151,7 @@ $(FLOW_BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DI
 $(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUILD)/final/klayout.lyt
 	$(call gds_merge,$(FLOW_BUILD)/final)
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-route flow-eco flow-final flow-gds
+.PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-route flow-eco flow-recover flow-final flow-gds
 flow-synth: $(FLOW_BUILD)/synth/$(DESIGN).v
 flow-floorplan: $(FLOW_BUILD)/floorplan/$(DESIGN).odb
 flow-pdn: $(FLOW_BUILD)/pdn/$(DESIGN).odb
@@ -151,6 +159,7 @@ flow-place: $(FLOW_BUILD)/place/$(DESIGN).odb
 flow-cts: $(FLOW_BUILD)/cts/$(DESIGN).odb
 flow-route: $(FLOW_BUILD)/route/$(DESIGN).odb
 flow-eco: $(FLOW_BUILD)/eco/$(DESIGN).odb
+flow-recover: $(FLOW_BUILD)/recover/$(DESIGN).odb
 flow-final: $(FLOW_BUILD)/final/$(DESIGN).def
 flow-gds: $(FLOW_BUILD)/final/$(DESIGN).gds
 
