@@ -116,3 +116,33 @@ report-macro-clocks-failing: $(FINAL_DEF) scripts/macro_clock_arrival.tcl
 
 checks: report-macro-clocks
 checks-failing: report-macro-clocks-failing
+
+# SLVT cells of a routed layout by unit, path class and worst setup slack at
+# SS, with an LVT histogram beside them. SLVT_DEF, SLVT_SPEF and SLVT_DIR
+# select another layout, such as an earlier release's build.
+SLVT_DIR ?= $(CHECKS)/slvt
+SLVT_DEF ?= $(FINAL_DEF)
+SLVT_SPEF ?= $(FINAL_SPEF)
+SLVT_CENSUS = LEF_FILES="$(LEF_FILES)" LIB_FILES="$(2)" DEF_FILE=$(1) SPEF_FILE=$(SLVT_SPEF) \
+	SDC_FILE=constraints/func.sdc REPORT_DIR=$(3) $(LAYOUT_TOOL) scripts/slvt_census.tcl
+
+.PHONY: report-slvt report-slvt-failing
+
+report-slvt: $(SLVT_DEF) $(SLVT_SPEF) scripts/slvt_census.tcl
+	@mkdir -p $(SLVT_DIR)
+	@$(call SLVT_CENSUS,$(SLVT_DEF),$(SLOW_LIBS),$(SLVT_DIR)) > $(SLVT_DIR)/log.txt 2>&1; \
+	status=$$?; grep "^slvt census" $(SLVT_DIR)/log.txt; exit $$status
+	@cat $(SLVT_DIR)/summary.txt
+
+# A layout path that names no file must fail, and so must libraries without
+# the SLVT views where the grade allows SLVT.
+NO_SLVT_LIBS := $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SLVT_,$(lib)),,$(lib)))
+
+report-slvt-failing: $(SLVT_DEF) $(SLVT_SPEF) scripts/slvt_census.tcl
+	@mkdir -p $(CHECKS)/bad
+	$(call expect_failure,slvt census,$(call SLVT_CENSUS,$(CHECKS)/bad/no_layout.def,$(SLOW_LIBS),$(CHECKS)/bad/slvt),$(CHECKS)/bad/slvt_no_def.log,slvt census: .*no_layout.def is missing)
+ifneq ($(filter SLVT,$(VT_FLAVORS)),)
+	$(call expect_failure,slvt census,$(call SLVT_CENSUS,$(SLVT_DEF),$(NO_SLVT_LIBS),$(CHECKS)/bad/slvt),$(CHECKS)/bad/slvt_no_views.log,slvt census: FAIL: .*no Liberty view)
+endif
+
+checks-failing: report-slvt-failing
