@@ -64,3 +64,4 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 36,6e76984,10,signoff 1.0 GHz revision 2 (make release; clean checkout; empty build),+0.032,0.000,+0.010,0,0,4236.5,28000,release 2.1: SIGNOFF PASS 31 passed; lock and record (17 of 17) passed; base equal to release 2.0's hash; checks-failing 39 of 39; 33.1 min
 36,6e76984,10,signoff 1.2 GHz grade revision 2 (make GRADE=1200 release; clean checkout; empty build),+0.016,0.000,+0.009,0,0,4412.0,29743,release 2.1: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; base equal to release 2.0's hash; checks-failing 39 of 39; 31.4 min
 36,6e76984,10,signoff compact derivative (make GRADE=compact release; clean checkout; empty build),+0.023,0.000,+0.009,0,0,4262.4,28117,release 2.1: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; power 43.943 mW in the throughput window; checks-failing 40 of 40; 32.9 min
+37,8dce3c8,10,SLVT census of release 2.0's grade layout (make GRADE=1200 report-slvt) and synthesis at six commits,+0.011,,,,,4412.0,29743,SLVT 5789 cells 350.17 uW at SS; 31 within 20 ps of failing; synthesis 11.4% (revision 1) and 12.7% (revision 2); the route stage's setup repair after a hold trade on ready_q swapped 3408 cells to SLVT
