@@ -116,3 +116,34 @@ report-macro-clocks-failing: $(FINAL_DEF) scripts/macro_clock_arrival.tcl
 
 checks: report-macro-clocks
 checks-failing: report-macro-clocks-failing
+
+# Hold buffer chains ahead of each SRAM input of a routed layout at FF, with
+# the launch and capture arrivals and the requirement that make them.
+# HOLD_CHAIN_DEF and HOLD_CHAIN_SPEF select another layout, such as an
+# earlier release's build, and HOLD_CHAIN_NAME names it in the reports.
+HOLD_CHAIN_DEF ?= $(FINAL_DEF)
+HOLD_CHAIN_SPEF ?= $(PATHS_FAST_SPEF)
+HOLD_CHAIN_DIR ?= $(CHECKS)/hold_chains
+HOLD_CHAIN_NAME ?= $(VIEW_NAME)
+HOLD_CHAIN_REPORT = LEF_FILES="$(LEF_FILES)" LIB_FILES="$(FAST_LIBS)" DEF_FILE=$(1) SPEF_FILE=$(2) \
+	SDC_FILE=constraints/func.sdc REPORT_DIR=$(3) LAYOUT_NAME="$(HOLD_CHAIN_NAME)" $(LAYOUT_TOOL) scripts/hold_chain_trace.tcl
+
+.PHONY: report-hold-chains report-hold-chains-failing
+
+report-hold-chains: $(HOLD_CHAIN_DEF) $(HOLD_CHAIN_SPEF) scripts/hold_chain_trace.tcl
+	@mkdir -p $(HOLD_CHAIN_DIR)
+	@$(call HOLD_CHAIN_REPORT,$(HOLD_CHAIN_DEF),$(HOLD_CHAIN_SPEF),$(HOLD_CHAIN_DIR)) > $(HOLD_CHAIN_DIR)/log.txt 2>&1 \
+	  || { tail -n 5 $(HOLD_CHAIN_DIR)/log.txt; exit 1; }
+	@grep "^hold chains" $(HOLD_CHAIN_DIR)/log.txt
+
+# The trace without its parasitics, and on a layout without the error row's
+# SRAM, must fail.
+report-hold-chains-failing: $(HOLD_CHAIN_DEF) scripts/hold_chain_trace.tcl
+	@mkdir -p $(CHECKS)/bad
+	@rm -f $(CHECKS)/bad/no_parasitics.spef
+	$(call expect_failure,hold chains,$(call HOLD_CHAIN_REPORT,$(HOLD_CHAIN_DEF),$(CHECKS)/bad/no_parasitics.spef,$(CHECKS)/bad/hold_chains),$(CHECKS)/bad/hold_chains.log,hold chains: .*no_parasitics.spef is missing)
+	$(call DROP_ERROR_ROW_DEF,$(HOLD_CHAIN_DEF),$(CHECKS)/bad/hold_chains_no_error_row.def)
+	$(call expect_failure,hold chains,$(call HOLD_CHAIN_REPORT,$(CHECKS)/bad/hold_chains_no_error_row.def,$(HOLD_CHAIN_SPEF),$(CHECKS)/bad/hold_chains),$(CHECKS)/bad/hold_chains_srams.log,holds 6 SRAMs$(comma) 7 expected)
+
+checks: report-hold-chains
+checks-failing: report-hold-chains-failing
