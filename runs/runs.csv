@@ -64,3 +64,4 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 36,6e76984,10,signoff 1.0 GHz revision 2 (make release; clean checkout; empty build),+0.032,0.000,+0.010,0,0,4236.5,28000,release 2.1: SIGNOFF PASS 31 passed; lock and record (17 of 17) passed; base equal to release 2.0's hash; checks-failing 39 of 39; 33.1 min
 36,6e76984,10,signoff 1.2 GHz grade revision 2 (make GRADE=1200 release; clean checkout; empty build),+0.016,0.000,+0.009,0,0,4412.0,29743,release 2.1: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; base equal to release 2.0's hash; checks-failing 39 of 39; 31.4 min
 36,6e76984,10,signoff compact derivative (make GRADE=compact release; clean checkout; empty build),+0.023,0.000,+0.009,0,0,4262.4,28117,release 2.1: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; power 43.943 mW in the throughput window; checks-failing 40 of 40; 32.9 min
+38,6e76984,10,hold chains ahead of the SRAM inputs (make report-hold-chains on release 2.1's derivative and release 2.0's two levels; flow's parasitics at FF),,,+0.019,,,,,every timed macro input carries a chain; 937 distinct hold buffers on the paths against 876 (1.0 GHz) and 1195 (1.2 GHz); 201 against 56 next to the pins from the calibration pair's write-data chains standing after the rebuffer; bare slack -4.9 against +0.3 ps
