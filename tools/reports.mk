@@ -118,11 +118,14 @@ checks: report-macro-clocks
 checks-failing: report-macro-clocks-failing
 
 # Hold buffer chains ahead of each SRAM input of a routed layout at FF, with
-# the launch and capture arrivals and the requirement that make them.
+# the launch and capture arrivals and the requirement that make them. An
+# ECO's result has one set of parasitics, which serves at FF too. The fast
+# parasitics come out of the final stage beside the DEF without a rule of
+# their own, so the script, not make, stops when they are missing.
 # HOLD_CHAIN_DEF and HOLD_CHAIN_SPEF select another layout, such as an
 # earlier release's build, and HOLD_CHAIN_NAME names it in the reports.
 HOLD_CHAIN_DEF ?= $(FINAL_DEF)
-HOLD_CHAIN_SPEF ?= $(PATHS_FAST_SPEF)
+HOLD_CHAIN_SPEF ?= $(if $(ECO_PATCH),$(FINAL_SPEF),$(PATHS_FAST_SPEF))
 HOLD_CHAIN_DIR ?= $(CHECKS)/hold_chains
 HOLD_CHAIN_NAME ?= $(VIEW_NAME)
 HOLD_CHAIN_REPORT = LEF_FILES="$(LEF_FILES)" LIB_FILES="$(FAST_LIBS)" DEF_FILE=$(1) SPEF_FILE=$(2) \
@@ -130,7 +133,7 @@ HOLD_CHAIN_REPORT = LEF_FILES="$(LEF_FILES)" LIB_FILES="$(FAST_LIBS)" DEF_FILE=$
 
 .PHONY: report-hold-chains report-hold-chains-failing
 
-report-hold-chains: $(HOLD_CHAIN_DEF) $(HOLD_CHAIN_SPEF) scripts/hold_chain_trace.tcl
+report-hold-chains: $(HOLD_CHAIN_DEF) scripts/hold_chain_trace.tcl
 	@mkdir -p $(HOLD_CHAIN_DIR)
 	@$(call HOLD_CHAIN_REPORT,$(HOLD_CHAIN_DEF),$(HOLD_CHAIN_SPEF),$(HOLD_CHAIN_DIR)) > $(HOLD_CHAIN_DIR)/log.txt 2>&1 \
 	  || { tail -n 5 $(HOLD_CHAIN_DIR)/log.txt; exit 1; }
