@@ -209,7 +209,8 @@ puts "hold chains: traced [llength $records] SRAM inputs, $tied tied off"
 # skew is larger, the clock that lies further from the registers' mean
 # arrival names it. Otherwise a path of little more than the register's clock
 # to output is a short path, and a longer one leaves it to the hold
-# requirement.
+# requirement. A group whose mean slack without the chain is positive needs
+# no chain at FF on average.
 proc need_term {group} {
   set chained [lmap record $group {expr {[llength [dict get $record buffers]] ? $record : [continue]}}]
   if {![llength $chained]} {
@@ -233,7 +234,7 @@ proc distinct {group key} {
   llength [lsort -unique [concat {*}[lmap record $group {dict get $record $key}]]]
 }
 
-set summary_format "%-36s %-12s %4s %7s %7s %6s %6s %7s %8s %7s %7s %8s %8s %6s %6s %10s  %s"
+set summary_format "%-36s %-12s %4s %7s %7s %6s %6s %7s %8s %7s %14s %8s %15s %6s %6s %10s  %s"
 proc summary_row {name class group} {
   set values {}
   foreach key {launch capture required slack bare chain} {
@@ -259,7 +260,7 @@ puts $summary [format "# registers on clk: mean clock arrival %.1f ps early, %.1
 puts $summary "# Pins with a chain; distinct hold buffers on their paths and next to the pins; the chain's mean delay; launch clock"
 puts $summary "# arrival, mean and earliest; capture clock arrival, mean and latest; required time, mean and latest; worst slack;"
 puts $summary "# slack without the chain (bare), mean and worst; the term that makes the need. Times in ps at FF."
-puts $summary [format $summary_format macro class pins chained buffers at_pin chain launch earliest capture latest required latest slack bare worst_bare need]
+puts $summary [format $summary_format macro class pins chained buffers at_pin chain launch earliest capture latest_capture required latest_required slack bare worst_bare need]
 set classes [lsort -unique [lmap record $records {dict get $record class}]]
 foreach macro $macros {
   set of_macro [lmap record $records {expr {[dict get $record macro] eq $macro ? $record : [continue]}}]
