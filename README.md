@@ -185,7 +185,7 @@ rest on the SRAMs' typical-only view are estimates (marked *).
 | Macro clock pin slew at TT | 60 ps | 20.3 ps on all seven | 20.3 ps on all seven | 20.3 ps on all seven | tree and route stages |
 | Macro clock pin arrival | revision 1's | within 4.9 ps at FF; -15.2 to +1.3 ps at SS (missed, `tb/pending`) | within 4.9 ps at FF; +3.3 to +10.2 ps at SS (missed) | not compared (no earlier layout) | `make report-macro-clocks` after the release (run 32) |
 | Macro gate enable, SS | a full cycle from its register | 455 to 667 ps of slack | 302 to 404 ps | 482 to 634 ps | route stage |
-| Hold buffers ahead of the macro inputs (518; 517 in the derivative) | no more than revision 1's; the derivative's reported against release 2.0's 56 | 56 (revision 1: 119) | 794 (revision 1: 950) | 201 of 517 (release 2.0: 56; not traced, Open items) | `make report-macro-hold` |
+| Hold buffers ahead of the macro inputs (518; 517 in the derivative) | no more than revision 1's; the derivative's reported against release 2.0's 56 | 56 (revision 1: 119) | 794 (revision 1: 950) | 201 of 517 next to the pins (release 2.0: 56); along the paths 937 against 876 and 1,195 (run 38) | `make report-macro-hold`, `make report-hold-chains` |
 | Power in the throughput window | 8.0 / 9.5 mW below revision 1's; at most 44.4 mW for the derivative | 43.934 mW* (9.85 mW below) | 49.422 mW* (12.27 mW below) | 43.943 mW* (goal at most 44.4) | sign-off power and goals |
 | Throughput | 10 pixels a cycle (one per lane) | 10 pixels a cycle | 10 pixels a cycle | 10 pixels a cycle | bench `test=workload`, sign-off goals |
 | Pixel rate | 12.0 Gpixel/s for the grade | 10.0 Gpixel/s | 12.0 Gpixel/s | 10.0 Gpixel/s | sign-off goals |
@@ -259,6 +259,7 @@ define, the second SRAM master and the 128-word wrapper added) and
 | `make check-stream-window` | the throughput window holds a transfer and a beat in every cycle of the final netlist's workload run |
 | `make report-power-split`, `make report-power-windows` | the workload power at TT by clock network, registers, each unit's logic and SRAMs, over the whole run and in the throughput and load windows, with each SRAM's accesses |
 | `make report-macro-hold` | the hold buffers ahead of the SRAM inputs |
+| `make report-hold-chains` | each SRAM input's worst hold path at FF with its hold buffers, launch and capture arrivals and slack without the chain, by macro and input class; `HOLD_CHAIN_DEF` and `HOLD_CHAIN_SPEF` point it at another build |
 | `make report-macro-clocks` | each SRAM clock pin's arrival at SS and FF on the extracted layout; `MACRO_CLOCK_DEF` and `MACRO_CLOCK_SPEF` point it at another build |
 | `make views` / `make check-views` | the hand-off views into `build/checks/views/`, and their check |
 | `make GRADE=compact check-view-library` | the 1.0 GHz block's abstract and timing models beside the compact derivative's in one library, with no name read twice |
@@ -296,11 +297,12 @@ floorplan and scan targets on the placed and the final layout, the spare
 report, the base hash, the stream window check and the configurations'
 power window against it (added after release 2.0), the power split over the
 whole run and in the throughput window, the hold buffers ahead of the macro
-inputs, each macro clock pin's arrival at SS and FF (added after release
+inputs and their chains along each input's hold path (added in run 38),
+each macro clock pin's arrival at SS and FF (added after release
 2.0), the hand-off views, for the grade the abstract compare, and for the
 compact derivative its description check and the view library check. Each
 script that counts the SRAMs (the power grid and tree stages, the
-constraints, the floorplan check, the macro clock, hold buffer, spare and
+constraints, the floorplan check, the macro clock, hold buffer, hold chain, spare and
 leakage reports) is also run on a layout or netlist without the error
 row's SRAM, and must stop. Each has been seen to fail on a
 deliberately bad input (`make checks-failing`),
@@ -385,10 +387,14 @@ block is a single level.
   same product stage, against the 1.0 GHz block's +31.8 ps. Its tree is
   bounded at 30 ps of skew to keep the window power under its goal; at
   20 ps it had +29.0 ps and drew 44.505 mW (run 35).
-- The derivative needs 201 hold buffers ahead of its 517 macro inputs,
-  against release 2.0's 56 of 518, and 2,060 in all against 1,854. Its
-  registers arrive 14 ps later at FF and its macro clock pins 0.7 to
-  9.1 ps later; the cause was not traced further. It stands in
+- The derivative has 201 hold buffers next to its 517 macro inputs,
+  against release 2.0's 56 of 518, and 2,060 in all against 1,854. Traced
+  along each input's worst hold path at FF (`make report-hold-chains`,
+  run 38), every timed macro input carries a chain in both layouts, 937
+  distinct hold buffers against 876. Most of the 201 are the calibration
+  pair's write-data chains, which stand after the rebuffer that feeds both
+  macros and so next to the pins, where release 2.0's stand ahead of it.
+  `make report-macro-hold` still counts at the pin, so the row stays in
   `tb/pending` (`compact-macro-hold-buffers`), a row of the project's own
   key.
 - The derivative's pins were scaled from the 1.0 GHz block's between the
