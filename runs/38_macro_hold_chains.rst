@@ -99,14 +99,18 @@ The derivative does not need three and a half times the buffers. Along the
 paths it has 937 distinct hold buffers against 876, 7% more. The count of
 201 against 56 comes from where the chains stand. 175 of the 201 are at the
 calibration pair's write data. Each write-data bit feeds both calibration
-macros, and in both layouts the tree stage's hold repair gave each bit a
-chain of two buffers on most bits, which the route stage's and the ECO stage's hold
-repair later topped up. In the 1.0 GHz block the setup repair's rebuffer
-stands after the chain and drives both macro pins, so only 4 pins of each
-macro have a hold buffer next to them. In the derivative the rebuffer stands
-ahead of the chain on most bits, so the chain drives the pins itself (36
-pins of ``u_cal0`` and 56 of ``u_cal1``), and 42 of its buffers drive both
-macros and are counted twice::
+macros through an inverter, two or three hold buffers and a rebuffer from
+the setup repair. The tree stage's hold repair made most of each chain, and
+the route stage's and the ECO stage's hold repair topped it up. In the
+1.0 GHz block 59 of the 64 bits run from the inverter through the whole
+chain to a rebuffer that drives both macro pins, so no hold buffer stands
+next to a pin. In the derivative the rebuffer stands ahead of the whole
+chain on 23 bits, so the chain drives the pins itself, and on 32 more bits
+the buffer that topped the chain up went after the rebuffer, next to the
+``u_cal1`` pin (20 bits) or to both pins (12 bits). Only 7 bits look like
+the 1.0 GHz block's. That puts hold buffers next to 36 pins of ``u_cal0``
+and 56 of ``u_cal1``, and 42 of them drive both macros and are counted
+twice::
 
     1.0 GHz block  write_data_q[3]/QN -> _27151_ -> hold2994 -> hold2995 -> hold4000 -> rebuffer342 -> u_cal0, u_cal1 wd_in[3]
     derivative     write_data_q[2]/QN -> _27176_ -> rebuffer344 -> hold2642 -> hold2643 -> hold4204 -> u_cal0 wd_in[2]
@@ -117,14 +121,15 @@ The 61 more buffers on the paths follow a bare slack 5.2 ps lower on average
 launch registers, and the paths without the chains are 3.9 ps shorter.
 Most of it is at the banks' write data (299 distinct buffers against 252),
 where ``u_bank0`` to ``u_bank2`` capture 1.3 to 6.4 ps later against the
-shared write-data registers than in the 1.0 GHz block. The ECO stage's padding of
-endpoints that meet hold narrowly added 32 of them (none in the 1.0 GHz
-block), and 221 hold buffers in all against 93.
+shared write-data registers than in the 1.0 GHz block. The ECO stage's
+padding of endpoints that meet hold narrowly added 32 of them (none in the
+1.0 GHz block), and 221 hold buffers in all against 93.
 
 Three suspects were ruled out. The 128-word macro's Liberty view has the
 256-word one's setup and hold tables (50 ps at every input) and clock pin,
 and the error row's inputs carry 250 buffers against 261. Its launch
-registers lie within 14 um of it, as in the 1.0 GHz block. The tree bound
+registers lie 14 um from it on average, against 11 um in the 1.0 GHz
+block. The tree bound
 of 30 ps moves every register, launch and capture alike, and the macro
 clock pins hang on their own branches after the tree is built. The
 records' "macro clock pins 0.7 to 9.1 ps later" compared the derivative's
@@ -135,9 +140,9 @@ way on both final layouts (``make report-macro-clocks``), they are 12.4 to
 The change that removes the difference is in the count:
 ``make report-macro-hold`` should count hold buffers along each input's
 path, once each, as this trace does. No change to the derivative's layout
-is called for by these figures. Its duplicated chains at the calibration
-pair would go if the tree stage repaired hold on the write data ahead of
-the rebuffer that splits each bit to both macros, but that was not tried.
+is called for by these figures. The calibration pair's separate chains
+would go if every hold repair step buffered the write data ahead of the
+rebuffer that feeds both macros, but that was not tried.
 The chains themselves follow the macro's 50 ps hold time against a clock
 that reaches the macro pin after its input registers: moving every macro
 clock pin 10 ps earlier would still leave 275 of the derivative's 485
@@ -150,8 +155,8 @@ The derivative was not rebuilt, and neither the count's change nor the
 repair order was tried. The trace uses the flow's own parasitics, not
 those that the sign-off command extracts. Only the worst hold path into
 each pin is traced, so a chain on another path into the same pin is not
-counted. A copy of the trace with its library check removed, not committed, read the
-slow libraries with the same parasitics: at SS the chains leave at least
+counted. A copy of the trace with its library check removed, not
+committed, read the slow libraries with the same parasitics: at SS the chains leave at least
 +96 ps in the derivative, and without them its worst input would have
 -16.6 ps (-16.2 ps in the 1.0 GHz block), so a few chains are needed at SS
 too, while their length is set at FF. The chains are longer than FF
