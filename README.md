@@ -392,8 +392,9 @@ block is a single level.
   along each input's worst hold path at FF (`make report-hold-chains`,
   run 38), every timed macro input carries a chain in both layouts, 937
   distinct hold buffers against 876. Most of the 201 are the calibration
-  pair's write-data chains, which stand after the rebuffer that feeds both
-  macros and so next to the pins, where release 2.0's stand ahead of it.
+  pair's write-data chains, which stand wholly or in part after the
+  rebuffer that feeds both macros and so next to the pins, where release
+  2.0's stand ahead of it.
   `make report-macro-hold` still counts at the pin, so the row stays in
   `tb/pending` (`compact-macro-hold-buffers`), a row of the project's own
   key.
