@@ -66,7 +66,8 @@ set_output_delay {*}$core_arrival -min 0 [get_ports cov_ready]
 set_input_delay {*}$core_arrival -max 650 [get_ports dose_ready]
 set_input_delay {*}$core_arrival -min 0 [get_ports dose_ready]
 set dose_outputs [get_ports {dose_valid dose_data[*]}]
-set_output_delay {*}$core_arrival -max 650 $dose_outputs
+set dose_output_budget 650
+set_output_delay {*}$core_arrival -max $dose_output_budget $dose_outputs
 set_output_delay {*}$core_arrival -min 0 $dose_outputs
 
 # register port, south edge

@@ -77,6 +77,59 @@ proc save_stage {stage} {
     puts "flow: saved $stage"
 }
 
+# Find the dose interface, clock cells apart, by the names that the
+# database gives its cells.
+proc dose_interface_cells {} {
+    set cells {}
+    set found [concat \
+        [get_cells -quiet [get_fanin -to [get_ports $::dose_output_ports] -flat -only_cells]] \
+        [get_cells -quiet [get_fanout -from [get_ports $::dose_input_ports] -flat -only_cells]]]
+    foreach cell $found {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set clock 0
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            if {[llength [get_property $pin clocks]]} {
+                set clock 1
+            }
+        }
+        if {!$clock} {
+            dict set cells [$inst getName] $cell
+        }
+    }
+    return $cells
+}
+
+# Give the dose interface the grade's flavor, where it names one.
+proc set_dose_flavor {} {
+    if {$::dose_flavor eq ""} {
+        return
+    }
+    set changed 0
+    dict for {name cell} [dose_interface_cells] {
+        set master [get_property $cell ref_name]
+        if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavor] && $flavor ne $::dose_flavor} {
+            set other [get_lib_cells -quiet */$stem$::dose_flavor]
+            if {[llength $other]} {
+                replace_cell $cell [lindex $other 0]
+                incr changed
+            }
+        }
+    }
+    puts "flow: $changed cells of the dose interface set to $::dose_flavor"
+}
+
+# Hold the dose outputs further in than their budget, in the repairs only.
+proc tighten_dose_outputs {} {
+    if {$::dose_output_margin > 0} {
+        set_output_delay {*}$::core_arrival -max [expr {$::dose_output_budget + $::dose_output_margin}] \
+            [get_ports $::dose_output_ports]
+        puts [format "flow: dose outputs held %.1f ps further in" $::dose_output_margin]
+    }
+}
+
 # Repair hold without SLVT cells, which would leak most for the little
 # delay that hold needs.
 proc repair_hold {} {

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/load.tcl
 
 open_stage pdn
+tighten_dose_outputs
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
@@ -72,7 +73,8 @@ foreach name [concat [dict keys $west_registers] [dict keys $east_registers]] {
     [$block findInst $name] setPlacementStatus PLACED
 }
 
-# repair slew, load and setup
+# repair slew, load and setup, the dose interface in its flavor first
+set_dose_flavor
 estimate_parasitics -placement
 repair_design
 detailed_placement

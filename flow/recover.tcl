@@ -4,6 +4,7 @@ source [file dirname [info script]]/load.tcl
 
 set ::clock_tree_built 1
 open_stage eco
+tighten_dose_outputs
 set block [ord::get_db_block]
 set db [ord::get_db]
 file mkdir $build_dir/recover
@@ -13,17 +14,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 time_extracted $build_dir/recover/routed.spef
 report_stage recover
 
-# Keep the dose interface as built: the cells from the dose output
-# registers to the output ports, and dose_ready's path to its registers.
-# A gate put in series on a dose output in metal needs their slack, and a
-# threshold can't change in metal.
-set kept {}
-foreach cell [get_cells -quiet [get_fanin -to [get_ports $recovery_kept_outputs] -flat -only_cells]] {
-    dict set kept [get_full_name $cell] 1
-}
-foreach cell [get_cells -quiet [get_fanout -from [get_ports $recovery_kept_inputs] -flat -only_cells]] {
-    dict set kept [get_full_name $cell] 1
-}
+# Keep the dose interface as built. A gate put in series on a dose output
+# in metal needs its slack, and a threshold can't change in metal.
+set kept [dose_interface_cells]
 puts "recover: [dict size $kept] cells of the dose interface kept"
 
 # Find a twin of another threshold with the same outline and pins.
@@ -113,20 +106,33 @@ proc recover {suffix flavors} {
 }
 
 # Return cells to their earlier flavor where a slew or capacitance limit
-# now fails at their output or at the pins that they drive.
+# now fails at their output or at the pins that they drive. Sign-off judges
+# the scan enable and test mode trees too, which case analysis hides here.
 proc limit_failures {changed} {
     set undone 0
+    unset_case_analysis [get_ports {scan_en test_mode}]
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
     set text [sta::redirect_string_end]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     foreach line [split $text \n] {
-        set pin [lindex $line 0]
-        if {![string match */* $pin]} {
+        if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
             continue
         }
-        set drivers [get_full_name [get_cells -quiet -of_objects \
-            [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction == output"]]]
-        foreach name [concat [file dirname $pin] $drivers] {
+        set iterm [$::block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "recover: no pin $pin in the layout"
+        }
+        set names [list [[$iterm getInst] getName]]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend names [[$other getInst] getName]
+                }
+            }
+        }
+        foreach name $names {
             if {[dict exists $changed $name]} {
                 replace_cell [get_cells $name] [get_lib_cells [dict get $changed $name]]
                 dict unset changed $name
@@ -144,8 +150,11 @@ puts "recover: [dict size $slvt] SLVT cells changed after [expr {[clock seconds]
 set lvt [recover L {R}]
 puts "recover: [dict size $lvt] LVT cells changed after [expr {[clock seconds] - $start}] s"
 set changed [dict merge $slvt $lvt]
-lassign [limit_failures $changed] changed undone
-puts "recover: $undone changes taken back for slew or capacitance limits"
+set undone 1
+while {$undone > 0} {
+    lassign [limit_failures $changed] changed undone
+    puts "recover: $undone changes taken back for slew or capacitance limits"
+}
 
 # Stop below the floor or on a hold miss; the changes move no wire, so
 # the extraction still holds.

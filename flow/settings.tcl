@@ -121,10 +121,15 @@ foreach vt $vt_suffixes {
 }
 set rcx_rules $platform_dir/rcx_patterns.rules
 
-# Leakage recovery after the routed repair, in grades whose final stage
-# reads it. The dose interface keeps its cells.
-set recovery_kept_outputs {dose_valid dose_data*}
-set recovery_kept_inputs {dose_ready}
+# Dose interface: the cells from the dose output registers to the ports,
+# and dose_ready's path to its registers. A grade may give them a flavor of
+# their own and hold the outputs further in than their budget in its
+# repairs, so that a gate put in series in metal still fits; the leakage
+# recovery leaves them as they are.
+set dose_output_ports {dose_valid dose_data*}
+set dose_input_ports {dose_ready}
+set dose_flavor ""
+set dose_output_margin 0.0
 
 # spare cells, inserted in the routed ECO stage
 set spare_plan $root_dir/flow/spare_plan.txt

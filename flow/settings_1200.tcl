@@ -2,9 +2,16 @@
 
 # Every repair that may choose SLVT, and the leakage recovery, keeps this
 # much setup slack in the flow's own timer. Sign-off read up to 6.2 ps more
-# than the flow on a product path but only 1.4 ps more on dose_ready, so no
-# credit is taken for the difference.
-set setup_margin 3.5
+# than the flow on a product path, but 0.3 ps less on cov_valid, whose
+# budget counts from a reference register that each timer picks for
+# itself, so 1.5 ps are kept above the 3.5 ps target.
+set setup_margin 5.0
+
+# A two-input gate in series on a dose output costs 18 ps at SS in SLVT,
+# so the dose outputs are repaired to that much setup slack, and the dose
+# interface is SLVT as in release 2.0.
+set dose_flavor SL
+set dose_output_margin [expr {18.0 - $setup_margin}]
 
 # Sign-off read 1.5 ps less hold than the flow on dose_ready, the worst
 # hold path, and the 1.0 GHz block keeps 5 ps.

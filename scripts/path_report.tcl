@@ -130,7 +130,10 @@ proc find_paths {from to} {
   if {[llength $from] > 0} {
     lappend arguments -from $from
   }
-  find_timing_paths {*}$arguments -to $to
+  if {[llength $to] > 0} {
+    lappend arguments -to $to
+  }
+  find_timing_paths {*}$arguments
 }
 
 proc write_group {group paths note} {
@@ -169,6 +172,11 @@ if {$check eq "setup"} {
     set paths [find_paths $ready [get_ports cov_ready]]
   }
   write_group "ready_q to cov_ready" $paths ""
+
+  # dose interface: each output, and dose_ready into its registers
+  set paths [worst_by [find_paths {} [get_ports {dose_valid dose_data*}]] ""]
+  write_group "dose outputs" $paths "worst path to each of [llength [get_ports {dose_valid dose_data*}]] dose outputs"
+  write_group "dose_ready to its registers" [find_paths [get_ports dose_ready] {}] ""
 
   # advance copies to clock gate enables
   set advance [cells_of u_flow_ctrl.advance_q*]
