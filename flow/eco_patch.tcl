@@ -693,3 +693,23 @@ dict for {handle entry} $spares {
         [get_property $output slack_max] [get_property $output slack_min] [get_full_name $output]]
 }
 puts "eco: rerouted [dict size $touched] nets: [join [lsort [lmap name [dict keys $touched] {plain $name}]] {, }]"
+
+# Stop on negative setup slack at the slow corner or hold slack at the fast
+# one. The layout written above is deleted first, so that make does not
+# take a missed result as built.
+set misses {}
+foreach {check delay corner} {setup max slow hold min fast} {
+    set slack [worst_slack -$delay -corner $corner]
+    if {$slack >= 0} {
+        continue
+    }
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] 0]
+    lappend misses [format "%s WNS %.1f ps at %s, worst endpoint %s from %s" $check $slack $corner \
+        [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+}
+if {[llength $misses] > 0} {
+    foreach suffix {odb def v} {
+        file delete $eco_dir/$design.$suffix
+    }
+    eco_fail "[join $misses {; }], paths in $::env(ECO_BUILD)/timing.rpt"
+}
