@@ -11,7 +11,7 @@ ECO_SIGNOFF_CONFIG := $(SIGNOFF_CONFIG:.toml=_eco.toml)
 ECO_PARTS := $(ECO_PATCH)
 ECO_BUILD := $(GRADE_BUILD)/eco/$(ECO_NAME)
 
-.PHONY: eco eco-parts eco-signoff eco-hash-commit check-eco-base check-eco-base-failing
+.PHONY: eco eco-parts eco-signoff eco-hash-commit check-eco-base check-eco-base-failing check-eco-stop-failing
 
 # Stop unless every part of the change is there.
 eco-parts:
@@ -48,6 +48,19 @@ check-eco-base-failing: $(ECO_BASE).def scripts/base_hash.py
 	@mkdir -p $(ECO_BAD)
 	$(call MOVE_ONE_CELL,$(ECO_BASE).def,$(ECO_BAD)/moved_cell.def)
 	$(call expect_failure,base hash,$(call BASE_HASH_COMPARE,$(ECO_BAD)/moved_cell.def),$(ECO_BAD)/base_hash.log,base hash: FAIL)
+
+# A spare buffer taken far off the kernel products' tightest path must stop
+# the ECO stage on its setup miss and leave no database behind.
+ECO_STOP_PATCH := tests/faults/eco_far_buffer.patch
+ECO_STOP_BUILD := $(ECO_BAD)/far_buffer
+
+checks-failing: check-eco-stop-failing
+
+check-eco-stop-failing: $(ECO_BASE).odb $(ECO_STOP_PATCH) flow/eco_patch.tcl | check-eco-base
+	@rm -rf $(ECO_STOP_BUILD)
+	@mkdir -p $(ECO_STOP_BUILD)
+	$(call expect_failure,ECO stage timing,ECO_PATCH=$(ECO_STOP_PATCH) ECO_BUILD=$(ECO_STOP_BUILD) $(LAYPNR) -log $(ECO_STOP_BUILD)/log.txt flow/eco_patch.tcl,$(ECO_BAD)/far_buffer.log,eco: FAIL: setup WNS -)
+	@test ! -f $(ECO_STOP_BUILD)/$(DESIGN).odb || { echo "checks: the ECO stage kept $(ECO_STOP_BUILD)/$(DESIGN).odb after a miss"; exit 1; }
 
 # The ECO stage reads the base's database and chain description and writes
 # into its own folder.
