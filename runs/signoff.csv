@@ -24,11 +24,11 @@ bpc_channel-eco,exceptions,20
 bpc_channel-eco,hold_slack_ns,0.010244
 bpc_channel-eco,max_delays_ns,6
 bpc_channel-eco,period_ns,1
-bpc_channel-eco,power_mw,43.9338
+bpc_channel-eco,power_mw,43.9339
 bpc_channel-eco,setup_slack_ns,0.031837
 bpc_channel-eco,synth_cells,23910
-bpc_channel-eco,timed_endpoints,20561
-bpc_channel-eco,wire_length_um,146128
+bpc_channel-eco,timed_endpoints,20565
+bpc_channel-eco,wire_length_um,146137
 bpc_channel_1200,bench_blanked_beats,2355
 bpc_channel_1200,bench_pixels_per_cycle,10
 bpc_channel_1200,cell_area_um2,4411.95

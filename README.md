@@ -396,12 +396,13 @@ block is a single level.
   no chip-level route to them was tried.
 - The derivative's spare plan reaches its 550 spares by four grid modules
   added where the rows lie furthest from the grid, which no demand placed.
-- The ECO stage prints the result's setup and hold but does not stop on a
-  miss; the sign-off with the ECO configuration judges it. The derivative's
-  first rehearsal reached sign-off with a hold miss of 6.8 ps (run 35). The
-  released grades' rehearsals were signed off in run 31, before the stage
-  kept each chain's first flop first; their ECO stage at the new rule
-  splices the flop where it did, and was not signed off again.
+- The ECO stage stops on negative setup slack at SS or hold slack at FF in
+  its own timing, functional mode only (run 39). Its timer read a hold miss
+  0.8 ps smaller than sign-off did on the derivative's first rehearsal
+  (run 35), so the ECO sign-off still judges every result. The 1.0 GHz
+  block's rehearsals were signed off again on the current stage (run 39);
+  the 1.2 GHz grade's were last signed off in run 31, before the stage kept
+  each chain's first flop first and before the stop.
 - The SRAM count of seven is typed in the constraints, the Makefile and
   the flow settings.
 - The locked testbench's file list takes every file in `rtl/`, so the
