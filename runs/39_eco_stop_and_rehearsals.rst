@@ -33,10 +33,10 @@ without violations and stopped after 8 s (``excerpts/39_eco_stop.txt``)::
     eco: eco_far_buffer ended with 1 after 8 s
 
 make exited with 2, and the folder kept the timing report, parasitics, log
-and spare and chain lists, but no database, DEF or netlist. The detour loads the product's last
-XOR2 with 17.1 fF, so that stage takes 123.8 ps instead of 41.0 ps, the
-buffer adds 143.6 ps, and the setup time of the register grows from 20.7 ps
-to 56.2 ps with the slower slew.
+and spare and chain lists, but no database, DEF or netlist. The detour
+loads the product's last XOR2 with 17.1 fF, so that stage takes 123.8 ps
+instead of 41.0 ps, the buffer adds 143.6 ps, and the setup time of the
+register grows from 20.7 ps to 56.2 ps with the slower slew.
 
 ``make check-eco-stop-failing`` (commit ``4a1f3e5``) is part of ``make
 checks-failing``. It runs the stage on that patch in
@@ -82,13 +82,19 @@ joins chain 7 (``rclk``, 85 flops) ahead of ``u_regs.front_wdata_q[20]``
 with 0.54 um of scan wire, in the middle of the chain. The sign-off's worst
 paths are the base's: setup from ``g_lane[2].u_deconv.edge_coefficient_q[3]``
 to ``scaled_q[10]``, and hold into ``g_lane[4].u_resampler.lower_blend_q[1]/SI``.
-The slack and power figures equal run 31's. Excerpts: ``excerpts/39_rehearsal.txt`` and
-``excerpts/39_rehearsal_flop.txt``.
+The slack and power figures equal run 31's. Excerpts:
+``excerpts/39_rehearsal.txt`` and ``excerpts/39_rehearsal_flop.txt``.
+
+The ECO's own checks passed on each result (``make eco-checks``, the spare
+report with the used spares), and ``make eco-checks-failing`` failed 3 of 3
+bad inputs as it should on each. On the base, ``make checks-failing`` failed
+40 of 40 bad inputs as it should (39 before the new check), in 376 s, and
+``make checks`` passed in 129 s.
 
 Both runs write the same rows of ``runs/signoff.csv``, those of
 ``bpc_channel-eco``. The flop rehearsal ended last, so its figures stand:
-20,565 timed endpoints (four more, from the spare flop), 146,137 um of wire and
-43.9339 mW.
+20,565 timed endpoints (four more, from the spare flop), 146,137 um of wire
+and 43.9339 mW.
 
 Not run
 -------
@@ -97,7 +103,9 @@ The stage checks the functional mode only, at the slow and fast corners,
 and its timer is not the sign-off's. It read 0.8 ps less hold miss than
 sign-off on the derivative's first rehearsal, so a miss below about a
 picosecond can pass the stage, and the ECO sign-off still judges every
-result. No hold miss was provoked. The stop was seen through ``make eco`` on the
-1.0 GHz base, and in the fault check on all three bases. ``make checks``
-was not run. The 1.2 GHz grade's rehearsals were not signed off again, and the
-derivative's flop rehearsal stays as run 35 signed it off, before the stop.
+result. No hold miss was provoked. The stop was seen through ``make eco``
+on the 1.0 GHz base, and in the fault check on all three bases. The own
+checks of the 1.2 GHz grade and the derivative were not run, apart from
+that fault check. The 1.2 GHz grade's rehearsals were not signed off again,
+and the derivative's flop rehearsal stays as run 35 signed it off, before
+the stop.

@@ -64,6 +64,6 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 36,6e76984,10,signoff 1.0 GHz revision 2 (make release; clean checkout; empty build),+0.032,0.000,+0.010,0,0,4236.5,28000,release 2.1: SIGNOFF PASS 31 passed; lock and record (17 of 17) passed; base equal to release 2.0's hash; checks-failing 39 of 39; 33.1 min
 36,6e76984,10,signoff 1.2 GHz grade revision 2 (make GRADE=1200 release; clean checkout; empty build),+0.016,0.000,+0.009,0,0,4412.0,29743,release 2.1: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; base equal to release 2.0's hash; checks-failing 39 of 39; 31.4 min
 36,6e76984,10,signoff compact derivative (make GRADE=compact release; clean checkout; empty build),+0.023,0.000,+0.009,0,0,4262.4,28117,release 2.1: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; power 43.943 mW in the throughput window; checks-failing 40 of 40; 32.9 min
-39,c338d0f,10,ECO stage on tests/faults/eco_far_buffer.patch 1.0 GHz (make eco; make check-eco-stop-failing),-0.253,-0.253,+0.010,,0,,,stopped: setup WNS -252.5 ps at slow on g_lane[3].u_deconv.scaled_q[10]/D through a spare buffer 150 um away; database DEF and netlist deleted; make exit 2 after 8 s; check failed as it should
-39,4a1f3e5,10,ECO rehearsal 1.0 GHz (make eco-signoff ECO_PATCH=eco/rehearsal.patch SIGNOFF_CORES=3 SIGNOFF_FLAGS=--record),+0.032,0.000,+0.010,0,0,4236.5,,current ECO stage (stops on a miss): SIGNOFF PASS 30 passed; frozen and equiv passed; stage +27.1 / +10.3 ps; 4 nets rerouted; 36.2 min beside the flop rehearsal
-39,4a1f3e5,10,ECO flop rehearsal 1.0 GHz (make eco-signoff ECO_PATCH=eco/rehearsal_flop.patch SIGNOFF_CORES=3 SIGNOFF_FLAGS=--record),+0.032,0.000,+0.010,0,0,4236.5,,current ECO stage (stops on a miss): SIGNOFF PASS 30 passed; frozen and equiv passed; stage +27.1 / +9.9 ps; 9 nets rerouted; flop on chain 7 ahead of u_regs.front_wdata_q[20]; its figures stand in the record; 35.8 min
+39,c338d0f,10,ECO stage on tests/faults/eco_far_buffer.patch 1.0 GHz (make eco; make check-eco-stop-failing),-0.253,-0.253,+0.010,,0,,,stopped: setup WNS -252.5 ps at slow on g_lane[3].u_deconv.scaled_q[10]/D through a spare buffer 150 um away; database DEF and netlist deleted; make exit 2 after 8 s; check failed as it should on all three bases; checks-failing 40 of 40 and checks passed (1.0 GHz)
+39,4a1f3e5,10,ECO rehearsal 1.0 GHz (make eco-signoff ECO_PATCH=eco/rehearsal.patch SIGNOFF_CORES=3 SIGNOFF_FLAGS=--record),+0.032,0.000,+0.010,0,0,4236.5,,current ECO stage (stops on a miss): SIGNOFF PASS 30 passed; frozen and equiv passed; stage +27.1 / +10.3 ps; 4 nets rerouted; eco-checks passed; eco-checks-failing 3 of 3; 36.2 min beside the flop rehearsal
+39,4a1f3e5,10,ECO flop rehearsal 1.0 GHz (make eco-signoff ECO_PATCH=eco/rehearsal_flop.patch SIGNOFF_CORES=3 SIGNOFF_FLAGS=--record),+0.032,0.000,+0.010,0,0,4236.5,,current ECO stage (stops on a miss): SIGNOFF PASS 30 passed; frozen and equiv passed; stage +27.1 / +9.9 ps; 9 nets rerouted; flop on chain 7 ahead of u_regs.front_wdata_q[20]; eco-checks passed; eco-checks-failing 3 of 3; its figures stand in the record; 35.8 min
