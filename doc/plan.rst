@@ -752,9 +752,10 @@ chain description is written again. The stage then extracts the result and
 times it, and stops on negative setup slack at SS or negative hold slack at
 FF. It prints the figure and the worst endpoint and deletes the database,
 DEF and netlist that it wrote, so that make does not take the result as
-built. Its results go to ``build/eco/NAME`` or ``build/1200/eco/NAME``. ``make eco-signoff`` runs the grade's ECO sign-off
-configuration (``signoff/bpc_channel_eco.toml``,
-``signoff/bpc_channel_1200_eco.toml``). It holds the grade's limits and adds
+built. Its results go to ``build/eco/NAME`` or ``build/1200/eco/NAME``.
+``make eco-signoff`` runs the grade's ECO sign-off configuration
+(``signoff/bpc_channel_eco.toml``, ``signoff/bpc_channel_1200_eco.toml``).
+It holds the grade's limits and adds
 ``[frozen]`` with the checked base as its start, keeping the base layers, the
 pins and the outline. Equivalence holds the ECO's result to the base's
 synthesized netlist, so a patch must keep the function. A change of the
