@@ -66,3 +66,6 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 36,6e76984,10,signoff compact derivative (make GRADE=compact release; clean checkout; empty build),+0.023,0.000,+0.009,0,0,4262.4,28117,release 2.1: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; power 43.943 mW in the throughput window; checks-failing 40 of 40; 32.9 min
 37,8dce3c8,10,SLVT census of release 2.0's grade layout (make GRADE=1200 report-slvt) and synthesis at six commits,+0.011,,,,,4412.0,29743,SLVT 5789 cells 350.17 uW at SS; 31 within 20 ps of failing; synthesis 11.4% (revision 1) and 12.7% (revision 2); the route stage's setup repair after a hold trade on ready_q swapped 3408 cells to SLVT
 38,6e76984,10,hold chains ahead of the SRAM inputs (make report-hold-chains on release 2.1's derivative and release 2.0's two levels; flow's parasitics at FF),,,+0.019,,,,,every timed macro input carries a chain; 937 distinct hold buffers on the paths against 876 (1.0 GHz) and 1195 (1.2 GHz); 201 against 56 next to the pins from the calibration pair's write-data chains standing after the rebuffer; bare slack -4.9 against +0.3 ps
+39,c338d0f,10,ECO stage on tests/faults/eco_far_buffer.patch 1.0 GHz (make eco; make check-eco-stop-failing),-0.253,-0.253,+0.010,,0,,,stopped: setup WNS -252.5 ps at slow on g_lane[3].u_deconv.scaled_q[10]/D through a spare buffer 150 um away; database DEF and netlist deleted; make exit 2 after 8 s; check failed as it should on all three bases; checks-failing 40 of 40 and checks passed (1.0 GHz)
+39,4a1f3e5,10,ECO rehearsal 1.0 GHz (make eco-signoff ECO_PATCH=eco/rehearsal.patch SIGNOFF_CORES=3 SIGNOFF_FLAGS=--record),+0.032,0.000,+0.010,0,0,4236.5,,current ECO stage (stops on a miss): SIGNOFF PASS 30 passed; frozen and equiv passed; stage +27.1 / +10.3 ps; 4 nets rerouted; eco-checks passed; eco-checks-failing 3 of 3; 36.2 min beside the flop rehearsal
+39,4a1f3e5,10,ECO flop rehearsal 1.0 GHz (make eco-signoff ECO_PATCH=eco/rehearsal_flop.patch SIGNOFF_CORES=3 SIGNOFF_FLAGS=--record),+0.032,0.000,+0.010,0,0,4236.5,,current ECO stage (stops on a miss): SIGNOFF PASS 30 passed; frozen and equiv passed; stage +27.1 / +9.9 ps; 9 nets rerouted; flop on chain 7 ahead of u_regs.front_wdata_q[20]; eco-checks passed; eco-checks-failing 3 of 3; its figures stand in the record; 35.8 min
