@@ -1,3 +1,3 @@
 # Base layers of the routed block, written by make eco-hash-commit
-sha256 68dd58f619e530f2e6042f97745c6d3c6f08ccfdd96db02593e60eec181b388e
-components 69712
+sha256 32c96782e550e6c3524e861647d9f502beb1237d1355c6386a6274dac9fed45d
+components 69425
