@@ -290,13 +290,14 @@ POWER_WINDOW_load := 311.5 31017.5
 POWER_WINDOW_BAD := 30000.5 33410.5
 endif
 
-# the sign-off power check in each window, release 2.0's layouts (runs 30
-# and 31) and the derivative's (run 35), whose load window has none
+# the sign-off power check in each window, release 2.0's 1.0 GHz layout
+# (runs 30 and 31), the grade's recovered layout (run 40) and the
+# derivative's (run 35); only the 1.0 GHz block's load window has one
 POWER_WINDOW_SIGNOFF_MW_stream_1000 := 43.934
-POWER_WINDOW_SIGNOFF_MW_stream_1200 := 49.422
+POWER_WINDOW_SIGNOFF_MW_stream_1200 := 48.618
 POWER_WINDOW_SIGNOFF_MW_stream_compact := 43.943
 POWER_WINDOW_SIGNOFF_MW_load_1000 := 23.132
-POWER_WINDOW_SIGNOFF_MW_load_1200 := 23.729
+POWER_WINDOW_SIGNOFF_MW_load_1200 :=
 POWER_WINDOW_SIGNOFF_MW_load_compact :=
 POWER_WINDOW_SIGNOFF_MW_stream := $(POWER_WINDOW_SIGNOFF_MW_stream_$(GRADE))
 POWER_WINDOW_SIGNOFF_MW_load := $(POWER_WINDOW_SIGNOFF_MW_load_$(GRADE))
