@@ -662,3 +662,114 @@ Two findings came from reading release 2.0's records.
        in the README's open items.
      - the release runs of 2.1 (run 36), whose verdicts count nothing as
        pending while the row stands
+
+Review of release 2.1 and the grade's leakage recovery
+------------------------------------------------------
+
+Release 2.1's records, layout pictures, worst paths and open items were
+read, which gave three findings (T1 to T3). The plan for release 2.2 (the
+1.2 GHz grade rebuilt with SLVT only where setup needs it, the other two
+levels unchanged) was then read for faults in ordinary operation, at limits
+and mode changes, and against the budgets, with the released flow
+settings, spare plan and the grade's worst paths beside it (L1 to L5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Revision 2 raised the grade's SLVT share from 11.2% to 20.0% of
+       cells and its logic leakage at SS from 223 uW to 422.6 uW, and no
+       check held either: SLVT was free to synthesis and repair, and only
+       the 28% ceiling was checked.
+     - medium
+     - The grade's leakage recovery after the routed repair, every repair
+       held to the grade's setup margin, hold repair without SLVT; own
+       checks hold the grade's logic leakage at SS to 223 uW
+       (``check-leakage``) and its SLVT share to 11.2%
+       (``check-utilization``).
+     - run 37 (the cause: the route stage's setup repair after a hold
+       repair on ``dose_ready``); run 40 (188.8 uW and 4.9% SLVT; both
+       checks fail on release 2.0's layout, and the leakage limit on a
+       netlist with every cell in SLVT); the release runs of 2.2
+   * - T2
+     - The derivative needs 201 hold buffers ahead of its 517 macro inputs
+       against release 2.0's 56, and the records gave only mean arrivals.
+     - low
+     - A per-path trace of each macro input's worst hold path at FF
+       (``make report-hold-chains``). The cause is where the repair put
+       the calibration pair's write-data chains, after the rebuffer that
+       feeds both macros; along the paths the derivative carries 937
+       distinct hold buffers against 876. The derivative was not rebuilt.
+     - run 38; the ``compact-macro-hold-buffers`` row of ``tb/pending``
+   * - T3
+     - The ECO stage printed its setup and hold but did not stop on a
+       miss, and the 1.0 GHz block's rehearsals predated the stage's
+       first-flop rule.
+     - medium
+     - The stage stops with the figure and the worst endpoint on a
+       negative setup slack at SS or hold slack at FF, and leaves no
+       database; ``check-eco-stop-failing`` runs it on a fault patch.
+     - run 39 (the stop at -252.5 ps on the fault patch; both 1.0 GHz
+       rehearsals SIGNOFF PASS); run 40 (both grade rehearsals on the new
+       base)
+   * - L1
+     - The grade reads the 1.0 GHz block's spare plan, and writing it
+       again from the grade's layout would move the 1.0 GHz block's spares
+       and break its base hash.
+     - medium
+     - The 1.0 GHz block's plan stays as it is; the grade would get its
+       own file if its anchors moved. They did not: all 646 planned cells
+       were placed within 5.8 um of their plan points, and the reach and
+       the east counts hold.
+     - run 40 (the spare report); the 1.0 GHz block's and the
+       derivative's bases equal to their hashes after every shared edit
+       and in the release runs of 2.2
+   * - L2
+     - A recovery floor of -1.0 ps in the flow would have signed
+       ``dose_ready`` off at +0.4 ps, and the repairs kept a setup margin
+       of 0.
+     - medium
+     - The floor is the grade's ``setup_margin``, which binds every repair
+       too. At 3.5 ps, sign-off read +3.2 ps on ``cov_valid``, whose
+       budget counts from a reference register that each timer picks for
+       itself, so the margin is 5 ps.
+     - run 40 (attempts 2 and 3: +3.2 ps and +5.8 ps at sign-off); the
+       release runs of 2.2 and the flow's report of the same paths
+   * - L3
+     - A recovery that moved the dose output registers and drivers towards
+       the floor would leave less than the 18 ps that a gate in series on
+       a dose output needs, and no metal change could give it back.
+     - medium
+     - The dose interface is found in one place, set to SLVT in the place
+       stage as in release 2.0, repaired to 18 ps of setup slack in the
+       flow's timer, and left out of the recovery. The east spares stay
+       SLVT.
+     - run 40 (attempt 1 lost it through a name mismatch: -0.3 ps; the
+       released layout has +27.5 ps in the flow's timer); the spare report
+       at the dose outputs
+   * - L4
+     - The whole SLVT leakage at TT is about 0.06 mW, while layout changes
+       alone move the window power by tenths of a milliwatt, so a target of
+       "not above 49.422 mW" could fail a correct recovery.
+     - low
+     - The target is release 2.0's figure plus 1%, 49.92 mW, beside the
+       configuration's goal of 52.193 mW.
+     - the sign-off power check in the window (run 40, release runs of
+       2.2)
+   * - L5
+     - The plan tied the 10 ps hold margin and the 794 macro-input hold
+       buffers to SLVT, but revision 1 needed 950 at 11.2% SLVT, and hold
+       repair itself placed SLVT buffers.
+     - medium
+     - Hold repair runs with every SLVT cell barred, and the hold margin
+       is 5 ps: the flow read 1.5 ps more hold than sign-off on the worst
+       hold path (run 33), which leaves 3.5 ps in hand.
+     - run 40 (sign-off hold +7.5 ps; 2,309 hold buffers, all RVT; 855
+       next to the macro inputs against 794, 1,173 along their paths
+       against 1,195)

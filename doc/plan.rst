@@ -619,16 +619,30 @@ that of release 1.0. The grade's flow differs from the 1.0 GHz block's in
 these settings:
 
 - the period, 833 ps, which synthesis and every repair step target,
-- SLVT cells allowed beside RVT and LVT in synthesis and repair,
-- a hold margin of 10 ps in place of 5,
+- SLVT cells allowed beside RVT and LVT in synthesis and the setup
+  repairs, but not in hold repair,
+- a setup margin of 5 ps in every repair, where the 1.0 GHz block keeps 0,
+- the dose interface in SLVT from the place stage on, with the dose
+  outputs repaired to 18 ps of setup slack,
+- a leakage recovery stage after the routed repair (from release 2.2),
 - the pins copied from the 1.0 GHz block's committed abstract, so that both
   grades share it,
 - the tree's skew bounded at 20 ps. Left free, the tree builder put a port
   register 16 ps from the mean, outside the 15 ps window that the clock
   tree stage holds.
 
-SLVT is free to the tools, and the own utilization check holds the final
-layout under the requirements' 28% of cells. The floorplan, the macros'
+Release 2.0 let SLVT be free to the tools, and its route stage's setup
+repair, after a hold repair that took setup slack from ``dose_ready``,
+turned some 3,400 LVT and RVT cells into SLVT (20.0% of cells, 422.6 uW of
+logic leakage at SS). From release 2.2 the recovery stage returns every
+SLVT cell to the RVT, else the LVT cell of the same outline, and every LVT
+cell to RVT, wherever the cell's paths and the block keep the setup margin
+in the flow's timer on extracted wires. Clock cells, spares and the dose
+interface keep their cells. The own checks hold the grade's logic leakage
+at SS to 223 uW and its SLVT share to 11.2%, revision 1's figures (run 40:
+188.8 uW, 4.9%). The hold margin is 5 ps, as in the 1.0 GHz block: the
+flow reads about 1.5 ps more hold than sign-off on the worst hold path
+(run 33). The floorplan, the macros'
 places and the clock tree stage (with the SRAMs' own taps) are those of the
 1.0 GHz block. The
 abstract differs only by the obstruction of the SLVT implant layers, which

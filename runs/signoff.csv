@@ -31,36 +31,36 @@ bpc_channel-eco,timed_endpoints,20565
 bpc_channel-eco,wire_length_um,146137
 bpc_channel_1200,bench_blanked_beats,2355
 bpc_channel_1200,bench_pixels_per_cycle,10
-bpc_channel_1200,cell_area_um2,4411.95
+bpc_channel_1200,cell_area_um2,4328.22
 bpc_channel_1200,core_area_um2,16852.1
 bpc_channel_1200,die_area_um2,18065.2
 bpc_channel_1200,excepted_endpoints,597
 bpc_channel_1200,exceptions,20
-bpc_channel_1200,hold_slack_ns,0.009292
+bpc_channel_1200,hold_slack_ns,0.007535
 bpc_channel_1200,max_delays_ns,5.833
 bpc_channel_1200,period_ns,0.833
 bpc_channel_1200,pixel_rate_gpixel_s,12.0048
-bpc_channel_1200,power_mw,49.4224
-bpc_channel_1200,setup_slack_ns,0.016229
+bpc_channel_1200,power_mw,48.6184
+bpc_channel_1200,setup_slack_ns,0.005824
 bpc_channel_1200,synth_cells,24601
 bpc_channel_1200,timed_endpoints,20561
-bpc_channel_1200,wire_length_um,149709
+bpc_channel_1200,wire_length_um,149031
 bpc_channel_1200-eco,bench_blanked_beats,2355
 bpc_channel_1200-eco,bench_pixels_per_cycle,10
-bpc_channel_1200-eco,cell_area_um2,4411.95
+bpc_channel_1200-eco,cell_area_um2,4328.22
 bpc_channel_1200-eco,core_area_um2,16852.1
 bpc_channel_1200-eco,die_area_um2,18065.2
 bpc_channel_1200-eco,excepted_endpoints,597
 bpc_channel_1200-eco,exceptions,20
-bpc_channel_1200-eco,hold_slack_ns,0.009292
+bpc_channel_1200-eco,hold_slack_ns,0.007535
 bpc_channel_1200-eco,max_delays_ns,5.833
 bpc_channel_1200-eco,period_ns,0.833
 bpc_channel_1200-eco,pixel_rate_gpixel_s,12.0048
-bpc_channel_1200-eco,power_mw,49.4224
-bpc_channel_1200-eco,setup_slack_ns,0.016229
+bpc_channel_1200-eco,power_mw,48.6186
+bpc_channel_1200-eco,setup_slack_ns,0.005824
 bpc_channel_1200-eco,synth_cells,24601
-bpc_channel_1200-eco,timed_endpoints,20561
-bpc_channel_1200-eco,wire_length_um,149718
+bpc_channel_1200-eco,timed_endpoints,20565
+bpc_channel_1200-eco,wire_length_um,149060
 bpc_channel_compact,bench_blanked_beats,2340
 bpc_channel_compact,bench_pixels_per_cycle,10
 bpc_channel_compact,cell_area_um2,4262.4
