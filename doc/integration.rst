@@ -5,12 +5,12 @@ Integration notes
 times on the data-path ASIC, one per stripe. This page is written for you as
 the chip integrator: what the hand-off holds, how to place, power and clock
 the macro, what its ports need from the chip, and where its models stop.
-It describes release 2.1, which adds the compact derivative for a smaller
-slot and leaves the 1.0 GHz block and the 1.2 GHz grade as release 2.0
-(commit ``37bcd37``) built them, with each SRAM's clock gated by the
-macro's enable. Figures of the two released levels come from run 30, the
-layouts of both grades built at commit ``f642103``, which the release runs
-of 2.0 and 2.1 rebuilt equal to their committed hashes. The 1.2 GHz grade,
+It describes release 2.2, which rebuilds the 1.2 GHz grade with SLVT cells
+only where setup needs them, beside release 2.1's compact derivative and
+release 2.0's 1.0 GHz block (commit ``37bcd37``), with each SRAM's clock
+gated by the macro's enable. Figures of the 1.0 GHz block come from run
+30 (commit ``f642103``'s layout, which later release runs rebuilt equal to
+its committed hash), and the 1.2 GHz grade's from run 40. The 1.2 GHz grade,
 the compact derivative, the spare cells and revision 1 have sections of
 their own at the end.
 
@@ -133,13 +133,15 @@ estimates:
 Window                 Source                        1.0 GHz      1.2 GHz
                                                      block, mW    grade, mW
 ====================== ============================= ============ ============
-throughput window      sign-off power check          43.934       49.422
-load window            sign-off power check          23.132       23.729
-whole workload run     sign-off power check          25.591       26.318
+throughput window      sign-off power check          43.934       48.618
+load window            sign-off power check          23.132       not run
+whole workload run     sign-off power check          25.591       not run
 ====================== ============================= ============ ============
 
 The load and whole-run figures come from run 31, the throughput window's
-from run 30. The project's own power split (below) lies 0.13 mW (0.16 mW in
+from run 30 (the grade's from run 40). The grade's load and whole-run
+figures of release 2.0 were 23.729 and 26.318 mW; they were not measured
+again on release 2.2's layout. The project's own power split (below) lies 0.13 mW (0.16 mW in
 the grade) above the sign-off command in the throughput window.
 
 Releases up to 1.3.1 gave 43.4 mW and 48.0 mW. That was the sign-off
@@ -342,74 +344,81 @@ GRADE=1200 views`` into ``build/1200/checks/views/``, and the abstract,
 timing models, SDC files at 833 ps and chain description are committed in
 ``views/1200/``. They
 replace the 1.0 GHz views only where you place the grade. Figures come from
-the grade's layout of run 30 (commit ``f642103``). Those marked * rest on
-the SRAMs' typical-only view.
+the grade's layout of run 40 (release 2.2), and release 2.0's are given
+where they differ. Those marked * rest on the SRAMs' typical-only view.
 
 Port budgets at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The chip's side of each budget is the same as above. The macro's spare time
-at SS, by the grade's SS model, is:
+The chip's side of each budget is the same as above. The macro's setup
+slack at SS on each port's worst path, with the BUFx4 driver that the
+constraints put in front of each input, is (run 40; sign-off's report, or
+the layout tool's timer on sign-off's parasitics where sign-off lists no
+path of the port):
 
 ================== ====== ===================================== ===============
-Ports              Dir    The macro                             Spare at SS
+Ports              Dir    The macro                             Slack at SS
 ================== ====== ===================================== ===============
-``cov_valid``,     in     captures at the next edge             64 ps
+``cov_valid``,     in     captures at the next edge             7.8 ps
 ``cov_data``
-``cov_ready``      out    drives it by 353 ps after the edge    142 ps
-``dose_ready``     in     captures at the next edge             43 ps
-``dose_valid``,    out    drives them by 153 ps after the edge  42 ps
+``cov_ready``      out    drives it by 353 ps after the edge    25.8 ps
+``dose_ready``     in     captures at the next edge             5.8 ps
+``dose_valid``,    out    drives them by 153 ps after the edge  27.4 ps
 ``dose_data``
-``reg_*``          in/out as for the 1.0 GHz block              5.5 ns
+``reg_*``          in/out as for the 1.0 GHz block              more than 0.5 ns
 ================== ====== ===================================== ===============
 
-Sign-off times the ports behind the BUFx4 driver that the constraints put
-in front of each input, which the model leaves out, and reads 16.2 ps of
-setup at SS and 9.3 ps of hold at FF on ``dose_ready``, the narrowest path
-of the grade. Keep the chip's ``dose_ready`` path within its 650 ps and its
+Release 2.0's table gave the spare time by the SS timing model instead
+(64, 142, 43 and 42 ps); it was not worked out again for release 2.2.
+Sign-off reads 5.8 ps of setup at SS and 8.7 ps of hold at FF on
+``dose_ready``, the narrowest path of the grade (release 2.0: 16.2 and
+9.3 ps). The dose outputs keep at least 18 ps, so that a two-input gate can
+be put in series on each in metal. Keep the chip's ``dose_ready`` path within its 650 ps and its
 hold at 0 ps or more.
 
 Clocks
 ~~~~~~
 
 ``clk`` runs at 1.2 GHz (833 ps). The grade's tree is built with its skew
-bounded at 20 ps, so it arrives later than the 1.0 GHz block's:
+bounded at 20 ps. Sign-off's mean arrivals, with the BUFx4 driver in front
+of the clock pins (run 40), are:
 
 ========== ====================== ======================
-Corner     ``clk`` mean (range)   ``rclk`` mean (range)
+Corner     ``clk`` mean           ``rclk`` mean
 ========== ====================== ======================
-SS         233 (220-252) ps       79 (78-80) ps
-TT         166 (158-177) ps       56 (55-58) ps
-FF         128 (121-135) ps       43 (42-45) ps
+SS         231 ps                 91 ps
+TT         162 ps                 64 ps
+FF         124 ps                 49 ps
 ========== ====================== ======================
 
-Sign-off's mean arrival at SS is 261 ps, with the BUFx4 driver in front of
-the pin, and it finds every port register of ``clk`` within 15.6 ps of that
-mean at SS. The chip's clock at the registers that talk to the macro must stay
+Sign-off finds every port register of ``clk`` within 11.9 ps of the mean at
+SS (release 2.0: 261 ps mean, 15.6 ps). The chip's clock at the registers that talk to the macro must stay
 within 30 ps (setup) and 8 ps (hold) of the mean.
 
 Power and leakage
 ~~~~~~~~~~~~~~~~~
 
-In the throughput window the grade draws 49.422 mW* at TT, against
-43.934 mW* for the 1.0 GHz block, and section Power gives its other
-windows. The grade's own static IR drop is 1.09%* of the supply (7.60 mV)
-on its worst rail, ``VDD``, so the chip's grid up to the macro's M9 pins may
-drop at most 1.91% of the 3%. The figure is pessimistic for the same
+In the throughput window the grade draws 48.618 mW* at TT (release 2.0:
+49.422 mW*), against 43.934 mW* for the 1.0 GHz block. The grade's own
+static IR drop is 1.21%* of the supply (8.5 mV) on its worst rail, ``VDD``,
+so the chip's grid up to the macro's M9 pins may drop at most 1.79% of the
+3%. The figure is pessimistic for the same
 reason as the 1.0 GHz block's.
 
-The grade uses SLVT cells where the 1.0 GHz block has none. Counted by the
-own utilization check on the final layouts of release 2.0, spares included:
+The grade uses SLVT cells where the 1.0 GHz block has none. From release
+2.2 a recovery stage returns every SLVT cell that setup does not need to
+LVT or RVT. Counted by the own utilization check, spares included:
 
-=============== ================= =================
-Figure          1.0 GHz block     1.2 GHz grade
-=============== ================= =================
-RVT cells       20,228 (72.2%)    19,184 (64.5%)
-LVT cells       7,772 (27.8%)     4,602 (15.5%)
-SLVT cells      0                 5,957 (20.0%)
-=============== ================= =================
+=============== ================= ================= =================
+Figure          1.0 GHz block     grade, 2.0        grade, 2.2
+=============== ================= ================= =================
+RVT cells       20,228 (72.2%)    19,184 (64.5%)    23,449 (80.6%)
+LVT cells       7,772 (27.8%)     4,602 (15.5%)     4,205 (14.5%)
+SLVT cells      0                 5,957 (20.0%)     1,434 (4.9%)
+=============== ================= ================= =================
 
-The SLVT share stays under the requirements' 28%. The chip's leakage budget
+The own checks hold the grade to 11.2% of cells in SLVT and 223 uW of
+logic leakage at SS. The chip's leakage budget
 is taken hot. ``make report-leakage`` sums the final netlist's leakage by
 flavor at TT and SS (0.63 V, 100 C) with the timer's own state
 probabilities, on the layouts of release 2.0 (run 32):
@@ -422,8 +431,12 @@ spare cells         0.07 uW     0.78 uW     1.6 uW      9.0 uW      0.14 mW
 SRAMs               0.90 mW*    0.90 mW*    0.90 mW*    0.90 mW*    14.4 mW*
 =================== =========== =========== =========== =========== ===========
 
-The grade's 5,789 SLVT logic cells give 350 uW of its 423 uW at SS; in
-release 1.2 its logic cells leaked 223 uW at SS with 11.2% SLVT. The own
+Release 2.0's grade had 5,789 SLVT logic cells, which gave 350 uW of its
+423 uW at SS. Release 2.2's grade (run 40) leaks 25.3 uW at TT and
+188.8 uW at SS in its logic cells (3.02 mW for 16 channels at SS), 115.5 uW
+of it in 1,266 SLVT cells, most of them on the kernel products' paths; its
+spares add 1.6 and 9.0 uW. In release 1.2 the grade's logic cells leaked
+223 uW at SS with 11.2% SLVT. The window table below is release 2.0's. The own
 power split gives the cells' leakage at TT with the state probabilities of
 each window of the workload run, apart from the SRAMs' 0.90 mW*:
 

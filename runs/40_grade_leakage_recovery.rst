@@ -86,9 +86,9 @@ cells, three taken back for slew) in about three minutes at 8 threads::
 
 The own checks on the final layout::
 
-    utilization: R    24569 cells,  84.2%
-    utilization: L     3747 cells,  12.8%
-    utilization: SL    859 cells,   2.9%
+    utilization: R    23449 cells,  80.6%
+    utilization: L     4205 cells,  14.5%
+    utilization: SL    1434 cells,   4.9%
 
 RVT, LVT and SLVT are counted as the utilization check counts them,
 spares included. The leakage report (timer state probabilities, SS)::
