@@ -69,3 +69,11 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 39,c338d0f,10,ECO stage on tests/faults/eco_far_buffer.patch 1.0 GHz (make eco; make check-eco-stop-failing),-0.253,-0.253,+0.010,,0,,,stopped: setup WNS -252.5 ps at slow on g_lane[3].u_deconv.scaled_q[10]/D through a spare buffer 150 um away; database DEF and netlist deleted; make exit 2 after 8 s; check failed as it should on all three bases; checks-failing 40 of 40 and checks passed (1.0 GHz)
 39,4a1f3e5,10,ECO rehearsal 1.0 GHz (make eco-signoff ECO_PATCH=eco/rehearsal.patch SIGNOFF_CORES=3 SIGNOFF_FLAGS=--record),+0.032,0.000,+0.010,0,0,4236.5,,current ECO stage (stops on a miss): SIGNOFF PASS 30 passed; frozen and equiv passed; stage +27.1 / +10.3 ps; 4 nets rerouted; eco-checks passed; eco-checks-failing 3 of 3; 36.2 min beside the flop rehearsal
 39,4a1f3e5,10,ECO flop rehearsal 1.0 GHz (make eco-signoff ECO_PATCH=eco/rehearsal_flop.patch SIGNOFF_CORES=3 SIGNOFF_FLAGS=--record),+0.032,0.000,+0.010,0,0,4236.5,,current ECO stage (stops on a miss): SIGNOFF PASS 30 passed; frozen and equiv passed; stage +27.1 / +9.9 ps; 9 nets rerouted; flop on chain 7 ahead of u_regs.front_wdata_q[20]; eco-checks passed; eco-checks-failing 3 of 3; its figures stand in the record; 35.8 min
+40,e3800df,10,signoff-quick 1.2 GHz grade attempt 1 (recovery; setup margin 3.5 ps; hold margin 5 ps),+0.005,0.000,+0.006,0,,4369.7,29027,electrical failed (21 scan enable pins over 320 ps); dose registers recovered by a name mismatch; SLVT 3.4%; logic leakage 132.3 uW at SS
+40,6caaafd,10,signoff-quick 1.2 GHz grade attempt 2 (dose interface SLVT and repaired to 18 ps),+0.003,0.000,+0.007,0,,4420.0,29175,setup +3.2 ps on cov_valid under the +3.5 ps target; SLVT 2.9%; logic leakage 158.8 uW
+40,6caaafd,10,signoff 1.2 GHz grade attempt 3 (setup margin 5 ps; make GRADE=1200 signoff --record),+0.006,0.000,+0.008,0,0,4328.2,29088,SIGNOFF PASS 30 passed; 48.618 mW; SLVT 4.9%; logic leakage 188.8 uW at SS; base hash and views written (1cfa0e0)
+40,1cfa0e0,10,ECO rehearsals 1.2 GHz grade on the new base (make GRADE=1200 eco-signoff; both patches),+0.006,0.000,+0.008,0,0,4328.2,29088,both SIGNOFF PASS 30 passed with the ECO configuration; 4 and 9 nets rerouted
+41,8ef5c9b,10,signoff 1.0 GHz revision 2 (make release; clean checkout; empty build),+0.032,0.000,+0.010,0,0,4236.5,28000,release 2.2: SIGNOFF PASS 31 passed; lock and record (17 of 17) passed; base equal to release 2.0's hash; 35.0 min
+41,8ef5c9b,10,signoff 1.2 GHz grade release 2.2 (make GRADE=1200 release; clean checkout; empty build),+0.006,0.000,+0.008,0,0,4328.2,29088,release 2.2: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; base equal to the new hash; 48.618 mW; 41.5 min
+41,8ef5c9b,10,signoff compact derivative (make GRADE=compact release; clean checkout; empty build),+0.023,0.000,+0.009,0,0,4262.4,28117,release 2.2: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; base equal to release 2.1's hash; 34.9 min
+41,8ef5c9b,10,CI (.ci/run; bare environment; clean clone),,,,,,,,passed in 957 s; equivalence EQUIVALENT in all three levels

@@ -13,12 +13,16 @@ and pins, and a compact derivative of the 1.0 GHz block for the
 Every level carries about 2% spare cells in its base layers for metal-only
 fixes.
 
-Release 2.1 adds the compact derivative. Its function, register map
-(`INFO` reads `0x0001150a`), lane count, clocks, port budgets, pin names
-and pin edges are the 1.0 GHz block's. The 1.0 GHz block and the 1.2 GHz
-grade stay as release 2.0 built them (revision 2, with each SRAM's clock
-gated by its own enable), and their bases rebuild equal to the committed
-hashes.
+Release 2.2 rebuilds the 1.2 GHz grade with SLVT cells only where setup
+needs them: a leakage recovery stage after the routed repair returns the
+others to LVT or RVT of the same outline, every repair keeps a 5 ps setup
+margin, and hold repair takes no SLVT cell. The grade's SLVT share fell
+from 20.0% to 4.9% of cells and its logic leakage at SS from 422.6 uW to
+188.8 uW. Its RTL, function, outline, pins, macro places, clocks and limits
+are release 2.0's. The 1.0 GHz block (release 2.0) and the compact
+derivative (release 2.1, whose function, register map with `INFO` reading
+`0x0001150a`, clocks and port budgets are the 1.0 GHz block's) are
+unchanged, and their bases rebuild equal to the committed hashes.
 
 ![Layout of bpc_channel](doc/layout.png)
 
@@ -26,7 +30,7 @@ The routed 1.0 GHz block of revision 2 (run 30), drawn by `make picture`
 (`scripts/picture.tcl`): line banks along the north edge, the error row in
 the north-east corner, the calibration pair on the south edge. White dots
 mark the 592 free spare cells. The 1.2 GHz grade has the same floorplan and
-spares (`doc/layout_1200.png`).
+spares; `doc/layout_1200.png` shows its release 2.2 layout (run 40).
 
 ![Layout of bpc_channel_compact](views/compact/layout.png)
 
@@ -37,27 +41,30 @@ error row in the north-east corner; 556 free spare cells.
 
 ## Status
 
-Release 2.1 is signed off: on clean checkouts of its commit, `6e76984`,
+Release 2.2 is signed off: on clean checkouts of its commit, `8ef5c9b`,
 `make release`, `make GRADE=1200 release` and `make GRADE=compact release`
 each gave SIGNOFF PASS with the release bars, 31 checks passed, lock and
 record among them, three not applicable (frozen, antenna, levels), nothing
-pending, and the project's own checks passed on each build (run 36,
-`runs/36_release_2_1.rst`). The 1.0 GHz block and the 1.2 GHz grade
-rebuilt equal to release 2.0's base hashes, and gave release 2.0's figures.
-In the workload's throughput window the compact derivative draws
-43.943 mW against its goal of at most 44.4 mW, with setup and hold slack of
-+22.9 ps and +9.3 ps. Its spare-flop rehearsal gave SIGNOFF PASS with its
-ECO configuration on the same base (run 35). Release 2.0 (commit `37bcd37`)
-stays signed off and is rebuilt from its own commit.
+pending, and the project's own checks passed on each build; CI passed on a
+fourth clean checkout (run 41, `runs/41_release_2_2.rst`). The 1.0 GHz
+block and the compact derivative rebuilt equal to their base hashes and
+gave release 2.0's and 2.1's figures. The 1.2 GHz grade, rebuilt with its
+leakage recovered (run 40), has 4.9% SLVT cells and 188.8 uW of logic
+leakage at SS (release 2.0: 20.0%, 422.6 uW; targets at most 11.2% and
+223 uW), draws 48.618 mW in the throughput window (release 2.0:
+49.422 mW; target at most 49.92 mW), and signs off setup at +5.8 ps and
+hold at +7.5 ps (release 2.0: +16.2 and +9.3 ps), with at least +27.4 ps on
+the dose outputs. Both its ECO rehearsals gave SIGNOFF PASS on the new base
+(run 40). Releases 2.1 (`6e76984`) and 2.0 (`37bcd37`) stay signed off and
+are rebuilt from their own commits, which carry their own base hashes.
 
 What is open is listed under Open items. The figures in this file come from
-run 30 (commit `f642103`, the layouts of the two released levels), runs 31,
-32 and 36, whose layouts are the same (their bases equal the committed
-hashes), and runs 34, 35 and 36 for the derivative (commit `667ff1d`'s
-layout, which the release rebuilt equal to its hash). Commits after
-`6e76984` change run records and documents, and one cleanup of the
-floorplan and spare report scripts (`3192f36`) after which all three bases
-rebuild equal to their hashes.
+run 30 (commit `f642103`, the 1.0 GHz block's layout), runs 31, 32, 36 and
+41, whose 1.0 GHz layouts are the same (their bases equal the committed
+hash), runs 34, 35 and 36 for the derivative (commit `667ff1d`'s layout,
+which runs 36 and 41 rebuilt equal to its hash), and runs 40 and 41 for the
+grade (commit `1cfa0e0`'s layout, which run 41 rebuilt equal to its hash).
+Commits after `8ef5c9b` change run records and documents only.
 
 ## Release
 
@@ -75,6 +82,7 @@ release`.
 | 1.3.1 | `d18986d` | release 1.3's layout, signed off with a twelve-run testbench | SIGNOFF PASS | 28 |
 | 2.0 | `37bcd37` | revision 2, a full-mask build of both grades | SIGNOFF PASS | 32 |
 | 2.1 | `6e76984` | the compact derivative beside release 2.0's two grades | SIGNOFF PASS, all three levels | 36 |
+| 2.2 | `8ef5c9b` | the 1.2 GHz grade rebuilt with its leakage recovered, beside release 2.0's 1.0 GHz block and release 2.1's derivative | SIGNOFF PASS, all three levels | 41 |
 
 Earlier releases gave 43.4 mW and 48.0 mW from the sign-off command's power
 check over the whole workload run. That run loads 256 calibration words in
@@ -84,18 +92,47 @@ idle stream. Release 2.0 is judged in the workload's throughput window, from
 beat 256 to beat 2,304, where every cycle carries a transfer and a beat
 (`make check-stream-window`).
 
-| Power at TT, with the SRAM allowance of 21 mW | 1.0 GHz, revision 1 | 1.0 GHz, revision 2 | 1.2 GHz, revision 1 | 1.2 GHz, revision 2 | compact derivative |
-|---|---|---|---|---|---|
-| throughput window, sign-off power check | 53.786 mW* | **43.934 mW*** (goal at most 45.786) | 61.693 mW* | **49.422 mW*** (goal at most 52.193) | **43.943 mW*** (goal at most 44.4) |
-| whole workload run, sign-off power check | 43.371 mW* | 25.591 mW* | 48.034 mW* | 26.318 mW* | 25.547 mW*, own power split |
-| calibration load (stream idle), sign-off power check | 41.902 mW* | 23.132 mW* | 46.424 mW* | 23.729 mW* | 23.064 mW*, own power split |
+| Power at TT, with the SRAM allowance of 21 mW | 1.0 GHz, revision 1 | 1.0 GHz, revision 2 | 1.2 GHz, revision 1 | 1.2 GHz, release 2.0 | 1.2 GHz, release 2.2 | compact derivative |
+|---|---|---|---|---|---|---|
+| throughput window, sign-off power check | 53.786 mW* | **43.934 mW*** (goal at most 45.786) | 61.693 mW* | 49.422 mW* (goal at most 52.193) | **48.618 mW*** (goal at most 52.193; target at most 49.92) | **43.943 mW*** (goal at most 44.4) |
+| whole workload run, sign-off power check | 43.371 mW* | 25.591 mW* | 48.034 mW* | 26.318 mW* | not run | 25.547 mW*, own power split |
+| calibration load (stream idle), sign-off power check | 41.902 mW* | 23.132 mW* | 46.424 mW* | 23.729 mW* | not run | 23.064 mW*, own power split |
 
 Revision 1's figures are release 1.3.1's (run 29); revision 2's come from
-runs 30 and 31, the derivative's from run 35. The derivative's limits fix
+runs 30 and 31, release 2.2's grade from run 40, the derivative's from run
+35. The derivative's limits fix
 its power window, so its whole-run and idle figures are the own power
 split's, which reads 0.13 mW above the sign-off command in the stream
 window. The saving in the window is 9.85 mW at 1.0 GHz and
-12.27 mW in the grade, against goals of 8.0 mW and 9.5 mW.
+12.27 mW in release 2.0's grade (13.08 mW in release 2.2's), against goals
+of 8.0 mW and 9.5 mW.
+
+What release 2.2 changes against 2.1:
+
+- The grade's flow (`flow/settings_1200.tcl`): a setup margin of 5 ps in
+  every repair and in the recovery, a hold margin of 5 ps (was 10), the
+  dose interface in SLVT from the place stage on with the dose outputs
+  repaired to 18 ps of setup slack, and the leakage recovery stage
+  (`flow/recover.tcl`, `make GRADE=1200 flow-recover`), which the final
+  stage reads (`FINAL_SOURCE`). Hold repair bars SLVT in every level. Run
+  37 found the cause of release 2.0's share, run 40 has three attempts and
+  the released layout.
+- Own checks: the grade's logic leakage at SS at most 223 uW
+  (`make GRADE=1200 check-leakage`) and its SLVT share at most 11.2%
+  (`check-utilization`), each failing on release 2.0's layout; the SLVT
+  census (`make report-slvt`, run 37); the hold chain trace
+  (`make report-hold-chains`, run 38).
+- The ECO stage stops on a negative setup slack at SS or hold slack at FF
+  in its own timing, with the figure, and leaves no database; a fault patch
+  shows it (`check-eco-stop-failing`, run 39). The 1.0 GHz block's
+  rehearsals were signed off again on it (run 39), the grade's on its new
+  base (run 40).
+- A new grade base hash (`eco/base_1200.sha256`), views in `views/1200/`
+  (abstract unchanged) and layout picture. Release 2.1 and earlier are
+  rebuilt from their own commits, whose hash files they carry.
+- The constraints name the dose output budget once (`dose_output_budget`),
+  with the same constraint, and the path report watches the dose outputs
+  and `dose_ready`'s path.
 
 What release 2.1 changes against 2.0:
 
@@ -165,43 +202,45 @@ What release 2.0 changed against 1.3.1:
 
 ## Targets and results
 
-Figures of the two released levels are revision 2's, from run 30 and the
-record runs (commit `f642103`'s layouts), against revision 1's (release
-1.3.1, runs 28 and 29) where both are given. The compact derivative's come
-from run 35 (commit `667ff1d`'s layout). `runs/signoff.csv` holds the
+Figures of the 1.0 GHz block are revision 2's, from run 30 and the record
+runs (commit `f642103`'s layout), against revision 1's (release 1.3.1,
+runs 28 and 29) where both are given. The 1.2 GHz grade's are release
+2.2's, from run 40 (commit `1cfa0e0`'s layout, which release 2.2's run
+rebuilt equal to its hash), against release 2.0's. The compact
+derivative's come from run 35 (commit `667ff1d`'s layout). `runs/signoff.csv` holds the
 recorded figures of all three levels and their ECO rehearsals. Figures that
 rest on the SRAMs' typical-only view are estimates (marked *).
 
 | Target | Limit | 1.0 GHz block | 1.2 GHz grade | Compact derivative | Source |
 |---|---|---|---|---|---|
 | Clock | 1.0 GHz, or 833 ps for the grade, at SS, 0.63 V, 100 C | met | met | met | sign-off slack |
-| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV | +31.8 ps* (revision 1: +28.8) | +16.2 ps* (revision 1: +3.5, `dose_ready`) | +22.9 ps* (product stage) | sign-off slack |
-| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +10.2 ps at FF* (revision 1: +10.2) | +9.3 ps at FF* (revision 1: +8.9) | +9.3 ps at FF* | sign-off slack |
-| Shift mode (100 MHz) | setup and hold met | +788 ps / +10.2 ps | +624 ps / +11.8 ps | +759 ps / +9.3 ps | sign-off slack |
+| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV; the grade at least +3.5 ps, dose outputs at least 18 ps | +31.8 ps* (revision 1: +28.8) | +5.8 ps* on `dose_ready`, dose outputs +27.4 ps (release 2.0: +16.2) | +22.9 ps* (product stage) | sign-off slack; dose outputs in the layout tool on sign-off's parasitics |
+| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +10.2 ps at FF* (revision 1: +10.2) | +7.5 ps at FF* (release 2.0: +9.3) | +9.3 ps at FF* | sign-off slack |
+| Shift mode (100 MHz) | setup and hold met | +788 ps / +10.2 ps | +600 ps / +7.5 ps (release 2.0: +624 / +11.8) | +759 ps / +9.3 ps | sign-off slack |
 | Port budgets | 450 / 650 ps / 4 ns from the mean arrival | met | met | met | sign-off sdc, slack |
-| Port register skew | within 5% of the period of the mean (50 / 41.7 ps) | 18.9 ps (revision 1: 11.4); the flow holds 15 ps at the tree | 15.6 ps (revision 1: 12.1) | 18.1 ps; +2.0 to +10.2 ps at the tree | sign-off clocks, clock tree stage |
-| Clock skew, insertion (clk) | none stated | 27.1 ps, 231 ps | 30.1 ps, 261 ps | 30.9 ps, 257 ps (tree bounded at 30 ps) | sign-off clocks |
-| Clock slew at TT | 60 ps | 28.7 ps | 30.5 ps | 31.7 ps | sign-off clocks |
+| Port register skew | within 5% of the period of the mean (50 / 41.7 ps) | 18.9 ps (revision 1: 11.4); the flow holds 15 ps at the tree | 11.9 ps (release 2.0: 15.6) | 18.1 ps; +2.0 to +10.2 ps at the tree | sign-off clocks, clock tree stage |
+| Clock skew, insertion (clk) | none stated | 27.1 ps, 231 ps | 19.1 ps, 231 ps (release 2.0: 30.1, 261) | 30.9 ps, 257 ps (tree bounded at 30 ps) | sign-off clocks |
+| Clock slew at TT | 60 ps | 28.7 ps | 31.7 ps (release 2.0: 30.5) | 31.7 ps | sign-off clocks |
 | Macro clock pin slew at TT | 60 ps | 20.3 ps on all seven | 20.3 ps on all seven | 20.3 ps on all seven | tree and route stages |
-| Macro clock pin arrival | revision 1's | within 4.9 ps at FF; -15.2 to +1.3 ps at SS (missed, `tb/pending`) | within 4.9 ps at FF; +3.3 to +10.2 ps at SS (missed) | not compared (no earlier layout) | `make report-macro-clocks` after the release (run 32) |
-| Macro gate enable, SS | a full cycle from its register | 455 to 667 ps of slack | 302 to 404 ps | 482 to 634 ps | route stage |
-| Hold buffers ahead of the macro inputs (518; 517 in the derivative) | no more than revision 1's; the derivative's reported against release 2.0's 56 | 56 (revision 1: 119) | 794 (revision 1: 950) | 201 of 517 next to the pins (release 2.0: 56); along the paths 937 against 876 and 1,195 (run 38) | `make report-macro-hold`, `make report-hold-chains` |
-| Power in the throughput window | 8.0 / 9.5 mW below revision 1's; at most 44.4 mW for the derivative | 43.934 mW* (9.85 mW below) | 49.422 mW* (12.27 mW below) | 43.943 mW* (goal at most 44.4) | sign-off power and goals |
+| Macro clock pin arrival | revision 1's | within 4.9 ps at FF; -15.2 to +1.3 ps at SS (missed, `tb/pending`) | 12.9 to 19.2 ps earlier than revision 1's at FF, 20.9 to 32.7 ps at SS (missed, `tb/pending`; release 2.0: +3.3 to +10.2 ps at SS) | not compared (no earlier layout) | `make report-macro-clocks` |
+| Macro gate enable, SS | a full cycle from its register | 455 to 667 ps of slack | 288 to 429 ps (release 2.0: 302 to 404) | 482 to 634 ps | route stage |
+| Hold buffers ahead of the macro inputs (518; 517 in the derivative) | no more than revision 1's; the grade's and the derivative's reported against release 2.0's | 56 (revision 1: 119) | 855 next to the pins, 1,173 along the paths, 2,309 in all, all RVT (release 2.0: 794, 1,195, 2,821) | 201 of 517 next to the pins (release 2.0: 56); along the paths 937 against 876 and 1,195 (run 38) | `make report-macro-hold`, `make report-hold-chains` |
+| Power in the throughput window | 8.0 / 9.5 mW below revision 1's; the grade at most 49.92 mW (release 2.0's plus 1%); at most 44.4 mW for the derivative | 43.934 mW* (9.85 mW below) | 48.618 mW* (release 2.0: 49.422) | 43.943 mW* (goal at most 44.4) | sign-off power and goals |
 | Throughput | 10 pixels a cycle (one per lane) | 10 pixels a cycle | 10 pixels a cycle | 10 pixels a cycle | bench `test=workload`, sign-off goals |
 | Pixel rate | 12.0 Gpixel/s for the grade | 10.0 Gpixel/s | 12.0 Gpixel/s | 10.0 Gpixel/s | sign-off goals |
 | Stalled run | bit-identical, no beat after t+2 | passes | passes | passes | bench `test=stalls` (2 seeds) |
-| Cells | 25,000 planned (first estimate 50,000); at most 37,500 | 23,910 synthesized, 28,000 placed | 24,601 synthesized, 29,743 placed | 23,976 synthesized, 28,117 placed | sign-off size, placement |
-| Spare cells | about 2% of placed cells, 550 to 600 | 592 (2.2%) and 54 tie cells, all free | the same (2.0%) | 556 (2.0%) and 50 tie cells, all free | own spare report |
+| Cells | 25,000 planned (first estimate 50,000); at most 37,500 | 23,910 synthesized, 28,000 placed | 24,601 synthesized, 29,088 placed | 23,976 synthesized, 28,117 placed | sign-off size, placement |
+| Spare cells | about 2% of placed cells, 550 to 600 | 592 (2.2%) and 54 tie cells, all free | the same (2.1% of 28,442 placed) | 556 (2.0%) and 50 tie cells, all free | own spare report |
 | Spare reach | each grid kind within 20 um of every row point | 18.1 um at most | 18.7 um at most | 18.5 um at most | own spare report |
 | Spares at the dose outputs | 40 each of NAND2, NOR2, XOR2, INV within 20 um | 42, 42, 42, 44; each register its own | the same, SLVT | 42, 43, 42, 46 | own spare report |
 | Outline | 2:1, long edges north and south, frozen | 190.08 x 95.04 um | the same | 172.8 x 86.4 um, held from its first layout | floorplan |
 | Die area | 18,065 to 18,066 um2; the derivative's slot 14,929 to 14,931 um2 | 18,065.2 um2 | 18,065.2 um2 | 14,930 um2, width over height 2.0 | sign-off goals |
 | Pins, macro places | revision 1's | copied from the committed abstract; macros at revision 1's places | the same | the 1.0 GHz block's edges and order, scaled to the slot, then copied from its own committed abstract; macros as the plan's section Compact derivative | floorplan, rebuilt abstract equal to the committed one |
-| Utilization | 54% starting figure; 64% for the derivative's slot | 52.3% as sized; 54.7% final | 55.7% final | 62.2% placed, 64.3% final | own floorplan and utilization checks |
+| Utilization | 54% starting figure; 64% for the derivative's slot | 52.3% as sized; 54.7% final | 55.2% final | 62.2% placed, 64.3% final | own floorplan and utilization checks |
 | Routing layers | signals M1-M7, power M8-M9 | signals M2-M7 | signals M2-M7 | signals M2-M7 | sign-off routing |
-| SLVT share | at most 28% of cells | 0% | 20.0% (5,957 cells) | 0% | own utilization check |
-| Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.06% (7.44 mV)*, pessimistic | 1.09% (7.60 mV)*, pessimistic | 1.43% (10.0 mV)* | sign-off ir |
-| Cell leakage, TT / SS | no limit; set by the chip's budget | 9.2 / 99.1 uW | 63.8 / 422.6 uW (SLVT 350 uW at SS) | 8.7 / 94.7 uW | own leakage report on release 2.0's layouts (run 32) |
+| SLVT share | at most 28% of cells; the grade at most 11.2% | 0% | 4.9% (1,434 cells; release 2.0: 20.0%) | 0% | own utilization check |
+| Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.06% (7.44 mV)*, pessimistic | 1.21% (8.5 mV)*, pessimistic | 1.43% (10.0 mV)* | sign-off ir |
+| Cell leakage, TT / SS | the grade's logic at most 223 uW at SS; otherwise set by the chip's budget | 9.2 / 99.1 uW | 25.3 / 188.8 uW, SLVT 115.5 uW at SS (release 2.0: 63.8 / 422.6, SLVT 350) | 8.7 / 94.7 uW | own leakage report (runs 32 and 40) |
 | DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs |
 | Router violations | 0 | 0 | 0 | 0 | sign-off routing |
 | Equivalence | netlist equal to RTL | final netlist equal to the synthesized one; RTL check passed | the same | the same | sign-off equiv, rtl; equivalence check in CI |
@@ -212,7 +251,7 @@ rest on the SRAMs' typical-only view are estimates (marked *).
 | Gate-level simulation | synthesized and final netlists, random starts and all ones | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim |
 | Scan | 8 chains, 7 on clk, 1 on rclk | 7 x 678-679 and 85 flops, all shift; 48 spare flops off the chains | the same | the same; 44 spare flops off the chains | own scan shift run, final scan check |
 | ECO base | rebuilt base equal to the committed hash | equal | equal | equal | own base hash check |
-| ECO rehearsal | frozen base layers, pins, outline; full sign-off | two inverters: 0 cells changed, 4 nets rerouted, SIGNOFF PASS; with a spare flop, 9 nets, SIGNOFF PASS | the same | with a spare flop: 9 nets rerouted, SIGNOFF PASS, 30 passed (run 35) | sign-off with the ECO configuration, runs 31 and 35 |
+| ECO rehearsal | frozen base layers, pins, outline; full sign-off | two inverters: 0 cells changed, 4 nets rerouted, SIGNOFF PASS; with a spare flop, 9 nets, SIGNOFF PASS (run 39, on the stage that stops on a miss) | the same on the new base (run 40) | with a spare flop: 9 nets rerouted, SIGNOFF PASS, 30 passed (run 35) | sign-off with the ECO configuration, runs 35, 39 and 40 |
 | Hand-off views | LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, GDS | committed in `views/`, equal to the build | committed in `views/1200/`, equal to the build | committed in `views/compact/`, named `bpc_channel_compact`, equal to the build | `make views`, own views check, sign-off rebuilt |
 | Four-state after reset | no unknown control output; known dose data after a calibration load, swap and frame start; `BLANK` 0 and `REV` 1 | none unknown; 2,048 of 2,048 frame beats known | the same | the same | own reset run |
 | Reset assertion | synchronous logic sees no asynchronous edge | only the two plain flops behind each synchronizer | the same | the same | own reset assertion check |
@@ -223,7 +262,7 @@ rest on the SRAMs' typical-only view are estimates (marked *).
 |---|---|
 | `doc/plan.rst` | specification: function, pipeline, memories and their clock gates, clocks, floorplan, budgets, speed grades, spare cells, the metal-only ECO, channel blanking and the compact derivative |
 | `doc/interface.rst` | ports, register map, revisions, blanking, handshakes, resets |
-| `doc/design_review.rst` | review findings and the runs that cover them: P1 to P3 for revision 2, C1 to C3 for the compact derivative, Q1 and Q2 from the review of release 2.0 |
+| `doc/design_review.rst` | review findings and the runs that cover them: P1 to P3 for revision 2, C1 to C3 for the compact derivative, Q1 and Q2 from the review of release 2.0, T1 to T3 and L1 to L5 for release 2.2 |
 | `doc/integration.rst` | for chip integration: views and their names, placement, power in the stream and idle with the split, clocks, port budgets, resets, test, the grade, the compact derivative, spare cells |
 | `flow/spare_plan.txt`, `flow/spare_plan_compact.txt` | the spare plans of the released levels and of the derivative, written by `scripts/spare_plan.py` (`make spare-plan`, `make GRADE=compact spare-plan`) |
 | `eco/` | the rehearsal patches and the hashes of the three levels' bases (`make eco-hash-commit`) |
@@ -287,8 +326,8 @@ equivalence and early check for the grade, and the sign-off command's lock,
 design and bench checks with the grade's description, whose bench runs at
 833 ps. `make GRADE=compact ci-grade` does the same for the compact
 derivative, whose bench runs with its own description (the 128-word
-wrapper and model). On release 2.1's commit CI passed in 785 s
-(run 36).
+wrapper and model). On release 2.2's commit CI passed in 957 s
+(run 41), with the three release runs beside it.
 
 The own checks are `make checks`: scan shift through every chain, the
 four-state reset run with `INFO.REV` and `BLANK` after reset, the reset
@@ -299,8 +338,11 @@ power window against it (added after release 2.0), the power split over the
 whole run and in the throughput window, the hold buffers ahead of the macro
 inputs and their chains along each input's hold path (added in run 38),
 each macro clock pin's arrival at SS and FF (added after release
-2.0), the hand-off views, for the grade the abstract compare, and for the
-compact derivative its description check and the view library check. Each
+2.0), the hand-off views, for the grade the abstract compare and its logic
+leakage at SS (at most 223 uW; SLVT at most 11.2% in the utilization
+check), and for the compact derivative its description check and the view
+library check. The ECO stage is seen to stop on a fault patch in every
+level (`check-eco-stop-failing`). Each
 script that counts the SRAMs (the power grid and tree stages, the
 constraints, the floorplan check, the macro clock, hold buffer, hold chain, spare and
 leakage reports) is also run on a layout or netlist without the error
@@ -323,11 +365,15 @@ block is a single level.
   (review finding Q2). The tree is
   built anew on revision 2's netlist, and the gate is sized to a tap
   buffer's arrival at the tree stage only. What the rule protects holds:
-  the macro inputs need 56 and 794 hold buffers against revision 1's 119
-  and 950, and setup and hold are met.
+  the macro inputs need 56 and 855 hold buffers (794 in release 2.0's
+  grade) against revision 1's 119 and 950, and setup and hold are met.
+  Release 2.2's grade, whose tree was built again with a lower hold margin,
+  clocks its SRAMs 12.9 to 19.2 ps earlier than revision 1's at FF and
+  20.9 to 32.7 ps earlier at SS (run 40); its whole tree is 30 ps shorter
+  at SS than release 2.0's.
 - The port register skew rose from 11.4 and 12.1 ps to 18.9 and 15.6 ps,
-  within the limit of 5% of the period, and is 18.1 ps in the compact
-  derivative. The tree stage holds the port registers to 15 ps with
+  within the limit of 5% of the period, is 11.9 ps in release 2.2's grade
+  and 18.1 ps in the compact derivative. The tree stage holds the port registers to 15 ps with
   placement estimates (+4.7 ps at 1.0 GHz, +10.2 ps in the derivative), and
   routing and repair move them by up to 14 ps more; nothing after the tree
   steers them.
@@ -377,12 +423,39 @@ block is a single level.
   the old macro for lane 0.
 - The 1.0 GHz block's setup margin (+31.8 ps) rests on the deconvolution's
   product stage, and it moves by several picoseconds from layout to layout.
-  The grade's (+16.2 ps) is on the `dose_ready` input into `ready_q`, whose
-  153 ps leave setup and hold about 25 ps together. In the layout tool's
-  timer with the flow's parasitics (run 33) the grade's dose outputs come
-  first (`dose_data[3]`, +11.3 ps), then `dose_ready` (+14.8 ps) and the
-  product stage (+14.7 ps), so the grade's margin rests on the dose
-  interface as a whole.
+- The grade's setup margin fell from +16.2 ps to +5.8 ps at sign-off, by
+  design: the leakage recovery takes every path down to the 5 ps setup
+  margin in the flow's timer where a cell can give up SLVT. It rests on
+  `dose_ready` into `ready_q` (+5.8 ps), the product stage (+7.1 ps) and
+  `cov_valid` into the window's input register (+7.8 ps). The port paths
+  count from a reference register that the flow's timer and sign-off each
+  pick for themselves, so they read up to about a picosecond apart either
+  way (run 40, attempt 2 signed off +3.2 ps where the flow read +3.5 ps).
+- The grade keeps 1,266 SLVT logic cells (115.5 uW of its 188.8 uW at SS),
+  993 of them on the kernel products' paths into `center_product_q` and
+  `scaled_q`, 123 in the dose interface, which keeps SLVT by design, and 52
+  clock gates (20.3 uW), which the tree stage's repair sized and the
+  recovery leaves alone because the tree was balanced with them. Putting
+  the products' partial sums in carry-save form into one final adder
+  would free most of the product cells; that RTL change rebuilds every
+  level and waits for a later revision. Barring SLVT from the clock gates'
+  sizing in the tree stage was not tried.
+- The grade's dose outputs reach their 18 ps because the flow's repairs
+  time them 13 ps (18 ps less the setup margin) further in than their
+  budget; sign-off times the real budget and reads more (+27.4 ps on
+  sign-off's parasitics).
+- The grade's leakage check reads the logic cells (the same figure as
+  release 2.0's 422.6 uW); with its spares the grade leaks 197.7 uW at SS,
+  which also meets 223 uW. Both rest on the timer's state probabilities.
+- The grade's load-window and whole-run power were not measured again on
+  release 2.2's layout (release 2.0: 23.729 and 26.318 mW); its sign-off
+  configuration judges the throughput window only.
+- The grade needs 855 hold buffers next to its 518 macro inputs against
+  release 2.0's 794, though it has 2,309 hold buffers in all against 2,821
+  and 1,173 along the macro inputs' paths against 1,195 (run 40). Every
+  macro input needs a chain because the macro clock pins arrive about
+  28 ps after the launch registers at FF and the macros' hold time is
+  50 ps; the count at the pin follows where the repair stands the chain.
 - The compact derivative's setup margin is +22.9 ps at sign-off, on the
   same product stage, against the 1.0 GHz block's +31.8 ps. Its tree is
   bounded at 30 ps of skew to keep the window power under its goal; at
@@ -406,10 +479,9 @@ block is a single level.
 - The ECO stage stops on negative setup slack at SS or hold slack at FF in
   its own timing, functional mode only (run 39). Its timer read a hold miss
   0.8 ps smaller than sign-off did on the derivative's first rehearsal
-  (run 35), so the ECO sign-off still judges every result. The 1.0 GHz
-  block's rehearsals were signed off again on the current stage (run 39);
-  the 1.2 GHz grade's were last signed off in run 31, before the stage kept
-  each chain's first flop first and before the stop.
+  (run 35), so the ECO sign-off still judges every result. Only a setup
+  miss was provoked. The 1.0 GHz block's rehearsals were signed off again
+  on the current stage (run 39), the grade's on its new base (run 40).
 - The SRAM count of seven is typed in the constraints, the Makefile and
   the flow settings.
 - The locked testbench's file list takes every file in `rtl/`, so the
