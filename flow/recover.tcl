@@ -9,7 +9,17 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 file mkdir $build_dir/recover
 
-# time the routed wires
+# Stop on any violation that the router's check finds.
+proc check_routing {report where} {
+    file delete $report
+    drt::check_drc -output_file $report
+    if {[count_violations $report] > 0} {
+        error "recover: routing violations $where"
+    }
+}
+
+# start from a clean route, and time its wires
+check_routing $build_dir/recover/drc_before.rpt "in the routed repair's layout"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 time_extracted $build_dir/recover/routed.spef
 report_stage recover
@@ -174,8 +184,4 @@ dict for {name master} $changed {
 }
 close $list
 save_stage recover
-set drc_report $build_dir/recover/drc.rpt
-drt::check_drc -output_file $drc_report
-if {[count_violations $drc_report] > 0} {
-    error "recover: routing violations after the changes"
-}
+check_routing $build_dir/recover/drc.rpt "after the changes"
