@@ -551,3 +551,17 @@ check-sram-count-failing: $(FLOW_BUILD)/floorplan/$(DESIGN).odb $(PLACED_DEF) $(
 	$(call expect_failure,macro clocks,$(call MACRO_CLOCK_REPORT,$(BAD)/final_no_error_row.def,$(FINAL_SPEF),SS),$(BAD)/macro_clocks_srams.log,holds 6 SRAMs)
 	$(call expect_failure,spare report,$(call SPARE_REPORT,$(BAD)/base_no_error_row.def,$(SPARE_PLAN),$(BAD)/spares_srams),$(BAD)/spares_srams.log,the layout holds 6 SRAMs)
 	$(call expect_failure,leakage,$(call BAD_LEAKAGE,$(BAD)/final_no_error_row.v),$(BAD)/leakage.log,holds 6 SRAMs)
+
+# The leakage recovery must stop on a routing violation: its stage runs on
+# the routed repair's layout with one cell moved by a site (54 nm) off its
+# wires, read as the database of a build folder of its own.
+BAD_RECOVER_FLOW := $(BAD)/recover_flow
+
+.PHONY: check-recover-failing
+
+check-recover-failing: $(FLOW_BUILD)/eco/$(DESIGN).odb flow/recover.tcl scripts/layout_db.tcl
+	@mkdir -p $(BAD_RECOVER_FLOW)/eco
+	perl -pe 'if (!$$moved && /^\s*- (?!FILLER|TAPCELL|spare_)\S+ \S+ .*\+ PLACED \( (-?\d+) /) { $$x = $$1 + 54; s/PLACED \( -?\d+ /PLACED ( $$x /; $$moved = 1 }' \
+		$(FLOW_BUILD)/eco/$(DESIGN).def > $(BAD)/eco_moved_cell.def
+	@$(call LAYOUT_DB,$(BAD)/eco_moved_cell.def,$(BAD_RECOVER_FLOW)/eco/$(DESIGN).odb)
+	$(call expect_failure,leakage recovery stage,FLOW_BUILD=$(BAD_RECOVER_FLOW) $(LAYOUT_TOOL) flow/recover.tcl,$(BAD)/recover.log,recover: routing violations in the routed repair's layout)
