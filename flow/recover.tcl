@@ -29,7 +29,8 @@ report_stage recover
 set kept [dose_interface_cells]
 puts "recover: [dict size $kept] cells of the dose interface kept"
 
-# Find a twin of another threshold with the same outline and pins.
+# Find a twin of another threshold with the same outline. The routing
+# check after the changes stands for the pins.
 proc twin {master flavor} {
     if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem]} {
         return ""

@@ -210,11 +210,24 @@ The two inverters rerouted 4 nets; the spare flop joins chain 7 on
 equivalence passed in both, with the base's setup and hold
 (``runs/excerpts/40_1200_rehearsals.txt``).
 
+After the release
+-----------------
+
+The recovery stage now runs the router's check on its input as well as
+after the changes (commit ``7f5f320``), so that its routing stop can be
+seen on a bad input: ``make GRADE=1200 check-recover-failing`` runs the
+stage on the routed repair's layout with one cell moved by a site, and it
+stops with ``recover: routing violations in the routed repair's layout``
+(five markers). Moved that way, the cell opens its nets, and the
+extraction would otherwise stop first. The grade rebuilt equal to
+``eco/base_1200.sha256`` after the change.
+
 Not checked
 -----------
 
 The three attempts were judged on the quick sign-off and the own reports
-only. The leakage figures rest on the timer's state probabilities at SS,
+only. The recovery's stop on a hold miss was not seen to fail on a bad
+input. The leakage figures rest on the timer's state probabilities at SS,
 as release 2.0's did. The flow's timer and sign-off pick their own
 reference registers for the port budgets, so a port path's figure differs
 between them by up to about a picosecond either way.

@@ -64,7 +64,10 @@ run 30 (commit `f642103`, the 1.0 GHz block's layout), runs 31, 32, 36 and
 hash), runs 34, 35 and 36 for the derivative (commit `667ff1d`'s layout,
 which runs 36 and 41 rebuilt equal to its hash), and runs 40 and 41 for the
 grade (commit `1cfa0e0`'s layout, which run 41 rebuilt equal to its hash).
-Commits after `8ef5c9b` change run records and documents only.
+Commits after `8ef5c9b` change run records and documents, and make the
+grade's recovery stage check its input's routing too, so that its routing
+stop can be seen failing (`check-recover-failing`); after that change the
+grade rebuilt equal to its hash.
 
 ## Release
 
@@ -476,6 +479,10 @@ block is a single level.
   no chip-level route to them was tried.
 - The derivative's spare plan reaches its 550 spares by four grid modules
   added where the rows lie furthest from the grid, which no demand placed.
+- The grade's recovery stage stops on a routing violation, seen on a
+  layout with one cell moved by a site, and on a hold miss at FF, which was
+  not seen to fail on a bad input. Its twin cells are matched by name and
+  outline, and the router's check after the changes stands for their pins.
 - The ECO stage stops on negative setup slack at SS or hold slack at FF in
   its own timing, functional mode only (run 39). Its timer read a hold miss
   0.8 ps smaller than sign-off did on the derivative's first rehearsal
