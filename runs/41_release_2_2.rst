@@ -55,6 +55,12 @@ GRADE=1200 ci-grade`` and ``make GRADE=compact ci-grade``, with the
 equivalence check EQUIVALENT in all three. The four jobs ran side by side,
 which explains the longer times against run 36.
 
+After the release, the recovery stage gained a routing check of its input
+(run 40, commit ``7f5f320``). On commit ``a006337`` the grade rebuilt equal
+to its hash, ``make GRADE=1200 checks-failing`` gave 46 of 46 with
+``check-recover-failing``, and CI passed again on a clean clone after
+887 s.
+
 Release 2.1 (``6e76984``) and earlier stay signed off, and each is rebuilt
 from its own commit, which carries the base hashes that its layouts
 equal. Release 2.2's new grade hash would not match release 2.1's grade.
