@@ -77,6 +77,29 @@ proc save_stage {stage} {
     puts "flow: saved $stage"
 }
 
+# Tell whether a cell drives a clock.
+proc drives_clock {cell} {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        if {[llength [get_property $pin clocks]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Find a master's twin of another threshold flavor (R, L or SL) with the
+# same outline, or nothing.
+proc flavor_twin {master flavor} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem]} {
+        return ""
+    }
+    set other [[ord::get_db] findMaster $stem$flavor]
+    if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+        return ""
+    }
+    return $other
+}
+
 # Find the dose interface, clock cells apart, by the names that the
 # database gives its cells.
 proc dose_interface_cells {} {
@@ -86,16 +109,7 @@ proc dose_interface_cells {} {
         [get_cells -quiet [get_fanout -from [get_ports $::dose_input_ports] -flat -only_cells]]]
     foreach cell $found {
         set inst [sta::sta_to_db_inst $cell]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set clock 0
-        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-            if {[llength [get_property $pin clocks]]} {
-                set clock 1
-            }
-        }
-        if {!$clock} {
+        if {$inst ne "NULL" && ![drives_clock $cell]} {
             dict set cells [$inst getName] $cell
         }
     }
@@ -109,13 +123,11 @@ proc set_dose_flavor {} {
     }
     set changed 0
     dict for {name cell} [dose_interface_cells] {
-        set master [get_property $cell ref_name]
-        if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavor] && $flavor ne $::dose_flavor} {
-            set other [get_lib_cells -quiet */$stem$::dose_flavor]
-            if {[llength $other]} {
-                replace_cell $cell [lindex $other 0]
-                incr changed
-            }
+        set master [[sta::sta_to_db_inst $cell] getMaster]
+        set other [flavor_twin $master $::dose_flavor]
+        if {$other ne "" && [$other getName] ne [$master getName]} {
+            replace_cell $cell [lindex [get_lib_cells */[$other getName]] 0]
+            incr changed
         }
     }
     puts "flow: $changed cells of the dose interface set to $::dose_flavor"

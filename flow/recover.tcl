@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 open_stage eco
 tighten_dose_outputs
 set block [ord::get_db_block]
-set db [ord::get_db]
 file mkdir $build_dir/recover
 
 # Stop on any violation that the router's check finds.
@@ -29,33 +28,19 @@ report_stage recover
 set kept [dose_interface_cells]
 puts "recover: [dict size $kept] cells of the dose interface kept"
 
-# Find a twin of another threshold with the same outline. The routing
-# check after the changes stands for the pins.
-proc twin {master flavor} {
-    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem]} {
-        return ""
-    }
-    set other [$::db findMaster $stem$flavor]
-    if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
-        return ""
-    }
-    return $other
-}
-
 # Read the worst setup slack through a cell, over its output pins. A cell
 # that drives a clock counts as having none, since the tree was balanced
 # with its delay.
 proc cell_slack {name} {
+    set cell [get_cells $name]
+    if {[drives_clock $cell]} {
+        return -1e30
+    }
     set worst 1e30
-    foreach pin [get_pins -quiet $name/*] {
-        if {[get_property $pin direction] eq "output"} {
-            if {[llength [get_property $pin clocks]]} {
-                return -1e30
-            }
-            set slack [get_property $pin slack_max]
-            if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-                set worst $slack
-            }
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
         }
     }
     return $worst
@@ -99,8 +84,10 @@ proc recover {suffix flavors} {
         set inst [$::block findInst $name]
         set master [$inst getMaster]
         set worst_before [worst_slack -max -corner slow]
+        # Twins match by name and outline; the routing check after the
+        # changes stands for their pins.
         foreach flavor $flavors {
-            set other [twin $master $flavor]
+            set other [flavor_twin $master $flavor]
             if {$other eq ""} {
                 continue
             }
