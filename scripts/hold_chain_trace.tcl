@@ -18,12 +18,7 @@ foreach lib $::env(LIB_FILES) {
     error "hold chains: $lib is not a fast corner library"
   }
 }
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
+read_libraries
 read_def $::env(DEF_FILE)
 
 # Find the SRAMs by class before the constraints, which count them too.

@@ -55,9 +55,16 @@ if {$unmatched > 0} {
 set report [open $::env(REPORT_FILE) w]
 puts $report [format "%-12s %8s %12s" group cells leakage_uW]
 set total 0.0
+set logic 0.0
+set spares 0.0
 foreach group [lsort [dict keys $totals]] {
   set microwatts [expr {[dict get $totals $group] * 1e6}]
   set total [expr {$total + $microwatts}]
+  if {$group in {RVT LVT SLVT}} {
+    set logic [expr {$logic + $microwatts}]
+  } elseif {[string match "spare *" $group]} {
+    set spares [expr {$spares + $microwatts}]
+  }
   puts $report [format "%-12s %8d %12.2f" $group [dict get $counts $group] $microwatts]
   puts [format "leakage: %s %s: %d cells, %.2f uW" $::env(CORNER) $group [dict get $counts $group] $microwatts]
 }
@@ -67,16 +74,6 @@ puts [format "leakage: %s total %.2f uW" $::env(CORNER) $total]
 
 # Hold the logic's leakage, fill, spares and SRAMs apart, to a limit where
 # one is given
-set logic 0.0
-set spares 0.0
-foreach group [dict keys $totals] {
-  set microwatts [expr {[dict get $totals $group] * 1e6}]
-  if {$group in {RVT LVT SLVT}} {
-    set logic [expr {$logic + $microwatts}]
-  } elseif {[string match "spare *" $group]} {
-    set spares [expr {$spares + $microwatts}]
-  }
-}
 puts [format "leakage: %s logic %.2f uW, with spares %.2f uW" $::env(CORNER) $logic [expr {$logic + $spares}]]
 if {[info exists ::env(LOGIC_LEAKAGE_MAX_UW)] && $::env(LOGIC_LEAKAGE_MAX_UW) ne ""} {
   if {$logic > $::env(LOGIC_LEAKAGE_MAX_UW)} {

@@ -5,22 +5,8 @@ set report "slvt census"
 
 # A synthesized netlist can stand in for the layout, timed without wires.
 if {[info exists ::env(NETLIST_FILE)] && $::env(NETLIST_FILE) ne ""} {
-  foreach name {LEF_FILES LIB_FILES SDC_FILE REPORT_DIR} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-      error "$report: $name is not set"
-    }
-  }
-  foreach name {NETLIST_FILE SDC_FILE} {
-    if {![file exists $::env($name)]} {
-      error "$report: $::env($name) is missing"
-    }
-  }
-  foreach lef $::env(LEF_FILES) {
-    read_lef $lef
-  }
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-  }
+  require_inputs $report {NETLIST_FILE LEF_FILES LIB_FILES SDC_FILE REPORT_DIR}
+  read_libraries
   read_verilog $::env(NETLIST_FILE)
   link_design bpc_channel
   read_sdc $::env(SDC_FILE)

@@ -7,10 +7,20 @@ proc require_inputs {report names} {
       error "$report: $name is not set"
     }
   }
-  foreach name {DEF_FILE SDC_FILE SPEF_FILE} {
+  foreach name [lsearch -all -inline $names *_FILE] {
     if {![file exists $::env($name)]} {
       error "$report: $::env($name) is missing"
     }
+  }
+}
+
+# Read the kit's views and the cell libraries.
+proc read_libraries {} {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
   }
 }
 
@@ -20,12 +30,7 @@ proc require_inputs {report names} {
 # read first, and read again after the constraints because a port load set
 # after them is timed wrongly until then.
 proc read_timed_layout {} {
-  foreach lef $::env(LEF_FILES) {
-    read_lef $lef
-  }
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-  }
+  read_libraries
   read_def $::env(DEF_FILE)
   read_spef $::env(SPEF_FILE)
   set ::clock_tree_built 1
