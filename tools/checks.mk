@@ -561,7 +561,6 @@ BAD_RECOVER_FLOW := $(BAD)/recover_flow
 
 check-recover-failing: $(FLOW_BUILD)/eco/$(DESIGN).odb flow/recover.tcl scripts/layout_db.tcl
 	@mkdir -p $(BAD_RECOVER_FLOW)/eco
-	perl -pe 'if (!$$moved && /^\s*- (?!FILLER|TAPCELL|spare_)\S+ \S+ .*\+ PLACED \( (-?\d+) /) { $$x = $$1 + 54; s/PLACED \( -?\d+ /PLACED ( $$x /; $$moved = 1 }' \
-		$(FLOW_BUILD)/eco/$(DESIGN).def > $(BAD)/eco_moved_cell.def
+	$(call MOVE_ONE_CELL,$(FLOW_BUILD)/eco/$(DESIGN).def,$(BAD)/eco_moved_cell.def)
 	@$(call LAYOUT_DB,$(BAD)/eco_moved_cell.def,$(BAD_RECOVER_FLOW)/eco/$(DESIGN).odb)
 	$(call expect_failure,leakage recovery stage,FLOW_BUILD=$(BAD_RECOVER_FLOW) $(LAYOUT_TOOL) flow/recover.tcl,$(BAD)/recover.log,recover: routing violations in the routed repair's layout)

@@ -40,8 +40,8 @@ checks-failing: check-eco-base-failing
 # The release's base must equal the committed hash.
 checks: check-eco-base
 
-# one cell of a DEF moved by one site (54 nm)
-MOVE_ONE_CELL = perl -pe 'if (!$$moved && /^\s*- (?!FILLER)\S+ \S+ .*\+ PLACED \( (-?\d+) /) { $$x = $$1 + 54; s/PLACED \( -?\d+ /PLACED ( $$x /; $$moved = 1 }' \
+# one cell of a DEF moved by one site (54 nm), fill, taps and spares apart
+MOVE_ONE_CELL = perl -pe 'if (!$$moved && /^\s*- (?!FILLER|TAPCELL|spare_)\S+ \S+ .*\+ PLACED \( (-?\d+) /) { $$x = $$1 + 54; s/PLACED \( -?\d+ /PLACED ( $$x /; $$moved = 1 }' \
 	$(1) > $(2)
 
 check-eco-base-failing: $(ECO_BASE).def scripts/base_hash.py
