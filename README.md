@@ -66,8 +66,10 @@ which runs 36 and 41 rebuilt equal to its hash), and runs 40 and 41 for the
 grade (commit `1cfa0e0`'s layout, which run 41 rebuilt equal to its hash).
 Commits after `8ef5c9b` change run records and documents, and make the
 grade's recovery stage check its input's routing too, so that its routing
-stop can be seen failing (`check-recover-failing`); after that change the
-grade rebuilt equal to its hash.
+stop can be seen failing (`check-recover-failing`), and share the flow's
+flavor-twin and clock-cell procedures and the reports' input checks
+(`3466212`, `49f7870`, `828fc25`). After these the three bases rebuilt
+equal to their hashes and the grade's reports came out the same.
 
 ## Release
 
