@@ -61,6 +61,15 @@ to its hash, ``make GRADE=1200 checks-failing`` gave 46 of 46 with
 ``check-recover-failing``, and CI passed again on a clean clone after
 887 s.
 
+A cleanup then let the flow's dose flavor and recovery share one flavor
+twin and one clock-cell test, the SLVT census and the hold chain trace
+share the reports' input checks, and the recovery's failing case share
+the base hash's cell move (commits ``3466212``, ``49f7870``,
+``828fc25``). All three bases rebuilt equal to their hashes, the grade's
+own checks passed with the same reports as before, checks-failing gave 43
+of 43, 46 of 46 and 44 of 44, and CI passed on a clean clone of
+``828fc25`` after 837 s.
+
 Release 2.1 (``6e76984``) and earlier stay signed off, and each is rebuilt
 from its own commit, which carries the base hashes that its layouts
 equal. Release 2.2's new grade hash would not match release 2.1's grade.

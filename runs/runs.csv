@@ -78,3 +78,4 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 41,8ef5c9b,10,signoff compact derivative (make GRADE=compact release; clean checkout; empty build),+0.023,0.000,+0.009,0,0,4262.4,28117,release 2.2: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; base equal to release 2.1's hash; 34.9 min
 41,8ef5c9b,10,CI (.ci/run; bare environment; clean clone),,,,,,,,passed in 957 s; equivalence EQUIVALENT in all three levels
 41,a006337,10,CI after the release (.ci/run; bare environment; clean clone),,,,,,,,passed in 887 s; make GRADE=1200 checks-failing 46 of 46 with check-recover-failing
+41,828fc25,10,CI after the cleanup (.ci/run; bare environment; clean clone),,,,,,,,passed in 837 s; three bases equal to their hashes; checks-failing 43/46/44
