@@ -54,55 +54,39 @@ proc tree_leaves {net_name} {
     return $leaves
 }
 
-# Collect one register clock pin on each leaf net of the tree below a net.
-proc registers_below {net} {
-    set pins {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets below]
-        set found ""
-        foreach iterm [$below getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[string match BUF* [$master getName]]} {
-                lappend nets [[$inst findITerm Y] getNet]
-            } elseif {$found eq "" && [$master isSequential] && [$master findMTerm GCLK] eq "NULL" && ![$master isBlock]} {
-                set found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            }
-        }
-        if {$found ne ""} {
-            lappend pins $found
-        }
-    }
-    if {![llength $pins]} {
-        error "cts: no register below [$net getName]"
-    }
-    return $pins
-}
-
 # Read the largest distance of the port registers' clock arrival from a mean.
 proc port_spread {pins mean} {
     return [tcl::mathfunc::max {*}[lmap pin $pins {expr {abs([sta::pin_property $pin arrival_max_rise] - $mean)}}]]
 }
 
-# Read how much later than before the registers below a net are clocked.
-proc tree_delay {pins arrivals} {
-    set delay 0.0
-    foreach pin $pins arrival $arrivals {
-        set delay [expr {max($delay, [lindex [clock_arrival $pin slow] 1] - $arrival)}]
+# Read the worst hold slack at the fast corner into an SRAM's data inputs.
+# No hold buffer stands yet, so it is the bare slack that hold repair would
+# have to make up.
+proc sram_hold {sram} {
+    set pins {}
+    foreach iterm [$sram getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$mterm getName] ne "clk"
+                && [$iterm getNet] ne "NULL"} {
+            lappend pins [get_pins [$sram getName]/[$mterm getName]]
+        }
     }
-    return $delay
+    set path [lindex [find_timing_paths -path_delay min -corner fast -to $pins -group_path_count 1] 0]
+    if {$path eq ""} {
+        error "cts: no hold path into [$sram getName]"
+    }
+    return [expr {[$path slack] * 1e12}]
 }
 
-# Give each SRAM clock pin a branch of its own: its gate beside a branch
-# buffer near the macro, on that buffer's input net, and a buffer beside
-# the macro. Every branch buffer drives leaves, so the SRAM then sits
-# at the depth of the flops, and its long wire loads no net of the built
-# tree, so the leaves that clock the port registers keep the arrival that
-# the tree balanced.
+# Give each SRAM its own branch from as near the root as its hold needs.
+# Hung beside a leaf-feeding buffer, the SRAM clock pin arrives 25 to 37 ps
+# after the registers that launch into it at FF, against the macro's 50 ps
+# hold, so every input needed a chain of hold buffers. The SRAM inputs have
+# hundreds of picoseconds of setup slack, so the branch leaves the tree at
+# the deepest net of the SRAM's path from the root at which the worst input
+# keeps hold_margin plus sram_lead_guard without a hold buffer. Above the
+# leaf level a feed buffer beside the path's buffer on that net drives the
+# gate, so that the long wire to the gate loads no net of the built tree.
 set units [$block getDbUnitsPerMicron]
 set port_registers [dict merge \
     [port_registers [get_ports -filter "direction == input" $timed_ports] input] \
@@ -117,6 +101,8 @@ foreach pin $register_pins {
         lappend port_pins $pin
     }
 }
+set lead_target [expr {$hold_margin + $sram_lead_guard}]
+set feed_index 0
 foreach {sram gate net_name} $sram_gates {
     set branch_buffers {}
     foreach leaf [tree_leaves $net_name] {
@@ -142,46 +128,7 @@ foreach {sram gate net_name} $sram_gates {
     if {![llength $candidates]} {
         error "cts: no branch buffer of $net_name for [$sram getName]"
     }
-
-    # Of the branch buffers within sram_gate_branch_reach of the nearest,
-    # take the one on whose input net the gate's clock pin delays the
-    # registers below least, among those that keep the port registers
-    # sram_gate_port_margin inside their window. The pin takes 2 fF against
-    # a tap buffer's 0.5 to 1.1 fF, which moves every register below by 2 to
-    # 4 ps. Where no net keeps the margin, the least spread wins.
-    set candidates [lsort -real -index 0 $candidates]
-    set reach [expr {[lindex $candidates 0 0] + $sram_gate_branch_reach * $units}]
-    set spread_limit [expr {$port_clock_window - $sram_gate_port_margin}]
-    estimate_parasitics -placement
-    set nearby {}
-    foreach candidate $candidates {
-        lassign $candidate distance inst
-        if {$distance > $reach} {
-            break
-        }
-        set pins [registers_below [[$inst findITerm A] getNet]]
-        lappend nearby $inst $pins [lmap pin $pins {lindex [clock_arrival $pin slow] 1}]
-    }
-    set gate_clock [$gate findITerm CLK]
-    set branch_buffer ""
-    foreach {inst pins arrivals} $nearby {
-        lassign [$inst getLocation] candidate_x candidate_y
-        $gate setLocation $candidate_x $candidate_y
-        $gate_clock connect [[$inst findITerm A] getNet]
-        estimate_parasitics -placement
-        set delay [tree_delay $pins $arrivals]
-        set spread [port_spread $port_pins $register_mean]
-        $gate_clock disconnect
-        set fits [expr {$spread <= $spread_limit}]
-        if {$branch_buffer eq "" || $fits > $best_fits
-                || ($fits == $best_fits && ($fits ? $delay < $least_delay : $spread < $least_spread))} {
-            set branch_buffer $inst
-            set branch_pins $pins
-            set best_fits $fits
-            set least_delay $delay
-            set least_spread $spread
-        }
-    }
+    set branch_buffer [lindex [lsort -real -index 0 $candidates] 0 1]
     set branch_net [[$branch_buffer findITerm A] getNet]
 
     # Stand the macro's buffer just outside the pin keep-out, level with the
@@ -194,64 +141,85 @@ foreach {sram gate net_name} $sram_gates {
         -load_pins [list [$sram getName]/clk] -location [list $buffer_x $buffer_y] \
         -buffer_name sram_clock_buffer -net_name sram_clock]
 
-    # Time a tap buffer beside the branch buffer first, as a plain branch
-    # would have it, for the arrival that the gate is sized to.
-    lassign [$branch_buffer getLocation] tap_x tap_y
-    set tap [insert_buffer -buffer_cell [[$branch_buffer getMaster] getName] \
-        -load_pins [list [$buffer getName]/A] \
-        -location [list [expr {$tap_x / double($units)}] [expr {$tap_y / double($units)}]] \
-        -buffer_name sram_clock_tap -net_name sram_clock_feed]
-    set gate_net [[$gate findITerm GCLK] getNet]
-    set tap_input [$tap findITerm A]
-    $tap_input disconnect
-    $tap_input connect $branch_net
-    estimate_parasitics -placement
-    set clock_pin [get_pins [$sram getName]/clk]
-    set tap_arrival {}
-    foreach corner {slow fast} {
-        lappend tap_arrival [lindex [clock_arrival $clock_pin $corner] 1]
+    # At the leaf level the gate stands beside the branch buffer. Above it,
+    # the gate stands beside the macro's buffer and the feed buffer drives
+    # the long wire, which the gate's weaker output would slow.
+    lassign [$branch_buffer getLocation] branch_x branch_y
+    lassign [$buffer getLocation] macro_buffer_x macro_buffer_y
+    set gate_clock [$gate findITerm CLK]
+
+    # List the nets from the branch buffer's input up to the clock port,
+    # each with the buffer on the SRAM's path that it drives.
+    set attach_points [list $branch_net $branch_buffer]
+    set net $branch_net
+    while {1} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        lappend attach_points $net $driver
     }
-    set branch_arrivals [lmap pin $branch_pins {lindex [clock_arrival $pin slow] 1}]
 
-    # Put the gate in the tap's place.
-    set tap_output [$tap findITerm Y]
-    set tap_net [$tap_output getNet]
-    $tap_output disconnect
-    $tap_input disconnect
-    odb::dbInst_destroy [$block findInst [$tap getName]]
-    [$gate findITerm GCLK] disconnect
-    odb::dbNet_destroy $gate_net
-    [$gate findITerm GCLK] connect $tap_net
-    [$gate findITerm CLK] connect $branch_net
-    $gate setLocation $tap_x $tap_y
-    $gate setPlacementStatus PLACED
+    # Try each net from the deepest up, with the fastest gate, and keep the
+    # first whose worst input holds the target without a chain.
+    $gate swapMaster [[ord::get_db] findMaster [lindex $sram_gate_masters end]]
+    set feed ""
+    set level 0
+    foreach {attach path_buffer} $attach_points {
+        if {$feed ne ""} {
+            set feed_output [$feed findITerm Y]
+            set feed_net [$feed_output getNet]
+            $gate_clock disconnect
+            $feed_output disconnect
+            [$feed findITerm A] disconnect
+            odb::dbInst_destroy [$block findInst [$feed getName]]
+            odb::dbNet_destroy $feed_net
+            set feed ""
+        }
+        $gate_clock connect $attach
+        if {$level == 0} {
+            $gate setLocation $branch_x $branch_y
+        } else {
+            $gate setLocation $macro_buffer_x $macro_buffer_y
+        }
+        $gate setPlacementStatus PLACED
+        if {$level > 0} {
+            lassign [$path_buffer getLocation] feed_x feed_y
+            set feed [insert_buffer -buffer_cell $clock_root_buffer -load_pins [list [$gate getName]/CLK] \
+                -location [list [expr {$feed_x / double($units)}] [expr {$feed_y / double($units)}]] \
+                -buffer_name sram_clock_feed_$feed_index -net_name sram_clock_trunk_$feed_index]
+            incr feed_index
+        }
+        estimate_parasitics -placement
+        set worst [sram_hold $sram]
+        puts [format "cts: %s from %s, %d levels above the leaf branch: worst input hold %+.1f ps at fast" \
+            [$sram getName] [$attach getName] $level $worst]
+        if {$worst >= $lead_target} {
+            break
+        }
+        incr level
+    }
 
-    # Size the gate to the tap's arrival. Its load, the wire to the macro's
-    # buffer, is the tap's, and the kit's gates from x1 to x5 span the tap's
-    # delay at such loads, so the one nearest to the tap at both corners is
-    # kept.
-    set best_master ""
+    # Size the gate: the smallest that keeps the target.
     foreach name $sram_gate_masters {
         $gate swapMaster [[ord::get_db] findMaster $name]
         estimate_parasitics -placement
-        set offsets {}
-        set cost 0.0
-        foreach corner {slow fast} reference $tap_arrival {
-            set offset [expr {[lindex [clock_arrival $clock_pin $corner] 1] - $reference}]
-            lappend offsets $offset
-            set cost [expr {$cost + abs($offset)}]
-        }
-        if {$best_master eq "" || $cost < $best_cost} {
-            set best_master $name
-            set best_cost $cost
-            set best_offsets $offsets
-            set best_branch_delay [tree_delay $branch_pins $branch_arrivals]
+        set worst [sram_hold $sram]
+        if {$worst >= $lead_target} {
+            break
         }
     }
-    $gate swapMaster [[ord::get_db] findMaster $best_master]
-    puts [format "cts: %s clock beside %s through %s (%s, %+.1f ps at slow, %+.1f ps at fast from a %s tap, %+.1f ps below, port registers within %.1f ps) and %s" \
-        [$sram getName] [$branch_buffer getName] [$gate getName] $best_master {*}$best_offsets \
-        [[$branch_buffer getMaster] getName] $best_branch_delay [port_spread $port_pins $register_mean] [$buffer getName]]
+    set clock_pin [get_pins [$sram getName]/clk]
+    puts [format "cts: %s clock from %s through %s%s (%s), %.1f ps late at fast, worst input hold %+.1f ps, port registers within %.1f ps, and %s" \
+        [$sram getName] [$attach getName] [expr {$feed eq "" ? "" : "[$feed getName] and "}] [$gate getName] \
+        [[$gate getMaster] getName] [lindex [clock_arrival $clock_pin fast] 1] $worst \
+        [port_spread $port_pins $register_mean] [$buffer getName]]
 }
 detailed_placement
 

@@ -102,8 +102,12 @@ set hold_margin 5.0
 set timed_ports {cov_* dose_* reg_*}
 set port_clock_window 15.0
 set macro_clock_max_slew 60.0
-set sram_gate_branch_reach 20.0
-set sram_gate_port_margin 3.0
+
+# The tree stage hangs each SRAM branch where its worst input keeps this
+# much hold slack above the repair margin without a hold buffer. At the
+# leaf level the tree stage read the SRAM inputs' bare hold 3 to 11 ps
+# better than sign-off did on release 2.2's layouts.
+set sram_lead_guard 10.0
 
 # The DC gates take 5.5 fF at the clock pin, against 2 fF for these, which
 # delays a lightly loaded branch net by several picoseconds more.
