@@ -21,6 +21,7 @@ RTL_DEFINES :=
 # views are renamed, so that a chip library can hold both macros.
 VIEW_NAME := bpc_channel
 SPARE_PLAN := flow/spare_plan.txt
+LEAD_PLAN := flow/sram_lead_plan.txt
 
 # The final stage reads the routed repair, or in the grade the leakage
 # recovery after it, which returns SLVT cells to LVT or RVT wherever setup
@@ -227,6 +228,33 @@ report-macro-hold-failing: $(FINAL_DEF) scripts/macro_hold_buffers.py
 	$(call expect_failure,macro hold buffers,$(call MACRO_HOLD,$(CHECKS)/bad/no_nets.def),$(CHECKS)/bad/macro_hold.log,has no COMPONENTS or NETS section)
 	$(call DROP_ERROR_ROW_DEF,$<,$(CHECKS)/bad/no_error_row.def)
 	$(call expect_failure,macro hold buffers,$(call MACRO_HOLD,$(CHECKS)/bad/no_error_row.def),$(CHECKS)/bad/macro_hold_srams.log,holds 6 SRAMs$(comma) 7 expected)
+
+# The SRAM clock lead plan of every level, written from release 2.2's hold
+# chain reports, and its comparison with the committed plan. The lead check
+# of each level reads it (check-sram-lead).
+LEAD_REPORTS := $(foreach level,1000 1200 compact,$(level)=runs/excerpts/42_$(level)_hold_pins_release22.txt)
+LEAD_PLAN_WRITE = python3 scripts/sram_lead_plan.py $(addprefix --report ,$(LEAD_REPORTS)) --srams $(SRAM_COUNT) $(1)
+
+.PHONY: sram-lead-plan check-sram-lead-plan check-sram-lead-plan-failing
+
+sram-lead-plan: scripts/sram_lead_plan.py $(foreach report,$(LEAD_REPORTS),$(lastword $(subst =, ,$(report))))
+	$(call LEAD_PLAN_WRITE,-o $(LEAD_PLAN))
+
+check-sram-lead-plan: scripts/sram_lead_plan.py
+	$(call LEAD_PLAN_WRITE,--compare $(LEAD_PLAN))
+
+checks: check-sram-lead-plan
+
+# A plan with one need changed must fail the comparison, and so must a
+# report line that has lost a field.
+checks-failing: check-sram-lead-plan-failing
+
+check-sram-lead-plan-failing: scripts/sram_lead_plan.py
+	@mkdir -p build/checks/bad
+	perl -pe 'if (!$$done && /^1000\s/) { s/(-?\d+\.\d)$$/sprintf("%.1f", $$1 + 1)/e; $$done = 1 }' $(LEAD_PLAN) > build/checks/bad/changed_need_plan.txt
+	$(call expect_failure,sram lead plan,$(call LEAD_PLAN_WRITE,--compare build/checks/bad/changed_need_plan.txt),build/checks/bad/sram_lead_plan.log,FAIL: .*differs from the plan written from its reports)
+	awk '!done && $$1 ~ /u_macro$$/ { $$0 = $$1 " " $$2 " " $$3; done = 1 } { print }' runs/excerpts/42_1000_hold_pins_release22.txt > build/checks/bad/short_line_pins.txt
+	$(call expect_failure,sram lead plan,python3 scripts/sram_lead_plan.py --report 1000=build/checks/bad/short_line_pins.txt --srams $(SRAM_COUNT) --compare $(LEAD_PLAN),build/checks/bad/sram_lead_pins.log,FAIL: .*fields$(comma) unparsed)
 
 # Spare plan of a grade, written from its routed layout before the spares go
 # in. The derivative's smaller rows are covered with fewer grid modules, so
