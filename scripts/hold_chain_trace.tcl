@@ -12,6 +12,48 @@ if {[info exists ::env(LAYOUT_NAME)] && $::env(LAYOUT_NAME) ne ""} {
   set layout_name $::env(LAYOUT_NAME)
 }
 
+# Read the planned need of each SRAM in this level, when the lead is checked.
+set needs {}
+set checked [expr {[info exists ::env(LEAD_PLAN_FILE)] && $::env(LEAD_PLAN_FILE) ne ""}]
+if {$checked} {
+  require_inputs "sram lead" {LEAD_PLAN_FILE LEAD_LEVEL}
+  set file [open $::env(LEAD_PLAN_FILE)]
+  set columns {}
+  set number 0
+  foreach line [split [read $file] \n] {
+    incr number
+    set words [regexp -all -inline {\S+} $line]
+    if {![llength $words] || [string index [lindex $words 0] 0] eq "#"} {
+      continue
+    }
+    if {![llength $columns]} {
+      set columns $words
+      if {"level" ni $columns || "macro" ni $columns || "need" ni $columns} {
+        error "sram lead: FAIL: $::env(LEAD_PLAN_FILE) has no level, macro and need columns"
+      }
+      continue
+    }
+    if {[llength $words] != [llength $columns]} {
+      error "sram lead: FAIL: line $number of $::env(LEAD_PLAN_FILE) is not a row of the plan"
+    }
+    set row [dict create]
+    foreach column $columns word $words {
+      dict set row $column $word
+    }
+    if {![string is double -strict [dict get $row need]]} {
+      error "sram lead: FAIL: line $number of $::env(LEAD_PLAN_FILE) has no need in ps"
+    }
+    if {[dict get $row level] eq $::env(LEAD_LEVEL)} {
+      dict set needs [dict get $row macro] [dict get $row need]
+    }
+  }
+  close $file
+  if {![dict size $needs]} {
+    error "sram lead: FAIL: $::env(LEAD_PLAN_FILE) plans no SRAM in level $::env(LEAD_LEVEL)"
+  }
+  puts "sram lead: [dict size $needs] needs of level $::env(LEAD_LEVEL) read from $::env(LEAD_PLAN_FILE)"
+}
+
 # Load the fast corner alone. The SRAMs' typical view stands in for it.
 foreach lib $::env(LIB_FILES) {
   if {![string match *_FF_* [file tail $lib]] && ![string match fakeram* [file tail $lib]]} {
@@ -185,7 +227,7 @@ foreach macro $macros {
     lappend records [dict create macro $macro pin $pin_name class $class buffers $buffers at_pin $at_pin \
       launch $launch capture $capture required $required hold $hold uncertainty $uncertainty crpr $crpr \
       clock_to_output $clock_to_output path $path chain $chain slack $slack bare [expr {$slack - $chain}] \
-      distance $distance]
+      distance $distance lead [expr {$launch - $capture - $crpr}]]
     puts $pin_file [format $pin_format $macro $pin_name $class [llength $buffers] [llength $at_pin] \
       {*}[lmap value [list $launch $capture $required $hold $uncertainty $crpr $clock_to_output $path $chain \
         $slack [expr {$slack - $chain}]] {format %.1f $value}] \
@@ -287,3 +329,79 @@ foreach inst [$block getInsts] {
 }
 puts [format "hold chains: %d distinct hold buffers on the paths into %d SRAM inputs, %d of them next to the pins, of %d in the layout" \
   [distinct $records buffers] [llength $records] [distinct $records at_pin] $every]
+
+# Lead of each SRAM clock over its own launch registers. An input's lead is
+# its launch register's early clock arrival less the SRAM clock's late
+# arrival plus the common path credit, and the SRAM's lead is its inputs'
+# least. The credit is the crpr term of the required time with its sign
+# turned.
+set lead_file [open [file join $::env(REPORT_DIR) leads.txt] w]
+puts $lead_file "# SRAM clock lead over the launch registers at FF, $layout_name ([file tail $::env(DEF_FILE)] with [file tail $::env(SPEF_FILE)])"
+puts $lead_file "# The least lead over the SRAM's inputs and the input that sets it, the SRAM clock's late arrival, the launch"
+puts $lead_file "# registers' early arrival, earliest and latest, the common path credit of that input, and the worst slack"
+puts $lead_file "# without the chain with its input. Times in ps at FF."
+set lead_format "%-36s %7s %-11s %7s %8s %8s %7s %7s %-11s"
+set lead_header [list macro lead input clock earliest latest credit bare bare_input]
+if {$checked} {
+  append lead_format " %7s %7s"
+  lappend lead_header need margin
+}
+puts $lead_file [format $lead_format {*}$lead_header]
+set short {}
+foreach macro $macros {
+  set leading ""
+  set worst ""
+  set launches {}
+  foreach record $records {
+    if {[dict get $record macro] ne $macro} {
+      continue
+    }
+    lappend launches [dict get $record launch]
+    if {$leading eq "" || [dict get $record lead] < [dict get $leading lead]} {
+      set leading $record
+    }
+    if {$worst eq "" || [dict get $record bare] < [dict get $worst bare]} {
+      set worst $record
+    }
+  }
+  if {$leading eq ""} {
+    error "sram lead: FAIL: $macro has no timed input"
+  }
+  set lead [dict get $leading lead]
+  set values [list $macro [format %.1f $lead] [dict get $leading pin] [format %.1f [dict get $leading capture]] \
+    [format %.1f [tcl::mathfunc::min {*}$launches]] [format %.1f [tcl::mathfunc::max {*}$launches]] \
+    [format %.1f [expr {-[dict get $leading crpr]}]] [format %.1f [dict get $worst bare]] [dict get $worst pin]]
+  if {$checked} {
+    if {![dict exists $needs $macro]} {
+      error "sram lead: FAIL: $::env(LEAD_PLAN_FILE) plans no need for $macro in level $::env(LEAD_LEVEL)"
+    }
+    set need [dict get $needs $macro]
+    set margin [expr {$lead - $need}]
+    lappend values [format %.1f $need] [format %.1f $margin]
+    if {$margin < 0} {
+      lappend short $macro
+    }
+  }
+  puts $lead_file [format $lead_format {*}$values]
+}
+close $lead_file
+if {$checked} {
+  foreach macro [dict keys $needs] {
+    if {$macro ni $macros} {
+      error "sram lead: FAIL: $::env(LEAD_PLAN_FILE) plans $macro, which the layout does not hold"
+    }
+  }
+}
+
+# print the leads
+set file [open [file join $::env(REPORT_DIR) leads.txt]]
+foreach line [split [string trimright [read $file]] \n] {
+  puts "sram lead: $line"
+}
+close $file
+if {$checked && [llength $short]} {
+  error "sram lead: FAIL: [llength $short] of [llength $macros] SRAMs lead their launch registers by less than the need of level $::env(LEAD_LEVEL) in $::env(LEAD_PLAN_FILE): [join $short {, }]"
+}
+if {$checked} {
+  puts "sram lead: all [llength $macros] SRAMs lead their launch registers by at least the need of level $::env(LEAD_LEVEL) in $::env(LEAD_PLAN_FILE)"
+}
