@@ -548,7 +548,7 @@ check-sram-count-failing: $(FLOW_BUILD)/floorplan/$(DESIGN).odb $(PLACED_DEF) $(
 	$(call expect_failure,functional constraints,$(call PATH_REPORT,$(BAD)/final_no_error_row.def,func,SS,1,$(BAD)/paths_func),$(BAD)/func_sdc.log,func.sdc: 6 SRAM instances found)
 	$(call expect_failure,shift constraints,$(call PATH_REPORT,$(BAD)/final_no_error_row.def,shift,SS,1,$(BAD)/paths_shift),$(BAD)/shift_sdc.log,shift.sdc: 6 SRAM instances found)
 	$(call expect_failure,floorplan check,$(call FLOORPLAN,$(BAD)/placed_no_error_row.def,$(PLACED_CHAIN_FILE),$(SPARE_PLAN),placed),$(BAD)/floorplan_srams.log,the DEF holds 6 SRAMs)
-	$(call expect_failure,macro clocks,$(call MACRO_CLOCK_REPORT,$(BAD)/final_no_error_row.def,$(FINAL_SPEF),SS),$(BAD)/macro_clocks_srams.log,holds 6 SRAMs)
+	$(call expect_failure,sram setup,$(call SRAM_SETUP_REPORT,$(BAD)/final_no_error_row.def,$(FINAL_SPEF),$(BAD)/sram_setup),$(BAD)/sram_setup_srams.log,holds 6 SRAMs)
 	$(call expect_failure,spare report,$(call SPARE_REPORT,$(BAD)/base_no_error_row.def,$(SPARE_PLAN),$(BAD)/spares_srams),$(BAD)/spares_srams.log,the layout holds 6 SRAMs)
 	$(call expect_failure,leakage,$(call BAD_LEAKAGE,$(BAD)/final_no_error_row.v),$(BAD)/leakage.log,holds 6 SRAMs)
 

@@ -102,35 +102,30 @@ check-leakage-failing: $(FINAL_NETLIST) scripts/leakage.tcl
 	$(call expect_failure,leakage limit,NETLIST_FILE=$(CHECKS)/bad/all_slvt.v CORNER=SS REPORT_FILE=$(CHECKS)/bad/leakage_all_slvt.txt \
 		LIB_FILES="$(call CORNER_LIBS,SS)" LOGIC_LEAKAGE_MAX_UW=$(LOGIC_LEAKAGE_MAX_UW) $(PLAIN_TIMER) scripts/leakage.tcl,$(CHECKS)/bad/leakage_all_slvt.log,leakage: FAIL: logic leakage)
 
-# Clock arrival at each SRAM clock pin of a routed layout at SS and FF, one
-# session a corner. MACRO_CLOCK_DEF and MACRO_CLOCK_SPEF select another
-# layout, such as an earlier release's build.
-MACRO_CLOCK_DEF ?= $(FINAL_DEF)
-MACRO_CLOCK_SPEF ?= $(FINAL_SPEF)
-MACRO_CLOCK_REPORT = LEF_FILES="$(LEF_FILES)" LIB_FILES="$(if $(filter SS,$(3)),$(SLOW_LIBS),$(FAST_LIBS))" \
-	DEF_FILE=$(1) SPEF_FILE=$(2) SDC_FILE=constraints/func.sdc CORNER=$(3) $(LAYOUT_TOOL) scripts/macro_clock_arrival.tcl
+# Setup at SS around each SRAM of a routed layout: into its inputs by class,
+# into its clock gate's enable and from its read data, with its clock's
+# arrival. SRAM_SETUP_DEF and SRAM_SETUP_SPEF select another layout, such as
+# an earlier release's build.
+SRAM_SETUP_DEF ?= $(FINAL_DEF)
+SRAM_SETUP_SPEF ?= $(FINAL_SPEF)
+SRAM_SETUP_DIR ?= $(CHECKS)/sram_setup
+SRAM_SETUP_REPORT = LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)" DEF_FILE=$(1) SPEF_FILE=$(2) \
+	SDC_FILE=constraints/func.sdc REPORT_DIR=$(3) LAYOUT_NAME="$(VIEW_NAME)" $(LAYOUT_TOOL) scripts/sram_setup.tcl
 
-.PHONY: report-macro-clocks report-macro-clocks-failing
+.PHONY: report-sram-setup report-sram-setup-failing
 
-define macro_clock_session
-	@$(call MACRO_CLOCK_REPORT,$(MACRO_CLOCK_DEF),$(MACRO_CLOCK_SPEF),$(1)) > $(CHECKS)/macro_clocks/$(1).log 2>&1 \
-	  || { tail -n 5 $(CHECKS)/macro_clocks/$(1).log; exit 1; }
-	@grep "^macro clocks: $(1) " $(CHECKS)/macro_clocks/$(1).log
-endef
-
-report-macro-clocks: $(MACRO_CLOCK_DEF) $(MACRO_CLOCK_SPEF) scripts/macro_clock_arrival.tcl
-	@mkdir -p $(CHECKS)/macro_clocks
-	$(call macro_clock_session,SS)
-	$(call macro_clock_session,FF)
+report-sram-setup: $(SRAM_SETUP_DEF) $(SRAM_SETUP_SPEF) scripts/sram_setup.tcl
+	@mkdir -p $(SRAM_SETUP_DIR)
+	@$(call SRAM_SETUP_REPORT,$(SRAM_SETUP_DEF),$(SRAM_SETUP_SPEF),$(SRAM_SETUP_DIR)) > $(SRAM_SETUP_DIR)/log.txt 2>&1; \
+	status=$$?; awk '/^sram setup|^Error/' $(SRAM_SETUP_DIR)/log.txt; exit $$status
 
 # The report without its parasitics must fail.
-report-macro-clocks-failing: $(FINAL_DEF) scripts/macro_clock_arrival.tcl
+report-sram-setup-failing: $(FINAL_DEF) scripts/sram_setup.tcl
 	@mkdir -p $(CHECKS)/bad
 	@rm -f $(CHECKS)/bad/no_parasitics.spef
-	$(call expect_failure,macro clocks,$(call MACRO_CLOCK_REPORT,$(FINAL_DEF),$(CHECKS)/bad/no_parasitics.spef,FF),$(CHECKS)/bad/macro_clocks.log,macro clocks: .*no_parasitics.spef is missing)
+	$(call expect_failure,sram setup,$(call SRAM_SETUP_REPORT,$(FINAL_DEF),$(CHECKS)/bad/no_parasitics.spef,$(CHECKS)/bad/sram_setup),$(CHECKS)/bad/sram_setup.log,sram setup: .*no_parasitics.spef is missing)
 
-checks: report-macro-clocks
-checks-failing: report-macro-clocks-failing
+checks-failing: report-sram-setup-failing
 
 # SLVT cells of a routed layout by unit, path class and worst setup slack at
 # SS, with an LVT histogram beside them. SLVT_DEF, SLVT_SPEF and SLVT_DIR
@@ -182,7 +177,7 @@ report-hold-chains: $(HOLD_CHAIN_DEF) scripts/hold_chain_trace.tcl
 	@mkdir -p $(HOLD_CHAIN_DIR)
 	@$(call HOLD_CHAIN_REPORT,$(HOLD_CHAIN_DEF),$(HOLD_CHAIN_SPEF),$(HOLD_CHAIN_DIR)) > $(HOLD_CHAIN_DIR)/log.txt 2>&1 \
 	  || { tail -n 5 $(HOLD_CHAIN_DIR)/log.txt; exit 1; }
-	@grep "^hold chains" $(HOLD_CHAIN_DIR)/log.txt
+	@grep "^hold chains\|^sram lead" $(HOLD_CHAIN_DIR)/log.txt
 
 # The trace without its parasitics, and on a layout without the error row's
 # SRAM, must fail.
@@ -193,5 +188,35 @@ report-hold-chains-failing: $(HOLD_CHAIN_DEF) scripts/hold_chain_trace.tcl
 	$(call DROP_ERROR_ROW_DEF,$(HOLD_CHAIN_DEF),$(CHECKS)/bad/hold_chains_no_error_row.def)
 	$(call expect_failure,hold chains,$(call HOLD_CHAIN_REPORT,$(CHECKS)/bad/hold_chains_no_error_row.def,$(HOLD_CHAIN_SPEF),$(CHECKS)/bad/hold_chains),$(CHECKS)/bad/hold_chains_srams.log,holds 6 SRAMs$(comma) 7 expected)
 
-checks: report-hold-chains
 checks-failing: report-hold-chains-failing
+
+# Each SRAM clock's lead over its own launch registers at FF, in the layout
+# and parasitics that the trace reads, against the need that the plan gives
+# for the level. The check writes the trace's reports too.
+LEAD_PLAN ?= flow/sram_lead_plan.txt
+LEAD_CHECK = LEAD_PLAN_FILE=$(4) LEAD_LEVEL=$(GRADE) $(call HOLD_CHAIN_REPORT,$(1),$(2),$(3))
+
+.PHONY: check-sram-lead check-sram-lead-failing
+
+check-sram-lead: $(HOLD_CHAIN_DEF) $(LEAD_PLAN) scripts/hold_chain_trace.tcl
+	@mkdir -p $(HOLD_CHAIN_DIR)
+	@$(call LEAD_CHECK,$(HOLD_CHAIN_DEF),$(HOLD_CHAIN_SPEF),$(HOLD_CHAIN_DIR),$(LEAD_PLAN)) > $(HOLD_CHAIN_DIR)/log.txt 2>&1; \
+	status=$$?; awk '/^sram lead|^Error/' $(HOLD_CHAIN_DIR)/log.txt; exit $$status
+
+# The check must fail on the layout's own parasitics with 200 fF more at each
+# SRAM clock pin, which makes the SRAM clocks about 60 ps later at FF in
+# release 2.2's layouts, more than the largest move that release 2.3 plans. It
+# must also fail without parasitics and on a plan without the error row.
+LEAD_BAD := $(CHECKS)/bad/sram_lead
+
+check-sram-lead-failing: $(HOLD_CHAIN_DEF) $(LEAD_PLAN) scripts/hold_chain_trace.tcl scripts/spef_clock_load.py
+	@mkdir -p $(LEAD_BAD)
+	python3 scripts/spef_clock_load.py $(HOLD_CHAIN_SPEF) $(LEAD_BAD)/late_clocks.spef --masters $(SRAM_MASTERS) --add-ff 200 --nets $(SRAM_COUNT)
+	$(call expect_failure,sram lead,$(call LEAD_CHECK,$(HOLD_CHAIN_DEF),$(LEAD_BAD)/late_clocks.spef,$(LEAD_BAD),$(LEAD_PLAN)),$(LEAD_BAD)/late_clocks.log,sram lead: FAIL: $(SRAM_COUNT) of $(SRAM_COUNT) SRAMs)
+	@rm -f $(LEAD_BAD)/no_parasitics.spef
+	$(call expect_failure,sram lead,$(call LEAD_CHECK,$(HOLD_CHAIN_DEF),$(LEAD_BAD)/no_parasitics.spef,$(LEAD_BAD),$(LEAD_PLAN)),$(LEAD_BAD)/no_parasitics.log,hold chains: .*no_parasitics.spef is missing)
+	grep -v "u_error_row" $(LEAD_PLAN) > $(LEAD_BAD)/no_error_row_plan.txt
+	$(call expect_failure,sram lead,$(call LEAD_CHECK,$(HOLD_CHAIN_DEF),$(HOLD_CHAIN_SPEF),$(LEAD_BAD),$(LEAD_BAD)/no_error_row_plan.txt),$(LEAD_BAD)/no_error_row_plan.log,sram lead: FAIL: .*plans no need for u_line_buffer.u_error_row.u_macro)
+
+checks: check-sram-lead
+checks-failing: check-sram-lead-failing
