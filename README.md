@@ -227,7 +227,7 @@ rest on the SRAMs' typical-only view are estimates (marked *).
 | Clock skew, insertion (clk) | none stated | 27.1 ps, 231 ps | 19.1 ps, 231 ps (release 2.0: 30.1, 261) | 30.9 ps, 257 ps (tree bounded at 30 ps) | sign-off clocks |
 | Clock slew at TT | 60 ps | 28.7 ps | 31.7 ps (release 2.0: 30.5) | 31.7 ps | sign-off clocks |
 | Macro clock pin slew at TT | 60 ps | 20.3 ps on all seven | 20.3 ps on all seven | 20.3 ps on all seven | tree and route stages |
-| Macro clock pin arrival | revision 1's | within 4.9 ps at FF; -15.2 to +1.3 ps at SS (missed, `tb/pending`) | 12.9 to 19.2 ps earlier than revision 1's at FF, 20.9 to 32.7 ps at SS (missed, `tb/pending`; release 2.0: +3.3 to +10.2 ps at SS) | not compared (no earlier layout) | `make report-macro-clocks` |
+| SRAM clock lead over its launch registers, FF | at least the need planned from release 2.2 (`flow/sram_lead_plan.txt`) | -28.8 to -23.3 ps against needs of -4.3 to +16.7 ps, 19.6 to 45.5 ps short (missed, `tb/pending`) | -32.9 to -22.6 ps against +8.4 to +18.2 ps, 38.7 to 47.7 ps short (missed, `tb/pending`) | -37.0 to -22.2 ps against -6.0 to +10.3 ps, 22.5 to 44.2 ps short (missed, `tb/pending`) | `make check-sram-lead` (run 42) |
 | Macro gate enable, SS | a full cycle from its register | 455 to 667 ps of slack | 288 to 429 ps (release 2.0: 302 to 404) | 482 to 634 ps | route stage |
 | Hold buffers ahead of the macro inputs (518; 517 in the derivative) | no more than revision 1's; the grade's and the derivative's reported against release 2.0's | 56 (revision 1: 119) | 855 next to the pins, 1,173 along the paths, 2,309 in all, all RVT (release 2.0: 794, 1,195, 2,821) | 201 of 517 next to the pins (release 2.0: 56); along the paths 937 against 876 and 1,195 (run 38) | `make report-macro-hold`, `make report-hold-chains` |
 | Power in the throughput window | 8.0 / 9.5 mW below revision 1's; the grade at most 49.92 mW (release 2.0's plus 1%); at most 44.4 mW for the derivative | 43.934 mW* (9.85 mW below) | 48.618 mW* (release 2.0: 49.422) | 43.943 mW* (goal at most 44.4) | sign-off power and goals |
@@ -304,7 +304,9 @@ define, the second SRAM master and the 128-word wrapper added) and
 | `make report-power-split`, `make report-power-windows` | the workload power at TT by clock network, registers, each unit's logic and SRAMs, over the whole run and in the throughput and load windows, with each SRAM's accesses |
 | `make report-macro-hold` | the hold buffers ahead of the SRAM inputs |
 | `make report-hold-chains` | each SRAM input's worst hold path at FF with its hold buffers, launch and capture arrivals and slack without the chain, by macro and input class; `HOLD_CHAIN_DEF` and `HOLD_CHAIN_SPEF` point it at another build |
-| `make report-macro-clocks` | each SRAM clock pin's arrival at SS and FF on the extracted layout; `MACRO_CLOCK_DEF` and `MACRO_CLOCK_SPEF` point it at another build |
+| `make check-sram-lead` | each SRAM clock's lead over its own launch registers at FF against the level's need in `flow/sram_lead_plan.txt`, with the hold chain reports; `HOLD_CHAIN_DEF` and `HOLD_CHAIN_SPEF` point it at another build |
+| `make sram-lead-plan` / `make check-sram-lead-plan` | write the lead plan of all three levels from release 2.2's hold chain reports in `runs/excerpts/`, or check that the committed plan equals it |
+| `make report-sram-setup` | setup at SS into each SRAM's inputs by class, into its clock gate's enable and from its read data, with its clock's arrival; `SRAM_SETUP_DEF` and `SRAM_SETUP_SPEF` point it at another build |
 | `make views` / `make check-views` | the hand-off views into `build/checks/views/`, and their check |
 | `make GRADE=compact check-view-library` | the 1.0 GHz block's abstract and timing models beside the compact derivative's in one library, with no name read twice |
 | `make report-paths` | worst paths of each mode and the watched paths into `build/checks/paths/` |
@@ -349,7 +351,7 @@ check), and for the compact derivative its description check and the view
 library check. The ECO stage is seen to stop on a fault patch in every
 level (`check-eco-stop-failing`). Each
 script that counts the SRAMs (the power grid and tree stages, the
-constraints, the floorplan check, the macro clock, hold buffer, hold chain, spare and
+constraints, the floorplan check, the SRAM setup, hold buffer, hold chain, spare and
 leakage reports) is also run on a layout or netlist without the error
 row's SRAM, and must stop. Each has been seen to fail on a
 deliberately bad input (`make checks-failing`),
@@ -361,21 +363,17 @@ block is a single level.
 
 ## Open items
 
-- The SRAM clock pins arrive within 4.9 ps of revision 1's at FF in both
-  grades, but from -15.2 to +10.2 ps off at SS (`make report-macro-clocks`
-  on both releases' layouts, run 32), where the plan asks for revision 1's
-  arrival. It stands in `tb/pending` (`macro-clock-arrival`), a row of the
-  project's own key: the sign-off command reads only rows keyed by a level
-  and a check, so the release bars neither count it as open nor fail on it
-  (review finding Q2). The tree is
-  built anew on revision 2's netlist, and the gate is sized to a tap
-  buffer's arrival at the tree stage only. What the rule protects holds:
-  the macro inputs need 56 and 855 hold buffers (794 in release 2.0's
-  grade) against revision 1's 119 and 950, and setup and hold are met.
-  Release 2.2's grade, whose tree was built again with a lower hold margin,
-  clocks its SRAMs 12.9 to 19.2 ps earlier than revision 1's at FF and
-  20.9 to 32.7 ps earlier at SS (run 40); its whole tree is 30 ps shorter
-  at SS than release 2.0's.
+- Every SRAM clock pin lags its own launch registers at FF in all three
+  levels of release 2.2, 19.6 to 47.7 ps short of the lead planned in
+  `flow/sram_lead_plan.txt`, so `make check-sram-lead` fails on them (run
+  42) and `make`, `make signoff` and `make release` stop at it until
+  release 2.3's rebuild. The check replaces the revision 1 arrival rule and
+  its row `macro-clock-arrival`. It stands in `tb/pending`
+  (`sram-clock-lead`), a row of the project's own key: the sign-off command
+  reads only rows keyed by a level and a check, so the release bars neither
+  count it as open nor fail on it. Setup and hold are met, with 876 to
+  1,173 hold buffers along the SRAM inputs' worst hold paths (runs 38
+  and 40).
 - The port register skew rose from 11.4 and 12.1 ps to 18.9 and 15.6 ps,
   within the limit of 5% of the period, is 11.9 ps in release 2.2's grade
   and 18.1 ps in the compact derivative. The tree stage holds the port registers to 15 ps with
