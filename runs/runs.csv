@@ -79,3 +79,4 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 41,8ef5c9b,10,CI (.ci/run; bare environment; clean clone),,,,,,,,passed in 957 s; equivalence EQUIVALENT in all three levels
 41,a006337,10,CI after the release (.ci/run; bare environment; clean clone),,,,,,,,passed in 887 s; make GRADE=1200 checks-failing 46 of 46 with check-recover-failing
 41,828fc25,10,CI after the cleanup (.ci/run; bare environment; clean clone),,,,,,,,passed in 837 s; three bases equal to their hashes; checks-failing 43/46/44
+42,2c06e59,10,SRAM clock lead plan from release 2.2's three layouts (make check-sram-lead at FF and make report-sram-setup at SS on the released DEFs; no rebuild),,,,,,,,needs -6.0 to +18.2 ps against leads of -37.0 to -22.2 ps; the check fails on all 21 SRAMs 19.6 to 47.7 ps short; moves 19.6 to 47.7 ps at FF and 37 to 91 ps at SS (insertion 1.88 to 1.98 times); least setup left 165.3 ps (grade u_bank1 write data)
