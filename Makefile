@@ -32,6 +32,10 @@ VT_FLAVORS := RVT LVT
 SIGNOFF_CONFIG := signoff/bpc_channel.toml
 GRADE_BUILD := build
 GRADE_DESIGN := design.json
+# hold buffers on the SRAM inputs' paths, in the other classes and in all
+HOLD_SRAM_MAX := 100
+HOLD_OTHER_MAX := 1027
+HOLD_TOTAL_MAX := 1127
 else ifeq ($(GRADE),1200)
 CORE_PERIOD_PS := $(GRADE_1200_PERIOD_PS)
 VT_FLAVORS := RVT LVT SLVT
@@ -44,6 +48,9 @@ SLVT_MAX_PCT := 11.2
 LOGIC_LEAKAGE_MAX_UW := 223
 GRADE_CHECKS := check-abstract check-leakage
 GRADE_CHECKS_FAILING := check-leakage-failing check-recover-failing
+HOLD_SRAM_MAX := 100
+HOLD_OTHER_MAX := 1193
+HOLD_TOTAL_MAX := 1293
 else ifeq ($(GRADE),compact)
 CORE_PERIOD_PS := 1000
 VT_FLAVORS := RVT LVT
@@ -59,6 +66,9 @@ SPARE_MIN := 550
 VIEW_OUTLINE := 172.8 86.4
 GRADE_CHECKS := check-view-library
 GRADE_CHECKS_FAILING := check-view-library-failing
+HOLD_SRAM_MAX := 100
+HOLD_OTHER_MAX := 1179
+HOLD_TOTAL_MAX := 1279
 else
 $(error GRADE is $(GRADE), not 1000, 1200 or compact)
 endif
@@ -205,28 +215,6 @@ check-compact-design-failing: build/compact/design.json
 	$(call expect_failure,compact design,$(call COMPACT_DESIGN_COMPARE,$(COMPACT_BAD)/no_small_macro.json),$(COMPACT_BAD)/no_small_macro.log,macros: $(lastword $(COMPACT_SRAM_MASTERS)) is missing)
 	$(call COMPACT_DESIGN_EDIT,d['files'].append('rtl/fakeram_256x64_model.v'),$(COMPACT_BAD)/one_file_more.json)
 	$(call expect_failure,compact design,$(call COMPACT_DESIGN_COMPARE,$(COMPACT_BAD)/one_file_more.json),$(COMPACT_BAD)/one_file_more.log,/files: [0-9]* entries against)
-
-# Hold buffers ahead of the macro inputs (518 in the released levels, 517 in
-# the compact derivative), against revision 1's 119 at 1.0 GHz and 950 in the
-# grade (run 30)
-.PHONY: report-macro-hold report-macro-hold-failing
-
-MACRO_HOLD = python3 scripts/macro_hold_buffers.py $(1) --lef $(LEF_FILES)
-
-report-macro-hold: $(FINAL_DEF) scripts/macro_hold_buffers.py
-	@$(call MACRO_HOLD,$<)
-
-checks: report-macro-hold
-
-# A DEF without its nets, and one without the error row's SRAM, must fail.
-checks-failing: report-macro-hold-failing
-
-report-macro-hold-failing: $(FINAL_DEF) scripts/macro_hold_buffers.py
-	@mkdir -p $(CHECKS)/bad
-	sed '/^NETS/,/^END NETS/d' $< > $(CHECKS)/bad/no_nets.def
-	$(call expect_failure,macro hold buffers,$(call MACRO_HOLD,$(CHECKS)/bad/no_nets.def),$(CHECKS)/bad/macro_hold.log,has no COMPONENTS or NETS section)
-	$(call DROP_ERROR_ROW_DEF,$<,$(CHECKS)/bad/no_error_row.def)
-	$(call expect_failure,macro hold buffers,$(call MACRO_HOLD,$(CHECKS)/bad/no_error_row.def),$(CHECKS)/bad/macro_hold_srams.log,holds 6 SRAMs$(comma) 7 expected)
 
 # Spare plan of a grade, written from its routed layout before the spares go
 # in. The derivative's smaller rows are covered with fewer grid modules, so
