@@ -195,3 +195,52 @@ report-hold-chains-failing: $(HOLD_CHAIN_DEF) scripts/hold_chain_trace.tcl
 
 checks: report-hold-chains
 checks-failing: report-hold-chains-failing
+
+# Hold buffers of a routed layout by class at FF: those on the worst hold
+# paths into the SRAM inputs, then each other one by its own worst hold path
+# as a scan stitch, a port path or another register path. The macro hold
+# report prints the classes and the check holds them to the level's limits.
+# HOLD_CHAIN_DEF, HOLD_CHAIN_SPEF and HOLD_CHAIN_NAME select the layout as
+# for the trace, and HOLD_CLASS_DIR the report folder.
+HOLD_CLASS_DIR ?= $(CHECKS)/hold_buffers
+HOLD_LIMITS := HOLD_SRAM_MAX="$(HOLD_SRAM_MAX)" HOLD_OTHER_MAX="$(HOLD_OTHER_MAX)" HOLD_TOTAL_MAX="$(HOLD_TOTAL_MAX)"
+HOLD_CLASSES = LEF_FILES="$(LEF_FILES)" LIB_FILES="$(FAST_LIBS)" DEF_FILE=$(1) SPEF_FILE=$(2) \
+	SDC_FILE=constraints/func.sdc REPORT_DIR=$(3) LAYOUT_NAME="$(HOLD_CHAIN_NAME)" $(4) \
+	$(LAYOUT_TOOL) scripts/hold_buffer_classes.tcl
+
+define hold_class_session
+	@mkdir -p $(HOLD_CLASS_DIR)
+	@$(call HOLD_CLASSES,$(HOLD_CHAIN_DEF),$(HOLD_CHAIN_SPEF),$(HOLD_CLASS_DIR),$(1)) > $(HOLD_CLASS_DIR)/log.txt 2>&1; \
+	status=$$?; grep "hold buffers: " $(HOLD_CLASS_DIR)/log.txt; exit $$status
+endef
+
+.PHONY: report-macro-hold report-macro-hold-failing check-hold-buffers check-hold-buffers-failing
+
+report-macro-hold: $(HOLD_CHAIN_DEF) scripts/hold_buffer_classes.tcl
+	$(call hold_class_session,)
+
+check-hold-buffers: $(HOLD_CHAIN_DEF) scripts/hold_buffer_classes.tcl
+	@test -n "$(HOLD_SRAM_MAX)" -a -n "$(HOLD_OTHER_MAX)" -a -n "$(HOLD_TOTAL_MAX)" \
+	  || { echo "hold buffers: no hold buffer limits for grade $(GRADE)"; exit 1; }
+	$(call hold_class_session,$(HOLD_LIMITS))
+
+checks: check-hold-buffers
+
+# The report on a layout without the error row's SRAM must fail.
+report-macro-hold-failing: $(HOLD_CHAIN_DEF) scripts/hold_buffer_classes.tcl
+	@mkdir -p $(CHECKS)/bad
+	$(call DROP_ERROR_ROW_DEF,$(HOLD_CHAIN_DEF),$(CHECKS)/bad/hold_classes_no_error_row.def)
+	$(call expect_failure,macro hold report,$(call HOLD_CLASSES,$(CHECKS)/bad/hold_classes_no_error_row.def,$(HOLD_CHAIN_SPEF),$(CHECKS)/bad/hold_classes),$(CHECKS)/bad/hold_classes_srams.log,holds 6 SRAMs$(comma) 7 expected)
+
+# The check must fail on the layout with one more buffer or inverter renamed
+# hold<N> than the total limit allows, and without its parasitics.
+check-hold-buffers-failing: $(HOLD_CHAIN_DEF) scripts/hold_buffer_classes.tcl scripts/rename_as_hold.py
+	@test -n "$(HOLD_TOTAL_MAX)" || { echo "hold buffers: no hold buffer limits for grade $(GRADE)"; exit 1; }
+	@mkdir -p $(CHECKS)/bad
+	python3 scripts/rename_as_hold.py $(HOLD_CHAIN_DEF) $(HOLD_CHAIN_SPEF) $$(( $(HOLD_TOTAL_MAX) + 1 )) \
+		$(CHECKS)/bad/more_hold.def $(CHECKS)/bad/more_hold.spef
+	$(call expect_failure,hold buffer check,$(call HOLD_CLASSES,$(CHECKS)/bad/more_hold.def,$(CHECKS)/bad/more_hold.spef,$(CHECKS)/bad/hold_classes,$(HOLD_LIMITS)),$(CHECKS)/bad/hold_classes_more.log,hold buffers: FAIL: .*all [0-9]* over its limit of $(HOLD_TOTAL_MAX))
+	@rm -f $(CHECKS)/bad/no_parasitics.spef
+	$(call expect_failure,hold buffer check,$(call HOLD_CLASSES,$(HOLD_CHAIN_DEF),$(CHECKS)/bad/no_parasitics.spef,$(CHECKS)/bad/hold_classes,$(HOLD_LIMITS)),$(CHECKS)/bad/hold_classes_no_parasitics.log,hold buffers: .*no_parasitics.spef is missing)
+
+checks-failing: report-macro-hold-failing check-hold-buffers-failing
