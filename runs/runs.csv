@@ -79,3 +79,4 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 41,8ef5c9b,10,CI (.ci/run; bare environment; clean clone),,,,,,,,passed in 957 s; equivalence EQUIVALENT in all three levels
 41,a006337,10,CI after the release (.ci/run; bare environment; clean clone),,,,,,,,passed in 887 s; make GRADE=1200 checks-failing 46 of 46 with check-recover-failing
 41,828fc25,10,CI after the cleanup (.ci/run; bare environment; clean clone),,,,,,,,passed in 837 s; three bases equal to their hashes; checks-failing 43/46/44
+42,7cd62ee,10,hold buffers by class (make check-hold-buffers on release 2.2's three final layouts and the main build's copies; flow's parasitics at FF),,,,,,,,1.0 GHz / grade / derivative: SRAM inputs 876/1173/937; scan stitches 699/790/778; ports 185/211/191; other register paths 94/135/154; all 1854/2309/2060; the check fails on SRAM inputs and all in every level until release 2.3; report-macro-hold-failing and check-hold-buffers-failing 3 of 3 in each level
