@@ -302,7 +302,7 @@ define, the second SRAM master and the 128-word wrapper added) and
 | `make cases` / `make check-cases` | regenerate the test cases from the model, or check that they are current |
 | `make check-stream-window` | the throughput window holds a transfer and a beat in every cycle of the final netlist's workload run |
 | `make report-power-split`, `make report-power-windows` | the workload power at TT by clock network, registers, each unit's logic and SRAMs, over the whole run and in the throughput and load windows, with each SRAM's accesses |
-| `make report-macro-hold` | the hold buffers ahead of the SRAM inputs |
+| `make report-macro-hold`, `make check-hold-buffers` | every hold buffer by class at FF (along the SRAM inputs' worst hold paths, scan stitches, ports, other register paths), which the check holds to the level's limits; `HOLD_CHAIN_DEF` and `HOLD_CHAIN_SPEF` point them at another build |
 | `make report-hold-chains` | each SRAM input's worst hold path at FF with its hold buffers, launch and capture arrivals and slack without the chain, by macro and input class; `HOLD_CHAIN_DEF` and `HOLD_CHAIN_SPEF` point it at another build |
 | `make report-macro-clocks` | each SRAM clock pin's arrival at SS and FF on the extracted layout; `MACRO_CLOCK_DEF` and `MACRO_CLOCK_SPEF` point it at another build |
 | `make views` / `make check-views` | the hand-off views into `build/checks/views/`, and their check |
@@ -473,9 +473,8 @@ block is a single level.
   pair's write-data chains, which stand wholly or in part after the
   rebuffer that feeds both macros and so next to the pins, where release
   2.0's stand ahead of it.
-  `make report-macro-hold` still counts at the pin, so the row stays in
-  `tb/pending` (`compact-macro-hold-buffers`), a row of the project's own
-  key.
+  `make report-macro-hold` counted at the pin until run 42, and now counts
+  along the paths, once a buffer.
 - The derivative's pins were scaled from the 1.0 GHz block's between the
   corner keep-outs and pushed two tracks apart where scaling packed them;
   no chip-level route to them was tried.
