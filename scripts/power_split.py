@@ -24,6 +24,7 @@ UNITS = [
 ]
 NO_UNIT = "no unit prefix"
 SYNTHESIZED = re.compile(r"^_\d+_$")
+HOLD_BUFFER = re.compile(r"^hold\d+$")
 OUTPUT_PORT_UNIT = "output and control"
 
 # Content of each SRAM macro, by instance
@@ -214,6 +215,7 @@ def main():
         limits = tomllib.loads(args.limits.read_text())
         for name, entry in instances.items():
             entry["unit"] = unit_of(name) if not SYNTHESIZED.match(name) else None
+            entry["hold"] = bool(HOLD_BUFFER.match(name))
         counts = cone_units(instances, args.report_dir / "pins.tsv")
         accesses = None
         if args.vcd is not None:
@@ -255,12 +257,16 @@ def main():
             shared_power += entry["power"]["total"]
 
     # Sum the rows
+    # A hold buffer that drives a clock stays in the clock network, whose row
+    # holds every cell that drives one.
     rows = collections.OrderedDict()
     rows["Clock network"] = lambda entry: entry["class"] == "clock"
+    rows["Hold buffers"] = lambda entry: entry["class"] == "combinational" and entry["hold"]
     rows["Registers"] = lambda entry: entry["class"] == "register"
     for unit in order:
         wanted = None if unit == NO_UNIT else unit
-        rows[f"Logic, {unit}"] = lambda entry, wanted=wanted: entry["class"] == "combinational" and entry["unit"] == wanted
+        rows[f"Logic, {unit}"] = lambda entry, wanted=wanted: (entry["class"] == "combinational" and not entry["hold"]
+                                                               and entry["unit"] == wanted)
     rows["SRAM macros"] = lambda entry: entry["class"] == "macro"
     sums = {}
     for row, belongs in rows.items():
@@ -336,11 +342,19 @@ def main():
                  f"SRAM pins and output ports in its fanout: {synthesized}")
     lines.append(f"Of these, gates that feed more than one unit: {shared_count} ({1e3 * shared_power:.4f} mW)")
     lines.append(f"Of these, gates that feed no unit and stay in the row without a unit prefix: {dangling}")
+    hold_cells = sum(entry["hold"] for entry in instances.values())
+    lines.append(f"Hold buffers are the cells of hold repair (named hold<N>), which the logic rows leave out: "
+                 f"{sums['Hold buffers']['cells']}")
+    lines.append(f"Of the hold<N> cells, those that drive a clock and stay in the clock network: "
+                 f"{hold_cells - sums['Hold buffers']['cells']}")
     lines.extend(coverage)
     try:
         args.output.write_text("\n".join(lines) + "\n")
     except OSError as error:
         fail(f"cannot write {args.output}: {error.strerror}")
+    for row in ("Clock network", "Hold buffers"):
+        print(f"power split: {row.lower()} {sums[row]['total']:.3f} mW, "
+              f"{100.0 * sums[row]['total'] / total['total']:.2f}% of {total['total']:.3f} mW")
     against = "no sign-off figure" if difference is None else f"against {args.signoff_mw} mW ({difference:+.3f} mW)"
     print(f"power split: total {total['total']:.3f} mW, {with_allowance:.3f} mW with the sign-off's "
           f"{allowance:.1f} mW macro allowance, {against}")

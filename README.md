@@ -301,7 +301,7 @@ define, the second SRAM master and the 128-word wrapper added) and
 | `make bench` | the twelve testbench runs on the RTL |
 | `make cases` / `make check-cases` | regenerate the test cases from the model, or check that they are current |
 | `make check-stream-window` | the throughput window holds a transfer and a beat in every cycle of the final netlist's workload run |
-| `make report-power-split`, `make report-power-windows` | the workload power at TT by clock network, registers, each unit's logic and SRAMs, over the whole run and in the throughput and load windows, with each SRAM's accesses |
+| `make report-power-split`, `make report-power-windows` | the workload power at TT by clock network, hold buffers, registers, each unit's logic and SRAMs, over the whole run and in the throughput and load windows, with each SRAM's accesses; `FINAL_LAYOUT` points them at another build's final layout and `CHECKS` at another report folder |
 | `make report-macro-hold`, `make check-hold-buffers` | every hold buffer by class at FF (along the SRAM inputs' worst hold paths, scan stitches, ports, other register paths), which the check holds to the level's limits; `HOLD_CHAIN_DEF` and `HOLD_CHAIN_SPEF` point them at another build |
 | `make report-hold-chains` | each SRAM input's worst hold path at FF with its hold buffers, launch and capture arrivals and slack without the chain, by macro and input class; `HOLD_CHAIN_DEF` and `HOLD_CHAIN_SPEF` point it at another build |
 | `make check-sram-lead` | each SRAM clock's lead over its own launch registers at FF against the level's need in `flow/sram_lead_plan.txt`, with the hold chain reports; `HOLD_CHAIN_DEF` and `HOLD_CHAIN_SPEF` point it at another build |
