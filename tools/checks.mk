@@ -564,3 +564,20 @@ check-recover-failing: $(FLOW_BUILD)/eco/$(DESIGN).odb flow/recover.tcl scripts/
 	$(call MOVE_ONE_CELL,$(FLOW_BUILD)/eco/$(DESIGN).def,$(BAD)/eco_moved_cell.def)
 	@$(call LAYOUT_DB,$(BAD)/eco_moved_cell.def,$(BAD_RECOVER_FLOW)/eco/$(DESIGN).odb)
 	$(call expect_failure,leakage recovery stage,FLOW_BUILD=$(BAD_RECOVER_FLOW) $(LAYOUT_TOOL) flow/recover.tcl,$(BAD)/recover.log,recover: routing violations in the routed repair's layout)
+
+# The leakage recovery must stop on a hold miss at FF: its stage runs on the
+# routed repair's layout with the hold buffers ahead of u_bank0's write data
+# bit 11 bypassed and the two nets routed again.
+BAD_RECOVER_HOLD_FLOW := $(BAD)/recover_hold_flow
+
+.PHONY: check-recover-hold-failing
+
+check-recover-hold-failing: $(FLOW_BUILD)/eco/$(DESIGN).odb flow/recover.tcl tests/faults/recover_hold_bypass.tcl
+	@rm -rf $(BAD_RECOVER_HOLD_FLOW)
+	@mkdir -p $(BAD)
+	@echo "checks: hold buffers ahead of u_bank0's write data bit 11 bypassed in $(BAD_RECOVER_HOLD_FLOW)"
+	@FAULT_DB=$(BAD_RECOVER_HOLD_FLOW)/eco/$(DESIGN).odb $(LAYOUT_TOOL) tests/faults/recover_hold_bypass.tcl \
+	  > $(BAD)/recover_hold_bypass.log 2>&1 || { tail -n 5 $(BAD)/recover_hold_bypass.log; exit 1; }
+	@grep "^fault:" $(BAD)/recover_hold_bypass.log
+	$(call expect_failure,leakage recovery stage hold,FLOW_BUILD=$(BAD_RECOVER_HOLD_FLOW) $(LAYOUT_TOOL) flow/recover.tcl,$(BAD)/recover_hold.log,recover: hold slack -[0-9.]* ps at fast after the changes)
+	@test ! -f $(BAD_RECOVER_HOLD_FLOW)/recover/$(DESIGN).odb || { echo "checks: the recovery saved $(BAD_RECOVER_HOLD_FLOW)/recover/$(DESIGN).odb after a hold miss"; exit 1; }
