@@ -43,7 +43,7 @@ VIEWS_COMMITTED := views/1200
 SLVT_MAX_PCT := 11.2
 LOGIC_LEAKAGE_MAX_UW := 223
 GRADE_CHECKS := check-abstract check-leakage
-GRADE_CHECKS_FAILING := check-leakage-failing check-recover-failing
+GRADE_CHECKS_FAILING := check-leakage-failing check-recover-failing check-recover-hold-failing
 else ifeq ($(GRADE),compact)
 CORE_PERIOD_PS := 1000
 VT_FLAVORS := RVT LVT
