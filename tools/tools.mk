@@ -82,7 +82,7 @@ $(FLOW_BUILD)/place/$(DESIGN).odb: $(FLOW_BUILD)/place/inputs.sha
 
 # clock tree
 $(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/$(DESIGN).odb FORCE
-	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/cts.tcl)
+	$(call hash_inputs,laypnr --version,$< $(FLOW_COMMON) flow/cts.tcl flow/sram_lead_plan.txt)
 
 $(FLOW_BUILD)/cts/$(DESIGN).odb: $(FLOW_BUILD)/cts/inputs.sha
 	$(call layout_stage,cts,cts)
