@@ -27,6 +27,47 @@ set_wire_rc -clock -layer $clock_wire_layer
 set skew_options [expr {$clock_max_skew eq "" ? {} : [list -max_skew $clock_max_skew]}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$skew_options
 
+# Return the clock gates that the tree builder made SLVT to the grade's gate
+# flavor, one at a time, wherever the registers' spread of late arrival at
+# the slow corner stays within the skew bound, or within the spread that
+# the tree was built with where that is more. A deeper tree built without
+# SLVT gates took 154 more buffers and 80 ps more insertion at SS.
+proc register_spread {pins} {
+    set arrivals [lmap pin $pins {sta::pin_property $pin arrival_max_rise}]
+    return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+if {$clock_gate_flavor ne ""} {
+    estimate_parasitics -placement
+    set spread_pins [all_registers -clock [get_clocks clk] -clock_pins]
+    set built_spread [register_spread $spread_pins]
+    set spread_bound [expr {max($clock_max_skew, $built_spread)}]
+    set kept 0
+    set returned 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match ICG*_ASAP7_75t_SL [$master getName]]} {
+            continue
+        }
+        set other [flavor_twin $master $clock_gate_flavor]
+        if {$other eq ""} {
+            incr kept
+            continue
+        }
+        $inst swapMaster $other
+        estimate_parasitics -placement
+        if {[register_spread $spread_pins] > $spread_bound} {
+            $inst swapMaster $master
+            incr kept
+        } else {
+            incr returned
+        }
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %d SLVT clock gates returned to %s, %d kept, register spread %.1f ps (built %.1f ps, bound %.1f ps)" \
+        $returned $clock_gate_flavor $kept [register_spread $spread_pins] $built_spread $spread_bound]
+    set_dont_use [get_lib_cells */ICG*_ASAP7_75t_SL]
+}
+
 # Collect the leaf nets of a clock net's tree: nets that reach register clock
 # pins through tree buffers alone, never through a clock gate.
 proc tree_leaves {net_name} {
@@ -59,9 +100,11 @@ proc port_spread {pins mean} {
     return [tcl::mathfunc::max {*}[lmap pin $pins {expr {abs([sta::pin_property $pin arrival_max_rise] - $mean)}}]]
 }
 
-# Read the worst hold slack at the fast corner into an SRAM's data inputs.
-# No hold buffer stands yet, so it is the bare slack that hold repair would
-# have to make up.
+# Read the worst hold slack at the fast corner into an SRAM's data inputs,
+# and the SRAM clock's lead over the registers that launch into them: the
+# launch register's early clock arrival less the SRAM clock's late one, with
+# the common path's credit, least over the inputs. No hold buffer stands
+# yet, so the slack is the bare one that hold repair would have to make up.
 proc sram_hold {sram} {
     set pins {}
     foreach iterm [$sram getITerms] {
@@ -71,11 +114,39 @@ proc sram_hold {sram} {
             lappend pins [get_pins [$sram getName]/[$mterm getName]]
         }
     }
-    set path [lindex [find_timing_paths -path_delay min -corner fast -to $pins -group_path_count 1] 0]
-    if {$path eq ""} {
+    set paths [find_timing_paths -path_delay min -corner fast -to $pins \
+        -group_path_count [llength $pins] -endpoint_path_count 1]
+    if {![llength $paths]} {
         error "cts: no hold path into [$sram getName]"
     }
-    return [expr {[$path slack] * 1e12}]
+    set worst ""
+    set lead ""
+    foreach path $paths {
+        set slack [expr {[$path slack] * 1e12}]
+        set launch_cell [get_cells -of_objects [get_property $path startpoint]]
+        set launch [lindex [clock_arrival [get_pins [get_full_name $launch_cell]/CLK] fast] 0]
+        set path_lead [expr {$launch - ([$path target_clk_arrival] + [$path check_crpr]) * 1e12}]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$lead eq "" || $path_lead < $lead} {
+            set lead $path_lead
+        }
+    }
+    return [list $worst $lead]
+}
+
+# Read the level's lead need of each SRAM from the plan.
+set lead_needs {}
+set plan [open $sram_lead_plan]
+foreach line [split [read $plan] \n] {
+    if {[llength $line] == 7 && [lindex $line 0] eq $grade} {
+        dict set lead_needs [lindex $line 1] [lindex $line 6]
+    }
+}
+close $plan
+if {[dict size $lead_needs] != $sram_count} {
+    error "cts: $sram_lead_plan plans [dict size $lead_needs] SRAMs of level $grade, $sram_count expected"
 }
 
 # Give each SRAM its own branch from as near the root as its hold needs.
@@ -84,9 +155,10 @@ proc sram_hold {sram} {
 # hold, so every input needed a chain of hold buffers. The SRAM inputs have
 # hundreds of picoseconds of setup slack, so the branch leaves the tree at
 # the deepest net of the SRAM's path from the root at which the worst input
-# keeps hold_margin plus sram_lead_guard without a hold buffer. Above the
-# leaf level a feed buffer beside the path's buffer on that net drives the
-# gate, so that the long wire to the gate loads no net of the built tree.
+# keeps hold_margin plus sram_lead_guard without a hold buffer, and the SRAM
+# clock leads its launch registers by the plan's need plus the guard. A pin that
+# hung beside one sink of a net high in the tree slowed that sink's subtree
+# against the others and cost the register paths hold buffers.
 set units [$block getDbUnitsPerMicron]
 set port_registers [dict merge \
     [port_registers [get_ports -filter "direction == input" $timed_ports] input] \
@@ -102,8 +174,9 @@ foreach pin $register_pins {
     }
 }
 set lead_target [expr {$hold_margin + $sram_lead_guard}]
-set feed_index 0
+create_ndr -name sram_trunk -width *2 -spacing *2
 foreach {sram gate net_name} $sram_gates {
+    set need [dict get $lead_needs [$sram getName]]
     set branch_buffers {}
     foreach leaf [tree_leaves $net_name] {
         foreach driver [$leaf getITerms] {
@@ -142,16 +215,22 @@ foreach {sram gate net_name} $sram_gates {
         -buffer_name sram_clock_buffer -net_name sram_clock]
 
     # At the leaf level the gate stands beside the branch buffer. Above it,
-    # the gate stands beside the macro's buffer and the feed buffer drives
-    # the long wire, which the gate's weaker output would slow.
+    # the gate stands beside the macro's buffer, and a feed buffer beside
+    # the driver of the net that the branch hangs on drives the long trunk
+    # to the gate. The feed's pin there delays every sink of the net alike,
+    # and the trunk loads no net of the built tree. A gate at the driver with
+    # a buffer after it was 29 ps later at the far SRAMs, because the macro's
+    # buffer then took the trunk's slow edge.
     lassign [$branch_buffer getLocation] branch_x branch_y
     lassign [$buffer getLocation] macro_buffer_x macro_buffer_y
     set gate_clock [$gate findITerm CLK]
 
     # List the nets from the branch buffer's input up to the clock port,
-    # each with the buffer on the SRAM's path that it drives.
-    set attach_points [list $branch_net $branch_buffer]
+    # each with the cell that a feed buffer on it stands beside: the net's
+    # driver, or the root buffer on the port's net.
+    set attach_points {}
     set net $branch_net
+    set below $branch_buffer
     while {1} {
         set driver ""
         foreach other [$net getITerms] {
@@ -159,11 +238,12 @@ foreach {sram gate net_name} $sram_gates {
                 set driver [$other getInst]
             }
         }
+        lappend attach_points $net [expr {$driver eq "" ? $below : $driver}]
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
             break
         }
+        set below $driver
         set net [[$driver findITerm A] getNet]
-        lappend attach_points $net $driver
     }
 
     # Try each net from the deepest up, with the fastest gate, and keep the
@@ -171,15 +251,14 @@ foreach {sram gate net_name} $sram_gates {
     $gate swapMaster [[ord::get_db] findMaster [lindex $sram_gate_masters end]]
     set feed ""
     set level 0
-    foreach {attach path_buffer} $attach_points {
+    foreach {attach anchor} $attach_points {
+        $gate_clock disconnect
         if {$feed ne ""} {
-            set feed_output [$feed findITerm Y]
-            set feed_net [$feed_output getNet]
-            $gate_clock disconnect
-            $feed_output disconnect
+            set trunk_net [[$feed findITerm Y] getNet]
+            [$feed findITerm Y] disconnect
             [$feed findITerm A] disconnect
-            odb::dbInst_destroy [$block findInst [$feed getName]]
-            odb::dbNet_destroy $feed_net
+            odb::dbInst_destroy $feed
+            odb::dbNet_destroy $trunk_net
             set feed ""
         }
         $gate_clock connect $attach
@@ -187,38 +266,42 @@ foreach {sram gate net_name} $sram_gates {
             $gate setLocation $branch_x $branch_y
         } else {
             $gate setLocation $macro_buffer_x $macro_buffer_y
+            lassign [$anchor getLocation] anchor_x anchor_y
+            set feed [insert_buffer -buffer_cell $clock_root_buffer -load_pins [list [$gate getName]/CLK] \
+                -location [list [expr {$anchor_x / double($units)}] [expr {$anchor_y / double($units)}]] \
+                -buffer_name sram_clock_feed -net_name sram_clock_trunk]
+            set feed [$block findInst [$feed getName]]
         }
         $gate setPlacementStatus PLACED
-        if {$level > 0} {
-            lassign [$path_buffer getLocation] feed_x feed_y
-            set feed [insert_buffer -buffer_cell $clock_root_buffer -load_pins [list [$gate getName]/CLK] \
-                -location [list [expr {$feed_x / double($units)}] [expr {$feed_y / double($units)}]] \
-                -buffer_name sram_clock_feed_$feed_index -net_name sram_clock_trunk_$feed_index]
-            incr feed_index
-        }
         estimate_parasitics -placement
-        set worst [sram_hold $sram]
-        puts [format "cts: %s from %s, %d levels above the leaf branch: worst input hold %+.1f ps at fast" \
-            [$sram getName] [$attach getName] $level $worst]
-        if {$worst >= $lead_target} {
+        lassign [sram_hold $sram] worst lead
+        puts [format "cts: %s from %s, %d levels above the leaf branch: worst input hold %+.1f ps, lead %+.1f ps at fast" \
+            [$sram getName] [$attach getName] $level $worst $lead]
+        if {$worst >= $lead_target && $lead >= $need + $sram_lead_guard} {
             break
         }
         incr level
+    }
+
+    # Route the trunk at twice the width and spacing, which halves its
+    # resistance against the extraction that sign-off reads.
+    if {$feed ne ""} {
+        assign_ndr -ndr sram_trunk -net [[[$feed findITerm Y] getNet] getName]
     }
 
     # Size the gate: the smallest that keeps the target.
     foreach name $sram_gate_masters {
         $gate swapMaster [[ord::get_db] findMaster $name]
         estimate_parasitics -placement
-        set worst [sram_hold $sram]
-        if {$worst >= $lead_target} {
+        lassign [sram_hold $sram] worst lead
+        if {$worst >= $lead_target && $lead >= $need + $sram_lead_guard} {
             break
         }
     }
     set clock_pin [get_pins [$sram getName]/clk]
-    puts [format "cts: %s clock from %s through %s%s (%s), %.1f ps late at fast, worst input hold %+.1f ps, port registers within %.1f ps, and %s" \
-        [$sram getName] [$attach getName] [expr {$feed eq "" ? "" : "[$feed getName] and "}] [$gate getName] \
-        [[$gate getMaster] getName] [lindex [clock_arrival $clock_pin fast] 1] $worst \
+    puts [format "cts: %s clock from %s through %s (%s)%s, %.1f ps late at fast, worst input hold %+.1f ps, lead %+.1f ps (need %.1f ps), port registers within %.1f ps, and %s" \
+        [$sram getName] [$attach getName] [$gate getName] [[$gate getMaster] getName] \
+        [expr {$feed eq "" ? "" : " fed by [$feed getName]"}] [lindex [clock_arrival $clock_pin fast] 1] $worst $lead $need \
         [port_spread $port_pins $register_mean] [$buffer getName]]
 }
 detailed_placement

@@ -96,6 +96,7 @@ set advance_registers {u_flow_ctrl.advance_q*}
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew ""
+set clock_gate_flavor ""
 set clock_wire_layer M5
 set setup_margin 0.0
 set hold_margin 5.0
@@ -104,10 +105,12 @@ set port_clock_window 15.0
 set macro_clock_max_slew 60.0
 
 # The tree stage hangs each SRAM branch where its worst input keeps this
-# much hold slack above the repair margin without a hold buffer. At the
-# leaf level the tree stage read the SRAM inputs' bare hold 3 to 11 ps
-# better than sign-off did on release 2.2's layouts.
+# much hold slack above the repair margin without a hold buffer, and its
+# lead this much above the plan's need. At the leaf level the tree stage
+# read the SRAM inputs' bare hold 3 to 11 ps better than sign-off did on
+# release 2.2's layouts.
 set sram_lead_guard 10.0
+set sram_lead_plan $root_dir/flow/sram_lead_plan.txt
 
 # The DC gates take 5.5 fF at the clock pin, against 2 fF for these, which
 # delays a lightly loaded branch net by several picoseconds more.
