@@ -27,47 +27,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 set skew_options [expr {$clock_max_skew eq "" ? {} : [list -max_skew $clock_max_skew]}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$skew_options
 
-# Return the clock gates that the tree builder made SLVT to the grade's gate
-# flavor, one at a time, wherever the registers' spread of late arrival at
-# the slow corner stays within the skew bound, or within the spread that
-# the tree was built with where that is more. A deeper tree built without
-# SLVT gates took 154 more buffers and 80 ps more insertion at SS.
-proc register_spread {pins} {
-    set arrivals [lmap pin $pins {sta::pin_property $pin arrival_max_rise}]
-    return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-}
-if {$clock_gate_flavor ne ""} {
-    estimate_parasitics -placement
-    set spread_pins [all_registers -clock [get_clocks clk] -clock_pins]
-    set built_spread [register_spread $spread_pins]
-    set spread_bound [expr {max($clock_max_skew, $built_spread)}]
-    set kept 0
-    set returned 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![string match ICG*_ASAP7_75t_SL [$master getName]]} {
-            continue
-        }
-        set other [flavor_twin $master $clock_gate_flavor]
-        if {$other eq ""} {
-            incr kept
-            continue
-        }
-        $inst swapMaster $other
-        estimate_parasitics -placement
-        if {[register_spread $spread_pins] > $spread_bound} {
-            $inst swapMaster $master
-            incr kept
-        } else {
-            incr returned
-        }
-    }
-    estimate_parasitics -placement
-    puts [format "cts: %d SLVT clock gates returned to %s, %d kept, register spread %.1f ps (built %.1f ps, bound %.1f ps)" \
-        $returned $clock_gate_flavor $kept [register_spread $spread_pins] $built_spread $spread_bound]
-    set_dont_use [get_lib_cells */ICG*_ASAP7_75t_SL]
-}
-
 # Collect the leaf nets of a clock net's tree: nets that reach register clock
 # pins through tree buffers alone, never through a clock gate.
 proc tree_leaves {net_name} {
@@ -261,32 +220,41 @@ foreach {sram gate net_name} $sram_gates {
             odb::dbNet_destroy $trunk_net
             set feed ""
         }
-        $gate_clock connect $attach
         if {$level == 0} {
+            $gate_clock connect $attach
             $gate setLocation $branch_x $branch_y
         } else {
             $gate setLocation $macro_buffer_x $macro_buffer_y
             lassign [$anchor getLocation] anchor_x anchor_y
+            $gate_clock connect $attach
             set feed [insert_buffer -buffer_cell $clock_root_buffer -load_pins [list [$gate getName]/CLK] \
                 -location [list [expr {$anchor_x / double($units)}] [expr {$anchor_y / double($units)}]] \
                 -buffer_name sram_clock_feed -net_name sram_clock_trunk]
             set feed [$block findInst [$feed getName]]
         }
         $gate setPlacementStatus PLACED
-        estimate_parasitics -placement
-        lassign [sram_hold $sram] worst lead
-        puts [format "cts: %s from %s, %d levels above the leaf branch: worst input hold %+.1f ps, lead %+.1f ps at fast" \
-            [$sram getName] [$attach getName] $level $worst $lead]
-        if {$worst >= $lead_target && $lead >= $need + $sram_lead_guard} {
+
+        # Where the trunk falls short, try it again at twice the width and
+        # spacing, which halves its resistance. The wide rule stays off the
+        # trunks that meet the target without it: in the derivative it cost
+        # 62 more hold buffers on other paths.
+        set wide 0
+        while {1} {
+            estimate_parasitics -placement
+            lassign [sram_hold $sram] worst lead
+            set met [expr {$worst >= $lead_target && $lead >= $need + $sram_lead_guard}]
+            puts [format "cts: %s from %s, %d levels above the leaf branch%s: worst input hold %+.1f ps, lead %+.1f ps at fast" \
+                [$sram getName] [$attach getName] $level [expr {$wide ? " on a wide trunk" : ""}] $worst $lead]
+            if {$met || $wide || $feed eq ""} {
+                break
+            }
+            assign_ndr -ndr sram_trunk -net [[[$feed findITerm Y] getNet] getName]
+            set wide 1
+        }
+        if {$met} {
             break
         }
         incr level
-    }
-
-    # Route the trunk at twice the width and spacing, which halves its
-    # resistance against the extraction that sign-off reads.
-    if {$feed ne ""} {
-        assign_ndr -ndr sram_trunk -net [[[$feed findITerm Y] getNet] getName]
     }
 
     # Size the gate: the smallest that keeps the target.
@@ -301,7 +269,7 @@ foreach {sram gate net_name} $sram_gates {
     set clock_pin [get_pins [$sram getName]/clk]
     puts [format "cts: %s clock from %s through %s (%s)%s, %.1f ps late at fast, worst input hold %+.1f ps, lead %+.1f ps (need %.1f ps), port registers within %.1f ps, and %s" \
         [$sram getName] [$attach getName] [$gate getName] [[$gate getMaster] getName] \
-        [expr {$feed eq "" ? "" : " fed by [$feed getName]"}] [lindex [clock_arrival $clock_pin fast] 1] $worst $lead $need \
+        [expr {$feed eq "" ? "" : " fed by [$feed getName][expr {$wide ? " on a wide trunk" : ""}]"}] [lindex [clock_arrival $clock_pin fast] 1] $worst $lead $need \
         [port_spread $port_pins $register_mean] [$buffer getName]]
 }
 detailed_placement

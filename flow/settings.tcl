@@ -96,7 +96,6 @@ set advance_registers {u_flow_ctrl.advance_q*}
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew ""
-set clock_gate_flavor ""
 set clock_wire_layer M5
 set setup_margin 0.0
 set hold_margin 5.0

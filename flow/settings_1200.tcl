@@ -17,11 +17,6 @@ set dose_output_margin [expr {18.0 - $setup_margin}]
 # hold path, and the 1.0 GHz block keeps 5 ps.
 set hold_margin 5.0
 
-# The tree stage returns SLVT clock gates to LVT where the skew bound holds.
-# The recovery leaves the cells that the tree was balanced with, so 52 SLVT
-# gates of release 2.2 stayed.
-set clock_gate_flavor L
-
 # Bound the tree's skew: left free, the tree builder spent up to 16 ps of it
 # on port registers, outside the 15 ps window that the 153 ps east budget
 # leaves room for.
