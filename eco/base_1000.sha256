@@ -1,3 +1,3 @@
 # Base layers of the routed block, written by make eco-hash-commit
-sha256 46c747de7408f35470117e138d97f4167a8975fe1cb105110caaf430d89a0d90
-components 68037
+sha256 fb4078839f0a2bfe59e2f015ce00bb366edf27220ab4acda85aa312f70a0ac52
+components 67859
