@@ -773,3 +773,92 @@ settings, spare plan and the grade's worst paths beside it (L1 to L5).
      - run 40 (sign-off hold +7.5 ps; 2,309 hold buffers, all RVT; 855
        next to the macro inputs against 794, 1,173 along their paths
        against 1,195)
+
+Review of release 2.2 and the SRAM clock schedule
+-------------------------------------------------
+
+Release 2.2's records, the grade's layout picture, its worst paths of each
+mode, the recovery stage and the open items were read, which gave three
+findings (U1 to U3). The plan for release 2.3 (each SRAM clock scheduled
+ahead of its launch registers, all three levels rebuilt) was then read for
+faults in ordinary operation, at limits and mode changes, and against the
+budgets, with the released tree stage, the hold chain trace and the SRAM
+view beside it (H1 to H3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - Every level spent about 8% of its cells on hold buffers, 876 to
+       1,173 of them along the SRAM inputs' worst hold paths, because every
+       SRAM clock pin arrived 25 to 37 ps after its launch registers at FF
+       against the SRAM's 50 ps hold.
+     - medium
+     - The tree stage hangs each SRAM's branch as near the root as its
+       lead needs, fed by its own buffer from beside the net's driver; all
+       three levels rebuilt.
+     - run 45 (trials); run 46 (hold buffers along the SRAM inputs' paths
+       24 / 3 / 23, all others 1,024 / 1,164 / 1,134; SIGNOFF PASS); the
+       release runs of 2.3
+   * - U2
+     - The stops on a hold miss in the ECO stage and in the grade's
+       recovery stage had never been seen failing.
+     - low
+     - A metal-only patch that moves an SRAM input off its hold buffers
+       onto a spare inverter, and a recovery input with a hold chain
+       bypassed and routed again; both in ``checks-failing``
+       (``check-eco-hold-stop-failing``, ``check-recover-hold-failing``).
+     - run 43 (hold -12.5 / -13.3 / -28.4 ps at the ECO stage, -22.2 ps
+       at the recovery)
+   * - U3
+     - The grade kept 52 SLVT clock gates (20.3 uW at SS), because the
+       recovery leaves the cells that the tree was balanced with.
+     - low
+     - Tried at the tree stage twice: barring SLVT from the gates made the
+       tree builder build a deeper tree (504 buffers against 350, 80 ps
+       more insertion at SS); returning them to LVT after the tree met the
+       skew bound but cost 57 hold buffers on register paths and closed
+       ``dose_ready``'s window to 0.1 ps of hold. Neither was adopted; the
+       gates stay as the tree builder sized them. Open.
+     - run 45 (trials 2, 5, 6 and 8); run 46 (the SLVT census's clock gate
+       class)
+   * - H1
+     - A window on each SRAM clock pin's absolute arrival would pass a
+       rebuild whose registers came 10 ps earlier, with every input
+       missing hold.
+     - medium
+     - The own check holds each SRAM's lead over its own launch registers
+       at FF, in one layout and its parasitics, with that layout's common
+       path credit, to the need planned from release 2.2's paths
+       (``check-sram-lead``); it replaces the revision 1 arrival rule.
+     - run 42 (the check fails on release 2.2's layouts, 19.6 to 47.7 ps
+       short, and on the build's own parasitics with 200 fF on each SRAM
+       clock pin); run 46 (every SRAM at or above its need)
+   * - H2
+     - The plan read the cause as the SRAM clock's lag behind the
+       registers' mean, but most of the 25 to 37 ps was the registers'
+       own early-late spread, so removing the lag would leave
+       ``u_bank0``'s worst write data pin near -25 ps.
+     - medium
+     - The plan's need is a lead, derived per SRAM from the worst input's
+       bare slack. The branches leave the tree at the port's net or the
+       root buffer's net in most cases, and register skew, register hold
+       and the port window were measured after hanging them.
+     - run 42 (needs -6.0 to +18.2 ps); run 45 (where each branch left the
+       tree, port registers within the window); run 46 (sign-off hold and
+       port skew)
+   * - H3
+     - Totals alone would let the other classes of hold buffers grow by 18
+       to 41% unnoticed.
+     - medium
+     - Hold buffers counted by class on the released layouts first and on
+       every new one; the other classes together held to their released
+       count plus 5% (``check-hold-buffers``).
+     - run 42 (release 2.2: 978 / 1,136 / 1,123); run 45 (the trials that
+       exceeded it and why); run 46 (1,024 / 1,164 / 1,134)
