@@ -1,3 +1,3 @@
 # Base layers of the routed block, written by make eco-hash-commit
-sha256 32c96782e550e6c3524e861647d9f502beb1237d1355c6386a6274dac9fed45d
-components 69425
+sha256 f388070bd6deee1b9086f3eb4d68b9091cb964a0dab33e36aa64061330282dc5
+components 68465
