@@ -1,4 +1,4 @@
-Run 43: hold buffers and clock network in the power split
+Run 44: hold buffers and clock network in the power split
 =========================================================
 
 Release 2.3 moves every SRAM clock ahead of its launch registers and
@@ -74,9 +74,9 @@ grade's whole-run table compares with 26.318 mW, which is release 2.0's
 grade (run 31), so its difference of -0.287 mW is not between equal
 layouts. The grade's load window has no sign-off figure.
 
-Excerpts: ``excerpts/43_power_1000_before.txt``,
-``excerpts/43_power_1200_before.txt`` and
-``excerpts/43_power_compact_before.txt``.
+Excerpts: ``excerpts/44_power_1000_before.txt``,
+``excerpts/44_power_1200_before.txt`` and
+``excerpts/44_power_compact_before.txt``.
 
 Results
 -------
@@ -163,7 +163,7 @@ window, or 0.12 to 0.17 uW per buffer, mostly internal power. Each is a
 register. The hold buffer report of run 42 (``make report-macro-hold``,
 run again here on the same layouts) classes each buffer, and a join of
 its buffer list with the split's instances, not committed, gives each
-class's power (``excerpts/43_power_hold_classes.txt``):
+class's power (``excerpts/44_power_hold_classes.txt``):
 
 ===================== ============== ============== ==============
 Class, mW (buffers)   1.0 GHz block  1.2 GHz grade  derivative
