@@ -6,7 +6,8 @@ SRAM clock pin arrives at FF after the registers that launch into it.
 Release 2.3 schedules each SRAM clock ahead of its own launch registers.
 This run plans, from release 2.2's layouts, how far ahead each SRAM clock
 must be, adds the own check that holds a rebuilt layout to that plan, and
-measures the setup at SS that pays for the move. Nothing was rebuilt.
+measures the setup at SS that pays for the move. The last section measures
+release 2.3's rebuilt layouts against the plan.
 
 What was run
 ------------
@@ -184,6 +185,140 @@ and 227.6 ps on a gate enable (the grade's ``u_cal1``). Setup does not bound
 the move in any level. The figures rest on the SRAM's typical-only view
 (50 ps setup and hold at every corner), so they are estimates.
 
+Release 2.3
+-----------
+
+The same targets ran on release 2.3's final layouts, copies of the main
+build's final folders, built by the flow of commit ``8f77fed`` and equal to
+the base hashes of ``7c468e9``. The DEFs' SHA-256 begin ``ed8873dd80b5``
+(1.0 GHz block), ``20fce49023a0`` (grade) and ``3191942debc0``
+(derivative), and the hold buffer classes of this run list them in full.
+For example::
+
+    make GRADE=1200 CHECKS=build/after/1200 check-sram-lead \
+        HOLD_CHAIN_DEF=<release 2.3>/1200/flow/final/bpc_channel.def \
+        HOLD_CHAIN_SPEF=<release 2.3>/1200/flow/final/bpc_channel.fast.spef
+    make GRADE=1200 CHECKS=build/after/1200 report-sram-setup \
+        SRAM_SETUP_DEF=<release 2.3>/1200/flow/final/bpc_channel.def \
+        SRAM_SETUP_SPEF=<release 2.3>/1200/flow/final/bpc_channel.slow.spef
+
+``make check-sram-lead`` passes on all 21 SRAMs
+(``excerpts/42_sram_lead_release23.txt``)::
+
+    sram lead: all 7 SRAMs lead their launch registers by at least the need of level 1200 in flow/sram_lead_plan.txt
+
+Lead at FF in ps, release 2.3. The clock is the SRAM clock pin's late
+arrival and the launch the launch registers' earliest arrival. The need is
+the plan's, and the margins are the lead less the need, release 2.2's from
+the check above.
+
+========== =============== ======= ======= ====== ====================== ====== ====================== ==== ====== ======
+Level      SRAM            Clock   Clock   Launch Lead (input)           Credit Worst bare (input)     Need Margin Margin
+                           2.2     2.3                                                                      2.2    2.3
+========== =============== ======= ======= ====== ====================== ====== ====================== ==== ====== ======
+1.0 GHz    ``u_cal0``      138.0   103.1   118.2  20.7 (``wd_in[2]``)    5.7    19.5 (``addr_in[0]``)  6.6  -30.9  14.1
+1.0 GHz    ``u_cal1``      141.7   110.1   118.2  13.8 (``wd_in[2]``)    5.7    13.1 (``addr_in[2]``)  4.2  -29.9  9.6
+1.0 GHz    ``u_bank0``     147.9   94.8    117.7  22.9 (``wd_in[47]``)   0.0    23.4 (``wd_in[1]``)    16.7 -45.5  6.2
+1.0 GHz    ``u_bank1``     142.9   84.9    117.7  32.8 (``wd_in[47]``)   0.0    31.5 (``addr_in[0]``)  -4.3 -19.6  37.1
+1.0 GHz    ``u_bank2``     142.3   113.0   117.7  10.5 (``wd_in[47]``)   5.7    7.5 (``addr_in[1]``)   -3.6 -19.7  14.1
+1.0 GHz    ``u_bank3``     140.4   110.2   117.7  13.2 (``wd_in[47]``)   5.7    9.8 (``addr_in[7]``)   6.7  -32.9  6.5
+1.0 GHz    ``u_error_row`` 142.3   91.3    119.3  27.9 (``we_in``)       0.0    27.4 (``wd_in[25]``)   8.2  -34.9  19.7
+grade      ``u_cal0``      138.7   84.5    124.6  40.1 (``wd_in[38]``)   0.0    38.0 (``wd_in[0]``)    18.1 -41.0  22.0
+grade      ``u_cal1``      141.6   90.8    124.6  33.8 (``wd_in[38]``)   0.0    32.3 (``addr_in[1]``)  16.1 -38.7  17.7
+grade      ``u_bank0``     145.4   102.9   121.9  19.1 (``wd_in[10]``)   0.0    21.7 (``wd_in[14]``)   16.2 -47.7  2.9
+grade      ``u_bank1``     139.9   94.5    121.9  27.4 (``wd_in[10]``)   0.0    30.2 (``addr_in[3]``)  16.7 -42.7  10.7
+grade      ``u_bank2``     139.2   93.6    121.9  28.4 (``wd_in[10]``)   0.0    30.8 (``addr_in[1]``)  18.0 -43.4  10.4
+grade      ``u_bank3``     141.5   90.1    121.9  31.9 (``wd_in[10]``)   0.0    35.2 (``addr_in[2]``)  18.2 -45.9  13.7
+grade      ``u_error_row`` 152.0   98.6    124.0  25.4 (``wd_in[45]``)   0.0    23.3 (``wd_in[36]``)   8.4  -41.3  17.0
+derivative ``u_cal0``      153.5   120.2   127.2  14.6 (``wd_in[13]``)   7.6    12.4 (``addr_in[1]``)  4.7  -26.9  9.9
+derivative ``u_cal1``      159.2   103.6   127.2  27.9 (``wd_in[13]``)   4.2    30.2 (``wd_in[10]``)   8.8  -33.8  19.1
+derivative ``u_bank0``     162.4   87.1    126.4  39.3 (``wd_in[41]``)   0.0    40.9 (``wd_in[32]``)   7.2  -44.2  32.1
+derivative ``u_bank1``     162.5   127.7   126.4  6.6 (``wd_in[41]``)    7.9    12.5 (``addr_in[2]``)  -6.0 -22.5  12.6
+derivative ``u_bank2``     161.3   127.2   126.4  7.1 (``wd_in[41]``)    7.9    11.9 (``we_in``)       -3.8 -23.5  10.9
+derivative ``u_bank3``     152.8   102.6   126.4  28.1 (``wd_in[41]``)   4.2    28.0 (``addr_in[2]``)  6.8  -34.2  21.3
+derivative ``u_error_row`` 159.0   108.5   129.0  24.7 (``wd_in[1]``)    4.2    22.5 (``wd_in[2]``)    10.3 -36.1  14.4
+========== =============== ======= ======= ====== ====================== ====== ====================== ==== ====== ======
+
+The least margins are 2.9 ps on the grade's ``u_bank0``, 6.2 and 6.5 ps
+on the 1.0 GHz block's ``u_bank0`` and ``u_bank3``, and 9.9 ps on the
+derivative's ``u_cal0``. The SRAM clocks now arrive at FF 84.5 to 127.7 ps
+against 138.0 to 162.5 ps in release 2.2. The launch registers' earliest
+arrival came 2 to 12 ps later, which adds to each lead. All seven SRAMs of
+the grade, three of the 1.0 GHz block and one of the derivative share no
+clock path with the launch registers of the input that sets their lead, as
+a branch from the clock port's own net does, so their credit is 0 against
+3.1 to 11.7 ps in release 2.2. The check counts that loss, as planned.
+
+``make report-hold-chains`` on the same layouts, and on release 2.2's with
+the current trace, summed over the 485 traced SRAM inputs of each level:
+
+========== ======= ===== ======= ======= ====== ==========
+Level      Release Pins  Chained Buffers At pin Worst bare
+========== ======= ===== ======= ======= ====== ==========
+1.0 GHz    2.2     485   482     876     50     -40.6
+1.0 GHz    2.3     485   33      24      0      +7.5
+grade      2.2     485   485     1,173   581    -42.7
+grade      2.3     485   3       3       1      +21.7
+derivative 2.2     485   485     937     155    -39.2
+derivative 2.3     485   23      23      0      +11.9
+========== ======= ===== ======= ======= ====== ==========
+
+Buffers counts the distinct hold buffers on the paths, and at pin those
+beside the SRAM pin. The trace marks every remaining chain as not needed
+at FF, and the worst slack without a chain, +7.5, +21.7 and +11.9 ps, is
+above the 5 ps repair margin.
+
+``make check-sram-lead-failing`` passed on the release 2.3 copies in all
+three levels. The 200 fF made the SRAM clocks 59.5 to 60.3 ps later, and
+all 21 SRAMs failed with margins of -22.9 to -56.7 ps, so the bad input
+now fails on layouts that pass.
+
+Setup at SS on release 2.3 (``excerpts/42_sram_setup_release23.txt``), in
+ps. The move at SS is the SRAM clock pin's late arrival in release 2.2 less
+that in release 2.3, beside the planned move. The plan's columns repeat the
+"after" estimates of the table above.
+
+========== =============== ======= ======= ====================== ====== ===== ====== ====== =====
+Level      SRAM            Move SS Move SS Inputs (class)         Enable Read  Inputs Enable Read
+                           plan                                                plan   plan   plan
+========== =============== ======= ======= ====================== ====== ===== ====== ====== =====
+1.0 GHz    ``u_cal0``      58.6    57.7    621.2 (write data)     569.4  577.9 549.9  496.4  564.3
+1.0 GHz    ``u_cal1``      56.3    50.7    603.8 (chip select)    496.6  563.0 529.1  415.7  545.8
+1.0 GHz    ``u_bank0``     86.0    104.4   460.3 (write data)     535.5  639.0 393.9  590.0  620.6
+1.0 GHz    ``u_bank1``     37.3    110.8   451.6 (write data)     527.5  652.8 435.6  522.2  579.1
+1.0 GHz    ``u_bank2``     37.5    51.4    503.2 (write data)     564.8  662.7 438.9  526.9  639.4
+1.0 GHz    ``u_bank3``     63.5    54.9    495.5 (write data)     613.0  668.1 407.1  565.3  658.7
+1.0 GHz    ``u_error_row`` 67.5    104.5   585.5 (chip select)    472.4  700.8 513.5  484.9  656.7
+grade      ``u_cal0``      80.9    109.1   410.8 (chip select)    309.7  464.1 319.2  294.8  412.7
+grade      ``u_cal1``      74.0    95.7    396.7 (address)        318.5  451.5 332.3  227.6  408.5
+grade      ``u_bank0``     91.3    87.3    424.8 (write data)     343.5  457.2 272.1  279.6  448.9
+grade      ``u_bank1``     81.7    88.3    335.8 (write data)     339.8  468.3 165.3  302.0  449.3
+grade      ``u_bank2``     84.2    91.6    332.6 (write data)     362.8  516.5 196.9  322.8  496.4
+grade      ``u_bank3``     89.3    101.7   325.5 (write data)     225.9  523.1 193.8  238.1  498.2
+grade      ``u_error_row`` 79.0    105.2   418.0 (address)        320.9  532.3 321.6  370.9  500.6
+derivative ``u_cal0``      51.4    59.4    605.5 (write data)     591.9  524.0 416.9  497.2  513.1
+derivative ``u_cal1``      64.7    103.8   598.3 (write data)     490.3  606.0 515.3  531.5  559.7
+derivative ``u_bank0``     83.5    145.4   477.8 (write data)     423.5  670.8 385.8  474.8  608.7
+derivative ``u_bank1``     43.0    66.2    569.5 (write data)     552.0  603.6 431.1  520.7  578.9
+derivative ``u_bank2``     44.9    63.6    539.0 (write data)     575.0  656.9 424.4  519.1  634.1
+derivative ``u_bank3``     65.3    92.8    488.0 (write data)     487.4  693.8 369.5  437.4  657.1
+derivative ``u_error_row`` 69.0    95.6    615.8 (address)        543.3  674.1 516.9  573.2  646.4
+========== =============== ======= ======= ====================== ====== ===== ====== ====== =====
+
+The least setup left is 325.5 ps into the SRAM inputs (the grade's
+``u_bank3`` write data) and 225.9 ps into a gate enable (the grade's
+``u_bank3``), against 165.3 and 227.6 ps in the plan. The SRAM clocks moved
+further at SS than planned in 17 of 21 SRAMs, up to 145.4 ps (the
+derivative's ``u_bank0``). The plan's estimate kept release 2.2's data
+paths with their chains. Without the chains the inputs kept 16 to 189 ps
+more setup than estimated in every SRAM, although the registers' late
+mean clock arrival at SS also came later (266.5, 278.1 and 284.7 ps
+against 247.9, 247.7 and 276.8 ps). The gate enables have no chain to
+lose, and seven of them kept less than estimated, by up to 54.5 ps (the
+1.0 GHz block's ``u_bank0``). The read side gained 60.8 to 145.6 ps over
+release 2.2. Setup at SS does not bound the schedule in any level. These
+figures rest on the SRAM's typical-only view, so they are estimates.
+
 Not checked
 -----------
 
@@ -199,4 +334,5 @@ read data on release 2.2's layouts, against a move of at most 47.7 ps, and
 sign-off's hold at FF covers it. The scan shift mode, which opens every clock gate, was not
 timed here. The bad SPEF makes every SRAM clock 60 ps later, so it fails
 the check on any rebuilt layout whose SRAMs lead their need by less than
-that. No layout that passes the check exists yet to try it on.
+that. On release 2.3's layouts it made every SRAM fail by 22.9 ps or more.
+Sign-off's own setup and hold were not run on release 2.3 for this record.
