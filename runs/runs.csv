@@ -84,3 +84,5 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 44,7a0b426,10,own power split with the hold buffer row on release 2.2's three final layouts (release dumps; no rebuild),,,,,,,,stream window 1.0 GHz / grade / derivative: clock network 3.068/3.814/3.048 mW (13.30/13.73/13.21%); hold buffers 0.226/0.384/0.251 mW (0.98/1.38/1.09%) of 23.060/27.771/23.070 mW Liberty; grade load window clock 1.014 mW (40.83%) and hold 0.012 mW (0.49%) of 2.482 mW; grade whole run clock 1.307 mW (25.97%) and hold 0.049 mW (0.97%) of 5.031 mW; the power split's and windows' bad inputs 5 of 5 in each level
 42,7c468e9,10,hold buffers by class on release 2.3's three final layouts (make check-hold-buffers on copies of the main build's final folders; flow of 8f77fed; flow's parasitics at FF),,,,,,,,1.0 GHz / grade / derivative: SRAM inputs 24/3/23 (876/1173/937); scan stitches 710/812/794; ports 206/229/193; other register paths 108/123/147; other classes 1024/1164/1134 against 1027/1193/1179; all 1048/1167/1157 against 1127/1293/1279; the check passes in every level; report-macro-hold-failing and check-hold-buffers-failing 3 of 3 in each level
 42,7c468e9,10,SRAM clock lead at FF and setup at SS on release 2.3's three final layouts (make check-sram-lead and report-hold-chains with the fast SPEF; make report-sram-setup with the slow SPEF; copies of the main build's final folders),,,,,,,,all 21 SRAMs lead by their need: margins 6.2 to 37.1 / 2.9 to 22.0 / 9.9 to 32.1 ps; chained SRAM inputs 33/3/23 with 24/3/23 buffers (482/485/485 with 876/1173/937); worst bare slack +7.5/+21.7/+11.9 ps; least setup at SS 325.5 ps into the inputs and 225.9 ps into a gate enable (grade u_bank3); check-sram-lead-failing 3 of 3 in each level
+44,7c468e9,10,own power split on release 2.3's three final layouts (workload simulated again; copies of the main build's final folders),,,,,,,,stream window 1.0 GHz / grade / derivative: clock network 3.138/3.894/3.108 mW (13.62/14.04/13.51%); hold buffers 0.107/0.146/0.129 mW (0.46/0.53/0.56%) of 23.031/27.733/23.001 mW Liberty; 44.031/48.733/44.001 mW with the allowance against 44.060/48.771/44.070 on release 2.2; grade load window clock 1.099 mW (42.60%) and hold 0.030 mW (1.16%) of 2.579 mW; grade whole run clock 1.391 mW (27.20%) and hold 0.041 mW (0.81%) of 5.115 mW; sign-off not run
+44,7c468e9,10,grade SLVT share and leakage on release 2.3's final layout (make GRADE=1200 check-utilization check-leakage report-slvt; flow's slow parasitics),,,,,,,,SLVT 1040 cells 3.7% (1434 and 4.9% in release 2.2); logic leakage 162.84 uW at SS (188.75); census 872 SLVT cells 86.53 uW; clock gates 52 SLVT 20.26 uW as in release 2.2; both checks pass
