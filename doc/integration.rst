@@ -233,13 +233,21 @@ from an ideal edge at the macro's pin:
 ========== ====================== ======================
 Corner     ``clk`` mean (range)   ``rclk`` mean (range)
 ========== ====================== ======================
-SS         213 (205-233) ps       77 (76-78) ps
-TT         151 (146-164) ps       55 (53-56) ps
-FF         116 (111-125) ps       42 (40-44) ps
+SS         219 (212-233) ps       78 (77-79) ps
+TT         156 (151-163) ps       55 (54-57) ps
+FF         120 (115-125) ps       43 (41-44) ps
 ========== ====================== ======================
 
-The figures are over the 4,753 flops on ``clk`` and the 89 on ``rclk``. The
-SRAMs' clock pins are not counted. The sign-off command's mean arrival at
+The figures are over the 4,753 flops on ``clk`` and the 89 on ``rclk``
+(release 2.3's views, ``clock_insertion_*.txt``). The SRAMs' clock pins are
+not counted: from release 2.3 each SRAM is clocked ahead of the registers
+that launch into it, on a branch that leaves the tree at the clock port or
+the root buffer (specification, section SRAM clocks). The feed buffers of
+the branches that leave at the port stand on the ``clk`` pin's net, so the
+pin's capacitance in the TT view rose from 4.1 to 7.9 fF (three feeds), in
+the 1.2 GHz grade from 4.5 to 13.4 fF (seven) and in the compact derivative
+from 3.9 to 5.2 fF (one). Size the chip's clock driver at the macro for
+that load. The sign-off command's mean arrival at
 SS is 231 ps, because it times ``clk`` behind the BUFx4 driver that the
 constraints put in front of the pin, which the figures above leave out. By
 the sign-off command, every port register of ``clk`` lies within 18.9 ps of
@@ -522,9 +530,9 @@ chip's clock to its mean register arrival:
 ========== ====================== ======================
 Corner     ``clk`` mean (range)   ``rclk`` mean (range)
 ========== ====================== ======================
-SS         240 (228-261) ps       78 (78-79) ps
-TT         170 (160-185) ps       55 (54-56) ps
-FF         130 (121-141) ps       42 (41-44) ps
+SS         244 (231-262) ps       77 (76-78) ps
+TT         172 (162-186) ps       55 (53-55) ps
+FF         131 (122-142) ps       42 (40-43) ps
 ========== ====================== ======================
 
 The sign-off command's mean arrival at SS is 257 ps, with the BUFx4 driver

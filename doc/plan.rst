@@ -416,6 +416,76 @@ edge during it and every macro keeps its contents. The capture registers
 load during the reset like every other gated register, and what they take
 belongs to no column that gives a beat.
 
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM is clocked through its own clock gate on a branch of its own,
+scheduled ahead of the registers that launch into it (from release 2.3).
+The macro's view asks for 50 ps of hold at every corner, the clock carries
+8 ps of hold uncertainty, and a register's clock-to-output at FF is about
+36 ps, so an SRAM clocked at the registers' depth needs a chain of hold
+buffers on every input. The inputs have hundreds of picoseconds of setup
+slack and the read side 218 ps of clock-to-output, so the SRAM clock can
+move earlier without cost to either.
+
+The lead of an SRAM is the early clock arrival at FF of the registers that
+launch into its timed inputs less the late arrival at its clock pin, with
+the common path's credit, least over the inputs. The need is the lead at
+which the worst input keeps the 5 ps hold repair margin without a hold
+buffer. It was planned from release 2.2's layouts, in which every SRAM
+lagged its launch registers, by moving each SRAM clock alone
+(``flow/sram_lead_plan.txt``, written by ``scripts/sram_lead_plan.py``).
+``make check-sram-lead`` holds every SRAM's lead in a routed layout to its
+need. The SRAM view is typical only, so every figure that rests on it is
+an estimate.
+
+The tree stage builds the register tree without the SRAM gates. For each
+SRAM it then walks from the nearest leaf-feeding buffer up to the clock
+port and hangs the branch on the deepest net at which, in the stage's
+placement estimates, the worst input keeps 15 ps of hold slack without a
+hold buffer and the lead exceeds the need by 10 ps. Above the leaf level a
+BUFx12 beside the net's driver feeds a trunk to the gate, which stands
+beside the macro's own BUFx12 at the clock pin. A trunk that misses the
+target at the normal width is routed at twice the width and spacing. The
+final layouts read the lead 7 to 12 ps below the tree stage's figure.
+
+Release 2.3's branches and leads at FF (``make check-sram-lead``, run 46),
+in ps. The branch leaves the tree at the clock port's net (port), at the
+root buffer's net (root) or one level below it (depth 2); a trunk marked w
+is routed wide.
+
+================ ====================== ====================== ======================
+SRAM             1.0 GHz: need, lead    grade: need, lead      derivative: need,
+                 (branch)               (branch)               lead (branch)
+================ ====================== ====================== ======================
+``u_cal0``       6.6, 20.7 (root)       18.1, 40.1 (port)      4.7, 14.6 (depth 2)
+``u_cal1``       4.2, 13.8 (root w)     16.1, 33.8 (port)      8.8, 27.9 (root)
+``u_bank0``      16.7, 22.9 (port w)    16.2, 19.1 (port w)    7.2, 39.3 (port)
+``u_bank1``      -4.3, 32.8 (port)      16.7, 27.4 (port w)    -6.0, 6.6 (depth 2 w)
+``u_bank2``      -3.6, 10.5 (root w)    18.0, 28.4 (port w)    -3.8, 7.1 (depth 2 w)
+``u_bank3``      6.7, 13.2 (root w)     18.2, 31.9 (port)      6.8, 28.1 (root)
+``u_error_row``  8.2, 27.9 (port w)     8.4, 25.4 (port w)     10.3, 24.7 (root w)
+================ ====================== ====================== ======================
+
+Setup left at SS on release 2.3's layouts (``make report-sram-setup``,
+run 42), in ps: into the SRAM's inputs, into its gate's enable and on its
+read side, the least of each.
+
+================ ==================== ==================== ====================
+SRAM             1.0 GHz              1.2 GHz grade        derivative
+================ ==================== ==================== ====================
+``u_cal0``       621 / 569 / 578      411 / 310 / 464      606 / 592 / 524
+``u_cal1``       604 / 497 / 563      397 / 319 / 452      598 / 490 / 606
+``u_bank0``      460 / 536 / 639      425 / 344 / 457      478 / 424 / 671
+``u_bank1``      452 / 528 / 653      336 / 340 / 468      570 / 552 / 604
+``u_bank2``      503 / 565 / 663      333 / 363 / 517      539 / 575 / 657
+``u_bank3``      496 / 613 / 668      326 / 226 / 523      488 / 487 / 694
+``u_error_row``  586 / 472 / 701      418 / 321 / 532      616 / 543 / 674
+================ ==================== ==================== ====================
+
+The least is 326 ps into an SRAM's inputs and 226 ps into a gate's enable,
+both at the grade's ``u_bank3``, so setup does not bound the schedule.
+
 Test
 ----
 
