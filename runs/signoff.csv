@@ -1,50 +1,50 @@
 name,figure,value
 bpc_channel,bench_blanked_beats,2340
 bpc_channel,bench_pixels_per_cycle,10
-bpc_channel,cell_area_um2,4236.53
+bpc_channel,cell_area_um2,4178.54
 bpc_channel,core_area_um2,16852.1
 bpc_channel,die_area_um2,18065.2
 bpc_channel,excepted_endpoints,597
 bpc_channel,exceptions,20
-bpc_channel,hold_slack_ns,0.010244
+bpc_channel,hold_slack_ns,0.009667
 bpc_channel,max_delays_ns,6
 bpc_channel,period_ns,1
-bpc_channel,power_mw,43.9338
-bpc_channel,setup_slack_ns,0.031837
+bpc_channel,power_mw,43.9072
+bpc_channel,setup_slack_ns,0.029429
 bpc_channel,synth_cells,23910
 bpc_channel,timed_endpoints,20561
-bpc_channel,wire_length_um,146122
+bpc_channel,wire_length_um,146053
 bpc_channel-eco,bench_blanked_beats,2340
 bpc_channel-eco,bench_pixels_per_cycle,10
-bpc_channel-eco,cell_area_um2,4236.53
+bpc_channel-eco,cell_area_um2,4178.54
 bpc_channel-eco,core_area_um2,16852.1
 bpc_channel-eco,die_area_um2,18065.2
 bpc_channel-eco,excepted_endpoints,597
 bpc_channel-eco,exceptions,20
-bpc_channel-eco,hold_slack_ns,0.010244
+bpc_channel-eco,hold_slack_ns,0.009667
 bpc_channel-eco,max_delays_ns,6
 bpc_channel-eco,period_ns,1
-bpc_channel-eco,power_mw,43.9339
-bpc_channel-eco,setup_slack_ns,0.031837
+bpc_channel-eco,power_mw,43.9075
+bpc_channel-eco,setup_slack_ns,0.029429
 bpc_channel-eco,synth_cells,23910
 bpc_channel-eco,timed_endpoints,20565
-bpc_channel-eco,wire_length_um,146137
+bpc_channel-eco,wire_length_um,146065
 bpc_channel_1200,bench_blanked_beats,2355
 bpc_channel_1200,bench_pixels_per_cycle,10
-bpc_channel_1200,cell_area_um2,4328.22
+bpc_channel_1200,cell_area_um2,4271.94
 bpc_channel_1200,core_area_um2,16852.1
 bpc_channel_1200,die_area_um2,18065.2
 bpc_channel_1200,excepted_endpoints,597
 bpc_channel_1200,exceptions,20
-bpc_channel_1200,hold_slack_ns,0.007535
+bpc_channel_1200,hold_slack_ns,0.00564
 bpc_channel_1200,max_delays_ns,5.833
 bpc_channel_1200,period_ns,0.833
 bpc_channel_1200,pixel_rate_gpixel_s,12.0048
-bpc_channel_1200,power_mw,48.6184
-bpc_channel_1200,setup_slack_ns,0.005824
+bpc_channel_1200,power_mw,48.5849
+bpc_channel_1200,setup_slack_ns,0.005403
 bpc_channel_1200,synth_cells,24601
 bpc_channel_1200,timed_endpoints,20561
-bpc_channel_1200,wire_length_um,149031
+bpc_channel_1200,wire_length_um,144536
 bpc_channel_1200-eco,bench_blanked_beats,2355
 bpc_channel_1200-eco,bench_pixels_per_cycle,10
 bpc_channel_1200-eco,cell_area_um2,4328.22
@@ -63,20 +63,20 @@ bpc_channel_1200-eco,timed_endpoints,20565
 bpc_channel_1200-eco,wire_length_um,149060
 bpc_channel_compact,bench_blanked_beats,2340
 bpc_channel_compact,bench_pixels_per_cycle,10
-bpc_channel_compact,cell_area_um2,4262.4
+bpc_channel_compact,cell_area_um2,4188.09
 bpc_channel_compact,core_area_um2,13828.8
 bpc_channel_compact,die_area_um2,14929.9
 bpc_channel_compact,die_aspect,2
 bpc_channel_compact,excepted_endpoints,597
 bpc_channel_compact,exceptions,20
-bpc_channel_compact,hold_slack_ns,0.009326
+bpc_channel_compact,hold_slack_ns,0.009048
 bpc_channel_compact,max_delays_ns,6
 bpc_channel_compact,period_ns,1
-bpc_channel_compact,power_mw,43.9429
-bpc_channel_compact,setup_slack_ns,0.022855
+bpc_channel_compact,power_mw,43.8764
+bpc_channel_compact,setup_slack_ns,0.025298
 bpc_channel_compact,synth_cells,23976
 bpc_channel_compact,timed_endpoints,20561
-bpc_channel_compact,wire_length_um,151299
+bpc_channel_compact,wire_length_um,149515
 bpc_channel_compact-eco,bench_blanked_beats,2340
 bpc_channel_compact-eco,bench_pixels_per_cycle,10
 bpc_channel_compact-eco,cell_area_um2,4262.4

@@ -13,28 +13,28 @@ and pins, and a compact derivative of the 1.0 GHz block for the
 Every level carries about 2% spare cells in its base layers for metal-only
 fixes.
 
-Release 2.2 rebuilds the 1.2 GHz grade with SLVT cells only where setup
-needs them: a leakage recovery stage after the routed repair returns the
-others to LVT or RVT of the same outline, every repair keeps a 5 ps setup
-margin, and hold repair takes no SLVT cell. The grade's SLVT share fell
-from 20.0% to 4.9% of cells and its logic leakage at SS from 422.6 uW to
-188.8 uW. Its RTL, function, outline, pins, macro places, clocks and limits
-are release 2.0's. The 1.0 GHz block (release 2.0) and the compact
-derivative (release 2.1, whose function, register map with `INFO` reading
-`0x0001150a`, clocks and port budgets are the 1.0 GHz block's) are
-unchanged, and their bases rebuild equal to the committed hashes.
+Release 2.3 schedules each SRAM's clock ahead of the registers that launch
+into it, so that the SRAM inputs need no hold buffers, and rebuilds the
+base layers of all three levels from their netlists. Each SRAM's branch
+leaves the clock tree at the clock port or near the root, as far up as the
+lead over its launch registers that the plan asks for needs. The hold
+buffers along the SRAM inputs' worst hold paths fell from 876, 1,173 and
+937 to 24, 3 and 23, and the hold buffers in all from 1,854, 2,309 and
+2,060 to 1,048, 1,167 and 1,157 (1.0 GHz block, 1.2 GHz grade, compact
+derivative). RTL, function, outline, pins, macro places, clocks and limits
+are release 2.2's; the grade keeps its leakage recovery (release 2.2).
 
 ![Layout of bpc_channel](doc/layout.png)
 
-The routed 1.0 GHz block of revision 2 (run 30), drawn by `make picture`
+The routed 1.0 GHz block of release 2.3 (run 46), drawn by `make picture`
 (`scripts/picture.tcl`): line banks along the north edge, the error row in
 the north-east corner, the calibration pair on the south edge. White dots
 mark the 592 free spare cells. The 1.2 GHz grade has the same floorplan and
-spares; `doc/layout_1200.png` shows its release 2.2 layout (run 40).
+spares; `doc/layout_1200.png` shows its release 2.3 layout (run 46).
 
 ![Layout of bpc_channel_compact](views/compact/layout.png)
 
-The routed compact derivative (run 35, commit `667ff1d`), drawn the same
+The routed compact derivative of release 2.3 (run 46), drawn the same
 way (`make GRADE=compact picture`): the same order of macros in a core of
 168.5 x 82.1 um, with 14 um channels beside the bank pairs and the 21.6 um
 error row in the north-east corner; 556 free spare cells.
@@ -111,6 +111,36 @@ split's, which reads 0.13 mW above the sign-off command in the stream
 window. The saving in the window is 9.85 mW at 1.0 GHz and
 12.27 mW in release 2.0's grade (13.08 mW in release 2.2's), against goals
 of 8.0 mW and 9.5 mW.
+
+What release 2.3 changes against 2.2:
+
+- The tree stage (`flow/cts.tcl`) schedules each SRAM clock ahead of the
+  registers that launch into it. It walks each SRAM's path from its nearest
+  leaf-feeding buffer up to the clock port and hangs the branch on the
+  deepest net at which the worst input keeps 15 ps of hold slack without a
+  hold buffer and the lead exceeds the plan's need by 10 ps. Above the leaf
+  level a buffer beside the net's driver feeds a trunk to the gate, which
+  stands beside the macro's own buffer; a trunk that falls short at the
+  normal width is routed at twice the width and spacing. The trials are in
+  run 45.
+- The need per SRAM, planned from release 2.2's layouts
+  (`flow/sram_lead_plan.txt`, `make sram-lead-plan` from the committed
+  reports in `runs/excerpts/`), and the own check that holds each SRAM's
+  lead at FF to it (`make check-sram-lead`), which replaces the revision 1
+  arrival rule and `make report-macro-clocks` (run 42).
+- Hold buffers counted by class (SRAM inputs along each input's worst hold
+  path, once a buffer; scan stitches; ports; other register paths) in
+  `make report-macro-hold`, which counted at the pin before, and held to
+  the level's limits by `make check-hold-buffers` (run 42); the own power
+  split gives the hold buffers a row of their own (run 44).
+- The stops on a hold miss in the ECO stage and in the grade's recovery
+  stage are seen failing in `checks-failing` (`check-eco-hold-stop-failing`,
+  `check-recover-hold-failing`, run 43).
+- All three levels built anew from their netlists, with pins and macro
+  places as released: new base hashes for all three (`eco/base_*.sha256`),
+  so releases 2.2 and earlier are rebuilt from their own commits, whose
+  hash files they carry; views written again (abstracts unchanged) and the
+  three layout pictures drawn again.
 
 What release 2.2 changes against 2.1:
 
@@ -226,10 +256,12 @@ rest on the SRAMs' typical-only view are estimates (marked *).
 | Port register skew | within 5% of the period of the mean (50 / 41.7 ps) | 18.9 ps (revision 1: 11.4); the flow holds 15 ps at the tree | 11.9 ps (release 2.0: 15.6) | 18.1 ps; +2.0 to +10.2 ps at the tree | sign-off clocks, clock tree stage |
 | Clock skew, insertion (clk) | none stated | 27.1 ps, 231 ps | 19.1 ps, 231 ps (release 2.0: 30.1, 261) | 30.9 ps, 257 ps (tree bounded at 30 ps) | sign-off clocks |
 | Clock slew at TT | 60 ps | 28.7 ps | 31.7 ps (release 2.0: 30.5) | 31.7 ps | sign-off clocks |
-| Macro clock pin slew at TT | 60 ps | 20.3 ps on all seven | 20.3 ps on all seven | 20.3 ps on all seven | tree and route stages |
-| SRAM clock lead over its launch registers, FF | at least the need planned from release 2.2 (`flow/sram_lead_plan.txt`) | -28.8 to -23.3 ps against needs of -4.3 to +16.7 ps, 19.6 to 45.5 ps short (missed, `tb/pending`) | -32.9 to -22.6 ps against +8.4 to +18.2 ps, 38.7 to 47.7 ps short (missed, `tb/pending`) | -37.0 to -22.2 ps against -6.0 to +10.3 ps, 22.5 to 44.2 ps short (missed, `tb/pending`) | `make check-sram-lead` (run 42) |
-| Macro gate enable, SS | a full cycle from its register | 455 to 667 ps of slack | 288 to 429 ps (release 2.0: 302 to 404) | 482 to 634 ps | route stage |
-| Hold buffers ahead of the macro inputs (518; 517 in the derivative) | no more than revision 1's; the grade's and the derivative's reported against release 2.0's | 56 (revision 1: 119) | 855 next to the pins, 1,173 along the paths, 2,309 in all, all RVT (release 2.0: 794, 1,195, 2,821) | 201 of 517 next to the pins (release 2.0: 56); along the paths 937 against 876 and 1,195 (run 38) | `make report-macro-hold`, `make report-hold-chains` |
+| Macro clock pin slew at TT | 60 ps | 20.3 ps on all seven | 20.3 ps on all seven | 20.3 ps on all seven | route stage |
+| SRAM clock lead over its launch registers, FF | at least the need planned from release 2.2 (`flow/sram_lead_plan.txt`) | 10.5 to 32.8 ps against needs of -4.3 to +16.7 ps, at least 6.2 ps over (release 2.2: 19.6 to 45.5 ps short) | 19.1 to 40.1 ps against +8.4 to +18.2 ps, at least 2.9 ps over (release 2.2: 38.7 to 47.7 ps short) | 6.6 to 39.3 ps against -6.0 to +10.3 ps, at least 9.9 ps over (release 2.2: 22.5 to 44.2 ps short) | `make check-sram-lead` (runs 42 and 46) |
+| Macro gate enable, SS | a full cycle from its register | 440 to 599 ps of slack (release 2.2: 455 to 667) | 200 to 347 ps (release 2.2: 288 to 429) | 396 to 589 ps (release 2.2: 482 to 634) | route stage |
+| Hold buffers along the SRAM inputs' worst hold paths at FF, once a buffer | at most 100 in each level | 24 (release 2.2: 876) | 3 (1,173) | 23 (937) | `make check-hold-buffers` (runs 42 and 46) |
+| All other hold buffers (scan stitches, ports, other register paths) | at most 1,027 / 1,193 / 1,179 (release 2.2's plus 5%) | 1,024: 710, 206, 108 (978: 699, 185, 94) | 1,164: 812, 229, 123 (1,136: 790, 211, 135) | 1,134: 794, 193, 147 (1,123: 778, 191, 154) | `make check-hold-buffers` |
+| Hold buffers in all | at most 1,127 / 1,293 / 1,279 | 1,048 (1,854) | 1,167 (2,309), all RVT | 1,157 (2,060) | `make check-hold-buffers` |
 | Power in the throughput window | 8.0 / 9.5 mW below revision 1's; the grade at most 49.92 mW (release 2.0's plus 1%); at most 44.4 mW for the derivative | 43.934 mW* (9.85 mW below) | 48.618 mW* (release 2.0: 49.422) | 43.943 mW* (goal at most 44.4) | sign-off power and goals |
 | Throughput | 10 pixels a cycle (one per lane) | 10 pixels a cycle | 10 pixels a cycle | 10 pixels a cycle | bench `test=workload`, sign-off goals |
 | Pixel rate | 12.0 Gpixel/s for the grade | 10.0 Gpixel/s | 12.0 Gpixel/s | 10.0 Gpixel/s | sign-off goals |
@@ -267,7 +299,7 @@ rest on the SRAMs' typical-only view are estimates (marked *).
 |---|---|
 | `doc/plan.rst` | specification: function, pipeline, memories and their clock gates, clocks, floorplan, budgets, speed grades, spare cells, the metal-only ECO, channel blanking and the compact derivative |
 | `doc/interface.rst` | ports, register map, revisions, blanking, handshakes, resets |
-| `doc/design_review.rst` | review findings and the runs that cover them: P1 to P3 for revision 2, C1 to C3 for the compact derivative, Q1 and Q2 from the review of release 2.0, T1 to T3 and L1 to L5 for release 2.2 |
+| `doc/design_review.rst` | review findings and the runs that cover them: P1 to P3 for revision 2, C1 to C3 for the compact derivative, Q1 and Q2 from the review of release 2.0, T1 to T3 and L1 to L5 for release 2.2, U1 to U3 and H1 to H3 for release 2.3 |
 | `doc/integration.rst` | for chip integration: views and their names, placement, power in the stream and idle with the split, clocks, port budgets, resets, test, the grade, the compact derivative, spare cells |
 | `flow/spare_plan.txt`, `flow/spare_plan_compact.txt` | the spare plans of the released levels and of the derivative, written by `scripts/spare_plan.py` (`make spare-plan`, `make GRADE=compact spare-plan`) |
 | `eco/` | the rehearsal patches and the hashes of the three levels' bases (`make eco-hash-commit`) |
@@ -363,17 +395,27 @@ block is a single level.
 
 ## Open items
 
-- Every SRAM clock pin lags its own launch registers at FF in all three
-  levels of release 2.2, 19.6 to 47.7 ps short of the lead planned in
-  `flow/sram_lead_plan.txt`, so `make check-sram-lead` fails on them (run
-  42) and `make`, `make signoff` and `make release` stop at it until
-  release 2.3's rebuild. The check replaces the revision 1 arrival rule and
-  its row `macro-clock-arrival`. It stands in `tb/pending`
-  (`sram-clock-lead`), a row of the project's own key: the sign-off command
-  reads only rows keyed by a level and a check, so the release bars neither
-  count it as open nor fail on it. Setup and hold are met, with 876 to
-  1,173 hold buffers along the SRAM inputs' worst hold paths (runs 38
-  and 40).
+- The other classes of hold buffers (scan stitches, ports, other register
+  paths) stand at 1,024, 1,164 and 1,134 against limits of 1,027, 1,193
+  and 1,179 (run 46), so the 1.0 GHz block's margin is three buffers. With
+  the SRAM inputs no longer narrow, the router's hold padding of endpoints
+  that meet the 5 ps margin narrowly falls on other endpoints instead, and
+  the count moved by up to 40 between trial builds that differed only in
+  the SRAM branches (run 45).
+- The SRAM clock branches that leave the tree at the clock port put their
+  feed buffers on the `clk` pin's net, so the pin's capacitance rose from
+  4.1 to 7.9 fF in the 1.0 GHz block, from 4.5 to 13.4 fF in the grade and
+  from 3.9 to 5.2 fF in the derivative (TT views). The constraints model
+  the pin's driver as a BUFx4, so each feed there also delays the whole
+  register tree: the registers' mean early arrival at FF is 11.5 ps later
+  than in release 2.2 in the grade (6.7 ps in the 1.0 GHz block, 2.4 ps in
+  the derivative; hold chain reports), which narrows the grade's
+  `dose_ready` window (integration notes, section Clocks).
+- Each SRAM's lead at FF rests on the SRAM view's typical-only hold time,
+  and the need was planned by moving each SRAM clock alone on release
+  2.2's paths; the tree stage reads the lead 7 to 12 ps above the routed
+  layout's and keeps a 10 ps guard for it. The 1.2 GHz grade's `u_bank0`
+  leads by 2.9 ps over its need, the 1.0 GHz block's by 6.2 ps.
 - The port register skew rose from 11.4 and 12.1 ps to 18.9 and 15.6 ps,
   within the limit of 5% of the period, is 11.9 ps in release 2.2's grade
   and 18.1 ps in the compact derivative. The tree stage holds the port registers to 15 ps with
@@ -441,8 +483,10 @@ block is a single level.
   recovery leaves alone because the tree was balanced with them. Putting
   the products' partial sums in carry-save form into one final adder
   would free most of the product cells; that RTL change rebuilds every
-  level and waits for a later revision. Barring SLVT from the clock gates'
-  sizing in the tree stage was not tried.
+  level and waits for a later revision. Barring SLVT from the clock gates at the
+  tree stage made the tree builder build a deeper tree, and returning them
+  to LVT after the tree cost 57 hold buffers on register paths and most of
+  `dose_ready`'s hold (run 45, finding U3), so they stay.
 - The grade's dose outputs reach their 18 ps because the flow's repairs
   time them 13 ps (18 ps less the setup margin) further in than their
   budget; sign-off times the real budget and reads more (+27.4 ps on
@@ -453,40 +497,25 @@ block is a single level.
 - The grade's load-window and whole-run power were not measured again on
   release 2.2's layout (release 2.0: 23.729 and 26.318 mW); its sign-off
   configuration judges the throughput window only.
-- The grade needs 855 hold buffers next to its 518 macro inputs against
-  release 2.0's 794, though it has 2,309 hold buffers in all against 2,821
-  and 1,173 along the macro inputs' paths against 1,195 (run 40). Every
-  macro input needs a chain because the macro clock pins arrive about
-  28 ps after the launch registers at FF and the macros' hold time is
-  50 ps; the count at the pin follows where the repair stands the chain.
 - The compact derivative's setup margin is +22.9 ps at sign-off, on the
   same product stage, against the 1.0 GHz block's +31.8 ps. Its tree is
   bounded at 30 ps of skew to keep the window power under its goal; at
   20 ps it had +29.0 ps and drew 44.505 mW (run 35).
-- The derivative has 201 hold buffers next to its 517 macro inputs,
-  against release 2.0's 56 of 518, and 2,060 in all against 1,854. Traced
-  along each input's worst hold path at FF (`make report-hold-chains`,
-  run 38), every timed macro input carries a chain in both layouts, 937
-  distinct hold buffers against 876. Most of the 201 are the calibration
-  pair's write-data chains, which stand wholly or in part after the
-  rebuffer that feeds both macros and so next to the pins, where release
-  2.0's stand ahead of it.
-  `make report-macro-hold` counted at the pin until run 42, and now counts
-  along the paths, once a buffer.
 - The derivative's pins were scaled from the 1.0 GHz block's between the
   corner keep-outs and pushed two tracks apart where scaling packed them;
   no chip-level route to them was tried.
 - The derivative's spare plan reaches its 550 spares by four grid modules
   added where the rows lie furthest from the grid, which no demand placed.
 - The grade's recovery stage stops on a routing violation, seen on a
-  layout with one cell moved by a site, and on a hold miss at FF, which was
-  not seen to fail on a bad input. Its twin cells are matched by name and
+  layout with one cell moved by a site, and on a hold miss at FF, seen on
+  an input with a hold chain bypassed (run 43). It checks hold only after
+  all its changes, so a bad input costs the whole stage. Its twin cells are matched by name and
   outline, and the router's check after the changes stands for their pins.
 - The ECO stage stops on negative setup slack at SS or hold slack at FF in
   its own timing, functional mode only (run 39). Its timer read a hold miss
   0.8 ps smaller than sign-off did on the derivative's first rehearsal
-  (run 35), so the ECO sign-off still judges every result. Only a setup
-  miss was provoked. The 1.0 GHz block's rehearsals were signed off again
+  (run 35), so the ECO sign-off still judges every result. Both a setup miss
+  and a hold miss were provoked (runs 39 and 43). The 1.0 GHz block's rehearsals were signed off again
   on the current stage (run 39), the grade's on its new base (run 40).
 - The SRAM count of seven is typed in the constraints, the Makefile and
   the flow settings.
