@@ -132,3 +132,29 @@ hold miss in the scan shift mode would pass it. The recovery checks hold
 only after all its changes, so a bad input costs the whole stage's run
 time (about 4.5 minutes) before it stops. The figures above come from
 release 2.2's layouts, since release 2.3's bases are not built yet.
+
+On release 2.3's layouts
+------------------------
+
+Release 2.3 clocks every SRAM ahead of its launch registers, and
+``u_bank0``'s write data bit 11 carries no hold buffer there, so the
+bypass above missed nothing and ``check-eco-hold-stop-failing`` reported
+the bad input passed on the 1.0 GHz block's new base. Both bad inputs now
+take the one port path that still needs its chain in every level:
+``dose_ready`` into ``u_flow_ctrl.ready_q``, whose budget counts from the
+registers' mean arrival while ``ready_q``'s clock comes later at FF. The
+ECO patch moves ``ready_q``'s data pin onto the port's own net, past the
+port buffer and the hold buffers; the recovery fault walks back from the
+same pin and moves it past the longest run of buffers, which is the same
+four cells in the grade (``hold3480``, ``hold2384``, ``hold2383`` and the
+port buffer ``input1163``).
+
+====================================== ============ ============ ============
+Stop on release 2.3's bases            1.0 GHz      grade        derivative
+====================================== ============ ============ ============
+ECO stage, hold WNS at FF              -32.0 ps     -37.0 ps     -38.0 ps
+recovery stage, hold slack at fast     --           -37.0 ps     --
+====================================== ============ ============ ============
+
+Each stopped with the worst endpoint ``u_flow_ctrl.ready_q$_DFF_P_/D``
+from ``dose_ready``, and neither kept a database.

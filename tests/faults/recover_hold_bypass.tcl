@@ -1,22 +1,22 @@
-# Recovery fault: SRAM write data past its hold buffers
+# Recovery fault: dose_ready past its hold buffers
 
 source [file dirname [info script]]/../../flow/load.tcl
 
 if {![info exists ::env(FAULT_DB)] || $::env(FAULT_DB) eq ""} {
     error "fault: FAULT_DB is not set"
 }
-set sram u_line_buffer.u_bank0.u_macro
-set pin_name {wd_in[11]}
+set sink {u_flow_ctrl.ready_q$_DFF_P_}
+set pin_name D
 
 set ::clock_tree_built 1
 open_stage eco
 set block [ord::get_db_block]
 
-# Walk back from the SRAM pin through the buffers and inverters that drive
+# Walk back from the data pin through the buffers and inverters that drive
 # it, as far as the launch register.
-set pin [[$block findInst $sram] findITerm $pin_name]
+set pin [[$block findInst $sink] findITerm $pin_name]
 if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-    error "fault: $sram/$pin_name is missing or open"
+    error "fault: $sink/$pin_name is missing or open"
 }
 set loads [list $pin]
 set cells {}
@@ -50,7 +50,7 @@ foreach cell $cells {
     }
 }
 if {[llength $best] == 0} {
-    error "fault: no buffer drives $sram/$pin_name"
+    error "fault: no buffer drives $sink/$pin_name"
 }
 set load [lindex $loads [lsearch -exact $cells [lindex $best 0]]]
 set old_net [$load getNet]
