@@ -575,7 +575,7 @@ BAD_RECOVER_HOLD_FLOW := $(BAD)/recover_hold_flow
 check-recover-hold-failing: $(FLOW_BUILD)/eco/$(DESIGN).odb flow/recover.tcl tests/faults/recover_hold_bypass.tcl
 	@rm -rf $(BAD_RECOVER_HOLD_FLOW)
 	@mkdir -p $(BAD)
-	@echo "checks: hold buffers ahead of u_bank0's write data bit 11 bypassed in $(BAD_RECOVER_HOLD_FLOW)"
+	@echo "checks: hold buffers ahead of ready_q's data pin bypassed in $(BAD_RECOVER_HOLD_FLOW)"
 	@FAULT_DB=$(BAD_RECOVER_HOLD_FLOW)/eco/$(DESIGN).odb $(LAYOUT_TOOL) tests/faults/recover_hold_bypass.tcl \
 	  > $(BAD)/recover_hold_bypass.log 2>&1 || { tail -n 5 $(BAD)/recover_hold_bypass.log; exit 1; }
 	@grep "^fault:" $(BAD)/recover_hold_bypass.log

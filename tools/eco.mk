@@ -62,9 +62,8 @@ check-eco-stop-failing: $(ECO_BASE).odb $(ECO_STOP_PATCH) flow/eco_patch.tcl | c
 	$(call expect_failure,ECO stage timing,ECO_PATCH=$(ECO_STOP_PATCH) ECO_BUILD=$(ECO_STOP_BUILD) $(LAYPNR) -log $(ECO_STOP_BUILD)/log.txt flow/eco_patch.tcl,$(ECO_BAD)/far_buffer.log,eco: FAIL: setup WNS -)
 	@test ! -f $(ECO_STOP_BUILD)/$(DESIGN).odb || { echo "checks: the ECO stage kept $(ECO_STOP_BUILD)/$(DESIGN).odb after a miss"; exit 1; }
 
-# A spare inverter that takes u_bank0's write data bit 11 past its hold
-# buffers must stop the ECO stage on its hold miss and leave no database
-# behind.
+# dose_ready moved past its port buffer and hold buffers must stop the ECO
+# stage on its hold miss and leave no database behind.
 ECO_HOLD_STOP_PATCH := tests/faults/eco_hold_bypass.patch
 ECO_HOLD_STOP_BUILD := $(ECO_BAD)/hold_bypass
 
@@ -73,7 +72,7 @@ checks-failing: check-eco-hold-stop-failing
 check-eco-hold-stop-failing: $(ECO_BASE).odb $(ECO_HOLD_STOP_PATCH) flow/eco_patch.tcl | check-eco-base
 	@rm -rf $(ECO_HOLD_STOP_BUILD)
 	@mkdir -p $(ECO_HOLD_STOP_BUILD)
-	$(call expect_failure,ECO stage hold,ECO_PATCH=$(ECO_HOLD_STOP_PATCH) ECO_BUILD=$(ECO_HOLD_STOP_BUILD) $(LAYPNR) -log $(ECO_HOLD_STOP_BUILD)/log.txt flow/eco_patch.tcl,$(ECO_BAD)/hold_bypass.log,eco: FAIL: hold WNS -.* endpoint u_line_buffer.u_bank0.u_macro/wd_in\[11\])
+	$(call expect_failure,ECO stage hold,ECO_PATCH=$(ECO_HOLD_STOP_PATCH) ECO_BUILD=$(ECO_HOLD_STOP_BUILD) $(LAYPNR) -log $(ECO_HOLD_STOP_BUILD)/log.txt flow/eco_patch.tcl,$(ECO_BAD)/hold_bypass.log,eco: FAIL: hold WNS -.* endpoint u_flow_ctrl.ready_q)
 	@test ! -f $(ECO_HOLD_STOP_BUILD)/$(DESIGN).odb || { echo "checks: the ECO stage kept $(ECO_HOLD_STOP_BUILD)/$(DESIGN).odb after a miss"; exit 1; }
 
 # The ECO stage reads the base's database and chain description and writes
