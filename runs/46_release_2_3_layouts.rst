@@ -74,9 +74,10 @@ ECO rehearsals
 Both rehearsals (the buffer pair ``eco/rehearsal.patch`` and the spare
 flop ``eco/rehearsal_flop.patch``) were signed off on each new base with
 the level's ``_eco`` configuration (``make [GRADE=...] eco-signoff
-ECO_PATCH=... SIGNOFF_FLAGS=--record``). The 1.0 GHz block's gave SIGNOFF
-PASS, 30 passed, both. The grade's and the derivative's are listed in the
-README's release section with their verdicts.
+ECO_PATCH=... SIGNOFF_FLAGS=--record``). All six gave SIGNOFF PASS, 30
+passed each. The grade's spare flop rehearsal left setup at +4.5 ps, the
+least of the six; its figures are in ``runs/signoff.csv`` under
+``bpc_channel_1200-eco``.
 
 Other figures
 -------------

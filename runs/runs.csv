@@ -86,3 +86,11 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 42,7c468e9,10,SRAM clock lead at FF and setup at SS on release 2.3's three final layouts (make check-sram-lead and report-hold-chains with the fast SPEF; make report-sram-setup with the slow SPEF; copies of the main build's final folders),,,,,,,,all 21 SRAMs lead by their need: margins 6.2 to 37.1 / 2.9 to 22.0 / 9.9 to 32.1 ps; chained SRAM inputs 33/3/23 with 24/3/23 buffers (482/485/485 with 876/1173/937); worst bare slack +7.5/+21.7/+11.9 ps; least setup at SS 325.5 ps into the inputs and 225.9 ps into a gate enable (grade u_bank3); check-sram-lead-failing 3 of 3 in each level
 44,7c468e9,10,own power split on release 2.3's three final layouts (workload simulated again; copies of the main build's final folders),,,,,,,,stream window 1.0 GHz / grade / derivative: clock network 3.138/3.894/3.108 mW (13.62/14.04/13.51%); hold buffers 0.107/0.146/0.129 mW (0.46/0.53/0.56%) of 23.031/27.733/23.001 mW Liberty; 44.031/48.733/44.001 mW with the allowance against 44.060/48.771/44.070 on release 2.2; grade load window clock 1.099 mW (42.60%) and hold 0.030 mW (1.16%) of 2.579 mW; grade whole run clock 1.391 mW (27.20%) and hold 0.041 mW (0.81%) of 5.115 mW; sign-off not run
 44,7c468e9,10,grade SLVT share and leakage on release 2.3's final layout (make GRADE=1200 check-utilization check-leakage report-slvt; flow's slow parasitics),,,,,,,,SLVT 1040 cells 3.7% (1434 and 4.9% in release 2.2); logic leakage 162.84 uW at SS (188.75); census 872 SLVT cells 86.53 uW; clock gates 52 SLVT 20.26 uW as in release 2.2; both checks pass
+43,ff3aac8,10,hold stops on bad inputs (make checks-failing on release 2.2's layouts),,,,,,,,ECO stage hold stop -12.5/-13.3/-28.4 ps on u_bank0 wd_in[11]; recovery -22.2 ps; checks-failing 44/48/45
+43,59d4c5c,10,hold stops on bad inputs (make -k checks-failing on release 2.3's layouts),,,,,,,,the SRAM input bypass missed nothing on the new base; dose_ready into ready_q: ECO stage -32.0/-37.0/-38.0 ps; recovery -37.0 ps; checks-failing passed in all three levels
+45,6554f35,10,tree stage trials (nine; scratch builds at four threads; flow's timer after the final stage),,,,,,,,SRAM/other hold buffers of the released trial 24/1024 (1.0 GHz) 3/1164 (grade) 23/1134 (derivative); every lead at or above its need; U3 tried twice and not adopted
+46,7c468e9,10,signoff (full; 1.0 GHz; release 2.3 layout),+0.029,0.000,+0.010,0,0,4178.5,27310,SIGNOFF PASS 30 passed; 43.907 mW; port skew 8.3 ps; IR 1.00%
+46,7c468e9,10,signoff (full; 1.2 GHz grade; release 2.3 layout),+0.005,0.000,+0.006,0,0,4271.9,27939,SIGNOFF PASS 30 passed; 48.585 mW; dose outputs +24.4 ps; port skew 12.3 ps; IR 1.14%
+46,7c468e9,10,signoff (full; compact derivative; release 2.3 layout),+0.025,0.000,+0.009,0,0,4188.1,27199,SIGNOFF PASS 30 passed; 43.876 mW; port skew 16.7 ps; IR 1.43%
+46,7c468e9,10,ECO rehearsals (buffer pair and spare flop; 1.0 GHz; new base),,,,,,,,SIGNOFF PASS 30 passed each
+46,7c468e9,10,ECO rehearsals (buffer pair and spare flop; grade and compact derivative; new bases),,,,,,,,SIGNOFF PASS 30 passed each; grade flop rehearsal setup +4.5 ps

@@ -47,20 +47,20 @@ bpc_channel_1200,timed_endpoints,20561
 bpc_channel_1200,wire_length_um,144536
 bpc_channel_1200-eco,bench_blanked_beats,2355
 bpc_channel_1200-eco,bench_pixels_per_cycle,10
-bpc_channel_1200-eco,cell_area_um2,4328.22
+bpc_channel_1200-eco,cell_area_um2,4271.94
 bpc_channel_1200-eco,core_area_um2,16852.1
 bpc_channel_1200-eco,die_area_um2,18065.2
 bpc_channel_1200-eco,excepted_endpoints,597
 bpc_channel_1200-eco,exceptions,20
-bpc_channel_1200-eco,hold_slack_ns,0.007535
+bpc_channel_1200-eco,hold_slack_ns,0.00564
 bpc_channel_1200-eco,max_delays_ns,5.833
 bpc_channel_1200-eco,period_ns,0.833
 bpc_channel_1200-eco,pixel_rate_gpixel_s,12.0048
-bpc_channel_1200-eco,power_mw,48.6186
-bpc_channel_1200-eco,setup_slack_ns,0.005824
+bpc_channel_1200-eco,power_mw,48.585
+bpc_channel_1200-eco,setup_slack_ns,0.004471
 bpc_channel_1200-eco,synth_cells,24601
 bpc_channel_1200-eco,timed_endpoints,20565
-bpc_channel_1200-eco,wire_length_um,149060
+bpc_channel_1200-eco,wire_length_um,144564
 bpc_channel_compact,bench_blanked_beats,2340
 bpc_channel_compact,bench_pixels_per_cycle,10
 bpc_channel_compact,cell_area_um2,4188.09
@@ -79,17 +79,17 @@ bpc_channel_compact,timed_endpoints,20561
 bpc_channel_compact,wire_length_um,149515
 bpc_channel_compact-eco,bench_blanked_beats,2340
 bpc_channel_compact-eco,bench_pixels_per_cycle,10
-bpc_channel_compact-eco,cell_area_um2,4262.4
+bpc_channel_compact-eco,cell_area_um2,4188.09
 bpc_channel_compact-eco,core_area_um2,13828.8
 bpc_channel_compact-eco,die_area_um2,14929.9
 bpc_channel_compact-eco,die_aspect,2
 bpc_channel_compact-eco,excepted_endpoints,597
 bpc_channel_compact-eco,exceptions,20
-bpc_channel_compact-eco,hold_slack_ns,0.009331
+bpc_channel_compact-eco,hold_slack_ns,0.009052
 bpc_channel_compact-eco,max_delays_ns,6
 bpc_channel_compact-eco,period_ns,1
-bpc_channel_compact-eco,power_mw,43.9431
-bpc_channel_compact-eco,setup_slack_ns,0.022855
+bpc_channel_compact-eco,power_mw,43.8766
+bpc_channel_compact-eco,setup_slack_ns,0.025298
 bpc_channel_compact-eco,synth_cells,23976
 bpc_channel_compact-eco,timed_endpoints,20565
-bpc_channel_compact-eco,wire_length_um,151334
+bpc_channel_compact-eco,wire_length_um,149549
