@@ -16,8 +16,9 @@ fixes.
 Release 2.3 schedules each SRAM's clock ahead of the registers that launch
 into it, so that the SRAM inputs need no hold buffers, and rebuilds the
 base layers of all three levels from their netlists. Each SRAM's branch
-leaves the clock tree at the clock port or near the root, as far up as the
-lead over its launch registers that the plan asks for needs. The hold
+leaves the clock tree at the deepest net that gives the lead over its
+launch registers that the plan asks for, which is the clock port's net or
+a net near the root. The hold
 buffers along the SRAM inputs' worst hold paths fell from 876, 1,173 and
 937 to 24, 3 and 23, and the hold buffers in all from 1,854, 2,309 and
 2,060 to 1,048, 1,167 and 1,157 (1.0 GHz block, 1.2 GHz grade, compact
@@ -41,35 +42,30 @@ error row in the north-east corner; 556 free spare cells.
 
 ## Status
 
-Release 2.2 is signed off: on clean checkouts of its commit, `8ef5c9b`,
-`make release`, `make GRADE=1200 release` and `make GRADE=compact release`
-each gave SIGNOFF PASS with the release bars, 31 checks passed, lock and
-record among them, three not applicable (frozen, antenna, levels), nothing
-pending, and the project's own checks passed on each build; CI passed on a
-fourth clean checkout (run 41, `runs/41_release_2_2.rst`). The 1.0 GHz
-block and the compact derivative rebuilt equal to their base hashes and
-gave release 2.0's and 2.1's figures. The 1.2 GHz grade, rebuilt with its
-leakage recovered (run 40), has 4.9% SLVT cells and 188.8 uW of logic
-leakage at SS (release 2.0: 20.0%, 422.6 uW; targets at most 11.2% and
-223 uW), draws 48.618 mW in the throughput window (release 2.0:
-49.422 mW; target at most 49.92 mW), and signs off setup at +5.8 ps and
-hold at +7.5 ps (release 2.0: +16.2 and +9.3 ps), with at least +27.4 ps on
-the dose outputs. Both its ECO rehearsals gave SIGNOFF PASS on the new base
-(run 40). Releases 2.1 (`6e76984`) and 2.0 (`37bcd37`) stay signed off and
-are rebuilt from their own commits, which carry their own base hashes.
+Release 2.3 is commit `59d4c5c`. Its three layouts gave SIGNOFF PASS in
+full in the main build (run 46): the 1.0 GHz block at +29.4 ps setup and
++9.7 ps hold with 43.907 mW in the throughput window, the 1.2 GHz grade at
++5.4 ps and +5.6 ps with 48.585 mW and +24.4 ps on its dose outputs, and
+the compact derivative at +25.3 ps and +9.0 ps with 43.876 mW, each within
+its target. Every SRAM leads its launch registers by at least its planned
+need at FF, the hold buffers along the SRAM inputs' paths are 24, 3 and 23
+(at most 100), the other classes together 1,024, 1,164 and 1,134 (at most
+1,027, 1,193 and 1,179), and both ECO rehearsals of each level were signed
+off on its new base. On three clean checkouts of `59d4c5c`, each with an
+empty build folder, `make release`, `make GRADE=1200 release` and `make
+GRADE=compact release` each gave SIGNOFF PASS with the release bars, 31
+checks passed, lock and record among them, three not applicable (frozen,
+antenna, levels), nothing pending; each base equalled its new hash, the own
+checks passed, `make -k checks-failing` failed 50, 54 and 51 bad inputs as
+it should, and CI passed on a fourth clean checkout (run 47,
+`runs/47_release_2_3.rst`).
 
-What is open is listed under Open items. The figures in this file come from
-run 30 (commit `f642103`, the 1.0 GHz block's layout), runs 31, 32, 36 and
-41, whose 1.0 GHz layouts are the same (their bases equal the committed
-hash), runs 34, 35 and 36 for the derivative (commit `667ff1d`'s layout,
-which runs 36 and 41 rebuilt equal to its hash), and runs 40 and 41 for the
-grade (commit `1cfa0e0`'s layout, which run 41 rebuilt equal to its hash).
-Commits after `8ef5c9b` change run records and documents, and make the
-grade's recovery stage check its input's routing too, so that its routing
-stop can be seen failing (`check-recover-failing`), and share the flow's
-flavor-twin and clock-cell procedures and the reports' input checks
-(`3466212`, `49f7870`, `828fc25`). After these the three bases rebuilt
-equal to their hashes and the grade's reports came out the same.
+What is open is listed under Open items. The figures in this file come
+from runs 42 to 47 on the layouts of commit `59d4c5c`'s flow (the flow of
+`6554f35`, which later commits leave unchanged), whose bases equal the
+committed hashes, and from earlier runs where a row says so. Releases 2.2
+(`8ef5c9b`), 2.1 (`6e76984`) and 2.0 (`37bcd37`) stay signed off and are
+rebuilt from their own commits, which carry their own base hashes.
 
 ## Release
 
@@ -88,6 +84,7 @@ release`.
 | 2.0 | `37bcd37` | revision 2, a full-mask build of both grades | SIGNOFF PASS | 32 |
 | 2.1 | `6e76984` | the compact derivative beside release 2.0's two grades | SIGNOFF PASS, all three levels | 36 |
 | 2.2 | `8ef5c9b` | the 1.2 GHz grade rebuilt with its leakage recovered, beside release 2.0's 1.0 GHz block and release 2.1's derivative | SIGNOFF PASS, all three levels | 41 |
+| 2.3 | `59d4c5c` | all three levels rebuilt with each SRAM clock scheduled ahead of its launch registers | SIGNOFF PASS, all three levels | 47 |
 
 Earlier releases gave 43.4 mW and 48.0 mW from the sign-off command's power
 check over the whole workload run. That run loads 256 calibration words in
@@ -102,6 +99,22 @@ beat 256 to beat 2,304, where every cycle carries a transfer and a beat
 | throughput window, sign-off power check | 53.786 mW* | **43.934 mW*** (goal at most 45.786) | 61.693 mW* | 49.422 mW* (goal at most 52.193) | **48.618 mW*** (goal at most 52.193; target at most 49.92) | **43.943 mW*** (goal at most 44.4) |
 | whole workload run, sign-off power check | 43.371 mW* | 25.591 mW* | 48.034 mW* | 26.318 mW* | not run | 25.547 mW*, own power split |
 | calibration load (stream idle), sign-off power check | 41.902 mW* | 23.132 mW* | 46.424 mW* | 23.729 mW* | not run | 23.064 mW*, own power split |
+
+Release 2.3's figures beside release 2.2's, with the own power split's
+clock network and hold buffer rows (Liberty power at TT without the SRAM
+allowance, run 44):
+
+| Release 2.3 (release 2.2) | 1.0 GHz block | 1.2 GHz grade | compact derivative |
+|---|---|---|---|
+| throughput window, sign-off power check | **43.907 mW*** (43.934; target at most 44.154) | **48.585 mW*** (48.618; target at most 48.861) | **43.876 mW*** (43.943; target at most 44.163) |
+| clock network in the window, own split | 3.138 mW, 13.6% (3.068, 13.3%) | 3.894 mW, 14.0% (3.814, 13.7%) | 3.108 mW, 13.5% (3.048, 13.2%) |
+| hold buffers in the window, own split | 0.107 mW, 0.46% (0.226, 0.98%) | 0.146 mW, 0.53% (0.384, 1.38%) | 0.129 mW, 0.56% (0.251, 1.09%) |
+| whole workload run, own split with the allowance | not run | 26.115 mW* (26.031) | not run |
+| calibration load window, own split with the allowance | not run | 23.579 mW* (23.482) | not run |
+
+The clock network draws more because of the SRAM branches' feed buffers
+and trunks (0.073 to 0.095 mW); the grade's load window rose by 0.097 mW,
+0.019 mW of it in the coverage port buffers, which was not traced further.
 
 Revision 1's figures are release 1.3.1's (run 29); revision 2's come from
 runs 30 and 31, release 2.2's grade from run 40, the derivative's from run
@@ -237,47 +250,45 @@ What release 2.0 changed against 1.3.1:
 
 ## Targets and results
 
-Figures of the 1.0 GHz block are revision 2's, from run 30 and the record
-runs (commit `f642103`'s layout), against revision 1's (release 1.3.1,
-runs 28 and 29) where both are given. The 1.2 GHz grade's are release
-2.2's, from run 40 (commit `1cfa0e0`'s layout, which release 2.2's run
-rebuilt equal to its hash), against release 2.0's. The compact
-derivative's come from run 35 (commit `667ff1d`'s layout). `runs/signoff.csv` holds the
-recorded figures of all three levels and their ECO rehearsals. Figures that
-rest on the SRAMs' typical-only view are estimates (marked *).
+Figures are release 2.3's, from run 46 (the layouts of commit `59d4c5c`'s
+flow, whose bases equal the committed hashes) and runs 42 and 44, with
+release 2.2's in parentheses where both are given; rows that name another
+run keep that run's figures. `runs/signoff.csv` holds the recorded figures
+of all three levels and their ECO rehearsals. Figures that rest on the
+SRAMs' typical-only view are estimates (marked *).
 
 | Target | Limit | 1.0 GHz block | 1.2 GHz grade | Compact derivative | Source |
 |---|---|---|---|---|---|
 | Clock | 1.0 GHz, or 833 ps for the grade, at SS, 0.63 V, 100 C | met | met | met | sign-off slack |
-| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV; the grade at least +3.5 ps, dose outputs at least 18 ps | +31.8 ps* (revision 1: +28.8) | +5.8 ps* on `dose_ready`, dose outputs +27.4 ps (release 2.0: +16.2) | +22.9 ps* (product stage) | sign-off slack; dose outputs in the layout tool on sign-off's parasitics |
-| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +10.2 ps at FF* (revision 1: +10.2) | +7.5 ps at FF* (release 2.0: +9.3) | +9.3 ps at FF* | sign-off slack |
-| Shift mode (100 MHz) | setup and hold met | +788 ps / +10.2 ps | +600 ps / +7.5 ps (release 2.0: +624 / +11.8) | +759 ps / +9.3 ps | sign-off slack |
+| Setup slack, SS (func) | >= 0 with 30 ps uncertainty, 5% OCV; at least +26.8 / +3.5 / +17.9 ps (release 2.3); dose outputs at least 18 ps | +29.4 ps* on the product stage (release 2.2: +31.8) | +5.4 ps* on `cov_valid`, `dose_ready` +6.1 ps, dose outputs +24.4 ps (+5.8, +27.4) | +25.3 ps* on the product stage (+22.9) | sign-off slack; dose outputs and `dose_ready` in the layout tool on sign-off's parasitics |
+| Hold slack, SS/TT/FF | >= 0 with 8 ps uncertainty | +9.7 ps at FF* (+10.2) | +5.6 ps at FF* on `dose_ready` (+7.5) | +9.0 ps at FF* (+9.3) | sign-off slack |
+| Shift mode (100 MHz) | setup and hold met | +780 ps / +9.7 ps | +619 ps / +7.6 ps | +769 ps / +9.0 ps | sign-off slack |
 | Port budgets | 450 / 650 ps / 4 ns from the mean arrival | met | met | met | sign-off sdc, slack |
-| Port register skew | within 5% of the period of the mean (50 / 41.7 ps) | 18.9 ps (revision 1: 11.4); the flow holds 15 ps at the tree | 11.9 ps (release 2.0: 15.6) | 18.1 ps; +2.0 to +10.2 ps at the tree | sign-off clocks, clock tree stage |
-| Clock skew, insertion (clk) | none stated | 27.1 ps, 231 ps | 19.1 ps, 231 ps (release 2.0: 30.1, 261) | 30.9 ps, 257 ps (tree bounded at 30 ps) | sign-off clocks |
-| Clock slew at TT | 60 ps | 28.7 ps | 31.7 ps (release 2.0: 30.5) | 31.7 ps | sign-off clocks |
+| Port register skew | within 5% of the period of the mean (50 / 41.7 ps) | 8.3 ps (release 2.2: 18.9); the flow holds 15 ps at the tree | 12.3 ps (11.9) | 16.7 ps (18.1) | sign-off clocks, clock tree stage |
+| Clock skew, insertion (clk) | none stated | 19.7 ps, 247 ps (27.1, 231) | 19.9 ps, 256 ps (19.1, 231) | 29.4 ps, 263 ps (30.9, 257; tree bounded at 30 ps) | sign-off clocks |
+| Clock slew at TT | 60 ps | 28.7 ps (28.7) | 32.4 ps (31.7) | 31.1 ps (31.7) | sign-off clocks |
 | Macro clock pin slew at TT | 60 ps | 20.3 ps on all seven | 20.3 ps on all seven | 20.3 ps on all seven | route stage |
 | SRAM clock lead over its launch registers, FF | at least the need planned from release 2.2 (`flow/sram_lead_plan.txt`) | 10.5 to 32.8 ps against needs of -4.3 to +16.7 ps, at least 6.2 ps over (release 2.2: 19.6 to 45.5 ps short) | 19.1 to 40.1 ps against +8.4 to +18.2 ps, at least 2.9 ps over (release 2.2: 38.7 to 47.7 ps short) | 6.6 to 39.3 ps against -6.0 to +10.3 ps, at least 9.9 ps over (release 2.2: 22.5 to 44.2 ps short) | `make check-sram-lead` (runs 42 and 46) |
 | Macro gate enable, SS | a full cycle from its register | 440 to 599 ps of slack (release 2.2: 455 to 667) | 200 to 347 ps (release 2.2: 288 to 429) | 396 to 589 ps (release 2.2: 482 to 634) | route stage |
 | Hold buffers along the SRAM inputs' worst hold paths at FF, once a buffer | at most 100 in each level | 24 (release 2.2: 876) | 3 (1,173) | 23 (937) | `make check-hold-buffers` (runs 42 and 46) |
 | All other hold buffers (scan stitches, ports, other register paths) | at most 1,027 / 1,193 / 1,179 (release 2.2's plus 5%) | 1,024: 710, 206, 108 (978: 699, 185, 94) | 1,164: 812, 229, 123 (1,136: 790, 211, 135) | 1,134: 794, 193, 147 (1,123: 778, 191, 154) | `make check-hold-buffers` |
 | Hold buffers in all | at most 1,127 / 1,293 / 1,279 | 1,048 (1,854) | 1,167 (2,309), all RVT | 1,157 (2,060) | `make check-hold-buffers` |
-| Power in the throughput window | 8.0 / 9.5 mW below revision 1's; the grade at most 49.92 mW (release 2.0's plus 1%); at most 44.4 mW for the derivative | 43.934 mW* (9.85 mW below) | 48.618 mW* (release 2.0: 49.422) | 43.943 mW* (goal at most 44.4) | sign-off power and goals |
+| Power in the throughput window | 8.0 / 9.5 mW below revision 1's; release 2.3 at most 44.154 / 48.861 / 44.163 mW (release 2.2's plus 0.5%); the configurations' goals | 43.907 mW* (43.934; goal at most 45.786) | 48.585 mW* (48.618; goal at most 52.193) | 43.876 mW* (43.943; goal at most 44.4) | sign-off power and goals |
 | Throughput | 10 pixels a cycle (one per lane) | 10 pixels a cycle | 10 pixels a cycle | 10 pixels a cycle | bench `test=workload`, sign-off goals |
 | Pixel rate | 12.0 Gpixel/s for the grade | 10.0 Gpixel/s | 12.0 Gpixel/s | 10.0 Gpixel/s | sign-off goals |
 | Stalled run | bit-identical, no beat after t+2 | passes | passes | passes | bench `test=stalls` (2 seeds) |
-| Cells | 25,000 planned (first estimate 50,000); at most 37,500 | 23,910 synthesized, 28,000 placed | 24,601 synthesized, 29,088 placed | 23,976 synthesized, 28,117 placed | sign-off size, placement |
-| Spare cells | about 2% of placed cells, 550 to 600 | 592 (2.2%) and 54 tie cells, all free | the same (2.1% of 28,442 placed) | 556 (2.0%) and 50 tie cells, all free | own spare report |
-| Spare reach | each grid kind within 20 um of every row point | 18.1 um at most | 18.7 um at most | 18.5 um at most | own spare report |
+| Cells | 25,000 planned (first estimate 50,000); at most 37,500 | 23,910 synthesized, 27,310 placed | 24,601 synthesized, 27,939 placed | 23,976 synthesized, 27,199 placed | sign-off size, own utilization check |
+| Spare cells | about 2% of placed cells, 550 to 600 | 592 (2.2%) and 54 tie cells, all free | the same (2.2% of 27,293 placed) | 556 (2.1%) and 50 tie cells, all free | own spare report |
+| Spare reach | each grid kind within 20 um of every row point | 18.0 um at most | 18.7 um at most | 18.5 um at most | own spare report |
 | Spares at the dose outputs | 40 each of NAND2, NOR2, XOR2, INV within 20 um | 42, 42, 42, 44; each register its own | the same, SLVT | 42, 43, 42, 46 | own spare report |
 | Outline | 2:1, long edges north and south, frozen | 190.08 x 95.04 um | the same | 172.8 x 86.4 um, held from its first layout | floorplan |
 | Die area | 18,065 to 18,066 um2; the derivative's slot 14,929 to 14,931 um2 | 18,065.2 um2 | 18,065.2 um2 | 14,930 um2, width over height 2.0 | sign-off goals |
 | Pins, macro places | revision 1's | copied from the committed abstract; macros at revision 1's places | the same | the 1.0 GHz block's edges and order, scaled to the slot, then copied from its own committed abstract; macros as the plan's section Compact derivative | floorplan, rebuilt abstract equal to the committed one |
-| Utilization | 54% starting figure; 64% for the derivative's slot | 52.3% as sized; 54.7% final | 55.2% final | 62.2% placed, 64.3% final | own floorplan and utilization checks |
+| Utilization | 54% starting figure; 64% for the derivative's slot | 54.4% final | 54.9% final | 63.8% final | own utilization check |
 | Routing layers | signals M1-M7, power M8-M9 | signals M2-M7 | signals M2-M7 | signals M2-M7 | sign-off routing |
-| SLVT share | at most 28% of cells; the grade at most 11.2% | 0% | 4.9% (1,434 cells; release 2.0: 20.0%) | 0% | own utilization check |
-| Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.06% (7.44 mV)*, pessimistic | 1.21% (8.5 mV)*, pessimistic | 1.43% (10.0 mV)* | sign-off ir |
-| Cell leakage, TT / SS | the grade's logic at most 223 uW at SS; otherwise set by the chip's budget | 9.2 / 99.1 uW | 25.3 / 188.8 uW, SLVT 115.5 uW at SS (release 2.0: 63.8 / 422.6, SLVT 350) | 8.7 / 94.7 uW | own leakage report (runs 32 and 40) |
+| SLVT share | at most 28% of cells; the grade at most 11.2% | 0% | 3.7% (1,040 cells; release 2.2: 4.9%) | 0% | own utilization check |
+| Static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.00% (6.98 mV)*, pessimistic | 1.14% (8.0 mV)*, pessimistic | 1.43% (10.0 mV)* | sign-off ir |
+| Cell leakage, TT / SS | the grade's logic at most 223 uW at SS; otherwise set by the chip's budget | 99.1 uW at SS (TT not measured again; release 2.0: 9.2 / 99.1) | 162.8 uW at SS, SLVT 86.5 uW (release 2.2: 188.8, SLVT 115.5); TT not measured again | 8.7 / 94.7 uW (run 35; not measured again) | own leakage report (runs 32, 40 and 46) |
 | DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs |
 | Router violations | 0 | 0 | 0 | 0 | sign-off routing |
 | Equivalence | netlist equal to RTL | final netlist equal to the synthesized one; RTL check passed | the same | the same | sign-off equiv, rtl; equivalence check in CI |
@@ -287,8 +298,8 @@ rest on the SRAMs' typical-only view are estimates (marked *).
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
 | Gate-level simulation | synthesized and final netlists, random starts and all ones | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim |
 | Scan | 8 chains, 7 on clk, 1 on rclk | 7 x 678-679 and 85 flops, all shift; 48 spare flops off the chains | the same | the same; 44 spare flops off the chains | own scan shift run, final scan check |
-| ECO base | rebuilt base equal to the committed hash | equal | equal | equal | own base hash check |
-| ECO rehearsal | frozen base layers, pins, outline; full sign-off | two inverters: 0 cells changed, 4 nets rerouted, SIGNOFF PASS; with a spare flop, 9 nets, SIGNOFF PASS (run 39, on the stage that stops on a miss) | the same on the new base (run 40) | with a spare flop: 9 nets rerouted, SIGNOFF PASS, 30 passed (run 35) | sign-off with the ECO configuration, runs 35, 39 and 40 |
+| ECO base | rebuilt base equal to the committed hash | equal (new hash of release 2.3) | equal (new hash) | equal (new hash) | own base hash check |
+| ECO rehearsal | frozen base layers, pins, outline; full sign-off | on release 2.3's base: two inverters, 4 nets rerouted, SIGNOFF PASS; with a spare flop, 9 nets, SIGNOFF PASS (run 46) | buffer pair 4 nets and spare flop 9 nets rerouted, SIGNOFF PASS each, setup +5.4 and +4.5 ps | buffer pair 4 nets and spare flop 9 nets rerouted, SIGNOFF PASS each | sign-off with the ECO configuration (run 46) |
 | Hand-off views | LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, GDS | committed in `views/`, equal to the build | committed in `views/1200/`, equal to the build | committed in `views/compact/`, named `bpc_channel_compact`, equal to the build | `make views`, own views check, sign-off rebuilt |
 | Four-state after reset | no unknown control output; known dose data after a calibration load, swap and frame start; `BLANK` 0 and `REV` 1 | none unknown; 2,048 of 2,048 frame beats known | the same | the same | own reset run |
 | Reset assertion | synchronous logic sees no asynchronous edge | only the two plain flops behind each synchronizer | the same | the same | own reset assertion check |
@@ -416,12 +427,11 @@ block is a single level.
   2.2's paths; the tree stage reads the lead 7 to 12 ps above the routed
   layout's and keeps a 10 ps guard for it. The 1.2 GHz grade's `u_bank0`
   leads by 2.9 ps over its need, the 1.0 GHz block's by 6.2 ps.
-- The port register skew rose from 11.4 and 12.1 ps to 18.9 and 15.6 ps,
-  within the limit of 5% of the period, is 11.9 ps in release 2.2's grade
-  and 18.1 ps in the compact derivative. The tree stage holds the port registers to 15 ps with
-  placement estimates (+4.7 ps at 1.0 GHz, +10.2 ps in the derivative), and
-  routing and repair move them by up to 14 ps more; nothing after the tree
-  steers them.
+- The port register skew is 8.3 ps in the 1.0 GHz block, 12.3 ps in the
+  grade and 16.7 ps in the derivative at sign-off (release 2.2: 18.9, 11.9
+  and 18.1 ps), within 5% of the period. The tree stage holds the port
+  registers to 15 ps with placement estimates, and routing and repair move
+  them by several picoseconds more; nothing after the tree steers them.
 - The throughput window's times are typed twice: in each released grade's
   sign-off configurations (`[power]`) or the derivative's locked limits,
   and in `tools/checks.mk`, whose copy `check-stream-window` holds to the
@@ -466,39 +476,39 @@ block is a single level.
 - After a swap, the register port waits a whole band longer than before
   (review finding R11), because the band that takes the swap still reads
   the old macro for lane 0.
-- The 1.0 GHz block's setup margin (+31.8 ps) rests on the deconvolution's
+- The 1.0 GHz block's setup margin (+29.4 ps) rests on the deconvolution's
   product stage, and it moves by several picoseconds from layout to layout.
-- The grade's setup margin fell from +16.2 ps to +5.8 ps at sign-off, by
-  design: the leakage recovery takes every path down to the 5 ps setup
-  margin in the flow's timer where a cell can give up SLVT. It rests on
-  `dose_ready` into `ready_q` (+5.8 ps), the product stage (+7.1 ps) and
-  `cov_valid` into the window's input register (+7.8 ps). The port paths
-  count from a reference register that the flow's timer and sign-off each
-  pick for themselves, so they read up to about a picosecond apart either
-  way (run 40, attempt 2 signed off +3.2 ps where the flow read +3.5 ps).
-- The grade keeps 1,266 SLVT logic cells (115.5 uW of its 188.8 uW at SS),
-  993 of them on the kernel products' paths into `center_product_q` and
-  `scaled_q`, 123 in the dose interface, which keeps SLVT by design, and 52
-  clock gates (20.3 uW), which the tree stage's repair sized and the
-  recovery leaves alone because the tree was balanced with them. Putting
-  the products' partial sums in carry-save form into one final adder
-  would free most of the product cells; that RTL change rebuilds every
-  level and waits for a later revision. Barring SLVT from the clock gates at the
-  tree stage made the tree builder build a deeper tree, and returning them
-  to LVT after the tree cost 57 hold buffers on register paths and most of
-  `dose_ready`'s hold (run 45, finding U3), so they stay.
+- The grade's setup margin is +5.4 ps at sign-off (release 2.2: +5.8 ps),
+  by design of the leakage recovery, which takes every path down to the
+  5 ps setup margin in the flow's timer where a cell can give up SLVT. It
+  rests on `cov_valid` into the calibration store's read select, whose
+  budget counts from a reference register that the flow's timer and
+  sign-off each pick for themselves, and on `dose_ready` into `ready_q`
+  (+6.1 ps in the layout tool on sign-off's parasitics, hold +5.6 ps).
+- The grade keeps 872 SLVT logic cells (86.5 uW of its 162.8 uW at SS;
+  release 2.2: 1,266, 115.5 uW), on the kernel products' paths, in the
+  dose interface, which keeps SLVT by design, and 52 clock gates
+  (20.3 uW), which the tree stage's repair sized and the recovery leaves
+  alone because the tree was balanced with them (run 44). Putting the
+  products' partial sums in carry-save form would free most of the product
+  cells; that RTL change waits for a later revision. Barring SLVT from the
+  clock gates at the tree stage made the tree builder build a deeper tree,
+  and returning them to LVT after the tree cost 57 hold buffers on
+  register paths and most of `dose_ready`'s hold (run 45, finding U3), so
+  they stay.
 - The grade's dose outputs reach their 18 ps because the flow's repairs
   time them 13 ps (18 ps less the setup margin) further in than their
-  budget; sign-off times the real budget and reads more (+27.4 ps on
-  sign-off's parasitics).
+  budget; sign-off times the real budget and reads more (+24.4 ps on
+  sign-off's parasitics, release 2.2: +27.4 ps).
 - The grade's leakage check reads the logic cells (the same figure as
-  release 2.0's 422.6 uW); with its spares the grade leaks 197.7 uW at SS,
+  release 2.0's 422.6 uW); with its spares the grade leaks 171.8 uW at SS,
   which also meets 223 uW. Both rest on the timer's state probabilities.
-- The grade's load-window and whole-run power were not measured again on
-  release 2.2's layout (release 2.0: 23.729 and 26.318 mW); its sign-off
-  configuration judges the throughput window only.
-- The compact derivative's setup margin is +22.9 ps at sign-off, on the
-  same product stage, against the 1.0 GHz block's +31.8 ps. Its tree is
+- The grade's load-window and whole-run power were measured by the own
+  power split only (23.579 and 26.115 mW with the allowance; release 2.2:
+  23.482 and 26.031 mW, run 44); its sign-off configuration judges the
+  throughput window only.
+- The compact derivative's setup margin is +25.3 ps at sign-off, on the
+  same product stage, against the 1.0 GHz block's +29.4 ps. Its tree is
   bounded at 30 ps of skew to keep the window power under its goal; at
   20 ps it had +29.0 ps and drew 44.505 mW (run 35).
 - The derivative's pins were scaled from the 1.0 GHz block's between the
