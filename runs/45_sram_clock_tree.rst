@@ -126,3 +126,8 @@ What was not done
   flavor changed; only the grade has SLVT cells.
 - No trial moved the register tree itself; the trials change only the SRAM
   branches.
+- The trials were judged after the whole flow, not stopped at global
+  route. Hold repair runs on the global route's estimate inside the route
+  stage, which then routes in detail in the same script, so the class
+  counts were read on each trial's final layout; the tree stage's lead and
+  bare hold of each SRAM were read at the tree stage in every trial.
