@@ -113,8 +113,11 @@ allowance, run 44):
 | calibration load window, own split with the allowance | not run | 23.579 mW* (23.482) | not run |
 
 The clock network draws more because of the SRAM branches' feed buffers
-and trunks (0.073 to 0.095 mW); the grade's load window rose by 0.097 mW,
-0.019 mW of it in the coverage port buffers, which was not traced further.
+and trunks (0.073 to 0.095 mW). The grade's load window rose by 0.097 mW:
+the clock network by 0.085 mW, about what it rose in the throughput window,
+and the hold buffers by 0.018 mW, nearly all in the coverage input's port
+buffers (0.029 against 0.010 mW), whose higher draw in that window was not
+traced further (rows of the two splits in run 44's excerpts).
 
 Revision 1's figures are release 1.3.1's (run 29); revision 2's come from
 runs 30 and 31, release 2.2's grade from run 40, the derivative's from run
