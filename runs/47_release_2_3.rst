@@ -83,6 +83,9 @@ GRADE=1200 ci-grade`` and ``make GRADE=compact ci-grade``, with the
 equivalence check EQUIVALENT in all three. It ran beside the three
 checkouts' ``checks-failing``.
 
+The commits after ``59d4c5c`` change records and the README only. CI passed
+again on a clean clone of ``de29b45`` after 591 s.
+
 Releases 2.2 (``8ef5c9b``), 2.1 (``6e76984``) and 2.0 (``37bcd37``) stay
 signed off, and each is rebuilt from its own commit, which carries the base
 hashes that its layouts equal. Release 2.3's hashes would not match their

@@ -98,3 +98,4 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 47,59d4c5c,10,signoff 1.2 GHz grade release 2.3 (make GRADE=1200 release; clean checkout; empty build),+0.005,0.000,+0.006,0,0,4271.9,27939,release 2.3: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; base equal to the new hash; 48.585 mW; hold buffers 3 SRAM / 1167 in all; 31.2 min
 47,59d4c5c,10,signoff compact derivative release 2.3 (make GRADE=compact release; clean checkout; empty build),+0.025,0.000,+0.009,0,0,4188.1,27199,release 2.3: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; base equal to the new hash; 43.876 mW; hold buffers 23 SRAM / 1157 in all; 28.2 min
 47,59d4c5c,10,CI (.ci/run; bare environment; clean clone),,,,,,,,passed in 590 s; equivalence EQUIVALENT in all three levels; checks-failing 50/54/51 in the release checkouts
+47,de29b45,10,CI after the release (.ci/run; bare environment; clean clone),,,,,,,,passed in 591 s; records and README only since 59d4c5c
