@@ -47,8 +47,12 @@ block, 18 of 18 in the grade and in the derivative). The own checks that
   all                           1,048 (1,127)  1,167 (1,293)  1,157 (1,279)
   ============================= ============== ============== ==============
 
-- views: each abstract equal to the committed one (the grade's apart from
-  its SLVT implants), views check passed;
+- views: views check passed in each, and the grade's abstract equals the
+  1.0 GHz block's apart from its SLVT implants. After the runs, every
+  committed view (``views/``, ``views/1200/``, ``views/compact/``: LEF,
+  Liberty at SS, TT and FF, func and shift SDC, scan description) was
+  compared by ``cmp`` with the one its release build wrote: all 21 equal
+  byte for byte;
 - the grade's utilization check read 1,040 SLVT cells, 3.7% (at most
   11.2%), and its leakage check 162.84 uW of logic leakage at SS, 171.82 uW
   with the spares (at most 223 uW).
