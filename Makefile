@@ -218,7 +218,7 @@ check-compact-design-failing: build/compact/design.json
 	$(call expect_failure,compact design,$(call COMPACT_DESIGN_COMPARE,$(COMPACT_BAD)/one_file_more.json),$(COMPACT_BAD)/one_file_more.log,/files: [0-9]* entries against)
 
 # The SRAM clock lead plan of every level, written from release 2.2's hold
-# chain reports, and its comparison with the committed plan. The lead check
+# chain reports, and its comparison with the committed plan. The clock lead check
 # of each level reads it (check-sram-lead).
 LEAD_REPORTS := $(foreach level,1000 1200 compact,$(level)=runs/excerpts/42_$(level)_hold_pins_release22.txt)
 LEAD_PLAN_WRITE = python3 scripts/sram_lead_plan.py $(addprefix --report ,$(LEAD_REPORTS)) --srams $(SRAM_COUNT) $(1)

@@ -428,9 +428,9 @@ buffers on every input. The inputs have hundreds of picoseconds of setup
 slack and the read side 218 ps of clock-to-output, so the SRAM clock can
 move earlier without cost to either.
 
-The lead of an SRAM is the early clock arrival at FF of the registers that
+The clock lead of an SRAM is the early clock arrival at FF of the registers that
 launch into its timed inputs less the late arrival at its clock pin, with
-the common path's credit, least over the inputs. The need is the lead at
+the common path's credit, least over the inputs. The need is the clock lead at
 which the worst input keeps the 5 ps hold repair margin without a hold
 buffer. It was planned from release 2.2's layouts, in which every SRAM
 lagged its launch registers, by moving each SRAM clock alone
@@ -443,11 +443,11 @@ The tree stage builds the register tree without the SRAM gates. For each
 SRAM it then walks from the nearest leaf-feeding buffer up to the clock
 port and hangs the branch on the deepest net at which, in the stage's
 placement estimates, the worst input keeps 15 ps of hold slack without a
-hold buffer and the lead exceeds the need by 10 ps. Above the leaf level a
+hold buffer and the clock lead exceeds the need by 10 ps. Above the leaf level a
 BUFx12 beside the net's driver feeds a trunk to the gate, which stands
 beside the macro's own BUFx12 at the clock pin. A trunk that misses the
 target at the normal width is routed at twice the width and spacing. The
-final layouts read the lead 7 to 12 ps below the tree stage's figure.
+final layouts read the clock lead 7 to 12 ps below the tree stage's figure.
 
 Release 2.3's branches and leads at FF (``make check-sram-lead``, run 46),
 in ps. The branch leaves the tree at the clock port's net (port), at the

@@ -12,10 +12,10 @@ release 2.3's rebuilt layouts against the plan.
 What was run
 ------------
 
-The lead of an SRAM input is its launch register's early clock arrival at
+The clock lead of an SRAM input is its launch register's early clock arrival at
 FF, less the SRAM clock pin's late arrival, plus the common path credit of
-that path. The lead of an SRAM is the least over its timed inputs. Its need
-is the lead at which the worst input's hold slack without the chain (bare
+that path. The clock lead of an SRAM is the least over its timed inputs. Its need
+is the clock lead at which the worst input's hold slack without the chain (bare
 slack) reaches the 5 ps repair margin, the SRAM clock moving alone, so
 need = lead + 5.0 - worst bare slack. The move is need less lead.
 
@@ -50,7 +50,7 @@ SRAM's lead is at least the need of the level (``GRADE``) in the plan. It
 writes the trace's reports too, so it takes the place of
 ``report-hold-chains`` in ``checks`` in every level. It replaces the
 revision 1 arrival rule. ``make report-macro-clocks`` and its script are
-retired, because the lead report gives each SRAM clock's arrival at FF and
+retired, because the clock lead report gives each SRAM clock's arrival at FF and
 ``make report-sram-setup`` gives it at SS. ``tb/pending`` has the row
 ``sram-clock-lead`` in place of ``macro-clock-arrival``.
 
@@ -66,7 +66,7 @@ Plan
 ----
 
 Lead, credit, worst bare slack and need in ps at FF, from the committed
-plan. The credit is that of the input that sets the lead. The margin is the
+plan. The credit is that of the input that sets the clock lead. The margin is the
 lead less the need, as ``make check-sram-lead`` printed it on the same
 layouts.
 
@@ -98,10 +98,10 @@ derivative ``u_error_row`` -25.8 (``wd_in[0]``)   6.5    -31.1 (``wd_in[1]``)   
 
 The needs are -6.0 to +18.2 ps. The figure of about 45 ps in the plan for
 release 2.3 is the move of the worst SRAM in each level (45.6, 47.7 and
-44.2 ps on ``u_bank0``), not the lead. The other SRAMs need less: 19.6 ps
+44.2 ps on ``u_bank0``), not the clock lead. The other SRAMs need less: 19.6 ps
 on ``u_bank1`` and ``u_bank2`` of the 1.0 GHz block, which may still lag
 their launch registers by about 4 ps. The grade needs 38.7 to 47.7 ps on
-every SRAM. In each level one write data bit sets the lead of all four
+every SRAM. In each level one write data bit sets the clock lead of all four
 banks, whose write data registers they share, while the worst bare slack
 is often on another input (``addr_in[0]`` of ``u_bank1``), so the two
 columns name different pins.
@@ -209,7 +209,7 @@ For example::
 
 Lead at FF in ps, release 2.3. The clock is the SRAM clock pin's late
 arrival and the launch the launch registers' earliest arrival. The need is
-the plan's, and the margins are the lead less the need, release 2.2's from
+the plan's, and the margins are the clock lead less the need, release 2.2's from
 the check above.
 
 ========== =============== ======= ======= ====== ====================== ====== ====================== ==== ====== ======
@@ -325,7 +325,7 @@ Not checked
 The need assumes that the paths into the SRAMs and their credit stay as
 in release 2.2 and that only the SRAM clock moves. A branch that leaves the
 tree nearer the root shares less of its path with the launch registers,
-which lowers the credit, and the check counts that against the lead in the
+which lowers the credit, and the check counts that against the clock lead in the
 rebuilt layout. A path that gets shorter in the rebuild is not in the plan
 and is left to sign-off's hold at FF. Hold on the read side falls by the
 move at FF. No make target reports it. A one-off query in the layout

@@ -39,12 +39,12 @@ before, and then takes each SRAM in turn:
 3. The stage times the SRAM's inputs at the fast corner on placement
    estimates and keeps the first candidate at which the worst input has at
    least ``hold_margin`` plus ``sram_lead_guard`` (15 ps) of hold slack
-   without a hold buffer and the lead is at least the plan's need plus
+   without a hold buffer and the clock lead is at least the plan's need plus
    10 ps. A trunk that falls short is tried once more at twice the width
    and spacing (a non-default rule) before the next net up.
 4. The gate is then sized to the smallest that keeps the target.
 
-The guard covers the tree stage's estimates: on the final layouts the lead
+The guard covers the tree stage's estimates: on the final layouts the clock lead
 came out 7 to 12 ps below the tree stage's figure.
 
 Trials

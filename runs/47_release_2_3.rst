@@ -76,7 +76,7 @@ The figures equal run 46's, whose layouts these are (equal hashes).
 
 ``make -k checks-failing`` then ran in each checkout: 50 of 50 bad inputs
 failed as they should in the 1.0 GHz block, 54 of 54 in the grade and 51
-of 51 in the derivative, with no make error; among them the lead check on
+of 51 in the derivative, with no make error; among them the clock lead check on
 release 2.2's paths, the hold buffer classes on their bad inputs and the
 hold stops of the ECO stage and the grade's recovery on dose_ready's
 chain, as in run 43.

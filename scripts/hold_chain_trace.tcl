@@ -12,7 +12,7 @@ if {[info exists ::env(LAYOUT_NAME)] && $::env(LAYOUT_NAME) ne ""} {
   set layout_name $::env(LAYOUT_NAME)
 }
 
-# Read the planned need of each SRAM in this level, when the lead is checked.
+# Read the planned need of each SRAM in this level, when the clock lead is checked.
 set needs {}
 set checked [expr {[info exists ::env(LEAD_PLAN_FILE)] && $::env(LEAD_PLAN_FILE) ne ""}]
 if {$checked} {

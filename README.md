@@ -16,7 +16,7 @@ fixes.
 Release 2.3 schedules each SRAM's clock ahead of the registers that launch
 into it, so that the SRAM inputs need no hold buffers, and rebuilds the
 base layers of all three levels from their netlists. Each SRAM's branch
-leaves the clock tree at the deepest net that gives the lead over its
+leaves the clock tree at the deepest net that gives the clock lead over its
 launch registers that the plan asks for, which is the clock port's net or
 a net near the root. The hold
 buffers along the SRAM inputs' worst hold paths fell from 876, 1,173 and
@@ -134,7 +134,7 @@ What release 2.3 changes against 2.2:
   registers that launch into it. It walks each SRAM's path from its nearest
   leaf-feeding buffer up to the clock port and hangs the branch on the
   deepest net at which the worst input keeps 15 ps of hold slack without a
-  hold buffer and the lead exceeds the plan's need by 10 ps. Above the leaf
+  hold buffer and the clock lead exceeds the plan's need by 10 ps. Above the leaf
   level a buffer beside the net's driver feeds a trunk to the gate, which
   stands beside the macro's own buffer; a trunk that falls short at the
   normal width is routed at twice the width and spacing. The trials are in
@@ -351,7 +351,7 @@ define, the second SRAM master and the 128-word wrapper added) and
 | `make report-macro-hold`, `make check-hold-buffers` | every hold buffer by class at FF (along the SRAM inputs' worst hold paths, scan stitches, ports, other register paths), which the check holds to the level's limits; `HOLD_CHAIN_DEF` and `HOLD_CHAIN_SPEF` point them at another build |
 | `make report-hold-chains` | each SRAM input's worst hold path at FF with its hold buffers, launch and capture arrivals and slack without the chain, by macro and input class; `HOLD_CHAIN_DEF` and `HOLD_CHAIN_SPEF` point it at another build |
 | `make check-sram-lead` | each SRAM clock's lead over its own launch registers at FF against the level's need in `flow/sram_lead_plan.txt`, with the hold chain reports; `HOLD_CHAIN_DEF` and `HOLD_CHAIN_SPEF` point it at another build |
-| `make sram-lead-plan` / `make check-sram-lead-plan` | write the lead plan of all three levels from release 2.2's hold chain reports in `runs/excerpts/`, or check that the committed plan equals it |
+| `make sram-lead-plan` / `make check-sram-lead-plan` | write the clock lead plan of all three levels from release 2.2's hold chain reports in `runs/excerpts/`, or check that the committed plan equals it |
 | `make report-sram-setup` | setup at SS into each SRAM's inputs by class, into its clock gate's enable and from its read data, with its clock's arrival; `SRAM_SETUP_DEF` and `SRAM_SETUP_SPEF` point it at another build |
 | `make views` / `make check-views` | the hand-off views into `build/checks/views/`, and their check |
 | `make GRADE=compact check-view-library` | the 1.0 GHz block's abstract and timing models beside the compact derivative's in one library, with no name read twice |
@@ -427,7 +427,7 @@ block is a single level.
   `dose_ready` window (integration notes, section Clocks).
 - Each SRAM's lead at FF rests on the SRAM view's typical-only hold time,
   and the need was planned by moving each SRAM clock alone on release
-  2.2's paths; the tree stage reads the lead 7 to 12 ps above the routed
+  2.2's paths; the tree stage reads the clock lead 7 to 12 ps above the routed
   layout's and keeps a 10 ps guard for it. The 1.2 GHz grade's `u_bank0`
   leads by 2.9 ps over its need, the 1.0 GHz block's by 6.2 ps.
 - The port register skew is 8.3 ps in the 1.0 GHz block, 12.3 ps in the
