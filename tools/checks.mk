@@ -566,8 +566,8 @@ check-recover-failing: $(FLOW_BUILD)/eco/$(DESIGN).odb flow/recover.tcl scripts/
 	$(call expect_failure,leakage recovery stage,FLOW_BUILD=$(BAD_RECOVER_FLOW) $(LAYOUT_TOOL) flow/recover.tcl,$(BAD)/recover.log,recover: routing violations in the routed repair's layout)
 
 # The leakage recovery must stop on a hold miss at FF: its stage runs on the
-# routed repair's layout with the hold buffers ahead of u_bank0's write data
-# bit 11 bypassed and the two nets routed again.
+# routed repair's layout with the longest run of buffers ahead of ready_q's
+# data pin (dose_ready's path) bypassed and the two nets routed again.
 BAD_RECOVER_HOLD_FLOW := $(BAD)/recover_hold_flow
 
 .PHONY: check-recover-hold-failing
