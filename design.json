@@ -14,6 +14,7 @@
     "rtl/bpc_quantizer.v",
     "rtl/bpc_dose_out.v",
     "rtl/bpc_regs.v",
+    "rtl/bpc_mbist.v",
     "rtl/bpc_channel.v"
   ],
   "inc": [],

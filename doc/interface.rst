@@ -36,8 +36,10 @@ Port             Dir   Width       Clock    Edge   Budget outside the block
 
 Every output but ``cov_ready`` is driven straight from a register.
 ``cov_ready`` is the registered ``dose_ready`` (``ready_q``) ANDed with the
-core reset synchronizer's output, so that it falls while the core is in
-reset. Both inputs of that gate are registers on ``clk``.
+core reset synchronizer's output and with the inverse of the flow control's
+copy of the memory test's ``RUNNING``, so that it falls while the core is in
+reset or the test runs. All three inputs of that gate are registers on
+``clk``.
 
 Coverage input
 --------------
@@ -167,7 +169,11 @@ Address           Name       Access   Content
 ``0x002``         INFO       R        bits 7:0 ``LANES``, bits 15:8 ``F``,
                                       bits 23:16 ``REV``
 ``0x003``         BLANK      R/W      bit 0 ``BLANK``: 1 sets the dose of
-                                      every beat to 0 (revision 1 only)
+                                      every beat to 0 (revision 1 and later)
+``0x008``         MBIST      R/W      memory built-in self-test: a write with
+                                      bit 0 set starts the test; reads give
+                                      its status and first miscompare
+                                      (revision 2 and later)
 ``0x400 + 2b``    CAL_LO     R/W      low half of shadow word ``b`` (0 to 255)
 ``0x401 + 2b``    CAL_HI     R/W      high half of shadow word ``b``
 other                        R/W      reads 0, writes are ignored
@@ -189,11 +195,14 @@ the layout or of the power that keeps both leaves it as it is.
 ======== ============= ========================================================
 0        1.0 to 1.2    ``0x003`` is unmapped: it reads 0, and a write is
                        ignored
-1        1.3 to 2.0    ``0x003`` is ``BLANK``
+1        1.3 to 2.3    ``0x003`` is ``BLANK``
+2        3.0           ``0x008`` is ``MBIST``; ``BLANK`` as in revision 1
 ======== ============= ========================================================
 
-Read ``INFO`` to learn which revision you have before you use ``BLANK``. On
-revision 0 a ``BLANK`` write is ignored and the stream is never blanked.
+Read ``INFO`` to learn which revision you have before you use ``BLANK`` or
+``MBIST``. ``REV`` 1 or more has ``BLANK``; on revision 0 a ``BLANK`` write is
+ignored and the stream is never blanked. ``REV`` 2 or more has ``MBIST``; on
+revisions 0 and 1 ``0x008`` is unmapped, reads 0, and a write is ignored.
 
 Calibration word
 ~~~~~~~~~~~~~~~~
@@ -296,6 +305,108 @@ acknowledged. It was performed exactly once if the core had taken it, and not
 at all otherwise; which one depends on the timing, so read back to learn
 which. The first access after the register reset, even in the first ``rclk``
 cycle after it ends, is performed exactly as requested and acknowledged once.
+
+Memory built-in self-test
+-------------------------
+
+Revision 2 (release 3.0) adds a memory built-in self-test of all seven macros,
+started and read through ``MBIST`` at ``0x008``. The algorithm and the
+structure are in the specification's section "Memory built-in self-test".
+
+MBIST register
+~~~~~~~~~~~~~~
+
+======= ==================== =================================================
+Bits    Field                Content
+======= ==================== =================================================
+0       ``RUNNING``          1 from the start until ``DONE``
+1       ``DONE``             1 once the test has ended; cleared by a start and
+                             by a core reset
+2       ``PASS``             1 when ``DONE`` is 1 and no read miscompared
+10:4    ``FAIL``             one bit a macro, 1 if any of its reads
+                             miscompared: bit 4 ``u_cal0``, 5 ``u_cal1``, 6 to
+                             9 ``u_bank0`` to ``u_bank3``, 10 ``u_error_row``
+14:12   ``FIRST_SRAM``       index of the macro of the first miscompare, in
+                             the order of ``FAIL`` (0 ``u_cal0`` to 6
+                             ``u_error_row``)
+15      ``FIRST_BACKGROUND`` background of the first miscompare: 0 solid, 1
+                             alternating
+23:16   ``FIRST_ADDRESS``    word address of the first miscompare
+26:24   ``FIRST_ELEMENT``    March C- element of the first miscompare, 0 to 5
+======= ==================== =================================================
+
+Other bits read 0. The first miscompare is the first read, in the test's
+order of operations, whose data differ from the expected word in any bit;
+where several macros miscompare on that read, ``FIRST_SRAM`` is the lowest
+index. With no miscompare the ``FIRST_`` fields read 0. A fault-free block
+reads ``0x0000_0006`` after the test (``DONE`` and ``PASS``). The fields
+keep their values until the next start or core reset; a register reset
+leaves them as they are.
+
+A write with bit 0 set starts the test when ``RUNNING`` is 0; other bits of
+the data are ignored. A write with bit 0 clear, and any write while
+``RUNNING`` is 1, has no effect.
+
+Time
+~~~~
+
+The test takes 5,120 operations, one a ``clk`` cycle, and five cycles of its
+pipeline: 5,125 ``clk`` cycles from the edge at which ``RUNNING`` sets to the
+edge at which ``DONE`` sets (5.1 us at 1.0 GHz, 4.3 us in the 1.2 GHz grade).
+``cov_ready`` is low for exactly those 5,125 cycles, one edge later: it falls
+at the first ``clk`` edge after ``RUNNING`` sets and can rise again at the
+first edge after ``DONE`` sets. ``dose_valid`` falls one edge after
+``cov_ready``. Polled through the register port, ``RUNNING`` is seen for
+about 500 ``rclk`` cycles.
+
+Outcomes
+~~~~~~~~
+
+A start empties the pipeline and sets the column count to 0 as a core reset
+does, whatever the stream is doing; the stream's state does not delay or
+change the test. In every case below, the test then runs to ``DONE`` in
+5,125 cycles with ``cov_ready`` and ``dose_valid`` low, and afterwards the
+next band is a frame start, ``ACTIVE`` is 0 (``u_cal0`` active), and a
+calibration load of the shadow macro and a swap are needed before doses are
+valid, as after a core reset. ``BLANK``, ``CAL_ERROR``, the calibration
+staging register and the register front end keep their state.
+
+* **Stream idle between frames.** Nothing is lost but the frame's last ``F``
+  (21) beats, which leave the block only when the next band pushes them out.
+  Send a second zero band after the frame's last band before a start, so that
+  those beats have left.
+* **Mid-band.** The band is cut: the transfers already taken give no further
+  beats, and transfers offered from the start on wait for ``cov_ready``. Send
+  the frame again from its first band after ``DONE``.
+* **During a stall** (``dose_ready`` low). As mid-band; the test does not
+  wait for ``dose_ready``, and after ``DONE`` ``cov_ready`` follows
+  ``dose_ready`` again.
+* **Swap or frame pending.** ``SWAP_PENDING`` and ``FRAME_PENDING`` clear;
+  the next band is a frame start anyway.
+* **Test already running.** The write is acknowledged and has no effect; the
+  test runs on to its end.
+* **Calibration load half done.** The words already written are lost with
+  the rest of the macro; load the whole shadow set again after ``DONE``.
+* **Core reset in mid-test.** The test stops within three ``clk`` edges of
+  the core reset's assertion, and every ``MBIST`` field reads 0 after the
+  reset. The macros' contents are undefined. Everything else is as after any
+  core reset.
+* **Start write cut by a core reset.** As every access that a core reset
+  cuts, it is performed after the reset ends and acknowledged once, so the
+  test then runs in full. It may also have been performed before the reset,
+  and that run was stopped by the reset.
+* **Register reset alone.** The test runs on and its fields keep their
+  values. A start write that the register reset cuts was performed once or
+  not at all, as every cut access: read ``MBIST`` to learn which
+  (``RUNNING`` or ``DONE`` set, or neither).
+
+Register accesses during the test are acknowledged as usual. ``MBIST``,
+``STATUS``, ``INFO`` and ``BLANK`` work as at any time; ``STATUS`` reads
+``SWAP_PENDING``, ``FRAME_PENDING`` and ``ACTIVE`` as 0. A ``CONTROL`` write
+has no effect, since the pipeline is held as in a core reset. A ``CAL_LO``
+or ``CAL_HI`` access is acknowledged and has no effect, as during a pending
+swap: a write changes neither a macro nor the staging register, a read
+returns 0, and the access sets ``CAL_ERROR``.
 
 Test
 ----

@@ -290,7 +290,8 @@ different phases of the column count modulo eight. It stores 6-bit errors,
 but lane 0 takes only a quarter of each, so only the upper four bits of a
 stored error are read.
 
-Every macro input is driven straight from a register, and every read goes into
+Every macro input is driven straight from a register, through the test
+multiplexer of the section `Memory built-in self-test`_, and every read goes into
 a capture register beside the macros. The four banks share one capture
 register behind a multiplexer with a registered bank select.
 
@@ -501,6 +502,146 @@ chains by location after global placement. Every clock gate's test enable is
 In the shift mode every macro is clocked in every cycle with whatever enable,
 write enable and address the chains hold, so the macros' contents are lost.
 Load the calibration store again after scan.
+
+Memory built-in self-test
+-------------------------
+
+Revision 3 (release 3.0) adds a memory built-in self-test (MBIST) that writes
+and reads every word of all seven macros at the core clock. Scan reaches the
+logic around the macros, but only the test reaches their arrays: a stuck bit
+or a decoder fault in a line bank, the error row or a calibration macro would
+otherwise pass production test and show only as wrong doses. The test is
+started and read through the register port (``MBIST``, ``0x008``, in the
+interface description). It runs in the functional mode; no mode is added.
+
+Algorithm
+~~~~~~~~~
+
+March C-, ten operations a word, one operation a ``clk`` cycle, run twice,
+first on the solid background and then on the alternating one. Every element
+runs over every word of every macro before the next element starts:
+
+======= =========== ============== ===========================================
+Element Direction   Operations     Pass
+======= =========== ============== ===========================================
+0       up          w0             writes the background
+1       up          r0, w1         reads it, writes its inverse
+2       up          r1, w0         reads the inverse, writes the background
+3       down        r0, w1
+4       down        r1, w0
+5       up          r0             last read
+======= =========== ============== ===========================================
+
+"0" is the background word and "1" its inverse. On the solid background
+(background 0) "0" is all zeros and "1" all ones. On the alternating
+background (background 1) "0" is ``0x5555_5555_5555_5555`` (even bits 1, odd
+bits 0) and "1" is ``0xAAAA_AAAA_AAAA_AAAA``. Up runs from word 0 to word 255,
+down from 255 to 0. Each read compares all 64 bits with the word that the
+element expects, so the unused bits of every macro are tested too.
+
+All seven macros run in parallel from one sequence of 2 x 10 x 256 = 5,120
+operations. Each macro is tested over its own depth: the compact derivative's
+128-word error row (``fakeram7_128x64``) takes only the operations on words 0
+to 127, since its address 128 would reach word 0, and is idle on the others.
+The order of its words within each element is still March C-'s.
+
+The test finds every stuck-at cell, every transition fault, every
+address-decoder fault of the kinds March C- covers (a word reached by no
+address, an address that reaches two words, two addresses that reach one
+word) and every coupling fault between two cells of different words, on the
+bits of each background. The alternating background adds faults between
+neighbouring bits of one word that the solid background writes alike.
+
+Structure
+~~~~~~~~~
+
+One controller, ``bpc_mbist`` (instance ``u_mbist``), in the ``clk`` domain
+holds the background, the element, the operation within the element and the
+word address, and registers each operation into five outputs sent to every
+macro: enable, write enable, an 8-bit address, the data bit ("0" or "1") and
+the background. Each macro wrapper (``bpc_sram_256x64``, ``bpc_sram_128x64``)
+has, beside its macro:
+
+* a test select register and a stage that registers the controller's
+  operation;
+* a multiplexer in front of ``ce_in``, ``we_in``, ``addr_in`` and ``wd_in``
+  whose select is the test select register: the stream's registers while the
+  select is 0, the test stage while it is 1. The test stage forms the 64-bit
+  write word from the data bit and the background;
+* a compare that, in the cycle after a test read, compares the read data with
+  the expected word and loads one fail register. The read data enter the
+  compare through AND gates that the test select opens, so that the stream's
+  reads do not toggle the compare;
+* a clock gate of its own for the test registers, enabled by the controller's
+  select or the wrapper's own select register, so the test registers see no
+  edge in the stream.
+
+Each macro's clock gate is enabled by the multiplexed ``ce_in``, so the gate's
+enable still comes from a register through the static select, and the macro
+is clocked only on a test access while the test runs and only on a stream
+access otherwise.
+
+The controller's registers sit behind a clock gate of their own, enabled
+while the test runs, in the cycle of a start and during core reset; like
+every other gate's in the block, its enable is ORed with the synchronized
+core reset, so every test register and the select take their reset values
+from any power-up state and after scan. The controller returns its running
+flag to the register block and to the flow control, and takes the seven fail
+registers through a register stage of its own. A four-stage delay line of the
+address, element and background of each operation meets the fail bits of the
+same operation, so the first miscompare is recorded with its own address.
+
+Every path of the test is a single-cycle path. The long wires, from the
+controller to the macros on the north edge, the north-east corner and the
+south edge, have a register at both ends: the controller's operation
+registers and the wrappers' test stages going out, the wrappers' fail
+registers and the controller's input stage coming back.
+
+Timing
+~~~~~~
+
+The start write acts in the first step of its access (as every write does),
+and the controller sets ``RUNNING`` at the next ``clk`` edge, called edge
+``S`` here. Operation ``k`` (0 to 5,119) is registered at edge ``S+1+k``,
+reaches the wrapper stages one edge later and the macros at edge ``S+3+k``.
+A read's compare loads the wrapper's fail register at edge ``S+4+k`` and the
+controller's input stage at ``S+5+k``. The last operation is a read, so
+``DONE`` sets and ``RUNNING`` clears at edge ``S+5,125``, with ``PASS``, the
+fail bits and the first miscompare final at the same edge. The test takes
+5,125 ``clk`` cycles from ``RUNNING`` to ``DONE``: 5,120 operations and five
+cycles of the pipeline, 5.1 us at 1.0 GHz and 4.3 us in the 1.2 GHz grade.
+
+The flow control copies ``RUNNING`` into a register of its own one edge after
+the controller. From edge ``S+1`` until edge ``S+5,126`` that copy holds the
+pipeline exactly as a core reset does: ``cov_ready`` is low for 5,125 cycles,
+``dose_valid`` falls at edge ``S+2``, the region reset copies clear the
+pipeline and the macro enables, and the column count goes to 0. The wrappers'
+select registers follow the controller's select one edge later, at ``S+1``
+and ``S+5,126``.
+
+Floorplan
+~~~~~~~~~
+
+``u_mbist`` stands near the centroid of the seven macros. Each wrapper's test
+stage, select, multiplexer and compare stand beside its macro's pins. Every
+macro input now passes a multiplexer after its register, which adds to the
+setup path into the macro and to its bare hold slack; the SRAM clock lead plan
+is made again from revision 3's first routed layouts by the method of the
+section `SRAM clocks`_.
+
+What the test destroys
+~~~~~~~~~~~~~~~~~~~~~~
+
+The test overwrites every word of all seven macros and leaves the
+alternating background's word, ``0x5555_5555_5555_5555``, in every word it
+tests. A start empties the pipeline
+and sets the column count to 0 as a core reset does, and clears
+``SWAP_PENDING`` and ``FRAME_PENDING`` and selects ``u_cal0`` as active; the
+calibration sets are lost. ``BLANK``, ``CAL_ERROR``, the staging register and
+the register front end keep their state. After ``DONE`` the next band starts
+a frame, and a calibration load and a swap are needed before doses are valid,
+as after a core reset. A core reset in mid-test stops the test, clears its
+status and leaves the macros' contents undefined.
 
 Floorplan
 ---------

@@ -23,7 +23,14 @@ module bpc_cal_store (
     output wire [23:0] lane0_coefficients,
     output wire        offset_load,
     output wire        coefficient_load,
-    output wire        weight_load
+    output wire        weight_load,
+    input  wire        mbist_select,
+    input  wire        mbist_enable,
+    input  wire        mbist_write,
+    input  wire [7:0]  mbist_address,
+    input  wire        mbist_data,
+    input  wire        mbist_background,
+    output wire [1:0]  mbist_fail
 );
 
     // The read select flips at the transfer of column 1, so the column-0 read at its advance
@@ -160,6 +167,13 @@ module bpc_cal_store (
     wire [63:0] read_data [0:1];
 
     bpc_sram_256x64 u_cal0 (
+        .mbist_select     (mbist_select),
+        .mbist_enable     (mbist_enable),
+        .mbist_write      (mbist_write),
+        .mbist_address    (mbist_address),
+        .mbist_data       (mbist_data),
+        .mbist_background (mbist_background),
+        .mbist_fail       (mbist_fail[0]),
         .clk          (clk),
         .test_enable  (scan_en),
         .chip_enable  (select_q[0]),
@@ -170,6 +184,13 @@ module bpc_cal_store (
     );
 
     bpc_sram_256x64 u_cal1 (
+        .mbist_select     (mbist_select),
+        .mbist_enable     (mbist_enable),
+        .mbist_write      (mbist_write),
+        .mbist_address    (mbist_address),
+        .mbist_data       (mbist_data),
+        .mbist_background (mbist_background),
+        .mbist_fail       (mbist_fail[1]),
         .clk          (clk),
         .test_enable  (scan_en),
         .chip_enable  (select_q[1]),

@@ -77,6 +77,19 @@ module bpc_channel #(
     wire [5:0] region_reset;
     wire [5:0] region_enable;
     wire       register_core_reset;
+    wire       pipeline_reset_n;
+
+    // memory test: running flag, select and the operation sent to every macro wrapper
+    wire        mbist_running;
+    wire        mbist_select;
+    wire        mbist_enable;
+    wire        mbist_write;
+    wire [7:0]  mbist_address;
+    wire        mbist_data;
+    wire        mbist_background;
+    wire [6:0]  mbist_fail;
+    wire [31:0] mbist_status;
+    wire        mbist_start;
 
     bpc_flow_ctrl #(
         .REGIONS (6)
@@ -93,7 +106,9 @@ module bpc_channel #(
         .frame_pending   (frame_pending),
         .advance         (advance),
         .region_reset    (region_reset),
-        .register_reset  (register_core_reset)
+        .register_reset  (register_core_reset),
+        .test_running    (mbist_running),
+        .pipeline_reset_n (pipeline_reset_n)
     );
 
     // enable each region on an advance or during reset
@@ -155,7 +170,14 @@ module bpc_channel #(
         .last_error         (error_chain[6*LANES +: 6]),
         .error_above        (error_chain[5:0]),
         .error_above_left   (error_previous_chain[5:0]),
-        .first_column       (first_column)
+        .first_column       (first_column),
+        .mbist_select       (mbist_select),
+        .mbist_enable       (mbist_enable),
+        .mbist_write        (mbist_write),
+        .mbist_address      (mbist_address),
+        .mbist_data         (mbist_data),
+        .mbist_background   (mbist_background),
+        .mbist_fail         (mbist_fail[6:2])
     );
 
     // calibration store
@@ -199,7 +221,14 @@ module bpc_channel #(
         .lane0_coefficients (lane0_coefficients),
         .offset_load     (offset_load),
         .coefficient_load (coefficient_load),
-        .weight_load     (weight_load)
+        .weight_load     (weight_load),
+        .mbist_select    (mbist_select),
+        .mbist_enable    (mbist_enable),
+        .mbist_write     (mbist_write),
+        .mbist_address   (mbist_address),
+        .mbist_data      (mbist_data),
+        .mbist_background (mbist_background),
+        .mbist_fail      (mbist_fail[1:0])
     );
 
     // Lane 0 takes its upper errors from the error row and every other lane from the lane above.
@@ -261,7 +290,7 @@ module bpc_channel #(
         .enable       (region_enable[DOSE]),
         .advance      (advance[DOSE]),
         .reset        (region_reset[DOSE]),
-        .core_reset_n (core_reset_n),
+        .core_reset_n (pipeline_reset_n),
         .blank        (blank),
         .level        (level),
         .dose_valid   (dose_valid),
@@ -296,7 +325,30 @@ module bpc_channel #(
         .cal_word          (cal_word),
         .cal_wdata         (cal_wdata),
         .cal_rdata         (cal_rdata),
-        .blank             (blank)
+        .blank             (blank),
+        .mbist_running     (mbist_running),
+        .mbist_status      (mbist_status),
+        .mbist_start       (mbist_start)
+    );
+
+    // memory built-in self-test of all seven macros, in the order u_cal0, u_cal1,
+    // u_bank0 to u_bank3 and u_error_row
+    bpc_mbist #(
+        .SRAMS (7)
+    ) u_mbist (
+        .clk           (clk),
+        .scan_en       (scan_en),
+        .core_reset    (register_core_reset),
+        .start         (mbist_start),
+        .running       (mbist_running),
+        .select        (mbist_select),
+        .op_enable     (mbist_enable),
+        .op_write      (mbist_write),
+        .op_address    (mbist_address),
+        .op_data       (mbist_data),
+        .op_background (mbist_background),
+        .fail          (mbist_fail),
+        .status        (mbist_status)
     );
 
 endmodule

@@ -15,15 +15,29 @@ module bpc_flow_ctrl #(
     output wire               frame_pending,
     output wire [REGIONS-1:0] advance,
     output wire [REGIONS-1:0] region_reset,
-    output wire               register_reset
+    output wire               register_reset,
+    input  wire               test_running,
+    output wire               pipeline_reset_n
 );
 
-    // copy the synchronized reset
+    // The memory test holds the pipeline as a core reset does, through a copy of the
+    // controller's running flag beside this unit. The copy needs no reset: it follows the
+    // controller, which a core reset clears.
+    (* keep *) reg test_hold_q;
+    wire           pipe_reset_n;
+
+    always @(posedge clk) begin
+        test_hold_q <= test_running;
+    end
+
+    assign pipe_reset_n = core_reset_n & ~test_hold_q;
+
+    // copy the synchronized reset; the register block takes the core reset alone
     (* keep *) reg [REGIONS-1:0] region_reset_q;
     (* keep *) reg               register_reset_q;
 
     always @(posedge clk) begin
-        region_reset_q <= {REGIONS{~core_reset_n}};
+        region_reset_q <= {REGIONS{~pipe_reset_n}};
         register_reset_q <= ~core_reset_n;
     end
 
@@ -38,14 +52,14 @@ module bpc_flow_ctrl #(
     // needs no reset of its own, so cov_ready follows dose_ready from the first cycle after
     // reset. The registers below take the synchronized reset itself, because the first
     // transfer can come one cycle before the region copies release.
-    assign cov_ready = ready_q & core_reset_n;
+    assign cov_ready = ready_q & pipe_reset_n;
     assign transfer = cov_valid & cov_ready;
 
     // load one advance copy a region
     (* keep *) reg [REGIONS-1:0] advance_q;
 
     always @(posedge clk) begin
-        if (!core_reset_n) begin
+        if (!pipe_reset_n) begin
             advance_q <= {REGIONS{1'b0}};
         end else begin
             advance_q <= {REGIONS{transfer}};
@@ -60,7 +74,7 @@ module bpc_flow_ctrl #(
     wire           band_start;
 
     always @(posedge clk) begin
-        if (!core_reset_n) begin
+        if (!pipe_reset_n) begin
             count_advance_q <= 1'b0;
             advance_count_q <= 10'd0;
         end else begin
@@ -78,7 +92,7 @@ module bpc_flow_ctrl #(
     reg band_frame_q;
 
     always @(posedge clk) begin
-        if (!core_reset_n) begin
+        if (!pipe_reset_n) begin
             frame_pending_q <= 1'b0;
         end else if (band_start) begin
             frame_pending_q <= frame_request & ~frame_pending_q;
@@ -88,7 +102,7 @@ module bpc_flow_ctrl #(
     end
 
     always @(posedge clk) begin
-        if (!core_reset_n) begin
+        if (!pipe_reset_n) begin
             reset_frame_q <= 1'b1;
         end else if (band_start) begin
             reset_frame_q <= 1'b0;
@@ -96,7 +110,7 @@ module bpc_flow_ctrl #(
     end
 
     always @(posedge clk) begin
-        if (!core_reset_n) begin
+        if (!pipe_reset_n) begin
             band_frame_q <= 1'b1;
         end else if (band_start) begin
             band_frame_q <= frame_pending_q | reset_frame_q;
@@ -109,5 +123,6 @@ module bpc_flow_ctrl #(
     assign advance = advance_q;
     assign region_reset = region_reset_q;
     assign register_reset = register_reset_q;
+    assign pipeline_reset_n = pipe_reset_n;
 
 endmodule

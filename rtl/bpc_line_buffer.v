@@ -21,7 +21,14 @@ module bpc_line_buffer #(
     input  wire [5:0]  last_error,
     output wire [5:0]  error_above,
     output wire [5:0]  error_above_left,
-    output wire        first_column
+    output wire        first_column,
+    input  wire        mbist_select,
+    input  wire        mbist_enable,
+    input  wire        mbist_write,
+    input  wire [7:0]  mbist_address,
+    input  wire        mbist_data,
+    input  wire        mbist_background,
+    output wire [4:0]  mbist_fail
 );
 
     // The last lane's error for column x is collected at the advance of transfer x + ERROR_LAG - 8,
@@ -95,6 +102,13 @@ module bpc_line_buffer #(
     wire [63:0] bank_read_data [0:3];
 
     bpc_sram_256x64 u_bank0 (
+        .mbist_select     (mbist_select),
+        .mbist_enable     (mbist_enable),
+        .mbist_write      (mbist_write),
+        .mbist_address    (mbist_address),
+        .mbist_data       (mbist_data),
+        .mbist_background (mbist_background),
+        .mbist_fail       (mbist_fail[0]),
         .clk          (clk),
         .test_enable  (scan_en),
         .chip_enable  (bank_select_q[0]),
@@ -105,6 +119,13 @@ module bpc_line_buffer #(
     );
 
     bpc_sram_256x64 u_bank1 (
+        .mbist_select     (mbist_select),
+        .mbist_enable     (mbist_enable),
+        .mbist_write      (mbist_write),
+        .mbist_address    (mbist_address),
+        .mbist_data       (mbist_data),
+        .mbist_background (mbist_background),
+        .mbist_fail       (mbist_fail[1]),
         .clk          (clk),
         .test_enable  (scan_en),
         .chip_enable  (bank_select_q[1]),
@@ -115,6 +136,13 @@ module bpc_line_buffer #(
     );
 
     bpc_sram_256x64 u_bank2 (
+        .mbist_select     (mbist_select),
+        .mbist_enable     (mbist_enable),
+        .mbist_write      (mbist_write),
+        .mbist_address    (mbist_address),
+        .mbist_data       (mbist_data),
+        .mbist_background (mbist_background),
+        .mbist_fail       (mbist_fail[2]),
         .clk          (clk),
         .test_enable  (scan_en),
         .chip_enable  (bank_select_q[2]),
@@ -125,6 +153,13 @@ module bpc_line_buffer #(
     );
 
     bpc_sram_256x64 u_bank3 (
+        .mbist_select     (mbist_select),
+        .mbist_enable     (mbist_enable),
+        .mbist_write      (mbist_write),
+        .mbist_address    (mbist_address),
+        .mbist_data       (mbist_data),
+        .mbist_background (mbist_background),
+        .mbist_fail       (mbist_fail[3]),
         .clk          (clk),
         .test_enable  (scan_en),
         .chip_enable  (bank_select_q[3]),
@@ -213,6 +248,13 @@ module bpc_line_buffer #(
     // choose the 128-word macro for the compact derivative
 `ifdef BPC_ERROR_ROW_128X64
     bpc_sram_128x64 u_error_row (
+        .mbist_select     (mbist_select),
+        .mbist_enable     (mbist_enable),
+        .mbist_write      (mbist_write),
+        .mbist_address    (mbist_address),
+        .mbist_data       (mbist_data),
+        .mbist_background (mbist_background),
+        .mbist_fail       (mbist_fail[4]),
         .clk          (clk),
         .test_enable  (scan_en),
         .chip_enable  (error_select_q),
@@ -223,6 +265,13 @@ module bpc_line_buffer #(
     );
 `else
     bpc_sram_256x64 u_error_row (
+        .mbist_select     (mbist_select),
+        .mbist_enable     (mbist_enable),
+        .mbist_write      (mbist_write),
+        .mbist_address    (mbist_address),
+        .mbist_data       (mbist_data),
+        .mbist_background (mbist_background),
+        .mbist_fail       (mbist_fail[4]),
         .clk          (clk),
         .test_enable  (scan_en),
         .chip_enable  (error_select_q),

@@ -3,7 +3,7 @@
 module bpc_regs #(
     parameter LANES = 10,
     parameter F = 21,
-    parameter REV = 1
+    parameter REV = 2
 ) (
     input  wire        rclk,
     input  wire        register_reset_n,
@@ -28,7 +28,10 @@ module bpc_regs #(
     output wire [7:0]  cal_word,
     output wire [31:0] cal_wdata,
     input  wire [31:0] cal_rdata,
-    output wire        blank
+    output wire        blank,
+    input  wire        mbist_running,
+    input  wire [31:0] mbist_status,
+    output wire        mbist_start
 );
 
     localparam integer LANES_VALUE = LANES;
@@ -156,6 +159,7 @@ module bpc_regs #(
     wire is_info;
     wire is_blank;
     wire is_cal;
+    wire is_mbist;
     wire refused;
 
     assign is_control = (addr_q == 12'h000);
@@ -163,12 +167,16 @@ module bpc_regs #(
     assign is_info = (addr_q == 12'h002);
     assign is_blank = (addr_q == 12'h003);
     assign is_cal = (addr_q[11:9] == 3'b010);
-    assign refused = is_cal & swap_pending;
+    assign is_mbist = (addr_q == 12'h008);
+
+    // A calibration access while the memory test runs is refused as during a pending swap.
+    assign refused = is_cal & (swap_pending | mbist_running);
 
     // act in the first step
     assign swap_request = step_q[0] & is_control & write_q & wdata_q[0];
     assign frame_request = step_q[0] & is_control & write_q & wdata_q[1];
-    assign cal_access = step_q[0] & is_cal & ~swap_pending;
+    assign cal_access = step_q[0] & is_cal & ~swap_pending & ~mbist_running;
+    assign mbist_start = step_q[0] & is_mbist & write_q & wdata_q[0];
     assign cal_write = write_q;
     assign cal_high = addr_q[0];
     assign cal_word = addr_q[8:1];
@@ -230,6 +238,8 @@ module bpc_regs #(
             rdata_q <= info;
         end else if (is_blank) begin
             rdata_q <= {31'd0, blank_q};
+        end else if (is_mbist) begin
+            rdata_q <= mbist_status;
         end else if (is_cal & ~refused_q) begin
             rdata_q <= cal_rdata;
         end else begin
