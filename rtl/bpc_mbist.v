@@ -1,4 +1,4 @@
-// Memory built-in self-test controller: March C- on a solid and an alternating
+// Memory built-in self-test controller
 // background over all seven macros in parallel, one operation a cycle
 
 module bpc_mbist #(

@@ -1,4 +1,4 @@
-// Single-port 128x64 memory wrapper with the memory test's stage, multiplexer and compare
+// Single-port 128x64 memory wrapper
 
 module bpc_sram_128x64 (
     input  wire        clk,
