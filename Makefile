@@ -95,6 +95,7 @@ include tb/tb.mk
 include tools/tools.mk
 include tools/eco.mk
 include tools/checks.mk
+include tools/mbist.mk
 include tools/reports.mk
 -include tools/eco_checks.mk
 

@@ -94,6 +94,42 @@ fails = "bench"
 patch = "tests/faults/macro_gate_open.patch"
 fails = "bench"
 
+# memory test: every planted SRAM fault must fail the bench, because only a
+# fault-free block reads MBIST as 0x0000_0006 (DONE and PASS) after the test.
+# make check-mbist-faults holds the report that each fault gives.
+# stuck-at-0 cell in u_bank0
+[[fault]]
+patch = "tests/faults/mbist_stuck_zero.patch"
+fails = "bench"
+
+# stuck-at-1 cell in u_cal1
+[[fault]]
+patch = "tests/faults/mbist_stuck_one.patch"
+fails = "bench"
+
+# cell in u_bank3 that cannot rise
+[[fault]]
+patch = "tests/faults/mbist_transition.patch"
+fails = "bench"
+
+# two addresses of u_cal0 that reach one word
+[[fault]]
+patch = "tests/faults/mbist_address_alias.patch"
+fails = "bench"
+
+# u_bank2 cell whose rise inverts a cell of the word below
+[[fault]]
+patch = "tests/faults/mbist_coupling.patch"
+fails = "bench"
+
+# The report check must fail on a copy whose model already holds a fault,
+# because its unpatched run then misses PASS.
+[[fault]]
+name = "mbist_coupling_own_check"
+patch = "tests/faults/mbist_coupling.patch"
+command = "make check-mbist-faults"
+says = "FAIL: none"
+
 # Power is judged in the workload's throughput window, beat 256 to beat 2,304,
 # where every cycle carries a transfer and a beat: rising clk edges at
 # 0.834 ns (the bench rounds its half period to 1 ps), held by make check-stream-window.
