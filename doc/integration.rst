@@ -12,7 +12,8 @@ gated by the macro's enable. Figures of the 1.0 GHz block come from run
 30 (commit ``f642103``'s layout, which later release runs rebuilt equal to
 its committed hash), and the 1.2 GHz grade's from run 40. The 1.2 GHz grade,
 the compact derivative, the spare cells and revision 1 have sections of
-their own at the end.
+their own at the end. The memory built-in self-test that release 3.0 adds
+is described in section Test.
 
 Views
 -----
@@ -328,6 +329,87 @@ shift        1            1              ``clk`` and ``rclk`` at 100 MHz
 In shift, ``test_mode`` bypasses the asynchronous flops of the reset
 synchronizers, so hold ``rst_n`` and ``rrst_n`` high. ``scan_en`` enables
 every clock gate.
+
+Memory built-in self-test
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 3.0 (revision 3, ``INFO.REV`` 2) the macro tests its seven
+SRAMs itself. Scan reaches the logic around the macros but not their
+arrays, so the memory test is the only test of the arrays. It writes and
+reads every word of every macro with March C-, on a solid and then on an
+alternating background, at the core clock in the functional mode, and is
+started and read through the register port. Read ``INFO`` before you start it,
+because on ``REV`` 0 and 1 ``0x008`` is unmapped, reads 0 and ignores a
+write.
+
+The chip's test program starts the test in two steps:
+
+1. Stop the coverage stream between frames. After the frame's last band,
+   send a second zero band, so that the frame's last ``F`` (21) beats have
+   left the block. A start empties the pipeline as a core reset does, and
+   beats still inside it are lost.
+2. Write 1 to ``MBIST`` (``0x008``) through the register port. A write
+   with bit 0 set starts the test when ``RUNNING`` is 0, and the other data
+   bits are ignored. A write with bit 0 clear, or any write while
+   ``RUNNING`` is 1, has no effect.
+
+Then poll ``MBIST`` until ``DONE`` is 1. ``RUNNING`` is seen for about 500
+``rclk`` cycles. A fault-free block reads ``0x0000_0006`` (``DONE`` and
+``PASS``). Any other value after ``DONE`` names the failing macros and the
+first miscompare:
+
+======= ==================== ================================================
+Bits    Field                Content
+======= ==================== ================================================
+0       ``RUNNING``          1 from the start until ``DONE``
+1       ``DONE``             1 once the test has ended
+2       ``PASS``             1 when ``DONE`` is 1 and no read miscompared
+10:4    ``FAIL``             one bit a macro: 4 ``u_cal0``, 5 ``u_cal1``, 6
+                             to 9 ``u_bank0`` to ``u_bank3``, 10
+                             ``u_error_row``
+14:12   ``FIRST_SRAM``       macro of the first miscompare, 0 (``u_cal0``)
+                             to 6 (``u_error_row``) in the order of ``FAIL``
+15      ``FIRST_BACKGROUND`` 0 solid, 1 alternating
+23:16   ``FIRST_ADDRESS``    word address of the first miscompare
+26:24   ``FIRST_ELEMENT``    March C- element of the first miscompare, 0 to 5
+======= ==================== ================================================
+
+The first miscompare is the first read in the test's order whose data
+differ from the expected word in any bit. Where several macros miscompare
+on that read, ``FIRST_SRAM`` gives the lowest index, and with no
+miscompare the ``FIRST_`` fields read 0. The fields keep their values until
+the next start or core reset, and a register reset leaves them as they
+are.
+
+The test takes 5,125 ``clk`` cycles from the edge at which ``RUNNING`` sets
+to the edge at which ``DONE`` sets, which is 5.1 us at 1.0 GHz and 4.3 us
+in the 1.2 GHz grade. ``cov_ready`` is low for exactly those cycles, one
+edge later, and ``dose_valid`` falls one edge after ``cov_ready``. Register
+accesses are acknowledged as usual while the test runs. ``STATUS`` reads
+``SWAP_PENDING``, ``FRAME_PENDING`` and ``ACTIVE`` as 0, and a ``CONTROL``
+write has no effect. A ``CAL_LO`` or ``CAL_HI`` access changes nothing,
+reads 0 and sets ``CAL_ERROR``, so do not load the calibration during the
+test.
+
+After ``DONE`` the block is in this state:
+
+- Every word of all seven macros has been overwritten, and the calibration
+  sets are lost.
+- ``SWAP_PENDING`` and ``FRAME_PENDING`` are clear, ``ACTIVE`` is 0
+  (``u_cal0`` active) and the next band is a frame start.
+- A calibration load of the shadow macro and a swap are needed before
+  doses are valid, as after a core reset.
+- ``BLANK``, ``CAL_ERROR``, the calibration staging register and the
+  register front end keep their state.
+
+A chip that runs the test in the field, not only in production test, must
+therefore load the calibration again and swap it in before it relies on
+the doses. A core reset in mid-test stops the test within three ``clk``
+edges of its assertion, every ``MBIST`` field reads 0 after the reset, and
+the macros' contents are undefined. A register reset alone leaves the test running. The interface
+description gives every other case (a start in mid-band, during a stall,
+with a swap pending, or cut by a reset) in its section Memory built-in
+self-test.
 
 Limits of the models
 --------------------
