@@ -19,6 +19,8 @@ module bpc_mbist #(
     output wire [31:0]      status
 );
 
+    reg running_q;
+
     // Open while the test runs, in the cycle of a start and during core reset, so
     // every register below takes its reset value from any start state.
     wire test_clk;
@@ -31,7 +33,6 @@ module bpc_mbist #(
     );
 
     // march state: background, element, operation within the element, word
-    reg       running_q;
     reg       issue_q;
     reg       done_q;
     reg       background_q;
@@ -118,19 +119,11 @@ module bpc_mbist #(
             address_q <= 8'd0;
             op_enable_q <= 1'b0;
             op_write_q <= 1'b0;
-            op_address_q <= 8'd0;
-            op_data_q <= 1'b0;
-            op_background_q <= 1'b0;
-            op_element_q <= 3'd0;
             op_last_q <= 1'b0;
             for (stage = 0; stage < 4; stage = stage + 1) begin
                 tag_read_q[stage] <= 1'b0;
                 tag_last_q[stage] <= 1'b0;
-                tag_address_q[stage] <= 8'd0;
-                tag_element_q[stage] <= 3'd0;
-                tag_background_q[stage] <= 1'b0;
             end
-            fail_in_q <= {SRAMS{1'b0}};
             fails_q <= {SRAMS{1'b0}};
             first_q <= 1'b0;
             first_sram_q <= 3'd0;
@@ -159,10 +152,6 @@ module bpc_mbist #(
             // issue one operation a cycle
             op_enable_q <= issue_q;
             op_write_q <= issue_q & write_now;
-            op_address_q <= address_q;
-            op_data_q <= data_now;
-            op_background_q <= background_q;
-            op_element_q <= element_q;
             op_last_q <= issue_q & last_op;
 
             if (issue_q) begin
@@ -185,19 +174,12 @@ module bpc_mbist #(
 
             tag_read_q[0] <= op_enable_q & ~op_write_q;
             tag_last_q[0] <= op_last_q;
-            tag_address_q[0] <= op_address_q;
-            tag_element_q[0] <= op_element_q;
-            tag_background_q[0] <= op_background_q;
             for (stage = 1; stage < 4; stage = stage + 1) begin
                 tag_read_q[stage] <= tag_read_q[stage-1];
                 tag_last_q[stage] <= tag_last_q[stage-1];
-                tag_address_q[stage] <= tag_address_q[stage-1];
-                tag_element_q[stage] <= tag_element_q[stage-1];
-                tag_background_q[stage] <= tag_background_q[stage-1];
             end
 
             // record the first miscompare and every macro that miscompares
-            fail_in_q <= fail;
             if (record) begin
                 fails_q <= fails_q | fail_in_q;
                 if (!first_q) begin
@@ -213,6 +195,25 @@ module bpc_mbist #(
                 done_q <= 1'b1;
             end
         end
+    end
+
+    // Address, data and tags need no reset: the enable and read flags above qualify them.
+    integer step;
+
+    always @(posedge test_clk) begin
+        op_address_q <= address_q;
+        op_data_q <= data_now;
+        op_background_q <= background_q;
+        op_element_q <= element_q;
+        tag_address_q[0] <= op_address_q;
+        tag_element_q[0] <= op_element_q;
+        tag_background_q[0] <= op_background_q;
+        for (step = 1; step < 4; step = step + 1) begin
+            tag_address_q[step] <= tag_address_q[step-1];
+            tag_element_q[step] <= tag_element_q[step-1];
+            tag_background_q[step] <= tag_background_q[step-1];
+        end
+        fail_in_q <= fail;
     end
 
     wire pass;

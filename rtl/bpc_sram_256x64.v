@@ -43,16 +43,34 @@ module bpc_sram_256x64 (
     // "0" is the background word and "1" its inverse; the alternating background's
     // "0" has the even bits set.
     wire [63:0] test_word;
-    wire [63:0] expected_word;
     wire [63:0] compared_data;
+    wire [31:0] even_data;
+    wire [31:0] odd_data;
+    wire        even_expected;
+    wire        odd_expected;
+    wire        miscompare;
     wire        test_chip_enable;
+    genvar      bit_pair;
 
     assign test_word = {64{t_data_q}} ^ ({32{2'b01}} & {64{t_background_q}});
-    assign expected_word = {64{compare_data_q}} ^ ({32{2'b01}} & {64{compare_background_q}});
     assign test_chip_enable = t_enable_q;
 
     // The select opens the read data into the compare, so the stream's reads leave it still.
     assign compared_data = read_data & {64{select_q}};
+
+    // Every even bit expects one value and every odd bit the other, so each half
+    // miscompares when it is not all ones (expecting 1) or not all zeros (expecting 0).
+    generate
+        for (bit_pair = 0; bit_pair < 32; bit_pair = bit_pair + 1) begin : g_split
+            assign even_data[bit_pair] = compared_data[2*bit_pair];
+            assign odd_data[bit_pair] = compared_data[2*bit_pair+1];
+        end
+    endgenerate
+
+    assign even_expected = compare_data_q ^ compare_background_q;
+    assign odd_expected = compare_data_q;
+    assign miscompare = (even_expected ? ~(&even_data) : (|even_data)) |
+                        (odd_expected ? ~(&odd_data) : (|odd_data));
 
     always @(posedge mbist_clk) begin
         select_q <= mbist_select;
@@ -64,7 +82,7 @@ module bpc_sram_256x64 (
         compare_q <= test_chip_enable & ~t_write_q;
         compare_data_q <= t_data_q;
         compare_background_q <= t_background_q;
-        fail_q <= compare_q & (|(compared_data ^ expected_word));
+        fail_q <= compare_q & miscompare;
     end
 
     assign mbist_fail = fail_q;

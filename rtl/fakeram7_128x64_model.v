@@ -57,10 +57,10 @@ module fakeram7_128x64 (
     end
 
     // the stored word with the planted cell forced
-    function [63:0] with_fault(input [63:0] value, input [6:0] address);
+    function [63:0] with_fault(input [63:0] value, input [6:0] word_address);
         begin
             with_fault = value;
-            if (fault_on && ({25'd0, address} == fault_word[31:0])) begin
+            if (fault_on && ({25'd0, word_address} == fault_word[31:0])) begin
                 with_fault[fault_bit] = fault_value[0];
             end
         end
