@@ -37,7 +37,7 @@
       "+test=gaps",
       "+test=calibration",
       "+test=reload",
-      "+test=edges",
+      "+test=edges +sram_fault=u_cal1 +sram_fault_word=200 +sram_fault_bit=62 +sram_fault_value=0",
       "+test=core_reset",
       "+test=register_reset",
       "+test=registers",

@@ -17,6 +17,7 @@ CONTROL = 0x000
 STATUS = 0x001
 INFO = 0x002
 BLANK = 0x003
+MBIST = 0x008
 CAL_FIRST = 0x400
 CAL_LAST = CAL_FIRST + 2 * BEAMLETS - 1
 
@@ -28,8 +29,18 @@ FRAME_PENDING = 1 << 1
 ACTIVE = 1 << 2
 CAL_ERROR = 1 << 3
 
-# metal revision in INFO
-REV = 1
+# MBIST fields
+RUNNING = 1 << 0
+DONE = 1 << 1
+PASS = 1 << 2
+FAIL_SHIFT = 4
+FIRST_SRAM_SHIFT = 12
+FIRST_BACKGROUND_SHIFT = 15
+FIRST_ADDRESS_SHIFT = 16
+FIRST_ELEMENT_SHIFT = 24
+
+# revision of the register map and function in INFO
+REV = 2
 INFO_VALUE = LANES | F << 8 | REV << 16
 
 
@@ -202,6 +213,89 @@ def run_band(coverage, previous, calibration, lane0_calibration, stats=None, tra
     return levels, state
 
 
+# memory built-in self-test
+
+# macros in the order of MBIST.FAIL
+SRAMS = ("u_cal0", "u_cal1", "u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_error_row")
+SRAM_WORDS = 256
+COMPACT_ERROR_ROW_WORDS = 128
+WORD_MASK = (1 << 64) - 1
+BACKGROUNDS = (0x0000_0000_0000_0000, 0x5555_5555_5555_5555)
+
+# March C-: direction and operations of each element, "0" the background and "1" its inverse
+MARCH = (("up", ("w0",)), ("up", ("r0", "w1")), ("up", ("r1", "w0")),
+         ("down", ("r0", "w1")), ("down", ("r1", "w0")), ("up", ("r0",)))
+
+# operation register, wrapper stage, macro, fail register and input stage
+MBIST_PIPELINE = 5
+
+
+class StuckCell(NamedTuple):
+    sram: int
+    word: int
+    bit: int
+    value: int
+
+
+def march_operations(words=SRAM_WORDS):
+    for background in range(len(BACKGROUNDS)):
+        for element, (direction, operations) in enumerate(MARCH):
+            order = range(words) if direction == "up" else range(words - 1, -1, -1)
+            for address in order:
+                for operation in operations:
+                    yield background, element, address, operation[0] == "w", operation[1] == "1"
+
+
+MBIST_CYCLES = sum(1 for _ in march_operations()) + MBIST_PIPELINE
+
+
+def march_test(faults=(), error_row_words=SRAM_WORDS):
+    # Run the test on all seven macros with stuck cells planted. Return the MBIST
+    # value after DONE and the words that the test leaves in each macro.
+    depths = [SRAM_WORDS] * (len(SRAMS) - 1) + [error_row_words]
+    memories = [[None] * depth for depth in depths]
+    failed = 0
+    first = None
+
+    def stuck(sram, address, value):
+        for fault in faults:
+            if fault.sram == sram and fault.word == address:
+                value = value & ~(1 << fault.bit) | (fault.value & 1) << fault.bit
+        return value
+
+    for background, element, address, write, inverse in march_operations():
+        expected = BACKGROUNDS[background] ^ (WORD_MASK if inverse else 0)
+        for sram, memory in enumerate(memories):
+            if address >= len(memory):
+                continue
+            if write:
+                memory[address] = stuck(sram, address, expected)
+            elif stuck(sram, address, memory[address]) != expected:
+                failed |= 1 << sram
+                if first is None:
+                    first = (sram, background, address, element)
+
+    report = DONE | failed << FAIL_SHIFT
+    if not failed:
+        report |= PASS
+    if first is not None:
+        sram, background, address, element = first
+        report |= (sram << FIRST_SRAM_SHIFT | background << FIRST_BACKGROUND_SHIFT
+                   | address << FIRST_ADDRESS_SHIFT | element << FIRST_ELEMENT_SHIFT)
+    return report, memories
+
+
+def describe_report(report):
+    fields = [name for bit, name in ((RUNNING, "RUNNING"), (DONE, "DONE"), (PASS, "PASS")) if report & bit]
+    failed = [SRAMS[sram] for sram in range(len(SRAMS)) if report >> (FAIL_SHIFT + sram) & 1]
+    if failed:
+        fields.append("FAIL " + " ".join(failed))
+        fields.append(f"first {SRAMS[report >> FIRST_SRAM_SHIFT & 7]} background "
+                      f"{report >> FIRST_BACKGROUND_SHIFT & 1} address {report >> FIRST_ADDRESS_SHIFT & 0xFF} "
+                      f"element {report >> FIRST_ELEMENT_SHIFT & 7}")
+    return ", ".join(fields) or "0"
+
+
 # stream and register port
 
 class Band:
@@ -230,12 +324,16 @@ class Channel:
         self.count = 0
         self.bands = []
         self.blanked = []
+        self.mbist = 0
+        self.testing = False
 
     # count beats out so far
     def beats_out(self):
         return len(self.beats) + max(self.count - F, 0)
 
     def transfer(self, data):
+        if self.testing:
+            raise ModelError("a transfer while the memory test runs")
         band_index, column = divmod(self.count, COLUMNS)
 
         # open a band at column 0
@@ -273,8 +371,32 @@ class Channel:
         self.count += 1
 
     def core_reset(self):
+        # A core reset in mid-test leaves the macros' contents undefined.
+        if self.testing:
+            self.macros = [[(None, None)] * BEAMLETS for _ in range(2)]
         self.close_segment()
         self.reset_state()
+
+    # A start empties the pipeline as a core reset does and overwrites every macro.
+    # The testbench waits for DONE before the next transfer.
+    def start_test(self):
+        self.close_segment()
+        self.count = 0
+        self.swap_requested = False
+        self.swap_band = None
+        self.frame_pending = False
+        self.active = 0
+        self.report, memories = march_test()
+        self.macros = [[(word & 0xFFFFFFFF, word >> 32) for word in memories[sram]]
+                       for sram in range(2)]
+        self.mbist = RUNNING
+        self.testing = True
+
+    def finish_test(self):
+        if not self.testing:
+            raise ModelError("DONE awaited with no memory test running")
+        self.mbist = self.report
+        self.testing = False
 
     def finish(self):
         self.close_segment()
@@ -303,6 +425,10 @@ class Channel:
     def swap_pending(self):
         return self.swap_requested or self.swap_band is not None
 
+    # calibration accesses are refused while a swap is pending or the test runs
+    def calibration_refused(self):
+        return self.swap_pending() or self.testing
+
     def calibration_address(self, address):
         return CAL_FIRST <= address <= CAL_LAST
 
@@ -310,6 +436,8 @@ class Channel:
         address &= 0xFFF
         data &= 0xFFFFFFFF
         if address == CONTROL:
+            if self.testing:
+                return
             if data & SWAP and not self.swap_pending():
                 self.swap_requested = True
             if data & FRAME:
@@ -319,8 +447,11 @@ class Channel:
                 self.cal_error = False
         elif address == BLANK:
             self.blank = bool(data & 1)
+        elif address == MBIST:
+            if data & 1 and not self.testing:
+                self.start_test()
         elif self.calibration_address(address):
-            if self.swap_pending():
+            if self.calibration_refused():
                 self.cal_error = True
                 return
             beamlet = (address - CAL_FIRST) >> 1
@@ -338,8 +469,10 @@ class Channel:
             return INFO_VALUE
         if address == BLANK:
             return int(self.blank)
+        if address == MBIST:
+            return self.mbist
         if self.calibration_address(address):
-            if self.swap_pending():
+            if self.calibration_refused():
                 self.cal_error = True
                 return 0
             beamlet = (address - CAL_FIRST) >> 1
@@ -549,7 +682,7 @@ def self_test():
 
     print("self-test: revision and blanking")
     channel = Channel()
-    check("INFO carries REV 1", channel.read(INFO), 0x01150A)
+    check("INFO carries REV 2", channel.read(INFO), 0x02150A)
     channel.write(BLANK, 0xFFFFFFFF)
     check("BLANK reads bit 0 only", channel.read(BLANK), 1)
     channel.write(BLANK, 0xFFFFFFFE)
@@ -576,6 +709,58 @@ def self_test():
           ([1100], [1199], 100))
     check("blanked beats are 0", set(blanked[1100:1200]), {0})
     check("beats after BLANK clears equal the plain stream", blanked[1200:] == plain[1200:], True)
+
+    print("self-test: memory test")
+    check("5,120 operations", sum(1 for _ in march_operations()), 5120)
+    check("test time in clk cycles", MBIST_CYCLES, 5125)
+    report, memories = march_test()
+    check("fault-free report", report, 0x00000006)
+    check("every word left at the alternating background",
+          {word for memory in memories for word in memory}, {0x5555_5555_5555_5555})
+    check("compact error row gives the same report", march_test(error_row_words=128)[0], 0x00000006)
+    check("stuck-at-1 fails the first r0", march_test([StuckCell(4, 3, 7, 1)])[0],
+          DONE | 1 << (FAIL_SHIFT + 4) | 4 << FIRST_SRAM_SHIFT | 3 << FIRST_ADDRESS_SHIFT
+          | 1 << FIRST_ELEMENT_SHIFT)
+    check("stuck-at-0 fails the first r1", march_test([StuckCell(1, 200, 62, 0)])[0], 0x02C81022)
+    check("lowest macro first on one read", march_test([StuckCell(6, 9, 0, 0), StuckCell(3, 9, 40, 0)])[0],
+          DONE | 0b1001000 << FAIL_SHIFT | 3 << FIRST_SRAM_SHIFT | 9 << FIRST_ADDRESS_SHIFT
+          | 2 << FIRST_ELEMENT_SHIFT)
+    check("earlier read first across macros", march_test([StuckCell(0, 9, 0, 0), StuckCell(5, 8, 1, 1)])[0],
+          DONE | 0b100001 << FAIL_SHIFT | 5 << FIRST_SRAM_SHIFT | 8 << FIRST_ADDRESS_SHIFT
+          | 1 << FIRST_ELEMENT_SHIFT)
+    check("error row word 200 is untested in the compact derivative",
+          march_test([StuckCell(6, 200, 0, 1)], error_row_words=128)[0], 0x00000006)
+    check("fields decode", describe_report(0x02C81022),
+          "DONE, FAIL u_cal1, first u_cal1 background 0 address 200 element 2")
+
+    channel = Channel()
+    load(channel, [identity_word()] * BEAMLETS)
+    channel.write(CAL_FIRST, 0x1234)
+    channel.write(BLANK, 1)
+    channel.write(CONTROL, SWAP | FRAME)
+    channel.read(CAL_FIRST)
+    channel.write(MBIST, 0xFFFFFFFE)
+    check("a write with bit 0 clear starts nothing", (channel.read(MBIST), channel.testing), (0, False))
+    channel.write(MBIST, 0x80000001)
+    check("a start clears the pending commands", channel.read(STATUS), CAL_ERROR)
+    channel.write(STATUS, CAL_ERROR)
+    check("MBIST reads RUNNING", channel.read(MBIST), RUNNING)
+    channel.write(MBIST, 1)
+    channel.write(CONTROL, SWAP)
+    channel.write(CAL_FIRST + 1, 0x77)
+    check("CONTROL is ignored and CAL_HI refused", channel.read(STATUS), CAL_ERROR)
+    check("CAL_LO reads 0 in the test", channel.read(CAL_FIRST), 0)
+    channel.finish_test()
+    check("report after DONE", channel.read(MBIST), 0x00000006)
+    check("BLANK kept", channel.read(BLANK), 1)
+    check("shadow word left at the background", channel.macros[1][0], (0x55555555, 0x55555555))
+    channel.write(CAL_FIRST + 1, 0x99)
+    check("staging kept", channel.macros[1][0], (0x1234, 0x99))
+    channel.write(MBIST, 1)
+    check("a second start clears DONE", channel.read(MBIST), RUNNING)
+    channel.core_reset()
+    check("core reset in mid-test clears the fields", channel.read(MBIST), 0)
+    check("core reset in mid-test leaves the macros unknown", channel.macros[0][0], (None, None))
 
     failed = results.count(False)
     print(f"self-test: {len(results) - failed} of {len(results)} checks passed")

@@ -26,10 +26,11 @@ module bpc_channel_tb;
   localparam logic [11:0] STATUS = 12'h001;
   localparam logic [11:0] INFO = 12'h002;
   localparam logic [11:0] BLANK = 12'h003;
+  localparam logic [11:0] MBIST = 12'h008;
   localparam logic [11:0] CAL_BASE = 12'h400;
   localparam int RACE_WORD = 200;
   localparam int RACE_POINTS = 10;
-  localparam int REV = 1;
+  localparam int REV = 2;
   localparam logic [31:0] INFO_VALUE = (REV << 16) | (F << 8) | LANES;
   localparam int BLANK_LEAD = 400;
   localparam int BLANK_TAIL = 1000;
@@ -40,6 +41,14 @@ module bpc_channel_tb;
   localparam real CORE_CUT_NS = 8.0;
   localparam int CUT_STREAM = 200;
   localparam int REGISTER_CUTS = 4;
+  localparam logic [31:0] RUNNING = 32'h1;
+  localparam int MBIST_POLLS = 200;
+  localparam int MBIST_READY_LEAD = 256;
+  localparam int MAX_FAULTS = 8;
+  localparam int START_CUTS = 2;
+  localparam real START_CUT_NS [0:START_CUTS-1] = '{1.5, 12.0};
+  localparam int MBIST_REGISTER_CUTS = 4;
+  localparam longint MAX_EDGE = 64'h7fffffffffffffff;
 
   // The ECO build runs this bench from the repository root on the patched copy and its cases.
   localparam string CASE_FOLDER = "build/eco/blank/source/tests/cases/";
@@ -48,6 +57,12 @@ module bpc_channel_tb;
   localparam logic [7:0] OP_READ = 8'h02;
   localparam logic [7:0] OP_CORE_RESET = 8'h03;
   localparam logic [7:0] OP_STREAM_RESET = 8'h04;
+  localparam logic [7:0] OP_START = 8'h05;
+  localparam logic [7:0] OP_DONE = 8'h06;
+  localparam logic [7:0] OP_START_STREAM = 8'h07;
+  localparam logic [7:0] OP_START_STALL = 8'h08;
+  localparam logic [7:0] OP_START_CUT = 8'h09;
+  localparam logic [7:0] OP_REPEAT = 8'h0a;
 
   // design ports
   logic clk = 1'b0;
@@ -210,6 +225,38 @@ module bpc_channel_tb;
   int junk_beats = 0;
   int blanked_beats = 0;
 
+  // memory test: expected results, and the hold of cov_ready that each start must show
+  logic [64:0] report_lines [0:MAX_FAULTS+3];
+  longint mbist_cycles = 0;
+  logic [31:0] mbist_report = '0;
+  bit fault_planted = 1'b0;
+  string fault_name = "";
+  int fault_word = 0;
+  int fault_bit = 0;
+  int fault_value = 0;
+  bit mbist_expect = 1'b0;
+  bit mbist_access_open = 1'b0;
+  bit mbist_held = 1'b0;
+  bit mbist_ready_high = 1'b0;
+  bit figure_printed = 1'b0;
+  longint mbist_hold_edges = 0;
+  int mbist_detections = 0;
+  int start_cuts = 0;
+  int started_before_cut = 0;
+  longint mbist_raise_edge = 0;
+  longint mbist_open_edge = 0;
+  longint mbist_first_edge = 0;
+  longint mbist_lowest_edge = 0;
+  longint mbist_bound_edge = 0;
+  longint mbist_ack_edge = 0;
+
+  // beats that must repeat earlier beats of the same case
+  logic [4*LANES-1:0] seen_words [0:MAX_BEATS-1];
+  int repeat_first = 0;
+  int repeat_start = 0;
+  int repeat_count = 0;
+  int repeat_compared = 0;
+
   int error_count = 0;
   int part_first_error = 0;
 
@@ -370,8 +417,10 @@ module bpc_channel_tb;
   always @(negedge clk) begin
     bit gap;
 
-    // drop ready by the run's pattern
-    if (force_stall) begin
+    // drop ready by the run's pattern, but keep it high where a memory test's hold must show its edges
+    if (mbist_ready_high || (mbist_held && mbist_hold_edges >= mbist_cycles - MBIST_READY_LEAD)) begin
+      dose_ready = 1'b1;
+    end else if (force_stall) begin
       dose_ready = 1'b0;
     end else if (force_ready > 0) begin
       dose_ready = 1'b1;
@@ -424,12 +473,45 @@ module bpc_channel_tb;
     core_held = reset_held(rst_n, core_fall_edges, core_rise_edges);
     if (core_held_before)
       core_judged = 1'b1;
-    if (core_held)
+    if (blank_run && core_held && !core_held_before)
+      blank_core_reset();
+
+    // A memory test holds cov_ready low from the second edge after RUNNING sets to the first after DONE sets, as
+    // a core reset would. The hold shows at the first edge with cov_ready low after dose_ready was high, and ends
+    // at the first edge with cov_ready high. A core reset stops the test, and a start that it cut comes again.
+    if (core_held) begin
+      if (mbist_held)
+        $display("%s: core reset held at edge %0d of the memory test's hold", run_name, mbist_hold_edges + 1);
+      mbist_held = 1'b0;
+      mbist_open_edge = clk_cycle;
+      if (mbist_access_open)
+        mbist_expect = 1'b1;
+    end else if (mbist_held) begin
+      if (cov_ready === 1'b1) begin
+        mbist_hold_end();
+      end else begin
+        mbist_hold_edges++;
+        if (ready_previous)
+          mbist_bound_edge = clk_cycle;
+      end
+    end else if (mbist_expect && core_judged && cov_ready === 1'b0 && ready_previous) begin
+      mbist_held = 1'b1;
+      mbist_expect = 1'b0;
+      mbist_detections++;
+      mbist_first_edge = clk_cycle;
+      mbist_bound_edge = clk_cycle;
+      mbist_lowest_edge = (mbist_open_edge + 1 > mbist_raise_edge + 2) ? mbist_open_edge + 1 : mbist_raise_edge + 2;
+      mbist_hold_edges = 1;
+    end
+    if (cov_ready === 1'b1)
+      mbist_open_edge = clk_cycle;
+
+    // A start during a stall shows only once dose_ready rises, so the output register may have been cleared
+    // before that.
+    if (core_held || mbist_held || (mbist_expect && !mbist_ready_high))
       core_free_edges = 0;
     else if (core_free_edges < 1000)
       core_free_edges++;
-    if (blank_run && core_held && !core_held_before)
-      blank_core_reset();
 
     // The ports work normally until the reset is asserted. cov_ready is low in the cycles before the edges at
     // which the core is held, and dose_valid, a register, one edge later.
@@ -438,6 +520,9 @@ module bpc_channel_tb;
         if (cov_ready !== 1'b0)
           fail($sformatf("cov_ready is %b before %s, expected 0 while the core reset is asserted", cov_ready,
                          edge_text("clk", "rst_n", rst_n, core_fall_edges, core_rise_edges)));
+      end else if (mbist_held) begin
+        if (cov_ready !== 1'b0)
+          fail($sformatf("cov_ready is %b while the memory test holds it", cov_ready));
       end else if (cov_ready !== ready_previous) begin
         fail($sformatf("cov_ready is %b before %s, expected %b (dose_ready of the cycle before)", cov_ready,
                        edge_text("clk", "rst_n", rst_n, core_fall_edges, core_rise_edges), ready_previous));
@@ -471,6 +556,14 @@ module bpc_channel_tb;
         if (dose_data !== expected)
           fail($sformatf("beat %0d mismatch: dose_data %h, expected %h (column %0d since core reset)", beat_index,
                          dose_data, expected, due_far_column));
+        seen_words[beat_index] = dose_data;
+        if (beat_index >= repeat_start && beat_index < repeat_start + repeat_count) begin
+          if (dose_data !== seen_words[repeat_first + beat_index - repeat_start])
+            fail($sformatf("beat %0d is %h, beat %0d of the same frame played before was %h", beat_index,
+                           dose_data, repeat_first + beat_index - repeat_start,
+                           seen_words[repeat_first + beat_index - repeat_start]));
+          repeat_compared++;
+        end
       end
       if (measure_throughput && beat_index == THROUGHPUT_START)
         window_start = clk_cycle;
@@ -516,7 +609,7 @@ module bpc_channel_tb;
     end
 
     // reset the count and the beats in flight at the edges at which the core is held
-    if (core_held) begin
+    if (core_held || mbist_held) begin
       block_count = 0;
       due_near = 1'b0;
       due_far = 1'b0;
@@ -694,9 +787,9 @@ module bpc_channel_tb;
     rst_n = 1'b1;
   endtask
 
-  // core reset from the case, with an access in the first clk cycle after it
-  task automatic case_core_reset();
-    logic [31:0] status;
+  // core reset from the case, with a read in the first clk cycle after it
+  task automatic case_core_reset(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] read_data;
     $display("%s: core reset at position %0d", run_name, case_position);
     @(negedge clk);
     rst_n = 1'b0;
@@ -708,7 +801,10 @@ module bpc_channel_tb;
              time_to_rclk_fall() < (RELEASE_EDGES + 0.5) * clk_period))
       @(negedge clk);
     release_core_reset();
-    reg_check(STATUS, 32'h0, 32'hffffffff, status);
+    if (address == MBIST)
+      mbist_check(expected, mask, read_data);
+    else
+      reg_check(address, expected, mask, read_data);
   endtask
 
   // perform one event of the case
@@ -728,15 +824,47 @@ module bpc_channel_tb;
       end
       OP_READ: begin
         reg_access(1'b0, address, '0, hold_request, read_data);
+        if (address == MBIST && read_data[1] === 1'b1)
+          $display("MBIST STATUS 0x%08x", read_data);
         if ((read_data & mask) !== (data & mask))
           fail($sformatf("event %0d: read of 0x%03h returned %h, expected %h under mask %h", index, address,
                          read_data, data, mask));
       end
       OP_CORE_RESET: begin
-        case_core_reset();
+        case_core_reset(address, data, mask);
       end
       OP_STREAM_RESET: begin
         stream_core_reset();
+      end
+      OP_START: begin
+        $display("%s: memory test start at position %0d", run_name, case_position);
+        mbist_start(data, 1'b0);
+      end
+      OP_DONE: begin
+        mbist_wait(expected_report(data));
+      end
+      OP_START_STREAM: begin
+        stream_start(1'b0, data);
+      end
+      OP_START_STALL: begin
+        stream_start(1'b1, data);
+      end
+      OP_START_CUT: begin
+        if (start_cuts >= START_CUTS)
+          fail_now($sformatf("event %0d is start write cut number %0d, the bench sweeps %0d", index,
+                             start_cuts + 1, START_CUTS));
+        cut_start(data, START_CUT_NS[start_cuts]);
+      end
+      OP_REPEAT: begin
+        if (int'(data) + int'(mask) > beat_index || mask == 0)
+          fail_now($sformatf("event %0d repeats %0d beats from beat %0d at beat %0d", index, mask, data,
+                             beat_index));
+        repeat_first = int'(data);
+        repeat_start = beat_index;
+        repeat_count = int'(mask);
+        repeat_compared = 0;
+        $display("%s: beats %0d to %0d must repeat beats %0d to %0d", run_name, repeat_start,
+                 repeat_start + repeat_count - 1, repeat_first, repeat_first + repeat_count - 1);
       end
       default: begin
         fail_now($sformatf("event %0d has unknown operation %h", index, op));
@@ -1243,6 +1371,284 @@ module bpc_channel_tb;
     reg_check(STATUS, 32'h0, 32'hffffffff, read_data);
   endtask
 
+  // name the fields of an MBIST value
+  function automatic string mbist_fields(input logic [31:0] value);
+    string text;
+    text = $sformatf("RUNNING %b DONE %b PASS %b FAIL %b", value[0], value[1], value[2], value[10:4]);
+    if (value[10:4] != '0)
+      text = $sformatf("%s, first miscompare in macro %0d, background %0d, address %0d, element %0d", text,
+                       value[14:12], value[15], value[23:16], value[26:24]);
+    return text;
+  endfunction
+
+  // Judge the hold of cov_ready when it ends. It began at an edge from mbist_lowest_edge to mbist_first_edge, and
+  // no later than two edges after the start write's acknowledge, and it ended at one after mbist_bound_edge up to
+  // this one. Its length is exact when both pairs meet.
+  function automatic void mbist_hold_end();
+    longint latest;
+    longint shortest;
+    longint longest;
+    mbist_held = 1'b0;
+    latest = mbist_first_edge;
+    if (mbist_ack_edge < mbist_first_edge - 2)
+      latest = mbist_ack_edge + 2;
+    shortest = mbist_bound_edge + 1 - latest;
+    longest = clk_cycle - mbist_lowest_edge;
+    if (shortest == longest) begin
+      if (!figure_printed)
+        $display("FIGURE mbist_cycles %0d", shortest);
+      figure_printed = 1'b1;
+      $display("%s: the memory test held cov_ready low for %0d cycles", run_name, shortest);
+      if (shortest != mbist_cycles)
+        fail($sformatf("the memory test held cov_ready low for %0d cycles, expected %0d", shortest, mbist_cycles));
+    end else begin
+      $display("%s: the memory test held cov_ready low for %0d to %0d cycles", run_name, shortest, longest);
+      if (mbist_cycles < shortest || mbist_cycles > longest)
+        fail($sformatf("the memory test held cov_ready low for %0d to %0d cycles, expected %0d", shortest, longest,
+                       mbist_cycles));
+    end
+  endfunction
+
+  // read MBIST, and print its value once DONE is set
+  task automatic mbist_read(output logic [31:0] value);
+    reg_access(1'b0, MBIST, '0, 1'b0, value);
+    if (value[1] === 1'b1)
+      $display("MBIST STATUS 0x%08x", value);
+  endtask
+
+  task automatic mbist_check(input logic [31:0] expected, input logic [31:0] mask, output logic [31:0] value);
+    mbist_read(value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("read of MBIST returned %h (%s), expected %h under mask %h", value, mbist_fields(value),
+                     expected, mask));
+  endtask
+
+  // start write data, with junk in the bits that a start ignores
+  function automatic logic [31:0] start_data();
+    return draw(pick_state) | RUNNING;
+  endfunction
+
+  // arm the hold check for a start write about to be raised
+  task automatic mbist_arm(input bit stalled);
+    if (mbist_held || mbist_expect)
+      fail_now("a memory test start was raised while another was outstanding");
+    if (!stalled) begin
+      mbist_ready_high = 1'b1;
+      repeat (2) @(negedge clk);
+    end
+    mbist_raise_edge = clk_cycle;
+    mbist_ack_edge = MAX_EDGE;
+    mbist_expect = 1'b1;
+  endtask
+
+  // wait a few cycles for the hold of a start
+  task automatic mbist_await_hold(input int detections, input string what);
+    for (int i = 0; i < 16 && mbist_detections == detections; i++)
+      @(negedge clk);
+    mbist_ready_high = 1'b0;
+    if (mbist_detections == detections) begin
+      mbist_expect = 1'b0;
+      fail($sformatf("cov_ready did not fall after %s", what));
+    end
+  endtask
+
+  // Start the test. In a stall dose_ready stays low until the start is acknowledged.
+  task automatic mbist_start(input logic [31:0] data, input bit stalled);
+    logic [31:0] unused;
+    int detections;
+    detections = mbist_detections;
+    mbist_arm(stalled);
+    mbist_access_open = 1'b1;
+    reg_access(1'b1, MBIST, data, 1'b0, unused);
+    mbist_access_open = 1'b0;
+    mbist_ack_edge = clk_cycle;
+    if (stalled) begin
+      repeat (16) @(negedge clk);
+      force_stall = 1'b0;
+    end
+    mbist_await_hold(detections, $sformatf("the start write of %h", data));
+  endtask
+
+  // Poll MBIST until DONE and compare the whole report. cov_ready rises one edge after DONE sets, before the
+  // acknowledge of the read that sees it.
+  task automatic mbist_wait(input logic [31:0] expected);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    forever begin
+      reg_access(1'b0, MBIST, '0, 1'b0, value);
+      polls++;
+      if (value[1] === 1'b1)
+        break;
+      if (value[2:0] !== 3'b001)
+        fail_now($sformatf("MBIST reads %h (%s) while the test runs, expected RUNNING alone in bits 2:0", value,
+                           mbist_fields(value)));
+      if (polls >= MBIST_POLLS)
+        fail_now($sformatf("time-out: MBIST DONE not set after %0d reads", polls));
+    end
+    $display("MBIST STATUS 0x%08x", value);
+    $display("%s: MBIST DONE after %0d reads at position %0d, %s", run_name, polls, case_position,
+             mbist_fields(value));
+    if (mbist_held)
+      fail("cov_ready is still held by the memory test after DONE was read");
+    if (value !== expected)
+      fail($sformatf("MBIST report %h (%s), expected %h (%s)", value, mbist_fields(value), expected,
+                     mbist_fields(expected)));
+  endtask
+
+  // expected report of a test, where a planted fault replaces the fault-free one
+  function automatic logic [31:0] expected_report(input logic [31:0] fault_free);
+    if (fault_planted)
+      return mbist_report;
+    if (fault_free !== mbist_report)
+      fail_now($sformatf("the case expects report %h, the model's report file %h", fault_free, mbist_report));
+    return fault_free;
+  endfunction
+
+  // Start the test in the running stream of junk columns after the case's position, or in a stall of it. The
+  // junk stays offered through most of the test, and the block must not take it.
+  task automatic stream_start(input bit stalled, input logic [31:0] data);
+    int sent_at_start;
+    string where;
+    where = "in the running stream";
+    if (stalled)
+      where = "in a stall of the running stream";
+    $display("%s: memory test start %s at position %0d", run_name, where, case_position);
+    free_sent = 0;
+    free_limit = MAX_TRANSFERS;
+    free_stream = 1'b1;
+    repeat (JUNK_CYCLES) @(negedge clk);
+    if (stalled) begin
+      force_stall = 1'b1;
+      repeat (8) @(negedge clk);
+    end
+    sent_at_start = free_sent;
+    if (sent_at_start == 0)
+      fail("no junk column was transferred before the start, so the stream was not running");
+    mbist_start(data, stalled);
+    while (mbist_held && mbist_hold_edges < mbist_cycles - 2 * MBIST_READY_LEAD)
+      @(negedge clk);
+    free_stream = 1'b0;
+    send_limit = case_position;
+    $display("%s: %0d junk transfers before the start write and %0d after", run_name, sent_at_start,
+             free_sent - sent_at_start);
+  endtask
+
+  // Start the test and cut the write by a core reset some time after its request. The write is performed after
+  // the reset, and may also have started a test before it.
+  task automatic cut_start(input logic [31:0] data, input real cut_ns);
+    logic [31:0] unused;
+    int detections;
+    int started;
+    detections = mbist_detections;
+    started = 0;
+    mbist_arm(1'b0);
+    mbist_access_open = 1'b1;
+    fork
+      reg_access(1'b1, MBIST, data, 1'b0, unused);
+      begin
+        wait (access_open);
+        #(cut_ns);
+        @(negedge clk);
+        if (access_acked)
+          fail($sformatf("the start write was acknowledged within %0.1f ns, so no cut was tested", cut_ns));
+        rst_n = 1'b0;
+        core_fall_time = $realtime;
+        repeat (RESET_CYCLES) @(negedge clk);
+        started = mbist_detections - detections;
+        release_core_reset();
+      end
+    join
+    mbist_access_open = 1'b0;
+    start_cuts++;
+    if (started > 0)
+      started_before_cut++;
+    mbist_await_hold(detections + started, "the start write cut by a core reset");
+    if (started > 0)
+      $display("%s: start write cut by a core reset %0.1f ns after its request, test started before the reset",
+               run_name, cut_ns);
+    else
+      $display("%s: start write cut by a core reset %0.1f ns after its request, no test before the reset",
+               run_name, cut_ns);
+  endtask
+
+  // reset the register port alone with the port idle, and stand in the first rclk cycle after
+  task automatic register_reset_alone();
+    @(negedge rclk);
+    rrst_n = 1'b0;
+    repeat (3) @(posedge rclk);
+    @(negedge rclk);
+    rrst_n = 1'b1;
+    repeat (RELEASE_EDGES) @(negedge rclk);
+    request_slot = 1'b1;
+  endtask
+
+  // the test before the case, where the run may plant a fault
+  task automatic mbist_before_case();
+    logic [31:0] value;
+    if (fault_planted)
+      $display("%s: memory test before the case, with a planted fault", run_name);
+    else
+      $display("%s: memory test before the case", run_name);
+    mbist_start(start_data(), 1'b0);
+    mbist_check(RUNNING, 32'h7, value);
+    mbist_wait(mbist_report);
+    reg_check(STATUS, 32'h0, 32'hffffffff, value);
+  endtask
+
+  // register resets during the test and after it, and start writes cut by register resets
+  task automatic mbist_register_reset_checks();
+    logic [31:0] value;
+    bit acknowledged;
+    int detections;
+    int cuts;
+    real cut_ns [0:MBIST_REGISTER_CUTS-1];
+    string outcome;
+    $display("%s: memory test with register resets", run_name);
+
+    // reset the register port alone while the test runs
+    mbist_start(start_data(), 1'b0);
+    register_reset_alone();
+    mbist_check(RUNNING, 32'hffffffff, value);
+    mbist_wait(mbist_report);
+    register_reset_alone();
+    mbist_check(mbist_report, 32'hffffffff, value);
+
+    // A cut start was performed once or not at all, which RUNNING in the first rclk cycle after the reset tells.
+    cut_ns = '{3.0, 9.0, 16.0, 27.0};
+    cuts = 0;
+    for (int i = 0; i < MBIST_REGISTER_CUTS; i++) begin
+      detections = mbist_detections;
+      mbist_arm(1'b0);
+      cut_by_register_reset(1'b1, MBIST, start_data(), cut_ns[i], 1 + i % 3, acknowledged);
+      cuts += !acknowledged;
+      mbist_read(value);
+      mbist_ready_high = 1'b0;
+      if (value[0] === 1'b1) begin
+        outcome = "cut and performed";
+        if (acknowledged)
+          outcome = "acknowledged";
+        if (mbist_detections == detections)
+          fail($sformatf("MBIST reads %h after a %s start, but cov_ready did not fall", value, outcome));
+        mbist_wait(mbist_report);
+      end else begin
+        outcome = "cut and not performed";
+        mbist_expect = 1'b0;
+        if (acknowledged)
+          fail($sformatf("MBIST reads %h after an acknowledged start, expected RUNNING", value));
+        else if (value !== mbist_report)
+          fail($sformatf("MBIST reads %h after a cut start, expected RUNNING or the last report %h", value,
+                         mbist_report));
+        if (mbist_detections != detections)
+          fail("cov_ready fell after a cut start that MBIST does not show");
+      end
+      $display("%s: register reset %0.1f ns after the request of a start write, %s", run_name, cut_ns[i], outcome);
+    end
+    if (cuts == 0)
+      fail("no register reset cut its start write");
+    reg_check(STATUS, 32'h0, 32'hffffffff, value);
+  endtask
+
   // State that a beat loaded in the cycle before must show. Beats loaded before a BLANK write's request rose keep
   // the old state, and those loaded after the write settled (its acknowledge rose, or the register reset that cut
   // it ended) take the new one. Those loaded in between may take either, with one switch point, which the first
@@ -1671,6 +2077,8 @@ module bpc_channel_tb;
     stream_cycles = 0;
     access_count = 0;
     ack_count = 0;
+    repeat_count = 0;
+    repeat_compared = 0;
     blank_run = 1'b1;
     $display("%s: clk period %0.3f ns, rclk period %0.1f ns", run_name, clk_period, 2.0 * RCLK_HALF_NS);
 
@@ -1726,6 +2134,46 @@ module bpc_channel_tb;
              beat_total, event_total);
   endtask
 
+  // Read the expected memory test results, and choose the report of the stuck cell that the run plants, if any.
+  task automatic load_test_report();
+    string path;
+    string names [0:6];
+    int sram;
+    int faults;
+    path = {CASE_FOLDER, "mbist/report.hex"};
+    names = '{"u_cal0", "u_cal1", "u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_error_row"};
+    for (int i = 0; i <= MAX_FAULTS + 3; i++)
+      report_lines[i] = '1;
+    $readmemh(path, report_lines);
+    if (report_lines[0][64] !== 1'b0 || report_lines[1][64] !== 1'b0 || report_lines[2][64] !== 1'b0)
+      fail_now({"cannot read ", path});
+    mbist_cycles = longint'(report_lines[0][31:0]);
+    mbist_report = report_lines[1][31:0];
+    faults = int'(report_lines[2][31:0]);
+    if (faults > MAX_FAULTS || report_lines[3 + faults][64] !== 1'b1 ||
+        (faults > 0 && report_lines[2 + faults][64] !== 1'b0))
+      fail_now({path, " does not hold the counted faults"});
+    if (!fault_planted)
+      return;
+
+    sram = -1;
+    for (int i = 0; i < 7; i++)
+      if (names[i] == fault_name)
+        sram = i;
+    if (sram < 0)
+      fail_now($sformatf("+sram_fault=%s names no macro", fault_name));
+    for (int i = 0; i < faults; i++) begin
+      if (report_lines[3 + i][63:32] == {8'(sram), 8'(fault_word), 8'(fault_bit), 8'(fault_value)}) begin
+        mbist_report = report_lines[3 + i][31:0];
+        $display("%s: stuck-at-%0d cell planted in %s word %0d bit %0d, expected report %h (%s)", run_name,
+                 fault_value, fault_name, fault_word, fault_bit, mbist_report, mbist_fields(mbist_report));
+        return;
+      end
+    end
+    fail_now($sformatf("%s has no report for the stuck cell in %s word %0d bit %0d at %0d", path, fault_name,
+                       fault_word, fault_bit, fault_value));
+  endtask
+
   // choose the case and the stimulus of the run
   task automatic set_up_run();
     if (!$value$plusargs("test=%s", test_name))
@@ -1741,6 +2189,14 @@ module bpc_channel_tb;
       full_name = $sformatf("%s,seed=%0d", full_name, seed);
     if (then_name != "")
       full_name = {full_name, ",then=", then_name};
+    if ($value$plusargs("sram_fault=%s", fault_name)) begin
+      fault_planted = 1'b1;
+      if (!$value$plusargs("sram_fault_word=%d", fault_word) || !$value$plusargs("sram_fault_bit=%d", fault_bit) ||
+          !$value$plusargs("sram_fault_value=%d", fault_value))
+        fail_now("+sram_fault needs +sram_fault_word, +sram_fault_bit and +sram_fault_value");
+      full_name = $sformatf("%s,sram_fault=%s,sram_fault_word=%0d,sram_fault_bit=%0d,sram_fault_value=%0d", full_name,
+                            fault_name, fault_word, fault_bit, fault_value);
+    end
     run_name = {full_name, " base"};
     if (then_name != "" && then_name != "blank")
       fail_now($sformatf("unknown second part '%s'", then_name));
@@ -1834,6 +2290,12 @@ module bpc_channel_tb;
       fail($sformatf("%s is still outstanding", access_text));
     if (background_pending)
       fail("the register reset scenario found no stream segment to run in");
+    if (mbist_expect || mbist_held)
+      fail("a memory test start is still outstanding at the end of the case");
+    if (repeat_compared != repeat_count)
+      fail($sformatf("%0d of %0d repeated beats compared", repeat_compared, repeat_count));
+    if (start_cuts > 0 && started_before_cut == 0)
+      fail($sformatf("none of %0d start writes cut by a core reset started the test before the reset", start_cuts));
     if (stall_mode != 0)
       $display("%s: dose_ready was low in %0d of %0d cycles", run_name, ready_low_cycles, stream_cycles);
     if (measure_throughput) begin
@@ -1895,6 +2357,7 @@ module bpc_channel_tb;
     logic [31:0] read_data;
     set_up_run();
     load_case();
+    load_test_report();
     $display("%s: power-up reset", run_name);
     power_up_reset();
     reg_check(INFO, INFO_VALUE, 32'hffffffff, read_data);
@@ -1909,6 +2372,11 @@ module bpc_channel_tb;
       "register_reset": begin
         for (int offset = 0; offset < 10; offset++)
           cut_after_core_reset(offset);
+        mbist_register_reset_checks();
+        play_case(transfer_total);
+      end
+      "edges": begin
+        mbist_before_case();
         play_case(transfer_total);
       end
       default: play_case(transfer_total);
