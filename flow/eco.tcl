@@ -34,6 +34,7 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
+puts "eco: [mend_hold_by_sizing $setup_margin] buffers resized for hold"
 detailed_placement
 
 # Put the spares on free sites after the repair, ahead of the fillers

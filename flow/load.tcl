@@ -377,3 +377,68 @@ proc check_typical_macro_slews {stage parasitics} {
         error "$stage: $failures macro clock pins over $::macro_clock_max_slew ps of slew at typical"
     }
 }
+
+# Mend the hold misses that repair leaves at the fast corner by resizing the
+# buffers on each path. Repair pads hold with whole buffers, and a port path
+# whose window is narrower than one buffer keeps its miss, since the buffer
+# would cost more setup than the path has. Each buffer on the worst hold path
+# may take another buffer master of the allowed flavors, and the swap that
+# gains most hold while setup at the slow corner keeps the margin stays,
+# until hold reaches a target that leaves room for the routing to come.
+proc endpoint_slacks {pin} {
+    set hold [find_timing_paths -to $pin -path_delay min -corner fast]
+    set setup [find_timing_paths -to $pin -path_delay max -corner slow]
+    return [list [get_property $hold slack] [get_property $setup slack]]
+}
+
+proc mend_hold_by_sizing {setup_margin} {
+    set masters {}
+    foreach flavor $::hold_mend_flavors {
+        foreach lib_cell [get_lib_cells */BUFx*_ASAP7_75t_$flavor] {
+            set name [get_name $lib_cell]
+            if {![dict exists $masters $name] && ![string match *xp* $name]} {
+                dict set masters $name $lib_cell
+            }
+        }
+    }
+    set mended 0
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 20 -slack_max $::hold_mend_target] {
+        set endpoint [get_property $path endpoint]
+        lassign [endpoint_slacks $endpoint] hold setup
+        puts [format "flow: %s misses hold by %.1f ps at fast, setup %.1f ps at slow" [get_full_name $endpoint] $hold $setup]
+        while {$hold < $::hold_mend_target} {
+            set best {}
+            foreach point [get_property [lindex [find_timing_paths -to $endpoint -path_delay min -corner fast] 0] points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set cell [get_cells -of_objects $pin]
+                set master [get_name [get_lib_cells -of_objects $cell]]
+                if {![string match BUFx* $master] || [drives_clock $cell]} {
+                    continue
+                }
+                dict for {name lib_cell} $masters {
+                    if {$name eq $master} {
+                        continue
+                    }
+                    replace_cell $cell $lib_cell
+                    lassign [endpoint_slacks $endpoint] new_hold new_setup
+                    if {$new_setup >= $setup_margin && $new_hold > $hold
+                        && ($best eq "" || $new_hold > [lindex $best 2])} {
+                        set best [list $cell $lib_cell $new_hold $new_setup $name]
+                    }
+                    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+                }
+            }
+            if {$best eq ""} {
+                break
+            }
+            lassign $best cell lib_cell hold setup name
+            replace_cell $cell $lib_cell
+            puts [format "flow: %s set to %s, hold %.1f ps, setup %.1f ps" [get_full_name $cell] $name $hold $setup]
+            incr mended
+        }
+    }
+    return $mended
+}

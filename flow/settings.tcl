@@ -99,6 +99,11 @@ set clock_max_skew ""
 set clock_wire_layer M5
 set setup_margin 0.0
 set hold_margin 5.0
+
+# hold left by the last resizing of path buffers, and their flavors
+set hold_mend_target 2.0
+set hold_mend_flavors {R L}
+
 set timed_ports {cov_* dose_* reg_*}
 set port_clock_window 15.0
 set macro_clock_max_slew 60.0
