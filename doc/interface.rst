@@ -169,11 +169,11 @@ Address           Name       Access   Content
 ``0x002``         INFO       R        bits 7:0 ``LANES``, bits 15:8 ``F``,
                                       bits 23:16 ``REV``
 ``0x003``         BLANK      R/W      bit 0 ``BLANK``: 1 sets the dose of
-                                      every beat to 0 (revision 1 and later)
+                                      every beat to 0 (``REV`` 1 and later)
 ``0x008``         MBIST      R/W      memory built-in self-test: a write with
                                       bit 0 set starts the test; reads give
                                       its status and first miscompare
-                                      (revision 2 and later)
+                                      (``REV`` 2 and later)
 ``0x400 + 2b``    CAL_LO     R/W      low half of shadow word ``b`` (0 to 255)
 ``0x401 + 2b``    CAL_HI     R/W      high half of shadow word ``b``
 other                        R/W      reads 0, writes are ignored
@@ -309,7 +309,7 @@ cycle after it ends, is performed exactly as requested and acknowledged once.
 Memory built-in self-test
 -------------------------
 
-Revision 2 (release 3.0) adds a memory built-in self-test of all seven macros,
+Release 3.0 (``REV`` 2) adds a memory built-in self-test of all seven macros,
 started and read through ``MBIST`` at ``0x008``. The algorithm and the
 structure are in the specification's section "Memory built-in self-test".
 
@@ -335,7 +335,9 @@ Bits    Field                Content
 26:24   ``FIRST_ELEMENT``    March C- element of the first miscompare, 0 to 5
 ======= ==================== =================================================
 
-Other bits read 0. The first miscompare is the first read, in the test's
+Other bits read 0. ``FAIL`` and the ``FIRST_`` fields are set as the test
+finds a miscompare, about five cycles after the read, so they may be read
+before ``DONE``. The first miscompare is the first read, in the test's
 order of operations, whose data differ from the expected word in any bit;
 where several macros miscompare on that read, ``FIRST_SRAM`` is the lowest
 index. With no miscompare the ``FIRST_`` fields read 0. A fault-free block
@@ -397,8 +399,10 @@ staging register and the register front end keep their state.
   and that run was stopped by the reset.
 * **Register reset alone.** The test runs on and its fields keep their
   values. A start write that the register reset cuts was performed once or
-  not at all, as every cut access: read ``MBIST`` to learn which
-  (``RUNNING`` or ``DONE`` set, or neither).
+  not at all, as every cut access. Read ``MBIST`` at once after the reset:
+  ``RUNNING`` at 1 shows that the start was performed, and with ``RUNNING``
+  at 0 you write the start again. ``DONE`` alone cannot tell, since it may
+  be left from an earlier test.
 
 Register accesses during the test are acknowledged as usual. ``MBIST``,
 ``STATUS``, ``INFO`` and ``BLANK`` work as at any time; ``STATUS`` reads

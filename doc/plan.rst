@@ -1099,25 +1099,40 @@ Run                      What it shows
                          output bit-identical, no beat after ``t+2``
 ``test=gaps``            random input gaps
 ``test=calibration``     load and swap with stalls, neighbouring beamlets
-                         that differ
-``test=reload``          records from ones to zeros, three calibration loads
-``test=edges``           saturation, stripe edges, offsets at two pixels
+                         that differ; memory test started with a shadow
+                         load half done, calibration write and read during
+                         the test
+``test=reload``          records from ones to zeros, three calibration loads;
+                         memory test started in mid-band
+``test=edges``           saturation, stripe edges, offsets at two pixels;
+                         a stuck cell planted in ``u_cal1`` (``+sram_fault``)
+                         and the whole memory test report checked
 ``test=core_reset``      core reset in traffic and in a stall, access in the
-                         first cycle after
+                         first cycle after; core reset in mid-test, start
+                         writes cut by a core reset
 ``test=register_reset``  register reset in mid-access, access in the first
-                         ``rclk`` cycle after
+                         ``rclk`` cycle after; register reset during the
+                         test, start writes cut by a register reset
 ``test=registers``       register map, calibration access during a pending
-                         swap with the stream idle
+                         swap with the stream idle; ``MBIST`` writes and
+                         accesses during the test
 ``test=frames``          two frames back to back, then full coverage from a
                          frame's first line with ``oy`` = +16, once after a
-                         zero band and once after a full one
+                         zero band and once after a full one; memory test
+                         between frames with a swap and a frame pending,
+                         then a frame equal beat for beat to the same frame
+                         after a core reset; prints the test time
 ``test=swap_boundary``   swap at a band boundary with a step at column 100,
-                         lane 0 of the swap band against both sets
+                         lane 0 of the swap band against both sets; memory
+                         test started during a stall
 ======================== =====================================================
 
-The testbench reads ``INFO`` with ``REV`` = 1, probes the unmapped word
+The testbench reads ``INFO`` with ``REV`` = 2, probes the unmapped word
 ``0x004``, and plays the blank scenario after the base part of
-``test=swap_boundary`` (``+then=blank``).
+``test=swap_boundary`` (``+then=blank``). Every memory test part compares
+the whole ``MBIST`` value with the model's (``tests/cases/mbist/``), and
+holds ``cov_ready`` low for the model's 5,125 cycles (``FIGURE
+mbist_cycles``). The workload run has no memory test part.
 
 The netlist check ``check-reset-assertion`` follows the fan-out of every
 asynchronously cleared flop in the synthesized netlist and fails unless it
