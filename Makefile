@@ -96,6 +96,7 @@ include tools/tools.mk
 include tools/eco.mk
 include tools/checks.mk
 include tools/mbist.mk
+include tools/test_cells.mk
 include tools/reports.mk
 -include tools/eco_checks.mk
 
