@@ -136,18 +136,6 @@ checks: eco-checks
 checks-failing: eco-checks-failing
 endif
 
-# The locked testbench reads its cases from build/eco/blank/source/tests/cases,
-# where revision 1's patched copy kept them, so that folder is a link to
-# tests/cases. Every rule that runs the bench makes it first.
-BENCH_CASES := build/eco/blank/source/tests/cases
-
-.PHONY: bench-cases
-bench-cases:
-	@mkdir -p $(dir $(BENCH_CASES))
-	@ln -sfn $(abspath tests/cases) $(BENCH_CASES)
-
-bench bench-verilator bench-build ci-function ci-grade signoff release signoff-quick eco-signoff $(POWER_DIR)/workload.vcd: | bench-cases
-
 # continuous integration: function, then the flow through global placement
 ci: ci-function ci-flow ci-early
 

@@ -51,7 +51,7 @@ module bpc_channel_tb;
   localparam longint MAX_EDGE = 64'h7fffffffffffffff;
 
   // The ECO build runs this bench from the repository root on the patched copy and its cases.
-  localparam string CASE_FOLDER = "build/eco/blank/source/tests/cases/";
+  localparam string CASE_FOLDER = "tests/cases/";
 
   localparam logic [7:0] OP_WRITE = 8'h01;
   localparam logic [7:0] OP_READ = 8'h02;
