@@ -97,7 +97,12 @@ set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew ""
 set clock_wire_layer M5
-set setup_margin 0.0
+
+# Setup repair aims 10 ps past the period. Revision 3's first 1.0 GHz layout
+# left one deconvolution lane at +16.7 ps after the routed ECO against a
+# target of +24.4 ps at sign-off; with this margin it ended at +30.4 ps for
+# 0.3% more cell area.
+set setup_margin 10.0
 set hold_margin 5.0
 
 # hold left by the last resizing of path buffers, and their flavors
