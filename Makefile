@@ -33,10 +33,11 @@ VT_FLAVORS := RVT LVT
 SIGNOFF_CONFIG := signoff/bpc_channel.toml
 GRADE_BUILD := build
 GRADE_DESIGN := design.json
-# hold buffers on the SRAM inputs' paths, in the other classes and in all
+# hold buffers on the SRAM inputs' paths, in the other classes (release
+# 2.3's count plus 8%) and in all
 HOLD_SRAM_MAX := 100
-HOLD_OTHER_MAX := 1027
-HOLD_TOTAL_MAX := 1127
+HOLD_OTHER_MAX := 1106
+HOLD_TOTAL_MAX := 1206
 else ifeq ($(GRADE),1200)
 CORE_PERIOD_PS := $(GRADE_1200_PERIOD_PS)
 VT_FLAVORS := RVT LVT SLVT
@@ -50,8 +51,8 @@ LOGIC_LEAKAGE_MAX_UW := 223
 GRADE_CHECKS := check-abstract check-leakage
 GRADE_CHECKS_FAILING := check-leakage-failing check-recover-failing check-recover-hold-failing
 HOLD_SRAM_MAX := 100
-HOLD_OTHER_MAX := 1193
-HOLD_TOTAL_MAX := 1293
+HOLD_OTHER_MAX := 1257
+HOLD_TOTAL_MAX := 1357
 else ifeq ($(GRADE),compact)
 CORE_PERIOD_PS := 1000
 VT_FLAVORS := RVT LVT
@@ -68,8 +69,8 @@ VIEW_OUTLINE := 172.8 86.4
 GRADE_CHECKS := check-view-library
 GRADE_CHECKS_FAILING := check-view-library-failing
 HOLD_SRAM_MAX := 100
-HOLD_OTHER_MAX := 1179
-HOLD_TOTAL_MAX := 1279
+HOLD_OTHER_MAX := 1225
+HOLD_TOTAL_MAX := 1325
 else
 $(error GRADE is $(GRADE), not 1000, 1200 or compact)
 endif
@@ -207,10 +208,11 @@ check-compact-design-failing: build/compact/design.json
 	$(call COMPACT_DESIGN_EDIT,d['files'].append('rtl/fakeram_256x64_model.v'),$(COMPACT_BAD)/one_file_more.json)
 	$(call expect_failure,compact design,$(call COMPACT_DESIGN_COMPARE,$(COMPACT_BAD)/one_file_more.json),$(COMPACT_BAD)/one_file_more.log,/files: [0-9]* entries against)
 
-# The SRAM clock lead plan of every level, written from release 2.2's hold
-# chain reports, and its comparison with the committed plan. The clock lead check
-# of each level reads it (check-sram-lead).
-LEAD_REPORTS := $(foreach level,1000 1200 compact,$(level)=runs/excerpts/42_$(level)_hold_pins_release22.txt)
+# The SRAM clock lead plan of every level, written from the hold chain
+# reports of revision 3's first final layouts (run 48), and its comparison
+# with the committed plan. The clock lead check of each level reads it
+# (check-sram-lead).
+LEAD_REPORTS := $(foreach level,1000 1200 compact,$(level)=runs/excerpts/48_$(level)_hold_pins_rev3.txt)
 LEAD_PLAN_WRITE = python3 scripts/sram_lead_plan.py $(addprefix --report ,$(LEAD_REPORTS)) --srams $(SRAM_COUNT) $(1)
 
 .PHONY: sram-lead-plan check-sram-lead-plan check-sram-lead-plan-failing
@@ -231,7 +233,7 @@ check-sram-lead-plan-failing: scripts/sram_lead_plan.py
 	@mkdir -p build/checks/bad
 	perl -pe 'if (!$$done && /^1000\s/) { s/(-?\d+\.\d)$$/sprintf("%.1f", $$1 + 1)/e; $$done = 1 }' $(LEAD_PLAN) > build/checks/bad/changed_need_plan.txt
 	$(call expect_failure,sram lead plan,$(call LEAD_PLAN_WRITE,--compare build/checks/bad/changed_need_plan.txt),build/checks/bad/sram_lead_plan.log,FAIL: .*differs from the plan written from its reports)
-	awk '!done && $$1 ~ /u_macro$$/ { $$0 = $$1 " " $$2 " " $$3; done = 1 } { print }' runs/excerpts/42_1000_hold_pins_release22.txt > build/checks/bad/short_line_pins.txt
+	awk '!done && $$1 ~ /u_macro$$/ { $$0 = $$1 " " $$2 " " $$3; done = 1 } { print }' runs/excerpts/48_1000_hold_pins_rev3.txt > build/checks/bad/short_line_pins.txt
 	$(call expect_failure,sram lead plan,python3 scripts/sram_lead_plan.py --report 1000=build/checks/bad/short_line_pins.txt --srams $(SRAM_COUNT) --compare $(LEAD_PLAN),build/checks/bad/sram_lead_pins.log,FAIL: .*fields$(comma) unparsed)
 
 # Spare plan of a grade, written from its routed layout before the spares go
