@@ -13,8 +13,12 @@ import tomllib
 from stream_window import Dump, Unreadable as StreamUnreadable
 
 # Combinational logic is split by these units, in this order. Their
-# instance names carry the RTL's module path.
+# instance names carry the RTL's module path. The memory test's wrapper
+# registers and gates stand inside the line buffer and calibration store,
+# so its unit comes first.
 UNITS = [
+    ("memory test", re.compile(r"^(u_mbist\.|u_(line_buffer|cal_store)\.u_\w+\."
+                               r"(t_\w+|select_q|compare_\w+|compare_q|fail_q|u_mbist_gate)\b)")),
     ("window and line buffers", re.compile(r"^(u_window|u_line\w*)\.")),
     ("calibration store", re.compile(r"^u_cal_store\.")),
     ("resampler", re.compile(r"^g_lane\[\d+\]\.u_resampler\.")),
