@@ -832,15 +832,19 @@ these settings:
 - the period, 833 ps, which synthesis and every repair step target,
 - SLVT cells allowed beside RVT and LVT in synthesis and the setup
   repairs, but not in hold repair,
-- a setup margin of 5 ps in every repair, where the 1.0 GHz block keeps 0,
+- a setup margin of 5 ps in every repair, where the 1.0 GHz block keeps 10
+  (0 before release 3.0),
 - the dose interface in SLVT from the place stage on, with the dose
   outputs repaired to 18 ps of setup slack,
 - a leakage recovery stage after the routed repair (from release 2.2),
 - the pins copied from the 1.0 GHz block's committed abstract, so that both
   grades share it,
-- the tree's skew bounded at 20 ps. Left free, the tree builder put a port
-  register 16 ps from the mean, outside the 15 ps window that the clock
-  tree stage holds.
+- the tree's skew bounded at 30 ps (20 ps before release 3.0). Left free,
+  the tree builder put a port register 16 ps from the mean, outside the
+  15 ps window that the clock tree stage holds. The tree builder keeps
+  44 ps of any bound for what routing adds, so a bound under that makes it
+  build for no skew at all, and in revision 3 the 20 ps bound cost 472
+  tree buffers against 350 in release 2.3.
 
 Release 2.0 let SLVT be free to the tools, and its route stage's setup
 repair, after a hold repair that took setup slack from ``dose_ready``,

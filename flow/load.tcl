@@ -143,13 +143,16 @@ proc tighten_dose_outputs {} {
 }
 
 # Repair hold without SLVT cells, which would leak most for the little
-# delay that hold needs.
+# delay that hold needs. Only the ends that miss the margin are repaired:
+# by default the repair also pads ends that meet it narrowly, and in
+# revision 3's first layouts that padding was about three quarters of the
+# 1,100 to 1,350 hold buffers of each level.
 proc repair_hold {} {
     set slvt [get_lib_cells -quiet */*_ASAP7_75t_SL]
     if {[llength $slvt]} {
         set_dont_use $slvt
     }
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_timing -hold -hold_margin $::hold_margin -hold_missed_only
     if {[llength $slvt]} {
         unset_dont_use $slvt
         set_dont_use $::dont_use_cells

@@ -98,6 +98,25 @@ proc place_block {insts x y columns} {
     }
 }
 
+# Put a test clock gate amid the registers that it drives, so that its
+# branch of the tree stays short.
+proc guide_gate {name registers} {
+    set gate [$::block findInst $name]
+    if {$gate eq "NULL"} {
+        error "place: no memory test clock gate $name"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $registers {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $gate setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    $gate setPlacementStatus FIRM
+    return $gate
+}
+
 set mbist_guided {}
 set pin_centers {}
 set macro_boxes {}
@@ -133,7 +152,7 @@ foreach sram [find_srams place] {
         set x [expr {[$box xMax] + $halo + $step}]
     }
     place_block $registers $x $y 2
-    set mbist_guided [concat $mbist_guided $registers]
+    set mbist_guided [concat $mbist_guided $registers [guide_gate ${prefix}u_mbist_gate.u_cell $registers]]
     puts "place: [llength $registers] test registers of [string trimright $prefix .] beside its pins"
 }
 
@@ -183,7 +202,7 @@ if {$best eq ""} {
     error "place: no free place for the memory test controller within 60 um of the centroid"
 }
 place_block $controller {*}$best $columns
-set mbist_guided [concat $mbist_guided $controller]
+set mbist_guided [concat $mbist_guided $controller [guide_gate u_mbist.u_test_gate.u_cell $controller]]
 puts [format "place: %d controller registers at (%.1f, %.1f) um, centroid of the pin edges at (%.1f, %.1f) um" \
     [llength $controller] [expr {double([lindex $best 0]) / $units}] [expr {double([lindex $best 1]) / $units}] \
     [expr {double($sum_x) / [llength $pin_centers] / $units}] [expr {double($sum_y) / [llength $pin_centers] / $units}]]
