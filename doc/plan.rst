@@ -573,8 +573,10 @@ has, beside its macro:
   compare through AND gates that the test select opens, so that the stream's
   reads do not toggle the compare;
 * a clock gate of its own for the test registers, enabled by the controller's
-  select or the wrapper's own select register, so the test registers see no
-  edge in the stream.
+  select, the wrapper's own select register or the unit's region reset
+  (which a core reset and the test assert), so the test registers see no
+  edge in the stream and take the controller's reset values from any start
+  state.
 
 Each macro's clock gate is enabled by the multiplexed ``ce_in``, so the gate's
 enable still comes from a register through the static select, and the macro

@@ -167,6 +167,7 @@ module bpc_cal_store (
     wire [63:0] read_data [0:1];
 
     bpc_sram_256x64 u_cal0 (
+        .reset            (reset),
         .mbist_select     (mbist_select),
         .mbist_enable     (mbist_enable),
         .mbist_write      (mbist_write),
@@ -184,6 +185,7 @@ module bpc_cal_store (
     );
 
     bpc_sram_256x64 u_cal1 (
+        .reset            (reset),
         .mbist_select     (mbist_select),
         .mbist_enable     (mbist_enable),
         .mbist_write      (mbist_write),

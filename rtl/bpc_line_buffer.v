@@ -102,6 +102,7 @@ module bpc_line_buffer #(
     wire [63:0] bank_read_data [0:3];
 
     bpc_sram_256x64 u_bank0 (
+        .reset            (bank_reset),
         .mbist_select     (mbist_select),
         .mbist_enable     (mbist_enable),
         .mbist_write      (mbist_write),
@@ -119,6 +120,7 @@ module bpc_line_buffer #(
     );
 
     bpc_sram_256x64 u_bank1 (
+        .reset            (bank_reset),
         .mbist_select     (mbist_select),
         .mbist_enable     (mbist_enable),
         .mbist_write      (mbist_write),
@@ -136,6 +138,7 @@ module bpc_line_buffer #(
     );
 
     bpc_sram_256x64 u_bank2 (
+        .reset            (bank_reset),
         .mbist_select     (mbist_select),
         .mbist_enable     (mbist_enable),
         .mbist_write      (mbist_write),
@@ -153,6 +156,7 @@ module bpc_line_buffer #(
     );
 
     bpc_sram_256x64 u_bank3 (
+        .reset            (bank_reset),
         .mbist_select     (mbist_select),
         .mbist_enable     (mbist_enable),
         .mbist_write      (mbist_write),
@@ -248,6 +252,7 @@ module bpc_line_buffer #(
     // choose the 128-word macro for the compact derivative
 `ifdef BPC_ERROR_ROW_128X64
     bpc_sram_128x64 u_error_row (
+        .reset            (error_reset),
         .mbist_select     (mbist_select),
         .mbist_enable     (mbist_enable),
         .mbist_write      (mbist_write),
@@ -265,6 +270,7 @@ module bpc_line_buffer #(
     );
 `else
     bpc_sram_256x64 u_error_row (
+        .reset            (error_reset),
         .mbist_select     (mbist_select),
         .mbist_enable     (mbist_enable),
         .mbist_write      (mbist_write),

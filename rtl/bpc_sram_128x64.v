@@ -8,6 +8,7 @@ module bpc_sram_128x64 (
     input  wire [6:0]  address,
     input  wire [63:0] write_data,
     output wire [63:0] read_data,
+    input  wire        reset,
     input  wire        mbist_select,
     input  wire        mbist_enable,
     input  wire        mbist_write,
@@ -30,12 +31,13 @@ module bpc_sram_128x64 (
     reg       fail_q;
 
     // The memory test's registers see a clock edge only while the controller's select or
-    // this wrapper's copy of it is 1, so the copy follows the controller's reset value.
+    // this wrapper's copy of it is 1, or in the unit's reset, so the copy takes the
+    // controller's reset value from any start state.
     wire mbist_clk;
 
     bpc_clock_gate u_mbist_gate (
         .clk         (clk),
-        .enable      (mbist_select | select_q),
+        .enable      (mbist_select | select_q | reset),
         .test_enable (test_enable),
         .gated_clk   (mbist_clk)
     );
