@@ -36,7 +36,7 @@ FINAL_DEF := $(FINAL_LAYOUT)/$(DESIGN).def
 FINAL_NETLIST := $(FINAL_LAYOUT)/$(DESIGN).v
 FINAL_GDS := $(FINAL_LAYOUT)/$(DESIGN).gds
 FINAL_RTL ?= $(RTL)
-FINAL_REVISION ?= 1
+FINAL_REVISION ?= 2
 
 $(FLOW_BUILD)/final/$(DESIGN).v $(FLOW_BUILD)/final/$(DESIGN).slow.spef: $(FLOW_BUILD)/final/$(DESIGN).def
 	@test -f $@ || { echo "checks: $@ is missing"; exit 1; }
@@ -108,7 +108,8 @@ check-reset-x: $(CHECKS)/cells/cells.v $(FINAL_RTL) $(FINAL_NETLIST)
 	  test $$status -eq 0 && grep -q "^reset x: no unknown control output" $(CHECKS)/reset_x/$$kind.log \
 	    && grep -q "^reset x: known dose data on all" $(CHECKS)/reset_x/$$kind.log \
 	    && grep -q "^reset x: INFO .*, REV $(FINAL_REVISION) as expected" $(CHECKS)/reset_x/$$kind.log \
-	    && { [ $(FINAL_REVISION) -eq 0 ] || grep -q "^reset x: BLANK 0x0\+ after reset as expected" $(CHECKS)/reset_x/$$kind.log; } || exit 1; \
+	    && { [ $(FINAL_REVISION) -eq 0 ] || grep -q "^reset x: BLANK 0x0\+ after reset as expected" $(CHECKS)/reset_x/$$kind.log; } \
+	    && { [ $(FINAL_REVISION) -lt 2 ] || grep -q "^reset x: MBIST 0x0\+ after reset as expected" $(CHECKS)/reset_x/$$kind.log; } || exit 1; \
 	done
 
 # asynchronous reset assertion in the synthesized netlist
