@@ -297,6 +297,15 @@ module reset_x_tb;
       $display("reset x: BLANK 0x%h after reset as expected", read_data);
     end
 
+    // MBIST exists from revision 2 on, and its fields are known and 0 after reset
+    if (revision > 1) begin
+      register_access(1'b0, 12'h008, 32'd0, read_data);
+      if (read_data !== 32'd0) begin
+        $fatal(1, "reset x: FAILED, MBIST reads 0x%h after reset, expected 0", read_data);
+      end
+      $display("reset x: MBIST 0x%h after reset as expected", read_data);
+    end
+
     // write every shadow word, low half first
     for (int word = 0; word < WORDS; word++) begin
       offset_x = $urandom_range(64) - 32;
