@@ -841,12 +841,11 @@ these settings:
 - a leakage recovery stage after the routed repair (from release 2.2),
 - the pins copied from the 1.0 GHz block's committed abstract, so that both
   grades share it,
-- the tree's skew bounded at 30 ps (20 ps before release 3.0). Left free,
-  the tree builder put a port register 16 ps from the mean, outside the
-  15 ps window that the clock tree stage holds. The tree builder keeps
-  44 ps of any bound for what routing adds, so a bound under that makes it
-  build for no skew at all, and in revision 3 the 20 ps bound cost 472
-  tree buffers against 350 in release 2.3.
+- the tree's skew bounded at 20 ps. Left free, the tree builder put a port
+  register 16 ps from the mean, outside the 15 ps window that the clock
+  tree stage holds. The bound changes the tree's size by chance: in
+  revision 3's trials it gave 331 to 472 tree buffers (release 2.3: 350),
+  and a 30 ps bound once left a port register 18.6 ps from the mean.
 
 Release 2.0 let SLVT be free to the tools, and its route stage's setup
 repair, after a hold repair that took setup slack from ``dose_ready``,

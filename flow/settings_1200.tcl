@@ -19,12 +19,8 @@ set hold_margin 5.0
 
 # Bound the tree's skew: left free, the tree builder spent up to 16 ps of it
 # on port registers, outside the 15 ps window that the 153 ps east budget
-# leaves room for. The tree builder keeps 44 ps of any bound for what
-# routing adds, so a bound under that makes it build for no skew at all. In
-# revision 3 a 20 ps bound cost 472 tree buffers and 4.64 mW of clock network
-# in the throughput window, against 350 and 3.89 mW in release 2.3; 30 ps
-# gave 414 cells and 3.75 mW with the port registers within 8.3 ps.
-set clock_max_skew 30.0
+# leaves room for.
+set clock_max_skew 20.0
 
 # A two-input gate put in series on a dose output costs 26 ps at SS in RVT,
 # 21 ps in LVT and 18 ps in SLVT, against the grade's 21 ps of output slack,
