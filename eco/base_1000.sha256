@@ -1,3 +1,3 @@
 # Base layers of the routed block, written by make eco-hash-commit
-sha256 fb4078839f0a2bfe59e2f015ce00bb366edf27220ab4acda85aa312f70a0ac52
-components 67859
+sha256 7a92b5eecae3f4a521d43c68be560c3a2efb51538984aad8e0224965cc054251
+components 68518

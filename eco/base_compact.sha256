@@ -1,3 +1,3 @@
 # Base layers of the routed block, written by make eco-hash-commit
-sha256 bd0d834bcd869302fa6dc0e5fa6661149d7681cb44a348998fcbf5977978f1bf
-components 58529
+sha256 15dbcc257643b15475ef27a0f302dd89803f59f1300aae5cc9784a0a7c79d6e9
+components 60391
