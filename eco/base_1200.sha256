@@ -1,3 +1,3 @@
 # Base layers of the routed block, written by make eco-hash-commit
-sha256 f388070bd6deee1b9086f3eb4d68b9091cb964a0dab33e36aa64061330282dc5
-components 68465
+sha256 3216432ad3c562b153e66ad596e12c93330908533562be7dbb04e135f514e9b0
+components 69430
