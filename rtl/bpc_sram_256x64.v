@@ -45,7 +45,7 @@ module bpc_sram_256x64 (
     // "0" is the background word and "1" its inverse; the alternating background's
     // "0" has the even bits set.
     wire [63:0] test_word;
-    wire [63:0] compared_data;
+    (* keep *) wire [63:0] compared_data;
     wire [31:0] even_data;
     wire [31:0] odd_data;
     wire        even_expected;
@@ -58,6 +58,7 @@ module bpc_sram_256x64 (
     assign test_chip_enable = t_enable_q;
 
     // The select opens the read data into the compare, so the stream's reads leave it still.
+    // Kept as a net, or synthesis reduces the read data first and gates only the result.
     assign compared_data = read_data & {64{select_q}};
 
     // Every even bit expects one value and every odd bit the other, so each half
