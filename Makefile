@@ -236,6 +236,16 @@ check-sram-lead-plan-failing: scripts/sram_lead_plan.py
 	awk '!done && $$1 ~ /u_macro$$/ { $$0 = $$1 " " $$2 " " $$3; done = 1 } { print }' runs/excerpts/48_1000_hold_pins_rev3.txt > build/checks/bad/short_line_pins.txt
 	$(call expect_failure,sram lead plan,python3 scripts/sram_lead_plan.py --report 1000=build/checks/bad/short_line_pins.txt --srams $(SRAM_COUNT) --compare $(LEAD_PLAN),build/checks/bad/sram_lead_pins.log,FAIL: .*fields$(comma) unparsed)
 
+# The memory test's compares must stay still in the stream's throughput
+# window: no net of a compare's cone, from the select-gated read data to the
+# fail register, may change there.
+.PHONY: check-compare-still
+
+check-compare-still: report-power-window-stream scripts/compare_activity.py
+	python3 scripts/compare_activity.py $(POWER_DIR)/stream
+
+checks: check-compare-still
+
 # Spare plan of a grade, written from its routed layout before the spares go
 # in. The derivative's smaller rows are covered with fewer grid modules, so
 # its plan is filled up to the 550 spares that its placed cell count asks for.

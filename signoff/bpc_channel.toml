@@ -142,6 +142,22 @@ to_ns = 33410.5
 figure = "power_mw"
 max = 45.786
 
+# release 3.0's targets: power in the window at most release 2.3's
+# 43.907 mW plus 1%, setup at SS at least release 2.3's +29.4 ps less
+# 5 ps, and the memory test's time from RUNNING to DONE within 5,400 clk
+# cycles
+[[goal]]
+figure = "power_mw"
+max = 44.346
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0244
+
+[[goal]]
+figure = "bench_mbist_cycles"
+max = 5400.0
+
 # beats that the blank part saw blanked
 [[goal]]
 figure = "bench_blanked_beats"

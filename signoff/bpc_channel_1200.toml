@@ -143,6 +143,21 @@ to_ns = 33023.481
 figure = "power_mw"
 max = 52.193
 
+# release 3.0's targets: power in the window at most release 2.3's
+# 48.585 mW plus 1%, setup at SS at least the grade's standing +3.5 ps,
+# and the memory test's time from RUNNING to DONE within 5,400 clk cycles
+[[goal]]
+figure = "power_mw"
+max = 49.071
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0035
+
+[[goal]]
+figure = "bench_mbist_cycles"
+max = 5400.0
+
 # beats that the blank part saw blanked
 [[goal]]
 figure = "bench_blanked_beats"

@@ -140,6 +140,22 @@ patch = "tests/faults/mbist_coupling.patch"
 command = "make check-mbist-faults GRADE=compact"
 says = "FAIL: none"
 
+# release 3.0's targets: power in the window at most release 2.3's
+# 43.876 mW plus 1%, setup at SS at least release 2.3's +25.3 ps less
+# 5 ps, and the memory test's time from RUNNING to DONE within 5,400 clk
+# cycles
+[[goal]]
+figure = "power_mw"
+max = 44.315
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0203
+
+[[goal]]
+figure = "bench_mbist_cycles"
+max = 5400.0
+
 # beats that the blank part saw blanked
 [[goal]]
 figure = "bench_blanked_beats"
