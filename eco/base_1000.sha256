@@ -1,3 +1,3 @@
 # Base layers of the routed block, written by make eco-hash-commit
-sha256 7a92b5eecae3f4a521d43c68be560c3a2efb51538984aad8e0224965cc054251
-components 68518
+sha256 e5576e57a8ad25e61bc96a149001621733aa55da57284eb303a1b74179679592
+components 69712

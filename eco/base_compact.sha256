@@ -1,3 +1,3 @@
 # Base layers of the routed block, written by make eco-hash-commit
-sha256 15dbcc257643b15475ef27a0f302dd89803f59f1300aae5cc9784a0a7c79d6e9
-components 60391
+sha256 76b1e6c38019b3e31ef2250622dea6114c12a17cf3358dd37f262b0c22bd06b2
+components 60049
