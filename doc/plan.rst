@@ -841,11 +841,18 @@ these settings:
 - a leakage recovery stage after the routed repair (from release 2.2),
 - the pins copied from the 1.0 GHz block's committed abstract, so that both
   grades share it,
-- the tree's skew bounded at 20 ps. Left free, the tree builder put a port
-  register 16 ps from the mean, outside the 15 ps window that the clock
-  tree stage holds. The bound changes the tree's size by chance: in
-  revision 3's trials it gave 331 to 472 tree buffers (release 2.3: 350),
-  and a 30 ps bound once left a port register 18.6 ps from the mean.
+- the tree's skew left free from release 3.0 (bounded at 20 ps before).
+  The tree builder keeps 44 ps of any bound for what routing adds, so a
+  20 ps bound makes it build for no skew at all, which in revision 3's
+  trials cost 331 to 539 tree buffers by chance of the sinks (release 2.3:
+  350) and up to 0.9 mW of clock network. Left free, it can put a port
+  register outside the 15 ps window that the clock tree stage holds, and
+  the stage then stops,
+- the input ports held 4 ps further in than their budget in the repairs
+  from release 3.0, because the flow's two-corner timer and sign-off's
+  one-corner sessions count the port budgets from different registers near
+  the mean clock arrival (3.9 ps apart on ``dose_ready`` in revision 3's
+  first grade layout).
 
 Release 2.0 let SLVT be free to the tools, and its route stage's setup
 repair, after a hold repair that took setup slack from ``dose_ready``,

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/load.tcl
 
 open_stage place
-tighten_dose_outputs
+tighten_ports
 set block [ord::get_db_block]
 
 # Each SRAM's clock comes from its own gate. The tree builder would put the
@@ -277,7 +277,7 @@ detailed_placement
 # Time the ports against the built tree.
 set ::clock_tree_built 1
 read_sdc $func_sdc
-tighten_dose_outputs
+tighten_ports
 
 # repair setup at the slow corner and hold at both, the SRAM inputs included
 estimate_parasitics -placement

@@ -5,7 +5,7 @@ source [file dirname [info script]]/spares.tcl
 
 set ::clock_tree_built 1
 open_stage route
-tighten_dose_outputs
+tighten_ports
 set block [ord::get_db_block]
 file mkdir $build_dir/eco
 

@@ -133,12 +133,19 @@ proc set_dose_flavor {} {
     puts "flow: $changed cells of the dose interface set to $::dose_flavor"
 }
 
-# Hold the dose outputs further in than their budget, in the repairs only.
-proc tighten_dose_outputs {} {
+# Hold the dose outputs, and a grade's inputs, further in than their budget,
+# in the repairs only.
+proc tighten_ports {} {
     if {$::dose_output_margin > 0} {
         set_output_delay {*}$::core_arrival -max [expr {$::dose_output_budget + $::dose_output_margin}] \
             [get_ports $::dose_output_ports]
         puts [format "flow: dose outputs held %.1f ps further in" $::dose_output_margin]
+    }
+    if {$::port_input_margin > 0} {
+        dict for {ports budget} $::port_input_budgets {
+            set_input_delay {*}$::core_arrival -max [expr {$budget + $::port_input_margin}] [get_ports $ports]
+        }
+        puts [format "flow: input ports held %.1f ps further in" $::port_input_margin]
     }
 }
 

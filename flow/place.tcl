@@ -3,7 +3,7 @@
 source [file dirname [info script]]/load.tcl
 
 open_stage pdn
-tighten_dose_outputs
+tighten_ports
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 

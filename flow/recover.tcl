@@ -4,7 +4,7 @@ source [file dirname [info script]]/load.tcl
 
 set ::clock_tree_built 1
 open_stage eco
-tighten_dose_outputs
+tighten_ports
 set block [ord::get_db_block]
 file mkdir $build_dir/recover
 

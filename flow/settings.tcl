@@ -147,6 +147,11 @@ set dose_input_ports {dose_ready}
 set dose_flavor ""
 set dose_output_margin 0.0
 
+# Input ports' budgets, as in the constraints, and how much further in a
+# grade's repairs hold them.
+set port_input_budgets {{cov_valid cov_data*} 450 dose_ready 650}
+set port_input_margin 0.0
+
 # spare cells, inserted in the routed ECO stage
 set spare_plan $root_dir/flow/spare_plan.txt
 set spare_masters {

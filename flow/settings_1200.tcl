@@ -13,14 +13,25 @@ set setup_margin 5.0
 set dose_flavor SL
 set dose_output_margin [expr {18.0 - $setup_margin}]
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the flow's two-corner timer and sign-off's one-corner sessions pick
+# apart. In revision 3's grade the flow counted dose_ready from a register
+# 3.9 ps earlier than sign-off's and read +4.1 ps where sign-off read
+# +1.1 ps, and cov_valid read +3.4 ps at sign-off; the repairs hold the
+# inputs 4 ps further in.
+set port_input_margin 4.0
+
 # Sign-off read 1.5 ps less hold than the flow on dose_ready, the worst
 # hold path, and the 1.0 GHz block keeps 5 ps.
 set hold_margin 5.0
 
-# Bound the tree's skew: left free, the tree builder spent up to 16 ps of it
-# on port registers, outside the 15 ps window that the 153 ps east budget
-# leaves room for.
-set clock_max_skew 20.0
+# The tree's skew is left free. A bound under the 44 ps that the tree
+# builder keeps for routing makes it build for no skew at all, which in
+# revision 3 cost 331 to 539 tree buffers by chance of the sinks, and up to
+# 0.9 mW of clock network in the throughput window. Free, the builder can
+# put a port register outside the 15 ps window that the 153 ps east budget
+# leaves room for (16 ps in release 2.0), and the tree stage stops there.
+set clock_max_skew ""
 
 # A two-input gate put in series on a dose output costs 26 ps at SS in RVT,
 # 21 ps in LVT and 18 ps in SLVT, against the grade's 21 ps of output slack,
