@@ -1,3 +1,3 @@
 # Base layers of the routed block, written by make eco-hash-commit
-sha256 3216432ad3c562b153e66ad596e12c93330908533562be7dbb04e135f514e9b0
-components 69430
+sha256 1b732d01aa07d113221ef2f83f4308a7474a13faaac73cd005eb83674e97cc32
+components 70919
