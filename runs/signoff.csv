@@ -1,19 +1,20 @@
 name,figure,value
-bpc_channel,bench_blanked_beats,2340
+bpc_channel,bench_blanked_beats,2325
+bpc_channel,bench_mbist_cycles,5125
 bpc_channel,bench_pixels_per_cycle,10
-bpc_channel,cell_area_um2,4178.54
+bpc_channel,cell_area_um2,4380.84
 bpc_channel,core_area_um2,16852.1
 bpc_channel,die_area_um2,18065.2
 bpc_channel,excepted_endpoints,597
 bpc_channel,exceptions,20
-bpc_channel,hold_slack_ns,0.009667
+bpc_channel,hold_slack_ns,0.005173
 bpc_channel,max_delays_ns,6
 bpc_channel,period_ns,1
-bpc_channel,power_mw,43.9072
-bpc_channel,setup_slack_ns,0.029429
-bpc_channel,synth_cells,23910
-bpc_channel,timed_endpoints,20561
-bpc_channel,wire_length_um,146053
+bpc_channel,power_mw,43.6242
+bpc_channel,setup_slack_ns,0.040181
+bpc_channel,synth_cells,26084
+bpc_channel,timed_endpoints,21595
+bpc_channel,wire_length_um,163541
 bpc_channel-eco,bench_blanked_beats,2340
 bpc_channel-eco,bench_pixels_per_cycle,10
 bpc_channel-eco,cell_area_um2,4178.54
@@ -61,22 +62,23 @@ bpc_channel_1200-eco,setup_slack_ns,0.004471
 bpc_channel_1200-eco,synth_cells,24601
 bpc_channel_1200-eco,timed_endpoints,20565
 bpc_channel_1200-eco,wire_length_um,144564
-bpc_channel_compact,bench_blanked_beats,2340
+bpc_channel_compact,bench_blanked_beats,2325
+bpc_channel_compact,bench_mbist_cycles,5125
 bpc_channel_compact,bench_pixels_per_cycle,10
-bpc_channel_compact,cell_area_um2,4188.09
+bpc_channel_compact,cell_area_um2,4379.77
 bpc_channel_compact,core_area_um2,13828.8
 bpc_channel_compact,die_area_um2,14929.9
 bpc_channel_compact,die_aspect,2
 bpc_channel_compact,excepted_endpoints,597
 bpc_channel_compact,exceptions,20
-bpc_channel_compact,hold_slack_ns,0.009048
+bpc_channel_compact,hold_slack_ns,0.003988
 bpc_channel_compact,max_delays_ns,6
 bpc_channel_compact,period_ns,1
-bpc_channel_compact,power_mw,43.8764
-bpc_channel_compact,setup_slack_ns,0.025298
-bpc_channel_compact,synth_cells,23976
-bpc_channel_compact,timed_endpoints,20561
-bpc_channel_compact,wire_length_um,149515
+bpc_channel_compact,power_mw,44.0422
+bpc_channel_compact,setup_slack_ns,0.03315
+bpc_channel_compact,synth_cells,25990
+bpc_channel_compact,timed_endpoints,21593
+bpc_channel_compact,wire_length_um,172630
 bpc_channel_compact-eco,bench_blanked_beats,2340
 bpc_channel_compact-eco,bench_pixels_per_cycle,10
 bpc_channel_compact-eco,cell_area_um2,4188.09
