@@ -862,3 +862,94 @@ view beside it (H1 to H3).
        count plus 5% (``check-hold-buffers``).
      - run 42 (release 2.2: 978 / 1,136 / 1,123); run 45 (the trials that
        exceeded it and why); run 46 (1,024 / 1,164 / 1,134)
+
+Review of release 2.3 and the memory built-in self-test
+-------------------------------------------------------
+
+Release 2.3's records, the 1.0 GHz block's layout picture, the grade's
+worst paths of each mode, the tree stage and the open items were read,
+which gave two findings (K1, K2). The plan for release 3.0 (a memory built-in self-test of all
+seven macros, all three levels rebuilt) was then read for faults in
+ordinary operation, at limits and mode changes, and against the budgets,
+with the released testbench, the line buffer, the calibration store and the
+SRAM wrapper beside it (M1 to M5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - No test reaches the SRAM arrays: scan covers the logic around the
+       seven macros, the register port reaches only the shadow calibration
+       macro, and a stuck bit or a decoder fault in a line bank or the
+       error row passes production test.
+     - high
+     - Revision 3: March C- on a solid and an alternating background over
+       every word of all seven macros at the core clock, started and read
+       through ``MBIST`` (``0x008``); all three levels rebuilt.
+     - the bench's memory test parts (runs 48 and 49); five planted SRAM
+       faults, each caught by the bench and reported with its SRAM,
+       address and element (``check-mbist-faults``, the sign-off faults
+       check); the release runs of 3.0
+   * - K2
+     - The README had grown to 564 lines with two pictures, the history of
+       nine releases and targets rows of two releases.
+     - low
+     - The README is a short page (design, one picture, status, targets,
+       building, testing, open items); the history and each release's
+       changes and figures moved to the release notes.
+     - none; the README is read at release
+   * - M1
+     - With ``MBIST`` at ``0x004`` and ``REV`` 2 every bench run would fail
+       its first check, and the unmapped-word probe would start the
+       destructive test in mid-run.
+     - medium
+     - ``MBIST`` at ``0x008``, which no run probes; the changed
+       expectations (``INFO.REV`` 2 in every run) listed; the interface
+       description says that ``REV`` 1 or more has ``BLANK``.
+     - all twelve runs on the revised bench (run 49)
+   * - M2
+     - A controller gate opened only by a running test or a write leaves
+       the status, fail bits and select at random values after power-up
+       and keeps an old result through a core reset.
+     - medium
+     - The controller's gate enable is its running flag, the start and
+       the synchronized core reset; each wrapper's gate is enabled by the
+       controller's select or its own copy, so the copy follows the
+       controller's reset value.
+     - gate-level simulation from three random starts and from all ones
+       on both netlists (sign-off gatesim); the ``core_reset`` run's
+       mid-test reset with the ``MBIST`` read in the first cycle after
+   * - M3
+     - Fault-free SRAM models let a wrapper whose fail bit is stuck at 0
+       pass every run, and planted faults would be caught by the dose
+       compare instead of by the test.
+     - high
+     - The SRAM models take a stuck cell chosen by a run
+       (``+sram_fault``); the ``edges`` run plants one in ``u_cal1``'s
+       unused bits and checks the whole report against the model; five
+       planted model faults each checked on the report line.
+     - run 49 (the ``edges`` run, mutants with the controller and wrappers
+       in the draw, ``check-mbist-faults``, the sign-off faults check)
+   * - M4
+     - A start that kept the pipeline would read the overwritten error row
+       into the previous frame's last lines; one that empties it loses the
+       frame's last beats.
+     - medium
+     - A start empties the pipeline and zeroes the column count as a core
+       reset does; the integration notes tell the chip to send a second
+       zero band before a start.
+     - the ``frames`` run: a start between frames, then a frame equal
+       beat for beat to the same frame after a core reset
+   * - M5
+     - A ``CAL_HI`` write during the test would be acknowledged, lost or
+       overwritten, and leave ``CAL_ERROR`` at 0.
+     - medium
+     - Calibration accesses while the test runs are acknowledged with no
+       effect and set ``CAL_ERROR``, as during a pending swap.
+     - the ``calibration`` run: a write and a read during the test

@@ -82,9 +82,10 @@ seven SRAM macros at the core clock. Scan reaches the logic around the
 macros but not their arrays, so without the test a stuck bit or a decoder
 fault in a line bank, the error row or a calibration macro would pass
 production test and show only as wrong doses. The test runs in the
-functional mode, and no mode is added. Its commit, verdicts and figures are
-to be given by the release runs, and until then release 2.3 is the current
-release.
+functional mode, and no mode is added. Its layouts were signed off from the
+main build in run 50, whose figures are given below; the release runs on
+clean checkouts are in run 51, and until they pass release 2.3 is the
+current release.
 
 What release 3.0 adds against 2.3:
 
@@ -127,6 +128,27 @@ What release 3.0 adds against 2.3:
   into the macro and to its bare hold slack, so the SRAM clock lead plan is
   made again from revision 3's first routed layouts.
 
+The flow and the checks changed with it (runs 48 to 50):
+
+- The SRAM clock lead plan was written again from revision 3's first final
+  layouts (needs -9.8 to +11.4 ps, against -6.0 to +18.2 ps).
+- Hold repair mends only the ends that miss its 5 ps margin, which cut the
+  hold buffers from 1,048 / 1,167 / 1,157 to 424 / 432 / 394.
+- Setup repair aims 10 ps past the period in the 1.0 GHz block and the
+  derivative. The grade's tree is built with its skew free, and its repairs
+  hold the input ports 4 ps further in than their budgets.
+- The routed ECO resizes the buffers of a path that still misses hold at
+  FF, where one more hold buffer would cost more setup than the path has.
+- Each memory test clock gate is placed amid its registers, the wrappers'
+  test registers beside their macros' pins and the controller at the free
+  place nearest the centroid of the macros' pin edges.
+- New own checks: the planted SRAM faults' reports
+  (``check-mbist-faults``), the test's cells by part
+  (``report-test-cells``), the compares' stillness in the stream
+  (``check-compare-still``), and ``MBIST`` read as 0 after reset in the
+  four-state run. The testbench is no longer locked and reads its cases
+  from ``tests/cases``.
+
 The targets of release 3.0 are given by level (1.0 GHz block / 1.2 GHz
 grade / compact derivative):
 
@@ -139,44 +161,44 @@ grade / compact derivative):
      - Result
    * - Power in the throughput window at TT, with the 21 mW SRAM allowance
      - at most 44.346 / 49.071 / 44.315 mW
-     - to be given by the release runs
+     - 43.624 / 48.479 / 44.042 mW*
    * - Setup slack at SS (func)
      - at least +24.4 / +3.5 / +20.3 ps, and 18 ps on the grade's dose
        outputs
-     - to be given by the release runs
+     - +40.2 / +6.5 / +33.2 ps*, dose outputs +52.6 ps
    * - Hold slack at FF
      - met
-     - to be given by the release runs
+     - +5.2 / +5.2 / +4.0 ps*
    * - Hold buffers along the SRAM inputs' worst hold paths at FF
      - at most 100 in each level
-     - to be given by the release runs
+     - 12 / 11 / 3
    * - All other hold buffers
      - at most 1,106 / 1,257 / 1,225
-     - to be given by the release runs
+     - 412 / 421 / 391
    * - SRAM clock lead over its launch registers at FF
      - at least its need
-     - to be given by the release runs
+     - every SRAM, least margins 12.5 / 10.2 / 10.3 ps
    * - SRAM clock pin slew at TT
      - at most 60 ps
-     - to be given by the release runs
+     - 20.3 ps in every level
    * - The grade's SLVT share and logic leakage at SS
      - at most 11.2% and 223 uW
-     - to be given by the release runs
+     - 2.8%, 149.0 uW
    * - Port register skew
      - within 5% of the period
-     - to be given by the release runs
+     - 11.5 / 13.1 / 11.8 ps
    * - Static IR drop
      - at most 3% per rail
-     - to be given by the release runs
+     - 0.99 / 1.18 / 1.43%*
    * - Memory test cells in synthesis
      - at most 2,500
-     - to be given by the release runs
+     - 1,922 / 1,919 / 1,918 by part
    * - Memory test time
      - at most 5,400 ``clk`` cycles
-     - to be given by the release runs
+     - 5,125 cycles
    * - Verdict
      - SIGNOFF PASS with the release bars in all three levels
-     - to be given by the release runs
+     - SIGNOFF PASS, 30 passed, in all three levels from the main build (run 50); release runs in run 51
 
 Release 2.3
 -----------

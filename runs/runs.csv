@@ -99,3 +99,18 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 47,59d4c5c,10,signoff compact derivative release 2.3 (make GRADE=compact release; clean checkout; empty build),+0.025,0.000,+0.009,0,0,4188.1,27199,release 2.3: SIGNOFF PASS 31 passed; lock and record (18 of 18) passed; base equal to the new hash; 43.876 mW; hold buffers 23 SRAM / 1157 in all; 28.2 min
 47,59d4c5c,10,CI (.ci/run; bare environment; clean clone),,,,,,,,passed in 590 s; equivalence EQUIVALENT in all three levels; checks-failing 50/54/51 in the release checkouts
 47,de29b45,10,CI after the release (.ci/run; bare environment; clean clone),,,,,,,,passed in 591 s; records and README only since 59d4c5c
+48,5f83237,10,synthesis 1.0 GHz revision 3 first RTL (XOR compare),,,,,,,26482,2565 cells over release 2.3's 23917; over the 2500 test cell bar
+48,1e0fa40,10,synthesis 1.0 GHz revision 3 (even and odd compare trees),,,,,,,25536,test parts 1495 cells (controller 371; wrappers 7 x 159; registers 7; flow control 4)
+48,d318c11,10,route 1.0 GHz controller placement trials,+0.0185..+0.0239,0.000,,0,0,,,FIRM block at the free place +19.5 ps; placed then free +23.9 ps (drifted to 103.6 16.6 um); unguided +18.5 ps
+48,c14cd70,10,routed ECO 1.2 GHz grade first layout,+0.0162,0.000,-0.0019,0,0,,,dose_ready into ready_q misses hold at FF; recovery stops; mended by resizing hold2585 to BUFx24 LVT (+4.8 ps)
+48,4bd348c,10,routed ECO 1.0 GHz setup margin 0 / 10 / 20 ps,+0.0167 / +0.0304 / +0.0396,0.000,,0,0,,,margin 10 adopted (cell area 9384 against 9352 um2)
+48,c044374,10,hold chain reports of the three first final layouts,,,,,,,,lead plan written again: needs -9.8 to +11.4 ps (release 2.3: -6.0 to +18.2)
+49,1e0fa40,10,final 1.0 GHz / grade / derivative with hold padding and gate guide,,,,,,,,hold buffers other classes 1335 / 1347 / 1065 against 1106 / 1257 / 1225
+49,1e0fa40,10,final 1.0 GHz / grade / derivative with missed-only hold repair (sign-off power and slack),+0.0384 / +0.0073 / +0.0385,0.000,+0.0049 / +0.0029 / +0.0046,0,0,,,43.731 / 48.499 / 44.200 mW; hold buffers other classes 496 / 390 / 269
+49,adf3fad,10,four-state reset run of the final netlist,,,,,,,,CAL_LO word 255 read unknown: wrapper select unknown behind its own gate; gate now opened by the region reset
+49,adf3fad,10,compare activity 1.0 GHz throughput window,,,,,,,,46696 changes on the compares' nets; gated read data now kept as a net
+49,cb768fd,10,signoff grade power and slack (20 ps bound),+0.0011,0.000,+0.0047,0,0,,,48.996 mW; dose_ready read +4.1 ps by the flow
+49,983b0fb,10,signoff grade power and slack (free tree; inputs 4 ps further in),+0.0065,0.000,+0.0052,0,0,,,48.479 mW; 341 tree buffers
+50,cb768fd,10,signoff 1.0 GHz block (main build; --record),+0.040,0.000,+0.005,0,0,4380.8,26084,SIGNOFF PASS 30 passed; 43.624 mW; hold buffers 12 SRAM / 424 in all
+50,983b0fb,10,signoff 1.2 GHz grade (main build; --record),+0.007,0.000,+0.005,0,0,4486.8,26916,SIGNOFF PASS 30 passed; 48.479 mW; hold buffers 11 SRAM / 432 in all; SLVT 2.8%; logic leakage 149.0 uW
+50,cb768fd,10,signoff compact derivative (main build; --record),+0.033,0.000,+0.004,0,0,4379.8,25990,SIGNOFF PASS 30 passed; 44.042 mW; hold buffers 3 SRAM / 394 in all

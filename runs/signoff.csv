@@ -30,22 +30,23 @@ bpc_channel-eco,setup_slack_ns,0.029429
 bpc_channel-eco,synth_cells,23910
 bpc_channel-eco,timed_endpoints,20565
 bpc_channel-eco,wire_length_um,146065
-bpc_channel_1200,bench_blanked_beats,2355
+bpc_channel_1200,bench_blanked_beats,2326
+bpc_channel_1200,bench_mbist_cycles,5125
 bpc_channel_1200,bench_pixels_per_cycle,10
-bpc_channel_1200,cell_area_um2,4271.94
+bpc_channel_1200,cell_area_um2,4486.79
 bpc_channel_1200,core_area_um2,16852.1
 bpc_channel_1200,die_area_um2,18065.2
 bpc_channel_1200,excepted_endpoints,597
 bpc_channel_1200,exceptions,20
-bpc_channel_1200,hold_slack_ns,0.00564
+bpc_channel_1200,hold_slack_ns,0.00521
 bpc_channel_1200,max_delays_ns,5.833
 bpc_channel_1200,period_ns,0.833
 bpc_channel_1200,pixel_rate_gpixel_s,12.0048
-bpc_channel_1200,power_mw,48.5849
-bpc_channel_1200,setup_slack_ns,0.005403
-bpc_channel_1200,synth_cells,24601
-bpc_channel_1200,timed_endpoints,20561
-bpc_channel_1200,wire_length_um,144536
+bpc_channel_1200,power_mw,48.4792
+bpc_channel_1200,setup_slack_ns,0.006536
+bpc_channel_1200,synth_cells,26916
+bpc_channel_1200,timed_endpoints,21595
+bpc_channel_1200,wire_length_um,164728
 bpc_channel_1200-eco,bench_blanked_beats,2355
 bpc_channel_1200-eco,bench_pixels_per_cycle,10
 bpc_channel_1200-eco,cell_area_um2,4271.94
