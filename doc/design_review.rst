@@ -895,7 +895,7 @@ SRAM wrapper beside it (M1 to M5).
      - the bench's memory test parts (runs 48 and 49); five planted SRAM
        faults, each caught by the bench and reported with its SRAM,
        address and element (``check-mbist-faults``, the sign-off faults
-       check); the release runs of 3.0
+       check); the release runs of 3.0 (run 51)
    * - K2
      - The README had grown to 564 lines with two pictures, the history of
        nine releases and targets rows of two releases.

@@ -5,15 +5,12 @@ Integration notes
 times on the data-path ASIC, one per stripe. This page is written for you as
 the chip integrator: what the hand-off holds, how to place, power and clock
 the macro, what its ports need from the chip, and where its models stop.
-It describes release 2.2, which rebuilds the 1.2 GHz grade with SLVT cells
-only where setup needs them, beside release 2.1's compact derivative and
-release 2.0's 1.0 GHz block (commit ``37bcd37``), with each SRAM's clock
-gated by the macro's enable. Figures of the 1.0 GHz block come from run
-30 (commit ``f642103``'s layout, which later release runs rebuilt equal to
-its committed hash), and the 1.2 GHz grade's from run 40. The 1.2 GHz grade,
-the compact derivative, the spare cells and revision 1 have sections of
-their own at the end. The memory built-in self-test that release 3.0 adds
-is described in section Test.
+It describes release 3.0 (commit ``7e58af4``), which rebuilds all three
+levels with a memory built-in self-test of the seven SRAMs, described in
+section Test. Each figure names the run that made it: release 3.0's come
+from runs 50 and 51, and a figure that names an earlier run was not measured
+again on release 3.0's layouts. The 1.2 GHz grade, the compact derivative,
+the spare cells and revision 1 have sections of their own at the end.
 
 Views
 -----
@@ -244,11 +241,11 @@ The figures are over the 4,753 flops on ``clk`` and the 89 on ``rclk``
 not counted: from release 2.3 each SRAM is clocked ahead of the registers
 that launch into it, on a branch that leaves the tree at the clock port or
 the root buffer (specification, section SRAM clocks). The feed buffers of
-the branches that leave at the port stand on the ``clk`` pin's net, so the
-pin's capacitance in the TT view rose from 4.1 to 7.9 fF (three feeds), in
-the 1.2 GHz grade from 4.5 to 13.4 fF (seven) and in the compact derivative
-from 3.9 to 5.2 fF (one). Size the chip's clock driver at the macro for
-that load. The sign-off command's mean arrival at
+the branches that leave at the port stand on the ``clk`` pin's net. In
+release 3.0's TT views the pin's capacitance is 8.0 fF in the 1.0 GHz block
+(three feeds; 7.9 fF in release 2.3), 11.1 fF in the 1.2 GHz grade (five;
+13.4 fF) and 3.9 fF in the compact derivative (none; 5.2 fF), run 50. Size
+the chip's clock driver at the macro for that load. The sign-off command's mean arrival at
 SS is 231 ps, because it times ``clk`` behind the BUFx4 driver that the
 constraints put in front of the pin, which the figures above leave out. By
 the sign-off command, every port register of ``clk`` lies within 18.9 ps of

@@ -1090,8 +1090,7 @@ while the stream runs, a ``BLANK`` write cut by a core reset and one cut by
 a register reset, a register reset alone with ``BLANK`` set, and the read
 back of ``BLANK`` and ``INFO``. Every message names the run by all its
 plusargs and the part. The testbench reads its cases from
-``build/eco/blank/source/tests/cases``, the folder of release 1.3's patched
-copy, which make links to ``tests/cases``. Three planted faults (no gate, no
+``tests/cases``. Three planted faults (no gate, no
 reset of ``BLANK`` and ``REV`` at 0) must each fail it.
 
 Verification

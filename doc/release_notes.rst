@@ -20,10 +20,10 @@ SRAMs' typical-only view and are estimates.
      - Verdict with the release bars
      - Run
    * - 3.0
-     - to be given by the release runs
+     - ``7e58af4``
      - revision 3, the memory built-in self-test, in all three levels
-     - in work
-     - to be given by the release runs
+     - SIGNOFF PASS, all three levels
+     - 51
    * - 2.3
      - ``59d4c5c``
      - all three levels rebuilt with each SRAM clock scheduled ahead of its
@@ -83,9 +83,9 @@ macros but not their arrays, so without the test a stuck bit or a decoder
 fault in a line bank, the error row or a calibration macro would pass
 production test and show only as wrong doses. The test runs in the
 functional mode, and no mode is added. Its layouts were signed off from the
-main build in run 50, whose figures are given below; the release runs on
-clean checkouts are in run 51, and until they pass release 2.3 is the
-current release.
+main build in run 50, whose figures are given below, and the release runs
+on three clean checkouts of commit ``7e58af4`` reproduced them and gave
+SIGNOFF PASS with the release bars in all three levels (run 51).
 
 What release 3.0 adds against 2.3:
 
@@ -198,7 +198,7 @@ grade / compact derivative):
      - 5,125 cycles
    * - Verdict
      - SIGNOFF PASS with the release bars in all three levels
-     - SIGNOFF PASS, 30 passed, in all three levels from the main build (run 50); release runs in run 51
+     - SIGNOFF PASS, 31 passed with the release bars, in all three levels (run 51)
 
 Release 2.3
 -----------

@@ -114,3 +114,7 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 50,cb768fd,10,signoff 1.0 GHz block (main build; --record),+0.040,0.000,+0.005,0,0,4380.8,26084,SIGNOFF PASS 30 passed; 43.624 mW; hold buffers 12 SRAM / 424 in all
 50,983b0fb,10,signoff 1.2 GHz grade (main build; --record),+0.007,0.000,+0.005,0,0,4486.8,26916,SIGNOFF PASS 30 passed; 48.479 mW; hold buffers 11 SRAM / 432 in all; SLVT 2.8%; logic leakage 149.0 uW
 50,cb768fd,10,signoff compact derivative (main build; --record),+0.033,0.000,+0.004,0,0,4379.8,25990,SIGNOFF PASS 30 passed; 44.042 mW; hold buffers 3 SRAM / 394 in all
+51,7e58af4,10,signoff 1.0 GHz release 3.0 (make release; clean checkout; empty build),+0.040,0.000,+0.005,0,0,4380.8,26084,release 3.0: SIGNOFF PASS 31 passed; lock goals faults and record passed; base equal to the new hash; 43.624 mW; hold buffers 12 SRAM / 424 in all; 42.4 min
+51,7e58af4,10,signoff 1.2 GHz grade release 3.0 (make GRADE=1200 release; clean checkout; empty build),+0.007,0.000,+0.005,0,0,4486.8,26916,release 3.0: SIGNOFF PASS 31 passed; lock goals faults and record passed; base equal to the new hash; 48.479 mW; hold buffers 11 SRAM / 432 in all; 46.5 min
+51,7e58af4,10,signoff compact derivative release 3.0 (make GRADE=compact release; clean checkout; empty build),+0.033,0.000,+0.004,0,0,4379.8,25990,release 3.0: SIGNOFF PASS 31 passed; lock goals faults and record passed; base equal to the new hash; 44.042 mW; hold buffers 3 SRAM / 394 in all; 43.2 min
+51,7e58af4,10,CI (.ci/run; bare environment; clean clone),,,,,,,,passed in 681 s; equivalence EQUIVALENT in all three levels; checks-failing 54/58/55 in the release checkouts

@@ -15,21 +15,22 @@ bpc_channel,setup_slack_ns,0.040181
 bpc_channel,synth_cells,26084
 bpc_channel,timed_endpoints,21595
 bpc_channel,wire_length_um,163541
-bpc_channel-eco,bench_blanked_beats,2340
+bpc_channel-eco,bench_blanked_beats,2325
+bpc_channel-eco,bench_mbist_cycles,5125
 bpc_channel-eco,bench_pixels_per_cycle,10
-bpc_channel-eco,cell_area_um2,4178.54
+bpc_channel-eco,cell_area_um2,4380.84
 bpc_channel-eco,core_area_um2,16852.1
 bpc_channel-eco,die_area_um2,18065.2
 bpc_channel-eco,excepted_endpoints,597
 bpc_channel-eco,exceptions,20
-bpc_channel-eco,hold_slack_ns,0.009667
+bpc_channel-eco,hold_slack_ns,0.005173
 bpc_channel-eco,max_delays_ns,6
 bpc_channel-eco,period_ns,1
-bpc_channel-eco,power_mw,43.9075
-bpc_channel-eco,setup_slack_ns,0.029429
-bpc_channel-eco,synth_cells,23910
-bpc_channel-eco,timed_endpoints,20565
-bpc_channel-eco,wire_length_um,146065
+bpc_channel-eco,power_mw,43.6244
+bpc_channel-eco,setup_slack_ns,0.040181
+bpc_channel-eco,synth_cells,26084
+bpc_channel-eco,timed_endpoints,21599
+bpc_channel-eco,wire_length_um,163583
 bpc_channel_1200,bench_blanked_beats,2326
 bpc_channel_1200,bench_mbist_cycles,5125
 bpc_channel_1200,bench_pixels_per_cycle,10
@@ -47,22 +48,23 @@ bpc_channel_1200,setup_slack_ns,0.006536
 bpc_channel_1200,synth_cells,26916
 bpc_channel_1200,timed_endpoints,21595
 bpc_channel_1200,wire_length_um,164728
-bpc_channel_1200-eco,bench_blanked_beats,2355
+bpc_channel_1200-eco,bench_blanked_beats,2326
+bpc_channel_1200-eco,bench_mbist_cycles,5125
 bpc_channel_1200-eco,bench_pixels_per_cycle,10
-bpc_channel_1200-eco,cell_area_um2,4271.94
+bpc_channel_1200-eco,cell_area_um2,4486.79
 bpc_channel_1200-eco,core_area_um2,16852.1
 bpc_channel_1200-eco,die_area_um2,18065.2
 bpc_channel_1200-eco,excepted_endpoints,597
 bpc_channel_1200-eco,exceptions,20
-bpc_channel_1200-eco,hold_slack_ns,0.00564
+bpc_channel_1200-eco,hold_slack_ns,0.00521
 bpc_channel_1200-eco,max_delays_ns,5.833
 bpc_channel_1200-eco,period_ns,0.833
 bpc_channel_1200-eco,pixel_rate_gpixel_s,12.0048
-bpc_channel_1200-eco,power_mw,48.585
-bpc_channel_1200-eco,setup_slack_ns,0.004471
-bpc_channel_1200-eco,synth_cells,24601
-bpc_channel_1200-eco,timed_endpoints,20565
-bpc_channel_1200-eco,wire_length_um,144564
+bpc_channel_1200-eco,power_mw,48.4792
+bpc_channel_1200-eco,setup_slack_ns,0.006536
+bpc_channel_1200-eco,synth_cells,26916
+bpc_channel_1200-eco,timed_endpoints,21595
+bpc_channel_1200-eco,wire_length_um,164740
 bpc_channel_compact,bench_blanked_beats,2325
 bpc_channel_compact,bench_mbist_cycles,5125
 bpc_channel_compact,bench_pixels_per_cycle,10
@@ -80,19 +82,20 @@ bpc_channel_compact,setup_slack_ns,0.03315
 bpc_channel_compact,synth_cells,25990
 bpc_channel_compact,timed_endpoints,21593
 bpc_channel_compact,wire_length_um,172630
-bpc_channel_compact-eco,bench_blanked_beats,2340
+bpc_channel_compact-eco,bench_blanked_beats,2325
+bpc_channel_compact-eco,bench_mbist_cycles,5125
 bpc_channel_compact-eco,bench_pixels_per_cycle,10
-bpc_channel_compact-eco,cell_area_um2,4188.09
+bpc_channel_compact-eco,cell_area_um2,4379.77
 bpc_channel_compact-eco,core_area_um2,13828.8
 bpc_channel_compact-eco,die_area_um2,14929.9
 bpc_channel_compact-eco,die_aspect,2
 bpc_channel_compact-eco,excepted_endpoints,597
 bpc_channel_compact-eco,exceptions,20
-bpc_channel_compact-eco,hold_slack_ns,0.009052
+bpc_channel_compact-eco,hold_slack_ns,0.003988
 bpc_channel_compact-eco,max_delays_ns,6
 bpc_channel_compact-eco,period_ns,1
-bpc_channel_compact-eco,power_mw,43.8766
-bpc_channel_compact-eco,setup_slack_ns,0.025298
-bpc_channel_compact-eco,synth_cells,23976
-bpc_channel_compact-eco,timed_endpoints,20565
-bpc_channel_compact-eco,wire_length_um,149549
+bpc_channel_compact-eco,power_mw,44.0424
+bpc_channel_compact-eco,setup_slack_ns,0.03315
+bpc_channel_compact-eco,synth_cells,25990
+bpc_channel_compact-eco,timed_endpoints,21597
+bpc_channel_compact-eco,wire_length_um,172661

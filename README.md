@@ -10,11 +10,13 @@ The routed 1.0 GHz block of release 3.0 (run 50) is drawn by `make picture` (`sc
 
 ## Status
 
-Release 3.0 (revision 3) adds a memory built-in self-test of the seven SRAM macros, started and read through the `MBIST` register at `0x008` (`INFO.REV` 2). Its layouts of all three levels have been signed off from the main build (run 50): SIGNOFF PASS with 30 checks passed in all three levels (frozen, antenna and levels not applicable, record written). Its release runs on clean checkouts are still to come, so the last release is 2.3 (commit `59d4c5c`, run 47), which stays signed off and is rebuilt from its own commit. The figures below come from run 50 on the layouts of commit `983b0fb`'s flow, whose bases equal the committed hashes. The release notes give every release with its changes, figures and runs.
+The current release is 3.0, commit `7e58af4`, revision 3 with a memory built-in self-test of the seven SRAM macros, started and read through the `MBIST` register at `0x008` (`INFO.REV` 2). On three clean checkouts of it, each with an empty build folder, `make release`, `make GRADE=1200 release` and `make GRADE=compact release` each gave SIGNOFF PASS with the release bars, with 31 checks passed, lock, goals, faults and record among them, frozen, antenna and levels not applicable, and nothing pending. Each base equalled its committed hash, all 21 committed view files and the three pictures equalled the release builds', `make -k checks-failing` failed 54, 58 and 55 bad inputs as it should, and CI passed on a fourth clean checkout in 681 s (run 51). ECO_STATUS
+
+The figures below come from run 50 on the layouts of `7e58af4`'s flow (commit `983b0fb`), which the release runs reproduced. Release 2.3 (`59d4c5c`) and the releases before it stay signed off and are rebuilt from their own commits, which carry their own base hashes. The release notes give every release with its changes, figures and runs.
 
 ## Targets and results
 
-The limits are release 3.0's, given by level as 1.0 GHz block / 1.2 GHz grade / compact derivative, and the results are run 50's. Figures marked * rest on the SRAMs' typical-only view and are estimates. Power is taken at TT in the workload's throughput window (beat 256 to beat 2,304, a transfer and a beat in every cycle) with the sign-off command's allowance of 3 mW for each SRAM. `runs/signoff.csv` holds the recorded figures of all three levels and their ECO rehearsals.
+The limits are release 3.0's, given by level as 1.0 GHz block / 1.2 GHz grade / compact derivative, and the results are run 50's, equal in run 51. Figures marked * rest on the SRAMs' typical-only view and are estimates. Power is taken at TT in the workload's throughput window (beat 256 to beat 2,304, a transfer and a beat in every cycle) with the sign-off command's allowance of 3 mW for each SRAM. `runs/signoff.csv` holds the recorded figures of all three levels and their ECO rehearsals.
 
 | Target | Limit (release 3.0) | 1.0 GHz block | 1.2 GHz grade | Compact derivative | Source |
 |---|---|---|---|---|---|
@@ -33,7 +35,7 @@ The limits are release 3.0's, given by level as 1.0 GHz block / 1.2 GHz grade / 
 | Memory test time | at most 5,400 `clk` cycles | 5,125 | 5,125 | 5,125 | bench (`FIGURE mbist_cycles`) and goal |
 | Memory test coverage | March C- on both backgrounds over every word of all seven macros, PASS on fault-free models | PASS (`0x0000_0006`) | PASS | PASS | bench |
 | Planted SRAM faults | five, each reported with its SRAM, address and element and caught by sign-off | 5 of 5 | 5 of 5 | 5 of 5 | `make check-mbist-faults`, sign-off faults |
-| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 passed (release bars still to come) | SIGNOFF PASS, 30 passed (release bars still to come) | SIGNOFF PASS, 30 passed (release bars still to come) | `make signoff`, `make release` |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `make release` |
 
 Every level writes 10 pixels a cycle (12.0 Gpixel/s in the grade) and passed DRC, LVS, equivalence, coverage, mutants, planted faults, gate-level simulation, scan and the hand-off views check. The memory test's share of the throughput window's power is under 1 uW of logic (its registers' clocks are gated and its compares are still in the stream, `make check-compare-still`), and the release notes hold release 2.3's and 3.0's full tables.
 
@@ -116,7 +118,7 @@ The own checks are `make checks`: scan shift through every chain, the four-state
 - After a swap, the register port waits a whole band longer than before (review finding R11), because the band that takes the swap still reads the old macro for lane 0.
 - The setup margins of the 1.0 GHz block and the derivative (+40.2 and +33.2 ps) rest on the deconvolution's product stage, reached with setup repair aiming 10 ps past the period, and move by several picoseconds from layout to layout.
 - The grade's setup margin (+6.5 ps) is set by the leakage recovery, which takes every path that can give up SLVT down to the flow's 5 ps margin.
-- The grade keeps 654 SLVT cells (69.4 uW of its 149.0 uW of logic leakage at SS) on the kernel products' paths, in the dose interface and in the clock gates that the tree builder sized (finding U3), because carry-save partial sums wait for a later revision.
+- The grade keeps 654 SLVT cells (69.4 uW of its 149.0 uW of logic leakage at SS) on the kernel products' paths, in the dose interface and in 68 clock gates that the tree builder sized (52 in release 2.3, finding U3), because carry-save partial sums wait for a later revision.
 - The grade's dose outputs reach their 18 ps only because the flow's repairs time them 13 ps (18 ps less the setup margin) further in than their budget, while sign-off's parasitics give +52.6 ps in the layout tool.
 - The grade's leakage check reads the logic cells alone, and with its spares the grade leaks 158.0 uW at SS, which also meets 223 uW, both figures resting on the timer's state probabilities.
 - The derivative's tree is bounded at 30 ps of skew to keep its window power under its goal.
