@@ -76,5 +76,5 @@ ECO rehearsals
 Both rehearsals (the buffer pair ``eco/rehearsal.patch`` and the spare
 flop ``eco/rehearsal_flop.patch``) run on each new base with the level's
 ``_eco`` configuration (``make [GRADE=...] eco-signoff ECO_PATCH=...
-SIGNOFF_FLAGS=--record``); their verdicts are given with the release runs
-in run 51.
+SIGNOFF_FLAGS=--record``), and all six gave SIGNOFF PASS, 30 passed
+(run 51).

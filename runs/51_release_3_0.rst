@@ -64,7 +64,27 @@ shift
 ECO rehearsals
 --------------
 
-ECO_TABLE
+Both rehearsals (the buffer pair ``eco/rehearsal.patch`` and the spare
+flop ``eco/rehearsal_flop.patch``) ran on each of run 50's bases in the
+main checkout with the level's ``_eco`` configuration (``make [GRADE=...]
+eco-signoff ECO_PATCH=... SIGNOFF_CORES=3 SIGNOFF_FLAGS=--record``), after
+``make [GRADE=...] base`` had rebuilt each base equal to its hash. All six
+gave SIGNOFF PASS, 30 passed, with antenna, rebuilt, levels and record not
+applicable in an ECO configuration:
+
+=============== ============================== ==============================
+Level           buffer pair                    spare flop
+=============== ============================== ==============================
+1.0 GHz block   +40.2 / +5.2 ps, 43.624 mW     +40.2 / +5.2 ps, 43.624 mW
+1.2 GHz grade   +6.5 / +5.2 ps, 48.479 mW      +7.0 / +5.2 ps, 48.479 mW
+derivative      +33.2 / +4.0 ps, 44.042 mW     +33.2 / +4.0 ps, 44.042 mW
+=============== ============================== ==============================
+
+(setup at SS / hold at FF, power in the window). The patches touch
+register-port and spare paths with hundreds of picoseconds of slack, so
+the worst paths and the power stay the base's. Excerpt:
+``excerpts/51_eco_rehearsals.txt``; the figures of the last rehearsal of
+each level are in ``runs/signoff.csv`` under ``NAME-eco``.
 
 CI
 --

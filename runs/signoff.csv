@@ -60,11 +60,11 @@ bpc_channel_1200-eco,hold_slack_ns,0.00521
 bpc_channel_1200-eco,max_delays_ns,5.833
 bpc_channel_1200-eco,period_ns,0.833
 bpc_channel_1200-eco,pixel_rate_gpixel_s,12.0048
-bpc_channel_1200-eco,power_mw,48.4792
-bpc_channel_1200-eco,setup_slack_ns,0.006536
+bpc_channel_1200-eco,power_mw,48.4794
+bpc_channel_1200-eco,setup_slack_ns,0.006999
 bpc_channel_1200-eco,synth_cells,26916
-bpc_channel_1200-eco,timed_endpoints,21595
-bpc_channel_1200-eco,wire_length_um,164740
+bpc_channel_1200-eco,timed_endpoints,21599
+bpc_channel_1200-eco,wire_length_um,164768
 bpc_channel_compact,bench_blanked_beats,2325
 bpc_channel_compact,bench_mbist_cycles,5125
 bpc_channel_compact,bench_pixels_per_cycle,10

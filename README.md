@@ -10,7 +10,7 @@ The routed 1.0 GHz block of release 3.0 (run 50) is drawn by `make picture` (`sc
 
 ## Status
 
-The current release is 3.0, commit `7e58af4`, revision 3 with a memory built-in self-test of the seven SRAM macros, started and read through the `MBIST` register at `0x008` (`INFO.REV` 2). On three clean checkouts of it, each with an empty build folder, `make release`, `make GRADE=1200 release` and `make GRADE=compact release` each gave SIGNOFF PASS with the release bars, with 31 checks passed, lock, goals, faults and record among them, frozen, antenna and levels not applicable, and nothing pending. Each base equalled its committed hash, all 21 committed view files and the three pictures equalled the release builds', `make -k checks-failing` failed 54, 58 and 55 bad inputs as it should, and CI passed on a fourth clean checkout in 681 s (run 51). ECO_STATUS
+The current release is 3.0, commit `7e58af4`, revision 3 with a memory built-in self-test of the seven SRAM macros, started and read through the `MBIST` register at `0x008` (`INFO.REV` 2). On three clean checkouts of it, each with an empty build folder, `make release`, `make GRADE=1200 release` and `make GRADE=compact release` each gave SIGNOFF PASS with the release bars, with 31 checks passed, lock, goals, faults and record among them, frozen, antenna and levels not applicable, and nothing pending. Each base equalled its committed hash, all 21 committed view files and the three pictures equalled the release builds', `make -k checks-failing` failed 54, 58 and 55 bad inputs as it should, and CI passed on a fourth clean checkout in 681 s (run 51). Both ECO rehearsals of each level were signed off on the new bases (SIGNOFF PASS, 30 passed, run 51).
 
 The figures below come from run 50 on the layouts of `7e58af4`'s flow (commit `983b0fb`), which the release runs reproduced. Release 2.3 (`59d4c5c`) and the releases before it stay signed off and are rebuilt from their own commits, which carry their own base hashes. The release notes give every release with its changes, figures and runs.
 
