@@ -119,6 +119,35 @@ release 2.2's were write data bits. The layouts built with this plan are
 in run 49, and ``make check-sram-lead`` holds each SRAM's lead to its need
 there.
 
+Testbench
+---------
+
+The bench's memory test parts were written from the specification and the
+interface description (commit ``be72456``), as parts of eight existing runs:
+``frames`` (a start between frames after a second zero band, with a swap
+and a frame pending, then a two-band frame compared beat for beat with the
+same frame after a core reset), ``reload`` (a start in mid-band),
+``swap_boundary`` (a start in a stall), ``calibration`` (a start with half
+a shadow load, a ``CAL_LO`` write and a ``CAL_HI`` read during the test),
+``core_reset`` (a core reset in mid-test with ``MBIST`` read in the first
+cycle after, start writes cut by a core reset), ``register_reset`` (a
+register reset during the test, start writes cut by register resets),
+``registers`` (``MBIST`` writes, accesses during the test, a second start)
+and ``edges`` (a stuck cell planted in ``u_cal1``'s unused bits with
+``+sram_fault``, the whole report compared with the model's). The workload
+run, the two stall runs and ``gaps`` are unchanged but for ``INFO.REV``.
+Every start holds ``cov_ready`` low for the model's 5,125 cycles, and
+every report read after ``DONE`` is compared in full with the model's.
+
+The only expectation that changed is ``INFO.REV``, now 2 (``0x0002150a``)
+wherever ``INFO`` is read: the power-up read of every run and of the blank
+part, the read after reset, the ten reads of ``register_reset``, the
+stalled core reset of ``core_reset``, the register map checks of
+``registers`` and two case reads each in the ``registers`` and blank
+cases. No run probed ``0x008`` before, and the unmapped-word probes do not
+include it. The twelve runs took 5.8 s in Verilator and 3.1 s in the
+project's simulator.
+
 What was not done here
 ----------------------
 
