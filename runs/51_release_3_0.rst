@@ -94,3 +94,6 @@ with the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through global placement and equivalence of the placed
 netlist (EQUIVALENT) in all three levels, the reset assertion check and
 the early checks of the placed DEFs.
+
+CI passed again on a clean clone of ``488a623`` (records and documents
+only since the release commit) after 542 s.

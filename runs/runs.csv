@@ -119,3 +119,4 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 51,7e58af4,10,signoff compact derivative release 3.0 (make GRADE=compact release; clean checkout; empty build),+0.033,0.000,+0.004,0,0,4379.8,25990,release 3.0: SIGNOFF PASS 31 passed; lock goals faults and record passed; base equal to the new hash; 44.042 mW; hold buffers 3 SRAM / 394 in all; 43.2 min
 51,7e58af4,10,CI (.ci/run; bare environment; clean clone),,,,,,,,passed in 681 s; equivalence EQUIVALENT in all three levels; checks-failing 54/58/55 in the release checkouts
 51,983b0fb,10,ECO rehearsals on the new bases (buffer pair and spare flop; three levels),,,,,,,,six SIGNOFF PASS 30 passed; figures equal to the bases' but the grade's spare flop (+7.0 ps setup)
+51,488a623,10,CI after the release (.ci/run; bare environment; clean clone),,,,,,,,passed in 542 s; records and documents only since 7e58af4
