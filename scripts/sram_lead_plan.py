@@ -92,9 +92,9 @@ def write_plan(reports, margin, srams):
         print(f"sram lead plan: {level}: {inputs} inputs of {len(macros)} SRAMs in {path}")
         header.append(f"# {level}: {layout[0]} ({layout[1]} with {layout[2]}), {path}")
         rows += plan_rows(level, macros, margin)
-    header += ["# Lead: the launch register's early clock arrival less the SRAM clock's late arrival plus the common path",
-               "# credit, least over the SRAM's timed inputs. Need: the lead at which the worst input's hold slack without",
-               f"# its buffers reaches the {margin:.1f} ps repair margin, the SRAM clock moving alone. Times in ps at FF."]
+    header += ["# Clock lead: the launch register's early clock arrival less the SRAM clock's late arrival plus the common",
+               "# path credit, least over the SRAM's timed inputs. Need: the clock lead at which the worst input's hold slack",
+               f"# without its buffers reaches the {margin:.1f} ps repair margin, the SRAM clock moving alone. Times in ps at FF."]
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
     lines = []
     for row in rows:

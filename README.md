@@ -74,7 +74,7 @@ Every command builds the 1.0 GHz block unless `GRADE=1200` or `GRADE=compact` is
 | `make report-macro-hold`, `make check-hold-buffers` | every hold buffer at FF by class (along the SRAM inputs' worst hold paths, scan stitches, ports, other register paths), held to the level's limits |
 | `make report-hold-chains` | each SRAM input's worst hold path at FF with its hold buffers, launch and capture arrivals and slack without the chain |
 | `make check-sram-lead` | each SRAM clock's lead over its launch registers at FF against the level's need in `flow/sram_lead_plan.txt` |
-| `make sram-lead-plan` / `make check-sram-lead-plan` | write the lead plan of all three levels from the hold chain reports of revision 3's first final layouts in `runs/excerpts/`, or check the committed plan against them |
+| `make sram-lead-plan` / `make check-sram-lead-plan` | write the SRAM clock lead plan of all three levels from the hold chain reports of revision 3's first final layouts in `runs/excerpts/`, or check the committed plan against them |
 | `make check-mbist-faults` | the memory test's report on each of the five planted SRAM faults and on the fault-free models, against `tests/faults/mbist_faults.txt` |
 | `make report-test-cells` | the memory test's cells by part, each part synthesized alone here and at release 2.3's commit |
 | `make check-compare-still` | no net of a memory test compare may change in the throughput window |
@@ -93,7 +93,7 @@ Every command builds the 1.0 GHz block unless `GRADE=1200` or `GRADE=compact` is
 
 CI runs `.ci/run`, which calls `make ci`, `make GRADE=1200 ci-grade` and `make GRADE=compact ci-grade` and prints its time. `make ci` covers the 1.0 GHz block. It checks that the model's cases are current and that the grade's and the derivative's design descriptions equal `design.json` but for the period, or the RTL define and SRAM masters. It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement, the equivalence check of the placed netlist against the RTL, the floorplan and scan target check, the reset assertion check of the synthesized netlist and `signoff run --early` on the placed DEF. Each `ci-grade` runs the same flow steps, equivalence and early check for its level, and the lock, design and bench checks with its own description (the grade's bench runs at 833 ps, the derivative's with the 128-word wrapper and model).
 
-The own checks are `make checks`: scan shift through every chain, the four-state reset run with `INFO.REV`, `BLANK` and `MBIST` after reset, the memory test's reports of the planted SRAM faults, its cells by part, its compares' stillness in the stream, the reset assertion check, utilization and SLVT share, clock skew and insertion, the floorplan and scan targets on the placed and the final layout, the spare report, the base hash, the stream window and the configurations' power window against it, the power split over the whole run and in the windows, the hold buffers by class, each SRAM's clock lead and the lead plan, and the hand-off views. The grade adds its abstract compare and logic leakage at SS, the derivative its description and view library checks. Each check has been seen to fail on a deliberately bad input (`make -k checks-failing`), and so have the design description and placement comparisons. Every script that counts the SRAMs is also run without the error row's SRAM and must stop. The tree stage stops when a port register lies more than 15 ps from its clock's mean arrival or a macro clock pin's slew at TT exceeds 60 ps, and the ECO stage and the grade's recovery stop on a setup or hold miss. Flat timing across a hierarchy does not apply, since the block is a single level.
+The own checks are `make checks`: scan shift through every chain, the four-state reset run with `INFO.REV`, `BLANK` and `MBIST` after reset, the memory test's reports of the planted SRAM faults, its cells by part, its compares' stillness in the stream, the reset assertion check, utilization and SLVT share, clock skew and insertion, the floorplan and scan targets on the placed and the final layout, the spare report, the base hash, the stream window and the configurations' power window against it, the power split over the whole run and in the windows, the hold buffers by class, each SRAM's clock lead and the SRAM clock lead plan, and the hand-off views. The grade adds its abstract compare and logic leakage at SS, the derivative its description and view library checks. Each check has been seen to fail on a deliberately bad input (`make -k checks-failing`), and so have the design description and placement comparisons. Every script that counts the SRAMs is also run without the error row's SRAM and must stop. The tree stage stops when a port register lies more than 15 ps from its clock's mean arrival or a macro clock pin's slew at TT exceeds 60 ps, and the ECO stage and the grade's recovery stop on a setup or hold miss. Flat timing across a hierarchy does not apply, since the block is a single level.
 
 ## Open items
 
