@@ -235,6 +235,16 @@ module reset_x_tb;
     end
   endtask
 
+  // Read a register that a core reset clears, and stop unless it is known and 0
+  task automatic expect_zero_after_reset(input logic [11:0] address, input string name);
+    logic [31:0] value;
+    register_access(1'b0, address, 32'd0, value);
+    if (value !== 32'd0) begin
+      $fatal(1, "reset x: FAILED, %s reads 0x%h after reset, expected 0", name, value);
+    end
+    $display("reset x: %s 0x%h after reset as expected", name, value);
+  endtask
+
   // Choose the coverage of each transfer
   // The band before the frame start carries unknown coverage, standing for
   // any coverage, so that every stored line and the error row are unknown
@@ -288,22 +298,12 @@ module reset_x_tb;
     end
     $display("reset x: INFO 0x%h, REV %0d as expected", read_data, revision);
 
-    // BLANK exists from revision 1 on and is cleared by the core reset
+    // BLANK exists from revision 1 on and MBIST from revision 2, both 0 after reset
     if (revision > 0) begin
-      register_access(1'b0, 12'h003, 32'd0, read_data);
-      if (read_data !== 32'd0) begin
-        $fatal(1, "reset x: FAILED, BLANK reads 0x%h after reset, expected 0", read_data);
-      end
-      $display("reset x: BLANK 0x%h after reset as expected", read_data);
+      expect_zero_after_reset(12'h003, "BLANK");
     end
-
-    // MBIST exists from revision 2 on, and its fields are known and 0 after reset
     if (revision > 1) begin
-      register_access(1'b0, 12'h008, 32'd0, read_data);
-      if (read_data !== 32'd0) begin
-        $fatal(1, "reset x: FAILED, MBIST reads 0x%h after reset, expected 0", read_data);
-      end
-      $display("reset x: MBIST 0x%h after reset as expected", read_data);
+      expect_zero_after_reset(12'h008, "MBIST");
     end
 
     // write every shadow word, low half first
