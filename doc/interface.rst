@@ -89,9 +89,11 @@ A ``BLANK`` write made while the stream runs takes effect at one beat. Beats
 loaded before the write's ``reg_req`` rises keep their old state, beats
 loaded after its ``reg_ack`` rises take the new one, and beats loaded in
 between may take either, with one switch point: once a beat has the new
-state, every later beat has it until the next write. While no beat is
-loaded, ``dose_data`` keeps the last beat's value, so a write made during a
-stall changes ``dose_data`` only at the next advance.
+state, every later beat has it until the next write. Between advances,
+``dose_data`` keeps its value, so a write made during a stall changes
+``dose_data`` only at the next advance. In the first ``F`` advances after a
+core reset or a memory test start, which load no beat, ``dose_data`` changes
+with ``dose_valid`` low and carries no defined value.
 
 The resets act on ``BLANK`` as follows:
 
