@@ -216,6 +216,14 @@ def calibration_set(rng, kernel, fixed_x=None, fixed_y=None, spare_bits=None):
     return words
 
 
+def plant_offsets(words, shift, planted):
+    planted_words = list(words)
+    for beamlet, value in planted.items():
+        low, high = planted_words[beamlet]
+        planted_words[beamlet] = (low & ~(0x7F << shift) | (value & 0x7F) << shift, high)
+    return planted_words
+
+
 def check_spread(name, words):
     decoded = [decode_calibration(word) for word in words]
     for axis in ("offset_x", "offset_y"):
@@ -499,6 +507,12 @@ def edges():
     fixed_x = {0: -64, 1: 40, 2: -32, 253: -50, 254: 20, 255: 63}
     fixed_y = {0: -64, 1: 32, 2: -33, 253: 50, 254: -32, 255: 63}
     calibration = calibration_set(case.rng, extreme_kernel, fixed_x, fixed_y)
+
+    # Plant raw offsets of 34, 36 and 48 after the draw, so the rest of the case stays
+    # as drawn. With 33 and 40 from the spread, every low bit alone then takes an
+    # offset above +32 in both axes.
+    calibration = plant_offsets(calibration, 0, {64: 34, 96: 36, 128: 48})
+    calibration = plant_offsets(calibration, 8, {66: 34, 98: 36, 126: 48})
     check_spread("edges", calibration)
 
     case.load(calibration)
