@@ -120,3 +120,4 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 51,7e58af4,10,CI (.ci/run; bare environment; clean clone),,,,,,,,passed in 681 s; equivalence EQUIVALENT in all three levels; checks-failing 54/58/55 in the release checkouts
 51,983b0fb,10,ECO rehearsals on the new bases (buffer pair and spare flop; three levels),,,,,,,,six SIGNOFF PASS 30 passed; figures equal to the bases' but the grade's spare flop (+7.0 ps setup)
 51,488a623,10,CI after the release (.ci/run; bare environment; clean clone),,,,,,,,passed in 542 s; records and documents only since 7e58af4
+52,eef7c0d,10,mutant draws (default and seed 4) with the design bench and coverage checks; grade and derivative benches,,,,,,,,default 30/30 and 20/20; seed 4 27/30 and 14/20 with five stream survivors that change no defined output (reasons in run 52); edges case with raw offsets 34 36 48 planted
