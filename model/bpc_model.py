@@ -237,6 +237,21 @@ class StuckCell(NamedTuple):
     value: int
 
 
+# A write that moves bit "bit" of word "word" to "value" gives bit "victim_bit" of
+# word "victim_word" the value "effect", or inverts it where effect is INVERT.
+INVERT = 2
+
+
+class CouplingFault(NamedTuple):
+    sram: int
+    word: int
+    bit: int
+    value: int
+    victim_word: int
+    victim_bit: int
+    effect: int
+
+
 def march_operations(words=SRAM_WORDS):
     for background in range(len(BACKGROUNDS)):
         for element, (direction, operations) in enumerate(MARCH):
@@ -249,27 +264,51 @@ def march_operations(words=SRAM_WORDS):
 MBIST_CYCLES = sum(1 for _ in march_operations()) + MBIST_PIPELINE
 
 
-def march_test(faults=(), error_row_words=SRAM_WORDS):
-    # Run the test on all seven macros with stuck cells planted. Return the MBIST
-    # value after DONE and the words that the test leaves in each macro.
+def march_test(faults=(), error_row_words=SRAM_WORDS, start=None):
+    # Run the test on all seven macros with stuck cells and coupling faults planted.
+    # Return the MBIST value after DONE and the words that the test leaves in each
+    # macro. The words start unknown, or as start(sram, word) gives them.
     depths = [SRAM_WORDS] * (len(SRAMS) - 1) + [error_row_words]
-    memories = [[None] * depth for depth in depths]
+    memories = [[start(sram, word) if start else None for word in range(depth)]
+                for sram, depth in enumerate(depths)]
+    stuck_cells = [fault for fault in faults if isinstance(fault, StuckCell)]
+    couplings = [fault for fault in faults if isinstance(fault, CouplingFault)]
     failed = 0
     first = None
 
     def stuck(sram, address, value):
-        for fault in faults:
+        for fault in stuck_cells:
             if fault.sram == sram and fault.word == address:
                 value = value & ~(1 << fault.bit) | (fault.value & 1) << fault.bit
         return value
 
-    for background, element, address, write, inverse in march_operations():
+    # A coupling acts on a write that changes a known aggressor bit to its value.
+    def write(sram, memory, address, value):
+        old = memory[address]
+        memory[address] = stuck(sram, address, value)
+        for fault in couplings:
+            if fault.sram != sram or fault.word != address or old is None:
+                continue
+            if (old >> fault.bit & 1) == fault.value or (memory[address] >> fault.bit & 1) != fault.value:
+                continue
+            victim = memory[fault.victim_word]
+            if victim is None:
+                continue
+            if fault.effect == INVERT:
+                if fault.victim_word == address:
+                    raise ModelError(f"{fault}: an inversion within the aggressor's own word is not modelled")
+                victim ^= 1 << fault.victim_bit
+            else:
+                victim = victim & ~(1 << fault.victim_bit) | (fault.effect & 1) << fault.victim_bit
+            memory[fault.victim_word] = victim
+
+    for background, element, address, write_now, inverse in march_operations():
         expected = BACKGROUNDS[background] ^ (WORD_MASK if inverse else 0)
         for sram, memory in enumerate(memories):
             if address >= len(memory):
                 continue
-            if write:
-                memory[address] = stuck(sram, address, expected)
+            if write_now:
+                write(sram, memory, address, expected)
             elif stuck(sram, address, memory[address]) != expected:
                 failed |= 1 << sram
                 if first is None:
@@ -728,6 +767,23 @@ def self_test():
     check("earlier read first across macros", march_test([StuckCell(0, 9, 0, 0), StuckCell(5, 8, 1, 1)])[0],
           DONE | 0b100001 << FAIL_SHIFT | 5 << FIRST_SRAM_SHIFT | 8 << FIRST_ADDRESS_SHIFT
           | 1 << FIRST_ELEMENT_SHIFT)
+    check("a rise that inverts a cell of the word below", march_test([CouplingFault(4, 16, 40, 1, 15, 41, INVERT)])[0],
+          0x020F4102)
+    check("a fall that clears a cell of a lower word shows at element 4",
+          march_test([CouplingFault(6, 100, 50, 0, 55, 53, 0)])[0],
+          DONE | 1 << (FAIL_SHIFT + 6) | 6 << FIRST_SRAM_SHIFT | 55 << FIRST_ADDRESS_SHIFT
+          | 4 << FIRST_ELEMENT_SHIFT)
+    check("a fall that sets a cell of a higher word shows at element 5",
+          march_test([CouplingFault(1, 0, 57, 0, 1, 59, 1)])[0],
+          DONE | 1 << (FAIL_SHIFT + 1) | 1 << FIRST_SRAM_SHIFT | 1 << FIRST_ADDRESS_SHIFT
+          | 5 << FIRST_ELEMENT_SHIFT)
+    check("a coupling within a word shows on the alternating background alone",
+          march_test([CouplingFault(5, 7, 61, 0, 7, 60, 0)])[0],
+          DONE | 1 << (FAIL_SHIFT + 5) | 5 << FIRST_SRAM_SHIFT | 1 << FIRST_BACKGROUND_SHIFT
+          | 7 << FIRST_ADDRESS_SHIFT | 3 << FIRST_ELEMENT_SHIFT)
+    check("the report does not depend on the words before the test",
+          march_test([CouplingFault(2, 5, 0, 0, 9, 0, 1)], start=lambda sram, word: WORD_MASK)[0],
+          march_test([CouplingFault(2, 5, 0, 0, 9, 0, 1)])[0])
     check("error row word 200 is untested in the compact derivative",
           march_test([StuckCell(6, 200, 0, 1)], error_row_words=128)[0], 0x00000006)
     check("fields decode", describe_report(0x02C81022),
