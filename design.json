@@ -33,8 +33,8 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=gaps",
+      "+test=stalls +seed=2 +sram_fault_set=2",
+      "+test=gaps +sram_fault_set=1",
       "+test=calibration",
       "+test=reload",
       "+test=edges +sram_fault=u_cal1 +sram_fault_word=200 +sram_fault_bit=62 +sram_fault_value=0",

@@ -1107,8 +1107,14 @@ Run                      What it shows
 ``test=workload``        sustained stream; prints the throughput figure and
                          gives the activity for power
 ``test=stalls`` (2)      ``dose_ready`` low on a random fifth of cycles,
-                         output bit-identical, no beat after ``t+2``
-``test=gaps``            random input gaps
+                         output bit-identical, no beat after ``t+2``; the
+                         second plants fault set 2 (``+sram_fault_set``),
+                         with stuck cells on one word of three macros, so
+                         that the lowest index is the first miscompare
+``test=gaps``            random input gaps; fault set 1, a coupling fault
+                         in each of the seven macros, first seen in
+                         ``u_error_row`` at element 4, and the shadow word
+                         that one leaves read back after the test
 ``test=calibration``     load and swap with stalls, neighbouring beamlets
                          that differ; memory test started with a shadow
                          load half done, calibration write and read during
@@ -1117,7 +1123,8 @@ Run                      What it shows
                          memory test started in mid-band
 ``test=edges``           saturation, stripe edges, offsets at two pixels;
                          a stuck cell planted in ``u_cal1`` (``+sram_fault``)
-                         and the whole memory test report checked
+                         and the whole memory test report checked; a core
+                         reset with the test idle then clears ``MBIST``
 ``test=core_reset``      core reset in traffic and in a stall, access in the
                          first cycle after; core reset in mid-test, start
                          writes cut by a core reset

@@ -45,6 +45,8 @@ module bpc_channel_tb;
   localparam int MBIST_POLLS = 200;
   localparam int MBIST_READY_LEAD = 256;
   localparam int MAX_FAULTS = 8;
+  localparam int SET_RECORDS = 256;
+  localparam int MAX_LEFT = 16;
   localparam int START_CUTS = 2;
   localparam real START_CUT_NS [0:START_CUTS-1] = '{1.5, 12.0};
   localparam int MBIST_REGISTER_CUTS = 4;
@@ -234,6 +236,11 @@ module bpc_channel_tb;
   int fault_word = 0;
   int fault_bit = 0;
   int fault_value = 0;
+  int fault_set = 0;
+  logic [64:0] set_records [0:SET_RECORDS-1];
+  int left_count = 0;
+  logic [11:0] left_address [0:MAX_LEFT-1];
+  logic [31:0] left_value [0:MAX_LEFT-1];
   bit mbist_expect = 1'b0;
   bit mbist_access_open = 1'b0;
   bit mbist_held = 1'b0;
@@ -1583,16 +1590,23 @@ module bpc_channel_tb;
     request_slot = 1'b1;
   endtask
 
-  // the test before the case, where the run may plant a fault
+  // The test before the case, where the run may plant faults. The shadow words that the planted faults leave
+  // other than the background are read back, and a core reset with the test idle then clears every field.
   task automatic mbist_before_case();
     logic [31:0] value;
     if (fault_planted)
-      $display("%s: memory test before the case, with a planted fault", run_name);
+      $display("%s: memory test before the case, with planted faults", run_name);
     else
       $display("%s: memory test before the case", run_name);
     mbist_start(start_data(), 1'b0);
     mbist_check(RUNNING, 32'h7, value);
     mbist_wait(mbist_report);
+    reg_check(STATUS, 32'h0, 32'hffffffff, value);
+    for (int i = 0; i < left_count; i++)
+      reg_check(left_address[i], left_value[i], 32'hffffffff, value);
+    if (left_count > 0)
+      $display("%s: %0d halves of shadow words left by the planted faults read back", run_name, left_count);
+    case_core_reset(MBIST, 32'h0, 32'hffffffff);
     reg_check(STATUS, 32'h0, 32'hffffffff, value);
   endtask
 
@@ -2153,6 +2167,10 @@ module bpc_channel_tb;
     if (faults > MAX_FAULTS || report_lines[3 + faults][64] !== 1'b1 ||
         (faults > 0 && report_lines[2 + faults][64] !== 1'b0))
       fail_now({path, " does not hold the counted faults"});
+    if (fault_set > 0) begin
+      load_fault_set();
+      return;
+    end
     if (!fault_planted)
       return;
 
@@ -2172,6 +2190,42 @@ module bpc_channel_tb;
     end
     fail_now($sformatf("%s has no report for the stuck cell in %s word %0d bit %0d at %0d", path, fault_name,
                        fault_word, fault_bit, fault_value));
+  endtask
+
+  // Read the fault set that the run plants: its report, and the halves of the u_cal1 words that the test leaves
+  // other than the background, which the register port reads as shadow words after the test.
+  task automatic load_fault_set();
+    string path;
+    int record;
+    int last;
+    bit found;
+    path = {CASE_FOLDER, "mbist/fault_sets.hex"};
+    for (int i = 0; i < SET_RECORDS; i++)
+      set_records[i] = '1;
+    $readmemh(path, set_records);
+    found = 1'b0;
+    record = 0;
+    while (record < SET_RECORDS && set_records[record][64] === 1'b0) begin
+      last = record + int'(set_records[record][47:40]);
+      if (set_records[record][63:56] == 8'h00 && int'(set_records[record][55:48]) == fault_set) begin
+        found = 1'b1;
+        mbist_report = set_records[record][31:0];
+        for (int i = record + 1; i <= last && i < SET_RECORDS; i++) begin
+          if (set_records[i][63:56] == 8'h03) begin
+            if (left_count >= MAX_LEFT || set_records[i][55:48] != 8'h01)
+              fail_now($sformatf("%s: set %0d has a left word that the bench cannot read back", path, fault_set));
+            left_address[left_count] = CAL_BASE + 12'(2 * int'(set_records[i][47:40]) + int'(set_records[i][32]));
+            left_value[left_count] = set_records[i][31:0];
+            left_count++;
+          end
+        end
+      end
+      record = last + 1;
+    end
+    if (!found)
+      fail_now($sformatf("+sram_fault_set=%0d names no set in %s", fault_set, path));
+    $display("%s: fault set %0d planted, expected report %h (%s), %0d halves of shadow words to read back", run_name,
+             fault_set, mbist_report, mbist_fields(mbist_report), left_count);
   endtask
 
   // choose the case and the stimulus of the run
@@ -2196,6 +2250,14 @@ module bpc_channel_tb;
         fail_now("+sram_fault needs +sram_fault_word, +sram_fault_bit and +sram_fault_value");
       full_name = $sformatf("%s,sram_fault=%s,sram_fault_word=%0d,sram_fault_bit=%0d,sram_fault_value=%0d", full_name,
                             fault_name, fault_word, fault_bit, fault_value);
+    end
+    if ($value$plusargs("sram_fault_set=%d", fault_set)) begin
+      if (fault_planted)
+        fail_now("+sram_fault_set and +sram_fault plant faults together");
+      if (fault_set <= 0)
+        fail_now("+sram_fault_set needs a set number from 1");
+      fault_planted = 1'b1;
+      full_name = $sformatf("%s,sram_fault_set=%0d", full_name, fault_set);
     end
     run_name = {full_name, " base"};
     if (then_name != "" && then_name != "blank")
@@ -2379,7 +2441,11 @@ module bpc_channel_tb;
         mbist_before_case();
         play_case(transfer_total);
       end
-      default: play_case(transfer_total);
+      default: begin
+        if (fault_planted)
+          mbist_before_case();
+        play_case(transfer_total);
+      end
     endcase
     finish_case();
     if (then_name == "blank") begin
