@@ -56,11 +56,14 @@ module fakeram_256x64 (
         integer found;
         integer at;
         integer index;
+        reg [7:0] kind;
+        reg       mine;
         stuck_count = 0;
         coupling_count = 0;
         if ($value$plusargs("sram_fault_set=%d", set)) begin
             // find this instance's index among the wrappers
-            names = '{"u_cal0", "u_cal1", "u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_error_row"};
+            names = '{"u_cal0", "u_cal1", "u_bank0", "u_bank1", "u_bank2", "u_bank3",
+                      "u_error_row"};
             here = $sformatf("%m");
             own = -1;
             for (index = 0; index < 7; index = index + 1) begin
@@ -72,7 +75,7 @@ module fakeram_256x64 (
                 end
             end
 
-            // Walk the sets. A header record gives its set's number and how many records follow.
+            // Walk the sets. A header gives its set's number and how many records follow.
             for (record = 0; record < SET_RECORDS; record = record + 1) begin
                 set_records[record] = {65{1'b1}};
             end
@@ -81,17 +84,21 @@ module fakeram_256x64 (
             record = 0;
             while (record < SET_RECORDS && set_records[record][64] === 1'b0) begin
                 last = record + {24'd0, set_records[record][47:40]};
-                if (set_records[record][63:56] == 8'h00 && set_records[record][55:48] == set[7:0]) begin
+                if (last >= SET_RECORDS) begin
+                    last = SET_RECORDS - 1;
+                end
+                if (set_records[record][63:56] == 8'h00
+                    && set_records[record][55:48] == set[7:0]) begin
                     found = 1;
-                    for (index = record + 1; index <= last && index < SET_RECORDS; index = index + 1) begin
-                        if (set_records[index][55:48] == own[7:0] && set_records[index][63:56] == 8'h01
-                            && stuck_count < SET_FAULTS) begin
+                    for (index = record + 1; index <= last; index = index + 1) begin
+                        kind = set_records[index][63:56];
+                        mine = (set_records[index][55:48] == own[7:0]);
+                        if (mine && kind == 8'h01 && stuck_count < SET_FAULTS) begin
                             stuck_word[stuck_count] = {24'd0, set_records[index][47:40]};
                             stuck_bit[stuck_count] = {24'd0, set_records[index][39:32]};
                             stuck_value[stuck_count] = set_records[index][24];
                             stuck_count = stuck_count + 1;
-                        end else if (set_records[index][55:48] == own[7:0] && set_records[index][63:56] == 8'h02
-                                     && coupling_count < SET_FAULTS) begin
+                        end else if (mine && kind == 8'h02 && coupling_count < SET_FAULTS) begin
                             aggressor_word[coupling_count] = {24'd0, set_records[index][47:40]};
                             aggressor_bit[coupling_count] = {24'd0, set_records[index][39:32]};
                             aggressor_value[coupling_count] = set_records[index][24];
@@ -196,7 +203,8 @@ module fakeram_256x64 (
                         memory[victim_word[coupling]][victim_bit[coupling]] <=
                             ~memory[victim_word[coupling]][victim_bit[coupling]];
                     end else begin
-                        memory[victim_word[coupling]][victim_bit[coupling]] <= victim_effect[coupling][0];
+                        memory[victim_word[coupling]][victim_bit[coupling]] <=
+                            victim_effect[coupling][0];
                     end
                 end
             end
