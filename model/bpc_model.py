@@ -767,8 +767,8 @@ def self_test():
     check("earlier read first across macros", march_test([StuckCell(0, 9, 0, 0), StuckCell(5, 8, 1, 1)])[0],
           DONE | 0b100001 << FAIL_SHIFT | 5 << FIRST_SRAM_SHIFT | 8 << FIRST_ADDRESS_SHIFT
           | 1 << FIRST_ELEMENT_SHIFT)
-    check("a rise that inverts a cell of the word below", march_test([CouplingFault(4, 16, 40, 1, 15, 41, INVERT)])[0],
-          0x020F4102)
+    check("a rise that inverts a cell of the word below",
+          march_test([CouplingFault(4, 16, 40, 1, 15, 41, INVERT)])[0], 0x020F4102)
     check("a fall that clears a cell of a lower word shows at element 4",
           march_test([CouplingFault(6, 100, 50, 0, 55, 53, 0)])[0],
           DONE | 1 << (FAIL_SHIFT + 6) | 6 << FIRST_SRAM_SHIFT | 55 << FIRST_ADDRESS_SHIFT

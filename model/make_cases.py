@@ -955,7 +955,8 @@ def level_report(faults):
 
 # Each set is a header record and one record a fault, then one for each half
 # of a u_cal1 word that the test leaves other than the alternating background,
-# which the register port reads after the test.
+# which the register port reads after the test. Those words must not depend on
+# the contents before the test either.
 def write_fault_sets(folder):
     lines = []
     for number, faults in FAULT_SETS.items():
@@ -975,6 +976,10 @@ def write_fault_sets(folder):
                 raise CaseError(f"mbist: set {number}: the test does not find {fault}")
         _, memories = march_test(faults)
         shadow = SRAMS.index("u_cal1")
+        for fill in (0, (1 << 64) - 1):
+            if march_test(faults, start=lambda sram, word: fill)[1][shadow] != memories[shadow]:
+                raise CaseError(f"mbist: set {number} leaves u_cal1 words that depend on the words "
+                                f"before the test")
         left = [(word, half, value >> 32 * half & FULL_MASK)
                 for word, value in enumerate(memories[shadow])
                 if (value & FULL_MASK, value >> 32) != BACKGROUND_WORD
