@@ -9,7 +9,7 @@ design. None of the five can change an output that the specification
 defines, so they stand as known weaknesses, each with its reason below. The
 ``edges`` case gained the raw offsets that the first of them acts on, and its
 run still passes with that mutant on. The other four survivors of the draw
-are in the memory test and are not treated in this run.
+are in the memory test and are treated in run 53.
 
 Survivors
 ---------
@@ -203,8 +203,10 @@ What was not checked
 
 - The five survivors are not proved equivalent. Mutants 90 and 105 are not
   equivalent in every cycle, since they change ``dose_data`` in the fill.
-- The Blanking section says that ``dose_data`` keeps the last beat's value
-  while no beat is loaded. The RTL loads the output register at every
-  advance, so ``dose_data`` also changes in the fill after a core reset or a
-  start, before the first beat. The testbench checks only that
-  ``dose_data`` changes at advances, which this meets.
+- The Blanking section of the interface description said that ``dose_data``
+  keeps the last beat's value while no beat is loaded. The RTL loads the
+  output register at every advance, so ``dose_data`` also changes in the
+  fill after a core reset or a start, before the first beat. The interface
+  description now says that ``dose_data`` keeps its value between advances
+  and carries no defined value in the fill, with ``dose_valid`` low. The
+  testbench checks only that ``dose_data`` changes at advances.

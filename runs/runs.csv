@@ -121,3 +121,4 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 51,983b0fb,10,ECO rehearsals on the new bases (buffer pair and spare flop; three levels),,,,,,,,six SIGNOFF PASS 30 passed; figures equal to the bases' but the grade's spare flop (+7.0 ps setup)
 51,488a623,10,CI after the release (.ci/run; bare environment; clean clone),,,,,,,,passed in 542 s; records and documents only since 7e58af4
 52,eef7c0d,10,mutant draws (default and seed 4) with the design bench and coverage checks; grade and derivative benches,,,,,,,,default 30/30 and 20/20; seed 4 27/30 and 14/20 with five stream survivors that change no defined output (reasons in run 52); edges case with raw offsets 34 36 48 planted
+53,74e1b8a,10,mutant draws (default and seeds 2 3 4; derivative seed 2) with design bench coverage and faults after the fault sets,,,,,,,,default 29/30 20/20; seed 2 30/20; seed 3 29/19; seed 4 28/17; derivative seed 2 30/20; memory test survivors caught but three with a reason (run 53)

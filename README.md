@@ -105,7 +105,7 @@ The own checks are `make checks`: scan shift through every chain, the four-state
 - Each SRAM's lead at FF rests on the SRAM view's typical-only hold time and on needs planned by moving each SRAM clock alone on revision 3's first final layouts (run 48), and the least margins over the needs are 12.5 / 10.2 / 10.3 ps.
 - The memory test's controller records a miscompare only when a fail bit is 1, so in four-state RTL simulation a read of unknown data gives an unknown fail bit that is not recorded; the sign-off simulations are two-state, and the OR-write model fault shows first at element 3 rather than 1 (tests/faults/mbist_faults.txt).
 - The bench measures the test time on `cov_ready`, since `RUNNING` and `DONE` are seen only through the register port, does not observe the macros' contents after the test or the three-edge stop of a core reset beyond `cov_ready`, and times its cut starts (1.5 and 12 ns after a core reset, 3 to 27 ns after a register reset) to the RTL's timing, so a change of the register block's latency can make those parts fail without a fault.
-- One mutant of the memory test (`u_bank0.t_enable_q` stuck at 1) is set aside by the sign-off command's rule for reads that no output uses, without proof, and no other mutant survived the default draw on revision 3's RTL. The draw with `--seed 4` passes its bars with nine survivors. Five of them are in the stream logic and change no output that the specification defines (run 52): a raw y offset of 34 that the resampler reads as +32 anyway, a line bank's address bit inverted at every stream access, a line bank read one transfer early, and two calibration registers loaded at every advance, which differ only in `dose_data` while `dose_valid` is low after a core reset or a test start. The other four are in the memory test. No other seed is recorded.
+- The default mutant draw catches 29 of 30 and 20 of 20 (run 53). Its survivor, `u_bank0.t_enable_q` stuck at 1, adds reads while the wrapper is selected and idle, which are never recorded and change no word. The draws with `--seed 2`, `3` and `4` pass their bars too, and their survivors that no run caught were either answered by better tests (fault sets in every macro and a core reset with the test idle, run 53) or stand with a reason why no port can show them: the same stuck enable in `u_bank1`, a register block flag that only a request falling and rising within three `clk` cycles could reach (the clocks' ratio of at least four rules that out), and five stream mutants that change no defined output (run 52). None of these reasons is a proof, and no other seed was run.
 - `check-compare-still` judges one window of the workload run; the compares' activity in the load window and in other streams is not measured.
 - The tree stage holds the port registers to 15 ps with placement estimates, and routing and repair move them by several picoseconds more, since nothing after the tree steers them.
 - The throughput window's times are typed twice, in each released level's sign-off configurations (`[power]`) or the derivative's locked limits and in `tools/checks.mk`, whose copy `check-stream-window` holds to the sustained stream and `check-power-window` holds the configurations to, the sign-off figures that the power split prints beside its own are typed there too and only printed, and the input ports' budgets are typed in the constraints and in `flow/settings.tcl`.
