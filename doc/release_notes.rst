@@ -19,6 +19,12 @@ SRAMs' typical-only view and are estimates.
      - Content
      - Verdict with the release bars
      - Run
+   * - 3.0.1
+     - ``154c70d``
+     - release 3.0's layouts with the testbench's fault sets in every SRAM
+       model
+     - SIGNOFF PASS, all three levels
+     - 54
    * - 3.0
      - ``7e58af4``
      - revision 3, the memory built-in self-test, in all three levels
@@ -72,6 +78,40 @@ SRAMs' typical-only view and are estimates.
      - the 1.0 GHz block
      - SIGNOFF PASS
      - 14
+
+Release 3.0.1
+-------------
+
+Release 3.0.1 is commit ``154c70d``. It keeps release 3.0's RTL, flow,
+constraints and layouts, and signs them off with a stronger testbench.
+Further mutant draws of the sign-off command (``--seed 2``, ``3`` and ``4``)
+had passed their bars with survivors in the memory test, because only one
+run planted an SRAM fault and only in ``u_cal1`` (run 53).
+
+- The SRAM simulation models plant a fault set with ``+sram_fault_set=N``,
+  which holds stuck cells and coupling faults in several macros, always in
+  bits that the stream never reads. The reference model gives each set's
+  report.
+- The gaps run plants a coupling fault in each of the seven macros, first
+  seen in ``u_error_row`` at element 4, and the second stalls run stuck
+  cells on one word of three macros, so that the lowest index is the first
+  miscompare. Both runs test the memories before their case, check the
+  whole report and read back the shadow words that the faults leave.
+- The runs that plant faults reset the core with the test idle after
+  ``DONE`` and read ``MBIST`` as 0.
+- The edges case holds raw offsets of 34, 36 and 48 in both axes, so each
+  low offset bit alone must saturate (run 52).
+- The interface description now says that ``dose_data`` keeps its value
+  between advances and carries no defined value in the fill after a core
+  reset or a test start.
+
+On three clean checkouts, each with an empty build folder, all three levels
+gave SIGNOFF PASS with the release bars, 31 checks passed, with their bases
+equal to release 3.0's hashes and the 21 committed view files and three
+pictures unchanged (run 54). Timing and the hold buffers are release 3.0's.
+Power reads 0.002 mW more in every level (43.626 / 48.481 / 44.044 mW), from
+the activity of the sign-off command's simulation, and the default mutant
+draw catches 29 of 30 and 20 of 20, its survivor explained in run 53.
 
 Release 3.0
 -----------

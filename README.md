@@ -10,18 +10,18 @@ The routed 1.0 GHz block of release 3.0 (run 50) is drawn by `make picture` (`sc
 
 ## Status
 
-The current release is 3.0, commit `7e58af4`, revision 3 with a memory built-in self-test of the seven SRAM macros, started and read through the `MBIST` register at `0x008` (`INFO.REV` 2). On three clean checkouts of it, each with an empty build folder, `make release`, `make GRADE=1200 release` and `make GRADE=compact release` each gave SIGNOFF PASS with the release bars, with 31 checks passed, lock, goals, faults and record among them, frozen, antenna and levels not applicable, and nothing pending. Each base equalled its committed hash, all 21 committed view files and the three pictures equalled the release builds', `make -k checks-failing` failed 54, 58 and 55 bad inputs as it should, and CI passed on a fourth clean checkout in 681 s (run 51). Both ECO rehearsals of each level were signed off on the new bases (SIGNOFF PASS, 30 passed, run 51).
+The current release is 3.0.1, commit `154c70d`: release 3.0's layouts of revision 3, with a memory built-in self-test of the seven SRAM macros started and read through the `MBIST` register at `0x008` (`INFO.REV` 2), signed off with a testbench that plants SRAM faults in every macro. On three clean checkouts of it, each with an empty build folder, `make release`, `make GRADE=1200 release` and `make GRADE=compact release` each gave SIGNOFF PASS with the release bars, with 31 checks passed, lock, goals, faults and record among them, frozen, antenna and levels not applicable, and nothing pending. Each base equalled its committed hash, all 21 committed view files and the three pictures equalled the release builds', `make -k checks-failing` failed 54, 58 and 55 bad inputs as it should, and CI passed on a fourth clean checkout in 925 s (run 54). Release 3.0 (`7e58af4`, run 51) has the same layouts, and both ECO rehearsals of each level were signed off on them (SIGNOFF PASS, 30 passed, run 51).
 
-The figures below come from run 50 on the layouts of `7e58af4`'s flow (commit `983b0fb`), which the release runs reproduced. Release 2.3 (`59d4c5c`) and the releases before it stay signed off and are rebuilt from their own commits, which carry their own base hashes. The release notes give every release with its changes, figures and runs.
+The figures below come from run 54. Release 3.0 and the releases before it stay signed off and are rebuilt from their own commits, which carry their own base hashes. The release notes give every release with its changes, figures and runs.
 
 ## Targets and results
 
-The limits are release 3.0's, given by level as 1.0 GHz block / 1.2 GHz grade / compact derivative, and the results are run 50's, equal in run 51. Figures marked * rest on the SRAMs' typical-only view and are estimates. Power is taken at TT in the workload's throughput window (beat 256 to beat 2,304, a transfer and a beat in every cycle) with the sign-off command's allowance of 3 mW for each SRAM. `runs/signoff.csv` holds the recorded figures of all three levels and their ECO rehearsals.
+The limits are release 3.0's, given by level as 1.0 GHz block / 1.2 GHz grade / compact derivative, and the results are run 54's, which equal run 50's and 51's but for power (0.002 mW more in every level). Figures marked * rest on the SRAMs' typical-only view and are estimates. Power is taken at TT in the workload's throughput window (beat 256 to beat 2,304, a transfer and a beat in every cycle) with the sign-off command's allowance of 3 mW for each SRAM. `runs/signoff.csv` holds the recorded figures of all three levels and their ECO rehearsals.
 
 | Target | Limit (release 3.0) | 1.0 GHz block | 1.2 GHz grade | Compact derivative | Source |
 |---|---|---|---|---|---|
 | Clock at SS (0.63 V, 100 C) | 1.0 GHz, 833 ps for the grade | met | met | met | sign-off slack |
-| Power in the throughput window | at most 44.346 / 49.071 / 44.315 mW | 43.624 mW* | 48.479 mW* | 44.042 mW* | sign-off power and goals |
+| Power in the throughput window | at most 44.346 / 49.071 / 44.315 mW | 43.626 mW* | 48.481 mW* | 44.044 mW* | sign-off power and goals |
 | Setup slack at SS (func), 30 ps uncertainty, 5% OCV | at least +24.4 / +3.5 / +20.3 ps, and 18 ps on the grade's dose outputs | +40.2 ps* | +6.5 ps*, dose outputs +52.6 ps | +33.2 ps* | sign-off slack and goals (dose outputs in the layout tool on sign-off's parasitics) |
 | Hold slack at FF, 8 ps uncertainty | met | +5.2 ps* | +5.2 ps* | +4.0 ps* | sign-off slack |
 | Hold buffers along the SRAM inputs' worst hold paths at FF | at most 100 in each level | 12 | 11 | 3 | `make check-hold-buffers` |
@@ -104,7 +104,7 @@ The own checks are `make checks`: scan shift through every chain, the four-state
 - The SRAM branches that leave the tree at the clock port put their feed buffers on the `clk` pin's net: three in the 1.0 GHz block (pin capacitance at TT 7.9 fF in release 2.3, 8.0 fF now), five in the grade (13.4 to 11.1 fF) in the grade and none in the derivative (5.2 to 3.9 fF), so size the chip's clock driver for the views' figure (integration notes, section Clocks).
 - Each SRAM's lead at FF rests on the SRAM view's typical-only hold time and on needs planned by moving each SRAM clock alone on revision 3's first final layouts (run 48), and the least margins over the needs are 12.5 / 10.2 / 10.3 ps.
 - The memory test's controller records a miscompare only when a fail bit is 1, so in four-state RTL simulation a read of unknown data gives an unknown fail bit that is not recorded; the sign-off simulations are two-state, and the OR-write model fault shows first at element 3 rather than 1 (tests/faults/mbist_faults.txt).
-- The bench measures the test time on `cov_ready`, since `RUNNING` and `DONE` are seen only through the register port, does not observe the macros' contents after the test or the three-edge stop of a core reset beyond `cov_ready`, and times its cut starts (1.5 and 12 ns after a core reset, 3 to 27 ns after a register reset) to the RTL's timing, so a change of the register block's latency can make those parts fail without a fault.
+- The bench measures the test time on `cov_ready`, since `RUNNING` and `DONE` are seen only through the register port, observes the macros' contents after the test only in the shadow calibration words that the planted faults leave, does not observe the three-edge stop of a core reset beyond `cov_ready`, and times its cut starts (1.5 and 12 ns after a core reset, 3 to 27 ns after a register reset) to the RTL's timing, so a change of the register block's latency can make those parts fail without a fault.
 - The default mutant draw catches 29 of 30 and 20 of 20 (run 53). Its survivor, `u_bank0.t_enable_q` stuck at 1, adds reads while the wrapper is selected and idle, which are never recorded and change no word. The draws with `--seed 2`, `3` and `4` pass their bars too, and their survivors that no run caught were either answered by better tests (fault sets in every macro and a core reset with the test idle, run 53) or stand with a reason why no port can show them: the same stuck enable in `u_bank1`, a register block flag that only a request falling and rising within three `clk` cycles could reach (the clocks' ratio of at least four rules that out), and five stream mutants that change no defined output (run 52). None of these reasons is a proof, and no other seed was run.
 - `check-compare-still` judges one window of the workload run; the compares' activity in the load window and in other streams is not measured.
 - The tree stage holds the port registers to 15 ps with placement estimates, and routing and repair move them by several picoseconds more, since nothing after the tree steers them.
