@@ -67,7 +67,8 @@ the sign-off command's lock, design, bench, coverage and mutant checks, the
 flow through global placement and equivalence of the placed netlist in all
 three levels, the reset assertion check and the early checks of the placed
 DEFs. It ran beside the three ``checks-failing`` runs, which is why it took
-longer than run 51's 681 s.
+longer than run 51's 681 s. CI passed again on a clean clone of ``afc8696``
+(records and documents only since the release commit) after 833 s.
 
 ``runs/signoff.csv`` keeps run 50's recorded figures, against which the
 record check of every release run passed. Both ECO rehearsals were not run
