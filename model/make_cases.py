@@ -5,9 +5,9 @@ import argparse
 import os
 import random
 
-from bpc_model import (ACTIVE, BEAMLETS, BLANK, CAL_ERROR, CAL_FIRST, COLUMNS, CONTROL, F, FRAME,
+from bpc_model import (ACTIVE, BEAMLETS, BLANK, CAL_ERROR, CAL_FIRST, COLUMNS, CONTROL, F, FAIL_SHIFT, FRAME,
                        FRAME_PENDING, INFO, INFO_VALUE, LANES, MBIST, MBIST_CYCLES, RUNNING, SRAMS,
-                       STATUS, SWAP, SWAP_PENDING, Channel, CouplingFault, INVERT, StuckCell,
+                       PASS, STATUS, SWAP, SWAP_PENDING, Channel, CouplingFault, INVERT, StuckCell,
                        decode_calibration, describe_report, identity_word, march_test, pack_coverage,
                        saturate_offset, signed)
 
@@ -943,12 +943,17 @@ def write_test_report(folder):
     write_fault_sets(path)
 
 
-# A planted cell must lie in bits that the stream never reads.
-def check_spare(fault):
+# the cells that a fault plants, as word and bit
+def fault_cells(fault):
     cells = [(fault.word, fault.bit)]
     if isinstance(fault, CouplingFault):
         cells.append((fault.victim_word, fault.victim_bit))
-    for word, bit in cells:
+    return cells
+
+
+# A planted cell must lie in bits that the stream never reads.
+def check_spare(fault):
+    for word, bit in fault_cells(fault):
         if bit not in spare_bits(fault.sram, word):
             raise CaseError(f"mbist: {fault} reaches word {word} bit {bit}, which the stream reads")
 
@@ -962,7 +967,7 @@ def level_report(faults):
         others.append(march_test(faults, start=lambda sram, word: fill)[0])
     rng = random.Random(len(faults))
     others.append(march_test(faults, start=lambda sram, word: rng.getrandbits(64))[0])
-    if report & 0x4 or any(other != report for other in others):
+    if report & PASS or any(other != report for other in others):
         raise CaseError(f"mbist: {faults} do not give one failing report in all levels and from any start")
     return report
 
@@ -977,14 +982,13 @@ def write_fault_sets(folder):
         cells = set()
         for fault in faults:
             check_spare(fault)
-            for cell in [(fault.sram, fault.word, fault.bit)] + (
-                    [(fault.sram, fault.victim_word, fault.victim_bit)]
-                    if isinstance(fault, CouplingFault) else []):
+            for word, bit in fault_cells(fault):
+                cell = (fault.sram, word, bit)
                 if cell in cells:
                     raise CaseError(f"mbist: set {number} plants two faults on {cell}")
                 cells.add(cell)
         report = level_report(faults)
-        failed = report >> 4 & 0x7F
+        failed = report >> FAIL_SHIFT & (1 << len(SRAMS)) - 1
         for fault in faults:
             if not failed >> fault.sram & 1:
                 raise CaseError(f"mbist: set {number}: the test does not find {fault}")
