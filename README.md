@@ -12,7 +12,7 @@ The routed 1.0 GHz block of release 3.0 (run 50) is drawn by `make picture` (`sc
 
 The current release is 3.0.1, commit `154c70d`: release 3.0's layouts of revision 3, with a memory built-in self-test of the seven SRAM macros started and read through the `MBIST` register at `0x008` (`INFO.REV` 2), signed off with a testbench that plants SRAM faults in every macro. On three clean checkouts of it, each with an empty build folder, `make release`, `make GRADE=1200 release` and `make GRADE=compact release` each gave SIGNOFF PASS with the release bars, with 31 checks passed, lock, goals, faults and record among them, frozen, antenna and levels not applicable, and nothing pending. Each base equalled its committed hash, all 21 committed view files and the three pictures equalled the release builds', `make -k checks-failing` failed 54, 58 and 55 bad inputs as it should, and CI passed on a fourth clean checkout in 925 s (run 54). Release 3.0 (`7e58af4`, run 51) has the same layouts, and both ECO rehearsals of each level were signed off on them (SIGNOFF PASS, 30 passed, run 51).
 
-The figures below come from run 54. Release 3.0 and the releases before it stay signed off and are rebuilt from their own commits, which carry their own base hashes. The release notes give every release with its changes, figures and runs.
+The figures below come from run 54 on commit `154c70d`. Release 3.0 and the releases before it stay signed off and are rebuilt from their own commits, which carry their own base hashes. The release notes give every release with its changes, figures and runs.
 
 ## Targets and results
 
