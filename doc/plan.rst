@@ -619,7 +619,9 @@ pipeline exactly as a core reset does: ``cov_ready`` is low for 5,125 cycles,
 ``dose_valid`` falls at edge ``S+2``, the region reset copies clear the
 pipeline and the macro enables, and the column count goes to 0. The wrappers'
 select registers follow the controller's select one edge later, at ``S+1``
-and ``S+5,126``.
+and ``S+5,126``. The register block refuses calibration accesses from edge
+``S`` until the calibration store's region reset copy releases at edge
+``S+5,127``, so it never accepts an access that the held store would drop.
 
 Floorplan
 ~~~~~~~~~

@@ -297,6 +297,11 @@ module bpc_channel #(
         .dose_data    (dose_data)
     );
 
+    // hold calibration accesses from RUNNING's rise until the store's region reset releases
+    wire cal_hold;
+
+    assign cal_hold = mbist_running | region_reset[CAL];
+
     // register block
     bpc_regs #(
         .LANES (LANES),
@@ -326,7 +331,7 @@ module bpc_channel #(
         .cal_wdata         (cal_wdata),
         .cal_rdata         (cal_rdata),
         .blank             (blank),
-        .mbist_running     (mbist_running),
+        .cal_hold          (cal_hold),
         .mbist_status      (mbist_status),
         .mbist_start       (mbist_start)
     );

@@ -29,7 +29,7 @@ module bpc_regs #(
     output wire [31:0] cal_wdata,
     input  wire [31:0] cal_rdata,
     output wire        blank,
-    input  wire        mbist_running,
+    input  wire        cal_hold,
     input  wire [31:0] mbist_status,
     output wire        mbist_start
 );
@@ -169,13 +169,15 @@ module bpc_regs #(
     assign is_cal = (addr_q[11:9] == 3'b010);
     assign is_mbist = (addr_q == 12'h008);
 
-    // A calibration access while the memory test runs is refused as during a pending swap.
-    assign refused = is_cal & (swap_pending | mbist_running);
+    // Refuse a calibration access while the memory test holds the store, as during a pending
+    // swap. The hold outlasts RUNNING by two edges, so deciding on RUNNING alone would accept
+    // an access that the held store then drops.
+    assign refused = is_cal & (swap_pending | cal_hold);
 
     // act in the first step
     assign swap_request = step_q[0] & is_control & write_q & wdata_q[0];
     assign frame_request = step_q[0] & is_control & write_q & wdata_q[1];
-    assign cal_access = step_q[0] & is_cal & ~swap_pending & ~mbist_running;
+    assign cal_access = step_q[0] & is_cal & ~swap_pending & ~cal_hold;
     assign mbist_start = step_q[0] & is_mbist & write_q & wdata_q[0];
     assign cal_write = write_q;
     assign cal_high = addr_q[0];
