@@ -141,17 +141,20 @@ The register port runs on ``rclk``. You start an access by raising
 all four until the ``rclk`` edge at which you see ``reg_ack`` high.
 ``reg_ack`` is high for exactly one ``rclk`` cycle for each access, and for a
 read ``reg_rdata`` is valid in that cycle. ``reg_rdata`` then holds that value
-until the next acknowledge. It is 0 after a write's acknowledge and after a
-register reset. You may start the next access in
-the cycle right after ``reg_ack``. ``reg_addr`` is a word address.
+until the next acknowledge. A write's acknowledge sets it to 0 in the
+acknowledge cycle, and a register reset sets it to 0. You may start the next
+access in the cycle right after ``reg_ack``. ``reg_addr`` is a word address.
 
 With both clocks running and neither domain in reset, ``reg_ack`` follows the
-request within 8 ``rclk`` cycles. The handshake is specified for ``clk``
-running at least four times as fast as ``rclk``, so that the core finishes
-an access before the front end can raise the next request; at the block's
-clocks it runs ten times as fast. Inside, the access crosses with a four-phase
-level handshake, so the front end starts the next access on the core side only
-after the core's acknowledge of the last one has fallen.
+request within 8 ``rclk`` cycles. A request that waited through a reset is
+acknowledged within 8 ``rclk`` cycles of the fifth ``rclk`` edge after the
+reset pin rises. ``rclk`` may stop between accesses. The stream runs on
+``clk`` alone. The handshake is specified for ``clk`` running at least four
+times as fast as ``rclk``, so that the core finishes an access before the
+front end can raise the next request; at the block's clocks it runs ten times
+as fast. Inside, the access crosses with a four-phase level handshake, so the
+front end starts the next access on the core side only after the core's
+acknowledge of the last one has fallen.
 
 Register map
 ~~~~~~~~~~~~
@@ -265,6 +268,8 @@ A ``CAL_LO`` or ``CAL_HI`` access made while ``SWAP_PENDING`` is 1 is
 acknowledged at once and has no effect: a write changes neither the macro nor
 the staging register, and a read returns 0. It sets ``CAL_ERROR``. Read
 ``STATUS`` until ``SWAP_PENDING`` is 0 before loading the new shadow macro.
+An access that meets the fall of ``SWAP_PENDING`` is either refused as above
+or performed, and ``CAL_ERROR`` tells which.
 
 Resets
 ------
@@ -290,7 +295,8 @@ The band after a core reset starts a frame. The macros keep their contents.
 ``reg_ack`` stays low during a core reset, from the third ``rclk`` edge after
 ``rst_n`` falls until the fifth ``rclk`` edge after it rises. An access that
 the core finished before its reset can still be acknowledged before the third
-edge. A register access made during a core reset
+edge. Such an access may also be performed again after the reset, as a cut
+access can. A register access made during a core reset
 is performed after the core reset has ended and is then acknowledged. An access that a core reset cuts is performed after the core
 reset ends and acknowledged once. It may also have been performed before the
 reset, so a cut write can take effect twice: a cut ``CONTROL.SWAP`` write, for
@@ -301,12 +307,14 @@ Register reset
 ~~~~~~~~~~~~~~
 
 A register reset alone holds ``reg_ack`` low from the third ``rclk`` edge
-after ``rrst_n`` falls, clears the front end and leaves the stream running.
-It leaves ``BLANK`` as it was. An access that a register reset cuts is never
+after ``rrst_n`` falls, clears the front end and leaves the stream running. It
+leaves ``BLANK`` as it was. An access that a register reset cuts is never
 acknowledged. It was performed exactly once if the core had taken it, and not
 at all otherwise; which one depends on the timing, so read back to learn
-which. The first access after the register reset, even in the first ``rclk``
-cycle after it ends, is performed exactly as requested and acknowledged once.
+which. You may drop ``reg_req`` at any time after ``rrst_n`` falls. A request
+still high when the reset ends starts a new access. The first access after the
+register reset, even in the first ``rclk`` cycle after it ends, is performed
+exactly as requested and acknowledged once.
 
 Memory built-in self-test
 -------------------------
@@ -393,8 +401,9 @@ staging register and the register front end keep their state.
   the rest of the macro; load the whole shadow set again after ``DONE``.
 * **Core reset in mid-test.** The test stops within three ``clk`` edges of
   the core reset's assertion, and every ``MBIST`` field reads 0 after the
-  reset. The macros' contents are undefined. Everything else is as after any
-  core reset.
+  reset. The macros' contents are undefined. ``cov_ready`` can stay low until
+  the fourth ``clk`` edge after the core reset's assertion, even where the
+  reset has ended before. Everything else is as after any core reset.
 * **Start write cut by a core reset.** As every access that a core reset
   cuts, it is performed after the reset ends and acknowledged once, so the
   test then runs in full. It may also have been performed before the reset,
@@ -412,7 +421,10 @@ Register accesses during the test are acknowledged as usual. ``MBIST``,
 has no effect, since the pipeline is held as in a core reset. A ``CAL_LO``
 or ``CAL_HI`` access is acknowledged and has no effect, as during a pending
 swap: a write changes neither a macro nor the staging register, a read
-returns 0, and the access sets ``CAL_ERROR``.
+returns 0, and the access sets ``CAL_ERROR``. An access that meets the end
+of the test is handled either as during the test or as after ``DONE``.
+``CAL_ERROR`` tells which for a calibration access, and ``STATUS`` for a
+``CONTROL`` write.
 
 Test
 ----

@@ -1164,7 +1164,7 @@ Compact derivative
 
 The compact derivative (``bpc_channel_compact``) places the 1.0 GHz channel
 in the 172.8 x 86.4 um slot of a denser data-path die. Its function,
-register map (``INFO`` reads ``0x0001150a``), lane count, clocks, port
+register map (``INFO`` reads ``0x0002150a``), lane count, clocks, port
 budgets, pin names and pin edges are those of the 1.0 GHz block. It is built
 with ``make GRADE=compact`` into ``build/compact/``, signed off with
 ``signoff/bpc_channel_compact.toml``, and leaves the 1.0 GHz block and the
