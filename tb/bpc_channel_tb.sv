@@ -50,6 +50,10 @@ module bpc_channel_tb;
   localparam int START_CUTS = 2;
   localparam real START_CUT_NS [0:START_CUTS-1] = '{1.5, 12.0};
   localparam int MBIST_REGISTER_CUTS = 4;
+  localparam logic [31:0] TEST_PATTERN = 32'h5555_5555;
+  localparam logic [31:0] CAL_ERROR = 32'h8;
+  localparam int DONE_FIRST_STEP = -3;
+  localparam int DONE_LAST_STEP = 4;
   localparam longint MAX_EDGE = 64'h7fffffffffffffff;
 
   // The ECO build runs this bench from the repository root on the patched copy and its cases.
@@ -181,6 +185,8 @@ module bpc_channel_tb;
   int free_limit = 0;
 
   // register port state
+  real rclk_hold_ns = 0.0;
+  real rclk_held_ns = 0.0;
   longint rclk_cycle = 0;
   bit reg_judged = 1'b0;
   int reg_fall_edges = 1000;
@@ -256,6 +262,7 @@ module bpc_channel_tb;
   longint mbist_lowest_edge = 0;
   longint mbist_bound_edge = 0;
   longint mbist_ack_edge = 0;
+  longint mbist_end_edge = 0;
 
   // beats that must repeat earlier beats of the same case
   logic [4*LANES-1:0] seen_words [0:MAX_BEATS-1];
@@ -375,14 +382,16 @@ module bpc_channel_tb;
     return $sformatf("%s edge %0d after %s rose", clock, rise_edges, pin_name);
   endfunction
 
-  // time to the next falling rclk edge
+  // time to the next falling rclk edge, after any holds of rclk
   function automatic real time_to_rclk_fall();
     real now_ns;
     real period_ns;
+    real phase_ns;
     real fall_ns;
     now_ns = $realtime;
     period_ns = 2.0 * RCLK_HALF_NS;
-    fall_ns = RCLK_PHASE_NS + period_ns + period_ns * $ceil((now_ns - RCLK_PHASE_NS - period_ns) / period_ns);
+    phase_ns = RCLK_PHASE_NS + rclk_held_ns;
+    fall_ns = phase_ns + period_ns + period_ns * $ceil((now_ns - phase_ns - period_ns) / period_ns);
     if (fall_ns <= now_ns + 0.001)
       fall_ns = fall_ns + period_ns;
     return fall_ns - now_ns;
@@ -397,9 +406,17 @@ module bpc_channel_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // A part may hold rclk low after a falling edge, between accesses, to move its edges against clk.
   initial begin
     #(RCLK_PHASE_NS);
-    forever #(RCLK_HALF_NS) rclk = ~rclk;
+    forever begin
+      #(RCLK_HALF_NS) rclk = ~rclk;
+      if (rclk == 1'b0 && rclk_hold_ns > 0.0) begin
+        #(rclk_hold_ns);
+        rclk_held_ns = rclk_held_ns + rclk_hold_ns;
+        rclk_hold_ns = 0.0;
+      end
+    end
   end
 
   // watchdog
@@ -1396,6 +1413,7 @@ module bpc_channel_tb;
     longint shortest;
     longint longest;
     mbist_held = 1'b0;
+    mbist_end_edge = clk_cycle;
     latest = mbist_first_edge;
     if (mbist_ack_edge < mbist_first_edge - 2)
       latest = mbist_ack_edge + 2;
@@ -1661,6 +1679,186 @@ module bpc_channel_tb;
     if (cuts == 0)
       fail("no register reset cut its start write");
     reg_check(STATUS, 32'h0, 32'hffffffff, value);
+  endtask
+
+  // a value apart from 0, the test's pattern and another
+  function automatic logic [31:0] distinct_value(input logic [31:0] other);
+    logic [31:0] value;
+    value = draw(pick_state);
+    while (value == '0 || value == TEST_PATTERN || value == other)
+      value = draw(pick_state);
+    return value;
+  endfunction
+
+  // name a clk cycle by the edge that begins it, counted from the edge at which DONE sets
+  function automatic string done_point(input int offset);
+    if (offset < 0)
+      return $sformatf("DONE-%0d", -offset);
+    return $sformatf("DONE+%0d", offset);
+  endfunction
+
+  // Hold rclk low for whole clk periods from its next falling edge, so that its edges keep their distance from
+  // clk's. Call it with rclk high and the port idle. It returns at the first rising edge after the hold.
+  task automatic hold_rclk(input int periods);
+    if (rclk !== 1'b1 || access_open || reg_req === 1'b1)
+      fail_now("rclk was to be held with the port busy");
+    rclk_hold_ns = periods * clk_period;
+    @(posedge rclk);
+  endtask
+
+  // One calibration access against the end of a memory test, raised so that its first core step falls in the clk
+  // cycle that begins `offset` edges after the edge at which DONE sets. A refused access leaves CAL_ERROR set, and
+  // a performed one leaves it clear.
+  task automatic done_trial(input bit write, input int offset, output bit refused);
+    logic [31:0] staging;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [31:0] expected_read;
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic [63:0] value;
+    logic [63:0] expected;
+    longint start_edge;
+    longint running_edge;
+    longint done_edge;
+    longint step_delay;
+    longint target;
+    longint sampled_edge;
+    int word;
+    int detections;
+    int rclk_edges;
+    string point;
+    string access;
+
+    point = done_point(offset);
+    word = int'(draw(pick_state) % 256);
+    staging = distinct_value(TEST_PATTERN);
+    data = distinct_value(staging);
+
+    // stage the low half, or make the last calibration read distinct
+    if (write) begin
+      reg_write_word(cal_low(word), staging);
+      access = $sformatf("CAL_HI write of %h to word %0d (staging %h)", data, word, staging);
+    end else begin
+      write_word(word, {data, staging});
+      reg_check(cal_low(word), staging, 32'hffffffff, read_data);
+      access = $sformatf("CAL_LO read of word %0d (last read %h)", word, staging);
+    end
+
+    // start the test and note its sampling edge
+    detections = mbist_detections;
+    mbist_arm(1'b0);
+    mbist_access_open = 1'b1;
+    fork
+      reg_access(1'b1, MBIST, start_data(), 1'b0, unused);
+      begin
+        wait (access_open);
+        @(posedge rclk);
+        start_edge = clk_cycle + 1;
+      end
+    join
+    mbist_access_open = 1'b0;
+    mbist_ack_edge = clk_cycle;
+    mbist_await_hold(detections, $sformatf("the start write of the trial at %s", point));
+    if (mbist_detections == detections)
+      fail_now($sformatf("the trial at %s has no hold of cov_ready to time its access from", point));
+
+    // The bench sees cov_ready low first one edge after it fell, which was one edge after RUNNING set. The start
+    // acted in the cycle before RUNNING set, and the timed access crosses the same synchronizers at the same rclk
+    // phase, so its first step follows its sampling edge by the same delay.
+    running_edge = mbist_first_edge - 2;
+    done_edge = running_edge + mbist_cycles;
+    step_delay = running_edge - 1 - start_edge;
+    target = done_edge + offset - step_delay;
+    rclk_edges = int'(2.0 * RCLK_HALF_NS / clk_period);
+    if (step_delay < 0 || step_delay > 4 * rclk_edges)
+      fail_now($sformatf("the start write set RUNNING %0d clk edges after the front end sampled it", step_delay + 1));
+
+    // bring an rclk edge to just before the target
+    @(posedge rclk);
+    hold_rclk(int'((target - clk_cycle - 1) % rclk_edges));
+    while (clk_cycle + 1 + rclk_edges < target)
+      @(posedge rclk);
+    if (clk_cycle + 1 + rclk_edges != target)
+      fail_now($sformatf("no rclk edge samples the %s at clk edge %0d", access, target));
+
+    // raise the access at the next falling edge
+    fork
+      reg_access(write, write ? cal_high(word) : cal_low(word), data, 1'b0, read_data);
+      begin
+        wait (access_open);
+        @(posedge rclk);
+        sampled_edge = clk_cycle + 1;
+      end
+    join
+    if (sampled_edge != target)
+      fail($sformatf("the %s was sampled before clk edge %0d, planned %0d", access, sampled_edge, target));
+
+    // read the outcome
+    reg_access(1'b0, STATUS, '0, 1'b0, status);
+    read_word(word, value);
+    refused = (status[3] === 1'b1);
+    if ((status & ~CAL_ERROR) !== '0 || $isunknown(status))
+      fail($sformatf("STATUS reads %h after the %s at %s, expected CAL_ERROR alone or 0", status, access, point));
+    if (mbist_held)
+      fail($sformatf("cov_ready is still held after the %s at %s", access, point));
+    else if (mbist_end_edge != done_edge + 2)
+      fail($sformatf("cov_ready rose at edge %0d, expected %0d from the trial's DONE edge %0d", mbist_end_edge - 1,
+                     done_edge + 1, done_edge));
+
+    // judge against both outcomes
+    if (write) begin
+      expected = refused ? {TEST_PATTERN, TEST_PATTERN} : {data, staging};
+      if (value !== expected)
+        fail($sformatf("%s at %s: CAL_ERROR %b and the word reads %h, expected %h", access, point, status[3], value,
+                       expected));
+      $display("%s: %s at %s, STATUS %h, word %h", run_name, access, point, status, value);
+    end else begin
+      expected_read = refused ? '0 : TEST_PATTERN;
+      if (read_data !== expected_read)
+        fail($sformatf("%s at %s returned %h with CAL_ERROR %b, expected %h", access, point, read_data, status[3],
+                       expected_read));
+      if (value !== {TEST_PATTERN, TEST_PATTERN})
+        fail($sformatf("word %0d reads %h after the %s at %s, expected the test's pattern", word, value, access,
+                       point));
+      $display("%s: %s at %s returned %h, STATUS %h", run_name, access, point, read_data, status);
+    end
+
+    // clear CAL_ERROR and check the report of the test
+    reg_write_word(STATUS, CAL_ERROR);
+    reg_check(STATUS, 32'h0, 32'hffffffff, status);
+    reg_check(MBIST, mbist_report, 32'hffffffff, status);
+  endtask
+
+  // Sweep a CAL_HI write and then a CAL_LO read across the end of the memory test, one test a point. Each trial
+  // times its access from the delay that its own start write showed at cov_ready, so the first steps land one clk
+  // cycle apart on every cycle from DONE-3 to DONE+4, whatever the synchronizers' delay. The two cycles that begin
+  // at DONE and DONE+1 stay inside that span even if the start acted up to three cycles after its first step.
+  task automatic done_sweep();
+    logic [31:0] status;
+    bit refused;
+    int refusals;
+    string access;
+    $display("%s: calibration accesses against the end of the memory test, first steps from %s to %s", run_name,
+             done_point(DONE_FIRST_STEP), done_point(DONE_LAST_STEP));
+
+    // start with no swap pending and CAL_ERROR clear
+    reg_access(1'b0, STATUS, '0, 1'b0, status);
+    if (status[0] !== 1'b0)
+      fail_now($sformatf("STATUS reads %h before the sweep, so the staging writes would be refused", status));
+    reg_write_word(STATUS, CAL_ERROR);
+    reg_check(STATUS, 32'h0, 32'hffffffff, status);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      access = (kind == 0) ? "CAL_HI writes" : "CAL_LO reads";
+      refusals = 0;
+      for (int offset = DONE_FIRST_STEP; offset <= DONE_LAST_STEP; offset++) begin
+        done_trial(kind == 0, offset, refused);
+        refusals += refused;
+      end
+      $display("%s: %0d of %0d %s against DONE were refused", run_name, refusals,
+               DONE_LAST_STEP - DONE_FIRST_STEP + 1, access);
+    end
   endtask
 
   // State that a beat loaded in the cycle before must show. Beats loaded before a BLANK write's request rose keep
@@ -2430,6 +2628,7 @@ module bpc_channel_tb;
         register_map_checks();
         swap_race_checks();
         play_case(transfer_total);
+        done_sweep();
       end
       "register_reset": begin
         for (int offset = 0; offset < 10; offset++)
