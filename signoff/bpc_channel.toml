@@ -93,6 +93,13 @@ fails = "bench"
 patch = "tests/faults/macro_gate_open.patch"
 fails = "bench"
 
+# review finding M6: a register block that refuses calibration accesses on
+# RUNNING alone, and so accepts one that the held store drops in the two
+# cycles after DONE, must fail the bench
+[[fault]]
+patch = "tests/faults/cal_hold_running_only.patch"
+fails = "bench"
+
 # memory test: every planted SRAM fault must fail the bench, because only a
 # fault-free block reads MBIST as 0x0000_0006 (DONE and PASS) after the test.
 # make check-mbist-faults holds the report that each fault gives.
