@@ -15,11 +15,10 @@ set dose_output_margin [expr {18.0 - $setup_margin}]
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which the flow's two-corner timer and sign-off's one-corner sessions pick
-# apart. In revision 3's grade the flow counted dose_ready from a register
-# 3.9 ps earlier than sign-off's and read +4.1 ps where sign-off read
-# +1.1 ps, and cov_valid read +3.4 ps at sign-off; the repairs hold the
-# inputs 4 ps further in.
-set port_input_margin 4.0
+# apart. Sign-off has read the inputs up to 3.3 ps worse than the flow, even
+# on its own parasitics (cov_valid into frame_pending_q at +2.7 ps where
+# the flow read +6.0 ps), so the repairs hold the inputs 8 ps further in.
+set port_input_margin 8.0
 
 # Sign-off read 1.5 ps less hold than the flow on dose_ready, the worst
 # hold path, and the 1.0 GHz block keeps 5 ps.
