@@ -1,3 +1,3 @@
 # Base layers of the routed block, written by make eco-hash-commit
-sha256 1b732d01aa07d113221ef2f83f4308a7474a13faaac73cd005eb83674e97cc32
-components 70919
+sha256 4806e6e6f9e4b526a0b97521cf13e1b7a49f421f61b93dee7714ad3c52ed9173
+components 69870

@@ -1,3 +1,3 @@
 # Base layers of the routed block, written by make eco-hash-commit
-sha256 76b1e6c38019b3e31ef2250622dea6114c12a17cf3358dd37f262b0c22bd06b2
-components 60049
+sha256 885c52f39399775e18070b5612852d2afb77e4c7014d2dc4e1b72c6881448415
+components 60201
