@@ -872,7 +872,10 @@ which gave two findings (K1, K2). The plan for release 3.0 (a memory built-in se
 seven macros, all three levels rebuilt) was then read for faults in
 ordinary operation, at limits and mode changes, and against the budgets,
 with the released testbench, the line buffer, the calibration store and the
-SRAM wrapper beside it (M1 to M5).
+SRAM wrapper beside it (M1 to M5). After release 3.0.1, a calibration
+access timed against the end of the test showed one more fault (M6), found
+by sweeping the access cycle by cycle across ``DONE`` and traced in the
+register block and the flow control.
 
 .. list-table::
    :header-rows: 1
@@ -953,3 +956,16 @@ SRAM wrapper beside it (M1 to M5).
      - Calibration accesses while the test runs are acknowledged with no
        effect and set ``CAL_ERROR``, as during a pending swap.
      - the ``calibration`` run: a write and a read during the test
+   * - M6
+     - A ``CAL_HI`` write or a ``CAL_LO`` read whose first core step falls
+       in the two ``clk`` cycles after ``DONE`` is acknowledged with
+       ``CAL_ERROR`` clear, but the calibration store is still held by its
+       region reset: the write never reaches the macro and the read returns
+       the previous calibration read. Found after release 3.0.1.
+     - high
+     - The register block refuses calibration accesses until the calibration
+       store's region reset copy releases (two edges after ``DONE``), not
+       only while ``RUNNING`` is set; all three levels rebuilt.
+     - the ``registers`` run's sweep of a write and a read from ``DONE-3``
+       to ``DONE+4``, and the sign-off faults check, which plants the
+       refusal on ``RUNNING`` alone and sees the bench fail (run 55)
