@@ -19,6 +19,8 @@ module bpc_channel_tb;
   localparam real TIME_LIMIT_NS = 4.0e6;
   localparam real RCLK_HALF_NS = 5.0;
   localparam real RCLK_PHASE_NS = 2.3;
+  localparam real RCLK_LEAD_FRACTION = 0.2;
+  localparam real TIME_TOLERANCE_NS = 0.0005;
   localparam int THROUGHPUT_START = 256;
   localparam int THROUGHPUT_BEATS = 2048;
 
@@ -163,6 +165,8 @@ module bpc_channel_tb;
   int due_near_column = 0;
   int due_far_column = 0;
   longint clk_cycle = 0;
+  real clk_edge_ns = 0.0;
+  real clk_step_ns = 0.0;
   longint progress = 0;
   bit core_judged = 1'b0;
   int core_fall_edges = 1000;
@@ -492,6 +496,8 @@ module bpc_channel_tb;
     logic [4*LANES-1:0] expected;
 
     clk_cycle++;
+    clk_step_ns = $realtime - clk_edge_ns;
+    clk_edge_ns = $realtime;
     core_fall_edges = fall_count(rst_n, core_fall_edges, core_rise_edges);
     core_rise_edges = rise_count(rst_n, core_rise_edges);
     core_held = reset_held(rst_n, core_fall_edges, core_rise_edges);
@@ -1697,12 +1703,54 @@ module bpc_channel_tb;
     return $sformatf("DONE+%0d", offset);
   endfunction
 
-  // Hold rclk low for whole clk periods from its next falling edge, so that its edges keep their distance from
-  // clk's. Call it with rclk high and the port idle. It returns at the first rising edge after the hold.
-  task automatic hold_rclk(input int periods);
-    if (rclk !== 1'b1 || access_open || reg_req === 1'b1)
+  // round a time to the 1 ps precision of the bench
+  function automatic real round_ps(input real time_ns);
+    return $floor(time_ns * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
+  // Place the rclk edge that samples a timed access a fifth of a clk period (RCLK_LEAD_FRACTION) ahead of a clk
+  // edge. That is the 0.2 ns lead of the bench's own rclk phase at 1.0 ns, and the same share of the period at any
+  // other, where 10 ns is no whole number of clk periods. The period is the one measured between clk edges, not
+  // period_ns, because the simulator rounds the half period to 1 ps (0.4165 ns to 0.417 ns at 0.833 ns).
+  function automatic real sampling_lead();
+    return round_ps(RCLK_LEAD_FRACTION * clk_step_ns);
+  endfunction
+
+  function automatic real sampling_time(input longint clk_edge);
+    return clk_edge_ns + (clk_edge - clk_cycle) * clk_step_ns - sampling_lead();
+  endfunction
+
+  // check that an rclk edge sampled the planned clk edge with the planned lead
+  function automatic bit sampled_as_planned(input longint clk_edge, input real edge_ns, input longint planned);
+    return clk_edge == planned && edge_ns > sampling_time(planned) - TIME_TOLERANCE_NS &&
+           edge_ns < sampling_time(planned) + TIME_TOLERANCE_NS;
+  endfunction
+
+  // first clk edge that an rclk edge at or after a time can sample with the lead
+  function automatic longint first_sampled_edge(input real earliest_ns);
+    longint clk_edge;
+    if (clk_step_ns < 0.001 || clk_step_ns > RCLK_HALF_NS)
+      fail_now($sformatf("clk period measured as %0.3f ns, so no rclk edge can be placed against it", clk_step_ns));
+    clk_edge = clk_cycle + 1;
+    while (sampling_time(clk_edge) < earliest_ns - TIME_TOLERANCE_NS)
+      clk_edge++;
+    return clk_edge;
+  endfunction
+
+  // Hold rclk low from its next falling edge so that a rising edge comes at rise_ns, or a whole number of rclk
+  // periods before it. The hold is rounded to 1 ps, as the clock generator's delay would be. Call it with rclk high
+  // and the port idle. It returns at the first rising edge after the hold.
+  task automatic hold_rclk(input real rise_ns);
+    real period_ns;
+    real hold_ns;
+    if (rclk !== 1'b1 || access_open || reg_req === 1'b1 || request_slot)
       fail_now("rclk was to be held with the port busy");
-    rclk_hold_ns = periods * clk_period;
+    period_ns = 2.0 * RCLK_HALF_NS;
+    hold_ns = rise_ns - ($realtime + time_to_rclk_fall() + RCLK_HALF_NS);
+    hold_ns = round_ps(hold_ns - period_ns * $floor(hold_ns / period_ns));
+    if (hold_ns >= period_ns)
+      hold_ns = 0.0;
+    rclk_hold_ns = hold_ns;
     @(posedge rclk);
   endtask
 
@@ -1719,14 +1767,17 @@ module bpc_channel_tb;
     logic [63:0] value;
     logic [63:0] expected;
     longint start_edge;
+    longint planned_start;
     longint running_edge;
     longint done_edge;
     longint step_delay;
     longint target;
     longint sampled_edge;
+    real start_ns;
+    real sample_ns;
+    real sampled_ns;
     int word;
     int detections;
-    int rclk_edges;
     string point;
     string access;
 
@@ -1745,9 +1796,14 @@ module bpc_channel_tb;
       access = $sformatf("CAL_LO read of word %0d (last read %h)", word, staging);
     end
 
-    // start the test and note its sampling edge
+    // Start the test with the same lead of its sampling rclk edge as the timed access will have, so that both
+    // cross the synchronizers alike. Two rclk periods ahead is the first sampling time that a hold, a raise at the
+    // falling edge after it and the next rise can reach.
     detections = mbist_detections;
     mbist_arm(1'b0);
+    @(posedge rclk);
+    planned_start = first_sampled_edge($realtime + 4.0 * RCLK_HALF_NS);
+    hold_rclk(sampling_time(planned_start));
     mbist_access_open = 1'b1;
     fork
       reg_access(1'b1, MBIST, start_data(), 1'b0, unused);
@@ -1755,10 +1811,15 @@ module bpc_channel_tb;
         wait (access_open);
         @(posedge rclk);
         start_edge = clk_cycle + 1;
+        start_ns = $realtime;
       end
     join
     mbist_access_open = 1'b0;
     mbist_ack_edge = clk_cycle;
+    if (!sampled_as_planned(start_edge, start_ns, planned_start))
+      fail_now($sformatf("%s %s was sampled at %0.3f ns before clk edge %0d, planned at %0.3f ns before edge %0d",
+                         "the start write of the trial at", point, start_ns, start_edge, sampling_time(planned_start),
+                         planned_start));
     mbist_await_hold(detections, $sformatf("the start write of the trial at %s", point));
     if (mbist_detections == detections)
       fail_now($sformatf("the trial at %s has no hold of cov_ready to time its access from", point));
@@ -1770,16 +1831,16 @@ module bpc_channel_tb;
     done_edge = running_edge + mbist_cycles;
     step_delay = running_edge - 1 - start_edge;
     target = done_edge + offset - step_delay;
-    rclk_edges = int'(2.0 * RCLK_HALF_NS / clk_period);
-    if (step_delay < 0 || step_delay > 4 * rclk_edges)
+    if (step_delay < 0 || step_delay * clk_step_ns > 8.0 * RCLK_HALF_NS)
       fail_now($sformatf("the start write set RUNNING %0d clk edges after the front end sampled it", step_delay + 1));
 
-    // bring an rclk edge to just before the target
+    // bring an rclk rising edge to one rclk period before the sampling time
+    sample_ns = sampling_time(target);
     @(posedge rclk);
-    hold_rclk(int'((target - clk_cycle - 1) % rclk_edges));
-    while (clk_cycle + 1 + rclk_edges < target)
+    hold_rclk(sample_ns);
+    while ($realtime + 2.0 * RCLK_HALF_NS < sample_ns - TIME_TOLERANCE_NS)
       @(posedge rclk);
-    if (clk_cycle + 1 + rclk_edges != target)
+    if ($realtime + 2.0 * RCLK_HALF_NS > sample_ns + TIME_TOLERANCE_NS)
       fail_now($sformatf("no rclk edge samples the %s at clk edge %0d", access, target));
 
     // raise the access at the next falling edge
@@ -1789,10 +1850,12 @@ module bpc_channel_tb;
         wait (access_open);
         @(posedge rclk);
         sampled_edge = clk_cycle + 1;
+        sampled_ns = $realtime;
       end
     join
-    if (sampled_edge != target)
-      fail($sformatf("the %s was sampled before clk edge %0d, planned %0d", access, sampled_edge, target));
+    if (!sampled_as_planned(sampled_edge, sampled_ns, target))
+      fail($sformatf("the %s was sampled at %0.3f ns before clk edge %0d, planned at %0.3f ns before edge %0d", access,
+                     sampled_ns, sampled_edge, sample_ns, target));
 
     // read the outcome
     reg_access(1'b0, STATUS, '0, 1'b0, status);
