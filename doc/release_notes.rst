@@ -79,6 +79,20 @@ SRAMs' typical-only view and are estimates.
      - SIGNOFF PASS
      - 14
 
+After release 3.0.1
+-------------------
+
+The main branch after release 3.0.1 mends one fault of the register block:
+a calibration access whose first step falls in the two ``clk`` cycles after
+the memory test sets ``DONE`` is now refused with ``CAL_ERROR``, where it was
+acknowledged and dropped by the still held calibration store. The ``registers``
+run sweeps a calibration write and read across ``DONE`` in every level, and
+the grade's repairs hold its inputs 8 ps further in than their budgets (4 ps
+before). All three levels were laid out again and gave SIGNOFF PASS on the
+main checkout's builds of ``095503a`` (run 55): power 43.776 / 48.127 /
+44.047 mW*, setup +39.7 / +8.0 / +32.5 ps*, hold +4.8 / +1.4 / +4.4 ps*. It
+is not a release until the release runs on clean checkouts are made.
+
 Release 3.0.1
 -------------
 

@@ -124,3 +124,4 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 53,74e1b8a,10,mutant draws (default and seeds 2 3 4; derivative seed 2) with design bench coverage and faults after the fault sets,,,,,,,,default 29/30 20/20; seed 2 30/20; seed 3 29/19; seed 4 28/17; derivative seed 2 30/20; memory test survivors caught but three with a reason (run 53)
 54,154c70d,10,release 3.0.1 (three levels; clean checkouts; make release; CI),,,,,,,,SIGNOFF PASS 31 passed each with the release bars; bases equal to release 3.0's hashes; power 43.626 / 48.481 / 44.044 mW; CI passed in 925 s
 54,afc8696,10,CI after the release (.ci/run; bare environment; clean clone),,,,,,,,passed in 833 s; records and documents only since 154c70d
+55,095503a,10,signoff (full; three levels; main checkout builds; --record) after the register block's calibration hold mend,+0.0397 / +0.0080 / +0.0325,,+0.0048 / +0.0014 / +0.0044,,,,26045 / 26410 / 25818,SIGNOFF PASS 30 passed each; power 43.776 / 48.127 / 44.047 mW; grade input margin 8 ps after 4 (+2.7 ps setup) and 6 (+3.9 ps); CI passed in 369 s; release runs not run

@@ -6,32 +6,32 @@ The channel is a flat hard macro on ASAP7 with seven SRAM macros, built from the
 
 ![Layout of bpc_channel](doc/layout.png)
 
-The routed 1.0 GHz block of release 3.0 (run 50) is drawn by `make picture` (`scripts/picture.tcl`). The line banks run along the north edge, the error row sits in the north-east corner and the calibration pair on the south edge, the memory test's controller stands between `u_bank3` and the error row, and white dots mark the 592 free spare cells. The grade has the same floorplan and spares (`doc/layout_1200.png`). The derivative (`make GRADE=compact picture`, `views/compact/layout.png`) keeps the order of the macros in a core of 168.5 x 82.1 um, with 14 um channels beside the bank pairs, the 21.6 um error row in the north-east corner and 556 free spare cells.
+The routed 1.0 GHz block of run 55 is drawn by `make picture` (`scripts/picture.tcl`). The line banks run along the north edge, the error row sits in the north-east corner and the calibration pair on the south edge, the memory test's controller stands between `u_bank3` and the error row, and white dots mark the 592 free spare cells. The grade has the same floorplan and spares (`doc/layout_1200.png`). The derivative (`make GRADE=compact picture`, `views/compact/layout.png`) keeps the order of the macros in a core of 168.5 x 82.1 um, with 14 um channels beside the bank pairs, the 21.6 um error row in the north-east corner and 556 free spare cells.
 
 ## Status
 
-The current release is 3.0.1, commit `154c70d`: release 3.0's layouts of revision 3, with a memory built-in self-test of the seven SRAM macros started and read through the `MBIST` register at `0x008` (`INFO.REV` 2), signed off with a testbench that plants SRAM faults in every macro. On three clean checkouts of it, each with an empty build folder, `make release`, `make GRADE=1200 release` and `make GRADE=compact release` each gave SIGNOFF PASS with the release bars, with 31 checks passed, lock, goals, faults and record among them, frozen, antenna and levels not applicable, and nothing pending. Each base equalled its committed hash, all 21 committed view files and the three pictures equalled the release builds', `make -k checks-failing` failed 54, 58 and 55 bad inputs as it should, and CI passed on a fourth clean checkout in 925 s (run 54). Release 3.0 (`7e58af4`, run 51) has the same layouts, and both ECO rehearsals of each level were signed off on them (SIGNOFF PASS, 30 passed, run 51).
+The main branch carries release 3.0.1 with one mend: the register block refuses a calibration access until the calibration store's region reset releases after the memory test, so an access whose first step falls in the two `clk` cycles after `DONE` is refused with `CAL_ERROR` instead of being acknowledged and lost (run 55). The testbench's `registers` run sweeps a `CAL_HI` write and a `CAL_LO` read across `DONE` at every level's period, and each level's sign-off configuration plants the old refusal and needs the bench to fail on it. All three levels were laid out again, and on the main checkout's builds of commit `095503a` the sign-off command gave SIGNOFF PASS in every level (30 passed, with the record written by `--record`; frozen, antenna and levels not applicable). The release runs on clean checkouts with the release bars, `make -k checks-failing` and the ECO rehearsals on the new bases were not run for this commit, so it is not a release yet.
 
-The figures below come from run 54 on commit `154c70d`. Release 3.0 and the releases before it stay signed off and are rebuilt from their own commits, which carry their own base hashes. The release notes give every release with its changes, figures and runs.
+Release 3.0.1 (`154c70d`, run 54) stays the last release, signed off with the release bars in all three levels, and holds the calibration fault that run 55 mends. Each release is rebuilt from its own commit, which carries its own base hashes. The release notes give every release with its changes, figures and runs.
 
 ## Targets and results
 
-The limits are release 3.0's, given by level as 1.0 GHz block / 1.2 GHz grade / compact derivative, and the results are run 54's, which equal run 50's and 51's but for power (0.002 mW more in every level). Figures marked * rest on the SRAMs' typical-only view and are estimates. Power is taken at TT in the workload's throughput window (beat 256 to beat 2,304, a transfer and a beat in every cycle) with the sign-off command's allowance of 3 mW for each SRAM. `runs/signoff.csv` holds the recorded figures of all three levels and their ECO rehearsals.
+The limits are release 3.0's, given by level as 1.0 GHz block / 1.2 GHz grade / compact derivative. The results are run 55's on commit `095503a` for power, slack, hold buffers, SRAM clock lead and the memory test, and run 54's (release 3.0.1's layouts) for the rows marked run 54, whose checks passed again in run 55 but whose figures were not read from it. Figures marked * rest on the SRAMs' typical-only view and are estimates. Power is taken at TT in the workload's throughput window (beat 256 to beat 2,304, a transfer and a beat in every cycle) with the sign-off command's allowance of 3 mW for each SRAM. `runs/signoff.csv` holds the recorded figures of all three levels and their ECO rehearsals.
 
 | Target | Limit (release 3.0) | 1.0 GHz block | 1.2 GHz grade | Compact derivative | Source |
 |---|---|---|---|---|---|
 | Clock at SS (0.63 V, 100 C) | 1.0 GHz, 833 ps for the grade | met | met | met | sign-off slack |
-| Power in the throughput window | at most 44.346 / 49.071 / 44.315 mW | 43.626 mW* | 48.481 mW* | 44.044 mW* | sign-off power and goals |
-| Setup slack at SS (func), 30 ps uncertainty, 5% OCV | at least +24.4 / +3.5 / +20.3 ps, and 18 ps on the grade's dose outputs | +40.2 ps* | +6.5 ps*, dose outputs +52.6 ps | +33.2 ps* | sign-off slack and goals (dose outputs in the layout tool on sign-off's parasitics) |
-| Hold slack at FF, 8 ps uncertainty | met | +5.2 ps* | +5.2 ps* | +4.0 ps* | sign-off slack |
-| Hold buffers along the SRAM inputs' worst hold paths at FF | at most 100 in each level | 12 | 11 | 3 | `make check-hold-buffers` |
-| All other hold buffers (scan stitches, ports, other register paths) | at most 1,106 / 1,257 / 1,225 | 412 | 421 | 391 | `make check-hold-buffers` |
-| SRAM clock lead over its launch registers at FF | at least its need (`flow/sram_lead_plan.txt`) | every SRAM, least margin 12.5 ps | every SRAM, least margin 10.2 ps | every SRAM, least margin 10.3 ps | `make check-sram-lead` |
-| SRAM clock pin slew at TT | at most 60 ps | 20.3 ps | 20.3 ps | 20.3 ps | route stage |
-| SLVT share and logic leakage at SS | the grade at most 11.2% and 223 uW | 0% | 2.8%, 149.0 uW | 0% | own utilization and leakage checks |
-| Port register skew | within 5% of the period (50 / 41.7 / 50 ps) | 11.5 ps | 13.1 ps | 11.8 ps | sign-off clocks |
-| Static IR drop | at most 3% per rail, SRAMs at 3 mW | 0.99%* | 1.18%* | 1.43%* | sign-off ir |
-| Memory test cells in synthesis | at most 2,500 | 1,922 by part (whole netlist +2,174) | 1,919 by part (whole netlist +2,315) | 1,918 by part (whole netlist +2,014) | `make report-test-cells` |
+| Power in the throughput window | at most 44.346 / 49.071 / 44.315 mW | 43.776 mW* | 48.127 mW* | 44.047 mW* | sign-off power and goals |
+| Setup slack at SS (func), 30 ps uncertainty, 5% OCV | at least +24.4 / +3.5 / +20.3 ps, and 18 ps on the grade's dose outputs | +39.7 ps* | +8.0 ps*, dose outputs +52.6 ps (run 54) | +32.5 ps* | sign-off slack and goals (dose outputs in the layout tool on sign-off's parasitics) |
+| Hold slack at FF, 8 ps uncertainty | met | +4.8 ps* | +1.4 ps* | +4.4 ps* | sign-off slack |
+| Hold buffers along the SRAM inputs' worst hold paths at FF | at most 100 in each level | 6 | 0 | 5 | `make check-hold-buffers` |
+| All other hold buffers (scan stitches, ports, other register paths) | at most 1,106 / 1,257 / 1,225 | 468 | 361 | 429 | `make check-hold-buffers` |
+| SRAM clock lead over its launch registers at FF | at least its need (`flow/sram_lead_plan.txt`) | every SRAM | every SRAM | every SRAM | `make check-sram-lead` |
+| SRAM clock pin slew at TT | at most 60 ps | 20.3 ps | 20.3 ps | 20.3 ps | route stage, run 54 |
+| SLVT share and logic leakage at SS | the grade at most 11.2% and 223 uW | 0% | 2.8%, 149.0 uW | 0% | own utilization and leakage checks, run 54 |
+| Port register skew | within 5% of the period (50 / 41.7 / 50 ps) | 11.5 ps | 13.1 ps | 11.8 ps | sign-off clocks, run 54 |
+| Static IR drop | at most 3% per rail, SRAMs at 3 mW | 0.99%* | 1.18%* | 1.43%* | sign-off ir, run 54 |
+| Memory test cells in synthesis | at most 2,500 | 1,922 by part (whole netlist +2,174) | 1,919 by part (whole netlist +2,315) | 1,918 by part (whole netlist +2,014) | `make report-test-cells`, run 54 |
 | Memory test time | at most 5,400 `clk` cycles | 5,125 | 5,125 | 5,125 | bench (`FIGURE mbist_cycles`) and goal |
 | Memory test coverage | March C- on both backgrounds over every word of all seven macros, PASS on fault-free models | PASS (`0x0000_0006`) | PASS | PASS | bench |
 | Planted SRAM faults | five, each reported with its SRAM, address and element and caught by sign-off | 5 of 5 | 5 of 5 | 5 of 5 | `make check-mbist-faults`, sign-off faults |
@@ -97,15 +97,18 @@ The own checks are `make checks`: scan shift through every chain, the four-state
 
 ## Open items
 
-- Hold repair mends only the ends that miss its 5 ps margin, so sign-off reads hold at FF of +5.2 / +5.2 / +4.0 ps, less than release 2.3's +9.7 / +5.6 / +9.0 ps, and the hold buffers fell from 1,048 / 1,167 / 1,157 to 424 / 432 / 394 (run 49).
+- Hold repair mends only the ends that miss its 5 ps margin, so sign-off reads hold at FF of +4.8 / +1.4 / +4.4 ps (run 55), less than release 2.3's +9.7 / +5.6 / +9.0 ps, and the hold buffers fell from 1,048 / 1,167 / 1,157 to 474 / 361 / 434.
+- The grade's worst hold path, `dose_ready` into `u_flow_ctrl.ready_q`, reads +1.4 ps at sign-off and +2.5 ps in the flow, under the flow's 5 ps hold margin. The hold repair adds no delay that would break the path's setup margin, and the input margin of 8 ps tightens that input's setup, which most likely stopped it; this was not traced further (run 55).
 - With a skew bound under the 44 ps that it keeps for routing, the tree builder builds for no skew at all, and its size then changes by chance with small changes of the sinks (331 to 539 tree buffers in the grade's trials, up to 0.9 mW of clock network). The 1.0 GHz block and the grade build free trees, the derivative keeps its 30 ps bound, and a free tree relies on the tree stage's stop at the 15 ps port window, which one trial without the grade's input margin hit (run 49).
-- The grade's repairs hold its input ports 4 ps further in than their budgets, an allowance measured on one layout, because the flow's two-corner timer and sign-off's one-corner sessions count the budgets from different registers near the mean clock arrival; `dose_ready` reads +9.7 ps of setup at sign-off and `cov_valid` +6.5 ps.
+- The grade's repairs hold its input ports 8 ps further in than their budgets, because the flow's two-corner timer and sign-off's one-corner sessions count the budgets from different registers near the mean clock arrival. With 4 ps, run 55's first grade layout read `cov_valid` into `frame_pending_q` at +2.7 ps at sign-off, under the 3.5 ps target, and 6 ps gave +3.9 ps; each allowance was measured on one layout.
 - The controller `u_mbist` stands at the free place nearest the centroid of the macros' pin edges, 18 um east of it, since the centroid lies in `u_bank3`'s halo, and its registers are FIRM through the incremental placement, where left free they drift 40 um south to the register block.
 - The SRAM branches that leave the tree at the clock port put their feed buffers on the `clk` pin's net: three in the 1.0 GHz block (pin capacitance at TT 7.9 fF in release 2.3, 8.0 fF now), five in the grade (13.4 to 11.1 fF) in the grade and none in the derivative (5.2 to 3.9 fF), so size the chip's clock driver for the views' figure (integration notes, section Clocks).
-- Each SRAM's lead at FF rests on the SRAM view's typical-only hold time and on needs planned by moving each SRAM clock alone on revision 3's first final layouts (run 48), and the least margins over the needs are 12.5 / 10.2 / 10.3 ps.
+- Each SRAM's lead at FF rests on the SRAM view's typical-only hold time and on needs planned by moving each SRAM clock alone on revision 3's first final layouts (run 48). Every SRAM of run 55's layouts meets its need (`make check-sram-lead`), and the least margins over the needs were 12.5 / 10.2 / 10.3 ps on run 54's layouts.
 - The memory test's controller records a miscompare only when a fail bit is 1, so in four-state RTL simulation a read of unknown data gives an unknown fail bit that is not recorded; the sign-off simulations are two-state, and the OR-write model fault shows first at element 3 rather than 1 (tests/faults/mbist_faults.txt).
 - The bench measures the test time on `cov_ready`, since `RUNNING` and `DONE` are seen only through the register port, observes the macros' contents after the test only in the shadow calibration words that the planted faults leave, does not observe the three-edge stop of a core reset beyond `cov_ready`, and times its cut starts (1.5 and 12 ns after a core reset, 3 to 27 ns after a register reset) to the RTL's timing, so a change of the register block's latency can make those parts fail without a fault.
 - The default mutant draw catches 29 of 30 and 20 of 20 (run 53). Its survivor, `u_bank0.t_enable_q` stuck at 1, adds reads while the wrapper is selected and idle, which are never recorded and change no word. The draws with `--seed 2`, `3` and `4` pass their bars too, and their survivors that no run caught were either answered by better tests (fault sets in every macro and a core reset with the test idle, run 53) or stand with a reason why no port can show them: the same stuck enable in `u_bank1`, a register block flag that only a request falling and rising within three `clk` cycles could reach (the clocks' ratio of at least four rules that out), and five stream mutants that change no defined output (run 52). None of these reasons is a proof, and no other seed was run.
+- The `registers` run's sweep across `DONE` places two `rclk` edges a trial (the start write's and the timed access's sampling edges, a fifth of a `clk` period ahead of a `clk` edge), and its other `rclk` edges fall at any phase against `clk` where 10 ns is no whole number of periods. Its run at 0.9 ns was made by hand only.
+- The ECO rehearsals (`eco/rehearsal.patch`, `eco/rehearsal_flop.patch`) were last signed off on release 3.0's bases at commit `7e58af4` (run 51), where they run. They were not run on run 55's bases, which the committed hashes now describe.
 - `check-compare-still` judges one window of the workload run; the compares' activity in the load window and in other streams is not measured.
 - The tree stage holds the port registers to 15 ps with placement estimates, and routing and repair move them by several picoseconds more, since nothing after the tree steers them.
 - The throughput window's times are typed twice, in each released level's sign-off configurations (`[power]`) or the derivative's locked limits and in `tools/checks.mk`, whose copy `check-stream-window` holds to the sustained stream and `check-power-window` holds the configurations to, the sign-off figures that the power split prints beside its own are typed there too and only printed, and the input ports' budgets are typed in the constraints and in `flow/settings.tcl`.
@@ -116,8 +119,8 @@ The own checks are `make checks`: scan shift through every chain, the four-state
 - The bench changes the reset pins away from clock edges, so the extra edge that a pin in a setup window may take is never exercised and the core reset races a register read at one timing point only, and the reset assertion check reads the synthesized netlist, not the final one.
 - The blank part lifts coverage to 128 and above and covers no low doses (the base runs do), the unblanked beats that the specification allows after a core reset that cuts a `BLANK` write are never seen because the write was always performed before the first beat, and beats of the junk stream around a core reset are judged only as zero or not.
 - After a swap, the register port waits a whole band longer than before (review finding R11), because the band that takes the swap still reads the old macro for lane 0.
-- The setup margins of the 1.0 GHz block and the derivative (+40.2 and +33.2 ps) rest on the deconvolution's product stage, reached with setup repair aiming 10 ps past the period, and move by several picoseconds from layout to layout.
-- The grade's setup margin (+6.5 ps) is set by the leakage recovery, which takes every path that can give up SLVT down to the flow's 5 ps margin.
+- The setup margins of the 1.0 GHz block and the derivative (+39.7 and +32.5 ps in run 55) rest on the deconvolution's product stage, reached with setup repair aiming 10 ps past the period, and move by several picoseconds from layout to layout.
+- The grade's setup margin (+8.0 ps in run 55) rests on the leakage recovery, which takes every path that can give up SLVT down to the flow's 5 ps margin, and on the input margin above.
 - The grade keeps 654 SLVT cells (69.4 uW of its 149.0 uW of logic leakage at SS) on the kernel products' paths, in the dose interface and in 68 clock gates that the tree builder sized (52 in release 2.3, finding U3), because carry-save partial sums wait for a later revision.
 - The grade's dose outputs reach their 18 ps only because the flow's repairs time them 13 ps (18 ps less the setup margin) further in than their budget, while sign-off's parasitics give +52.6 ps in the layout tool.
 - The grade's leakage check reads the logic cells alone, and with its spares the grade leaks 158.0 uW at SS, which also meets 223 uW, both figures resting on the timer's state probabilities.
