@@ -1709,7 +1709,7 @@ module bpc_channel_tb;
   endfunction
 
   // Place the rclk edge that samples a timed access a fifth of a clk period (RCLK_LEAD_FRACTION) ahead of a clk
-  // edge. That is the 0.2 ns lead of the bench's own rclk phase at 1.0 ns, and the same share of the period at any
+  // edge. That is the 0.2 ns of the bench's own rclk phase at 1.0 ns, and the same share of the period at any
   // other, where 10 ns is no whole number of clk periods. The period is the one measured between clk edges, not
   // period_ns, because the simulator rounds the half period to 1 ps (0.4165 ns to 0.417 ns at 0.833 ns).
   function automatic real sampling_lead();
@@ -1720,13 +1720,13 @@ module bpc_channel_tb;
     return clk_edge_ns + (clk_edge - clk_cycle) * clk_step_ns - sampling_lead();
   endfunction
 
-  // check that an rclk edge sampled the planned clk edge with the planned lead
+  // check that an rclk edge sampled the planned clk edge at the planned time
   function automatic bit sampled_as_planned(input longint clk_edge, input real edge_ns, input longint planned);
     return clk_edge == planned && edge_ns > sampling_time(planned) - TIME_TOLERANCE_NS &&
            edge_ns < sampling_time(planned) + TIME_TOLERANCE_NS;
   endfunction
 
-  // first clk edge that an rclk edge at or after a time can sample with the lead
+  // first clk edge that an rclk edge at or after a time can sample a fifth of a period ahead
   function automatic longint first_sampled_edge(input real earliest_ns);
     longint clk_edge;
     if (clk_step_ns < 0.001 || clk_step_ns > RCLK_HALF_NS)
@@ -1796,7 +1796,7 @@ module bpc_channel_tb;
       access = $sformatf("CAL_LO read of word %0d (last read %h)", word, staging);
     end
 
-    // Start the test with the same lead of its sampling rclk edge as the timed access will have, so that both
+    // Start the test with its sampling rclk edge as far ahead of a clk edge as the timed access will have, so that both
     // cross the synchronizers alike. Two rclk periods ahead is the first sampling time that a hold, a raise at the
     // falling edge after it and the next rise can reach.
     detections = mbist_detections;
