@@ -38,7 +38,7 @@
       "+test=calibration",
       "+test=reload",
       "+test=edges +sram_fault=u_cal1 +sram_fault_word=200 +sram_fault_bit=62 +sram_fault_value=0",
-      "+test=core_reset",
+      "+test=core_reset +verilator+rand+reset+1",
       "+test=register_reset",
       "+test=registers",
       "+test=frames",

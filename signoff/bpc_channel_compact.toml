@@ -111,6 +111,15 @@ fails = "bench"
 patch = "tests/faults/cal_hold_running_only.patch"
 fails = "bench"
 
+# a calibration store whose swap-read flag keeps its power-up value through
+# the core reset must fail the bench. The flag is 1 only in the cycle after
+# a transfer, and a core reset or a memory test stops transfers one cycle
+# before it resets the store, so only a power-up state other than zeros shows
+# the fault: the core reset run starts from all ones (+verilator+rand+reset+1).
+[[fault]]
+patch = "tests/faults/cal_swap_read_no_reset.patch"
+fails = "bench"
+
 # memory test: every planted SRAM fault must fail the bench, because only a
 # fault-free block reads MBIST as 0x0000_0006 (DONE and PASS) after the test.
 # make check-mbist-faults holds the report that each fault gives.
