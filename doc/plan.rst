@@ -1129,7 +1129,11 @@ Run                      What it shows
                          reset with the test idle then clears ``MBIST``
 ``test=core_reset``      core reset in traffic and in a stall, access in the
                          first cycle after; core reset in mid-test, start
-                         writes cut by a core reset
+                         writes cut by a core reset; under Verilator every
+                         register and memory starts at all ones
+                         (``+verilator+rand+reset+1``), so a state bit
+                         that the power-up reset leaves at 1 fails the run
+                         wherever its checks see that bit's effect
 ``test=register_reset``  register reset in mid-access, access in the first
                          ``rclk`` cycle after; register reset during the
                          test, start writes cut by a register reset

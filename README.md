@@ -93,6 +93,8 @@ Every command builds the 1.0 GHz block unless `GRADE=1200` or `GRADE=compact` is
 
 CI runs `.ci/run`, which calls `make ci`, `make GRADE=1200 ci-grade` and `make GRADE=compact ci-grade` and prints its time. `make ci` covers the 1.0 GHz block. It checks that the model's cases are current and that the grade's and the derivative's design descriptions equal `design.json` but for the period, or the RTL define and SRAM masters. It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement, the equivalence check of the placed netlist against the RTL, the floorplan and scan target check, the reset assertion check of the synthesized netlist and `signoff run --early` on the placed DEF. Each `ci-grade` runs the same flow steps, equivalence and early check for its level, and the lock, design and bench checks with its own description (the grade's bench runs at 833 ps, the derivative's with the 128-word wrapper and model).
 
+The testbench's twelve runs run on Verilator in the sign-off command and with `make bench-verilator`, and on Poppy, in four states from unknown values, with `make bench`. The `test=core_reset` run passes `+verilator+rand+reset+1`, so under Verilator every register and memory of that run, the testbench's own variables too, starts at all ones; Poppy does not read that plusarg. The other eleven runs start from zeros under Verilator. The sign-off faults check of each level plants a calibration store that keeps its swap-read flag through the core reset (`tests/faults/cal_swap_read_no_reset.patch`), which only that start shows.
+
 The own checks are `make checks`: scan shift through every chain, the four-state reset run with `INFO.REV`, `BLANK` and `MBIST` after reset, the memory test's reports of the planted SRAM faults, its cells by part, its compares' stillness in the stream, the reset assertion check, utilization and SLVT share, clock skew and insertion, the floorplan and scan targets on the placed and the final layout, the spare report, the base hash, the stream window and the configurations' power window against it, the power split over the whole run and in the windows, the hold buffers by class, each SRAM's clock lead and the SRAM clock lead plan, and the hand-off views. The grade adds its abstract compare and logic leakage at SS, the derivative its description and view library checks. Each check has been seen to fail on a deliberately bad input (`make -k checks-failing`), and so have the design description and placement comparisons. Every script that counts the SRAMs is also run without the error row's SRAM and must stop. The tree stage stops when a port register lies more than 15 ps from its clock's mean arrival or a macro clock pin's slew at TT exceeds 60 ps, and the ECO stage and the grade's recovery stop on a setup or hold miss. Flat timing across a hierarchy does not apply, since the block is a single level.
 
 ## Open items
@@ -116,6 +118,7 @@ The own checks are `make checks`: scan shift through every chain, the four-state
 - The power items' saving was measured on one pair of 1.0 GHz layouts, with and without them (0.789 mW against an estimate of 0.464 mW), while the layouts' own differences move single rows by tens of microwatts (run 31).
 - The active calibration macro is read once a column, as the requirements state, though since the calibration capture change three of every four reads are unused, and reading it once a beamlet would save about 2 mW more in the window.
 - The block holds 26,084 synthesized cells at 10 lanes (the corrected plan is 25,000, the largest lane count accepted); the first estimate of 50,000 was about twice that, and no logic was added to reach a size (run 1).
+- A lost reset of the calibration store's swap-read flag changes no output from a start of zeros, since the flag is 1 only in the cycle after a transfer and a core reset or a memory test stops transfers one cycle before it resets the store. Only the Verilator run of `test=core_reset`, which starts from all ones, catches it. `make bench` does not, because Poppy starts from unknowns and an unknown region reset in the first cycles takes the flop's other branch and loads 0; the four-state reset check (`make check-reset-x`) is blind to it for the same reason. No other flop was searched for a reset that only a power-up state can show, and no run starts from random values.
 - The bench changes the reset pins away from clock edges, so the extra edge that a pin in a setup window may take is never exercised and the core reset races a register read at one timing point only, and the reset assertion check reads the synthesized netlist, not the final one.
 - The blank part lifts coverage to 128 and above and covers no low doses (the base runs do), the unblanked beats that the specification allows after a core reset that cuts a `BLANK` write are never seen because the write was always performed before the first beat, and beats of the junk stream around a core reset are judged only as zero or not.
 - After a swap, the register port waits a whole band longer than before (review finding R11), because the band that takes the swap still reads the old macro for lane 0.
