@@ -93,6 +93,13 @@ main checkout's builds of ``095503a`` (run 55): power 43.776 / 48.127 /
 44.047 mW*, setup +39.7 / +8.0 / +32.5 ps*, hold +4.8 / +1.4 / +4.4 ps*. It
 is not a release until the release runs on clean checkouts are made.
 
+The ``test=core_reset`` run then started from all ones under Verilator, and
+each level's sign-off faults gained a calibration store that keeps its
+swap-read flag through the core reset, which only a power-up state other
+than zeros shows (run 56). The RTL is unchanged. On clean clones of
+``5106527`` every level gave SIGNOFF PASS, 31 passed, with run 55's layouts
+and figures.
+
 Release 3.0.1
 -------------
 

@@ -125,3 +125,4 @@ F5,,10,signoff (timing; layout; ir),+0.040,0.000,+0.010,0,0,4261.3,28003,mesh pi
 54,154c70d,10,release 3.0.1 (three levels; clean checkouts; make release; CI),,,,,,,,SIGNOFF PASS 31 passed each with the release bars; bases equal to release 3.0's hashes; power 43.626 / 48.481 / 44.044 mW; CI passed in 925 s
 54,afc8696,10,CI after the release (.ci/run; bare environment; clean clone),,,,,,,,passed in 833 s; records and documents only since 154c70d
 55,095503a,10,signoff (full; three levels; main checkout builds; --record) after the register block's calibration hold mend,+0.0397 / +0.0080 / +0.0325,,+0.0048 / +0.0014 / +0.0044,,,,26045 / 26410 / 25818,SIGNOFF PASS 30 passed each; power 43.776 / 48.127 / 44.047 mW; grade input margin 8 ps after 4 (+2.7 ps setup) and 6 (+3.9 ps); CI passed in 369 s; release runs not run
+56,5106527,10,signoff (full; three levels; clean clones; make signoff) after the core reset run's all-ones start and the swap-read fault,+0.0397 / +0.0080 / +0.0325,,+0.0048 / +0.0014 / +0.0044,,,,26045 / 26410 / 25818,SIGNOFF PASS 31 passed each (record compared); power 43.776 / 48.127 / 44.047 mW; bases equal to the committed hashes; no RTL change; release runs not run

@@ -10,13 +10,13 @@ The routed 1.0 GHz block of run 55 is drawn by `make picture` (`scripts/picture.
 
 ## Status
 
-The main branch carries release 3.0.1 with one mend: the register block refuses a calibration access until the calibration store's region reset releases after the memory test, so an access whose first step falls in the two `clk` cycles after `DONE` is refused with `CAL_ERROR` instead of being acknowledged and lost (run 55). The testbench's `registers` run sweeps a `CAL_HI` write and a `CAL_LO` read across `DONE` at every level's period, and each level's sign-off configuration plants the old refusal and needs the bench to fail on it. All three levels were laid out again, and on the main checkout's builds of commit `095503a` the sign-off command gave SIGNOFF PASS in every level (30 passed, with the record written by `--record`; frozen, antenna and levels not applicable). The release runs on clean checkouts with the release bars, `make -k checks-failing` and the ECO rehearsals on the new bases were not run for this commit, so it is not a release yet.
+The main branch carries release 3.0.1 with one mend: the register block refuses a calibration access until the calibration store's region reset releases after the memory test, so an access whose first step falls in the two `clk` cycles after `DONE` is refused with `CAL_ERROR` instead of being acknowledged and lost (run 55). The testbench's `registers` run sweeps a `CAL_HI` write and a `CAL_LO` read across `DONE` at every level's period, and each level's sign-off configuration plants the old refusal and needs the bench to fail on it. All three levels were laid out again, and on the main checkout's builds of commit `095503a` the sign-off command gave SIGNOFF PASS in every level (30 passed, with the record written by `--record`; frozen, antenna and levels not applicable). The release runs on clean checkouts with the release bars, `make -k checks-failing` and the ECO rehearsals on the new bases were not run for this commit, so it is not a release yet. Since then the `test=core_reset` run starts from all ones under Verilator, and each level's sign-off configuration plants a calibration store that keeps its swap-read flag through the core reset, which no run that starts from zeros can show (run 56). No RTL changed. On clean clones of commit `5106527`, `make [GRADE=...] signoff` rebuilt layouts equal to the committed base hashes and gave SIGNOFF PASS in every level (31 passed, the record check among them; frozen, antenna and levels not applicable), with run 55's figures.
 
 Release 3.0.1 (`154c70d`, run 54) stays the last release, signed off with the release bars in all three levels, and holds the calibration fault that run 55 mends. Each release is rebuilt from its own commit, which carries its own base hashes. The release notes give every release with its changes, figures and runs.
 
 ## Targets and results
 
-The limits are release 3.0's, given by level as 1.0 GHz block / 1.2 GHz grade / compact derivative. The results are run 55's on commit `095503a` for power, slack, hold buffers, SRAM clock lead and the memory test, and run 54's (release 3.0.1's layouts) for the rows marked run 54, whose checks passed again in run 55 but whose figures were not read from it. Figures marked * rest on the SRAMs' typical-only view and are estimates. Power is taken at TT in the workload's throughput window (beat 256 to beat 2,304, a transfer and a beat in every cycle) with the sign-off command's allowance of 3 mW for each SRAM. `runs/signoff.csv` holds the recorded figures of all three levels and their ECO rehearsals.
+The limits are release 3.0's, given by level as 1.0 GHz block / 1.2 GHz grade / compact derivative. The results are run 55's on commit `095503a` for power, slack, hold buffers, SRAM clock lead and the memory test, which run 56 read again from the sign-off command on `5106527` for power, slack and the memory test, and run 54's (release 3.0.1's layouts) for the rows marked run 54, whose checks passed again in run 55 but whose figures were not read from it. Figures marked * rest on the SRAMs' typical-only view and are estimates. Power is taken at TT in the workload's throughput window (beat 256 to beat 2,304, a transfer and a beat in every cycle) with the sign-off command's allowance of 3 mW for each SRAM. `runs/signoff.csv` holds the recorded figures of all three levels and their ECO rehearsals.
 
 | Target | Limit (release 3.0) | 1.0 GHz block | 1.2 GHz grade | Compact derivative | Source |
 |---|---|---|---|---|---|
