@@ -90,6 +90,10 @@ hold at FF +4.8 / +1.4 / +4.4 ps*, synthesized cells 26,045 / 26,410 /
 25,818, mutants 29 of 30 and 20 of 20 in each level, line and branch
 coverage 100%. Figures marked * rest on the SRAMs' typical-only view.
 
+CI (``.ci/run`` in a bare environment with an empty home, on a clean clone
+of ``2efad00``, which adds only this record and documents to ``5106527``)
+passed after 407 s.
+
 Left open
 ---------
 

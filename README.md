@@ -10,7 +10,7 @@ The routed 1.0 GHz block of run 55 is drawn by `make picture` (`scripts/picture.
 
 ## Status
 
-The main branch carries release 3.0.1 with one mend: the register block refuses a calibration access until the calibration store's region reset releases after the memory test, so an access whose first step falls in the two `clk` cycles after `DONE` is refused with `CAL_ERROR` instead of being acknowledged and lost (run 55). The testbench's `registers` run sweeps a `CAL_HI` write and a `CAL_LO` read across `DONE` at every level's period, and each level's sign-off configuration plants the old refusal and needs the bench to fail on it. All three levels were laid out again, and on the main checkout's builds of commit `095503a` the sign-off command gave SIGNOFF PASS in every level (30 passed, with the record written by `--record`; frozen, antenna and levels not applicable). The release runs on clean checkouts with the release bars, `make -k checks-failing` and the ECO rehearsals on the new bases were not run for this commit, so it is not a release yet. Since then the `test=core_reset` run starts from all ones under Verilator, and each level's sign-off configuration plants a calibration store that keeps its swap-read flag through the core reset, which no run that starts from zeros can show (run 56). No RTL changed. On clean clones of commit `5106527`, `make [GRADE=...] signoff` rebuilt layouts equal to the committed base hashes and gave SIGNOFF PASS in every level (31 passed, the record check among them; frozen, antenna and levels not applicable), with run 55's figures.
+The main branch carries release 3.0.1 with one mend: the register block refuses a calibration access until the calibration store's region reset releases after the memory test, so an access whose first step falls in the two `clk` cycles after `DONE` is refused with `CAL_ERROR` instead of being acknowledged and lost (run 55). The testbench's `registers` run sweeps a `CAL_HI` write and a `CAL_LO` read across `DONE` at every level's period, and each level's sign-off configuration plants the old refusal and needs the bench to fail on it. All three levels were laid out again, and on the main checkout's builds of commit `095503a` the sign-off command gave SIGNOFF PASS in every level (30 passed, with the record written by `--record`; frozen, antenna and levels not applicable). The release runs on clean checkouts with the release bars, `make -k checks-failing` and the ECO rehearsals on the new bases were not run for this commit, so it is not a release yet. Since then the `test=core_reset` run starts from all ones under Verilator, and each level's sign-off configuration plants a calibration store that keeps its swap-read flag through the core reset, which no run that starts from zeros can show (run 56). No RTL changed. On clean clones of commit `5106527`, `make [GRADE=...] signoff` rebuilt layouts equal to the committed base hashes and gave SIGNOFF PASS in every level (31 passed, the record check among them; frozen, antenna and levels not applicable), with run 55's figures, and CI passed on a clean clone of `2efad00` in a bare environment after 407 s.
 
 Release 3.0.1 (`154c70d`, run 54) stays the last release, signed off with the release bars in all three levels, and holds the calibration fault that run 55 mends. Each release is rebuilt from its own commit, which carries its own base hashes. The release notes give every release with its changes, figures and runs.
 
