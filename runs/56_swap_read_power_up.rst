@@ -1,11 +1,13 @@
 Run 56: the swap-read flag's reset and a power-up start
 ========================================================
 
-With the line ``swap_read_q <= 1'b0;`` removed from the reset branch of
-``bpc_cal_store`` (line 64), every testbench run, the sign-off bench,
-coverage and mutant checks and the own checks still passed on ``38295d3``.
-This run adds the test that catches that fault. No RTL, flow or constraint
-changed.
+The line ``swap_read_q <= 1'b0;`` removed from the reset branch of
+``bpc_cal_store`` (line 64) is a fault that no test of ``38295d3`` could
+catch, since every run started from zeros or unknowns (below). Here only
+the testbench was run on it: ``make bench`` passed 12 of 12, and the
+Verilator runs were made from all ones only. The own checks, coverage and
+mutant checks were not run on the faulty RTL. This run adds the test that
+catches that fault. No RTL, flow or constraint changed.
 
 Why no run caught it
 --------------------
